@@ -1,0 +1,156 @@
+Lingcod-ECS interface
+=====================
+
+This is what the block shows at its ports and registers. The behaviour behind
+it is in the specification (Lingcod-ECS specification); the two together are
+enough to verify the block. ``P`` is the pipeline count (parameter
+``PIPELINES``, 2 to 4).
+
+Ports
+-----
+
+==================== ======= ====== ============================================
+Port                 Width   Dir    Use
+==================== ======= ====== ============================================
+clk                  1       in     core clock, 851 ps
+aclk                 1       in     AXI clock, 1,702 ps, rising edges on ``clk``'s
+rst_n                1       in     core reset, active low, asynchronous
+aresetn              1       in     AXI reset, active low, asynchronous
+status_valid         P       in     status message valid, one bit per pipeline
+status_data          16P     in     status message, 16 bits per pipeline
+status_ready         P       out    status register of the pipeline is free
+credit_slot          P       in     credit-slot strobe from the egress pacer
+credit_valid         P       out    credit, high for one cycle
+credit_data          12P     out    credit word, 12 bits per pipeline
+axi_awvalid          1       in     AXI4-Lite write address channel
+axi_awready          1       out
+axi_awaddr           12      in
+axi_wvalid           1       in     write data channel
+axi_wready           1       out
+axi_wdata            32      in
+axi_wstrb            4       in
+axi_bvalid           1       out    write response channel
+axi_bready           1       in
+axi_bresp            2       out
+axi_arvalid          1       in     read address channel
+axi_arready          1       out
+axi_araddr           12      in
+axi_rvalid           1       out    read data channel
+axi_rready           1       in
+axi_rdata            32      out
+axi_rresp            2       out
+irq                  1       out    interrupt, active high, ``aclk`` domain
+scan_en              1       in     scan shift enable, 0 in functional mode
+scan_in              32      in     scan chain inputs
+scan_out             32      out    scan chain outputs
+==================== ======= ====== ============================================
+
+The status, strobe and credit ports and the resets are sampled on ``clk``.
+The AXI ports and ``irq`` are on ``aclk``. Every output comes from a flop.
+
+``credit_data`` of pipeline ``p`` is bits ``12p+11:12p``. Bits 9:0 are the
+flow and bits 11:10 the pipeline's credit sequence number, which is 0 for the
+first credit after a core reset and counts modulo 4. ``credit_data`` is 0 in
+cycles in which ``credit_valid`` is low.
+
+The status message format, the handshake, the strobe rules and the credit
+latency are in the specification (Status path, Strobe path, Credit
+latency). A strobe is a single-cycle pulse; the pacer sends at most one per
+4 cycles to each pipeline, and a faster one is dropped and counted.
+
+AXI4-Lite slave
+---------------
+
+The slave handles one access at a time, with 12-bit byte addresses and 32-bit
+data. Only word accesses are meaningful: ``axi_wstrb`` is ignored and every
+write writes the whole word. The low two address bits are ignored.
+
+- A write is accepted when both its address and its data have been taken.
+  The slave may take ``axi_awvalid`` and ``axi_wvalid`` at different edges.
+- When a read and a write wait together, their order is free. Each access is
+  answered exactly once, in the order in which it was served.
+- ``axi_bresp`` and ``axi_rresp`` are OKAY (0). An access that reached the
+  core while the core was in reset is answered SLVERR (2); a read then
+  returns 0 and a write has no effect.
+- Unmapped addresses read 0 and ignore writes, with OKAY.
+- Every ready output is low while either domain is in reset and during the
+  clearing sweep (specification, Resets).
+
+Registers
+---------
+
+Global registers:
+
+======= ================= ====== ========= ================================================
+Offset  Name              Access Reset     Content
+======= ================= ====== ========= ================================================
+0x000   ID                RO     0x45435301 block identifier
+0x004   CONFIG            RO     P         bits 2:0: pipeline count
+0x008   CONTROL           RW     0         bit p: pipeline p enabled (core reset clears)
+0x00C   DELTA_V           RW     0x40      bits 15:0: virtual time advance per credit
+0x010   IRQ_STATUS        W1C    see below interrupt causes
+0x014   IRQ_ENABLE        RW     0x1       bit i enables cause i onto ``irq``
+0x018   HEAP_PARITY_COUNT RO     0         reserved for the heap parity counter, reads 0
+======= ================= ====== ========= ================================================
+
+IRQ_STATUS bits, each set by its event and cleared by writing 1:
+
+=== ============== ============== ===================================================
+Bit Name           Domain, reset  Set by
+=== ============== ============== ===================================================
+0   CORE_RESET     AXI, aresetn   each ``aclk`` cycle with the AXI slave out of reset
+                                  and the core in reset
+1   STATUS_PARITY  core, rst_n    a status message dropped for parity, any pipeline
+2   STROBE_OVERRUN core, rst_n    a strobe dropped because one was pending
+3   HEAP_PARITY    none           reserved for the heap parity check, reads 0
+=== ============== ============== ===================================================
+
+``irq`` is high while any enabled bit of IRQ_STATUS is set, one ``aclk``
+cycle after it becomes so. IRQ_ENABLE is in the AXI domain and is cleared to
+its reset value by ``aresetn`` only.
+
+Pipeline ``p`` has a window at ``0x100 * (p + 1)``:
+
+======= =============== ====== ======= =========================================================
+Offset  Name            Access Reset   Content
+======= =============== ====== ======= =========================================================
+0x00    PIPE_STATUS     RO     0       bit 0: sweep in progress; bit 1: runnable
+0x04    VTIME           RO     0       bits 19:0: ``V``
+0x08    CREDITS         RO     0       credits issued, wraps at 2^32
+0x0C    EMPTY_STROBES   RO     0       strobes that found no credit
+0x10    PARITY_DROPS    RO     0       status messages dropped for parity
+0x14    OVERRUNS        RO     0       strobes dropped as overruns
+0x40+4k PROFILE[k]      RW     0x40    bits 19:0: finish tag increment of profile k, k = 0..15
+0x80    FLOW_SELECT     RW     0       bits 9:0: flow; a write starts a flow-table read
+0x84    FLOW_RECORD     RO     0       bit 31: read done; bits 25:0: the record
+======= =============== ====== ======= =========================================================
+
+Core registers are cleared by a core reset. Counters saturate at no value;
+they wrap. Reads of VTIME and the counters return the value at the core edge
+at which the read is performed.
+
+Where requests meet
+-------------------
+
+============================================= ===============================================
+Meeting                                       Outcome
+============================================= ===============================================
+Read and write of one register waiting        order free; the read returns the old or the
+together on AXI                               new value
+W1C write and a new event on one IRQ bit in   the event wins; the bit stays set
+one cycle
+Status message and a discard on one flow      different cycles; the discard (slot cycle)
+                                              and the message (apply cycle) act in cycle
+                                              order (specification, Slot rules)
+Two flow-table accesses on one macro          never: fixed frame (specification, Flow
+                                              table)
+Strobe and an admission in one slot           both: the grant takes F's removal, the
+                                              admission F's insertion
+Admission and a move in one slot              the admission goes first; the move waits
+FLOW_SELECT read and a status write to the    order free
+same record
+PROFILE or DELTA_V write and a slot that      the old or the new value; software changes
+uses it                                       them while the pipeline is disabled
+CONTROL enable write and a strobe             a strobe counts only from the first runnable
+                                              cycle
+============================================= ===============================================

@@ -1,0 +1,349 @@
+Lingcod-ECS specification
+=========================
+
+The egress credit scheduler (ECS) grants 512-byte credits to the virtual
+output queues of the ingress chips. It has ``PIPELINES`` pipelines (planned 4,
+accepted 2 to 4), one per 1.2 Tb/s port group. Each pipeline serves 1,024
+flows (128 ingress chips by 8 classes) by worst-case fair queuing (WF2Q+) and
+answers one credit-slot strobe and one status message every 4 cycles of the
+1.175 GHz core clock, which is 293.75 million credits per second or
+1.203 Tb/s per pipeline.
+
+This document fixes the behaviour cycle by cycle. The ports and registers are
+tabulated in the interface document (Lingcod-ECS interface), the floorplan and
+budgets in the physical plan (Lingcod-ECS physical plan).
+
+Terms
+-----
+
+We use these terms throughout.
+
+- A *flow* is one VOQ, numbered 0 to 1,023 within its pipeline.
+- A *key* is a 20-bit tag and a 10-bit flow number, written ``{tag, flow}``.
+- Tags compare modulo 2^20. Tag ``a`` *precedes* tag ``b`` when
+  ``(a - b) mod 2^20 >= 2^19``. Key ``x`` is *smaller* than key ``y`` when
+  ``x.tag`` precedes ``y.tag``, or when the tags are equal and ``x.flow`` is
+  lower. Tag ``a`` is *at or below* ``b`` when ``a`` precedes ``b`` or equals it.
+- ``max(a, b)`` of two tags is ``b`` when ``a`` precedes ``b``, else ``a``.
+- The *finish heap* F holds keys ``{finish tag, flow}``. The *eligibility
+  heap* E holds keys ``{start tag, flow}``.
+- A flow is *active* when its last status message turned it on. A flow is
+  *queued* when it has an entry in F or in E. A queued flow has exactly one
+  entry, in one heap.
+- An entry is *stale* when its flow is not active.
+- ``V`` is the pipeline's 20-bit system virtual time. ``ΔV`` is the 16-bit
+  register DELTA_V. ``inc[k]`` is the 20-bit register PROFILE[k], the finish
+  tag increment of one credit for a flow of profile ``k``.
+
+Normal operation
+----------------
+
+A status message turns a flow on or off and gives its profile. A flow that is
+turned on and is not queued is admitted with start tag ``V`` and finish tag
+``V + inc[profile]`` into F. A strobe takes a credit for the active flow with
+the smallest key among the two smallest keys of F. The served flow then moves
+to E with its finish tag as its new start tag. A flow in E moves back to F,
+with finish tag ``S + inc``, once its start tag ``S`` is at or below ``V``.
+``V`` advances by ``ΔV`` with each credit, and jumps to the smallest start tag
+in E when F offers no active entry.
+
+Scheduling works in root slots, every second cycle. Each heap takes at most
+one operation per slot. An operation removes one entry, inserts one, or does
+both at once (a replace).
+
+Clocks and frame
+----------------
+
+``clk`` (851 ps) clocks every pipeline and the register banks. ``aclk``
+(1,702 ps) clocks the AXI4-Lite slave and ``irq``. The two come from one
+source outside the block, and every rising edge of ``aclk`` coincides with a
+rising edge of ``clk``. They are timed as synchronous clocks.
+
+Cycle ``n`` of ``clk`` is the interval that starts at rising edge ``n``. A
+register written "at the end of cycle n" holds its new value from cycle
+``n+1``.
+
+A pipeline is *runnable* in a cycle when its enable bit (CONTROL) is set, the
+core is out of reset, and the clearing sweep has finished. The core has one
+frame counter ``φ``. It is 0 in the first cycle after the core reset ends (the
+first cycle of the clearing sweep) and counts 0, 1, 2, 3, 0, ... in every cycle
+from then on, whether a pipeline is runnable or not. The sweep lasts 256
+cycles, so ``φ`` is 0 in the first cycle after it.
+
+- Cycles with ``φ`` = 0 or 2 in which the pipeline is runnable are its *slot
+  cycles*.
+- Cycles with ``φ`` = 1 in which the pipeline is runnable are its *apply
+  cycles*.
+
+Slot cycles are therefore always an even number of cycles apart. While a
+pipeline is not runnable, no slot or apply cycle occurs, its strobes are
+ignored, and its heaps, flow state and registers keep their contents
+(operations already inside a heap complete).
+
+Status path
+-----------
+
+``status_data`` of pipeline ``p`` is bits ``16p+15:16p``:
+
+====== ========= ===============================================
+Bits   Field     Meaning
+====== ========= ===============================================
+9:0    flow      flow number
+10     on        1 turns the flow on, 0 turns it off
+14:11  profile   weight profile, 0 to 15
+15     parity    even parity: the XOR of all 16 bits is 0
+====== ========= ===============================================
+
+The pipeline holds one message in its *status register*.
+
+- ``status_ready`` is high in a cycle exactly when the pipeline is runnable in
+  that cycle and its status register is empty.
+- A message is accepted at an edge at which ``status_valid`` and
+  ``status_ready`` are both high. It fills the status register.
+- In each apply cycle with a full status register the message is applied, and
+  the status register is empty from the next cycle.
+
+With ``status_valid`` held high a message is therefore accepted at the end of
+every ``φ`` = 2 cycle, one every 4 cycles.
+
+Applying a message (all reads use the register values of the apply cycle,
+all writes take effect at its end):
+
+1. If the parity is wrong the message is dropped. PARITY_DROPS increments and
+   the STATUS_PARITY interrupt bit is set. Nothing else changes.
+2. A message with ``on`` = 0 clears ``active[flow]``. The flow's entry, if
+   any, stays in its heap and is discarded when it reaches the top.
+3. A message with ``on`` = 1 sets ``active[flow]``. If the flow was not
+   queued, it is set queued and the *admission register* is loaded with the
+   key ``{V + inc[profile], flow}``. A queued flow keeps its entry and tags.
+4. Every accepted message with good parity writes the flow's flow-table
+   record (profile, the new active and queued bits, and ``V``). The write
+   reaches the flow-table macro at the first edge of the next ``φ`` = 0 cycle.
+   The new profile is used for the flow's later moves from E to F, from the
+   first profile read after that edge (see Flow table).
+
+The admission register is always emptied in the next slot cycle (rule F2), so
+it is empty in every apply cycle.
+
+Strobe path
+-----------
+
+``credit_slot[p]`` is sampled at edge ``n`` into the strobe input register at
+the block's left edge. If the pipeline is runnable, the strobe sets the
+pipeline's *pending strobe* at the end of cycle ``n`` (edge ``n+1``). A
+strobe that arrives while the pending strobe is set and not being taken in
+cycle ``n`` is dropped, OVERRUNS increments and the STROBE_OVERRUN interrupt
+bit is set. The pending strobe is taken in the next slot cycle and cleared at
+its end. It is also cleared in every cycle in which the pipeline is not
+runnable.
+
+Slot rules
+----------
+
+Each slot cycle reads the registered state: F's root ``r`` (its smallest key)
+and F's second smallest key ``l``, E's root ``e``, ``V``, the flow state, the
+pending strobe, the admission register, and ``inc_e``, the increment that the
+flow table gave for ``e``. Every rule below uses the values at the start of
+the slot cycle, and all results are written at its end.
+
+V1. F offers an active entry (*grantable*) when ``r`` exists and is active,
+or ``l`` exists and is active.
+
+V2. The slot's virtual time is ``V' = V`` if F is grantable or E is empty,
+else ``V' = max(V, e.tag)``.
+
+V3. ``e`` is *eligible* when it exists and ``e.tag`` is at or below ``V'``.
+
+G1. If a strobe is pending, the grant ``g`` is ``r`` if ``r`` is active, else
+``l`` if ``l`` is active, else there is no grant. A strobe with no grant
+increments EMPTY_STROBES.
+
+F1. F removes one entry: ``g`` if there is a grant; otherwise ``r`` if ``r``
+is stale; otherwise ``l`` if ``l`` is stale; otherwise none. Removing a stale
+entry (a *discard*) clears its flow's queued bit.
+
+F2. F inserts one entry: the admission register's key if it is full (the
+register is then emptied); otherwise, if ``e`` is eligible and active, the key
+``{e.tag + inc_e, e.flow}`` (a *move*); otherwise none.
+
+E1. E removes its root ``e`` if ``e`` is eligible and either stale (a
+discard, which clears the queued bit) or moved by F2.
+
+E2. E inserts ``{g.tag, g.flow}`` if there is a grant: the served flow's
+finish tag becomes its start tag.
+
+V4. At the end of the slot ``V`` becomes ``V' + ΔV`` if there is a grant, else
+``V'``.
+
+C1. A grant loads the credit: ``credit_valid`` is high for one cycle, in
+cycle ``c+2`` for a grant in slot cycle ``c``, with the flow and the
+pipeline's sequence number, which then increments modulo 4. CREDITS
+increments.
+
+A flow is in at most one heap, so F1 and E1 never name one flow together, and
+no discard meets a status message on one flow: slots and apply cycles are
+different cycles. The order is the cycle order. A turn-on applied in cycle
+``n`` is seen by the slot in cycle ``n+1``, and a discard in slot cycle ``n``
+is seen by the apply cycle ``n+1``, which then admits the flow afresh.
+
+Credit latency
+--------------
+
+A strobe sampled at edge ``n`` is pending from cycle ``n+1``. The slot cycle
+that takes it is ``n+1`` or ``n+2``, and ``credit_valid`` is high in cycle
+``n+3`` or ``n+4``, so the receiver samples it at edge ``n+4`` or ``n+5``.
+The latency is 4 or 5 cycles in every pipeline, against the limit of 5.
+
+Heaps
+-----
+
+Each heap is a 4-ary heap of six levels: the root (1 entry), level 1 (4) and
+level 2 (16) in flops, level 3 (64) in three 32x46 macros side by side, level
+4 (256) in a 64x256 macro and the leaf level (1,024) in a 256x128 macro. A
+node word holds the four children of one entry. The heap holds at most 1,365
+entries, more than the 1,024 flows, so it never fills.
+
+The heap's outside behaviour is a function of its key set alone.
+
+- In every slot cycle the root is the smallest key and the level-1 minimum is
+  the second smallest, as left by all operations of earlier slots.
+- An operation in slot cycle ``c`` has changed the root and the level-1
+  minimum by slot cycle ``c+2``. Its lower levels may still be in flight; the
+  next operation reads them corrected by the bypass.
+
+Internally, every level accepts one operation every 2 cycles. A level reads
+one node word, corrects it with the pending write of the operation ahead,
+compares the four children with the carried entry, and issues the write-back
+and the next level's read address. Insertion is steered by subtree occupancy
+counts (9 bits for each level-1 entry, 7 for level 2, 5 for level 3 held in
+flops, 3 for level 4 in its word, and a valid bit in the leaf word). A removal
+lets the smaller child rise into the hole until the hole reaches a node with
+no children, so an empty position never has entries below it.
+
+Leaf word bits 127:124 are spare and written 0.
+
+Flow table
+----------
+
+Each pipeline has two 256x64 macros. Flow ``f`` is in macro ``f[0]``, word
+``f[9:2]``, half ``f[1]`` (bits 25:0 or 57:32). A record is:
+
+====== ========== ===========================================
+Bits   Field      Meaning
+====== ========== ===========================================
+3:0    profile    from the last message
+4      queued     after that message was applied
+5      active     after that message was applied
+25:6   vtime      ``V`` in the apply cycle
+====== ========== ===========================================
+
+The active and queued bits that scheduling uses are held in the flow state
+register (2 x 1,024 flops). The record is written for software only, except
+for the profile.
+
+Each macro is accessed at most once per cycle, in this fixed frame:
+
+===== ============================================================
+Edge  Access
+===== ============================================================
+φ=0   write of the record of the message applied in the last φ=1
+φ=1   profile read for the flow that is E's root after slot φ=0
+φ=2   read of the word of the message applied in the φ=1 before
+φ=3   profile read for the flow that is E's root after slot φ=2
+===== ============================================================
+
+Here "edge φ=k" is the edge that starts a cycle with ``φ`` = k. A status
+write is a read-modify-write of the word, since two records share a word and
+the macro has no write mask. So each macro sees at most 4 accesses in 4
+cycles, whatever the set of flows, even when every flow lives in one macro.
+
+The profile read after slot cycle ``c`` gives ``inc_e`` for slot cycle
+``c+2``, from ``PROFILE[profile]`` in cycle ``c+1``. So every E root has its
+increment in the first slot in which it is the root.
+
+Software reads a record by writing FLOW_SELECT. The read takes a free access
+and sets FLOW_RECORD's done bit. Its order against status messages on the same
+flow is free.
+
+Virtual time and profiles
+-------------------------
+
+``V`` and every tag are 20 bits. PROFILE values must lie in 1 to 2^17 and
+DELTA_V in 1 to 2^16 - 1, so that every live tag lies within 2^18 of ``V``
+and the modular order is exact. Values outside these ranges are stored but
+the schedule is then unspecified.
+
+A flow that is not queued was either never admitted or was discarded with its
+tag at or below ``V``. WF2Q+'s start tag ``max(F_last, V)`` is then ``V``, so
+admission uses ``V`` and no stored tag is ever compared with ``V`` after it
+could have wrapped.
+
+Departures from exact WF2Q+
+---------------------------
+
+Exact WF2Q+ serves the active eligible flow with the smallest finish tag. The
+rules above depart from it in stated ways, and the reference model reproduces
+them exactly. The workload prints how many credits exact WF2Q+ would have
+given to another flow.
+
+- Transfer lag. Flows move from E to F one per slot, behind admissions. When
+  several flows become eligible together, F can miss one with a smaller finish
+  tag for as many slots as flows are ahead of it in E.
+- Stale top entries. A grant is taken from the two smallest keys of F. When
+  both are stale, the strobe finds no credit even if a deeper entry is active.
+  Each slot discards one stale top entry, so this lasts at most as many slots
+  as stale entries reach the top together.
+- Virtual time. ``V`` jumps (V2) when the two smallest keys of F are stale or
+  F is empty, even if a deeper entry is active.
+- Stale eligibility roots are discarded one per slot and only once their tag
+  is at or below ``V``.
+
+Resets
+------
+
+``rst_n`` (core) and ``aresetn`` (AXI) are asynchronous, active low pins. Each
+is synchronized in its own domain by two flops, for assertion as well as
+release. The clocks must run during a reset.
+
+Core reset. Let edge ``k`` be the first ``clk`` edge that samples ``rst_n``
+low.
+
+- ``status_ready`` is low from cycle ``k+1``. The AXI slave accepts no new
+  address transfer from the first ``aclk`` edge after edge ``k+1``.
+- The core logic is in reset in cycles ``k+2`` onwards, while ``rst_n`` stays
+  low, and for two cycles after edge ``m``, the first edge that samples it
+  high. Every core register is then cleared or set to its reset value.
+- From cycle ``m+2`` the clearing sweep writes zero to every heap word and
+  every flow-table word, one address per cycle for 256 cycles. The pipelines
+  are not runnable during the sweep.
+- A core reset clears the heaps, ``V``, the flow state, the counters, the
+  sequence numbers, the enable bits and the core interrupt bits, and returns
+  DELTA_V and every PROFILE to 64.
+- The AXI slave's CORE_RESET interrupt bit is set in every ``aclk`` cycle in
+  which the AXI slave is out of reset and the core is in reset, so software
+  can restore the profiles.
+- ``rst_n`` must stay low for at least 4 ``clk`` cycles.
+
+AXI reset. Let edge ``k`` be the first ``aclk`` edge that samples
+``aresetn`` low.
+
+- Every AXI ready output is low from cycle ``k+1`` of ``aclk``. The AXI logic
+  is in reset from ``aclk`` cycle ``k+2`` while ``aresetn`` stays low and for
+  two ``aclk`` cycles after it is sampled high. A transaction in flight is
+  dropped without a response. ``irq`` is low while the AXI slave is in reset.
+- An AXI reset alone leaves scheduling, the core registers and the pipelines
+  untouched. A register access already passed to the core completes there.
+- ``aresetn`` must stay low for at least 4 ``aclk`` cycles.
+
+No port accepts a transfer while the logic behind it is in reset. The AXI
+readies are low while either domain is in reset, and during the clearing
+sweep.
+
+Modes
+-----
+
+In ``func`` mode ``scan_en`` is 0. In ``shift`` mode ``scan_en`` is 1, both
+clock pins carry 100 MHz, every clock gate is enabled through its test input,
+and the chains shift from ``scan_in[i]`` to ``scan_out[i]``. Chains never mix
+the two clock domains. The scan flop of the kit has only an inverted output,
+so a chain may invert.
