@@ -45,8 +45,8 @@ scan_in              32      in     scan chain inputs
 scan_out             32      out    scan chain outputs
 ==================== ======= ====== ============================================
 
-The status, strobe and credit ports and the resets are sampled on ``clk``.
-The AXI ports and ``irq`` are on ``aclk``. Every output comes from a flop.
+The status, strobe and credit ports and ``rst_n`` are sampled on ``clk``.
+The AXI ports, ``aresetn`` and ``irq`` are on ``aclk``. Every output comes from a flop.
 
 ``credit_data`` of pipeline ``p`` is bits ``12p+11:12p``. Bits 9:0 are the
 flow and bits 11:10 the pipeline's credit sequence number, which is 0 for the
@@ -147,8 +147,8 @@ Two flow-table accesses on one macro          never: fixed frame (specification,
 Strobe and an admission in one slot           both: the grant takes F's removal, the
                                               admission F's insertion
 Admission and a move in one slot              the admission goes first; the move waits
-FLOW_SELECT read and a status write to the    order free
-same record
+FLOW_SELECT read and a status message on the  order free; the read waits for a frame
+same pipeline                                 without an applied message
 PROFILE or DELTA_V write and a slot that      the old or the new value; software changes
 uses it                                       them while the pipeline is disabled
 CONTROL enable write and a strobe             a strobe counts only from the first runnable

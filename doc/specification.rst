@@ -97,7 +97,8 @@ Bits   Field     Meaning
 The pipeline holds one message in its *status register*.
 
 - ``status_ready`` is high in a cycle exactly when the pipeline is runnable in
-  that cycle and its status register is empty.
+  that cycle, no core reset is pending (see Resets) and its status register
+  is empty.
 - A message is accepted at an edge at which ``status_valid`` and
   ``status_ready`` are both high. It fills the status register.
 - In each apply cycle with a full status register the message is applied, and
@@ -261,9 +262,11 @@ The profile read after slot cycle ``c`` gives ``inc_e`` for slot cycle
 ``c+2``, from ``PROFILE[profile]`` in cycle ``c+1``. So every E root has its
 increment in the first slot in which it is the root.
 
-Software reads a record by writing FLOW_SELECT. The read takes a free access
-and sets FLOW_RECORD's done bit. Its order against status messages on the same
-flow is free.
+Software reads a record by writing FLOW_SELECT. The read takes the ``φ`` = 2
+access of the first frame whose apply cycle applied no message, or any edge
+while the pipeline is not runnable, and then sets FLOW_RECORD's done bit.
+Under status traffic at full rate it waits for a gap in the messages. Its
+order against status messages on the same flow is free.
 
 Virtual time and profiles
 -------------------------
