@@ -46,7 +46,9 @@ scan_out             32      out    scan chain outputs
 ==================== ======= ====== ============================================
 
 The status, strobe and credit ports and ``rst_n`` are sampled on ``clk``.
-The AXI ports, ``aresetn`` and ``irq`` are on ``aclk``. Every output comes from a flop.
+The AXI ports, ``aresetn`` and ``irq`` are on ``aclk``. Every output comes
+from a flop. The ready outputs pass one gate after their flop, which lowers
+them as soon as a reset is pending.
 
 ``credit_data`` of pipeline ``p`` is bits ``12p+11:12p``. Bits 9:0 are the
 flow and bits 11:10 the pipeline's credit sequence number, which is 0 for the
@@ -69,9 +71,13 @@ write writes the whole word. The low two address bits are ignored.
   The slave may take ``axi_awvalid`` and ``axi_wvalid`` at different edges.
 - When a read and a write wait together, their order is free. Each access is
   answered exactly once, in the order in which it was served.
-- ``axi_bresp`` and ``axi_rresp`` are OKAY (0). An access that reached the
-  core while the core was in reset is answered SLVERR (2); a read then
-  returns 0 and a write has no effect.
+- ``axi_bresp`` and ``axi_rresp`` are OKAY (0). An access during which the
+  core was in reset is answered SLVERR (2); a read then returns 0 and a write
+  has no lasting effect.
+- An access takes 4 ``aclk`` cycles from the edge that completes its address
+  (and, for a write, data) handshake to the edge at which ``axi_rvalid`` or
+  ``axi_bvalid`` rises. A read returns the register value at the second
+  ``clk`` edge after that handshake edge.
 - Unmapped addresses read 0 and ignore writes, with OKAY.
 - Every ready output is low while either domain is in reset and during the
   clearing sweep (specification, Resets).
@@ -105,8 +111,8 @@ Bit Name           Domain, reset  Set by
 3   HEAP_PARITY    none           reserved for the heap parity check, reads 0
 === ============== ============== ===================================================
 
-``irq`` is high while any enabled bit of IRQ_STATUS is set, one ``aclk``
-cycle after it becomes so. IRQ_ENABLE is in the AXI domain and is cleared to
+``irq`` rises at the first ``aclk`` edge after an enabled bit of IRQ_STATUS
+is set, and stays high while any enabled bit is set. IRQ_ENABLE is in the AXI domain and is cleared to
 its reset value by ``aresetn`` only.
 
 Pipeline ``p`` has a window at ``0x100 * (p + 1)``:

@@ -311,8 +311,9 @@ release. The clocks must run during a reset.
 Core reset. Let edge ``k`` be the first ``clk`` edge that samples ``rst_n``
 low.
 
-- ``status_ready`` is low from cycle ``k+1``. The AXI slave accepts no new
-  address transfer from the first ``aclk`` edge after edge ``k+1``.
+- ``status_ready`` is low from cycle ``k+1``. The AXI readies are low from
+  the first ``aclk`` edge after edge ``k+1``. An AXI access that is taken in
+  the meantime reaches the core in reset and is answered SLVERR.
 - The core logic is in reset in cycles ``k+2`` onwards, while ``rst_n`` stays
   low, and for two cycles after edge ``m``, the first edge that samples it
   high. Every core register is then cleared or set to its reset value.
