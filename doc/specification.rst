@@ -63,8 +63,9 @@ Cycle ``n`` of ``clk`` is the interval that starts at rising edge ``n``. A
 register written "at the end of cycle n" holds its new value from cycle
 ``n+1``.
 
-A pipeline is *runnable* in a cycle when its enable bit (CONTROL) is set, the
-core is out of reset, and the clearing sweep has finished. The core has one
+A pipeline is *runnable* in a cycle when its enable bit (CONTROL) is set, no
+core reset is pending or asserted (see Resets), and the clearing sweep has
+finished. The core has one
 frame counter ``φ``. It is 0 in the first cycle after the core reset ends (the
 first cycle of the clearing sweep) and counts 0, 1, 2, 3, 0, ... in every cycle
 from then on, whether a pipeline is runnable or not. The sweep lasts 256
@@ -124,7 +125,8 @@ all writes take effect at its end):
    first profile read after that edge (see Flow table).
 
 The admission register is always emptied in the next slot cycle (rule F2), so
-it is empty in every apply cycle.
+it is empty in every apply cycle. This holds because the enable bit changes
+only through register writes, at least 4 cycles apart.
 
 Strobe path
 -----------
@@ -316,7 +318,8 @@ low.
   the meantime reaches the core in reset and is answered SLVERR.
 - The core logic is in reset in cycles ``k+2`` onwards, while ``rst_n`` stays
   low, and for two cycles after edge ``m``, the first edge that samples it
-  high. Every core register is then cleared or set to its reset value.
+  high. Every core state register is then cleared or set to its reset value. Data
+registers whose valid flag is cleared keep their contents.
 - From cycle ``m+2`` the clearing sweep writes zero to every heap word and
   every flow-table word, one address per cycle for 256 cycles. The pipelines
   are not runnable during the sweep.
