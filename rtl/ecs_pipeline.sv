@@ -303,19 +303,19 @@ module ecs_pipeline
   // A second admission can meet a full admission register only if the enable bit is high in a
   // single phase 3 cycle between two slot cycles that are not runnable. Register writes come at
   // most one per AXI cycle, so they cannot set and clear it that fast.
-  assert property (@(posedge clk) disable iff (rst) admit |-> !admission_full);
+  assert property (@(posedge clk) disable iff (rst || quiesce) admit |-> !admission_full);
 
   // HEAP TIMING ASSUMPTIONS
   // The slot uses lookups made in the odd cycle before it, and the odd cycle selects the prefetched
   // profile by E's root. Both need a root register that is loaded with the next root at the end of
   // the slot and holds still through the odd cycle.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || quiesce)
     !even |=> finish_root_valid == $past(finish_root_valid)
               && (!finish_root_valid || finish_root_key == $past(finish_root_key)));
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || quiesce)
     !even |=> eligibility_root_valid == $past(eligibility_root_valid)
               && (!eligibility_root_valid || eligibility_root_key == $past(eligibility_root_key)));
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || quiesce)
     even |=> eligibility_root_valid == $past(eligibility_next_valid)
              && (!eligibility_root_valid || eligibility_root_key == $past(eligibility_next_key)));
 

@@ -1,0 +1,215 @@
+Lingcod-ECS test plan
+=====================
+
+The block is verified by one self-checking testbench (``ecs_tb``) that sees the
+block only at its ports, and by a reference model written from the
+Lingcod-ECS specification and the Lingcod-ECS interface. The bench drives
+every input half a cycle away from the active edge, samples every output in
+the middle of its cycle, and steps one model per pipeline in each ``clk``
+cycle. Each model predicts every credit (cycle, flow and sequence number),
+``status_ready`` in every cycle and the counters, so a run fails on the first
+credit that differs from the specification's slot rules.
+
+Reference model
+---------------
+
+The model (``ecs_model``) is one pipeline at the level of the slot rules. F
+and E are sorted key sets with no heap shape, since the specification makes
+the heaps' outside behaviour a function of their key sets. The model keeps
+the flow state, V, the status register, the admission register, the pending
+strobe, the flow-table records with their write at the next φ = 0 edge, and
+the profile read after each slot. Its inputs are the frame phase, whether the
+pipeline is runnable, the strobe register and the status handshake of each
+cycle.
+
+At each grant the model also finds the flow that exact WF2Q+ would serve: the
+active flow with the smallest finish tag among F and the eligible part of E,
+with the slot's V'. A grant to another flow counts as one deviation. The
+model flags any state that the slot rules exclude (an admission while the
+admission register is full) and any heap whose tags spread over 2^18, which
+would put the stimulus outside the specified range.
+
+The ``model_check`` run tests the model alone against cases worked by hand
+from the specification: the admission and credit timing with latencies 4 and
+5, the eligible pair of finding R2, two stale keys at the top of F, a turn-on
+applied before and after a discard, an overrun, and a profile change reaching
+a move only from the first profile read after its write edge.
+
+Checks on every run
+-------------------
+
+- Every credit equals the model's prediction, and ``credit_data`` is 0 while
+  ``credit_valid`` is low.
+- ``status_ready`` equals the model in every cycle. The first runnable cycle
+  after a CONTROL write is taken from ``status_ready`` rising, and the last
+  from its fall.
+- Each credit's sequence number follows the last one, counting from 0 after a
+  core reset.
+- Each credit goes to a flow that was active in its slot cycle, by the apply
+  timing of the messages the bench sent.
+- Each credit follows a strobe sampled 4 or 5 edges before the edge at which
+  the receiver samples it.
+- No port accepts a transfer while the logic behind it is in reset:
+  ``status_ready`` is low from cycle k+1 of a core reset through the sweep,
+  and the AXI readies are low while either domain is in reset and during the
+  sweep. Response valids and ``irq`` are low while the AXI slave is in reset.
+- No control output is unknown once the reset has acted.
+- Every AXI access is answered once, OKAY unless it met a core reset, and
+  every read returns the register's value. A counter read must lie between
+  the model's values at the address and the data handshakes, and a VTIME read
+  must equal a value that V held between them.
+- Quiet phases end with an exact read of CREDITS, EMPTY_STROBES,
+  PARITY_DROPS and OVERRUNS of every pipeline.
+
+Runs
+----
+
+The bench takes ``+test=NAME`` and ``+seed=N``. Every run has a watchdog and
+ends with BENCH PASS or BENCH FAIL. The findings are the rows of the design
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 12 18
+
+   * - Run
+     - Covers
+     - Findings
+     - Figures
+   * - ``+test=workload``
+     - Every pipeline at full rate: a strobe every 4 cycles, status valid held
+       high, 400 flows kept on by random turn-ons and turn-offs, DELTA_V 16
+       and increments 1,024 to 131,072. First with all flows, then after a
+       core reset with even flows only, so every record is in one flow-table
+       macro. Each phase measures 12,000 cycles after a ramp of 2,500. This
+       run gives the activity for power.
+     - R2, R3
+     - ``credit_interval_cycles``, ``status_interval_cycles``,
+       ``credit_latency_cycles``, ``wf2q_deviation_credits``
+   * - ``+test=random +seed=1``, ``+seed=2``
+     - Random DELTA_V and profiles, six segments of random traffic (flow sets
+       of 8, 64 or 1,024 flows, even flows, gaps, bad parity, flows turned
+       off after a credit), strobe gaps of 4 to 16 cycles, counter and VTIME
+       reads under traffic, pipelines disabled and enabled again under
+       strobes, flow records at the end.
+     - P2
+     - ``credit_latency_cycles``
+   * - ``+test=review``
+     - Four scenes, each after a core reset. A lone flow at full, quarter and
+       1/1024 weight takes every strobe, two flows share 4 to 1, and a flow
+       turned on again ahead of V is served. A backlogged flow with two stale
+       entries behind it, and a new flow admitted. The key-order case of S4,
+       and two stale keys at the top of F under strobes 2 cycles apart. The
+       pair of R2 with two strobe phases. A turn-on applied 7, 5, 3 and 1
+       cycles before and after the slot that would discard its stale entry.
+       Eight stale entries of one ingress chip under strobes and admissions.
+       Flow 9 turned on after V moved 2^19 and 2^20 with DELTA_V 65,535. The
+       short flows of S3 and the equal start tags of S5.
+     - R1, R2, R4, R5, R6, S1, S3, S4, S5
+     - ``eligible_pair_deviation_credits``, ``stale_run_empty_strobes``,
+       ``short_flows_empty_strobes``, ``equal_start_deviation_credits``
+   * - ``+test=resets``
+     - Each reset alone in mid-traffic with status valid held high, an access
+       in flight, and a status message, strobe, AXI read and AXI write in the
+       first cycle after the reset ends; both resets together; each at its
+       minimum length (4 ``clk`` and 4 ``aclk`` cycles), alone and together.
+       After each core reset the bench checks CORE_RESET and restores
+       DELTA_V, the profiles and CONTROL.
+     - R7, S2
+     - ``credit_latency_cycles``
+   * - ``+test=reset_crossing``
+     - A register write and a register read with a core reset, then an AXI
+       reset, first sampled in each ``clk`` cycle of the transfer, falling
+       both mid-cycle and just before the edge. The access is answered once
+       (OKAY or SLVERR) or dropped by the AXI reset, and the register then
+       holds the old or the new value as the response allows.
+     - R7, S2
+     -
+   * - ``+test=regs``
+     - Reset values of every register, RW, RO and W1C behaviour, unmapped
+       addresses, ignored low address bits and write strobes, address and
+       data channels in either order, a read beside a write, held responses,
+       PIPE_STATUS, and FLOW_SELECT with FLOW_RECORD for records in both
+       halves of a word.
+     -
+     - ``credit_latency_cycles``
+   * - ``+test=parity_empty``
+     - Every bit of a status message flipped once and bad parity at random
+       (PARITY_DROPS, STATUS_PARITY), strobes with no flow and with stale
+       flows only (EMPTY_STROBES), strobes 1 to 3 cycles apart (OVERRUNS,
+       STROBE_OVERRUN), the overrun bit set again while it is cleared, the
+       interrupt enables, and a disabled pipeline that ignores strobes and
+       messages until it is enabled under them.
+     - P1
+     - ``credit_latency_cycles``
+   * - ``+test=model_check``
+     - The model alone against the hand-worked cases above.
+     -
+     -
+
+``tests/unit/run_bench.sh`` builds the bench in Verilator under build/tb/ and
+runs these nine, printing each run's time and figures. With
+``--four-state SEED`` it runs them in the four-state simulator instead, with
+the block starting from random flop and memory contents.
+
+Figures
+-------
+
+These are the figures of the runs above with the RTL of this revision.
+
+================================== ======== ====== ============================
+Figure                             Value    Goal   Run
+================================== ======== ====== ============================
+credit_interval_cycles             4.007    4.0    test=workload
+status_interval_cycles             4.000    4.0    test=workload
+credit_latency_cycles              5        5      every run with credits
+wf2q_deviation_credits             923             test=workload
+eligible_pair_deviation_credits    1               test=review
+stale_run_empty_strobes            3               test=review
+short_flows_empty_strobes          250             test=review
+equal_start_deviation_credits      250             test=review
+================================== ======== ====== ============================
+
+``credit_interval_cycles`` misses its goal. Every strobe of the workload that
+finds no credit does so because the two smallest keys of F are stale, which
+the specification states as a departure. The slowest pipeline lost 5 of
+3,000 strobes in the phase with all flows, and 1 in the phase with even
+flows. The
+figure depends on the traffic. Flows that turn off right after a credit leave
+their stale entries in E, where they are discarded one per slot, and a
+DELTA_V that puts the weights of the active flows well below 1 makes V jump
+often. Both lose more strobes than the workload's random turn-offs.
+
+Readings of the specification
+-----------------------------
+
+The bench takes the following readings where the documents leave room.
+
+- A credit due in cycle k+2 of a core reset may appear, since the documents
+  do not say whether registers clear at edge k+2 or k+3. It must be the
+  predicted one. In the same way a response valid may still show in
+  ``aclk`` cycle k+2 of an AXI reset.
+- The AXI readies are low from the cycle that starts at the first ``aclk``
+  edge after edge k+1 of a core reset. A handshake at that edge itself is
+  allowed. A flop can not react earlier when k is an ``aclk`` edge.
+- The CORE_RESET bit is expected set when an ``aclk`` cycle had the AXI slave
+  out of reset and the core in reset over its whole length, and clear when no
+  cycle overlapped.
+- PROFILE and DELTA_V are written only while no slot uses them, and the bench
+  takes a write to act at its response.
+
+Not covered
+-----------
+
+- The order of a W1C write and an interrupt event in one cycle is not
+  aligned by the bench. The bit is shown to be set again by later events.
+- The ``irq`` delay of one ``aclk`` cycle is not measured, only its level a
+  few cycles after each change.
+- FLOW_RECORD is read only in quiet phases, not while it waits for a gap in
+  full-rate messages.
+- Scan shift and HEAP_PARITY beyond its reset value are outside this bench.
+- The tag range that the specification derives from the PROFILE and DELTA_V
+  limits holds only while the weights (DELTA_V over the increment) of the
+  active flows sum to 1 or less. With a larger sum, V runs ahead of the tags
+  by about DELTA_V (1 − 1/sum) per credit. Our runs stay within 2^18, which
+  the model checks at every insertion.

@@ -1,0 +1,416 @@
+package ecs_model_pkg;
+
+  typedef bit [29:0] key_t;
+  typedef bit [19:0] tag_t;
+
+  typedef struct {
+    longint   cycle;          // cycle in which credit_valid is high
+    bit [9:0] flow;
+    bit [1:0] sequence_number;
+    longint   strobe_edge;    // edge that sampled the strobe
+  } credit_t;
+
+  class ecs_model;
+
+    // KEY ORDER
+    static function bit tag_precedes(tag_t a, tag_t b);
+      tag_t diff;
+      diff = a - b;
+      return diff[19];
+    endfunction
+
+    static function bit tag_at_or_below(tag_t a, tag_t b);
+      return (a == b) || tag_precedes(a, b);
+    endfunction
+
+    static function tag_t tag_max(tag_t a, tag_t b);
+      return tag_precedes(a, b) ? b : a;
+    endfunction
+
+    static function bit key_less(key_t x, key_t y);
+      if (x[29:10] != y[29:10]) begin
+        return tag_precedes(x[29:10], y[29:10]);
+      end
+      return x[9:0] < y[9:0];
+    endfunction
+
+    // REGISTERS MIRRORED BY THE BENCH
+    tag_t     profile_inc[16];
+    bit [15:0] delta_v;
+
+    // SCHEDULING STATE
+    key_t     finish_heap[$];
+    key_t     elig_heap[$];
+    tag_t     vtime;
+    bit       active[1024];
+    bit       queued[1024];
+    tag_t     inc_e;
+    bit       status_full;
+    bit [15:0] status_message;
+    bit       admission_full;
+    key_t     admission_key;
+    bit       pending;
+    longint   pending_edge;
+    bit [1:0] sequence_number;
+    credit_t  credits_due[$];
+
+    // FLOW TABLE
+    bit [25:0] flow_table[1024];
+    bit       record_pending;
+    bit [9:0] record_flow;
+    bit [25:0] record_value;
+
+    // COUNTERS
+    bit [31:0] credits;
+    bit [31:0] empty_strobes;
+    bit [31:0] parity_drops;
+    bit [31:0] overruns;
+
+    // EVENTS OF THE LAST STEP
+    bit       parity_event;
+    bit       overrun_event;
+
+    // DEPARTURES FROM EXACT WF2Q+
+    int unsigned grants;
+    int unsigned deviations;
+    int unsigned stale_strobes;   // no credit because the two smallest keys of F were stale
+    int unsigned window_faults;   // a heap spans 2^18 tag units or more
+    int unsigned rule_faults;     // a state that the slot rules exclude
+
+    function new();
+      reset();
+      clear_statistics();
+      window_faults = 0;
+      rule_faults = 0;
+    endfunction
+
+    // CORE RESET
+    function void reset();
+      for (int k = 0; k < 16; k++) begin
+        profile_inc[k] = 20'h40;
+      end
+      delta_v = 16'h40;
+      finish_heap.delete();
+      elig_heap.delete();
+      vtime = '0;
+      for (int f = 0; f < 1024; f++) begin
+        active[f] = 1'b0;
+        queued[f] = 1'b0;
+        flow_table[f] = '0;
+      end
+      inc_e = '0;
+      status_full = 1'b0;
+      status_message = '0;
+      admission_full = 1'b0;
+      admission_key = '0;
+      pending = 1'b0;
+      pending_edge = 0;
+      sequence_number = '0;
+      credits_due.delete();
+      record_pending = 1'b0;
+      record_flow = '0;
+      record_value = '0;
+      credits = '0;
+      empty_strobes = '0;
+      parity_drops = '0;
+      overruns = '0;
+      parity_event = 1'b0;
+      overrun_event = 1'b0;
+    endfunction
+
+    function void clear_statistics();
+      grants = 0;
+      deviations = 0;
+      stale_strobes = 0;
+    endfunction
+
+    // SORTED KEY SETS
+    function int position(const ref key_t heap[$], key_t key);
+      int low;
+      int high;
+      int middle;
+      low = 0;
+      high = heap.size();
+      while (low < high) begin
+        middle = (low + high) / 2;
+        if (key_less(heap[middle], key)) begin
+          low = middle + 1;
+        end else begin
+          high = middle;
+        end
+      end
+      return low;
+    endfunction
+
+    function void check_window(const ref key_t heap[$], key_t key);
+      tag_t spread;
+      if (heap.size() == 0) begin
+        return;
+      end
+      spread = key[29:10] - heap[0][29:10];
+      if (spread[19]) begin
+        spread = -spread;
+      end
+      if (spread >= 20'h40000) begin
+        window_faults++;
+      end
+      spread = heap[$][29:10] - key[29:10];
+      if (spread[19]) begin
+        spread = -spread;
+      end
+      if (spread >= 20'h40000) begin
+        window_faults++;
+      end
+    endfunction
+
+    function void insert_finish(key_t key);
+      check_window(finish_heap, key);
+      finish_heap.insert(position(finish_heap, key), key);
+    endfunction
+
+    function void insert_elig(key_t key);
+      check_window(elig_heap, key);
+      elig_heap.insert(position(elig_heap, key), key);
+    endfunction
+
+    function tag_t increment_of(bit [9:0] flow);
+      return profile_inc[flow_table[flow][3:0]];
+    endfunction
+
+    function bit ready(bit runnable);
+      return runnable && !status_full;
+    endfunction
+
+    function bit [25:0] record(bit [9:0] flow);
+      return flow_table[flow];
+    endfunction
+
+    // EXACT WF2Q+ CHOICE
+    // Every finish-heap entry has its start tag at or below V, so the
+    // smallest active finish key competes with the eligible part of E.
+    function bit exact_choice(tag_t slot_vtime, output key_t best);
+      bit found;
+      key_t candidate;
+      found = 1'b0;
+      best = '0;
+      foreach (finish_heap[i]) begin
+        if (active[finish_heap[i][9:0]]) begin
+          best = finish_heap[i];
+          found = 1'b1;
+          break;
+        end
+      end
+      foreach (elig_heap[i]) begin
+        if (!tag_at_or_below(elig_heap[i][29:10], slot_vtime)) begin
+          break;
+        end
+        if (active[elig_heap[i][9:0]]) begin
+          candidate = {elig_heap[i][29:10] + increment_of(elig_heap[i][9:0]), elig_heap[i][9:0]};
+          if (!found || key_less(candidate, best)) begin
+            best = candidate;
+            found = 1'b1;
+          end
+        end
+      end
+      return found;
+    endfunction
+
+    // ONE CYCLE
+    // phase is the frame counter of the cycle; strobe is the value of the
+    // strobe input register in the cycle; accept is the status handshake at
+    // the edge that ends the cycle.
+    function void step(longint cycle, int phase, bit runnable, bit strobe, bit accept, bit [15:0] data);
+      bit taken;
+
+      parity_event = 1'b0;
+      overrun_event = 1'b0;
+
+      // Flow-table write at the phase-0 edge
+      if (phase == 0 && record_pending) begin
+        flow_table[record_flow] = record_value;
+        record_pending = 1'b0;
+      end
+
+      // Profile read for the eligibility root
+      if (phase == 1 || phase == 3) begin
+        if (elig_heap.size() > 0) begin
+          inc_e = increment_of(elig_heap[0][9:0]);
+        end
+      end
+
+      if (!runnable) begin
+        pending = 1'b0;
+        return;
+      end
+
+      if (phase == 1 && status_full) begin
+        apply_message();
+      end
+
+      taken = 1'b0;
+      if (phase == 0 || phase == 2) begin
+        taken = pending;
+        slot(cycle);
+      end
+
+      if (strobe) begin
+        if (pending && !taken) begin
+          overruns++;
+          overrun_event = 1'b1;
+        end else begin
+          pending = 1'b1;
+          pending_edge = cycle;
+        end
+      end else if (taken) begin
+        pending = 1'b0;
+      end
+
+      if (accept) begin
+        if (status_full) begin
+          rule_faults++;
+        end
+        status_full = 1'b1;
+        status_message = data;
+      end
+    endfunction
+
+    function void apply_message();
+      bit [9:0] flow;
+      bit [3:0] profile;
+      flow = status_message[9:0];
+      profile = status_message[14:11];
+      status_full = 1'b0;
+      if (^status_message) begin
+        parity_drops++;
+        parity_event = 1'b1;
+        return;
+      end
+      if (status_message[10]) begin
+        active[flow] = 1'b1;
+        if (!queued[flow]) begin
+          if (admission_full) begin
+            rule_faults++;
+          end
+          queued[flow] = 1'b1;
+          admission_full = 1'b1;
+          admission_key = {vtime + profile_inc[profile], flow};
+        end
+      end else begin
+        active[flow] = 1'b0;
+      end
+      record_pending = 1'b1;
+      record_flow = flow;
+      record_value = {vtime, active[flow], queued[flow], profile};
+    endfunction
+
+    function void slot(longint cycle);
+      bit r_exists;
+      bit l_exists;
+      bit r_active;
+      bit l_active;
+      bit e_exists;
+      bit grantable;
+      bit eligible;
+      bit grant;
+      bit moved;
+      key_t r;
+      key_t l;
+      key_t e;
+      key_t g;
+      key_t best;
+      tag_t slot_vtime;
+      credit_t credit;
+
+      r_exists = finish_heap.size() > 0;
+      l_exists = finish_heap.size() > 1;
+      r = r_exists ? finish_heap[0] : '0;
+      l = l_exists ? finish_heap[1] : '0;
+      r_active = r_exists && active[r[9:0]];
+      l_active = l_exists && active[l[9:0]];
+      e_exists = elig_heap.size() > 0;
+      e = e_exists ? elig_heap[0] : '0;
+
+      // V1, V2, V3
+      grantable = r_active || l_active;
+      slot_vtime = (grantable || !e_exists) ? vtime : tag_max(vtime, e[29:10]);
+      eligible = e_exists && tag_at_or_below(e[29:10], slot_vtime);
+
+      // G1
+      grant = 1'b0;
+      g = '0;
+      if (pending) begin
+        if (r_active) begin
+          grant = 1'b1;
+          g = r;
+        end else if (l_active) begin
+          grant = 1'b1;
+          g = l;
+        end else begin
+          empty_strobes++;
+          if (r_exists) begin
+            stale_strobes++;
+          end
+        end
+        if (grant) begin
+          grants++;
+          void'(exact_choice(slot_vtime, best));
+          if (best[9:0] != g[9:0]) begin
+            deviations++;
+          end
+        end
+      end
+
+      // F1
+      if (grant && g == r) begin
+        void'(finish_heap.pop_front());
+      end else if (grant) begin
+        finish_heap.delete(1);
+      end else if (r_exists && !r_active) begin
+        void'(finish_heap.pop_front());
+        queued[r[9:0]] = 1'b0;
+      end else if (l_exists && !l_active) begin
+        finish_heap.delete(1);
+        queued[l[9:0]] = 1'b0;
+      end
+
+      // F2
+      moved = 1'b0;
+      if (admission_full) begin
+        insert_finish(admission_key);
+        admission_full = 1'b0;
+      end else if (eligible && active[e[9:0]]) begin
+        insert_finish({e[29:10] + inc_e, e[9:0]});
+        moved = 1'b1;
+      end
+
+      // E1
+      if (eligible && (moved || !active[e[9:0]])) begin
+        void'(elig_heap.pop_front());
+        if (!moved) begin
+          queued[e[9:0]] = 1'b0;
+        end
+      end
+
+      // E2
+      if (grant) begin
+        insert_elig(g);
+      end
+
+      // V4
+      vtime = grant ? slot_vtime + tag_t'(delta_v) : slot_vtime;
+
+      // C1
+      if (grant) begin
+        credit.cycle = cycle + 2;
+        credit.flow = g[9:0];
+        credit.sequence_number = sequence_number;
+        credit.strobe_edge = pending_edge;
+        credits_due.push_back(credit);
+        sequence_number++;
+        credits++;
+      end
+    endfunction
+
+  endclass
+
+endpackage

@@ -1,0 +1,60 @@
+include = "signoff/ecs.limits.toml"
+design = "design.json"
+patience = 3
+
+# aclk rises with every second clk rise from one source outside the block.
+related_clocks = [["clk", "aclk"]]
+
+[files]
+synth = "build/synth/ecs.v"
+def = "build/final/ecs_final.def"
+gds = "build/final/ecs_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ecs_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ecs_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_32x46"
+model = ["macros/fakeram_32x46.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset pin, synchronized for assertion and release in the clk domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["aresetn"]
+modes = ["func"]
+reason = "AXI reset pin, synchronized for assertion and release in the aclk domain"
+
+[power]
+mode = "func"

@@ -1,0 +1,2699 @@
+module ecs_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import ecs_model_pkg::*;
+
+  localparam int     PIPES = 4;
+  localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
+
+  // REGISTER MAP
+  localparam bit [11:0] ADDR_ID                = 12'h000;
+  localparam bit [11:0] ADDR_CONFIG            = 12'h004;
+  localparam bit [11:0] ADDR_CONTROL           = 12'h008;
+  localparam bit [11:0] ADDR_DELTA_V           = 12'h00C;
+  localparam bit [11:0] ADDR_IRQ_STATUS        = 12'h010;
+  localparam bit [11:0] ADDR_IRQ_ENABLE        = 12'h014;
+  localparam bit [11:0] ADDR_HEAP_PARITY_COUNT = 12'h018;
+  localparam bit [11:0] OFFSET_PIPE_STATUS     = 12'h000;
+  localparam bit [11:0] OFFSET_VTIME           = 12'h004;
+  localparam bit [11:0] OFFSET_CREDITS         = 12'h008;
+  localparam bit [11:0] OFFSET_EMPTY_STROBES   = 12'h00C;
+  localparam bit [11:0] OFFSET_PARITY_DROPS    = 12'h010;
+  localparam bit [11:0] OFFSET_OVERRUNS        = 12'h014;
+  localparam bit [11:0] OFFSET_PROFILE         = 12'h040;
+  localparam bit [11:0] OFFSET_FLOW_SELECT     = 12'h080;
+  localparam bit [11:0] OFFSET_FLOW_RECORD     = 12'h084;
+
+  typedef enum int {
+    REG_UNMAPPED, REG_ID, REG_CONFIG, REG_CONTROL, REG_DELTA_V, REG_IRQ_STATUS,
+    REG_IRQ_ENABLE, REG_HEAP_PARITY_COUNT, REG_PIPE_STATUS, REG_VTIME, REG_CREDITS,
+    REG_EMPTY_STROBES, REG_PARITY_DROPS, REG_OVERRUNS, REG_PROFILE, REG_FLOW_SELECT,
+    REG_FLOW_RECORD
+  } register_t;
+
+  typedef enum int {CORE_UNKNOWN, CORE_RUN, CORE_RESET, CORE_SWEEP} core_state_t;
+  typedef enum int {STROBE_OFF, STROBE_PERIODIC, STROBE_RANDOM} strobe_mode_t;
+
+  typedef struct {
+    bit [15:0] data;
+    longint    not_before;
+  } message_t;
+
+  typedef struct {
+    bit        write;
+    bit [11:0] address;
+    bit [31:0] data;
+    bit [3:0]  write_strobe;
+    longint    start_edge;
+    int        address_delay;
+    int        data_delay;
+    bit        started;
+    bit        address_done;
+    bit        data_done;
+    bit        done;
+    bit        dropped;
+    bit [1:0]  response;
+    bit [31:0] read_data;
+    longint    issue_cycle;
+    longint    address_edge;
+    longint    response_edge;
+    int        reset_epoch;
+    bit [31:0] low_value;
+    bit        low_runnable;
+    bit [2:0]  low_irq_must;
+    bit [2:0]  low_irq_may;
+    bit        unchecked;
+  } axi_request_t;
+
+  // PORTS
+  logic                clk = 1'b0;
+  logic                aclk = 1'b0;
+  logic                rst_n = 1'b0;
+  logic                aresetn = 1'b0;
+  logic [PIPES-1:0]    status_valid = '0;
+  logic [16*PIPES-1:0] status_data = '0;
+  logic [PIPES-1:0]    status_ready;
+  logic [PIPES-1:0]    credit_slot = '0;
+  logic [PIPES-1:0]    credit_valid;
+  logic [12*PIPES-1:0] credit_data;
+  logic                axi_awvalid = 1'b0;
+  logic                axi_awready;
+  logic [11:0]         axi_awaddr = '0;
+  logic                axi_wvalid = 1'b0;
+  logic                axi_wready;
+  logic [31:0]         axi_wdata = '0;
+  logic [3:0]          axi_wstrb = '0;
+  logic                axi_bvalid;
+  logic                axi_bready = 1'b0;
+  logic [1:0]          axi_bresp;
+  logic                axi_arvalid = 1'b0;
+  logic                axi_arready;
+  logic [11:0]         axi_araddr = '0;
+  logic                axi_rvalid;
+  logic                axi_rready = 1'b0;
+  logic [31:0]         axi_rdata;
+  logic [1:0]          axi_rresp;
+  logic                irq;
+  logic                scan_en = 1'b0;
+  logic [31:0]         scan_in = '0;
+  logic [31:0]         scan_out;
+
+  ecs dut (
+    .clk          (clk),
+    .aclk         (aclk),
+    .rst_n        (rst_n),
+    .aresetn      (aresetn),
+    .status_valid (status_valid),
+    .status_data  (status_data),
+    .status_ready (status_ready),
+    .credit_slot  (credit_slot),
+    .credit_valid (credit_valid),
+    .credit_data  (credit_data),
+    .axi_awvalid  (axi_awvalid),
+    .axi_awready  (axi_awready),
+    .axi_awaddr   (axi_awaddr),
+    .axi_wvalid   (axi_wvalid),
+    .axi_wready   (axi_wready),
+    .axi_wdata    (axi_wdata),
+    .axi_wstrb    (axi_wstrb),
+    .axi_bvalid   (axi_bvalid),
+    .axi_bready   (axi_bready),
+    .axi_bresp    (axi_bresp),
+    .axi_arvalid  (axi_arvalid),
+    .axi_arready  (axi_arready),
+    .axi_araddr   (axi_araddr),
+    .axi_rvalid   (axi_rvalid),
+    .axi_rready   (axi_rready),
+    .axi_rdata    (axi_rdata),
+    .axi_rresp    (axi_rresp),
+    .irq          (irq),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // RUN CONTROL
+  string   test_name = "workload";
+  int      seed = 1;
+  int      errors = 0;
+  bit      started = 1'b0;
+  bit      finished = 1'b0;
+  longint  cycle = 0;
+  int      period_ps = 851;
+  int      high_ps = 425;
+  int      low_ps = 426;
+  longint  watchdog_cycles = 60000;
+  event    rising;
+  bit      verbose = 1'b0;
+
+  // RESET TRACKING
+  bit          rst_seen = 1'b1;
+  bit          areset_seen = 1'b1;
+  longint      core_k = NEVER;
+  longint      core_m = NEVER;
+  longint      axi_k = NEVER;
+  longint      axi_m = NEVER;
+  core_state_t core_state = CORE_UNKNOWN;
+  longint      sweep_start = 0;
+  int          reset_epoch = 0;
+  bit          axi_live = 1'b0;
+  bit          core_reset_irq_must = 1'b0;  // CORE_RESET certainly set
+  bit          core_reset_irq_may = 1'b0;   // CORE_RESET possibly set
+
+  // PIPELINE STATE SEEN BY THE BENCH
+  ecs_model    model[PIPES];
+  bit          runnable[PIPES];
+  bit          enable_wait[PIPES];
+  bit          disable_wait[PIPES];
+  bit          strobe_previous[PIPES];
+  longint      strobe_edges[PIPES][$];
+  bit [1:0]    sequence_expected[PIPES];
+  bit          grace_valid[PIPES];            // credit due in the first cycle of a core reset
+  credit_t     grace_credit[PIPES];
+  bit          shadow_full[PIPES];
+  bit [15:0]   shadow_message[PIPES];
+  bit          flow_on_now[PIPES][1024];
+  bit          flow_on_before[PIPES][1024];
+  longint      flow_on_from[PIPES][1024];
+
+  // STATUS AND STROBE STIMULUS
+  message_t     message_queue[PIPES][$];
+  bit           driver_valid[PIPES];
+  bit [15:0]    driver_data[PIPES];
+  strobe_mode_t strobe_mode[PIPES];
+  int           strobe_period[PIPES];
+  int           strobe_gap_min[PIPES];
+  int           strobe_gap_max[PIPES];
+  longint       strobe_next[PIPES];
+  longint       strobe_at[PIPES][$];
+
+  // TRAFFIC GENERATOR
+  bit           traffic_on[PIPES];
+  int           traffic_flow_step[PIPES];
+  int           traffic_flow_count[PIPES];
+  int           traffic_target[PIPES];
+  int           traffic_gap_max[PIPES];
+  int           traffic_parity_percent[PIPES];
+  int           traffic_profile_max[PIPES];
+  int           traffic_repeat_percent[PIPES];
+  bit           intended_on[PIPES][1024];
+  int           intended_count[PIPES];
+  bit           off_after_credit[PIPES][1024];
+  int           traffic_drain_percent[PIPES];   // chance that a served flow turns off
+  int           drained[PIPES][$];
+
+  // MEASUREMENT
+  bit           measure_on = 1'b0;
+  longint       credit_first[PIPES];
+  longint       credit_last[PIPES];
+  longint       credit_count[PIPES];
+  longint       accept_first[PIPES];
+  longint       accept_last[PIPES];
+  longint       accept_count[PIPES];
+  int           latency_max = 0;
+  bit [31:0]    empty_mark[PIPES];
+  int           grace_credits = 0;
+  int           credits_of[PIPES][1024];
+  int           credit_log[PIPES][$];
+  longint       vtime_advance[PIPES];
+  bit [19:0]    vtime_last[PIPES];
+  longint       credits_seen = 0;
+  longint       messages_seen = 0;
+  real          credit_interval_worst = 0.0;
+  real          status_interval_worst = 0.0;
+
+  // VIRTUAL TIME HISTORY FOR VTIME READS
+  longint       vtime_change_cycle[PIPES][$];
+  bit [19:0]    vtime_change_value[PIPES][$];
+
+  // REGISTER MIRROR
+  bit [3:0]     mirror_control = '0;
+  bit [15:0]    mirror_delta_v = 16'h40;
+  bit [3:0]     mirror_irq_enable = 4'h1;
+  bit [19:0]    mirror_profile[PIPES][16];
+  bit [9:0]     mirror_flow_select[PIPES];
+  bit [2:0]     irq_expected = '0;             // core interrupt causes since their last W1C
+
+  // REGISTERS THAT A CORE RESET RETURNS
+  bit [15:0]    setup_delta_v = 16'h40;
+  bit [19:0]    setup_profiles[PIPES][16];
+  bit [3:0]     setup_enable = 4'hF;
+
+  // AXI MASTER
+  axi_request_t axi_slots[64];
+  int           axi_next_id = 0;
+  int           axi_write_queue[$];
+  int           axi_read_queue[$];
+  int           axi_write_current = -1;
+  int           axi_read_current = -1;
+  bit           handshake_aw = 1'b0;
+  bit           handshake_w = 1'b0;
+  bit           handshake_b = 1'b0;
+  bit           handshake_ar = 1'b0;
+  bit           handshake_r = 1'b0;
+  bit [1:0]     sampled_bresp = '0;
+  bit [1:0]     sampled_rresp = '0;
+  bit [31:0]    sampled_rdata = '0;
+  int           address_wait = 0;
+  int           data_wait = 0;
+  bit           response_backpressure = 1'b0;
+  bit           axi_abort = 1'b0;
+
+  // PSEUDO-RANDOM NUMBERS
+  bit [63:0] random_state = 64'h9e37_79b9_7f4a_7c15;
+
+  function automatic int unsigned random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[31:0] ^ random_state[63:32];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_word() % (high - low + 1));
+  endfunction
+
+  function automatic bit random_percent(int percent);
+    return random_range(0, 99) < percent;
+  endfunction
+
+  // REPORTING
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 20) begin
+      $display("ERROR cycle %0d: %s", cycle, text);
+    end
+  endfunction
+
+  function automatic string heap_text(input key_t heap[$]);
+    string text;
+    text = "";
+    for (int i = 0; i < heap.size() && i < 6; i++) begin
+      text = {text, $sformatf(" {%0d,%0d}", heap[i][29:10], heap[i][9:0])};
+    end
+    if (heap.size() > 6) begin
+      text = {text, $sformatf(" ... (%0d)", heap.size())};
+    end
+    return text;
+  endfunction
+
+  function automatic void model_dump(int p);
+    $display("  model %0d: V %0d pending %0b admission %0b status %0b", p, model[p].vtime,
+             model[p].pending, model[p].admission_full, model[p].status_full);
+    $display("  F:%s", heap_text(model[p].finish_heap));
+    $display("  E:%s", heap_text(model[p].elig_heap));
+  endfunction
+
+  function automatic void finish_bench();
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    for (int p = 0; p < PIPES; p++) begin
+      if (model[p].window_faults != 0) begin
+        fail($sformatf("pipeline %0d: tags spread beyond 2^18 %0d times, so the stimulus left the specified range", p, model[p].window_faults));
+      end
+      if (model[p].rule_faults != 0) begin
+        fail($sformatf("pipeline %0d: the model reached a state the slot rules exclude %0d times", p, model[p].rule_faults));
+      end
+    end
+    if (credits_seen > 0) begin
+      $display("FIGURE credit_latency_cycles %0d", latency_max);
+    end
+    if (grace_credits > 0) begin
+      $display("%0d credits came out in the first cycle of a core reset, as the last grants predicted", grace_credits);
+    end
+    $display("credits %0d, status messages %0d, cycles %0d, errors %0d", credits_seen, messages_seen, cycle, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  // CLOCKS
+  initial begin
+    string text;
+    real   period_ns;
+    period_ns = 0.851;
+    if ($value$plusargs("period_ns=%s", text)) begin
+      period_ns = text.atoreal();
+    end
+    period_ps = int'(period_ns * 1000.0);
+    high_ps = period_ps / 2;
+    low_ps = period_ps - high_ps;
+    // The bench steps from here: an always block on a clock edge can miss the
+    // edge in Verilator when another process wakes at the same time.
+    forever begin
+      #(real'(low_ps) / 1000.0);
+      clk = 1'b1;
+      aclk = ~aclk;
+      rising_edge();
+      -> rising;
+      #(real'(high_ps) / 1000.0);
+      clk = 1'b0;
+      falling_edge();
+    end
+  end
+
+  // Edge n starts cycle n; aclk rises on the odd edges.
+  function automatic void rising_edge();
+    cycle = cycle + 1;
+    if (rst_n !== rst_seen) begin
+      if (rst_n === 1'b0) begin
+        core_k = cycle;
+        core_m = NEVER;
+      end else begin
+        core_m = cycle;
+      end
+      rst_seen = rst_n;
+    end
+    if (cycle[0]) begin
+      if (aresetn !== areset_seen) begin
+        if (aresetn === 1'b0) begin
+          axi_k = cycle;
+          axi_m = NEVER;
+        end else begin
+          axi_m = cycle;
+        end
+        areset_seen = aresetn;
+      end
+    end
+    if (cycle > watchdog_cycles && !finished) begin
+      fail($sformatf("watchdog: %0s still running after %0d cycles", test_name, cycle));
+      finish_bench();
+    end
+  endfunction
+
+  // STATUS MESSAGES
+  function automatic bit [15:0] message(bit [9:0] flow, bit on, bit [3:0] profile);
+    bit [14:0] body;
+    body = {profile, on, flow};
+    return {^body, body};
+  endfunction
+
+  function automatic void send(int p, bit [9:0] flow, bit on, bit [3:0] profile, longint not_before = 0);
+    message_t entry;
+    entry.data = message(flow, on, profile);
+    entry.not_before = not_before;
+    message_queue[p].push_back(entry);
+  endfunction
+
+  function automatic void send_raw(int p, bit [15:0] data, longint not_before = 0);
+    message_t entry;
+    entry.data = data;
+    entry.not_before = not_before;
+    message_queue[p].push_back(entry);
+  endfunction
+
+  function automatic int pick_flow(int p, bit want_on);
+    int flow;
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      flow = random_range(0, traffic_flow_count[p] - 1) * traffic_flow_step[p];
+      if (intended_on[p][flow] == want_on) begin
+        return flow;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void generate_message(int p, longint n);
+    int  flow;
+    bit  on;
+    int  chance;
+    int  bit_index;
+    bit [15:0] data;
+    message_t entry;
+    chance = intended_count[p] < traffic_target[p] ? 75 : 25;
+    on = random_percent(chance);
+    while (drained[p].size() > 0 && !intended_on[p][drained[p][0]]) begin
+      void'(drained[p].pop_front());
+    end
+    if (traffic_drain_percent[p] > 0) begin
+      on = drained[p].size() == 0;
+    end
+    if (!on && drained[p].size() > 0) begin
+      flow = drained[p].pop_front();
+    end else if (random_percent(traffic_repeat_percent[p])) begin
+      flow = random_range(0, traffic_flow_count[p] - 1) * traffic_flow_step[p];
+    end else begin
+      flow = pick_flow(p, !on);
+      if (flow < 0) begin
+        flow = random_range(0, traffic_flow_count[p] - 1) * traffic_flow_step[p];
+      end
+    end
+    data = message(flow[9:0], on, random_range(0, traffic_profile_max[p]));
+    if (random_percent(traffic_parity_percent[p])) begin
+      bit_index = random_range(0, 15);
+      data[bit_index] = ~data[bit_index];
+    end else begin
+      if (intended_on[p][flow] != on) begin
+        intended_count[p] += on ? 1 : -1;
+      end
+      intended_on[p][flow] = on;
+    end
+    entry.data = data;
+    entry.not_before = n + random_range(0, traffic_gap_max[p]);
+    message_queue[p].push_back(entry);
+  endfunction
+
+  function automatic void drive_status(int p, longint n);
+    if (!driver_valid[p]) begin
+      if (message_queue[p].size() == 0 && traffic_on[p]) begin
+        generate_message(p, n);
+      end
+      if (message_queue[p].size() > 0 && message_queue[p][0].not_before <= n) begin
+        driver_valid[p] = 1'b1;
+        driver_data[p] = message_queue[p][0].data;
+        void'(message_queue[p].pop_front());
+      end
+    end
+    status_valid[p] = driver_valid[p];
+    status_data[16*p +: 16] = driver_valid[p] ? driver_data[p] : 16'(random_word());
+  endfunction
+
+  function automatic bit drive_strobe(int p, longint n);
+    bit strobe;
+    strobe = 1'b0;
+    while (strobe_at[p].size() > 0 && strobe_at[p][0] <= n) begin
+      if (strobe_at[p][0] == n) begin
+        strobe = 1'b1;
+      end
+      void'(strobe_at[p].pop_front());
+    end
+    if (strobe_mode[p] == STROBE_PERIODIC && n >= strobe_next[p]) begin
+      strobe = 1'b1;
+      strobe_next[p] = n + strobe_period[p];
+    end
+    if (strobe_mode[p] == STROBE_RANDOM && n >= strobe_next[p]) begin
+      strobe = 1'b1;
+      strobe_next[p] = n + random_range(strobe_gap_min[p], strobe_gap_max[p]);
+    end
+    credit_slot[p] = strobe;
+    return strobe;
+  endfunction
+
+  // CORE RESET SEQUENCE
+  function automatic void enter_core_reset();
+    reset_epoch++;
+    for (int p = 0; p < PIPES; p++) begin
+      grace_valid[p] = model[p].credits_due.size() > 0 && model[p].credits_due[0].cycle == core_k + 2;
+      if (grace_valid[p]) begin
+        grace_credit[p] = model[p].credits_due[0];
+      end
+      model[p].reset();
+      runnable[p] = 1'b0;
+      enable_wait[p] = 1'b0;
+      disable_wait[p] = 1'b0;
+      strobe_edges[p].delete();
+      sequence_expected[p] = '0;
+      shadow_full[p] = 1'b0;
+      for (int f = 0; f < 1024; f++) begin
+        flow_on_now[p][f] = 1'b0;
+        flow_on_before[p][f] = 1'b0;
+        flow_on_from[p][f] = 0;
+        intended_on[p][f] = 1'b0;
+      end
+      intended_count[p] = 0;
+      drained[p].delete();
+      for (int k = 0; k < 16; k++) begin
+        mirror_profile[p][k] = 20'h40;
+      end
+      mirror_flow_select[p] = '0;
+      vtime_change_cycle[p].delete();
+      vtime_change_value[p].delete();
+      vtime_last[p] = '0;
+    end
+    mirror_control = '0;
+    mirror_delta_v = 16'h40;
+    irq_expected[2:1] = '0;
+  endfunction
+
+  function automatic void update_core_state(longint n);
+    if (core_k != NEVER && n >= core_k + 2 && (core_m == NEVER || n <= core_m + 1)) begin
+      if (core_state != CORE_RESET) begin
+        core_state = CORE_RESET;
+        enter_core_reset();
+      end
+    end else if (core_state == CORE_RESET && core_m != NEVER && n == core_m + 2) begin
+      core_state = CORE_SWEEP;
+      sweep_start = n;
+      for (int p = 0; p < PIPES; p++) begin
+        vtime_change_cycle[p].push_back(n);
+        vtime_change_value[p].push_back('0);
+      end
+    end else if (core_state == CORE_SWEEP && n == sweep_start + 256) begin
+      core_state = CORE_RUN;
+    end
+  endfunction
+
+  function automatic int phase_of(longint n);
+    return int'((n - sweep_start) % 4);
+  endfunction
+
+  // CREDIT CHECKS
+  function automatic void check_credit(int p, longint n, bit valid, bit [11:0] data);
+    credit_t due;
+    bit      expected;
+    bit      active_then;
+    bit [9:0] flow;
+    int      latency;
+
+    expected = 1'b0;
+    if (model[p].credits_due.size() > 0 && model[p].credits_due[0].cycle == n) begin
+      expected = 1'b1;
+      due = model[p].credits_due.pop_front();
+    end
+    if (valid !== expected || (expected && data !== {due.sequence_number, due.flow}) || (!valid && data !== '0)) begin
+      if (expected) begin
+        fail($sformatf("pipeline %0d: credit valid %0b data %03h, expected flow %0d sequence %0d (strobe edge %0d)",
+                       p, valid, data, due.flow, due.sequence_number, due.strobe_edge));
+      end else begin
+        fail($sformatf("pipeline %0d: credit valid %0b data %03h, expected no credit", p, valid, data));
+      end
+      model_dump(p);
+    end
+    if (valid !== 1'b1) begin
+      return;
+    end
+
+    // Independent port checks
+    flow = data[9:0];
+    credits_seen++;
+    if (data[11:10] != sequence_expected[p]) begin
+      fail($sformatf("pipeline %0d: credit sequence %0d, expected %0d", p, data[11:10], sequence_expected[p]));
+    end
+    sequence_expected[p] = data[11:10] + 2'd1;
+    active_then = flow_on_from[p][flow] <= n - 2 ? flow_on_now[p][flow] : flow_on_before[p][flow];
+    if (!active_then) begin
+      fail($sformatf("pipeline %0d: credit to flow %0d, which was idle in slot cycle %0d", p, flow, n - 2));
+    end
+    while (strobe_edges[p].size() > 0 && strobe_edges[p][0] < n - 4) begin
+      void'(strobe_edges[p].pop_front());
+    end
+    if (strobe_edges[p].size() == 0 || strobe_edges[p][0] > n - 3) begin
+      fail($sformatf("pipeline %0d: credit to flow %0d with no strobe sampled 4 or 5 edges before edge %0d", p, flow, n + 1));
+    end else begin
+      latency = int'(n + 1 - strobe_edges[p][0]);
+      void'(strobe_edges[p].pop_front());
+      if (latency > latency_max) begin
+        latency_max = latency;
+      end
+    end
+    if (measure_on) begin
+      if (credit_count[p] == 0) begin
+        credit_first[p] = n;
+      end
+      credit_last[p] = n;
+      credit_count[p]++;
+    end
+    credits_of[p][flow]++;
+    credit_log[p].push_back(int'(flow));
+    if (traffic_on[p] && traffic_drain_percent[p] > 0 && intended_on[p][flow]
+        && random_percent(intended_count[p] > traffic_target[p] ? 75 : traffic_drain_percent[p])) begin
+      drained[p].push_back(int'(flow));
+    end
+    if (off_after_credit[p][flow]) begin
+      off_after_credit[p][flow] = 1'b0;
+      send(p, flow, 1'b0, 4'd0);
+    end
+  endfunction
+
+  // Port view of the flow state, kept apart from the model
+  function automatic void shadow_step(int p, longint n, int phase, bit accept, bit [15:0] data);
+    bit [9:0] flow;
+    if (runnable[p] && phase == 1 && shadow_full[p]) begin
+      shadow_full[p] = 1'b0;
+      if (!(^shadow_message[p])) begin
+        flow = shadow_message[p][9:0];
+        if (flow_on_from[p][flow] <= n) begin
+          flow_on_before[p][flow] = flow_on_now[p][flow];
+        end
+        flow_on_now[p][flow] = shadow_message[p][10];
+        flow_on_from[p][flow] = n + 1;
+      end
+    end
+    if (accept) begin
+      shadow_full[p] = 1'b1;
+      shadow_message[p] = data;
+    end
+  endfunction
+
+  // ONE CORE CYCLE
+  function automatic void step_pipe(int p, longint n);
+    bit       ready;
+    bit       valid;
+    bit [11:0] data;
+    bit       expected_ready;
+    bit       accept;
+    bit       strobe_register;
+    bit       strobe;
+    bit       power_on;
+    int       phase;
+
+    ready = status_ready[p];
+    valid = credit_valid[p];
+    data = credit_data[12*p +: 12];
+    strobe_register = strobe_previous[p];
+
+    // Outputs that only the first reset set may still be unknown in cycle k+2
+    power_on = reset_epoch == 1 && n == core_k + 2;
+    if (core_state != CORE_UNKNOWN && !power_on) begin
+      if ($isunknown(status_ready[p]) || $isunknown(credit_valid[p]) || $isunknown(credit_data[12*p +: 12])) begin
+        fail($sformatf("pipeline %0d: unknown value on status_ready, credit_valid or credit_data", p));
+      end
+    end
+
+    // Credits
+    if (core_state == CORE_RUN) begin
+      check_credit(p, n, valid, data);
+    end else if (core_state == CORE_RESET && n == core_k + 2 && valid === 1'b1 && grace_valid[p]
+                 && data === {grace_credit[p].sequence_number, grace_credit[p].flow}) begin
+      // The specification leaves open whether registers clear at edge k+2 or k+3
+      grace_credits++;
+    end else if (core_state != CORE_UNKNOWN && !power_on) begin
+      if (valid !== 1'b0 || data !== '0) begin
+        fail($sformatf("pipeline %0d: credit %0b %03h during core reset or sweep (reset sampled at edge %0d, released at edge %0d)",
+                       p, valid, data, core_k, core_m));
+      end
+    end
+
+    // Status ready, with the enable and disable cycles taken from it
+    if (core_state == CORE_RUN) begin
+      if (!runnable[p] && ready === 1'b1) begin
+        if (enable_wait[p]) begin
+          runnable[p] = 1'b1;
+          enable_wait[p] = 1'b0;
+        end
+      end
+      if (runnable[p] && disable_wait[p] && !model[p].status_full && ready === 1'b0) begin
+        runnable[p] = 1'b0;
+        disable_wait[p] = 1'b0;
+      end
+      expected_ready = model[p].ready(runnable[p]);
+      if (core_k != NEVER && core_m == NEVER && n >= core_k + 1) begin
+        expected_ready = 1'b0;
+      end
+      if (ready !== expected_ready) begin
+        fail($sformatf("pipeline %0d: status_ready %0b, expected %0b (runnable %0b, status register full %0b)",
+                       p, ready, expected_ready, runnable[p], model[p].status_full));
+      end
+    end else if (core_state != CORE_UNKNOWN) begin
+      if (ready !== 1'b0) begin
+        fail($sformatf("pipeline %0d: status_ready high during core reset or sweep", p));
+      end
+    end
+
+    // Stimulus for this cycle
+    drive_status(p, n);
+    strobe = drive_strobe(p, n);
+    strobe_previous[p] = strobe;
+    accept = driver_valid[p] && ready === 1'b1;
+
+    if (core_state == CORE_RUN || core_state == CORE_SWEEP) begin
+      phase = phase_of(n);
+      if (strobe_register && runnable[p]) begin
+        strobe_edges[p].push_back(n);
+      end
+      model[p].step(n, phase, runnable[p], strobe_register, accept, driver_data[p]);
+      shadow_step(p, n, phase, accept, driver_data[p]);
+      if (model[p].parity_event) begin
+        irq_expected[1] = 1'b1;
+      end
+      if (model[p].overrun_event) begin
+        irq_expected[2] = 1'b1;
+      end
+      vtime_advance[p] += longint'(model[p].vtime - vtime_last[p]);
+      vtime_last[p] = model[p].vtime;
+      if (vtime_change_value[p].size() == 0 || vtime_change_value[p][$] != model[p].vtime) begin
+        vtime_change_cycle[p].push_back(n + 1);
+        vtime_change_value[p].push_back(model[p].vtime);
+        while (vtime_change_cycle[p].size() > 64) begin
+          void'(vtime_change_cycle[p].pop_front());
+          void'(vtime_change_value[p].pop_front());
+        end
+      end
+    end
+
+    if (accept) begin
+      driver_valid[p] = 1'b0;
+      messages_seen++;
+      if (measure_on) begin
+        if (accept_count[p] == 0) begin
+          accept_first[p] = n;
+        end
+        accept_last[p] = n;
+        accept_count[p]++;
+      end
+    end
+  endfunction
+
+  // AXI MASTER AND MONITOR
+  function automatic register_t decode(bit [11:0] address, output int p, output int index);
+    bit [11:0] word;
+    bit [11:0] offset;
+    word = {address[11:2], 2'b00};
+    p = 0;
+    index = 0;
+    if (word < 12'h100) begin
+      case (word)
+        ADDR_ID:                return REG_ID;
+        ADDR_CONFIG:            return REG_CONFIG;
+        ADDR_CONTROL:           return REG_CONTROL;
+        ADDR_DELTA_V:           return REG_DELTA_V;
+        ADDR_IRQ_STATUS:        return REG_IRQ_STATUS;
+        ADDR_IRQ_ENABLE:        return REG_IRQ_ENABLE;
+        ADDR_HEAP_PARITY_COUNT: return REG_HEAP_PARITY_COUNT;
+        default:                return REG_UNMAPPED;
+      endcase
+    end
+    if (word >= 12'h100 * (PIPES + 1)) begin
+      return REG_UNMAPPED;
+    end
+    p = int'(word[11:8]) - 1;
+    offset = {4'h0, word[7:0]};
+    if (offset >= OFFSET_PROFILE && offset < OFFSET_PROFILE + 12'h40) begin
+      index = int'((offset - OFFSET_PROFILE) >> 2);
+      return REG_PROFILE;
+    end
+    case (offset)
+      OFFSET_PIPE_STATUS:   return REG_PIPE_STATUS;
+      OFFSET_VTIME:         return REG_VTIME;
+      OFFSET_CREDITS:       return REG_CREDITS;
+      OFFSET_EMPTY_STROBES: return REG_EMPTY_STROBES;
+      OFFSET_PARITY_DROPS:  return REG_PARITY_DROPS;
+      OFFSET_OVERRUNS:      return REG_OVERRUNS;
+      OFFSET_FLOW_SELECT:   return REG_FLOW_SELECT;
+      OFFSET_FLOW_RECORD:   return REG_FLOW_RECORD;
+      default:              return REG_UNMAPPED;
+    endcase
+  endfunction
+
+  function automatic bit [2:0] irq_must();
+    return {irq_expected[2:1], core_reset_irq_must};
+  endfunction
+
+  function automatic bit [2:0] irq_may();
+    return {irq_expected[2:1], core_reset_irq_may};
+  endfunction
+
+  function automatic bit [31:0] counter_value(register_t kind, int p);
+    case (kind)
+      REG_CREDITS:       return model[p].credits;
+      REG_EMPTY_STROBES: return model[p].empty_strobes;
+      REG_PARITY_DROPS:  return model[p].parity_drops;
+      REG_OVERRUNS:      return model[p].overruns;
+      default:           return '0;
+    endcase
+  endfunction
+
+  function automatic bit vtime_seen(int p, bit [19:0] value, longint from, longint to);
+    for (int i = 0; i < vtime_change_cycle[p].size(); i++) begin
+      longint valid_to;
+      valid_to = i + 1 < vtime_change_cycle[p].size() ? vtime_change_cycle[p][i + 1] - 1 : NEVER;
+      if (vtime_change_value[p][i] == value && vtime_change_cycle[p][i] <= to && valid_to >= from) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // An access that meets a core reset may be answered either way
+  function automatic bit relaxed(int id);
+    return axi_slots[id].reset_epoch != reset_epoch || (core_k != NEVER && axi_slots[id].issue_cycle <= core_k + 1 && cycle >= core_k);
+  endfunction
+
+  function automatic void check_read(int id);
+    register_t kind;
+    int        p;
+    int        index;
+    bit [31:0] value;
+    bit [31:0] low;
+    bit [31:0] high;
+    kind = decode(axi_slots[id].address, p, index);
+    value = axi_slots[id].read_data;
+    case (kind)
+      REG_ID: if (value != 32'h4543_5301) fail($sformatf("ID read %08h", value));
+      REG_CONFIG: if (value != 32'(PIPES)) fail($sformatf("CONFIG read %08h", value));
+      REG_CONTROL: if (value[3:0] != mirror_control) fail($sformatf("CONTROL read %08h, expected %0h", value, mirror_control));
+      REG_DELTA_V: if (value[15:0] != mirror_delta_v) fail($sformatf("DELTA_V read %08h, expected %0h", value, mirror_delta_v));
+      REG_IRQ_ENABLE: if (value[3:0] != mirror_irq_enable) fail($sformatf("IRQ_ENABLE read %08h, expected %0h", value, mirror_irq_enable));
+      REG_IRQ_STATUS: begin
+        // A bit set over the whole access must read 1, and one clear over it 0
+        if (value[3] != 1'b0 || |(axi_slots[id].low_irq_must & irq_must() & ~value[2:0])
+            || |(~axi_slots[id].low_irq_may & ~irq_may() & value[2:0])) begin
+          fail($sformatf("IRQ_STATUS read %08h, expected bits %03b set and %03b clear", value,
+                         axi_slots[id].low_irq_must & irq_must(), ~axi_slots[id].low_irq_may & ~irq_may()));
+        end
+      end
+      REG_HEAP_PARITY_COUNT: if (value != '0) fail($sformatf("HEAP_PARITY_COUNT read %08h", value));
+      REG_PIPE_STATUS: begin
+        if (value[0] != 1'b0 || (value[1] != runnable[p] && value[1] != axi_slots[id].low_runnable)) begin
+          fail($sformatf("PIPE_STATUS %0d read %08h, runnable %0b", p, value, runnable[p]));
+        end
+      end
+      REG_VTIME: begin
+        if (!vtime_seen(p, value[19:0], axi_slots[id].address_edge - 2, cycle)) begin
+          fail($sformatf("VTIME %0d read %0d, which V did not hold between edges %0d and %0d (V now %0d)",
+                         p, value[19:0], axi_slots[id].address_edge, cycle, model[p].vtime));
+        end
+      end
+      REG_CREDITS, REG_EMPTY_STROBES, REG_PARITY_DROPS, REG_OVERRUNS: begin
+        low = axi_slots[id].low_value;
+        high = counter_value(kind, p);
+        if (value - low > high - low) begin
+          fail($sformatf("%s %0d read %0d, expected %0d to %0d", kind.name(), p, value, low, high));
+        end
+      end
+      REG_PROFILE: begin
+        if (value[19:0] != mirror_profile[p][index]) begin
+          fail($sformatf("PROFILE[%0d] %0d read %0h, expected %0h", index, p, value, mirror_profile[p][index]));
+        end
+      end
+      REG_FLOW_SELECT: if (value[9:0] != mirror_flow_select[p]) fail($sformatf("FLOW_SELECT %0d read %0h", p, value));
+      REG_UNMAPPED: if (value != '0) fail($sformatf("unmapped address %03h read %08h", axi_slots[id].address, value));
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void written(int id);
+    register_t kind;
+    int        p;
+    int        index;
+    bit [31:0] value;
+    kind = decode(axi_slots[id].address, p, index);
+    value = axi_slots[id].data;
+    case (kind)
+      REG_CONTROL: mirror_control = value[3:0];
+      REG_DELTA_V: begin
+        mirror_delta_v = value[15:0];
+        for (int q = 0; q < PIPES; q++) begin
+          model[q].delta_v = value[15:0];
+        end
+      end
+      REG_IRQ_ENABLE: mirror_irq_enable = value[3:0];
+      REG_IRQ_STATUS: begin
+        if (value[0]) begin
+          core_reset_irq_must = 1'b0;
+          core_reset_irq_may = 1'b0;
+        end
+        irq_expected = irq_expected & ~value[2:0];
+      end
+      REG_PROFILE: begin
+        mirror_profile[p][index] = value[19:0];
+        model[p].profile_inc[index] = value[19:0];
+      end
+      REG_FLOW_SELECT: mirror_flow_select[p] = value[9:0];
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void complete(int id, bit [1:0] response, bit [31:0] data, longint edge_number);
+    axi_slots[id].done = 1'b1;
+    axi_slots[id].response = response;
+    axi_slots[id].read_data = data;
+    axi_slots[id].response_edge = edge_number;
+    if (response == 2'b10) begin
+      if (!relaxed(id)) begin
+        fail($sformatf("SLVERR for %s of %03h with the core out of reset", axi_slots[id].write ? "write" : "read", axi_slots[id].address));
+      end else if (!axi_slots[id].write && data != '0) begin
+        fail($sformatf("SLVERR read of %03h returned %08h", axi_slots[id].address, data));
+      end
+      return;
+    end
+    if (response != 2'b00) begin
+      fail($sformatf("response %0d for %03h", response, axi_slots[id].address));
+      return;
+    end
+    if (axi_slots[id].write) begin
+      written(id);
+    end else if (!relaxed(id) && !axi_slots[id].unchecked) begin
+      check_read(id);
+    end
+  endfunction
+
+  function automatic string reset_text();
+    return $sformatf(" (rst_n low from edge %0d, high from %0d; aresetn low from edge %0d, high from %0d)",
+                     core_k, core_m, axi_k, axi_m);
+  endfunction
+
+  function automatic bit core_in_reset(longint n);
+    return core_k != NEVER && n >= core_k + 2 && (core_m == NEVER || n <= core_m + 1);
+  endfunction
+
+  function automatic bit in_axi_reset(longint s);
+    return axi_k != NEVER && s >= axi_k + 4 && (axi_m == NEVER || s <= axi_m + 2);
+  endfunction
+
+  // Registers certainly at their reset values; aclk cycle k+2 may still show the old ones
+  function automatic bit axi_cleared(longint s);
+    return axi_k != NEVER && s >= axi_k + 6 && (axi_m == NEVER || s <= axi_m + 2);
+  endfunction
+
+  function automatic void step_axi(longint s);
+    bit aw_ready;
+    bit w_ready;
+    bit ar_ready;
+    bit b_valid;
+    bit r_valid;
+    bit readies_low;
+    bit in_reset;
+    register_t kind;
+    int p;
+    int index;
+
+    aw_ready = axi_awready === 1'b1;
+    w_ready = axi_wready === 1'b1;
+    ar_ready = axi_arready === 1'b1;
+    b_valid = axi_bvalid === 1'b1;
+    r_valid = axi_rvalid === 1'b1;
+
+    if (axi_live) begin
+      if ($isunknown({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, irq})) begin
+        fail("unknown value on an AXI ready, valid or irq");
+      end
+      if ((b_valid && $isunknown(axi_bresp)) || (r_valid && $isunknown({axi_rresp, axi_rdata}))) begin
+        fail("unknown AXI response");
+      end
+    end
+
+    // Readies are low from the first aclk edge after edge k+1 of a core reset, through the sweep
+    readies_low = (axi_k != NEVER && s >= axi_k + 2 && (axi_m == NEVER || s <= axi_m + 2))
+               || (core_k != NEVER && s > core_k + 1 && (core_m == NEVER || s <= core_m + 257));
+    in_reset = in_axi_reset(s);
+    if (axi_live || core_state != CORE_UNKNOWN) begin
+      if (readies_low && (aw_ready || w_ready || ar_ready)) begin
+        fail($sformatf("AXI ready high in the aclk cycle from edge %0d, during a reset or the sweep%s", s, reset_text()));
+      end
+      if (axi_cleared(s) && (b_valid || r_valid || irq === 1'b1)) begin
+        fail($sformatf("bvalid %0b, rvalid %0b, irq %0b in the aclk cycle from edge %0d, with the AXI slave in reset%s",
+                       b_valid, r_valid, irq, s, reset_text()));
+      end
+    end
+    if (axi_m != NEVER && s >= axi_m + 4 && axi_k != NEVER) begin
+      axi_live = 1'b1;
+    end
+    if (in_reset) begin
+      mirror_irq_enable = 4'h1;
+      core_reset_irq_must = 1'b0;
+      core_reset_irq_may = 1'b0;
+    end else if (core_in_reset(s) && core_in_reset(s + 1)) begin
+      core_reset_irq_must = 1'b1;
+      core_reset_irq_may = 1'b1;
+    end else if (core_in_reset(s) || core_in_reset(s + 1)) begin
+      core_reset_irq_may = 1'b1;
+    end
+
+    // Handshakes at edge s
+    if (handshake_aw) begin
+      axi_slots[axi_write_current].address_done = 1'b1;
+      axi_slots[axi_write_current].address_edge = s;
+    end
+    if (handshake_w) begin
+      axi_slots[axi_write_current].data_done = 1'b1;
+    end
+    if (handshake_b) begin
+      complete(axi_write_current, sampled_bresp, '0, s);
+      axi_write_current = -1;
+    end
+    if (handshake_ar) begin
+      axi_slots[axi_read_current].address_done = 1'b1;
+      axi_slots[axi_read_current].address_edge = s;
+    end
+    if (handshake_r) begin
+      complete(axi_read_current, sampled_rresp, sampled_rdata, s);
+      axi_read_current = -1;
+    end
+
+    // A reset master drops what is in flight
+    if (aresetn !== 1'b1 || axi_abort) begin
+      if (axi_write_current >= 0) begin
+        axi_slots[axi_write_current].dropped = 1'b1;
+        axi_write_current = -1;
+      end
+      if (axi_read_current >= 0) begin
+        axi_slots[axi_read_current].dropped = 1'b1;
+        axi_read_current = -1;
+      end
+      axi_awvalid = 1'b0;
+      axi_wvalid = 1'b0;
+      axi_arvalid = 1'b0;
+      axi_bready = 1'b1;
+      axi_rready = 1'b1;
+      handshake_aw = 1'b0;
+      handshake_w = 1'b0;
+      handshake_ar = 1'b0;
+      handshake_b = 1'b0;
+      handshake_r = 1'b0;
+      if (aresetn === 1'b1) begin
+        axi_abort = 1'b0;
+      end
+      return;
+    end
+
+    // Start the next transfers
+    if (axi_write_current < 0 && axi_write_queue.size() > 0 && axi_slots[axi_write_queue[0]].start_edge <= s) begin
+      axi_write_current = axi_write_queue.pop_front();
+      axi_slots[axi_write_current].started = 1'b1;
+      address_wait = axi_slots[axi_write_current].address_delay;
+      data_wait = axi_slots[axi_write_current].data_delay;
+    end
+    if (axi_read_current < 0 && axi_read_queue.size() > 0 && axi_slots[axi_read_queue[0]].start_edge <= s) begin
+      axi_read_current = axi_read_queue.pop_front();
+      axi_slots[axi_read_current].started = 1'b1;
+    end
+
+    // Drive
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    if (axi_write_current >= 0) begin
+      if (!axi_slots[axi_write_current].address_done) begin
+        if (address_wait > 0) begin
+          address_wait--;
+        end else begin
+          axi_awvalid = 1'b1;
+          axi_awaddr = axi_slots[axi_write_current].address;
+        end
+      end
+      if (!axi_slots[axi_write_current].data_done) begin
+        if (data_wait > 0) begin
+          data_wait--;
+        end else begin
+          axi_wvalid = 1'b1;
+          axi_wdata = axi_slots[axi_write_current].data;
+          axi_wstrb = axi_slots[axi_write_current].write_strobe;
+        end
+      end
+    end
+    axi_arvalid = 1'b0;
+    if (axi_read_current >= 0 && !axi_slots[axi_read_current].address_done) begin
+      axi_arvalid = 1'b1;
+      axi_araddr = axi_slots[axi_read_current].address;
+    end
+    axi_bready = response_backpressure ? random_percent(40) : 1'b1;
+    axi_rready = response_backpressure ? random_percent(40) : 1'b1;
+
+    if (verbose) begin
+      $display("aclk %0d: aw %0b%0b w %0b%0b b %0b%0b/%0d ar %0b%0b r %0b%0b/%0d %08h irq %0b aresetn %0b rst_n %0b core %s",
+               s, axi_awvalid, aw_ready, axi_wvalid, w_ready, b_valid, axi_bready, axi_bresp, axi_arvalid, ar_ready,
+               r_valid, axi_rready, axi_rresp, axi_rdata, irq, aresetn, rst_n, core_state.name());
+    end
+
+    // Handshakes at edge s+2
+    handshake_aw = axi_awvalid && aw_ready;
+    handshake_w = axi_wvalid && w_ready;
+    handshake_ar = axi_arvalid && ar_ready;
+    handshake_b = b_valid && axi_bready;
+    handshake_r = r_valid && axi_rready;
+    sampled_bresp = axi_bresp;
+    sampled_rresp = axi_rresp;
+    sampled_rdata = axi_rdata;
+    if (handshake_ar) begin
+      kind = decode(axi_slots[axi_read_current].address, p, index);
+      axi_slots[axi_read_current].low_value = counter_value(kind, p);
+      axi_slots[axi_read_current].low_runnable = runnable[p];
+      axi_slots[axi_read_current].low_irq_must = irq_must();
+      axi_slots[axi_read_current].low_irq_may = irq_may();
+    end
+    if (b_valid && (axi_write_current < 0 || !axi_slots[axi_write_current].address_done
+                    || !axi_slots[axi_write_current].data_done)) begin
+      fail("axi_bvalid with no complete write outstanding");
+      handshake_b = 1'b0;
+    end
+    if (r_valid && (axi_read_current < 0 || !axi_slots[axi_read_current].address_done)) begin
+      fail("axi_rvalid with no read outstanding");
+      handshake_r = 1'b0;
+    end
+  endfunction
+
+  // MAIN CYCLE
+  function automatic void falling_edge();
+    if (started && !finished) begin
+      update_core_state(cycle);
+      for (int p = 0; p < PIPES; p++) begin
+        step_pipe(p, cycle);
+      end
+      if (cycle[0]) begin
+        step_axi(cycle);
+      end
+      if (errors >= 20) begin
+        finish_bench();
+      end
+    end
+  endfunction
+
+  // TEST HELPERS
+  task automatic tick(int count = 1);
+    repeat (count) begin
+      @(rising);
+      #0.01;
+    end
+  endtask
+
+  task automatic wait_cycle(longint target);
+    while (cycle < target) begin
+      tick();
+    end
+  endtask
+
+  function automatic int new_request(bit write, bit [11:0] address, bit [31:0] data);
+    int id;
+    id = axi_next_id % 64;
+    axi_next_id++;
+    axi_slots[id] = '{default: '0};
+    axi_slots[id].write = write;
+    axi_slots[id].address = address;
+    axi_slots[id].data = data;
+    axi_slots[id].write_strobe = 4'hF;
+    axi_slots[id].issue_cycle = cycle;
+    axi_slots[id].reset_epoch = reset_epoch;
+    return id;
+  endfunction
+
+  function automatic void note_control(bit [31:0] data);
+    for (int p = 0; p < PIPES; p++) begin
+      if (data[p] && !mirror_control[p]) begin
+        enable_wait[p] = 1'b1;
+      end
+      if (!data[p] && mirror_control[p]) begin
+        disable_wait[p] = 1'b1;
+      end
+    end
+  endfunction
+
+  task automatic wait_request(int id, int limit = 2000);
+    longint deadline;
+    deadline = cycle + limit;
+    while (!axi_slots[id].done && !axi_slots[id].dropped && cycle < deadline) begin
+      tick();
+    end
+    if (!axi_slots[id].done && !axi_slots[id].dropped) begin
+      fail($sformatf("no AXI response for the %s of %03h within %0d cycles", axi_slots[id].write ? "write" : "read",
+                     axi_slots[id].address, limit));
+    end
+  endtask
+
+  function automatic int post_write(bit [11:0] address, bit [31:0] data, longint start_edge = 0,
+                                    int address_delay = 0, int data_delay = 0, bit [3:0] write_strobe = 4'hF);
+    int id;
+    register_t kind;
+    int p;
+    int index;
+    id = new_request(1'b1, address, data);
+    axi_slots[id].start_edge = start_edge;
+    axi_slots[id].address_delay = address_delay;
+    axi_slots[id].data_delay = data_delay;
+    axi_slots[id].write_strobe = write_strobe;
+    kind = decode(address, p, index);
+    if (kind == REG_CONTROL) begin
+      note_control(data);
+    end
+    axi_write_queue.push_back(id);
+    return id;
+  endfunction
+
+  function automatic int post_read(bit [11:0] address, longint start_edge = 0);
+    int id;
+    id = new_request(1'b0, address, '0);
+    axi_slots[id].start_edge = start_edge;
+    axi_read_queue.push_back(id);
+    return id;
+  endfunction
+
+  task automatic axi_write(bit [11:0] address, bit [31:0] data);
+    int id;
+    id = post_write(address, data);
+    wait_request(id);
+  endtask
+
+  task automatic axi_read(bit [11:0] address, output bit [31:0] data);
+    int id;
+    id = post_read(address);
+    wait_request(id);
+    data = axi_slots[id].read_data;
+  endtask
+
+  function automatic bit [11:0] pipe_address(int p, bit [11:0] offset);
+    return 12'h100 * (p + 1) + offset;
+  endfunction
+
+  task automatic expect_read(bit [11:0] address, bit [31:0] mask, bit [31:0] expected, string what);
+    bit [31:0] value;
+    axi_read(address, value);
+    if ((value & mask) != (expected & mask)) begin
+      fail($sformatf("%s: read %08h, expected %08h under mask %08h", what, value, expected, mask));
+    end
+  endtask
+
+  // Waits until every enable or disable written to CONTROL has been seen
+  task automatic wait_control();
+    longint deadline;
+    bit     waiting;
+    deadline = cycle + 400;
+    do begin
+      waiting = 1'b0;
+      for (int p = 0; p < PIPES; p++) begin
+        waiting |= enable_wait[p] | disable_wait[p];
+      end
+      if (waiting) begin
+        tick();
+      end
+    end while (waiting && cycle < deadline);
+    if (waiting) begin
+      fail("a CONTROL write never showed on status_ready");
+      for (int p = 0; p < PIPES; p++) begin
+        enable_wait[p] = 1'b0;
+        disable_wait[p] = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic set_control(bit [3:0] mask);
+    axi_write(ADDR_CONTROL, 32'(mask));
+    wait_control();
+  endtask
+
+  // Reset pins change off the clock edges, so the first edge that samples them is known
+  function automatic real off_edge(int offset_ps);
+    int picoseconds;
+    picoseconds = offset_ps < 20 ? 20 : (offset_ps > period_ps - 20 ? period_ps - 20 : offset_ps);
+    if (picoseconds > high_ps - 10 && picoseconds < high_ps + 10) begin
+      picoseconds = high_ps + 10;
+    end
+    return real'(picoseconds) / 1000.0;
+  endfunction
+
+  task automatic drive_core_reset(int low_cycles, int offset_ps);
+    @(rising);
+    #(off_edge(offset_ps));
+    rst_n = 1'b0;
+    repeat (low_cycles) @(rising);
+    #(off_edge(offset_ps));
+    rst_n = 1'b1;
+    #0.001;
+  endtask
+
+  task automatic drive_axi_reset(int low_cycles, int offset_ps);
+    do @(rising); while (!cycle[0]);
+    #(off_edge(offset_ps));
+    aresetn = 1'b0;
+    axi_abort = 1'b1;
+    repeat (2 * low_cycles) @(rising);
+    #(off_edge(offset_ps));
+    aresetn = 1'b1;
+    #0.001;
+  endtask
+
+  task automatic wait_run();
+    while (core_state != CORE_RUN) begin
+      tick();
+    end
+  endtask
+
+  // Writes the registers that a core reset returned to 64
+  task automatic restore();
+    bit [31:0] value;
+    if (setup_delta_v != mirror_delta_v) begin
+      axi_write(ADDR_DELTA_V, 32'(setup_delta_v));
+    end
+    for (int p = 0; p < PIPES; p++) begin
+      for (int k = 0; k < 16; k++) begin
+        if (setup_profiles[p][k] != mirror_profile[p][k]) begin
+          axi_write(pipe_address(p, OFFSET_PROFILE + 12'(4 * k)), 32'(setup_profiles[p][k]));
+        end
+      end
+    end
+    axi_read(ADDR_IRQ_STATUS, value);
+    if ((core_reset_irq_must && !value[0]) || (!core_reset_irq_may && value[0])) begin
+      fail($sformatf("IRQ_STATUS %08h after a core reset, CORE_RESET expected %s", value,
+                     core_reset_irq_must ? "set" : "clear"));
+    end
+    axi_write(ADDR_IRQ_STATUS, 32'h1);
+    if (setup_enable != mirror_control) begin
+      set_control(setup_enable);
+    end
+  endtask
+
+  task automatic power_up();
+    rst_n = 1'b0;
+    aresetn = 1'b0;
+    started = 1'b1;
+    tick(8);
+    @(rising);
+    #(off_edge(random_range(20, period_ps - 20)));
+    aresetn = 1'b1;
+    tick(4);
+    @(rising);
+    #(off_edge(random_range(20, period_ps - 20)));
+    rst_n = 1'b1;
+    wait_run();
+  endtask
+
+  function automatic void traffic(int p, bit on, int flow_step = 1, int flow_count = 1024, int target = 512,
+                                  int gap_max = 0, int profile_max = 7, int parity_percent = 0, int repeat_percent = 5,
+                                  int drain_percent = 0);
+    traffic_on[p] = on;
+    traffic_drain_percent[p] = drain_percent;
+    drained[p].delete();
+    traffic_flow_step[p] = flow_step;
+    traffic_flow_count[p] = flow_count;
+    traffic_target[p] = target;
+    traffic_gap_max[p] = gap_max;
+    traffic_profile_max[p] = profile_max;
+    traffic_parity_percent[p] = parity_percent;
+    traffic_repeat_percent[p] = repeat_percent;
+  endfunction
+
+  function automatic void strobes(int p, strobe_mode_t mode, int period = 4, int gap_max = 4, int start_delay = 0);
+    strobe_mode[p] = mode;
+    strobe_period[p] = period;
+    strobe_gap_min[p] = period;
+    strobe_gap_max[p] = gap_max;
+    strobe_next[p] = cycle + start_delay;
+  endfunction
+
+  // Strobe sampled at edge e is driven in cycle e-1
+  function automatic void strobe_sampled_at(int p, longint edge_number);
+    strobe_at[p].push_back(edge_number - 1);
+  endfunction
+
+  task automatic wait_messages(int p, int limit = 20000);
+    longint deadline;
+    deadline = cycle + limit;
+    while ((message_queue[p].size() > 0 || driver_valid[p] || model[p].status_full || model[p].admission_full)
+           && cycle < deadline) begin
+      tick();
+    end
+    if (cycle >= deadline) begin
+      fail($sformatf("pipeline %0d: status messages still waiting after %0d cycles", p, limit));
+    end
+  endtask
+
+  task automatic quiesce(int settle = 64);
+    for (int p = 0; p < PIPES; p++) begin
+      traffic_on[p] = 1'b0;
+    end
+    for (int p = 0; p < PIPES; p++) begin
+      wait_messages(p);
+    end
+    for (int p = 0; p < PIPES; p++) begin
+      strobe_mode[p] = STROBE_OFF;
+      strobe_at[p].delete();
+    end
+    tick(settle);
+  endtask
+
+  task automatic check_counters();
+    bit [31:0] value;
+    for (int p = 0; p < PIPES; p++) begin
+      expect_read(pipe_address(p, OFFSET_CREDITS), '1, model[p].credits, $sformatf("CREDITS %0d", p));
+      expect_read(pipe_address(p, OFFSET_EMPTY_STROBES), '1, model[p].empty_strobes, $sformatf("EMPTY_STROBES %0d", p));
+      expect_read(pipe_address(p, OFFSET_PARITY_DROPS), '1, model[p].parity_drops, $sformatf("PARITY_DROPS %0d", p));
+      expect_read(pipe_address(p, OFFSET_OVERRUNS), '1, model[p].overruns, $sformatf("OVERRUNS %0d", p));
+      axi_read(pipe_address(p, OFFSET_VTIME), value);
+    end
+  endtask
+
+  task automatic check_record(int p, bit [9:0] flow);
+    bit [31:0] value;
+    longint    deadline;
+    axi_write(pipe_address(p, OFFSET_FLOW_SELECT), 32'(flow));
+    deadline = cycle + 400;
+    do begin
+      axi_read(pipe_address(p, OFFSET_FLOW_RECORD), value);
+    end while (!value[31] && cycle < deadline);
+    if (!value[31]) begin
+      fail($sformatf("pipeline %0d: FLOW_RECORD of flow %0d never done", p, flow));
+    end else if (value[25:0] != model[p].record(flow)) begin
+      fail($sformatf("pipeline %0d: FLOW_RECORD of flow %0d is %07h, expected %07h", p, flow, value[25:0], model[p].record(flow)));
+    end
+  endtask
+
+  function automatic void measure_start();
+    for (int p = 0; p < PIPES; p++) begin
+      credit_count[p] = 0;
+      accept_count[p] = 0;
+      empty_mark[p] = model[p].empty_strobes;
+      model[p].clear_statistics();
+    end
+    measure_on = 1'b1;
+  endfunction
+
+  function automatic void measure_stop(string phase_name);
+    real credit_interval;
+    real status_interval;
+    measure_on = 1'b0;
+    for (int p = 0; p < PIPES; p++) begin
+      credit_interval = credit_count[p] > 1 ? real'(credit_last[p] - credit_first[p]) / real'(credit_count[p] - 1) : 1.0e9;
+      status_interval = accept_count[p] > 1 ? real'(accept_last[p] - accept_first[p]) / real'(accept_count[p] - 1) : 1.0e9;
+      $display("%s pipeline %0d: %0d credits, %.3f cycles each; %0d messages, %.3f cycles each; %0d strobes without credit, %0d of them with stale keys at the top of F; %0d deviations",
+               phase_name, p, credit_count[p], credit_interval, accept_count[p], status_interval,
+               model[p].empty_strobes - empty_mark[p], model[p].stale_strobes, model[p].deviations);
+      if (credit_interval > credit_interval_worst) begin
+        credit_interval_worst = credit_interval;
+      end
+      if (status_interval > status_interval_worst) begin
+        status_interval_worst = status_interval;
+      end
+    end
+  endfunction
+
+  // TESTS
+  function automatic void default_setup();
+    setup_delta_v = 16'h40;
+    setup_enable = 4'hF;
+    for (int p = 0; p < PIPES; p++) begin
+      for (int k = 0; k < 16; k++) begin
+        setup_profiles[p][k] = 20'h40;
+      end
+    end
+  endfunction
+
+  task automatic core_reset_and_restore(int low_cycles = 6);
+    for (int p = 0; p < PIPES; p++) begin
+      traffic_on[p] = 1'b0;
+      strobe_mode[p] = STROBE_OFF;
+      strobe_at[p].delete();
+      message_queue[p].delete();
+    end
+    drive_core_reset(low_cycles, random_range(20, period_ps - 20));
+    wait_run();
+    restore();
+  endtask
+
+  task automatic expect_every_strobe(int p, int window, string what);
+    bit [31:0] empty_before;
+    bit [31:0] credits_before;
+    int        granted;
+    empty_before = model[p].empty_strobes;
+    credits_before = model[p].credits;
+    tick(window);
+    granted = int'(model[p].credits - credits_before);
+    if (model[p].empty_strobes != empty_before || granted < window / 4 - 1) begin
+      fail($sformatf("%s: %0d credits and %0d empty strobes in %0d cycles of strobes", what, granted,
+                     model[p].empty_strobes - empty_before, window));
+    end
+  endtask
+
+  task automatic wait_credits(int p, int flow, int count, int limit, string what);
+    longint deadline;
+    deadline = cycle + limit;
+    while (credits_of[p][flow] < count && cycle < deadline) begin
+      tick();
+    end
+    if (credits_of[p][flow] < count) begin
+      fail($sformatf("%s: flow %0d has %0d credits after %0d cycles, expected %0d", what, flow, credits_of[p][flow], limit, count));
+    end
+  endtask
+
+  task automatic wait_heaps_empty(int p, int limit = 2000);
+    longint deadline;
+    deadline = cycle + limit;
+    while ((model[p].finish_heap.size() > 0 || model[p].elig_heap.size() > 0) && cycle < deadline) begin
+      tick();
+    end
+    if (cycle >= deadline) begin
+      fail($sformatf("pipeline %0d: heaps not empty after %0d cycles", p, limit));
+    end
+  endtask
+
+  // First cycle at or after the given one with the given frame phase
+  function automatic longint next_phase(longint from, int phase);
+    longint n;
+    n = from;
+    while (phase_of(n) != phase) begin
+      n++;
+    end
+    return n;
+  endfunction
+
+  function automatic void expect_log(int p, int expected[$], string what);
+    string seen;
+    bit    match;
+    match = credit_log[p].size() >= expected.size();
+    seen = "";
+    for (int i = 0; i < credit_log[p].size(); i++) begin
+      seen = {seen, $sformatf(" %0d", credit_log[p][i])};
+    end
+    foreach (expected[i]) begin
+      if (i < credit_log[p].size() && credit_log[p][i] != expected[i]) begin
+        match = 1'b0;
+      end
+    end
+    if (!match) begin
+      fail($sformatf("%s: credits to flows%s, expected %p first", what, seen, expected));
+    end
+  endfunction
+
+  // WORKLOAD
+  task automatic test_workload();
+    longint deviations;
+    watchdog_cycles = 40000;
+    default_setup();
+    setup_delta_v = 16'd16;
+    for (int p = 0; p < PIPES; p++) begin
+      for (int k = 0; k < 8; k++) begin
+        setup_profiles[p][k] = 20'd1024 << k;
+      end
+    end
+    power_up();
+    restore();
+    deviations = 0;
+    for (int part = 0; part < 2; part++) begin
+      if (part == 1) begin
+        core_reset_and_restore();
+      end
+      for (int p = 0; p < PIPES; p++) begin
+        if (part == 0) begin
+          traffic(p, 1'b1, 1, 1024, 400);
+        end else begin
+          traffic(p, 1'b1, 2, 512, 400);
+        end
+        strobes(p, STROBE_PERIODIC, 4, 4, p);
+      end
+      tick(2500);
+      measure_start();
+      tick(12000);
+      measure_stop(part == 0 ? "ordinary flows" : "even flows");
+      for (int p = 0; p < PIPES; p++) begin
+        deviations += model[p].deviations;
+      end
+      quiesce();
+      check_counters();
+    end
+    $display("FIGURE credit_interval_cycles %.3f", credit_interval_worst);
+    $display("FIGURE status_interval_cycles %.3f", status_interval_worst);
+    $display("FIGURE wf2q_deviation_credits %0d", deviations);
+  endtask
+
+  // RANDOM TRAFFIC
+  task automatic pause_pipeline(int p);
+    bit was_on;
+    was_on = traffic_on[p];
+    traffic_on[p] = 1'b0;
+    wait_messages(p);
+    set_control(mirror_control & ~(4'b1 << p));
+    tick(random_range(10, 200));
+    set_control(mirror_control | (4'b1 << p));
+    traffic_on[p] = was_on;
+  endtask
+
+  task automatic test_random();
+    int counts[3] = '{8, 64, 1024};
+    int gaps[4] = '{0, 0, 3, 12};
+    int flow_count;
+    int flow_step;
+    int choice;
+    int p;
+    watchdog_cycles = 30000;
+    default_setup();
+    setup_delta_v = 16'(random_range(1, 16));
+    for (int q = 0; q < PIPES; q++) begin
+      for (int k = 0; k < 16; k++) begin
+        setup_profiles[q][k] = 20'(random_range(setup_delta_v, 2048)) << random_range(0, 6);
+      end
+    end
+    power_up();
+    restore();
+    for (int segment = 0; segment < 6; segment++) begin
+      for (int q = 0; q < PIPES; q++) begin
+        flow_count = counts[random_range(0, 2)];
+        flow_step = random_percent(25) && flow_count < 1024 ? 2 : 1;
+        traffic(q, random_percent(85), flow_step, flow_count, random_range(1, flow_count), gaps[random_range(0, 3)],
+                15, random_percent(30) ? 3 : 0, 10, random_percent(30) ? 20 : 0);
+        choice = random_range(0, 9);
+        if (choice < 4) begin
+          strobes(q, STROBE_PERIODIC, random_range(4, 6));
+        end else if (choice < 9) begin
+          strobes(q, STROBE_RANDOM, 4, random_range(4, 16));
+        end else begin
+          strobes(q, STROBE_OFF);
+        end
+      end
+      for (int part = 0; part < 4; part++) begin
+        tick(random_range(300, 500));
+        p = random_range(0, PIPES - 1);
+        void'(post_read(pipe_address(p, 12'(4 * random_range(1, 5)))));
+      end
+      if (random_percent(50)) begin
+        pause_pipeline(random_range(0, PIPES - 1));
+      end
+    end
+    quiesce(300);
+    check_counters();
+    for (int q = 0; q < PIPES; q++) begin
+      for (int i = 0; i < 4; i++) begin
+        check_record(q, 10'(random_range(0, 1023)));
+      end
+    end
+  endtask
+
+  // REVIEW CASES
+  task automatic review_lone_flows(int p);
+    // A lone flow at full, quarter and 1/1024 weight takes every strobe
+    for (int k = 0; k < 3; k++) begin
+      send(p, 10'(5 + k), 1'b1, 4'(k));
+      wait_messages(p);
+      strobes(p, STROBE_PERIODIC, 4);
+      tick(24);
+      expect_every_strobe(p, 200, $sformatf("lone flow of profile %0d", k));
+      strobes(p, STROBE_OFF);
+      send(p, 10'(5 + k), 1'b0, 4'(k));
+      wait_messages(p);
+      tick(16);
+    end
+
+    // Two flows share by weight
+    send(p, 10'd8, 1'b1, 4'd0);
+    send(p, 10'd9, 1'b1, 4'd1);
+    wait_messages(p);
+    strobes(p, STROBE_PERIODIC, 4);
+    tick(24);
+    credits_of[p][8] = 0;
+    credits_of[p][9] = 0;
+    tick(400);
+    if (credits_of[p][8] < 4 * credits_of[p][9] - 8 || credits_of[p][8] > 4 * credits_of[p][9] + 8) begin
+      fail($sformatf("weights 1 and 1/4 got %0d and %0d credits", credits_of[p][8], credits_of[p][9]));
+    end
+    strobes(p, STROBE_OFF);
+    send(p, 10'd8, 1'b0, 4'd0);
+    send(p, 10'd9, 1'b0, 4'd1);
+    wait_messages(p);
+    wait_heaps_empty(p);
+
+    // A flow turned on again while its start tag is ahead of V
+    send(p, 10'd10, 1'b1, 4'd2);
+    wait_messages(p);
+    strobes(p, STROBE_PERIODIC, 4);
+    wait_credits(p, 10, 1, 100, "re-admission ahead of V");
+    strobes(p, STROBE_OFF);
+    send(p, 10'd10, 1'b0, 4'd2);
+    send(p, 10'd10, 1'b1, 4'd2);
+    wait_messages(p);
+    strobes(p, STROBE_PERIODIC, 4);
+    wait_credits(p, 10, credits_of[p][10] + 1, 40, "re-admission ahead of V");
+    expect_every_strobe(p, 100, "flow turned on again ahead of V");
+    strobes(p, STROBE_OFF);
+  endtask
+
+  task automatic review_stale_level_one(int p);
+    // Flows 10 (A), 11 (X) and 12 (Y), with X and Y turned off behind A
+    send(p, 10'd11, 1'b1, 4'd4);
+    send(p, 10'd12, 1'b1, 4'd5);
+    send(p, 10'd10, 1'b1, 4'd3);
+    wait_messages(p);
+    strobes(p, STROBE_PERIODIC, 4);
+    send(p, 10'd11, 1'b0, 4'd4);
+    send(p, 10'd12, 1'b0, 4'd5);
+    send(p, 10'd13, 1'b1, 4'd6);
+    send(p, 10'd10, 1'b0, 4'd3);
+    wait_messages(p, 64);
+    wait_credits(p, 13, 1, 200, "flow admitted behind stale entries");
+    strobes(p, STROBE_OFF);
+  endtask
+
+  task automatic review_key_order(int p);
+    // Root X (10), Y (11), B (12), C (30), D (40), E (50); Y and then X turned off
+    for (int i = 0; i < 6; i++) begin
+      send(p, 10'(20 + i), 1'b1, 4'(7 + i));
+    end
+    wait_messages(p);
+    send(p, 10'd21, 1'b0, 4'd8);
+    send(p, 10'd20, 1'b0, 4'd7);
+    wait_messages(p);
+    credit_log[p].delete();
+    strobes(p, STROBE_PERIODIC, 4);
+    tick(20);
+    expect_log(p, '{22}, "root and level-1 entry stale");
+    strobes(p, STROBE_OFF);
+  endtask
+
+  task automatic review_stale_pair(int p);
+    longint t;
+    // P (5) and Q (6) lead stale X (10) and Y (11); strobes 2 cycles apart
+    send(p, 10'd26, 1'b1, 4'd13);
+    send(p, 10'd27, 1'b1, 4'd14);
+    for (int i = 0; i < 6; i++) begin
+      send(p, 10'(20 + i), 1'b1, 4'(7 + i));
+    end
+    wait_messages(p);
+    send(p, 10'd20, 1'b0, 4'd7);
+    send(p, 10'd21, 1'b0, 4'd8);
+    wait_messages(p);
+    credit_log[p].delete();
+    t = next_phase(cycle + 24, 0);
+    send(p, 10'd26, 1'b0, 4'd13, t - 2);
+    send(p, 10'd27, 1'b0, 4'd14, t + 2);
+    for (int i = 0; i < 4; i++) begin
+      strobe_sampled_at(p, t - 1 + 2 * i);
+    end
+    wait_cycle(t + 16);
+    expect_log(p, '{26, 27, 22}, "two stale keys at the top of F");
+  endtask
+
+  task automatic review_scene_one();
+    setup_delta_v = 16'd1;
+    setup_profiles[0][0] = 20'd1;
+    setup_profiles[0][1] = 20'd4;
+    setup_profiles[0][2] = 20'd1024;
+    setup_profiles[1][3] = 20'd100;
+    setup_profiles[1][4] = 20'd110;
+    setup_profiles[1][5] = 20'd120;
+    setup_profiles[1][6] = 20'd130;
+    for (int p = 2; p < 4; p++) begin
+      setup_profiles[p][7] = 20'd10;
+      setup_profiles[p][8] = 20'd11;
+      setup_profiles[p][9] = 20'd12;
+      setup_profiles[p][10] = 20'd30;
+      setup_profiles[p][11] = 20'd40;
+      setup_profiles[p][12] = 20'd50;
+      setup_profiles[p][13] = 20'd5;
+      setup_profiles[p][14] = 20'd6;
+    end
+    restore();
+    fork
+      review_lone_flows(0);
+      review_stale_level_one(1);
+      review_key_order(2);
+      review_stale_pair(3);
+    join
+  endtask
+
+  task automatic review_eligible_pair(int p, int offset);
+    // Flows 3 and 7 reach E with S 100 and move with F 164 and 104
+    send(p, 10'd3, 1'b1, 4'd1);
+    send(p, 10'd7, 1'b1, 4'd1);
+    send(p, 10'd3, 1'b1, 4'd2);
+    send(p, 10'd7, 1'b1, 4'd3);
+    wait_messages(p);
+    model[p].clear_statistics();
+    strobes(p, STROBE_PERIODIC, 4, 4, offset);
+    tick(40);
+    strobes(p, STROBE_OFF);
+  endtask
+
+  task automatic review_turn_on_order(int p);
+    longint t;
+    int     expected[$];
+    // A (1) and B (2) at 10, X (3) at 11 turned off, Z (0) at 12
+    for (int d = -7; d <= 7; d += 2) begin
+      send(p, 10'd1, 1'b1, 4'd4);
+      send(p, 10'd2, 1'b1, 4'd4);
+      send(p, 10'd3, 1'b1, 4'd5);
+      send(p, 10'd0, 1'b1, 4'd6);
+      send(p, 10'd3, 1'b0, 4'd5);
+      wait_messages(p);
+      credit_log[p].delete();
+      t = next_phase(cycle + 24, (1 - d + 8) % 4);
+      strobe_sampled_at(p, t - 1);
+      send(p, 10'd3, 1'b1, 4'd5, t + d - 3);
+      for (int i = 1; i <= 4; i++) begin
+        strobe_sampled_at(p, t - 1 + 4 * i);
+      end
+      wait_cycle(t + 30);
+      if (d <= 1) begin
+        expected = '{1, 2, 3, 0};
+      end else begin
+        expected = '{1, 2, 0, 3};
+      end
+      expect_log(p, expected, $sformatf("turn-on applied %0d cycles after the grant slot", d));
+      for (int f = 0; f < 4; f++) begin
+        send(p, 10'(f), 1'b0, 4'd4);
+      end
+      wait_messages(p);
+      wait_heaps_empty(p);
+    end
+  endtask
+
+  task automatic review_stale_run(int p, output int empty);
+    longint    t;
+    bit [31:0] empty_before;
+    // A1 (5), A2 (6), flows 40 to 47 of ingress chip 5 (12) turned off, C (30)
+    send(p, 10'd200, 1'b1, 4'd7);
+    send(p, 10'd201, 1'b1, 4'd8);
+    for (int i = 0; i < 8; i++) begin
+      send(p, 10'(40 + i), 1'b1, 4'd9);
+    end
+    send(p, 10'd48, 1'b1, 4'd10);
+    for (int i = 0; i < 8; i++) begin
+      send(p, 10'(40 + i), 1'b0, 4'd9);
+    end
+    wait_messages(p);
+    credit_log[p].delete();
+    empty_before = model[p].empty_strobes;
+    t = next_phase(cycle + 24, 0);
+    send(p, 10'd200, 1'b0, 4'd7, t - 2);
+    send(p, 10'd201, 1'b0, 4'd8, t + 2);
+    for (int i = 0; i < 8; i++) begin
+      send(p, 10'(100 + i), 1'b1, 4'd11, t + 6);
+    end
+    for (int i = 0; i < 8; i++) begin
+      strobe_sampled_at(p, t - 1 + 4 * i);
+    end
+    wait_cycle(t + 40);
+    empty = int'(model[p].empty_strobes - empty_before);
+    expect_log(p, '{200, 201, 48}, "eight stale entries of one ingress chip");
+  endtask
+
+  task automatic review_scene_two(output int deviation, output int empty);
+    int deviation_one;
+    int deviation_two;
+    default_setup();
+    setup_delta_v = 16'd1;
+    for (int p = 0; p < 2; p++) begin
+      setup_profiles[p][1] = 20'd100;
+      setup_profiles[p][2] = 20'd64;
+      setup_profiles[p][3] = 20'd4;
+    end
+    setup_profiles[2][4] = 20'd10;
+    setup_profiles[2][5] = 20'd11;
+    setup_profiles[2][6] = 20'd12;
+    setup_profiles[3][7] = 20'd5;
+    setup_profiles[3][8] = 20'd6;
+    setup_profiles[3][9] = 20'd12;
+    setup_profiles[3][10] = 20'd30;
+    setup_profiles[3][11] = 20'd1000;
+    core_reset_and_restore();
+    fork
+      review_eligible_pair(0, 0);
+      review_eligible_pair(1, 2);
+      review_turn_on_order(2);
+      review_stale_run(3, empty);
+    join
+    deviation_one = int'(model[0].deviations);
+    deviation_two = int'(model[1].deviations);
+    $display("eligible pair: %0d and %0d deviations for the two strobe phases", deviation_one, deviation_two);
+    deviation = deviation_one > deviation_two ? deviation_one : deviation_two;
+  endtask
+
+  task automatic review_scene_three();
+    longint mark;
+    // Flow 9 turned on again after V moved 2^19 and 2^20, with flow 1 busy
+    default_setup();
+    setup_delta_v = 16'hFFFF;
+    setup_profiles[0][1] = 20'h20000;
+    core_reset_and_restore();
+    send(0, 10'd1, 1'b1, 4'd1);
+    send(0, 10'd9, 1'b1, 4'd1);
+    wait_messages(0);
+    strobes(0, STROBE_PERIODIC, 4);
+    wait_credits(0, 9, 1, 100, "flow 9 before the turn-off");
+    for (int turn = 0; turn < 2; turn++) begin
+      send(0, 10'd9, 1'b0, 4'd1);
+      wait_messages(0);
+      mark = vtime_advance[0];
+      while (vtime_advance[0] - mark < (64'h80000 << turn) && cycle < watchdog_cycles) begin
+        tick();
+      end
+      send(0, 10'd9, 1'b1, 4'd1);
+      wait_messages(0);
+      wait_credits(0, 9, credits_of[0][9] + 1, 40, $sformatf("flow 9 after V moved 2^%0d", 19 + turn));
+    end
+    strobes(0, STROBE_OFF);
+  endtask
+
+  task automatic review_short_flows(int p, output int empty);
+    bit [31:0] empty_before;
+    // Flow 1000 (65,536) and flows 0 to 499 (8,192), each turned off after one credit
+    send(p, 10'd1000, 1'b1, 4'd2);
+    for (int f = 0; f < 500; f++) begin
+      send(p, 10'(f), 1'b1, 4'd1);
+      off_after_credit[p][f] = 1'b1;
+    end
+    wait_messages(p);
+    empty_before = model[p].empty_strobes;
+    strobes(p, STROBE_PERIODIC, 4);
+    wait_credits(p, 1000, 2, 8000, "slow flow behind 500 short flows");
+    empty = int'(model[p].empty_strobes - empty_before);
+    strobes(p, STROBE_OFF);
+  endtask
+
+  task automatic review_equal_starts(int p, output int deviation);
+    longint deadline;
+    // Flows 0 to 499 (16,384) and 500 to 999 (8,192) turned on together
+    for (int f = 0; f < 1000; f++) begin
+      send(p, 10'(f), 1'b1, f < 500 ? 4'd1 : 4'd2);
+    end
+    wait_messages(p);
+    model[p].clear_statistics();
+    strobes(p, STROBE_PERIODIC, 4);
+    deadline = cycle + 12000;
+    while (model[p].grants < 2500 && cycle < deadline) begin
+      tick();
+    end
+    if (model[p].grants < 2500) begin
+      fail("equal start tags: fewer than 2,500 credits");
+    end
+    deviation = int'(model[p].deviations);
+    strobes(p, STROBE_OFF);
+  endtask
+
+  task automatic review_scene_four(output int empty, output int deviation);
+    default_setup();
+    setup_delta_v = 16'd8;
+    setup_profiles[0][1] = 20'd8192;
+    setup_profiles[0][2] = 20'd65536;
+    setup_profiles[1][1] = 20'd16384;
+    setup_profiles[1][2] = 20'd8192;
+    core_reset_and_restore();
+    fork
+      review_short_flows(0, empty);
+      review_equal_starts(1, deviation);
+    join
+  endtask
+
+  task automatic test_review();
+    int pair_deviation;
+    int stale_run_empty;
+    int short_flows_empty;
+    int equal_start_deviation;
+    watchdog_cycles = 40000;
+    default_setup();
+    power_up();
+    review_scene_one();
+    review_scene_two(pair_deviation, stale_run_empty);
+    review_scene_three();
+    review_scene_four(short_flows_empty, equal_start_deviation);
+    quiesce();
+    check_counters();
+    $display("FIGURE eligible_pair_deviation_credits %0d", pair_deviation);
+    $display("FIGURE stale_run_empty_strobes %0d", stale_run_empty);
+    $display("FIGURE short_flows_empty_strobes %0d", short_flows_empty);
+    $display("FIGURE equal_start_deviation_credits %0d", equal_start_deviation);
+  endtask
+
+  // RESETS
+  function automatic longint first_sample_point(longint from);
+    return from[0] ? from : from + 1;
+  endfunction
+
+  task automatic check_read_back_profile(int p, int k, bit [19:0] old_value, bit [19:0] new_value, string what);
+    bit [31:0] value;
+    int        id;
+    id = post_read(pipe_address(p, OFFSET_PROFILE + 12'(4 * k)));
+    axi_slots[id].unchecked = 1'b1;
+    wait_request(id);
+    value = axi_slots[id].read_data;
+    if (value[19:0] != old_value && value[19:0] != new_value) begin
+      fail($sformatf("%s: PROFILE[%0d] %0d reads %0h, expected %0h or %0h", what, k, p, value[19:0], old_value, new_value));
+    end
+    mirror_profile[p][k] = value[19:0];
+  endtask
+
+  task automatic accesses_after_core_reset(string what, longint from);
+    longint s;
+    int     read_id;
+    int     write_id;
+    // Status valid is held and strobes run; AXI accesses start in the first cycle after the reset
+    while (core_k == NEVER || core_k < from || core_m == NEVER || cycle < core_m + 1) begin
+      tick();
+    end
+    s = first_sample_point(core_m + 2);
+    for (int p = 0; p < PIPES; p++) begin
+      strobe_sampled_at(p, core_m + 2);
+    end
+    read_id = post_read(ADDR_DELTA_V, s);
+    write_id = post_write(pipe_address(2, OFFSET_PROFILE + 12'(4 * 14)), 32'h00123, s);
+    wait_request(read_id);
+    wait_request(write_id);
+    if (axi_slots[read_id].response != 2'b00 || axi_slots[write_id].response != 2'b00) begin
+      fail($sformatf("%s: an access started in the first cycle after the reset was answered %0d and %0d", what,
+                     axi_slots[read_id].response, axi_slots[write_id].response));
+    end
+    wait_run();
+  endtask
+
+  task automatic accesses_after_axi_reset(string what, longint from);
+    longint s;
+    int     read_id;
+    int     write_id;
+    while (axi_k == NEVER || axi_k < from || axi_m == NEVER || cycle < axi_m + 1) begin
+      tick();
+    end
+    s = axi_m + 4;
+    write_id = post_write(ADDR_IRQ_ENABLE, 32'h7, s);
+    read_id = post_read(ADDR_ID, s);
+    wait_request(read_id);
+    wait_request(write_id);
+    if (axi_slots[read_id].response != 2'b00 || axi_slots[write_id].response != 2'b00) begin
+      fail($sformatf("%s: an access started in the first cycle after the AXI reset was answered %0d and %0d", what,
+                     axi_slots[read_id].response, axi_slots[write_id].response));
+    end
+    expect_read(ADDR_IRQ_ENABLE, 32'hF, 32'h7, $sformatf("%s: IRQ_ENABLE", what));
+  endtask
+
+  task automatic resume_traffic();
+    for (int p = 0; p < PIPES; p++) begin
+      traffic(p, 1'b1, 1, 1024, 200, 0, 3);
+      strobes(p, STROBE_PERIODIC, 4, 4, p);
+    end
+  endtask
+
+  task automatic test_resets();
+    int     write_id;
+    int     read_id;
+    int     length;
+    longint start;
+    watchdog_cycles = 20000;
+    default_setup();
+    setup_delta_v = 16'd16;
+    for (int p = 0; p < PIPES; p++) begin
+      for (int k = 0; k < 4; k++) begin
+        setup_profiles[p][k] = 20'd512 << k;
+      end
+    end
+    power_up();
+    restore();
+    resume_traffic();
+    tick(800);
+
+    // Core reset alone in mid-traffic, with accesses in flight
+    read_id = post_read(pipe_address(0, OFFSET_CREDITS));
+    write_id = post_write(pipe_address(1, OFFSET_PROFILE + 12'(4 * 15)), 32'h00456);
+    length = random_range(4, 10);
+    start = cycle;
+    fork
+      drive_core_reset(length, random_range(20, period_ps - 20));
+      accesses_after_core_reset("core reset alone", start);
+    join
+    wait_request(read_id);
+    wait_request(write_id);
+    restore();
+    tick(600);
+
+    // AXI reset alone in mid-traffic, with a write in flight
+    write_id = post_write(pipe_address(3, OFFSET_PROFILE + 12'(4 * 15)), 32'h00789);
+    read_id = post_read(pipe_address(2, OFFSET_VTIME));
+    tick(random_range(0, 6));
+    start = cycle;
+    fork
+      drive_axi_reset(random_range(4, 8), random_range(20, period_ps - 20));
+      accesses_after_axi_reset("AXI reset alone", start);
+    join
+    check_read_back_profile(3, 15, 20'h40, 20'h789, "write cut by an AXI reset");
+    tick(400);
+
+    // Both resets together
+    start = cycle;
+    fork
+      drive_core_reset(random_range(4, 12), random_range(20, period_ps - 20));
+      begin
+        tick(random_range(0, 4));
+        drive_axi_reset(random_range(4, 8), random_range(20, period_ps - 20));
+      end
+    join
+    accesses_after_core_reset("both resets", start);
+    restore();
+    tick(400);
+
+    // Minimum lengths
+    start = cycle;
+    fork
+      drive_core_reset(4, random_range(20, period_ps - 20));
+      accesses_after_core_reset("core reset of 4 cycles", start);
+    join
+    restore();
+    tick(400);
+    start = cycle;
+    fork
+      drive_axi_reset(4, random_range(20, period_ps - 20));
+      accesses_after_axi_reset("AXI reset of 4 cycles", start);
+    join
+    tick(400);
+    start = cycle;
+    fork
+      drive_core_reset(4, random_range(20, period_ps - 20));
+      drive_axi_reset(4, random_range(20, period_ps - 20));
+    join
+    accesses_after_core_reset("both resets of minimum length", start);
+    restore();
+    tick(400);
+    quiesce();
+    check_counters();
+  endtask
+
+  // RESETS ACROSS AN AXI TRANSFER
+  task automatic test_reset_crossing();
+    int        id;
+    int        span;
+    longint    s;
+    bit [19:0] pattern;
+    watchdog_cycles = 30000;
+    default_setup();
+    setup_enable = 4'h1;
+    power_up();
+    restore();
+
+    // Span of one register write, in clk cycles
+    s = first_sample_point(cycle + 4);
+    id = post_write(ADDR_DELTA_V, 32'h40, s);
+    wait_request(id);
+    span = int'(axi_slots[id].response_edge - s) + 4;
+    $display("register write takes %0d clk cycles from its first aclk cycle to the response", span - 4);
+
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int d = 0; d <= 2 * span + 1; d++) begin
+        pattern = 20'h100 + 20'(d);
+        axi_write(pipe_address(0, OFFSET_PROFILE), 32'h777);
+        s = first_sample_point(cycle + 6);
+        if (kind == 0 || kind == 2) begin
+          id = post_write(pipe_address(0, OFFSET_PROFILE + 12'(4 * 15)), 32'(pattern), s);
+        end else begin
+          id = post_read(pipe_address(0, OFFSET_PROFILE), s);
+        end
+        wait_cycle(s + d / 2 - 2);
+        if (kind < 2) begin
+          // Core reset first sampled at edge s+d/2, falling mid-cycle or just before that edge
+          drive_core_reset(4, d[0] ? period_ps - 20 : period_ps / 2);
+        end else begin
+          drive_axi_reset(4, d[0] ? period_ps - 20 : period_ps / 2);
+        end
+        wait_request(id);
+        if (verbose) begin
+          $display("crossing kind %0d offset %0d: first aclk cycle %0d, address edge %0d, reset edge %0d, response %0d at %0d%s",
+                   kind, d, s, axi_slots[id].address_edge, kind < 2 ? core_k : axi_k, axi_slots[id].response,
+                   axi_slots[id].response_edge, axi_slots[id].done ? "" : " (none)");
+        end
+        if (kind < 2) begin
+          if (!axi_slots[id].done) begin
+            fail($sformatf("%s accepted at edge %0d, core reset first sampled at edge %0d: never answered; an AXI reset follows",
+                           axi_slots[id].write ? "write" : "read", axi_slots[id].address_edge, core_k));
+            drive_axi_reset(4, period_ps / 3);
+            tick(8);
+          end
+          wait_run();
+          axi_write(ADDR_IRQ_STATUS, 32'h1);
+          if (kind == 0) begin
+            check_read_back_profile(0, 15, 20'h40, axi_slots[id].response == 2'b00 ? pattern : 20'h40,
+                                    $sformatf("write cut by a core reset at offset %0d", d));
+          end else if (axi_slots[id].done && axi_slots[id].response == 2'b00 && axi_slots[id].read_data[19:0] != 20'h777
+                       && axi_slots[id].read_data[19:0] != 20'h40) begin
+            fail($sformatf("read cut by a core reset at offset %0d returned %08h", d, axi_slots[id].read_data));
+          end
+        end else begin
+          while (cycle < axi_m + 6) begin
+            tick();
+          end
+          if (kind == 2) begin
+            check_read_back_profile(0, 15, mirror_profile[0][15], axi_slots[id].done ? pattern : 20'(pattern),
+                                    $sformatf("write cut by an AXI reset at offset %0d", d));
+            if (axi_slots[id].done && mirror_profile[0][15] != pattern) begin
+              fail($sformatf("write answered before an AXI reset at offset %0d did not take effect", d));
+            end
+          end else if (axi_slots[id].done && axi_slots[id].read_data[19:0] != 20'h777) begin
+            fail($sformatf("read answered before an AXI reset at offset %0d returned %08h", d, axi_slots[id].read_data));
+          end
+        end
+      end
+    end
+    expect_read(ADDR_ID, '1, 32'h4543_5301, "ID after the crossing resets");
+  endtask
+
+  // REGISTERS
+  task automatic test_regs();
+    bit [31:0] value;
+    bit [11:0] unmapped[$];
+    int        id;
+    watchdog_cycles = 20000;
+    default_setup();
+    power_up();
+
+    // Reset values
+    tick(8);
+    if (irq !== 1'b1) begin
+      fail("irq low with CORE_RESET set and enabled after power-up");
+    end
+    expect_read(ADDR_ID, '1, 32'h4543_5301, "ID");
+    expect_read(ADDR_CONFIG, '1, 32'(PIPES), "CONFIG");
+    expect_read(ADDR_CONTROL, '1, '0, "CONTROL");
+    expect_read(ADDR_DELTA_V, '1, 32'h40, "DELTA_V");
+    expect_read(ADDR_IRQ_STATUS, '1, 32'h1, "IRQ_STATUS");
+    expect_read(ADDR_IRQ_ENABLE, '1, 32'h1, "IRQ_ENABLE");
+    expect_read(ADDR_HEAP_PARITY_COUNT, '1, '0, "HEAP_PARITY_COUNT");
+    for (int p = 0; p < PIPES; p++) begin
+      for (bit [11:0] offset = 0; offset <= 12'h14; offset += 4) begin
+        expect_read(pipe_address(p, offset), '1, '0, $sformatf("pipeline %0d register %02h", p, offset));
+      end
+      for (int k = 0; k < 16; k++) begin
+        expect_read(pipe_address(p, OFFSET_PROFILE + 12'(4 * k)), '1, 32'h40, $sformatf("PROFILE[%0d] %0d", k, p));
+      end
+      expect_read(pipe_address(p, OFFSET_FLOW_SELECT), '1, '0, "FLOW_SELECT");
+      expect_read(pipe_address(p, OFFSET_FLOW_RECORD), '1, '0, "FLOW_RECORD");
+    end
+
+    // W1C
+    axi_write(ADDR_IRQ_STATUS, 32'h0);
+    expect_read(ADDR_IRQ_STATUS, 32'h1, 32'h1, "IRQ_STATUS after writing 0");
+    axi_write(ADDR_IRQ_STATUS, 32'hFFFF_FFFF);
+    expect_read(ADDR_IRQ_STATUS, '1, 32'h0, "IRQ_STATUS after writing 1s");
+    tick(8);
+    if (irq !== 1'b0) begin
+      fail("irq high with IRQ_STATUS clear");
+    end
+
+    // RW registers
+    for (int i = 0; i < 3; i++) begin
+      value = i == 0 ? 32'hFFFF_FFFF : (i == 1 ? 32'h0 : random_word());
+      axi_write(ADDR_DELTA_V, value);
+      axi_read(ADDR_DELTA_V, value);
+      axi_write(ADDR_IRQ_ENABLE, i == 0 ? 32'hFFFF_FFFF : (i == 1 ? 32'h0 : random_word()));
+      axi_read(ADDR_IRQ_ENABLE, value);
+      for (int p = 0; p < PIPES; p++) begin
+        for (int k = 0; k < 16; k++) begin
+          axi_write(pipe_address(p, OFFSET_PROFILE + 12'(4 * k)), i == 0 ? 32'hFFFF_FFFF : (i == 1 ? 32'h0 : random_word()));
+        end
+        axi_write(pipe_address(p, OFFSET_FLOW_SELECT), i == 0 ? 32'hFFFF_FFFF : (i == 1 ? 32'h0 : random_word()));
+      end
+      for (int p = 0; p < PIPES; p++) begin
+        for (int k = 0; k < 16; k++) begin
+          axi_read(pipe_address(p, OFFSET_PROFILE + 12'(4 * k)), value);
+        end
+        axi_read(pipe_address(p, OFFSET_FLOW_SELECT), value);
+      end
+    end
+    set_control(4'hF);
+    axi_read(ADDR_CONTROL, value);
+    set_control(4'h5);
+    axi_read(ADDR_CONTROL, value);
+    for (int p = 0; p < PIPES; p++) begin
+      axi_read(pipe_address(p, OFFSET_PIPE_STATUS), value);
+    end
+    set_control(4'h0);
+    axi_read(ADDR_CONTROL, value);
+    axi_write(ADDR_DELTA_V, 32'h40);
+    axi_write(ADDR_IRQ_ENABLE, 32'h1);
+
+    // Read-only registers ignore writes
+    axi_write(ADDR_ID, '1);
+    axi_write(ADDR_CONFIG, '1);
+    axi_write(ADDR_HEAP_PARITY_COUNT, '1);
+    for (int p = 0; p < PIPES; p++) begin
+      for (bit [11:0] offset = 0; offset <= 12'h14; offset += 4) begin
+        axi_write(pipe_address(p, offset), '1);
+      end
+      axi_write(pipe_address(p, OFFSET_FLOW_RECORD), '1);
+    end
+    axi_read(ADDR_ID, value);
+    axi_read(ADDR_CONFIG, value);
+    axi_read(ADDR_HEAP_PARITY_COUNT, value);
+    for (int p = 0; p < PIPES; p++) begin
+      for (bit [11:0] offset = 0; offset <= 12'h14; offset += 4) begin
+        axi_read(pipe_address(p, offset), value);
+      end
+    end
+
+    // Unmapped addresses
+    unmapped = '{12'h01C, 12'h020, 12'h0FC, 12'h118, 12'h13C, 12'h188, 12'h1FC, 12'h2A0, 12'h3F0, 12'h4C4,
+                 12'h500, 12'h7F0, 12'hFFC};
+    foreach (unmapped[i]) begin
+      axi_write(unmapped[i], '1);
+      axi_read(unmapped[i], value);
+    end
+    axi_read(ADDR_DELTA_V, value);
+
+    // Low address bits, write strobes and channel order
+    for (int low = 1; low < 4; low++) begin
+      axi_read(ADDR_ID + 12'(low), value);
+    end
+    id = post_write(ADDR_DELTA_V + 12'd3, 32'h1357, 0, 0, 0, 4'h0);
+    wait_request(id);
+    axi_read(ADDR_DELTA_V, value);
+    id = post_write(pipe_address(1, OFFSET_PROFILE), 32'h2468, 0, 4, 0);
+    wait_request(id);
+    id = post_write(pipe_address(2, OFFSET_PROFILE), 32'h1111, 0, 0, 4);
+    wait_request(id);
+    axi_read(pipe_address(1, OFFSET_PROFILE), value);
+    axi_read(pipe_address(2, OFFSET_PROFILE), value);
+
+    // Read and write waiting together
+    for (int i = 0; i < 4; i++) begin
+      read_beside_write(i);
+    end
+
+    // Responses held by the master
+    response_backpressure = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      axi_write(pipe_address(i % PIPES, OFFSET_PROFILE + 12'(4 * i)), random_word());
+      axi_read(pipe_address(i % PIPES, OFFSET_PROFILE + 12'(4 * i)), value);
+    end
+    response_backpressure = 1'b0;
+    axi_write(ADDR_DELTA_V, 32'h40);
+
+    // Flow records
+    for (int p = 0; p < PIPES; p++) begin
+      for (int k = 0; k < 16; k++) begin
+        axi_write(pipe_address(p, OFFSET_PROFILE + 12'(4 * k)), 32'h40 + 32'(k));
+      end
+    end
+    set_control(4'hF);
+    for (int p = 0; p < PIPES; p++) begin
+      send(p, 10'd1, 1'b1, 4'd3);
+      send(p, 10'd2, 1'b1, 4'd5);
+      send(p, 10'd3, 1'b1, 4'd7);
+      send(p, 10'd1023, 1'b1, 4'd15);
+      strobes(p, STROBE_PERIODIC, 4);
+    end
+    tick(100);
+    for (int p = 0; p < PIPES; p++) begin
+      send(p, 10'd2, 1'b0, 4'd6);
+      send(p, 10'd512, 1'b1, 4'd1);
+    end
+    quiesce();
+    for (int p = 0; p < PIPES; p++) begin
+      check_record(p, 10'd0);
+      check_record(p, 10'd1);
+      check_record(p, 10'd2);
+      check_record(p, 10'd3);
+      check_record(p, 10'd512);
+      check_record(p, 10'd1023);
+      axi_read(pipe_address(p, OFFSET_FLOW_SELECT), value);
+    end
+    check_counters();
+  endtask
+
+  task automatic read_beside_write(int i);
+    int write_id;
+    int read_id;
+    bit [31:0] old_value;
+    bit [31:0] after;
+    old_value = 32'(mirror_profile[3][i]);
+    after = 32'h3000 + 32'(i);
+    write_id = post_write(pipe_address(3, OFFSET_PROFILE + 12'(4 * i)), after, first_sample_point(cycle + 4), i % 2, i / 2);
+    read_id = post_read(pipe_address(3, OFFSET_PROFILE + 12'(4 * i)), first_sample_point(cycle + 4));
+    axi_slots[read_id].unchecked = 1'b1;
+    wait_request(write_id);
+    wait_request(read_id);
+    if (axi_slots[read_id].read_data != old_value && axi_slots[read_id].read_data != after) begin
+      fail($sformatf("read beside a write returned %08h, expected %08h or %08h", axi_slots[read_id].read_data, old_value, after));
+    end
+  endtask
+
+  // PARITY, EMPTY STROBES AND OVERRUNS
+  task automatic check_irq_pin(bit expected, string what);
+    tick(8);
+    if (irq !== expected) begin
+      fail($sformatf("%s: irq %0b, expected %0b", what, irq, expected));
+    end
+  endtask
+
+  task automatic test_parity_empty();
+    bit [31:0] value;
+    bit [31:0] overruns_before;
+    bit [31:0] overruns_between;
+    bit [15:0] data;
+    watchdog_cycles = 20000;
+    default_setup();
+    setup_enable = 4'h7;
+    power_up();
+    restore();
+    axi_write(ADDR_IRQ_ENABLE, 32'h6);
+    check_irq_pin(1'b0, "no cause set");
+
+    // Bad parity on pipeline 0, every bit once and then at random
+    for (int b = 0; b < 16; b++) begin
+      data = message(10'(b), 1'b1, 4'd1);
+      data[b] ^= 1'b1;
+      send_raw(0, data);
+      send(0, 10'(100 + b), 1'b1, 4'd2);
+    end
+    traffic(0, 1'b1, 1, 64, 32, 0, 3, 20);
+    strobes(0, STROBE_PERIODIC, 4);
+
+    // Strobes with no flow, then with stale flows only, on pipeline 1
+    strobes(1, STROBE_PERIODIC, 4);
+    tick(200);
+    for (int f = 0; f < 6; f++) begin
+      send(1, 10'(f), 1'b1, 4'd0);
+    end
+    for (int f = 0; f < 6; f++) begin
+      send(1, 10'(f), 1'b0, 4'd0);
+    end
+
+    // Strobes 1, 2 and 3 cycles apart on pipeline 2
+    for (int f = 0; f < 8; f++) begin
+      send(2, 10'(f), 1'b1, 4'd0);
+    end
+    strobes(2, STROBE_RANDOM, 1, 3);
+
+    // Disabled pipeline 3 ignores strobes and status messages
+    strobes(3, STROBE_PERIODIC, 2);
+    for (int f = 0; f < 4; f++) begin
+      send(3, 10'(f), 1'b1, 4'd0);
+    end
+    tick(600);
+    if (model[3].credits != 0 || model[3].empty_strobes != 0 || model[3].overruns != 0) begin
+      fail("disabled pipeline counted strobes");
+    end
+    check_irq_pin(1'b1, "parity drops and overruns");
+
+    // Overruns go on every 2 cycles while the bit is cleared, so it is set again
+    strobes(2, STROBE_PERIODIC, 1);
+    tick(8);
+    overruns_before = model[2].overruns;
+    axi_write(ADDR_IRQ_STATUS, 32'h4);
+    overruns_between = model[2].overruns;
+    axi_read(ADDR_IRQ_STATUS, value);
+    if (!value[2]) begin
+      fail($sformatf("IRQ_STATUS %08h: STROBE_OVERRUN cleared while overruns went on (%0d before the write, %0d at its response, %0d now)",
+                     value, overruns_before, overruns_between, model[2].overruns));
+    end
+    strobes(2, STROBE_OFF);
+    traffic_on[0] = 1'b0;
+    wait_messages(0);
+    tick(20);
+    axi_read(ADDR_IRQ_STATUS, value);
+    if (value[2:0] != 3'b110) begin
+      fail($sformatf("IRQ_STATUS %08h, expected bits 1 and 2", value));
+    end
+    axi_write(ADDR_IRQ_STATUS, 32'h2);
+    expect_read(ADDR_IRQ_STATUS, 32'h7, 32'h4, "IRQ_STATUS after clearing STATUS_PARITY");
+    check_irq_pin(1'b1, "STROBE_OVERRUN still set");
+    axi_write(ADDR_IRQ_ENABLE, 32'h2);
+    check_irq_pin(1'b0, "STROBE_OVERRUN masked");
+    axi_write(ADDR_IRQ_ENABLE, 32'h4);
+    check_irq_pin(1'b1, "STROBE_OVERRUN enabled");
+    axi_write(ADDR_IRQ_STATUS, 32'h4);
+    check_irq_pin(1'b0, "IRQ_STATUS clear");
+
+    // Pipeline 3 enabled under held status valid and strobes
+    set_control(4'hF);
+    tick(200);
+    quiesce();
+    check_counters();
+    for (int f = 0; f < 4; f++) begin
+      check_record(0, 10'(f));
+      check_record(0, 10'(100 + f));
+    end
+  endtask
+
+  // MODEL SELF-CHECK
+  task automatic model_case(ecs_model m, longint cycles, longint strobe_edges_in[$], longint accept_cycles[$],
+                            bit [15:0] accept_data[$]);
+    int message_index;
+    bit strobe;
+    bit accept;
+    message_index = 0;
+    for (longint n = 0; n < cycles; n++) begin
+      strobe = 1'b0;
+      foreach (strobe_edges_in[i]) begin
+        if (strobe_edges_in[i] == n) begin
+          strobe = 1'b1;
+        end
+      end
+      accept = message_index < accept_cycles.size() && accept_cycles[message_index] == n;
+      m.step(n, int'(n % 4), 1'b1, strobe, accept, accept ? accept_data[message_index] : 16'h0);
+      if (accept) begin
+        message_index++;
+      end
+    end
+  endtask
+
+  function automatic void model_expect(ecs_model m, int flows[$], string what);
+    string text;
+    bit    match;
+    match = m.credits_due.size() == flows.size();
+    text = "";
+    foreach (m.credits_due[i]) begin
+      text = {text, $sformatf(" %0d@%0d", m.credits_due[i].flow, m.credits_due[i].cycle)};
+      if (i < flows.size() && m.credits_due[i].flow != flows[i]) begin
+        match = 1'b0;
+      end
+    end
+    if (!match) begin
+      fail($sformatf("model %s: credits%s, expected %p", what, text, flows));
+    end
+  endfunction
+
+  task automatic test_model_check();
+    ecs_model m;
+    key_t     key;
+    bit       found;
+    bit       late;
+    longint   grant_edges[$];
+    longint   no_cycles[$];
+    bit [15:0] no_data[$];
+
+    // Admission, grant, move, sequence and latency
+    m = new();
+    model_case(m, 20, '{7, 10}, '{2}, '{message(10'd5, 1'b1, 4'd0)});
+    model_expect(m, '{5, 5}, "admission");
+    if (m.credits_due.size() == 2 && (m.credits_due[0].cycle != 10 || m.credits_due[0].sequence_number != 0
+        || m.credits_due[1].cycle != 14 || m.credits_due[1].sequence_number != 1 || m.vtime != 20'd128)) begin
+      fail("model admission: credit cycles 10 and 14, sequences 0 and 1, V 128 expected");
+    end
+
+    // Flows 3 and 7 with S 100 and F 164 and 104
+    m = new();
+    m.delta_v = 16'd10;
+    m.profile_inc[1] = 20'd100;
+    m.profile_inc[2] = 20'd64;
+    m.profile_inc[3] = 20'd4;
+    model_case(m, 40, '{21, 25, 29, 33}, '{2, 6, 10, 14},
+               '{message(10'd3, 1'b1, 4'd1), message(10'd7, 1'b1, 4'd1), message(10'd3, 1'b1, 4'd2), message(10'd7, 1'b1, 4'd3)});
+    model_expect(m, '{3, 7, 3, 7}, "eligible pair");
+    if (m.deviations != 1) begin
+      fail($sformatf("model eligible pair: %0d deviations, expected 1", m.deviations));
+    end
+
+    // Two stale keys at the top of F under strobes 2 cycles apart
+    m = new();
+    m.profile_inc[13] = 20'd5;
+    m.profile_inc[14] = 20'd6;
+    m.profile_inc[7] = 20'd10;
+    m.profile_inc[8] = 20'd11;
+    m.profile_inc[9] = 20'd12;
+    m.profile_inc[10] = 20'd30;
+    m.delta_v = 16'd1;
+    model_case(m, 60, '{39, 41, 43, 45}, '{2, 6, 10, 14, 18, 22, 26, 30, 38, 42},
+               '{message(10'd26, 1'b1, 4'd13), message(10'd27, 1'b1, 4'd14), message(10'd20, 1'b1, 4'd7),
+                 message(10'd21, 1'b1, 4'd8), message(10'd22, 1'b1, 4'd9), message(10'd23, 1'b1, 4'd10),
+                 message(10'd20, 1'b0, 4'd7), message(10'd21, 1'b0, 4'd8), message(10'd26, 1'b0, 4'd13),
+                 message(10'd27, 1'b0, 4'd14)});
+    model_expect(m, '{26, 27, 22}, "stale pair");
+    if (m.empty_strobes != 1) begin
+      fail($sformatf("model stale pair: %0d empty strobes, expected 1", m.empty_strobes));
+    end
+
+    // Turn-on applied before and after the discard of a stale entry
+    for (int pass = 0; pass < 2; pass++) begin
+      late = pass[0];
+      m = new();
+      m.profile_inc[4] = 20'd10;
+      m.profile_inc[5] = 20'd11;
+      model_case(m, 30, '{19}, '{2, 6, 10, 14, late ? 22 : 18},
+                 '{message(10'd1, 1'b1, 4'd4), message(10'd2, 1'b1, 4'd4), message(10'd3, 1'b1, 4'd5),
+                   message(10'd3, 1'b0, 4'd5), message(10'd3, 1'b1, 4'd5)});
+      key = late ? {20'd75, 10'd3} : {20'd11, 10'd3};
+      found = 1'b0;
+      foreach (m.finish_heap[i]) begin
+        found |= m.finish_heap[i] == key;
+      end
+      if (!found || !m.queued[3]) begin
+        fail($sformatf("model turn-on %s the discard: key {%0d,3} expected in F", late ? "after" : "before", key[29:10]));
+      end
+    end
+
+    // Overrun and empty strobes
+    m = new();
+    no_cycles.delete();
+    no_data.delete();
+    model_case(m, 12, '{5, 6, 7}, no_cycles, no_data);
+    if (m.overruns != 1 || m.empty_strobes != 2) begin
+      fail($sformatf("model overrun: %0d overruns and %0d empty strobes, expected 1 and 2", m.overruns, m.empty_strobes));
+    end
+
+    // A profile change reaches a move only from the first read after the write edge
+    for (int pass = 0; pass < 2; pass++) begin
+      late = pass[0];
+      m = new();
+      m.profile_inc[1] = 20'd1000;
+      m.profile_inc[2] = 20'd2000;
+      m.profile_inc[3] = 20'd7;
+      // Flow 6 (2000) and flow 5 (1000) admitted; 5 served; 5 changed to profile 3 (apply 21, write edge 24)
+      grant_edges = '{11, late ? 23 : 21};
+      model_case(m, 40, grant_edges, '{2, 6, 18},
+                 '{message(10'd6, 1'b1, 4'd2), message(10'd5, 1'b1, 4'd1), message(10'd5, 1'b1, 4'd3)});
+      key = late ? {20'd1007, 10'd5} : {20'd2000, 10'd5};
+      found = 1'b0;
+      foreach (m.finish_heap[i]) begin
+        found |= m.finish_heap[i] == key;
+      end
+      foreach (m.elig_heap[i]) begin
+        found |= m.elig_heap[i] == key;
+      end
+      if (!found) begin
+        fail($sformatf("model profile timing (%s): key {%0d,5} expected", late ? "late" : "early", key[29:10]));
+        $display("  F:%s", heap_text(m.finish_heap));
+        $display("  E:%s", heap_text(m.elig_heap));
+      end
+    end
+    $display("model self-check done");
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload":       test_workload();
+      "random":         test_random();
+      "review":         test_review();
+      "resets":         test_resets();
+      "reset_crossing": test_reset_crossing();
+      "regs":           test_regs();
+      "parity_empty":   test_parity_empty();
+      "model_check":    test_model_check();
+      default:          fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  initial begin
+    string text;
+    for (int p = 0; p < PIPES; p++) begin
+      model[p] = new();
+      runnable[p] = 1'b0;
+      enable_wait[p] = 1'b0;
+      disable_wait[p] = 1'b0;
+      strobe_previous[p] = 1'b0;
+      sequence_expected[p] = '0;
+      shadow_full[p] = 1'b0;
+      shadow_message[p] = '0;
+      driver_valid[p] = 1'b0;
+      driver_data[p] = '0;
+      strobe_mode[p] = STROBE_OFF;
+      strobe_next[p] = 0;
+      traffic(p, 1'b0);
+      intended_count[p] = 0;
+      credit_count[p] = 0;
+      accept_count[p] = 0;
+      credit_first[p] = 0;
+      credit_last[p] = 0;
+      accept_first[p] = 0;
+      accept_last[p] = 0;
+      mirror_flow_select[p] = '0;
+      vtime_advance[p] = 0;
+      vtime_last[p] = '0;
+      for (int f = 0; f < 1024; f++) begin
+        flow_on_now[p][f] = 1'b0;
+        flow_on_before[p][f] = 1'b0;
+        flow_on_from[p][f] = 0;
+        intended_on[p][f] = 1'b0;
+        off_after_credit[p][f] = 1'b0;
+        credits_of[p][f] = 0;
+      end
+      for (int k = 0; k < 16; k++) begin
+        mirror_profile[p][k] = 20'h40;
+      end
+    end
+    if ($value$plusargs("test=%s", text)) begin
+      test_name = text;
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    verbose = $test$plusargs("verbose");
+    random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h0000_0100_0000_01b3);
+    void'(random_word());
+    run_test();
+    finish_bench();
+  end
+
+endmodule
