@@ -1,0 +1,20 @@
+# SYNTHESIS
+SYNTH_THREADS ?= 8
+SYNTH = gatesyn
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+
+# PLACE AND ROUTE
+PNR_THREADS ?= 8
+PNR = laypnr
+PNR_RUN = $(PNR) -exit -no_splash -threads $(PNR_THREADS)
+
+# SIMULATION
+SIM = poppy
+
+# EQUIVALENCE
+LEC = eqcheck
+LEC_RUN = tools/eqcheck.sh
+LEC_WALL_S ?= 3600
+LEC_THREADS ?= 8
+
+export SYNTH_THREADS LEC LEC_WALL_S LEC_THREADS SYNTH
