@@ -4,8 +4,13 @@ module ecs_tb;
 
   import ecs_model_pkg::*;
 
-  localparam int     PIPES = 4;
-  localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
+  localparam int        PIPES = 4;                    // must equal the block's PIPELINES
+  localparam bit [31:0] ALL_PIPES = (32'd1 << PIPES) - 32'd1;
+
+  // Per-pipeline arrays keep four entries for every PIPES. The simulator loses
+  // the contents of a queue reached through an array of three.
+  localparam int        ARRAY_PIPES = 4;
+  localparam longint    NEVER = 64'h3fff_ffff_ffff_ffff;
 
   // REGISTER MAP
   localparam bit [11:0] ADDR_ID                = 12'h000;
@@ -162,83 +167,83 @@ module ecs_tb;
   bit          core_reset_irq_may = 1'b0;   // CORE_RESET possibly set
 
   // PIPELINE STATE SEEN BY THE BENCH
-  ecs_model    model[PIPES];
-  bit          runnable[PIPES];
-  bit          enable_wait[PIPES];
-  bit          disable_wait[PIPES];
-  bit          strobe_previous[PIPES];
-  longint      strobe_edges[PIPES][$];
-  bit [1:0]    sequence_expected[PIPES];
-  bit          grace_valid[PIPES];            // credit due in the first cycle of a core reset
-  credit_t     grace_credit[PIPES];
-  bit          shadow_full[PIPES];
-  bit [15:0]   shadow_message[PIPES];
-  bit          flow_on_now[PIPES][1024];
-  bit          flow_on_before[PIPES][1024];
-  longint      flow_on_from[PIPES][1024];
+  ecs_model    model[ARRAY_PIPES];
+  bit          runnable[ARRAY_PIPES];
+  bit          enable_wait[ARRAY_PIPES];
+  bit          disable_wait[ARRAY_PIPES];
+  bit          strobe_previous[ARRAY_PIPES];
+  longint      strobe_edges[ARRAY_PIPES][$];
+  bit [1:0]    sequence_expected[ARRAY_PIPES];
+  bit          grace_valid[ARRAY_PIPES];      // credit due in the first cycle of a core reset
+  credit_t     grace_credit[ARRAY_PIPES];
+  bit          shadow_full[ARRAY_PIPES];
+  bit [15:0]   shadow_message[ARRAY_PIPES];
+  bit          flow_on_now[ARRAY_PIPES][1024];
+  bit          flow_on_before[ARRAY_PIPES][1024];
+  longint      flow_on_from[ARRAY_PIPES][1024];
 
   // STATUS AND STROBE STIMULUS
-  message_t     message_queue[PIPES][$];
-  bit           driver_valid[PIPES];
-  bit [15:0]    driver_data[PIPES];
-  strobe_mode_t strobe_mode[PIPES];
-  int           strobe_period[PIPES];
-  int           strobe_gap_min[PIPES];
-  int           strobe_gap_max[PIPES];
-  longint       strobe_next[PIPES];
-  longint       strobe_at[PIPES][$];
+  message_t     message_queue[ARRAY_PIPES][$];
+  bit           driver_valid[ARRAY_PIPES];
+  bit [15:0]    driver_data[ARRAY_PIPES];
+  strobe_mode_t strobe_mode[ARRAY_PIPES];
+  int           strobe_period[ARRAY_PIPES];
+  int           strobe_gap_min[ARRAY_PIPES];
+  int           strobe_gap_max[ARRAY_PIPES];
+  longint       strobe_next[ARRAY_PIPES];
+  longint       strobe_at[ARRAY_PIPES][$];
 
   // TRAFFIC GENERATOR
-  bit           traffic_on[PIPES];
-  int           traffic_flow_step[PIPES];
-  int           traffic_flow_count[PIPES];
-  int           traffic_target[PIPES];
-  int           traffic_gap_max[PIPES];
-  int           traffic_parity_percent[PIPES];
-  int           traffic_profile_max[PIPES];
-  int           traffic_repeat_percent[PIPES];
-  bit           intended_on[PIPES][1024];
-  int           intended_count[PIPES];
-  bit           off_after_credit[PIPES][1024];
-  int           traffic_drain_percent[PIPES];   // chance that a served flow turns off
-  int           drained[PIPES][$];
+  bit           traffic_on[ARRAY_PIPES];
+  int           traffic_flow_step[ARRAY_PIPES];
+  int           traffic_flow_count[ARRAY_PIPES];
+  int           traffic_target[ARRAY_PIPES];
+  int           traffic_gap_max[ARRAY_PIPES];
+  int           traffic_parity_percent[ARRAY_PIPES];
+  int           traffic_profile_max[ARRAY_PIPES];
+  int           traffic_repeat_percent[ARRAY_PIPES];
+  bit           intended_on[ARRAY_PIPES][1024];
+  int           intended_count[ARRAY_PIPES];
+  bit           off_after_credit[ARRAY_PIPES][1024];
+  int           traffic_drain_percent[ARRAY_PIPES];  // chance that a served flow turns off
+  int           drained[ARRAY_PIPES][$];
 
   // MEASUREMENT
   bit           measure_on = 1'b0;
-  longint       credit_first[PIPES];
-  longint       credit_last[PIPES];
-  longint       credit_count[PIPES];
-  longint       accept_first[PIPES];
-  longint       accept_last[PIPES];
-  longint       accept_count[PIPES];
+  longint       credit_first[ARRAY_PIPES];
+  longint       credit_last[ARRAY_PIPES];
+  longint       credit_count[ARRAY_PIPES];
+  longint       accept_first[ARRAY_PIPES];
+  longint       accept_last[ARRAY_PIPES];
+  longint       accept_count[ARRAY_PIPES];
   int           latency_max = 0;
-  bit [31:0]    empty_mark[PIPES];
+  bit [31:0]    empty_mark[ARRAY_PIPES];
   int           grace_credits = 0;
-  int           credits_of[PIPES][1024];
-  int           credit_log[PIPES][$];
-  longint       vtime_advance[PIPES];
-  bit [19:0]    vtime_last[PIPES];
+  int           credits_of[ARRAY_PIPES][1024];
+  int           credit_log[ARRAY_PIPES][$];
+  longint       vtime_advance[ARRAY_PIPES];
+  bit [19:0]    vtime_last[ARRAY_PIPES];
   longint       credits_seen = 0;
   longint       messages_seen = 0;
   real          credit_interval_worst = 0.0;
   real          status_interval_worst = 0.0;
 
   // VIRTUAL TIME HISTORY FOR VTIME READS
-  longint       vtime_change_cycle[PIPES][$];
-  bit [19:0]    vtime_change_value[PIPES][$];
+  longint       vtime_change_cycle[ARRAY_PIPES][$];
+  bit [19:0]    vtime_change_value[ARRAY_PIPES][$];
 
   // REGISTER MIRROR
-  bit [3:0]     mirror_control = '0;
+  bit [31:0]    mirror_control = '0;
   bit [15:0]    mirror_delta_v = 16'h40;
   bit [3:0]     mirror_irq_enable = 4'h1;
-  bit [19:0]    mirror_profile[PIPES][16];
-  bit [9:0]     mirror_flow_select[PIPES];
+  bit [19:0]    mirror_profile[ARRAY_PIPES][16];
+  bit [9:0]     mirror_flow_select[ARRAY_PIPES];
   bit [2:0]     irq_expected = '0;             // core interrupt causes since their last W1C
 
   // REGISTERS THAT A CORE RESET RETURNS
   bit [15:0]    setup_delta_v = 16'h40;
-  bit [19:0]    setup_profiles[PIPES][16];
-  bit [3:0]     setup_enable = 4'hF;
+  bit [19:0]    setup_profiles[ARRAY_PIPES][16];
+  bit [31:0]    setup_enable = ALL_PIPES;
 
   // AXI MASTER
   axi_request_t axi_slots[64];
@@ -837,7 +842,7 @@ module ecs_tb;
     case (kind)
       REG_ID: if (value != 32'h4543_5301) fail($sformatf("ID read %08h", value));
       REG_CONFIG: if (value != 32'(PIPES)) fail($sformatf("CONFIG read %08h", value));
-      REG_CONTROL: if (value[3:0] != mirror_control) fail($sformatf("CONTROL read %08h, expected %0h", value, mirror_control));
+      REG_CONTROL: if (value != mirror_control) fail($sformatf("CONTROL read %08h, expected %0h", value, mirror_control));
       REG_DELTA_V: if (value[15:0] != mirror_delta_v) fail($sformatf("DELTA_V read %08h, expected %0h", value, mirror_delta_v));
       REG_IRQ_ENABLE: if (value[3:0] != mirror_irq_enable) fail($sformatf("IRQ_ENABLE read %08h, expected %0h", value, mirror_irq_enable));
       REG_IRQ_STATUS: begin
@@ -886,7 +891,7 @@ module ecs_tb;
     kind = decode(axi_slots[id].address, p, index);
     value = axi_slots[id].data;
     case (kind)
-      REG_CONTROL: mirror_control = value[3:0];
+      REG_CONTROL: mirror_control = value & ALL_PIPES;
       REG_DELTA_V: begin
         mirror_delta_v = value[15:0];
         for (int q = 0; q < PIPES; q++) begin
@@ -1239,6 +1244,11 @@ module ecs_tb;
     return 12'h100 * (p + 1) + offset;
   endfunction
 
+  // Pipeline numbers of the four-pipeline tests, folded onto those the block has
+  function automatic int existing_pipe(int p);
+    return p % PIPES;
+  endfunction
+
   task automatic expect_read(bit [11:0] address, bit [31:0] mask, bit [31:0] expected, string what);
     bit [31:0] value;
     axi_read(address, value);
@@ -1270,7 +1280,7 @@ module ecs_tb;
     end
   endtask
 
-  task automatic set_control(bit [3:0] mask);
+  task automatic set_control(bit [31:0] mask);
     axi_write(ADDR_CONTROL, 32'(mask));
     wait_control();
   endtask
@@ -1337,6 +1347,7 @@ module ecs_tb;
   endtask
 
   task automatic power_up();
+    bit [31:0] value;
     rst_n = 1'b0;
     aresetn = 1'b0;
     started = 1'b1;
@@ -1349,6 +1360,13 @@ module ecs_tb;
     #(off_edge(random_range(20, period_ps - 20)));
     rst_n = 1'b1;
     wait_run();
+
+    // Pipeline count
+    axi_read(ADDR_CONFIG, value);
+    if (value != 32'(PIPES)) begin
+      fail($sformatf("CONFIG reads %0d pipelines, but the bench is built for %0d", value, PIPES));
+      finish_bench();
+    end
   endtask
 
   function automatic void traffic(int p, bit on, int flow_step = 1, int flow_count = 1024, int target = 512,
@@ -1463,7 +1481,7 @@ module ecs_tb;
   // TESTS
   function automatic void default_setup();
     setup_delta_v = 16'h40;
-    setup_enable = 4'hF;
+    setup_enable = ALL_PIPES;
     for (int p = 0; p < PIPES; p++) begin
       for (int k = 0; k < 16; k++) begin
         setup_profiles[p][k] = 20'h40;
@@ -1594,9 +1612,9 @@ module ecs_tb;
     was_on = traffic_on[p];
     traffic_on[p] = 1'b0;
     wait_messages(p);
-    set_control(mirror_control & ~(4'b1 << p));
+    set_control(mirror_control & ~(32'b1 << p));
     tick(random_range(10, 200));
-    set_control(mirror_control | (4'b1 << p));
+    set_control(mirror_control | (32'b1 << p));
     traffic_on[p] = was_on;
   endtask
 
@@ -1753,35 +1771,7 @@ module ecs_tb;
     expect_log(p, '{26, 27, 22}, "two stale keys at the top of F");
   endtask
 
-  task automatic review_scene_one();
-    setup_delta_v = 16'd1;
-    setup_profiles[0][0] = 20'd1;
-    setup_profiles[0][1] = 20'd4;
-    setup_profiles[0][2] = 20'd1024;
-    setup_profiles[1][3] = 20'd100;
-    setup_profiles[1][4] = 20'd110;
-    setup_profiles[1][5] = 20'd120;
-    setup_profiles[1][6] = 20'd130;
-    for (int p = 2; p < 4; p++) begin
-      setup_profiles[p][7] = 20'd10;
-      setup_profiles[p][8] = 20'd11;
-      setup_profiles[p][9] = 20'd12;
-      setup_profiles[p][10] = 20'd30;
-      setup_profiles[p][11] = 20'd40;
-      setup_profiles[p][12] = 20'd50;
-      setup_profiles[p][13] = 20'd5;
-      setup_profiles[p][14] = 20'd6;
-    end
-    restore();
-    fork
-      review_lone_flows(0);
-      review_stale_level_one(1);
-      review_key_order(2);
-      review_stale_pair(3);
-    join
-  endtask
-
-  task automatic review_eligible_pair(int p, int offset);
+  task automatic review_eligible_pair(int p, int offset, output int deviation);
     // Flows 3 and 7 reach E with S 100 and move with F 164 and 104
     send(p, 10'd3, 1'b1, 4'd1);
     send(p, 10'd7, 1'b1, 4'd1);
@@ -1792,6 +1782,8 @@ module ecs_tb;
     strobes(p, STROBE_PERIODIC, 4, 4, offset);
     tick(40);
     strobes(p, STROBE_OFF);
+    tick(8);
+    deviation = int'(model[p].deviations);
   endtask
 
   task automatic review_turn_on_order(int p);
@@ -1857,35 +1849,95 @@ module ecs_tb;
     expect_log(p, '{200, 201, 48}, "eight stale entries of one ingress chip");
   endtask
 
-  task automatic review_scene_two(output int deviation, output int empty);
-    int deviation_one;
-    int deviation_two;
-    default_setup();
-    setup_delta_v = 16'd1;
-    for (int p = 0; p < 2; p++) begin
-      setup_profiles[p][1] = 20'd100;
-      setup_profiles[p][2] = 20'd64;
-      setup_profiles[p][3] = 20'd4;
+  // SCENES ONE AND TWO
+  int review_pair_deviations[2];
+  int review_stale_run_empty;
+
+  function automatic void review_profiles(int scene, int part, int p);
+    case (4 * scene + part)
+      0: begin
+        setup_profiles[p][0] = 20'd1;
+        setup_profiles[p][1] = 20'd4;
+        setup_profiles[p][2] = 20'd1024;
+      end
+      1: begin
+        setup_profiles[p][3] = 20'd100;
+        setup_profiles[p][4] = 20'd110;
+        setup_profiles[p][5] = 20'd120;
+        setup_profiles[p][6] = 20'd130;
+      end
+      2, 3: begin
+        setup_profiles[p][7] = 20'd10;
+        setup_profiles[p][8] = 20'd11;
+        setup_profiles[p][9] = 20'd12;
+        setup_profiles[p][10] = 20'd30;
+        setup_profiles[p][11] = 20'd40;
+        setup_profiles[p][12] = 20'd50;
+        setup_profiles[p][13] = 20'd5;
+        setup_profiles[p][14] = 20'd6;
+      end
+      4, 5: begin
+        setup_profiles[p][1] = 20'd100;
+        setup_profiles[p][2] = 20'd64;
+        setup_profiles[p][3] = 20'd4;
+      end
+      6: begin
+        setup_profiles[p][4] = 20'd10;
+        setup_profiles[p][5] = 20'd11;
+        setup_profiles[p][6] = 20'd12;
+      end
+      7: begin
+        setup_profiles[p][7] = 20'd5;
+        setup_profiles[p][8] = 20'd6;
+        setup_profiles[p][9] = 20'd12;
+        setup_profiles[p][10] = 20'd30;
+        setup_profiles[p][11] = 20'd1000;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  task automatic review_part(int scene, int part, int p);
+    case (4 * scene + part)
+      0: review_lone_flows(p);
+      1: review_stale_level_one(p);
+      2: review_key_order(p);
+      3: review_stale_pair(p);
+      4: review_eligible_pair(p, 0, review_pair_deviations[0]);
+      5: review_eligible_pair(p, 2, review_pair_deviations[1]);
+      6: review_turn_on_order(p);
+      7: review_stale_run(p, review_stale_run_empty);
+      default: ;
+    endcase
+  endtask
+
+  task automatic review_wave_part(int scene, int first, int p);
+    if (p < PIPES && first + p < 4) begin
+      review_part(scene, first + p, p);
     end
-    setup_profiles[2][4] = 20'd10;
-    setup_profiles[2][5] = 20'd11;
-    setup_profiles[2][6] = 20'd12;
-    setup_profiles[3][7] = 20'd5;
-    setup_profiles[3][8] = 20'd6;
-    setup_profiles[3][9] = 20'd12;
-    setup_profiles[3][10] = 20'd30;
-    setup_profiles[3][11] = 20'd1000;
-    core_reset_and_restore();
-    fork
-      review_eligible_pair(0, 0);
-      review_eligible_pair(1, 2);
-      review_turn_on_order(2);
-      review_stale_run(3, empty);
-    join
-    deviation_one = int'(model[0].deviations);
-    deviation_two = int'(model[1].deviations);
-    $display("eligible pair: %0d and %0d deviations for the two strobe phases", deviation_one, deviation_two);
-    deviation = deviation_one > deviation_two ? deviation_one : deviation_two;
+  endtask
+
+  // Each of the four parts of a scene has a pipeline to itself. With fewer
+  // than four pipelines the parts run in waves, each after a core reset.
+  task automatic review_scene(int scene);
+    for (int first = 0; first < 4; first += PIPES) begin
+      default_setup();
+      setup_delta_v = 16'd1;
+      for (int p = 0; p < PIPES && first + p < 4; p++) begin
+        review_profiles(scene, first + p, p);
+      end
+      if (scene == 0 && first == 0) begin
+        restore();
+      end else begin
+        core_reset_and_restore();
+      end
+      fork
+        review_wave_part(scene, first, 0);
+        review_wave_part(scene, first, 1);
+        review_wave_part(scene, first, 2);
+        review_wave_part(scene, first, 3);
+      join
+    end
   endtask
 
   task automatic review_scene_three();
@@ -1972,8 +2024,13 @@ module ecs_tb;
     watchdog_cycles = 40000;
     default_setup();
     power_up();
-    review_scene_one();
-    review_scene_two(pair_deviation, stale_run_empty);
+    review_scene(0);
+    review_scene(1);
+    $display("eligible pair: %0d and %0d deviations for the two strobe phases", review_pair_deviations[0],
+             review_pair_deviations[1]);
+    pair_deviation = review_pair_deviations[0] > review_pair_deviations[1] ? review_pair_deviations[0]
+                                                                           : review_pair_deviations[1];
+    stale_run_empty = review_stale_run_empty;
     review_scene_three();
     review_scene_four(short_flows_empty, equal_start_deviation);
     quiesce();
@@ -2015,7 +2072,7 @@ module ecs_tb;
       strobe_sampled_at(p, core_m + 2);
     end
     read_id = post_read(ADDR_DELTA_V, s);
-    write_id = post_write(pipe_address(2, OFFSET_PROFILE + 12'(4 * 14)), 32'h00123, s);
+    write_id = post_write(pipe_address(existing_pipe(2), OFFSET_PROFILE + 12'(4 * 14)), 32'h00123, s);
     wait_request(read_id);
     wait_request(write_id);
     if (axi_slots[read_id].response != 2'b00 || axi_slots[write_id].response != 2'b00) begin
@@ -2084,15 +2141,15 @@ module ecs_tb;
     tick(600);
 
     // AXI reset alone in mid-traffic, with a write in flight
-    write_id = post_write(pipe_address(3, OFFSET_PROFILE + 12'(4 * 15)), 32'h00789);
-    read_id = post_read(pipe_address(2, OFFSET_VTIME));
+    write_id = post_write(pipe_address(existing_pipe(3), OFFSET_PROFILE + 12'(4 * 15)), 32'h00789);
+    read_id = post_read(pipe_address(existing_pipe(2), OFFSET_VTIME));
     tick(random_range(0, 6));
     start = cycle;
     fork
       drive_axi_reset(random_range(4, 8), random_range(20, period_ps - 20));
       accesses_after_axi_reset("AXI reset alone", start);
     join
-    check_read_back_profile(3, 15, 20'h40, 20'h789, "write cut by an AXI reset");
+    check_read_back_profile(existing_pipe(3), 15, 20'h40, 20'h789, "write cut by an AXI reset");
     tick(400);
 
     // Both resets together
@@ -2273,7 +2330,7 @@ module ecs_tb;
         axi_read(pipe_address(p, OFFSET_FLOW_SELECT), value);
       end
     end
-    set_control(4'hF);
+    set_control('1);
     axi_read(ADDR_CONTROL, value);
     set_control(4'h5);
     axi_read(ADDR_CONTROL, value);
@@ -2313,6 +2370,23 @@ module ecs_tb;
     end
     axi_read(ADDR_DELTA_V, value);
 
+    // Windows of pipelines that the block does not have
+    for (int p = PIPES; p < 4; p++) begin
+      for (int word = 0; word < 64; word++) begin
+        axi_write(pipe_address(p, 12'(4 * word)), '1);
+        axi_read(pipe_address(p, 12'(4 * word)), value);
+      end
+    end
+
+    // Registers of the pipelines that exist, untouched by those writes
+    for (int p = 0; p < PIPES; p++) begin
+      for (int k = 0; k < 16; k++) begin
+        axi_read(pipe_address(p, OFFSET_PROFILE + 12'(4 * k)), value);
+      end
+      axi_read(pipe_address(p, OFFSET_FLOW_SELECT), value);
+    end
+    axi_read(ADDR_CONTROL, value);
+
     // Low address bits, write strobes and channel order
     for (int low = 1; low < 4; low++) begin
       axi_read(ADDR_ID + 12'(low), value);
@@ -2322,10 +2396,10 @@ module ecs_tb;
     axi_read(ADDR_DELTA_V, value);
     id = post_write(pipe_address(1, OFFSET_PROFILE), 32'h2468, 0, 4, 0);
     wait_request(id);
-    id = post_write(pipe_address(2, OFFSET_PROFILE), 32'h1111, 0, 0, 4);
+    id = post_write(pipe_address(existing_pipe(2), OFFSET_PROFILE), 32'h1111, 0, 0, 4);
     wait_request(id);
     axi_read(pipe_address(1, OFFSET_PROFILE), value);
-    axi_read(pipe_address(2, OFFSET_PROFILE), value);
+    axi_read(pipe_address(existing_pipe(2), OFFSET_PROFILE), value);
 
     // Read and write waiting together
     for (int i = 0; i < 4; i++) begin
@@ -2347,7 +2421,7 @@ module ecs_tb;
         axi_write(pipe_address(p, OFFSET_PROFILE + 12'(4 * k)), 32'h40 + 32'(k));
       end
     end
-    set_control(4'hF);
+    set_control(ALL_PIPES);
     for (int p = 0; p < PIPES; p++) begin
       send(p, 10'd1, 1'b1, 4'd3);
       send(p, 10'd2, 1'b1, 4'd5);
@@ -2376,12 +2450,14 @@ module ecs_tb;
   task automatic read_beside_write(int i);
     int write_id;
     int read_id;
+    int p;
     bit [31:0] old_value;
     bit [31:0] after;
-    old_value = 32'(mirror_profile[3][i]);
+    p = existing_pipe(3);
+    old_value = 32'(mirror_profile[p][i]);
     after = 32'h3000 + 32'(i);
-    write_id = post_write(pipe_address(3, OFFSET_PROFILE + 12'(4 * i)), after, first_sample_point(cycle + 4), i % 2, i / 2);
-    read_id = post_read(pipe_address(3, OFFSET_PROFILE + 12'(4 * i)), first_sample_point(cycle + 4));
+    write_id = post_write(pipe_address(p, OFFSET_PROFILE + 12'(4 * i)), after, first_sample_point(cycle + 4), i % 2, i / 2);
+    read_id = post_read(pipe_address(p, OFFSET_PROFILE + 12'(4 * i)), first_sample_point(cycle + 4));
     axi_slots[read_id].unchecked = 1'b1;
     wait_request(write_id);
     wait_request(read_id);
@@ -2398,93 +2474,132 @@ module ecs_tb;
     end
   endtask
 
+  // Parity drops, overruns, empty strobes and a disabled pipeline each have a
+  // pipeline. With fewer than four pipelines the roles run in passes, each after
+  // a core reset, and parity drops and overruns share the first pass for the
+  // interrupt checks.
+  function automatic int role_pipe(int role, int first);
+    return role >= first && role < first + PIPES ? role - first : -1;
+  endfunction
+
   task automatic test_parity_empty();
+    watchdog_cycles = 20000;
+    default_setup();
+    power_up();
+    for (int first = 0; first < 4; first += PIPES) begin
+      parity_empty_pass(first);
+    end
+  endtask
+
+  task automatic parity_empty_pass(int first);
     bit [31:0] value;
     bit [31:0] overruns_before;
     bit [31:0] overruns_between;
     bit [15:0] data;
-    watchdog_cycles = 20000;
-    default_setup();
-    setup_enable = 4'h7;
-    power_up();
-    restore();
+    int        parity;
+    int        overrun;
+    int        empty;
+    int        disabled;
+    parity = role_pipe(0, first);
+    overrun = role_pipe(1, first);
+    empty = role_pipe(2, first);
+    disabled = role_pipe(3, first);
+    setup_enable = disabled < 0 ? ALL_PIPES : ALL_PIPES & ~(32'b1 << disabled);
+    if (first == 0) begin
+      restore();
+    end else begin
+      core_reset_and_restore();
+    end
     axi_write(ADDR_IRQ_ENABLE, 32'h6);
     check_irq_pin(1'b0, "no cause set");
 
-    // Bad parity on pipeline 0, every bit once and then at random
-    for (int b = 0; b < 16; b++) begin
-      data = message(10'(b), 1'b1, 4'd1);
-      data[b] ^= 1'b1;
-      send_raw(0, data);
-      send(0, 10'(100 + b), 1'b1, 4'd2);
-    end
-    traffic(0, 1'b1, 1, 64, 32, 0, 3, 20);
-    strobes(0, STROBE_PERIODIC, 4);
-
-    // Strobes with no flow, then with stale flows only, on pipeline 1
-    strobes(1, STROBE_PERIODIC, 4);
-    tick(200);
-    for (int f = 0; f < 6; f++) begin
-      send(1, 10'(f), 1'b1, 4'd0);
-    end
-    for (int f = 0; f < 6; f++) begin
-      send(1, 10'(f), 1'b0, 4'd0);
+    // Bad parity, every bit once and then at random
+    if (parity >= 0) begin
+      for (int b = 0; b < 16; b++) begin
+        data = message(10'(b), 1'b1, 4'd1);
+        data[b] ^= 1'b1;
+        send_raw(parity, data);
+        send(parity, 10'(100 + b), 1'b1, 4'd2);
+      end
+      traffic(parity, 1'b1, 1, 64, 32, 0, 3, 20);
+      strobes(parity, STROBE_PERIODIC, 4);
     end
 
-    // Strobes 1, 2 and 3 cycles apart on pipeline 2
-    for (int f = 0; f < 8; f++) begin
-      send(2, 10'(f), 1'b1, 4'd0);
+    // Strobes with no flow, then with stale flows only
+    if (empty >= 0) begin
+      strobes(empty, STROBE_PERIODIC, 4);
+      tick(200);
+      for (int f = 0; f < 6; f++) begin
+        send(empty, 10'(f), 1'b1, 4'd0);
+      end
+      for (int f = 0; f < 6; f++) begin
+        send(empty, 10'(f), 1'b0, 4'd0);
+      end
     end
-    strobes(2, STROBE_RANDOM, 1, 3);
 
-    // Disabled pipeline 3 ignores strobes and status messages
-    strobes(3, STROBE_PERIODIC, 2);
-    for (int f = 0; f < 4; f++) begin
-      send(3, 10'(f), 1'b1, 4'd0);
+    // Strobes 1, 2 and 3 cycles apart
+    if (overrun >= 0) begin
+      for (int f = 0; f < 8; f++) begin
+        send(overrun, 10'(f), 1'b1, 4'd0);
+      end
+      strobes(overrun, STROBE_RANDOM, 1, 3);
+    end
+
+    // Disabled pipeline ignores strobes and status messages
+    if (disabled >= 0) begin
+      strobes(disabled, STROBE_PERIODIC, 2);
+      for (int f = 0; f < 4; f++) begin
+        send(disabled, 10'(f), 1'b1, 4'd0);
+      end
     end
     tick(600);
-    if (model[3].credits != 0 || model[3].empty_strobes != 0 || model[3].overruns != 0) begin
+    if (disabled >= 0 && (model[disabled].credits != 0 || model[disabled].empty_strobes != 0
+                          || model[disabled].overruns != 0)) begin
       fail("disabled pipeline counted strobes");
     end
-    check_irq_pin(1'b1, "parity drops and overruns");
+    check_irq_pin(parity >= 0 || overrun >= 0, "parity drops and overruns");
 
     // Overruns go on every 2 cycles while the bit is cleared, so it is set again
-    strobes(2, STROBE_PERIODIC, 1);
-    tick(8);
-    overruns_before = model[2].overruns;
-    axi_write(ADDR_IRQ_STATUS, 32'h4);
-    overruns_between = model[2].overruns;
-    axi_read(ADDR_IRQ_STATUS, value);
-    if (!value[2]) begin
-      fail($sformatf("IRQ_STATUS %08h: STROBE_OVERRUN cleared while overruns went on (%0d before the write, %0d at its response, %0d now)",
-                     value, overruns_before, overruns_between, model[2].overruns));
+    if (overrun >= 0) begin
+      strobes(overrun, STROBE_PERIODIC, 1);
+      tick(8);
+      overruns_before = model[overrun].overruns;
+      axi_write(ADDR_IRQ_STATUS, 32'h4);
+      overruns_between = model[overrun].overruns;
+      axi_read(ADDR_IRQ_STATUS, value);
+      if (!value[2]) begin
+        fail($sformatf("IRQ_STATUS %08h: STROBE_OVERRUN cleared while overruns went on (%0d before the write, %0d at its response, %0d now)",
+                       value, overruns_before, overruns_between, model[overrun].overruns));
+      end
+      strobes(overrun, STROBE_OFF);
+      traffic_on[parity] = 1'b0;
+      wait_messages(parity);
+      tick(20);
+      axi_read(ADDR_IRQ_STATUS, value);
+      if (value[2:0] != 3'b110) begin
+        fail($sformatf("IRQ_STATUS %08h, expected bits 1 and 2", value));
+      end
+      axi_write(ADDR_IRQ_STATUS, 32'h2);
+      expect_read(ADDR_IRQ_STATUS, 32'h7, 32'h4, "IRQ_STATUS after clearing STATUS_PARITY");
+      check_irq_pin(1'b1, "STROBE_OVERRUN still set");
+      axi_write(ADDR_IRQ_ENABLE, 32'h2);
+      check_irq_pin(1'b0, "STROBE_OVERRUN masked");
+      axi_write(ADDR_IRQ_ENABLE, 32'h4);
+      check_irq_pin(1'b1, "STROBE_OVERRUN enabled");
+      axi_write(ADDR_IRQ_STATUS, 32'h4);
+      check_irq_pin(1'b0, "IRQ_STATUS clear");
     end
-    strobes(2, STROBE_OFF);
-    traffic_on[0] = 1'b0;
-    wait_messages(0);
-    tick(20);
-    axi_read(ADDR_IRQ_STATUS, value);
-    if (value[2:0] != 3'b110) begin
-      fail($sformatf("IRQ_STATUS %08h, expected bits 1 and 2", value));
-    end
-    axi_write(ADDR_IRQ_STATUS, 32'h2);
-    expect_read(ADDR_IRQ_STATUS, 32'h7, 32'h4, "IRQ_STATUS after clearing STATUS_PARITY");
-    check_irq_pin(1'b1, "STROBE_OVERRUN still set");
-    axi_write(ADDR_IRQ_ENABLE, 32'h2);
-    check_irq_pin(1'b0, "STROBE_OVERRUN masked");
-    axi_write(ADDR_IRQ_ENABLE, 32'h4);
-    check_irq_pin(1'b1, "STROBE_OVERRUN enabled");
-    axi_write(ADDR_IRQ_STATUS, 32'h4);
-    check_irq_pin(1'b0, "IRQ_STATUS clear");
 
-    // Pipeline 3 enabled under held status valid and strobes
-    set_control(4'hF);
+    // Disabled pipeline enabled under held status valid and strobes
+    set_control(ALL_PIPES);
     tick(200);
     quiesce();
     check_counters();
-    for (int f = 0; f < 4; f++) begin
-      check_record(0, 10'(f));
-      check_record(0, 10'(100 + f));
+    if (parity >= 0) begin
+      for (int f = 0; f < 4; f++) begin
+        check_record(parity, 10'(f));
+        check_record(parity, 10'(100 + f));
+      end
     end
   endtask
 
@@ -2534,6 +2649,9 @@ module ecs_tb;
     longint   grant_edges[$];
     longint   no_cycles[$];
     bit [15:0] no_data[$];
+
+    // Pipeline count of the block
+    power_up();
 
     // Admission, grant, move, sequence and latency
     m = new();

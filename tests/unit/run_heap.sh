@@ -1,6 +1,7 @@
 #!/bin/sh
 # Runs the heap testbench in Verilator and in the simulator, several seeds each.
 set -e
+simulator=$(sed -n 's/^SIM *= *//p' tools/tools.mk)
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/heap
 mkdir -p "$out"
@@ -45,7 +46,7 @@ done
 # The simulator, four-state, registers starting unknown.
 for seed in $simulator_seeds; do
   log=$out/simulator_seed$seed.log
-  poppy sim -f "$out/files.f" --top heap_tb --timescale 1ns/1ps --seed $seed +seed=$seed +ops=$simulator_ops > "$log" 2>&1 || true
+  "$simulator" sim -f "$out/files.f" --top heap_tb --timescale 1ns/1ps --seed $seed +seed=$seed +ops=$simulator_ops > "$log" 2>&1 || true
   grep "heap_tb seed" "$log" || true
   if [ "$(grep -c '^BENCH PASS$' "$log")" != 1 ] || grep -q "BENCH FAIL\|rror" "$log"; then
     echo "simulator seed $seed: FAIL ($log)"

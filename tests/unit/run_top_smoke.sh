@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 set -euo pipefail
+simulator=$(sed -n 's/^SIM *= *//p' tools/tools.mk)
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out="$root/build/top"
@@ -34,7 +35,7 @@ echo "Verilator: $(grep -E '^(PASS|core-reset)' "$out/verilator_run.log" | tr '\
 
 # Four-state simulator
 cd "$out"
-poppy sim --threads 4 -f "$out/files.f" --top top_smoke_tb --seed 1 > "$out/four_state_run.log" 2>&1 \
+"$simulator" sim --threads 4 -f "$out/files.f" --top top_smoke_tb --seed 1 > "$out/four_state_run.log" 2>&1 \
   || { tail -30 "$out/four_state_run.log"; echo "FAIL run_top_smoke: four-state run"; exit 1; }
 grep -q '^PASS top_smoke_tb' "$out/four_state_run.log" \
   || { tail -30 "$out/four_state_run.log"; echo "FAIL run_top_smoke: four-state run"; exit 1; }
@@ -42,7 +43,7 @@ echo "Four-state: $(grep -E '^(PASS|core-reset)' "$out/four_state_run.log" | tr 
 
 # Four-state simulator from random start states
 for seed in 1 2 3; do
-  poppy sim --threads 4 -f "$out/files.f" --top top_smoke_tb --seed "$seed" \
+  "$simulator" sim --threads 4 -f "$out/files.f" --top top_smoke_tb --seed "$seed" \
     --two-state=random:"$seed" --two-state-module ecs > "$out/random_start_$seed.log" 2>&1 \
     || { tail -30 "$out/random_start_$seed.log"; echo "FAIL run_top_smoke: random start $seed"; exit 1; }
   grep -q '^PASS top_smoke_tb' "$out/random_start_$seed.log" \

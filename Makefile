@@ -1,0 +1,147 @@
+include tools/tools.mk
+
+DESIGN_NAME = ecs
+BUILD = build
+HASH = $(BUILD)/hash
+TIME = /usr/bin/time -v -o $(@D)/time.txt
+
+RTL_FILES = rtl/ecs_pkg.sv $(filter-out rtl/ecs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FUNC = constraints/ecs_func.sdc
+SDC_SHIFT = constraints/ecs_shift.sdc
+SIGNOFF_CONFIG = signoff/ecs.toml
+
+# PLATFORM
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+VT_LIST = LVT RVT SLVT
+MACROS = fakeram_256x128 fakeram7_64x256 fakeram_256x64 fakeram_32x46
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SC_LEF = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Slow corner only: placement and its repair are timed at SS.
+LIB_FILES = $(foreach vt,$(VT_LIST), \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+# Flops without a scan twin, latches and the fractional sizes, whose pins
+# crowd the M1 tracks, are never used. Synthesis also leaves out the scan
+# flops, which replace the plain ones after the floorplan.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHLx* DLLx*
+SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) SDF*
+CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+
+export DESIGN_NAME PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS MAKE_TRACKS LIB_FILES \
+  DONT_USE_CELLS SYNTH_DONT_USE_CELLS CLOCK_GATE_CELL
+
+# SCAN
+SCAN_CHAINS = 32
+SCAN_AXI_CHAINS = 1
+SCAN_MAX_LENGTH = 1000
+export SCAN_CHAINS SCAN_AXI_CHAINS SCAN_MAX_LENGTH
+
+# PLACEMENT
+PLACE_DENSITY = 0.70
+PLACE_SETUP_MARGIN = 10
+export PLACE_DENSITY PLACE_SETUP_MARGIN
+
+FLOORPLAN_STEPS = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/taps.tcl
+PLACE_STEPS = flow/scan_swap.tcl flow/scan_stitch.tcl flow/place.tcl
+
+SYNTH_NETLIST = $(BUILD)/synth/$(DESIGN_NAME).v
+FLOORPLAN_DEF = $(BUILD)/floorplan/$(DESIGN_NAME)_floorplan.def
+PLACED_DEF = $(BUILD)/place/$(DESIGN_NAME)_placed.def
+
+.PHONY: synth floorplan place early equivalence equivalence-placed check-floorplan vt-share slack-check function picture bench ci FORCE
+.DELETE_ON_ERROR:
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(FLOORPLAN_DEF)
+place: $(PLACED_DEF)
+equivalence: $(BUILD)/equivalence/report.json
+equivalence-placed: $(BUILD)/equivalence_placed/report.json
+ci: function place early equivalence equivalence-placed check-floorplan vt-share slack-check
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the content of its file or of its settings
+# changes, so a stage reruns on new content and never on a new date alone.
+stamps = $(patsubst %,$(HASH)/%.sha256,$(1))
+
+$(HASH)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cmp -s - $@ 2>/dev/null || sha256sum $< > $@
+
+$(HASH)/%.settings: FORCE
+	@mkdir -p $(@D)
+	@echo '$($*_SETTINGS)' | cmp -s - $@ 2>/dev/null || echo '$($*_SETTINGS)' > $@
+
+synth_SETTINGS = $(RTL_FILES) $(LIB_FILES) $(SYNTH_DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(shell $(SYNTH) --version)
+pnr_SETTINGS = $(LIB_FILES) $(SC_LEF) $(ADDITIONAL_LEFS) $(DONT_USE_CELLS) $(shell $(PNR) -version)
+place_SETTINGS = $(SCAN_CHAINS) $(SCAN_AXI_CHAINS) $(SCAN_MAX_LENGTH) $(PLACE_DENSITY) $(PLACE_SETUP_MARGIN)
+
+# SYNTHESIS
+$(SYNTH_NETLIST): $(call stamps,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl) $(HASH)/synth.settings
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(TIME) $(SYNTH_RUN) $(@D) $(SDC_FUNC) $(RTL_FILES) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
+	grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
+
+# FLOORPLAN
+$(FLOORPLAN_DEF): $(call stamps,$(SYNTH_NETLIST) flow/session.tcl $(FLOORPLAN_STEPS) $(SDC_FUNC)) $(HASH)/pnr.settings
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	STAGE_INPUT=$(SYNTH_NETLIST) STAGE_OUTPUT=$(basename $@) STAGE_STEPS="$(FLOORPLAN_STEPS)" SDC_FILE=$(SDC_FUNC) \
+	  $(TIME) $(PNR_RUN) -log $(@D)/floorplan.log flow/session.tcl > /dev/null 2>&1 || (tail -20 $(@D)/floorplan.log; false)
+
+# PLACEMENT
+$(PLACED_DEF): $(call stamps,$(FLOORPLAN_DEF) flow/session.tcl $(PLACE_STEPS) $(SDC_FUNC)) $(HASH)/pnr.settings $(HASH)/place.settings
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	STAGE_INPUT=$(FLOORPLAN_DEF) STAGE_OUTPUT=$(basename $@) STAGE_STEPS="$(PLACE_STEPS)" SDC_FILE=$(SDC_FUNC) \
+	  REPORTS_DIR=$(@D) $(TIME) $(PNR_RUN) -log $(@D)/place.log flow/session.tcl > /dev/null 2>&1 || (tail -20 $(@D)/place.log; false)
+	cat $(@D)/summary.rpt
+
+$(basename $(PLACED_DEF)).v: $(PLACED_DEF) ;
+
+# CHECKS
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early -j 8
+
+$(BUILD)/equivalence/report.json: $(call stamps,$(SYNTH_NETLIST) $(RTL_FILES)) $(HASH)/synth.settings
+	$(LEC_RUN) $(@D) $(SYNTH_NETLIST) $(BUILD)/synth/hints $(RTL_FILES)
+
+# The placed netlist has its scan chains, so scan_out is compared on neither side.
+$(BUILD)/equivalence_placed/report.json: $(call stamps,$(basename $(PLACED_DEF)).v $(RTL_FILES)) $(HASH)/synth.settings
+	LEC_SCAN=1 $(LEC_RUN) $(@D) $(basename $(PLACED_DEF)).v $(BUILD)/synth/hints $(RTL_FILES)
+
+# Sign-off's function checks that need only the sources.
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff-function -j 8
+
+slack-check: $(PLACED_DEF)
+	python3 scripts/check_slack.py $(BUILD)/place/summary.rpt signoff/pending
+
+check-floorplan: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py $(PLACED_DEF)
+
+vt-share: $(SYNTH_NETLIST) $(PLACED_DEF)
+	python3 scripts/slvt_share.py $(SYNTH_NETLIST)
+	python3 scripts/slvt_share.py $(PLACED_DEF)
+
+picture: $(PLACED_DEF)
+	mkdir -p $(BUILD)/picture
+	PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=$(BUILD)/picture/$(DESIGN_NAME).png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/picture.tcl
+
+# TESTBENCH
+BENCH_FILES = tb/ecs_tb.f
+BENCH_TOP = ecs_tb
+SEED = 1
+
+bench:
+	$(SIM) sim -f $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SEED)

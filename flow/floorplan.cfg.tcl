@@ -1,0 +1,47 @@
+# OUTLINE
+set die_width 369
+set die_height 246
+if {[info exists ::env(DIE_WIDTH)]} { set die_width $::env(DIE_WIDTH) }
+if {[info exists ::env(DIE_HEIGHT)]} { set die_height $::env(DIE_HEIGHT) }
+set notch_width_fraction 0.4
+set notch_height_fraction 0.5
+set row_site asap7sc7p5t
+
+# MACROS
+set macro_halo 1.5
+set channel_min 14
+set pipelines 4
+
+# PINS
+set pin_layer_vertical_edge M4
+set pin_layer_horizontal_edge M5
+set pin_pitch_tracks 12
+set pin_pitch_tracks_dense 2
+
+# ROUTING
+set routing_layer_min M1
+set routing_layer_max M7
+
+# POWER GRID
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 2.16
+set m5_strap_offset 1.5
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 8.64
+set m6_strap_offset 1.504
+set m7_strap_width 0.544
+set m7_strap_spacing 0.128
+set m7_strap_pitch 10.8
+set m7_strap_offset 2.0
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# TARGETS
+# The outline is frozen at RTL freeze; from then on the utilization must meet its target.
+set utilization_target 63
+set outline_frozen 0
