@@ -231,7 +231,7 @@ budget or a placement.
      - serious
      - The frame counter φ runs freely from the end of the core reset, so
        slot cycles are always an even number of cycles apart.
-     - review
+     - random (a pipeline disabled and enabled again under strobes)
    * - P3
      - The plan counted a flow-table read for each admission. The message
        carries the profile, so admission needs no read.

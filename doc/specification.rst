@@ -223,7 +223,11 @@ flops, 3 for level 4 in its word, and a valid bit in the leaf word). A removal
 lets the smaller child rise into the hole until the hole reaches a node with
 no children, so an empty position never has entries below it.
 
-Leaf word bits 127:124 are spare and written 0.
+Each node word also keeps the order of its four entries (6 bits), so a level
+compares the carried key with the smallest child alone. The level-3 word uses
+bits 125:120 for it, and the level-4 word bits 137:132 for its own order and
+bits 161:138 for the order of the four leaf words below it. Leaf word bits
+127:124 are spare and written 0.
 
 Flow table
 ----------
@@ -354,3 +358,14 @@ clock pins carry 100 MHz, every clock gate is enabled through its test input,
 and the chains shift from ``scan_in[i]`` to ``scan_out[i]``. Chains never mix
 the two clock domains. The scan flop of the kit has only an inverted output,
 so a chain may invert.
+
+Size
+----
+
+The first synthesis of the whole design at 4 pipelines gave 130,193 cells
+(run synthesis-1), about 32,300 per pipeline and 1,000 for the shared units.
+The pipeline count is set within 2 to 4 to come nearest the planned 80,000
+cells: 3 pipelines come to about 98,000 and 2 to about 66,000, so the count is
+2. The RTL default, the testbench and the floorplan of this revision still
+carry 4, and the change to 2 is open.
+
