@@ -229,6 +229,21 @@ bits 125:120 for it, and the level-4 word bits 137:132 for its own order and
 bits 161:138 for the order of the four leaf words below it. Leaf word bits
 127:124 are spare and written 0.
 
+Levels 1 and 2 change only at the end of odd cycles. The root stage therefore
+takes the level-2 node that the operation enters (its four keys, counts and
+order, and the level-1 entry above it) into registers at the end of the even
+cycle, and the level-1 stage works on those copies, with the one level-2 write
+that can be pending matched ahead. The level-1 stage finds the smallest other
+level-1 entry from all six pairwise comparisons at once.
+
+The slot reads the active bits of F's root, F's level-1 minimum and E's root
+from registers. They are looked up in the odd cycle from the flow state
+register as it stands, and the message applied at the end of that cycle is
+laid over them in the slot from a register of its own. F's heap follows the
+bit of each level-1 entry in the same way, and looks up the bits of the
+entries that can rise into level 1 (the carried key, the known-first child
+and the fresh child of the level-2 node, with its pending write).
+
 Flow table
 ----------
 

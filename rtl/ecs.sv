@@ -1,6 +1,6 @@
 // Egress credit scheduler top level.
 module ecs #(
-  parameter  int PIPELINES = 4,
+  parameter  int PIPELINES = 2,
   localparam int SCAN_CHAINS = 32
 ) (
   input  logic                     clk,

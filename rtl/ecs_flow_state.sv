@@ -18,14 +18,12 @@ module ecs_flow_state (
 
   // LOOKUPS
   input  logic [9:0] finish_root_flow,
-  input  logic [9:0] finish_level1_flow,
   input  logic [9:0] eligibility_root_flow,
-  output logic       finish_level1_active,
-  output logic       finish_root_active,         // after this cycle's message
-  output logic       eligibility_root_active     // after this cycle's message
+  output logic [1023:0] active,
+  output logic       finish_root_active,
+  output logic       eligibility_root_active
 );
 
-  logic [1023:0] active;
   logic [1023:0] queued;
 
   // WRITE DECODE
@@ -67,19 +65,11 @@ module ecs_flow_state (
   end
 
   // LOOKUPS
-  // Only the roots' results are forwarded, so the level-1 lookup of the slot sees the selector alone.
-  assign finish_level1_active = active[finish_level1_flow];
+  // The roots' bits are taken without this cycle's message, which the slot control applies later.
+  // F's level-1 minimum is looked up inside its heap in the same way.
   assign message_queued = queued[message_flow];
 
-  always_comb begin
-    finish_root_active = active[finish_root_flow];
-    if (message_write && message_flow == finish_root_flow) begin
-      finish_root_active = message_on;
-    end
-    eligibility_root_active = active[eligibility_root_flow];
-    if (message_write && message_flow == eligibility_root_flow) begin
-      eligibility_root_active = message_on;
-    end
-  end
+  assign finish_root_active = active[finish_root_flow];
+  assign eligibility_root_active = active[eligibility_root_flow];
 
 endmodule

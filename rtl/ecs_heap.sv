@@ -1,5 +1,7 @@
 // Pipelined 4-ary heap of six levels with a registered root and level-1 minimum.
-module ecs_heap (
+module ecs_heap #(
+  parameter bit LEVEL1_FLAG = 0
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        sweep,
@@ -10,10 +12,15 @@ module ecs_heap (
   input  logic        op_pop_l1,
   input  logic        op_push,
   input  logic [29:0] op_key,
+  input  logic [1023:0] flag,               // one bit per flow, with LEVEL1_FLAG
+  input  logic        flag_write,           // flag change at the end of this cycle
+  input  logic [9:0]  flag_flow,
+  input  logic        flag_value,
   output logic        root_valid,
   output logic [29:0] root_key,
   output logic        l1_valid,
   output logic [29:0] l1_key,
+  output logic        l1_flag,              // flag of l1_key's flow, with LEVEL1_FLAG
   output logic        next_root_valid,
   output logic [29:0] next_root_key
 );
@@ -68,6 +75,8 @@ module ecs_heap (
   logic        push_only;
   logic        ref_valid;
   logic [29:0] ref_key;
+  logic        key_below_root;
+  logic        key_below_level1;
   logic        key_below_ref;
   logic        take_key;
   logic        enter1;
@@ -82,7 +91,9 @@ module ecs_heap (
   assign push_only       = op_valid & op_push & ~op_pop;
   assign ref_valid       = pop_root ? l1_valid : root_valid;
   assign ref_key         = pop_root ? l1_key : root_key;
-  assign key_below_ref   = ecs_pkg::key_less(op_key, ref_key);
+  assign key_below_root   = ecs_pkg::key_less(op_key, root_key);
+  assign key_below_level1 = ecs_pkg::key_less(op_key, l1_key);
+  assign key_below_ref    = pop_root ? key_below_level1 : key_below_root;
   assign take_key        = op_valid & op_push & (~ref_valid | key_below_ref);
   assign next_root_valid = (op_valid & op_push) | ref_valid;
   assign next_root_key   = take_key ? op_key : ref_key;
@@ -114,15 +125,11 @@ module ecs_heap (
     end
   end
 
-  // Smallest level-1 entry besides the minimum, for a removal there.
+  // Smallest level-1 entry besides the minimum, for a removal there. All six pairs are compared
+  // at once, so the choice takes one comparator delay.
   logic [3:0]  other_valid1;
-  logic        take_0;
-  logic        take_2;
-  logic [29:0] low_key;
-  logic [29:0] high_key;
-  logic        low_valid;
-  logic        high_valid;
-  logic        take_low;
+  logic [5:0]  level1_order;
+  logic [3:0]  other_first;
   logic [1:0]  l1_other;
   logic        l1_other_valid;
 
@@ -132,13 +139,18 @@ module ecs_heap (
     end
   end
 
-  assign take_0     = other_valid1[0] & (~other_valid1[1] | ecs_pkg::key_less(level1_key[0], level1_key[1]));
-  assign take_2     = other_valid1[2] & (~other_valid1[3] | ecs_pkg::key_less(level1_key[2], level1_key[3]));
-  assign low_key    = take_0 ? level1_key[0] : level1_key[1];
-  assign high_key   = take_2 ? level1_key[2] : level1_key[3];
-  assign low_valid  = other_valid1[0] | other_valid1[1];
-  assign high_valid = other_valid1[2] | other_valid1[3];
-  assign take_low   = low_valid & (~high_valid | ecs_pkg::key_less(low_key, high_key));
+  assign level1_order[0] = ecs_pkg::key_less(level1_key[0], level1_key[1]);
+  assign level1_order[1] = ecs_pkg::key_less(level1_key[0], level1_key[2]);
+  assign level1_order[2] = ecs_pkg::key_less(level1_key[0], level1_key[3]);
+  assign level1_order[3] = ecs_pkg::key_less(level1_key[1], level1_key[2]);
+  assign level1_order[4] = ecs_pkg::key_less(level1_key[1], level1_key[3]);
+  assign level1_order[5] = ecs_pkg::key_less(level1_key[2], level1_key[3]);
+
+  ecs_heap_first u_other1 (
+    .order   (level1_order),
+    .exclude (~other_valid1),
+    .first   (other_first)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -155,8 +167,8 @@ module ecs_heap (
     op1_key        <= take_key ? ref_key : op_key;
     op1_key_valid  <= op_push;
     op1_position   <= position1;
-    l1_other       <= take_low ? {1'b0, ~take_0} : {1'b1, ~take_2};
-    l1_other_valid <= low_valid | high_valid;
+    l1_other       <= {other_first[3] | other_first[2], other_first[3] | other_first[1]};
+    l1_other_valid <= |other_valid1;
   end
 
   always_ff @(posedge clk) begin
@@ -200,23 +212,47 @@ module ecs_heap (
 
   assign op1_active = op1_sift | op1_carry;
 
+  // NODE TAKEN AHEAD
+  // The root stage takes the level-2 node word at position1, its order, counts and resident into
+  // registers. Level 1 and level 2 change only at the end of odd cycles, so the copies hold in the
+  // odd cycle that uses them. A level-2 write pending in that cycle is matched here and forwarded there.
+  logic [3:0][29:0] node2_key;
+  logic [3:0][6:0]  node2_count;
+  logic [5:0]       node2_order;
+  logic [1:0]       node2_last;
+  logic [29:0]      node2_resident;
+  logic [3:0]       node2_pending;
+
+  always_ff @(posedge clk) begin
+    if (op_valid) begin
+      for (int e = 0; e < 4; e++) begin
+        node2_key[e]     <= level2_key[{position1, 2'(e)}];
+        node2_count[e]   <= level2_count[{position1, 2'(e)}];
+        node2_pending[e] <= op2_position == {position1, 2'(e)};
+      end
+      node2_order    <= level2_order[position1];
+      node2_last     <= level2_last[position1];
+      node2_resident <= level1_key[position1];
+    end
+  end
+
   always_comb begin
     for (int e = 0; e < 4; e++) begin
-      if (level2_write && op2_position == {op1_position, 2'(e)}) begin
+      if (level2_write && node2_pending[e]) begin
         children2_key[e] = level2_value;
       end else begin
-        children2_key[e] = level2_key[{op1_position, 2'(e)}];
+        children2_key[e] = node2_key[e];
       end
-      children2_count[e] = level2_count[{op1_position, 2'(e)}];
+      children2_count[e] = node2_count[e];
       child2_valid[e]    = |children2_count[e];
     end
   end
 
-  assign order2     = level2_order[op1_position];
-  assign last2      = level2_last[op1_position];
+  assign order2     = node2_order;
+  assign last2      = node2_last;
   assign fresh2     = 4'd1 << last2;
   assign fresh2_key = children2_key[last2];
-  assign resident2  = level1_key[op1_position];
+  assign resident2  = node2_resident;
 
   ecs_heap_first u_known2 (
     .order   (order2),
@@ -328,6 +364,83 @@ module ecs_heap (
       l1_key   <= take_candidate ? candidate_key : other_key;
       l1_index <= take_candidate ? op1_position : other_index;
     end
+  end
+
+  // LEVEL-1 FLAG
+  // Flags are looked up in the flag vector as it stands in the cycle, and the change made at the end
+  // of the cycle before is applied from a register, so that no lookup waits for a message. l1_flag
+  // and each level-1 entry's flag follow their flows in this way. Of the level-2 children only the
+  // known-first and the fresh one can rise, and only the fresh one can have a write pending.
+  if (LEVEL1_FLAG) begin : g_flag
+    logic       change_write;
+    logic [9:0] change_flow;
+    logic       change_value;
+    logic       l1_flag_taken;
+    logic [3:0] level1_flag;
+    logic [9:0] known_flow;
+    logic [9:0] fresh_flow;
+    logic [9:0] value_flow;
+    logic       known_flag;
+    logic       fresh_flag;
+    logic       value_flag;
+    logic       key_flag;
+    logic       child_flag;
+    logic       hold_flag;
+    logic [3:0] entry_flag;
+    logic       other_flag;
+    logic       candidate_flag;
+    logic       slot_flag;
+
+    always_ff @(posedge clk) begin
+      change_write <= flag_write;
+      change_flow  <= flag_flow;
+      change_value <= flag_value;
+    end
+
+    always_comb begin
+      known_flow = '0;
+      for (int e = 0; e < 4; e++) begin
+        known_flow = known_flow | (node2_key[e][9:0] & {10{known2[e]}});
+      end
+    end
+
+    assign fresh_flow = node2_key[last2][9:0];
+    assign value_flow = level2_value[9:0];
+
+    assign known_flag = flag[known_flow];
+    assign value_flag = flag[value_flow];
+    assign key_flag   = flag[op1_key[9:0]];
+    assign fresh_flag = (level2_write && |(fresh2 & node2_pending)) ? value_flag : flag[fresh_flow];
+    assign hold_flag  = (change_write && change_flow == l1_key[9:0]) ? change_value : l1_flag_taken;
+    assign l1_flag    = hold_flag;
+
+    always_comb begin
+      for (int e = 0; e < 4; e++) begin
+        entry_flag[e] = (change_write && change_flow == level1_key[e][9:0]) ? change_value : level1_flag[e];
+      end
+    end
+
+    assign child_flag     = fresh2_taken ? fresh_flag : known_flag;
+    assign other_flag     = op1_push ? hold_flag : entry_flag[l1_other];
+    assign candidate_flag = candidate_from_key ? key_flag : child_flag;
+    assign slot_flag      = take_key2 ? key_flag : (op1_carry ? entry_flag[op1_position] : child_flag);
+
+    always_ff @(posedge clk) begin
+      if (op1_active) begin
+        l1_flag_taken <= take_candidate ? candidate_flag : other_flag;
+      end else begin
+        l1_flag_taken <= hold_flag;
+      end
+      for (int i = 0; i < 4; i++) begin
+        if (op1_active && op1_position == 2'(i)) begin
+          level1_flag[i] <= slot_flag;
+        end else begin
+          level1_flag[i] <= entry_flag[i];
+        end
+      end
+    end
+  end else begin : g_no_flag
+    assign l1_flag = 1'b0;
   end
 
   always_ff @(posedge clk) begin

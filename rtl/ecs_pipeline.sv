@@ -67,6 +67,7 @@ module ecs_pipeline
   logic [TAG_W-1:0]  admission_tag;
   logic              finish_root_active;
   logic              finish_level1_active;
+  logic [1023:0]     flow_active;
   logic              eligibility_root_active;
   logic              finish_discard;
   logic [FLOW_W-1:0] finish_discard_flow;
@@ -127,10 +128,9 @@ module ecs_pipeline
     .eligibility_discard      (eligibility_discard),
     .eligibility_discard_flow (eligibility_root_key[FLOW_W-1:0]),
     .finish_root_flow         (finish_root_key[FLOW_W-1:0]),
-    .finish_level1_flow       (finish_level1_key[FLOW_W-1:0]),
     .eligibility_root_flow    (eligibility_root_key[FLOW_W-1:0]),
+    .active                   (flow_active),
     .finish_root_active       (finish_root_active),
-    .finish_level1_active     (finish_level1_active),
     .eligibility_root_active  (eligibility_root_active)
   );
 
@@ -150,6 +150,9 @@ module ecs_pipeline
     .r_active_next        (finish_root_active),
     .l_active             (finish_level1_active),
     .e_active_next        (eligibility_root_active),
+    .message_write        (message_write),
+    .message_flow         (message_flow),
+    .message_on           (message_on),
     .e_at_or_below_v      (e_at_or_below_v),
     .move_tag             (move_tag),
     .admit                (admit),
@@ -176,7 +179,9 @@ module ecs_pipeline
   );
 
   // HEAPS
-  ecs_heap u_fheap (
+  ecs_heap #(
+    .LEVEL1_FLAG (1)
+  ) u_fheap (
     .clk             (clk),
     .rst             (rst),
     .sweep           (sweep),
@@ -187,10 +192,15 @@ module ecs_pipeline
     .op_pop_l1       (finish_op_pop_l1),
     .op_push         (finish_op_push),
     .op_key          (finish_op_key),
+    .flag            (flow_active),
+    .flag_write      (message_write),
+    .flag_flow       (message_flow),
+    .flag_value      (message_on),
     .root_valid      (finish_root_valid),
     .root_key        (finish_root_key),
     .l1_valid        (finish_level1_valid),
     .l1_key          (finish_level1_key),
+    .l1_flag         (finish_level1_active),
     .next_root_valid (),
     .next_root_key   ()
   );
@@ -206,10 +216,15 @@ module ecs_pipeline
     .op_pop_l1       (1'b0),
     .op_push         (eligibility_op_push),
     .op_key          (eligibility_op_key),
+    .flag            ('0),
+    .flag_write      (1'b0),
+    .flag_flow       ('0),
+    .flag_value      (1'b0),
     .root_valid      (eligibility_root_valid),
     .root_key        (eligibility_root_key),
     .l1_valid        (),
     .l1_key          (),
+    .l1_flag         (),
     .next_root_valid (eligibility_next_valid),
     .next_root_key   (eligibility_next_key)
   );

@@ -17,9 +17,12 @@ module ecs_slot_ctrl
   input  logic [FLOW_W-1:0] e_flow,
 
   // FLOW STATE AND TAGS
-  input  logic              r_active_next,       // after this cycle's message
-  input  logic              l_active,
-  input  logic              e_active_next,       // after this cycle's message
+  input  logic              r_active_next,       // before this cycle's message
+  input  logic              l_active,            // with the last message applied
+  input  logic              e_active_next,       // before this cycle's message
+  input  logic              message_write,
+  input  logic [FLOW_W-1:0] message_flow,
+  input  logic              message_on,
   input  logic              e_at_or_below_v,
   input  logic [TAG_W-1:0]  move_tag,
 
@@ -66,13 +69,26 @@ module ecs_slot_ctrl
 
   // LOOKUPS AHEAD OF THE SLOT
   // The slot uses the active bits of both roots as looked up in the odd cycle before it, in which
-  // the roots already hold their slot values and the message of an apply cycle is forwarded. Level 1
-  // may still settle in that cycle, so its bit is looked up in the slot itself. The registers load
-  // in every cycle, and what they take in a slot cycle is never used.
+  // the roots already hold their slot values. The message applied at the end of that cycle is kept
+  // in a register and laid over the bits here, so no lookup waits for it. F's level-1 bit comes from
+  // its heap in the same way. The registers load in every cycle, and what they take in a slot cycle
+  // is never used.
+  logic              r_active_taken;
+  logic              e_active_taken;
+  logic              change_write;
+  logic [FLOW_W-1:0] change_flow;
+  logic              change_on;
+
   always_ff @(posedge clk) begin
-    r_active <= r_active_next;
-    e_active <= e_active_next;
+    r_active_taken <= r_active_next;
+    e_active_taken <= e_active_next;
+    change_write   <= message_write;
+    change_flow    <= message_flow;
+    change_on      <= message_on;
   end
+
+  assign r_active = (change_write && change_flow == r_key[FLOW_W-1:0]) ? change_on : r_active_taken;
+  assign e_active = (change_write && change_flow == e_flow) ? change_on : e_active_taken;
 
   // V1 TO V3
   // Without a grantable F the slot's virtual time is max(V, e.tag), which e always reaches, so e is

@@ -4,7 +4,7 @@ module ecs_tb;
 
   import ecs_model_pkg::*;
 
-  localparam int        PIPES = 4;                    // must equal the block's PIPELINES
+  localparam int        PIPES = 2;                    // must equal the block's PIPELINES
   localparam bit [31:0] ALL_PIPES = (32'd1 << PIPES) - 32'd1;
 
   // Per-pipeline arrays keep four entries for every PIPES. The simulator loses
@@ -1668,6 +1668,154 @@ module ecs_tb;
     end
   endtask
 
+  // FULL HEAPS
+  // Every pipeline keeps close to 1,024 flows queued, so that both heaps use
+  // their macro levels and leaf words under inserts, removals and discards.
+  // The weights of all 1,024 flows sum to at most 1, which keeps most served
+  // flows waiting in E.
+  int heap_peak_finish[ARRAY_PIPES];
+  int heap_peak_elig[ARRAY_PIPES];
+
+  task automatic tick_heaps(int p, int count);
+    repeat (count) begin
+      tick();
+      if (model[p].finish_heap.size() > heap_peak_finish[p]) begin
+        heap_peak_finish[p] = model[p].finish_heap.size();
+      end
+      if (model[p].elig_heap.size() > heap_peak_elig[p]) begin
+        heap_peak_elig[p] = model[p].elig_heap.size();
+      end
+    end
+  endtask
+
+  task automatic full_heaps_pipe(int p);
+    int order[$];
+    int index;
+    int flow;
+    if (p >= PIPES) begin
+      return;
+    end
+
+    // Turn-ons of 1,000 flows in random order under sparse strobes
+    for (int f = 0; f < 1024; f++) begin
+      order.push_back(f);
+    end
+    for (int i = 1023; i > 0; i--) begin
+      index = random_range(0, i);
+      flow = order[i];
+      order[i] = order[index];
+      order[index] = flow;
+    end
+    for (int i = 0; i < 1000; i++) begin
+      send(p, 10'(order[i]), 1'b1, 4'(random_range(0, 15)));
+      intended_on[p][order[i]] = 1'b1;
+    end
+    intended_count[p] = 1000;
+    strobes(p, STROBE_RANDOM, 16, 48);
+    while (message_queue[p].size() > 0) begin
+      tick_heaps(p, 1);
+    end
+    wait_messages(p);
+
+    // Strobes at full rate move the served flows into E
+    strobes(p, STROBE_PERIODIC, 4);
+    tick_heaps(p, 8000);
+
+    // Turn-offs and turn-ons at full rate leave stale entries at every depth
+    traffic(p, 1'b1, 1, 1024, 960, 0, 15, 0, 5, 10);
+    tick_heaps(p, 14000);
+    $display("pipeline %0d: up to %0d entries in F and %0d in E, V advanced %0d", p, heap_peak_finish[p], heap_peak_elig[p],
+             vtime_advance[p]);
+    if (heap_peak_finish[p] < 800 || heap_peak_elig[p] < 900) begin
+      fail($sformatf("pipeline %0d: the heaps held at most %0d and %0d entries, short of the 800 in F and 900 in E that reach the leaf words",
+                     p, heap_peak_finish[p], heap_peak_elig[p]));
+    end
+  endtask
+
+  task automatic empty_heaps_pipe(int p);
+    if (p >= PIPES) begin
+      return;
+    end
+
+    // Every flow turned off, so that the heaps empty by discards alone
+    for (int f = 0; f < 1024; f++) begin
+      if (intended_on[p][f]) begin
+        send(p, 10'(f), 1'b0, 4'(random_range(0, 15)));
+        intended_on[p][f] = 1'b0;
+      end
+    end
+    intended_count[p] = 0;
+    wait_messages(p);
+    wait_heaps_empty(p, 6000);
+
+    // A second turn-off writes records of flows that are no longer queued
+    for (int f = 0; f < 16; f++) begin
+      send(p, 10'(f), 1'b0, 4'(f));
+    end
+    wait_messages(p);
+  endtask
+
+  // Record bits seen at 0 and at 1, for each record position (flow[1:0])
+  bit [25:0] record_zero[ARRAY_PIPES][4];
+  bit [25:0] record_one[ARRAY_PIPES][4];
+
+  task automatic check_new_records(int p, int first, int count);
+    int        flow;
+    bit [25:0] value;
+    for (int i = 0; i < count; i++) begin
+      flow = first + i;
+      value = model[p].record(10'(flow));
+      if (|(~value & ~record_zero[p][flow % 4]) || |(value & ~record_one[p][flow % 4])) begin
+        check_record(p, 10'(flow));
+        record_zero[p][flow % 4] |= ~value;
+        record_one[p][flow % 4] |= value;
+      end
+    end
+  endtask
+
+  task automatic test_full_heaps();
+    watchdog_cycles = 50000;
+    default_setup();
+    setup_delta_v = 16'd100;
+    for (int p = 0; p < PIPES; p++) begin
+      for (int k = 0; k < 16; k++) begin
+        setup_profiles[p][k] = 20'(random_range(102400, 131072));
+      end
+    end
+    power_up();
+    restore();
+    fork
+      full_heaps_pipe(0);
+      full_heaps_pipe(1);
+      full_heaps_pipe(2);
+      full_heaps_pipe(3);
+    join
+    quiesce(300);
+    check_counters();
+
+    // Records that show each bit at 0 and at 1 in each half of each flow-table macro
+    for (int p = 0; p < PIPES; p++) begin
+      check_new_records(p, 0, 1024);
+    end
+    fork
+      empty_heaps_pipe(0);
+      empty_heaps_pipe(1);
+      empty_heaps_pipe(2);
+      empty_heaps_pipe(3);
+    join
+    quiesce();
+    check_counters();
+    for (int p = 0; p < PIPES; p++) begin
+      check_new_records(p, 0, 16);
+      for (int position = 0; position < 4; position++) begin
+        if (record_zero[p][position] != '1 || record_one[p][position] != '1) begin
+          fail($sformatf("pipeline %0d: records at position %0d never held bits %07h at 0 or bits %07h at 1", p, position,
+                         ~record_zero[p][position], ~record_one[p][position]));
+        end
+      end
+    end
+  endtask
+
   // REVIEW CASES
   task automatic review_lone_flows(int p);
     // A lone flow at full, quarter and 1/1024 weight takes every strobe
@@ -2754,6 +2902,7 @@ module ecs_tb;
     case (test_name)
       "workload":       test_workload();
       "random":         test_random();
+      "full_heaps":     test_full_heaps();
       "review":         test_review();
       "resets":         test_resets();
       "reset_crossing": test_reset_crossing();

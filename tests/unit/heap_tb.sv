@@ -33,10 +33,15 @@ module heap_tb;
     .op_pop_l1       (op_pop_l1),
     .op_push         (op_push),
     .op_key          (op_key),
+    .flag            ('0),
+    .flag_write      (1'b0),
+    .flag_flow       ('0),
+    .flag_value      (1'b0),
     .root_valid      (root_valid),
     .root_key        (root_key),
     .l1_valid        (l1_valid),
     .l1_key          (l1_key),
+    .l1_flag         (),
     .next_root_valid (next_root_valid),
     .next_root_key   (next_root_key)
   );
