@@ -50,7 +50,7 @@ PLACE_DENSITY = 0.70
 PLACE_SETUP_MARGIN = 10
 export PLACE_DENSITY PLACE_SETUP_MARGIN
 
-FLOORPLAN_STEPS = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/taps.tcl
+FLOORPLAN_STEPS = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/fences.tcl flow/pdn.tcl flow/taps.tcl
 PLACE_STEPS = flow/scan_swap.tcl flow/scan_stitch.tcl flow/place.tcl
 
 SYNTH_NETLIST = $(BUILD)/synth/$(DESIGN_NAME).v
@@ -92,7 +92,7 @@ $(SYNTH_NETLIST): $(call stamps,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl) $(HASH
 	grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
 
 # FLOORPLAN
-$(FLOORPLAN_DEF): $(call stamps,$(SYNTH_NETLIST) flow/session.tcl $(FLOORPLAN_STEPS) $(SDC_FUNC)) $(HASH)/pnr.settings
+$(FLOORPLAN_DEF): $(call stamps,$(SYNTH_NETLIST) flow/session.tcl flow/floorplan.cfg.tcl $(FLOORPLAN_STEPS) $(SDC_FUNC)) $(HASH)/pnr.settings
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	STAGE_INPUT=$(SYNTH_NETLIST) STAGE_OUTPUT=$(basename $@) STAGE_STEPS="$(FLOORPLAN_STEPS)" SDC_FILE=$(SDC_FUNC) \

@@ -3,165 +3,158 @@ Lingcod-ECS physical plan
 
 The block is placed flat in ASAP7 on an L: a 3:2 box of width W and height H
 with its lower-right 0.4W by 0.5H cut away for the fabric credit formatter.
-The 48 SRAM macros stand in columns from the top and bottom edges, with logic
-channels between them, and the status and credit pins sit on the two edges of
-the notch. The floorplan scripts are ``flow/floorplan.tcl``,
-``flow/macros.tcl``, ``flow/pins.tcl``, ``flow/fences.tcl``, ``flow/pdn.tcl``
-and ``flow/taps.tcl``, with their settings in ``flow/floorplan.cfg.tcl``.
-They find the macros and ports by name pattern and master, and derive every
-coordinate below from W, H and the macro sizes.
+With two pipelines the 24 SRAM macros stand in the square left of the notch,
+P0's on the bottom edge and P1's on the top edge, with logic channels between
+their columns. The arm over the notch holds no macros and takes the logic of
+both pipelines that does not belong to a heap. The status and credit pins sit
+on the two edges of the notch, P0 on the vertical edge and P1 on the
+horizontal edge.
+
+The floorplan scripts are ``flow/floorplan.tcl``, ``flow/macros.tcl``,
+``flow/pins.tcl``, ``flow/fences.tcl``, ``flow/pdn.tcl`` and
+``flow/taps.tcl``, with their settings in ``flow/floorplan.cfg.tcl``. They
+find the macros and ports by name pattern and master, and derive every
+coordinate below from W, H and the macro sizes. Figures are from run
+placement-7 (``make place``) unless another run is named.
 
 .. image:: images/ecs_floorplan.png
-
-The picture shows the placement of the flow's placement stage at W = 369 um
-(``make place``, drawn by ``flow/picture.tcl``).
 
 Outline
 -------
 
-The 48 macros cover 30,937 um², or 38,361 um² with their 1.5 um halos. At the
-estimate of 10,000 to 14,000 um² of standard cells, 63% utilization of the
-area left by the macros asks for 15,900 to 22,200 um² more, and since the L is
-0.8 of its box, that gives a box of about 330 by 220 um.
+The box is set by the row budget of the square, not by the utilization
+target. The square must hold one row of P0's macros in five columns
+(130.16 um with halos), two channels and a zone beside the notch pins, each
+at least 14 um wide, so 0.6W must reach 172.16 um and W at least 286.9 um.
+We take W = 288 um and H = 192 um.
 
-The row budget of the square sets a lower bound that the areas do not see.
-The square must hold the macros of P0, P1 and P2 in five columns (149.88 um
-with halos) and four channels of at least 14 um, so 0.6W must reach
-205.88 um and W at least 343.1 um (H 228.8 um). At 330 by 220 um the square
-is 198 um wide and ``flow/floorplan.tcl`` stops with that figure. The first
-full synthesis gave 18,200 um² of cells, and after scan, repair and taps the
-placed block holds 22,306 um² after scan and repair, which at 63% asks for a
-box of about 369 by 246 um. That is above the bound, so utilization sets the outline again.
+At the utilization target the box would be smaller. Placement-7 holds
+11,416 um² of cells, which at 63% need 18,121 um² of rows. With 18,316 um² of
+macros and halos the L comes to 36,437 um² and the box to about 261 by
+174 um. That square is 157 um wide, less than the columns and channels
+alone, and its height leaves no strip between the two rows of macros. At
+W = 288 um the utilization is 43.9%. The target of 63% at this box needs
+16,374 um² of cells, so the outline cannot meet it at RTL freeze with this
+arrangement unless the cell area grows by 43%. This is an open item of the
+plan (see Open items).
 
 =========================== ========================= =====================
 Quantity                    Value                     Source
 =========================== ========================= =====================
-Box (settings)              369 x 246 um              ``floorplan.cfg.tcl``
-Box (built)                 369.09 x 246.24 um        five sites, two rows
-Notch                       x from 221.454, y below   0.6W, 0.5H on the grid
-                            123.12
-L area                      72,708 um²                floorplan check
-Macros with halos, in die   37,087 um²                floorplan check
-Area left                   35,621 um²                floorplan check
-Cells after placement       22,306 um², 62.6%         ``make check-floorplan``
-Row budget bound            W >= 343.1 um             ``floorplan.tcl``
+Box (settings)              288 x 192 um              ``floorplan.cfg.tcl``
+Box (built)                 288.09 x 192.24 um        five sites, two rows
+Notch                       x from 172.854, y below   0.6W, 0.5H on the grid
+                            96.12
+L area                      44,306 um²                floorplan check
+Macros with halos, in die   18,316 um²                floorplan check
+Area left                   25,990 um²                floorplan check
+Cells after placement       11,416 um², 43.9%         floorplan check
+Row budget bound            W >= 286.9 um             ``floorplan.tcl``
 =========================== ========================= =====================
 
 The width steps by five sites (0.27 um) so that 0.6W lies on a site, and the
 height by two rows (0.54 um) so that 0.5H lies between rows. The die and the
 core are the box. Rows end at the notch's vertical edge, and the row on the
 notch's horizontal edge is cut as well, because its lower rail would stand
-half in the notch's blockage. The notch has a placement blockage and routing
-blockages on M1 to M7, with no spacing asked, so that pins and wires meet its
-edges as they meet the die edge. The hand-off abstract describes the L
-itself.
+half in the notch's blockage. Rows also stop 2.16 um (8 rows) short of the
+inner corner on both sides (see Trial placements). The notch has a placement
+blockage and routing blockages on M1 to M7, with no spacing asked, so that
+pins and wires meet its edges as they meet the die edge. The hand-off
+abstract describes the L itself.
 
 Macro arrangement
 -----------------
 
 A heap cluster is its leaf macro (256x128) and its level-4 macro (64x256)
 facing each other across one channel, which holds those two stages, with its
-three level-3 macros (32x46) at the channel's end. The square is built from
-columns that run the full height, so that P0's cluster in the bottom band and
-P2's in the top band share one channel and meet at its middle.
+three level-3 macros (32x46) stacked on the level-4 macro at the channel's
+inner end. Each column of the square carries one macro of P0 on the bottom
+edge and the matching macro of P1 on the top edge, so both pipelines share
+the channels and meet in the strip between them.
 
-========== ================ ================================================
-Column     x (um)           Contents, bottom to top
-========== ================ ================================================
-leaf       0 to 18.2        P0 E leaf, level-3 stacks of P0 E and P2 E, strip
-                            for the left-edge pins, P2 E leaf (pins right)
-channel 1  18.2 to 36.1     P0 E and P2 E stages
-level 4    36.1 to 72.4     P0 E, P0 F, two level-3 rows, P2 F, P2 E
-channel 2  72.4 to 90.3     P0 F and P2 F stages
-leaf pair  90.3 to 129.7    P0 F and P2 F leaves with their level-3 stacks
-                            (pins left), back to back with the P1 E and P1 F
-                            leaves and theirs (pins right)
-channel 3  129.7 to 147.6   P1 stages and logic
-level 4,   147.6 to 203.6   P1 E level 4, P1 bank 0, the third level-3
-table                       macros of P1 E and P1 F, P1 bank 1, P1 F level 4
-                            (pins left), back to back with P0 banks 0 and 1
-                            and P2 banks 0 and 1 (pins right)
-zone       203.6 to 221.5   ports, flow-table logic and egress of P0 and P1;
-                            above the notch it widens to 227.4 for P2 and the
-                            AXI slave
-========== ================ ================================================
-
-The arm (x 221.5 to 369.1, y above 123.1) holds P3: its two flow-table banks
-facing the upper zone, then its E leaf, a 23.9 um channel, its level-4 pair
-(E above, facing left; F below, facing right), a second 23.9 um channel and
-its F leaf flush with the right edge. Its level-3 macros stand in two stacks
-under the leaves and two single macros under the level-4 pair, all facing the
-feet of the channels, where P3's logic and port registers lie along its pins.
+============ ================ ===============================================
+Column       x (um)           Contents
+============ ================ ===============================================
+E leaves     0 to 18.2        P0 and P1 E leaves (pins right)
+channel E    18.2 to 32.5     E stages of both pipelines
+E level 4    32.5 to 68.7     P0 and P1 E level-4 macros with their level-3
+                              stacks (pins left)
+F level 4    68.7 to 104.9    P0 and P1 F level-4 macros with their level-3
+                              stacks (pins right)
+channel F    104.9 to 119.2   F stages of both pipelines
+F leaves     119.2 to 138.9   P0 and P1 F leaves (pins left)
+flow tables  138.9 to 158.6   P0 banks 0 and 1 at the bottom, P1 banks 0 and
+                              1 at the top (pins right)
+zone         158.6 to 172.9   P0's ports and flow-table logic, and above the
+                              strip P1's, next to the arm
+============ ================ ===============================================
 
 - Leaves, level-4 macros and banks are flush with the top or bottom edge, and
-  the leftmost column and P3's F leaf with the left and right edges.
-- A stack of two level-3 macros steps by 11.28 um, a whole number of M4
-  pitches that leaves the 72 nm that their wide M4 obstructions need.
-- The three macros of a level-3 node word stand on both sides of their
-  channel's end: two in the stack, the third across the channel.
+  the E leaves with the left edge.
+- A level-3 stack steps by 11.28 um, a whole number of M4 pitches that
+  leaves the 72 nm that the macros' wide M4 obstructions need.
+- Between the two level-3 stacks of each row lies a pocket of rows 54 um wide
+  above the level-4 macros, open to the strip.
 - Every macro is R0 (pins west) or MY (pins east), its origin on a site in x
   and on the M4 pitch in y, so that its pins lie on M4 tracks. All are FIRM.
-- P1's flow-table banks face channel 3, the others face the zone next to
-  their pipeline's status ingress.
+- The banks of both pipelines face the zone, next to their status ingress.
 
-The channels of the square are (0.6W - 149.88) / 4 wide, 17.9 um at W =
-369 um. Rows are cut 1.5 um around every macro, and row pieces narrower than
-14 um are dropped, since they would get no tap. A free strip at least 21 um
-high crosses the square between the bands, and one of about 11 um runs under
-the arm's macros.
+The two channels and the zone share what the columns leave, (0.6W - 130.16)
+/ 3 each, 14.23 um at W = 288 um. Rows are cut 1.5 um around every macro,
+and row pieces narrower than 14 um are dropped, since they would get no tap.
+The strip between the two rows of macros runs from y = 88.50 to 103.74 um.
 
 Regions
 -------
 
 ``flow/fences.tcl`` makes exclusive regions for the port registers and for
-the AXI slave and global control. Synthesis keeps the names of registers
-only, so the groups start from the registers that match each pattern, and
-every other cell then joins the group that most of its neighbours belong to.
+the AXI slave. Synthesis keeps the names of registers only, so the groups
+start from the registers that match each pattern, and every other cell then
+joins the group that most of its neighbours belong to. The port regions hold
+their registers alone. The scan swap keeps each replaced flop in its group.
 
 =============== ============================== ===============================
-Region          Box (um, at W = 369)           Cells
+Region          Box (um)                       Cells
 =============== ============================== ===============================
-strobe ports    2.2 to 36.1, y 111.0 to 135.3  ``u_strobe_port[p]``
-credit ports 0  203.6 to 219.3, beside P0 pins ``u_credit_port[0]``
-credit ports 1  203.6 to 219.3, beside P1 pins ``u_credit_port[1]``
-P2 ports        221.5 to 244.8, y 125.3 to     P2 status register and
-                137.3                          ``u_credit_port[2]``
-credit ports 3  beside P3 pins, y 125.3 to     ``u_credit_port[3]``
-                133.3
-control         203.6 to 227.4, top, at a      ``u_axi``, ``u_global``
+P0 ports        158.6 to 170.7, y 35.3 to 52.6 P0 status register and
+                                               ``u_credit_port[0]``
+P1 ports        179.9 to 201.2, y 98.3 to      P1 status register and
+                106.3                          ``u_credit_port[1]``
+strobe ports    2.2 to 10.2, y 88.5 to 103.7   ``u_strobe_port[p]``
+control         158.6 to 187.1, top, at a      ``u_axi``
                 third of full density
 =============== ============================== ===============================
 
 Every region stops 2.16 um short of an edge with pins, so that the port
-buffers that the flow adds later find rows there. Fences for the pipelines
-are drawn too (setting ``pipeline_fences``): P0 takes the bottom of the
-square left of channel 3 and the bottom of the zone, P1 channel 3, the pockets
-of its level-4 column and the middle of the zone, P2 the top of the square and
-the upper zone, P3 the arm. They are off. With them the trial placements of
-the full netlist overflowed at global route by 826 to 1,867 tracks, and P0
-and P2 filled 77% and 74% of their rows before scan and repair, against 102
-tracks without them. The port and AXI regions alone gave 121 tracks, and
-global control held with the AXI slave gave 504, so global control stays free
-of the control box.
+buffers that the flow adds later find rows there. Global control stays free,
+since its buses run to both pipelines and to the AXI slave.
+
+Fences for the pipelines are drawn too (setting ``pipeline_fences``). P0
+takes the square below the strip and P1 the square above it and the arm. They
+are off, because P0's logic does not fit below the strip at this box. In run
+placement-6 its fence held 4,885 um² of synthesized cells in 5,718 um² of
+rows (85%), 94.6% after the scan swap, and detailed placement failed 4,775
+sites short. P1's fence was at 29%. Without the fence, P0's flow state
+register and tag unit are placed in the arm next to the inner corner.
 
 Pins
 ----
 
 ================================ ===== ============================================
-Edge                             Layer Ports, placed at W = 369
+Edge                             Layer Ports, placed in placement-7
 ================================ ===== ============================================
-Left (x = 0)                     M4    ``credit_slot[0..3]`` from the bottom, then
-                                       ``scan_*``, y 119.8 to 126.4
-Top (y = H)                      M5    clocks, resets, ``irq``, AXI, x 207.5 to
-                                       227.2
-Notch, vertical (x = 0.6W)       M4    P0 status and credit, y 35.3 to 52.6, then
-                                       P1, y 96.9 to 114.2
-Notch, horizontal (y = 0.5H)     M5    P2 from the inner corner, x 222.5 to 243.8,
-                                       then P3, x 269.9 to 291.3
+Left (x = 0)                     M4    ``credit_slot[0..1]`` from the bottom, then
+                                       ``scan_*``, y 92.9 to 99.3
+Top (y = H)                      M5    clocks, resets, ``irq``, AXI, x 164.9 to
+                                       184.6
+Notch, vertical (x = 0.6W)       M4    P0 status and credit, y 35.3 to 52.6
+Notch, horizontal (y = 0.5H)     M5    P1 status and credit, x 179.9 to 201.2
 ================================ ===== ============================================
 
 A pipeline's 31 pins (status, then credit, in bit order) stand every 12
-tracks. The left and top edges have room only where no macro meets them, so
+tracks. P0's pins face its flow-table banks across the zone. P1's start 7 um
+(half a channel) from the inner corner, the point of the arm nearest to its
+macros. The left and top edges have room only where no macro meets them, so
 their pins stand every 2 and 3 tracks. M5 pins skip the tracks under the
 columns of the core grid's M5 straps, which pdngen would otherwise end too
 close to them. Pins on the notch are placed with explicit locations on the
@@ -189,11 +182,12 @@ keep only the M7 straps, so M8 and M9 belong to the chip.
 IR analysis feeds each M7 strap where the chip's M8 straps cross it. The
 integration notes (Power grid) assume M8 straps of each net every 20 um. The
 macros draw 2.0 mW per 256x128 or 64x256, 1.0 mW per 256x64 and 0.4 mW per
-32x46. An estimate on the flow's placement at W = 369 um, with typical
-libraries, an activity of 0.2 on every net and no clock tree, gave a worst
-static drop of 5.1 mV on VDD and 5.4 mV on VSS with sources every 20 um,
-against 12.6 mV (2% of 0.63 V). With sources every 43.2 um VSS reached
-15.2 mV, so the 20 um pitch is needed.
+32x46. The only estimate so far was made at four pipelines, on run
+placement-3 at W = 369 um, with typical libraries, an activity of 0.2 on
+every net and no clock tree. It gave a worst static drop of 5.1 mV on VDD and
+5.4 mV on VSS with sources every 20 um, against 12.6 mV (2% of 0.63 V), and
+15.2 mV on VSS with sources every 43.2 um. It has not been repeated at two
+pipelines.
 
 Taps
 ----
@@ -202,6 +196,35 @@ Taps
 and every 25 um along it, so no point of a row lies more than about 25 um from
 a tap in its own row, within the kit's 30 um.
 
+Trial placements
+----------------
+
+Each trial ran the flow's placement and then global routing of the placed
+database on M2 to M7 (clock nets on M4 to M7) with the platform's 25%
+adjustment on every layer. Overflow is counted against the adjusted
+capacity.
+
+============================== ============ ============ ============ ============
+Figure                         placement-4  placement-5  placement-6  placement-7
+============================== ============ ============ ============ ============
+P1 pins from the corner        1 um         7 um         7 um         7 um
+Port registers in their boxes  no           yes          yes          yes
+Pipeline fences                off          off          on           off
+Rows at the inner corner       yes          yes          yes          cut
+Global route overflow          5            6            not reached  0
+Wire length (um)               767,452      746,496      -            737,604
+Worst setup slack (ps)         -57.2        -57.6        -            -51.9
+Total negative slack (ps)      -6,365       -14,824      -            -9,413
+============================== ============ ============ ============ ============
+
+In placement-4 and placement-5 the few overflowing gcells lay at the inner
+corner, on both sides of the notch's corner, where the nets between the zone
+and the arm turn. Cells of P0's flow state register stood up to the corner.
+In placement-4 the port registers had also left their boxes, because the
+scan swap made new instances outside the groups. The swap now keeps them in.
+Placement-6 had the pipeline fences and stopped at detailed placement (see
+Regions).
+
 Checks
 ------
 
@@ -209,12 +232,25 @@ Checks
 ``flow/floorplan.cfg.tcl``. It holds the block to the outline and notch (no
 rows, cells or supply wires in it, blockages on M1 to M7), the macros (fixed,
 legal orientation, halo of 1.5 um, no overlap, pins on M4 tracks, 14 um of
-rows on the pin side), the keep-outs, the pin edges, layers and pipeline
-order, and the routing layers. It reports the utilization and fails when it
-is above the target, or not within a point of it once ``outline_frozen`` is 1.
-It exits 1 on any miss and 2 when it cannot read its inputs. On the flow's
-placement at W = 369 um it passes.
+rows on the pin side), the keep-outs, the pin edges and layers, the strobe
+order, the start of the horizontal edge's pins within a channel of the inner
+corner, the top pins within 0.1W of the corner, and the routing layers. It
+reports the utilization and fails when it is above the target, or not within
+a point of it once ``outline_frozen`` is 1. It exits 1 on any miss and 2 when
+it cannot read its inputs. On placement-7 it passes.
 
 ``tests/cases/make_bad_floorplan.py`` writes ``bad_floorplan.def``, which
 breaks each rule once. The check was seen to fail on it with exit 1 and 24
-misses, one for each fault written into it.
+misses. Some faults give more than one miss (a macro that overlaps another
+also faces it across less than 14 um and faces no rows).
+
+Open items
+----------
+
+- The utilization target of 63% cannot be met at the row budget's smallest
+  box (43.9% in placement-7). Meeting it needs a smaller square, which needs
+  some of the square's macros moved into the arm or stood in interior
+  columns, and that must be settled before RTL freeze.
+- The pipeline fences do not fit P0 at this box, so only the port registers
+  and the AXI slave are fenced.
+- The IR estimate is from four pipelines.

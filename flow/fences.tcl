@@ -9,17 +9,13 @@ set dbu [$block getDbUnitsPerMicron]
 proc pipe_pattern {p} { return "^u_pipe\\\\?\\\[$p\\\\?\\\]\[./\]" }
 proc port_pattern {module p} { return "${module}\\\\?\\\[$p\\\\?\\\]" }
 set patterns [list \
-  p2_ports [list "[pipe_pattern 2].*u_status\[./\](full|message)" [port_pattern credit_port 2]] \
-  credit_port0 [list [port_pattern credit_port 0]] \
-  credit_port1 [list [port_pattern credit_port 1]] \
-  credit_port3 [list [port_pattern credit_port 3]] \
+  ports0 [list "[pipe_pattern 0].*u_status\[./\](full|message)" [port_pattern credit_port 0]] \
+  ports1 [list "[pipe_pattern 1].*u_status\[./\](full|message)" [port_pattern credit_port 1]] \
   strobe_ports [list strobe_port] \
-  control [list {^(u_axi|u_global)}] \
+  control [list {^u_axi[./]}] \
   pipe0 [list [pipe_pattern 0]] \
-  pipe1 [list [pipe_pattern 1]] \
-  pipe2 [list [pipe_pattern 2]] \
-  pipe3 [list [pipe_pattern 3]]]
-set spreading {pipe0 pipe1 pipe2 pipe3 control}
+  pipe1 [list [pipe_pattern 1]]]
+set spreading {pipe0 pipe1 control}
 
 # NAMED CELLS
 array unset label
@@ -119,64 +115,82 @@ proc pin_span {p axis} {
   return [list $low $high]
 }
 
+# Cuts holes out of boxes and returns the rest as boxes, row by row of the cut lines.
+proc subtract {boxes holes} {
+  set xs {}
+  set ys {}
+  foreach box [concat $boxes $holes] {
+    lassign $box x1 y1 x2 y2
+    lappend xs $x1 $x2
+    lappend ys $y1 $y2
+  }
+  set xs [lsort -real -unique $xs]
+  set ys [lsort -real -unique $ys]
+  set result {}
+  foreach y1 [lrange $ys 0 end-1] y2 [lrange $ys 1 end] {
+    set open ""
+    foreach x1 [lrange $xs 0 end-1] x2 [lrange $xs 1 end] {
+      set xm [expr {($x1 + $x2) / 2}]
+      set ym [expr {($y1 + $y2) / 2}]
+      set inside 0
+      foreach box $boxes {
+        lassign $box a b c d
+        if {$xm > $a && $xm < $c && $ym > $b && $ym < $d} { set inside 1 }
+      }
+      foreach box $holes {
+        lassign $box a b c d
+        if {$xm > $a && $xm < $c && $ym > $b && $ym < $d} { set inside 0 }
+      }
+      if {$inside && $open eq ""} { set open $x1 }
+      if {!$inside && $open ne ""} {
+        lappend result [list $open $y1 $x1 $y2]
+        set open ""
+      }
+    }
+    if {$open ne ""} { lappend result [list $open $y1 [lindex $xs end] $y2] }
+  }
+  return $result
+}
+
 # GEOMETRY
-# Fences stop a lane short of every edge with pins, so that port buffers added later find room there;
-# the strip across the middle of the square stays free for clock and repair buffers, except where it is
-# the only way from P1's channel to its pins.
+# Fences stop a lane short of every edge with pins, so that port buffers added later find room there.
+# The strip between the two rows of macros stays free for the shared logic and the repair buffers.
 set W $::floorplan(die_w)
 set H $::floorplan(die_h)
 set xn $::floorplan(notch_x)
 set yn $::floorplan(notch_y)
 set xz $::floorplan(zone_x)
-set xa $::floorplan(arm_x)
 set lane [expr {8 * $::floorplan(row_height)}]
-lassign [macro_size fakeram_256x128] leaf_w leaf_h
-lassign [macro_size fakeram_256x64] table_w table_h
-set xs3 [expr {$::floorplan(leaf_pair_x) + 2 * ($leaf_w + 2 * $macro_halo)}]
-set strip_bottom $::floorplan(port_strip_bottom)
-set strip_top $::floorplan(port_strip_top)
-set table_top [expr {2 * $table_h + 3 * $macro_halo}]
-set table_bottom [expr {$H - $table_top}]
+set strip_bottom $::floorplan(strip_bottom)
+set strip_top $::floorplan(strip_top)
 lassign [pin_span 0 y] p0_low p0_high
-lassign [pin_span 1 y] p1_low p1_high
-lassign [pin_span 2 x] p2_low p2_high
-lassign [pin_span 3 x] p3_low p3_high
+lassign [pin_span 1 x] p1_low p1_high
 set port_depth 8.0
 
 # PORT REGISTERS
-set corner_x [expr {$p2_high + 1.0}]
-set corner_y [expr {$yn + $lane + $port_depth + 4.0}]
-make_fence p2_ports [list [list $xn [expr {$yn + $lane}] $corner_x $corner_y]]
-make_fence credit_port0 [list [list $xz $p0_low [expr {$xn - $lane}] $p0_high]]
-make_fence credit_port1 [list [list $xz $p1_low [expr {$xn - $lane}] $p1_high]]
-make_fence credit_port3 [list [list $p3_low [expr {$yn + $lane}] $p3_high [expr {$yn + $lane + $port_depth}]]]
-make_fence strobe_ports [list [list $lane $strip_bottom $::floorplan(l4_column_x) $strip_top]]
+set port0_box [list $xz $p0_low [expr {$xn - $lane}] $p0_high]
+set port1_box [list $p1_low [expr {$yn + $lane}] $p1_high [expr {$yn + $lane + $port_depth}]]
+make_fence ports0 [list $port0_box]
+make_fence ports1 [list $port1_box]
+make_fence strobe_ports [list [list $lane $strip_bottom [expr {$lane + $port_depth}] $strip_top]]
 
 # CONTROL
-# The AXI slave and global control take a box at the top of the upper zone, as deep as their cells need
-# at a third of full density: their buses run to every pipeline and need the room.
-set control_depth [expr {max(4.0, 3.0 * $area(control) / ($xa - $xz))}]
+# The AXI slave takes a box under the top-edge pins, as deep as its cells need at a third of full density.
+# Global control stays free: its buses run to both pipelines and to the AXI slave.
+set control_left $xz
+set control_right [expr {2 * $xn - $xz}]
+set control_depth [expr {max(4.0, 3.0 * $area(control) / ($control_right - $control_left))}]
 set control_bottom [expr {$H - $lane - $control_depth}]
-make_fence control [list [list $xz $control_bottom $xa [expr {$H - $lane}]]]
+make_fence control [list [list $control_left $control_bottom $control_right [expr {$H - $lane}]]]
 
 # PIPELINES
-make_fence pipe0 [list \
-  [list 0 0 $xs3 $strip_bottom] \
-  [list $xz 0 [expr {$xn - $lane}] $p0_low] \
-  [list $xz $p0_high [expr {$xn - $lane}] $table_top]]
-make_fence pipe1 [list \
-  [list $xs3 0 $xz $H] \
-  [list $xz $table_top [expr {$xn - $lane}] $p1_low] \
-  [list $xz $p1_high [expr {$xn - $lane}] $yn] \
-  [list $xz $yn $xn $table_bottom]]
-make_fence pipe2 [list \
-  [list 0 $strip_top $xs3 $H] \
-  [list $xz $table_bottom $xa $control_bottom]]
-make_fence pipe3 [list \
-  [list $xa $corner_y $W $H] \
-  [list $corner_x [expr {$yn + $lane}] $p3_low $corner_y] \
-  [list $p3_high [expr {$yn + $lane}] $W $corner_y] \
-  [list $p3_low [expr {$yn + $lane + $port_depth}] $p3_high $corner_y]]
+# P0 takes the square below the strip, P1 the square above it and the arm.
+if {$pipeline_fences} {
+  make_fence pipe0 [subtract [list [list 0 0 [expr {$xn - $lane}] $strip_bottom]] \
+    [list [list $xz $p0_low $xn $p0_high]]]
+  make_fence pipe1 [subtract [list [list 0 $strip_top $xn $H] [list $xn [expr {$yn + $lane}] $W $H]] \
+    [list [list $p1_low $yn $p1_high [expr {$yn + $lane + $port_depth}]] [list $control_left $control_bottom $control_right $H]]]
+}
 
 # FENCE DENSITY
 foreach fence_group [$block getGroups] {

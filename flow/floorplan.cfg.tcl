@@ -1,6 +1,6 @@
 # OUTLINE
-set die_width 369
-set die_height 246
+set die_width 288
+set die_height 192
 if {[info exists ::env(DIE_WIDTH)]} { set die_width $::env(DIE_WIDTH) }
 if {[info exists ::env(DIE_HEIGHT)]} { set die_height $::env(DIE_HEIGHT) }
 set notch_width_fraction 0.4
@@ -10,7 +10,10 @@ set row_site asap7sc7p5t
 # MACROS
 set macro_halo 1.5
 set channel_min 14
-set pipelines 4
+set pipelines 2
+
+# FENCES
+set pipeline_fences 0
 
 # PINS
 set pin_layer_vertical_edge M4
@@ -19,7 +22,6 @@ set pin_pitch_tracks 12
 set pin_pitch_tracks_dense 2
 
 # ROUTING
-set routing_layer_min M1
 set routing_layer_max M7
 
 # POWER GRID
@@ -42,6 +44,6 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # TARGETS
-# The outline is frozen at RTL freeze; from then on the utilization must meet its target.
+# outline_frozen turns 1 at RTL freeze, after which the utilization must meet its target.
 set utilization_target 63
 set outline_frozen 0

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] floorplan.cfg.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# SITE
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $row_site]
   if {$site ne "NULL"} { break }
@@ -40,19 +41,29 @@ puts [format "floorplan: die %.3f x %.3f um, notch from x %.3f and below y %.3f"
 
 # NOTCH ROWS
 # The first row above the notch is cut too: its lower rail would lie half in the notch's blockage, and the
-# grid leaves such a rail out.
+# grid leaves such a rail out. Rows also stop a lane short of the inner corner on both sides. The nets
+# between the zone and the arm turn there, and with cells up to the corner its gcells overflowed at
+# global route.
 set notch_x_dbu [expr {round($notch_x * $dbu)}]
 set notch_y_dbu [expr {round($notch_y * $dbu)}]
 set die_w_dbu [expr {round($die_w * $dbu)}]
+set lane_dbu [expr {round(8 * $row_height * $dbu)}]
+set corner_left [expr {$notch_x_dbu - $lane_dbu}]
+set corner_right [expr {$notch_x_dbu + $lane_dbu}]
+set site_dbu [$site getWidth]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] > $notch_y_dbu || [$box xMax] <= $notch_x_dbu} { continue }
+  if {[$box yMin] >= $notch_y_dbu + $lane_dbu || [$box xMax] <= $corner_left} { continue }
   set name [$row getName]
-  set origin [$row getOrigin]
+  lassign [$row getOrigin] x y
   set orient [$row getOrient]
-  set sites [expr {($notch_x_dbu - [lindex $origin 0]) / [$site getWidth]}]
   odb::dbRow_destroy $row
-  odb::dbRow_create $block $name $site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites [$site getWidth]
+  set end [expr {[$box yMin] < $notch_y_dbu - $lane_dbu ? $notch_x_dbu : $corner_left}]
+  odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL [expr {($end - $x) / $site_dbu}] $site_dbu
+  if {[$box yMin] > $notch_y_dbu} {
+    set start [expr {$x + int(ceil(double($corner_right - $x) / $site_dbu)) * $site_dbu}]
+    odb::dbRow_create $block ${name}_arm $site $start $y $orient HORIZONTAL [expr {([$box xMax] - $start) / $site_dbu}] $site_dbu
+  }
 }
 
 # NOTCH BLOCKAGES
@@ -67,10 +78,10 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 
 # ROW BUDGET
-# Columns of the square, left to right: leaf column (P0 and P2, pins right), level-4 column
-# (P0 and P2), a pair of leaf columns back to back (P0 and P2 facing left, P1 facing right),
-# level-4 and flow-table columns back to back (P1 facing left, P0 and P2 facing right), then the
-# notch-side zone. Four channels of equal width lie between them.
+# Columns of the square, left to right: E leaves (pins right), E level-4 column (pins left), F level-4
+# column (pins right), F leaves (pins left) and flow tables (pins right), then the zone beside the notch's
+# vertical edge. P0's macros stand on the bottom edge and P1's on the top edge. The two channels and the
+# zone share what is left equally.
 proc macro_size {master_name} {
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} { error "macro $master_name is not in the LEF" }
@@ -83,41 +94,33 @@ lassign [macro_size fakeram_256x64] table_w table_h
 lassign [macro_size fakeram_32x46] l3_w l3_h
 set halo2 [expr {2 * $macro_halo}]
 
-set columns [expr {($leaf_w + $macro_halo) + ($l4_w + $halo2) + 2 * ($leaf_w + $halo2) + ($l4_w + $halo2) + ($table_w + $halo2)}]
-set channel [expr {($notch_x - $columns) / 4.0}]
+set columns [expr {($leaf_w + $macro_halo) + 2 * ($l4_w + $halo2) + ($leaf_w + $halo2) + ($table_w + $halo2)}]
+set channel [expr {($notch_x - $columns) / 3.0}]
 if {$channel < $channel_min} {
-  error [format "row budget: the square needs %.2f um of columns and four %.0f um channels, so 0.6 W must be at least %.2f um (it is %.2f)" \
-    $columns $channel_min [expr {$columns + 4 * $channel_min}] $notch_x]
+  set width_min [expr {($columns + 3 * $channel_min) / (1.0 - $notch_width_fraction)}]
+  error [format "row budget: the square needs %.2f um of columns, two channels and a zone of %.0f um, so W must be at least %.2f um (it is %.2f)" \
+    $columns $channel_min $width_min $die_w]
 }
 set ::floorplan(channel) $channel
-set ::floorplan(leaf_column_x) 0.0
-set ::floorplan(l4_column_x) [expr {$leaf_w + $macro_halo + $channel}]
-set ::floorplan(leaf_pair_x) [expr {$::floorplan(l4_column_x) + $l4_w + $halo2 + $channel}]
-set ::floorplan(l4_table_x) [expr {$::floorplan(leaf_pair_x) + 2 * ($leaf_w + $halo2) + $channel}]
-set ::floorplan(zone_x) [expr {$::floorplan(l4_table_x) + $l4_w + $table_w + 2 * $halo2}]
+set ::floorplan(l4_e_x) [expr {$leaf_w + $macro_halo + $channel}]
+set ::floorplan(l4_f_x) [expr {$::floorplan(l4_e_x) + $l4_w + $halo2}]
+set ::floorplan(leaf_f_x) [expr {$::floorplan(l4_f_x) + $l4_w + $halo2 + $channel}]
+set ::floorplan(table_x) [expr {$::floorplan(leaf_f_x) + $leaf_w + $halo2}]
+set ::floorplan(zone_x) [expr {$::floorplan(table_x) + $table_w + $halo2}]
 
-# Between the leaves of a column: two stacked level-3 macros at each end, a strip in the middle. The
-# stack steps by whole M4 pitches so that both macros keep their pins on tracks, and leaves the spacing
-# that their wide M4 obstructions need.
+# Above each level-4 macro stand the three level-3 macros of its heap, facing the same channel. The stack
+# steps by whole M4 pitches so that every macro keeps its pins on tracks, and leaves the spacing that their
+# wide M4 obstructions need.
 set m4 [[ord::get_db_tech] findLayer M4]
 set wide_spacing [expr {double([$m4 getSpacing [expr {round($l3_w * $dbu)}] [expr {round($l3_h * $dbu)}]]) / $dbu}]
 set ::floorplan(l3_step) [expr {ceil(($l3_h + $wide_spacing) / $::floorplan(pin_step) - 1e-6) * $::floorplan(pin_step)}]
-set ::floorplan(port_strip_bottom) [expr {$leaf_h + 3 * $macro_halo + $::floorplan(l3_step) + $l3_h}]
-set ::floorplan(port_strip_top) [expr {$die_h - $::floorplan(port_strip_bottom)}]
-set l4_mid [expr {$die_h - 4 * ($l4_h + $halo2)}]
-if {$l4_mid < 2 * ($l3_h + $halo2)} {
-  error [format "row budget: the level-4 column leaves %.2f um between its macros, two level-3 rows need %.2f" \
-    $l4_mid [expr {2 * ($l3_h + $halo2)}]]
-}
 
-# Arm: flow tables of P3 facing the upper zone, then leaf, channel, level-4 pair, channel, leaf.
-# The upper zone and the two arm channels share what is left equally.
-set arm_columns [expr {($table_w + $halo2) + ($leaf_w + $halo2) + ($l4_w + $halo2) + ($leaf_w + $macro_halo)}]
-set arm_x [expr {max($notch_x, ($die_w - $arm_columns + 2 * $::floorplan(zone_x)) / 3.0)}]
-set arm_channel [expr {($die_w - $arm_x - $arm_columns) / 2.0}]
-if {$arm_channel < $channel_min || $arm_x - $::floorplan(zone_x) < $channel_min} {
-  error [format "row budget: the arm channels are %.2f um and the upper zone %.2f um" $arm_channel [expr {$arm_x - $::floorplan(zone_x)}]]
+# A free strip crosses the square between the two rows of macros, for the left-edge pins, the shared
+# logic and the buffers between the pipelines.
+set band [expr {max($leaf_h + $macro_halo, $l4_h + $halo2 + 2 * $::floorplan(l3_step) + $l3_h + $macro_halo, 2 * $table_h + 3 * $macro_halo)}]
+set ::floorplan(strip_bottom) $band
+set ::floorplan(strip_top) [expr {$die_h - $band}]
+if {$die_h - 2 * $band < $channel_min} {
+  error [format "row budget: the strip between the macro rows is %.2f um, less than %.0f um" [expr {$die_h - 2 * $band}] $channel_min]
 }
-set ::floorplan(arm_x) $arm_x
-set ::floorplan(arm_channel) $arm_channel
-puts [format "floorplan: square channels %.2f um, arm channels and upper zone %.2f um" $channel $arm_channel]
+puts [format "floorplan: channels and zone %.2f um, strip from %.2f to %.2f" $channel $band $::floorplan(strip_top)]

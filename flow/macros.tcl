@@ -71,82 +71,41 @@ lassign [macro_size fakeram7_64x256] l4_w l4_h
 lassign [macro_size fakeram_256x64] table_w table_h
 lassign [macro_size fakeram_32x46] l3_w l3_h
 set h $macro_halo
-set W $::floorplan(die_w)
 set H $::floorplan(die_h)
-
-set x_leaf 0.0
-set x_l4 [expr {$::floorplan(l4_column_x) + $h}]
-set x_leaf_left [expr {$::floorplan(leaf_pair_x) + $h}]
-set x_leaf_right [expr {$::floorplan(leaf_pair_x) + $leaf_w + 3 * $h}]
-set x_l4_p1 [expr {$::floorplan(l4_table_x) + $h}]
-set x_table [expr {$::floorplan(l4_table_x) + $l4_w + 3 * $h}]
-set y_pair_low [expr {$leaf_h + 2 * $h}]
 set l3_step $::floorplan(l3_step)
-set y_pair_high [expr {$H - $leaf_h - 2 * $h - 2 * $l3_step}]
-set y_l4_mid_low [expr {2 * $l4_h + 4 * $h}]
-set y_l4_mid_high [expr {$H - 2 * $l4_h - 4 * $h - $l3_h}]
 
-# P0, BOTTOM OF THE SQUARE
-place_sram $macro(0,leaf_e) $x_leaf 0 MY
-place_sram $macro(0,l3_e0) $x_leaf $y_pair_low MY
-place_sram $macro(0,l3_e1) $x_leaf [expr {$y_pair_low + $l3_step}] MY
-place_sram $macro(0,l4_e) $x_l4 0 R0
-place_sram $macro(0,l4_f) $x_l4 [expr {$l4_h + 2 * $h}] MY
-place_sram $macro(0,l3_e2) $x_l4 $y_l4_mid_low R0
-place_sram $macro(0,l3_f2) [expr {$x_l4 + $l4_w - $l3_w}] $y_l4_mid_low MY
-place_sram $macro(0,leaf_f) $x_leaf_left 0 R0
-place_sram $macro(0,l3_f0) $x_leaf_left $y_pair_low R0
-place_sram $macro(0,l3_f1) $x_leaf_left [expr {$y_pair_low + $l3_step}] R0
+set x_leaf_e 0.0
+set x_l4_e [expr {$::floorplan(l4_e_x) + $h}]
+set x_l4_f [expr {$::floorplan(l4_f_x) + $h}]
+set x_l3_f [expr {$x_l4_f + $l4_w - $l3_w}]
+set x_leaf_f [expr {$::floorplan(leaf_f_x) + $h}]
+set x_table [expr {$::floorplan(table_x) + $h}]
+
+# P0, BOTTOM EDGE
+place_sram $macro(0,leaf_e) $x_leaf_e 0 MY
+place_sram $macro(0,l4_e) $x_l4_e 0 R0
+place_sram $macro(0,l4_f) $x_l4_f 0 MY
+place_sram $macro(0,leaf_f) $x_leaf_f 0 R0
 place_sram $macro(0,table0) $x_table 0 MY
 place_sram $macro(0,table1) $x_table [expr {$table_h + 2 * $h}] MY
+for {set i 0} {$i < 3} {incr i} {
+  set y [expr {$l4_h + 2 * $h + $i * $l3_step}]
+  place_sram $macro(0,l3_e$i) $x_l4_e $y R0
+  place_sram $macro(0,l3_f$i) $x_l3_f $y MY
+}
 
-# P2, TOP OF THE SQUARE
-place_sram $macro(2,leaf_e) $x_leaf [expr {$H - $leaf_h}] MY
-place_sram $macro(2,l3_e0) $x_leaf $y_pair_high MY
-place_sram $macro(2,l3_e1) $x_leaf [expr {$y_pair_high + $l3_step}] MY
-place_sram $macro(2,l4_e) $x_l4 [expr {$H - $l4_h}] R0
-place_sram $macro(2,l4_f) $x_l4 [expr {$H - 2 * $l4_h - 2 * $h}] MY
-place_sram $macro(2,l3_e2) $x_l4 $y_l4_mid_high R0
-place_sram $macro(2,l3_f2) [expr {$x_l4 + $l4_w - $l3_w}] $y_l4_mid_high MY
-place_sram $macro(2,leaf_f) $x_leaf_left [expr {$H - $leaf_h}] R0
-place_sram $macro(2,l3_f0) $x_leaf_left $y_pair_high R0
-place_sram $macro(2,l3_f1) $x_leaf_left [expr {$y_pair_high + $l3_step}] R0
-place_sram $macro(2,table0) $x_table [expr {$H - 2 * $table_h - 2 * $h}] MY
-place_sram $macro(2,table1) $x_table [expr {$H - $table_h}] MY
-
-# P1, ONE HEAP IN EACH HALF
-set x_l3_p1 [expr {$x_leaf_right + $leaf_w - $l3_w}]
-place_sram $macro(1,leaf_e) $x_leaf_right 0 MY
-place_sram $macro(1,l3_e0) $x_l3_p1 $y_pair_low MY
-place_sram $macro(1,l3_e1) $x_l3_p1 [expr {$y_pair_low + $l3_step}] MY
-place_sram $macro(1,l4_e) $x_l4_p1 0 R0
-place_sram $macro(1,table0) $x_l4_p1 [expr {$l4_h + 2 * $h}] R0
-place_sram $macro(1,l3_e2) $x_l4_p1 [expr {$l4_h + $table_h + 4 * $h}] R0
-place_sram $macro(1,leaf_f) $x_leaf_right [expr {$H - $leaf_h}] MY
-place_sram $macro(1,l3_f0) $x_l3_p1 $y_pair_high MY
-place_sram $macro(1,l3_f1) $x_l3_p1 [expr {$y_pair_high + $l3_step}] MY
-place_sram $macro(1,l4_f) $x_l4_p1 [expr {$H - $l4_h}] R0
-place_sram $macro(1,table1) $x_l4_p1 [expr {$H - $l4_h - $table_h - 2 * $h}] R0
-place_sram $macro(1,l3_f2) $x_l4_p1 [expr {$H - $l4_h - $table_h - 4 * $h - $l3_h}] R0
-
-# P3, THE ARM
-set x_arm [expr {$::floorplan(arm_x) + $h}]
-set x_leaf_arm [expr {$x_arm + $table_w + 2 * $h}]
-set x_l4_arm [expr {$x_leaf_arm + $leaf_w + 2 * $h + $::floorplan(arm_channel)}]
-set x_leaf_edge [expr {$W - $leaf_w}]
-set y_pair_arm [expr {$H - $leaf_h - 2 * $h - 2 * $l3_step}]
-place_sram $macro(3,table1) $x_arm [expr {$H - $table_h}] R0
-place_sram $macro(3,table0) $x_arm [expr {$H - 2 * $table_h - 2 * $h}] R0
-place_sram $macro(3,leaf_e) $x_leaf_arm [expr {$H - $leaf_h}] MY
-place_sram $macro(3,l3_e0) [expr {$x_leaf_arm + $leaf_w - $l3_w}] $y_pair_arm MY
-place_sram $macro(3,l3_e1) [expr {$x_leaf_arm + $leaf_w - $l3_w}] [expr {$y_pair_arm + $l3_step}] MY
-place_sram $macro(3,l4_e) $x_l4_arm [expr {$H - $l4_h}] R0
-place_sram $macro(3,l4_f) $x_l4_arm [expr {$H - 2 * $l4_h - 2 * $h}] MY
-place_sram $macro(3,l3_e2) $x_l4_arm $y_l4_mid_high R0
-place_sram $macro(3,l3_f2) [expr {$x_l4_arm + $l4_w - $l3_w}] $y_l4_mid_high MY
-place_sram $macro(3,leaf_f) $x_leaf_edge [expr {$H - $leaf_h}] R0
-place_sram $macro(3,l3_f0) $x_leaf_edge $y_pair_arm R0
-place_sram $macro(3,l3_f1) $x_leaf_edge [expr {$y_pair_arm + $l3_step}] R0
+# P1, TOP EDGE
+place_sram $macro(1,leaf_e) $x_leaf_e [expr {$H - $leaf_h}] MY
+place_sram $macro(1,l4_e) $x_l4_e [expr {$H - $l4_h}] R0
+place_sram $macro(1,l4_f) $x_l4_f [expr {$H - $l4_h}] MY
+place_sram $macro(1,leaf_f) $x_leaf_f [expr {$H - $leaf_h}] R0
+place_sram $macro(1,table1) $x_table [expr {$H - $table_h}] MY
+place_sram $macro(1,table0) $x_table [expr {$H - 2 * $table_h - 2 * $h}] MY
+for {set i 0} {$i < 3} {incr i} {
+  set y [expr {$H - $l4_h - 2 * $h - $l3_h - $i * $l3_step}]
+  place_sram $macro(1,l3_e$i) $x_l4_e $y R0
+  place_sram $macro(1,l3_f$i) $x_l3_f $y MY
+}
 
 # ROWS AROUND MACROS
 # Row pieces narrower than a channel would get no tap, so they go.

@@ -15,4 +15,4 @@ foreach control {Nets/Power Nets/Ground Instances/Physical/Welltap Instances/Phy
   lappend options -display_option [list $control false]
 }
 lappend options -display_option [list Misc/Regions true]
-save_image -resolution 0.25 {*}$options $png_file
+save_image -resolution 0.15 {*}$options $png_file

@@ -118,38 +118,28 @@ set group(top) [concat [ports_sorted [lsearch -all -inline -regexp $group(top) {
   [ports_sorted [lsearch -all -inline -glob $group(top) axi_*]]]
 
 # NOTCH, VERTICAL EDGE
-# P0 faces the flow tables at the bottom of the zone, P1 the middle of the zone above them.
-set table_stack [expr {[lindex [macro_size fakeram_256x64] 1] * 2 + 3 * $macro_halo}]
+# P0 faces its flow tables across the zone.
 set span [expr {[llength $group(pipe0)] * $pin_pitch_tracks * $vertical_pitch}]
+set middle [expr {$::floorplan(strip_bottom) / 2}]
 place_row $group(pipe0) vertical [expr {$notch_x - $pin_depth / 2}] \
-  [expr {$table_stack / 2 - $span / 2}] $pin_pitch_tracks 1 [expr {$table_stack + $macro_halo}]
-set span [expr {[llength $group(pipe1)] * $pin_pitch_tracks * $vertical_pitch}]
-place_row $group(pipe1) vertical [expr {$notch_x - $pin_depth / 2}] \
-  [expr {($table_stack + $notch_y) / 2 - $span / 2}] $pin_pitch_tracks 1 [expr {$notch_y - 1.0}]
+  [expr {$middle - $span / 2}] $pin_pitch_tracks 1 [expr {$notch_y - 1.0}]
 
 # NOTCH, HORIZONTAL EDGE
-# P2 starts next to the inner corner and may run on under P3's flow tables; P3 follows under the foot of
-# the arm's first channel, which is open upwards, where the strip under the macros is not.
-set leaf_w [lindex [macro_size fakeram_256x128] 0]
-set table_w [lindex [macro_size fakeram_256x64] 0]
-set p2_end [place_row $group(pipe2) horizontal [expr {$notch_y + $pin_depth / 2}] \
-  [expr {$notch_x + 1.0}] $pin_pitch_tracks 1 [expr {$::floorplan(arm_x) + $table_w + 2 * $macro_halo}]]
-set channel_middle [expr {$::floorplan(arm_x) + $table_w + $leaf_w + 4 * $macro_halo + $::floorplan(arm_channel) / 2}]
-set span [expr {[llength $group(pipe3)] * $pin_pitch_tracks * $horizontal_pitch}]
-set start [expr {max($channel_middle - $span / 2, $p2_end + $channel_min)}]
-place_row $group(pipe3) horizontal [expr {$notch_y + $pin_depth / 2}] $start $pin_pitch_tracks 1 [expr {$W - 1.0}]
+# P1 starts half a channel from the inner corner, the point of the arm nearest to its macros. Nearer the
+# corner its pins crowded the nets that pass the corner between the zone and the arm at global route.
+place_row $group(pipe1) horizontal [expr {$notch_y + $pin_depth / 2}] \
+  [expr {$notch_x + $channel_min / 2}] $pin_pitch_tracks 1 [expr {$W - 1.0}]
 
 # LEFT EDGE
-# Strobes and scan share the strip between the level-3 stacks of the leftmost column.
+# Strobes and scan share the strip between the two rows of macros.
 set span [expr {[llength $group(left)] * $pin_pitch_tracks_dense * $vertical_pitch}]
-set middle [expr {($::floorplan(port_strip_bottom) + $::floorplan(port_strip_top)) / 2}]
+set middle [expr {($::floorplan(strip_bottom) + $::floorplan(strip_top)) / 2}]
 place_row $group(left) vertical [expr {$pin_depth / 2}] [expr {$middle - $span / 2}] \
-  $pin_pitch_tracks_dense 1 $::floorplan(port_strip_top)
+  $pin_pitch_tracks_dense 1 $::floorplan(strip_top)
 
 # TOP EDGE
-# Clocks, resets, interrupt and AXI stand over the upper zone, where the square meets the arm.
+# Clocks, resets, interrupt and AXI stand where the square meets the arm, clear of P1's flow tables.
 set tracks [expr {$pin_pitch_tracks_dense + 1}]
 set span [expr {[llength $group(top)] * $tracks * $horizontal_pitch}]
-set middle [expr {($::floorplan(zone_x) + $::floorplan(arm_x)) / 2}]
-place_row $group(top) horizontal [expr {$H - $pin_depth / 2}] [expr {$middle - $span / 2}] \
-  $tracks 1 [expr {$W - 1.0}]
+set start [expr {max($::floorplan(zone_x) + 1.0, $notch_x - $span / 2)}]
+place_row $group(top) horizontal [expr {$H - $pin_depth / 2}] $start $tracks 1 [expr {$W - 1.0}]

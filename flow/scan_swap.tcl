@@ -32,6 +32,7 @@ foreach inst [$block getInsts] {
   set location [$inst getLocation]
   set orient [$inst getOrient]
   set status [$inst getPlacementStatus]
+  set fence_group [$inst getGroup]
 
   odb::dbInst_destroy $inst
   set scan_inst [odb::dbInst_create $block $scan_master $name]
@@ -44,6 +45,9 @@ foreach inst [$block getInsts] {
   $scan_inst setOrient $orient
   $scan_inst setLocation {*}$location
   $scan_inst setPlacementStatus $status
+  if {$fence_group ne "NULL"} {
+    $fence_group addInst $scan_inst
+  }
   incr swapped
 }
 puts "scan swap: $swapped flops replaced, $kept synchronizer flops kept"

@@ -485,6 +485,7 @@ def check(design, macros, vias, sites, settings):
         match = re.fullmatch(r"(.*)\[(\d+)\]", pin["name"])
         if match:
             widths[match.group(1)] = max(widths.get(match.group(1), 0), int(match.group(2)) + 1)
+    vertical_count = (pipelines + 1) // 2
     if widths.get("credit_slot") != pipelines:
         miss("credit_slot has %s bits for %d pipelines" % (widths.get("credit_slot"), pipelines))
     positions = {}
@@ -504,7 +505,7 @@ def check(design, macros, vias, sites, settings):
         bus, bit = (match.group(1), int(match.group(2))) if match else (name, 0)
         if re.match(r"(status|credit)_", bus) and bus != "credit_slot":
             pipeline = bit // (widths.get(bus, 1) // pipelines if widths.get(bus, 1) >= pipelines else 1)
-            want = "notch_vertical" if pipeline < 2 else "notch_horizontal"
+            want = "notch_vertical" if pipeline < vertical_count else "notch_horizontal"
             group = "pipe%d" % pipeline
         elif bus == "credit_slot":
             want, group, pipeline = "left", "strobe", bit
@@ -532,15 +533,15 @@ def check(design, macros, vias, sites, settings):
         want_layer = pin_layer if want in ("left", "notch_vertical") else horizontal_layer
         if layer != want_layer:
             miss("pin %s is on %s, not %s" % (name, layer, want_layer))
+        if edge != want:
+            continue
         along = (box[1] + box[3]) / 2 if want in ("left", "notch_vertical") else (box[0] + box[2]) / 2
         positions.setdefault(group, []).append(along)
         if group == "strobe":
             positions.setdefault("strobe_bits", []).append((bit, along))
-    for low, high, edge in (("pipe0", "pipe1", "vertical"), ("pipe2", "pipe3", "horizontal")):
-        if low in positions and high in positions and max(positions[low]) >= min(positions[high]):
-            miss("pins of %s and %s are not in pipeline order on the notch's %s edge" % (low, high, edge))
-    if "pipe2" in positions and min(positions["pipe2"]) - notch_x > channel_min:
-        miss("pins of pipe2 start %.1f um from the inner corner" % (min(positions["pipe2"]) - notch_x))
+    first = "pipe%d" % vertical_count
+    if first in positions and min(positions[first]) - notch_x > channel_min:
+        miss("pins of %s start %.1f um from the inner corner" % (first, min(positions[first]) - notch_x))
     strobes = [along for bit, along in sorted(positions.get("strobe_bits", []))]
     if strobes != sorted(strobes):
         miss("credit_slot pins are not in pipeline order on the left edge")

@@ -1,12 +1,13 @@
+# Written by tests/cases/make_bad_floorplan.py.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN ecs ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 345870 230580 ) ;
+DIEAREA ( 0 0 ) ( 288090 192240 ) ;
 ROW ROW_0 asap7sc7p5t 0 20250 N DO 5000 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 0 150120 N DO 3000 BY 1 STEP 54 0 ;
-TRACKS Y 12 DO 4804 STEP 48 LAYER M4 ;
+TRACKS Y 12 DO 4004 STEP 48 LAYER M4 ;
 COMPONENTS 9 ;
     - u_pipe\[0\].u_eheap.u_l3_0.u_macro fakeram_32x46 + FIXED ( 2000 40032 ) N + HALO 1500 1500 1500 1500 ;
     - u_pipe\[0\].u_eheap.u_l3_1.u_macro fakeram_32x46 + FIXED ( 60000 40032 ) FN ;
@@ -18,37 +19,31 @@ COMPONENTS 9 ;
     - u_pipe\[0\].u_ingress.g1 INVx1_ASAP7_75t_R + PLACED ( 66500 40230 ) N ;
     - u_pipe\[0\].u_ingress.g2 INVx1_ASAP7_75t_R ;
 END COMPONENTS
-PINS 9 ;
+PINS 6 ;
     - status_valid[0] + NET status_valid[0] + DIRECTION INPUT + USE SIGNAL
-      + PORT + LAYER M4 ( -100 -12 ) ( 100 12 ) + FIXED ( 207422 60012 ) N ;
+      + PORT + LAYER M5 ( -100 -12 ) ( 100 12 ) + FIXED ( 172754 40012 ) N ;
     - status_valid[1] + NET status_valid[1] + DIRECTION INPUT + USE SIGNAL
-      + PORT + LAYER M4 ( -100 -12 ) ( 100 12 ) + FIXED ( 207422 40012 ) N ;
-    - status_valid[2] + NET status_valid[2] + DIRECTION INPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -100 ) ( 12 100 ) + FIXED ( 209534 115390 ) N ;
-    - status_valid[3] + NET status_valid[3] + DIRECTION INPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -100 -12 ) ( 100 12 ) + FIXED ( 100 112000 ) N ;
+      + PORT + LAYER M5 ( -100 -12 ) ( 100 12 ) + FIXED ( 100 90012 ) N ;
+    - credit_valid[1] + NET credit_valid[1] + DIRECTION INPUT + USE SIGNAL
+      + PORT + LAYER M5 ( -12 -100 ) ( 12 100 ) + FIXED ( 212866 96220 ) N ;
     - credit_slot[0] + NET credit_slot[0] + DIRECTION INPUT + USE SIGNAL
-      + PORT + LAYER M4 ( -100 -12 ) ( 100 12 ) + FIXED ( 100 113012 ) N ;
+      + PORT + LAYER M4 ( -100 -12 ) ( 100 12 ) + FIXED ( 100 93012 ) N ;
     - credit_slot[1] + NET credit_slot[1] + DIRECTION INPUT + USE SIGNAL
-      + PORT + LAYER M4 ( -100 -12 ) ( 100 12 ) + FIXED ( 100 112012 ) N ;
-    - credit_slot[2] + NET credit_slot[2] + DIRECTION INPUT + USE SIGNAL
-      + PORT + LAYER M4 ( -100 -12 ) ( 100 12 ) + FIXED ( 100 114012 ) N ;
-    - credit_slot[3] + NET credit_slot[3] + DIRECTION INPUT + USE SIGNAL
-      + PORT + LAYER M4 ( -100 -12 ) ( 100 12 ) + FIXED ( 100 115012 ) N ;
+      + PORT + LAYER M4 ( -100 -12 ) ( 100 12 ) + FIXED ( 100 92012 ) N ;
     - axi_awvalid + NET axi_awvalid + DIRECTION INPUT + USE SIGNAL
-      + PORT + LAYER M5 ( -12 -100 ) ( 12 100 ) + FIXED ( 20012 230480 ) N ;
+      + PORT + LAYER M5 ( -12 -100 ) ( 12 100 ) + FIXED ( 20012 192140 ) N ;
 END PINS
 BLOCKAGES 7 ;
-    - PLACEMENT RECT ( 207522 0 ) ( 345870 115290 ) ;
-    - LAYER M1 + SPACING 0 RECT ( 207522 0 ) ( 345870 115290 ) ;
-    - LAYER M2 + SPACING 0 RECT ( 207522 0 ) ( 345870 115290 ) ;
-    - LAYER M3 + SPACING 0 RECT ( 207522 0 ) ( 345870 115290 ) ;
-    - LAYER M4 + SPACING 0 RECT ( 207522 0 ) ( 345870 115290 ) ;
-    - LAYER M5 + SPACING 0 RECT ( 207522 0 ) ( 345870 115290 ) ;
-    - LAYER M6 + SPACING 0 RECT ( 207522 0 ) ( 345870 115290 ) ;
+    - PLACEMENT RECT ( 172854 0 ) ( 288090 96120 ) ;
+    - LAYER M1 + SPACING 0 RECT ( 172854 0 ) ( 288090 96120 ) ;
+    - LAYER M2 + SPACING 0 RECT ( 172854 0 ) ( 288090 96120 ) ;
+    - LAYER M3 + SPACING 0 RECT ( 172854 0 ) ( 288090 96120 ) ;
+    - LAYER M4 + SPACING 0 RECT ( 172854 0 ) ( 288090 96120 ) ;
+    - LAYER M5 + SPACING 0 RECT ( 172854 0 ) ( 288090 96120 ) ;
+    - LAYER M6 + SPACING 0 RECT ( 172854 0 ) ( 288090 96120 ) ;
 END BLOCKAGES
 SPECIALNETS 1 ;
-    - VDD + USE POWER + ROUTED M5 120 + SHAPE STRIPE ( 300000 0 ) ( 300000 230580 ) ;
+    - VDD + USE POWER + ROUTED M5 120 + SHAPE STRIPE ( 250000 0 ) ( 250000 192240 ) ;
 END SPECIALNETS
 NETS 1 ;
     - status_valid[0] ( PIN status_valid[0] ) + ROUTED M8 ( 100000 100000 ) ( 120000 100000 ) ;

@@ -3,10 +3,11 @@
 
 import os
 
-W, H = 345870, 230580
-NOTCH_X, NOTCH_Y = 207522, 115290
+W, H = 288090, 192240
+NOTCH_X, NOTCH_Y = 172854, 96120
 
 lines = [
+    "# Written by tests/cases/make_bad_floorplan.py.",
     "VERSION 5.8 ;",
     'DIVIDERCHAR "/" ;',
     'BUSBITCHARS "[]" ;',
@@ -16,7 +17,7 @@ lines = [
     # a row that runs on into the notch
     "ROW ROW_0 asap7sc7p5t 0 20250 N DO 5000 BY 1 STEP 54 0 ;",
     "ROW ROW_1 asap7sc7p5t 0 150120 N DO 3000 BY 1 STEP 54 0 ;",
-    "TRACKS Y 12 DO 4804 STEP 48 LAYER M4 ;",
+    "TRACKS Y 12 DO 4004 STEP 48 LAYER M4 ;",
 ]
 
 components = [
@@ -44,14 +45,14 @@ def pin(name, layer, x, y, w, h):
             "  + PORT + LAYER %s ( %d %d ) ( %d %d ) + FIXED ( %d %d ) N ;" % (layer, -w // 2, -h // 2, w // 2, h // 2, x, y)]
 
 pins = []
-# P1 below P0 on the notch's vertical edge
-pins += pin("status_valid[0]", "M4", NOTCH_X - 100, 60012, 200, 24)
-pins += pin("status_valid[1]", "M4", NOTCH_X - 100, 40012, 200, 24)
-pins += pin("status_valid[2]", "M5", NOTCH_X + 2012, NOTCH_Y + 100, 24, 200)
-# P3's status pin on the left edge, on the wrong layer
-pins += pin("status_valid[3]", "M5", 100, 112000, 200, 24)
+# P0 on the notch's vertical edge, but on M5
+pins += pin("status_valid[0]", "M5", NOTCH_X - 100, 40012, 200, 24)
+# P1's status pin on the left edge instead of the notch's horizontal edge
+pins += pin("status_valid[1]", "M5", 100, 90012, 200, 24)
+# P1's credit pin 40 um from the inner corner
+pins += pin("credit_valid[1]", "M5", NOTCH_X + 40012, NOTCH_Y + 100, 24, 200)
 # strobes out of order
-for bit, y in ((0, 113012), (1, 112012), (2, 114012), (3, 115012)):
+for bit, y in ((0, 93012), (1, 92012)):
     pins += pin("credit_slot[%d]" % bit, "M4", 100, y, 200, 24)
 # an AXI pin far from where the square meets the arm
 pins += pin("axi_awvalid", "M5", 20012, H - 100, 24, 200)
@@ -68,7 +69,7 @@ lines.append("END BLOCKAGES")
 
 # a wire on M8 and a supply strap through the notch
 lines.append("SPECIALNETS 1 ;")
-lines.append("    - VDD + USE POWER + ROUTED M5 120 + SHAPE STRIPE ( 300000 0 ) ( 300000 %d ) ;" % H)
+lines.append("    - VDD + USE POWER + ROUTED M5 120 + SHAPE STRIPE ( 250000 0 ) ( 250000 %d ) ;" % H)
 lines.append("END SPECIALNETS")
 lines.append("NETS 1 ;")
 lines.append("    - status_valid[0] ( PIN status_valid[0] ) + ROUTED M8 ( 100000 100000 ) ( 120000 100000 ) ;")
