@@ -11,10 +11,21 @@ synthesis-1  c709335        synthesis        -344 est.  -              -      - 
 placement-1  c709335 (1)    floorplan        -          -              -      -        -     -               Trial placements
 placement-2  c709335 (2)    detailed place   -310.4     -692,378       -      -        -     22,301          Trial placements
 placement-3  c709335        detailed place   -288.7     -646,713       -      -        -     22,306          Trial placements
+synthesis-2  3645e32 (3)    synthesis        -119 est.  -              -      -        -     24,868          Heap and slot retiming
+placement-4  cc47ee8 (3)(4) detailed place   -57.2      -6,365         -      5        -     -               Two-pipeline floorplan
+placement-5  cc47ee8 (3)(4) detailed place   -57.6      -14,824        -      6        -     -               Two-pipeline floorplan
+placement-6  cc47ee8 (3)(5) detailed place   -          -              -      -        -     -               Two-pipeline floorplan
+placement-7  cc47ee8 (3)    detailed place   -51.9      -9,413         -      0        -     11,416          Two-pipeline floorplan
+synthesis-3  3645e32        synthesis        +6 est.    -              -      -        -     25,824          Heap and slot retiming
+placement-8  cc47ee8        detailed place   +19.8      0              -      -        -     12,253          Heap and slot retiming
 ============ ============== ================ ========== ============== ====== ======== ===== =============== =================================
 
 (1) With the pipeline fences, before they were taken out of the floorplan
-stage. (2) With the 346 x 230.58 um box, before it was enlarged.
+stage. (2) With the 346 x 230.58 um box, before it was enlarged. (3) The RTL
+before the retiming of 3645e32, at two pipelines. (4) Before the corner rows
+were cut (placement-4 also before the port fences held). (5) With fences for
+whole pipelines, which stopped detailed placement. Overflow in placement-4 to
+placement-7 is from a global-route trial on the placed database.
 
 The estimate of synthesis-1 is the synthesis tool's own layout estimate. Hold,
 overflow and DRC need the clock tree and routing, which this landing does not
