@@ -65,7 +65,7 @@ floorplan: $(FLOORPLAN_DEF)
 place: $(PLACED_DEF)
 equivalence: $(BUILD)/equivalence/report.json
 equivalence-placed: $(BUILD)/equivalence_placed/report.json
-ci: function place early equivalence equivalence-placed check-floorplan vt-share slack-check
+ci: function place early equivalence equivalence-placed check-floorplan vt-share slack-check scan-shift four-state
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the content of its file or of its settings
@@ -145,3 +145,4 @@ SEED = 1
 
 bench:
 	$(SIM) sim -f $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SEED)
+include flow/netlist_checks.mk

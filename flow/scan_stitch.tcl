@@ -226,8 +226,9 @@ while {[llength $loads] > 1} {
   set inputs {}
   set number 0
   foreach group $groups {
+    # Instance and net get different names: a netlist simulator rejects a cell named like a wire.
     set name "scan_en_tree_${level}_$number"
-    set buffer [odb::dbInst_create $block $scan_buffer $name]
+    set buffer [odb::dbInst_create $block $scan_buffer "${name}_buffer"]
     set net [odb::dbNet_create $block $name]
     [$buffer findITerm Y] connect $net
     foreach item $group {
