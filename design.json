@@ -65,6 +65,7 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=full_heaps +seed=1",
       "+test=review",
       "+test=resets",
       "+test=reset_crossing",

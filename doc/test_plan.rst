@@ -4,8 +4,9 @@ Lingcod-ECS test plan
 The block is verified by one self-checking testbench (``ecs_tb``) that sees the
 block only at its ports, and by a reference model written from the
 Lingcod-ECS specification and the Lingcod-ECS interface. The bench drives
-every input half a cycle away from the active edge, samples every output in
-the middle of its cycle, and steps one model per pipeline in each ``clk``
+every input half a cycle away from the active edge, drives random values on
+every status and AXI payload whose valid is low, samples every output in the
+middle of its cycle, and steps one model per pipeline in each ``clk``
 cycle. Each model predicts every credit (cycle, flow and sequence number),
 ``status_ready`` in every cycle and the counters, so a run fails on the first
 credit that differs from the specification's slot rules.
@@ -94,6 +95,19 @@ review.
        strobes, flow records at the end.
      - P2
      - ``credit_latency_cycles``
+   * - ``+test=full_heaps +seed=1``
+     - Every pipeline at once, with DELTA_V 101 and increments of 103,424
+       to 131,072, so that the weights of all 1,024 flows sum to at most 1.
+       1,000 flows are turned on in random order under strobes 16 to 48
+       cycles apart, which fills F. A strobe every 4 cycles then moves the
+       served flows into E, and random turn-ons and turn-offs follow for
+       14,000 cycles. The run fails unless F held 800 entries and E 900 at
+       some time, which puts entries into the leaf words of both heaps.
+       Every flow is then turned off and the heaps empty by discards alone.
+       The flow records read back show every record bit at 0 and at 1 in
+       each half of each flow-table macro, V having passed 2^19.
+     -
+     - ``credit_latency_cycles``
    * - ``+test=review``
      - Four scenes, each after a core reset. A lone flow at full, quarter and
        1/1024 weight takes every strobe, two flows share 4 to 1, and a flow
@@ -148,22 +162,23 @@ review.
      -
 
 ``tests/unit/run_bench.sh`` builds the bench in Verilator under build/tb/ and
-runs these nine, printing each run's time and figures. With
+runs these ten, printing each run's time and figures. With
 ``--four-state SEED`` it runs them in the four-state simulator instead, with
 the block starting from random flop and memory contents.
 
 Figures
 -------
 
-These are the figures of the runs above with the RTL of this revision.
+These are the figures of the runs above with the RTL of this revision, at
+two pipelines.
 
 ================================== ======== ====== ============================
 Figure                             Value    Goal   Run
 ================================== ======== ====== ============================
-credit_interval_cycles             4.007    4.0    test=workload
+credit_interval_cycles             4.008    4.0    test=workload
 status_interval_cycles             4.000    4.0    test=workload
 credit_latency_cycles              5        5      every run with credits
-wf2q_deviation_credits             923             test=workload
+wf2q_deviation_credits             495             test=workload
 eligible_pair_deviation_credits    1               test=review
 stale_run_empty_strobes            3               test=review
 short_flows_empty_strobes          250             test=review
@@ -172,13 +187,58 @@ equal_start_deviation_credits      250             test=review
 
 ``credit_interval_cycles`` misses its goal. Every strobe of the workload that
 finds no credit does so because the two smallest keys of F are stale, which
-the specification states as a departure. The slowest pipeline lost 5 of
-3,000 strobes in the phase with all flows, and 1 in the phase with even
-flows. The
-figure depends on the traffic. Flows that turn off right after a credit leave
+the specification states as a departure. Pipeline 0 lost 6 of 3,000 strobes
+in the phase with all flows, and no pipeline lost one in the phase with even
+flows. The figure depends on the traffic. Flows that turn off right after a credit leave
 their stale entries in E, where they are discarded one per slot, and a
 DELTA_V that puts the weights of the active flows well below 1 makes V jump
 often. Both lose more strobes than the workload's random turn-offs.
+
+Mutants
+-------
+
+The sign-off mutants check draws 30 mutants over all modules and 20 in
+control logic. With the ten runs above and the RTL of this revision it
+caught 28 of 30 and 20 of 20, and set one aside as a change of a RAM's idle
+pins. Two survive, and neither can be caught at the ports.
+
+- ``ce`` of flow-table macro 1 of pipeline 1 stuck at 1. The macro then reads
+  in every cycle, but every reader of its data (the profile of E's root, the
+  partner record of a status write and the software read) takes it in the
+  cycle right after its own read, which the extra reads do not touch. ``we``
+  is only high together with ``ce``, so no write is added.
+- Bit 2 of the level-3 word order register of E in pipeline 0 inverted at its
+  output. The register holds through a multiplexer, so the inverted bit is
+  fed back and the stored value flips in every cycle without an operation.
+  The register is loaded and read only in cycles two apart, where the two
+  inversions cancel. A copy of the RTL with this change passes all ten runs.
+
+The draw at four pipelines left five other survivors. Four of them are
+caught by ``full_heaps``, each tested on a copy of the RTL with the change in
+every pipeline: the flow-table write data bit 13 of macro 1 stuck at 0, E's
+level-4 stage entering the wrong leaf of a carry (``room[0]`` stuck at 0),
+E's level-3 stage sending a carry on as a hole (``~child_valid[room]`` stuck
+at 1), and E's leaf order written into the wrong level-4 slot. The fifth,
+``count[3]`` stuck at 1 in the leaf-level choice of room in F, changes the
+result only when a carry reaches a level-4 entry whose first three leaves are
+full and the fourth empty. A push always enters the subtree with the fewest
+entries, so this needs every sibling subtree on its path as full, which is
+1,109 entries or more. A heap holds at most 1,024, so no input reaches it.
+
+The draw with ``--seed 2`` caught 27 of 30 and 18 of 20 with the runs before
+the random AXI payloads were added, and left five survivors.
+
+- Two more changes to the choice of room in F (the level-4 choice between
+  leaves 2 and 3, and bit 5 of a level-2 count). A push still enters a
+  subtree with room, so only the shape of the heap changes, and the heap's
+  outside behaviour depends on its key set alone.
+- The store-pending flag of the flow table cleared at φ = 1 instead of φ = 3.
+  The flag is only read at φ = 3, and a message at φ = 1 sets it again.
+- The held AXI write address loaded in every cycle. Random payloads while
+  the valid is low catch it: a copy of the RTL with this change fails
+  ``regs``.
+- F's ``root_valid`` inverted. This one has not been analysed yet and stays a
+  listed miss.
 
 Readings of the specification
 -----------------------------

@@ -283,6 +283,16 @@ module ecs_tb;
     return random_range(0, 99) < percent;
   endfunction
 
+  // Payload noise has a generator of its own, so that it leaves the stimulus of every run unchanged
+  bit [31:0] noise_state = 32'h2545_f491;
+
+  function automatic bit [31:0] noise_word();
+    noise_state ^= noise_state << 13;
+    noise_state ^= noise_state >> 17;
+    noise_state ^= noise_state << 5;
+    return noise_state;
+  endfunction
+
   // REPORTING
   function automatic void fail(string text);
     errors++;
@@ -1070,9 +1080,13 @@ module ecs_tb;
       axi_slots[axi_read_current].started = 1'b1;
     end
 
-    // Drive
+    // Drive, with random payloads on every channel whose valid is low
     axi_awvalid = 1'b0;
     axi_wvalid = 1'b0;
+    axi_awaddr = 12'(noise_word());
+    axi_wdata = noise_word();
+    axi_wstrb = 4'(noise_word());
+    axi_araddr = 12'(noise_word());
     if (axi_write_current >= 0) begin
       if (!axi_slots[axi_write_current].address_done) begin
         if (address_wait > 0) begin
@@ -1776,10 +1790,10 @@ module ecs_tb;
   task automatic test_full_heaps();
     watchdog_cycles = 50000;
     default_setup();
-    setup_delta_v = 16'd100;
+    setup_delta_v = 16'd101;
     for (int p = 0; p < PIPES; p++) begin
       for (int k = 0; k < 16; k++) begin
-        setup_profiles[p][k] = 20'(random_range(102400, 131072));
+        setup_profiles[p][k] = 20'(random_range(103424, 131072));
       end
     end
     power_up();

@@ -4,12 +4,13 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
-build=build/tb
+build=${BENCH_BUILD:-build/tb}
 
 runs=(
   "+test=workload"
   "+test=random +seed=1"
   "+test=random +seed=2"
+  "+test=full_heaps +seed=1"
   "+test=review"
   "+test=resets"
   "+test=reset_crossing"
