@@ -57,7 +57,7 @@ SYNTH_NETLIST = $(BUILD)/synth/$(DESIGN_NAME).v
 FLOORPLAN_DEF = $(BUILD)/floorplan/$(DESIGN_NAME)_floorplan.def
 PLACED_DEF = $(BUILD)/place/$(DESIGN_NAME)_placed.def
 
-.PHONY: synth floorplan place early equivalence equivalence-placed check-floorplan vt-share slack-check function picture bench ci FORCE
+.PHONY: synth floorplan place early equivalence equivalence-placed equivalence-final final-slack-check slack-check-test check-floorplan vt-share slack-check function picture bench ci FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_NETLIST)
@@ -65,7 +65,9 @@ floorplan: $(FLOORPLAN_DEF)
 place: $(PLACED_DEF)
 equivalence: $(BUILD)/equivalence/report.json
 equivalence-placed: $(BUILD)/equivalence_placed/report.json
-ci: function place early equivalence equivalence-placed check-floorplan vt-share slack-check scan-shift four-state
+equivalence-final: $(BUILD)/equivalence_final/report.json
+ci: function place early equivalence equivalence-placed check-floorplan vt-share slack-check slack-check-test \
+  final gds equivalence-final final-slack-check clock-skew clock-skew-test abstract-check-test scan-shift four-state
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the content of its file or of its settings
@@ -108,6 +110,10 @@ $(PLACED_DEF): $(call stamps,$(FLOORPLAN_DEF) flow/session.tcl $(PLACE_STEPS) $(
 
 $(basename $(PLACED_DEF)).v: $(PLACED_DEF) ;
 
+# CLOCK TREE, ROUTING, VIEWS AND NETLIST CHECKS
+include flow/backend.mk
+include flow/netlist_checks.mk
+
 # CHECKS
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early -j 8
@@ -119,12 +125,22 @@ $(BUILD)/equivalence/report.json: $(call stamps,$(SYNTH_NETLIST) $(RTL_FILES)) $
 $(BUILD)/equivalence_placed/report.json: $(call stamps,$(basename $(PLACED_DEF)).v $(RTL_FILES)) $(HASH)/synth.settings
 	LEC_SCAN=1 $(LEC_RUN) $(@D) $(basename $(PLACED_DEF)).v $(BUILD)/synth/hints $(RTL_FILES)
 
+$(BUILD)/equivalence_final/report.json: $(call stamps,$(FINAL).v $(RTL_FILES)) $(HASH)/synth.settings
+	LEC_SCAN=1 $(LEC_RUN) $(@D) $(FINAL).v $(BUILD)/synth/hints $(RTL_FILES)
+
 # Sign-off's function checks that need only the sources.
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff-function -j 8
 
 slack-check: $(PLACED_DEF)
-	python3 scripts/check_slack.py $(BUILD)/place/summary.rpt signoff/pending
+	python3 scripts/check_slack.py $(BUILD)/place/summary.rpt signoff/pending place
+
+final-slack-check: $(FINAL).def
+	python3 scripts/check_slack.py $(BUILD)/final/summary.rpt signoff/pending final
+
+# The check must fail on negative slack that the pending list does not carry.
+slack-check-test:
+	! python3 scripts/check_slack.py tests/cases/summary_negative_slack.rpt tests/cases/pending_without_slack
 
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
@@ -145,4 +161,3 @@ SEED = 1
 
 bench:
 	$(SIM) sim -f $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SEED)
-include flow/netlist_checks.mk

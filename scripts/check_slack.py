@@ -2,25 +2,32 @@
 import re
 import sys
 
-summary_path = sys.argv[1]
-pending_path = sys.argv[2]
-key = "place_setup_slack"
+summary_path, pending_path = sys.argv[1], sys.argv[2]
+stage = sys.argv[3] if len(sys.argv) > 3 else "place"
 
-slack = None
+# Lines such as "worst setup slack 19.8 ps" or "worst hold slack (fast) 9.7 ps"
+slacks = {}
 with open(summary_path) as summary:
     for line in summary:
-        match = re.match(r"worst setup slack (-?[0-9.]+) ps", line)
+        match = re.match(r"worst (setup|hold) slack (?:\((slow|fast)\) )?(-?[0-9.]+) ps$", line.strip())
         if match:
-            slack = float(match.group(1))
-if slack is None:
+            kind, corner, value = match.group(1), match.group(2), float(match.group(3))
+            slacks[kind] = min(value, slacks.get(kind, value))
+if "setup" not in slacks:
     sys.exit(f"{summary_path}: no worst setup slack line")
 
-listed = False
-with open(pending_path) as pending:
-    for line in pending:
-        if line.split() and line.split()[0] == key:
-            listed = True
+pending = set()
+with open(pending_path) as rows:
+    for line in rows:
+        if line.split():
+            pending.add(line.split()[0])
 
-print(f"placed worst setup slack {slack:.1f} ps, pending row {key}: {'listed' if listed else 'absent'}")
-if slack < 0 and not listed:
+failed = False
+for kind, value in sorted(slacks.items()):
+    key = f"{stage}_{kind}_slack"
+    listed = key in pending
+    print(f"{stage} worst {kind} slack {value:.1f} ps, pending row {key}: {'listed' if listed else 'absent'}")
+    if value < 0 and not listed:
+        failed = True
+if failed:
     sys.exit("negative slack that the pending list does not carry")

@@ -1,0 +1,157 @@
+# Hold is repaired at the fast corner. The macros have one typical view,
+# which stands in for both corners.
+FAST_LIB_FILES = $(foreach vt,$(VT_LIST), \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib) \
+  $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+export FAST_LIB_FILES
+
+# CLOCK TREE
+# SLVT clock buffers gave 265 ps of insertion at four pipelines, where RVT
+# gave 415 ps.
+CTS_VT = SL
+CTS_MAX_SKEW = 30
+CTS_MAX_SLEW = 60
+CTS_SETUP_MARGIN = 10
+CTS_HOLD_MARGIN = 10
+export CTS_VT CTS_MAX_SKEW CTS_MAX_SLEW CTS_SETUP_MARGIN CTS_HOLD_MARGIN
+
+# ROUTING
+ROUTE_SETUP_MARGIN = 10
+ROUTE_HOLD_MARGIN = 15
+ROUTE_TIME_LIMIT = 3600
+export ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN ROUTE_TIME_LIMIT
+
+BACKEND_SESSION = flow/backend_session.tcl
+PLACED_ODB = $(basename $(PLACED_DEF)).odb
+CTS_ODB = $(BUILD)/cts/$(DESIGN_NAME)_cts.odb
+ROUTED_ODB = $(BUILD)/route/$(DESIGN_NAME)_routed.odb
+FINAL = $(BUILD)/final/$(DESIGN_NAME)_final
+
+.PHONY: cts route final gds final-picture abstract abstract-check clock-skew clock-skew-test abstract-check-test
+
+cts: $(CTS_ODB)
+route: $(ROUTED_ODB)
+final: $(FINAL).def
+
+backend_SETTINGS = $(FAST_LIB_FILES)
+cts_SETTINGS = $(CTS_VT) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_SETUP_MARGIN) $(CTS_HOLD_MARGIN)
+route_SETTINGS = $(ROUTE_SETUP_MARGIN) $(ROUTE_HOLD_MARGIN) $(ROUTE_TIME_LIMIT)
+
+$(PLACED_ODB): $(PLACED_DEF) ;
+
+# CLOCK TREE AND TIMING REPAIR
+$(CTS_ODB): $(call stamps,$(PLACED_ODB) $(BACKEND_SESSION) flow/cts.tcl flow/stage_report.tcl $(SDC_FUNC)) \
+    $(HASH)/pnr.settings $(HASH)/backend.settings $(HASH)/cts.settings
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	STAGE_INPUT=$(PLACED_ODB) STAGE_OUTPUT=$(basename $@) STAGE_STEPS="flow/cts.tcl flow/stage_report.tcl" STAGE_DEF=1 \
+	  SDC_FILE=$(SDC_FUNC) REPORTS_DIR=$(@D) \
+	  $(TIME) $(PNR_RUN) -log $(@D)/cts.log $(BACKEND_SESSION) > /dev/null 2>&1 || (tail -20 $(@D)/cts.log; false)
+	cat $(@D)/summary.rpt
+
+# ROUTING
+$(ROUTED_ODB): $(call stamps,$(CTS_ODB) $(BACKEND_SESSION) flow/route.tcl flow/stage_report.tcl $(SDC_FUNC)) \
+    $(HASH)/pnr.settings $(HASH)/backend.settings $(HASH)/route.settings
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	STAGE_INPUT=$(CTS_ODB) STAGE_OUTPUT=$(basename $@) STAGE_STEPS="flow/route.tcl" CLOCK_TREE_BUILT=1 \
+	  SDC_FILE=$(SDC_FUNC) REPORTS_DIR=$(@D) \
+	  $(TIME) $(PNR_RUN) -log $(@D)/route.log $(BACKEND_SESSION) > /dev/null 2>&1 || (tail -20 $(@D)/route.log; false)
+	cat $(@D)/summary.rpt
+	grep -qx 'router violations 0' $(@D)/summary.rpt
+	grep -qx 'antenna violations 0' $(@D)/summary.rpt
+	grep -qx 'unrouted nets 0' $(@D)/summary.rpt
+
+# FILL AND FINAL VIEWS
+$(FINAL).def: $(call stamps,$(ROUTED_ODB) $(BACKEND_SESSION) flow/finish.tcl flow/stage_report.tcl $(SDC_FUNC)) \
+    $(HASH)/pnr.settings $(HASH)/backend.settings
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	STAGE_INPUT=$(ROUTED_ODB) FINAL_OUTPUT=$(FINAL) STAGE_STEPS="flow/finish.tcl flow/stage_report.tcl" CLOCK_TREE_BUILT=1 \
+	  SDC_FILE=$(SDC_FUNC) REPORTS_DIR=$(@D) \
+	  $(TIME) $(PNR_RUN) -log $(@D)/final.log $(BACKEND_SESSION) > /dev/null 2>&1 || (tail -20 $(@D)/final.log; false)
+	cat $(@D)/summary.rpt
+
+$(FINAL).odb $(FINAL).v $(FINAL).spef: $(FINAL).def ;
+
+# GDS
+# The SRAM macros of the platform have no layout and stay empty cells.
+GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY = fakeram.*
+
+$(FINAL).gds: $(FINAL).def scripts/gds_merge.py
+	/usr/bin/time -v -o $(@D)/gds_time.txt $(PYTHON_EXE) scripts/gds_merge.py --def $(FINAL).def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(GDS_FILES) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ \
+	  > $(@D)/gds.log 2>&1 || (cat $(@D)/gds.log; false)
+	cat $(@D)/gds.log
+
+gds: $(FINAL).gds
+
+final-picture: $(FINAL).def
+	PICTURE_DEF=$(FINAL).def PICTURE_FILE=$(BUILD)/final/$(DESIGN_NAME)_final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/picture.tcl > $(BUILD)/final/picture.log 2>&1 || (tail -5 $(BUILD)/final/picture.log; false)
+
+# HAND-OFF VIEWS
+# Views are written one corner a session, from the func constraints less
+# set_driving_cell, which would count the input driver into every arc.
+VIEWS = $(BUILD)/views
+VIEWS_SDC = $(VIEWS)/$(DESIGN_NAME)_views.sdc
+
+$(VIEWS)/$(DESIGN_NAME).lef: $(call stamps,$(FINAL).odb $(FINAL).spef $(BACKEND_SESSION) flow/abstract.tcl $(SDC_FUNC)) \
+    $(HASH)/pnr.settings $(HASH)/backend.settings
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(SDC_FUNC) > $(VIEWS_SDC)
+	for corner in slow fast; do \
+	  STAGE_INPUT=$(FINAL).odb STAGE_CORNERS=$$corner STAGE_STEPS=flow/abstract.tcl CLOCK_TREE_BUILT=1 SDC_FILE=$(VIEWS_SDC) \
+	    FINAL_SPEF=$(FINAL).spef VIEWS_OUTPUT=$(@D) ABSTRACT_LEF=$$(test $$corner = slow && echo 1 || echo 0) \
+	    /usr/bin/time -v -o $(@D)/time_$$corner.txt $(PNR_RUN) -log $(@D)/views_$$corner.log $(BACKEND_SESSION) > /dev/null 2>&1 || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
+	done
+
+$(VIEWS)/$(DESIGN_NAME)_slow.lib $(VIEWS)/$(DESIGN_NAME)_fast.lib: $(VIEWS)/$(DESIGN_NAME).lef ;
+
+abstract: $(VIEWS)/$(DESIGN_NAME).lef
+
+# The abstract is read back in a fresh session, which reports its outline,
+# notch, pins and obstructions.
+abstract-check: $(VIEWS)/$(DESIGN_NAME).lef
+	TECH_LEF=$(TECH_LEF) ABSTRACT_LEF=$< ABSTRACT_REPORT=$(VIEWS)/abstract.rpt \
+	  $(PNR_RUN) -log $(VIEWS)/abstract_check.log scripts/check_abstract.tcl > /dev/null 2>&1 || { cat $(VIEWS)/abstract.rpt; false; }
+	cat $(VIEWS)/abstract.rpt
+
+# CLOCK SKEW
+$(BUILD)/cts/clock_skew.rpt: $(CTS_ODB) scripts/clock_skew.tcl
+	SKEW_INPUT=$(CTS_ODB) SKEW_REPORT=$@ SDC_FILE=$(SDC_FUNC) $(PNR_RUN) -log $(@D)/clock_skew.log scripts/clock_skew.tcl > /dev/null 2>&1 \
+	  || (tail -5 $(@D)/clock_skew.log; cat $@; false)
+	cat $@
+
+clock-skew: $(BUILD)/cts/clock_skew.rpt
+
+# The check must pass on a balanced tree, fail on a late port register (exit 1)
+# and refuse a clock with no tree (exit 2).
+SKEW_CASES = tests/cases
+clock-skew-test:
+	mkdir -p $(BUILD)/clock_skew_test
+	python3 $(SKEW_CASES)/make_clock_skew_cases.py
+	for entry in good:0 bad:1 no_tree:2; do \
+	  case=$${entry%:*}; expected=$${entry#*:}; \
+	  SKEW_INPUT=$(SKEW_CASES)/clock_skew_$$case.def SKEW_REPORT=$(BUILD)/clock_skew_test/$$case.rpt SDC_FILE=$(SKEW_CASES)/clock_skew.sdc \
+	    $(PNR_RUN) -log $(BUILD)/clock_skew_test/$$case.log scripts/clock_skew.tcl > /dev/null 2>&1; \
+	  status=$$?; echo "clock_skew_$$case: exit $$status, expected $$expected"; \
+	  test $$status -eq $$expected || exit 1; \
+	done
+
+# The abstract check must fail on an abstract that blocks the notch (exit 1).
+abstract-check-test:
+	mkdir -p $(BUILD)/abstract_check_test
+	python3 tests/cases/make_bad_abstract.py
+	TECH_LEF=$(TECH_LEF) ABSTRACT_LEF=tests/cases/bad_abstract.lef ABSTRACT_REPORT=$(BUILD)/abstract_check_test/bad.rpt \
+	  $(PNR_RUN) -log $(BUILD)/abstract_check_test/bad.log scripts/check_abstract.tcl > /dev/null 2>&1; \
+	  status=$$?; echo "bad_abstract: exit $$status, expected 1"; test $$status -eq 1
+	cat $(BUILD)/abstract_check_test/bad.rpt
+

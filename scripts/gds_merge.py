@@ -1,0 +1,67 @@
+"""Stream a routed DEF to GDS with the cells' own layouts."""
+
+import argparse
+import re
+import sys
+
+import klayout.db as db
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lyt", required=True, help="KLayout technology file of the platform")
+    parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cell and macro LEFs")
+    parser.add_argument("--gds", nargs="+", required=True, help="layouts of the cells")
+    parser.add_argument("--allow-empty", default="", help="cells that may stay without a layout (regular expression)")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    # DEF
+    # LEF paths are given whole, since those of the .lyt count from the DEF's
+    # folder and a miss there loses the vias with a warning only.
+    technology = db.Technology()
+    technology.load(args.lyt)
+    options = technology.load_layout_options
+    options.lefdef_config.lef_files = args.lef
+    options.lefdef_config.read_lef_with_def = False
+    options.lefdef_config.macro_resolution_mode = 2
+    layout = db.Layout()
+    layout.read(args.def_file, options)
+    top = layout.top_cell()
+
+    # CELL LAYOUTS
+    # Each cell placed in the DEF is an empty cell of its name, which the
+    # layouts fill.
+    merge = db.LoadLayoutOptions()
+    merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.AddToCell
+    for gds in args.gds:
+        layout.read(gds, merge)
+
+    # CHECK
+    allowed = re.compile(args.allow_empty) if args.allow_empty else None
+    used = {layout.cell(index).name for index in top.called_cells()}
+    empty = sorted(name for name in used if layout.cell(name).is_empty())
+    missing = [name for name in empty if not (allowed and allowed.fullmatch(name))]
+    if missing:
+        print(f"gds merge: {len(missing)} cells have no layout: {' '.join(missing[:10])}", file=sys.stderr)
+        return 1
+    # A LEF that the reader missed drops the signal vias with a warning only.
+    names = {layout.get_info(index).name: index for index in layout.layer_indexes()}
+    for via in ("V1", "V2", "V3", "V4", "V5", "V6"):
+        if via not in names or all(layout.cell(index).shapes(names[via]).is_empty() for index in top.called_cells() + [top.cell_index()]):
+            print(f"gds merge: no {via} shapes in the layout", file=sys.stderr)
+            return 1
+    tops = [cell.name for cell in layout.top_cells()]
+    for cell in layout.top_cells():
+        if cell.cell_index() != top.cell_index():
+            cell.prune_cell()
+    print(f"gds merge: top {top.name}, {len(used)} cells used, {len(empty)} left empty ({' '.join(empty)}), "
+          f"{len(tops) - 1} unused top cells of the cell libraries removed")
+
+    layout.write(args.out)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
