@@ -16,8 +16,8 @@ Outline and layers
 
 The outline is a bounding box of width W and height H in the ratio 3:2, with
 its lower-right corner (0.4W by 0.5H) cut away. The fabric credit formatter is
-placed in that notch. The first floorplan uses a box of about 330 by 220 um,
-so the notch is about 132 by 110 um. RTL freeze fixes the size from the
+placed in that notch. The two-pipeline floorplan uses a box of 288 by 192 um,
+so the notch is about 115 by 96 um. RTL freeze fixes the size from the
 routed cell area.
 
 - The hand-off abstract describes the L itself as an overlap polygon. Its

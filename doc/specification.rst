@@ -381,6 +381,9 @@ The first synthesis of the whole design at 4 pipelines gave 130,193 cells
 (run synthesis-1), about 32,300 per pipeline and 1,000 for the shared units.
 The pipeline count is set within 2 to 4 to come nearest the planned 80,000
 cells: 3 pipelines come to about 98,000 and 2 to about 66,000, so the count is
-2. The RTL default, the testbench and the floorplan of this revision still
-carry 4, and the change to 2 is open.
+2. The RTL default, the testbench and the floorplan carry 2. At 2 pipelines
+synthesis gave 68,202 cells (synthesis-2), and 74,646 after the retiming of
+the heaps and the slot (synthesis-3). The block then serves 2.4 Tb/s of egress,
+half the planned 4.8 Tb/s, since egress bandwidth scales with the pipeline
+count. The bench also runs at 3 and 4 pipelines.
 

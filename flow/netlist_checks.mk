@@ -1,7 +1,7 @@
 # NETLIST
-# A stitched netlist, by default the placed one.
-NETLIST ?= $(BUILD)/place/$(DESIGN_NAME)_placed.v
-SCAN_CHAIN_LIST ?= $(dir $(NETLIST))scan_chains.txt
+# A stitched netlist, by default the final one, and the chain list of the stitch.
+NETLIST ?= $(BUILD)/final/$(DESIGN_NAME)_final.v
+SCAN_CHAIN_LIST ?= $(BUILD)/place/scan_chains.txt
 NETSIM = $(BUILD)/netsim
 NETSIM_DIR ?= $(NETSIM)/$(subst /,_,$(patsubst $(BUILD)/%,%,$(basename $(NETLIST))))
 NETLIST_BENCH = tools/netlist_bench.sh
@@ -48,10 +48,10 @@ four_state = mkdir -p $(2) && \
 
 .PHONY: scan-shift four-state scan-shift-broken four-state-broken
 
-scan-shift: $(CELL_MODELS)
+scan-shift: $(CELL_MODELS) $(NETLIST)
 	$(call scan_shift,$(NETLIST),$(SCAN_CHAIN_LIST),$(NETSIM_DIR))
 
-four-state: $(CELL_MODELS)
+four-state: $(CELL_MODELS) $(NETLIST)
 	$(call four_state,$(NETLIST),$(NETSIM_DIR))
 
 # BAD INPUTS

@@ -2,8 +2,9 @@ include = "signoff/ecs.limits.toml"
 design = "design.json"
 patience = 3
 
-# aclk rises with every second clk rise from one source outside the block.
-related_clocks = [["clk", "aclk"]]
+# aclk rises with every second clk rise from one source outside the block. In
+# shift both pins carry the tester's clock, aligned in the same way.
+related_clocks = [["core_clk", "axi_clk"], ["scan_clk", "scan_aclk"]]
 
 [files]
 synth = "build/synth/ecs.v"
