@@ -57,7 +57,7 @@ SYNTH_NETLIST = $(BUILD)/synth/$(DESIGN_NAME).v
 FLOORPLAN_DEF = $(BUILD)/floorplan/$(DESIGN_NAME)_floorplan.def
 PLACED_DEF = $(BUILD)/place/$(DESIGN_NAME)_placed.def
 
-.PHONY: synth floorplan place early equivalence equivalence-placed equivalence-final final-slack-check slack-check-test check-floorplan vt-share slack-check function picture bench ci FORCE
+.PHONY: signoff signoff-run synth floorplan place early equivalence equivalence-placed equivalence-final final-slack-check slack-check-test check-floorplan vt-share slack-check function picture bench ci FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_NETLIST)
@@ -127,6 +127,17 @@ $(BUILD)/equivalence_placed/report.json: $(call stamps,$(basename $(PLACED_DEF))
 
 $(BUILD)/equivalence_final/report.json: $(call stamps,$(FINAL).v $(RTL_FILES)) $(HASH)/synth.settings
 	LEC_SCAN=1 $(LEC_RUN) $(@D) $(FINAL).v $(BUILD)/synth/hints $(RTL_FILES)
+
+# SIGN-OFF
+# The configuration reads build/synth and build/final, so this runs with the
+# default BUILD. Every part runs, and the target fails if any part failed.
+SIGNOFF_PARTS = signoff-run check-floorplan vt-share final-slack-check clock-skew abstract-check scan-shift four-state
+
+signoff:
+	$(MAKE) -k $(SIGNOFF_PARTS)
+
+signoff-run: $(FINAL).def $(FINAL).gds
+	signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff -j 4
 
 # Sign-off's function checks that need only the sources.
 function:

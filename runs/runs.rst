@@ -18,6 +18,10 @@ placement-6  cc47ee8 (3)(5) detailed place   -          -              -      - 
 placement-7  cc47ee8 (3)    detailed place   -51.9      -9,413         -      0        -     11,416          Two-pipeline floorplan
 synthesis-3  3645e32        synthesis        +6 est.    -              -      -        -     25,824          Heap and slot retiming
 placement-8  cc47ee8        detailed place   +19.8      0              -      -        -     12,253          Heap and slot retiming
+backend-1    d982489 (6)    final, views     +11.0      0              +11.6  0        0     -               Clock tree, routing and hand-off views
+backend-2    d982489        final, GDS       +32.2      0              +9.7   0        0     13,072          First full sign-off
+signoff-1    d982489        sign-off         +39.6      0              -47.8  0        58    13,072          First full sign-off
+backend-3    bd33e43        final            +16.7      0              +11.5  0        0     -               First full sign-off
 ============ ============== ================ ========== ============== ====== ======== ===== =============== =================================
 
 (1) With the pipeline fences, before they were taken out of the floorplan
@@ -27,6 +31,9 @@ were cut (placement-4 also before the port fences held). (5) With fences for
 whole pipelines, which stopped detailed placement. Overflow in placement-4 to
 placement-7 is from a global-route trial on the placed database.
 
-The estimate of synthesis-1 is the synthesis tool's own layout estimate. Hold,
-overflow and DRC need the clock tree and routing, which this landing does not
-reach.
+The estimate of synthesis-1 is the synthesis tool's own layout estimate.
+(6) On placement-7, before the retimed RTL. Backend rows give setup at SS and
+hold at FF from the router's own timing of the extracted layout; signoff-1
+gives sign-off's figures (hold there is shift mode's, func hold at FF is
++9.1 ps) and its DRC column counts the routing check's markers (the DRC deck
+found none).
