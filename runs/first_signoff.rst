@@ -45,7 +45,8 @@ goals        bench_credit_interval_cycles 4.008            Listed in signoff/pen
 ============ ============================================= ===============================================
 
 The port-register offset, which passed here at 42.1 ps against 42.6, is now
-balanced by the tree stage (16.7 ps at the tree in backend-2).
+balanced by the tree stage (16.7 ps at the tree in backend-3, which ran on a
+trial floorplan of 270.5 x 180.4 um).
 
 Figures
 -------

@@ -21,7 +21,7 @@ placement-8  cc47ee8        detailed place   +19.8      0              -      - 
 backend-1    d982489 (6)    final, views     +11.0      0              +11.6  0        0     -               Clock tree, routing and hand-off views
 backend-2    d982489        final, GDS       +32.2      0              +9.7   0        0     13,072          First full sign-off
 signoff-1    d982489        sign-off         +39.6      0              -47.8  0        58    13,072          First full sign-off
-backend-3    bd33e43        final            +16.7      0              +11.5  0        0     -               First full sign-off
+backend-3    bd33e43 (7)    final            +16.7      0              +11.5  0        0     -               First full sign-off
 ============ ============== ================ ========== ============== ====== ======== ===== =============== =================================
 
 (1) With the pipeline fences, before they were taken out of the floorplan
@@ -36,4 +36,5 @@ The estimate of synthesis-1 is the synthesis tool's own layout estimate.
 hold at FF from the router's own timing of the extracted layout; signoff-1
 gives sign-off's figures (hold there is shift mode's, func hold at FF is
 +9.1 ps) and its DRC column counts the routing check's markers (the DRC deck
-found none).
+found none). (7) On a trial floorplan of 270.5 x 180.4 um from the outline
+work that followed, not on the 288 x 192 um box.
