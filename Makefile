@@ -153,8 +153,9 @@ final-slack-check: $(FINAL).def
 slack-check-test:
 	! python3 scripts/check_slack.py tests/cases/summary_negative_slack.rpt tests/cases/pending_without_slack
 
-check-floorplan: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py $(PLACED_DEF)
+# The outline is sized for the routed cells, so the check reads the final DEF.
+check-floorplan: $(FINAL).def
+	python3 scripts/check_floorplan.py $(FINAL).def
 
 vt-share: $(SYNTH_NETLIST) $(PLACED_DEF)
 	python3 scripts/slvt_share.py $(SYNTH_NETLIST)

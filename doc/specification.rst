@@ -387,3 +387,30 @@ the heaps and the slot (synthesis-3). The block then serves 2.4 Tb/s of egress,
 half the planned 4.8 Tb/s, since egress bandwidth scales with the pipeline
 count. The bench also runs at 3 and 4 pipelines.
 
+
+RTL freeze
+----------
+
+The RTL is frozen from this revision on. The first full sign-off (signoff-1)
+called for no RTL change: its misses lay in the flow, the configuration and
+the power grid. Later RTL changes need a reason from a report, a review or a
+failing test, recorded in runs/.
+
+The outline follows from the routed cell area at 63% of the area left by the
+macros and their 1.5 um halos. The routed cells of outline-1 took 12,965 um²,
+which needs 20,579 um² of rows. With 18,185 um² of macros and halos the L
+holds 38,764 um², and the L is 1.2 H² for a 3:2 box with a 0.4W by 0.5H
+notch, so H is 179.7 um. On the site and row grid the box is:
+
+================================ =========================
+Quantity                         Value
+================================ =========================
+Box width W                      269.73 um
+Box height H                     179.82 um
+Box area                         48,503 um²
+Notch                            107.89 by 89.91 um
+L area                           38,802 um²
+Routed utilization (outline-2)   62.7 %
+================================ =========================
+
+Outline and pin positions are fixed with it.

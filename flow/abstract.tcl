@@ -11,13 +11,14 @@ if {![info exists ::env(ABSTRACT_LEF)] || !$::env(ABSTRACT_LEF)} {
 }
 
 # OUTLINE
-# Our database is the L's bounding box with the notch blocked on the routing
-# layers. The notch is the box of those blockages, and it must meet two edges
-# of the die at one corner.
+# Our database is the L's bounding box with the notch blocked. The notch is
+# the box of the placement blockage, which meets the L's edges (the routing
+# obstructions stop a clearance short of them), and it must meet two edges of
+# the die at one corner.
 set die [$block getDieArea]
 set notch {}
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
   set notch [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 if {![llength $notch]} {

@@ -177,8 +177,13 @@ make_fence strobe_ports [list [list $lane $strip_bottom [expr {$lane + $port_dep
 # CONTROL
 # The AXI slave takes a box under the top-edge pins, as deep as its cells need at a third of full density.
 # Global control stays free: its buses run to both pipelines and to the AXI slave.
-set control_left $xz
-set control_right [expr {2 * $xn - $xz}]
+set control_left $::floorplan(table_east)
+set control_right $control_left
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(axi_|irq$)} [$bterm getName]]} { continue }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set control_right [expr {max($control_right, double([$box xMax]) / $dbu)}]
+}
 set control_depth [expr {max(4.0, 3.0 * $area(control) / ($control_right - $control_left))}]
 set control_bottom [expr {$H - $lane - $control_depth}]
 make_fence control [list [list $control_left $control_bottom $control_right [expr {$H - $lane}]]]

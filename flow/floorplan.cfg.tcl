@@ -1,6 +1,6 @@
 # OUTLINE
-set die_width 288
-set die_height 192
+set die_width 269.73
+set die_height 179.82
 if {[info exists ::env(DIE_WIDTH)]} { set die_width $::env(DIE_WIDTH) }
 if {[info exists ::env(DIE_HEIGHT)]} { set die_height $::env(DIE_HEIGHT) }
 set notch_width_fraction 0.4
@@ -22,6 +22,7 @@ set pin_pitch_tracks 12
 set pin_pitch_tracks_dense 2
 
 # ROUTING
+set notch_clearance 0.1
 set routing_layer_max M7
 
 # POWER GRID
@@ -32,18 +33,19 @@ set m5_strap_pitch 2.16
 set m5_strap_offset 1.5
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
-set m6_strap_pitch 8.64
+set m6_strap_pitch 4.32
 set m6_strap_offset 1.504
 set m7_strap_width 0.544
 set m7_strap_spacing 0.128
 set m7_strap_pitch 10.8
 set m7_strap_offset 2.0
+set macro_m5_strap_width 0.216
 
 # TAPS
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # TARGETS
-# outline_frozen turns 1 at RTL freeze, after which the utilization must meet its target.
+# outline_frozen turned 1 at RTL freeze, after which the routed utilization must meet its target.
 set utilization_target 63
-set outline_frozen 0
+set outline_frozen 1

@@ -67,8 +67,8 @@ foreach row [$block getRows] {
 }
 
 # NOTCH BLOCKAGES
-# The notch edges are the block's boundary, so wires and pins may meet the blockages as they meet the
-# die edge: the blockages ask for no spacing.
+# The notch edges are the block's boundary, so the grid may meet the blockages as it meets the die edge:
+# these blockages ask for no spacing. The power grid stage replaces them once the grid is drawn.
 odb::dbBlockage_create $block $notch_x_dbu 0 $die_w_dbu $notch_y_dbu
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] ne "ROUTING"} { continue }
@@ -79,9 +79,10 @@ foreach layer [[ord::get_db_tech] getLayers] {
 
 # ROW BUDGET
 # Columns of the square, left to right: E leaves (pins right), E level-4 column (pins left), F level-4
-# column (pins right), F leaves (pins left) and flow tables (pins right), then the zone beside the notch's
-# vertical edge. P0's macros stand on the bottom edge and P1's on the top edge. The two channels and the
-# zone share what is left equally.
+# column (pins right) and F leaves (pins left), then the zone beside the notch's vertical edge. P0's heap
+# macros stand on the bottom edge and P1's on the top edge. Above the strip the zone holds P0's flow
+# tables, facing the arm, so it is at least their column wide. P1's flow tables stand at the far end of
+# the arm. The two channels share what the zone leaves.
 proc macro_size {master_name} {
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} { error "macro $master_name is not in the LEF" }
@@ -94,19 +95,22 @@ lassign [macro_size fakeram_256x64] table_w table_h
 lassign [macro_size fakeram_32x46] l3_w l3_h
 set halo2 [expr {2 * $macro_halo}]
 
-set columns [expr {($leaf_w + $macro_halo) + 2 * ($l4_w + $halo2) + ($leaf_w + $halo2) + ($table_w + $halo2)}]
-set channel [expr {($notch_x - $columns) / 3.0}]
+set columns [expr {($leaf_w + $macro_halo) + 2 * ($l4_w + $halo2) + ($leaf_w + $halo2)}]
+set table_column [expr {$table_w + $halo2}]
+set zone [expr {max(($notch_x - $columns) / 3.0, $table_column)}]
+set channel [expr {($notch_x - $columns - $zone) / 2.0}]
 if {$channel < $channel_min} {
-  set width_min [expr {($columns + 3 * $channel_min) / (1.0 - $notch_width_fraction)}]
-  error [format "row budget: the square needs %.2f um of columns, two channels and a zone of %.0f um, so W must be at least %.2f um (it is %.2f)" \
-    $columns $channel_min $width_min $die_w]
+  set width_min [expr {($columns + $table_column + 2 * $channel_min) / (1.0 - $notch_width_fraction)}]
+  error [format "row budget: the square needs %.2f um of columns, a zone of %.2f um and two channels of %.0f um, so W must be at least %.2f um (it is %.2f)" \
+    $columns $table_column $channel_min $width_min $die_w]
 }
 set ::floorplan(channel) $channel
 set ::floorplan(l4_e_x) [expr {$leaf_w + $macro_halo + $channel}]
 set ::floorplan(l4_f_x) [expr {$::floorplan(l4_e_x) + $l4_w + $halo2}]
 set ::floorplan(leaf_f_x) [expr {$::floorplan(l4_f_x) + $l4_w + $halo2 + $channel}]
-set ::floorplan(table_x) [expr {$::floorplan(leaf_f_x) + $leaf_w + $halo2}]
-set ::floorplan(zone_x) [expr {$::floorplan(table_x) + $table_w + $halo2}]
+set ::floorplan(zone_x) [expr {$::floorplan(leaf_f_x) + $leaf_w + $halo2}]
+set ::floorplan(table_x) $::floorplan(zone_x)
+set ::floorplan(table_east) [expr {$::floorplan(table_x) + $table_column}]
 
 # Above each level-4 macro stand the three level-3 macros of its heap, facing the same channel. The stack
 # steps by whole M4 pitches so that every macro keeps its pins on tracks, and leaves the spacing that their
@@ -116,11 +120,11 @@ set wide_spacing [expr {double([$m4 getSpacing [expr {round($l3_w * $dbu)}] [exp
 set ::floorplan(l3_step) [expr {ceil(($l3_h + $wide_spacing) / $::floorplan(pin_step) - 1e-6) * $::floorplan(pin_step)}]
 
 # A free strip crosses the square between the two rows of macros, for the left-edge pins, the shared
-# logic and the buffers between the pipelines.
-set band [expr {max($leaf_h + $macro_halo, $l4_h + $halo2 + 2 * $::floorplan(l3_step) + $l3_h + $macro_halo, 2 * $table_h + 3 * $macro_halo)}]
+# logic and the buffers between the pipelines. The flow tables of both pipelines stand above it.
+set band [expr {max($leaf_h + $macro_halo, $l4_h + $halo2 + 2 * $::floorplan(l3_step) + $l3_h + $macro_halo)}]
 set ::floorplan(strip_bottom) $band
 set ::floorplan(strip_top) [expr {$die_h - $band}]
-if {$die_h - 2 * $band < $channel_min} {
-  error [format "row budget: the strip between the macro rows is %.2f um, less than %.0f um" [expr {$die_h - 2 * $band}] $channel_min]
+if {2 * $table_h + 3 * $macro_halo > $die_h - $notch_y} {
+  error [format "row budget: P1's flow tables need %.2f um of the arm's %.2f um height" [expr {2 * $table_h + 3 * $macro_halo}] [expr {$die_h - $notch_y}]]
 }
-puts [format "floorplan: channels and zone %.2f um, strip from %.2f to %.2f" $channel $band $::floorplan(strip_top)]
+puts [format "floorplan: channels %.2f um, zone %.2f um, strip from %.2f to %.2f" $channel $zone $band $::floorplan(strip_top)]

@@ -79,15 +79,14 @@ set x_l4_e [expr {$::floorplan(l4_e_x) + $h}]
 set x_l4_f [expr {$::floorplan(l4_f_x) + $h}]
 set x_l3_f [expr {$x_l4_f + $l4_w - $l3_w}]
 set x_leaf_f [expr {$::floorplan(leaf_f_x) + $h}]
-set x_table [expr {$::floorplan(table_x) + $h}]
+set x_table_p0 [expr {$::floorplan(table_x) + $h}]
+set x_table_p1 [expr {$::floorplan(die_w) - $table_w}]
 
 # P0, BOTTOM EDGE
 place_sram $macro(0,leaf_e) $x_leaf_e 0 MY
 place_sram $macro(0,l4_e) $x_l4_e 0 R0
 place_sram $macro(0,l4_f) $x_l4_f 0 MY
 place_sram $macro(0,leaf_f) $x_leaf_f 0 R0
-place_sram $macro(0,table0) $x_table 0 MY
-place_sram $macro(0,table1) $x_table [expr {$table_h + 2 * $h}] MY
 for {set i 0} {$i < 3} {incr i} {
   set y [expr {$l4_h + 2 * $h + $i * $l3_step}]
   place_sram $macro(0,l3_e$i) $x_l4_e $y R0
@@ -99,13 +98,19 @@ place_sram $macro(1,leaf_e) $x_leaf_e [expr {$H - $leaf_h}] MY
 place_sram $macro(1,l4_e) $x_l4_e [expr {$H - $l4_h}] R0
 place_sram $macro(1,l4_f) $x_l4_f [expr {$H - $l4_h}] MY
 place_sram $macro(1,leaf_f) $x_leaf_f [expr {$H - $leaf_h}] R0
-place_sram $macro(1,table1) $x_table [expr {$H - $table_h}] MY
-place_sram $macro(1,table0) $x_table [expr {$H - 2 * $table_h - 2 * $h}] MY
 for {set i 0} {$i < 3} {incr i} {
   set y [expr {$H - $l4_h - 2 * $h - $l3_h - $i * $l3_step}]
   place_sram $macro(1,l3_e$i) $x_l4_e $y R0
   place_sram $macro(1,l3_f$i) $x_l3_f $y MY
 }
+
+# FLOW TABLES
+# P0's banks stand in the zone above the strip and face the arm, P1's at the end of the arm face back
+# along it.
+place_sram $macro(0,table1) $x_table_p0 [expr {$H - $table_h}] MY
+place_sram $macro(0,table0) $x_table_p0 [expr {$H - 2 * $table_h - 2 * $h}] MY
+place_sram $macro(1,table1) $x_table_p1 [expr {$H - $table_h}] R0
+place_sram $macro(1,table0) $x_table_p1 [expr {$H - 2 * $table_h - 2 * $h}] R0
 
 # ROWS AROUND MACROS
 # Row pieces narrower than a channel would get no tap, so they go.

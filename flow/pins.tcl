@@ -118,7 +118,7 @@ set group(top) [concat [ports_sorted [lsearch -all -inline -regexp $group(top) {
   [ports_sorted [lsearch -all -inline -glob $group(top) axi_*]]]
 
 # NOTCH, VERTICAL EDGE
-# P0 faces its flow tables across the zone.
+# P0's pins stand halfway up the band, between its heap stages and its flow tables above the strip.
 set span [expr {[llength $group(pipe0)] * $pin_pitch_tracks * $vertical_pitch}]
 set middle [expr {$::floorplan(strip_bottom) / 2}]
 place_row $group(pipe0) vertical [expr {$notch_x - $pin_depth / 2}] \
@@ -138,8 +138,8 @@ place_row $group(left) vertical [expr {$pin_depth / 2}] [expr {$middle - $span /
   $pin_pitch_tracks_dense 1 $::floorplan(strip_top)
 
 # TOP EDGE
-# Clocks, resets, interrupt and AXI stand where the square meets the arm, clear of P1's flow tables.
+# Clocks, resets, interrupt and AXI stand where the square meets the arm, clear of P0's flow tables.
 set tracks [expr {$pin_pitch_tracks_dense + 1}]
 set span [expr {[llength $group(top)] * $tracks * $horizontal_pitch}]
-set start [expr {max($::floorplan(zone_x) + 1.0, $notch_x - $span / 2)}]
+set start [expr {max($::floorplan(table_east) + 1.0, $notch_x - $span / 2)}]
 place_row $group(top) horizontal [expr {$H - $pin_depth / 2}] $start $tracks 1 [expr {$W - 1.0}]

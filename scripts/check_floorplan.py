@@ -218,8 +218,11 @@ def read_def(path):
                 design["blockages"].append((kind, tuple(int(v) / dbu for v in box)))
 
     design["wire_layers"] = {}
+    design["routed"] = False
     for section in ("NETS", "SPECIALNETS"):
         for item in statements(text, section):
+            if section == "NETS" and "+ ROUTED" in item:
+                design["routed"] = True
             for layer in re.findall(r"(?:ROUTED|NEW|FIXED|COVER|SHIELD \S+) (\S+)", item):
                 design["wire_layers"].setdefault(layer, set()).add(section)
             for via in re.findall(r"\) (\w+)(?= |$)", item):
@@ -317,9 +320,12 @@ def check(design, macros, vias, sites, settings):
     notch_x, notch_y = notch[0], notch[3]
     notes.append("notch from x %.3f, below y %.3f" % (notch_x, notch_y))
     top_layer = settings.get("routing_layer_max", "M7")
+    clearance = float(number(settings, "notch_clearance")) + 1e-6
     for index in range(1, layer_index(top_layer) + 1):
         layer = "M%d" % index
-        if not any(kind == layer and box[0] <= notch[0] and box[1] <= 0 and box[2] >= notch[2] and box[3] >= notch[3]
+        # The routing blockages may stop short of the notch edges by the clearance setting.
+        if not any(kind == layer and box[0] <= notch[0] + clearance and box[1] <= 0 and box[2] >= notch[2]
+                   and box[3] >= notch[3] - clearance
                    for kind, box in design["blockages"]):
             miss("no routing blockage covers the notch on %s" % layer)
     row_boxes = []
@@ -462,17 +468,24 @@ def check(design, macros, vias, sites, settings):
         clipped.append(box)
     free = l_area - union_area(clipped)
     cells = [c for c in cells if "box" in c]
-    logic = [c for c in cells if not any(k in macros[c["master"]]["class"] for k in ("WELLTAP", "ENDCAP", "SPACER"))]
-    taps = [c for c in cells if c not in logic]
+    logic = []
+    taps = []
+    for c in cells:
+        physical = any(k in macros[c["master"]]["class"] for k in ("WELLTAP", "ENDCAP", "SPACER"))
+        (taps if physical else logic).append(c)
     area = sum(macros[c["master"]]["size"][0] * macros[c["master"]]["size"][1] for c in logic)
     tap_area = sum(macros[c["master"]]["size"][0] * macros[c["master"]]["size"][1] for c in taps)
     utilization = 100 * area / free
     target = number(settings, "utilization_target")
     notes.append("L %.0f um2, macros with halos %.0f um2, left %.0f um2" % (l_area, l_area - free, free))
-    notes.append("utilization %.1f%% (%d cells, %.0f um2; taps %.0f um2 more), target %.0f%%" %
-                 (utilization, len(logic), area, tap_area, target))
+    stage = "routed" if design["routed"] else "placed"
+    notes.append("utilization %.1f%% %s (%d cells, %.0f um2; taps and fill %.0f um2 more), target %.0f%%" %
+                 (utilization, stage, len(logic), area, tap_area, target))
+    # The frozen outline is sized for the routed cells, which the clock tree and repair add to.
     if settings.get("outline_frozen", "0") == "1":
-        if abs(utilization - target) > 1.0:
+        if not design["routed"]:
+            miss("utilization %.1f%% is of a placed DEF, and the frozen outline's target holds for the routed one" % utilization)
+        elif abs(utilization - target) > 1.0:
             miss("utilization %.1f%% is not the target %.0f%% at the frozen outline" % (utilization, target))
     elif utilization > target + 1.0:
         miss("utilization %.1f%% is above the target %.0f%%" % (utilization, target))

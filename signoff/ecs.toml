@@ -1,4 +1,5 @@
-include = "signoff/ecs.limits.toml"
+# The IR feed points are generated from the final layout by scripts/power_sources.py.
+include = ["signoff/ecs.limits.toml", "signoff/ecs.sources.toml"]
 design = "design.json"
 patience = 3
 

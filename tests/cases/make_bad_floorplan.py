@@ -3,8 +3,8 @@
 
 import os
 
-W, H = 288090, 192240
-NOTCH_X, NOTCH_Y = 172854, 96120
+W, H = 269730, 179820
+NOTCH_X, NOTCH_Y = 161838, 89910
 
 lines = [
     "# Written by tests/cases/make_bad_floorplan.py.",
