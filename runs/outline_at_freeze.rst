@@ -69,7 +69,24 @@ Abstract check                  54 misses      not run         pass
 Unchecked and open
 ------------------
 
-- ``make check-floorplan`` takes the placed DEF and fails there once the
-  outline is frozen (59.4% in outline-2). On the final DEF the check passes.
+- ``make check-floorplan`` now reads the final DEF, since the frozen outline
+  is sized for routed cells (59.4% on the placed DEF of outline-2).
 - The pipeline fences are off and were not redrawn for the new bank places.
-- The IR drop was not analysed at this outline.
+- The IR drop was not analysed at outline-1 or outline-2 with their grid. On
+  outline-1's box and grid sign-off's IR check read 2.88% on VDD and 3.09% on
+  VSS (20.1 and 21.7 mV at a level-3 macro of P1's E heap), against 2.33% at
+  288 x 192 um, which led to the stronger macro grid of backend-4.
+
+backend-4
+---------
+
+Backend-4 is outline-2 with two changes made after it. The notch's routing
+obstructions are redrawn 0.1 um inside the notch with the layers' spacing
+once the grid is drawn, since signoff-1 had found 58 spacing markers between
+wires and the flush, zero-spacing obstructions at the inner corner. The macro
+grid's M5 straps are 0.216 um wide instead of 0.12, and the core grid's M6
+straps stand every 4.32 um instead of 8.64. M6 straps in the macro grid itself
+were tried first and put their M7 vias too close to the core grid's (80 cut
+spacing violations at detailed routing), so they were dropped. Backend-4
+routes with no violation and no final-check marker, at +28.0 ps setup (SS)
+and +11.2 ps hold (FF), 62.6% routed utilization.

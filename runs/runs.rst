@@ -22,6 +22,9 @@ backend-1    d982489 (6)    final, views     +11.0      0              +11.6  0 
 backend-2    d982489        final, GDS       +32.2      0              +9.7   0        0     13,072          First full sign-off
 signoff-1    d982489        sign-off         +39.6      0              -47.8  0        58    13,072          First full sign-off
 backend-3    bd33e43 (7)    final            +16.7      0              +11.5  0        0     -               First full sign-off
+outline-1    513e148 (8)    final, GDS       +20.5      0              +12.7  0        0     12,965          Outline at RTL freeze
+outline-2    513e148 (8)    final, GDS       +23.1      0              +11.4  0        0     12,933          Outline at RTL freeze
+backend-4    513e148        final, GDS       +28.0      0              +11.2  0        0     12,898          Outline at RTL freeze
 ============ ============== ================ ========== ============== ====== ======== ===== =============== =================================
 
 (1) With the pipeline fences, before they were taken out of the floorplan
@@ -37,4 +40,5 @@ hold at FF from the router's own timing of the extracted layout; signoff-1
 gives sign-off's figures (hold there is shift mode's, func hold at FF is
 +9.1 ps) and its DRC column counts the routing check's markers (the DRC deck
 found none). (7) On a trial floorplan of 270.5 x 180.4 um from the outline
-work that followed, not on the 288 x 192 um box.
+work that followed, not on the 288 x 192 um box. (8) Before the notch
+obstructions were drawn inside the notch and before the stronger macro grid.
