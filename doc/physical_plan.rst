@@ -52,9 +52,14 @@ core are the box. Rows end at the notch's vertical edge, and the row on the
 notch's horizontal edge is cut as well, because its lower rail would stand
 half in the notch's blockage. Rows also stop 2.16 um (8 rows) short of the
 inner corner on both sides (see Trial placements). The notch has a placement
-blockage and routing blockages on M1 to M7, with no spacing asked, so that
-pins and wires meet its edges as they meet the die edge. The hand-off
-abstract describes the L itself.
+blockage on its edges and routing blockages on M1 to M7. The power grid is
+drawn against zero-spacing routing blockages on the edges, and these are then
+redrawn 0.1 um inside the notch with the layers' own spacing. The pins on the
+notch edges therefore stand clear of them, and the router keeps signal wires
+at legal spacing. Flush and without spacing, they let the router run wires
+along the inner corner, which sign-off's routing check counted as 58 spacing
+markers (signoff-1). The hand-off abstract describes the L itself and takes
+the notch from the placement blockage.
 
 Macro arrangement
 -----------------
@@ -180,9 +185,10 @@ Power grid
 Layer     Width   Pitch    Direction    Use
 ========= ======= ======== ============ =======================================
 M1, M2    0.018   0.54     horizontal   rails on the rows
-M5        0.12    2.16     vertical     core straps, and straps over each macro
-                                        that join its M4 rails
-M6        0.288   8.64     horizontal   core straps
+M5        0.12    2.16     vertical     core straps
+M5        0.216   2.16     vertical     straps over each macro that join its
+                                        M4 rails
+M6        0.288   4.32     horizontal   core straps
 M7        0.544   10.8     vertical     core straps, the block's supply pins
 ========= ======= ======== ============ =======================================
 
@@ -204,12 +210,15 @@ marker and the abstract check passes.
 IR analysis feeds each M7 strap where the chip's M8 straps cross it. The
 integration notes (Power grid) assume M8 straps of each net every 20 um. The
 macros draw 2.0 mW per 256x128 or 64x256, 1.0 mW per 256x64 and 0.4 mW per
-32x46. The only estimate so far was made at four pipelines, on run
-placement-3 at W = 369 um, with typical libraries, an activity of 0.2 on
-every net and no clock tree. It gave a worst static drop of 5.1 mV on VDD and
-5.4 mV on VSS with sources every 20 um, against 12.6 mV (2% of 0.63 V), and
-15.2 mV on VSS with sources every 43.2 um. It has not been repeated at two
-pipelines.
+32x46. ``scripts/power_sources.py`` writes the feed points from the final
+DEF into ``signoff/ecs.sources.toml``, which the sign-off configuration
+includes, so it is run again whenever the outline or the grid changes.
+
+Sign-off's IR check on the first routed layout (signoff-1, 288 x 192 um, fed
+over the whole M7 straps) read 2.33% on VSS, and on outline-1's box 3.09%, at
+the 32x46 stacks: the vias above them carried up to 3.7 mA each. The macro
+grid's M5 straps were widened from 0.12 to 0.216 um and the core grid's M6
+pitch halved to 4.32 um for backend-4, whose figure is signoff-2's.
 
 Taps
 ----
@@ -315,5 +324,4 @@ Open items
   outline-2, but they are the longest macro paths of the floorplan.
 - The strip is 8.8 um tall, less than a channel. It holds the left-edge pins
   and routed without overflow in outline-2.
-- The IR estimate is from four pipelines, and the grid was not analysed at
-  the frozen outline.
+- The IR figure of the frozen outline is signoff-2's (runs/runs.rst).
