@@ -25,6 +25,7 @@ backend-3    bd33e43 (7)    final            +16.7      0              +11.5  0 
 outline-1    513e148 (8)    final, GDS       +20.5      0              +12.7  0        0     12,965          Outline at RTL freeze
 outline-2    513e148 (8)    final, GDS       +23.1      0              +11.4  0        0     12,933          Outline at RTL freeze
 backend-4    513e148        final, GDS       +28.0      0              +11.2  0        0     12,898          Outline at RTL freeze
+signoff-2    513e148        sign-off         +34.0      0              +3.3   0        0     12,898          Second full sign-off
 ============ ============== ================ ========== ============== ====== ======== ===== =============== =================================
 
 (1) With the pipeline fences, before they were taken out of the floorplan
