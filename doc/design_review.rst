@@ -131,7 +131,10 @@ budget or a placement.
      - The hand-off abstract describes the L, an overlap polygon with
        obstructions only inside it. Our own database blocks the notch on M1
        to M7 only.
-     - routed sign-off run (later milestone)
+     - ``make abstract-check`` on backend-4 (the abstract read back as the L,
+       obstructions inside it only); the kit's LEF has no overlap layer, so
+       the router drops the polygon on read-back and the check reads it from
+       the file
    * - R11
      - The plan gave the block the whole 2% static drop, while the chip's M8,
        M9 and bumps add a drop of their own.
@@ -139,7 +142,7 @@ budget or a placement.
      - No change to the limit. The block is one level, so the 2% is its own
        drop measured from the crossings with the chip's M8 straps, at the
        pitch stated in the integration notes (Power grid).
-     - routed sign-off run (later milestone)
+     - signoff-2 (1.85% fed at the M8 crossings every 20 um)
    * - R12
      - The horizontal notch edge is the bottom of P3's arm, so P2's port
        registers would sit inside P3's fence or far from their pins.
