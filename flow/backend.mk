@@ -82,6 +82,8 @@ $(FINAL).def: $(call stamps,$(ROUTED_ODB) $(BACKEND_SESSION) flow/finish.tcl flo
 $(FINAL).odb $(FINAL).v $(FINAL).spef: $(FINAL).def ;
 
 # GDS
+# The merge needs a Python with the klayout module, which the machine names in PYTHON_EXE.
+PYTHON_EXE ?= /opt/eda/bin/python3
 # The SRAM macros of the platform have no layout and stay empty cells.
 GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_ALLOW_EMPTY = fakeram.*
