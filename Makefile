@@ -141,7 +141,7 @@ signoff-run: $(FINAL).def $(FINAL).gds
 
 # Sign-off's function checks that need only the sources.
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff-function -j 8
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-function -j 8
 
 slack-check: $(PLACED_DEF)
 	python3 scripts/check_slack.py $(BUILD)/place/summary.rpt signoff/pending place
