@@ -60,12 +60,13 @@ budget or a placement.
        although active flows were waiting.
      - serious
      - Changed from the plan. The choice among the root and its four level-1
-       entries depended on heap shape (S4), so a strobe now takes the smaller
-       active key of the two smallest keys of F. Every slot discards one stale
-       top entry, in the same operation as any insertion. A strobe that finds
-       both keys stale is a stated departure and counts in EMPTY_STROBES. The
-       latency is 4 or 5 cycles, with a credit register near the pins in every
-       pipeline.
+       entries depended on heap shape (S4), so a strobe takes its credit from
+       the two smallest keys of F and a hold register H. A slot that frees H
+       moves F's smallest active key into it, and every other slot discards
+       one stale top entry, in the same operation as any insertion. A strobe
+       therefore finds no credit only after a run of stale keys has emptied
+       H, a stated departure counted in EMPTY_STROBES. The latency is 4 or 5
+       cycles, with a credit register near the pins in every pipeline.
      - review (latency checked on every credit)
    * - R5
      - Flow 9 was last served with a finish tag of 1,100 and is turned on
@@ -203,9 +204,10 @@ budget or a placement.
        granted, so the result depends on heap shape and the model could not
        follow it.
      - serious
-     - A strobe takes the smaller active key of the two smallest keys of F,
-       which is a function of the key set. The reference model keeps no heap
-       shape.
+     - A strobe takes its credit from H and the two smallest keys of F, and
+       H is loaded only from those two keys, so the choice is a function of
+       the key set and the order of operations. The reference model keeps no
+       heap shape.
      - review
    * - S5
      - Flows 0 to 499 (increment 16,384) and 500 to 999 (8,192) are turned on

@@ -27,9 +27,11 @@ We use these terms throughout.
 - ``max(a, b)`` of two tags is ``b`` when ``a`` precedes ``b``, else ``a``.
 - The *finish heap* F holds keys ``{finish tag, flow}``. The *eligibility
   heap* E holds keys ``{start tag, flow}``.
+- The *hold register* H of a pipeline holds at most one key taken from F for
+  a coming strobe (rule F1).
 - A flow is *active* when its last status message turned it on. A flow is
-  *queued* when it has an entry in F or in E. A queued flow has exactly one
-  entry, in one heap.
+  *queued* when it has an entry in F, in E or in H. A queued flow has exactly
+  one entry, in one of them.
 - An entry is *stale* when its flow is not active.
 - ``V`` is the pipeline's 20-bit system virtual time. ``ΔV`` is the 16-bit
   register DELTA_V. ``inc[k]`` is the 20-bit register PROFILE[k], the finish
@@ -41,7 +43,10 @@ Normal operation
 A status message turns a flow on or off and gives its profile. A flow that is
 turned on and is not queued is admitted with start tag ``V`` and finish tag
 ``V + inc[profile]`` into F. A strobe takes a credit for the active flow with
-the smallest key among the two smallest keys of F. The served flow then moves
+the smallest key among F's smallest key and the key in H, or else for the key
+in H or F's second smallest key. A slot that finds H free moves F's smallest
+active key into it, so a strobe still finds a credit while stale entries
+leave the top of F. The served flow then moves
 to E with its finish tag as its new start tag. A flow in E moves back to F,
 with finish tag ``S + inc``, once its start tag ``S`` is at or below ``V``.
 ``V`` advances by ``ΔV`` with each credit, and jumps to the smallest start tag
@@ -144,26 +149,35 @@ Slot rules
 ----------
 
 Each slot cycle reads the registered state: F's root ``r`` (its smallest key)
-and F's second smallest key ``l``, E's root ``e``, ``V``, the flow state, the
+and F's second smallest key ``l``, the key ``h`` in H, E's root ``e``, ``V``,
+the flow state, the
 pending strobe, the admission register, and ``inc_e``, the increment that the
 flow table gave for ``e``. Every rule below uses the values at the start of
 the slot cycle, and all results are written at its end.
 
-V1. F offers an active entry (*grantable*) when ``r`` exists and is active,
-or ``l`` exists and is active.
+V1. F offers an active entry (*grantable*) when ``h`` exists and is active,
+``r`` exists and is active, or ``l`` exists and is active.
 
 V2. The slot's virtual time is ``V' = V`` if F is grantable or E is empty,
 else ``V' = max(V, e.tag)``.
 
 V3. ``e`` is *eligible* when it exists and ``e.tag`` is at or below ``V'``.
 
-G1. If a strobe is pending, the grant ``g`` is ``r`` if ``r`` is active, else
-``l`` if ``l`` is active, else there is no grant. A strobe with no grant
-increments EMPTY_STROBES.
+G1. If a strobe is pending, the grant ``g`` is ``r`` if ``r`` is active and
+either ``h`` is not an active key or ``r`` is smaller than ``h``; otherwise
+``h`` if ``h`` exists and is active; otherwise ``l`` if ``l`` is active;
+otherwise there is no grant. A strobe with no grant increments EMPTY_STROBES.
 
-F1. F removes one entry: ``g`` if there is a grant; otherwise ``r`` if ``r``
-is stale; otherwise ``l`` if ``l`` is stale; otherwise none. Removing a stale
-entry (a *discard*) clears its flow's queued bit.
+H1. If ``h`` exists and is stale, H is emptied and the flow's queued bit is
+cleared (a discard of ``h``). H is *free* in the slot when it is empty, when
+``g`` is ``h``, or when ``h`` is discarded.
+
+F1. F removes one entry: ``g`` if ``g`` is ``r`` or ``l``; otherwise, if H
+is free, ``r`` if ``r`` is active, else ``l`` if ``l`` is active, and that key
+is loaded into H (a *hold*); otherwise, if ``h`` was not discarded, ``r`` if
+``r`` is stale, else ``l`` if ``l`` is stale; otherwise none. Removing a
+stale entry (a *discard*) clears its flow's queued bit. A slot therefore
+clears at most one queued bit for F and H together.
 
 F2. F inserts one entry: the admission register's key if it is full (the
 register is then emptied); otherwise, if ``e`` is eligible and active, the key
@@ -183,7 +197,7 @@ cycle ``c+2`` for a grant in slot cycle ``c``, with the flow and the
 pipeline's sequence number, which then increments modulo 4. CREDITS
 increments.
 
-A flow is in at most one heap, so F1 and E1 never name one flow together, and
+A flow has one entry, so H1, F1 and E1 never name one flow together, and
 no discard meets a status message on one flow: slots and apply cycles are
 different cycles. The order is the cycle order. A turn-on applied in cycle
 ``n`` is seen by the slot in cycle ``n+1``, and a discard in slot cycle ``n``
@@ -236,10 +250,13 @@ cycle, and the level-1 stage works on those copies, with the one level-2 write
 that can be pending matched ahead. The level-1 stage finds the smallest other
 level-1 entry from all six pairwise comparisons at once.
 
-The slot reads the active bits of F's root, F's level-1 minimum and E's root
-from registers. They are looked up in the odd cycle from the flow state
-register as it stands, and the message applied at the end of that cycle is
-laid over them in the slot from a register of its own. F's heap follows the
+The slot reads the active bits of F's root, F's level-1 minimum, E's root and
+H from registers. H's bit is set when a key is held and then follows every
+applied message to its flow. The others are looked up in the odd cycle from
+the flow state register as it stands, and the message applied at the end of
+that cycle is laid over them in the slot from a register of its own. The
+order of ``h`` and ``r`` is also compared in the odd cycle, since H changes
+only at the end of slot cycles. F's heap follows the
 bit of each level-1 entry in the same way, and looks up the bits of the
 entries that can rise into level 1 (the carried key, the known-first child
 and the fresh child of the level-2 node, with its pending write).
@@ -313,12 +330,19 @@ given to another flow.
 - Transfer lag. Flows move from E to F one per slot, behind admissions. When
   several flows become eligible together, F can miss one with a smaller finish
   tag for as many slots as flows are ahead of it in E.
-- Stale top entries. A grant is taken from the two smallest keys of F. When
-  both are stale, the strobe finds no credit even if a deeper entry is active.
-  Each slot discards one stale top entry, so this lasts at most as many slots
-  as stale entries reach the top together.
-- Virtual time. ``V`` jumps (V2) when the two smallest keys of F are stale or
-  F is empty, even if a deeper entry is active.
+- Stale top entries. A grant is taken from H and the two smallest keys of F.
+  When H is empty or stale and both keys are stale, the strobe finds no
+  credit even if a deeper entry is active. H is refilled in a slot that
+  frees it while F's top offers an active key, unless that slot grants from
+  F, and each other slot discards one stale top entry. A strobe therefore
+  finds no credit only after a run of stale keys at the top of F has emptied
+  H.
+- Held key. ``h`` left F one or more slots before its strobe, and a grant
+  compares it with ``r`` only. A key admitted or moved into F below ``h``
+  after the hold is granted first when it is ``r``; when ``r`` is stale and
+  that key is ``l``, ``h`` is granted first.
+- Virtual time. ``V`` jumps (V2) when H and the two smallest keys of F offer
+  no active key, even if a deeper entry of F is active.
 - Stale eligibility roots are discarded one per slot and only once their tag
   is at or below ``V``.
 
@@ -342,7 +366,7 @@ registers whose valid flag is cleared keep their contents.
 - From cycle ``m+2`` the clearing sweep writes zero to every heap word and
   every flow-table word, one address per cycle for 256 cycles. The pipelines
   are not runnable during the sweep.
-- A core reset clears the heaps, ``V``, the flow state, the counters, the
+- A core reset clears the heaps, H, ``V``, the flow state, the counters, the
   sequence numbers, the enable bits and the core interrupt bits, and returns
   DELTA_V and every PROFILE to 64.
 - The AXI slave's CORE_RESET interrupt bit is set in every ``aclk`` cycle in

@@ -63,9 +63,24 @@ module ecs_slot_ctrl
   logic             l_live;
   logic             l_stale;
   logic             e_eligible;
+  logic             grant_r;
+  logic             grant_h;
   logic             grant_l;
+  logic             finish_discard_top;
   logic             finish_discard_l;
   logic             move;
+
+  // HOLD REGISTER
+  logic             hold_full;
+  logic [KEY_W-1:0] hold_key;
+  logic             hold_active;
+  logic             hold_first;          // h below r, compared in the odd cycle
+  logic             h_live;
+  logic             h_stale;
+  logic             hold_free;
+  logic             hold_take;
+  logic             hold_take_l;
+  logic [KEY_W-1:0] top_key;
 
   // LOOKUPS AHEAD OF THE SLOT
   // The slot uses the active bits of both roots as looked up in the odd cycle before it, in which
@@ -87,6 +102,12 @@ module ecs_slot_ctrl
     change_on      <= message_on;
   end
 
+  // H changes only at the end of slot cycles, so the odd cycle ahead of a slot compares it with the
+  // root that the slot will see, and the slot reads the result from a register.
+  always_ff @(posedge clk) begin
+    hold_first <= key_less(hold_key, r_key);
+  end
+
   assign r_active = (change_write && change_flow == r_key[FLOW_W-1:0]) ? change_on : r_active_taken;
   assign e_active = (change_write && change_flow == e_flow) ? change_on : e_active_taken;
 
@@ -97,19 +118,31 @@ module ecs_slot_ctrl
   assign r_stale = r_valid & ~r_active;
   assign l_live = l_valid & l_active;
   assign l_stale = l_valid & ~l_active;
-  assign grantable = r_live | l_live;
+  assign h_live = hold_full & hold_active;
+  assign h_stale = hold_full & ~hold_active;
+  assign grantable = h_live | r_live | l_live;
   assign e_eligible = e_valid & (~grantable | e_at_or_below_v);
 
   // G1
   assign grant = slot & pending & grantable;
-  assign grant_l = grant & ~r_live;
-  assign grant_flow = r_live ? r_key[FLOW_W-1:0] : l_key[FLOW_W-1:0];
+  assign grant_r = grant & r_live & ~(h_live & hold_first);
+  assign grant_h = grant & ~grant_r & h_live;
+  assign grant_l = grant & ~grant_r & ~h_live;
+  assign grant_flow = grant_r ? r_key[FLOW_W-1:0] : grant_h ? hold_key[FLOW_W-1:0] : l_key[FLOW_W-1:0];
   assign empty_strobe = slot & pending & ~grantable;
 
+  // H1
+  assign hold_free = ~hold_full | grant_h | h_stale;
+
   // F1
-  assign finish_discard = slot & ~grant & (r_stale | l_stale);
-  assign finish_discard_l = finish_discard & ~r_stale;
-  assign finish_discard_flow = r_stale ? r_key[FLOW_W-1:0] : l_key[FLOW_W-1:0];
+  // A stale h takes the slot's one queued-bit clear, so F then discards nothing.
+  assign top_key = r_live ? r_key : l_key;
+  assign hold_take = slot & hold_free & ~grant_r & ~grant_l & (r_live | l_live);
+  assign hold_take_l = hold_take & ~r_live;
+  assign finish_discard_top = slot & ~grant_r & ~grant_l & ~hold_take & ~h_stale & (r_stale | l_stale);
+  assign finish_discard_l = finish_discard_top & ~r_stale;
+  assign finish_discard = (slot & h_stale) | finish_discard_top;
+  assign finish_discard_flow = h_stale ? hold_key[FLOW_W-1:0] : r_stale ? r_key[FLOW_W-1:0] : l_key[FLOW_W-1:0];
 
   // F2
   assign move = slot & ~admission_full & e_eligible & e_active;
@@ -118,8 +151,8 @@ module ecs_slot_ctrl
   assign eligibility_discard = slot & e_eligible & ~e_active;
 
   // F OPERATION
-  assign finish_op_pop = grant | finish_discard;
-  assign finish_op_pop_l1 = grant_l | finish_discard_l;
+  assign finish_op_pop = grant_r | grant_l | hold_take | finish_discard_top;
+  assign finish_op_pop_l1 = grant_l | hold_take_l | finish_discard_l;
   assign finish_op_push = (slot & admission_full) | move;
   assign finish_op_valid = finish_op_pop | finish_op_push;
   assign finish_op_key = admission_full ? admission_key : {move_tag, e_flow};
@@ -129,7 +162,7 @@ module ecs_slot_ctrl
   assign eligibility_op_pop = move | eligibility_discard;
   assign eligibility_op_push = grant;
   assign eligibility_op_valid = eligibility_op_pop | eligibility_op_push;
-  assign eligibility_op_key = r_live ? r_key : l_key;
+  assign eligibility_op_key = grant_r ? r_key : grant_h ? hold_key : l_key;
 
   // PENDING STROBE
   assign overrun = runnable & strobe & pending & ~slot;
@@ -139,6 +172,27 @@ module ecs_slot_ctrl
       pending <= 1'b0;
     end else begin
       pending <= runnable & (strobe | (pending & ~slot));
+    end
+  end
+
+  // HOLD REGISTER
+  // The held flow was active in the slot that took it, and its bit then follows each applied
+  // message. Messages come only in apply cycles, never in slot cycles.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_full <= 1'b0;
+      hold_active <= 1'b0;
+    end else if (slot) begin
+      hold_full <= hold_take | (hold_full & ~hold_free);
+      hold_active <= hold_take | hold_active;
+    end else if (message_write && message_flow == hold_key[FLOW_W-1:0]) begin
+      hold_active <= message_on;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold_take) begin
+      hold_key <= top_key;
     end
   end
 
