@@ -17,22 +17,24 @@ Reference model
 The model (``ecs_model``) is one pipeline at the level of the slot rules. F
 and E are sorted key sets with no heap shape, since the specification makes
 the heaps' outside behaviour a function of their key sets. The model keeps
-the flow state, V, the status register, the admission register, the pending
-strobe, the flow-table records with their write at the next φ = 0 edge, and
-the profile read after each slot. Its inputs are the frame phase, whether the
-pipeline is runnable, the strobe register and the status handshake of each
-cycle.
+the hold register H, the flow state, V, the status register, the admission
+register, the pending strobe, the flow-table records with their write at the
+next φ = 0 edge, and the profile read after each slot. Its inputs are the
+frame phase, whether the pipeline is runnable, the strobe register and the
+status handshake of each cycle.
 
 At each grant the model also finds the flow that exact WF2Q+ would serve: the
-active flow with the smallest finish tag among F and the eligible part of E,
-with the slot's V'. A grant to another flow counts as one deviation. The
+active flow with the smallest finish tag among F, H and the eligible part of
+E, with the slot's V'. A grant to another flow counts as one deviation. The
 model flags any state that the slot rules exclude (an admission while the
 admission register is full) and any heap whose tags spread over 2^18, which
-would put the stimulus outside the specified range.
+would put the stimulus outside the specified range. The held key counts as
+part of F in that check.
 
 The ``model_check`` run tests the model alone against cases worked by hand
 from the specification: the admission and credit timing with latencies 4 and
-5, the eligible pair of finding R2, two stale keys at the top of F, a turn-on
+5, the eligible pair of finding R2, two stale keys below a held key, a held
+key discarded while F's root is stale so that l is granted, a turn-on
 applied before and after a discard, an overrun, and a profile change reaching
 a move only from the first profile read after its write edge.
 
@@ -109,19 +111,22 @@ review.
      -
      - ``credit_latency_cycles``
    * - ``+test=review``
-     - Four scenes, each after a core reset. A lone flow at full, quarter and
+     - Five scenes, each after a core reset. A lone flow at full, quarter and
        1/1024 weight takes every strobe, two flows share 4 to 1, and a flow
        turned on again ahead of V is served. A backlogged flow with two stale
        entries behind it, and a new flow admitted. The key-order case of S4,
-       and two stale keys at the top of F under strobes 2 cycles apart. The
+       and two stale keys below a held key under strobes 2 cycles apart. The
        pair of R2 with two strobe phases. A turn-on applied 7, 5, 3 and 1
        cycles before and after the slot that would discard its stale entry.
-       Eight stale entries of one ingress chip under strobes and admissions.
-       Flow 9 turned on after V moved 2^19 and 2^20 with DELTA_V 65,535. The
-       short flows of S3 and the equal start tags of S5.
+       Eight stale entries of one ingress chip under strobes and admissions,
+       first with the eight exposed at the top of F as they turn off, then
+       hidden below three active keys. Flow 9 turned on after V moved 2^19
+       and 2^20 with DELTA_V 65,535. The short flows of S3 and the equal
+       start tags of S5. The cases of the hold register (below).
      - R1, R2, R4, R5, R6, S1, S3, S4, S5
      - ``eligible_pair_deviation_credits``, ``stale_run_empty_strobes``,
-       ``short_flows_empty_strobes``, ``equal_start_deviation_credits``
+       ``deep_stale_run_empty_strobes``, ``short_flows_empty_strobes``,
+       ``equal_start_deviation_credits``
    * - ``+test=resets``
      - Each reset alone in mid-traffic with status valid held high, an access
        in flight, and a status message, strobe, AXI read and AXI write in the
@@ -166,39 +171,117 @@ runs these ten, printing each run's time and figures. With
 ``--four-state SEED`` it runs them in the four-state simulator instead, with
 the block starting from random flop and memory contents.
 
+Hold register cases
+-------------------
+
+The review run checks the hold register in directed cases with DELTA_V 1.
+Each case runs on a pipeline of its own, after a core reset or after the
+case before it has drained F, E and H. It waits until every message is
+applied before its strobes, so the first flow turned on is held. The
+expected credits and EMPTY_STROBES counts were worked by hand from the slot
+rules, slot by slot. The bench requires exactly these credits, and reads
+EMPTY_STROBES from the block before and after the strobes. Tags are given in
+parentheses, relative to V at the first turn-on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 16 10
+
+   * - Case
+     - Stimulus
+     - Credits
+     - Empty strobes
+   * - Held key turned off, grant from r
+     - 60 (5) held over 61 (8) and 62 (9). 60 is turned off in the apply
+       cycle before a strobe and on again 4 cycles later. H1 discards it and
+       clears its queued bit, r is granted, and the turn-on admits 60 afresh
+       at V + 5 = 6, below the newly held 62.
+     - 61, 60, 62
+     - 0
+   * - Held key turned off, grant from l
+     - 63 (5) held over 64 (6) to 67 (9), strobes 2 cycles apart. 64 is
+       turned off before the first strobe. The holds of each slot keep it at
+       the root while 65 and then 66 are held. 66 is turned off before the
+       third strobe, so h and r are stale and l (67) is granted.
+     - 63, 65, 67
+     - 0
+   * - Held key turned off and on again
+     - 80 (2) held over 82 (10) and 81 (11). After 80's grant 82 is held,
+       then turned off and on again at the full message rate. The slot cycle
+       between the two apply cycles discards it, so it is admitted again at
+       V + 10 = 11 and follows 81.
+     - 80, 81, 82
+     - 0
+   * - Keys admitted and moved below the held key
+     - 93 (3) held, 94 (1) admitted below it. 94 is granted as r, moves back
+       at 2, still below h, and is granted again before 93.
+     - 94, 94, 93, 94
+     - 0
+   * - Held key over a smaller second key
+     - 95 (10) held, 96 (4) and 97 (6) admitted below it. 96 is turned off in
+       the apply cycle before the strobe, so r is stale and l is active and
+       smaller than h. h is granted, which the model also counts as one
+       deviation from exact WF2Q+.
+     - 95, 97
+     - 0
+   * - Stale run of R4
+     - The stimulus of finding R4. A1 (5) is held, and each of the eight
+       flows of chip 5 (12) leaves F in the slot after its turn-off, before
+       the strobes start.
+     - 200, 201, 48, 100, 101, 102, 48, 103
+     - 0
+   * - Stale run below three active keys
+     - The same flows with A3 (8) added, so the eight stay hidden below A1
+       held and A2 and A3 in F. A1, A2 and A3 are turned off after their
+       credits. The run reaches the top together and empties H, so the
+       fourth and fifth strobes find no credit, and C (30) is then held from
+       l past the last stale root.
+     - 200, 201, 202, 48
+     - 2
+
 Figures
 -------
 
 These are the figures of the runs above with the RTL of this revision, at
 two pipelines.
 
-================================== ======== ====== ============================
+================================== ======== ====== ==============================
 Figure                             Value    Goal   Run
-================================== ======== ====== ============================
-credit_interval_cycles             4.008    4.0    test=workload
-status_interval_cycles             4.000    4.0    test=workload
+================================== ======== ====== ==============================
+credit_interval_cycles             4.000    4.0    test=workload (seed 1)
+status_interval_cycles             4.000    4.0    test=workload (seed 1)
 credit_latency_cycles              5        5      every run with credits
-wf2q_deviation_credits             495             test=workload
-eligible_pair_deviation_credits    1               test=review
-stale_run_empty_strobes            3               test=review
-short_flows_empty_strobes          250             test=review
-equal_start_deviation_credits      250             test=review
-================================== ======== ====== ============================
+wf2q_deviation_credits             475             test=workload (seed 1)
+eligible_pair_deviation_credits    1               test=review (seed 1)
+stale_run_empty_strobes            0               test=review (seed 1)
+deep_stale_run_empty_strobes       2               test=review (seed 1)
+short_flows_empty_strobes          250             test=review (seed 1)
+equal_start_deviation_credits      250             test=review (seed 1)
+================================== ======== ====== ==============================
 
-``credit_interval_cycles`` misses its goal. Every strobe of the workload that
-finds no credit does so because the two smallest keys of F are stale, which
-the specification states as a departure. Pipeline 0 lost 6 of 3,000 strobes
-in the phase with all flows, and no pipeline lost one in the phase with even
-flows. The figure depends on the traffic. Flows that turn off right after a credit leave
-their stale entries in E, where they are discarded one per slot, and a
-DELTA_V that puts the weights of the active flows well below 1 makes V jump
-often. Both lose more strobes than the workload's random turn-offs.
+Seed 1 is the default of the runs that name no seed. The same values came
+from the sign-off's bench check on the same sources.
+
+``credit_interval_cycles`` meets its goal. With the hold register no strobe
+of the workload found no credit. The same run lost 6 of 3,000 strobes on
+pipeline 0 with the RTL before the hold register, which took credits from
+the two smallest keys of F alone. The figure still depends on the traffic. A
+strobe finds no credit once a run of stale keys at the top of F has emptied
+H, which the specification states as a departure, and the stale run below
+three active keys shows it with 2 strobes lost. Flows that turn off right
+after a credit also leave their stale entries in E, where they are discarded
+one per slot, and a DELTA_V that puts the weights of the active flows well
+below 1 makes V jump often. Both lose more strobes than the workload's
+random turn-offs.
 
 Mutants
 -------
 
+The mutant results below are those of the RTL before the hold register. The
+mutants check has not been run on the RTL with H.
+
 The sign-off mutants check draws 30 mutants over all modules and 20 in
-control logic. With the ten runs above and the RTL of this revision it
+control logic. With the ten runs above and the RTL of that revision it
 caught 28 of 30 and 20 of 20, and set one aside as a change of a RAM's idle
 pins. Two survive, and neither can be caught at the ports.
 
@@ -257,6 +340,11 @@ The bench takes the following readings where the documents leave room.
   cycle overlapped.
 - PROFILE and DELTA_V are written only while no slot uses them, and the bench
   takes a write to act at its response.
+- A held flow that is turned off can not keep its key. Apply cycles are 4
+  cycles apart with slot cycles between them, and the status register holds
+  one message, so a slot always sees the stale h before a turn-on can be
+  applied, and H1 discards it. The bench expects a flow turned off and on
+  again while held to be admitted afresh.
 
 Not covered
 -----------

@@ -41,6 +41,8 @@ package ecs_model_pkg;
     // SCHEDULING STATE
     key_t     finish_heap[$];
     key_t     elig_heap[$];
+    bit       hold_full;
+    key_t     hold_key;
     tag_t     vtime;
     bit       active[1024];
     bit       queued[1024];
@@ -73,8 +75,8 @@ package ecs_model_pkg;
     // DEPARTURES FROM EXACT WF2Q+
     int unsigned grants;
     int unsigned deviations;
-    int unsigned stale_strobes;   // no credit because the two smallest keys of F were stale
-    int unsigned window_faults;   // a heap spans 2^18 tag units or more
+    int unsigned stale_strobes;   // no credit while H or the top of F held only stale keys
+    int unsigned window_faults;   // F with H, or E, spans 2^18 tag units or more
     int unsigned rule_faults;     // a state that the slot rules exclude
 
     function new();
@@ -92,6 +94,8 @@ package ecs_model_pkg;
       delta_v = 16'h40;
       finish_heap.delete();
       elig_heap.delete();
+      hold_full = 1'b0;
+      hold_key = '0;
       vtime = '0;
       for (int f = 0; f < 1024; f++) begin
         active[f] = 1'b0;
@@ -142,19 +146,9 @@ package ecs_model_pkg;
       return low;
     endfunction
 
-    function void check_window(const ref key_t heap[$], key_t key);
+    function void check_spread(key_t a, key_t b);
       tag_t spread;
-      if (heap.size() == 0) begin
-        return;
-      end
-      spread = key[29:10] - heap[0][29:10];
-      if (spread[19]) begin
-        spread = -spread;
-      end
-      if (spread >= 20'h40000) begin
-        window_faults++;
-      end
-      spread = heap[$][29:10] - key[29:10];
+      spread = a[29:10] - b[29:10];
       if (spread[19]) begin
         spread = -spread;
       end
@@ -163,8 +157,20 @@ package ecs_model_pkg;
       end
     endfunction
 
+    function void check_window(const ref key_t heap[$], key_t key);
+      if (heap.size() == 0) begin
+        return;
+      end
+      check_spread(key, heap[0]);
+      check_spread(heap[$], key);
+    endfunction
+
+    // The held key counts as part of F
     function void insert_finish(key_t key);
       check_window(finish_heap, key);
+      if (hold_full) begin
+        check_spread(key, hold_key);
+      end
       finish_heap.insert(position(finish_heap, key), key);
     endfunction
 
@@ -186,7 +192,7 @@ package ecs_model_pkg;
     endfunction
 
     // EXACT WF2Q+ CHOICE
-    // Every finish-heap entry has its start tag at or below V, so the
+    // Every entry of F and H has its start tag at or below V, so the
     // smallest active finish key competes with the eligible part of E.
     function bit exact_choice(tag_t slot_vtime, output key_t best);
       bit found;
@@ -199,6 +205,10 @@ package ecs_model_pkg;
           found = 1'b1;
           break;
         end
+      end
+      if (hold_full && active[hold_key[9:0]] && (!found || key_less(hold_key, best))) begin
+        best = hold_key;
+        found = 1'b1;
       end
       foreach (elig_heap[i]) begin
         if (!tag_at_or_below(elig_heap[i][29:10], slot_vtime)) begin
@@ -306,15 +316,21 @@ package ecs_model_pkg;
     function void slot(longint cycle);
       bit r_exists;
       bit l_exists;
+      bit h_exists;
       bit r_active;
       bit l_active;
+      bit h_active;
       bit e_exists;
       bit grantable;
       bit eligible;
       bit grant;
+      bit from_hold;
+      bit hold_free;
+      bit hold_discard;
       bit moved;
       key_t r;
       key_t l;
+      key_t h;
       key_t e;
       key_t g;
       key_t best;
@@ -323,31 +339,39 @@ package ecs_model_pkg;
 
       r_exists = finish_heap.size() > 0;
       l_exists = finish_heap.size() > 1;
+      h_exists = hold_full;
       r = r_exists ? finish_heap[0] : '0;
       l = l_exists ? finish_heap[1] : '0;
+      h = hold_key;
       r_active = r_exists && active[r[9:0]];
       l_active = l_exists && active[l[9:0]];
+      h_active = h_exists && active[h[9:0]];
       e_exists = elig_heap.size() > 0;
       e = e_exists ? elig_heap[0] : '0;
 
       // V1, V2, V3
-      grantable = r_active || l_active;
+      grantable = h_active || r_active || l_active;
       slot_vtime = (grantable || !e_exists) ? vtime : tag_max(vtime, e[29:10]);
       eligible = e_exists && tag_at_or_below(e[29:10], slot_vtime);
 
       // G1
       grant = 1'b0;
+      from_hold = 1'b0;
       g = '0;
       if (pending) begin
-        if (r_active) begin
+        if (r_active && (!h_active || key_less(r, h))) begin
           grant = 1'b1;
           g = r;
+        end else if (h_active) begin
+          grant = 1'b1;
+          from_hold = 1'b1;
+          g = h;
         end else if (l_active) begin
           grant = 1'b1;
           g = l;
         end else begin
           empty_strobes++;
-          if (r_exists) begin
+          if (r_exists || h_exists) begin
             stale_strobes++;
           end
         end
@@ -360,15 +384,32 @@ package ecs_model_pkg;
         end
       end
 
+      // H1
+      hold_discard = h_exists && !h_active;
+      hold_free = !h_exists || from_hold || hold_discard;
+      if (hold_discard) begin
+        queued[h[9:0]] = 1'b0;
+      end
+      if (hold_free) begin
+        hold_full = 1'b0;
+      end
+
       // F1
-      if (grant && g == r) begin
+      if (grant && !from_hold && g == r) begin
         void'(finish_heap.pop_front());
-      end else if (grant) begin
+      end else if (grant && !from_hold) begin
         finish_heap.delete(1);
-      end else if (r_exists && !r_active) begin
+      end else if (hold_free && r_active) begin
+        hold_key = finish_heap.pop_front();
+        hold_full = 1'b1;
+      end else if (hold_free && l_active) begin
+        hold_key = l;
+        hold_full = 1'b1;
+        finish_heap.delete(1);
+      end else if (!hold_discard && r_exists && !r_active) begin
         void'(finish_heap.pop_front());
         queued[r[9:0]] = 1'b0;
-      end else if (l_exists && !l_active) begin
+      end else if (!hold_discard && l_exists && !l_active) begin
         finish_heap.delete(1);
         queued[l[9:0]] = 1'b0;
       end

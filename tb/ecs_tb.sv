@@ -316,6 +316,9 @@ module ecs_tb;
   function automatic void model_dump(int p);
     $display("  model %0d: V %0d pending %0b admission %0b status %0b", p, model[p].vtime,
              model[p].pending, model[p].admission_full, model[p].status_full);
+    if (model[p].hold_full) begin
+      $display("  H: {%0d,%0d}", model[p].hold_key[29:10], model[p].hold_key[9:0]);
+    end
     $display("  F:%s", heap_text(model[p].finish_heap));
     $display("  E:%s", heap_text(model[p].elig_heap));
   endfunction
@@ -1480,7 +1483,7 @@ module ecs_tb;
     for (int p = 0; p < PIPES; p++) begin
       credit_interval = credit_count[p] > 1 ? real'(credit_last[p] - credit_first[p]) / real'(credit_count[p] - 1) : 1.0e9;
       status_interval = accept_count[p] > 1 ? real'(accept_last[p] - accept_first[p]) / real'(accept_count[p] - 1) : 1.0e9;
-      $display("%s pipeline %0d: %0d credits, %.3f cycles each; %0d messages, %.3f cycles each; %0d strobes without credit, %0d of them with stale keys at the top of F; %0d deviations",
+      $display("%s pipeline %0d: %0d credits, %.3f cycles each; %0d messages, %.3f cycles each; %0d strobes without credit, %0d of them with stale keys in H or at the top of F; %0d deviations",
                phase_name, p, credit_count[p], credit_interval, accept_count[p], status_interval,
                model[p].empty_strobes - empty_mark[p], model[p].stale_strobes, model[p].deviations);
       if (credit_interval > credit_interval_worst) begin
@@ -1543,11 +1546,11 @@ module ecs_tb;
   task automatic wait_heaps_empty(int p, int limit = 2000);
     longint deadline;
     deadline = cycle + limit;
-    while ((model[p].finish_heap.size() > 0 || model[p].elig_heap.size() > 0) && cycle < deadline) begin
+    while ((model[p].finish_heap.size() > 0 || model[p].elig_heap.size() > 0 || model[p].hold_full) && cycle < deadline) begin
       tick();
     end
     if (cycle >= deadline) begin
-      fail($sformatf("pipeline %0d: heaps not empty after %0d cycles", p, limit));
+      fail($sformatf("pipeline %0d: heaps or H not empty after %0d cycles", p, limit));
     end
   endtask
 
@@ -1561,10 +1564,11 @@ module ecs_tb;
     return n;
   endfunction
 
-  function automatic void expect_log(int p, int expected[$], string what);
+  // Without exact, the log may go on beyond the expected credits
+  function automatic void expect_log(int p, int expected[$], string what, bit exact = 1'b0);
     string seen;
     bit    match;
-    match = credit_log[p].size() >= expected.size();
+    match = exact ? credit_log[p].size() == expected.size() : credit_log[p].size() >= expected.size();
     seen = "";
     for (int i = 0; i < credit_log[p].size(); i++) begin
       seen = {seen, $sformatf(" %0d", credit_log[p][i])};
@@ -1575,7 +1579,7 @@ module ecs_tb;
       end
     end
     if (!match) begin
-      fail($sformatf("%s: credits to flows%s, expected %p first", what, seen, expected));
+      fail($sformatf("%s: credits to flows%s, expected %p%s", what, seen, expected, exact ? "" : " first"));
     end
   endfunction
 
@@ -1830,6 +1834,28 @@ module ecs_tb;
     end
   endtask
 
+  // EMPTY_STROBES as the block counts it, read while the pipeline has no strobes
+  task automatic read_empty_strobes(int p, output bit [31:0] value);
+    axi_read(pipe_address(p, OFFSET_EMPTY_STROBES), value);
+  endtask
+
+  task automatic expect_empty_strobes(int p, bit [31:0] empty_start, int expected, string what, output int counted);
+    bit [31:0] value;
+    read_empty_strobes(p, value);
+    counted = int'(value - empty_start);
+    if (counted != expected) begin
+      fail($sformatf("%s: EMPTY_STROBES %0d counted %0d, expected %0d", what, p, counted, expected));
+    end
+  endtask
+
+  task automatic turn_off_and_drain(int p, int flows[$]);
+    foreach (flows[i]) begin
+      send(p, 10'(flows[i]), 1'b0, 4'd0);
+    end
+    wait_messages(p);
+    wait_heaps_empty(p);
+  endtask
+
   // REVIEW CASES
   task automatic review_lone_flows(int p);
     // A lone flow at full, quarter and 1/1024 weight takes every strobe
@@ -1911,8 +1937,11 @@ module ecs_tb;
   endtask
 
   task automatic review_stale_pair(int p);
-    longint t;
-    // P (5) and Q (6) lead stale X (10) and Y (11); strobes 2 cycles apart
+    longint    t;
+    bit [31:0] empty_before;
+    int        empty;
+    // P (5) and Q (6) lead stale X (10) and Y (11); strobes 2 cycles apart.
+    // P is held, so X and Y leave F in the slots after their turn-offs.
     send(p, 10'd26, 1'b1, 4'd13);
     send(p, 10'd27, 1'b1, 4'd14);
     for (int i = 0; i < 6; i++) begin
@@ -1923,6 +1952,7 @@ module ecs_tb;
     send(p, 10'd21, 1'b0, 4'd8);
     wait_messages(p);
     credit_log[p].delete();
+    read_empty_strobes(p, empty_before);
     t = next_phase(cycle + 24, 0);
     send(p, 10'd26, 1'b0, 4'd13, t - 2);
     send(p, 10'd27, 1'b0, 4'd14, t + 2);
@@ -1930,7 +1960,8 @@ module ecs_tb;
       strobe_sampled_at(p, t - 1 + 2 * i);
     end
     wait_cycle(t + 16);
-    expect_log(p, '{26, 27, 22}, "two stale keys at the top of F");
+    expect_log(p, '{26, 27, 22, 23}, "two stale keys below a held key", 1'b1);
+    expect_empty_strobes(p, empty_before, 0, "two stale keys below a held key", empty);
   endtask
 
   task automatic review_eligible_pair(int p, int offset, output int deviation);
@@ -1951,10 +1982,12 @@ module ecs_tb;
   task automatic review_turn_on_order(int p);
     longint t;
     int     expected[$];
-    // A (1) and B (2) at 10, X (3) at 11 turned off, Z (0) at 12
+    // A (1), B (2) and C (4) at 10, X (3) at 11 turned off, Z (0) at 12.
+    // A is held, so C keeps X third in F and off the top until A's grant.
     for (int d = -7; d <= 7; d += 2) begin
       send(p, 10'd1, 1'b1, 4'd4);
       send(p, 10'd2, 1'b1, 4'd4);
+      send(p, 10'd4, 1'b1, 4'd4);
       send(p, 10'd3, 1'b1, 4'd5);
       send(p, 10'd0, 1'b1, 4'd6);
       send(p, 10'd3, 1'b0, 4'd5);
@@ -1968,23 +2001,21 @@ module ecs_tb;
       end
       wait_cycle(t + 30);
       if (d <= 1) begin
-        expected = '{1, 2, 3, 0};
+        expected = '{1, 2, 4, 3, 0};
       end else begin
-        expected = '{1, 2, 0, 3};
+        expected = '{1, 2, 4, 0, 3};
       end
-      expect_log(p, expected, $sformatf("turn-on applied %0d cycles after the grant slot", d));
-      for (int f = 0; f < 4; f++) begin
-        send(p, 10'(f), 1'b0, 4'd4);
-      end
-      wait_messages(p);
-      wait_heaps_empty(p);
+      expect_log(p, expected, $sformatf("turn-on applied %0d cycles after the grant slot", d), 1'b1);
+      turn_off_and_drain(p, '{0, 1, 2, 3, 4});
     end
   endtask
 
-  task automatic review_stale_run(int p, output int empty);
+  task automatic review_stale_run(int p, output int empty, output int deep_empty);
     longint    t;
     bit [31:0] empty_before;
-    // A1 (5), A2 (6), flows 40 to 47 of ingress chip 5 (12) turned off, C (30)
+    int        flows[$];
+    // A1 (5), A2 (6), flows 40 to 47 of ingress chip 5 (12) turned off, C (30).
+    // A1 is held, so each of the eight leaves F in the slot after its turn-off.
     send(p, 10'd200, 1'b1, 4'd7);
     send(p, 10'd201, 1'b1, 4'd8);
     for (int i = 0; i < 8; i++) begin
@@ -1996,7 +2027,7 @@ module ecs_tb;
     end
     wait_messages(p);
     credit_log[p].delete();
-    empty_before = model[p].empty_strobes;
+    read_empty_strobes(p, empty_before);
     t = next_phase(cycle + 24, 0);
     send(p, 10'd200, 1'b0, 4'd7, t - 2);
     send(p, 10'd201, 1'b0, 4'd8, t + 2);
@@ -2007,13 +2038,163 @@ module ecs_tb;
       strobe_sampled_at(p, t - 1 + 4 * i);
     end
     wait_cycle(t + 40);
-    empty = int'(model[p].empty_strobes - empty_before);
-    expect_log(p, '{200, 201, 48}, "eight stale entries of one ingress chip");
+    expect_log(p, '{200, 201, 48, 100, 101, 102, 48, 103}, "eight stale entries of one ingress chip", 1'b1);
+    expect_empty_strobes(p, empty_before, 0, "eight stale entries of one ingress chip", empty);
+    flows = '{48};
+    for (int i = 0; i < 8; i++) begin
+      flows.push_back(100 + i);
+    end
+    turn_off_and_drain(p, flows);
+
+    // The eight again, now below A1 held and A2 and A3 (8) in F, so they reach
+    // the top together under the strobes and empty H
+    send(p, 10'd200, 1'b1, 4'd7);
+    send(p, 10'd201, 1'b1, 4'd8);
+    send(p, 10'd202, 1'b1, 4'd12);
+    for (int i = 0; i < 8; i++) begin
+      send(p, 10'(40 + i), 1'b1, 4'd9);
+    end
+    send(p, 10'd48, 1'b1, 4'd10);
+    for (int i = 0; i < 8; i++) begin
+      send(p, 10'(40 + i), 1'b0, 4'd9);
+    end
+    wait_messages(p);
+    credit_log[p].delete();
+    read_empty_strobes(p, empty_before);
+    t = next_phase(cycle + 24, 0);
+    send(p, 10'd200, 1'b0, 4'd7, t - 2);
+    send(p, 10'd201, 1'b0, 4'd8, t + 2);
+    send(p, 10'd202, 1'b0, 4'd12, t + 6);
+    for (int i = 0; i < 6; i++) begin
+      strobe_sampled_at(p, t - 1 + 4 * i);
+    end
+    wait_cycle(t + 32);
+    expect_log(p, '{200, 201, 202, 48}, "eight stale entries below three active keys", 1'b1);
+    expect_empty_strobes(p, empty_before, 2, "eight stale entries below three active keys", deep_empty);
   endtask
 
-  // SCENES ONE AND TWO
+  // HOLD REGISTER CASES
+  task automatic review_held_off(int p);
+    longint    t;
+    bit [31:0] empty_before;
+    int        empty;
+    // 60 (5) held over 61 (8) and 62 (9), turned off before its strobe and
+    // admitted again at V + 5, below 62 held by then
+    send(p, 10'd60, 1'b1, 4'd1);
+    send(p, 10'd61, 1'b1, 4'd4);
+    send(p, 10'd62, 1'b1, 4'd5);
+    wait_messages(p);
+    credit_log[p].delete();
+    read_empty_strobes(p, empty_before);
+    t = next_phase(cycle + 24, 0);
+    send(p, 10'd60, 1'b0, 4'd1, t - 2);
+    send(p, 10'd60, 1'b1, 4'd1, t + 2);
+    strobe_sampled_at(p, t + 1);
+    strobe_sampled_at(p, t + 7);
+    strobe_sampled_at(p, t + 11);
+    wait_cycle(t + 24);
+    expect_log(p, '{61, 60, 62}, "held key turned off, grant from r", 1'b1);
+    expect_empty_strobes(p, empty_before, 0, "held key turned off, grant from r", empty);
+    turn_off_and_drain(p, '{60, 61, 62});
+
+    // 63 (5) held over 64 (6), 65 (7), 66 (8) and 67 (9); strobes 2 cycles
+    // apart keep F busy, so stale 64 stays at the top while 66 is held and
+    // turned off
+    for (int i = 0; i < 5; i++) begin
+      send(p, 10'(63 + i), 1'b1, 4'(1 + i));
+    end
+    wait_messages(p);
+    credit_log[p].delete();
+    read_empty_strobes(p, empty_before);
+    t = next_phase(cycle + 24, 0);
+    send(p, 10'd64, 1'b0, 4'd2, t - 2);
+    send(p, 10'd66, 1'b0, 4'd4, t + 2);
+    for (int i = 0; i < 3; i++) begin
+      strobe_sampled_at(p, t + 1 + 2 * i);
+    end
+    wait_cycle(t + 20);
+    expect_log(p, '{63, 65, 67}, "held key turned off, grant from l", 1'b1);
+    expect_empty_strobes(p, empty_before, 0, "held key turned off, grant from l", empty);
+    turn_off_and_drain(p, '{63, 64, 65, 66, 67});
+  endtask
+
+  task automatic review_held_off_on(int p);
+    longint    t;
+    bit [31:0] empty_before;
+    int        empty;
+    // 80 (2) held over 82 (10) and 81 (11). After 80's grant 82 is held and
+    // turned off and on again at the full message rate. The slot between the
+    // two discards it, so it comes back at V + 10 = 11, behind 81.
+    send(p, 10'd80, 1'b1, 4'd1);
+    send(p, 10'd82, 1'b1, 4'd2);
+    send(p, 10'd81, 1'b1, 4'd3);
+    wait_messages(p);
+    credit_log[p].delete();
+    read_empty_strobes(p, empty_before);
+    t = next_phase(cycle + 24, 0);
+    send(p, 10'd82, 1'b0, 4'd2, t - 2);
+    send(p, 10'd82, 1'b1, 4'd2, t + 2);
+    send(p, 10'd80, 1'b0, 4'd1, t + 6);
+    strobe_sampled_at(p, t - 1);
+    strobe_sampled_at(p, t + 7);
+    strobe_sampled_at(p, t + 11);
+    wait_cycle(t + 24);
+    expect_log(p, '{80, 81, 82}, "held key turned off and on again", 1'b1);
+    expect_empty_strobes(p, empty_before, 0, "held key turned off and on again", empty);
+    turn_off_and_drain(p, '{80, 81, 82});
+  endtask
+
+  task automatic review_below_held(int p);
+    longint    t;
+    bit [31:0] empty_before;
+    int        empty;
+    // 93 (3) held, then 94 (1) admitted below it and moved back below it
+    send(p, 10'd93, 1'b1, 4'd1);
+    send(p, 10'd94, 1'b1, 4'd2);
+    wait_messages(p);
+    credit_log[p].delete();
+    read_empty_strobes(p, empty_before);
+    t = next_phase(cycle + 24, 0);
+    for (int i = 0; i < 4; i++) begin
+      strobe_sampled_at(p, t - 1 + 4 * i);
+    end
+    wait_cycle(t + 24);
+    expect_log(p, '{94, 94, 93, 94}, "keys admitted and moved below the held key", 1'b1);
+    expect_empty_strobes(p, empty_before, 0, "keys admitted and moved below the held key", empty);
+    turn_off_and_drain(p, '{93, 94});
+  endtask
+
+  task automatic review_held_over_second(int p);
+    longint    t;
+    bit [31:0] empty_before;
+    int        empty;
+    // 95 (10) held, 96 (4) and 97 (6) admitted below it, 96 turned off. With r
+    // stale, h goes before the smaller l, which exact WF2Q+ would serve.
+    send(p, 10'd95, 1'b1, 4'd1);
+    send(p, 10'd96, 1'b1, 4'd2);
+    send(p, 10'd97, 1'b1, 4'd3);
+    wait_messages(p);
+    credit_log[p].delete();
+    read_empty_strobes(p, empty_before);
+    model[p].clear_statistics();
+    t = next_phase(cycle + 24, 0);
+    send(p, 10'd96, 1'b0, 4'd2, t - 2);
+    strobe_sampled_at(p, t + 1);
+    strobe_sampled_at(p, t + 5);
+    wait_cycle(t + 20);
+    expect_log(p, '{95, 97}, "held key over a smaller second key", 1'b1);
+    expect_empty_strobes(p, empty_before, 0, "held key over a smaller second key", empty);
+    if (model[p].deviations != 1) begin
+      fail($sformatf("held key over a smaller second key: the model counted %0d deviations, expected 1", model[p].deviations));
+    end
+    turn_off_and_drain(p, '{95, 96, 97});
+  endtask
+
+  // SCENES ONE, TWO AND FIVE
+  // Scene five (index 2) holds the cases of the hold register.
   int review_pair_deviations[2];
   int review_stale_run_empty;
+  int review_deep_run_empty;
 
   function automatic void review_profiles(int scene, int part, int p);
     case (4 * scene + part)
@@ -2054,6 +2235,26 @@ module ecs_tb;
         setup_profiles[p][9] = 20'd12;
         setup_profiles[p][10] = 20'd30;
         setup_profiles[p][11] = 20'd1000;
+        setup_profiles[p][12] = 20'd8;
+      end
+      8: begin
+        for (int k = 1; k <= 5; k++) begin
+          setup_profiles[p][k] = 20'(4 + k);
+        end
+      end
+      9: begin
+        setup_profiles[p][1] = 20'd2;
+        setup_profiles[p][2] = 20'd10;
+        setup_profiles[p][3] = 20'd11;
+      end
+      10: begin
+        setup_profiles[p][1] = 20'd3;
+        setup_profiles[p][2] = 20'd1;
+      end
+      11: begin
+        setup_profiles[p][1] = 20'd10;
+        setup_profiles[p][2] = 20'd4;
+        setup_profiles[p][3] = 20'd6;
       end
       default: ;
     endcase
@@ -2068,7 +2269,11 @@ module ecs_tb;
       4: review_eligible_pair(p, 0, review_pair_deviations[0]);
       5: review_eligible_pair(p, 2, review_pair_deviations[1]);
       6: review_turn_on_order(p);
-      7: review_stale_run(p, review_stale_run_empty);
+      7: review_stale_run(p, review_stale_run_empty, review_deep_run_empty);
+      8: review_held_off(p);
+      9: review_held_off_on(p);
+      10: review_below_held(p);
+      11: review_held_over_second(p);
       default: ;
     endcase
   endtask
@@ -2195,10 +2400,12 @@ module ecs_tb;
     stale_run_empty = review_stale_run_empty;
     review_scene_three();
     review_scene_four(short_flows_empty, equal_start_deviation);
+    review_scene(2);
     quiesce();
     check_counters();
     $display("FIGURE eligible_pair_deviation_credits %0d", pair_deviation);
     $display("FIGURE stale_run_empty_strobes %0d", stale_run_empty);
+    $display("FIGURE deep_stale_run_empty_strobes %0d", review_deep_run_empty);
     $display("FIGURE short_flows_empty_strobes %0d", short_flows_empty);
     $display("FIGURE equal_start_deviation_credits %0d", equal_start_deviation);
   endtask
@@ -2837,7 +3044,7 @@ module ecs_tb;
       fail($sformatf("model eligible pair: %0d deviations, expected 1", m.deviations));
     end
 
-    // Two stale keys at the top of F under strobes 2 cycles apart
+    // Two stale keys below a held key under strobes 2 cycles apart
     m = new();
     m.profile_inc[13] = 20'd5;
     m.profile_inc[14] = 20'd6;
@@ -2851,9 +3058,24 @@ module ecs_tb;
                  message(10'd21, 1'b1, 4'd8), message(10'd22, 1'b1, 4'd9), message(10'd23, 1'b1, 4'd10),
                  message(10'd20, 1'b0, 4'd7), message(10'd21, 1'b0, 4'd8), message(10'd26, 1'b0, 4'd13),
                  message(10'd27, 1'b0, 4'd14)});
-    model_expect(m, '{26, 27, 22}, "stale pair");
-    if (m.empty_strobes != 1) begin
-      fail($sformatf("model stale pair: %0d empty strobes, expected 1", m.empty_strobes));
+    model_expect(m, '{26, 27, 22, 23}, "stale pair");
+    if (m.empty_strobes != 0) begin
+      fail($sformatf("model stale pair: %0d empty strobes, expected 0", m.empty_strobes));
+    end
+
+    // Held key discarded while the root is stale, so l is granted
+    m = new();
+    for (int k = 1; k <= 5; k++) begin
+      m.profile_inc[k] = 20'(4 + k);
+    end
+    model_case(m, 40, '{25, 27, 29}, '{2, 6, 10, 14, 18, 22, 26},
+               '{message(10'd63, 1'b1, 4'd1), message(10'd64, 1'b1, 4'd2), message(10'd65, 1'b1, 4'd3),
+                 message(10'd66, 1'b1, 4'd4), message(10'd67, 1'b1, 4'd5), message(10'd64, 1'b0, 4'd2),
+                 message(10'd66, 1'b0, 4'd4)});
+    model_expect(m, '{63, 65, 67}, "held key discarded");
+    if (m.empty_strobes != 0 || m.queued[64] || m.queued[66]) begin
+      fail($sformatf("model held key discarded: %0d empty strobes, flows 64 and 66 queued %0b and %0b, expected 0, 0 and 0",
+                     m.empty_strobes, m.queued[64], m.queued[66]));
     end
 
     // Turn-on applied before and after the discard of a stale entry
@@ -2862,16 +3084,16 @@ module ecs_tb;
       m = new();
       m.profile_inc[4] = 20'd10;
       m.profile_inc[5] = 20'd11;
-      model_case(m, 30, '{19}, '{2, 6, 10, 14, late ? 22 : 18},
-                 '{message(10'd1, 1'b1, 4'd4), message(10'd2, 1'b1, 4'd4), message(10'd3, 1'b1, 4'd5),
-                   message(10'd3, 1'b0, 4'd5), message(10'd3, 1'b1, 4'd5)});
+      model_case(m, 40, '{23}, '{2, 6, 10, 14, 18, late ? 26 : 22},
+                 '{message(10'd1, 1'b1, 4'd4), message(10'd2, 1'b1, 4'd4), message(10'd4, 1'b1, 4'd4),
+                   message(10'd3, 1'b1, 4'd5), message(10'd3, 1'b0, 4'd5), message(10'd3, 1'b1, 4'd5)});
       key = late ? {20'd75, 10'd3} : {20'd11, 10'd3};
-      found = 1'b0;
+      found = m.hold_full && m.hold_key == key;
       foreach (m.finish_heap[i]) begin
         found |= m.finish_heap[i] == key;
       end
       if (!found || !m.queued[3]) begin
-        fail($sformatf("model turn-on %s the discard: key {%0d,3} expected in F", late ? "after" : "before", key[29:10]));
+        fail($sformatf("model turn-on %s the discard: key {%0d,3} expected in F or H", late ? "after" : "before", key[29:10]));
       end
     end
 
@@ -2896,7 +3118,7 @@ module ecs_tb;
       model_case(m, 40, grant_edges, '{2, 6, 18},
                  '{message(10'd6, 1'b1, 4'd2), message(10'd5, 1'b1, 4'd1), message(10'd5, 1'b1, 4'd3)});
       key = late ? {20'd1007, 10'd5} : {20'd2000, 10'd5};
-      found = 1'b0;
+      found = m.hold_full && m.hold_key == key;
       foreach (m.finish_heap[i]) begin
         found |= m.finish_heap[i] == key;
       end
@@ -2905,6 +3127,7 @@ module ecs_tb;
       end
       if (!found) begin
         fail($sformatf("model profile timing (%s): key {%0d,5} expected", late ? "late" : "early", key[29:10]));
+        $display("  H: {%0d,%0d} %0s", m.hold_key[29:10], m.hold_key[9:0], m.hold_full ? "held" : "empty");
         $display("  F:%s", heap_text(m.finish_heap));
         $display("  E:%s", heap_text(m.elig_heap));
       end
