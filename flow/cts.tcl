@@ -47,8 +47,11 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
 
 # SRAM LEAVES
-# Each SRAM takes the clock from the nearest leaf net of its own tree that
-# is ungated and carries the clock upright.
+# Each SRAM takes the clock from a buffer of its own beside its clock pin,
+# driven from the same net as the nearest leaf buffer of its own tree that is
+# ungated and carries the clock upright. The SRAM then sits at the depth of
+# that leaf's registers. Hung on the leaf net itself, an SRAM 27 um away
+# slowed the clock edge at the leaf's 21 registers to 75 ps at TT.
 proc tree_leaves {net inverted} {
   set leaves {}
   set has_sinks 0
@@ -87,10 +90,35 @@ foreach entry $sram_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set parent ""
+  foreach input [$leaf_buffer getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set parent [$input getNet] }
+  }
+  set sram [$iterm getInst]
+  set name "[$sram getName]_clock"
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+  set buffer_net [odb::dbNet_create $block $name]
+  $buffer_net setSigType CLOCK
+  foreach term [$buffer getITerms] {
+    if {[$term isOutputSignal]} { $term connect $buffer_net }
+    if {[$term isInputSignal]} { $term connect $parent }
+  }
+  $iterm connect $buffer_net
+
+  # Outside the halo on the pin's side; legalization follows.
+  set macro_box [$sram getBBox]
+  set gap [ord::microns_to_dbu 3.0]
+  if {$x - [$macro_box xMin] < [$macro_box xMax] - $x} {
+    set buffer_x [expr {[$macro_box xMin] - $gap}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] + $gap}]
+  }
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
   lappend sram_distances $best_distance
 }
-puts [format "clock tree: SRAM clock pins hung on leaves at most %.1f um away" [ord::dbu_to_microns [tcl::mathfunc::max {*}$sram_distances]]]
+puts [format "clock tree: SRAM clock buffers beside leaves at most %.1f um away" [ord::dbu_to_microns [tcl::mathfunc::max {*}$sram_distances]]]
 
 # CLOCK BALANCE
 # aclk drives about a hundred times fewer registers than clk, so its tree

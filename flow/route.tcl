@@ -12,6 +12,15 @@ set global_route_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+
+# Shift hold at the scan inputs, as in the clock-tree stage. Repaired there
+# on placement estimates alone, one scan input lost 11 ps to its routed wire
+# and missed hold in shift mode at FF by 1.3 ps.
+set_case_analysis 1 [get_ports scan_en]
+unset_path_exceptions -from [get_ports scan_in*]
+repair_timing -hold -hold_margin $::env(ROUTE_SHIFT_HOLD_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
+set_false_path -from [get_ports scan_in*]
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt
