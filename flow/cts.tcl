@@ -97,7 +97,7 @@ foreach entry $sram_clock_pins {
   }
   set sram [$iterm getInst]
   set name "[$sram getName]_clock"
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] ${name}_buffer]
   set buffer_net [odb::dbNet_create $block $name]
   $buffer_net setSigType CLOCK
   foreach term [$buffer getITerms] {
