@@ -324,4 +324,4 @@ Open items
   outline-2, but they are the longest macro paths of the floorplan.
 - The strip is 8.8 um tall, less than a channel. It holds the left-edge pins
   and routed without overflow in outline-2.
-- The IR figure of the frozen outline is signoff-2's (runs/runs.rst).
+- The IR figure of the frozen outline is signoff-2's (Runs, run table).

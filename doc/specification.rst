@@ -420,6 +420,11 @@ called for no RTL change: its misses lay in the flow, the configuration and
 the power grid. Later RTL changes need a reason from a report, a review or a
 failing test, recorded in runs/.
 
+One such change followed. The workload's credit interval missed its goal of
+4.0 cycles (4.008), because strobes found F's two smallest keys stale. The
+hold register H of the slot rules was added for it (run record Hold
+register), with no change to the ports, the registers or the outline.
+
 The outline follows from the routed cell area at 63% of the area left by the
 macros and their 1.5 um halos. The routed cells of outline-1 took 12,965 um²,
 which needs 20,579 um² of rows. With 18,185 um² of macros and halos the L
