@@ -277,13 +277,11 @@ random turn-offs.
 Mutants
 -------
 
-The mutant results below are those of the RTL before the hold register. The
-mutants check has not been run on the RTL with H.
-
 The sign-off mutants check draws 30 mutants over all modules and 20 in
-control logic. With the ten runs above and the RTL of that revision it
-caught 28 of 30 and 20 of 20, and set one aside as a change of a RAM's idle
-pins. Two survive, and neither can be caught at the ports.
+control logic. With the ten runs above and the RTL with the hold register it
+caught 28 of 30 and 20 of 20 in signoff-4, and set one aside as a change of
+a RAM's idle pins. The draw is the same as before the hold register, and the
+same two survive. Neither can be caught at the ports.
 
 - ``ce`` of flow-table macro 1 of pipeline 1 stuck at 1. The macro then reads
   in every cycle, but every reader of its data (the profile of E's root, the

@@ -26,6 +26,14 @@ outline-1    513e148 (8)    final, GDS       +20.5      0              +12.7  0 
 outline-2    513e148 (8)    final, GDS       +23.1      0              +11.4  0        0     12,933          Outline at RTL freeze
 backend-4    513e148        final, GDS       +28.0      0              +11.2  0        0     12,898          Outline at RTL freeze
 signoff-2    513e148        sign-off         +34.0      0              +3.3   0        0     12,898          Second full sign-off
+synthesis-4  3ca8f53        synthesis        -48 est.   -              -      -        -     25,829          Hold register
+placement-9  3ca8f53        detailed place   +8.4       0              -      -        -     -               Hold register
+backend-5    3ca8f53        final, GDS       +30.8      0              +11.6  0        0     13,205          Hold register
+signoff-3    3ca8f53        sign-off (9)     +38.1      0              -1.3   0        0     13,205          Hold register
+backend-6    3ca8f53 (10)   final, GDS       +24.1      0              +16.4  0        0     -               Hold register
+backend-7    7441836        final, GDS       +23.7      0              +11.7  0        0     -               Hold register
+backend-8    12f9559        final, GDS       +23.7      0              +11.7  0        0     13,029          Hold register
+signoff-4    12f9559        sign-off (11)    +33.3      0              +10.9  0        0     13,029          Hold register
 ============ ============== ================ ========== ============== ====== ======== ===== =============== =================================
 
 (1) With the pipeline fences, before they were taken out of the floorplan
@@ -43,3 +51,8 @@ gives sign-off's figures (hold there is shift mode's, func hold at FF is
 found none). (7) On a trial floorplan of 270.5 x 180.4 um from the outline
 work that followed, not on the 288 x 192 um box. (8) Before the notch
 obstructions were drawn inside the notch and before the stronger macro grid.
+(9) Logic, layout, decks and timing groups only; its hold figure is shift
+mode's at FF. (10) With a 25 ps shift hold margin in the clock-tree stage,
+not committed.
+(11) Failed only on the pending row of the goal that it met, which was then
+removed.
