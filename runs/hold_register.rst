@@ -117,3 +117,24 @@ Cell area                       12,898 um²    13,029 um²
 Mutants                         28/30, 20/20  28/30, 20/20
 bench_credit_interval_cycles    4.008         4.000
 =============================== ============= =============
+
+signoff-5 is ``make signoff`` in a fresh clone of commit 20cef16 with an
+empty build folder. It rebuilt the design from synthesis to GDS (the final
+summary equal to backend-8's: +23.7 ps setup, +11.7 ps hold, 89,065 cells),
+ran ``signoff run signoff/ecs.toml --record`` at ``-j 4`` in 47 minutes, and
+then the own scripts:
+
+.. code-block:: text
+
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS ecs: 27 passed; not applicable: lock, frozen, antenna, rebuilt,
+   levels, faults, record
+   floorplan check: PASS, 0 misses
+   PASS scan chain walk
+   PASS scan_shift_tb
+   PASS four_state_tb
+
+Its figures equal signoff-4's, and the record it wrote matched the committed
+runs/signoff.csv. The lock is not applicable in a clone outside the project
+folder, where the locked files cannot be found; ``signoff lock`` in the
+project passed on the same commit, as did signoff-4's lock check.

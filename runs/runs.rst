@@ -34,6 +34,7 @@ backend-6    3ca8f53 (10)   final, GDS       +24.1      0              +16.4  0 
 backend-7    7441836        final, GDS       +23.7      0              +11.7  0        0     -               Hold register
 backend-8    12f9559        final, GDS       +23.7      0              +11.7  0        0     13,029          Hold register
 signoff-4    12f9559        sign-off (11)    +33.3      0              +10.9  0        0     13,029          Hold register
+signoff-5    20cef16        sign-off (12)    +33.3      0              +10.9  0        0     13,029          Hold register
 ============ ============== ================ ========== ============== ====== ======== ===== =============== =================================
 
 (1) With the pipeline fences, before they were taken out of the floorplan
@@ -56,3 +57,5 @@ mode's at FF. (10) With a 25 ps shift hold margin in the clock-tree stage,
 not committed.
 (11) Failed only on the pending row of the goal that it met, which was then
 removed.
+(12) ``make signoff`` from a clean checkout: the whole flow to GDS, sign-off
+with ``--record`` and the own scripts.
