@@ -87,17 +87,17 @@ Registers
 
 Global registers:
 
-======= ================= ====== ========= ================================================
-Offset  Name              Access Reset     Content
-======= ================= ====== ========= ================================================
+======= ================= ====== ========== ================================================
+Offset  Name              Access Reset      Content
+======= ================= ====== ========== ================================================
 0x000   ID                RO     0x45435301 block identifier
-0x004   CONFIG            RO     P         bits 2:0: pipeline count
-0x008   CONTROL           RW     0         bit p: pipeline p enabled (core reset clears)
-0x00C   DELTA_V           RW     0x40      bits 15:0: virtual time advance per credit
-0x010   IRQ_STATUS        W1C    see below interrupt causes
-0x014   IRQ_ENABLE        RW     0x1       bit i enables cause i onto ``irq``
-0x018   HEAP_PARITY_COUNT RO     0         reserved for the heap parity counter, reads 0
-======= ================= ====== ========= ================================================
+0x004   CONFIG            RO     P          bits 2:0: pipeline count
+0x008   CONTROL           RW     0          bit p: pipeline p enabled (core reset clears)
+0x00C   DELTA_V           RW     0x40       bits 15:0: virtual time advance per credit
+0x010   IRQ_STATUS        W1C    see below  interrupt causes
+0x014   IRQ_ENABLE        RW     0x1        bit i enables cause i onto ``irq``
+0x018   HEAP_PARITY_COUNT RO     0          reserved for the heap parity counter, reads 0
+======= ================= ====== ========== ================================================
 
 IRQ_STATUS bits, each set by its event and cleared by writing 1:
 

@@ -361,8 +361,8 @@ low.
   the meantime reaches the core in reset and is answered SLVERR.
 - The core logic is in reset in cycles ``k+2`` onwards, while ``rst_n`` stays
   low, and for two cycles after edge ``m``, the first edge that samples it
-  high. Every core state register is then cleared or set to its reset value. Data
-registers whose valid flag is cleared keep their contents.
+  high. Every core state register is then cleared or set to its reset
+  value. Data registers whose valid flag is cleared keep their contents.
 - From cycle ``m+2`` the clearing sweep writes zero to every heap word and
   every flow-table word, one address per cycle for 256 cycles. The pipelines
   are not runnable during the sweep.
