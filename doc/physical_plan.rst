@@ -303,8 +303,9 @@ reports the utilization and fails when it is above the target. Once
 ``outline_frozen`` is 1 the utilization must lie within a point of the
 target, and since the outline is sized for the routed cells, the check then
 fails on a DEF without routed nets. It exits 1 on any miss and 2 when it
-cannot read its inputs. On the final DEF of outline-2 it passes. On the
-placed DEF of outline-2 it fails with that one miss (59.4%).
+cannot read its inputs. ``make check-floorplan`` runs it on the final DEF.
+On the final DEF of outline-2 it passes. On the placed DEF of outline-2 it
+fails with that one miss (59.4%).
 
 ``tests/cases/make_bad_floorplan.py`` writes ``bad_floorplan.def``, which
 breaks each rule once. Its net on M8 makes it a routed DEF, so at the frozen
@@ -315,8 +316,6 @@ also faces it across less than 14 um and faces no rows).
 Open items
 ----------
 
-- ``make check-floorplan`` runs the check on the placed DEF, where it now
-  fails by design. It must take the final DEF to hold the frozen outline.
 - The pipeline fences do not fit P0 and were not redrawn for the banks above
   the strip, so only the port registers and the AXI slave are fenced.
 - P0's banks stand 40 to 60 um above its status pins and P1's 60 to 85 um
@@ -324,4 +323,5 @@ Open items
   outline-2, but they are the longest macro paths of the floorplan.
 - The strip is 8.8 um tall, less than a channel. It holds the left-edge pins
   and routed without overflow in outline-2.
-- The IR figure of the frozen outline is signoff-2's (Runs, run table).
+- The IR figure of the frozen outline is signoff-5's, 1.85% (Runs, run
+  table).
