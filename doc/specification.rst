@@ -172,12 +172,17 @@ H1. If ``h`` exists and is stale, H is emptied and the flow's queued bit is
 cleared (a discard of ``h``). H is *free* in the slot when it is empty, when
 ``g`` is ``h``, or when ``h`` is discarded.
 
-F1. F removes one entry: ``g`` if ``g`` is ``r`` or ``l``; otherwise, if H
-is free, ``r`` if ``r`` is active, else ``l`` if ``l`` is active, and that key
-is loaded into H (a *hold*); otherwise, if ``h`` was not discarded, ``r`` if
-``r`` is stale, else ``l`` if ``l`` is stale; otherwise none. Removing a
-stale entry (a *discard*) clears its flow's queued bit. A slot therefore
-clears at most one queued bit for F and H together.
+F1. F removes one entry, the first that applies:
+
+1. ``g``, if ``g`` is ``r`` or ``l``.
+2. If H is free and ``r`` or ``l`` is active, ``r`` if it is active, else
+   ``l``. The key is loaded into H (a *hold*).
+3. If ``h`` was not discarded, ``r`` if it is stale, else ``l`` if it is
+   stale.
+
+Otherwise F removes nothing. Removing a stale entry (a *discard*) clears
+its flow's queued bit. A slot therefore clears at most one queued bit for F
+and H together.
 
 F2. F inserts one entry: the admission register's key if it is full (the
 register is then emptied); otherwise, if ``e`` is eligible and active, the key
