@@ -19,11 +19,21 @@ Terms
 We use these terms throughout.
 
 - A *flow* is one VOQ, numbered 0 to 1,023 within its pipeline.
-- A *key* is a 20-bit tag and a 10-bit flow number, written ``{tag, flow}``.
+- A *key* is a 20-bit tag, a 4-bit rank and a 10-bit flow number, written
+  ``{tag, rank, flow}``, or ``{tag, flow}`` where the rank does not matter.
+- The *rank* of profile ``k`` is the number of profiles ``j`` whose increment
+  ``inc[j]`` is smaller than ``inc[k]`` (compared as unsigned numbers). A key
+  takes the rank of its flow's profile when it enters F (rule F2) and keeps it
+  through F, H and E.
 - Tags compare modulo 2^20. Tag ``a`` *precedes* tag ``b`` when
-  ``(a - b) mod 2^20 >= 2^19``. Key ``x`` is *smaller* than key ``y`` when
-  ``x.tag`` precedes ``y.tag``, or when the tags are equal and ``x.flow`` is
-  lower. Tag ``a`` is *at or below* ``b`` when ``a`` precedes ``b`` or equals it.
+  ``(a - b) mod 2^20 >= 2^19``. Tag ``a`` is *at or below* ``b`` when ``a``
+  precedes ``b`` or equals it.
+- In F and H, key ``x`` is *smaller* than key ``y`` when ``x.tag`` precedes
+  ``y.tag``, or when the tags are equal and ``x.flow`` is lower. In E, key
+  ``x`` is smaller than ``y`` when ``x.tag`` precedes ``y.tag``, or when the
+  tags are equal and ``x.rank`` is lower, or when tags and ranks are equal and
+  ``x.flow`` is lower. So among equal start tags the flow with the smaller
+  increment, whose finish tag is the smaller, leaves E first.
 - ``max(a, b)`` of two tags is ``b`` when ``a`` precedes ``b``, else ``a``.
 - The *finish heap* F holds keys ``{finish tag, flow}``. The *eligibility
   heap* E holds keys ``{start tag, flow}``.
@@ -33,6 +43,11 @@ We use these terms throughout.
   *queued* when it has an entry in F, in E or in H. A queued flow has exactly
   one entry, in one of them.
 - An entry is *stale* when its flow is not active.
+- A flow is *parked* when its stale root of E was removed before its start
+  tag was reached (rule E1). A parked flow is neither active nor queued; its
+  start tag, the *saved tag*, is kept in its flow-table record until it is
+  turned on again or until ``V`` reaches the largest saved tag (rule P3).
+  A flow that is neither active, queued nor parked is *idle*.
 - ``V`` is the pipeline's 20-bit system virtual time. ``ΔV`` is the 16-bit
   register DELTA_V. ``inc[k]`` is the 20-bit register PROFILE[k], the finish
   tag increment of one credit for a flow of profile ``k``.
@@ -41,8 +56,9 @@ Normal operation
 ----------------
 
 A status message turns a flow on or off and gives its profile. A flow that is
-turned on and is not queued is admitted with start tag ``V`` and finish tag
-``V + inc[profile]`` into F. A strobe takes a credit for the active flow with
+turned on and is idle is admitted with start tag ``V`` and finish tag
+``V + inc[profile]`` into F; a parked flow is admitted with start tag
+``max(saved tag, V)``, as WF2Q+ does for a flow that becomes backlogged again. A strobe takes a credit for the active flow with
 the smallest key among F's smallest key and the key in H, or else for the key
 in H or F's second smallest key. A slot that finds H free moves F's smallest
 active key into it, so a strobe still finds a credit while stale entries
@@ -50,7 +66,10 @@ leave the top of F. The served flow then moves
 to E with its finish tag as its new start tag. A flow in E moves back to F,
 with finish tag ``S + inc``, once its start tag ``S`` is at or below ``V``.
 ``V`` advances by ``ΔV`` with each credit, and jumps to the smallest start tag
-in E when F offers no active entry.
+in E when F offers no active entry. A stale entry that reaches the top of E
+leaves it at once: at or below ``V`` it is discarded, above ``V`` its flow is
+parked with the entry's tag saved, so that stale entries do not pile up at the
+top of E and hold back the active flows behind them.
 
 Scheduling works in root slots, every second cycle. Each heap takes at most
 one operation per slot. An operation removes one entry, inserts one, or does
@@ -119,19 +138,31 @@ all writes take effect at its end):
 1. If the parity is wrong the message is dropped. PARITY_DROPS increments and
    the STATUS_PARITY interrupt bit is set. Nothing else changes.
 2. A message with ``on`` = 0 clears ``active[flow]``. The flow's entry, if
-   any, stays in its heap and is discarded when it reaches the top.
-3. A message with ``on`` = 1 sets ``active[flow]``. If the flow was not
-   queued, it is set queued and the *admission register* is loaded with the
-   key ``{V + inc[profile], flow}``. A queued flow keeps its entry and tags.
+   any, stays in its heap and leaves it when it reaches the top. A parked
+   flow stays parked.
+3. A message with ``on`` = 1 sets ``active[flow]``. If the flow was idle, it
+   is set queued and the *admission register* is loaded with the key
+   ``{V + inc[profile], rank[profile], flow}``. If the flow was parked, it is
+   set queued and is no longer parked; the flow-table read of this frame's
+   ``φ`` = 2 edge returns its saved tag ``T``, and at the end of that ``φ`` = 2
+   cycle the admission register is loaded with the key
+   ``{max(T, V) + inc[profile], rank[profile], flow}``, with ``V`` as it stands
+   in that cycle (a *late admission*). A queued flow keeps its entry and tags.
 4. Every accepted message with good parity writes the flow's flow-table
-   record (profile, the new active and queued bits, and ``V``). The write
-   reaches the flow-table macro at the first edge of the next ``φ`` = 0 cycle.
-   The new profile is used for the flow's later moves from E to F, from the
-   first profile read after that edge (see Flow table).
+   record (profile, the new active and queued bits, and the tag field: ``V``,
+   or the saved tag for a flow that stays parked). The write reaches the
+   flow-table macro at the first edge of the next ``φ`` = 0 cycle. The new
+   profile is used for the flow's later moves from E to F, from the first
+   profile read after that edge (see Flow table).
 
-The admission register is always emptied in the next slot cycle (rule F2), so
-it is empty in every apply cycle. This holds because the enable bit changes
-only through register writes, at least 4 cycles apart.
+The admission register is always emptied in the next slot cycle (rule F2): a
+key loaded at the end of an apply cycle leaves it in the ``φ`` = 2 slot, and a
+late admission's key in the next ``φ`` = 0 slot. It is therefore empty in every
+apply cycle and at the end of every ``φ`` = 2 slot. This holds because the
+enable bit changes only through register writes, at least 4 cycles apart.
+Between a parked flow's message and its late admission the flow is queued and
+its key is on its way to the admission register; no other message can reach
+the flow in that time.
 
 Strobe path
 -----------
@@ -186,13 +217,41 @@ and H together.
 
 F2. F inserts one entry: the admission register's key if it is full (the
 register is then emptied); otherwise, if ``e`` is eligible and active, the key
-``{e.tag + inc_e, e.flow}`` (a *move*); otherwise none.
+``{e.tag + inc_e, rank_e, e.flow}`` (a *move*), where ``rank_e`` is the rank
+of the profile that gave ``inc_e``; otherwise none.
 
-E1. E removes its root ``e`` if ``e`` is eligible and either stale (a
-discard, which clears the queued bit) or moved by F2.
+E1. E removes its root ``e``, the first that applies:
 
-E2. E inserts ``{g.tag, g.flow}`` if there is a grant: the served flow's
-finish tag becomes its start tag.
+1. if ``e`` is moved by F2;
+2. if ``e`` is eligible and stale (a *discard*, which clears the queued bit;
+   the flow is idle);
+3. if ``e`` is stale, is not eligible and a park is possible (rule P1) (a
+   *park*, which clears the queued bit and makes the flow parked, with
+   ``e.tag`` as its saved tag).
+
+Otherwise E removes nothing.
+
+E2. E inserts ``{g.tag, g.rank, g.flow}`` if there is a grant: the served
+flow's finish tag becomes its start tag, and it keeps its rank.
+
+P1. A park is possible in a slot when both hold:
+
+- E's root after the slot's operations (the smaller of E's second smallest
+  key and the key that E2 inserts, if any) is in the other flow-table macro
+  than ``e`` (``e.flow[0]`` differs), or E is empty after the slot. The saved
+  tag is then written at the edge that ends the slot, on the macro that the
+  profile read of that edge leaves free (see Flow table).
+- The *park window* is closed, or ``(e.tag - B) mod 2^20 < 2^19``.
+
+P2. A park while the park window is closed opens it and sets ``B = V'`` (the
+slot's virtual time) and ``M = e.tag``; a park while it is open sets
+``M = max(M, e.tag)``. So every flow parked in an open window has its saved
+tag above ``B`` and at or below ``M``.
+
+P3. At the end of a slot whose ``V'`` is at or above ``M`` while the park
+window is open, every parked flow becomes idle and the window closes; a park
+of the same slot then opens it again. A turn-on of a parked flow makes it
+queued; the window, ``B`` and ``M`` stay as they are.
 
 V4. At the end of the slot ``V`` becomes ``V' + ΔV`` if there is a grant, else
 ``V'``.
@@ -203,8 +262,8 @@ pipeline's sequence number, which then increments modulo 4. CREDITS
 increments.
 
 A flow has one entry, so H1, F1 and E1 never name one flow together, and
-no discard meets a status message on one flow: slots and apply cycles are
-different cycles. The order is the cycle order. A turn-on applied in cycle
+no discard or park meets a status message on one flow: slots and apply cycles
+are different cycles. The order is the cycle order. A turn-on applied in cycle
 ``n`` is seen by the slot in cycle ``n+1``, and a discard in slot cycle ``n``
 is seen by the apply cycle ``n+1``, which then admits the flow afresh.
 
@@ -248,6 +307,12 @@ bits 125:120 for it, and the level-4 word bits 137:132 for its own order and
 bits 161:138 for the order of the four leaf words below it. Leaf word bits
 127:124 are spare and written 0.
 
+Each entry also carries the 4-bit rank of its key. The ranks of the entries
+at the root and levels 1 to 3 are held in flops, and those of the level-4
+entries and of the leaf entries in spare bits of the level-4 word (bits 255:162
+hold no other field), never in the leaf word. F keeps the ranks only to hand
+them on to E; its order does not use them.
+
 Levels 1 and 2 change only at the end of odd cycles. The root stage therefore
 takes the level-2 node that the operation enters (its four keys, counts and
 order, and the level-1 entry above it) into registers at the end of the even
@@ -272,18 +337,20 @@ Flow table
 Each pipeline has two 256x64 macros. Flow ``f`` is in macro ``f[0]``, word
 ``f[9:2]``, half ``f[1]`` (bits 25:0 or 57:32). A record is:
 
-====== ========== ===========================================
+====== ========== ===========================================================
 Bits   Field      Meaning
-====== ========== ===========================================
+====== ========== ===========================================================
 3:0    profile    from the last message
 4      queued     after that message was applied
 5      active     after that message was applied
-25:6   vtime      ``V`` in the apply cycle
-====== ========== ===========================================
+25:6   tag        ``V`` in the apply cycle of the last message, or the saved
+                  tag, written by a park and kept by later messages while the
+                  flow stays parked
+====== ========== ===========================================================
 
 The active and queued bits that scheduling uses are held in the flow state
-register (2 x 1,024 flops). The record is written for software only, except
-for the profile.
+register (2 x 1,024 flops), which also encodes the parked state. The record
+is written for software only, except for the profile and the saved tag.
 
 Each macro is accessed at most once per cycle, in this fixed frame:
 
@@ -301,6 +368,16 @@ write is a read-modify-write of the word, since two records share a word and
 the macro has no write mask. So each macro sees at most 4 accesses in 4
 cycles, whatever the set of flows, even when every flow lives in one macro.
 
+A park (rule E1) writes the saved tag at the edge that ends its slot (``φ`` =
+1 or 3), on the other macro than that edge's profile read, which rule P1
+guarantees. The parked flow's word is the one that the profile read of the
+last ``φ`` = 1 or 3 edge before the slot returned, with the record write of any message on that
+word laid over it, and with the parked flow's tag field set to the saved tag.
+A message whose word was read before a park on the same word was written
+carries the saved tag into its own record write. A late admission (Status
+path) takes the saved tag from the ``φ`` = 2 read of its message's word, with a
+park's write of the ``φ`` = 1 edge before it laid over.
+
 The profile read after slot cycle ``c`` gives ``inc_e`` for slot cycle
 ``c+2``, from ``PROFILE[profile]`` in cycle ``c+1``. So every E root has its
 increment in the first slot in which it is the root.
@@ -314,15 +391,24 @@ order against status messages on the same flow is free.
 Virtual time and profiles
 -------------------------
 
+The ranks of the 16 profiles are registers of the core, computed from the
+PROFILE registers: a PROFILE value that the core holds in cycle ``n`` is
+reflected in the ranks from cycle ``n+1``. All pipelines share them.
+
 ``V`` and every tag are 20 bits. PROFILE values must lie in 1 to 2^17 and
 DELTA_V in 1 to 2^16 - 1, so that every live tag lies within 2^18 of ``V``
 and the modular order is exact. Values outside these ranges are stored but
 the schedule is then unspecified.
 
-A flow that is not queued was either never admitted or was discarded with its
-tag at or below ``V``. WF2Q+'s start tag ``max(F_last, V)`` is then ``V``, so
-admission uses ``V`` and no stored tag is ever compared with ``V`` after it
-could have wrapped.
+An idle flow was never admitted, was discarded with its tag at or below
+``V``, or was parked with a saved tag that ``V`` has since reached (P3).
+WF2Q+'s start tag ``max(F_last, V)`` is then ``V``, so admission uses ``V``. A
+parked flow's saved tag ``T`` was above ``B`` when it was saved and is at or
+below ``M``. The park window keeps ``M - B`` below 2^19 (P1), and P3 ends every parked state once ``V``
+reaches ``M``, so while a flow is parked ``V - T`` stays below 2^19 and
+``max(T, V)`` is exact. A flow turned off and on again while parked keeps its
+start tag; one parked until ``V`` reaches ``M`` starts at ``V``. This is the
+wrap rule of saved tags.
 
 Departures from exact WF2Q+
 ---------------------------
@@ -348,8 +434,18 @@ given to another flow.
   that key is ``l``, ``h`` is granted first.
 - Virtual time. ``V`` jumps (V2) when H and the two smallest keys of F offer
   no active key, even if a deeper entry of F is active.
-- Stale eligibility roots are discarded one per slot and only once their tag
-  is at or below ``V``.
+- Stale eligibility roots. A stale root of E leaves E in the first slot in
+  which it is the root, except where rule P1 forbids a park: when E's next
+  root is in the same flow-table macro, or when the park window would exceed
+  2^19. Such a root waits, as before, until another root comes up, the window
+  closes, or its tag is reached; stale roots then leave one per slot, and V2
+  may jump ``V`` to a stale root's tag.
+- Equal start tags leave E by rank, then by flow, where the rank is that of
+  the flow's profile when its key last entered F. A profile changed since
+  then (software changes profiles only while the pipeline is disabled) can
+  put two such flows in the order of their old increments.
+- Late admission. A parked flow turned on enters F one slot later than an
+  idle flow would.
 
 Resets
 ------

@@ -77,3 +77,7 @@ max = 4.0
 [[goal]]
 figure = "bench_credit_latency_cycles"
 max = 5
+
+[[goal]]
+figure = "die_area_um2"
+max = 48503                      # frozen outline: 269.73 x 179.82 um box at RTL freeze
