@@ -4,9 +4,13 @@ Design review
 The plan was reviewed twice before design work, each time by working concrete
 cases through it against the requirements. Rows R1 to R13 are the faults of
 the first review, S1 to S5 the cases of the second review of the plan, and P1
-to P3 faults we found while writing the specification. The fixes are stated in
-the Lingcod-ECS specification, and each row names the testbench run or the
-milestone run (recorded in runs/) that covers it.
+to P3 faults we found while writing the specification. The specification's
+answer to S3 and S5 (parked flows and profile ranks) was reviewed in the same
+way, and rows S6 to S14 are the cases we worked through it. Rows P1 to P3 are
+not the specification's rules P1 to P3, which this table calls "rule P1" and
+so on. The fixes are stated in the Lingcod-ECS specification, and each row
+names the testbench run or the run of a flow stage (recorded in runs/) that
+covers it.
 
 A fault is serious when it gives a wrong schedule, loses a transfer, misses a
 target or leaves a floorplan that cannot close, and minor when it only moves a
@@ -192,10 +196,16 @@ budget or a placement.
        empty and V jumps to V0 + 8,192. The 500 stale roots then leave one per
        slot, and about 250 strobes find no credit while A is backlogged.
      - serious
-     - Open. Stale eligibility roots still leave one per slot, and only once
-       their tag is at or below V (specification, Departures from exact
-       WF2Q+). The bench reports the strobes that find no credit in this case.
-     - review (empty strobes of the case)
+     - A stale root of E now leaves in its first slot as root, discarded at
+       or below V and otherwise parked with its start tag saved in the
+       flow-table record (rules E1 and P1 to P3). We worked flows 0 to 499
+       and A = 500 with ΔV 8, grants in φ = 0 slots and each off message
+       applied 5 cycles after its credit. Flow i is parked in the φ = 2 slot
+       6 cycles after its credit, E's next root is flow i + 1 in the other
+       macro, E never holds more than two short flows, and the window stays
+       at B = V0, M = V0 + 8,192. A then gets every strobe but one (S7). With
+       even flows only the fix does not act (S6).
+     - review (``short_flows_empty_strobes``, goal 0, 1 by hand)
    * - S4
      - F holds root X (tag 10) and level-1 entries Y (11), C (30), D (40) and
        E (50), with B (12) below Y. Y and then X are turned off. A choice among
@@ -217,9 +227,158 @@ budget or a placement.
        take about 250 credits that the fast flows should have had. This
        repeats every round.
      - serious
-     - Open. Equal start tags still leave E in flow order. The reference
-       model reproduces the order and the deviation count is reported.
-     - review (``wf2q_deviation_credits``)
+     - Keys carry the rank of their profile's increment, and E orders equal
+       start tags by rank, then flow. With the other 14 profiles at the reset
+       value 64, the fast profile has rank 14 and the slow one 15. We worked
+       two rounds with ΔV 8. In round 1 F serves the 500 fast keys
+       (V0 + 8,192), then the 500 slow ones, and V is V0 + 8,000 when F runs
+       empty. V jumps to V0 + 8,192 and the fast flows take credits 1,001 to
+       1,500, leaving V at V0 + 12,192. In round 2 V jumps to V0 + 16,384, the
+       500 fast keys leave E ahead of the slow ones, and F serves all 500 fast
+       flows (finish V0 + 24,576) before any slow flow (V0 + 32,768), as exact
+       WF2Q+ does. V is V0 + 24,384 at the end, so no fast flow becomes
+       eligible again within the round. No credit deviates in either round.
+     - review (``equal_start_deviation_credits``, goal 0)
+   * - S6
+     - S3 with flows 0, 2, ..., 998 (one class per ingress chip, as in R3's
+       one-bank case). Flow 0 is the stale root and E's next root, flow 2, is
+       in the same flow-table macro, so rule P1 forbids the park, and so for
+       every later root. Nothing stalls: a stale root that cannot park stays
+       the root until V reaches its tag, and the entries behind it are not
+       eligible before then. But all 500 stale roots wait at V0 + 8,192 as
+       before, and about 250 strobes find no credit.
+     - serious
+     - Rule P1 should drop its macro condition. When E's next root is in the
+       parked flow's macro, the park is still made, the next root's profile
+       read moves to the next φ = 1 or 3 edge, and that root neither moves
+       nor parks in its first slot. Stale roots of one macro then leave one
+       per two slots, which keeps up with one off message per frame. The cost
+       is one slot of transfer lag for an active root behind such a park.
+     - none yet (S3 with even flows is not in the review run)
+   * - S7
+     - The tail of S3. Flow 499 is credited in slot c, A in c + 4, and 499's
+       off message is applied in c + 5. In slot c + 6 the stale 499 is still
+       E's root, ahead of A, and F is empty, so rule V2 jumps V to
+       V0 + 8,192 and rule E1 discards 499. A moves in c + 8, and the strobe
+       of c + 8 finds F empty. With grants in φ = 2 slots and the off message
+       7 cycles after the credit, 499 is moved back to F in c + 6 and
+       discarded from F in c + 8, with the same empty strobe. Exact WF2Q+
+       serves A.
+     - minor
+     - None within one E operation per slot, because the off message comes
+       after the credit. The specification should list it under stale
+       eligibility roots (one empty strobe when V jumps onto a stale root),
+       and the review run's goal for S3 is then 1. Until then its 0 stays a
+       listed miss if the run shows 1.
+     - review (``short_flows_empty_strobes``)
+   * - S8
+     - Flow X (flow 1, increment 8,192) and 100 flows W (even flows, 65,536)
+       are backlogged from V = 0, with ΔV 8. X's queue empties after each
+       credit, so an off and an on message follow it. After credit 1 (V = 8)
+       X's root in E at 8,192 is stale and is parked with T = 8,192. The
+       turn-on's late admission loads ``{max(T, V) + inc}`` = 16,384 into F,
+       where it is smaller than every W key, so X takes its next credit at
+       V of about 40 although its start tag 8,192 is far above V. X takes 6
+       such credits (finish tags 16,384 to 57,344) before V reaches 8,192. The requirements give a credit
+       only to an eligible flow, and before the change X's entry stayed
+       queued in E at 8,192 until V reached it.
+     - serious
+     - Status path, rule 3: a late admission whose saved tag T is above V
+       should insert the start key ``{T, rank, flow}`` into E, not a finish
+       key into F. It waits in a register of its own for the next slot in
+       which E2 inserts nothing (one of every two slots with strobes 4 cycles
+       apart), and ``status_ready`` is low while that register is full. With
+       T at or below V the key goes into F as now. The departure "Late
+       admission" and Virtual time and profiles change with it.
+     - none yet (the case is not in the review run)
+   * - S9
+     - Flows of increment 8,192 are turned on, credited once and turned off,
+       one per credit, with ΔV 8. Every park raises M to about V + 8,192, so
+       V' never reaches M and the window opened at B stays open. After
+       64,512 credits (about 220 us) a new root's tag is 2^19 above B, and
+       rule P1 refuses every park for the next 1,024 credits, until V
+       reaches M. An S3 burst in that time costs 250 empty strobes again.
+       With increments of 2^17 parks are refused for a quarter of the time.
+     - serious
+     - Two park windows used in turn, with a window bit per flow in the flow
+       state register (1,024 flops per pipeline). When a park would take the
+       open window past 2^19, it opens the other window at V'. The first
+       window has closed by the time the second reaches its limit, because
+       its M is at most 2^18 above the second's B and V must pass
+       B + 2^18 first. Rule P3 then idles only the flows of the window it
+       closes.
+     - none yet (the case is not in the review run)
+   * - S10
+     - Rule P3 compares V' with M, but V4 then adds ΔV, so V can pass M for
+       one apply cycle with the window still open. With ΔV 8, B = 0, flow P
+       parked with T = 4 (increment 64) and M = 524,287 (allowed by rule P1),
+       a slot with V' = 524,286 grants and V becomes 524,294. P's turn-on in
+       the next apply cycle finds it parked. ``(T - V) mod 2^20`` is 524,286,
+       below 2^19, so ``max(T, V)`` returns 4 and P's key 68 lies 524,226
+       below V, outside the range in which the modular order is exact. The
+       specification's wrap argument ("V - T stays below 2^19") fails here.
+     - serious
+     - Rule P3 should test the slot's new V (the result of V4) against M.
+       Then V stays below M while the window is open, and ``V - T`` is below
+       ``M - B``, so below 2^19.
+     - none yet (the case is not in the review run)
+   * - S11
+     - A late admission meets an admission or a move. A parked flow's
+       turn-on in frame k loads its key at the end of the φ = 2 slot and
+       inserts it into F in the φ = 0 slot of frame k + 1. An idle flow's
+       turn-on in frame k + 1 fills the φ = 2 slot, so frame k + 1 has no
+       move, while both slots of frame k were free for moves. The admission
+       register is empty in every apply cycle. A move that is displaced
+       leaves E's root in place (rule E1 removes it only with the move) and
+       is made in a later slot.
+     - not a fault
+     - None needed. F still takes at most one admission per frame on
+       average, and no key is lost or doubled.
+     - review
+   * - S12
+     - A park write meets a status message's read-modify-write on one word.
+       Park in a φ = 0 slot c: the profile read of edge c - 1 gives the word,
+       a message applied in c - 3 writes at edge c and is laid over it, the
+       park writes at c + 1, and a message applied in c + 1 reads at c + 2
+       and sees the saved tag. Park in a φ = 2 slot c: a message applied in
+       c - 1 reads at c, before the park writes at c + 1, and carries the
+       saved tag into its own write at c + 2. This holds for the partner
+       flow and for the parked flow itself, whose off message is then the
+       one applied in c - 1. A late admission reads at a φ = 2 edge after
+       every park of its flow. Parks write only at φ = 1 and 3 edges, and
+       rule P1 keeps them off the profile read's macro.
+     - not a fault
+     - None needed. The frame table in Flow table does not list the park
+       write, and it should. A record written by the off message after its
+       flow was parked shows queued = 1, as the field's definition says,
+       which software should not read as a flow in a heap.
+     - review
+   * - S13
+     - Ranks and profiles. Two profiles with equal increments get equal
+       ranks, since a rank counts strictly smaller increments, so their
+       flows tie by flow number, as F orders them. A PROFILE write while the
+       pipeline runs changes the ranks from the next cycle, but keys in the
+       heaps keep the ranks they carry, so both heaps stay ordered. A status
+       message that changes a queued flow's profile also leaves the old rank
+       in its key until it next enters F.
+     - minor
+     - No rule change. The departure on equal start tags names only PROFILE
+       writes, and it should also name a status message that changes a
+       queued flow's profile.
+     - review
+   * - S14
+     - S5 with the fast flows admitted one credit later, so their start tags
+       are V0 + 16,392 against V0 + 16,384. When V reaches V0 + 16,384 the
+       500 slow keys are ahead of every fast key in E, and one credit later
+       the fast ones are eligible too. The slow flows still move first and
+       take about 250 credits that exact WF2Q+ gives to fast flows. Ranks
+       help only exact ties.
+     - serious
+     - None within one move per slot. This is R2's transfer lag, and the
+       deviation count reports it. The departure on equal start tags should
+       say that ranks order exact ties only, and the review run should add
+       this case so that its count is seen.
+     - none yet (the case is not in the review run)
    * - P1
      - Two strobes reach a pipeline one cycle apart, from a faulty pacer or a
        glitch. The second arrived while the first was pending, merged with
@@ -245,5 +404,7 @@ budget or a placement.
        later moves from E to F.
      - none needed
 
-Two cases remain open, S3 and S5. Both are among the departures from exact
-WF2Q+ in the specification, and their figures are those of the review run.
+S3 and S5 are answered in the specification, but the answer leaves five
+serious faults (S6, S8, S9, S10 and S14) and a residual empty strobe (S7).
+The cases marked "none yet" are worked by hand only, and their figures come
+from no run.
