@@ -254,6 +254,7 @@ budget or a placement.
        nor parks in its first slot. Stale roots of one macro then leave one
        per two slots, which keeps up with one off message per frame. The cost
        is one slot of transfer lag for an active root behind such a park.
+       Adopted as rule P1 (displaced profile read).
      - none yet (S3 with even flows is not in the review run)
    * - S7
      - The tail of S3. Flow 499 is credited in slot c, A in c + 4, and 499's
@@ -289,7 +290,9 @@ budget or a placement.
        which E2 inserts nothing (one of every two slots with strobes 4 cycles
        apart), and ``status_ready`` is low while that register is full. With
        T at or below V the key goes into F as now. The departure "Late
-       admission" and Virtual time and profiles change with it.
+       admission" and Virtual time and profiles change with it. Adopted:
+       Status path rule 3 (E admission register), rule E2 and the
+       ``status_ready`` rule.
      - none yet (the case is not in the review run)
    * - S9
      - Flows of increment 8,192 are turned on, credited once and turned off,
@@ -306,7 +309,12 @@ budget or a placement.
        window has closed by the time the second reaches its limit, because
        its M is at most 2^18 above the second's B and V must pass
        B + 2^18 first. Rule P3 then idles only the flows of the window it
-       closes.
+       closes. Not adopted, to keep 2,048 flops out of the frozen outline.
+       Instead rule P3 also closes the window once V has moved 2^18 past B,
+       so no park is ever refused and rule P1 has no window condition. The
+       price is the departure "Forced close": a flow parked with its saved
+       tag still above V is then admitted at V, at most once per 2^18 of V's
+       movement.
      - none yet (the case is not in the review run)
    * - S10
      - Rule P3 compares V' with M, but V4 then adds ΔV, so V can pass M for
@@ -320,7 +328,8 @@ budget or a placement.
      - serious
      - Rule P3 should test the slot's new V (the result of V4) against M.
        Then V stays below M while the window is open, and ``V - T`` is below
-       ``M - B``, so below 2^19.
+       ``M - B``, so below 2^19. Adopted, together with the forced close of
+       S9, which keeps ``V - T`` below 2^18.
      - none yet (the case is not in the review run)
    * - S11
      - A late admission meets an admission or a move. A parked flow's
@@ -351,7 +360,8 @@ budget or a placement.
      - None needed. The frame table in Flow table does not list the park
        write, and it should. A record written by the off message after its
        flow was parked shows queued = 1, as the field's definition says,
-       which software should not read as a flow in a heap.
+       which software should not read as a flow in a heap. The frame table
+       now lists the park write, and a park clears the record's queued bit.
      - review
    * - S13
      - Ranks and profiles. Two profiles with equal increments get equal
@@ -364,7 +374,7 @@ budget or a placement.
      - minor
      - No rule change. The departure on equal start tags names only PROFILE
        writes, and it should also name a status message that changes a
-       queued flow's profile.
+       queued flow's profile. Adopted in the departure.
      - review
    * - S14
      - S5 with the fast flows admitted one credit later, so their start tags
@@ -377,7 +387,7 @@ budget or a placement.
      - None within one move per slot. This is R2's transfer lag, and the
        deviation count reports it. The departure on equal start tags should
        say that ranks order exact ties only, and the review run should add
-       this case so that its count is seen.
+       this case so that its count is seen. The departure now says so.
      - none yet (the case is not in the review run)
    * - P1
      - Two strobes reach a pipeline one cycle apart, from a faulty pacer or a
@@ -404,7 +414,8 @@ budget or a placement.
        later moves from E to F.
      - none needed
 
-S3 and S5 are answered in the specification, but the answer leaves five
-serious faults (S6, S8, S9, S10 and S14) and a residual empty strobe (S7).
-The cases marked "none yet" are worked by hand only, and their figures come
-from no run.
+S3 and S5 are answered in the specification. The review of that answer found
+five serious faults. S6, S8 and S10 are fixed in the rules, S9 is answered by
+the forced close, which is a stated departure, and S14 stays a departure
+(transfer lag). The residual empty strobe of S7 stays listed. The cases marked
+"none yet" are worked by hand only, and their figures come from no run.

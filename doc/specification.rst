@@ -46,7 +46,7 @@ We use these terms throughout.
 - A flow is *parked* when its stale root of E was removed before its start
   tag was reached (rule E1). A parked flow is neither active nor queued; its
   start tag, the *saved tag*, is kept in its flow-table record until it is
-  turned on again or until ``V`` reaches the largest saved tag (rule P3).
+  turned on again or until the park window closes (rule P3).
   A flow that is neither active, queued nor parked is *idle*.
 - ``V`` is the pipeline's 20-bit system virtual time. ``ΔV`` is the 16-bit
   register DELTA_V. ``inc[k]`` is the 20-bit register PROFILE[k], the finish
@@ -122,8 +122,11 @@ Bits   Field     Meaning
 The pipeline holds one message in its *status register*.
 
 - ``status_ready`` is high in a cycle exactly when the pipeline is runnable in
-  that cycle, no core reset is pending (see Resets) and its status register
-  is empty.
+  that cycle, no core reset is pending (see Resets), its status register is
+  empty and its E admission register is empty. A message accepted at any edge
+  from the end of a ``φ`` = 2 cycle up to the end of the next ``φ`` = 0 cycle is
+  applied in the same apply cycle, so the E admission register delays a
+  message by at most a few cycles and never by a frame.
 - A message is accepted at an edge at which ``status_valid`` and
   ``status_ready`` are both high. It fills the status register.
 - In each apply cycle with a full status register the message is applied, and
@@ -145,9 +148,14 @@ all writes take effect at its end):
    ``{V + inc[profile], rank[profile], flow}``. If the flow was parked, it is
    set queued and is no longer parked; the flow-table read of this frame's
    ``φ`` = 2 edge returns its saved tag ``T``, and at the end of that ``φ`` = 2
-   cycle the admission register is loaded with the key
-   ``{max(T, V) + inc[profile], rank[profile], flow}``, with ``V`` as it stands
-   in that cycle (a *late admission*). A queued flow keeps its entry and tags.
+   cycle, with ``V`` as it stands in that cycle (a *late admission*):
+
+   - if ``T`` is above ``V``, the *E admission register* is loaded with
+     ``{T, rank[profile], flow}``, since the flow is not yet eligible;
+   - otherwise the admission register is loaded with
+     ``{V + inc[profile], rank[profile], flow}``.
+
+   A queued flow keeps its entry and tags.
 4. Every accepted message with good parity writes the flow's flow-table
    record (profile, the new active and queued bits, and the tag field: ``V``,
    or the saved tag for a flow that stays parked). The write reaches the
@@ -161,8 +169,10 @@ late admission's key in the next ``φ`` = 0 slot. It is therefore empty in every
 apply cycle and at the end of every ``φ`` = 2 slot. This holds because the
 enable bit changes only through register writes, at least 4 cycles apart.
 Between a parked flow's message and its late admission the flow is queued and
-its key is on its way to the admission register; no other message can reach
-the flow in that time.
+its key is on its way to an admission register; no other message can reach
+the flow in that time. The E admission register is emptied by rule E2 in the
+first slot without a grant, so at most one slot after it is loaded when the
+pacer keeps its strobes 4 cycles apart.
 
 Strobe path
 -----------
@@ -225,41 +235,33 @@ E1. E removes its root ``e``, the first that applies:
 1. if ``e`` is moved by F2;
 2. if ``e`` is eligible and stale (a *discard*, which clears the queued bit;
    the flow is idle);
-3. if ``e`` is stale, is not eligible and a park is possible (rule P1) (a
+3. if ``e`` is stale, is not eligible and its word is at hand (rule P1) (a
    *park*, which clears the queued bit and makes the flow parked, with
    ``e.tag`` as its saved tag).
 
 Otherwise E removes nothing.
 
 E2. E inserts ``{g.tag, g.rank, g.flow}`` if there is a grant: the served
-flow's finish tag becomes its start tag, and it keeps its rank.
+flow's finish tag becomes its start tag, and it keeps its rank. Otherwise it
+inserts the E admission register's key if that register is full (the
+register is then emptied).
 
-P1. A park is possible in a slot when both hold:
-
-- E's root after the slot's operations (the smaller of E's second smallest
-  key and the key that E2 inserts, if any) is in the other flow-table macro
-  than ``e`` (``e.flow[0]`` differs), or E is empty after the slot. The saved
-  tag is then written at the edge that ends the slot, on the macro that the
-  profile read of that edge leaves free (see Flow table).
-- The *park window* is closed, or ``(e.tag - B) mod 2^20 < 2^19``.
+P1. A park needs the flow-table word of ``e``, which the profile read of
+``e`` returns. That read is made at the edge that ends the slot in which ``e``
+became E's root, unless a park's write takes that edge on the same macro; it
+is then made at the edge that ends the next slot. In the first slot after a
+displaced read, ``e`` can neither move (F2) nor park: it waits one slot.
 
 P2. A park while the park window is closed opens it and sets ``B = V'`` (the
 slot's virtual time) and ``M = e.tag``; a park while it is open sets
 ``M = max(M, e.tag)``. So every flow parked in an open window has its saved
 tag above ``B`` and at or below ``M``.
 
-P3. At the end of a slot whose ``V'`` is at or above ``M`` while the park
-window is open, every parked flow becomes idle and the window closes; a park
-of the same slot then opens it again. A turn-on of a parked flow makes it
-queued; the window, ``B`` and ``M`` stay as they are.
-
-V4. At the end of the slot ``V`` becomes ``V' + ΔV`` if there is a grant, else
-``V'``.
-
-C1. A grant loads the credit: ``credit_valid`` is high for one cycle, in
-cycle ``c+2`` for a grant in slot cycle ``c``, with the flow and the
-pipeline's sequence number, which then increments modulo 4. CREDITS
-increments.
+P3. At the end of a slot whose new ``V`` (rule V4) is at or above ``M``, or at
+least 2^18 above ``B``, while the park window is open, every parked flow
+becomes idle and the window closes; a park of the same slot then opens it
+again. A turn-on of a parked flow makes it queued; the window, ``B`` and ``M``
+stay as they are.
 
 A flow has one entry, so H1, F1 and E1 never name one flow together, and
 no discard or park meets a status message on one flow: slots and apply cycles
@@ -358,9 +360,11 @@ Each macro is accessed at most once per cycle, in this fixed frame:
 Edge  Access
 ===== ============================================================
 φ=0   write of the record of the message applied in the last φ=1
-φ=1   profile read for the flow that is E's root after slot φ=0
+φ=1   profile read for the flow that is E's root after slot φ=0, or the
+      write of a park in slot φ=0
 φ=2   read of the word of the message applied in the φ=1 before
-φ=3   profile read for the flow that is E's root after slot φ=2
+φ=3   profile read for the flow that is E's root after slot φ=2, or the
+      write of a park in slot φ=2
 ===== ============================================================
 
 Here "edge φ=k" is the edge that starts a cycle with ``φ`` = k. A status
@@ -368,9 +372,10 @@ write is a read-modify-write of the word, since two records share a word and
 the macro has no write mask. So each macro sees at most 4 accesses in 4
 cycles, whatever the set of flows, even when every flow lives in one macro.
 
-A park (rule E1) writes the saved tag at the edge that ends its slot (``φ`` =
-1 or 3), on the other macro than that edge's profile read, which rule P1
-guarantees. The parked flow's word is the one that the profile read of the
+A park (rule E1) writes its flow's record at the edge that ends its slot
+(``φ`` = 1 or 3), with the tag field set to the saved tag and the queued bit
+cleared. If that edge's profile read is for the same macro, the read moves to
+the edge that ends the next slot (rule P1). The parked flow's word is the one that the profile read of the
 last ``φ`` = 1 or 3 edge before the slot returned, with the record write of any message on that
 word laid over it, and with the parked flow's tag field set to the saved tag.
 A message whose word was read before a park on the same word was written
@@ -404,11 +409,11 @@ An idle flow was never admitted, was discarded with its tag at or below
 ``V``, or was parked with a saved tag that ``V`` has since reached (P3).
 WF2Q+'s start tag ``max(F_last, V)`` is then ``V``, so admission uses ``V``. A
 parked flow's saved tag ``T`` was above ``B`` when it was saved and is at or
-below ``M``. The park window keeps ``M - B`` below 2^19 (P1), and P3 ends every parked state once ``V``
-reaches ``M``, so while a flow is parked ``V - T`` stays below 2^19 and
-``max(T, V)`` is exact. A flow turned off and on again while parked keeps its
-start tag; one parked until ``V`` reaches ``M`` starts at ``V``. This is the
-wrap rule of saved tags.
+below ``M``. P3 closes the park window once ``V`` reaches ``M`` or has moved
+2^18 past ``B``, so while a flow is parked ``V - T`` stays below 2^18, ``T - V``
+below 2^17, and ``max(T, V)`` is exact. A flow turned off and on again while
+parked keeps its start tag; one parked until ``V`` reaches ``M`` starts at
+``V``. This is the wrap rule of saved tags.
 
 Departures from exact WF2Q+
 ---------------------------
@@ -435,17 +440,21 @@ given to another flow.
 - Virtual time. ``V`` jumps (V2) when H and the two smallest keys of F offer
   no active key, even if a deeper entry of F is active.
 - Stale eligibility roots. A stale root of E leaves E in the first slot in
-  which it is the root, except where rule P1 forbids a park: when E's next
-  root is in the same flow-table macro, or when the park window would exceed
-  2^19. Such a root waits, as before, until another root comes up, the window
-  closes, or its tag is reached; stale roots then leave one per slot, and V2
-  may jump ``V`` to a stale root's tag.
+  which it is the root, or one slot later when its flow-table read was
+  displaced by a park on the same macro (P1). Stale roots in one macro
+  therefore leave one per two slots. When F offers no active entry, V2 may
+  still jump ``V`` to a stale root's tag.
+- Forced close. P3 also closes the park window once ``V`` has moved 2^18 past
+  ``B``. A flow parked with its saved tag still above ``V`` then becomes
+  idle and is later admitted at ``V``, up to 2^17 earlier than WF2Q+ would
+  admit it. This happens at most once for every 2^18 of ``V``'s movement.
 - Equal start tags leave E by rank, then by flow, where the rank is that of
-  the flow's profile when its key last entered F. A profile changed since
-  then (software changes profiles only while the pipeline is disabled) can
-  put two such flows in the order of their old increments.
-- Late admission. A parked flow turned on enters F one slot later than an
-  idle flow would.
+  the flow's profile when its key last entered F. A PROFILE write, or a
+  status message that changes a queued flow's profile, can leave a key with
+  the rank of the old increment. Start tags that differ, even by one, leave
+  E in tag order, and the transfer lag above applies to them.
+- Late admission. A parked flow turned on enters F or E one slot later than
+  an idle flow would enter F.
 
 Resets
 ------
