@@ -3,7 +3,22 @@ package ecs_pkg;
 
   localparam int TAG_W  = 20;
   localparam int FLOW_W = 10;
+  localparam int RANK_W = 4;
   localparam int KEY_W  = TAG_W + FLOW_W;
+
+  // KEY FIELDS
+  function automatic logic [KEY_W-1:0] make_key(input logic [TAG_W-1:0] tag, input logic [RANK_W-1:0] rank,
+                                                input logic [FLOW_W-1:0] flow);
+    return {tag, flow};
+  endfunction
+
+  function automatic logic [TAG_W-1:0] key_tag(input logic [KEY_W-1:0] key);
+    return key[KEY_W-1 -: TAG_W];
+  endfunction
+
+  function automatic logic [FLOW_W-1:0] key_flow(input logic [KEY_W-1:0] key);
+    return key[FLOW_W-1:0];
+  endfunction
 
   // KEY ORDER
   // Tag a precedes tag b when (a - b) mod 2^20 >= 2^19.
