@@ -104,30 +104,91 @@ final-picture: $(FINAL).def
 # HAND-OFF VIEWS
 # Views are written one corner a session, from the func constraints less
 # set_driving_cell, which would count the input driver into every arc.
+# Arguments: the stage's files without extension, the folder of the views,
+# the folder of the logs.
+write_views = \
+  grep -v '^set_driving_cell' $(SDC_FUNC) > $(3)/$(DESIGN_NAME)_views.sdc && \
+  for corner in slow fast; do \
+    STAGE_INPUT=$(1).odb STAGE_CORNERS=$$corner STAGE_STEPS=flow/abstract.tcl CLOCK_TREE_BUILT=1 SDC_FILE=$(3)/$(DESIGN_NAME)_views.sdc \
+      FINAL_SPEF=$(1).spef VIEWS_OUTPUT=$(2) ABSTRACT_LEF=$$(test $$corner = slow && echo 1 || echo 0) \
+      /usr/bin/time -v -o $(3)/time_$$corner.txt $(PNR_RUN) -log $(3)/views_$$corner.log $(BACKEND_SESSION) > /dev/null 2>&1 || { tail -20 $(3)/views_$$corner.log; exit 1; }; \
+  done
+
+# The abstract is read back in a fresh session, which reports its outline,
+# notch, pins and obstructions. Arguments: the abstract, the report folder.
+check_abstract = \
+  TECH_LEF=$(TECH_LEF) ABSTRACT_LEF=$(1) ABSTRACT_REPORT=$(2)/abstract.rpt \
+    $(PNR_RUN) -log $(2)/abstract_check.log scripts/check_abstract.tcl > /dev/null 2>&1 || { cat $(2)/abstract.rpt; false; }
+
 VIEWS = $(BUILD)/views
-VIEWS_SDC = $(VIEWS)/$(DESIGN_NAME)_views.sdc
 
 $(VIEWS)/$(DESIGN_NAME).lef: $(call stamps,$(FINAL).odb $(FINAL).spef $(BACKEND_SESSION) flow/abstract.tcl $(SDC_FUNC)) \
     $(HASH)/pnr.settings $(HASH)/backend.settings
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $(SDC_FUNC) > $(VIEWS_SDC)
-	for corner in slow fast; do \
-	  STAGE_INPUT=$(FINAL).odb STAGE_CORNERS=$$corner STAGE_STEPS=flow/abstract.tcl CLOCK_TREE_BUILT=1 SDC_FILE=$(VIEWS_SDC) \
-	    FINAL_SPEF=$(FINAL).spef VIEWS_OUTPUT=$(@D) ABSTRACT_LEF=$$(test $$corner = slow && echo 1 || echo 0) \
-	    /usr/bin/time -v -o $(@D)/time_$$corner.txt $(PNR_RUN) -log $(@D)/views_$$corner.log $(BACKEND_SESSION) > /dev/null 2>&1 || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
-	done
+	$(call write_views,$(FINAL),$(@D),$(@D))
 
 $(VIEWS)/$(DESIGN_NAME)_slow.lib $(VIEWS)/$(DESIGN_NAME)_fast.lib: $(VIEWS)/$(DESIGN_NAME).lef ;
 
 abstract: $(VIEWS)/$(DESIGN_NAME).lef
 
-# The abstract is read back in a fresh session, which reports its outline,
-# notch, pins and obstructions.
 abstract-check: $(VIEWS)/$(DESIGN_NAME).lef
-	TECH_LEF=$(TECH_LEF) ABSTRACT_LEF=$< ABSTRACT_REPORT=$(VIEWS)/abstract.rpt \
-	  $(PNR_RUN) -log $(VIEWS)/abstract_check.log scripts/check_abstract.tcl > /dev/null 2>&1 || { cat $(VIEWS)/abstract.rpt; false; }
+	$(call check_abstract,$<,$(VIEWS))
 	cat $(VIEWS)/abstract.rpt
+
+# HAND-OFF
+# The hand-off of one stage's database, by default the final one. An ECO
+# hands off its own stage with
+#   make handoff HANDOFF_STAGE=<stage files without extension> HANDOFF=$(BUILD)/handoff/eco
+# and that stage must make the .odb, .gds, .v and .spef beside each other.
+HANDOFF_STAGE ?= $(FINAL)
+HANDOFF ?= $(BUILD)/handoff/block
+HANDOFF_LOGS = $(HANDOFF)/logs
+HANDOFF_MODES = func:$(SDC_FUNC) shift:$(SDC_SHIFT)
+HANDOFF_CORNERS = slow fast
+HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(HANDOFF)/$(DESIGN_NAME)_$(firstword $(subst :, ,$(mode)))_$(corner).sdc))
+HANDOFF_FILES = $(addprefix $(HANDOFF)/$(DESIGN_NAME),.gds .lef _slow.lib _fast.lib .v .spef) $(HANDOFF_SDCS)
+
+.PHONY: handoff
+
+handoff: $(HANDOFF_FILES)
+	cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_FILES)) > SHA256SUMS
+	cat $(HANDOFF_LOGS)/abstract.rpt
+
+# The layout, netlist and parasitics go as the stage wrote them. The flow
+# extracts one set of parasitics, which serves both corners.
+$(addprefix $(HANDOFF)/$(DESIGN_NAME),.gds .v .spef): $(HANDOFF)/$(DESIGN_NAME)%: $(HANDOFF_STAGE)%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN_NAME).lef: $(call stamps,$(HANDOFF_STAGE).odb $(HANDOFF_STAGE).spef $(BACKEND_SESSION) flow/abstract.tcl $(SDC_FUNC)) \
+    $(HASH)/pnr.settings $(HASH)/backend.settings
+	rm -rf $(HANDOFF_LOGS)/views
+	mkdir -p $(HANDOFF_LOGS)/views
+	$(call write_views,$(HANDOFF_STAGE),$(@D),$(HANDOFF_LOGS)/views)
+	$(call check_abstract,$@,$(HANDOFF_LOGS))
+
+$(HANDOFF)/$(DESIGN_NAME)_slow.lib $(HANDOFF)/$(DESIGN_NAME)_fast.lib: $(HANDOFF)/$(DESIGN_NAME).lef ;
+
+# One SDC a mode and corner, with each port budget resolved against the built
+# tree of the stage, so that it needs neither the sign-off helper nor a tree
+# of its own to be measured.
+$(firstword $(HANDOFF_SDCS)): $(call stamps,$(HANDOFF_STAGE).odb $(HANDOFF_STAGE).spef $(BACKEND_SESSION) flow/handoff_sdc.tcl \
+    $(SDC_FUNC) $(SDC_SHIFT)) $(HASH)/pnr.settings $(HASH)/backend.settings
+	rm -rf $(HANDOFF_LOGS)/sdc
+	mkdir -p $(HANDOFF_LOGS)/sdc
+	for entry in $(HANDOFF_MODES); do \
+	  mode=$${entry%%:*}; sdc=$${entry#*:}; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    STAGE_INPUT=$(HANDOFF_STAGE).odb STAGE_CORNERS=$$corner STAGE_STEPS=flow/handoff_sdc.tcl CLOCK_TREE_BUILT=1 SDC_FILE=$$sdc \
+	      STAGE_SPEF=$(HANDOFF_STAGE).spef HANDOFF_SDC=$(@D)/$(DESIGN_NAME)_$${mode}_$$corner.sdc \
+	      $(PNR_RUN) -log $(HANDOFF_LOGS)/sdc/$${mode}_$$corner.log $(BACKEND_SESSION) > /dev/null 2>&1 \
+	      || { tail -20 $(HANDOFF_LOGS)/sdc/$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+
+$(wordlist 2,$(words $(HANDOFF_SDCS)),$(HANDOFF_SDCS)): $(firstword $(HANDOFF_SDCS)) ;
 
 # CLOCK SKEW
 $(BUILD)/cts/clock_skew.rpt: $(CTS_ODB) scripts/clock_skew.tcl
