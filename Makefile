@@ -67,7 +67,8 @@ equivalence: $(BUILD)/equivalence/report.json
 equivalence-placed: $(BUILD)/equivalence_placed/report.json
 equivalence-final: $(BUILD)/equivalence_final/report.json
 ci: function place early equivalence equivalence-placed check-floorplan vt-share slack-check slack-check-test \
-  final gds equivalence-final final-slack-check clock-skew clock-skew-test abstract-check-test scan-shift four-state
+  final gds equivalence-final final-slack-check clock-skew clock-skew-test abstract-check-test scan-shift four-state \
+  handoff handoff-check handoff-check-test
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the content of its file or of its settings

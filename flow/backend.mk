@@ -140,7 +140,8 @@ abstract-check: $(VIEWS)/$(DESIGN_NAME).lef
 # The hand-off of one stage's database, by default the final one. An ECO
 # hands off its own stage with
 #   make handoff HANDOFF_STAGE=<stage files without extension> HANDOFF=$(BUILD)/handoff/eco
-# and that stage must make the .odb, .gds, .v and .spef beside each other.
+# and that stage must make the .odb, .gds, .v and .spef beside each other,
+# with its summary.rpt for the timing check.
 HANDOFF_STAGE ?= $(FINAL)
 HANDOFF ?= $(BUILD)/handoff/block
 HANDOFF_LOGS = $(HANDOFF)/logs
@@ -150,7 +151,7 @@ HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNER
   $(HANDOFF)/$(DESIGN_NAME)_$(firstword $(subst :, ,$(mode)))_$(corner).sdc))
 HANDOFF_FILES = $(addprefix $(HANDOFF)/$(DESIGN_NAME),.gds .lef _slow.lib _fast.lib .v .spef) $(HANDOFF_SDCS)
 
-.PHONY: handoff
+.PHONY: handoff handoff-check handoff-check-test
 
 handoff: $(HANDOFF_FILES)
 	cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_FILES)) > SHA256SUMS
@@ -189,6 +190,55 @@ $(firstword $(HANDOFF_SDCS)): $(call stamps,$(HANDOFF_STAGE).odb $(HANDOFF_STAGE
 	done
 
 $(wordlist 2,$(words $(HANDOFF_SDCS)),$(HANDOFF_SDCS)): $(firstword $(HANDOFF_SDCS)) ;
+
+# HAND-OFF TIMING
+# The hand-off netlist, parasitics and SDC are timed in fresh sessions, one
+# a mode and corner, and so are the flow's own constraints. The comparison
+# fails on a missing or unreadable SDC, on a port that only one of them
+# constrains, and on slack that moves by more than its tolerance. It reads
+# the hand-off folder as it stands and builds nothing.
+# Arguments: the folder of the SDCs under test, the work folder.
+handoff_timing = \
+  rm -rf $(2) && mkdir -p $(2) && \
+  for entry in $(HANDOFF_MODES); do \
+    mode=$${entry%%:*}; flow_sdc=$${entry\#*:}; \
+    for corner in $(HANDOFF_CORNERS); do \
+      libs=$$(test $$corner = slow && echo "$$LIB_FILES" || echo "$$FAST_LIB_FILES"); \
+      for source in handoff flow; do \
+        sdc=$$(test $$source = flow && echo $$flow_sdc || echo $(1)/$(DESIGN_NAME)_$${mode}_$$corner.sdc); \
+        test -f $$sdc || { echo "missing $$sdc"; continue; }; \
+        CHECK_LIBS="$$libs" CHECK_NETLIST=$(HANDOFF)/$(DESIGN_NAME).v CHECK_SPEF=$(HANDOFF)/$(DESIGN_NAME).spef \
+          CHECK_SDC=$$sdc CHECK_FLOW_SDC=$$(test $$source = flow && echo 1 || echo 0) \
+          CHECK_REPORT=$(2)/$${mode}_$${corner}_$$source.rpt \
+          $(PNR_RUN) -log $(2)/$${mode}_$${corner}_$$source.log scripts/handoff_timing.tcl > /dev/null 2>&1 \
+          || { echo "$$sdc: the $$corner session failed"; tail -3 $(2)/$${mode}_$${corner}_$$source.log; }; \
+      done; \
+    done; \
+  done; \
+  python3 scripts/compare_handoff_timing.py --reports $(2) --sdc $(addprefix $(1)/,$(notdir $(HANDOFF_SDCS))) \
+    --summary $(dir $(HANDOFF_STAGE))summary.rpt --record runs/signoff.csv > $(2)/compare.txt; \
+  status=$$?; cat $(2)/compare.txt; test $$status -eq 0
+
+handoff-check:
+	$(call handoff_timing,$(HANDOFF),$(HANDOFF_LOGS)/check)
+
+# The check must fail on an SDC that lost the setup delay of one input group,
+# on one that cannot be read and on a missing one.
+HANDOFF_BAD = $(BUILD)/handoff_check_test
+handoff-check-test: $(HANDOFF_SDCS)
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)/sdc
+	cp $(HANDOFF_SDCS) $(HANDOFF_BAD)/sdc
+	sed -i '/^set_input_delay .*-max .*credit_slot/d' $(HANDOFF_BAD)/sdc/$(DESIGN_NAME)_func_slow.sdc
+	! cmp -s $(HANDOFF)/$(DESIGN_NAME)_func_slow.sdc $(HANDOFF_BAD)/sdc/$(DESIGN_NAME)_func_slow.sdc
+	echo 'set_load 10 [all_outputs' >> $(HANDOFF_BAD)/sdc/$(DESIGN_NAME)_func_fast.sdc
+	rm $(HANDOFF_BAD)/sdc/$(DESIGN_NAME)_shift_fast.sdc
+	! ( $(call handoff_timing,$(HANDOFF_BAD)/sdc,$(HANDOFF_BAD)/work) ) > $(HANDOFF_BAD)/check.txt
+	grep -q 'credit_slot\[0\] max path is constrained by the flow.s SDC only' $(HANDOFF_BAD)/check.txt
+	grep -q 'func_fast_handoff.rpt: missing' $(HANDOFF_BAD)/check.txt
+	grep -q 'shift_fast.sdc: missing' $(HANDOFF_BAD)/check.txt
+	grep -E '^(MISS|FAIL)' $(HANDOFF_BAD)/check.txt | head -5
+	@echo "PASS handoff-check-test: the check failed on all three bad inputs"
 
 # CLOCK SKEW
 $(BUILD)/cts/clock_skew.rpt: $(CTS_ODB) scripts/clock_skew.tcl

@@ -1,0 +1,68 @@
+# LIBRARIES
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+foreach lib $::env(CHECK_LIBS) {
+  read_liberty $lib
+}
+
+# DESIGN
+# The flow's own constraints need the clock tree flag before they are read,
+# as in the flow's sessions after the tree. The hand-off SDC is read without it.
+read_verilog $::env(CHECK_NETLIST)
+link_design $::env(DESIGN_NAME)
+read_spef $::env(CHECK_SPEF)
+if {$::env(CHECK_FLOW_SDC)} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(CHECK_SDC)
+set_propagated_clock [all_clocks]
+
+proc path_figures {text} {
+  if {[string match "*No paths found*" $text]} {
+    return none
+  }
+  set figures {}
+  foreach {label pattern} {
+    slack {\n\s*(-?[0-9.]+)\s+slack \(}
+    crpr {\n\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism}
+    delay {\n\s*(-?[0-9.]+)\s+-?[0-9.]+\s+[v^]?\s*(?:input|output) external delay}
+  } {
+    if {[regexp $pattern $text -> value]} {
+      lappend figures $label $value
+    } elseif {$label eq "slack"} {
+      error "no slack in the path report:\n$text"
+    }
+  }
+  return $figures
+}
+
+# WORST SLACK
+set report [open $::env(CHECK_REPORT) w]
+puts $report "sdc $::env(CHECK_SDC)"
+foreach {label delay} {setup max hold min} {
+  set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    error "no $delay path is timed"
+  }
+  puts $report [format "worst %s %.3f" $label [get_property [lindex $paths 0] slack]]
+}
+
+# PORT PATHS
+# Each port's worst path, with the external delay as applied and the common
+# clock credit that the timer gave it.
+foreach {direction ports option} [list in [all_inputs -no_clocks] -from out [all_outputs] -to] {
+  set by_name [dict create]
+  foreach port $ports {
+    dict set by_name [get_full_name $port] $port
+  }
+  foreach name [lsort -dictionary [dict keys $by_name]] {
+    foreach delay {max min} {
+      with_output_to_variable text \
+        [list report_checks $option [dict get $by_name $name] -path_delay $delay -format full_clock_expanded -digits 3]
+      puts $report "port $name $direction $delay [path_figures $text]"
+    }
+  }
+}
+close $report
