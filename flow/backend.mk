@@ -151,7 +151,7 @@ HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNER
   $(HANDOFF)/$(DESIGN_NAME)_$(firstword $(subst :, ,$(mode)))_$(corner).sdc))
 HANDOFF_FILES = $(addprefix $(HANDOFF)/$(DESIGN_NAME),.gds .lef _slow.lib _fast.lib .v .spef) $(HANDOFF_SDCS)
 
-.PHONY: handoff handoff-check handoff-check-test
+.PHONY: handoff handoff-check handoff-check-test pin-table
 
 handoff: $(HANDOFF_FILES)
 	cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_FILES)) > SHA256SUMS
@@ -239,6 +239,13 @@ handoff-check-test: $(HANDOFF_SDCS)
 	grep -q 'shift_fast.sdc: missing' $(HANDOFF_BAD)/check.txt
 	grep -E '^(MISS|FAIL)' $(HANDOFF_BAD)/check.txt | head -5
 	@echo "PASS handoff-check-test: the check failed on all three bad inputs"
+
+# PIN TABLE
+# The pin table of the integration notes, from the final DEF, with the run
+# that made it named on the command line (make pin-table RUN=NAME).
+pin-table: $(FINAL).def
+	test -n "$(RUN)"
+	python3 scripts/pin_table.py $(FINAL).def doc/integration_pins.rst --run $(RUN)
 
 # CLOCK SKEW
 $(BUILD)/cts/clock_skew.rpt: $(CTS_ODB) scripts/clock_skew.tcl
