@@ -29,13 +29,19 @@ def read_report(path):
     if not path.is_file():
         raise Unreadable(f"{path}: missing")
     worst = {}
+    crossings = {}
     ports = {}
+    unannotated = None
     for number, line in enumerate(path.read_text().splitlines(), 1):
         words = line.split()
         if not words or words[0] == "sdc":
             continue
         if words[0] == "worst" and len(words) == 3:
             worst[words[1]] = float(words[2])
+        elif words[:2] == ["unannotated", "drivers"] and len(words) == 5:
+            unannotated = (int(words[2]), int(words[4]))
+        elif words[0] == "crossing" and len(words) == 5:
+            crossings[tuple(words[1:4])] = float(words[4])
         elif words[0] == "port" and len(words) >= 5:
             figures = words[4:]
             if figures == ["none"]:
@@ -46,9 +52,9 @@ def read_report(path):
                 raise Unreadable(f"{path}:{number}: unparsed line: {line}")
         else:
             raise Unreadable(f"{path}:{number}: unparsed line: {line}")
-    if set(worst) != {"setup", "hold"} or not ports:
-        raise Unreadable(f"{path}: no worst slack or no port lines")
-    return worst, ports
+    if set(worst) != {"setup", "hold"} or not ports or unannotated is None:
+        raise Unreadable(f"{path}: no worst slack, no annotation count or no port lines")
+    return worst, crossings, ports, unannotated
 
 
 def read_summary(path):
@@ -103,11 +109,17 @@ def main():
     for mode in options.modes:
         for corner in options.corners:
             try:
-                handoff_worst, handoff_ports = read_report(options.reports / f"{mode}_{corner}_handoff.rpt")
-                flow_worst, flow_ports = read_report(options.reports / f"{mode}_{corner}_flow.rpt")
+                handoff_worst, handoff_crossings, handoff_ports, unannotated = read_report(
+                    options.reports / f"{mode}_{corner}_handoff.rpt")
+                flow_worst, flow_crossings, flow_ports, _ = read_report(options.reports / f"{mode}_{corner}_flow.rpt")
             except Unreadable as error:
                 misses.append(str(error))
                 continue
+
+            # A driver without parasitics is harmless only where it drives nothing.
+            lines.append(f"{mode:6} {corner:6} drivers without parasitics {unannotated[0]}, with a load {unannotated[1]}")
+            if unannotated[1]:
+                misses.append(f"{mode} {corner}: {unannotated[1]} loaded drivers have no parasitics")
 
             # Port paths. The flow's constraints time each external register
             # at a register inside, so a port path shares clock tree with it
@@ -158,6 +170,15 @@ def main():
                 if entry:
                     lines.append(f"{mode:6} {corner:6} port {delay}: worst {entry[0]} {entry[1]:.3f} ps")
             lines.append(f"{mode:6} {corner:6} largest reconvergence credit on a port path {largest_credit:.3f} ps")
+
+            # Paths between the clocks lie inside the block and must not move.
+            if set(handoff_crossings) != set(flow_crossings):
+                misses.append(f"{mode} {corner}: the two SDCs time different clock crossings")
+            for key in sorted(set(handoff_crossings) & set(flow_crossings)):
+                value = handoff_crossings[key]
+                lines.append(f"{mode:6} {corner:6} crossing {key[0]} to {key[1]} {key[2]}: worst {value:.3f} ps")
+                if abs(value - flow_crossings[key]) > SLACK_TOLERANCE_PS:
+                    misses.append(f"{mode} {corner}: crossing {' '.join(key)} {value:.3f} ps against {flow_crossings[key]:.3f} ps")
 
     # SIGN-OFF RECORD
     # Sign-off extracts its own parasitics, so its figures are shown beside

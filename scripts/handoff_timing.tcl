@@ -49,6 +49,40 @@ foreach {label delay} {setup max hold min} {
   puts $report [format "worst %s %.3f" $label [get_property [lindex $paths 0] slack]]
 }
 
+# PARASITICS
+# Drivers without parasitics are counted, and those of them that drive a
+# load are what matters.
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+set unannotated 0
+set loaded 0
+foreach line [split $text \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} continue
+  incr unannotated
+  set net [get_nets -quiet -of_objects [get_pins $name]]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
+      + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
+    incr loaded
+  }
+}
+puts $report "unannotated drivers $unannotated loaded $loaded"
+
+# CLOCK CROSSINGS
+# Worst paths between the two clocks, which the alignment of the clock pins
+# spends.
+set clock_names [lsort [lmap clock [all_clocks] { get_name $clock }]]
+foreach launch $clock_names {
+  foreach capture $clock_names {
+    if {$launch eq $capture} continue
+    foreach {label delay} {setup max hold min} {
+      set paths [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay $delay -group_path_count 1 -sort_by_slack]
+      if {[llength $paths]} {
+        puts $report [format "crossing %s %s %s %.3f" $launch $capture $label [get_property [lindex $paths 0] slack]]
+      }
+    }
+  }
+}
+
 # PORT PATHS
 # Each port's worst path, with the external delay as applied and the common
 # clock credit that the timer gave it.
