@@ -104,30 +104,148 @@ final-picture: $(FINAL).def
 # HAND-OFF VIEWS
 # Views are written one corner a session, from the func constraints less
 # set_driving_cell, which would count the input driver into every arc.
+# Arguments: the stage's files without extension, the folder of the views,
+# the folder of the logs.
+write_views = \
+  grep -v '^set_driving_cell' $(SDC_FUNC) > $(3)/$(DESIGN_NAME)_views.sdc && \
+  for corner in slow fast; do \
+    STAGE_INPUT=$(1).odb STAGE_CORNERS=$$corner STAGE_STEPS=flow/abstract.tcl CLOCK_TREE_BUILT=1 SDC_FILE=$(3)/$(DESIGN_NAME)_views.sdc \
+      FINAL_SPEF=$(1).spef VIEWS_OUTPUT=$(2) ABSTRACT_LEF=$$(test $$corner = slow && echo 1 || echo 0) \
+      /usr/bin/time -v -o $(3)/time_$$corner.txt $(PNR_RUN) -log $(3)/views_$$corner.log $(BACKEND_SESSION) > /dev/null 2>&1 || { tail -20 $(3)/views_$$corner.log; exit 1; }; \
+  done
+
+# The abstract is read back in a fresh session, which reports its outline,
+# notch, pins and obstructions. Arguments: the abstract, the report folder.
+check_abstract = \
+  TECH_LEF=$(TECH_LEF) ABSTRACT_LEF=$(1) ABSTRACT_REPORT=$(2)/abstract.rpt \
+    $(PNR_RUN) -log $(2)/abstract_check.log scripts/check_abstract.tcl > /dev/null 2>&1 || { cat $(2)/abstract.rpt; false; }
+
 VIEWS = $(BUILD)/views
-VIEWS_SDC = $(VIEWS)/$(DESIGN_NAME)_views.sdc
 
 $(VIEWS)/$(DESIGN_NAME).lef: $(call stamps,$(FINAL).odb $(FINAL).spef $(BACKEND_SESSION) flow/abstract.tcl $(SDC_FUNC)) \
     $(HASH)/pnr.settings $(HASH)/backend.settings
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $(SDC_FUNC) > $(VIEWS_SDC)
-	for corner in slow fast; do \
-	  STAGE_INPUT=$(FINAL).odb STAGE_CORNERS=$$corner STAGE_STEPS=flow/abstract.tcl CLOCK_TREE_BUILT=1 SDC_FILE=$(VIEWS_SDC) \
-	    FINAL_SPEF=$(FINAL).spef VIEWS_OUTPUT=$(@D) ABSTRACT_LEF=$$(test $$corner = slow && echo 1 || echo 0) \
-	    /usr/bin/time -v -o $(@D)/time_$$corner.txt $(PNR_RUN) -log $(@D)/views_$$corner.log $(BACKEND_SESSION) > /dev/null 2>&1 || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
-	done
+	$(call write_views,$(FINAL),$(@D),$(@D))
 
 $(VIEWS)/$(DESIGN_NAME)_slow.lib $(VIEWS)/$(DESIGN_NAME)_fast.lib: $(VIEWS)/$(DESIGN_NAME).lef ;
 
 abstract: $(VIEWS)/$(DESIGN_NAME).lef
 
-# The abstract is read back in a fresh session, which reports its outline,
-# notch, pins and obstructions.
 abstract-check: $(VIEWS)/$(DESIGN_NAME).lef
-	TECH_LEF=$(TECH_LEF) ABSTRACT_LEF=$< ABSTRACT_REPORT=$(VIEWS)/abstract.rpt \
-	  $(PNR_RUN) -log $(VIEWS)/abstract_check.log scripts/check_abstract.tcl > /dev/null 2>&1 || { cat $(VIEWS)/abstract.rpt; false; }
+	$(call check_abstract,$<,$(VIEWS))
 	cat $(VIEWS)/abstract.rpt
+
+# HAND-OFF
+# The hand-off of one stage's database, by default the final one. An ECO
+# hands off its own stage with
+#   make handoff HANDOFF_STAGE=<stage files without extension> HANDOFF=$(BUILD)/handoff/eco
+# and that stage must make the .odb, .gds, .v and .spef beside each other,
+# with its summary.rpt for the timing check.
+HANDOFF_STAGE ?= $(FINAL)
+HANDOFF ?= $(BUILD)/handoff/block
+HANDOFF_LOGS = $(HANDOFF)/logs
+HANDOFF_MODES = func:$(SDC_FUNC) shift:$(SDC_SHIFT)
+HANDOFF_CORNERS = slow fast
+HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(HANDOFF)/$(DESIGN_NAME)_$(firstword $(subst :, ,$(mode)))_$(corner).sdc))
+HANDOFF_FILES = $(addprefix $(HANDOFF)/$(DESIGN_NAME),.gds .lef _slow.lib _fast.lib .v .spef) $(HANDOFF_SDCS)
+
+.PHONY: handoff handoff-check handoff-check-test pin-table
+
+handoff: $(HANDOFF_FILES)
+	cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_FILES)) > SHA256SUMS
+	cat $(HANDOFF_LOGS)/abstract.rpt
+
+# The layout, netlist and parasitics go as the stage wrote them. The flow
+# extracts one set of parasitics, which serves both corners.
+$(addprefix $(HANDOFF)/$(DESIGN_NAME),.gds .v .spef): $(HANDOFF)/$(DESIGN_NAME)%: $(HANDOFF_STAGE)%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN_NAME).lef: $(call stamps,$(HANDOFF_STAGE).odb $(HANDOFF_STAGE).spef $(BACKEND_SESSION) flow/abstract.tcl $(SDC_FUNC)) \
+    $(HASH)/pnr.settings $(HASH)/backend.settings
+	rm -rf $(HANDOFF_LOGS)/views
+	mkdir -p $(HANDOFF_LOGS)/views
+	$(call write_views,$(HANDOFF_STAGE),$(@D),$(HANDOFF_LOGS)/views)
+	$(call check_abstract,$@,$(HANDOFF_LOGS))
+
+$(HANDOFF)/$(DESIGN_NAME)_slow.lib $(HANDOFF)/$(DESIGN_NAME)_fast.lib: $(HANDOFF)/$(DESIGN_NAME).lef ;
+
+# One SDC a mode and corner, with each port budget resolved against the built
+# tree of the stage, so that it needs neither the sign-off helper nor a tree
+# of its own to be measured.
+$(firstword $(HANDOFF_SDCS)): $(call stamps,$(HANDOFF_STAGE).odb $(HANDOFF_STAGE).spef $(BACKEND_SESSION) flow/handoff_sdc.tcl \
+    $(SDC_FUNC) $(SDC_SHIFT)) $(HASH)/pnr.settings $(HASH)/backend.settings
+	rm -rf $(HANDOFF_LOGS)/sdc
+	mkdir -p $(HANDOFF_LOGS)/sdc
+	for entry in $(HANDOFF_MODES); do \
+	  mode=$${entry%%:*}; sdc=$${entry#*:}; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    STAGE_INPUT=$(HANDOFF_STAGE).odb STAGE_CORNERS=$$corner STAGE_STEPS=flow/handoff_sdc.tcl CLOCK_TREE_BUILT=1 SDC_FILE=$$sdc \
+	      STAGE_SPEF=$(HANDOFF_STAGE).spef HANDOFF_SDC=$(@D)/$(DESIGN_NAME)_$${mode}_$$corner.sdc \
+	      $(PNR_RUN) -log $(HANDOFF_LOGS)/sdc/$${mode}_$$corner.log $(BACKEND_SESSION) > /dev/null 2>&1 \
+	      || { tail -20 $(HANDOFF_LOGS)/sdc/$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+
+$(wordlist 2,$(words $(HANDOFF_SDCS)),$(HANDOFF_SDCS)): $(firstword $(HANDOFF_SDCS)) ;
+
+# HAND-OFF TIMING
+# The hand-off netlist, parasitics and SDC are timed in fresh sessions, one
+# a mode and corner, and so are the flow's own constraints. The comparison
+# fails on a missing or unreadable SDC, on a port that only one of them
+# constrains, and on slack that moves by more than its tolerance. It reads
+# the hand-off folder as it stands and builds nothing.
+# Arguments: the folder of the SDCs under test, the work folder.
+handoff_timing = \
+  rm -rf $(2) && mkdir -p $(2) && \
+  for entry in $(HANDOFF_MODES); do \
+    mode=$${entry%%:*}; flow_sdc=$${entry\#*:}; \
+    for corner in $(HANDOFF_CORNERS); do \
+      libs=$$(test $$corner = slow && echo "$$LIB_FILES" || echo "$$FAST_LIB_FILES"); \
+      for source in handoff flow; do \
+        sdc=$$(test $$source = flow && echo $$flow_sdc || echo $(1)/$(DESIGN_NAME)_$${mode}_$$corner.sdc); \
+        test -f $$sdc || { echo "missing $$sdc"; continue; }; \
+        CHECK_LIBS="$$libs" CHECK_NETLIST=$(HANDOFF)/$(DESIGN_NAME).v CHECK_SPEF=$(HANDOFF)/$(DESIGN_NAME).spef \
+          CHECK_SDC=$$sdc CHECK_FLOW_SDC=$$(test $$source = flow && echo 1 || echo 0) \
+          CHECK_REPORT=$(2)/$${mode}_$${corner}_$$source.rpt \
+          $(PNR_RUN) -log $(2)/$${mode}_$${corner}_$$source.log scripts/handoff_timing.tcl > /dev/null 2>&1 \
+          || { echo "$$sdc: the $$corner session failed"; tail -3 $(2)/$${mode}_$${corner}_$$source.log; }; \
+      done; \
+    done; \
+  done; \
+  python3 scripts/compare_handoff_timing.py --reports $(2) --sdc $(addprefix $(1)/,$(notdir $(HANDOFF_SDCS))) \
+    --summary $(dir $(HANDOFF_STAGE))summary.rpt --record runs/signoff.csv > $(2)/compare.txt; \
+  status=$$?; cat $(2)/compare.txt; test $$status -eq 0
+
+handoff-check:
+	$(call handoff_timing,$(HANDOFF),$(HANDOFF_LOGS)/check)
+
+# The check must fail on an SDC that lost the setup delay of one input group,
+# on one that cannot be read and on a missing one.
+HANDOFF_BAD = $(BUILD)/handoff_check_test
+handoff-check-test: $(HANDOFF_SDCS)
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)/sdc
+	cp $(HANDOFF_SDCS) $(HANDOFF_BAD)/sdc
+	sed -i '/^set_input_delay .*-max .*credit_slot/d' $(HANDOFF_BAD)/sdc/$(DESIGN_NAME)_func_slow.sdc
+	! cmp -s $(HANDOFF)/$(DESIGN_NAME)_func_slow.sdc $(HANDOFF_BAD)/sdc/$(DESIGN_NAME)_func_slow.sdc
+	echo 'set_load 10 [all_outputs' >> $(HANDOFF_BAD)/sdc/$(DESIGN_NAME)_func_fast.sdc
+	rm $(HANDOFF_BAD)/sdc/$(DESIGN_NAME)_shift_fast.sdc
+	! ( $(call handoff_timing,$(HANDOFF_BAD)/sdc,$(HANDOFF_BAD)/work) ) > $(HANDOFF_BAD)/check.txt
+	grep -q 'credit_slot\[0\] max path is constrained by the flow.s SDC only' $(HANDOFF_BAD)/check.txt
+	grep -q 'func_fast_handoff.rpt: missing' $(HANDOFF_BAD)/check.txt
+	grep -q 'shift_fast.sdc: missing' $(HANDOFF_BAD)/check.txt
+	grep -E '^(MISS|FAIL)' $(HANDOFF_BAD)/check.txt | head -5
+	@echo "PASS handoff-check-test: the check failed on all three bad inputs"
+
+# PIN TABLE
+# The pin table of the integration notes, from the final DEF, with the run
+# that made it named on the command line (make pin-table RUN=NAME).
+pin-table: $(FINAL).def
+	test -n "$(RUN)"
+	python3 scripts/pin_table.py $(FINAL).def doc/integration_pins.rst --run $(RUN)
 
 # CLOCK SKEW
 $(BUILD)/cts/clock_skew.rpt: $(CTS_ODB) scripts/clock_skew.tcl
