@@ -1,6 +1,7 @@
 package ecs_model_pkg;
 
-  typedef bit [29:0] key_t;
+  // Bits 33:30 hold the rank, 29:10 the tag and 9:0 the flow
+  typedef bit [33:0] key_t;
   typedef bit [19:0] tag_t;
 
   typedef struct {
@@ -27,6 +28,7 @@ package ecs_model_pkg;
       return tag_precedes(a, b) ? b : a;
     endfunction
 
+    // Order of F and H
     static function bit key_less(key_t x, key_t y);
       if (x[29:10] != y[29:10]) begin
         return tag_precedes(x[29:10], y[29:10]);
@@ -34,9 +36,21 @@ package ecs_model_pkg;
       return x[9:0] < y[9:0];
     endfunction
 
+    // Order of E
+    static function bit elig_less(key_t x, key_t y);
+      if (x[29:10] != y[29:10]) begin
+        return tag_precedes(x[29:10], y[29:10]);
+      end
+      if (x[33:30] != y[33:30]) begin
+        return x[33:30] < y[33:30];
+      end
+      return x[9:0] < y[9:0];
+    endfunction
+
     // REGISTERS MIRRORED BY THE BENCH
     tag_t     profile_inc[16];
     bit [15:0] delta_v;
+    bit [3:0] rank[16];           // from the increments of the cycle before
 
     // SCHEDULING STATE
     key_t     finish_heap[$];
@@ -46,7 +60,15 @@ package ecs_model_pkg;
     tag_t     vtime;
     bit       active[1024];
     bit       queued[1024];
+    bit       parked[1024];
     tag_t     inc_e;
+    bit [3:0] rank_e;
+    bit       window_open;
+    tag_t     window_base;        // B
+    tag_t     window_top;         // M
+    bit       late_pending;
+    bit [9:0] late_flow;
+    bit [3:0] late_profile;
     bit       status_full;
     bit [15:0] status_message;
     bit       admission_full;
@@ -79,17 +101,29 @@ package ecs_model_pkg;
     int unsigned window_faults;   // F with H, or E, spans 2^18 tag units or more
     int unsigned rule_faults;     // a state that the slot rules exclude
 
+    // STALE E ROOTS
+    int unsigned parks;
+    int unsigned late_admissions;
+    int unsigned macro_refusals;  // parks that P1 refused for the macro of the next root
+    int unsigned window_refusals; // parks that P1 refused for the park window
+    int unsigned wrap_closes;     // P3 ended the parked states
+
+    // Strobes with no credit while an active flow was queued, kept over core resets
+    int unsigned backlogged_empty_strobes;
+
     function new();
       reset();
       clear_statistics();
       window_faults = 0;
       rule_faults = 0;
+      backlogged_empty_strobes = 0;
     endfunction
 
     // CORE RESET
     function void reset();
       for (int k = 0; k < 16; k++) begin
         profile_inc[k] = 20'h40;
+        rank[k] = '0;
       end
       delta_v = 16'h40;
       finish_heap.delete();
@@ -100,9 +134,17 @@ package ecs_model_pkg;
       for (int f = 0; f < 1024; f++) begin
         active[f] = 1'b0;
         queued[f] = 1'b0;
+        parked[f] = 1'b0;
         flow_table[f] = '0;
       end
       inc_e = '0;
+      rank_e = '0;
+      window_open = 1'b0;
+      window_base = '0;
+      window_top = '0;
+      late_pending = 1'b0;
+      late_flow = '0;
+      late_profile = '0;
       status_full = 1'b0;
       status_message = '0;
       admission_full = 1'b0;
@@ -126,10 +168,15 @@ package ecs_model_pkg;
       grants = 0;
       deviations = 0;
       stale_strobes = 0;
+      parks = 0;
+      late_admissions = 0;
+      macro_refusals = 0;
+      window_refusals = 0;
+      wrap_closes = 0;
     endfunction
 
     // SORTED KEY SETS
-    function int position(const ref key_t heap[$], key_t key);
+    function int position(const ref key_t heap[$], input key_t key, input bit elig_order);
       int low;
       int high;
       int middle;
@@ -137,7 +184,7 @@ package ecs_model_pkg;
       high = heap.size();
       while (low < high) begin
         middle = (low + high) / 2;
-        if (key_less(heap[middle], key)) begin
+        if (elig_order ? elig_less(heap[middle], key) : key_less(heap[middle], key)) begin
           low = middle + 1;
         end else begin
           high = middle;
@@ -171,12 +218,12 @@ package ecs_model_pkg;
       if (hold_full) begin
         check_spread(key, hold_key);
       end
-      finish_heap.insert(position(finish_heap, key), key);
+      finish_heap.insert(position(finish_heap, key, 1'b0), key);
     endfunction
 
     function void insert_elig(key_t key);
       check_window(elig_heap, key);
-      elig_heap.insert(position(elig_heap, key), key);
+      elig_heap.insert(position(elig_heap, key, 1'b1), key);
     endfunction
 
     function tag_t increment_of(bit [9:0] flow);
@@ -189,6 +236,27 @@ package ecs_model_pkg;
 
     function bit [25:0] record(bit [9:0] flow);
       return flow_table[flow];
+    endfunction
+
+    // Rank of each profile: how many increments are smaller
+    function void update_ranks();
+      for (int k = 0; k < 16; k++) begin
+        rank[k] = '0;
+        for (int j = 0; j < 16; j++) begin
+          if (profile_inc[j] < profile_inc[k]) begin
+            rank[k]++;
+          end
+        end
+      end
+    endfunction
+
+    function bit backlogged();
+      for (int f = 0; f < 1024; f++) begin
+        if (active[f] && queued[f]) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
     endfunction
 
     // EXACT WF2Q+ CHOICE
@@ -230,7 +298,10 @@ package ecs_model_pkg;
     // strobe input register in the cycle; accept is the status handshake at
     // the edge that ends the cycle.
     function void step(longint cycle, int phase, bit runnable, bit strobe, bit accept, bit [15:0] data);
-      bit taken;
+      bit   taken;
+      bit   late_key_ready;
+      tag_t late_tag;
+      key_t late_key;
 
       parity_event = 1'b0;
       overrun_event = 1'b0;
@@ -245,11 +316,23 @@ package ecs_model_pkg;
       if (phase == 1 || phase == 3) begin
         if (elig_heap.size() > 0) begin
           inc_e = increment_of(elig_heap[0][9:0]);
+          rank_e = rank[flow_table[elig_heap[0][9:0]][3:0]];
         end
+      end
+
+      // Late admission key, with V before this cycle's slot
+      late_key_ready = 1'b0;
+      if (phase == 2 && late_pending) begin
+        late_tag = tag_max(flow_table[late_flow][25:6], vtime);
+        late_key = {rank[late_profile], late_tag + profile_inc[late_profile], late_flow};
+        late_key_ready = 1'b1;
+        late_pending = 1'b0;
       end
 
       if (!runnable) begin
         pending = 1'b0;
+        load_late(late_key_ready, late_key);
+        update_ranks();
         return;
       end
 
@@ -262,6 +345,7 @@ package ecs_model_pkg;
         taken = pending;
         slot(cycle);
       end
+      load_late(late_key_ready, late_key);
 
       if (strobe) begin
         if (pending && !taken) begin
@@ -282,6 +366,19 @@ package ecs_model_pkg;
         status_full = 1'b1;
         status_message = data;
       end
+      update_ranks();
+    endfunction
+
+    function void load_late(bit ready, key_t key);
+      if (!ready) begin
+        return;
+      end
+      if (admission_full) begin
+        rule_faults++;
+      end
+      admission_full = 1'b1;
+      admission_key = key;
+      late_admissions++;
     endfunction
 
     function void apply_message();
@@ -297,20 +394,29 @@ package ecs_model_pkg;
       end
       if (status_message[10]) begin
         active[flow] = 1'b1;
-        if (!queued[flow]) begin
+        if (parked[flow]) begin
+          if (late_pending || admission_full) begin
+            rule_faults++;
+          end
+          parked[flow] = 1'b0;
+          queued[flow] = 1'b1;
+          late_pending = 1'b1;
+          late_flow = flow;
+          late_profile = profile;
+        end else if (!queued[flow]) begin
           if (admission_full) begin
             rule_faults++;
           end
           queued[flow] = 1'b1;
           admission_full = 1'b1;
-          admission_key = {vtime + profile_inc[profile], flow};
+          admission_key = {rank[profile], vtime + profile_inc[profile], flow};
         end
       end else begin
         active[flow] = 1'b0;
       end
       record_pending = 1'b1;
       record_flow = flow;
-      record_value = {vtime, active[flow], queued[flow], profile};
+      record_value = {parked[flow] ? flow_table[flow][25:6] : vtime, active[flow], queued[flow], profile};
     endfunction
 
     function void slot(longint cycle);
@@ -328,6 +434,11 @@ package ecs_model_pkg;
       bit hold_free;
       bit hold_discard;
       bit moved;
+      bit stale_root;
+      bit park;
+      bit next_other_macro;
+      bit window_fits;
+      key_t next_root;
       key_t r;
       key_t l;
       key_t h;
@@ -373,6 +484,9 @@ package ecs_model_pkg;
           empty_strobes++;
           if (r_exists || h_exists) begin
             stale_strobes++;
+          end
+          if (backlogged()) begin
+            backlogged_empty_strobes++;
           end
         end
         if (grant) begin
@@ -420,12 +534,33 @@ package ecs_model_pkg;
         insert_finish(admission_key);
         admission_full = 1'b0;
       end else if (eligible && active[e[9:0]]) begin
-        insert_finish({e[29:10] + inc_e, e[9:0]});
+        insert_finish({rank_e, e[29:10] + inc_e, e[9:0]});
         moved = 1'b1;
       end
 
+      // P1, on E's root after this slot
+      stale_root = e_exists && !active[e[9:0]];
+      park = 1'b0;
+      if (stale_root && !eligible) begin
+        next_root = '0;
+        if (elig_heap.size() > 1) begin
+          next_root = elig_heap[1];
+        end
+        if (grant && (elig_heap.size() < 2 || elig_less(g, next_root))) begin
+          next_root = g;
+        end
+        next_other_macro = (elig_heap.size() < 2 && !grant) || next_root[0] != e[0];
+        window_fits = !window_open || !tag_precedes(e[29:10], window_base);
+        park = next_other_macro && window_fits;
+        if (!next_other_macro) begin
+          macro_refusals++;
+        end else if (!window_fits) begin
+          window_refusals++;
+        end
+      end
+
       // E1
-      if (eligible && (moved || !active[e[9:0]])) begin
+      if (moved || (eligible && stale_root) || park) begin
         void'(elig_heap.pop_front());
         if (!moved) begin
           queued[e[9:0]] = 1'b0;
@@ -435,6 +570,32 @@ package ecs_model_pkg;
       // E2
       if (grant) begin
         insert_elig(g);
+      end
+
+      // P3, then P2
+      if (window_open && tag_at_or_below(window_top, slot_vtime)) begin
+        for (int f = 0; f < 1024; f++) begin
+          parked[f] = 1'b0;
+        end
+        window_open = 1'b0;
+        wrap_closes++;
+      end
+      if (park) begin
+        parks++;
+        parked[e[9:0]] = 1'b1;
+        if (!window_open) begin
+          window_open = 1'b1;
+          window_base = slot_vtime;
+          window_top = e[29:10];
+        end else begin
+          window_top = tag_max(window_top, e[29:10]);
+        end
+        // Saved tag written at the edge that ends the slot; a message record
+        // still on its way to the macro carries it
+        flow_table[e[9:0]][25:6] = e[29:10];
+        if (record_pending && record_flow == e[9:0]) begin
+          record_value[25:6] = e[29:10];
+        end
       end
 
       // V4
