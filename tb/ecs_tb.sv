@@ -151,6 +151,7 @@ module ecs_tb;
   longint  watchdog_cycles = 60000;
   event    rising;
   bit      verbose = 1'b0;
+  bit      model_only = 1'b0;  // development aid: the model's credits stand in for the block's
 
   // RESET TRACKING
   bit          rst_seen = 1'b1;
@@ -305,7 +306,7 @@ module ecs_tb;
     string text;
     text = "";
     for (int i = 0; i < heap.size() && i < 6; i++) begin
-      text = {text, $sformatf(" {%0d,%0d}", heap[i][29:10], heap[i][9:0])};
+      text = {text, $sformatf(" {%0d,%0d,%0d}", heap[i][29:10], heap[i][33:30], heap[i][9:0])};
     end
     if (heap.size() > 6) begin
       text = {text, $sformatf(" ... (%0d)", heap.size())};
@@ -314,8 +315,9 @@ module ecs_tb;
   endfunction
 
   function automatic void model_dump(int p);
-    $display("  model %0d: V %0d pending %0b admission %0b status %0b", p, model[p].vtime,
-             model[p].pending, model[p].admission_full, model[p].status_full);
+    $display("  model %0d: V %0d pending %0b admission %0b status %0b park window %0b B %0d M %0d", p, model[p].vtime,
+             model[p].pending, model[p].admission_full, model[p].status_full, model[p].window_open,
+             model[p].window_base, model[p].window_top);
     if (model[p].hold_full) begin
       $display("  H: {%0d,%0d}", model[p].hold_key[29:10], model[p].hold_key[9:0]);
     end
@@ -324,10 +326,12 @@ module ecs_tb;
   endfunction
 
   function automatic void finish_bench();
+    int unsigned backlogged_empty;
     if (finished) begin
       return;
     end
     finished = 1'b1;
+    backlogged_empty = 0;
     for (int p = 0; p < PIPES; p++) begin
       if (model[p].window_faults != 0) begin
         fail($sformatf("pipeline %0d: tags spread beyond 2^18 %0d times, so the stimulus left the specified range", p, model[p].window_faults));
@@ -335,15 +339,25 @@ module ecs_tb;
       if (model[p].rule_faults != 0) begin
         fail($sformatf("pipeline %0d: the model reached a state the slot rules exclude %0d times", p, model[p].rule_faults));
       end
+      backlogged_empty += model[p].backlogged_empty_strobes;
     end
     if (credits_seen > 0) begin
       $display("FIGURE credit_latency_cycles %0d", latency_max);
     end
+    $display("FIGURE backlogged_empty_strobes %0d", backlogged_empty);
     if (grace_credits > 0) begin
       $display("%0d credits came out in the first cycle of a core reset, as the last grants predicted", grace_credits);
     end
     $display("credits %0d, status messages %0d, cycles %0d, errors %0d", credits_seen, messages_seen, cycle, errors);
-    if (errors == 0) begin
+    // A model-only run never passes the bench
+    if (model_only) begin
+      $display("MODEL ONLY: the block's credits, counters, records and status_ready were not compared");
+      if (errors == 0) begin
+        $display("MODEL PASS");
+      end else begin
+        $display("MODEL FAIL");
+      end
+    end else if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
@@ -584,6 +598,10 @@ module ecs_tb;
       expected = 1'b1;
       due = model[p].credits_due.pop_front();
     end
+    if (model_only) begin
+      valid = expected;
+      data = expected ? {due.sequence_number, due.flow} : '0;
+    end
     if (valid !== expected || (expected && data !== {due.sequence_number, due.flow}) || (!valid && data !== '0)) begin
       if (expected) begin
         fail($sformatf("pipeline %0d: credit valid %0b data %03h, expected flow %0d sequence %0d (strobe edge %0d)",
@@ -714,7 +732,7 @@ module ecs_tb;
       if (core_k != NEVER && core_m == NEVER && n >= core_k + 1) begin
         expected_ready = 1'b0;
       end
-      if (ready !== expected_ready) begin
+      if (ready !== expected_ready && !model_only) begin
         fail($sformatf("pipeline %0d: status_ready %0b, expected %0b (runnable %0b, status register full %0b)",
                        p, ready, expected_ready, runnable[p], model[p].status_full));
       end
@@ -873,7 +891,7 @@ module ecs_tb;
         end
       end
       REG_VTIME: begin
-        if (!vtime_seen(p, value[19:0], axi_slots[id].address_edge - 2, cycle)) begin
+        if (!vtime_seen(p, value[19:0], axi_slots[id].address_edge - 2, cycle) && !model_only) begin
           fail($sformatf("VTIME %0d read %0d, which V did not hold between edges %0d and %0d (V now %0d)",
                          p, value[19:0], axi_slots[id].address_edge, cycle, model[p].vtime));
         end
@@ -881,7 +899,7 @@ module ecs_tb;
       REG_CREDITS, REG_EMPTY_STROBES, REG_PARITY_DROPS, REG_OVERRUNS: begin
         low = axi_slots[id].low_value;
         high = counter_value(kind, p);
-        if (value - low > high - low) begin
+        if (value - low > high - low && !model_only) begin
           fail($sformatf("%s %0d read %0d, expected %0d to %0d", kind.name(), p, value, low, high));
         end
       end
@@ -1417,8 +1435,8 @@ module ecs_tb;
   task automatic wait_messages(int p, int limit = 20000);
     longint deadline;
     deadline = cycle + limit;
-    while ((message_queue[p].size() > 0 || driver_valid[p] || model[p].status_full || model[p].admission_full)
-           && cycle < deadline) begin
+    while ((message_queue[p].size() > 0 || driver_valid[p] || model[p].status_full || model[p].admission_full
+            || model[p].late_pending) && cycle < deadline) begin
       tick();
     end
     if (cycle >= deadline) begin
@@ -1442,6 +1460,9 @@ module ecs_tb;
 
   task automatic check_counters();
     bit [31:0] value;
+    if (model_only) begin
+      return;
+    end
     for (int p = 0; p < PIPES; p++) begin
       expect_read(pipe_address(p, OFFSET_CREDITS), '1, model[p].credits, $sformatf("CREDITS %0d", p));
       expect_read(pipe_address(p, OFFSET_EMPTY_STROBES), '1, model[p].empty_strobes, $sformatf("EMPTY_STROBES %0d", p));
@@ -1461,7 +1482,7 @@ module ecs_tb;
     end while (!value[31] && cycle < deadline);
     if (!value[31]) begin
       fail($sformatf("pipeline %0d: FLOW_RECORD of flow %0d never done", p, flow));
-    end else if (value[25:0] != model[p].record(flow)) begin
+    end else if (value[25:0] != model[p].record(flow) && !model_only) begin
       fail($sformatf("pipeline %0d: FLOW_RECORD of flow %0d is %07h, expected %07h", p, flow, value[25:0], model[p].record(flow)));
     end
   endtask
@@ -1586,6 +1607,7 @@ module ecs_tb;
   // WORKLOAD
   task automatic test_workload();
     longint deviations;
+    longint granted;
     watchdog_cycles = 40000;
     default_setup();
     setup_delta_v = 16'd16;
@@ -1597,6 +1619,7 @@ module ecs_tb;
     power_up();
     restore();
     deviations = 0;
+    granted = 0;
     for (int part = 0; part < 2; part++) begin
       if (part == 1) begin
         core_reset_and_restore();
@@ -1615,6 +1638,7 @@ module ecs_tb;
       measure_stop(part == 0 ? "ordinary flows" : "even flows");
       for (int p = 0; p < PIPES; p++) begin
         deviations += model[p].deviations;
+        granted += model[p].grants;
       end
       quiesce();
       check_counters();
@@ -1622,6 +1646,11 @@ module ecs_tb;
     $display("FIGURE credit_interval_cycles %.3f", credit_interval_worst);
     $display("FIGURE status_interval_cycles %.3f", status_interval_worst);
     $display("FIGURE wf2q_deviation_credits %0d", deviations);
+    if (granted == 0) begin
+      fail("workload: no credits in the measured phases");
+    end else begin
+      $display("FIGURE wf2q_deviation_share %.4f", real'(deviations) / real'(granted));
+    end
   endtask
 
   // RANDOM TRAFFIC
@@ -1837,6 +1866,9 @@ module ecs_tb;
   // EMPTY_STROBES as the block counts it, read while the pipeline has no strobes
   task automatic read_empty_strobes(int p, output bit [31:0] value);
     axi_read(pipe_address(p, OFFSET_EMPTY_STROBES), value);
+    if (model_only) begin
+      value = model[p].empty_strobes;
+    end
   endtask
 
   task automatic expect_empty_strobes(int p, bit [31:0] empty_start, int expected, string what, output int counted);
@@ -1854,6 +1886,28 @@ module ecs_tb;
     end
     wait_messages(p);
     wait_heaps_empty(p);
+  endtask
+
+  // A spare flow is served until V reaches every saved tag (rule P3). With
+  // strobes stopped, V2 then moves it to F, where its turn-off discards it.
+  task automatic close_park_window(int p, bit [9:0] flow, bit [3:0] profile);
+    longint deadline;
+    if (!model[p].window_open) begin
+      return;
+    end
+    send(p, flow, 1'b1, profile);
+    wait_messages(p);
+    strobes(p, STROBE_PERIODIC, 4);
+    deadline = cycle + 2000;
+    while (model[p].window_open && cycle < deadline) begin
+      tick();
+    end
+    strobes(p, STROBE_OFF);
+    tick(16);
+    turn_off_and_drain(p, '{flow});
+    if (model[p].window_open) begin
+      fail($sformatf("pipeline %0d: parked flows left after flow %0d was served", p, flow));
+    end
   endtask
 
   // REVIEW CASES
@@ -2007,6 +2061,7 @@ module ecs_tb;
       end
       expect_log(p, expected, $sformatf("turn-on applied %0d cycles after the grant slot", d), 1'b1);
       turn_off_and_drain(p, '{0, 1, 2, 3, 4});
+      close_park_window(p, 10'd5, 4'd4);
     end
   endtask
 
@@ -2016,6 +2071,7 @@ module ecs_tb;
     int        flows[$];
     // A1 (5), A2 (6), flows 40 to 47 of ingress chip 5 (12) turned off, C (30).
     // A1 is held, so each of the eight leaves F in the slot after its turn-off.
+    // A1 and A2 are parked in E, so C goes there straight to the root.
     send(p, 10'd200, 1'b1, 4'd7);
     send(p, 10'd201, 1'b1, 4'd8);
     for (int i = 0; i < 8; i++) begin
@@ -2038,13 +2094,14 @@ module ecs_tb;
       strobe_sampled_at(p, t - 1 + 4 * i);
     end
     wait_cycle(t + 40);
-    expect_log(p, '{200, 201, 48, 100, 101, 102, 48, 103}, "eight stale entries of one ingress chip", 1'b1);
+    expect_log(p, '{200, 201, 48, 100, 48, 101, 102, 103}, "eight stale entries of one ingress chip", 1'b1);
     expect_empty_strobes(p, empty_before, 0, "eight stale entries of one ingress chip", empty);
     flows = '{48};
     for (int i = 0; i < 8; i++) begin
       flows.push_back(100 + i);
     end
     turn_off_and_drain(p, flows);
+    close_park_window(p, 10'd49, 4'd7);
 
     // The eight again, now below A1 held and A2 and A3 (8) in F, so they reach
     // the top together under the strobes and empty H
@@ -2190,6 +2247,145 @@ module ecs_tb;
     turn_off_and_drain(p, '{95, 96, 97});
   endtask
 
+  // PARKED FLOWS
+  // The model's key for a flow, wherever it is
+  function automatic bit model_key(int p, int flow, output key_t key);
+    key = '0;
+    if (model[p].hold_full && model[p].hold_key[9:0] == 10'(flow)) begin
+      key = model[p].hold_key;
+      return 1'b1;
+    end
+    foreach (model[p].finish_heap[i]) begin
+      if (model[p].finish_heap[i][9:0] == 10'(flow)) begin
+        key = model[p].finish_heap[i];
+        return 1'b1;
+      end
+    end
+    foreach (model[p].elig_heap[i]) begin
+      if (model[p].elig_heap[i][9:0] == 10'(flow)) begin
+        key = model[p].elig_heap[i];
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // The late admission must carry the saved tag plus the increment
+  function automatic void expect_late_key(int p, int flow, bit [19:0] saved, bit [19:0] increment, string what);
+    key_t key;
+    if (!model_key(p, flow, key) || key[29:10] != saved + increment) begin
+      fail($sformatf("%s: the model holds flow %0d at %0d, expected the saved tag %0d plus %0d", what, flow,
+                     key[29:10], saved, increment));
+    end
+  endfunction
+
+  task automatic review_park_at_once(int p);
+    longint    t;
+    key_t      key;
+    bit [19:0] saved;
+    int        parks;
+    // P (2) and Q (3) at 10, K (8) at 15. P and Q are served, then P is
+    // turned off and on at once while its E entry (10) is the root above V.
+    send(p, 10'd2, 1'b1, 4'd1);
+    send(p, 10'd3, 1'b1, 4'd1);
+    send(p, 10'd8, 1'b1, 4'd2);
+    wait_messages(p);
+    credit_log[p].delete();
+    t = next_phase(cycle + 8, 0);
+    strobe_sampled_at(p, t - 1);
+    strobe_sampled_at(p, t + 3);
+    wait_cycle(t + 12);
+    void'(model_key(p, 2, key));
+    saved = key[29:10];
+    parks = model[p].parks;
+    send(p, 10'd2, 1'b0, 4'd1);
+    send(p, 10'd2, 1'b1, 4'd1);
+    wait_messages(p);
+    if (model[p].parks != parks + 1) begin
+      fail($sformatf("flow turned off and on at once: the model parked %0d flows, expected 1", model[p].parks - parks));
+    end
+    expect_late_key(p, 2, saved, 20'd10, "flow turned off and on at once");
+    strobes(p, STROBE_PERIODIC, 4);
+    tick(40);
+    strobes(p, STROBE_OFF);
+    tick(8);
+    expect_log(p, '{2, 3, 8, 2, 3}, "flow turned off and on at once above V");
+    turn_off_and_drain(p, '{2, 3, 8});
+    close_park_window(p, 10'd5, 4'd1);
+
+    // P (2) and Q (3) at 10, K (11) at 2. P is turned off after its first
+    // credit, parked, and turned on again two strobes later, before V
+    // reaches its saved tag.
+    send(p, 10'd2, 1'b1, 4'd1);
+    send(p, 10'd3, 1'b1, 4'd1);
+    send(p, 10'd11, 1'b1, 4'd3);
+    wait_messages(p);
+    credit_log[p].delete();
+    parks = model[p].parks;
+    off_after_credit[p][2] = 1'b1;
+    strobes(p, STROBE_PERIODIC, 4);
+    t = cycle + 400;
+    while (!model[p].parked[2] && cycle < t) begin
+      tick();
+    end
+    if (!model[p].parked[2]) begin
+      fail("flow parked and turned on later: the model never parked flow 2");
+    end
+    saved = model[p].record(10'd2) >> 6;
+    tick(8);
+    send(p, 10'd2, 1'b1, 4'd1);
+    wait_messages(p);
+    if (!model[p].window_open || model[p].late_admissions == 0) begin
+      fail("flow parked and turned on later: V reached the saved tag first, or no late admission");
+    end
+    expect_late_key(p, 2, saved, 20'd10, "flow parked and turned on later");
+    tick(60);
+    strobes(p, STROBE_OFF);
+    tick(8);
+    expect_log(p, '{11, 2, 11, 3, 11, 11, 2, 11, 11, 3, 11, 11}, "flow parked and turned on later");
+    turn_off_and_drain(p, '{2, 3, 11});
+    close_park_window(p, 10'd5, 4'd1);
+  endtask
+
+  task automatic review_park_macro(int p);
+    longint    t;
+    int        refusals;
+    int        parks;
+    int        second;
+    // P (2) and R at 10 turned off after their credits, with K (8) at 15
+    // keeping F busy. With R = 4 the two stale roots share flow-table macro
+    // 0 and P1 refuses P's park, so both wait for V. With R = 5 both park.
+    for (int pass = 0; pass < 2; pass++) begin
+      second = pass == 0 ? 4 : 5;
+      send(p, 10'd2, 1'b1, 4'd1);
+      send(p, 10'(second), 1'b1, 4'd1);
+      send(p, 10'd8, 1'b1, 4'd2);
+      wait_messages(p);
+      credit_log[p].delete();
+      refusals = model[p].macro_refusals;
+      parks = model[p].parks;
+      t = next_phase(cycle + 8, 0);
+      strobe_sampled_at(p, t - 1);
+      strobe_sampled_at(p, t + 3);
+      send(p, 10'd2, 1'b0, 4'd1, t + 4);
+      send(p, 10'(second), 1'b0, 4'd1, t + 4);
+      for (int i = 2; i < 6; i++) begin
+        strobe_sampled_at(p, t - 1 + 8 * i);
+      end
+      wait_cycle(t + 56);
+      expect_log(p, '{2, second, 8, 8, 8, 8}, $sformatf("stale roots 2 and %0d", second), 1'b1);
+      if (pass == 0 && (model[p].macro_refusals == refusals || model[p].parks != parks)) begin
+        fail($sformatf("stale roots in one macro: the model refused %0d parks and parked %0d flows, expected some and 0",
+                       model[p].macro_refusals - refusals, model[p].parks - parks));
+      end
+      if (pass == 1 && model[p].parks != parks + 2) begin
+        fail($sformatf("stale roots in two macros: the model parked %0d flows, expected 2", model[p].parks - parks));
+      end
+      turn_off_and_drain(p, '{2, second, 8});
+      close_park_window(p, 10'd6, 4'd1);
+    end
+  endtask
+
   // SCENES ONE, TWO AND FIVE
   // Scene five (index 2) holds the cases of the hold register.
   int review_pair_deviations[2];
@@ -2256,6 +2452,11 @@ module ecs_tb;
         setup_profiles[p][2] = 20'd4;
         setup_profiles[p][3] = 20'd6;
       end
+      12, 13: begin
+        setup_profiles[p][1] = 20'd10;
+        setup_profiles[p][2] = 20'd15;
+        setup_profiles[p][3] = 20'd2;
+      end
       default: ;
     endcase
   endfunction
@@ -2274,6 +2475,8 @@ module ecs_tb;
       9: review_held_off_on(p);
       10: review_below_held(p);
       11: review_held_over_second(p);
+      12: review_park_at_once(p);
+      13: review_park_macro(p);
       default: ;
     endcase
   endtask
@@ -2333,6 +2536,55 @@ module ecs_tb;
     strobes(0, STROBE_OFF);
   endtask
 
+  task automatic review_park_window(output int refusals);
+    bit [31:0] parks;
+    bit [31:0] late;
+    longint    mark;
+    int        flow;
+    // Flow 1 (32,768) stays on. Even flows from 100 (131,072) are turned on
+    // one at a time and off after their credit, so each is parked above V and
+    // raises M while B stays, until a park would take the window past 2^19.
+    default_setup();
+    setup_delta_v = 16'h4000;
+    setup_profiles[0][1] = 20'h8000;
+    setup_profiles[0][2] = 20'h20000;
+    core_reset_and_restore();
+    send(0, 10'd1, 1'b1, 4'd1);
+    wait_messages(0);
+    model[0].clear_statistics();
+    strobes(0, STROBE_PERIODIC, 4);
+    for (int i = 0; i < 24 && model[0].window_refusals == 0; i++) begin
+      flow = 100 + 2 * i;
+      off_after_credit[0][flow] = 1'b1;
+      send(0, 10'(flow), 1'b1, 4'd2);
+      wait_credits(0, flow, credits_of[0][flow] + 1, 400, "short flow under the park window");
+    end
+    refusals = int'(model[0].window_refusals);
+    if (refusals == 0) begin
+      fail("park window: no park was refused for the window");
+    end
+
+    // Flow 100 stays parked until P3 ends the window. V then moves another
+    // 2^19, so the saved tag would read as ahead of V had it been kept.
+    mark = vtime_advance[0];
+    while ((model[0].window_open || vtime_advance[0] - mark < 64'h80000) && cycle < watchdog_cycles) begin
+      tick();
+    end
+    if (model[0].parked[100] || model[0].wrap_closes == 0) begin
+      fail("park window: flow 100 still parked after V passed M");
+    end
+    parks = model[0].parks;
+    late = model[0].late_admissions;
+    send(0, 10'd100, 1'b1, 4'd2);
+    wait_messages(0);
+    if (model[0].late_admissions != late) begin
+      fail("park window: flow 100 was admitted late after P3 made it idle");
+    end
+    wait_credits(0, 100, credits_of[0][100] + 1, 40, "flow 100 after V passed M");
+    strobes(0, STROBE_OFF);
+    turn_off_and_drain(0, '{1, 100});
+  endtask
+
   task automatic review_short_flows(int p, output int empty);
     bit [31:0] empty_before;
     // Flow 1000 (65,536) and flows 0 to 499 (8,192), each turned off after one credit
@@ -2384,6 +2636,7 @@ module ecs_tb;
   endtask
 
   task automatic test_review();
+    int window_refusals;
     int pair_deviation;
     int stale_run_empty;
     int short_flows_empty;
@@ -2401,6 +2654,8 @@ module ecs_tb;
     review_scene_three();
     review_scene_four(short_flows_empty, equal_start_deviation);
     review_scene(2);
+    review_scene(3);
+    review_park_window(window_refusals);
     quiesce();
     check_counters();
     $display("FIGURE eligible_pair_deviation_credits %0d", pair_deviation);
@@ -3088,9 +3343,9 @@ module ecs_tb;
                  '{message(10'd1, 1'b1, 4'd4), message(10'd2, 1'b1, 4'd4), message(10'd4, 1'b1, 4'd4),
                    message(10'd3, 1'b1, 4'd5), message(10'd3, 1'b0, 4'd5), message(10'd3, 1'b1, 4'd5)});
       key = late ? {20'd75, 10'd3} : {20'd11, 10'd3};
-      found = m.hold_full && m.hold_key == key;
+      found = m.hold_full && m.hold_key[29:0] == key[29:0];
       foreach (m.finish_heap[i]) begin
-        found |= m.finish_heap[i] == key;
+        found |= m.finish_heap[i][29:0] == key[29:0];
       end
       if (!found || !m.queued[3]) begin
         fail($sformatf("model turn-on %s the discard: key {%0d,3} expected in F or H", late ? "after" : "before", key[29:10]));
@@ -3118,12 +3373,12 @@ module ecs_tb;
       model_case(m, 40, grant_edges, '{2, 6, 18},
                  '{message(10'd6, 1'b1, 4'd2), message(10'd5, 1'b1, 4'd1), message(10'd5, 1'b1, 4'd3)});
       key = late ? {20'd1007, 10'd5} : {20'd2000, 10'd5};
-      found = m.hold_full && m.hold_key == key;
+      found = m.hold_full && m.hold_key[29:0] == key[29:0];
       foreach (m.finish_heap[i]) begin
-        found |= m.finish_heap[i] == key;
+        found |= m.finish_heap[i][29:0] == key[29:0];
       end
       foreach (m.elig_heap[i]) begin
-        found |= m.elig_heap[i] == key;
+        found |= m.elig_heap[i][29:0] == key[29:0];
       end
       if (!found) begin
         fail($sformatf("model profile timing (%s): key {%0d,5} expected", late ? "late" : "early", key[29:10]));
@@ -3194,6 +3449,7 @@ module ecs_tb;
     if ($value$plusargs("seed=%d", seed)) begin
     end
     verbose = $test$plusargs("verbose");
+    model_only = $test$plusargs("model_only");
     random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h0000_0100_0000_01b3);
     void'(random_word());
     run_test();
