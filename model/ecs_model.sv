@@ -69,6 +69,8 @@ package ecs_model_pkg;
     bit       late_pending;
     bit [9:0] late_flow;
     bit [3:0] late_profile;
+    bit       ahead[1024];        // a late admission's key in F or H, start tag above V then
+    tag_t     ahead_start[1024];
     bit       status_full;
     bit [15:0] status_message;
     bit       admission_full;
@@ -135,6 +137,8 @@ package ecs_model_pkg;
         active[f] = 1'b0;
         queued[f] = 1'b0;
         parked[f] = 1'b0;
+        ahead[f] = 1'b0;
+        ahead_start[f] = '0;
         flow_table[f] = '0;
       end
       inc_e = '0;
@@ -259,22 +263,26 @@ package ecs_model_pkg;
       return 1'b0;
     endfunction
 
+    function bit eligible_now(bit [9:0] flow, tag_t slot_vtime);
+      return active[flow] && (!ahead[flow] || tag_at_or_below(ahead_start[flow], slot_vtime));
+    endfunction
+
     // EXACT WF2Q+ CHOICE
-    // Every entry of F and H has its start tag at or below V, so the
-    // smallest active finish key competes with the eligible part of E.
+    // Entries of F and H have their start tags at or below V, except a late
+    // admission's key, which enters F with its start tag still ahead.
     function bit exact_choice(tag_t slot_vtime, output key_t best);
       bit found;
       key_t candidate;
       found = 1'b0;
       best = '0;
       foreach (finish_heap[i]) begin
-        if (active[finish_heap[i][9:0]]) begin
+        if (eligible_now(finish_heap[i][9:0], slot_vtime)) begin
           best = finish_heap[i];
           found = 1'b1;
           break;
         end
       end
-      if (hold_full && active[hold_key[9:0]] && (!found || key_less(hold_key, best))) begin
+      if (hold_full && eligible_now(hold_key[9:0], slot_vtime) && (!found || key_less(hold_key, best))) begin
         best = hold_key;
         found = 1'b1;
       end
@@ -283,7 +291,7 @@ package ecs_model_pkg;
           break;
         end
         if (active[elig_heap[i][9:0]]) begin
-          candidate = {elig_heap[i][29:10] + increment_of(elig_heap[i][9:0]), elig_heap[i][9:0]};
+          candidate = {4'd0, elig_heap[i][29:10] + increment_of(elig_heap[i][9:0]), elig_heap[i][9:0]};
           if (!found || key_less(candidate, best)) begin
             best = candidate;
             found = 1'b1;
@@ -325,6 +333,8 @@ package ecs_model_pkg;
       if (phase == 2 && late_pending) begin
         late_tag = tag_max(flow_table[late_flow][25:6], vtime);
         late_key = {rank[late_profile], late_tag + profile_inc[late_profile], late_flow};
+        ahead[late_flow] = late_tag != vtime;
+        ahead_start[late_flow] = late_tag;
         late_key_ready = 1'b1;
         late_pending = 1'b0;
       end
@@ -491,10 +501,11 @@ package ecs_model_pkg;
         end
         if (grant) begin
           grants++;
-          void'(exact_choice(slot_vtime, best));
-          if (best[9:0] != g[9:0]) begin
+          // With no eligible flow, exact WF2Q+ raises V and serves the same flow
+          if (exact_choice(slot_vtime, best) && best[9:0] != g[9:0]) begin
             deviations++;
           end
+          ahead[g[9:0]] = 1'b0;
         end
       end
 
@@ -503,6 +514,7 @@ package ecs_model_pkg;
       hold_free = !h_exists || from_hold || hold_discard;
       if (hold_discard) begin
         queued[h[9:0]] = 1'b0;
+        ahead[h[9:0]] = 1'b0;
       end
       if (hold_free) begin
         hold_full = 1'b0;
@@ -523,9 +535,11 @@ package ecs_model_pkg;
       end else if (!hold_discard && r_exists && !r_active) begin
         void'(finish_heap.pop_front());
         queued[r[9:0]] = 1'b0;
+        ahead[r[9:0]] = 1'b0;
       end else if (!hold_discard && l_exists && !l_active) begin
         finish_heap.delete(1);
         queued[l[9:0]] = 1'b0;
+        ahead[l[9:0]] = 1'b0;
       end
 
       // F2
