@@ -604,6 +604,9 @@ package ecs_model_pkg;
         end else begin
           window_top = tag_max(window_top, e[29:10]);
         end
+        if (window_top - window_base >= 20'h80000) begin
+          rule_faults++;
+        end
         // Saved tag written at the edge that ends the slot; a message record
         // still on its way to the macro carries it
         flow_table[e[9:0]][25:6] = e[29:10];
