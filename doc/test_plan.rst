@@ -17,19 +17,34 @@ Reference model
 The model (``ecs_model``) is one pipeline at the level of the slot rules. F
 and E are sorted key sets with no heap shape, since the specification makes
 the heaps' outside behaviour a function of their key sets. The model keeps
-the hold register H, the flow state, V, the status register, the admission
-register, the pending strobe, the flow-table records with their write at the
-next φ = 0 edge, and the profile read after each slot. Its inputs are the
-frame phase, whether the pipeline is runnable, the strobe register and the
-status handshake of each cycle.
+the hold register H, the flow state with the parked flows, V, the park
+window (B and M), the status register, the admission register with the late
+admissions of parked flows, the pending strobe, the flow-table records with
+their write at the next φ = 0 edge, and the profile read after each slot.
+Keys carry the rank of their profile, and E orders equal start tags by it.
+The ranks are recomputed from the profile increments at the end of every
+cycle, so a profile change reaches them from the next cycle. A park writes
+its saved tag into the record at the edge that ends its slot, and a message
+record still on its way to the macro carries it, so the record that software
+reads stays exact. Its inputs are the frame phase, whether the pipeline is
+runnable, the strobe register and the status handshake of each cycle.
 
 At each grant the model also finds the flow that exact WF2Q+ would serve: the
 active flow with the smallest finish tag among F, H and the eligible part of
-E, with the slot's V'. A grant to another flow counts as one deviation. The
-model flags any state that the slot rules exclude (an admission while the
-admission register is full) and any heap whose tags spread over 2^18, which
-would put the stimulus outside the specified range. The held key counts as
-part of F in that check.
+E, with the slot's V'. A late admission's key enters F while its start tag
+may still be above V, and it stays out of this choice until V reaches that
+tag. A grant to another flow counts as one deviation, and a grant with no
+eligible flow at all counts as none, since exact WF2Q+ would then raise V
+and serve the same flow. The model flags any state that the slot rules
+exclude (an admission while the admission register is full, a park window
+wider than 2^19) and any heap whose tags spread over 2^18, which would put
+the stimulus outside the specified range. The held key counts as part of F
+in that check.
+
+The model also counts the strobes that found no credit while at least one
+flow of the pipeline was active and queued. Parked flows are not queued, so
+they do not count. Every run prints the sum over its pipelines as
+``backlogged_empty_strobes``.
 
 The ``model_check`` run tests the model alone against cases worked by hand
 from the specification: the admission and credit timing with latencies 4 and
@@ -64,6 +79,13 @@ Checks on every run
 - Quiet phases end with an exact read of CREDITS, EMPTY_STROBES,
   PARITY_DROPS and OVERRUNS of every pipeline.
 
+The plusarg ``+model_only`` is a development aid for the time when the RTL
+lags a change of the slot rules. The model's credits then stand in for the
+block's, and the comparisons of credits, ``status_ready``, counters, VTIME
+and flow records with the block are skipped. The run ends with MODEL PASS
+or MODEL FAIL and never with BENCH PASS. No CI run and no sign-off check
+uses it.
+
 Runs
 ----
 
@@ -88,7 +110,8 @@ review.
        run gives the activity for power.
      - R2, R3
      - ``credit_interval_cycles``, ``status_interval_cycles``,
-       ``credit_latency_cycles``, ``wf2q_deviation_credits``
+       ``credit_latency_cycles``, ``wf2q_deviation_credits``,
+       ``wf2q_deviation_share``
    * - ``+test=random +seed=1``, ``+seed=2``
      - Random DELTA_V and profiles, six segments of random traffic (flow sets
        of 8, 64 or 1,024 flows, even flows, gaps, bad parity, flows turned
@@ -122,7 +145,8 @@ review.
        first with the eight exposed at the top of F as they turn off, then
        hidden below three active keys. Flow 9 turned on after V moved 2^19
        and 2^20 with DELTA_V 65,535. The short flows of S3 and the equal
-       start tags of S5. The cases of the hold register (below).
+       start tags of S5. The cases of the hold register and of parked flows
+       (below).
      - R1, R2, R4, R5, R6, S1, S3, S4, S5
      - ``eligible_pair_deviation_credits``, ``stale_run_empty_strobes``,
        ``deep_stale_run_empty_strobes``, ``short_flows_empty_strobes``,
@@ -227,8 +251,10 @@ parentheses, relative to V at the first turn-on.
    * - Stale run of R4
      - The stimulus of finding R4. A1 (5) is held, and each of the eight
        flows of chip 5 (12) leaves F in the slot after its turn-off, before
-       the strobes start.
-     - 200, 201, 48, 100, 101, 102, 48, 103
+       the strobes start. A1 and A2 are parked in E after their credits, so
+       C (30) reaches the root at once and moves to F in the slot after the
+       admission of 100, ahead of 101.
+     - 200, 201, 48, 100, 48, 101, 102, 103
      - 0
    * - Stale run below three active keys
      - The same flows with A3 (8) added, so the eight stay hidden below A1
@@ -238,6 +264,62 @@ parentheses, relative to V at the first turn-on.
        l past the last stale root.
      - 200, 201, 202, 48
      - 2
+
+Parked flow cases
+-----------------
+
+The review run checks the rules of stale E roots (E1, P1 to P3) in a scene
+of its own with DELTA_V 1, increments 10 (profile 1), 15 (profile 2) and 2
+(profile 3), one case per pipeline after a core reset, and in a run on
+pipeline 0 alone. Each case compares the block with the model credit for
+credit, and also checks the model's own state, which was worked by hand
+from the rules. Tags are relative to V at the first turn-on. Between cases
+a spare flow is served until V reaches M (P3), so that no flow stays
+parked into the next case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - Case
+     - Stimulus and checks
+     - Credits
+   * - Turned off and on at once above V
+     - P (2) and Q (3) at 10, K (8) at 15. P and Q are served, and P is
+       turned off and on again at the full message rate while its E entry
+       (10) is the root above V = 2. P is parked with its next root Q in the
+       other macro, and the late admission gives it 10 + 10 = 20. K, P and
+       Q then follow in the order that P would have had without the pause.
+       Had P started at V, it would come before K.
+     - 2, 3, 8, 2, 3
+   * - Parked and turned on before V reaches M
+     - P (2) and Q (3) at 10, K (11) at 2. P is turned off after its first
+       credit and parked at 10 (B 2, M 10), then turned on again at V 6. The
+       late key is the saved tag plus 10, and the model must still hold the
+       window open at that time.
+     - 11, 2, 11, 3, 11, 11, 2, 11, 11, 3, 11, 11
+   * - Consecutive stale roots in one macro
+     - P (2) and R (4) at 10 are served and turned off, with K (8) at 15 in
+       H. P1 refuses P's park while R is the next root, in every slot until
+       V jumps to 10, and both are then discarded. The model must count
+       refusals and no park.
+     - 2, 4, 8, 8, 8, 8
+   * - Consecutive stale roots in two macros
+     - The same with R = 5. P and then R are parked.
+     - 2, 5, 8, 8, 8, 8
+   * - Park window
+     - DELTA_V 16,384, flow 1 at 32,768 and even flows from 100 at 131,072.
+       Each even flow is turned on after the last one's credit and off after
+       its own, and is parked about 65,536 above V, raising M while B stays.
+       The eighth park (flow 114) would take the window past 2^19 and must
+       be refused. Then flow 1 alone runs until P3 has closed the window and
+       V has moved another 2^19. Flow 100 must be idle by then, its turn-on
+       an ordinary admission at V, and it must be served within 40 cycles.
+     - compared with the model
+
+The wrap rule on the other side, a flow parked until V passes M, is the last
+part of the park window case. Scene three (flow 9 after V moved 2^19 and
+2^20) still runs as before.
 
 Figures
 -------
@@ -262,6 +344,32 @@ equal_start_deviation_credits      250             test=review (seed 1)
 Seed 1 is the default of the runs that name no seed. The same values came
 from the sign-off's bench check on the same sources.
 
+The specification's revision that parks stale E roots and orders equal
+start tags by rank changes these figures. The RTL of this revision follows
+the earlier rules, so the bench's comparisons with the block fail (the
+review run first at cycle 433 on pipeline 1), and the following figures are
+the model's alone, from ``+model_only`` runs with seed 1. They become the
+bench's figures once the RTL follows the new rules.
+
+================================== ======== ====== ==============================
+Figure                             Value    Goal   Run (model only)
+================================== ======== ====== ==============================
+credit_interval_cycles             4.000    4.0    test=workload
+wf2q_deviation_credits             140             test=workload
+wf2q_deviation_share               0.0117          test=workload (12,000 credits)
+backlogged_empty_strobes           12              test=workload
+eligible_pair_deviation_credits    1               test=review
+stale_run_empty_strobes            0               test=review
+deep_stale_run_empty_strobes       2               test=review
+short_flows_empty_strobes          0        0      test=review
+equal_start_deviation_credits      0        0      test=review
+backlogged_empty_strobes           4               test=review
+================================== ======== ====== ==============================
+
+The workload's 12 backlogged empty strobes fall outside its measured
+phases, which lost no strobe. In the review run, 2 of the 4 are the deep
+stale run, which the specification keeps as a departure.
+
 ``credit_interval_cycles`` meets its goal. With the hold register no strobe
 of the workload found no credit. The same run lost 6 of 3,000 strobes on
 pipeline 0 with the RTL before the hold register, which took credits from
@@ -273,6 +381,33 @@ after a credit also leave their stale entries in E, where they are discarded
 one per slot, and a DELTA_V that puts the weights of the active flows well
 below 1 makes V jump often. Both lose more strobes than the workload's
 random turn-offs.
+
+Checks seen to fail
+-------------------
+
+Each check added for the parked flows was run once against a scratch copy
+of the model with one rule changed (review run, ``+model_only``). None of
+these copies was committed.
+
+================================== =================================================
+Change to the model                Checks that failed
+================================== =================================================
+late admission at V, not max(T, V) late key of both turn-on cases, credits of the
+                                   case turned off and on at once
+P1 without the macro condition     refusals and parks of the one-macro case
+P1 without the window condition    park window wider than 2^19 (state excluded by
+                                   the rules)
+no P3                              spare flow leaves parked flows (every case)
+P3 that does not end parked states flow 100 still parked, and admitted late
+no park at all (earlier rules)     park counts, parked turn-on, window refusal,
+                                   stale run of R4 credits; short flows figure 250
+================================== =================================================
+
+Against the RTL of this revision, which follows the earlier rules, the
+credit comparison fails in the review run. Two checks were not seen to fail
+on a model change: the credit list of the two stale-root cases (the macro
+rule changes the slot of the discard, not the credits), and the credit of
+flow 100 within 40 cycles after P3.
 
 Mutants
 -------
