@@ -396,9 +396,9 @@ order against status messages on the same flow is free.
 Virtual time and profiles
 -------------------------
 
-The ranks of the 16 profiles are registers of the core, computed from the
-PROFILE registers: a PROFILE value that the core holds in cycle ``n`` is
-reflected in the ranks from cycle ``n+1``. All pipelines share them.
+The ranks of a pipeline's 16 profiles are registers of that pipeline,
+computed from its PROFILE registers: a PROFILE value that the core holds in
+cycle ``n`` is reflected in the ranks from cycle ``n+1``.
 
 ``V`` and every tag are 20 bits. PROFILE values must lie in 1 to 2^17 and
 DELTA_V in 1 to 2^16 - 1, so that every live tag lies within 2^18 of ``V``
