@@ -69,8 +69,11 @@ package ecs_model_pkg;
     bit       late_pending;
     bit [9:0] late_flow;
     bit [3:0] late_profile;
-    bit       ahead[1024];        // a late admission's key in F or H, start tag above V then
+    bit       ahead[1024];        // a key in F or H whose start tag is above V
     tag_t     ahead_start[1024];
+    bit       elig_admission_full;
+    key_t     elig_admission_key;
+    bit       read_displaced;     // E's root had its profile read displaced by a park
     bit       status_full;
     bit [15:0] status_message;
     bit       admission_full;
@@ -106,9 +109,11 @@ package ecs_model_pkg;
     // STALE E ROOTS
     int unsigned parks;
     int unsigned late_admissions;
-    int unsigned macro_refusals;  // parks that P1 refused for the macro of the next root
-    int unsigned window_refusals; // parks that P1 refused for the park window
+    int unsigned displaced_reads; // profile reads moved one slot by a park on the same macro
+    int unsigned forced_closes;   // P3 closed the window 2^18 past B with V still below M
     int unsigned wrap_closes;     // P3 ended the parked states
+    int unsigned lost_tags;       // flows a forced close made idle with their saved tag above V
+    bit [9:0]    lost_flow;       // the last of them
 
     // Strobes with no credit while an active flow was queued, kept over core resets
     int unsigned backlogged_empty_strobes;
@@ -149,6 +154,9 @@ package ecs_model_pkg;
       late_pending = 1'b0;
       late_flow = '0;
       late_profile = '0;
+      elig_admission_full = 1'b0;
+      elig_admission_key = '0;
+      read_displaced = 1'b0;
       status_full = 1'b0;
       status_message = '0;
       admission_full = 1'b0;
@@ -174,8 +182,10 @@ package ecs_model_pkg;
       stale_strobes = 0;
       parks = 0;
       late_admissions = 0;
-      macro_refusals = 0;
-      window_refusals = 0;
+      displaced_reads = 0;
+      forced_closes = 0;
+      lost_tags = 0;
+      lost_flow = '0;
       wrap_closes = 0;
     endfunction
 
@@ -235,7 +245,7 @@ package ecs_model_pkg;
     endfunction
 
     function bit ready(bit runnable);
-      return runnable && !status_full;
+      return runnable && !status_full && !elig_admission_full;
     endfunction
 
     function bit [25:0] record(bit [9:0] flow);
@@ -308,6 +318,7 @@ package ecs_model_pkg;
     function void step(longint cycle, int phase, bit runnable, bit strobe, bit accept, bit [15:0] data);
       bit   taken;
       bit   late_key_ready;
+      bit   late_into_elig;
       tag_t late_tag;
       key_t late_key;
 
@@ -321,7 +332,7 @@ package ecs_model_pkg;
       end
 
       // Profile read for the eligibility root
-      if (phase == 1 || phase == 3) begin
+      if ((phase == 1 || phase == 3) && !read_displaced) begin
         if (elig_heap.size() > 0) begin
           inc_e = increment_of(elig_heap[0][9:0]);
           rank_e = rank[flow_table[elig_heap[0][9:0]][3:0]];
@@ -332,16 +343,16 @@ package ecs_model_pkg;
       late_key_ready = 1'b0;
       if (phase == 2 && late_pending) begin
         late_tag = tag_max(flow_table[late_flow][25:6], vtime);
-        late_key = {rank[late_profile], late_tag + profile_inc[late_profile], late_flow};
-        ahead[late_flow] = late_tag != vtime;
-        ahead_start[late_flow] = late_tag;
+        late_into_elig = late_tag != vtime;
+        late_key = late_into_elig ? {rank[late_profile], late_tag, late_flow}
+                                  : {rank[late_profile], vtime + profile_inc[late_profile], late_flow};
         late_key_ready = 1'b1;
         late_pending = 1'b0;
       end
 
       if (!runnable) begin
         pending = 1'b0;
-        load_late(late_key_ready, late_key);
+        load_late(late_key_ready, late_into_elig, late_key);
         update_ranks();
         return;
       end
@@ -355,7 +366,7 @@ package ecs_model_pkg;
         taken = pending;
         slot(cycle);
       end
-      load_late(late_key_ready, late_key);
+      load_late(late_key_ready, late_into_elig, late_key);
 
       if (strobe) begin
         if (pending && !taken) begin
@@ -379,8 +390,17 @@ package ecs_model_pkg;
       update_ranks();
     endfunction
 
-    function void load_late(bit ready, key_t key);
+    function void load_late(bit ready, bit into_elig, key_t key);
       if (!ready) begin
+        return;
+      end
+      late_admissions++;
+      if (into_elig) begin
+        if (elig_admission_full) begin
+          rule_faults++;
+        end
+        elig_admission_full = 1'b1;
+        elig_admission_key = key;
         return;
       end
       if (admission_full) begin
@@ -388,7 +408,6 @@ package ecs_model_pkg;
       end
       admission_full = 1'b1;
       admission_key = key;
-      late_admissions++;
     endfunction
 
     function void apply_message();
@@ -446,9 +465,6 @@ package ecs_model_pkg;
       bit moved;
       bit stale_root;
       bit park;
-      bit next_other_macro;
-      bit window_fits;
-      key_t next_root;
       key_t r;
       key_t l;
       key_t h;
@@ -547,31 +563,15 @@ package ecs_model_pkg;
       if (admission_full) begin
         insert_finish(admission_key);
         admission_full = 1'b0;
-      end else if (eligible && active[e[9:0]]) begin
+      end else if (eligible && active[e[9:0]] && !read_displaced) begin
         insert_finish({rank_e, e[29:10] + inc_e, e[9:0]});
         moved = 1'b1;
       end
 
-      // P1, on E's root after this slot
+      // P1: a root whose profile read was displaced waits one slot
       stale_root = e_exists && !active[e[9:0]];
-      park = 1'b0;
-      if (stale_root && !eligible) begin
-        next_root = '0;
-        if (elig_heap.size() > 1) begin
-          next_root = elig_heap[1];
-        end
-        if (grant && (elig_heap.size() < 2 || elig_less(g, next_root))) begin
-          next_root = g;
-        end
-        next_other_macro = (elig_heap.size() < 2 && !grant) || next_root[0] != e[0];
-        window_fits = !window_open || !tag_precedes(e[29:10], window_base);
-        park = next_other_macro && window_fits;
-        if (!next_other_macro) begin
-          macro_refusals++;
-        end else if (!window_fits) begin
-          window_refusals++;
-        end
-      end
+      park = stale_root && !eligible && !read_displaced;
+      read_displaced = 1'b0;
 
       // E1
       if (moved || (eligible && stale_root) || park) begin
@@ -584,15 +584,28 @@ package ecs_model_pkg;
       // E2
       if (grant) begin
         insert_elig(g);
+      end else if (elig_admission_full) begin
+        insert_elig(elig_admission_key);
+        elig_admission_full = 1'b0;
       end
 
-      // P3, then P2
-      if (window_open && tag_at_or_below(window_top, slot_vtime)) begin
+      // V4
+      vtime = grant ? slot_vtime + tag_t'(delta_v) : slot_vtime;
+
+      // P3 on the new V, then P2
+      if (window_open && (tag_at_or_below(window_top, vtime) || tag_t'(vtime - window_base) >= 20'h40000)) begin
         for (int f = 0; f < 1024; f++) begin
+          if (parked[f] && tag_precedes(vtime, flow_table[f][25:6])) begin
+            lost_tags++;
+            lost_flow = 10'(f);
+          end
           parked[f] = 1'b0;
         end
         window_open = 1'b0;
         wrap_closes++;
+        if (!tag_at_or_below(window_top, vtime)) begin
+          forced_closes++;
+        end
       end
       if (park) begin
         parks++;
@@ -607,16 +620,20 @@ package ecs_model_pkg;
         if (window_top - window_base >= 20'h80000) begin
           rule_faults++;
         end
-        // Saved tag written at the edge that ends the slot; a message record
+        // Record written at the edge that ends the slot; a message record
         // still on its way to the macro carries it
         flow_table[e[9:0]][25:6] = e[29:10];
+        flow_table[e[9:0]][4] = 1'b0;
         if (record_pending && record_flow == e[9:0]) begin
           record_value[25:6] = e[29:10];
+          record_value[4] = 1'b0;
+        end
+        // The next root's profile read loses this edge on the same macro
+        if (elig_heap.size() > 0 && elig_heap[0][0] == e[0]) begin
+          read_displaced = 1'b1;
+          displaced_reads++;
         end
       end
-
-      // V4
-      vtime = grant ? slot_vtime + tag_t'(delta_v) : slot_vtime;
 
       // C1
       if (grant) begin

@@ -2267,15 +2267,25 @@ module ecs_tb;
         return 1'b1;
       end
     end
+    if (model[p].elig_admission_full && model[p].elig_admission_key[9:0] == 10'(flow)) begin
+      key = model[p].elig_admission_key;
+      return 1'b1;
+    end
     return 1'b0;
   endfunction
 
-  // The late admission must carry the saved tag plus the increment
-  function automatic void expect_late_key(int p, int flow, bit [19:0] saved, bit [19:0] increment, string what);
+  // A late admission above V must bring the saved tag back into E
+  function automatic void expect_late_key(int p, int flow, bit [19:0] saved, string what);
     key_t key;
-    if (!model_key(p, flow, key) || key[29:10] != saved + increment) begin
-      fail($sformatf("%s: the model holds flow %0d at %0d, expected the saved tag %0d plus %0d", what, flow,
-                     key[29:10], saved, increment));
+    bit   in_elig;
+    in_elig = 1'b0;
+    foreach (model[p].elig_heap[i]) begin
+      in_elig |= model[p].elig_heap[i][9:0] == 10'(flow);
+    end
+    in_elig |= model[p].elig_admission_full && model[p].elig_admission_key[9:0] == 10'(flow);
+    if (!model_key(p, flow, key) || !in_elig || key[29:10] != saved) begin
+      fail($sformatf("%s: the model holds flow %0d at %0d (in E: %0d), expected the saved tag %0d in E", what, flow,
+                     key[29:10], in_elig, saved));
     end
   endfunction
 
@@ -2304,7 +2314,7 @@ module ecs_tb;
     if (model[p].parks != parks + 1) begin
       fail($sformatf("flow turned off and on at once: the model parked %0d flows, expected 1", model[p].parks - parks));
     end
-    expect_late_key(p, 2, saved, 20'd10, "flow turned off and on at once");
+    expect_late_key(p, 2, saved, "flow turned off and on at once");
     strobes(p, STROBE_PERIODIC, 4);
     tick(40);
     strobes(p, STROBE_OFF);
@@ -2338,23 +2348,24 @@ module ecs_tb;
     if (!model[p].window_open || model[p].late_admissions == 0) begin
       fail("flow parked and turned on later: V reached the saved tag first, or no late admission");
     end
-    expect_late_key(p, 2, saved, 20'd10, "flow parked and turned on later");
+    expect_late_key(p, 2, saved, "flow parked and turned on later");
     tick(60);
     strobes(p, STROBE_OFF);
     tick(8);
-    expect_log(p, '{11, 2, 11, 3, 11, 11, 2, 11, 11, 3, 11, 11}, "flow parked and turned on later");
+    expect_log(p, '{11, 2, 11, 3, 11, 11, 11, 11, 2, 11, 3, 11}, "flow parked and turned on later");
     turn_off_and_drain(p, '{2, 3, 11});
     close_park_window(p, 10'd5, 4'd1);
   endtask
 
   task automatic review_park_macro(int p);
     longint    t;
-    int        refusals;
+    int        displaced;
     int        parks;
     int        second;
     // P (2) and R at 10 turned off after their credits, with K (8) at 15
     // keeping F busy. With R = 4 the two stale roots share flow-table macro
-    // 0 and P1 refuses P's park, so both wait for V. With R = 5 both park.
+    // 0, so P's park displaces R's profile read and R parks one slot later.
+    // With R = 5 both park with no displaced read.
     for (int pass = 0; pass < 2; pass++) begin
       second = pass == 0 ? 4 : 5;
       send(p, 10'd2, 1'b1, 4'd1);
@@ -2362,7 +2373,7 @@ module ecs_tb;
       send(p, 10'd8, 1'b1, 4'd2);
       wait_messages(p);
       credit_log[p].delete();
-      refusals = model[p].macro_refusals;
+      displaced = model[p].displaced_reads;
       parks = model[p].parks;
       t = next_phase(cycle + 8, 0);
       strobe_sampled_at(p, t - 1);
@@ -2374,12 +2385,12 @@ module ecs_tb;
       end
       wait_cycle(t + 56);
       expect_log(p, '{2, second, 8, 8, 8, 8}, $sformatf("stale roots 2 and %0d", second), 1'b1);
-      if (pass == 0 && (model[p].macro_refusals == refusals || model[p].parks != parks)) begin
-        fail($sformatf("stale roots in one macro: the model refused %0d parks and parked %0d flows, expected some and 0",
-                       model[p].macro_refusals - refusals, model[p].parks - parks));
+      if (model[p].parks != parks + 2) begin
+        fail($sformatf("stale roots 2 and %0d: the model parked %0d flows, expected 2", second, model[p].parks - parks));
       end
-      if (pass == 1 && model[p].parks != parks + 2) begin
-        fail($sformatf("stale roots in two macros: the model parked %0d flows, expected 2", model[p].parks - parks));
+      if ((model[p].displaced_reads != displaced) != (pass == 0)) begin
+        fail($sformatf("stale roots 2 and %0d: %0d displaced profile reads, expected %s", second,
+                       model[p].displaced_reads - displaced, pass == 0 ? "some" : "none"));
       end
       turn_off_and_drain(p, '{2, second, 8});
       close_park_window(p, 10'd6, 4'd1);
@@ -2536,14 +2547,16 @@ module ecs_tb;
     strobes(0, STROBE_OFF);
   endtask
 
-  task automatic review_park_window(output int refusals);
-    bit [31:0] parks;
+  task automatic review_park_window(output int forced);
     bit [31:0] late;
+    bit [19:0] saved;
     longint    mark;
     int        flow;
+    int        last;
     // Flow 1 (32,768) stays on. Even flows from 100 (131,072) are turned on
     // one at a time and off after their credit, so each is parked above V and
-    // raises M while B stays, until a park would take the window past 2^19.
+    // raises M while B stays. V moves 2^18 past B before it reaches M, and
+    // P3 closes the window with the last parked flow still ahead of V.
     default_setup();
     setup_delta_v = 16'h4000;
     setup_profiles[0][1] = 20'h8000;
@@ -2553,36 +2566,55 @@ module ecs_tb;
     wait_messages(0);
     model[0].clear_statistics();
     strobes(0, STROBE_PERIODIC, 4);
-    for (int i = 0; i < 24 && model[0].window_refusals == 0; i++) begin
+    last = -1;
+    for (int i = 0; i < 24 && model[0].forced_closes == 0; i++) begin
       flow = 100 + 2 * i;
       off_after_credit[0][flow] = 1'b1;
       send(0, 10'(flow), 1'b1, 4'd2);
       wait_credits(0, flow, credits_of[0][flow] + 1, 400, "short flow under the park window");
+      mark = cycle + 40;
+      while (!model[0].parked[flow] && model[0].forced_closes == 0 && cycle < mark) begin
+        tick();
+      end
     end
-    refusals = int'(model[0].window_refusals);
-    if (refusals == 0) begin
-      fail("park window: no park was refused for the window");
+    forced = int'(model[0].forced_closes);
+    if (forced == 0) begin
+      fail("park window: V never moved 2^18 past B with the window open");
     end
 
-    // Flow 100 stays parked until P3 ends the window. V then moves another
-    // 2^19, so the saved tag would read as ahead of V had it been kept.
+    // A flow that lost its saved tag to the forced close is admitted at V,
+    // not late, although its saved tag is still ahead of V.
+    if (model[0].lost_tags == 0) begin
+      fail("park window: the forced close made no flow idle with its saved tag above V");
+    end
+    last = model[0].lost_flow;
+    saved = model[0].record(10'(last)) >> 6;
+    late = model[0].late_admissions;
+    send(0, 10'(last), 1'b1, 4'd2);
+    wait_messages(0);
+    if (model[0].late_admissions != late) begin
+      fail($sformatf("park window: flow %0d was admitted late after the forced close", last));
+    end
+    wait_credits(0, last, credits_of[0][last] + 1, 40, "last short flow after the forced close");
+
+    // Flow 100 was made idle too. V then moves another 2^19, so its saved
+    // tag would read as ahead of V had it been kept.
     mark = vtime_advance[0];
     while ((model[0].window_open || vtime_advance[0] - mark < 64'h80000) && cycle < watchdog_cycles) begin
       tick();
     end
     if (model[0].parked[100] || model[0].wrap_closes == 0) begin
-      fail("park window: flow 100 still parked after V passed M");
+      fail("park window: flow 100 still parked after the window closed");
     end
-    parks = model[0].parks;
     late = model[0].late_admissions;
     send(0, 10'd100, 1'b1, 4'd2);
     wait_messages(0);
     if (model[0].late_admissions != late) begin
       fail("park window: flow 100 was admitted late after P3 made it idle");
     end
-    wait_credits(0, 100, credits_of[0][100] + 1, 40, "flow 100 after V passed M");
+    wait_credits(0, 100, credits_of[0][100] + 1, 40, "flow 100 after the window closed");
     strobes(0, STROBE_OFF);
-    turn_off_and_drain(0, '{1, 100});
+    turn_off_and_drain(0, '{1, last, 100});
   endtask
 
   task automatic review_short_flows(int p, output int empty);
@@ -2636,7 +2668,7 @@ module ecs_tb;
   endtask
 
   task automatic test_review();
-    int window_refusals;
+    int forced_closes;
     int pair_deviation;
     int stale_run_empty;
     int short_flows_empty;
@@ -2655,7 +2687,7 @@ module ecs_tb;
     review_scene_four(short_flows_empty, equal_start_deviation);
     review_scene(2);
     review_scene(3);
-    review_park_window(window_refusals);
+    review_park_window(forced_closes);
     quiesce();
     check_counters();
     $display("FIGURE eligible_pair_deviation_credits %0d", pair_deviation);
