@@ -96,7 +96,10 @@ Offset  Name              Access Reset      Content
 0x00C   DELTA_V           RW     0x40       bits 15:0: virtual time advance per credit
 0x010   IRQ_STATUS        W1C    see below  interrupt causes
 0x014   IRQ_ENABLE        RW     0x1        bit i enables cause i onto ``irq``
-0x018   HEAP_PARITY_COUNT RO     0          reserved for the heap parity counter, reads 0
+0x018   HEAP_PARITY_COUNT RO     0          signed-off block: reserved, reads 0.
+                                            ECO version: leaf entries that failed their
+                                            parity check, all heaps and pipelines, 32 bits,
+                                            wraps at 2^32, not cleared by a read
 ======= ================= ====== ========== ================================================
 
 IRQ_STATUS bits, each set by its event and cleared by writing 1:
@@ -108,7 +111,9 @@ Bit Name           Domain, reset  Set by
                                   and the core in reset
 1   STATUS_PARITY  core, rst_n    a status message dropped for parity, any pipeline
 2   STROBE_OVERRUN core, rst_n    a strobe dropped because one was pending
-3   HEAP_PARITY    none           reserved for the heap parity check, reads 0
+3   HEAP_PARITY    none (ECO      signed-off block: reserved, reads 0. ECO version:
+                   version: core, a leaf entry that failed its parity check, any heap
+                   rst_n)         or pipeline
 === ============== ============== ===================================================
 
 ``irq`` rises at the first ``aclk`` edge after an enabled bit of IRQ_STATUS
@@ -131,6 +136,9 @@ Offset  Name            Access Reset   Content
 0x84    FLOW_RECORD     RO     0       bit 31: read done; bits 25:0: the record
 ======= =============== ====== ======= =========================================================
 
+The heap parity check of the ECO version, its counting and its timing are in
+the specification (Heap parity (ECO version)).
+
 Core registers are cleared by a core reset. Counters saturate at no value;
 they wrap. Reads of VTIME and the counters return the value at the core edge
 at which the read is performed.
@@ -144,7 +152,9 @@ Meeting                                       Outcome
 Read and write of one register waiting        order free; the read returns the old or the
 together on AXI                               new value
 W1C write and a new event on one IRQ bit in   the event wins; the bit stays set
-one cycle
+one cycle                                     (bit 3 in the ECO version too)
+Heap parity count and a read of               the read returns the value before the
+HEAP_PARITY_COUNT at one edge (ECO version)   count; the next read shows it
 Status message and a discard on one flow      different cycles; the discard (slot cycle)
                                               and the message (apply cycle) act in cycle
                                               order (specification, Slot rules)

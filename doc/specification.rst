@@ -544,3 +544,81 @@ Routed utilization (outline-2)   62.7 %
 ================================ =========================
 
 Outline and pin positions are fixed with it.
+
+Heap parity (ECO version)
+-------------------------
+
+The signed-off block writes the spare bits 127:124 of every leaf word as 0
+and checks nothing on a read. Its HEAP_PARITY_COUNT and its IRQ_STATUS bit 3
+read 0. The ECO version adds a parity check to the leaf words of both heaps
+of every pipeline. It has no new port and does not change the schedule of a
+block without errors.
+
+Each leaf entry ``e`` (0 to 3) has an even parity bit in word bit
+``124 + e``, over the entry's 30 key bits and its valid bit (bit
+``120 + e``): the XOR of these 32 bits is 0. The bit is formed from the write
+data on every write of the leaf macro, the clearing sweep included, whose
+zero words have parity 0. The ranks are held outside the leaf word and are
+not covered.
+
+Checked reads
+~~~~~~~~~~~~~
+
+- Every read of the leaf macro is checked, whether or not the level-4 stage
+  goes on to use the word.
+- Only entries whose valid bit reads 1 are checked. A valid bit written as 0
+  that reads 1 fails, since the parity covers it. A valid bit that drops from
+  1 to 0 hides its entry, and that error is not detected.
+- A read whose word the bypass replaces, because the leaf write of the
+  operation ahead lands at the next edge, is not checked. The heap then uses
+  the register copy of the word, which has not passed through the macro,
+  and the macro's copy is overwritten at that edge.
+- The clearing sweep only writes. Its zero words hold no valid entry and have
+  good parity, so they never fail a later read.
+
+An entry with an odd number of flipped bits fails. One with an even number
+passes and is not counted.
+
+Effect on the schedule
+~~~~~~~~~~~~~~~~~~~~~~
+
+A detected error only counts and sets the interrupt bit. The heap uses the
+word as read. Parity shows that an entry is wrong but not which bit, so the
+key can not be corrected, and dropping the entry would leave its flow queued
+with no entry, which no later message repairs.
+
+- An error in the parity bit alone leaves the schedule as it was. The next
+  write of the word writes good parity again.
+- After an error in a key bit or a valid bit the schedule is unspecified
+  until the next core reset: a flow can be served early, late or not at all,
+  and a credit can name another flow. Software is expected to reset the core
+  when HEAP_PARITY is set.
+- A word that is written back carries the entry as read with fresh parity,
+  so an error counts on every read that finds it before the next write of
+  its word, and not after.
+
+Counting
+~~~~~~~~
+
+- Every failing entry counts one. Two failing entries of one word count two.
+  Failing entries in one cycle, in several words, both heaps or several
+  pipelines all count, and the counter adds their sum in one step (at most 8
+  for each pipeline and cycle).
+- A failing read at edge ``n`` (its data are in cycle ``n``) is counted at
+  edge ``n+3``. HEAP_PARITY_COUNT holds the new value and HEAP_PARITY is set
+  from cycle ``n+3``, and ``irq`` follows as for the other causes.
+- HEAP_PARITY_COUNT is 32 bits in the ``clk`` domain. It is cleared by the
+  core reset alone, is not cleared by a read, and wraps at 2^32.
+- A read of the counter returns its value at the core edge at which the read
+  is performed. A count made at that edge is not in the returned value and
+  shows in the next read, so no count is lost.
+- HEAP_PARITY (IRQ_STATUS bit 3) is in the ``clk`` domain and cleared by the
+  core reset. A count sets it, and writing 1 to bit 3 clears it. A count at
+  the edge of the clearing write leaves it set. IRQ_ENABLE bit 3 enables it
+  onto ``irq``, and its reset value leaves it disabled, as it does bits 1
+  and 2.
+
+These are the rules that users of the block already know from its other
+causes. The counter behaves like PARITY_DROPS, so software takes the
+difference of two reads modulo 2^32 and loses no error between them, and the
+bit behaves like STATUS_PARITY, so one interrupt handler serves both.
