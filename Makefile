@@ -173,3 +173,5 @@ SEED = 1
 
 bench:
 	$(SIM) sim -f $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SEED)
+
+include eco/eco.mk

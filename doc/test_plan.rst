@@ -321,6 +321,139 @@ the random AXI payloads were added, and left five survivors.
 - F's ``root_valid`` inverted. This one has not been analysed yet and stays a
   listed miss.
 
+Heap parity ECO
+---------------
+
+The ECO version's bench is a patch to this bench, to the leaf macro model and
+to the reference model, applied with the RTL patch to a copy of the sources
+(``make eco-src``). ``make eco-bench`` builds that copy in Verilator and runs
+the ten runs above and ``+test=heap_parity +seed=1``. The rules checked are
+those of the specification (Heap parity (ECO version)).
+
+The leaf macro model takes faults from the bench through a package. The
+bench posts a fault for a macro, and the macro flips the stored bits at its
+next read of a word that suits the fault, so the fault is always read. A
+macro finds its pipeline and heap from its own instance path, so the bench
+does not reach into the block. From the bits it flipped since the last write
+of each word, the macro counts the failing entries of every read that the
+next edge does not overwrite by a write of the same word (the bypass). The
+bench adds these counts to the model's counter for that pipeline and sets
+its expected HEAP_PARITY bit.
+
+- Every read of HEAP_PARITY_COUNT must lie between the model's counts at the
+  address and the data handshakes, and IRQ_STATUS bit 3 must be set or clear
+  as the counts and W1C writes before the read require. In quiet phases both
+  are read exactly.
+- While only parity bits are flipped, every credit is still checked against
+  the model. After a key or valid bit is flipped, credits, CREDITS,
+  EMPTY_STROBES and VTIME go unchecked until the next core reset.
+- Every run ends with a read of HEAP_PARITY_COUNT and IRQ_STATUS. Without
+  faults both must read 0. The ten runs keep their stimulus and their
+  figures, since no read is added before that end.
+
+The ``heap_parity`` run uses the weights of ``full_heaps``. Its faults, at
+seed 1 and two pipelines:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Stage
+     - Faults, in each pipeline
+     - Result
+   * - 1,000 turn-ons, F above 700 entries
+     - F: one parity bit; parity bits of two entries of one word; one parity
+       bit in a word that the bypass replaces
+     - HEAP_PARITY_COUNT 6 of 6, bit 3 set, ``irq`` high; the bypassed faults
+       count nothing
+   * - Strobes every 4 cycles, F and E above 400
+     - F and E: one parity bit each, all four macros at one edge
+     - counts from two pipelines and from both heaps of one pipeline in one
+       cycle
+   * - E above 700 entries
+     - E: one parity bit in a bypassed word; parity bits of two entries
+     - 14 of 14 after quiesce, every credit as predicted; W1C of bit 3 reads
+       0 and lowers ``irq``
+   * - Schedule open
+     - E: one tag bit of a key; the valid bit of an empty entry; a tag bit and
+       the parity bit of one entry
+     - 18 of 18, bit 3 set; the double flip counts nothing
+   * - Core reset, then traffic
+     - none
+     - count 0, bit 3 clear, credits checked again, no count
+
+Seeds 2 and 3 of the same run also passed, with 20 failing entries counted
+in each before the core reset.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each check was run once against a scratch change of the patched copy,
+selected by a plusarg in one build, and failed as listed. None of these
+changes is kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Scratch change
+     - Run
+     - Failure
+   * - RTL checks words that the bypass replaces
+     - ``heap_parity``
+     - HEAP_PARITY_COUNT read 10, expected 6
+   * - RTL writes the spare bits as 0
+     - ``workload``, ``random`` (both seeds), ``full_heaps``
+     - HEAP_PARITY_COUNT read 346, 288, 8 and 16,463, expected 0
+   * - RTL parity leaves out the valid bit
+     - ``heap_parity``
+     - read 16, expected 18
+   * - Counter adds 1 per cycle instead of the sum
+     - ``heap_parity``
+     - read 3, expected 6
+   * - W1C does not clear bit 3
+     - ``heap_parity``
+     - IRQ_STATUS read 8 after the W1C
+   * - Bit 3 not routed to ``irq``
+     - ``heap_parity``
+     - ``irq`` 0, expected 1
+   * - RTL drops a failing entry from the heap
+     - ``heap_parity``
+     - credit to another flow than the model's
+   * - Faults posted at once applied one by one
+     - ``heap_parity``
+     - no cycle with counts from two pipelines or both heaps
+   * - Faults given 2 cycles to meet a read
+     - ``heap_parity``
+     - no read of a suitable word in F
+   * - A leaf macro's path not recognised
+     - ``heap_parity``
+     - leaf macro has no pipeline and heap of its own
+   * - Macro model counts an entry with two flipped bits
+     - ``heap_parity``
+     - read 18, expected 20
+
+Not covered
+~~~~~~~~~~~
+
+- With the spare bits written 0, ``review``, ``resets``,
+  ``reset_crossing``, ``regs``, ``parity_empty`` and ``model_check`` still
+  pass: their heaps never put entries into the leaf words, so their closing
+  read of 0 tests nothing there.
+- A count and a read of HEAP_PARITY_COUNT at one edge, and a count and a W1C
+  of bit 3 in one cycle, are not aligned by the bench. Reads are checked
+  against the window of the access, and the bit is set again by later counts.
+- The counter's wrap at 2^32, a valid bit that drops from 1 to 0 (not
+  detected by the rules), flips of flow bits, key and valid faults in F, and
+  four pipelines (at most 8 counts per pipeline and cycle, 32 in all) are
+  not run.
+- A first version of the ECO bench read the count in every quiet phase. The
+  extra reads moved the random stream of the workload's even-flows phase,
+  which then gave a credit interval of 4.034 on pipeline 0, with 25 strobes
+  that found no key in F or H at all. The goal's margin depends on the
+  stimulus. The ECO bench therefore keeps the stimulus of the ten runs, and
+  their figures are those of the table above.
+
 Readings of the specification
 -----------------------------
 

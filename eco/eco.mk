@@ -1,0 +1,40 @@
+# ECO: HEAP PARITY
+# The signed-off RTL stays as it is. The ECO's RTL and bench are patches,
+# applied to a copy in $(ECO_SRC). They must apply without fuzz, so that a
+# change of the files beneath them shows as a failed hunk to rebase.
+ECO_SRC = $(BUILD)/eco/src
+ECO_TB = $(BUILD)/eco/tb
+ECO_PATCHES = eco/heap_parity_rtl.patch eco/heap_parity_bench.patch
+ECO_SOURCES = $(RTL_FILES) $(wildcard macros/*.sv model/*.sv tb/*.sv) tb/ecs_tb.f
+ECO_RUNS = test=workload test=random,seed=1 test=random,seed=2 test=full_heaps,seed=1 test=review \
+  test=resets test=reset_crossing test=regs test=parity_empty test=model_check test=heap_parity,seed=1
+
+.PHONY: eco-src eco-bench
+
+eco-src: $(ECO_SRC)/ecs_tb.f
+
+$(ECO_SRC)/ecs_tb.f: $(ECO_SOURCES) $(ECO_PATCHES) eco/eco.mk
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl macros model tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	sed 's|^|$(ECO_SRC)/|' tb/ecs_tb.f > $@
+
+# A run passes when it ends with BENCH PASS and printed no ERROR line.
+eco-bench: $(ECO_SRC)/ecs_tb.f
+	rm -rf $(ECO_TB)
+	mkdir -p $(ECO_TB)
+	verilator --binary --timing -Wno-fatal -j 4 --top-module ecs_tb --Mdir $(ECO_TB)/verilator \
+	  -f $(ECO_SRC)/ecs_tb.f > $(ECO_TB)/build.log 2>&1 || (tail -n 40 $(ECO_TB)/build.log; false)
+	status=0; \
+	for run in $(ECO_RUNS); do \
+	  $(ECO_TB)/verilator/Vecs_tb +$$(echo $$run | sed 's/,/ +/g') +period_ns=0.851 > $(ECO_TB)/$$run.log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $(ECO_TB)/$$run.log | tail -n 1); \
+	  grep -q '^ERROR' $(ECO_TB)/$$run.log && verdict="BENCH FAIL"; \
+	  printf '%-24s %s\n' $$run "$$verdict"; \
+	  grep -E '^(ERROR|leaf parity)' $(ECO_TB)/$$run.log | sed 's/^/    /'; \
+	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
+	done; \
+	exit $$status
