@@ -31,12 +31,12 @@ runnable, the strobe register and the status handshake of each cycle.
 
 At each grant the model also finds the flow that exact WF2Q+ would serve: the
 active flow with the smallest finish tag among F, H and the eligible part of
-E, with the slot's V'. A late admission's key enters F while its start tag
-may still be above V, and it stays out of this choice until V reaches that
-tag. A grant to another flow counts as one deviation, and a grant with no
+E, with the slot's V'. A late admission whose saved tag is above V enters E
+through the E admission register, so it joins this choice once V reaches its
+start tag, like any other key of E. A grant to another flow counts as one deviation, and a grant with no
 eligible flow at all counts as none, since exact WF2Q+ would then raise V
 and serve the same flow. The model flags any state that the slot rules
-exclude (an admission while the admission register is full, a park window
+exclude (an admission while an admission register is full, a park window
 wider than 2^19) and any heap whose tags spread over 2^18, which would put
 the stimulus outside the specified range. The held key counts as part of F
 in that check.
@@ -274,8 +274,8 @@ of its own with DELTA_V 1, increments 10 (profile 1), 15 (profile 2) and 2
 pipeline 0 alone. Each case compares the block with the model credit for
 credit, and also checks the model's own state, which was worked by hand
 from the rules. Tags are relative to V at the first turn-on. Between cases
-a spare flow is served until V reaches M (P3), so that no flow stays
-parked into the next case.
+a spare flow is served until P3 closes the park window, so that no flow
+stays parked into the next case.
 
 .. list-table::
    :header-rows: 1
@@ -287,38 +287,43 @@ parked into the next case.
    * - Turned off and on at once above V
      - P (2) and Q (3) at 10, K (8) at 15. P and Q are served, and P is
        turned off and on again at the full message rate while its E entry
-       (10) is the root above V = 2. P is parked with its next root Q in the
-       other macro, and the late admission gives it 10 + 10 = 20. K, P and
-       Q then follow in the order that P would have had without the pause.
-       Had P started at V, it would come before K.
+       (10) is the root above V = 2. P is parked, and its late admission
+       brings the saved tag 10 back into E. K, P and Q then follow in the
+       order that P would have had without the pause. Had P started at V,
+       it would come before K.
      - 2, 3, 8, 2, 3
    * - Parked and turned on before V reaches M
      - P (2) and Q (3) at 10, K (11) at 2. P is turned off after its first
        credit and parked at 10 (B 2, M 10), then turned on again at V 6. The
-       late key is the saved tag plus 10, and the model must still hold the
-       window open at that time.
-     - 11, 2, 11, 3, 11, 11, 2, 11, 11, 3, 11, 11
+       late key is the saved tag 10 in E, and the model must still hold the
+       window open at that time. P waits in E until V reaches 10, so it is
+       not served before K's later credits. The credit list was taken from
+       the model after the late admission into E was adopted; it was not
+       worked by hand.
+     - 11, 2, 11, 3, 11, 11, 11, 11, 2, 11, 3, 11
    * - Consecutive stale roots in one macro
      - P (2) and R (4) at 10 are served and turned off, with K (8) at 15 in
-       H. P1 refuses P's park while R is the next root, in every slot until
-       V jumps to 10, and both are then discarded. The model must count
-       refusals and no park.
+       H. P's park writes macro 0 at the edge where R's profile read was
+       due, so that read moves one slot and R parks a slot later (P1). The
+       model must count two parks and a displaced read.
      - 2, 4, 8, 8, 8, 8
    * - Consecutive stale roots in two macros
-     - The same with R = 5. P and then R are parked.
+     - The same with R = 5. P and then R are parked, with no displaced
+       read.
      - 2, 5, 8, 8, 8, 8
    * - Park window
      - DELTA_V 16,384, flow 1 at 32,768 and even flows from 100 at 131,072.
        Each even flow is turned on after the last one's credit and off after
        its own, and is parked about 65,536 above V, raising M while B stays.
-       The eighth park (flow 114) would take the window past 2^19 and must
-       be refused. Then flow 1 alone runs until P3 has closed the window and
-       V has moved another 2^19. Flow 100 must be idle by then, its turn-on
-       an ordinary admission at V, and it must be served within 40 cycles.
+       V moves 2^18 past B before it reaches M, and P3 must close the window
+       with at least one parked flow still ahead of V (a forced close). That
+       flow's turn-on must be an ordinary admission at V. Then flow 1 alone
+       runs until V has moved another 2^19, and flow 100, parked first, must
+       be idle, admitted at V and served within 40 cycles.
      - compared with the model
 
-The wrap rule on the other side, a flow parked until V passes M, is the last
-part of the park window case. Scene three (flow 9 after V moved 2^19 and
+The wrap rule on the other side, a flow whose parked state ended before its
+turn-on, is the second half of the park window case. Scene three (flow 9 after V moved 2^19 and
 2^20) still runs as before.
 
 Figures
