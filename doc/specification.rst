@@ -263,6 +263,14 @@ becomes idle and the window closes; a park of the same slot then opens it
 again. A turn-on of a parked flow makes it queued; the window, ``B`` and ``M``
 stay as they are.
 
+V4. At the end of the slot ``V`` becomes ``V' + ΔV`` if there is a grant, else
+``V'``.
+
+C1. A grant loads the credit: ``credit_valid`` is high for one cycle, in
+cycle ``c+2`` for a grant in slot cycle ``c``, with the flow and the
+pipeline's sequence number, which then increments modulo 4. CREDITS
+increments.
+
 A flow has one entry, so H1, F1 and E1 never name one flow together, and
 no discard or park meets a status message on one flow: slots and apply cycles
 are different cycles. The order is the cycle order. A turn-on applied in cycle
