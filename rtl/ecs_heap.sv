@@ -1,28 +1,31 @@
 // Pipelined 4-ary heap of six levels with a registered root and level-1 minimum.
-module ecs_heap #(
-  parameter bit LEVEL1_FLAG = 0
+module ecs_heap
+  import ecs_pkg::*;
+#(
+  parameter bit LEVEL1_FLAG = 0,
+  parameter bit RANK_ORDER  = 0     // order equal tags by rank, as E does
 ) (
-  input  logic        clk,
-  input  logic        rst,
-  input  logic        sweep,
-  input  logic [7:0]  sweep_addr,
-  input  logic        even,
-  input  logic        op_valid,
-  input  logic        op_pop,
-  input  logic        op_pop_l1,
-  input  logic        op_push,
-  input  logic [29:0] op_key,
-  input  logic [1023:0] flag,               // one bit per flow, with LEVEL1_FLAG
-  input  logic        flag_write,           // flag change at the end of this cycle
-  input  logic [9:0]  flag_flow,
-  input  logic        flag_value,
-  output logic        root_valid,
-  output logic [29:0] root_key,
-  output logic        l1_valid,
-  output logic [29:0] l1_key,
-  output logic        l1_flag,              // flag of l1_key's flow, with LEVEL1_FLAG
-  output logic        next_root_valid,
-  output logic [29:0] next_root_key
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             sweep,
+  input  logic [7:0]       sweep_addr,
+  input  logic             even,
+  input  logic             op_valid,
+  input  logic             op_pop,
+  input  logic             op_pop_l1,
+  input  logic             op_push,
+  input  logic [KEY_W-1:0] op_key,
+  input  logic [1023:0]    flag,             // one bit per flow, with LEVEL1_FLAG
+  input  logic             flag_write,       // flag change at the end of this cycle
+  input  logic [9:0]       flag_flow,
+  input  logic             flag_value,
+  output logic             root_valid,
+  output logic [KEY_W-1:0] root_key,
+  output logic             l1_valid,
+  output logic [KEY_W-1:0] l1_key,
+  output logic             l1_flag,          // flag of l1_key's flow, with LEVEL1_FLAG
+  output logic             next_root_valid,
+  output logic [KEY_W-1:0] next_root_key
 );
 
   // An operation issued in cycle c is at stage j in cycle c+j-1, where it
@@ -35,64 +38,98 @@ module ecs_heap #(
   // A node word carries the order of its four entries (that of a leaf word
   // sits in the level-4 word), so a stage compares the key with one child.
 
-  logic [3:0][29:0]  level1_key;
-  logic [3:0][8:0]   level1_count;
-  logic [1:0]        l1_index;
-  logic [15:0][29:0] level2_key;
-  logic [15:0][6:0]  level2_count;
-  logic [63:0][4:0]  level3_count;
+  function automatic logic less(input logic [KEY_W-1:0] x, input logic [KEY_W-1:0] y);
+    return RANK_ORDER ? key_less_ranked(x, y) : key_less(x, y);
+  endfunction
+
+  // STORED ENTRIES
+  // The memory words keep the tag and flow of an entry, and its rank elsewhere.
+  localparam int ENTRY_W = TAG_W + FLOW_W;
+
+  function automatic logic [4*ENTRY_W-1:0] entries_of(input logic [3:0][KEY_W-1:0] word);
+    logic [4*ENTRY_W-1:0] entries;
+    for (int e = 0; e < 4; e++) begin
+      entries[ENTRY_W*e +: ENTRY_W] = {key_tag(word[e]), key_flow(word[e])};
+    end
+    return entries;
+  endfunction
+
+  function automatic logic [4*RANK_W-1:0] ranks_of(input logic [3:0][KEY_W-1:0] word);
+    logic [4*RANK_W-1:0] ranks;
+    for (int e = 0; e < 4; e++) begin
+      ranks[RANK_W*e +: RANK_W] = key_rank(word[e]);
+    end
+    return ranks;
+  endfunction
+
+  function automatic logic [3:0][KEY_W-1:0] keys_of(input logic [4*ENTRY_W-1:0] entries,
+                                                    input  logic [4*RANK_W-1:0]   ranks);
+    logic        [3:0][KEY_W-1:0] word;
+    for (int e = 0; e < 4; e++) begin
+      word[e] = make_key(entries[ENTRY_W*e + FLOW_W +: TAG_W], ranks[RANK_W*e +: RANK_W],
+                         entries[ENTRY_W*e +: FLOW_W]);
+    end
+    return word;
+  endfunction
+
+  logic [3:0][KEY_W-1:0]  level1_key;
+  logic [3:0][8:0]        level1_count;
+  logic [1:0]             l1_index;
+  logic [15:0][KEY_W-1:0] level2_key;
+  logic [15:0][6:0]       level2_count;
+  logic [63:0][4:0]       level3_count;
 
   // Operation at a position of level j, registered behind stage j. The key
   // and position hold until the stage runs again, for the write that follows.
-  logic        op1_sift;
-  logic        op1_carry;
-  logic        op1_push;
-  logic [29:0] op1_key;
-  logic        op1_key_valid;
-  logic [1:0]  op1_position;
+  logic             op1_sift;
+  logic             op1_carry;
+  logic             op1_push;
+  logic [KEY_W-1:0] op1_key;
+  logic             op1_key_valid;
+  logic [1:0]       op1_position;
 
-  logic        op2_sift;
-  logic        op2_carry;
-  logic [29:0] op2_key;
-  logic        op2_key_valid;
-  logic [3:0]  op2_position;
-  logic [29:0] op2_resident;
+  logic             op2_sift;
+  logic             op2_carry;
+  logic [KEY_W-1:0] op2_key;
+  logic             op2_key_valid;
+  logic [3:0]       op2_position;
+  logic [KEY_W-1:0] op2_resident;
 
-  logic        op3_sift;
-  logic        op3_carry;
-  logic [29:0] op3_key;
-  logic        op3_key_valid;
-  logic [5:0]  op3_position;
+  logic             op3_sift;
+  logic             op3_carry;
+  logic [KEY_W-1:0] op3_key;
+  logic             op3_key_valid;
+  logic [5:0]       op3_position;
 
-  logic        op4_sift;
-  logic        op4_carry;
-  logic [29:0] op4_key;
-  logic        op4_key_valid;
-  logic [7:0]  op4_position;
+  logic             op4_sift;
+  logic             op4_carry;
+  logic [KEY_W-1:0] op4_key;
+  logic             op4_key_valid;
+  logic [7:0]       op4_position;
 
   // ROOT
-  logic        pop_root;
-  logic        push_only;
-  logic        ref_valid;
-  logic [29:0] ref_key;
-  logic        key_below_root;
-  logic        key_below_level1;
-  logic        key_below_ref;
-  logic        take_key;
-  logic        enter1;
-  logic        carry1;
-  logic [1:0]  room1;
-  logic [1:0]  position1;
-  logic        level1_up;
-  logic        level1_down;
-  logic [3:0][8:0] level1_next_count;   // counts after this operation
+  logic             pop_root;
+  logic             push_only;
+  logic             ref_valid;
+  logic [KEY_W-1:0] ref_key;
+  logic             key_below_root;
+  logic             key_below_level1;
+  logic             key_below_ref;
+  logic             take_key;
+  logic             enter1;
+  logic             carry1;
+  logic [1:0]       room1;
+  logic [1:0]       position1;
+  logic             level1_up;
+  logic             level1_down;
+  logic [3:0][8:0]  level1_next_count;  // counts after this operation
 
   assign pop_root        = op_valid & op_pop & ~op_pop_l1;
   assign push_only       = op_valid & op_push & ~op_pop;
   assign ref_valid       = pop_root ? l1_valid : root_valid;
   assign ref_key         = pop_root ? l1_key : root_key;
-  assign key_below_root   = ecs_pkg::key_less(op_key, root_key);
-  assign key_below_level1 = ecs_pkg::key_less(op_key, l1_key);
+  assign key_below_root   = less(op_key, root_key);
+  assign key_below_level1 = less(op_key, l1_key);
   assign key_below_ref    = pop_root ? key_below_level1 : key_below_root;
   assign take_key        = op_valid & op_push & (~ref_valid | key_below_ref);
   assign next_root_valid = (op_valid & op_push) | ref_valid;
@@ -139,12 +176,12 @@ module ecs_heap #(
     end
   end
 
-  assign level1_order[0] = ecs_pkg::key_less(level1_key[0], level1_key[1]);
-  assign level1_order[1] = ecs_pkg::key_less(level1_key[0], level1_key[2]);
-  assign level1_order[2] = ecs_pkg::key_less(level1_key[0], level1_key[3]);
-  assign level1_order[3] = ecs_pkg::key_less(level1_key[1], level1_key[2]);
-  assign level1_order[4] = ecs_pkg::key_less(level1_key[1], level1_key[3]);
-  assign level1_order[5] = ecs_pkg::key_less(level1_key[2], level1_key[3]);
+  assign level1_order[0] = less(level1_key[0], level1_key[1]);
+  assign level1_order[1] = less(level1_key[0], level1_key[2]);
+  assign level1_order[2] = less(level1_key[0], level1_key[3]);
+  assign level1_order[3] = less(level1_key[1], level1_key[2]);
+  assign level1_order[4] = less(level1_key[1], level1_key[3]);
+  assign level1_order[5] = less(level1_key[2], level1_key[3]);
 
   ecs_heap_first u_other1 (
     .order   (level1_order),
@@ -180,35 +217,35 @@ module ecs_heap #(
   // LEVEL 1 SLOT
   // The order of a level-2 word is brought up to date when the word is read
   // next: the entry that the last operation changed is compared again here.
-  logic             op1_active;
-  logic             level2_write;
-  logic [29:0]      level2_value;
-  logic [3:0][5:0]  level2_order;
-  logic [3:0][1:0]  level2_last;
-  logic [3:0][29:0] children2_key;
-  logic [3:0][6:0]  children2_count;
-  logic [3:0]       child2_valid;
-  logic [5:0]       order2;
-  logic [1:0]       last2;
-  logic [3:0]       fresh2;
-  logic [29:0]      fresh2_key;
-  logic [3:0]       known2;
-  logic [3:0]       ahead2;
-  logic [5:0]       next_order2;
-  logic [29:0]      resident2;
-  logic [29:0]      known2_key;
-  logic             fresh2_taken;
-  logic             take_key2;
-  logic             next2_sift;
-  logic             next2_carry;
-  logic [1:0]       index2;
-  logic [1:0]       room2;
-  logic [29:0]      next2_key;
-  logic             next2_key_valid;
-  logic             count_down2;
-  logic [29:0]      smallest2_key;
-  logic [29:0]      slot2_key;
-  logic [3:0][6:0]  level2_next_count;
+  logic                  op1_active;
+  logic                  level2_write;
+  logic [KEY_W-1:0]      level2_value;
+  logic [3:0][5:0]       level2_order;
+  logic [3:0][1:0]       level2_last;
+  logic [3:0][KEY_W-1:0] children2_key;
+  logic [3:0][6:0]       children2_count;
+  logic [3:0]            child2_valid;
+  logic [5:0]            order2;
+  logic [1:0]            last2;
+  logic [3:0]            fresh2;
+  logic [KEY_W-1:0]      fresh2_key;
+  logic [3:0]            known2;
+  logic [3:0]            ahead2;
+  logic [5:0]            next_order2;
+  logic [KEY_W-1:0]      resident2;
+  logic [KEY_W-1:0]      known2_key;
+  logic                  fresh2_taken;
+  logic                  take_key2;
+  logic                  next2_sift;
+  logic                  next2_carry;
+  logic [1:0]            index2;
+  logic [1:0]            room2;
+  logic [KEY_W-1:0]      next2_key;
+  logic                  next2_key_valid;
+  logic                  count_down2;
+  logic [KEY_W-1:0]      smallest2_key;
+  logic [KEY_W-1:0]      slot2_key;
+  logic [3:0][6:0]       level2_next_count;
 
   assign op1_active = op1_sift | op1_carry;
 
@@ -216,12 +253,12 @@ module ecs_heap #(
   // The root stage takes the level-2 node word at position1, its order, counts and resident into
   // registers. Level 1 and level 2 change only at the end of odd cycles, so the copies hold in the
   // odd cycle that uses them. A level-2 write pending in that cycle is matched here and forwarded there.
-  logic [3:0][29:0] node2_key;
-  logic [3:0][6:0]  node2_count;
-  logic [5:0]       node2_order;
-  logic [1:0]       node2_last;
-  logic [29:0]      node2_resident;
-  logic [3:0]       node2_pending;
+  logic [3:0][KEY_W-1:0] node2_key;
+  logic [3:0][6:0]       node2_count;
+  logic [5:0]            node2_order;
+  logic [1:0]            node2_last;
+  logic [KEY_W-1:0]      node2_resident;
+  logic [3:0]            node2_pending;
 
   always_ff @(posedge clk) begin
     if (op_valid) begin
@@ -260,7 +297,9 @@ module ecs_heap #(
     .first   (known2)
   );
 
-  ecs_heap_reorder u_reorder2 (
+  ecs_heap_reorder #(
+    .RANK_ORDER (RANK_ORDER)
+  ) u_reorder2 (
     .key         (children2_key),
     .valid       (child2_valid),
     .order       (order2),
@@ -272,7 +311,8 @@ module ecs_heap #(
   );
 
   ecs_heap_node #(
-    .COUNT_W (7)
+    .COUNT_W    (7),
+    .RANK_ORDER (RANK_ORDER)
   ) u_node2 (
     .sift           (op1_sift),
     .carry          (op1_carry),
@@ -329,24 +369,24 @@ module ecs_heap #(
   // LEVEL-1 MINIMUM
   // A push meets the old minimum. A removal at the minimum meets the
   // smallest other entry, which the root stage found.
-  logic [29:0] other_key;
-  logic        other_valid;
-  logic [1:0]  other_index;
-  logic        key_before_other;
-  logic        known_before_other;
-  logic        fresh_before_other;
-  logic        candidate_from_key;
-  logic [29:0] candidate_key;
-  logic        candidate_valid;
-  logic        candidate_first;
-  logic        take_candidate;
+  logic [KEY_W-1:0] other_key;
+  logic             other_valid;
+  logic [1:0]       other_index;
+  logic             key_before_other;
+  logic             known_before_other;
+  logic             fresh_before_other;
+  logic             candidate_from_key;
+  logic [KEY_W-1:0] candidate_key;
+  logic             candidate_valid;
+  logic             candidate_first;
+  logic             take_candidate;
 
   assign other_key          = op1_push ? l1_key : level1_key[l1_other];
   assign other_valid        = op1_push ? l1_valid : l1_other_valid;
   assign other_index        = op1_push ? l1_index : l1_other;
-  assign key_before_other   = ecs_pkg::key_less(op1_key, other_key);
-  assign known_before_other = ecs_pkg::key_less(known2_key, other_key);
-  assign fresh_before_other = ecs_pkg::key_less(fresh2_key, other_key);
+  assign key_before_other   = less(op1_key, other_key);
+  assign known_before_other = less(known2_key, other_key);
+  assign fresh_before_other = less(fresh2_key, other_key);
 
   assign candidate_from_key = op1_push | take_key2;
   assign candidate_key      = candidate_from_key ? op1_key : smallest2_key;
@@ -377,9 +417,9 @@ module ecs_heap #(
     logic       change_value;
     logic       l1_flag_taken;
     logic [3:0] level1_flag;
-    logic [9:0] known_flow;
-    logic [9:0] fresh_flow;
-    logic [9:0] value_flow;
+    logic [FLOW_W-1:0] known_flow;
+    logic [FLOW_W-1:0] fresh_flow;
+    logic [FLOW_W-1:0] value_flow;
     logic       known_flag;
     logic       fresh_flag;
     logic       value_flag;
@@ -400,23 +440,23 @@ module ecs_heap #(
     always_comb begin
       known_flow = '0;
       for (int e = 0; e < 4; e++) begin
-        known_flow = known_flow | (node2_key[e][9:0] & {10{known2[e]}});
+        known_flow = known_flow | (key_flow(node2_key[e]) & {FLOW_W{known2[e]}});
       end
     end
 
-    assign fresh_flow = node2_key[last2][9:0];
-    assign value_flow = level2_value[9:0];
+    assign fresh_flow = key_flow(node2_key[last2]);
+    assign value_flow = key_flow(level2_value);
 
     assign known_flag = flag[known_flow];
     assign value_flag = flag[value_flow];
-    assign key_flag   = flag[op1_key[9:0]];
+    assign key_flag   = flag[key_flow(op1_key)];
     assign fresh_flag = (level2_write && |(fresh2 & node2_pending)) ? value_flag : flag[fresh_flow];
-    assign hold_flag  = (change_write && change_flow == l1_key[9:0]) ? change_value : l1_flag_taken;
+    assign hold_flag  = (change_write && change_flow == key_flow(l1_key)) ? change_value : l1_flag_taken;
     assign l1_flag    = hold_flag;
 
     always_comb begin
       for (int e = 0; e < 4; e++) begin
-        entry_flag[e] = (change_write && change_flow == level1_key[e][9:0]) ? change_value : level1_flag[e];
+        entry_flag[e] = (change_write && change_flow == key_flow(level1_key[e])) ? change_value : level1_flag[e];
       end
     end
 
@@ -460,23 +500,27 @@ module ecs_heap #(
   end
 
   // LEVEL 3 MEMORY
-  // Word: entries in bits 119:0, their order in bits 125:120.
-  logic [137:0]     level3_rdata;
-  logic [137:0]     level3_wdata;
-  logic [3:0][29:0] level3_word;
-  logic [5:0]       level3_word_order;
-  logic [3:0]       level3_word_valid;
-  logic [3:0][29:0] level3_final_word;
-  logic [5:0]       level3_final_order;
-  logic             level3_final;
-  logic             level3_ce;
-  logic             level3_we;
-  logic [4:0]       level3_addr;
+  // Word: entries in bits 119:0, their order in bits 125:120. The ranks of
+  // the entries are in flops beside the macros.
+  logic [137:0]              level3_rdata;
+  logic [137:0]              level3_wdata;
+  logic [3:0][KEY_W-1:0]     level3_word;
+  logic [5:0]                level3_word_order;
+  logic [3:0]                level3_word_valid;
+  logic [3:0][KEY_W-1:0]     level3_final_word;
+  logic [5:0]                level3_final_order;
+  logic                      level3_final;
+  logic                      level3_ce;
+  logic                      level3_we;
+  logic [4:0]                level3_addr;
+  logic [15:0][4*RANK_W-1:0] level3_rank;
+  logic [3:0][4*RANK_W-1:0]  level3_rank_node;
+  logic [4*RANK_W-1:0]       level3_rank_rdata;
 
   assign level3_ce    = sweep | level3_final | op1_active;
   assign level3_we    = sweep | level3_final;
   assign level3_addr  = sweep ? sweep_addr[4:0] : (level3_final ? {1'b0, op3_position[5:2]} : {1'b0, op1_position, index2});
-  assign level3_wdata = {12'd0, level3_final_order, level3_final_word};
+  assign level3_wdata = {12'd0, level3_final_order, entries_of(level3_final_word)};
 
   for (genvar m = 0; m < 3; m++) begin : g_level3
     ecs_sram_32x46 u_sram (
@@ -489,30 +533,44 @@ module ecs_heap #(
     );
   end
 
+  // The ranks are read and written at the edges of the macro word, so the
+  // level-3 bypass covers them. Reads and writes never share an edge, and the
+  // read selects by op1_position first because index2 settles late.
+  assign level3_rank_node = level3_rank[4*op1_position +: 4];
+
+  always_ff @(posedge clk) begin
+    if (op1_active) begin
+      level3_rank_rdata <= level3_rank_node[index2];
+    end
+    if (level3_we) begin
+      level3_rank[level3_addr[3:0]] <= ranks_of(level3_final_word);
+    end
+  end
+
   // LEVEL 2 SLOT
-  logic             op2_active;
-  logic             level3_bypass;
-  logic [3:0]       level3_fresh;
-  logic [29:0]      level3_value;
-  logic [3:0]       level3_ahead;
-  logic [5:0]       level3_order;
-  logic [3:0][29:0] children3_key;
-  logic [3:0][4:0]  children3_count;
-  logic [3:0]       known3;
-  logic             take_key3;
-  logic             slot_write3;
-  logic             next3_sift;
-  logic             next3_carry;
-  logic [1:0]       index3;
-  logic [29:0]      next3_key;
-  logic             next3_key_valid;
-  logic             count_down3;
-  logic [3:0][4:0]  level3_next_count;
+  logic                  op2_active;
+  logic                  level3_bypass;
+  logic [3:0]            level3_fresh;
+  logic [KEY_W-1:0]      level3_value;
+  logic [3:0]            level3_ahead;
+  logic [5:0]            level3_order;
+  logic [3:0][KEY_W-1:0] children3_key;
+  logic [3:0][4:0]       children3_count;
+  logic [3:0]            known3;
+  logic                  take_key3;
+  logic                  slot_write3;
+  logic                  next3_sift;
+  logic                  next3_carry;
+  logic [1:0]            index3;
+  logic [KEY_W-1:0]      next3_key;
+  logic                  next3_key_valid;
+  logic                  count_down3;
+  logic [3:0][4:0]       level3_next_count;
 
   assign op2_active    = op2_sift | op2_carry;
   assign level3_bypass = level3_final & (op3_position[5:2] == op2_position);
   assign level3_fresh  = level3_bypass ? (4'd1 << op3_position[1:0]) : 4'd0;
-  assign children3_key = level3_bypass ? level3_final_word : level3_rdata[119:0];
+  assign children3_key = level3_bypass ? level3_final_word : keys_of(level3_rdata[119:0], level3_rank_rdata);
   assign level3_order  = level3_bypass ? level3_word_order : level3_rdata[125:120];
 
   ecs_heap_first u_known3 (
@@ -528,7 +586,8 @@ module ecs_heap #(
   end
 
   ecs_heap_node #(
-    .COUNT_W (5)
+    .COUNT_W    (5),
+    .RANK_ORDER (RANK_ORDER)
   ) u_node3 (
     .sift           (op2_sift),
     .carry          (op2_carry),
@@ -616,26 +675,30 @@ module ecs_heap #(
 
   // LEVEL 4 MEMORY
   // Word: entries in bits 119:0, counts in 131:120, their order in 137:132,
-  // the order of each entry's leaf word in 161:138.
-  logic [255:0]     level4_rdata;
-  logic [255:0]     level4_wdata;
-  logic [3:0][29:0] level4_word;
-  logic [3:0][2:0]  level4_word_count;
-  logic [5:0]       level4_word_order;
-  logic [3:0][5:0]  level4_word_leaf_order;
-  logic [3:0][29:0] level4_final_word;
-  logic [3:0][2:0]  level4_final_count;
-  logic [5:0]       level4_final_order;
-  logic [3:0][5:0]  level4_final_leaf_order;
-  logic             level4_final;
-  logic             level4_ce;
-  logic             level4_we;
-  logic [5:0]       level4_addr;
+  // the order of each entry's leaf word in 161:138, the ranks of the entries
+  // in 177:162 and the ranks of each leaf word in 241:178.
+  logic [255:0]             level4_rdata;
+  logic [255:0]             level4_wdata;
+  logic [3:0][KEY_W-1:0]    level4_word;
+  logic [3:0][2:0]          level4_word_count;
+  logic [5:0]               level4_word_order;
+  logic [3:0][5:0]          level4_word_leaf_order;
+  logic [3:0][4*RANK_W-1:0] level4_word_leaf_rank;
+  logic [3:0][KEY_W-1:0]    level4_final_word;
+  logic [3:0][2:0]          level4_final_count;
+  logic [5:0]               level4_final_order;
+  logic [3:0][5:0]          level4_final_leaf_order;
+  logic [3:0][4*RANK_W-1:0] level4_final_leaf_rank;
+  logic                     level4_final;
+  logic                     level4_ce;
+  logic                     level4_we;
+  logic [5:0]               level4_addr;
 
   assign level4_ce    = sweep | level4_final | op2_active;
   assign level4_we    = sweep | level4_final;
   assign level4_addr  = sweep ? sweep_addr[5:0] : (level4_final ? op4_position[7:2] : {op2_position, index3});
-  assign level4_wdata = {94'd0, level4_final_leaf_order, level4_final_order, level4_final_count, level4_final_word};
+  assign level4_wdata = {14'd0, level4_final_leaf_rank, ranks_of(level4_final_word), level4_final_leaf_order,
+                         level4_final_order, level4_final_count, entries_of(level4_final_word)};
 
   ecs_sram_64x256 u_level4 (
     .clk   (clk),
@@ -655,7 +718,9 @@ module ecs_heap #(
   assign level3_slot  = op3_position[1:0];
   assign level3_value = level3_take ? op3_key : level4_word[op4_position[1:0]];
 
-  ecs_heap_reorder u_reorder3 (
+  ecs_heap_reorder #(
+    .RANK_ORDER (RANK_ORDER)
+  ) u_reorder3 (
     .key         (level3_word),
     .valid       (level3_word_valid),
     .order       (level3_word_order),
@@ -670,7 +735,7 @@ module ecs_heap #(
   always_comb begin
     for (int e = 0; e < 4; e++) begin
       if (sweep || level3_slot == 2'(e)) begin
-        level3_final_word[e] = level3_value & {30{~sweep}};
+        level3_final_word[e] = level3_value & {KEY_W{~sweep}};
       end else begin
         level3_final_word[e] = level3_word[e];
       end
@@ -680,30 +745,30 @@ module ecs_heap #(
   assign level3_final_order = level3_next_order & {6{~sweep}};
 
   // LEVEL 3 SLOT
-  logic             op3_active;
-  logic             level4_write;
-  logic             level4_bypass;
-  logic [3:0]       level4_fresh;
-  logic [29:0]      level4_value;
-  logic [3:0]       level4_ahead;
-  logic [5:0]       level4_next_order;
-  logic [3:0][29:0] children4_key;
-  logic [3:0][2:0]  children4_count;
-  logic [5:0]       level4_order;
-  logic [3:0]       known4;
-  logic             take_key4;
-  logic             slot_write4;
-  logic             next4_sift;
-  logic             next4_carry;
-  logic [1:0]       index4;
-  logic [29:0]      next4_key;
-  logic             next4_key_valid;
-  logic             count_down4;
+  logic                  op3_active;
+  logic                  level4_write;
+  logic                  level4_bypass;
+  logic [3:0]            level4_fresh;
+  logic [KEY_W-1:0]      level4_value;
+  logic [3:0]            level4_ahead;
+  logic [5:0]            level4_next_order;
+  logic [3:0][KEY_W-1:0] children4_key;
+  logic [3:0][2:0]       children4_count;
+  logic [5:0]            level4_order;
+  logic [3:0]            known4;
+  logic                  take_key4;
+  logic                  slot_write4;
+  logic                  next4_sift;
+  logic                  next4_carry;
+  logic [1:0]            index4;
+  logic [KEY_W-1:0]      next4_key;
+  logic                  next4_key_valid;
+  logic                  count_down4;
 
   assign op3_active      = op3_sift | op3_carry;
   assign level4_bypass   = level4_final & (op4_position[7:2] == op3_position);
   assign level4_fresh    = (level4_bypass & level4_write) ? (4'd1 << op4_position[1:0]) : 4'd0;
-  assign children4_key   = level4_bypass ? level4_final_word : level4_rdata[119:0];
+  assign children4_key   = level4_bypass ? level4_final_word : keys_of(level4_rdata[119:0], level4_rdata[177:162]);
   assign children4_count = level4_bypass ? level4_word_count : level4_rdata[131:120];
   assign level4_order    = level4_bypass ? level4_word_order : level4_rdata[137:132];
 
@@ -714,7 +779,8 @@ module ecs_heap #(
   );
 
   ecs_heap_node #(
-    .COUNT_W (3)
+    .COUNT_W    (3),
+    .RANK_ORDER (RANK_ORDER)
   ) u_node4 (
     .sift           (op3_sift),
     .carry          (op3_carry),
@@ -745,6 +811,7 @@ module ecs_heap #(
       level4_word            <= children4_key;
       level4_word_order      <= level4_bypass ? level4_final_order : level4_rdata[137:132];
       level4_word_leaf_order <= level4_bypass ? level4_final_leaf_order : level4_rdata[161:138];
+      level4_word_leaf_rank  <= level4_bypass ? level4_final_leaf_rank : level4_rdata[241:178];
       for (int e = 0; e < 4; e++) begin
         if ((op3_carry || count_down4) && index4 == 2'(e)) begin
           level4_word_count[e] <= op3_carry ? children4_count[e] + 3'd1 : children4_count[e] - 3'd1;
@@ -778,23 +845,23 @@ module ecs_heap #(
 
   // LEAF MEMORY
   // Word: entries in bits 119:0, valid bits in 123:120. Bits 127:124 are
-  // spare and written 0.
-  logic [127:0]     leaf_rdata;
-  logic [127:0]     leaf_wdata;
-  logic [3:0][29:0] leaf_word;
-  logic [3:0]       leaf_word_valid;
-  logic [7:0]       leaf_address;
-  logic [1:0]       leaf_entry;
-  logic             leaf_pending;
-  logic             leaf_final;
-  logic             leaf_ce;
-  logic             leaf_we;
-  logic [7:0]       leaf_addr;
+  // reserved and written 0. The ranks of the entries are in the level-4 word.
+  logic [127:0]          leaf_rdata;
+  logic [127:0]          leaf_wdata;
+  logic [3:0][KEY_W-1:0] leaf_word;
+  logic [3:0]            leaf_word_valid;
+  logic [7:0]            leaf_address;
+  logic [1:0]            leaf_entry;
+  logic                  leaf_pending;
+  logic                  leaf_final;
+  logic                  leaf_ce;
+  logic                  leaf_we;
+  logic [7:0]            leaf_addr;
 
   assign leaf_ce    = sweep | leaf_final | op3_active;
   assign leaf_we    = sweep | leaf_final;
   assign leaf_addr  = sweep ? sweep_addr : (leaf_final ? leaf_address : {op3_position, index4});
-  assign leaf_wdata = {4'd0, leaf_word_valid, leaf_word};
+  assign leaf_wdata = {4'd0, leaf_word_valid, entries_of(leaf_word)};
 
   ecs_sram_256x128 u_leaf (
     .clk   (clk),
@@ -808,16 +875,19 @@ module ecs_heap #(
   // LEVEL 4 AND LEAF WRITE
   // The level-4 slot comes from the key or the leaf that rose, and the leaf
   // takes the key that went down. Both words get their order again.
-  logic        level4_take;
-  logic [1:0]  level4_slot;
-  logic        leaf_value_valid;
-  logic [29:0] leaf_value;
-  logic [5:0]  leaf_next_order;
+  logic                level4_take;
+  logic [1:0]          level4_slot;
+  logic                leaf_value_valid;
+  logic [KEY_W-1:0]    leaf_value;
+  logic [5:0]          leaf_next_order;
+  logic [4*RANK_W-1:0] leaf_next_rank;
 
   assign level4_slot  = op4_position[1:0];
   assign level4_value = level4_take ? op4_key : leaf_word[leaf_entry];
 
-  ecs_heap_reorder u_reorder4 (
+  ecs_heap_reorder #(
+    .RANK_ORDER (RANK_ORDER)
+  ) u_reorder4 (
     .key         (level4_word),
     .valid       ({|level4_word_count[3], |level4_word_count[2], |level4_word_count[1], |level4_word_count[0]}),
     .order       (level4_word_order),
@@ -828,7 +898,9 @@ module ecs_heap #(
     .next_order  (level4_next_order)
   );
 
-  ecs_heap_reorder u_reorder_leaf (
+  ecs_heap_reorder #(
+    .RANK_ORDER (RANK_ORDER)
+  ) u_reorder_leaf (
     .key         (leaf_word),
     .valid       (leaf_word_valid),
     .order       (level4_word_leaf_order[level4_slot]),
@@ -841,15 +913,27 @@ module ecs_heap #(
 
   always_comb begin
     for (int e = 0; e < 4; e++) begin
+      if (leaf_entry == 2'(e)) begin
+        leaf_next_rank[RANK_W*e +: RANK_W] = key_rank(leaf_value);
+      end else begin
+        leaf_next_rank[RANK_W*e +: RANK_W] = key_rank(leaf_word[e]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
       if (sweep || (level4_write && level4_slot == 2'(e))) begin
-        level4_final_word[e] = level4_value & {30{~sweep}};
+        level4_final_word[e] = level4_value & {KEY_W{~sweep}};
       end else begin
         level4_final_word[e] = level4_word[e];
       end
       if (sweep || (leaf_pending && level4_slot == 2'(e))) begin
         level4_final_leaf_order[e] = leaf_next_order & {6{~sweep}};
+        level4_final_leaf_rank[e]  = leaf_next_rank & {4*RANK_W{~sweep}};
       end else begin
         level4_final_leaf_order[e] = level4_word_leaf_order[e];
+        level4_final_leaf_rank[e]  = level4_word_leaf_rank[e];
       end
       level4_final_count[e] = level4_word_count[e] & {3{~sweep}};
     end
@@ -858,21 +942,21 @@ module ecs_heap #(
   assign level4_final_order = (level4_write ? level4_next_order : level4_word_order) & {6{~sweep}};
 
   // LEVEL 4 SLOT
-  logic             op4_active;
-  logic             leaf_bypass;
-  logic [3:0][29:0] children5_key;
-  logic [3:0]       children5_valid;
-  logic [3:0]       known5;
-  logic [29:0]      next5_key;
-  logic             take_key5;
-  logic             slot_write5;
-  logic             next5_sift;
-  logic [1:0]       index5;
-  logic             next5_key_valid;
+  logic                  op4_active;
+  logic                  leaf_bypass;
+  logic [3:0][KEY_W-1:0] children5_key;
+  logic [3:0]            children5_valid;
+  logic [3:0]            known5;
+  logic [KEY_W-1:0]      next5_key;
+  logic                  take_key5;
+  logic                  slot_write5;
+  logic                  next5_sift;
+  logic [1:0]            index5;
+  logic                  next5_key_valid;
 
   assign op4_active      = op4_sift | op4_carry;
   assign leaf_bypass     = leaf_final & (leaf_address == op4_position);
-  assign children5_key   = leaf_bypass ? leaf_word : leaf_rdata[119:0];
+  assign children5_key   = leaf_bypass ? leaf_word : keys_of(leaf_rdata[119:0], level4_word_leaf_rank[op4_position[1:0]]);
   assign children5_valid = leaf_bypass ? leaf_word_valid : leaf_rdata[123:120];
 
   ecs_heap_first u_known5 (
@@ -882,7 +966,8 @@ module ecs_heap #(
   );
 
   ecs_heap_node #(
-    .COUNT_W (1)
+    .COUNT_W    (1),
+    .RANK_ORDER (RANK_ORDER)
   ) u_node5 (
     .sift           (op4_sift),
     .carry          (op4_carry),
@@ -893,7 +978,7 @@ module ecs_heap #(
     .child_count    (children5_valid),
     .known_first    (known5),
     .fresh          (4'd0),
-    .fresh_key      (30'd0),
+    .fresh_key      ('0),
     .fresh_first    (1'b0),
     .known_key      (),
     .fresh_taken    (),
@@ -913,7 +998,7 @@ module ecs_heap #(
   always_ff @(posedge clk) begin
     for (int e = 0; e < 4; e++) begin
       if (rst || sweep || (leaf_pending && leaf_entry == 2'(e))) begin
-        leaf_word[e]       <= leaf_value & {30{~(rst | sweep)}};
+        leaf_word[e]       <= leaf_value & {KEY_W{~(rst | sweep)}};
         leaf_word_valid[e] <= leaf_value_valid & ~(rst | sweep);
       end else if (op4_active) begin
         leaf_word[e]       <= children5_key[e];

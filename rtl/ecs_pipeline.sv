@@ -65,6 +65,7 @@ module ecs_pipeline
   logic              admit;
   logic              admission_full;
   logic [TAG_W-1:0]  admission_tag;
+  logic [RANK_W-1:0] message_rank;
   logic              finish_root_active;
   logic              finish_level1_active;
   logic [1023:0]     flow_active;
@@ -78,6 +79,8 @@ module ecs_pipeline
   logic              empty_strobe;
   logic [TAG_W-1:0]  vtime;
   logic [TAG_W-1:0]  move_tag;
+  logic [RANK_W-1:0] move_rank;
+  logic [FLOW_W-1:0] eligibility_root_flow;
   logic              e_at_or_below_v;
   logic [3:0]        e_profile;
   logic [15:0][TAG_W-1:0] profile;
@@ -112,6 +115,7 @@ module ecs_pipeline
   );
 
   assign admit = message_write & message_on & ~message_queued;
+  assign eligibility_root_flow = key_flow(eligibility_root_key);
   assign record = {vtime, message_on, message_on | message_queued, message_profile};
 
   // FLOW STATE
@@ -126,9 +130,9 @@ module ecs_pipeline
     .finish_discard           (finish_discard),
     .finish_discard_flow      (finish_discard_flow),
     .eligibility_discard      (eligibility_discard),
-    .eligibility_discard_flow (eligibility_root_key[FLOW_W-1:0]),
-    .finish_root_flow         (finish_root_key[FLOW_W-1:0]),
-    .eligibility_root_flow    (eligibility_root_key[FLOW_W-1:0]),
+    .eligibility_discard_flow (eligibility_root_flow),
+    .finish_root_flow         (key_flow(finish_root_key)),
+    .eligibility_root_flow    (eligibility_root_flow),
     .active                   (flow_active),
     .finish_root_active       (finish_root_active),
     .eligibility_root_active  (eligibility_root_active)
@@ -146,7 +150,7 @@ module ecs_pipeline
     .l_valid              (finish_level1_valid),
     .l_key                (finish_level1_key),
     .e_valid              (eligibility_root_valid),
-    .e_flow               (eligibility_root_key[FLOW_W-1:0]),
+    .e_flow               (eligibility_root_flow),
     .r_active_next        (finish_root_active),
     .l_active             (finish_level1_active),
     .e_active_next        (eligibility_root_active),
@@ -155,8 +159,10 @@ module ecs_pipeline
     .message_on           (message_on),
     .e_at_or_below_v      (e_at_or_below_v),
     .move_tag             (move_tag),
+    .move_rank            (move_rank),
     .admit                (admit),
     .admission_tag        (admission_tag),
+    .admission_rank       (message_rank),
     .admission_flow       (message_flow),
     .admission_full       (admission_full),
     .finish_op_valid      (finish_op_valid),
@@ -205,7 +211,9 @@ module ecs_pipeline
     .next_root_key   ()
   );
 
-  ecs_heap u_eheap (
+  ecs_heap #(
+    .RANK_ORDER (1)
+  ) u_eheap (
     .clk             (clk),
     .rst             (rst),
     .sweep           (sweep),
@@ -238,7 +246,7 @@ module ecs_pipeline
     .grant           (grant),
     .grantable       (grantable),
     .e_valid         (eligibility_root_valid),
-    .e_tag           (eligibility_root_key[KEY_W-1:FLOW_W]),
+    .e_tag           (key_tag(eligibility_root_key)),
     .e_at_or_below_v (e_at_or_below_v),
     .move_tag        (move_tag),
     .message_profile (message_profile),
@@ -248,6 +256,8 @@ module ecs_pipeline
     .profile_data    (profile_data),
     .profile         (profile),
     .admission_tag   (admission_tag),
+    .message_rank    (message_rank),
+    .e_rank          (move_rank),
     .vtime           (vtime)
   );
 
@@ -259,8 +269,8 @@ module ecs_pipeline
     .sweep_addr       (sweep_addr),
     .phase            (phase),
     .e_next_valid     (eligibility_next_valid),
-    .e_next_flow      (eligibility_next_key[FLOW_W-1:0]),
-    .e_flow_low       (eligibility_root_key[1:0]),
+    .e_next_flow      (key_flow(eligibility_next_key)),
+    .e_flow_low       (eligibility_root_flow[1:0]),
     .e_profile        (e_profile),
     .record_write     (message_write),
     .record_flow      (message_flow),

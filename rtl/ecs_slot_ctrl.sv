@@ -25,10 +25,12 @@ module ecs_slot_ctrl
   input  logic              message_on,
   input  logic              e_at_or_below_v,
   input  logic [TAG_W-1:0]  move_tag,
+  input  logic [RANK_W-1:0] move_rank,
 
   // ADMISSION
   input  logic              admit,
   input  logic [TAG_W-1:0]  admission_tag,
+  input  logic [RANK_W-1:0] admission_rank,
   input  logic [FLOW_W-1:0] admission_flow,
   output logic              admission_full,
 
@@ -108,7 +110,7 @@ module ecs_slot_ctrl
     hold_first <= key_less(hold_key, r_key);
   end
 
-  assign r_active = (change_write && change_flow == r_key[FLOW_W-1:0]) ? change_on : r_active_taken;
+  assign r_active = (change_write && change_flow == key_flow(r_key)) ? change_on : r_active_taken;
   assign e_active = (change_write && change_flow == e_flow) ? change_on : e_active_taken;
 
   // V1 TO V3
@@ -128,7 +130,7 @@ module ecs_slot_ctrl
   assign grant_r = grant & r_live & ~(h_live & hold_first);
   assign grant_h = grant & ~grant_r & h_live;
   assign grant_l = grant & ~grant_r & ~h_live;
-  assign grant_flow = grant_r ? r_key[FLOW_W-1:0] : grant_h ? hold_key[FLOW_W-1:0] : l_key[FLOW_W-1:0];
+  assign grant_flow = grant_r ? key_flow(r_key) : grant_h ? key_flow(hold_key) : key_flow(l_key);
   assign empty_strobe = slot & pending & ~grantable;
 
   // H1
@@ -142,7 +144,7 @@ module ecs_slot_ctrl
   assign finish_discard_top = slot & ~grant_r & ~grant_l & ~hold_take & ~h_stale & (r_stale | l_stale);
   assign finish_discard_l = finish_discard_top & ~r_stale;
   assign finish_discard = (slot & h_stale) | finish_discard_top;
-  assign finish_discard_flow = h_stale ? hold_key[FLOW_W-1:0] : r_stale ? r_key[FLOW_W-1:0] : l_key[FLOW_W-1:0];
+  assign finish_discard_flow = h_stale ? key_flow(hold_key) : r_stale ? key_flow(r_key) : key_flow(l_key);
 
   // F2
   assign move = slot & ~admission_full & e_eligible & e_active;
@@ -155,10 +157,11 @@ module ecs_slot_ctrl
   assign finish_op_pop_l1 = grant_l | hold_take_l | finish_discard_l;
   assign finish_op_push = (slot & admission_full) | move;
   assign finish_op_valid = finish_op_pop | finish_op_push;
-  assign finish_op_key = admission_full ? admission_key : {move_tag, e_flow};
+  assign finish_op_key = admission_full ? admission_key : make_key(move_tag, move_rank, e_flow);
 
   // E OPERATION
-  // E2 pushes the granted key unchanged, since its finish tag becomes its start tag.
+  // E2 pushes the granted key unchanged, since its finish tag becomes its start tag and it keeps
+  // its rank.
   assign eligibility_op_pop = move | eligibility_discard;
   assign eligibility_op_push = grant;
   assign eligibility_op_valid = eligibility_op_pop | eligibility_op_push;
@@ -185,7 +188,7 @@ module ecs_slot_ctrl
     end else if (slot) begin
       hold_full <= hold_take | (hold_full & ~hold_free);
       hold_active <= hold_take | hold_active;
-    end else if (message_write && message_flow == hold_key[FLOW_W-1:0]) begin
+    end else if (message_write && message_flow == key_flow(hold_key)) begin
       hold_active <= message_on;
     end
   end
@@ -209,7 +212,7 @@ module ecs_slot_ctrl
 
   always_ff @(posedge clk) begin
     if (admit) begin
-      admission_key <= {admission_tag, admission_flow};
+      admission_key <= make_key(admission_tag, admission_rank, admission_flow);
     end
   end
 
