@@ -61,10 +61,17 @@ module ecs_pipeline
   logic              message_on;
   logic [3:0]        message_profile;
   logic              message_queued;
+  logic              message_parked;
+  logic [RANK_W-1:0] message_rank;
   logic [31:0]       parity_drops;
   logic              admit;
   logic              admission_full;
   logic [TAG_W-1:0]  admission_tag;
+  logic              late_admission;
+  logic [TAG_W-1:0]  saved_tag;
+  logic              saved_above_v;
+  logic              e_admit;
+  logic              e_admission_full;
   logic              finish_root_active;
   logic              finish_level1_active;
   logic [1023:0]     flow_active;
@@ -72,11 +79,15 @@ module ecs_pipeline
   logic              finish_discard;
   logic [FLOW_W-1:0] finish_discard_flow;
   logic              eligibility_discard;
+  logic              eligibility_park;
+  logic              park_close;
+  logic              e_word_waits;
   logic              grant;
   logic              grantable;
   logic [FLOW_W-1:0] grant_flow;
   logic              empty_strobe;
   logic [TAG_W-1:0]  vtime;
+  logic [TAG_W-1:0]  vtime_credit;
   logic [TAG_W-1:0]  move_tag;
   logic              e_at_or_below_v;
   logic [3:0]        e_profile;
@@ -100,6 +111,7 @@ module ecs_pipeline
     .rst             (rst),
     .runnable        (runnable),
     .apply_cycle     (apply_cycle),
+    .held_off        (e_admission_full),
     .status_valid    (status_valid),
     .status_data     (status_data),
     .status_ready    (status_ready),
@@ -111,7 +123,25 @@ module ecs_pipeline
     .parity_drops    (parity_drops)
   );
 
-  assign admit = message_write & message_on & ~message_queued;
+  // ADMISSIONS
+  // An idle flow turned on is admitted in the apply cycle. A parked one is admitted late, at the
+  // end of the phase 2 cycle after it, when the flow table has read back its saved tag: into E
+  // with the saved tag while that lies above V, else into F like an idle flow. The message
+  // register still holds the message in that cycle, since the next one is accepted at its end.
+  // The keys carry no ranks yet, so the message's rank is tied to 0.
+  assign message_rank = '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      late_admission <= 1'b0;
+    end else begin
+      late_admission <= message_write & message_on & message_parked;
+    end
+  end
+
+  assign saved_above_v = ~tag_at_or_below(saved_tag, vtime);
+  assign e_admit = late_admission & saved_above_v;
+  assign admit = (message_write & message_on & ~message_queued & ~message_parked) | (late_admission & ~saved_above_v);
   assign record = {vtime, message_on, message_on | message_queued, message_profile};
 
   // FLOW STATE
@@ -123,12 +153,14 @@ module ecs_pipeline
     .message_flow             (message_flow),
     .message_on               (message_on),
     .message_queued           (message_queued),
+    .message_parked           (message_parked),
     .finish_discard           (finish_discard),
     .finish_discard_flow      (finish_discard_flow),
     .eligibility_discard      (eligibility_discard),
-    .eligibility_discard_flow (eligibility_root_key[FLOW_W-1:0]),
+    .eligibility_park         (eligibility_park),
+    .eligibility_flow         (key_flow(eligibility_root_key)),
+    .park_close               (park_close),
     .finish_root_flow         (finish_root_key[FLOW_W-1:0]),
-    .eligibility_root_flow    (eligibility_root_key[FLOW_W-1:0]),
     .active                   (flow_active),
     .finish_root_active       (finish_root_active),
     .eligibility_root_active  (eligibility_root_active)
@@ -147,6 +179,8 @@ module ecs_pipeline
     .l_key                (finish_level1_key),
     .e_valid              (eligibility_root_valid),
     .e_flow               (eligibility_root_key[FLOW_W-1:0]),
+    .e_tag                (key_tag(eligibility_root_key)),
+    .e_word_waits         (e_word_waits),
     .r_active_next        (finish_root_active),
     .l_active             (finish_level1_active),
     .e_active_next        (eligibility_root_active),
@@ -155,10 +189,15 @@ module ecs_pipeline
     .message_on           (message_on),
     .e_at_or_below_v      (e_at_or_below_v),
     .move_tag             (move_tag),
+    .vtime                (vtime),
+    .vtime_credit         (vtime_credit),
     .admit                (admit),
     .admission_tag        (admission_tag),
     .admission_flow       (message_flow),
     .admission_full       (admission_full),
+    .e_admit              (e_admit),
+    .e_admission_key      (make_key(saved_tag, message_rank, message_flow)),
+    .e_admission_full     (e_admission_full),
     .finish_op_valid      (finish_op_valid),
     .finish_op_pop        (finish_op_pop),
     .finish_op_pop_l1     (finish_op_pop_l1),
@@ -175,7 +214,9 @@ module ecs_pipeline
     .overrun              (overrun_event),
     .finish_discard       (finish_discard),
     .finish_discard_flow  (finish_discard_flow),
-    .eligibility_discard  (eligibility_discard)
+    .eligibility_discard  (eligibility_discard),
+    .eligibility_park     (eligibility_park),
+    .park_close           (park_close)
   );
 
   // HEAPS
@@ -248,7 +289,8 @@ module ecs_pipeline
     .profile_data    (profile_data),
     .profile         (profile),
     .admission_tag   (admission_tag),
-    .vtime           (vtime)
+    .vtime           (vtime),
+    .vtime_credit    (vtime_credit)
   );
 
   // FLOW TABLE
@@ -260,11 +302,16 @@ module ecs_pipeline
     .phase            (phase),
     .e_next_valid     (eligibility_next_valid),
     .e_next_flow      (eligibility_next_key[FLOW_W-1:0]),
-    .e_flow_low       (eligibility_root_key[1:0]),
+    .e_flow           (key_flow(eligibility_root_key)),
     .e_profile        (e_profile),
+    .e_word_waits     (e_word_waits),
+    .park             (eligibility_park),
+    .park_tag         (key_tag(eligibility_root_key)),
     .record_write     (message_write),
     .record_flow      (message_flow),
     .record           (record),
+    .record_keep_tag  (message_parked & ~message_on),
+    .saved_tag        (saved_tag),
     .select_write     (select_write),
     .select_data      (select_data),
     .flow_select      (flow_select),
@@ -319,6 +366,20 @@ module ecs_pipeline
   // single phase 3 cycle between two slot cycles that are not runnable. Register writes come at
   // most one per AXI cycle, so they cannot set and clear it that fast.
   assert property (@(posedge clk) disable iff (rst || quiesce) admit |-> !admission_full);
+
+  // LATE ADMISSIONS
+  // A parked flow's saved tag lies less than 2^17 above V or less than 2^18 below it when the flow
+  // is turned on again, so the modular order of the two is exact.
+  assert property (@(posedge clk) disable iff (rst || quiesce)
+    late_admission |-> saved_above_v ? (saved_tag - vtime) < TAG_W'(1 << (TAG_W - 3))
+                                     : (vtime - saved_tag) < TAG_W'(1 << (TAG_W - 2)));
+
+  // QUEUED ROOTS
+  // A flow with an entry is queued, so its state never reads as parked or idle.
+  assert property (@(posedge clk) disable iff (rst || quiesce)
+    slot && finish_root_valid |-> u_state.queued[key_flow(finish_root_key)]);
+  assert property (@(posedge clk) disable iff (rst || quiesce)
+    slot && eligibility_root_valid |-> u_state.queued[key_flow(eligibility_root_key)]);
 
   // HEAP TIMING ASSUMPTIONS
   // The slot uses lookups made in the odd cycle before it, and the odd cycle selects the prefetched

@@ -1,4 +1,4 @@
-// Slot rules, pending strobe and admission register of one pipeline.
+// Slot rules, pending strobe, park window and admission registers of one pipeline.
 module ecs_slot_ctrl
   import ecs_pkg::*;
 (
@@ -15,6 +15,8 @@ module ecs_slot_ctrl
   input  logic [KEY_W-1:0]  l_key,
   input  logic              e_valid,             // E's root
   input  logic [FLOW_W-1:0] e_flow,
+  input  logic [TAG_W-1:0]  e_tag,
+  input  logic              e_word_waits,        // its flow-table read was displaced
 
   // FLOW STATE AND TAGS
   input  logic              r_active_next,       // before this cycle's message
@@ -25,12 +27,17 @@ module ecs_slot_ctrl
   input  logic              message_on,
   input  logic              e_at_or_below_v,
   input  logic [TAG_W-1:0]  move_tag,
+  input  logic [TAG_W-1:0]  vtime,
+  input  logic [TAG_W-1:0]  vtime_credit,        // V + delta V
 
   // ADMISSION
   input  logic              admit,
   input  logic [TAG_W-1:0]  admission_tag,
   input  logic [FLOW_W-1:0] admission_flow,
   output logic              admission_full,
+  input  logic              e_admit,             // late admission above V
+  input  logic [KEY_W-1:0]  e_admission_key,
+  output logic              e_admission_full,
 
   // HEAP OPERATIONS
   output logic              finish_op_valid,
@@ -51,7 +58,9 @@ module ecs_slot_ctrl
   output logic              overrun,
   output logic              finish_discard,
   output logic [FLOW_W-1:0] finish_discard_flow,
-  output logic              eligibility_discard
+  output logic              eligibility_discard,
+  output logic              eligibility_park,
+  output logic              park_close
 );
 
   logic             pending;
@@ -145,10 +154,12 @@ module ecs_slot_ctrl
   assign finish_discard_flow = h_stale ? hold_key[FLOW_W-1:0] : r_stale ? r_key[FLOW_W-1:0] : l_key[FLOW_W-1:0];
 
   // F2
-  assign move = slot & ~admission_full & e_eligible & e_active;
+  // P1 keeps a root whose flow-table read was displaced from moving or parking in this slot.
+  assign move = slot & ~admission_full & ~e_word_waits & e_eligible & e_active;
 
   // E1
   assign eligibility_discard = slot & e_eligible & ~e_active;
+  assign eligibility_park = slot & e_valid & ~e_eligible & ~e_active & ~e_word_waits;
 
   // F OPERATION
   assign finish_op_pop = grant_r | grant_l | hold_take | finish_discard_top;
@@ -158,11 +169,17 @@ module ecs_slot_ctrl
   assign finish_op_key = admission_full ? admission_key : {move_tag, e_flow};
 
   // E OPERATION
-  // E2 pushes the granted key unchanged, since its finish tag becomes its start tag.
-  assign eligibility_op_pop = move | eligibility_discard;
-  assign eligibility_op_push = grant;
+  // E2 pushes the granted key unchanged, since its finish tag becomes its start tag, and else the
+  // E admission key. A pending strobe with a live l always grants, so that pair picks between l
+  // and the E admission key ahead of the grant.
+  logic [KEY_W-1:0] e_admission_key_held;
+  logic [KEY_W-1:0] tail_key;
+
+  assign tail_key = (pending & l_live) ? l_key : e_admission_key_held;
+  assign eligibility_op_pop = move | eligibility_discard | eligibility_park;
+  assign eligibility_op_push = grant | (slot & e_admission_full);
   assign eligibility_op_valid = eligibility_op_pop | eligibility_op_push;
-  assign eligibility_op_key = grant_r ? r_key : grant_h ? hold_key : l_key;
+  assign eligibility_op_key = grant_r ? r_key : grant_h ? hold_key : tail_key;
 
   // PENDING STROBE
   assign overrun = runnable & strobe & pending & ~slot;
@@ -212,5 +229,86 @@ module ecs_slot_ctrl
       admission_key <= {admission_tag, admission_flow};
     end
   end
+
+  // E ADMISSION REGISTER
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      e_admission_full <= 1'b0;
+    end else if (e_admit) begin
+      e_admission_full <= 1'b1;
+    end else if (slot && !grant) begin
+      e_admission_full <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (e_admit) begin
+      e_admission_key_held <= e_admission_key;
+    end
+  end
+
+  // PARK WINDOW
+  // P3 tests the slot's new V against M and B. Every choice of the new V comes from registers,
+  // so the odd cycle before the slot tests V and E's root, the slot tests V + delta V from its
+  // own adder, and the choice waits for grantable alone. A park needs a grantable F, so its
+  // slot's virtual time is V.
+  logic             window_open;
+  logic [TAG_W-1:0] window_base;         // B
+  logic [TAG_W-1:0] window_max;          // M
+  logic             close_if_still;
+  logic             close_if_jump;
+  logic             close_if_credit;
+  logic             close_ungranted;
+  logic             window_opens;
+
+  function automatic logic window_ends(input logic [TAG_W-1:0] v, input logic [TAG_W-1:0] base,
+                                       input logic [TAG_W-1:0] max);
+    return tag_at_or_below(max, v) | (TAG_W'(v - base) >= TAG_W'(1 << (TAG_W - 2)));
+  endfunction
+
+  always_ff @(posedge clk) begin
+    close_if_still <= window_ends(vtime, window_base, window_max);
+    close_if_jump <= window_ends(e_tag, window_base, window_max);
+  end
+
+  assign close_if_credit = window_ends(vtime_credit, window_base, window_max);
+  assign close_ungranted = (e_valid & ~e_at_or_below_v) ? close_if_jump : close_if_still;
+  assign park_close = slot & window_open & (grantable ? (pending ? close_if_credit : close_if_still) : close_ungranted);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_open <= 1'b0;
+    end else if (eligibility_park) begin
+      window_open <= 1'b1;
+    end else if (park_close) begin
+      window_open <= 1'b0;
+    end
+  end
+
+  assign window_opens = eligibility_park & (park_close | ~window_open);
+
+  always_ff @(posedge clk) begin
+    if (window_opens) begin
+      window_base <= vtime;
+      window_max <= e_tag;
+    end else if (eligibility_park) begin
+      window_max <= tag_max(window_max, e_tag);
+    end
+  end
+
+  // PARK CHECKS
+  // While the window is open V stays within 2^18 of B, and below M from the end of the slot after
+  // the one that opened it, so every saved tag compares exactly with V. The opening slot's own
+  // credit can take V to M or past it, and the next slot then closes the window. Every park in an
+  // open window saves a tag above B.
+  assert property (@(posedge clk) disable iff (rst)
+    window_open |-> (vtime - window_base) < TAG_W'(1 << (TAG_W - 2)));
+  assert property (@(posedge clk) disable iff (rst)
+    $past(slot) && window_open && !$past(window_opens) |-> tag_precedes(vtime, window_max));
+  assert property (@(posedge clk) disable iff (rst)
+    eligibility_park && window_open && !park_close |-> tag_precedes(window_base, e_tag));
+  assert property (@(posedge clk) disable iff (rst) eligibility_park |-> grantable && !move);
+  assert property (@(posedge clk) disable iff (rst) slot && e_word_waits |-> !move && !eligibility_park);
+  assert property (@(posedge clk) disable iff (rst) e_admit |-> !e_admission_full || (slot && !grant));
 
 endmodule
