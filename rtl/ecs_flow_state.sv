@@ -28,7 +28,7 @@ module ecs_flow_state (
 
   // A parked flow is held as active and not queued. Only flows with an entry are ever looked up
   // by scheduling, and those are queued, so the pair never reads as an active flow there. An off
-  // message leaves the active bit of a parked flow set, so that the flow stays parked.
+  // message writes the active bit only of a queued flow, so a parked flow stays parked.
   logic [1023:0] queued;
 
   // WRITE DECODE
@@ -46,18 +46,22 @@ module ecs_flow_state (
   logic [31:0] clear_column;
 
   assign write_flow = slot ? eligibility_flow : message_flow;
-  assign active_data = eligibility_park | (message_write & (message_on | message_parked));
+  assign active_data = slot | (message_write & message_on);
 
   always_comb begin
     for (int j = 0; j < 32; j++) begin
       write_row[j] = (write_flow[9:5] == 5'(j)) | rst;
-      active_column[j] = ((write_flow[4:0] == 5'(j)) & (message_write | eligibility_park)) | rst;
+      active_column[j] = ((write_flow[4:0] == 5'(j)) & ((message_write & (message_on | message_queued)) | eligibility_park))
+                         | rst;
       queued_column[j] = (write_flow[4:0] == 5'(j))
                          & ((message_write & message_on) | eligibility_discard | eligibility_park);
       clear_row[j] = (finish_discard_flow[9:5] == 5'(j)) | rst;
       clear_column[j] = ((finish_discard_flow[4:0] == 5'(j)) & finish_discard) | rst;
     end
   end
+
+  // The active data is 1 in every slot cycle, where only parks write active bits, so the late
+  // park decision reaches the flops through the column lines alone.
 
   // STATE
   // Closing the park window idles every parked flow at once. A park in the same slot writes

@@ -87,7 +87,6 @@ module ecs_pipeline
   logic [FLOW_W-1:0] grant_flow;
   logic              empty_strobe;
   logic [TAG_W-1:0]  vtime;
-  logic [TAG_W-1:0]  vtime_credit;
   logic [TAG_W-1:0]  move_tag;
   logic              e_at_or_below_v;
   logic [3:0]        e_profile;
@@ -190,7 +189,7 @@ module ecs_pipeline
     .e_at_or_below_v      (e_at_or_below_v),
     .move_tag             (move_tag),
     .vtime                (vtime),
-    .vtime_credit         (vtime_credit),
+    .delta_v              (delta_v),
     .admit                (admit),
     .admission_tag        (admission_tag),
     .admission_flow       (message_flow),
@@ -289,8 +288,7 @@ module ecs_pipeline
     .profile_data    (profile_data),
     .profile         (profile),
     .admission_tag   (admission_tag),
-    .vtime           (vtime),
-    .vtime_credit    (vtime_credit)
+    .vtime           (vtime)
   );
 
   // FLOW TABLE

@@ -28,7 +28,7 @@ module ecs_slot_ctrl
   input  logic              e_at_or_below_v,
   input  logic [TAG_W-1:0]  move_tag,
   input  logic [TAG_W-1:0]  vtime,
-  input  logic [TAG_W-1:0]  vtime_credit,        // V + delta V
+  input  logic [15:0]       delta_v,
 
   // ADMISSION
   input  logic              admit,
@@ -248,32 +248,50 @@ module ecs_slot_ctrl
   end
 
   // PARK WINDOW
-  // P3 tests the slot's new V against M and B. Every choice of the new V comes from registers,
-  // so the odd cycle before the slot tests V and E's root, the slot tests V + delta V from its
-  // own adder, and the choice waits for grantable alone. A park needs a grantable F, so its
-  // slot's virtual time is V.
+  // P3 tests the slot's new V against M and B. The odd cycle before the slot tests V and E's
+  // root, which stand still into the slot, and takes the distances from V to M and to B + 2^18.
+  // A credit closes the window when delta V reaches either distance, so the slot compares delta
+  // V as it stands then with two registers, and the choice waits for grantable alone. A park
+  // needs a grantable F, so its slot's virtual time is V.
+  localparam logic [TAG_W-1:0] WINDOW_SPAN = TAG_W'(1 << (TAG_W - 2));
+
   logic             window_open;
   logic [TAG_W-1:0] window_base;         // B
   logic [TAG_W-1:0] window_max;          // M
+  logic [TAG_W-1:0] to_max;
+  logic [TAG_W-1:0] to_limit;
   logic             close_if_still;
   logic             close_if_jump;
+  logic             max_near;
+  logic [15:0]      max_gap;
+  logic             limit_near;
+  logic [15:0]      limit_gap;
   logic             close_if_credit;
   logic             close_ungranted;
   logic             window_opens;
 
   function automatic logic window_ends(input logic [TAG_W-1:0] v, input logic [TAG_W-1:0] base,
                                        input logic [TAG_W-1:0] max);
-    return tag_at_or_below(max, v) | (TAG_W'(v - base) >= TAG_W'(1 << (TAG_W - 2)));
+    return tag_at_or_below(max, v) | (TAG_W'(v - base) >= WINDOW_SPAN);
   endfunction
+
+  assign to_max = window_max - vtime;
+  assign to_limit = window_base + WINDOW_SPAN - vtime;
 
   always_ff @(posedge clk) begin
     close_if_still <= window_ends(vtime, window_base, window_max);
     close_if_jump <= window_ends(e_tag, window_base, window_max);
+    max_near <= to_max[TAG_W-1:16] == '0;
+    max_gap <= to_max[15:0];
+    limit_near <= to_limit[TAG_W-1:16] == '0;
+    limit_gap <= to_limit[15:0];
   end
 
-  assign close_if_credit = window_ends(vtime_credit, window_base, window_max);
+  assign close_if_credit = close_if_still | (max_near & (delta_v >= max_gap)) | (limit_near & (delta_v >= limit_gap));
   assign close_ungranted = (e_valid & ~e_at_or_below_v) ? close_if_jump : close_if_still;
   assign park_close = slot & window_open & (grantable ? (pending ? close_if_credit : close_if_still) : close_ungranted);
+
+  assign window_opens = eligibility_park & (park_close | ~window_open);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -284,8 +302,6 @@ module ecs_slot_ctrl
       window_open <= 1'b0;
     end
   end
-
-  assign window_opens = eligibility_park & (park_close | ~window_open);
 
   always_ff @(posedge clk) begin
     if (window_opens) begin
@@ -301,8 +317,7 @@ module ecs_slot_ctrl
   // the one that opened it, so every saved tag compares exactly with V. The opening slot's own
   // credit can take V to M or past it, and the next slot then closes the window. Every park in an
   // open window saves a tag above B.
-  assert property (@(posedge clk) disable iff (rst)
-    window_open |-> (vtime - window_base) < TAG_W'(1 << (TAG_W - 2)));
+  assert property (@(posedge clk) disable iff (rst) window_open |-> (vtime - window_base) < WINDOW_SPAN);
   assert property (@(posedge clk) disable iff (rst)
     $past(slot) && window_open && !$past(window_opens) |-> tag_precedes(vtime, window_max));
   assert property (@(posedge clk) disable iff (rst)

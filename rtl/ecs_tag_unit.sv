@@ -23,11 +23,11 @@ module ecs_tag_unit
   input  logic [TAG_W-1:0]       profile_data,
   output logic [15:0][TAG_W-1:0] profile,
   output logic [TAG_W-1:0]       admission_tag,
-  output logic [TAG_W-1:0]       vtime,
-  output logic [TAG_W-1:0]       vtime_credit
+  output logic [TAG_W-1:0]       vtime
 );
 
   logic [TAG_W-1:0] vtime_slot;
+  logic [TAG_W-1:0] vtime_credit;
   logic [TAG_W-1:0] profile_next;
   logic [TAG_W-1:0] increment_e;
 
