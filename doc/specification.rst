@@ -463,7 +463,10 @@ low.
 - The core logic is in reset in cycles ``k+2`` onwards, while ``rst_n`` stays
   low, and for two cycles after edge ``m``, the first edge that samples it
   high. Every core state register is then cleared or set to its reset
-  value. Data registers whose valid flag is cleared keep their contents.
+  value. A register takes that value at edge ``k+3``, so cycle ``k+2`` still
+  shows what edge ``k+2`` loaded, and a credit granted in slot cycle ``k``
+  comes out in cycle ``k+2``. Data registers whose valid flag is cleared keep
+  their contents.
 - From cycle ``m+2`` the clearing sweep writes zero to every heap word and
   every flow-table word, one address per cycle for 256 cycles. The pipelines
   are not runnable during the sweep.

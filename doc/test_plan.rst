@@ -52,6 +52,10 @@ Checks on every run
   timing of the messages the bench sent.
 - Each credit follows a strobe sampled 4 or 5 edges before the edge at which
   the receiver samples it.
+- A credit that the model predicts for cycle k+2 of a core reset must come
+  out in that cycle, since the core registers clear at edge k+3, and no
+  other credit comes out from there to the end of the sweep. The ``resets``
+  run meets two such credits.
 - No port accepts a transfer while the logic behind it is in reset:
   ``status_ready`` is low from cycle k+1 of a core reset through the sweep,
   and the AXI readies are low while either domain is in reset and during the
@@ -326,10 +330,9 @@ Readings of the specification
 
 The bench takes the following readings where the documents leave room.
 
-- A credit due in cycle k+2 of a core reset may appear, since the documents
-  do not say whether registers clear at edge k+2 or k+3. It must be the
-  predicted one. In the same way a response valid may still show in
-  ``aclk`` cycle k+2 of an AXI reset.
+- A response valid may still show in ``aclk`` cycle k+2 of an AXI reset,
+  since the documents do not say whether the AXI registers clear at edge k+2
+  or k+3.
 - The AXI readies are low from the cycle that starts at the first ``aclk``
   edge after edge k+1 of a core reset. A handshake at that edge itself is
   allowed. A flop can not react earlier when k is an ``aclk`` edge.

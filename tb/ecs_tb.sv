@@ -687,10 +687,14 @@ module ecs_tb;
     // Credits
     if (core_state == CORE_RUN) begin
       check_credit(p, n, valid, data);
-    end else if (core_state == CORE_RESET && n == core_k + 2 && valid === 1'b1 && grace_valid[p]
-                 && data === {grace_credit[p].sequence_number, grace_credit[p].flow}) begin
-      // The specification leaves open whether registers clear at edge k+2 or k+3
-      grace_credits++;
+    end else if (core_state == CORE_RESET && n == core_k + 2 && grace_valid[p]) begin
+      // Registers clear at edge k+3, so the credit of slot cycle k still comes out
+      if (valid !== 1'b1 || data !== {grace_credit[p].sequence_number, grace_credit[p].flow}) begin
+        fail($sformatf("pipeline %0d: credit valid %0b data %03h in cycle k+2 of a core reset, expected flow %0d sequence %0d",
+                       p, valid, data, grace_credit[p].flow, grace_credit[p].sequence_number));
+      end else begin
+        grace_credits++;
+      end
     end else if (core_state != CORE_UNKNOWN && !power_on) begin
       if (valid !== 1'b0 || data !== '0) begin
         fail($sformatf("pipeline %0d: credit %0b %03h during core reset or sweep (reset sampled at edge %0d, released at edge %0d)",
