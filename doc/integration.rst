@@ -9,7 +9,7 @@ ports and registers are given in the Lingcod-ECS specification and the
 Lingcod-ECS interface.
 
 No layout exists yet. Every physical figure in this note is planned, and the
-hand-off views of the routed milestone replace it.
+hand-off views of the routed run replace it.
 
 Outline and layers
 ------------------
@@ -168,7 +168,7 @@ So far the specification, the interface, the design review and these notes
 exist. The RTL, constraints, floorplan, power grid and scan chains are not
 built yet.
 
-- The hand-off views come at the routed milestone: GDS, the LEF abstract of
+- The hand-off views come at the routed stage: GDS, the LEF abstract of
   the L, Liberty timing models at the slow and fast corners, the netlist, SPEF
   and SDC. The abstract is read back in a fresh session of the router to
   check its outline and obstructions, and the IR run uses sources at the M8
