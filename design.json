@@ -71,7 +71,8 @@
       "+test=reset_crossing",
       "+test=regs",
       "+test=parity_empty",
-      "+test=model_check"
+      "+test=model_check",
+      "+test=meetings"
     ]
   },
   "spec": "doc/specification.rst",

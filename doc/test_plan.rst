@@ -169,9 +169,15 @@ review.
      - The model alone against the hand-worked cases above.
      -
      -
+   * - ``+test=meetings``
+     - A W1C write of each IRQ_STATUS bit on the edge of a new event and one
+       cycle away from it, the ``irq`` delay of each cause, and a
+       FLOW_SELECT read under status messages at full rate (below).
+     -
+     - ``credit_latency_cycles``
 
 ``tests/unit/run_bench.sh`` builds the bench in Verilator under build/tb/ and
-runs these ten, printing each run's time and figures. With
+runs these eleven, printing each run's time and figures. With
 ``--four-state SEED`` it runs them in the four-state simulator instead, with
 the block starting from random flop and memory contents.
 
@@ -242,6 +248,96 @@ parentheses, relative to V at the first turn-on.
        l past the last stale root.
      - 200, 201, 202, 48
      - 2
+
+Meetings cases
+--------------
+
+The ``meetings`` run aligns a W1C write of IRQ_STATUS with an event on the
+same bit at an exact edge. A write whose address and data handshakes end at
+edge h clears the core causes at edge h+2, the edge at which a read there is
+sampled, and CORE_RESET at ``aclk`` edge h+4, where ``axi_bvalid`` rises. A
+parity drop sets STATUS_PARITY at the edge that ends its apply cycle, and an
+overrun sets STROBE_OVERRUN at the edge that ends the cycle of the dropped
+strobe. The bench checks from the handshake and event cycles that each case
+hit its edges, records ``irq`` in every ``aclk`` cycle, and requires ``irq``
+at ``aclk`` edge s to equal the enabled bit as it stood after edge s-1 for a
+core cause and after ``aclk`` edge s-2 for CORE_RESET. It reads IRQ_STATUS
+before and after each case. Only the bit under test is enabled.
+
+Frames start at odd edges after power-up, so core events then end on
+``aclk`` edges and can meet the write. The first core reset of the run is
+released at an even edge, after which core events end on even edges, one
+cycle from any write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Case
+     - Stimulus
+     - Expected
+   * - ``irq`` delay, core causes
+     - One parity drop, then one overrun, with their bits set at an ``aclk``
+       edge and again, after the first core reset, at an even edge.
+     - ``irq`` rises at the first ``aclk`` edge after the bit is set, two
+       and then one ``clk`` edge later.
+   * - ``irq`` delay, CORE_RESET
+     - A core reset first sampled at an odd edge k.
+     - The bit is set at ``aclk`` edge k+4 and ``irq`` rises at k+6.
+   * - W1C and event on one edge
+     - STATUS_PARITY and STROBE_OVERRUN with the bit set before, and
+       STROBE_OVERRUN with it clear before, each event in cycle h+1.
+     - The bit stays set and ``irq`` does not fall.
+   * - Event one cycle before the W1C
+     - Each core cause, event in cycle h, bit set at edge h+1.
+     - The write clears the bit. With the bit clear before, ``irq`` is high
+       for exactly one ``aclk`` cycle, from edge h+2.
+   * - Event one cycle after the W1C
+     - Each core cause, event in cycle h+2.
+     - The bit is set after the write.
+   * - CORE_RESET W1C and reset on one edge
+     - The bit set, a core reset first sampled at edge h+1, so that the first
+       ``aclk`` cycle in reset ends at h+4.
+     - The write is answered OKAY, the bit stays set and ``irq`` does not
+       fall.
+   * - CORE_RESET W1C one ``aclk`` cycle before the reset
+     - The same with the reset first sampled at edge h+3.
+     - The write is answered OKAY and clears the bit, so ``irq`` is low for
+       exactly one ``aclk`` cycle, from edge h+6.
+   * - FLOW_SELECT under full-rate messages
+     - Flow 2 turned on with profile 5. Status valid held high on turn-ons
+       and turn-offs of flows 0, 4, 8 and so on, which lie in flow 2's macro
+       (flow 0 shares its word), with a strobe every 4 cycles. FLOW_SELECT
+       is written with 2 and FLOW_RECORD read for 400 cycles, then the
+       messages stop.
+     - The done bit stays low while a message is applied in every frame, and
+       the record equals the model's once a frame goes without one.
+
+Checks seen to fail
+-------------------
+
+Each new check was run against a copy of the RTL or the bench with a fault
+put in, which was not kept. Some copies held faults in unrelated parts
+together.
+
+============================================== ============================================================
+Change                                         Checks that failed (run)
+============================================== ============================================================
+A W1C write wins over an event on one edge,    The three W1C cases on one edge and the CORE_RESET W1C on the
+in both domains                                reset's edge (``meetings``)
+W1C writes never clear (core and AXI)          The event one cycle before the W1C, bit clear after
+                                               (``meetings``)
+CORE_RESET W1C never clears                    The CORE_RESET W1C one ``aclk`` cycle before the reset (``meetings``)
+``irq`` one ``aclk`` cycle late                Every ``irq`` delay case of both domains and every W1C case
+                                               that moves ``irq`` (``meetings``); ``regs``, ``resets`` and
+                                               ``parity_empty`` passed
+The credit port cleared while a core reset is  The credit in cycle k+2, twice (``resets``)
+pending
+FLOW_RECORD taken from the other half of the   The record after the messages stop (``meetings``)
+word
+FLOW_SELECT of flow 3 instead of 2 (bench)     The done bit stays low: done 12 cycles after FLOW_SELECT
+                                               (``meetings``)
+============================================== ============================================================
 
 Figures
 -------
@@ -350,12 +446,17 @@ The bench takes the following readings where the documents leave room.
 Not covered
 -----------
 
-- The order of a W1C write and an interrupt event in one cycle is not
-  aligned by the bench. The bit is shown to be set again by later events.
-- The ``irq`` delay of one ``aclk`` cycle is not measured, only its level a
-  few cycles after each change.
-- FLOW_RECORD is read only in quiet phases, not while it waits for a gap in
-  full-rate messages.
+- FLOW_SELECT under full-rate messages to the other flow-table macro. The
+  specification (Flow table) lets the read take only the φ = 2 access of a
+  frame whose apply cycle applied no message, but the block issues it at
+  any odd-cycle edge that its own macro has free. The probe with flow 3
+  under the messages of the ``meetings`` run found the done bit set at the
+  first FLOW_RECORD read, 12 cycles after the FLOW_SELECT write was
+  answered. The bench checks the wait only for messages in
+  the selected flow's macro. This stays open between the specification and
+  the RTL.
+- The W1C and event cases run in the two frame alignments that the run's
+  resets give, on pipeline 0 alone.
 - Scan shift and HEAP_PARITY beyond its reset value are outside this bench.
 - The tag range that the specification derives from the PROFILE and DELTA_V
   limits holds only while the weights (DELTA_V over the increment) of the

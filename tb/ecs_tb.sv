@@ -62,6 +62,7 @@ module ecs_tb;
     bit [31:0] read_data;
     longint    issue_cycle;
     longint    address_edge;
+    longint    data_edge;
     longint    response_edge;
     int        reset_epoch;
     bit [31:0] low_value;
@@ -239,6 +240,7 @@ module ecs_tb;
   bit [19:0]    mirror_profile[ARRAY_PIPES][16];
   bit [9:0]     mirror_flow_select[ARRAY_PIPES];
   bit [2:0]     irq_expected = '0;             // core interrupt causes since their last W1C
+  longint       irq_set_edge[3];               // edge that last set each core cause
 
   // REGISTERS THAT A CORE RESET RETURNS
   bit [15:0]    setup_delta_v = 16'h40;
@@ -743,9 +745,11 @@ module ecs_tb;
       shadow_step(p, n, phase, accept, driver_data[p]);
       if (model[p].parity_event) begin
         irq_expected[1] = 1'b1;
+        irq_set_edge[1] = n + 1;
       end
       if (model[p].overrun_event) begin
         irq_expected[2] = 1'b1;
+        irq_set_edge[2] = n + 1;
       end
       vtime_advance[p] += longint'(model[p].vtime - vtime_last[p]);
       vtime_last[p] = model[p].vtime;
@@ -921,7 +925,13 @@ module ecs_tb;
           core_reset_irq_must = 1'b0;
           core_reset_irq_may = 1'b0;
         end
-        irq_expected = irq_expected & ~value[2:0];
+        // The core clears at the second edge after the last handshake, and an event at that edge wins
+        for (int b = 1; b < 3; b++) begin
+          if (value[b] && irq_set_edge[b] < (axi_slots[id].address_edge > axi_slots[id].data_edge
+                                             ? axi_slots[id].address_edge : axi_slots[id].data_edge) + 2) begin
+            irq_expected[b] = 1'b0;
+          end
+        end
       end
       REG_PROFILE: begin
         mirror_profile[p][index] = value[19:0];
@@ -1035,6 +1045,7 @@ module ecs_tb;
     end
     if (handshake_w) begin
       axi_slots[axi_write_current].data_done = 1'b1;
+      axi_slots[axi_write_current].data_edge = s;
     end
     if (handshake_b) begin
       complete(axi_write_current, sampled_bresp, '0, s);
@@ -2976,6 +2987,282 @@ module ecs_tb;
     end
   endtask
 
+  // MEETINGS AND INTERRUPT TIMING
+  logic   irq_trace[longint];           // irq in the aclk cycle from each odd edge
+  longint event_cycles[$];              // interrupt events of the traced pipeline and cause
+
+  task automatic trace_to(int p, int cause, longint target);
+    while (cycle < target) begin
+      tick();
+      if (cycle[0]) begin
+        irq_trace[cycle] = irq;
+      end
+      // The model stepped cycle-1 last
+      if ((cause == 1 && model[p].parity_event) || (cause == 2 && model[p].overrun_event)) begin
+        event_cycles.push_back(cycle - 1);
+      end
+    end
+  endtask
+
+  // A cause bit: set at the edge that ends its event, cleared at the edge of a W1C write unless an event sets it there
+  function automatic bit cause_bit(longint edge_number, bit earlier, longint set_edge, longint clear_edge);
+    if (set_edge <= edge_number && set_edge >= clear_edge) begin
+      return 1'b1;
+    end
+    if (clear_edge <= edge_number) begin
+      return 1'b0;
+    end
+    return set_edge <= edge_number ? 1'b1 : earlier;
+  endfunction
+
+  // irq at each aclk edge s follows the enabled bit as it stood after edge s-lag: 1 for a core
+  // cause, 2 for CORE_RESET, whose edges are aclk edges
+  function automatic void expect_irq(longint from, longint to, int lag, bit earlier, longint set_edge,
+                                     longint clear_edge, string what);
+    bit want;
+    for (longint s = first_sample_point(from); s <= to; s += 2) begin
+      want = cause_bit(s - lag, earlier, set_edge, clear_edge);
+      if (!irq_trace.exists(s) || irq_trace[s] !== want) begin
+        fail($sformatf("%s: irq %0b in the aclk cycle from edge %0d, expected %0b (bit set at edge %0d, W1C at edge %0d)",
+                       what, irq_trace.exists(s) ? irq_trace[s] : 1'bx, s, want, set_edge, clear_edge));
+        return;
+      end
+    end
+  endfunction
+
+  // A parity drop comes in an apply cycle, an overrun in any cycle between slots
+  function automatic bit event_fits(int cause, longint n);
+    return cause == 1 ? phase_of(n) == 1 : phase_of(n) % 2 == 1;
+  endfunction
+
+  function automatic void schedule_event(int p, int cause, longint n);
+    if (cause == 1) begin
+      send_raw(p, message(10'd7, 1'b1, 4'd0) ^ 16'h8000, n - 1);
+    end else begin
+      strobe_sampled_at(p, n - 1);
+      strobe_sampled_at(p, n);
+    end
+  endfunction
+
+  function automatic string cause_name(int cause);
+    return cause == 0 ? "CORE_RESET" : (cause == 1 ? "STATUS_PARITY" : "STROBE_OVERRUN");
+  endfunction
+
+  task automatic core_irq_delay(int p, int cause);
+    bit [31:0] mask;
+    longint    n;
+    longint    start;
+    mask = 32'b1 << cause;
+    axi_write(ADDR_IRQ_ENABLE, mask);
+    axi_write(ADDR_IRQ_STATUS, mask);
+    n = cycle + 6;
+    while (!event_fits(cause, n)) begin
+      n++;
+    end
+    schedule_event(p, cause, n);
+    event_cycles.delete();
+    start = cycle;
+    trace_to(p, cause, n + 12);
+    if (event_cycles.size() != 1 || event_cycles[0] != n) begin
+      fail($sformatf("%s irq delay: event in cycles %p, intended %0d", cause_name(cause), event_cycles, n));
+    end else begin
+      expect_irq(start + 1, n + 12, 1, 1'b0, n + 1, NEVER, $sformatf("%s irq delay", cause_name(cause)));
+    end
+  endtask
+
+  // A W1C write of one core cause meets an event of it `offset` cycles after the write's handshake
+  // edge h. The core clears at edge h+2, so offset 1 puts the event on the clearing edge.
+  task automatic meet_core(int p, int cause, int offset, bit set_before);
+    bit [31:0] mask;
+    longint    s;
+    longint    h;
+    longint    n;
+    longint    start;
+    int        id;
+    string     what;
+    string     state;
+    mask = 32'b1 << cause;
+    state = set_before ? "set" : "clear";
+    what = $sformatf("%s W1C, event %0d cycles after the handshake, bit %s before", cause_name(cause), offset, state);
+    axi_write(ADDR_IRQ_ENABLE, mask);
+    axi_write(ADDR_IRQ_STATUS, mask);
+    if (set_before) begin
+      n = cycle + 4;
+      while (!event_fits(cause, n)) begin
+        n++;
+      end
+      schedule_event(p, cause, n);
+      wait_cycle(n + 4);
+    end
+    expect_read(ADDR_IRQ_STATUS, mask, set_before ? mask : '0, {what, ": IRQ_STATUS before the write"});
+
+    s = first_sample_point(cycle + 8);
+    for (int attempt = 0; attempt < 4 && !event_fits(cause, s + 2 + offset); attempt++) begin
+      s += 2;
+    end
+    if (!event_fits(cause, s + 2 + offset)) begin
+      fail($sformatf("%s: no event cycle at this offset in this frame alignment", what));
+      return;
+    end
+    h = s + 2;
+    n = h + offset;
+    id = post_write(ADDR_IRQ_STATUS, mask, s);
+    schedule_event(p, cause, n);
+    event_cycles.delete();
+    start = cycle;
+    trace_to(p, cause, h + 14);
+    wait_request(id);
+    if (axi_slots[id].address_edge != h || axi_slots[id].data_edge != h || event_cycles.size() != 1 || event_cycles[0] != n) begin
+      fail($sformatf("%s: handshake at edge %0d and events in cycles %p, intended %0d and %0d", what,
+                     axi_slots[id].address_edge, event_cycles, h, n));
+      return;
+    end
+    expect_irq(start + 1, h + 14, 1, set_before, n + 1, h + 2, what);
+    expect_read(ADDR_IRQ_STATUS, mask, offset != 0 ? mask : '0, {what, ": IRQ_STATUS after the write"});
+  endtask
+
+  // A core reset first sampled at edge k
+  task automatic core_reset_at(longint k, int low_cycles);
+    wait_cycle(k - 2);
+    drive_core_reset(low_cycles, period_ps / 2);
+  endtask
+
+  task automatic resume_after_reset(longint k, string what);
+    if (core_k != k) begin
+      fail($sformatf("%s: core reset sampled first at edge %0d, intended %0d", what, core_k, k));
+    end
+    wait_run();
+    set_control(setup_enable);
+  endtask
+
+  // CORE_RESET is set at the first aclk edge after cycle k+2, and irq follows one aclk cycle later
+  task automatic core_reset_irq_delay(int p, bit odd_edge);
+    longint k;
+    longint set_edge;
+    longint start;
+    axi_write(ADDR_IRQ_ENABLE, 32'h1);
+    axi_write(ADDR_IRQ_STATUS, 32'h1);
+    k = cycle + 8;
+    if (k[0] != odd_edge) begin
+      k++;
+    end
+    set_edge = first_sample_point(k + 3);
+    start = cycle;
+    fork
+      core_reset_at(k, 5);
+      trace_to(p, 0, k + 16);
+    join
+    expect_irq(start + 1, k + 16, 2, 1'b0, set_edge, NEVER, $sformatf("CORE_RESET irq delay, reset sampled first at edge %0d", k));
+    resume_after_reset(k, "CORE_RESET irq delay");
+  endtask
+
+  // A W1C write of CORE_RESET acts at aclk edge w = h+4. The core reset is timed so that the first
+  // aclk cycle with the core in reset ends at w (offset 0) or at w+2 (offset 2). A reset seen
+  // earlier would make the write SLVERR.
+  task automatic meet_core_reset(int p, int offset);
+    longint s;
+    longint h;
+    longint w;
+    longint k;
+    longint start;
+    int     id;
+    string  what;
+    what = $sformatf("CORE_RESET W1C, first reset cycle seen %0d clk cycles after the write acts", offset);
+    axi_write(ADDR_IRQ_ENABLE, 32'h1);
+    expect_read(ADDR_IRQ_STATUS, 32'h1, 32'h1, {what, ": IRQ_STATUS before the write"});
+    s = first_sample_point(cycle + 8);
+    h = s + 2;
+    w = h + 4;
+    k = w - 3 + offset;
+    id = post_write(ADDR_IRQ_STATUS, 32'h1, s);
+    start = cycle;
+    fork
+      core_reset_at(k, 8);
+      trace_to(p, 0, w + 14);
+    join
+    wait_request(id);
+    if (axi_slots[id].address_edge != h || !axi_slots[id].done || axi_slots[id].response != 2'b00) begin
+      fail($sformatf("%s: handshake at edge %0d, response %0d, intended edge %0d and OKAY", what, axi_slots[id].address_edge,
+                     axi_slots[id].response, h));
+    end else begin
+      expect_irq(start + 1, w + 14, 2, 1'b1, w + offset, w, what);
+    end
+    resume_after_reset(k, what);
+    expect_read(ADDR_IRQ_STATUS, 32'h1, 32'h1, {what, ": IRQ_STATUS after the reset"});
+  endtask
+
+  // A FLOW_SELECT read under full-rate messages waits for a frame without one. The messages go to
+  // flows 0, 4, 8 and so on, in the same flow-table macro as flow 2, whose word they share with flow 0.
+  task automatic select_under_messages(int p);
+    bit [31:0] value;
+    longint    start;
+    longint    accepted;
+    longint    deadline;
+    send(p, 10'd2, 1'b1, 4'd5);
+    wait_messages(p);
+    traffic(p, 1'b1, 4, 256, 64, 0, 7);
+    strobes(p, STROBE_PERIODIC, 4);
+    tick(64);
+    axi_write(pipe_address(p, OFFSET_FLOW_SELECT), 32'd2);
+    start = cycle;
+    accepted = messages_seen;
+    while (cycle < start + 400) begin
+      axi_read(pipe_address(p, OFFSET_FLOW_RECORD), value);
+      if (value[31]) begin
+        fail($sformatf("pipeline %0d: FLOW_RECORD done %0d cycles after FLOW_SELECT, under a message in every frame", p, cycle - start));
+        break;
+      end
+    end
+    if (messages_seen - accepted < (cycle - start) / 4 - 1) begin
+      fail($sformatf("pipeline %0d: %0d messages in %0d cycles, so the read met a gap", p, messages_seen - accepted, cycle - start));
+    end
+
+    traffic_on[p] = 1'b0;
+    wait_messages(p);
+    deadline = cycle + 200;
+    do begin
+      axi_read(pipe_address(p, OFFSET_FLOW_RECORD), value);
+    end while (!value[31] && cycle < deadline);
+    if (!value[31]) begin
+      fail($sformatf("pipeline %0d: FLOW_RECORD of flow 2 not done after the messages stopped", p));
+    end else if (value[25:0] != model[p].record(10'd2)) begin
+      fail($sformatf("pipeline %0d: FLOW_RECORD of flow 2 is %07h after the messages stopped, expected %07h", p, value[25:0],
+                     model[p].record(10'd2)));
+    end
+    strobes(p, STROBE_OFF);
+  endtask
+
+  // Frames start at odd edges after power-up, so core events end on aclk edges and can meet a
+  // W1C write. The first core reset moves them to even edges for the cases one cycle away.
+  task automatic test_meetings();
+    watchdog_cycles = 20000;
+    default_setup();
+    power_up();
+    restore();
+
+    core_irq_delay(0, 1);
+    core_irq_delay(0, 2);
+    meet_core(0, 1, 1, 1'b1);
+    meet_core(0, 2, 1, 1'b1);
+    meet_core(0, 2, 1, 1'b0);
+
+    core_reset_irq_delay(0, 1'b1);
+    core_irq_delay(0, 1);
+    core_irq_delay(0, 2);
+    meet_core(0, 1, 0, 1'b0);
+    meet_core(0, 1, 2, 1'b0);
+    meet_core(0, 2, 0, 1'b1);
+    meet_core(0, 2, 2, 1'b1);
+
+    meet_core_reset(0, 2);
+    meet_core_reset(0, 0);
+    axi_write(ADDR_IRQ_STATUS, 32'h7);
+
+    select_under_messages(1);
+    quiesce();
+    check_counters();
+  endtask
+
   // MODEL SELF-CHECK
   task automatic model_case(ecs_model m, longint cycles, longint strobe_edges_in[$], longint accept_cycles[$],
                             bit [15:0] accept_data[$]);
@@ -3150,6 +3437,7 @@ module ecs_tb;
       "regs":           test_regs();
       "parity_empty":   test_parity_empty();
       "model_check":    test_model_check();
+      "meetings":       test_meetings();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

@@ -17,6 +17,7 @@ runs=(
   "+test=regs"
   "+test=parity_empty"
   "+test=model_check"
+  "+test=meetings"
 )
 
 four_state=""
