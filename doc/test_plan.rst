@@ -381,7 +381,10 @@ The sign-off mutants check draws 30 mutants over all modules and 20 in
 control logic. With the ten runs above and the RTL with the hold register it
 caught 28 of 30 and 20 of 20 in signoff-4, and set one aside as a change of
 a RAM's idle pins. The draw is the same as before the hold register, and the
-same two survive. Neither can be caught at the ports.
+same two survive. The function checks of sign-off on the revision with the
+``meetings`` run (design, bench, coverage and mutants) gave the same 28 of
+30 and 20 of 20 and the same survivors, with 100% of lines and branches
+covered. Neither survivor can be caught at the ports.
 
 - ``ce`` of flow-table macro 1 of pipeline 1 stuck at 1. The macro then reads
   in every cycle, but every reader of its data (the profile of E's root, the
@@ -407,7 +410,9 @@ entries, so this needs every sibling subtree on its path as full, which is
 1,109 entries or more. A heap holds at most 1,024, so no input reaches it.
 
 The draw with ``--seed 2`` caught 27 of 30 and 18 of 20 with the runs before
-the random AXI payloads were added, and left five survivors.
+the random AXI payloads were added, and left five survivors. With the
+eleven runs of this revision it catches 27 of 30 and 19 of 20, proves one of
+each draw equivalent, and sets one aside. Four survive.
 
 - Two more changes to the choice of room in F (the level-4 choice between
   leaves 2 and 3, and bit 5 of a level-2 count). A push still enters a
@@ -415,11 +420,50 @@ the random AXI payloads were added, and left five survivors.
   outside behaviour depends on its key set alone.
 - The store-pending flag of the flow table cleared at φ = 1 instead of φ = 3.
   The flag is only read at φ = 3, and a message at φ = 1 sets it again.
-- The held AXI write address loaded in every cycle. Random payloads while
-  the valid is low catch it: a copy of the RTL with this change fails
-  ``regs``.
-- F's ``root_valid`` inverted. This one has not been analysed yet and stays a
-  listed miss.
+- F's ``root_valid`` inverted in pipeline 0 (the control draw). No port
+  sequence tells it apart, as the steps below show.
+
+The held AXI write address loaded in every cycle, a survivor before, is now
+caught by ``regs``.
+
+The inverted ``root_valid`` is an inverter on the register's output, so every
+reader, the register's own hold path included, sees the inverse of the
+stored bit.
+
+1. A core reset stores 0, so the readers see F's root as valid while F is
+   empty. The frame counter is also cleared by the reset.
+2. Without an operation the register loads what its readers see, so the
+   stored bit flips in every cycle. Until F's first operation the seen bit
+   is therefore 1 in every even cycle (φ = 0 and 2) and 0 in every odd one.
+3. Nothing acts on F's root before the pipeline's first slot after the
+   reset, because slots need the pipeline runnable, and the sweep and the
+   cleared enable bit keep it from running. That slot is an even cycle and
+   sees a valid root, whose key is left over from before the reset. No
+   message has been applied yet, since a message is accepted only in a
+   runnable cycle and applied at the next φ = 1 cycle, after that slot. So
+   the key's flow is inactive, H and the admission register are empty, and
+   ``l`` is not valid.
+4. The slot discards that stale root (rule F1, item 3). The discard clears a
+   queued bit that the reset already cleared, and the removal from an empty
+   heap loads ``l``'s valid bit, 0, into the register. Grant, empty-strobe
+   count, V and E are those of an empty F, since a stale root is not
+   grantable. The readers now see 1 in the odd cycle after the slot.
+5. From then on the seen bit equals F's true root valid in every even cycle
+   and its inverse in every odd cycle. In an even cycle the readers see the
+   true value, so an operation stores the inverse of the true next value,
+   and in the odd cycle that follows, which has no operation, the register
+   loads what it sees and so inverts it back. This does not depend on
+   whether the pipeline is enabled.
+6. Every F operation is issued in a slot cycle, and the other readers of
+   the bit (``grantable`` for V2 and for E's eligibility) act only in slot
+   cycles. So every output equals that of the unchanged RTL in every cycle,
+   until the next core reset starts again at step 1.
+
+A copy of the RTL with this change in F of both pipelines passes all eleven
+runs, with the bench's variables starting at zeros, ones and random values.
+The pipeline's own assertion that F's root holds through the odd cycle
+fails on that copy, but sign-off reads the RTL without assertions, and its
+proof of equivalence did not finish. The mutant stays a listed survivor.
 
 Readings of the specification
 -----------------------------
