@@ -473,6 +473,14 @@ The bench takes the following readings where the documents leave room.
 - A response valid may still show in ``aclk`` cycle k+2 of an AXI reset,
   since the documents do not say whether the AXI registers clear at edge k+2
   or k+3.
+- The documents do not say at which edge a write acts. The bench takes a
+  W1C of IRQ_STATUS to clear the core causes at the second ``clk`` edge
+  after its last handshake, where a read is sampled, and CORE_RESET at the
+  ``aclk`` edge at which ``axi_bvalid`` rises. The ``meetings`` run checks
+  both edges from either side.
+- An access that ends in cycle k+2 of a core reset is answered OKAY, since
+  the core registers clear at edge k+3, although the core is then in reset.
+  The bench allows either answer for every access that meets a core reset.
 - The AXI readies are low from the cycle that starts at the first ``aclk``
   edge after edge k+1 of a core reset. A handshake at that edge itself is
   allowed. A flop can not react earlier when k is an ``aclk`` edge.
