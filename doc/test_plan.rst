@@ -67,6 +67,10 @@ Checks on every run
   timing of the messages the bench sent.
 - Each credit follows a strobe sampled 4 or 5 edges before the edge at which
   the receiver samples it.
+- A credit that the model predicts for cycle k+2 of a core reset must come
+  out in that cycle, since the core registers clear at edge k+3, and no
+  other credit comes out from there to the end of the sweep. The ``resets``
+  run meets two such credits.
 - No port accepts a transfer while the logic behind it is in reset:
   ``status_ready`` is low from cycle k+1 of a core reset through the sweep,
   and the AXI readies are low while either domain is in reset and during the
@@ -189,9 +193,15 @@ review.
      - The model alone against the hand-worked cases above.
      -
      -
+   * - ``+test=meetings``
+     - A W1C write of each IRQ_STATUS bit on the edge of a new event and one
+       cycle away from it, the ``irq`` delay of each cause, and a
+       FLOW_SELECT read under status messages at full rate (below).
+     -
+     - ``credit_latency_cycles``
 
 ``tests/unit/run_bench.sh`` builds the bench in Verilator under build/tb/ and
-runs these ten, printing each run's time and figures. With
+runs these eleven, printing each run's time and figures. With
 ``--four-state SEED`` it runs them in the four-state simulator instead, with
 the block starting from random flop and memory contents.
 
@@ -326,6 +336,96 @@ The wrap rule on the other side, a flow whose parked state ended before its
 turn-on, is the second half of the park window case. Scene three (flow 9 after V moved 2^19 and
 2^20) still runs as before.
 
+Meetings cases
+--------------
+
+The ``meetings`` run aligns a W1C write of IRQ_STATUS with an event on the
+same bit at an exact edge. A write whose address and data handshakes end at
+edge h clears the core causes at edge h+2, the edge at which a read there is
+sampled, and CORE_RESET at ``aclk`` edge h+4, where ``axi_bvalid`` rises. A
+parity drop sets STATUS_PARITY at the edge that ends its apply cycle, and an
+overrun sets STROBE_OVERRUN at the edge that ends the cycle of the dropped
+strobe. The bench checks from the handshake and event cycles that each case
+hit its edges, records ``irq`` in every ``aclk`` cycle, and requires ``irq``
+at ``aclk`` edge s to equal the enabled bit as it stood after edge s-1 for a
+core cause and after ``aclk`` edge s-2 for CORE_RESET. It reads IRQ_STATUS
+before and after each case. Only the bit under test is enabled.
+
+Frames start at odd edges after power-up, so core events then end on
+``aclk`` edges and can meet the write. The first core reset of the run is
+released at an even edge, after which core events end on even edges, one
+cycle from any write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Case
+     - Stimulus
+     - Expected
+   * - ``irq`` delay, core causes
+     - One parity drop, then one overrun, with their bits set at an ``aclk``
+       edge and again, after the first core reset, at an even edge.
+     - ``irq`` rises at the first ``aclk`` edge after the bit is set, two
+       and then one ``clk`` edge later.
+   * - ``irq`` delay, CORE_RESET
+     - A core reset first sampled at an odd edge k.
+     - The bit is set at ``aclk`` edge k+4 and ``irq`` rises at k+6.
+   * - W1C and event on one edge
+     - STATUS_PARITY and STROBE_OVERRUN with the bit set before, and
+       STROBE_OVERRUN with it clear before, each event in cycle h+1.
+     - The bit stays set and ``irq`` does not fall.
+   * - Event one cycle before the W1C
+     - Each core cause, event in cycle h, bit set at edge h+1.
+     - The write clears the bit. With the bit clear before, ``irq`` is high
+       for exactly one ``aclk`` cycle, from edge h+2.
+   * - Event one cycle after the W1C
+     - Each core cause, event in cycle h+2.
+     - The bit is set after the write.
+   * - CORE_RESET W1C and reset on one edge
+     - The bit set, a core reset first sampled at edge h+1, so that the first
+       ``aclk`` cycle in reset ends at h+4.
+     - The write is answered OKAY, the bit stays set and ``irq`` does not
+       fall.
+   * - CORE_RESET W1C one ``aclk`` cycle before the reset
+     - The same with the reset first sampled at edge h+3.
+     - The write is answered OKAY and clears the bit, so ``irq`` is low for
+       exactly one ``aclk`` cycle, from edge h+6.
+   * - FLOW_SELECT under full-rate messages
+     - Flow 2 turned on with profile 5. Status valid held high on turn-ons
+       and turn-offs of flows 0, 4, 8 and so on, which lie in flow 2's macro
+       (flow 0 shares its word), with a strobe every 4 cycles. FLOW_SELECT
+       is written with 2 and FLOW_RECORD read for 400 cycles, then the
+       messages stop.
+     - The done bit stays low while a message is applied in every frame, and
+       the record equals the model's once a frame goes without one.
+
+Checks seen to fail
+-------------------
+
+Each new check was run against a copy of the RTL or the bench with a fault
+put in, which was not kept. Some copies held faults in unrelated parts
+together.
+
+============================================== ============================================================
+Change                                         Checks that failed (run)
+============================================== ============================================================
+A W1C write wins over an event on one edge,    The three W1C cases on one edge and the CORE_RESET W1C on the
+in both domains                                reset's edge (``meetings``)
+W1C writes never clear (core and AXI)          The event one cycle before the W1C, bit clear after
+                                               (``meetings``)
+CORE_RESET W1C never clears                    The CORE_RESET W1C one ``aclk`` cycle before the reset (``meetings``)
+``irq`` one ``aclk`` cycle late                Every ``irq`` delay case of both domains and every W1C case
+                                               that moves ``irq`` (``meetings``); ``regs``, ``resets`` and
+                                               ``parity_empty`` passed
+The credit port cleared while a core reset is  The credit in cycle k+2, twice (``resets``)
+pending
+FLOW_RECORD taken from the other half of the   The record after the messages stop (``meetings``)
+word
+FLOW_SELECT of flow 3 instead of 2 (bench)     The done bit stays low: done 12 cycles after FLOW_SELECT
+                                               (``meetings``)
+============================================== ============================================================
+
 Figures
 -------
 
@@ -421,7 +521,10 @@ The sign-off mutants check draws 30 mutants over all modules and 20 in
 control logic. With the ten runs above and the RTL with the hold register it
 caught 28 of 30 and 20 of 20 in signoff-4, and set one aside as a change of
 a RAM's idle pins. The draw is the same as before the hold register, and the
-same two survive. Neither can be caught at the ports.
+same two survive. The function checks of sign-off on the revision with the
+``meetings`` run (design, bench, coverage and mutants) gave the same 28 of
+30 and 20 of 20 and the same survivors, with 100% of lines and branches
+covered. Neither survivor can be caught at the ports.
 
 - ``ce`` of flow-table macro 1 of pipeline 1 stuck at 1. The macro then reads
   in every cycle, but every reader of its data (the profile of E's root, the
@@ -447,7 +550,9 @@ entries, so this needs every sibling subtree on its path as full, which is
 1,109 entries or more. A heap holds at most 1,024, so no input reaches it.
 
 The draw with ``--seed 2`` caught 27 of 30 and 18 of 20 with the runs before
-the random AXI payloads were added, and left five survivors.
+the random AXI payloads were added, and left five survivors. With the
+eleven runs of this revision it catches 27 of 30 and 19 of 20, proves one of
+each draw equivalent, and sets one aside. Four survive.
 
 - Two more changes to the choice of room in F (the level-4 choice between
   leaves 2 and 3, and bit 5 of a level-2 count). A push still enters a
@@ -455,11 +560,50 @@ the random AXI payloads were added, and left five survivors.
   outside behaviour depends on its key set alone.
 - The store-pending flag of the flow table cleared at φ = 1 instead of φ = 3.
   The flag is only read at φ = 3, and a message at φ = 1 sets it again.
-- The held AXI write address loaded in every cycle. Random payloads while
-  the valid is low catch it: a copy of the RTL with this change fails
-  ``regs``.
-- F's ``root_valid`` inverted. This one has not been analysed yet and stays a
-  listed miss.
+- F's ``root_valid`` inverted in pipeline 0 (the control draw). No port
+  sequence tells it apart, as the steps below show.
+
+The held AXI write address loaded in every cycle, a survivor before, is now
+caught by ``regs``.
+
+The inverted ``root_valid`` is an inverter on the register's output, so every
+reader, the register's own hold path included, sees the inverse of the
+stored bit.
+
+1. A core reset stores 0, so the readers see F's root as valid while F is
+   empty. The frame counter is also cleared by the reset.
+2. Without an operation the register loads what its readers see, so the
+   stored bit flips in every cycle. Until F's first operation the seen bit
+   is therefore 1 in every even cycle (φ = 0 and 2) and 0 in every odd one.
+3. Nothing acts on F's root before the pipeline's first slot after the
+   reset, because slots need the pipeline runnable, and the sweep and the
+   cleared enable bit keep it from running. That slot is an even cycle and
+   sees a valid root, whose key is left over from before the reset. No
+   message has been applied yet, since a message is accepted only in a
+   runnable cycle and applied at the next φ = 1 cycle, after that slot. So
+   the key's flow is inactive, H and the admission register are empty, and
+   ``l`` is not valid.
+4. The slot discards that stale root (rule F1, item 3). The discard clears a
+   queued bit that the reset already cleared, and the removal from an empty
+   heap loads ``l``'s valid bit, 0, into the register. Grant, empty-strobe
+   count, V and E are those of an empty F, since a stale root is not
+   grantable. The readers now see 1 in the odd cycle after the slot.
+5. From then on the seen bit equals F's true root valid in every even cycle
+   and its inverse in every odd cycle. In an even cycle the readers see the
+   true value, so an operation stores the inverse of the true next value,
+   and in the odd cycle that follows, which has no operation, the register
+   loads what it sees and so inverts it back. This does not depend on
+   whether the pipeline is enabled.
+6. Every F operation is issued in a slot cycle, and the other readers of
+   the bit (``grantable`` for V2 and for E's eligibility) act only in slot
+   cycles. So every output equals that of the unchanged RTL in every cycle,
+   until the next core reset starts again at step 1.
+
+A copy of the RTL with this change in F of both pipelines passes all eleven
+runs, with the bench's variables starting at zeros, ones and random values.
+The pipeline's own assertion that F's root holds through the odd cycle
+fails on that copy, but sign-off reads the RTL without assertions, and its
+proof of equivalence did not finish. The mutant stays a listed survivor.
 
 Heap parity ECO
 ---------------
@@ -599,10 +743,17 @@ Readings of the specification
 
 The bench takes the following readings where the documents leave room.
 
-- A credit due in cycle k+2 of a core reset may appear, since the documents
-  do not say whether registers clear at edge k+2 or k+3. It must be the
-  predicted one. In the same way a response valid may still show in
-  ``aclk`` cycle k+2 of an AXI reset.
+- A response valid may still show in ``aclk`` cycle k+2 of an AXI reset,
+  since the documents do not say whether the AXI registers clear at edge k+2
+  or k+3.
+- The documents do not say at which edge a write acts. The bench takes a
+  W1C of IRQ_STATUS to clear the core causes at the second ``clk`` edge
+  after its last handshake, where a read is sampled, and CORE_RESET at the
+  ``aclk`` edge at which ``axi_bvalid`` rises. The ``meetings`` run checks
+  both edges from either side.
+- An access that ends in cycle k+2 of a core reset is answered OKAY, since
+  the core registers clear at edge k+3, although the core is then in reset.
+  The bench allows either answer for every access that meets a core reset.
 - The AXI readies are low from the cycle that starts at the first ``aclk``
   edge after edge k+1 of a core reset. A handshake at that edge itself is
   allowed. A flop can not react earlier when k is an ``aclk`` edge.
@@ -620,12 +771,17 @@ The bench takes the following readings where the documents leave room.
 Not covered
 -----------
 
-- The order of a W1C write and an interrupt event in one cycle is not
-  aligned by the bench. The bit is shown to be set again by later events.
-- The ``irq`` delay of one ``aclk`` cycle is not measured, only its level a
-  few cycles after each change.
-- FLOW_RECORD is read only in quiet phases, not while it waits for a gap in
-  full-rate messages.
+- FLOW_SELECT under full-rate messages to the other flow-table macro. The
+  specification (Flow table) lets the read take only the φ = 2 access of a
+  frame whose apply cycle applied no message, but the block issues it at
+  any odd-cycle edge that its own macro has free. The probe with flow 3
+  under the messages of the ``meetings`` run found the done bit set at the
+  first FLOW_RECORD read, 12 cycles after the FLOW_SELECT write was
+  answered. The bench checks the wait only for messages in
+  the selected flow's macro. This stays open between the specification and
+  the RTL.
+- The W1C and event cases run in the two frame alignments that the run's
+  resets give, on pipeline 0 alone.
 - Scan shift and HEAP_PARITY beyond its reset value are outside this bench.
 - The tag range that the specification derives from the PROFILE and DELTA_V
   limits holds only while the weights (DELTA_V over the increment) of the
