@@ -163,8 +163,8 @@ Two flow-table accesses on one macro          never: fixed frame (specification,
 Strobe and an admission in one slot           both: the grant takes F's removal, the
                                               admission F's insertion
 Admission and a move in one slot              the admission goes first; the move waits
-FLOW_SELECT read and a status message on the  order free; the read waits for a frame
-same pipeline                                 without an applied message
+FLOW_SELECT read and a status message on the  order free; the read waits for an edge
+same pipeline                                 that the message leaves free on its macro
 PROFILE or DELTA_V write and a slot that      the old or the new value; software changes
 uses it                                       them while the pipeline is disabled
 CONTROL enable write and a strobe             a strobe counts only from the first runnable

@@ -395,11 +395,13 @@ The profile read after slot cycle ``c`` gives ``inc_e`` for slot cycle
 ``c+2``, from ``PROFILE[profile]`` in cycle ``c+1``. So every E root has its
 increment in the first slot in which it is the root.
 
-Software reads a record by writing FLOW_SELECT. The read takes the ``φ`` = 2
-access of the first frame whose apply cycle applied no message, or any edge
-while the pipeline is not runnable, and then sets FLOW_RECORD's done bit.
-Under status traffic at full rate it waits for a gap in the messages. Its
-order against status messages on the same flow is free.
+Software reads a record by writing FLOW_SELECT. The read takes the first
+``φ`` = 2 or ``φ`` = 0 edge at which the status record access leaves its
+flow's macro free, or any edge while the pipeline is not runnable, and then
+sets FLOW_RECORD's done bit. Under status traffic at full rate to flows of
+the same macro it waits for a gap in the messages; messages to the other
+macro do not hold it back. Its order against status messages on the same
+flow is free.
 
 Virtual time and profiles
 -------------------------

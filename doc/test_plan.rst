@@ -772,14 +772,12 @@ Not covered
 -----------
 
 - FLOW_SELECT under full-rate messages to the other flow-table macro. The
-  specification (Flow table) lets the read take only the φ = 2 access of a
-  frame whose apply cycle applied no message, but the block issues it at
-  any odd-cycle edge that its own macro has free. The probe with flow 3
-  under the messages of the ``meetings`` run found the done bit set at the
-  first FLOW_RECORD read, 12 cycles after the FLOW_SELECT write was
-  answered. The bench checks the wait only for messages in
-  the selected flow's macro. This stays open between the specification and
-  the RTL.
+  block issues the read at any odd-cycle edge that its own macro has free;
+  a probe with flow 3 under the messages of the ``meetings`` run found the
+  done bit set 12 cycles after the FLOW_SELECT write was answered. The
+  specification (Flow table) now states that rule, but the bench checks the
+  wait only for messages in the selected flow's macro, and the early read
+  under messages to the other macro has no check of its own.
 - The W1C and event cases run in the two frame alignments that the run's
   resets give, on pipeline 0 alone.
 - Scan shift and HEAP_PARITY beyond its reset value are outside this bench.
