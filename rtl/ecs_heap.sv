@@ -500,27 +500,30 @@ module ecs_heap
   end
 
   // LEVEL 3 MEMORY
-  // Word: entries in bits 119:0, their order in bits 125:120. The ranks of
-  // the entries are in flops beside the macros.
-  logic [137:0]              level3_rdata;
-  logic [137:0]              level3_wdata;
-  logic [3:0][KEY_W-1:0]     level3_word;
-  logic [5:0]                level3_word_order;
-  logic [3:0]                level3_word_valid;
-  logic [3:0][KEY_W-1:0]     level3_final_word;
-  logic [5:0]                level3_final_order;
-  logic                      level3_final;
-  logic                      level3_ce;
-  logic                      level3_we;
-  logic [4:0]                level3_addr;
-  logic [15:0][4*RANK_W-1:0] level3_rank;
-  logic [3:0][4*RANK_W-1:0]  level3_rank_node;
-  logic [4*RANK_W-1:0]       level3_rank_rdata;
+  // Word: entries in bits 119:0, their order in bits 125:120 and the ranks
+  // of entries 0 to 2 in bits 137:126. The rank of entry 3 is in flops
+  // beside the macros.
+  logic [137:0]            level3_rdata;
+  logic [137:0]            level3_wdata;
+  logic [3:0][KEY_W-1:0]   level3_word;
+  logic [5:0]              level3_word_order;
+  logic [3:0]              level3_word_valid;
+  logic [3:0][KEY_W-1:0]   level3_final_word;
+  logic [4*RANK_W-1:0]     level3_final_rank;
+  logic [5:0]              level3_final_order;
+  logic                    level3_final;
+  logic                    level3_ce;
+  logic                    level3_we;
+  logic [4:0]              level3_addr;
+  logic [15:0][RANK_W-1:0] level3_last_rank;
+  logic [3:0][RANK_W-1:0]  level3_last_rank_node;
+  logic [RANK_W-1:0]       level3_last_rank_rdata;
 
-  assign level3_ce    = sweep | level3_final | op1_active;
-  assign level3_we    = sweep | level3_final;
-  assign level3_addr  = sweep ? sweep_addr[4:0] : (level3_final ? {1'b0, op3_position[5:2]} : {1'b0, op1_position, index2});
-  assign level3_wdata = {12'd0, level3_final_order, entries_of(level3_final_word)};
+  assign level3_ce         = sweep | level3_final | op1_active;
+  assign level3_we         = sweep | level3_final;
+  assign level3_addr       = sweep ? sweep_addr[4:0] : (level3_final ? {1'b0, op3_position[5:2]} : {1'b0, op1_position, index2});
+  assign level3_final_rank = ranks_of(level3_final_word);
+  assign level3_wdata      = {level3_final_rank[3*RANK_W-1:0], level3_final_order, entries_of(level3_final_word)};
 
   for (genvar m = 0; m < 3; m++) begin : g_level3
     ecs_sram_32x46 u_sram (
@@ -533,17 +536,17 @@ module ecs_heap
     );
   end
 
-  // The ranks are read and written at the edges of the macro word, so the
-  // level-3 bypass covers them. Reads and writes never share an edge, and the
+  // The last rank is read and written at the edges of the macro word, so the
+  // level-3 bypass covers it. Reads and writes never share an edge, and the
   // read selects by op1_position first because index2 settles late.
-  assign level3_rank_node = level3_rank[4*op1_position +: 4];
+  assign level3_last_rank_node = level3_last_rank[4*op1_position +: 4];
 
   always_ff @(posedge clk) begin
     if (op1_active) begin
-      level3_rank_rdata <= level3_rank_node[index2];
+      level3_last_rank_rdata <= level3_last_rank_node[index2];
     end
     if (level3_we) begin
-      level3_rank[level3_addr[3:0]] <= ranks_of(level3_final_word);
+      level3_last_rank[level3_addr[3:0]] <= level3_final_rank[3*RANK_W +: RANK_W];
     end
   end
 
@@ -570,7 +573,7 @@ module ecs_heap
   assign op2_active    = op2_sift | op2_carry;
   assign level3_bypass = level3_final & (op3_position[5:2] == op2_position);
   assign level3_fresh  = level3_bypass ? (4'd1 << op3_position[1:0]) : 4'd0;
-  assign children3_key = level3_bypass ? level3_final_word : keys_of(level3_rdata[119:0], level3_rank_rdata);
+  assign children3_key = level3_bypass ? level3_final_word : keys_of(level3_rdata[119:0], {level3_last_rank_rdata, level3_rdata[137:126]});
   assign level3_order  = level3_bypass ? level3_word_order : level3_rdata[125:120];
 
   ecs_heap_first u_known3 (
@@ -848,6 +851,7 @@ module ecs_heap
   // reserved and written 0. The ranks of the entries are in the level-4 word.
   logic [127:0]          leaf_rdata;
   logic [127:0]          leaf_wdata;
+  logic [4*ENTRY_W-1:0]  leaf_entries;
   logic [3:0][KEY_W-1:0] leaf_word;
   logic [3:0]            leaf_word_valid;
   logic [7:0]            leaf_address;
@@ -861,7 +865,12 @@ module ecs_heap
   assign leaf_ce    = sweep | leaf_final | op3_active;
   assign leaf_we    = sweep | leaf_final;
   assign leaf_addr  = sweep ? sweep_addr : (leaf_final ? leaf_address : {op3_position, index4});
-  assign leaf_wdata = {4'd0, leaf_word_valid, entries_of(leaf_word)};
+  assign leaf_wdata = {4'd0, leaf_word_valid, leaf_entries};
+
+  // The held leaf word keeps tag and flow only. Its ranks are read from the
+  // held level-4 word at op4_position, which belongs to the same operation in
+  // every cycle that uses the leaf word, the leaf bypass included.
+  assign leaf_word = keys_of(leaf_entries, level4_word_leaf_rank[op4_position[1:0]]);
 
   ecs_sram_256x128 u_leaf (
     .clk   (clk),
@@ -944,6 +953,7 @@ module ecs_heap
   // LEVEL 4 SLOT
   logic                  op4_active;
   logic                  leaf_bypass;
+  logic [4*ENTRY_W-1:0]  children5_entries;
   logic [3:0][KEY_W-1:0] children5_key;
   logic [3:0]            children5_valid;
   logic [3:0]            known5;
@@ -954,10 +964,11 @@ module ecs_heap
   logic [1:0]            index5;
   logic                  next5_key_valid;
 
-  assign op4_active      = op4_sift | op4_carry;
-  assign leaf_bypass     = leaf_final & (leaf_address == op4_position);
-  assign children5_key   = leaf_bypass ? leaf_word : keys_of(leaf_rdata[119:0], level4_word_leaf_rank[op4_position[1:0]]);
-  assign children5_valid = leaf_bypass ? leaf_word_valid : leaf_rdata[123:120];
+  assign op4_active        = op4_sift | op4_carry;
+  assign leaf_bypass       = leaf_final & (leaf_address == op4_position);
+  assign children5_entries = leaf_bypass ? leaf_entries : leaf_rdata[119:0];
+  assign children5_key     = keys_of(children5_entries, level4_word_leaf_rank[op4_position[1:0]]);
+  assign children5_valid   = leaf_bypass ? leaf_word_valid : leaf_rdata[123:120];
 
   ecs_heap_first u_known5 (
     .order   (level4_word_leaf_order[op4_position[1:0]]),
@@ -998,11 +1009,11 @@ module ecs_heap
   always_ff @(posedge clk) begin
     for (int e = 0; e < 4; e++) begin
       if (rst || sweep || (leaf_pending && leaf_entry == 2'(e))) begin
-        leaf_word[e]       <= leaf_value & {KEY_W{~(rst | sweep)}};
-        leaf_word_valid[e] <= leaf_value_valid & ~(rst | sweep);
+        leaf_entries[ENTRY_W*e +: ENTRY_W] <= {key_tag(leaf_value), key_flow(leaf_value)} & {ENTRY_W{~(rst | sweep)}};
+        leaf_word_valid[e]                 <= leaf_value_valid & ~(rst | sweep);
       end else if (op4_active) begin
-        leaf_word[e]       <= children5_key[e];
-        leaf_word_valid[e] <= children5_valid[e];
+        leaf_entries[ENTRY_W*e +: ENTRY_W] <= children5_entries[ENTRY_W*e +: ENTRY_W];
+        leaf_word_valid[e]                 <= children5_valid[e];
       end
     end
     if (op4_active) begin
