@@ -318,9 +318,11 @@ bits 161:138 for the order of the four leaf words below it. Leaf word bits
 127:124 are spare and written 0.
 
 Each entry also carries the 4-bit rank of its key. The ranks of the entries
-at the root and levels 1 to 3 are held in flops, and those of the level-4
-entries and of the leaf entries in spare bits of the level-4 word (bits 255:162
-hold no other field), never in the leaf word. F keeps the ranks only to hand
+at the root and levels 1 and 2 are held in flops. Level 3 keeps the ranks of
+three entries of a word in its bits 137:126 and the fourth in flops, written
+and read with the word. The ranks of the level-4 entries and of the leaf
+entries are in bits 177:162 and 241:178 of the level-4 word, never in the
+leaf word. F keeps the ranks only to hand
 them on to E; its order does not use them.
 
 Levels 1 and 2 change only at the end of odd cycles. The root stage therefore
