@@ -611,8 +611,10 @@ Heap parity ECO
 The ECO version's bench is a patch to this bench, to the leaf macro model and
 to the reference model, applied with the RTL patch to a copy of the sources
 (``make eco-src``). ``make eco-bench`` builds that copy in Verilator and runs
-the ten runs above and ``+test=heap_parity +seed=1``. The rules checked are
-those of the specification (Heap parity (ECO version)).
+the eleven runs above and ``+test=heap_parity`` with seeds 1, 2 and 3. The
+rules checked are those of the specification (Heap parity (ECO version)).
+A leaf entry holds the tag and flow of its key (30 bits), and its rank is in
+the level-4 word, so the parity covers tag, flow and valid bit and no rank.
 
 The leaf macro model takes faults from the bench through a package. The
 bench posts a fault for a macro, and the macro flips the stored bits at its
@@ -632,7 +634,7 @@ its expected HEAP_PARITY bit.
   the model. After a key or valid bit is flipped, credits, CREDITS,
   EMPTY_STROBES and VTIME go unchecked until the next core reset.
 - Every run ends with a read of HEAP_PARITY_COUNT and IRQ_STATUS. Without
-  faults both must read 0. The ten runs keep their stimulus and their
+  faults both must read 0. The eleven runs keep their stimulus and their
   figures, since no read is added before that end.
 
 The ``heap_parity`` run uses the weights of ``full_heaps``. Its faults, at
@@ -666,15 +668,17 @@ seed 1 and two pipelines:
      - none
      - count 0, bit 3 clear, credits checked again, no count
 
-Seeds 2 and 3 of the same run also passed, with 20 failing entries counted
-in each before the core reset.
+Seeds 2 and 3 read 6, 16 and 20 at the three checks before the core reset,
+and 0 after it.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
 Each check was run once against a scratch change of the patched copy,
 selected by a plusarg in one build, and failed as listed. None of these
-changes is kept.
+changes is kept. The rows for the spare bits, the valid bit, the ranks and
+the W1C were run again once the patches carried ranked keys. The other rows
+are from the revision before the ranks.
 
 .. list-table::
    :header-rows: 1
@@ -687,11 +691,14 @@ changes is kept.
      - ``heap_parity``
      - HEAP_PARITY_COUNT read 10, expected 6
    * - RTL writes the spare bits as 0
-     - ``workload``, ``random`` (both seeds), ``full_heaps``
-     - HEAP_PARITY_COUNT read 346, 288, 8 and 16,463, expected 0
+     - ``workload``, ``random`` (seed 2), ``full_heaps``
+     - HEAP_PARITY_COUNT read 211, 217 and 16,489, expected 0
    * - RTL parity leaves out the valid bit
      - ``heap_parity``
      - read 16, expected 18
+   * - RTL parity written over the whole key, rank included
+     - ``workload``, ``random`` (seed 2), ``full_heaps``, ``heap_parity``
+     - read 58, 90, 10,844 and 87, expected 0, 0, 0 and 6
    * - Counter adds 1 per cycle instead of the sum
      - ``heap_parity``
      - read 3, expected 6
@@ -720,13 +727,17 @@ changes is kept.
 Not covered
 ~~~~~~~~~~~
 
-- With the spare bits written 0, ``review``, ``resets``,
-  ``reset_crossing``, ``regs``, ``parity_empty`` and ``model_check`` still
-  pass: their heaps never put entries into the leaf words, so their closing
-  read of 0 tests nothing there.
-- A count and a read of HEAP_PARITY_COUNT at one edge, and a count and a W1C
-  of bit 3 in one cycle, are not aligned by the bench. Reads are checked
-  against the window of the access, and the bit is set again by later counts.
+- With the spare bits written 0, ``random`` with seed 1, ``review``,
+  ``resets``, ``reset_crossing``, ``regs``, ``parity_empty``,
+  ``model_check`` and ``meetings`` still pass: their heaps never put entries
+  into the leaf words, so their closing read of 0 tests nothing there.
+- A count and a read of HEAP_PARITY_COUNT at one edge are not aligned by the
+  bench. Reads are checked against the window of the access.
+- A W1C of bit 3 is expected to lose against a count at its clearing edge,
+  by the rule that the ``meetings`` run checks for bits 1 and 2, but no run
+  puts a count on that edge.
+- No run flips a rank bit. The ranks sit in the level-4 word, outside the
+  parity.
 - The counter's wrap at 2^32, a valid bit that drops from 1 to 0 (not
   detected by the rules), flips of flow bits, key and valid faults in F, and
   four pipelines (at most 8 counts per pipeline and cycle, 32 in all) are
@@ -735,7 +746,7 @@ Not covered
   extra reads moved the random stream of the workload's even-flows phase,
   which then gave a credit interval of 4.034 on pipeline 0, with 25 strobes
   that found no key in F or H at all. The goal's margin depends on the
-  stimulus. The ECO bench therefore keeps the stimulus of the ten runs, and
+  stimulus. The ECO bench therefore keeps the stimulus of the eleven runs, and
   their figures are those of the table above.
 
 Readings of the specification

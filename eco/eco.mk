@@ -7,7 +7,8 @@ ECO_TB = $(BUILD)/eco/tb
 ECO_PATCHES = eco/heap_parity_rtl.patch eco/heap_parity_bench.patch
 ECO_SOURCES = $(RTL_FILES) $(wildcard macros/*.sv model/*.sv tb/*.sv) tb/ecs_tb.f
 ECO_RUNS = test=workload test=random,seed=1 test=random,seed=2 test=full_heaps,seed=1 test=review \
-  test=resets test=reset_crossing test=regs test=parity_empty test=model_check test=heap_parity,seed=1
+  test=resets test=reset_crossing test=regs test=parity_empty test=model_check test=meetings \
+  test=heap_parity,seed=1 test=heap_parity,seed=2 test=heap_parity,seed=3
 
 .PHONY: eco-src eco-bench
 

@@ -232,10 +232,10 @@ index 6c829f9..203252e 100644
 +
  endmodule
 diff --git a/model/ecs_model.sv b/model/ecs_model.sv
-index 815d529..4e8ec38 100644
+index 95688fd..e802266 100644
 --- a/model/ecs_model.sv
 +++ b/model/ecs_model.sv
-@@ -67,6 +67,7 @@ package ecs_model_pkg;
+@@ -94,6 +94,7 @@ package ecs_model_pkg;
      bit [31:0] empty_strobes;
      bit [31:0] parity_drops;
      bit [31:0] overruns;
@@ -243,7 +243,7 @@ index 815d529..4e8ec38 100644
  
      // EVENTS OF THE LAST STEP
      bit       parity_event;
-@@ -118,10 +119,16 @@ package ecs_model_pkg;
+@@ -172,10 +173,16 @@ package ecs_model_pkg;
        empty_strobes = '0;
        parity_drops = '0;
        overruns = '0;
@@ -261,7 +261,7 @@ index 815d529..4e8ec38 100644
        grants = 0;
        deviations = 0;
 diff --git a/tb/ecs_tb.sv b/tb/ecs_tb.sv
-index 7697063..eb0926a 100644
+index 7382dd8..a72b1c9 100644
 --- a/tb/ecs_tb.sv
 +++ b/tb/ecs_tb.sv
 @@ -3,6 +3,7 @@ module ecs_tb;
@@ -272,7 +272,7 @@ index 7697063..eb0926a 100644
  
    localparam int        PIPES = 2;                    // must equal the block's PIPELINES
    localparam bit [31:0] ALL_PIPES = (32'd1 << PIPES) - 32'd1;
-@@ -66,8 +67,8 @@ module ecs_tb;
+@@ -67,8 +68,8 @@ module ecs_tb;
      int        reset_epoch;
      bit [31:0] low_value;
      bit        low_runnable;
@@ -283,12 +283,14 @@ index 7697063..eb0926a 100644
      bit        unchecked;
    } axi_request_t;
  
-@@ -238,7 +239,16 @@ module ecs_tb;
+@@ -240,8 +241,17 @@ module ecs_tb;
    bit [3:0]     mirror_irq_enable = 4'h1;
    bit [19:0]    mirror_profile[ARRAY_PIPES][16];
    bit [9:0]     mirror_flow_select[ARRAY_PIPES];
 -  bit [2:0]     irq_expected = '0;             // core interrupt causes since their last W1C
+-  longint       irq_set_edge[3];               // edge that last set each core cause
 +  bit [3:0]     irq_expected = '0;             // core interrupt causes since their last W1C
++  longint       irq_set_edge[4];               // edge that last set each core cause
 +
 +  // LEAF PARITY
 +  int           leaf_pipe[MACROS];
@@ -301,7 +303,7 @@ index 7697063..eb0926a 100644
  
    // REGISTERS THAT A CORE RESET RETURNS
    bit [15:0]    setup_delta_v = 16'h40;
-@@ -543,10 +553,11 @@ module ecs_tb;
+@@ -559,10 +569,11 @@ module ecs_tb;
        vtime_change_cycle[p].delete();
        vtime_change_value[p].delete();
        vtime_last[p] = '0;
@@ -314,7 +316,7 @@ index 7697063..eb0926a 100644
    endfunction
  
    function automatic void update_core_state(longint n);
-@@ -685,7 +696,11 @@ module ecs_tb;
+@@ -705,7 +716,11 @@ module ecs_tb;
      end
  
      // Credits
@@ -325,9 +327,9 @@ index 7697063..eb0926a 100644
 +      end
 +    end else if (core_state == CORE_RUN) begin
        check_credit(p, n, valid, data);
-     end else if (core_state == CORE_RESET && n == core_k + 2 && valid === 1'b1 && grace_valid[p]
-                  && data === {grace_credit[p].sequence_number, grace_credit[p].flow}) begin
-@@ -809,16 +824,26 @@ module ecs_tb;
+     end else if (core_state == CORE_RESET && n == core_k + 2 && grace_valid[p]) begin
+       // Registers clear at edge k+3, so the credit of slot cycle k still comes out
+@@ -835,16 +850,26 @@ module ecs_tb;
      endcase
    endfunction
  
@@ -335,14 +337,14 @@ index 7697063..eb0926a 100644
 -    return {irq_expected[2:1], core_reset_irq_must};
 +  function automatic bit [3:0] irq_must();
 +    return {irq_expected[3:1], core_reset_irq_must};
-+  endfunction
-+
-+  function automatic bit [3:0] irq_may();
-+    return {irq_expected[3:1], core_reset_irq_may};
    endfunction
  
 -  function automatic bit [2:0] irq_may();
 -    return {irq_expected[2:1], core_reset_irq_may};
++  function automatic bit [3:0] irq_may();
++    return {irq_expected[3:1], core_reset_irq_may};
++  endfunction
++
 +  function automatic bit [31:0] heap_parity_total();
 +    bit [31:0] total;
 +    total = '0;
@@ -358,7 +360,7 @@ index 7697063..eb0926a 100644
        REG_CREDITS:       return model[p].credits;
        REG_EMPTY_STROBES: return model[p].empty_strobes;
        REG_PARITY_DROPS:  return model[p].parity_drops;
-@@ -852,6 +877,9 @@ module ecs_tb;
+@@ -878,6 +903,9 @@ module ecs_tb;
      bit [31:0] high;
      kind = decode(axi_slots[id].address, p, index);
      value = axi_slots[id].read_data;
@@ -368,7 +370,7 @@ index 7697063..eb0926a 100644
      case (kind)
        REG_ID: if (value != 32'h4543_5301) fail($sformatf("ID read %08h", value));
        REG_CONFIG: if (value != 32'(PIPES)) fail($sformatf("CONFIG read %08h", value));
-@@ -860,13 +888,12 @@ module ecs_tb;
+@@ -886,13 +914,12 @@ module ecs_tb;
        REG_IRQ_ENABLE: if (value[3:0] != mirror_irq_enable) fail($sformatf("IRQ_ENABLE read %08h, expected %0h", value, mirror_irq_enable));
        REG_IRQ_STATUS: begin
          // A bit set over the whole access must read 1, and one clear over it 0
@@ -385,7 +387,7 @@ index 7697063..eb0926a 100644
        REG_PIPE_STATUS: begin
          if (value[0] != 1'b0 || (value[1] != runnable[p] && value[1] != axi_slots[id].low_runnable)) begin
            fail($sformatf("PIPE_STATUS %0d read %08h, runnable %0b", p, value, runnable[p]));
-@@ -878,7 +905,7 @@ module ecs_tb;
+@@ -904,7 +931,7 @@ module ecs_tb;
                           p, value[19:0], axi_slots[id].address_edge, cycle, model[p].vtime));
          end
        end
@@ -393,17 +395,17 @@ index 7697063..eb0926a 100644
 +      REG_CREDITS, REG_EMPTY_STROBES, REG_PARITY_DROPS, REG_OVERRUNS, REG_HEAP_PARITY_COUNT: begin
          low = axi_slots[id].low_value;
          high = counter_value(kind, p);
-         if (value - low > high - low) begin
-@@ -917,7 +944,7 @@ module ecs_tb;
-           core_reset_irq_must = 1'b0;
+         if (value - low > high - low && !model_only) begin
+@@ -944,7 +971,7 @@ module ecs_tb;
            core_reset_irq_may = 1'b0;
          end
--        irq_expected = irq_expected & ~value[2:0];
-+        irq_expected = irq_expected & ~value[3:0];
-       end
-       REG_PROFILE: begin
-         mirror_profile[p][index] = value[19:0];
-@@ -1150,10 +1177,43 @@ module ecs_tb;
+         // The core clears at the second edge after the last handshake, and an event at that edge wins
+-        for (int b = 1; b < 3; b++) begin
++        for (int b = 1; b < 4; b++) begin
+           if (value[b] && irq_set_edge[b] < (axi_slots[id].address_edge > axi_slots[id].data_edge
+                                              ? axi_slots[id].address_edge : axi_slots[id].data_edge) + 2) begin
+             irq_expected[b] = 1'b0;
+@@ -1183,10 +1210,44 @@ module ecs_tb;
      end
    endfunction
  
@@ -423,6 +425,7 @@ index 7697063..eb0926a 100644
 +      if (delta != 0 && leaf_pipe[id] >= 0 && core_state == CORE_RUN) begin
 +        model[leaf_pipe[id]].heap_parity_errors(int'(delta));
 +        irq_expected[3] = 1'b1;
++        irq_set_edge[3] = cycle + 2;
 +        pipes[leaf_pipe[id]] = 1'b1;
 +        if (leaf_heap[id] == 0) begin
 +          finish_heaps[leaf_pipe[id]] = 1'b1;
@@ -447,7 +450,7 @@ index 7697063..eb0926a 100644
        for (int p = 0; p < PIPES; p++) begin
          step_pipe(p, cycle);
        end
-@@ -1363,6 +1423,67 @@ module ecs_tb;
+@@ -1396,6 +1457,67 @@ module ecs_tb;
      end
    endtask
  
@@ -515,7 +518,7 @@ index 7697063..eb0926a 100644
    task automatic power_up();
      bit [31:0] value;
      rst_n = 1'b0;
-@@ -1377,6 +1498,7 @@ module ecs_tb;
+@@ -1410,6 +1532,7 @@ module ecs_tb;
      #(off_edge(random_range(20, period_ps - 20)));
      rst_n = 1'b1;
      wait_run();
@@ -523,8 +526,8 @@ index 7697063..eb0926a 100644
  
      // Pipeline count
      axi_read(ADDR_CONFIG, value);
-@@ -2972,6 +3094,232 @@ module ecs_tb;
-     end
+@@ -3550,6 +3673,232 @@ module ecs_tb;
+     check_counters();
    endtask
  
 +  // LEAF PARITY
@@ -756,10 +759,10 @@ index 7697063..eb0926a 100644
    // MODEL SELF-CHECK
    task automatic model_case(ecs_model m, longint cycles, longint strobe_edges_in[$], longint accept_cycles[$],
                              bit [15:0] accept_data[$]);
-@@ -3146,8 +3494,10 @@ module ecs_tb;
-       "regs":           test_regs();
+@@ -3725,8 +4074,10 @@ module ecs_tb;
        "parity_empty":   test_parity_empty();
        "model_check":    test_model_check();
+       "meetings":       test_meetings();
 +      "heap_parity":    test_heap_parity();
        default:          fail($sformatf("unknown test %s", test_name));
      endcase
@@ -767,7 +770,7 @@ index 7697063..eb0926a 100644
    endtask
  
    initial begin
-@@ -3188,6 +3538,15 @@ module ecs_tb;
+@@ -3767,6 +4118,15 @@ module ecs_tb;
          mirror_profile[p][k] = 20'h40;
        end
      end

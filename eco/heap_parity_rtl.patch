@@ -147,51 +147,52 @@ index b085a9b..7d1be0c 100644
        endcase
      end
 diff --git a/rtl/ecs_heap.sv b/rtl/ecs_heap.sv
-index fec2082..e02940b 100644
+index 8d957da..8f67f77 100644
 --- a/rtl/ecs_heap.sv
 +++ b/rtl/ecs_heap.sv
-@@ -22,7 +22,8 @@ module ecs_heap #(
-   output logic [29:0] l1_key,
-   output logic        l1_flag,              // flag of l1_key's flow, with LEVEL1_FLAG
-   output logic        next_root_valid,
--  output logic [29:0] next_root_key
-+  output logic [29:0] next_root_key,
-+  output logic [3:0]  parity_error          // leaf entries that failed parity in the cycle before
+@@ -25,7 +25,8 @@ module ecs_heap
+   output logic [KEY_W-1:0] l1_key,
+   output logic             l1_flag,          // flag of l1_key's flow, with LEVEL1_FLAG
+   output logic             next_root_valid,
+-  output logic [KEY_W-1:0] next_root_key
++  output logic [KEY_W-1:0] next_root_key,
++  output logic [3:0]       parity_error      // leaf entries that failed parity in the cycle before
  );
  
    // An operation issued in cycle c is at stage j in cycle c+j-1, where it
-@@ -777,8 +778,8 @@ module ecs_heap #(
+@@ -847,8 +848,9 @@ module ecs_heap
    end
  
    // LEAF MEMORY
 -  // Word: entries in bits 119:0, valid bits in 123:120. Bits 127:124 are
--  // spare and written 0.
+-  // reserved and written 0. The ranks of the entries are in the level-4 word.
 +  // Word: entries in bits 119:0, valid bits in 123:120, and in 127:124 the
-+  // even parity of each entry over its key and valid bit.
-   logic [127:0]     leaf_rdata;
-   logic [127:0]     leaf_wdata;
-   logic [3:0][29:0] leaf_word;
-@@ -790,11 +791,18 @@ module ecs_heap #(
-   logic             leaf_ce;
-   logic             leaf_we;
-   logic [7:0]       leaf_addr;
-+  logic [3:0]       leaf_parity;
++  // even parity of each entry over its tag, flow and valid bit. The ranks of
++  // the entries are in the level-4 word and have no parity.
+   logic [127:0]          leaf_rdata;
+   logic [127:0]          leaf_wdata;
+   logic [4*ENTRY_W-1:0]  leaf_entries;
+@@ -861,11 +863,18 @@ module ecs_heap
+   logic                  leaf_ce;
+   logic                  leaf_we;
+   logic [7:0]            leaf_addr;
++  logic [3:0]            leaf_parity;
  
    assign leaf_ce    = sweep | leaf_final | op3_active;
    assign leaf_we    = sweep | leaf_final;
    assign leaf_addr  = sweep ? sweep_addr : (leaf_final ? leaf_address : {op3_position, index4});
--  assign leaf_wdata = {4'd0, leaf_word_valid, leaf_word};
-+  assign leaf_wdata = {leaf_parity, leaf_word_valid, leaf_word};
+-  assign leaf_wdata = {4'd0, leaf_word_valid, leaf_entries};
++  assign leaf_wdata = {leaf_parity, leaf_word_valid, leaf_entries};
 +
 +  always_comb begin
 +    for (int e = 0; e < 4; e++) begin
-+      leaf_parity[e] = ^{leaf_word_valid[e], leaf_word[e]};
++      leaf_parity[e] = ^{leaf_word_valid[e], leaf_entries[ENTRY_W*e +: ENTRY_W]};
 +    end
 +  end
  
-   ecs_sram_256x128 u_leaf (
-     .clk   (clk),
-@@ -940,6 +948,29 @@ module ecs_heap #(
+   // The held leaf word keeps tag and flow only. Its ranks are read from the
+   // held level-4 word at op4_position, which belongs to the same operation in
+@@ -1036,6 +1045,29 @@ module ecs_heap
      level4_take <= take_key5;
    end
  
@@ -204,7 +205,7 @@ index fec2082..e02940b 100644
 +  always_comb begin
 +    for (int e = 0; e < 4; e++) begin
 +      leaf_check[e] = leaf_read & ~leaf_bypass & leaf_rdata[120 + e]
-+                    & ^{leaf_rdata[124 + e], leaf_rdata[120 + e], leaf_rdata[30*e +: 30]};
++                    & ^{leaf_rdata[124 + e], leaf_rdata[120 + e], leaf_rdata[ENTRY_W*e +: ENTRY_W]};
 +    end
 +  end
 +
@@ -222,7 +223,7 @@ index fec2082..e02940b 100644
    always_ff @(posedge clk) begin
      if (!rst) begin
 diff --git a/rtl/ecs_pipeline.sv b/rtl/ecs_pipeline.sv
-index 9e8f30d..1a90533 100644
+index 6c0f4ee..226ce40 100644
 --- a/rtl/ecs_pipeline.sv
 +++ b/rtl/ecs_pipeline.sv
 @@ -22,7 +22,8 @@ module ecs_pipeline
@@ -244,7 +245,7 @@ index 9e8f30d..1a90533 100644
  
    // UNIT SIGNALS
    logic              message_write;
-@@ -202,7 +205,8 @@ module ecs_pipeline
+@@ -246,7 +249,8 @@ module ecs_pipeline
      .l1_key          (finish_level1_key),
      .l1_flag         (finish_level1_active),
      .next_root_valid (),
@@ -253,8 +254,8 @@ index 9e8f30d..1a90533 100644
 +    .parity_error    (finish_parity_error)
    );
  
-   ecs_heap u_eheap (
-@@ -226,9 +230,28 @@ module ecs_pipeline
+   ecs_heap #(
+@@ -272,9 +276,28 @@ module ecs_pipeline
      .l1_key          (),
      .l1_flag         (),
      .next_root_valid (eligibility_next_valid),
