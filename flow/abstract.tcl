@@ -19,6 +19,7 @@ set die [$block getDieArea]
 set notch {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
+  if {[$box xMax] != [$die xMax] || [$box yMin] != [$die yMin]} { continue }
   set notch [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 if {![llength $notch]} {

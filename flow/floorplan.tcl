@@ -70,6 +70,19 @@ foreach row [$block getRows] {
 # The notch edges are the block's boundary, so the grid may meet the blockages as it meets the die edge:
 # these blockages ask for no spacing. The power grid stage replaces them once the grid is drawn.
 odb::dbBlockage_create $block $notch_x_dbu 0 $die_w_dbu $notch_y_dbu
+
+# CORNER RELIEF
+# Wires that turn round the notch's inner corner crowd it, and at a routed
+# utilization above 70% the router left 46 faults there (backend-9), so global
+# placement keeps cells out of a soft blockage round the corner. Taps and edge
+# cells stay in it.
+set relief_dbu [expr {round(8 * $dbu)}]
+foreach {x1 y1 x2 y2} [list \
+    [expr {$notch_x_dbu - $relief_dbu}] [expr {$notch_y_dbu - $relief_dbu}] $notch_x_dbu [expr {$notch_y_dbu + $relief_dbu}] \
+    $notch_x_dbu $notch_y_dbu [expr {$notch_x_dbu + $relief_dbu}] [expr {$notch_y_dbu + $relief_dbu}]] {
+  set relief [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+  $relief setSoft
+}
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] ne "ROUTING"} { continue }
   set obstruction [odb::dbObstruction_create $block $layer $notch_x_dbu 0 $die_w_dbu $notch_y_dbu]

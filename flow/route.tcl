@@ -38,6 +38,17 @@ detailed_route \
   -droute_time_limit $::env(ROUTE_TIME_LIMIT) \
   -verbose 1
 
+# The notch's inner corner crowds the router; when its passes stop short of
+# zero, a second call goes on from the wires it left.
+if {[drt::detailed_route_num_drvs] > 0} {
+  detailed_route \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M7 \
+    -output_drc $reports/route_drc.rpt \
+    -droute_time_limit $::env(ROUTE_TIME_LIMIT) \
+    -verbose 1
+}
+
 # ANTENNAS
 # The kit's technology LEF states no antenna rules, so this count stays at
 # zero and no diode is needed.
