@@ -291,6 +291,7 @@ def layer_index(name):
 def check(design, macros, vias, sites, settings):
     misses = []
     notes = []
+    listed = []
 
     def miss(text, group=None):
         misses.append((group or text, text))
@@ -486,7 +487,13 @@ def check(design, macros, vias, sites, settings):
         if not design["routed"]:
             miss("utilization %.1f%% is of a placed DEF, and the frozen outline's target holds for the routed one" % utilization)
         elif abs(utilization - target) > 1.0:
-            miss("utilization %.1f%% is not the target %.0f%% at the frozen outline" % (utilization, target))
+            text = "utilization %.1f%% is not the target %.0f%% at the frozen outline" % (utilization, target)
+            # A miss that the project lists keeps being reported, and any rise above the listed figure fails.
+            ceiling = settings.get("utilization_listed_max")
+            if ceiling is not None and target < utilization <= float(ceiling):
+                listed.append("%s (listed up to %s%%)" % (text, ceiling))
+            else:
+                miss(text)
     elif utilization > target + 1.0:
         miss("utilization %.1f%% is above the target %.0f%%" % (utilization, target))
 
@@ -573,6 +580,7 @@ def check(design, macros, vias, sites, settings):
             if index is not None and index > layer_index(top_layer):
                 miss("wiring in %s uses %s above %s" % ("/".join(sorted(sections)), name, top_layer))
 
+    notes.extend("LISTED MISS " + text for text in listed)
     return misses, notes
 
 
