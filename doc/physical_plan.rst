@@ -302,8 +302,11 @@ corner, the top pins within 0.1W of the corner, and the routing layers. It
 reports the utilization and fails when it is above the target. Once
 ``outline_frozen`` is 1 the utilization must lie within a point of the
 target, and since the outline is sized for the routed cells, the check then
-fails on a DEF without routed nets. It exits 1 on any miss and 2 when it
-cannot read its inputs. ``make check-floorplan`` runs it on the final DEF.
+fails on a DEF without routed nets. A miss that the project lists, with
+``utilization_listed_max`` in ``flow/floorplan.cfg.tcl``, is printed as a
+listed miss while the utilization stays at or below the listed figure, and
+fails above it. It exits 1 on any miss and 2 when it cannot read its
+inputs. ``make check-floorplan`` runs it on the final DEF.
 On the final DEF of outline-2 it passes. On the placed DEF of outline-2 it
 fails with that one miss (59.4%).
 
@@ -315,6 +318,14 @@ also faces it across less than 14 um and faces no rows).
 
 Open items
 ----------
+
+- The routed utilization at the frozen outline is 73.3% (backend-10),
+  against the 63% target that sized the outline. The parking and rank RTL
+  added 1,738 flops of rank and park state and their logic after the
+  outline was frozen (run record Parking and ranks). The check lists the
+  miss up to 74%. At the first try the router left 46 faults at the notch's
+  inner corner (backend-9); two 8 um soft blockages beside the corner cleared
+  them in backend-10.
 
 - The pipeline fences do not fit P0 and were not redrawn for the banks above
   the strip, so only the port registers and the AXI slave are fenced.

@@ -550,6 +550,14 @@ One such change followed. The workload's credit interval missed its goal of
 hold register H of the slot rules was added for it (run record Hold
 register), with no change to the ports, the registers or the outline.
 
+A second change answered the design review's open cases S3 and S5 (run
+record Parking and ranks): stale roots of E are parked with their start tag
+in the flow-table record, and keys carry the rank of their profile's
+increment. The ports, the register map and the outline stay as they were;
+the FLOW_RECORD tag field now also shows a parked flow's saved tag, and the
+routed cells grew by 16%, so the routed utilization at the frozen outline is
+above its 63% target (physical plan).
+
 The outline follows from the routed cell area at 63% of the area left by the
 macros and their 1.5 um halos. The routed cells of outline-1 took 12,965 um²,
 which needs 20,579 um² of rows. With 18,185 um² of macros and halos the L

@@ -430,7 +430,8 @@ Figures
 -------
 
 These are the figures of the runs above with the RTL of this revision, at
-two pipelines.
+two pipelines, from the quick Verilator build of the bench (every run
+compares the block with the model and passes).
 
 ================================== ======== ====== ==============================
 Figure                             Value    Goal   Run
@@ -438,42 +439,42 @@ Figure                             Value    Goal   Run
 credit_interval_cycles             4.000    4.0    test=workload (seed 1)
 status_interval_cycles             4.000    4.0    test=workload (seed 1)
 credit_latency_cycles              5        5      every run with credits
-wf2q_deviation_credits             475             test=workload (seed 1)
+wf2q_deviation_credits             296             test=workload (seed 1)
+wf2q_deviation_share               0.0247          test=workload (seed 1)
 eligible_pair_deviation_credits    1               test=review (seed 1)
 stale_run_empty_strobes            0               test=review (seed 1)
 deep_stale_run_empty_strobes       2               test=review (seed 1)
-short_flows_empty_strobes          250             test=review (seed 1)
-equal_start_deviation_credits      250             test=review (seed 1)
+short_flows_empty_strobes          0        0      test=review (seed 1)
+equal_start_deviation_credits      0        0      test=review (seed 1)
 ================================== ======== ====== ==============================
 
-Seed 1 is the default of the runs that name no seed. The same values came
-from the sign-off's bench check on the same sources.
+Seed 1 is the default of the runs that name no seed. Before the parking and
+rank change the workload gave 475 deviations, and the review run 250 empty
+strobes for the short flows and 250 deviations for the equal start tags.
 
-The specification's revision that parks stale E roots and orders equal
-start tags by rank changes these figures. The RTL of this revision follows
-the earlier rules, so the bench's comparisons with the block fail (the
-review run first at cycle 433 on pipeline 1), and the following figures are
-the model's alone, from ``+model_only`` runs with seed 1. They become the
-bench's figures once the RTL follows the new rules.
+``backlogged_empty_strobes`` counts the strobes that found no credit while
+a flow of the pipeline was active and queued:
 
-================================== ======== ====== ==============================
-Figure                             Value    Goal   Run (model only)
-================================== ======== ====== ==============================
-credit_interval_cycles             4.000    4.0    test=workload
-wf2q_deviation_credits             140             test=workload
-wf2q_deviation_share               0.0117          test=workload (12,000 credits)
-backlogged_empty_strobes           12              test=workload
-eligible_pair_deviation_credits    1               test=review
-stale_run_empty_strobes            0               test=review
-deep_stale_run_empty_strobes       2               test=review
-short_flows_empty_strobes          0        0      test=review
-equal_start_deviation_credits      0        0      test=review
-backlogged_empty_strobes           4               test=review
-================================== ======== ====== ==============================
+======================== ===== =====================================================
+Run                      Count Cause
+======================== ===== =====================================================
+workload                 4     outside the measured phases (their credit interval is
+                               4.000 over 3,000 strobes); not traced further
+review                   4     2 in the deep stale run, a stated departure; the
+                               other 2 not traced
+random seed 1            42    not traced
+random seed 2            111   not traced
+full_heaps seed 1        2     not traced
+resets                   9     not traced
+parity_empty             4     not traced
+model_check, regs,       0
+reset_crossing, meetings
+======================== ===== =====================================================
 
-The workload's 12 backlogged empty strobes fall outside its measured
-phases, which lost no strobe. In the review run, 2 of the 4 are the deep
-stale run, which the specification keeps as a departure.
+The random runs turn flows off and on, disable and enable pipelines and
+reset the core under traffic. Which departure of the specification each of
+their strobes comes from has not been traced, so these counts are listed,
+not explained.
 
 ``credit_interval_cycles`` meets its goal. With the hold register no strobe
 of the workload found no credit. The same run lost 6 of 3,000 strobes on

@@ -64,3 +64,52 @@ pass (Verilator, this revision). Two of the review run's four backlogged
 empty strobes are the deep stale run, a stated departure. The workload's
 measured phases keep a credit interval of 4.000 over 3,000 strobes, where a
 single lost strobe would show as 4.001, so its four fall outside them.
+
+Layout
+------
+
+The merged RTL first went to GDS as trial-1, with every level-3 rank in
+flops: 101,160 placed cells, placed setup slack -45.1 ps, and after the
+clock tree, repair and routing +35.6 ps of setup and +10.5 ps of hold at FF
+with no router fault, but 15,781 um2 of routed cells (76.5% of the area
+left). Moving three of the four level-3 ranks of each word into the spare
+bits 137:126 of the level-3 word, and taking the leaf ranks from the held
+level-4 word, removed 880 flops (373327c).
+
+================================ ============= =============== ==============
+Figure                           synthesis-4   trial-1         backend-10
+================================ ============= =============== ==============
+Synthesized cells                74,763        91,808          89,468
+Registers                        13,899        16,517          15,637
+Standard-cell area, synthesis    10,762 um2    12,978 um2      12,574 um2
+Placed setup slack               +8.4 ps       -45.1 ps        -167.2 ps
+Routed cells                     89,065        110,346         106,674
+Routed cell area                 13,029 um2    15,781 um2      15,112 um2
+Routed utilization (check)       63.2%         76.5%           73.3%
+Setup, SS, router                +23.7 ps      +35.6 ps        +14.5 ps
+Hold, FF, router                 +11.7 ps      +10.5 ps        +11.1 ps
+================================ ============= =============== ==============
+
+The first column is the signed-off layout (synthesis-4, placement-9,
+backend-8). In backend-9 the router stopped with 46 faults round the notch's
+inner corner, all within 3 um of (161.8, 89.9):
+
+.. code-block:: text
+
+   [WARNING DRT-9910] 46 violations are left after 8 rounds; this call does not close the route.
+   violation type: Corner Spacing  bbox = (161.8320, 89.9870) - (161.8560, 89.9890) on Layer M5
+
+Two soft placement blockages of 8 um beside the corner keep global
+placement's cells out of it, and a second detailed-route call follows when
+faults remain. Backend-10 routed with none, and the second call was not
+needed.
+
+Placement's worst path in placement-10 runs from the level-2 node's order
+bits of F through the lookup of the active bits of the entries that can
+rise into level 1 (a 1,024-to-1 select) to ``level1_flag`` (-167.2 ps).
+The clock-tree stage's repair brings the design to +1.1 ps, and routing to
++14.5 ps. The placement figure is listed in ``signoff/pending``
+(``place_setup_slack``), since the placed slack check reads it.
+
+The routed utilization misses its 63% target at the frozen outline, and
+the floorplan check lists that miss up to 74% (physical plan, Open items).

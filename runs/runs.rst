@@ -35,6 +35,11 @@ backend-7    7441836        final, GDS       +23.7      0              +11.7  0 
 backend-8    12f9559        final, GDS       +23.7      0              +11.7  0        0     13,029          Hold register
 signoff-4    12f9559        sign-off (11)    +33.3      0              +10.9  0        0     13,029          Hold register
 signoff-5    20cef16        sign-off (12)    +33.3      0              +10.9  0        0     13,029          Hold register
+trial-1      13447da (13)   final, GDS       +35.6      0              +10.5  0        0     15,781          Parking and ranks
+synthesis-5  02604e7        synthesis        -36 est.   -              -      -        -     27,641          Parking and ranks
+backend-9    02604e7        detailed route   -          -              -      0        46    -               Parking and ranks
+placement-10 13ece1c        detailed place   -167.2     -28,289        -      -        -     -               Parking and ranks
+backend-10   13ece1c        final, GDS       +14.5      0              +11.1  0        0     15,112          Parking and ranks
 ============ ============== ================ ========== ============== ====== ======== ===== =============== =================================
 
 (1) With the pipeline fences, before they were taken out of the floorplan
@@ -59,3 +64,5 @@ not committed.
 removed.
 (12) ``make signoff`` from a clean checkout: the whole flow to GDS, sign-off
 with ``--record`` and the own scripts.
+(13) The merged parking and rank RTL before the level-3 ranks moved into the
+level-3 word (373327c), built in the project folder.
