@@ -433,7 +433,17 @@ Departures from exact WF2Q+
 Exact WF2Q+ serves the active eligible flow with the smallest finish tag. The
 rules above depart from it in stated ways, and the reference model reproduces
 them exactly. The workload prints how many credits exact WF2Q+ would have
-given to another flow.
+given to another flow, and that count as a share of its credits.
+
+What the departures allow, taken together: no credit ever goes to a flow
+that is not active, and a flow is never served before its start tag except
+through the forced close below. A credit can go to another active flow
+than exact WF2Q+ would pick while E holds flows that became eligible
+together (one slot of delay for each flow ahead of it in E) or while a held
+key is older than a new smaller one. A strobe can find no credit only behind
+a run of stale keys at the top of F, or one slot after ``V`` jumped onto a
+stale root of E. In the workload these cost 2.5% of the credits (296 of
+12,000 went to another flow than exact WF2Q+ would serve) and no strobe.
 
 - Transfer lag. Flows move from E to F one per slot, behind admissions. When
   several flows become eligible together, F can miss one with a smaller finish
