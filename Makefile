@@ -113,6 +113,7 @@ $(basename $(PLACED_DEF)).v: $(PLACED_DEF) ;
 # CLOCK TREE, ROUTING, VIEWS AND NETLIST CHECKS
 include flow/backend.mk
 include flow/netlist_checks.mk
+include flow/eco.mk
 
 # CHECKS
 early: $(PLACED_DEF)
