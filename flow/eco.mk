@@ -11,6 +11,12 @@ ECO_PATCH = $(ECO)/patch/patch.txt
 ECO_ROUTED = $(ECO)/route/$(DESIGN_NAME)_routed.odb
 ECO_FINAL = $(ECO)/final/$(DESIGN_NAME)_final
 ECO_SIGNOFF_CONFIG = signoff/ecs_eco.toml
+# New loads on old nets cost their paths 10 to 20 ps after routing that
+# placement estimates do not show, so the ECO's setup repair keeps a wider
+# margin than the routing stage's.
+ECO_SETUP_MARGIN = 30
+export ECO_SETUP_MARGIN
+
 eco_rtl = $(ECO_SRC)/rtl/ecs_pkg.sv $$(ls $(ECO_SRC)/rtl/*.sv | grep -v '/ecs_pkg\.sv$$')
 
 .PHONY: eco eco-synth eco-gds eco-equivalence eco-check-floorplan eco-scan-shift

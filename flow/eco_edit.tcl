@@ -386,26 +386,34 @@ estimate_parasitics -placement
 report_worst_slack -max > $reports/eco_slack_before.rpt
 report_worst_slack -min >> $reports/eco_slack_before.rpt
 
-# Setup repair before detailed routing sizes every cell of the block
-# together, so the start cells are held as they are while it runs. It is
-# repeated once the new cells are legal, since the first places can lie
-# tens of microns from where the legalizer finds room.
-set held {}
+# Repair works on the new cells and the nets that the patch touched. The
+# start cells and untouched nets are held as they are: setup repair before
+# detailed routing otherwise sizes every cell of the block together, and
+# placement estimates show old paths short by a few picoseconds that the
+# routed layout meets. Setup repair is repeated once the new cells are
+# legal, since their first places can lie tens of microns from where the
+# legalizer finds room.
+set held_cells {}
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
-    lappend held $inst
+    lappend held_cells $inst
+  }
+}
+set held_nets {}
+dict for {name key} $wired {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isDoNotTouch] && [net_key $net] eq $key} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
   }
 }
 repair_design
-repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 legalize
 repair_design
-repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 legalize
-foreach inst $held {
-  $inst setDoNotTouch 0
-}
 
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 set_case_analysis 1 [get_ports scan_en]
@@ -414,6 +422,12 @@ repair_timing -hold -hold_margin $::env(ROUTE_SHIFT_HOLD_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 set_false_path -from [get_ports scan_in*]
 legalize
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 check_placement -verbose -report_file $reports/eco_placement.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/eco_setup.rpt
 

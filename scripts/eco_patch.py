@@ -522,8 +522,7 @@ def main():
 
     # OLD NETS BY FUNCTION
     # A net of the routed netlist stands for a new net of the same signature
-    # and the same support. Clock nets, nets of the chains and flat
-    # signatures are left out.
+    # and the same support. Clock nets and flat signatures are left out.
     clock_nets = set()
     for name, (cell, pins) in old.netlist.instances.items():
         info = None if is_macro(cell) else cells.get(cell)
@@ -548,6 +547,11 @@ def main():
         name, pin = old.driver[net]
         kind = old.kind(name)
         if kind not in ("logic", "register", "macro"):
+            continue
+        # Buffer and inverter outputs are not reused: the routed netlist's
+        # hold buffers sit there, and a new inverter off the register costs
+        # one cell against their delay on every new path.
+        if kind == "logic" and len(cells[old.netlist.instances[name][0]]["inputs"]) == 1:
             continue
         old.evaluate(net)
         value = old.signature[net]
