@@ -14,8 +14,11 @@ ECO_SIGNOFF_CONFIG = signoff/ecs_eco.toml
 # New loads on old nets cost their paths 10 to 20 ps after routing that
 # placement estimates do not show, so the ECO's setup repair keeps a wider
 # margin than the routing stage's.
+# The scan links between new flops are short, and sign-off read one 14 ps
+# worse in hold than the repair's own estimate at a margin of 10.
 ECO_SETUP_MARGIN = 30
-export ECO_SETUP_MARGIN
+ECO_HOLD_MARGIN = 25
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 
 eco_rtl = $(ECO_SRC)/rtl/ecs_pkg.sv $$(ls $(ECO_SRC)/rtl/*.sv | grep -v '/ecs_pkg\.sv$$')
 

@@ -415,10 +415,10 @@ repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 legalize
 
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 set_case_analysis 1 [get_ports scan_en]
 unset_path_exceptions -from [get_ports scan_in*]
-repair_timing -hold -hold_margin $::env(ROUTE_SHIFT_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 set_false_path -from [get_ports scan_in*]
 legalize
