@@ -189,10 +189,12 @@ proc clock_leaves {net} {
     if {[dict exists $seen [$current getName]]} continue
     dict set seen [$current getName] 1
     set sinks 0
+    set branches 0
     foreach iterm [$current getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       if {[is_tree_cell $inst]} {
+        incr branches
         set invert [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
@@ -203,7 +205,9 @@ proc clock_leaves {net} {
         incr sinks
       }
     }
-    if {$sinks && !$inverted} { lappend leaves $current }
+    # A net that also feeds tree buffers sits higher in the tree: a flop
+    # there is clocked tens of picoseconds before its neighbours.
+    if {$sinks && !$branches && !$inverted} { lappend leaves $current }
   }
   return $leaves
 }
