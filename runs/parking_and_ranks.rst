@@ -113,3 +113,52 @@ The clock-tree stage's repair brings the design to +1.1 ps, and routing to
 
 The routed utilization misses its 63% target at the frozen outline, and
 the floorplan check lists that miss up to 74% (physical plan, Open items).
+
+Sign-off
+--------
+
+signoff-6 is ``make signoff`` in a clean clone of 13ece1c beside the project
+checkout, so the lock check ran (it was not applicable in signoff-5). The
+flow rebuilt the layout of backend-10 exactly (the same final summary), and
+the run ended:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 1066 s
+   PASS  drc          3 of 3 items passed, 3006 s
+   PASS  mutants      2 of 2 items passed, 3285 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS ecs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every own script of the target passed: the floorplan check (with the listed
+utilization miss, 73.3%), the SLVT share (17.8% synthesized, 15.2% placed),
+the final slack check, the clock skew (port offset 13.8 ps at SS against
+42.6 ps), the abstract, the scan chain walk and shift, and the four-state
+reset run.
+
+================================== ============ ============
+Figure (sign-off)                  signoff-5    signoff-6
+================================== ============ ============
+Setup, func, SS                    +33.3 ps     +21.2 ps
+Hold, func, FF                     +10.9 ps     +11.7 ps
+Hold, shift, SS                    +22.4 ps     +27.3 ps
+Clock-pin slew                     40.4 ps      44.2 ps
+Port-register skew                 11.5 ps      15.1 ps
+Static IR drop                     1.85%        1.86%
+Power at the workload              135.9 mW     139.7 mW
+Synthesized cells                  74,739       89,444
+Routed cell area                   13,029 um2   15,112 um2
+Mutants (all, control)             28/30, 20/20 29/30, 19/20
+Coverage (lines, branches)         100%, 100%   100%, 100%
+DRC, LVS                           0, pass      0, pass
+================================== ============ ============
+
+Setup at SS has 12.1 ps less margin than signoff-5. The worst path now runs
+from F's level-4 macro (a typical-only view, so an estimate) through the
+level-4 compare to ``op4_sift`` in pipeline 0, a path that gained the
+carried ranks and the leaf ranks of the level-4 word, on a layout whose
+cells grew by 16% in the same outline. Hold kept its margin.
+
+The control mutant #106 (the close of the park window fails to idle a parked
+flow in pipeline 0) survived; the test plan lists it.

@@ -40,6 +40,7 @@ synthesis-5  02604e7        synthesis        -36 est.   -              -      - 
 backend-9    02604e7        detailed route   -          -              -      0        46    -               Parking and ranks
 placement-10 13ece1c        detailed place   -167.2     -28,289        -      -        -     -               Parking and ranks
 backend-10   13ece1c        final, GDS       +14.5      0              +11.1  0        0     15,112          Parking and ranks
+signoff-6    13ece1c        sign-off (12)    +21.2      0              +11.7  0        0     15,112          Parking and ranks
 ============ ============== ================ ========== ============== ====== ======== ===== =============== =================================
 
 (1) With the pipeline fences, before they were taken out of the floorplan

@@ -1,23 +1,25 @@
 name,figure,value
+ecs,bench_backlogged_empty_strobes,4
 ecs,bench_credit_interval_cycles,4
 ecs,bench_credit_latency_cycles,5
 ecs,bench_deep_stale_run_empty_strobes,2
 ecs,bench_eligible_pair_deviation_credits,1
-ecs,bench_equal_start_deviation_credits,250
-ecs,bench_short_flows_empty_strobes,250
+ecs,bench_equal_start_deviation_credits,0
+ecs,bench_short_flows_empty_strobes,0
 ecs,bench_stale_run_empty_strobes,0
 ecs,bench_status_interval_cycles,4
-ecs,bench_wf2q_deviation_credits,475
-ecs,cell_area_um2,13029.2
+ecs,bench_wf2q_deviation_credits,296
+ecs,bench_wf2q_deviation_share,0.0247
+ecs,cell_area_um2,15112.3
 ecs,core_area_um2,48502.8
 ecs,die_area_um2,48502.8
 ecs,excepted_endpoints,72
 ecs,exceptions,8
-ecs,hold_slack_ns,0.010922
+ecs,hold_slack_ns,0.011716
 ecs,max_delays_ns,0.851
 ecs,period_ns,0.851
-ecs,power_mw,135.944
-ecs,setup_slack_ns,0.033286
-ecs,synth_cells,74739
-ecs,timed_endpoints,61612
-ecs,wire_length_um,654829
+ecs,power_mw,139.676
+ecs,setup_slack_ns,0.0212
+ecs,synth_cells,89444
+ecs,timed_endpoints,69734
+ecs,wire_length_um,803275
