@@ -35,6 +35,11 @@ def read_def(path):
             elif words[0] == "END" and len(words) > 1 and words[1] == section:
                 section = None
             elif section == "BLOCKAGES" and words[:2] == ["-", "PLACEMENT"]:
+                # Soft and partial blockages (the relief round the notch corner) are not the notch.
+                if words[2] != "RECT":
+                    continue
+                if notch is not None:
+                    sys.exit(f"{path}: more than one hard placement blockage, so the notch is not known")
                 notch = [int(value) for value in re.findall(r"-?\d+", line)]
             elif section == "PINS" and words[0] == "-":
                 pin = {"name": words[1], "shapes": [], "use": "SIGNAL"}
@@ -51,7 +56,7 @@ def read_def(path):
                 if words[6] != "N":
                     sys.exit(f"{path}: pin {pin['name']} is placed {words[6]}, which this script does not turn")
     if units is None or die is None or notch is None:
-        sys.exit(f"{path}: no UNITS, DIEAREA or placement blockage")
+        sys.exit(f"{path}: no UNITS, DIEAREA or hard placement blockage")
     return units, die, notch, pins
 
 
