@@ -8,11 +8,30 @@ asynchronous resets, an M8 grid over the block, and the port timing below.
 Function, ports and registers are given in the Lingcod-ECS specification and
 the Lingcod-ECS interface.
 
-The block was signed off at commit 20cef16 in run signoff-5, and every
+The block was signed off at commit 13ece1c in run signoff-6, and every
 figure in these notes is from that run's database unless another run is
 named. Figures marked "hand-off check" come from ``make handoff-check`` on
-that database, which times the hand-off netlist, SPEF and SDC in fresh
-sessions with the flow's parasitics.
+the layout of backend-10, which times the hand-off netlist, SPEF and SDC in
+fresh sessions with the flow's parasitics. signoff-6 rebuilt that layout
+exactly, and its netlist, SPEF, LEF and timing models are equal byte for
+byte to the hand-off views of backend-10.
+
+Changes since signoff-5
+-----------------------
+
+The RTL now parks stale roots of E and orders equal start tags by a rank
+(run record Parking and ranks). The outline, the pins and the macro
+placement did not change, and neither did the port budgets.
+
+- The FLOW_RECORD tag field now also shows a parked flow's saved tag
+  (Lingcod-ECS specification, Flow table). The register map is otherwise
+  unchanged.
+- The routed cells grew from 13,029 um² (signoff-5) to 15,112 um², so the
+  routed utilization is 73.3% of the area left by the macros and their
+  halos. This misses the 63% target at the frozen outline and is a listed
+  miss of the floorplan check, which accepts up to 74% (signoff-6).
+- Two soft placement blockages relieve the notch's inner corner (see Outline
+  and layers).
 
 Hand-off views
 --------------
@@ -67,6 +86,12 @@ L area               38,802.3 um²
 - Our own database is the box with the notch blocked for placement and, from
   0.1 um inside its edges, for routing on M1 to M7. That blockage is not part
   of the abstract.
+- Two soft placement blockages of 8 um keep global placement's cells away
+  from the notch's inner corner, where the router left 46 faults in
+  backend-9. One is (153.838, 81.91) to (161.838, 97.91) beside the notch's
+  vertical edge, the other (161.838, 89.91) to (169.838, 97.91) above its
+  horizontal edge. Taps and edge cells stay in them. They do not block
+  routing and are not part of the abstract.
 - The chip may route M8 and M9 over the whole block.
 
 Pins
@@ -76,7 +101,7 @@ Signal pins stand on M4 on vertical edges and on M5 on horizontal edges.
 Each is a shape 0.024 um wide that reaches 0.2 um into the block from the
 edge. Within each group the bits are in order, and the exact centre of every
 pin is in the abstract. The tables below are generated from the final DEF by
-``scripts/pin_table.py`` (``make pin-table RUN=signoff-5``). They list each run
+``scripts/pin_table.py`` (``make pin-table RUN=signoff-6``). They list each run
 of one bus with the first and last centre along its edge, and the pitch, which
 is wider where the M5 pins skip the columns of the block's M5 straps.
 
@@ -98,9 +123,9 @@ the whole L, the macros included, the first 10 um above the bottom edge.
 Every M7 strap is then fed every 20 um along its length. IR analysis feeds
 the grid at those crossings, 185 points for each net.
 
-- Static drop is 1.85% (12.9 mV) on VSS and 1.81% (12.7 mV) on VDD, against
+- Static drop is 1.86% (13.0 mV) on VSS and 1.82% (12.7 mV) on VDD, against
   a limit of 2% for each rail, both at the level-3 SRAM stacks of pipeline
-  0's eligibility heap (signoff-5).
+  0's eligibility heap (signoff-6).
 - This is the block's own drop from the crossings to the cells and macros.
   The drop of the chip's M8, M9 and bumps adds to it and is the chip's to
   budget.
@@ -114,18 +139,18 @@ the grid at those crossings, 185 points for each net.
 Power
 -----
 
-Sign-off's power check reads 135.9 mW in func mode at the typical corner,
+Sign-off's power check reads 139.7 mW in func mode at the typical corner,
 with the activity of the testbench's workload run (``test=workload``, 25.8 us
-of operation, signoff-5).
+of operation, signoff-6).
 
 ======================== ==========
 Part                     Power (mW)
 ======================== ==========
-Total                    135.9
-SRAM macros              104.2
-Clock network            9.0
-Registers                12.7
-Other logic              9.9
+Total                    139.7
+SRAM macros              104.3
+Clock network            10.1
+Registers                14.0
+Other logic              11.3
 Leakage, included above  3.4
 ======================== ==========
 
@@ -150,29 +175,31 @@ worst paths between the clocks leave this room (hand-off check):
 ===================================== ======== ========
 Misalignment at the pins              SS       FF
 ===================================== ======== ========
-``aclk`` late, hold from clk to aclk  41.5 ps  16.4 ps
-``aclk`` early, hold from aclk to clk 102.0 ps 35.6 ps
-Either way, setup                     262.9 ps 552.9 ps
+``aclk`` late, hold from clk to aclk  42.2 ps  14.7 ps
+``aclk`` early, hold from aclk to clk 107.8 ps 40.0 ps
+Either way, setup                     225.9 ps 545.0 ps
 ===================================== ======== ========
 
-So at FF ``aclk`` may rise at most 16 ps after its ``clk`` edge at the pins,
+So at FF ``aclk`` may rise at most 14.7 ps after its ``clk`` edge at the pins,
 beyond the 8 ps of hold uncertainty. The 20 ps in either direction that these
 notes planned before layout is not met on the late side.
 
 The tree is built inside the block. The mean clock arrival at the registers
 is the block's insertion delay, and the arcs of the timing models include
-it (``clk`` to ``credit_valid[0]`` takes about 340 ps at SS).
+it (``clk`` to ``credit_valid[0]`` takes 338 to 372 ps into 10 fF at SS,
+depending on the edge and arc).
 
 =========== ======== ======== ========
 Clock       SS (ps)  TT (ps)  FF (ps)
 =========== ======== ======== ========
-``clk``     205.2    159.2    135.2
-``aclk``    215.2    165.6    138.3
+``clk``     219.6    171.5    146.7
+``aclk``    226.0    173.8    145.0
 =========== ======== ======== ========
 
-Register clock skew is 24.5 ps, and the registers on port paths lie within
-11.5 ps of their clock's mean arrival, against 42.6 ps allowed. The clock-pin
-slew is at most 40.4 ps at the typical corner (all signoff-5).
+Register clock skew is 31.6 ps. The registers on port paths lie within
+11.8 ps of their clock's mean arrival in func mode, against 42.6 ps allowed,
+and within 15.1 ps in shift mode. The clock-pin slew is at most 44.2 ps at
+the typical corner (all signoff-6).
 
 Port budgets
 ------------
@@ -205,34 +232,38 @@ whose arrival lies nearest the mean. Its late arrival is added to the input
 ``-max`` delays and its early arrival to the input ``-min`` delays, and its
 early and late arrivals are taken off the output ``-max`` and ``-min`` delays,
 as the timer applies them. For ``credit_slot`` at SS this gives
-``-max 646.643`` and ``-min 187.244``.
+``-max 663.130`` and ``-min 196.518`` in the hand-off SDC of backend-10.
 
 ====== ====== ========== ========= ====================================================
 Clock  Corner Early (ps) Late (ps) Reference register
 ====== ====== ========== ========= ====================================================
-clk    SS     187.244    221.643   ``u_pipe[0].u_pipeline.u_fheap.root_key[17]$_DFFE_PP_``
-aclk   SS     201.257    230.639   ``u_axi.axi_rdata[1]$_DFFE_PP_``
-clk    FF     124.176    144.391   ``u_pipe[1].u_pipeline.u_state.queued[806]$_DFFE_PP_``
-aclk   FF     130.035    147.125   ``u_axi.wdata_held[4]$_DFFE_PP_``
+clk    SS     196.518    238.130   ``u_pipe[1].u_pipeline.u_tag.profile[242]$_SDFFE_PP0P_``
+aclk   SS     211.947    241.664   ``u_axi.wdata_held[16]$_DFFE_PP_``
+clk    FF     131.657    156.356   ``u_pipe[1].u_pipeline.u_egress.empty_strobes[12]$_SDFFE_PP0P_``
+aclk   FF     136.261    154.245   ``u_axi.wdata_held[8]$_DFFE_PP_``
 ====== ====== ========== ========= ====================================================
 
 The flow's constraints treat the register outside as one clocked at that
 reference register, so an output path gets back the clock tree that its
 launching register shares with it as reconvergence credit. Plain numbers have
 no such register, so with the hand-off SDC an output path's slack is lower by
-that credit, at most 29.4 ps (``axi_rdata[1]`` at SS). Input paths and every
-other path time alike. The worst port paths with the hand-off SDC are
-(hand-off check):
+that credit. The largest is 24.3 ps in func mode (``axi_arready`` at SS) and
+29.5 ps in shift mode (``scan_out[31]`` at SS). Input paths and every other
+path time alike. The worst port paths with the hand-off SDC are (hand-off
+check):
 
-============================ ============================ ============================
-Check                        SS                           FF
-============================ ============================ ============================
-Input setup (func)           ``status_valid[0]``, 93.1 ps ``status_valid[0]``, 295.9 ps
-Input hold (func)            ``axi_rready``, 51.4 ps      ``axi_awaddr[7]``, 16.1 ps
-Output setup (func)          ``status_ready[1]``, 57.1 ps ``status_ready[1]``, 234.5 ps
-Output hold (func)           ``axi_rresp[0]``, 104.1 ps   ``axi_rresp[0]``, 40.8 ps
-Input hold (shift)           ``scan_in[11]``, 42.8 ps     ``scan_in[11]``, 14.4 ps
-============================ ============================ ============================
+==================== ============================= =============================
+Check                SS                            FF
+==================== ============================= =============================
+Input setup (func)   ``credit_slot[0]``, 170.3 ps  ``credit_slot[1]``, 290.3 ps
+Input hold (func)    ``status_data[27]``, 43.2 ps  ``status_data[27]``, 12.9 ps
+Output setup (func)  ``status_ready[0]``, 81.2 ps  ``status_ready[1]``, 262.7 ps
+Output hold (func)   ``credit_valid[1]``, 90.4 ps  ``credit_valid[1]``, 30.6 ps
+Input hold (shift)   ``status_data[27]``, 43.2 ps  ``status_data[27]``, 12.9 ps
+==================== ============================= =============================
+
+The resets are left out of the input setup row (see Resets). The worst scan
+input hold in shift mode is ``scan_in[20]`` at FF, 22.2 ps.
 
 Resets
 ------
@@ -241,8 +272,8 @@ Resets
 need no timing relation to the clocks and may be asserted alone or together,
 in any order. Each reaches only the first stage of a two-flop synchronizer in
 its own domain. The constraints bound that path to 851 ps and leave its hold
-check to the second stage. The paths meet the bound with 807.2 ps to spare at
-SS (hand-off check).
+check to the second stage. The paths meet the bound with 776.6 ps to spare at
+SS, on ``rst_n`` (hand-off check).
 
 =========== ====== ================= ========================================
 Pin         Domain Minimum low       Alone, it
@@ -277,14 +308,15 @@ the chip must also hold in normal operation.
 ======== ======== ======= ========================
 Chains   Clock    Flops   Flops per chain
 ======== ======== ======= ========================
-0 to 30  ``clk``  13,781  444 or 445
+0 to 30  ``clk``  15,519  500 or 501
 31       ``aclk`` 114     114
 ======== ======== ======= ========================
 
 - The order of each chain is written by the stitch (``scan_chains.txt`` of
   the placement stage), and the shift simulation of the final netlist walks
-  every chain against it (signoff-5).
-- The kit's scan flop has only an inverted output, so a chain may invert.
+  every chain against it (signoff-6).
+- The kit's scan flop has only an inverted output, so a chain may invert
+  (19 of the 32 do).
 - The four reset synchronizer flops are not in the chains. The tester must
   hold ``rst_n`` and ``aresetn`` high through scan tests, or the logic stays
   in reset through capture.
@@ -295,29 +327,32 @@ Checks of the views
 ======= ============================================================ =========================
 View    Check and result                                             Run
 ======= ============================================================ =========================
-GDS     sign-off's DRC deck, 258 rules, no violation, run on 98 of   signoff-5
+GDS     sign-off's DRC deck, 258 rules, no violation, run on 98 of   signoff-6
         the die's 486 windows; the router's check of the whole
         layout, no violation
-GDS     sign-off's trace of metal and vias to the cells' pins: no    signoff-5
-        open or short in 91,817 nets, every one of 242 ports
+GDS     sign-off's trace of metal and vias to the cells' pins: no    signoff-6
+        open or short in 109,608 nets, every one of 242 ports
         labelled; the kit has no LVS deck, so no device was
         extracted
-LEF     read back in a fresh session: outline and notch as above,    signoff-5, hand-off check
+LEF     read back in a fresh session: outline and notch as above,    signoff-6, hand-off check
         290 pin shapes, obstructions of 38,802.3 um² on each layer,
         which is the L; equal byte for byte to the views of
-        signoff-5
-Liberty written one corner a session; equal byte for byte to the     signoff-5, hand-off check
-        views of signoff-5; not compared with flat timing
-Netlist sign-off proved it equal to the synthesized netlist (13,899   signoff-5
-        registers, 70 outputs); the shift of all 32 chains, 27,790
+        signoff-6
+Liberty written one corner a session; equal byte for byte to the     signoff-6, hand-off check
+        views of signoff-6; not compared with flat timing
+Netlist sign-off proved it equal to the synthesized netlist (15,637   signoff-6
+        registers, 70 outputs); the shift of all 32 chains, 31,266
         bits, and the four-state reset simulation pass
-SPEF    every driver with a load annotated (522 drivers without      hand-off check
-        parasitics drive nothing: 34 adder carry outputs and 488
-        unread SRAM read bits); worst setup 23.7 ps and FF hold 11.7
-        ps with it, where sign-off's own extraction gives 33.3 and
-        10.9 ps
+SPEF    every driver with a load annotated (196 drivers without      hand-off check
+        parasitics drive nothing); worst setup 14.5 ps and FF hold
+        11.1 ps with it, where sign-off's own extraction gives 21.2
+        and 11.7 ps
 SDC     timed against the flow's SDC in fresh sessions, below        hand-off check
 ======= ============================================================ =========================
+
+The drivers without parasitics were not sorted by kind for backend-10. In
+signoff-5 the 522 of them were 34 adder carry outputs and 488 unread SRAM
+read bits.
 
 ``make handoff-check`` times the hand-off netlist and SPEF in one session for
 each mode and corner, once with the hand-off SDC and once with the flow's own
@@ -327,25 +362,28 @@ more than 2 ps, on a port path that moves by more than 0.5 ps once the
 reconvergence credit is taken off the flow's figure, and on a loaded driver
 without parasitics. ``make handoff-check-test`` shows it failing on an SDC
 without the ``credit_slot`` setup delay, on one that ends inside a command
-and on a missing one.
+and on a missing one. That test is not in the hand-off check log of
+backend-10 and was not run again for these notes.
 
 ===== ====== ===== ======== ======== ============ ==========
 Mode  Corner Check Hand-off Flow SDC Final report Sign-off
 ===== ====== ===== ======== ======== ============ ==========
-func  SS     setup 23.7 ps  23.7 ps  23.7 ps      33.3 ps
-func  SS     hold  21.9 ps  21.9 ps  21.9 ps      22.4 ps
-func  FF     setup 234.5 ps 244.5 ps -            256.7 ps
-func  FF     hold  11.7 ps  11.7 ps  11.7 ps      10.9 ps
-shift SS     setup 807.2 ps 807.2 ps -            807.4 ps
-shift SS     hold  21.9 ps  21.9 ps  -            22.4 ps
-shift FF     setup 831.3 ps 831.3 ps -            831.1 ps
-shift FF     hold  11.7 ps  11.7 ps  -            10.9 ps
+func  SS     setup 14.5 ps  14.5 ps  14.5 ps      21.2 ps
+func  SS     hold  27.2 ps  27.2 ps  27.2 ps      27.3 ps
+func  FF     setup 248.1 ps 248.1 ps -            248.0 ps
+func  FF     hold  11.1 ps  11.1 ps  11.1 ps      11.7 ps
+shift SS     setup 776.6 ps 776.6 ps -            777.4 ps
+shift SS     hold  27.2 ps  27.2 ps  -            27.3 ps
+shift FF     setup 816.1 ps 816.1 ps -            816.4 ps
+shift FF     hold  11.1 ps  11.1 ps  -            11.7 ps
 ===== ====== ===== ======== ======== ============ ==========
 
-The worst setup at FF is an output path, which loses its reconvergence
-credit with the hand-off SDC (see Port budgets). Sign-off extracts its own
-parasitics, so its figures differ from ours with either SDC. It reads setup
-9.6 ps better and FF hold 0.8 ps worse than the flow's SPEF.
+The hand-off and flow columns are from backend-10, the final report is the
+flow's summary of signoff-6's build of the same layout, and the sign-off
+column is signoff-6. No worst path of the table is an output path, so the
+reconvergence credit (see Port budgets) moves none of them. Sign-off
+extracts its own parasitics, so its figures differ from ours with either
+SDC. It reads setup 6.7 ps and FF hold 0.6 ps better than the flow's SPEF.
 
 Estimates and open items
 ------------------------
@@ -361,11 +399,14 @@ Estimates and open items
   ``-through`` (the reset bound into the synchronizers and func mode's false
   paths to the scan outputs), so they may be tighter than flat timing there.
   No check compares the models with flat timing of the block.
-- At FF ``aclk`` may trail ``clk`` by at most 16 ps at the pins (see Clocks),
-  less than the 20 ps planned before layout.
-- The hand-off SPEF reads FF hold 0.8 ps better than sign-off's own
-  extraction (11.7 against 10.9 ps), so timing at the chip with it should
-  keep that much hold margin inside the block.
+- At FF ``aclk`` may trail ``clk`` by at most 14.7 ps at the pins (see
+  Clocks), less than the 20 ps planned before layout.
+- The hand-off SPEF reads setup 6.7 ps and FF hold 0.6 ps worse than
+  sign-off's own extraction (14.5 against 21.2 ps, 11.1 against 11.7 ps).
+  In signoff-5 it read FF hold 0.8 ps better, so the difference can go
+  either way from one layout to the next.
+- The routed utilization is 73.3% against a 63% target, a listed miss of the
+  floorplan check (see Changes since signoff-5).
 - The hand-off SDC covers SS and FF. Sign-off also times the typical corner,
   for which no hand-off SDC or model is written.
 
@@ -376,4 +417,6 @@ The late parity ECO on the leaf heap words keeps the outline, the pins and
 the macro placement. Its counter (HEAP_PARITY_COUNT) and interrupt bit
 (HEAP_PARITY) are reserved now and read 0. Its views will come from the ECO
 stage, built by the same target into ``build/handoff/eco``, and its figures
-will be given here once that stage has run and signed off.
+will be given here once that stage has run and signed off. Those views do
+not exist yet, so this section is unchanged since signoff-5 and the layout
+it describes is that of signoff-6.
