@@ -43,7 +43,13 @@ fi
 cp -r "$(realpath "$hints")" "$work/in/hints"
 
 # JOB
+# LEC_CLOCK_GATES=as_enables lets a library clock gate stand for an enable,
+# as gatesyn's hints ask; the ECO's job sets it.
 liberty=$(printf "'%s', " $LIB_FILES)
+gates=""
+if [ -n "${LEC_CLOCK_GATES:-}" ]; then
+  gates="clock_gates: $LEC_CLOCK_GATES"
+fi
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -59,6 +65,7 @@ control_rule: off
 constants: {scan_en: 0}
 reset: {rst_n: 0, aresetn: 0}
 reset_cycles: 8
+$gates
 hints: ['in/hints']
 ignored_cells: ['TAPCELL_ASAP7_75t_R']
 threads: $LEC_THREADS
