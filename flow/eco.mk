@@ -18,7 +18,8 @@ ECO_SIGNOFF_CONFIG = signoff/ecs_eco.toml
 # worse in hold than the repair's own estimate at a margin of 10.
 ECO_SETUP_MARGIN = 30
 ECO_HOLD_MARGIN = 25
-export ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+ECO_ROUTED_HOLD_MARGIN = 10
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ROUTED_HOLD_MARGIN
 
 eco_rtl = $(ECO_SRC)/rtl/ecs_pkg.sv $$(ls $(ECO_SRC)/rtl/*.sv | grep -v '/ecs_pkg\.sv$$')
 
@@ -55,14 +56,26 @@ $(ECO_PATCH): $(ECO_START) $(ECO_SYNTH) scripts/eco_patch.py
 
 # EDIT, REPAIR AND ROUTE
 # Start cells stay where they are. New flops are appended to a chain and
-# listed in $(ECO)/route/scan_chains.txt.
-$(ECO_ROUTED): $(ROUTED_ODB) $(ECO_PATCH) $(BACKEND_SESSION) flow/eco_edit.tcl flow/eco_route.tcl $(SDC_FUNC) $(SCAN_CHAIN_LIST)
+# listed in $(ECO)/route/scan_chains.txt. The first route is extracted in a
+# session of its own, and hold on the new nets is repaired on those wires
+# before a second incremental route.
+ECO_FIRST_ROUTE = $(ECO)/route/$(DESIGN_NAME)_first
+$(ECO_ROUTED): $(ROUTED_ODB) $(ECO_PATCH) $(BACKEND_SESSION) flow/eco_edit.tcl flow/eco_route.tcl flow/eco_extract.tcl \
+    flow/eco_hold.tcl $(SDC_FUNC) $(SCAN_CHAIN_LIST)
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	STAGE_INPUT=$(ROUTED_ODB) STAGE_OUTPUT=$(basename $@) STAGE_STEPS="flow/eco_edit.tcl flow/eco_route.tcl" CLOCK_TREE_BUILT=1 \
+	STAGE_INPUT=$(ROUTED_ODB) STAGE_OUTPUT=$(ECO_FIRST_ROUTE) STAGE_STEPS="flow/eco_edit.tcl flow/eco_route.tcl" CLOCK_TREE_BUILT=1 \
 	  SDC_FILE=$(SDC_FUNC) REPORTS_DIR=$(@D) ECO_PATCH=$(ECO_PATCH) ECO_CHAIN_LIST=$(SCAN_CHAIN_LIST) \
-	  ECO_CHAIN_OUT=$(@D)/scan_chains.txt \
+	  ECO_CHAIN_OUT=$(@D)/scan_chains.txt ECO_NEW_NETS=$(@D)/new_nets.txt \
 	  $(TIME) $(PNR_RUN) -log $(@D)/route.log $(BACKEND_SESSION) > /dev/null 2>&1 || (tail -20 $(@D)/route.log; false)
+	cp $(@D)/summary.rpt $(@D)/summary_first.rpt
+	grep -qx 'router violations 0' $(@D)/summary_first.rpt
+	STAGE_INPUT=$(ECO_FIRST_ROUTE).odb STAGE_STEPS=flow/eco_extract.tcl CLOCK_TREE_BUILT=1 SDC_FILE=$(SDC_FUNC) \
+	  ECO_SPEF=$(ECO_FIRST_ROUTE).spef \
+	  $(PNR_RUN) -log $(@D)/extract.log $(BACKEND_SESSION) > /dev/null 2>&1 || (tail -20 $(@D)/extract.log; false)
+	STAGE_INPUT=$(ECO_FIRST_ROUTE).odb STAGE_OUTPUT=$(basename $@) STAGE_STEPS="flow/eco_hold.tcl flow/eco_route.tcl" \
+	  CLOCK_TREE_BUILT=1 SDC_FILE=$(SDC_FUNC) REPORTS_DIR=$(@D) ECO_SPEF=$(ECO_FIRST_ROUTE).spef ECO_NEW_NETS=$(@D)/new_nets.txt \
+	  $(PNR_RUN) -log $(@D)/hold.log $(BACKEND_SESSION) > /dev/null 2>&1 || (tail -20 $(@D)/hold.log; false)
 	cat $(@D)/eco_summary.rpt $(@D)/summary.rpt
 	grep -qx 'router violations 0' $(@D)/summary.rpt
 	grep -qx 'antenna violations 0' $(@D)/summary.rpt
@@ -87,9 +100,10 @@ $(ECO_FINAL).gds: $(ECO_FINAL).def scripts/gds_merge.py
 
 # CHECKS
 # The ECO's final netlist against the patched RTL, with the hints of its
-# own synthesis.
+# own synthesis. The budget fits a CI run.
+ECO_LEC_WALL_S = 900
 $(ECO)/equivalence/report.json: $(ECO_FINAL).v $(ECO_SYNTH)
-	LEC_SCAN=1 $(LEC_RUN) $(@D) $(ECO_FINAL).v $(ECO)/synth/hints $(eco_rtl)
+	LEC_SCAN=1 LEC_CLOCK_GATES=as_enables LEC_WALL_S=$(ECO_LEC_WALL_S) $(LEC_RUN) $(@D) $(ECO_FINAL).v $(ECO)/synth/hints $(eco_rtl)
 
 # Macros must stand where the signed-off floorplan put them.
 eco-check-floorplan: $(ECO_FINAL).def

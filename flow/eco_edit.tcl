@@ -30,8 +30,10 @@ foreach net [$block getNets] {
   dict set wired [$net getName] [net_key $net]
 }
 set start_cells {}
+set start_places {}
 foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [[$inst getMaster] getName]
+  dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
 }
 
 global_route -start_incremental
@@ -41,6 +43,7 @@ global_route -start_incremental
 set new_insts {}
 set clock_requests {}
 set removed 0
+set dead 0
 set patch [open $::env(ECO_PATCH)]
 while {[gets $patch line] >= 0} {
   set args [lassign $line command]
@@ -88,6 +91,12 @@ while {[gets $patch line] >= 0} {
       odb::dbInst_destroy $inst
       incr removed
     }
+    dead {
+      # Gates left without a load stay where they are, so that no start
+      # cell is removed and the nets into them keep their wires.
+      if {[$block findInst [lindex $args 0]] eq "NULL"} { error "eco: no instance [lindex $args 0]" }
+      incr dead
+    }
     default {
       error "eco: patch line not understood: $line"
     }
@@ -100,7 +109,7 @@ foreach net [$block getNets] {
     odb::dbNet_destroy $net
   }
 }
-puts "eco: [llength $new_insts] cells added, $removed removed"
+puts "eco: [llength $new_insts] cells added, $removed removed, $dead dead cells left in place"
 
 # FIRST PLACES
 # Each new cell starts at the mean place of the cells it shares nets of up
@@ -367,19 +376,41 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 # REPAIR
-# Only new and resized cells may move: the rest are locked while the
-# legalizer runs.
+# Only new and resized cells may move: the rest are put back where they
+# stood and locked while the legalizer runs, since repair shifted start
+# cells by a site or two (15 on signoff-5, 8 on backend-10). The legalizer
+# does not heed the soft blockages round the notch's inner corner, which
+# global placement left free for the wires that turn there, so hard
+# blockages stand over them while new cells are legalized.
 proc legalize {} {
-  upvar #0 start_cells start_cells block block
+  upvar #0 start_cells start_cells start_places start_places block block
   set locked {}
+  set restored 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $start_cells $name] && [dict get $start_cells $name] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+      lassign [dict get $start_places $name] x y orient
+      if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        incr restored
+      }
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
+  if {$restored} { puts "eco: $restored start cells put back in their places" }
+  set hard {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend hard [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  puts "eco: legalizing with [llength $hard] soft blockages held hard"
   detailed_placement
+  foreach blockage $hard {
+    odb::dbBlockage_destroy $blockage
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -413,16 +444,16 @@ dict for {name key} $wired {
   }
 }
 repair_design
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
 legalize
 repair_design
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
 legalize
 
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves
 set_case_analysis 1 [get_ports scan_en]
 unset_path_exceptions -from [get_ports scan_in*]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves
 set_case_analysis 0 [get_ports scan_en]
 set_false_path -from [get_ports scan_in*]
 legalize
@@ -462,6 +493,16 @@ foreach inst [$block getInsts] {
 set summary [open $reports/eco_summary.rpt w]
 puts $summary "cells added $added"
 puts $summary "cells removed by the patch $removed"
+puts $summary "dead cells left in place $dead"
 puts $summary "cells resized $resized"
 puts $summary "wired nets rerouted $rerouted"
 close $summary
+
+# NEW NETS
+# The hold repair on extracted wires may buffer these only.
+set new_nets [open $::env(ECO_NEW_NETS) w]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $wired [$net getName]]} continue
+  puts $new_nets [$net getName]
+}
+close $new_nets

@@ -9,6 +9,17 @@ detailed_route \
   -droute_time_limit $::env(ROUTE_TIME_LIMIT) \
   -verbose 1
 
+# Around the notch's inner corner the first call can stop short of zero, as
+# in the block's own route. A second call goes on from the wires it left.
+if {[drt::detailed_route_num_drvs] > 0} {
+  detailed_route \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M7 \
+    -output_drc $reports/route_drc.rpt \
+    -droute_time_limit $::env(ROUTE_TIME_LIMIT) \
+    -verbose 1
+}
+
 set antennas [check_antennas -report_file $reports/antenna.rpt]
 
 # UNROUTED NETS

@@ -714,8 +714,9 @@ def main():
 
     # DEAD GATES
     # Loads left after the edits; a cell of the routed netlist with no
-    # loaded output goes, and so do the cells that fed only it. Scan inputs
-    # count as no load, and a removed flop is bridged in its chain.
+    # loaded output is dead, and so are the cells that fed only it. Scan
+    # inputs count as no load. Dead logic stays placed, and a removed
+    # register goes and is bridged in its chain.
     load_count = defaultdict(int)
     scan_count = defaultdict(int)
     for net, loads in old.loads.items():
@@ -810,7 +811,7 @@ def main():
         for name, net in bridges:
             handle.write("connect %s SI %s\n" % (tcl(name), tcl(net)))
         for name in sorted(dead):
-            handle.write("remove %s\n" % tcl(name))
+            handle.write("%s %s\n" % ("remove" if old.kind(name) == "register" else "dead", tcl(name)))
 
     counts = defaultdict(int)
     for entry in new_instances.values():
@@ -835,7 +836,7 @@ def main():
     report.append("cells added: %d (%s)" % (len(new_instances), ", ".join("%s %d" % item for item in sorted(counts.items()))))
     report.append("nets added: %d" % len(new_nets))
     report.append("nets reused from the routed netlist: %d" % len({net for net in mapped.values() if net not in new_nets}))
-    report.append("cells removed: %d" % len(dead))
+    report.append("dead cells: %d" % len(dead))
     report.append("chain bridges: %d" % len(bridges))
     with open(args.report, "w") as handle:
         handle.write("\n".join(report) + "\n")
