@@ -61,7 +61,7 @@ signoff-5. We changed the stage as follows:
   patches. A second incremental route follows.
 - The equivalence job takes the clock gates as enables (``clock_gates:
   as_enables``), as the hints of the ECO's synthesis ask, with a wall budget
-  of 900 s.
+  of 900 s. It still ends INCONCLUSIVE (see below).
 
 Runs on signoff-5
 -----------------
@@ -141,10 +141,27 @@ Equivalence
 On signoff-5, ``make eco-equivalence`` on the eco-3 netlist ended
 INCONCLUSIVE (exit 2) after 2,400 s. eqcheck found no partner for 256 clock
 gates of the candidate, such as ``clockgate$_1``, and paired 941 registers
-with nothing. The reference from the RTL has no clock gates at all, so the
-gates were taken as registers: the job lacked ``clock_gates: as_enables``,
-which the synthesis hints name. The job on the eco-9 netlist is recorded
-below.
+with nothing. The reference from the RTL has no clock gates at all, and the
+job lacked ``clock_gates: as_enables``, which the synthesis hints name.
+
+With that setting and the 900 s budget, the same job on eco-9's edited
+netlist (before routing, 1,438 cells added) again ended INCONCLUSIVE (exit
+2), 13 min 17 s wall for the reference and the check, 3.8 GB:
+
+.. code-block:: text
+
+   diagnosis: registers without partner (clock gates): candidate clockgate$_1,
+     candidate clockgate$_10, candidate clockgate$_100, ... and 252 more
+   diagnosis: 1158 registers have no partner
+   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation
+     used up its share at 791 s; no-proof no relation between the registers
+     was found
+
+So the setting is not the cure, and the guess that the clock-gate names of
+the first synthesis are the cause is not borne out either: the hints of
+either synthesis name no clock gate at all. The block's own final netlist
+was not checked with this job, so it is not known whether the same job
+proves the block.
 
 Open items
 ----------
@@ -157,6 +174,8 @@ Open items
 - The bound of 2,000 rerouted nets is kept. The stage needs about 1,140 by
   its own count without the corner rip-up. Sign-off's figure on
   backend-10 has not been read, and on signoff-5 it was 3,169.
+- Equivalence of the ECO netlist with the patched RTL is INCONCLUSIVE
+  within the 900 s budget, so it fails.
 - The hold miss on the new scan link (``parity_error[0]`` to
   ``parity_error[3]/SI``, -1.2 ps at FF on signoff-5) is addressed by the
   routed repair, which has not run.
