@@ -14,8 +14,9 @@ def = "build/eco/final/ecs_final.def"
 gds = "build/eco/final/ecs_final.gds"
 
 # FROZEN
-# The start is the signed-off final layout. Fill is placed anew around the
-# new cells, so base layers and wires are not kept.
+# The start is the block's final layout. Fill is placed anew around the new
+# cells, so base layers and wires are not kept. Dead gates stay placed and
+# start cells are put back after repair, so placement lists no exception.
 [frozen]
 start = "build/final/ecs_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
@@ -86,6 +87,9 @@ reason = "no writable register field reaches above bit 19 (interface, register m
 figure = "cells_added"
 max = 1500
 
+# The patch and its repair touch about 1,140 wired nets on backend-10 by the
+# stage's own count. Sign-off's figure was not read there, and on signoff-5
+# it was 3,169, over this bound.
 [[goal]]
 figure = "nets_rerouted"
 max = 2000
