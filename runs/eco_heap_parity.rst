@@ -5,7 +5,7 @@ The heap parity change is applied as a functional ECO to a routed database
 of the block with ``make eco``. Its start was first the signed-off database
 of signoff-5 (commit 20cef16, runs eco-1 to eco-5). Since the parking and
 rank change it is the routed database of backend-10 (commit 13ece1c, runs
-eco-6 to eco-9), whose sign-off had not ended when these runs were made.
+eco-6 to eco-10), whose sign-off had not ended when these runs were made.
 The patches in ``eco/`` were rebased to that RTL.
 
 The patched RTL is synthesized with the block's own script and settings, and
@@ -97,6 +97,7 @@ eco-6  stage as rebased                                 7 to 44 faults, stopped 
 eco-7  start places, dead gates kept, hard blockages    6 to 24 faults, stopped 5 min 1,438
 eco-8  eco-7, and 513 corner nets routed anew           56 faults after 7 min         1,438
 eco-9  eco-8 with a second detailed-route call          35 to 264 faults, stopped     1,438
+eco-10 eco-7 with a second detailed-route call          6 after 506 s, then 8 to 47   1,438
 ====== ================================================ ============================= =====
 
 In eco-8 the start nets with wires within 3 um of the corner were routed
@@ -105,7 +106,9 @@ anew, as the block's own route had routed them. The first call ended with
 layout (``RCX-0577``). In eco-9 the second call went on from those wires,
 rose and fell between 35 and 264 for five minutes, and was stopped. The
 corner rip-up did worse than eco-7 and was taken out again. The committed
-stage is eco-7 with the second call, which has not been run.
+stage is eco-7 with the second call (eco-10). Its first call ended with 6
+faults after 506 s, and the second went on between 8 and 47 faults for
+seven minutes before it was stopped.
 
 No new cell stands within 15 um of the corner in eco-9's edited layout (35
 within 30 um), and none of the 24 nets in eco-7's last faults is new. The
@@ -167,7 +170,7 @@ Open items
 ----------
 
 - Detailed routing round the notch's inner corner does not close on
-  backend-10 (eco-6 to eco-9). Until it does, the routed hold repair, fill,
+  backend-10 (eco-6 to eco-10). Until it does, the routed hold repair, fill,
   GDS and every sign-off check of the ECO (slack, electrical, frozen, goals,
   drc, lvs) stay unrun.
 - Utilization of the edited layout is 74.2%, above the listed 74%.
