@@ -150,7 +150,8 @@ review.
        hidden below three active keys. Flow 9 turned on after V moved 2^19
        and 2^20 with DELTA_V 65,535. The short flows of S3 and the equal
        start tags of S5. The cases of the hold register and of parked flows
-       (below).
+       (below), the last of them with every flow but one parked in both
+       pipelines.
      - R1, R2, R4, R5, R6, S1, S3, S4, S5
      - ``eligible_pair_deviation_credits``, ``stale_run_empty_strobes``,
        ``deep_stale_run_empty_strobes``, ``short_flows_empty_strobes``,
@@ -331,6 +332,24 @@ stays parked into the next case.
        runs until V has moved another 2^19, and flow 100, parked first, must
        be idle, admitted at V and served within 40 cycles.
      - compared with the model
+   * - Every flow parked
+     - DELTA_V 16, flow 0 at 4,096 and every other flow at 131,072, in both
+       pipelines after a core reset. Flow 1 opens the window and flow 2,
+       parked at B + 98,304, holds it open while flow 0 moves V. At
+       B + 180,224 flow 0 is turned off and flows 1 and 3 to 1,023 are
+       turned on at one V. 1,021 strobes serve them in flow order, and each
+       is turned off after its credit and parked about 131,000 above V. Flow
+       1,023, last in F, keeps F offering an active entry until the other
+       stale roots are parked, because a stale root is discarded, not parked,
+       when V2 can jump to it. It is served and parked once flow 0 is on
+       again, and flow 2 is parked a second time. Flow 0 then moves V 2^18
+       past B, and the forced close must make all 1,023 flows idle with their
+       saved tags still above V. Every flow is then turned on at one V and
+       must be served once. A flow that P3 left parked would wait in E at its
+       saved tag, about 45,000 above V, so the credit comparison fails at its
+       turn. Flow 0 drives V and is never parked, so its own parked state is
+       not checked.
+     - compared with the model
 
 The wrap rule on the other side, a flow whose parked state ended before its
 turn-on, is the second half of the park window case. Scene three (flow 9 after V moved 2^19 and
@@ -460,8 +479,9 @@ Run                      Count Cause
 ======================== ===== =====================================================
 workload                 4     outside the measured phases (their credit interval is
                                4.000 over 3,000 strobes); not traced further
-review                   4     2 in the deep stale run, a stated departure; the
-                               other 2 not traced
+review                   8     2 in the deep stale run, a stated departure; 4
+                               added by the every-flow park case; the other 2 not
+                               traced
 random seed 1            42    not traced
 random seed 2            111   not traced
 full_heaps seed 1        2     not traced
@@ -605,6 +625,16 @@ runs, with the bench's variables starting at zeros, ones and random values.
 The pipeline's own assertion that F's root holds through the odd cycle
 fails on that copy, but sign-off reads the RTL without assertions, and its
 proof of equivalence did not finish. The mutant stays a listed survivor.
+
+The default draw on the revision with parked flows left one more control
+survivor, mutant 106: the idle term of the flow state (``park_close &&
+!queued``) stuck at 0 in one bit of the active vector of pipeline 0, flow 267
+in the mutated netlist. A close of the park window then leaves flow 267
+parked, and no park case parked that flow. The every-flow case (Parked flow
+cases) catches it without naming the flow. With sign-off's mutated build of
+this bench and mutant 106 on, the review run fails at the credit due to flow
+267 (cycle 35,577), where the block serves flow 268 first, and the other ten
+runs pass. With no mutant on, all eleven pass.
 
 Heap parity ECO
 ---------------

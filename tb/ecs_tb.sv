@@ -2632,6 +2632,161 @@ module ecs_tb;
     turn_off_and_drain(0, '{1, last, 100});
   endtask
 
+  // EVERY FLOW PARKED
+  // Strobes stop once the flow is served, so that V stays well below its saved tag.
+  task automatic park_one(int p, int flow);
+    longint deadline;
+    off_after_credit[p][flow] = 1'b1;
+    send(p, 10'(flow), 1'b1, 4'd2);
+    wait_messages(p);
+    strobes(p, STROBE_PERIODIC, 4);
+    wait_credits(p, flow, credits_of[p][flow] + 1, 400, "flow parked to hold the window open");
+    strobes(p, STROBE_OFF);
+    deadline = cycle + 200;
+    while (!model[p].parked[flow] && cycle < deadline) begin
+      tick();
+    end
+    if (!model[p].parked[flow]) begin
+      fail($sformatf("pipeline %0d: flow %0d was served but not parked", p, flow));
+    end
+  endtask
+
+  task automatic advance_vtime(int p, bit [19:0] base, int distance);
+    longint deadline;
+    strobes(p, STROBE_PERIODIC, 4);
+    deadline = cycle + 2000;
+    while (int'(20'(model[p].vtime - base)) < distance && cycle < deadline) begin
+      tick();
+    end
+    strobes(p, STROBE_OFF);
+    tick(16);
+    if (int'(20'(model[p].vtime - base)) < distance) begin
+      fail($sformatf("pipeline %0d: V is %0d past B, expected %0d", p, 20'(model[p].vtime - base), distance));
+    end
+  endtask
+
+  // Flow 0 (4,096) drives V. Every other flow (131,072) is parked above V in
+  // one window, and a forced close must make all 1,023 idle. A flow whose
+  // parked state P3 misses is admitted late at its saved tag, far ahead of V,
+  // so the credit comparison of the turn-on that follows fails at its turn.
+  task automatic park_every_flow(int p, output int lost);
+    bit [19:0] base;
+    longint    start;
+    longint    deadline;
+    int        closes;
+    int        forced;
+    int        lost_before;
+    int        parks;
+    int        served;
+    int        credits_before[1024];
+
+    // Window opened by flow 1 and held open by flow 2 (B, then B + 98,304)
+    send(p, 10'd0, 1'b1, 4'd1);
+    wait_messages(p);
+    closes = int'(model[p].wrap_closes);
+    forced = int'(model[p].forced_closes);
+    lost_before = int'(model[p].lost_tags);
+    park_one(p, 1);
+    base = model[p].window_base;
+    advance_vtime(p, base, 98304);
+    park_one(p, 2);
+    advance_vtime(p, base, 180224);
+    if (!model[p].window_open || int'(model[p].wrap_closes) != closes) begin
+      fail($sformatf("pipeline %0d: the park window closed before every flow was turned on", p));
+    end
+
+    // Flows 1 and 3 to 1,023 turned on at one V, with flow 0 off. Flow 2 is
+    // still parked ahead of V and would hold the stale entries behind it in E.
+    // A stale root parks only while F offers an active entry, or else V
+    // jumps to it and discards it. So the strobes stop before flow 1,023,
+    // last in F, is served, and flow 0 keeps F busy from then on.
+    send(p, 10'd0, 1'b0, 4'd1);
+    for (int f = 1; f < 1024; f++) begin
+      if (f != 2) begin
+        send(p, 10'(f), 1'b1, 4'd2);
+        off_after_credit[p][f] = 1'b1;
+      end
+    end
+    wait_messages(p);
+    parks = int'(model[p].parks);
+    start = next_phase(cycle + 8, 0);
+    for (int i = 0; i < 1021; i++) begin
+      strobe_sampled_at(p, start + 4 * i);
+    end
+    wait_cycle(start + 4 * 1021 + 16);
+    deadline = cycle + 400;
+    while (int'(model[p].parks) - parks < 1021 && cycle < deadline) begin
+      tick();
+    end
+    send(p, 10'd0, 1'b1, 4'd1);
+    wait_messages(p);
+    strobes(p, STROBE_PERIODIC, 4);
+    deadline = cycle + 400;
+    while (!model[p].parked[1023] && cycle < deadline) begin
+      tick();
+    end
+    strobes(p, STROBE_OFF);
+    tick(16);
+    park_one(p, 2);
+    for (int f = 1; f < 1024; f++) begin
+      if (!model[p].parked[f]) begin
+        fail($sformatf("pipeline %0d: flow %0d not parked after its credit", p, f));
+        break;
+      end
+    end
+
+    // Forced close
+    strobes(p, STROBE_PERIODIC, 4);
+    deadline = cycle + 2000;
+    while (int'(model[p].wrap_closes) == closes && cycle < deadline) begin
+      tick();
+    end
+    strobes(p, STROBE_OFF);
+    tick(16);
+    lost = int'(model[p].lost_tags) - lost_before;
+    if (int'(model[p].forced_closes) != forced + 1 || lost != 1023) begin
+      fail($sformatf("pipeline %0d: %0d forced closes made %0d flows idle with their saved tag above V, expected 1 and 1,023",
+                     p, int'(model[p].forced_closes) - forced, lost));
+    end
+
+    // Every flow turned on again at one V and served once
+    for (int f = 1; f < 1024; f++) begin
+      send(p, 10'(f), 1'b1, 4'd2);
+      credits_before[f] = credits_of[p][f];
+    end
+    wait_messages(p);
+    strobes(p, STROBE_PERIODIC, 4);
+    deadline = cycle + 6000;
+    served = 0;
+    while (served < 1023 && cycle < deadline) begin
+      tick(16);
+      served = 0;
+      for (int f = 1; f < 1024; f++) begin
+        served += int'(credits_of[p][f] > credits_before[f]);
+      end
+    end
+    strobes(p, STROBE_OFF);
+    if (served < 1023) begin
+      fail($sformatf("pipeline %0d: %0d of 1,023 flows served after the forced close", p, served));
+    end
+  endtask
+
+  task automatic review_park_every_flow();
+    int lost[2];
+    default_setup();
+    setup_delta_v = 16'd16;
+    for (int p = 0; p < PIPES; p++) begin
+      setup_profiles[p][1] = 20'h1000;
+      setup_profiles[p][2] = 20'h20000;
+    end
+    core_reset_and_restore();
+    fork
+      park_every_flow(0, lost[0]);
+      park_every_flow(1, lost[1]);
+    join
+    $display("every flow parked: the forced close made %0d and %0d flows idle above V", lost[0], lost[1]);
+  endtask
+
   task automatic review_short_flows(int p, output int empty);
     bit [31:0] empty_before;
     // Flow 1000 (65,536) and flows 0 to 499 (8,192), each turned off after one credit
@@ -2688,7 +2843,7 @@ module ecs_tb;
     int stale_run_empty;
     int short_flows_empty;
     int equal_start_deviation;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 64000;
     default_setup();
     power_up();
     review_scene(0);
@@ -2703,6 +2858,7 @@ module ecs_tb;
     review_scene(2);
     review_scene(3);
     review_park_window(forced_closes);
+    review_park_every_flow();
     quiesce();
     check_counters();
     $display("FIGURE eligible_pair_deviation_credits %0d", pair_deviation);
