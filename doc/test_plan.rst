@@ -634,7 +634,11 @@ parked, and no park case parked that flow. The every-flow case (Parked flow
 cases) catches it without naming the flow. With sign-off's mutated build of
 this bench and mutant 106 on, the review run fails at the credit due to flow
 267 (cycle 35,577), where the block serves flow 268 first, and the other ten
-runs pass. With no mutant on, all eleven pass.
+runs pass. With no mutant on, all eleven pass. The sign-off mutants check on
+this bench then catches 29 of 30 and 20 of 20 (mutant 106 by ``review``). The
+one survivor of the full draw is the ``ce`` of flow-table macro 1 of pipeline
+1 stuck at 1, described above, and one more mutant was set aside as a change
+of a RAM's idle pins.
 
 Heap parity ECO
 ---------------
