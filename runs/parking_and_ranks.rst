@@ -160,5 +160,9 @@ level-4 compare to ``op4_sift`` in pipeline 0, a path that gained the
 carried ranks and the leaf ranks of the level-4 word, on a layout whose
 cells grew by 16% in the same outline. Hold kept its margin.
 
-The control mutant #106 (the close of the park window fails to idle a parked
-flow in pipeline 0) survived; the test plan lists it.
+The control mutant #106 (the close of the park window fails to idle flow 267
+of pipeline 0) survived. A review case added after signoff-6 parks every flow
+but the driver in both pipelines and requires one forced close to idle them
+all; sign-off's mutants check on that bench (``--only mutants``, not a full
+run) then caught #106 and gave 29/30 and 20/20. That case raises the review
+run's ``backlogged_empty_strobes`` from 4 to 8 (not traced).
