@@ -512,28 +512,31 @@ Checks seen to fail
 -------------------
 
 Each check added for the parked flows was run once against a scratch copy
-of the model with one rule changed (review run, ``+model_only``). None of
-these copies was committed.
+of the model with one rule changed, none of them committed. The first four
+rows were run on the first version of the rules (review run,
+``+model_only``), the last three on the amended rules against the block
+(review run, the block's credits compared).
 
 ================================== =================================================
 Change to the model                Checks that failed
 ================================== =================================================
 late admission at V, not max(T, V) late key of both turn-on cases, credits of the
                                    case turned off and on at once
-P1 without the macro condition     refusals and parks of the one-macro case
-P1 without the window condition    park window wider than 2^19 (state excluded by
-                                   the rules)
 no P3                              spare flow leaves parked flows (every case)
 P3 that does not end parked states flow 100 still parked, and admitted late
 no park at all (earlier rules)     park counts, parked turn-on, window refusal,
                                    stale run of R4 credits; short flows figure 250
+no displaced profile read (P1)     credit comparison (20 errors, first at cycle
+                                   22,001 on pipeline 0)
+no forced close (P3, 2^18 past B)  park window case: V never moved 2^18 past B with
+                                   the window open
+late admission into F when T is    ``status_ready`` comparison at cycle 20,477, then
+above V                            credits (20 errors)
 ================================== =================================================
 
-Against the RTL of this revision, which follows the earlier rules, the
-credit comparison fails in the review run. Two checks were not seen to fail
-on a model change: the credit list of the two stale-root cases (the macro
-rule changes the slot of the discard, not the credits), and the credit of
-flow 100 within 40 cycles after P3.
+Two checks were not seen to fail on a model change: the credit list of the
+two stale-root cases, and the credit of flow 100 within 40 cycles after the
+window closed.
 
 Mutants
 -------
