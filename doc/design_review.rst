@@ -255,7 +255,7 @@ budget or a placement.
        per two slots, which keeps up with one off message per frame. The cost
        is one slot of transfer lag for an active root behind such a park.
        Adopted as rule P1 (displaced profile read).
-     - none yet (S3 with even flows is not in the review run)
+     - review (stale roots in one macro: a displaced read, two parks); S3 with even flows alone is not run
    * - S7
      - The tail of S3. Flow 499 is credited in slot c, A in c + 4, and 499's
        off message is applied in c + 5. In slot c + 6 the stale 499 is still
@@ -293,7 +293,7 @@ budget or a placement.
        admission" and Virtual time and profiles change with it. Adopted:
        Status path rule 3 (E admission register), rule E2 and the
        ``status_ready`` rule.
-     - none yet (the case is not in the review run)
+     - review (parked and turned on before V reaches M: the saved tag returns to E)
    * - S9
      - Flows of increment 8,192 are turned on, credited once and turned off,
        one per credit, with ΔV 8. Every park raises M to about V + 8,192, so
@@ -315,7 +315,7 @@ budget or a placement.
        price is the departure "Forced close": a flow parked with its saved
        tag still above V is then admitted at V, at most once per 2^18 of V's
        movement.
-     - none yet (the case is not in the review run)
+     - review (park window: a forced close, and a flow it made idle admitted at V)
    * - S10
      - Rule P3 compares V' with M, but V4 then adds ΔV, so V can pass M for
        one apply cycle with the window still open. With ΔV 8, B = 0, flow P
@@ -330,7 +330,7 @@ budget or a placement.
        Then V stays below M while the window is open, and ``V - T`` is below
        ``M - B``, so below 2^19. Adopted, together with the forced close of
        S9, which keeps ``V - T`` below 2^18.
-     - none yet (the case is not in the review run)
+     - review (park window), and the block's assertion that V stays below M while the window is open
    * - S11
      - A late admission meets an admission or a move. A parked flow's
        turn-on in frame k loads its key at the end of the φ = 2 slot and
@@ -388,7 +388,7 @@ budget or a placement.
        deviation count reports it. The departure on equal start tags should
        say that ranks order exact ties only, and the review run should add
        this case so that its count is seen. The departure now says so.
-     - none yet (the case is not in the review run)
+     - none (the case is not in the review run)
    * - P1
      - Two strobes reach a pipeline one cycle apart, from a faulty pacer or a
        glitch. The second arrived while the first was pending, merged with
@@ -418,4 +418,6 @@ S3 and S5 are answered in the specification. The review of that answer found
 five serious faults. S6, S8 and S10 are fixed in the rules, S9 is answered by
 the forced close, which is a stated departure, and S14 stays a departure
 (transfer lag). The residual empty strobe of S7 stays listed. The cases marked
-"none yet" are worked by hand only, and their figures come from no run.
+"none" are worked by hand only, and their figures come from no run. The
+review run of signoff-6 gives 0 for the short flows of S3, so the tail of S7
+cost no strobe there.
