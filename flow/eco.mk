@@ -55,16 +55,17 @@ $(ECO_PATCH): $(ECO_START) $(ECO_SYNTH) scripts/eco_patch.py
 	cat $(@D)/patch.log
 
 # EDIT, REPAIR AND ROUTE
-# Start cells stay where they are. New flops are appended to a chain and
-# listed in $(ECO)/route/scan_chains.txt. The first route is extracted in a
+# Start cells stay where they are. Both routing sessions keep new guides out
+# of the notch's inner corner and hold the wires there. New flops are
+# appended to a chain and listed in $(ECO)/route/scan_chains.txt. The first route is extracted in a
 # session of its own, and hold on the new nets is repaired on those wires
 # before a second incremental route.
 ECO_FIRST_ROUTE = $(ECO)/route/$(DESIGN_NAME)_first
-$(ECO_ROUTED): $(ROUTED_ODB) $(ECO_PATCH) $(BACKEND_SESSION) flow/eco_edit.tcl flow/eco_route.tcl flow/eco_extract.tcl \
-    flow/eco_hold.tcl $(SDC_FUNC) $(SCAN_CHAIN_LIST)
+$(ECO_ROUTED): $(ROUTED_ODB) $(ECO_PATCH) $(BACKEND_SESSION) flow/eco_corner.tcl flow/eco_edit.tcl flow/eco_route.tcl \
+    flow/eco_extract.tcl flow/eco_hold.tcl $(SDC_FUNC) $(SCAN_CHAIN_LIST)
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	STAGE_INPUT=$(ROUTED_ODB) STAGE_OUTPUT=$(ECO_FIRST_ROUTE) STAGE_STEPS="flow/eco_edit.tcl flow/eco_route.tcl" CLOCK_TREE_BUILT=1 \
+	STAGE_INPUT=$(ROUTED_ODB) STAGE_OUTPUT=$(ECO_FIRST_ROUTE) STAGE_STEPS="flow/eco_corner.tcl flow/eco_edit.tcl flow/eco_route.tcl" CLOCK_TREE_BUILT=1 \
 	  SDC_FILE=$(SDC_FUNC) REPORTS_DIR=$(@D) ECO_PATCH=$(ECO_PATCH) ECO_CHAIN_LIST=$(SCAN_CHAIN_LIST) \
 	  ECO_CHAIN_OUT=$(@D)/scan_chains.txt ECO_NEW_NETS=$(@D)/new_nets.txt \
 	  $(TIME) $(PNR_RUN) -log $(@D)/route.log $(BACKEND_SESSION) > /dev/null 2>&1 || (tail -20 $(@D)/route.log; false)
@@ -73,7 +74,7 @@ $(ECO_ROUTED): $(ROUTED_ODB) $(ECO_PATCH) $(BACKEND_SESSION) flow/eco_edit.tcl f
 	STAGE_INPUT=$(ECO_FIRST_ROUTE).odb STAGE_STEPS=flow/eco_extract.tcl CLOCK_TREE_BUILT=1 SDC_FILE=$(SDC_FUNC) \
 	  ECO_SPEF=$(ECO_FIRST_ROUTE).spef \
 	  $(PNR_RUN) -log $(@D)/extract.log $(BACKEND_SESSION) > /dev/null 2>&1 || (tail -20 $(@D)/extract.log; false)
-	STAGE_INPUT=$(ECO_FIRST_ROUTE).odb STAGE_OUTPUT=$(basename $@) STAGE_STEPS="flow/eco_hold.tcl flow/eco_route.tcl" \
+	STAGE_INPUT=$(ECO_FIRST_ROUTE).odb STAGE_OUTPUT=$(basename $@) STAGE_STEPS="flow/eco_corner.tcl flow/eco_hold.tcl flow/eco_route.tcl" \
 	  CLOCK_TREE_BUILT=1 SDC_FILE=$(SDC_FUNC) REPORTS_DIR=$(@D) ECO_SPEF=$(ECO_FIRST_ROUTE).spef ECO_NEW_NETS=$(@D)/new_nets.txt \
 	  $(PNR_RUN) -log $(@D)/hold.log $(BACKEND_SESSION) > /dev/null 2>&1 || (tail -20 $(@D)/hold.log; false)
 	cat $(@D)/eco_summary.rpt $(@D)/summary.rpt

@@ -256,9 +256,11 @@ puts "eco: [llength $clock_requests] clock pins hung on leaf nets"
 # New flops and clock gates take scan_en from the nearest buffer of its tree.
 # The new flops of each clock domain are appended to the chain of that domain
 # whose last flop lies nearest, ahead of its scan_out buffer.
+# A leaf whose wire passes within 15 um of the notch corner is not used,
+# since a new load has the whole net routed again.
 set scan_leaves {}
 foreach net [$block getNets] {
-  if {[regexp {^scan_en_tree_0_} [$net getName]]} { lappend scan_leaves $net }
+  if {[regexp {^scan_en_tree_0_} [$net getName]] && ![near_corner $net 15.0]} { lappend scan_leaves $net }
 }
 proc clock_root {inst} {
   set net [[$inst findITerm CLK] getNet]
