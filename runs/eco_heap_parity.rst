@@ -114,9 +114,89 @@ No new cell stands within 15 um of the corner in eco-9's edited layout (35
 within 30 um), and none of the 24 nets in eco-7's last faults is new. The
 faults lie on start nets that the incremental global
 route moves aside round the corner (overflow 10 to 18 before its passes)
-and on the new and touched nets that pass it. No run on backend-10 reached
-a routed database without faults, so the hold step on extracted wires, fill,
-the final views and every sign-off check of the ECO have not run on it.
+and on the new and touched nets that pass it. No run up to eco-10 reached a
+routed database without faults. Runs eco-11 to eco-14 below found the cause
+and reached one.
+
+Routing round the notch corner
+-----------------------------
+
+Runs eco-11 to eco-14 start from the stage of eco-10. Each idea was first
+judged at global route, in a session that applies the edit and repair and
+ends the incremental global route, by counting the nets whose guides come
+within 3 um of the corner (326 to 331 nets in every setting).
+
+================================================ ========== ============ ================
+Global route setting                             Overflow   New nets     Touched nets
+================================================ ========== ============ ================
+stage of eco-10                                  10         2            1
+``-allow_congestion -congestion_iterations 0``   not told   5            1
+``-infinite_cap``                                not told   1            0
+capacity cut 0.9 within about 6 um               12         1            0
+cut 0.9 within 7 um, scan leaves off the corner  16         1            0
+cut 1.0 within 7 um, scan leaves off the corner  15         0            0
+================================================ ========== ============ ================
+
+Overflow is the router's own figure before its passes (``GRT-0752``). The
+touched net at the corner was ``scan_en_tree_0_402``, whose whole wire was
+routed again because a new flop took scan enable from it. In no setting did
+the stored guides of an untouched start net within 15 um of the corner
+change, and the router reported 89 nets going on from parts of their wires
+in each. A check of the start database (``detailed_route -check_only``)
+found no fault anywhere, and the edited one none within 8 um of the corner
+before routing.
+
+So global routing does not move the corner's start nets. The detailed
+router does, while it mends faults nearby: it rips up start wires in its
+windows, including those in the 0.1 um clearance strip between the L's
+edges and the notch obstructions (six start nets run there), and cannot put
+them back clean. The faults of every failing run lie on start nets in or
+beside that strip.
+
+====== ============================================== ============================== =====
+Run    Change                                         Router                         Added
+====== ============================================== ============================== =====
+eco-11 cut 1.0 within 7 um, scan leaves off corner    1 to 17 at the corner, stopped 1,438
+eco-12 eco-11, wires kept on nets that only gained    6 to 24 at the corner, stopped 1,438
+       pins (959 kept, 181 routed anew)
+eco-13 eco-11, corner nets set dont_touch             same counts as eco-11, stopped 1,438
+eco-14 eco-11, corner nets held as special nets       0 after 63 s                   1,438
+====== ============================================== ============================== =====
+
+In eco-12 the router went on from 841 partial wires and did no better. In
+eco-13 the 326 wired nets within 3 um of the corner were set dont_touch,
+and the router's counts matched eco-11 pass by pass, so it does not heed
+the flag. In eco-14 the same 326 nets are made special for the detailed
+route and made regular again after it, so that their wires stand as fixed
+shapes. The first call then went from 2,362 faults to 0 in 63 s, with no
+antenna fault and no unrouted net, and the stage of eco-14 is committed.
+
+Hold on extracted wires and final views (eco-14)
+------------------------------------------------
+
+``make eco`` then ran the hold step for the first time. On the extracted
+wires of the first route the worst hold slack read +8.8 ps, before and
+after its repair, and no hold buffer was added. That path lies on held
+start nets, which the step may not buffer. The second route ended in 2 s
+with no fault. Fill, the final views and the GDS followed. The whole stage, with
+the ECO synthesis and patch, took about 5 minutes.
+
+=============================== ============== ==============
+Item (flow's own figures)       backend-10     eco-14
+=============================== ============== ==============
+Setup WNS at SS                 +14.5 ps       -13.6 ps
+Setup TNS at SS                 0              -140.2 ps
+Hold WNS at FF                  +11.1 ps       +8.8 ps
+Standard cells                  106,674        108,112
+Cells added                     -              1,438
+Wired nets rerouted (own count) -              1,140
+Router faults                   0              0
+=============================== ============== ==============
+
+The worst setup path runs from ``u_pipe[0].u_pipeline.u_fheap.leaf_entries[29]``
+to ``leaf_pending`` through start cells only. Its inverter ``rebuffer992`` drives
+four loads at a slew of 150 ps. Whether the patch added a load to that net
+was not checked.
 
 Checks on the edited layout
 ---------------------------
@@ -169,10 +249,8 @@ proves the block.
 Open items
 ----------
 
-- Detailed routing round the notch's inner corner does not close on
-  backend-10 (eco-6 to eco-10). Until it does, the routed hold repair, fill,
-  GDS and every sign-off check of the ECO (slack, electrical, frozen, goals,
-  drc, lvs) stay unrun.
+- Setup at SS is -13.6 ps by the flow's own figure on eco-14, on a path
+  through start cells only (see above). It has not been mended.
 - Utilization of the edited layout is 74.2%, above the listed 74%.
 - The bound of 2,000 rerouted nets is kept. The stage needs about 1,140 by
   its own count without the corner rip-up. Sign-off's figure on
