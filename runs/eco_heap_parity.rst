@@ -195,8 +195,38 @@ Router faults                   0              0
 
 The worst setup path runs from ``u_pipe[0].u_pipeline.u_fheap.leaf_entries[29]``
 to ``leaf_pending`` through start cells only. Its inverter ``rebuffer992`` drives
-four loads at a slew of 150 ps. Whether the patch added a load to that net
-was not checked.
+four loads at a slew of 150 ps, and its net (``net992``) has the same four
+pins in the final netlists of backend-10 and eco-14, so the patch added no
+load there. The path lost about 28 ps against backend-10 for a cause not
+yet found, perhaps wires that the router moved aside.
+
+Sign-off of eco-14
+------------------
+
+``signoff run signoff/ecs_eco.toml --only slack,frozen,goals`` on eco-14
+read the figures below from its timing reports (``-j 3``).
+
+============ ======================== ================================================
+Mode, corner Worst slack              Path
+============ ======================== ================================================
+func SS      setup -1.3 ps (2 ends)   ``u_pipe[1]...u_fheap.leaf_entries[43]`` to
+                                      ``u_fheap.u_level4.u_macro``
+func FF      hold -1.9 ps (1 end)     ``u_pipe[1].u_pipeline.heap_parity[0]`` to
+                                      ``heap_parity[1]``, a new scan link
+shift SS     setup +777.4 ps          -
+shift FF     hold -1.9 ps             the same link
+============ ======================== ================================================
+
+The run ended SIGNOFF FAIL with frozen passed (5 of 5), slack failed (33
+of 36) and goals failed (1 of 6). Sign-off counted 1,438 cells added and
+none removed, resized or moved, and 3,957 nets rerouted against the bound
+of 2,000, where the stage's own count is 1,140. The difference is
+presumably the start nets that the detailed router moved to make way, which
+the stage does not count. Four goal items had no figure in this subset (the
+three bench figures and the die area) and failed as errors. The hold miss
+is on the same kind of new scan link as on signoff-5. The routed hold step read +8.8 ps as the
+block's worst hold slack and added nothing, so its own timing of that link
+is at least 10 ps kinder than sign-off's.
 
 Checks on the edited layout
 ---------------------------
@@ -252,11 +282,10 @@ Open items
 - Setup at SS is -13.6 ps by the flow's own figure on eco-14, on a path
   through start cells only (see above). It has not been mended.
 - Utilization of the edited layout is 74.2%, above the listed 74%.
-- The bound of 2,000 rerouted nets is kept. The stage needs about 1,140 by
-  its own count without the corner rip-up. Sign-off's figure on
-  backend-10 has not been read, and on signoff-5 it was 3,169.
+- Sign-off counts 3,957 rerouted nets on eco-14 against the bound of
+  2,000 (the stage's own count is 1,140), so goals fail.
 - Equivalence of the ECO netlist with the patched RTL is INCONCLUSIVE
   within the 900 s budget, so it fails.
-- The hold miss on the new scan link (``parity_error[0]`` to
-  ``parity_error[3]/SI``, -1.2 ps at FF on signoff-5) is addressed by the
-  routed repair, which has not run.
+- Sign-off reads hold -1.9 ps at FF on the new scan link
+  ``heap_parity[0]`` to ``heap_parity[1]`` of eco-14, which the routed hold
+  step did not see, and setup -1.3 ps at SS into ``u_level4.u_macro``.
