@@ -119,7 +119,7 @@ routed database without faults. Runs eco-11 to eco-14 below found the cause
 and reached one.
 
 Routing round the notch corner
------------------------------
+------------------------------
 
 Runs eco-11 to eco-14 start from the stage of eco-10. Each idea was first
 judged at global route, in a session that applies the edit and repair and
@@ -150,8 +150,8 @@ So global routing does not move the corner's start nets. The detailed
 router does, while it mends faults nearby: it rips up start wires in its
 windows, including those in the 0.1 um clearance strip between the L's
 edges and the notch obstructions (six start nets run there), and cannot put
-them back clean. The faults of every failing run lie on start nets in or
-beside that strip.
+them back clean. The last faults of every failing run lie on start nets in
+or beside that strip.
 
 ====== ============================================== ============================== =====
 Run    Change                                         Router                         Added
@@ -163,7 +163,9 @@ eco-13 eco-11, corner nets set dont_touch             same counts as eco-11, sto
 eco-14 eco-11, corner nets held as special nets       0 after 63 s                   1,438
 ====== ============================================== ============================== =====
 
-In eco-12 the router went on from 841 partial wires and did no better. In
+The detailed routes of eco-11, eco-12 and eco-13 were stopped after about
+4, 3.5 and 1.5 minutes. In eco-12 the router went on from 841 partial wires
+and did no better. In
 eco-13 the 326 wired nets within 3 um of the corner were set dont_touch,
 and the router's counts matched eco-11 pass by pass, so it does not heed
 the flag. In eco-14 the same 326 nets are made special for the detailed
@@ -176,8 +178,8 @@ Hold on extracted wires and final views (eco-14)
 
 ``make eco`` then ran the hold step for the first time. On the extracted
 wires of the first route the worst hold slack read +8.8 ps, before and
-after its repair, and no hold buffer was added. That path lies on held
-start nets, which the step may not buffer. The second route ended in 2 s
+after its repair, and no hold buffer was added (the step buffers new nets
+only). The second route ended in 2 s
 with no fault. Fill, the final views and the GDS followed. The whole stage, with
 the ECO synthesis and patch, took about 5 minutes.
 
