@@ -230,6 +230,11 @@ is on the same kind of new scan link as on signoff-5. The routed hold step read 
 block's worst hold slack and added nothing, so its own timing of that link
 is at least 10 ps kinder than sign-off's.
 
+``signoff run signoff/ecs_eco.toml --only electrical`` then failed (11 of
+13 items): slew at SS in both modes is over the 0.32 ns limit on two pins,
+``rebuffer2993/A`` (0.359 ns) and ``rebuffer2992/Y`` (0.348 ns). drc, lvs
+and the equivalence job were not run on eco-14 for lack of time.
+
 Checks on the edited layout
 ---------------------------
 
@@ -284,6 +289,8 @@ Open items
 - Setup at SS is -13.6 ps by the flow's own figure on eco-14, on a path
   through start cells only (see above). It has not been mended.
 - Utilization of the edited layout is 74.2%, above the listed 74%.
+- Slew at SS is over its limit on ``rebuffer2993/A`` and ``rebuffer2992/Y``
+  (electrical fails). drc, lvs and equivalence are unrun on eco-14.
 - Sign-off counts 3,957 rerouted nets on eco-14 against the bound of
   2,000 (the stage's own count is 1,140), so goals fail.
 - Equivalence of the ECO netlist with the patched RTL is INCONCLUSIVE
