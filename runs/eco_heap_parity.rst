@@ -114,9 +114,126 @@ No new cell stands within 15 um of the corner in eco-9's edited layout (35
 within 30 um), and none of the 24 nets in eco-7's last faults is new. The
 faults lie on start nets that the incremental global
 route moves aside round the corner (overflow 10 to 18 before its passes)
-and on the new and touched nets that pass it. No run on backend-10 reached
-a routed database without faults, so the hold step on extracted wires, fill,
-the final views and every sign-off check of the ECO have not run on it.
+and on the new and touched nets that pass it. No run up to eco-10 reached a
+routed database without faults. Runs eco-11 to eco-14 below found the cause
+and reached one.
+
+Routing round the notch corner
+------------------------------
+
+Runs eco-11 to eco-14 start from the stage of eco-10. Each idea was first
+judged at global route, in a session that applies the edit and repair and
+ends the incremental global route, by counting the nets whose guides come
+within 3 um of the corner (326 to 331 nets in every setting).
+
+================================================ ========== ============ ================
+Global route setting                             Overflow   New nets     Touched nets
+================================================ ========== ============ ================
+stage of eco-10                                  10         2            1
+``-allow_congestion -congestion_iterations 0``   not told   5            1
+``-infinite_cap``                                not told   1            0
+capacity cut 0.9 within about 6 um               12         1            0
+cut 0.9 within 7 um, scan leaves off the corner  16         1            0
+cut 1.0 within 7 um, scan leaves off the corner  15         0            0
+================================================ ========== ============ ================
+
+Overflow is the router's own figure before its passes (``GRT-0752``). The
+touched net at the corner was ``scan_en_tree_0_402``, whose whole wire was
+routed again because a new flop took scan enable from it. In no setting did
+the stored guides of an untouched start net within 15 um of the corner
+change, and the router reported 89 nets going on from parts of their wires
+in each. A check of the start database (``detailed_route -check_only``)
+found no fault anywhere, and the edited one none within 8 um of the corner
+before routing.
+
+So global routing does not move the corner's start nets. The detailed
+router does, while it mends faults nearby: it rips up start wires in its
+windows, including those in the 0.1 um clearance strip between the L's
+edges and the notch obstructions (six start nets run there), and cannot put
+them back clean. The last faults of every failing run lie on start nets in
+or beside that strip.
+
+====== ============================================== ============================== =====
+Run    Change                                         Router                         Added
+====== ============================================== ============================== =====
+eco-11 cut 1.0 within 7 um, scan leaves off corner    1 to 17 at the corner, stopped 1,438
+eco-12 eco-11, wires kept on nets that only gained    6 to 24 at the corner, stopped 1,438
+       pins (959 kept, 181 routed anew)
+eco-13 eco-11, corner nets set dont_touch             same counts as eco-11, stopped 1,438
+eco-14 eco-11, corner nets held as special nets       0 after 63 s                   1,438
+====== ============================================== ============================== =====
+
+The detailed routes of eco-11, eco-12 and eco-13 were stopped after about
+4, 3.5 and 1.5 minutes. In eco-12 the router went on from 841 partial wires
+and did no better. In
+eco-13 the 326 wired nets within 3 um of the corner were set dont_touch,
+and the router's counts matched eco-11 pass by pass, so it does not heed
+the flag. In eco-14 the same 326 nets are made special for the detailed
+route and made regular again after it, so that their wires stand as fixed
+shapes. The first call then went from 2,362 faults to 0 in 63 s, with no
+antenna fault and no unrouted net, and the stage of eco-14 is committed.
+
+Hold on extracted wires and final views (eco-14)
+------------------------------------------------
+
+``make eco`` then ran the hold step for the first time. On the extracted
+wires of the first route the worst hold slack read +8.8 ps, before and
+after its repair, and no hold buffer was added (the step buffers new nets
+only). The second route ended in 2 s
+with no fault. Fill, the final views and the GDS followed. The whole stage, with
+the ECO synthesis and patch, took about 5 minutes.
+
+=============================== ============== ==============
+Item (flow's own figures)       backend-10     eco-14
+=============================== ============== ==============
+Setup WNS at SS                 +14.5 ps       -13.6 ps
+Setup TNS at SS                 0              -140.2 ps
+Hold WNS at FF                  +11.1 ps       +8.8 ps
+Standard cells                  106,674        108,112
+Cells added                     -              1,438
+Wired nets rerouted (own count) -              1,140
+Router faults                   0              0
+=============================== ============== ==============
+
+The worst setup path runs from ``u_pipe[0].u_pipeline.u_fheap.leaf_entries[29]``
+to ``leaf_pending`` through start cells only. Its inverter ``rebuffer992`` drives
+four loads at a slew of 150 ps, and its net (``net992``) has the same four
+pins in the final netlists of backend-10 and eco-14, so the patch added no
+load there. The path lost about 28 ps against backend-10 for a cause not
+yet found, perhaps wires that the router moved aside.
+
+Sign-off of eco-14
+------------------
+
+``signoff run signoff/ecs_eco.toml --only slack,frozen,goals`` on eco-14
+read the figures below from its timing reports (``-j 3``).
+
+============ ======================== ================================================
+Mode, corner Worst slack              Path
+============ ======================== ================================================
+func SS      setup -1.3 ps (2 ends)   ``u_pipe[1]...u_fheap.leaf_entries[43]`` to
+                                      ``u_fheap.u_level4.u_macro``
+func FF      hold -1.9 ps (1 end)     ``u_pipe[1].u_pipeline.heap_parity[0]`` to
+                                      ``heap_parity[1]``, a new scan link
+shift SS     setup +777.4 ps          -
+shift FF     hold -1.9 ps             the same link
+============ ======================== ================================================
+
+The run ended SIGNOFF FAIL with frozen passed (5 of 5), slack failed (33
+of 36) and goals failed (1 of 6). Sign-off counted 1,438 cells added and
+none removed, resized or moved, and 3,957 nets rerouted against the bound
+of 2,000, where the stage's own count is 1,140. The difference is
+presumably the start nets that the detailed router moved to make way, which
+the stage does not count. Four goal items had no figure in this subset (the
+three bench figures and the die area) and failed as errors. The hold miss
+is on the same kind of new scan link as on signoff-5. The routed hold step read +8.8 ps as the
+block's worst hold slack and added nothing, so its own timing of that link
+is at least 10 ps kinder than sign-off's.
+
+``signoff run signoff/ecs_eco.toml --only electrical`` then failed (11 of
+13 items): slew at SS in both modes is over the 0.32 ns limit on two pins,
+``rebuffer2993/A`` (0.359 ns) and ``rebuffer2992/Y`` (0.348 ns). drc, lvs
+and the equivalence job were not run on eco-14 for lack of time.
 
 Checks on the edited layout
 ---------------------------
@@ -169,16 +286,15 @@ proves the block.
 Open items
 ----------
 
-- Detailed routing round the notch's inner corner does not close on
-  backend-10 (eco-6 to eco-10). Until it does, the routed hold repair, fill,
-  GDS and every sign-off check of the ECO (slack, electrical, frozen, goals,
-  drc, lvs) stay unrun.
+- Setup at SS is -13.6 ps by the flow's own figure on eco-14, on a path
+  through start cells only (see above). It has not been mended.
 - Utilization of the edited layout is 74.2%, above the listed 74%.
-- The bound of 2,000 rerouted nets is kept. The stage needs about 1,140 by
-  its own count without the corner rip-up. Sign-off's figure on
-  backend-10 has not been read, and on signoff-5 it was 3,169.
+- Slew at SS is over its limit on ``rebuffer2993/A`` and ``rebuffer2992/Y``
+  (electrical fails). drc, lvs and equivalence are unrun on eco-14.
+- Sign-off counts 3,957 rerouted nets on eco-14 against the bound of
+  2,000 (the stage's own count is 1,140), so goals fail.
 - Equivalence of the ECO netlist with the patched RTL is INCONCLUSIVE
   within the 900 s budget, so it fails.
-- The hold miss on the new scan link (``parity_error[0]`` to
-  ``parity_error[3]/SI``, -1.2 ps at FF on signoff-5) is addressed by the
-  routed repair, which has not run.
+- Sign-off reads hold -1.9 ps at FF on the new scan link
+  ``heap_parity[0]`` to ``heap_parity[1]`` of eco-14, which the routed hold
+  step did not see, and setup -1.3 ps at SS into ``u_level4.u_macro``.
