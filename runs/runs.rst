@@ -41,6 +41,7 @@ backend-9    02604e7        detailed route   -          -              -      0 
 placement-10 13ece1c        detailed place   -167.2     -28,289        -      -        -     -               Parking and ranks
 backend-10   13ece1c        final, GDS       +14.5      0              +11.1  0        0     15,112          Parking and ranks
 signoff-6    13ece1c        sign-off (12)    +21.2      0              +11.7  0        0     15,112          Parking and ranks
+eco-14       6faca9f (14)   final, GDS       -13.6      -140.2         +8.8   -        0     -               Heap parity ECO
 ============ ============== ================ ========== ============== ====== ======== ===== =============== =================================
 
 (1) With the pipeline fences, before they were taken out of the floorplan
@@ -67,3 +68,6 @@ removed.
 with ``--record`` and the own scripts.
 (13) The merged parking and rank RTL before the level-3 ranks moved into the
 level-3 word (373327c), built in the project folder.
+(14) The heap parity ECO on backend-10's routed database, figures from the
+stage's own timing; sign-off's slack subset read -1.3 ps of setup at SS and
+-1.9 ps of hold at FF (record Heap parity ECO).
