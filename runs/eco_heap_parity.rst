@@ -259,7 +259,7 @@ Equivalence
 -----------
 
 On signoff-5, ``make eco-equivalence`` on the eco-3 netlist ended
-INCONCLUSIVE (exit 2) after 2,400 s. eqcheck found no partner for 256 clock
+INCONCLUSIVE (exit 2) after 2,400 s. The equivalence checker found no partner for 256 clock
 gates of the candidate, such as ``clockgate$_1``, and paired 941 registers
 with nothing. The reference from the RTL has no clock gates at all, and the
 job lacked ``clock_gates: as_enables``, which the synthesis hints name.
