@@ -803,6 +803,9 @@ The bench takes the following readings where the documents leave room.
 - An access that ends in cycle k+2 of a core reset is answered OKAY, since
   the core registers clear at edge k+3, although the core is then in reset.
   The bench allows either answer for every access that meets a core reset.
+- The bench ends a failing run with BENCH FAIL but exits with status 0.
+  Sign-off and ``make ci`` read the printed verdict, so a run started by
+  hand must be judged by that line, not by its exit status.
 - The AXI readies are low from the cycle that starts at the first ``aclk``
   edge after edge k+1 of a core reset. A handshake at that edge itself is
   allowed. A flop can not react earlier when k is an ``aclk`` edge.
