@@ -58,7 +58,10 @@ while {[gets $patch line] >= 0} {
       }
       set master [$db findMaster $master_name]
       if {$master eq "NULL"} { error "eco: no master $master_name" }
-      set inst [odb::dbInst_create $block $master $name]
+      # Brackets in a flat name are escaped, as the netlist reader stores the
+      # block's own. Sign-off reads the layout from DEF and could not match
+      # the parasitics of a new flop named without them (eco-14).
+      set inst [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
       if {$inst eq "NULL"} { error "eco: cannot create $name" }
       lappend new_insts $inst
     }
@@ -359,7 +362,7 @@ foreach domain {clk aclk} {
   }
   $buffer_input disconnect
   $buffer_input connect $previous
-  dict set chains $best [list $domain [concat $members [lmap inst $order { $inst getName }]]]
+  dict set chains $best [list $domain [concat $members [lmap inst $order { string map {\\ {}} [$inst getName] }]]]
   puts "eco: [llength $order] $domain flops appended to chain $best"
 }
 
