@@ -1,19 +1,51 @@
 set reports $::env(REPORTS_DIR)
 
-# CORNER HOLD
-# The wired nets that pass within 3 um of the notch's inner corner are held
-# as special nets while the router runs, so that their wires stand as fixed
-# shapes. Pushed aside there, they did not fit back in any run without the
-# hold, and the router does not heed dont_touch on a net.
-set corner_held {}
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || [$net isSpecial]} continue
-  if {[near_corner $net 3.0]} {
-    $net setSpecial
-    lappend corner_held $net
+# WIRED NETS HELD
+# Wired nets are held as special nets while the router runs, so that their
+# wires stand as fixed shapes, except those whose guides pass within 1 um of
+# a new cell. Held only near the notch's inner corner (eco-14), the router
+# moved 1,352 untouched start nets, and doubled the wire of net2992, whose
+# inverter then failed slew at SS. Held everywhere, new pins had no access
+# (DRT-0073). The router does not heed dont_touch on a net.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set bin [expr {2 * $dbu}]
+set reach $dbu
+set known [expr {[info exists routed_cells] ? $routed_cells : $start_cells}]
+set near_new {}
+foreach inst [$block getInsts] {
+  if {[dict exists $known [$inst getName]]} continue
+  set box [$inst getBBox]
+  for {set x [expr {([$box xMin] - $reach) / $bin}]} {$x <= ([$box xMax] + $reach) / $bin} {incr x} {
+    for {set y [expr {([$box yMin] - $reach) / $bin}]} {$y <= ([$box yMax] + $reach) / $bin} {incr y} {
+      dict set near_new $x,$y 1
+    }
   }
 }
-puts "eco: [llength $corner_held] wired nets at the notch corner held"
+proc by_new_cell {net} {
+  upvar #0 near_new near_new bin bin
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+      for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+        if {[dict exists $near_new $x,$y]} { return 1 }
+      }
+    }
+  }
+  return 0
+}
+set held_wires {}
+set free_wires 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || [$net isSpecial]} continue
+  if {![near_corner $net 3.0] && [by_new_cell $net]} {
+    incr free_wires
+    continue
+  }
+  $net setSpecial
+  lappend held_wires $net
+}
+puts "eco: [llength $held_wires] wired nets held, $free_wires near new cells left to the router"
 
 # DETAILED ROUTE
 # Only nets without a wire and the faults around them are routed again.
@@ -35,7 +67,7 @@ if {[drt::detailed_route_num_drvs] > 0} {
     -verbose 1
 }
 
-foreach net $corner_held {
+foreach net $held_wires {
   $net clearSpecial
 }
 
