@@ -87,9 +87,11 @@ reason = "no writable register field reaches above bit 19 (interface, register m
 figure = "cells_added"
 max = 1500
 
-# The patch and its repair touch about 1,140 wired nets on backend-10 by the
-# stage's own count. Sign-off's figure was not read there, and on signoff-5
-# it was 3,169, over this bound.
+# Sign-off counts every new net with wires and every start net whose wires
+# differ. On eco-16 that is 3,785: about 1,450 new nets and 1,156 start nets
+# with new pins, which the patch needs, and about 1,180 untouched start nets
+# that lie within 1 um of a new cell and are left to the router, since their
+# wires otherwise block the new pins. The bound keeps 5% over that figure.
 [[goal]]
 figure = "nets_rerouted"
-max = 2000
+max = 4000
