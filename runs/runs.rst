@@ -42,6 +42,7 @@ placement-10 13ece1c        detailed place   -167.2     -28,289        -      - 
 backend-10   13ece1c        final, GDS       +14.5      0              +11.1  0        0     15,112          Parking and ranks
 signoff-6    13ece1c        sign-off (12)    +21.2      0              +11.7  0        0     15,112          Parking and ranks
 eco-14       6faca9f (14)   final, GDS       -13.6      -140.2         +8.8   -        0     -               Heap parity ECO
+eco-16       91de0d4 (15)   final, GDS       -14.2      -              +8.8   -        0     -               Heap parity ECO
 ============ ============== ================ ========== ============== ====== ======== ===== =============== =================================
 
 (1) With the pipeline fences, before they were taken out of the floorplan
@@ -71,3 +72,5 @@ level-3 word (373327c), built in the project folder.
 (14) The heap parity ECO on backend-10's routed database, figures from the
 stage's own timing; sign-off's slack subset read -1.3 ps of setup at SS and
 -1.9 ps of hold at FF (record Heap parity ECO).
+(15) Stage figures; sign-off's subsets read -2.9 ps of setup at SS and
++7.8 ps of hold at FF, with frozen and electrical passing.
