@@ -16,15 +16,11 @@ done > "$work/in/rtl.f"
 
 # REFERENCE
 # Once the chains are stitched, scan_out is taken off both sides, and scan_en
-# is held at 0 in any case.
-libs=""
-for lib in $LIB_FILES; do
-  libs="$libs --lib $lib"
-done
-if [ "${LEC_SCAN:-0}" = 1 ]; then
-  $SYNTH ref --top "$DESIGN_NAME" $libs --remove-port scan_out \
-    --findings "$work/in/findings.txt" -o "$work/in/ref.v" -f "$work/in/rtl.f"
-  python3 - "$netlist" "$work/in/netlist.v" <<'EDIT'
+# is held at 0 in any case. With LEC_GOLDEN_NETLIST the reference is that
+# netlist instead of the RTL (an ECO's routed netlist against its own
+# synthesis); the RTL file list is then empty and the hints folder is "-".
+strip_scan_out() {
+  python3 - "$1" "$2" <<'EDIT'
 import re
 import sys
 text = open(sys.argv[1]).read()
@@ -35,12 +31,29 @@ header = text[start:text.index("(", start)] + "(" + ", ".join(port for port in p
 body = re.sub(r"\boutput\s+(\[\d+:\d+\]\s*)?scan_out\s*;", r"wire \1scan_out;", text[end + 1:], count=1)
 open(sys.argv[2], "w").write(text[:start] + header + body)
 EDIT
+}
+libs=""
+for lib in $LIB_FILES; do
+  libs="$libs --lib $lib"
+done
+if [ -n "${LEC_GOLDEN_NETLIST:-}" ]; then
+  strip_scan_out "$LEC_GOLDEN_NETLIST" "$work/in/ref.v"
+  : > "$work/in/ref.v.boxes"
+  strip_scan_out "$netlist" "$work/in/netlist.v"
+elif [ "${LEC_SCAN:-0}" = 1 ]; then
+  $SYNTH ref --top "$DESIGN_NAME" $libs --remove-port scan_out \
+    --findings "$work/in/findings.txt" -o "$work/in/ref.v" -f "$work/in/rtl.f"
+  strip_scan_out "$netlist" "$work/in/netlist.v"
 else
   $SYNTH ref --top "$DESIGN_NAME" $libs \
     --findings "$work/in/findings.txt" -o "$work/in/ref.v" -f "$work/in/rtl.f"
   cp "$netlist" "$work/in/netlist.v"
 fi
-cp -r "$(realpath "$hints")" "$work/in/hints"
+hint_line=""
+if [ "$hints" != "-" ]; then
+  cp -r "$(realpath "$hints")" "$work/in/hints"
+  hint_line="hints: ['in/hints']"
+fi
 
 # JOB
 # LEC_CLOCK_GATES=as_enables lets a library clock gate stand for an enable,
@@ -66,7 +79,7 @@ constants: {scan_en: 0}
 reset: {rst_n: 0, aresetn: 0}
 reset_cycles: 8
 $gates
-hints: ['in/hints']
+$hint_line
 ignored_cells: ['TAPCELL_ASAP7_75t_R']
 threads: $LEC_THREADS
 budget_wall_s: $LEC_WALL_S

@@ -2,6 +2,8 @@
 SYNTH_THREADS ?= 8
 SYNTH = gatesyn
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
+# Prints the summary lines of a synthesis log, and fails if it has none.
+SYNTH_LOG_CHECK = grep -E 'FLOW-040|PROOF-001'
 
 # PLACE AND ROUTE
 PNR_THREADS ?= 8
@@ -14,6 +16,8 @@ SIM = poppy
 # EQUIVALENCE
 LEC = eqcheck
 LEC_RUN = tools/eqcheck.sh
+# Passes only when the job in the folder given found a difference.
+LEC_DIFFERS = tools/eqcheck_differs.sh
 LEC_WALL_S ?= 3600
 LEC_THREADS ?= 8
 
