@@ -511,3 +511,11 @@ foreach net [$block getNets] {
   puts $new_nets [$net getName]
 }
 close $new_nets
+
+# NEW CELLS
+# The setup step on extracted wires tells new loads on start nets by these.
+set new_cells [open $::env(ECO_NEW_CELLS) w]
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]]} { puts $new_cells [$inst getName] }
+}
+close $new_cells
