@@ -68,6 +68,8 @@ equivalence-placed: $(BUILD)/equivalence_placed/report.json
 equivalence-final: $(BUILD)/equivalence_final/report.json
 ci: function place early equivalence equivalence-placed check-floorplan vt-share slack-check slack-check-test \
   final gds equivalence-final final-slack-check clock-skew clock-skew-test abstract-check-test scan-shift four-state \
+  eco-design-json-check eco-bench eco-function eco eco-check-floorplan eco-final-slack-check eco-vt-share eco-clock-skew \
+  eco-equivalence eco-equivalence-test eco-scan-shift eco-four-state \
   handoff handoff-check handoff-check-test
 
 # CONTENT STAMPS
@@ -92,7 +94,7 @@ $(SYNTH_NETLIST): $(call stamps,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl) $(HASH
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	$(TIME) $(SYNTH_RUN) $(@D) $(SDC_FUNC) $(RTL_FILES) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
-	grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
+	$(SYNTH_LOG_CHECK) $(@D)/synth.log
 
 # FLOORPLAN
 $(FLOORPLAN_DEF): $(call stamps,$(SYNTH_NETLIST) flow/session.tcl flow/floorplan.cfg.tcl $(FLOORPLAN_STEPS) $(SDC_FUNC)) $(HASH)/pnr.settings
@@ -131,12 +133,13 @@ $(BUILD)/equivalence_final/report.json: $(call stamps,$(FINAL).v $(RTL_FILES)) $
 	LEC_SCAN=1 $(LEC_RUN) $(@D) $(FINAL).v $(BUILD)/synth/hints $(RTL_FILES)
 
 # SIGN-OFF
-# The configuration reads build/synth and build/final, so this runs with the
-# default BUILD. Every part runs, and the target fails if any part failed.
+# The configurations read build/synth, build/final and build/eco, so this
+# runs with the default BUILD. It signs off the block and then the ECO (flow/eco.mk), one
+# sign-off run at a time. Every part runs, and the target fails if any part failed.
 SIGNOFF_PARTS = signoff-run check-floorplan vt-share final-slack-check clock-skew abstract-check scan-shift four-state
 
 signoff:
-	$(MAKE) -k $(SIGNOFF_PARTS)
+	$(MAKE) -k $(SIGNOFF_PARTS) $(ECO_SIGNOFF_PARTS)
 
 signoff-run: $(FINAL).def $(FINAL).gds
 	signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff -j 4

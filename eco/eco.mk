@@ -39,3 +39,24 @@ eco-bench: $(ECO_SRC)/ecs_tb.f
 	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
 	done; \
 	exit $$status
+
+# SIGN-OFF DESCRIPTION
+# signoff/ecs_eco.json is written from design.json by this generator: the
+# patched sources, and the block's bench runs with the injection runs added.
+# Sign-off takes at most 12 bench runs, so it runs the first injection seed
+# beside the block's 11 runs; eco-bench runs all three seeds. A comma stands
+# for the space between one run's plusargs.
+ECO_DESIGN_RUNS = +test=heap_parity,+seed=1
+eco_design_json = python3 scripts/eco_design_json.py design.json $(1) --src $(ECO_SRC) \
+  $(foreach run,$(ECO_DESIGN_RUNS),--run '$(subst $(comma), ,$(run))')
+comma = ,
+
+.PHONY: eco-design-json eco-design-json-check
+
+eco-design-json:
+	$(call eco_design_json,signoff/ecs_eco.json)
+
+eco-design-json-check:
+	mkdir -p $(BUILD)/eco
+	$(call eco_design_json,$(BUILD)/eco/design.json)
+	diff signoff/ecs_eco.json $(BUILD)/eco/design.json

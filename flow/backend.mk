@@ -144,6 +144,7 @@ abstract-check: $(VIEWS)/$(DESIGN_NAME).lef
 # with its summary.rpt for the timing check.
 HANDOFF_STAGE ?= $(FINAL)
 HANDOFF ?= $(BUILD)/handoff/block
+HANDOFF_RECORD_NAME ?= $(DESIGN_NAME)
 HANDOFF_LOGS = $(HANDOFF)/logs
 HANDOFF_MODES = func:$(SDC_FUNC) shift:$(SDC_SHIFT)
 HANDOFF_CORNERS = slow fast
@@ -151,9 +152,23 @@ HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNER
   $(HANDOFF)/$(DESIGN_NAME)_$(firstword $(subst :, ,$(mode)))_$(corner).sdc))
 HANDOFF_FILES = $(addprefix $(HANDOFF)/$(DESIGN_NAME),.gds .lef _slow.lib _fast.lib .v .spef) $(HANDOFF_SDCS)
 
-.PHONY: handoff handoff-check handoff-check-test pin-table
+.PHONY: handoff handoff-stage handoff-check handoff-check-stage handoff-check-test pin-table
 
-handoff: $(HANDOFF_FILES)
+# The signed-off block's views go to $(BUILD)/handoff/block and the ECO's to
+# $(BUILD)/handoff/eco.
+HANDOFF_ECO = HANDOFF_STAGE=$(ECO_FINAL) HANDOFF=$(BUILD)/handoff/eco HANDOFF_RECORD_NAME=$(DESIGN_NAME)_eco
+
+handoff:
+	$(MAKE) handoff-stage
+	$(MAKE) handoff-stage $(HANDOFF_ECO)
+
+handoff-check:
+	status=0; \
+	$(MAKE) handoff-check-stage || status=1; \
+	$(MAKE) handoff-check-stage $(HANDOFF_ECO) || status=1; \
+	exit $$status
+
+handoff-stage: $(HANDOFF_FILES)
 	cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_FILES)) > SHA256SUMS
 	cat $(HANDOFF_LOGS)/abstract.rpt
 
@@ -216,10 +231,10 @@ handoff_timing = \
     done; \
   done; \
   python3 scripts/compare_handoff_timing.py --reports $(2) --sdc $(addprefix $(1)/,$(notdir $(HANDOFF_SDCS))) \
-    --summary $(dir $(HANDOFF_STAGE))summary.rpt --record runs/signoff.csv > $(2)/compare.txt; \
+    --summary $(dir $(HANDOFF_STAGE))summary.rpt --record runs/signoff.csv --record-name $(HANDOFF_RECORD_NAME) > $(2)/compare.txt; \
   status=$$?; cat $(2)/compare.txt; test $$status -eq 0
 
-handoff-check:
+handoff-check-stage:
 	$(call handoff_timing,$(HANDOFF),$(HANDOFF_LOGS)/check)
 
 # The check must fail on an SDC that lost the setup delay of one input group,

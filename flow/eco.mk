@@ -19,7 +19,11 @@ ECO_SIGNOFF_CONFIG = signoff/ecs_eco.toml
 ECO_SETUP_MARGIN = 30
 ECO_HOLD_MARGIN = 25
 ECO_ROUTED_HOLD_MARGIN = 10
-export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ROUTED_HOLD_MARGIN
+# Start nets whose drivers have less setup slack than this on the first
+# route's wires get their new loads behind a buffer. The stage's own timing
+# read 10 ps worse than sign-off's on the worst such path of eco-16.
+ECO_ISOLATE_MARGIN = 10
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ROUTED_HOLD_MARGIN ECO_ISOLATE_MARGIN
 
 eco_rtl = $(ECO_SRC)/rtl/ecs_pkg.sv $$(ls $(ECO_SRC)/rtl/*.sv | grep -v '/ecs_pkg\.sv$$')
 
@@ -35,7 +39,7 @@ $(ECO_SYNTH): $(ECO_PATCHED) $(SDC_FUNC) tools/synth.tcl
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	$(TIME) $(SYNTH_RUN) $(@D) $(SDC_FUNC) $(eco_rtl) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
-	grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
+	$(SYNTH_LOG_CHECK) $(@D)/synth.log
 
 # START NETLIST
 $(ECO_START): $(ROUTED_ODB) flow/eco_start.tcl $(BACKEND_SESSION)
@@ -68,7 +72,7 @@ $(ECO_ROUTED): $(ROUTED_ODB) $(ECO_PATCH) $(BACKEND_SESSION) flow/eco_corner.tcl
 	mkdir -p $(@D)
 	STAGE_INPUT=$(ROUTED_ODB) STAGE_OUTPUT=$(ECO_FIRST_ROUTE) STAGE_STEPS="flow/eco_corner.tcl flow/eco_edit.tcl flow/eco_route.tcl" CLOCK_TREE_BUILT=1 \
 	  SDC_FILE=$(SDC_FUNC) REPORTS_DIR=$(@D) ECO_PATCH=$(ECO_PATCH) ECO_CHAIN_LIST=$(SCAN_CHAIN_LIST) \
-	  ECO_CHAIN_OUT=$(@D)/scan_chains.txt ECO_NEW_NETS=$(@D)/new_nets.txt \
+	  ECO_CHAIN_OUT=$(@D)/scan_chains.txt ECO_NEW_NETS=$(@D)/new_nets.txt ECO_NEW_CELLS=$(@D)/new_cells.txt \
 	  $(TIME) $(PNR_RUN) -log $(@D)/route.log $(BACKEND_SESSION) > /dev/null 2>&1 || (tail -20 $(@D)/route.log; false)
 	cp $(@D)/summary.rpt $(@D)/summary_first.rpt
 	grep -qx 'router violations 0' $(@D)/summary_first.rpt
@@ -76,7 +80,7 @@ $(ECO_ROUTED): $(ROUTED_ODB) $(ECO_PATCH) $(BACKEND_SESSION) flow/eco_corner.tcl
 	  ECO_SPEF=$(ECO_FIRST_ROUTE).spef \
 	  $(PNR_RUN) -log $(@D)/extract.log $(BACKEND_SESSION) > /dev/null 2>&1 || (tail -20 $(@D)/extract.log; false)
 	STAGE_INPUT=$(ECO_FIRST_ROUTE).odb STAGE_OUTPUT=$(basename $@) STAGE_STEPS="flow/eco_corner.tcl flow/eco_hold.tcl flow/eco_route.tcl" \
-	  CLOCK_TREE_BUILT=1 SDC_FILE=$(SDC_FUNC) REPORTS_DIR=$(@D) ECO_SPEF=$(ECO_FIRST_ROUTE).spef ECO_NEW_NETS=$(@D)/new_nets.txt \
+	  CLOCK_TREE_BUILT=1 SDC_FILE=$(SDC_FUNC) REPORTS_DIR=$(@D) ECO_SPEF=$(ECO_FIRST_ROUTE).spef ECO_NEW_NETS=$(@D)/new_nets.txt ECO_NEW_CELLS=$(@D)/new_cells.txt \
 	  $(PNR_RUN) -log $(@D)/hold.log $(BACKEND_SESSION) > /dev/null 2>&1 || (tail -20 $(@D)/hold.log; false)
 	cat $(@D)/eco_summary.rpt $(@D)/summary.rpt
 	grep -qx 'router violations 0' $(@D)/summary.rpt
@@ -101,15 +105,84 @@ $(ECO_FINAL).gds: $(ECO_FINAL).def scripts/gds_merge.py
 	cat $(@D)/gds.log
 
 # CHECKS
-# The ECO's final netlist against the patched RTL, with the hints of its
-# own synthesis. The budget fits a CI run.
+# The ECO's final netlist is proven equal to the patched RTL in two steps:
+# the ECO's own synthesis against the patched RTL, with that synthesis's
+# hints, as the block's synthesis is proven, and then the final netlist
+# against that synthesis, with a clock gate standing for its enable. Against
+# the patched RTL at once, the job ended INCONCLUSIVE on eco-9 and eco-16
+# (registers of the start netlist without partner, 900 s and 1,800 s).
 ECO_LEC_WALL_S = 900
-$(ECO)/equivalence/report.json: $(ECO_FINAL).v $(ECO_SYNTH)
-	LEC_SCAN=1 LEC_CLOCK_GATES=as_enables LEC_WALL_S=$(ECO_LEC_WALL_S) $(LEC_RUN) $(@D) $(ECO_FINAL).v $(ECO)/synth/hints $(eco_rtl)
+$(ECO)/equivalence_synth/report.json: $(ECO_SYNTH)
+	LEC_WALL_S=$(ECO_LEC_WALL_S) $(LEC_RUN) $(@D) $(ECO_SYNTH) $(ECO)/synth/hints $(eco_rtl)
 
-# Macros must stand where the signed-off floorplan put them.
+$(ECO)/equivalence/report.json: $(ECO_FINAL).v $(ECO)/equivalence_synth/report.json
+	LEC_GOLDEN_NETLIST=$(ECO_SYNTH) LEC_CLOCK_GATES=as_enables LEC_WALL_S=$(ECO_LEC_WALL_S) $(LEC_RUN) $(@D) $(ECO_FINAL).v -
+
+# The second step must fail on a final netlist whose irq output buffer is an
+# inverter.
+.PHONY: eco-equivalence-test
+eco-equivalence-test: $(ECO_FINAL).v $(ECO_SYNTH)
+	mkdir -p $(ECO)/equivalence_test
+	python3 tests/cases/make_bad_netlist.py $(ECO_FINAL).v $(ECO)/equivalence_test/inverted_irq.v --invert-output irq
+	! LEC_GOLDEN_NETLIST=$(ECO_SYNTH) LEC_CLOCK_GATES=as_enables LEC_WALL_S=$(ECO_LEC_WALL_S) \
+	  $(LEC_RUN) $(ECO)/equivalence_test/work $(ECO)/equivalence_test/inverted_irq.v - > $(ECO)/equivalence_test/check.log 2>&1
+	$(LEC_DIFFERS) $(ECO)/equivalence_test/work
+	@echo "PASS eco-equivalence-test: the proof failed on the bad netlist"
+
+# Macros must stand where the signed-off floorplan put them. The block's
+# listed utilization miss (73.3% routed against the target of 63%) grows by
+# the patch's cells: the ECO's layout read 74.2% on eco-17, so its ceiling is
+# listed at 75%, and anything above it fails.
+ECO_UTILIZATION_LISTED_MAX = 75
 eco-check-floorplan: $(ECO_FINAL).def
-	python3 scripts/check_floorplan.py $(ECO_FINAL).def
+	python3 scripts/check_floorplan.py $(ECO_FINAL).def --utilization-listed-max $(ECO_UTILIZATION_LISTED_MAX)
 
 eco-scan-shift: $(CELL_MODELS) $(ECO_FINAL).v
 	$(call scan_shift,$(ECO_FINAL).v,$(ECO)/route/scan_chains.txt,$(ECO)/netsim)
+
+# OWN CHECKS ON THE ECO
+# The block's own scripts, run on the ECO's layout and netlist.
+.PHONY: eco-vt-share eco-final-slack-check eco-clock-skew eco-abstract-check eco-four-state eco-function \
+  eco-signoff eco-signoff-run
+
+eco-vt-share: $(ECO_SYNTH) $(ECO_FINAL).def
+	python3 scripts/slvt_share.py $(ECO_SYNTH)
+	python3 scripts/slvt_share.py $(ECO_FINAL).def
+
+eco-final-slack-check: $(ECO_FINAL).def
+	python3 scripts/check_slack.py $(ECO)/final/summary.rpt signoff/pending final
+
+eco-clock-skew: $(ECO_FINAL).def scripts/clock_skew.tcl
+	SKEW_INPUT=$(ECO_FINAL).odb SKEW_REPORT=$(ECO)/final/clock_skew_check.rpt SDC_FILE=$(SDC_FUNC) \
+	  $(PNR_RUN) -log $(ECO)/final/clock_skew_check.log scripts/clock_skew.tcl > /dev/null 2>&1 \
+	  || (tail -5 $(ECO)/final/clock_skew_check.log; cat $(ECO)/final/clock_skew_check.rpt; false)
+	cat $(ECO)/final/clock_skew_check.rpt
+
+ECO_VIEWS = $(ECO)/views
+$(ECO_VIEWS)/$(DESIGN_NAME).lef: $(ECO_FINAL).def $(BACKEND_SESSION) flow/abstract.tcl $(SDC_FUNC)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call write_views,$(ECO_FINAL),$(@D),$(@D))
+
+eco-abstract-check: $(ECO_VIEWS)/$(DESIGN_NAME).lef
+	$(call check_abstract,$<,$(ECO_VIEWS))
+	cat $(ECO_VIEWS)/abstract.rpt
+
+eco-four-state: $(CELL_MODELS) $(ECO_FINAL).v
+	$(call four_state,$(ECO_FINAL).v,$(ECO)/netsim)
+
+# Sign-off's function checks on the patched sources: lock, design, bench,
+# mutants and coverage.
+eco-function: $(ECO_SRC)/ecs_tb.f
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-eco-function -j 8
+
+# SIGN-OFF OF THE ECO
+# Every part runs, and the target fails if any part failed.
+ECO_SIGNOFF_PARTS = eco-signoff-run eco-check-floorplan eco-vt-share eco-final-slack-check eco-clock-skew \
+  eco-abstract-check eco-scan-shift eco-four-state eco-equivalence
+
+eco-signoff:
+	$(MAKE) -k $(ECO_SIGNOFF_PARTS)
+
+eco-signoff-run: $(ECO_FINAL).def $(ECO_FINAL).gds $(ECO_SRC)/ecs_tb.f
+	signoff run $(ECO_SIGNOFF_CONFIG) --record --out $(BUILD)/signoff-eco -j 4

@@ -589,6 +589,8 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--settings", default=os.path.join(os.path.dirname(__file__), "..", "flow", "floorplan.cfg.tcl"))
     parser.add_argument("--lef", action="append", default=[], help="LEF file; default the platform's")
+    parser.add_argument("--utilization-listed-max", type=float,
+                        help="the listed utilization miss's ceiling for this layout, in place of the settings' figure")
     args = parser.parse_args()
     try:
         lefs = args.lef
@@ -598,6 +600,8 @@ def main():
             if not lefs:
                 raise CheckError("no LEF found under %s" % platform)
         settings = read_settings(args.settings)
+        if args.utilization_listed_max is not None:
+            settings["utilization_listed_max"] = args.utilization_listed_max
         macros, vias, sites = read_lef(lefs)
         design = read_def(args.def_file)
         misses, notes = check(design, macros, vias, sites, settings)

@@ -66,9 +66,9 @@ def read_summary(path):
     return figures
 
 
-def read_record(path):
+def read_record(path, name):
     with path.open() as handle:
-        rows = {row["figure"]: float(row["value"]) for row in csv.DictReader(handle)}
+        rows = {row["figure"]: float(row["value"]) for row in csv.DictReader(handle) if row["name"] == name}
     return {"setup": rows["setup_slack_ns"] * 1000, "hold": rows["hold_slack_ns"] * 1000}
 
 
@@ -78,6 +78,7 @@ def main():
     parser.add_argument("--sdc", type=Path, nargs="+", required=True)
     parser.add_argument("--summary", type=Path, required=True)
     parser.add_argument("--record", type=Path, required=True)
+    parser.add_argument("--record-name", default="ecs", help="the configuration's name in the sign-off record")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     options = parser.parse_args()
@@ -100,7 +101,7 @@ def main():
     # SLACK
     try:
         summary = read_summary(options.summary)
-        record = read_record(options.record)
+        record = read_record(options.record, options.record_name)
     except (OSError, KeyError, ValueError) as error:
         print(f"cannot read the flow's report or the sign-off record: {error}")
         return 2

@@ -39,9 +39,11 @@ model = ["macros/fakeram_32x46.sv"]
 name = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.sv"]
 
+# The leaf macros' model carries the parity bench's fault hooks (bench
+# patch); its ports and behaviour without a fault are the block's.
 [[macro]]
 name = "fakeram_256x128"
-model = ["macros/fakeram_256x128.sv"]
+model = ["build/eco/src/macros/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram_256x64"

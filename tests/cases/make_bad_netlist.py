@@ -75,6 +75,7 @@ def main():
                       help="swap the scan inputs of two flops")
     case.add_argument("--undriven-output", metavar="PORT", help="leave the output port undriven")
     case.add_argument("--open-register", metavar="INSTANCE", help="leave the data input of a register open")
+    case.add_argument("--invert-output", metavar="PORT", help="make the buffer that drives the output port an inverter")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
@@ -103,6 +104,14 @@ def main():
         driver = port_driver(lines, args.undriven_output)
         set_pin(lines, driver, "Y", "")
         change = f"output Y of {driver} that drives {args.undriven_output} left open"
+    elif args.invert_output:
+        driver = port_driver(lines, args.invert_output)
+        first, _ = instance_lines(lines, driver)
+        changed = re.sub(r"^(\s*)BUF(x\d+)f?_ASAP7_75t_(\w+)", r"\1INV\2_ASAP7_75t_\3", lines[first])
+        if changed == lines[first]:
+            raise SystemExit(f"make_bad_netlist: {driver} is no buffer")
+        lines[first] = changed
+        change = f"buffer {driver} that drives {args.invert_output} made an inverter"
     else:
         set_pin(lines, args.open_register, "D", "")
         change = f"data input of {args.open_register} left open"
