@@ -258,9 +258,10 @@ puts "eco: [llength $clock_requests] clock pins hung on leaf nets"
 # GATED CLOCKS
 # A new clock gate drives its registers through clock buffers, one for each
 # group of at most ECO_GATE_FANOUT registers, the groups made by halving a
-# group's box across its longer side. On eco-17 one new gate drove the 32
-# flops of HEAP_PARITY_COUNT at once, and sign-off read 118.5 ps of slew at
-# their clock pins at TT, where the limit is 60 ps.
+# group's box across its longer side. On eco-17 four new gates drove the 32
+# flops of HEAP_PARITY_COUNT at once, 8 each and up to 34 um away, and
+# sign-off read 118.5 ps of slew at their clock pins at TT, where the limit
+# is 60 ps.
 proc halve {sinks limit} {
   if {[llength $sinks] <= $limit} { return [list $sinks] }
   set xs [lmap sink $sinks { lindex [center [$sink getInst]] 0 }]
@@ -279,7 +280,7 @@ foreach gate $new_insts {
   set gated [[$gate findITerm GCLK] getNet]
   if {$gated eq "NULL"} continue
   set sinks [lmap iterm [$gated getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
-  if {[llength $sinks] <= $::env(ECO_GATE_FANOUT)} continue
+  if {![llength $sinks]} continue
   foreach group [halve $sinks $::env(ECO_GATE_FANOUT)] {
     set name eco_clock_buffer_$clock_buffers
     set buffer [odb::dbInst_create $block $clock_buffer_master $name]
