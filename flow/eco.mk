@@ -23,11 +23,12 @@ ECO_ROUTED_HOLD_MARGIN = 10
 # route's wires get their new loads behind a buffer. The stage's own timing
 # read 10 ps worse than sign-off's on the worst such path of eco-16.
 ECO_ISOLATE_MARGIN = 10
+ECO_ROUTED_SETUP_MARGIN = 10
 # A new clock gate drives its registers through clock buffers, each with at
 # most this many registers. The registers of one gate lie up to 34 um apart
 # (eco-17), so a buffer's group is kept small.
 ECO_GATE_FANOUT = 4
-export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ROUTED_HOLD_MARGIN ECO_ISOLATE_MARGIN ECO_GATE_FANOUT
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ROUTED_HOLD_MARGIN ECO_ISOLATE_MARGIN ECO_ROUTED_SETUP_MARGIN ECO_GATE_FANOUT
 
 eco_rtl = $(ECO_SRC)/rtl/ecs_pkg.sv $$(ls $(ECO_SRC)/rtl/*.sv | grep -v '/ecs_pkg\.sv$$')
 

@@ -62,6 +62,11 @@ foreach net [$block getNets] {
   if {![llength $new_loads]} continue
   set slack [get_property [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"] slack_max]
   if {$slack >= $::env(ECO_ISOLATE_MARGIN)} continue
+  # Where the worst path runs through a new load, a buffer only slows it.
+  set new_slack [tcl::mathfunc::min {*}[lmap iterm $new_loads {
+    get_property [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]] slack_max
+  }]]
+  if {$new_slack < $slack + $::env(ECO_ISOLATE_MARGIN)} continue
   set name eco_isolate_$isolated
   set buffer [odb::dbInst_create $block $isolate_master $name]
   set branch [odb::dbNet_create $block ${name}_net]
@@ -92,6 +97,12 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 puts "eco: new loads of $isolated start nets moved behind buffers"
+
+# New paths are repaired on these wires too. Setup repair before routing
+# judged them on placement estimates, and on eco-19 left paths from the leaf
+# macros through the parity trees 40 ps short once routed.
+repair_timing -setup -setup_margin $::env(ECO_ROUTED_SETUP_MARGIN) -skip_cell_moves
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/eco_setup_routed.rpt
 repair_timing -hold -hold_margin $::env(ECO_ROUTED_HOLD_MARGIN) -skip_cell_moves
 set_case_analysis 1 [get_ports scan_en]
 unset_path_exceptions -from [get_ports scan_in*]
@@ -133,5 +144,5 @@ global_route -end_incremental -congestion_report_file $reports/congestion_hold.r
 
 set summary [open $reports/eco_summary.rpt a]
 puts $summary "start nets with new loads behind a buffer $isolated"
-puts $summary "hold buffers on extracted wires [expr {$buffers - $isolated}]"
+puts $summary "setup and hold buffers on extracted wires [expr {$buffers - $isolated}]"
 close $summary
