@@ -101,7 +101,16 @@ puts "eco: new loads of $isolated start nets moved behind buffers"
 # New paths are repaired on these wires too. Setup repair before routing
 # judged them on placement estimates, and on eco-19 left paths from the leaf
 # macros through the parity trees 40 ps short once routed.
+# New cells may be resized here, start cells never.
+foreach name [dict keys $new_cells] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} { $inst setDoNotTouch 0 }
+}
 repair_timing -setup -setup_margin $::env(ECO_ROUTED_SETUP_MARGIN) -skip_cell_moves
+foreach name [dict keys $new_cells] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} { $inst setDoNotTouch 1 }
+}
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/eco_setup_routed.rpt
 repair_timing -hold -hold_margin $::env(ECO_ROUTED_HOLD_MARGIN) -skip_cell_moves
 set_case_analysis 1 [get_ports scan_en]
