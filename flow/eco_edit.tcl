@@ -255,55 +255,6 @@ foreach request $clock_requests {
 }
 puts "eco: [llength $clock_requests] clock pins hung on leaf nets"
 
-# GATED CLOCKS
-# A new clock gate drives its registers through clock buffers, one for each
-# group of at most ECO_GATE_FANOUT registers, the groups made by halving a
-# group's box across its longer side. On eco-17 four new gates drove the 32
-# flops of HEAP_PARITY_COUNT at once, 8 each and up to 34 um away, and
-# sign-off read 118.5 ps of slew at their clock pins at TT, where the limit
-# is 60 ps.
-proc halve {sinks limit} {
-  if {[llength $sinks] <= $limit} { return [list $sinks] }
-  set xs [lmap sink $sinks { lindex [center [$sink getInst]] 0 }]
-  set ys [lmap sink $sinks { lindex [center [$sink getInst]] 1 }]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set sorted [lsort -command [list apply {{axis a b} {
-    expr {[lindex [center [$a getInst]] $axis] - [lindex [center [$b getInst]] $axis]}
-  }} $axis] $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  concat [halve [lrange $sorted 0 [expr {$half - 1}]] $limit] [halve [lrange $sorted $half end] $limit]
-}
-set clock_buffer_master [$db findMaster BUFx4f_ASAP7_75t_$::env(CTS_VT)]
-set clock_buffers 0
-foreach gate $new_insts {
-  if {![string match ICG* [[$gate getMaster] getName]]} continue
-  set gated [[$gate findITerm GCLK] getNet]
-  if {$gated eq "NULL"} continue
-  set sinks [lmap iterm [$gated getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
-  if {![llength $sinks]} continue
-  foreach group [halve $sinks $::env(ECO_GATE_FANOUT)] {
-    set name eco_clock_buffer_$clock_buffers
-    set buffer [odb::dbInst_create $block $clock_buffer_master $name]
-    set branch [odb::dbNet_create $block ${name}_net]
-    set xs 0
-    set ys 0
-    foreach sink $group {
-      lassign [center [$sink getInst]] x y
-      incr xs $x
-      incr ys $y
-      $sink disconnect
-      $sink connect $branch
-    }
-    [$buffer findITerm A] connect $gated
-    [$buffer findITerm Y] connect $branch
-    $buffer setLocation [expr {$xs / [llength $group]}] [expr {$ys / [llength $group]}]
-    $buffer setPlacementStatus PLACED
-    lappend new_insts $buffer
-    incr clock_buffers
-  }
-}
-puts "eco: $clock_buffers clock buffers below new clock gates"
-
 # SCAN
 # New flops and clock gates take scan_en from the nearest buffer of its tree.
 # The new flops of each clock domain are appended to the chain of that domain

@@ -98,6 +98,71 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 puts "eco: new loads of $isolated start nets moved behind buffers"
 
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# GATED CLOCKS
+# A new clock gate drives its registers through clock buffers, one for each
+# group of at most ECO_GATE_FANOUT registers, the groups made by halving a
+# group's box across its longer side. On eco-17 four new gates drove the 32
+# flops of HEAP_PARITY_COUNT at once, 8 each and up to 34 um away, and
+# sign-off read 118.5 ps of slew at their clock pins at TT, where the limit
+# is 60 ps. The buffers go in on the routed layout, since added before
+# placement they moved the new cells and cost the parity trees 40 ps
+# (eco-19 to eco-21).
+proc halve {sinks limit} {
+  if {[llength $sinks] <= $limit} { return [list $sinks] }
+  set xs [lmap sink $sinks { lindex [center [$sink getInst]] 0 }]
+  set ys [lmap sink $sinks { lindex [center [$sink getInst]] 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -command [list apply {{axis a b} {
+    expr {[lindex [center [$a getInst]] $axis] - [lindex [center [$b getInst]] $axis]}
+  }} $axis] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  concat [halve [lrange $sorted 0 [expr {$half - 1}]] $limit] [halve [lrange $sorted $half end] $limit]
+}
+set clock_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_$::env(CTS_VT)]
+set clock_buffers 0
+foreach gate_name [dict keys $new_cells] {
+  set gate [$block findInst $gate_name]
+  if {$gate eq "NULL"} continue
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set gated [[$gate findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set sinks [lmap iterm [$gated getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  if {![llength $sinks]} continue
+  set gated_held [$gated isDoNotTouch]
+  $gated setDoNotTouch 0
+  if {[$gated getWire] ne "NULL"} { odb::dbWire_destroy [$gated getWire] }
+  foreach group [halve $sinks $::env(ECO_GATE_FANOUT)] {
+    set buffer_name eco_clock_buffer_$clock_buffers
+    set buffer [odb::dbInst_create $block $clock_buffer_master $buffer_name]
+    set branch [odb::dbNet_create $block ${buffer_name}_net]
+    set xs 0
+    set ys 0
+    foreach sink $group {
+      lassign [center [$sink getInst]] x y
+      incr xs $x
+      incr ys $y
+      set sink_cell [$sink getInst]
+      set sink_held [$sink_cell isDoNotTouch]
+      $sink_cell setDoNotTouch 0
+      $sink disconnect
+      $sink connect $branch
+      $sink_cell setDoNotTouch $sink_held
+    }
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $branch
+    $buffer setLocation [expr {$xs / [llength $group]}] [expr {$ys / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr clock_buffers
+  }
+  $gated setDoNotTouch $gated_held
+}
+puts "eco: $clock_buffers clock buffers below new clock gates"
+
 # New paths are repaired on these wires too. Setup repair before routing
 # judged them on placement estimates, and on eco-19 left paths from the leaf
 # macros through the parity trees 40 ps short once routed.
@@ -153,5 +218,6 @@ global_route -end_incremental -congestion_report_file $reports/congestion_hold.r
 
 set summary [open $reports/eco_summary.rpt a]
 puts $summary "start nets with new loads behind a buffer $isolated"
-puts $summary "setup and hold buffers on extracted wires [expr {$buffers - $isolated}]"
+puts $summary "clock buffers below new clock gates $clock_buffers"
+puts $summary "setup and hold buffers on extracted wires [expr {$buffers - $isolated - $clock_buffers}]"
 close $summary
