@@ -24,8 +24,10 @@ foreach net [$block getNets] {
   lappend held $net
 }
 set routed_cells {}
+set routed_places {}
 foreach inst [$block getInsts] {
   dict set routed_cells [$inst getName] 1
+  dict set routed_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
   if {[$inst isDoNotTouch]} continue
   $inst setDoNotTouch 1
   lappend held $inst
@@ -187,17 +189,41 @@ set_case_analysis 0 [get_ports scan_en]
 set_false_path -from [get_ports scan_in*]
 report_worst_slack -min >> $reports/eco_hold_routed.rpt
 
-# Only the new buffers move, and none into the corner's soft blockages.
+# Only the new buffers and cells resized to another width move, and none
+# into the corner's soft blockages. Setup repair shifts neighbours of the cells it resizes
+# (16 start cells on eco-22), so every other cell is put back first.
 set locked {}
 set buffers 0
+set restored 0
 foreach inst [$block getInsts] {
-  if {![dict exists $routed_cells [$inst getName]]} {
+  set name [$inst getName]
+  if {![dict exists $routed_places $name]} {
     incr buffers
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    continue
+  }
+  lassign [dict get $routed_places $name] x y orient master
+  # A cell that changed width is legalized, and its nets are routed again.
+  set width [[$inst getMaster] getWidth]
+  if {$width != [[[ord::get_db] findMaster $master] getWidth]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    continue
+  }
+  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    incr restored
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
+puts "eco: $restored cells put back in their places"
 set hard {}
 foreach blockage [$block getBlockages] {
   if {![$blockage isSoft]} continue
