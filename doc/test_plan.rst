@@ -643,6 +643,23 @@ one survivor of the full draw is the ``ce`` of flow-table macro 1 of pipeline
 1 stuck at 1, described above, and one more mutant was set aside as a change
 of a RAM's idle pins.
 
+The mutants check on the patched RTL of the heap parity ECO left a survivor
+in E's heap of pipeline 1: the reset value of ``leaf_read`` inverted, so the
+flag is 1 in the first cycle out of a core reset although no leaf read was
+made. The check then judges whatever word the leaf macro still shows on its
+read data. That word came from the last read before the reset, which always
+had good parity in the runs, so nothing was counted. The ``heap_parity`` run
+now ends with a core reset in which every leaf macro model puts a word with
+one failing entry on its read data in cycle k+4 (a held word, placed without
+a read and counted by no one). The bench checks that the word is still there
+in cycle m+2, that ``irq`` stays low and that HEAP_PARITY_COUNT and bit 3
+read 0. It then fills F again, flips one parity bit in each pipeline and
+expects a count of 2 and ``irq`` high. In eco-bench on the mutated copy, with
+the reset value changed in the module and so in all four heaps, seed 1 fails
+at the IRQ_STATUS read of the restore after that reset and then at the new
+step (HEAP_PARITY_COUNT read 4, expected 0, ``irq`` 1), and ends with BENCH
+FAIL. The unchanged copy passes all 14 eco-bench runs.
+
 Heap parity ECO
 ---------------
 
@@ -705,6 +722,11 @@ seed 1 and two pipelines:
    * - Core reset, then traffic
      - none
      - count 0, bit 3 clear, credits checked again, no count
+   * - Core reset with held words, then 1,000 turn-ons
+     - all four macros: a failing word on the read data through the reset;
+       then F: one parity bit
+     - count 0, bit 3 clear and ``irq`` low after the reset; 2 of 2 and
+       ``irq`` high after the flips
 
 Seeds 2 and 3 read 6, 16 and 20 at the three checks before the core reset,
 and 0 after it.

@@ -1,15 +1,15 @@
 diff --git a/macros/fakeram_256x128.sv b/macros/fakeram_256x128.sv
-index 6c829f9..203252e 100644
+index 6c829f9..3c58c34 100644
 --- a/macros/fakeram_256x128.sv
 +++ b/macros/fakeram_256x128.sv
-@@ -1,4 +1,112 @@
+@@ -1,4 +1,128 @@
 -// Behavioural model of the single-port 256x128 SRAM macro.
 +// Behavioural model of the single-port 256x128 SRAM macro, with fault hooks for the leaf parity bench.
 +package ecs_leaf_fault_pkg;
 +
 +  localparam int MACROS = 16;
 +
-+  typedef enum int {FAULT_NONE, FAULT_PARITY, FAULT_PAIR, FAULT_KEY, FAULT_VALID, FAULT_DOUBLE, FAULT_BYPASS} fault_t;
++  typedef enum int {FAULT_NONE, FAULT_PARITY, FAULT_PAIR, FAULT_KEY, FAULT_VALID, FAULT_DOUBLE, FAULT_BYPASS, FAULT_HELD} fault_t;
 +
 +  int        macros = 0;
 +  string     macro_path[MACROS];
@@ -24,6 +24,7 @@ index 6c829f9..203252e 100644
 +  int        lost[MACROS];             // faults overwritten by the write that the bypass forwards, taken again
 +  longint    counted[MACROS];          // failing entries, by the parity rules
 +  int        pair_reads[MACROS];       // reads with two or more failing entries
++  bit        held[MACROS];             // a held word is still on rd_out
 +
 +  function automatic int enroll(string path);
 +    int id;
@@ -41,6 +42,7 @@ index 6c829f9..203252e 100644
 +      lost[id] = 0;
 +      counted[id] = 0;
 +      pair_reads[id] = 0;
++      held[id] = 1'b0;
 +    end
 +    macros++;
 +    return id;
@@ -111,12 +113,26 @@ index 6c829f9..203252e 100644
 +    return mask;
 +  endfunction
 +
++  // Four valid entries with good parity, then the parity bit of one flipped
++  function automatic bit [127:0] held_word(int choice);
++    bit [127:0] word;
++    bit [29:0]  entry;
++    word = '0;
++    for (int e = 0; e < 4; e++) begin
++      entry = 30'(32'h1555_5555 ^ (32'(choice + 1) << (5 * e)));
++      word[30*e +: 30] = entry;
++      word[120 + e] = 1'b1;
++      word[124 + e] = ~^entry;
++    end
++    return word ^ fault_mask(FAULT_PARITY, choice, word);
++  endfunction
++
 +endpackage
 +
  module fakeram_256x128 (
    output logic [127:0] rd_out,
    input  logic [7:0]   addr_in,
-@@ -8,16 +116,111 @@ module fakeram_256x128 (
+@@ -8,16 +132,126 @@ module fakeram_256x128 (
    input  logic         ce_in
  );
  
@@ -149,6 +165,9 @@ index 6c829f9..203252e 100644
 +    int         count;
 +
 +    edges++;
++    if (ce_in && id < MACROS) begin
++      held[id] = 1'b0;
++    end
 +
 +    // The read of the edge before, unless this edge writes its word
 +    if (read_last && id < MACROS) begin
@@ -228,6 +247,18 @@ index 6c829f9..203252e 100644
 +      applied_mask[id] = mask;
 +      read_fault = 1'b1;
 +    end
++
++    // A held word replaces rd_out in a cycle without access, as the word of
++    // an earlier read would stay there through a core reset. It is no read,
++    // so the macro counts nothing for it.
++    if (id < MACROS && request[id] == FAULT_HELD && !ce_in) begin
++      rd_out <= held_word(request_choice[id]);
++      applied_address[id] = '0;
++      applied_mask[id] = held_word(request_choice[id]);
++      applied[id]++;
++      held[id] = 1'b1;
++      request[id] = FAULT_NONE;
++    end
 +  end
 +
  endmodule
@@ -261,7 +292,7 @@ index 95688fd..e802266 100644
        grants = 0;
        deviations = 0;
 diff --git a/tb/ecs_tb.sv b/tb/ecs_tb.sv
-index 7382dd8..a72b1c9 100644
+index df59916..104d454 100644
 --- a/tb/ecs_tb.sv
 +++ b/tb/ecs_tb.sv
 @@ -3,6 +3,7 @@ module ecs_tb;
@@ -337,14 +368,14 @@ index 7382dd8..a72b1c9 100644
 -    return {irq_expected[2:1], core_reset_irq_must};
 +  function automatic bit [3:0] irq_must();
 +    return {irq_expected[3:1], core_reset_irq_must};
++  endfunction
++
++  function automatic bit [3:0] irq_may();
++    return {irq_expected[3:1], core_reset_irq_may};
    endfunction
  
 -  function automatic bit [2:0] irq_may();
 -    return {irq_expected[2:1], core_reset_irq_may};
-+  function automatic bit [3:0] irq_may();
-+    return {irq_expected[3:1], core_reset_irq_may};
-+  endfunction
-+
 +  function automatic bit [31:0] heap_parity_total();
 +    bit [31:0] total;
 +    total = '0;
@@ -526,7 +557,7 @@ index 7382dd8..a72b1c9 100644
  
      // Pipeline count
      axi_read(ADDR_CONFIG, value);
-@@ -3550,6 +3673,232 @@ module ecs_tb;
+@@ -3706,6 +3829,304 @@ module ecs_tb;
      check_counters();
    endtask
  
@@ -614,25 +645,11 @@ index 7382dd8..a72b1c9 100644
 +    $display("%s: HEAP_PARITY_COUNT %0d (macros %0d), IRQ_STATUS %08h, irq %0b", what, count, heap_parity_total(), status, irq);
 +  endtask
 +
-+  task automatic test_heap_parity();
++  // Turn-ons of 1,000 flows fill F beyond its level-4 entries
++  task automatic fill_finish_heaps();
 +    int order[$];
 +    int index;
 +    int flow;
-+    int lost_total;
-+    watchdog_cycles = 40000;
-+    default_setup();
-+    setup_delta_v = 16'd101;
-+    for (int p = 0; p < PIPES; p++) begin
-+      for (int k = 0; k < 16; k++) begin
-+        setup_profiles[p][k] = 20'(random_range(103424, 131072));
-+      end
-+    end
-+    power_up();
-+    restore();
-+    axi_write(ADDR_IRQ_ENABLE, 32'h8);
-+    check_irq_pin(1'b0, "no leaf fault yet");
-+
-+    // Turn-ons of 1,000 flows fill F beyond its level-4 entries
 +    for (int p = 0; p < PIPES; p++) begin
 +      order.delete();
 +      for (int f = 0; f < 1024; f++) begin
@@ -649,6 +666,71 @@ index 7382dd8..a72b1c9 100644
 +      end
 +      strobes(p, STROBE_RANDOM, 16, 48);
 +    end
++  endtask
++
++  // A word with a failing entry is put on the read data of every leaf macro
++  // in cycle k+4 of a core reset, after the last access at edge k+3. It must
++  // still be there in cycle m+2, the first out of reset, which judges no read.
++  task automatic core_reset_with_held_words();
++    bit missing;
++    for (int p = 0; p < PIPES; p++) begin
++      traffic_on[p] = 1'b0;
++      strobe_mode[p] = STROBE_OFF;
++      strobe_at[p].delete();
++      message_queue[p].delete();
++    end
++    @(rising);
++    #(off_edge(period_ps / 2));
++    rst_n = 1'b0;
++    wait_cycle(core_k + 4);
++    for (int id = 0; id < macros && id < MACROS; id++) begin
++      together[id] = 1'b0;
++      request_choice[id] = id;
++      request[id] = FAULT_HELD;
++    end
++    tick();
++    wait_cycle(core_k + 8);
++    #(off_edge(period_ps / 2));
++    rst_n = 1'b1;
++    #0.001;
++    while (core_m == NEVER || cycle < core_m + 2) begin
++      tick();
++    end
++
++    missing = 1'b0;
++    for (int id = 0; id < macros && id < MACROS; id++) begin
++      if (request[id] != FAULT_NONE || !held[id]) begin
++        fail($sformatf("held word: not on the read data of %s of pipeline %0d in cycle %0d, the first out of reset",
++                       heap_name(leaf_heap[id]), leaf_pipe[id], cycle));
++        request[id] = FAULT_NONE;
++        missing = 1'b1;
++      end else begin
++        $display("held word: %s of pipeline %0d, %032h on the read data from cycle %0d to %0d",
++                 heap_name(leaf_heap[id]), leaf_pipe[id], applied_mask[id], core_k + 4, cycle);
++      end
++    end
++    if (!missing) begin
++      wait_run();
++      restore();
++    end
++  endtask
++
++  task automatic test_heap_parity();
++    int lost_total;
++    watchdog_cycles = 40000;
++    default_setup();
++    setup_delta_v = 16'd101;
++    for (int p = 0; p < PIPES; p++) begin
++      for (int k = 0; k < 16; k++) begin
++        setup_profiles[p][k] = 20'(random_range(103424, 131072));
++      end
++    end
++    power_up();
++    restore();
++    axi_write(ADDR_IRQ_ENABLE, 32'h8);
++    check_irq_pin(1'b0, "no leaf fault yet");
++
++    fill_finish_heaps();
 +    wait_heap_sizes(700, 0, 6000);
 +    for (int p = 0; p < PIPES; p++) begin
 +      post_fault(p, 0, FAULT_PARITY);
@@ -733,6 +815,27 @@ index 7382dd8..a72b1c9 100644
 +    check_counters();
 +    check_heap_parity();
 +
++    // Failing words held on the read data through a core reset count nothing,
++    // and the first faulty read after it counts as usual
++    core_reset_with_held_words();
++    tick(20);
++    check_irq_pin(1'b0, "words held through the core reset");
++    expect_read(ADDR_HEAP_PARITY_COUNT, '1, 32'd0, "HEAP_PARITY_COUNT after words held through the core reset");
++    expect_read(ADDR_IRQ_STATUS, 32'h8, 32'h0, "HEAP_PARITY after words held through the core reset");
++    fill_finish_heaps();
++    wait_heap_sizes(700, 0, 6000);
++    check_irq_pin(1'b0, "turn-ons after the held words");
++    for (int p = 0; p < PIPES; p++) begin
++      post_fault(p, 0, FAULT_PARITY);
++    end
++    wait_faults("parity bit after the held words");
++    tick(20);
++    check_irq_pin(1'b1, "first faulty read after the held words");
++    quiesce(100);
++    read_heap_parity("after the held words");
++    check_counters();
++    check_heap_parity();
++
 +    lost_total = 0;
 +    for (int id = 0; id < macros && id < MACROS; id++) begin
 +      lost_total += lost[id];
@@ -759,7 +862,7 @@ index 7382dd8..a72b1c9 100644
    // MODEL SELF-CHECK
    task automatic model_case(ecs_model m, longint cycles, longint strobe_edges_in[$], longint accept_cycles[$],
                              bit [15:0] accept_data[$]);
-@@ -3725,8 +4074,10 @@ module ecs_tb;
+@@ -3881,8 +4302,10 @@ module ecs_tb;
        "parity_empty":   test_parity_empty();
        "model_check":    test_model_check();
        "meetings":       test_meetings();
@@ -770,7 +873,7 @@ index 7382dd8..a72b1c9 100644
    endtask
  
    initial begin
-@@ -3767,6 +4118,15 @@ module ecs_tb;
+@@ -3923,6 +4346,15 @@ module ecs_tb;
          mirror_profile[p][k] = 20'h40;
        end
      end
