@@ -413,10 +413,23 @@ Estimates and open items
 ECO
 ---
 
-The late parity ECO on the leaf heap words keeps the outline, the pins and
-the macro placement. Its counter (HEAP_PARITY_COUNT) and interrupt bit
-(HEAP_PARITY) are reserved now and read 0. Its views will come from the ECO
-stage, built by the same target into ``build/handoff/eco``, and its figures
-will be given here once that stage has run and signed off. Those views do
-not exist yet, so this section is unchanged since signoff-5 and the layout
-it describes is that of signoff-6.
+The heap parity ECO changes logic only. Its layout keeps the outline, the
+notch, every pin and every macro exactly as signed off: sign-off's frozen
+check compares ports, pins, pin order, outline and the placement of every
+start cell with the block's final DEF, and the ECO's LEF abstract is the
+block's, line for line. The integration steps above hold unchanged, and
+this section lists what differs.
+
+- HEAP_PARITY_COUNT (0x018) and IRQ_STATUS bit 3 (HEAP_PARITY) count and
+  flag parity errors on the leaf words of both heaps, as the interface
+  states. They read 0 in the block.
+- The ECO adds 61 scan flops, appended to chain 9, which grows from 501 to
+  562 flops. The other chains are as in the block.
+- Four new clock gates drive the 32 counter flops through eight SLVT clock
+  buffers, hung on the tree's leaf nets near them.
+- The port budgets are the block's. Timing, power and IR figures of the
+  ECO are those of its sign-off run, named in the README's targets table.
+- The views lie in ``build/handoff/eco`` and are made and checked as the
+  block's are (``make handoff``, ``make handoff-check``).
+- The ECO's netlist is proven equal to the patched RTL in two steps: its own
+  synthesis against the RTL, and the final netlist against that synthesis.

@@ -382,22 +382,78 @@ either synthesis name no clock gate at all. The block's own final netlist
 was not checked with this job, so it is not known whether the same job
 proves the block.
 
+Setup on extracted wires, equivalence and clock buffers (eco-17 to eco-22)
+--------------------------------------------------------------------------
+
+The setup miss of eco-16 lies on start nets that the patch gave a new load.
+A probe on eco-16's first route and its extraction listed 1,209 such nets
+and the setup slack at each driver at SS. Twelve were negative, down to
+-14.2 ps (``_002310_``, ``leaf_entries[29]`` to ``leaf_pending``, which had
+looked like a start-only path) and -13.1 ps (``_001948_``, the carry input of
+``eco__095919_``). The new loads' own pins had 68 ps or more to spare. The
+routed step (``flow/eco_hold.tcl``) now moves the new loads of such a net
+behind a BUFx2 at its driver when the driver has less than 10 ps
+(``ECO_ISOLATE_MARGIN``), and the net is routed again (eco-17).
+
+Sign-off's full run on eco-17 (``--record``, ``-j 4``, 53 minutes, 12.3 GB
+for its largest process) passed 28 checks and failed the clock-pin slew:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 2154 s
+           fail slew/func/TT: 118.51 ps (at most 60), u_global.heap_parity_count[5]$_SDFFE_PP0P_/CLK; 32 of 15698 pins over
+
+The patch's four new clock gates each drove 8 of the 32 counter flops
+directly, from up to 34 um away. Runs eco-18 to eco-21 put clock buffers
+below the new gates in the edit, before placement. That moved the new cells,
+and after the first route the parity trees from the leaf macros were up to
+40 ps short, where eco-17 had left them 49 ps to spare. The load isolation
+then buffered the macro outputs as well and made them 117 ps short (eco-19).
+Three changes followed, all in the routed step:
+
+- A net is not isolated when its worst path runs through a new load.
+- Setup is repaired on the extracted wires with start cells and nets held
+  and new cells free (margin 10 ps). In eco-20 it changed nothing, because
+  the step holds every cell, and eco-21 freed the new cells for it.
+- The clock buffers go in on the routed layout (eco-22). Each new gate
+  drives two BUFx4f of the tree's Vt, one at the middle of each half of its
+  flops, and the edit before placement is again that of eco-17.
+- Sign-off's frozen check on eco-22 found 16 start cells shifted by a site,
+  neighbours of the one cell that the routed setup repair gave another Vt.
+  The routed step now puts every cell that kept its master back in its
+  place and locks it before the new buffers are legalized (eco-23).
+
+The equivalence job was split in two (``make eco-equivalence``). The ECO's
+synthesis is proven against the patched RTL with its own hints, and the
+final netlist against that synthesis. On eco-17 both ended EQUIVALENT, in
+20 s and 14 s. Run against the patched RTL at once on eco-16, with the hints
+of either synthesis and with or without ``unset_registers:
+chosen_after_reset``, the job had stayed INCONCLUSIVE after 1,330 s with
+1,158 registers without a partner.
+
+=============================== ========= ========= ========= ========= =========
+Item (flow's own figures)       eco-16    eco-17    eco-21    eco-22    eco-23
+=============================== ========= ========= ========= ========= =========
+Start nets with loads buffered  -         33        37        33        33
+Clock buffers below new gates   -         0         8         8         8
+Cells added                     1,439     1,472     1,444     1,480     1,480
+Setup WNS at SS                 -14.2 ps  +2.5 ps   -15.6 ps  +6.4 ps   +1.7 ps
+Hold WNS at FF                  +8.8 ps   +8.8 ps   +8.7 ps   +8.8 ps   +8.8 ps
+Router faults                   0         0         0         0         0
+=============================== ========= ========= ========= ========= =========
+
 Open items
 ----------
 
-- Setup at SS is -2.9 ps by sign-off on eco-16, from
-  ``leaf_entries[43]`` into ``u_level4.u_macro/wd_in[138]``. The new full
-  adder's carry input and its 4.6 fF of wire on the held flop's output
-  cause it. Neither a buffer on that branch nor a place for the adder
-  nearer the flop has been tried. The flow's own figure is -14.2 ps, on
-  ``leaf_entries[29]`` to ``leaf_pending``.
-- Utilization of the edited layout is 74.2%, above the listed 74%.
-- The rerouted-net goal passes only because its bound was raised to 4,000
-  from sign-off's count of 3,785 on eco-16. About 1,180 of those are
-  untouched start nets near new cells that the router moved.
-- drc, lvs, the parasitics check and equivalence are unrun on eco-15 and
-  eco-16. The bench figures and the die area are not made by these subsets.
-- Equivalence of the ECO netlist with the patched RTL is INCONCLUSIVE
-  within the 900 s budget, so it fails.
-- The routed hold step has not yet added a buffer in any run, so the
-  second route has not been seen to route a net that a hold buffer split.
+- Utilization of the edited layout is 74.2%, a listed miss of the ECO's
+  floorplan check up to 75% (the block's is listed up to 74%).
+- The rerouted-net goal's bound of 4,000 rests on sign-off's count of 3,785
+  on eco-16. About 1,180 of those are untouched start nets near new cells
+  that the router moved.
+- The stage's own setup figure reads about 10 ps worse than sign-off's on
+  the same layout (eco-16: -13.1 against -2.9 ps on one path), so its routed
+  margins are set in the stage's own terms.
+- eco-23 was checked by sign-off's frozen, electrical, slack, clocks and
+  goals checks only (``--only``, ``-j 5``): setup +15.0 ps at SS, hold
+  +7.7 ps at FF, clock-pin slew 54.0 ps at TT, 1,480 cells added and 3,833
+  nets rerouted. Its full sign-off is the release run's.

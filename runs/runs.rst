@@ -43,6 +43,10 @@ backend-10   13ece1c        final, GDS       +14.5      0              +11.1  0 
 signoff-6    13ece1c        sign-off (12)    +21.2      0              +11.7  0        0     15,112          Parking and ranks
 eco-14       6faca9f (14)   final, GDS       -13.6      -140.2         +8.8   -        0     -               Heap parity ECO
 eco-16       91de0d4 (15)   final, GDS       -14.2      -              +8.8   -        0     -               Heap parity ECO
+eco-17       b629c79 (16)   sign-off         +14.2      0              +7.8   -        0     15,301          Heap parity ECO
+eco-19       dff5775        final, GDS       -117.1     -1,642.6       +8.8   -        0     -               Heap parity ECO
+eco-21       a133edf        final, GDS       -15.6      -117.3         +8.7   -        0     -               Heap parity ECO
+eco-23       c764230 (17)   final, GDS       +1.7       0              +8.8   -        0     -               Heap parity ECO
 ============ ============== ================ ========== ============== ====== ======== ===== =============== =================================
 
 (1) With the pipeline fences, before they were taken out of the floorplan
@@ -74,3 +78,7 @@ stage's own timing; sign-off's slack subset read -1.3 ps of setup at SS and
 -1.9 ps of hold at FF (record Heap parity ECO).
 (15) Stage figures; sign-off's subsets read -2.9 ps of setup at SS and
 +7.8 ps of hold at FF, with frozen and electrical passing.
+(16) Sign-off's full run: setup at SS and hold at FF are its figures, and it
+failed the clock-pin slew alone (118.5 ps at TT). (17) Stage figures;
+sign-off's frozen, electrical, slack and clocks checks passed on it (setup
++15.0 ps at SS, hold +7.7 ps at FF, clock-pin slew 54.0 ps at TT).
