@@ -23,3 +23,27 @@ ecs,setup_slack_ns,0.0212
 ecs,synth_cells,89444
 ecs,timed_endpoints,69734
 ecs,wire_length_um,803275
+ecs_eco,bench_backlogged_empty_strobes,4
+ecs_eco,bench_credit_interval_cycles,4
+ecs_eco,bench_credit_latency_cycles,5
+ecs_eco,bench_deep_stale_run_empty_strobes,2
+ecs_eco,bench_eligible_pair_deviation_credits,1
+ecs_eco,bench_equal_start_deviation_credits,0
+ecs_eco,bench_short_flows_empty_strobes,0
+ecs_eco,bench_stale_run_empty_strobes,0
+ecs_eco,bench_status_interval_cycles,4
+ecs_eco,bench_wf2q_deviation_credits,296
+ecs_eco,bench_wf2q_deviation_share,0.0247
+ecs_eco,cell_area_um2,15301.1
+ecs_eco,core_area_um2,48502.8
+ecs_eco,die_area_um2,48502.8
+ecs_eco,excepted_endpoints,72
+ecs_eco,exceptions,8
+ecs_eco,hold_slack_ns,0.007796
+ecs_eco,max_delays_ns,0.851
+ecs_eco,period_ns,0.851
+ecs_eco,power_mw,139.881
+ecs_eco,setup_slack_ns,0.014161
+ecs_eco,synth_cells,91388
+ecs_eco,timed_endpoints,70038
+ecs_eco,wire_length_um,827827
