@@ -358,12 +358,15 @@ read bits.
 each mode and corner, once with the hand-off SDC and once with the flow's own
 SDC. It fails on a missing or unreadable SDC, on a port that only one of the
 two constrains, on worst slack or a path between the clocks that moves by
-more than 2 ps, on a port path that moves by more than 0.5 ps once the
-reconvergence credit is taken off the flow's figure, and on a loaded driver
-without parasitics. ``make handoff-check-test`` shows it failing on an SDC
-without the ``credit_slot`` setup delay, on one that ends inside a command
-and on a missing one. That test is not in the hand-off check log of
-backend-10 and was not run again for these notes.
+more than 2 ps, on a port's worst slack that differs by more than 0.5 ps
+from the flow's, timed without reconvergence credit, and on a loaded driver
+without parasitics. The flow's port slack is timed without credit because
+the worst path without it can start at another register than the worst
+path with it: on the ECO's layout, taking the credit of the flow's worst
+path off its slack left ``status_ready[1]`` 1.6 ps apart at SS. ``make
+handoff-check-test`` shows the check failing on an SDC without the
+``credit_slot`` setup delay, on one that ends inside a command, on a missing
+one and on one whose ``status_ready`` hold budget is 1 ps off.
 
 ===== ====== ===== ======== ======== ============ ==========
 Mode  Corner Check Hand-off Flow SDC Final report Sign-off

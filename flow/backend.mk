@@ -238,7 +238,8 @@ handoff-check-stage:
 	$(call handoff_timing,$(HANDOFF),$(HANDOFF_LOGS)/check)
 
 # The check must fail on an SDC that lost the setup delay of one input group,
-# on one that cannot be read and on a missing one.
+# on one that cannot be read, on a missing one and on one whose hold budget
+# of one output group is 1 ps off.
 HANDOFF_BAD = $(BUILD)/handoff_check_test
 handoff-check-test: $(HANDOFF_SDCS)
 	rm -rf $(HANDOFF_BAD)
@@ -248,12 +249,17 @@ handoff-check-test: $(HANDOFF_SDCS)
 	! cmp -s $(HANDOFF)/$(DESIGN_NAME)_func_slow.sdc $(HANDOFF_BAD)/sdc/$(DESIGN_NAME)_func_slow.sdc
 	echo 'set_load 10 [all_outputs' >> $(HANDOFF_BAD)/sdc/$(DESIGN_NAME)_func_fast.sdc
 	rm $(HANDOFF_BAD)/sdc/$(DESIGN_NAME)_shift_fast.sdc
+	awk '/^set_output_delay .* -min .*status_ready/ { $$5 = sprintf("%.3f", $$5 + 1) } { print }' \
+	  $(HANDOFF_BAD)/sdc/$(DESIGN_NAME)_func_slow.sdc > $(HANDOFF_BAD)/func_slow.sdc
+	! cmp -s $(HANDOFF_BAD)/func_slow.sdc $(HANDOFF_BAD)/sdc/$(DESIGN_NAME)_func_slow.sdc
+	mv $(HANDOFF_BAD)/func_slow.sdc $(HANDOFF_BAD)/sdc/$(DESIGN_NAME)_func_slow.sdc
 	! ( $(call handoff_timing,$(HANDOFF_BAD)/sdc,$(HANDOFF_BAD)/work) ) > $(HANDOFF_BAD)/check.txt
 	grep -q 'credit_slot\[0\] max path is constrained by the flow.s SDC only' $(HANDOFF_BAD)/check.txt
 	grep -q 'func_fast_handoff.rpt: missing' $(HANDOFF_BAD)/check.txt
 	grep -q 'shift_fast.sdc: missing' $(HANDOFF_BAD)/check.txt
-	grep -E '^(MISS|FAIL)' $(HANDOFF_BAD)/check.txt | head -5
-	@echo "PASS handoff-check-test: the check failed on all three bad inputs"
+	grep -q 'func slow: status_ready\[[0-9]*\] min slack .* from the flow.s SDC' $(HANDOFF_BAD)/check.txt
+	grep -E '^(MISS|FAIL)' $(HANDOFF_BAD)/check.txt | head -8
+	@echo "PASS handoff-check-test: the check failed on all four bad inputs"
 
 # PIN TABLE
 # The pin table of the integration notes, from the final DEF, with the run

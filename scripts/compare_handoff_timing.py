@@ -125,8 +125,8 @@ def main():
             # Port paths. The flow's constraints time each external register
             # at a register inside, so a port path shares clock tree with it
             # and gets its common part back as reconvergence credit. Plain
-            # numbers have no such register, so the credit is taken off the
-            # flow's slack before the two are compared.
+            # numbers have no such register, so the hand-off's slack is held
+            # to the flow's slack timed without that credit ("plain").
             adjusted = {}
             worst_port = {"max": None, "min": None}
             largest_credit = 0.0
@@ -142,9 +142,12 @@ def main():
                     continue
                 if flow is None:
                     continue
-                credit = abs(flow.get("crpr", 0.0))
+                if "plain" not in flow:
+                    misses.append(f"{mode} {corner}: {name} {delay} has no slack without credit in the flow's report")
+                    continue
+                credit = flow["slack"] - flow["plain"]
                 largest_credit = max(largest_credit, credit)
-                adjusted[key] = flow["slack"] - credit
+                adjusted[key] = flow["plain"]
                 gap = handoff["slack"] - adjusted[key]
                 if abs(gap) > PORT_TOLERANCE_PS:
                     misses.append(

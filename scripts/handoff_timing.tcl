@@ -85,7 +85,19 @@ foreach launch $clock_names {
 
 # PORT PATHS
 # Each port's worst path, with the external delay as applied and the common
-# clock credit that the timer gave it.
+# clock credit that the timer gave it. The flow's constraints time each
+# external register at a register inside, so its port paths share clock tree
+# with that register and get the common part back as reconvergence credit,
+# which the hand-off's plain numbers cannot give. Each port of the flow's
+# constraints is therefore timed again without that credit ("plain"): the
+# worst path without credit can start at another register than the worst
+# path with it, so taking the credit off the latter's slack is not enough.
+proc port_figures {option port delay} {
+  with_output_to_variable text \
+    [list report_checks $option $port -path_delay $delay -format full_clock_expanded -digits 3]
+  return [path_figures $text]
+}
+set port_paths {}
 foreach {direction ports option} [list in [all_inputs -no_clocks] -from out [all_outputs] -to] {
   set by_name [dict create]
   foreach port $ports {
@@ -93,10 +105,31 @@ foreach {direction ports option} [list in [all_inputs -no_clocks] -from out [all
   }
   foreach name [lsort -dictionary [dict keys $by_name]] {
     foreach delay {max min} {
-      with_output_to_variable text \
-        [list report_checks $option [dict get $by_name $name] -path_delay $delay -format full_clock_expanded -digits 3]
-      puts $report "port $name $direction $delay [path_figures $text]"
+      lappend port_paths [list $name $direction $delay $option [dict get $by_name $name]]
     }
   }
+}
+set figures [dict create]
+foreach path $port_paths {
+  lassign $path name direction delay option port
+  dict set figures $path [port_figures $option $port $delay]
+}
+# The credit is turned off once for all ports, since each change retimes the design.
+if {$::env(CHECK_FLOW_SDC)} {
+  sta::set_crpr_enabled 0
+  foreach path $port_paths {
+    lassign $path name direction delay option port
+    if {[dict get $figures $path] eq "none"} continue
+    set plain [port_figures $option $port $delay]
+    if {$plain eq "none"} {
+      error "$name $delay: no path without reconvergence credit"
+    }
+    dict lappend figures $path plain [dict get $plain slack]
+  }
+  sta::set_crpr_enabled 1
+}
+foreach path $port_paths {
+  lassign $path name direction delay
+  puts $report "port $name $direction $delay [dict get $figures $path]"
 }
 close $report
