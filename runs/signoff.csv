@@ -34,16 +34,16 @@ ecs_eco,bench_stale_run_empty_strobes,0
 ecs_eco,bench_status_interval_cycles,4
 ecs_eco,bench_wf2q_deviation_credits,296
 ecs_eco,bench_wf2q_deviation_share,0.0247
-ecs_eco,cell_area_um2,15301.1
+ecs_eco,cell_area_um2,15302
 ecs_eco,core_area_um2,48502.8
 ecs_eco,die_area_um2,48502.8
 ecs_eco,excepted_endpoints,72
 ecs_eco,exceptions,8
-ecs_eco,hold_slack_ns,0.007796
+ecs_eco,hold_slack_ns,0.007668
 ecs_eco,max_delays_ns,0.851
 ecs_eco,period_ns,0.851
-ecs_eco,power_mw,139.881
-ecs_eco,setup_slack_ns,0.014161
+ecs_eco,power_mw,139.882
+ecs_eco,setup_slack_ns,0.014954
 ecs_eco,synth_cells,91388
 ecs_eco,timed_endpoints,70038
-ecs_eco,wire_length_um,827827
+ecs_eco,wire_length_um,827877
