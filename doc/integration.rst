@@ -8,9 +8,10 @@ asynchronous resets, an M8 grid over the block, and the port timing below.
 Function, ports and registers are given in the Lingcod-ECS specification and
 the Lingcod-ECS interface.
 
-The block was signed off at commit 13ece1c in run signoff-6, and every
-figure in these notes is from that run's database unless another run is
-named. Figures marked "hand-off check" come from ``make handoff-check`` on
+The block was signed off at commit 13ece1c in run signoff-6, and again in
+release 1.0 (commit dfe5d05, run signoff-7), whose sign-off figures and
+record equal signoff-6's. Every figure in these notes is from signoff-6's
+database unless another run is named. Figures marked "hand-off check" come from ``make handoff-check`` on
 the layout of backend-10, which times the hand-off netlist, SPEF and SDC in
 fresh sessions with the flow's parasitics. signoff-6 rebuilt that layout
 exactly, and its netlist, SPEF, LEF and timing models are equal byte for
@@ -430,9 +431,40 @@ this section lists what differs.
   562 flops. The other chains are as in the block.
 - Four new clock gates drive the 32 counter flops through eight SLVT clock
   buffers, hung on the tree's leaf nets near them.
-- The port budgets are the block's. Timing, power and IR figures of the
-  ECO are those of its sign-off run, named in the README's targets table.
+- The port budgets are the block's. The ECO was signed off in release
+  1.0 (commit dfe5d05, run signoff-8, SIGNOFF PASS, and release-2). Its
+  figures, against the block's in signoff-7:
+
+  ====================================== ============ ============
+  Figure                                 Block        ECO
+  ====================================== ============ ============
+  Setup, func, SS                        +21.2 ps     +15.0 ps
+  Hold, func, FF                         +11.7 ps     +7.7 ps
+  Hold, shift, SS                        +27.3 ps     +28.4 ps
+  Clock-pin slew at TT                   44.2 ps      54.0 ps
+  Port-register skew, worst of modes     15.1 ps      15.1 ps
+  Port offset at SS, core_clk (own)      13.8 ps      13.9 ps
+  Latest core_clk sink at SS (own)       248.4 ps     325.9 ps
+  Static IR drop, VSS                    1.86 %       1.86 %
+  Power, workload at TT                  139.7 mW     139.9 mW
+  Routed cell area                       15,112 um²   15,302 um²
+  Utilization over the L                 73.3 %       74.2 %
+  Hand-off check, func SS setup          14.5 ps      1.7 ps
+  Hand-off check, func FF hold           11.1 ps      8.8 ps
+  ====================================== ============ ============
+
+  Rows marked "own" are from ``make clock-skew`` and ``make
+  eco-clock-skew`` in the release clone; the hand-off rows are from ``make
+  handoff-check`` there, with the flow's extraction, which reads the ECO's
+  setup 13.3 ps below sign-off's. The latest sinks of the ECO are its 32
+  parity counter flops behind the new clock gates, none of them a port
+  register.
 - The views lie in ``build/handoff/eco`` and are made and checked as the
   block's are (``make handoff``, ``make handoff-check``).
 - The ECO's netlist is proven equal to the patched RTL in two steps: its own
   synthesis against the RTL, and the final netlist against that synthesis.
+
+The ECO's routed layout from signoff-8:
+
+.. image:: images/ecs_eco_routed.png
+   :width: 600

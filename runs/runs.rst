@@ -47,6 +47,10 @@ eco-17       b629c79 (16)   sign-off         +14.2      0              +7.8   - 
 eco-19       dff5775        final, GDS       -117.1     -1,642.6       +8.8   -        0     -               Heap parity ECO
 eco-21       a133edf        final, GDS       -15.6      -117.3         +8.7   -        0     -               Heap parity ECO
 eco-23       c764230 (17)   final, GDS       +1.7       0              +8.8   -        0     -               Heap parity ECO
+signoff-7    dfe5d05        sign-off (12)    +21.2      0              +11.7  0        0     15,112          Release 1.0
+signoff-8    dfe5d05        sign-off (18)    +15.0      0              +7.7   -        0     15,302          Release 1.0
+release-1    dfe5d05        sign-off (19)    +21.2      0              +11.7  0        0     15,112          Release 1.0
+release-2    dfe5d05        sign-off (19)    +15.0      0              +7.7   -        0     15,302          Release 1.0
 ============ ============== ================ ========== ============== ====== ======== ===== =============== =================================
 
 (1) With the pipeline fences, before they were taken out of the floorplan
@@ -82,3 +86,8 @@ stage's own timing; sign-off's slack subset read -1.3 ps of setup at SS and
 failed the clock-pin slew alone (118.5 ps at TT). (17) Stage figures;
 sign-off's frozen, electrical, slack and clocks checks passed on it (setup
 +15.0 ps at SS, hold +7.7 ps at FF, clock-pin slew 54.0 ps at TT).
+(18) The ECO's part of ``make signoff`` in the clean clone of signoff-7: the
+ECO stage on that clone's routed block, sign-off with ``--record`` and the
+ECO's own scripts; its figures equal those of eco-23's sign-off subset. (19) ``signoff run --release`` in
+the same clone on the same layouts, compared with the records of signoff-7
+and signoff-8.
