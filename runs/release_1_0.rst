@@ -129,7 +129,8 @@ headers.
 Not run in this release
 -----------------------
 
-- ``make ci`` was not run in the release clone; its trial on 360f7b8 is
-  described above.
+- ``make ci`` was not run in the release clone. A clean-clone trial of the
+  CI script on commit 2cd20d2 (dfe5d05 and this release's sign-off record)
+  passed in 2,949 s, with sign-off's lock check compared.
 - The LEF abstract and timing models were not compared with flat timing of
   the block.
