@@ -70,7 +70,7 @@ ci: function place early equivalence equivalence-placed check-floorplan vt-share
   final gds equivalence-final final-slack-check clock-skew clock-skew-test abstract-check-test scan-shift four-state \
   eco-design-json-check eco-bench eco-function eco eco-check-floorplan eco-final-slack-check eco-vt-share eco-clock-skew \
   eco-equivalence eco-equivalence-test eco-scan-shift eco-four-state \
-  handoff handoff-check handoff-check-test
+  handoff handoff-check handoff-check-test liberty-check liberty-check-test
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the content of its file or of its settings
@@ -136,7 +136,9 @@ $(BUILD)/equivalence_final/report.json: $(call stamps,$(FINAL).v $(RTL_FILES)) $
 # The configurations read build/synth, build/final and build/eco, so this
 # runs with the default BUILD. It signs off the block and then the ECO (flow/eco.mk), one
 # sign-off run at a time. Every part runs, and the target fails if any part failed.
-SIGNOFF_PARTS = signoff-run check-floorplan vt-share final-slack-check clock-skew abstract-check scan-shift four-state
+# The Liberty check makes the hand-off of both levels and checks both.
+SIGNOFF_PARTS = signoff-run check-floorplan vt-share final-slack-check clock-skew abstract-check scan-shift four-state \
+  liberty-check
 
 signoff:
 	$(MAKE) -k $(SIGNOFF_PARTS) $(ECO_SIGNOFF_PARTS)

@@ -261,6 +261,78 @@ handoff-check-test: $(HANDOFF_SDCS)
 	grep -E '^(MISS|FAIL)' $(HANDOFF_BAD)/check.txt | head -8
 	@echo "PASS handoff-check-test: the check failed on all four bad inputs"
 
+# LIBERTY CHECK
+# Each timing model is timed as the one cell of a wrapper with the block's
+# ports and set against flat timing of the hand-off netlist and SPEF, port by
+# port: setup at SS with the slow model, hold at FF with the fast one. The
+# flow's SDC needs a clock tree that the wrapper has not, so both sides read
+# the func hand-off SDC of the corner, and both leave out set_driving_cell, as
+# the views did. Its budgets count from the clock at the pins, so neither side
+# gives reconvergence credit on a port path. The reset ports are bounded only
+# by a set_max_delay -to the synchronizers, which the models leave out, so
+# they are listed and not compared. The timing reads the hand-off folder as
+# it stands, and liberty-check makes the hand-off of both levels first.
+# Arguments: the slow model, the fast model, the work folder.
+LIBERTY_EXCEPTIONS = rst_n aresetn
+liberty_timing = \
+  rm -rf $(3) && mkdir -p $(3) && \
+  python3 scripts/liberty_wrapper.py $(HANDOFF)/$(DESIGN_NAME).v $(3)/$(DESIGN_NAME)_model.v --cell $(DESIGN_NAME) \
+    --top $(DESIGN_NAME)_model > $(3)/wrapper.log 2>&1 || cat $(3)/wrapper.log; \
+  for corner in slow fast; do \
+    libs=$$(test $$corner = slow && echo "$$LIB_FILES" || echo "$$FAST_LIB_FILES"); \
+    model=$$(test $$corner = slow && echo $(1) || echo $(2)); \
+    sdc=$(HANDOFF)/$(DESIGN_NAME)_func_$$corner.sdc; \
+    test -f $$sdc || { echo "missing $$sdc"; continue; }; \
+    grep -v '^set_driving_cell' $$sdc > $(3)/func_$$corner.sdc; \
+    for side in flat model; do \
+      if test $$side = flat; then \
+        netlist=$(HANDOFF)/$(DESIGN_NAME).v; spef=$(HANDOFF)/$(DESIGN_NAME).spef; top=$(DESIGN_NAME); lefs="$$ADDITIONAL_LEFS"; \
+      else \
+        libs="$$libs $$model"; netlist=$(3)/$(DESIGN_NAME)_model.v; spef=; top=$(DESIGN_NAME)_model; \
+        lefs="$$ADDITIONAL_LEFS $(HANDOFF)/$(DESIGN_NAME).lef"; \
+      fi; \
+      CHECK_LIBS="$$libs" CHECK_NETLIST=$$netlist CHECK_SPEF=$$spef CHECK_TOP=$$top ADDITIONAL_LEFS="$$lefs" \
+        CHECK_SDC=$(3)/func_$$corner.sdc CHECK_FLOW_SDC=0 CHECK_REPORT=$(3)/$${corner}_$$side.rpt \
+        $(PNR_RUN) -log $(3)/$${corner}_$$side.log scripts/handoff_timing.tcl > /dev/null 2>&1 \
+        || { echo "$$model: the $$corner $$side session failed"; tail -3 $(3)/$${corner}_$$side.log; }; \
+    done; \
+  done; \
+  python3 scripts/compare_liberty_timing.py --reports $(3) --liberty slow=$(1) fast=$(2) \
+    --exception $(LIBERTY_EXCEPTIONS) --table $(3)/ports.txt > $(3)/compare.txt; \
+  status=$$?; cat $(3)/compare.txt; test $$status -eq 0
+
+.PHONY: liberty-check liberty-check-stage liberty-check-test
+
+liberty-check: handoff
+	status=0; \
+	$(MAKE) liberty-check-stage || status=1; \
+	$(MAKE) liberty-check-stage $(HANDOFF_ECO) || status=1; \
+	exit $$status
+
+liberty-check-stage:
+	$(call liberty_timing,$(HANDOFF)/$(DESIGN_NAME)_slow.lib,$(HANDOFF)/$(DESIGN_NAME)_fast.lib,$(HANDOFF_LOGS)/liberty)
+
+# The check must fail on a slow model whose setup tables of credit_slot[0]
+# lie 5 ps later and on one without the arcs of credit_valid[0].
+LIBERTY_BAD = $(BUILD)/liberty_check_test
+liberty-check-test: $(HANDOFF)/$(DESIGN_NAME)_slow.lib $(HANDOFF)/$(DESIGN_NAME)_fast.lib
+	rm -rf $(LIBERTY_BAD)
+	mkdir -p $(LIBERTY_BAD)
+	python3 tests/cases/make_bad_liberty.py $(HANDOFF)/$(DESIGN_NAME)_slow.lib $(LIBERTY_BAD)/shifted_slow.lib \
+	  --shift-setup 'credit_slot[0]' 5
+	python3 tests/cases/make_bad_liberty.py $(HANDOFF)/$(DESIGN_NAME)_slow.lib $(LIBERTY_BAD)/no_arc_slow.lib \
+	  --remove-arcs 'credit_valid[0]'
+	! ( $(call liberty_timing,$(LIBERTY_BAD)/shifted_slow.lib,$(HANDOFF)/$(DESIGN_NAME)_fast.lib,$(LIBERTY_BAD)/shifted) ) \
+	  > $(LIBERTY_BAD)/shifted.txt
+	grep -q '^MISS slow: credit_slot\[0\] setup slack .* in the model against .* flat' $(LIBERTY_BAD)/shifted.txt
+	test $$(grep -c '^MISS' $(LIBERTY_BAD)/shifted.txt) -eq 1
+	! ( $(call liberty_timing,$(LIBERTY_BAD)/no_arc_slow.lib,$(HANDOFF)/$(DESIGN_NAME)_fast.lib,$(LIBERTY_BAD)/no_arc) ) \
+	  > $(LIBERTY_BAD)/no_arc.txt
+	grep -q '^MISS slow: credit_valid\[0\] max delay is timed by flat timing only' $(LIBERTY_BAD)/no_arc.txt
+	test $$(grep -c '^MISS' $(LIBERTY_BAD)/no_arc.txt) -eq 1
+	grep -hE '^(MISS|FAIL)' $(LIBERTY_BAD)/shifted.txt $(LIBERTY_BAD)/no_arc.txt
+	@echo "PASS liberty-check-test: the check failed on both bad models"
+
 # PIN TABLE
 # The pin table of the integration notes, from the final DEF, with the run
 # that made it named on the command line (make pin-table RUN=NAME).

@@ -10,9 +10,12 @@ foreach lib $::env(CHECK_LIBS) {
 # DESIGN
 # The flow's own constraints need the clock tree flag before they are read,
 # as in the flow's sessions after the tree. The hand-off SDC is read without it.
+# A timing model is timed in a wrapper of its own name, with no parasitics.
 read_verilog $::env(CHECK_NETLIST)
-link_design $::env(DESIGN_NAME)
-read_spef $::env(CHECK_SPEF)
+link_design [expr {[info exists ::env(CHECK_TOP)] ? $::env(CHECK_TOP) : $::env(DESIGN_NAME)}]
+if {$::env(CHECK_SPEF) ne ""} {
+  read_spef $::env(CHECK_SPEF)
+}
 if {$::env(CHECK_FLOW_SDC)} {
   set ::clock_tree_built 1
 }
