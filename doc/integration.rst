@@ -339,8 +339,9 @@ LEF     read back in a fresh session: outline and notch as above,    signoff-6, 
         290 pin shapes, obstructions of 38,802.3 um² on each layer,
         which is the L; equal byte for byte to the views of
         signoff-6
-Liberty written one corner a session; equal byte for byte to the     signoff-6, hand-off check
-        views of signoff-6; not compared with flat timing
+Liberty written one corner a session; equal byte for byte to the     signoff-6, hand-off check,
+        views of signoff-6; each port within 0.03 ps better and      liberty-check on d2a0cbd
+        2.7 ps worse than flat timing, below
 Netlist sign-off proved it equal to the synthesized netlist (15,637   signoff-6
         registers, 70 outputs); the shift of all 32 chains, 31,266
         bits, and the four-state reset simulation pass
@@ -389,6 +390,62 @@ reconvergence credit (see Port budgets) moves none of them. Sign-off
 extracts its own parasitics, so its figures differ from ours with either
 SDC. It reads setup 6.7 ps and FF hold 0.6 ps better than the flow's SPEF.
 
+``make liberty-check`` times each timing model as the one cell of a wrapper
+with the block's ports, in a fresh session, and sets each port's worst slack
+against flat timing of the hand-off netlist and SPEF. Setup and the output
+max delays are compared at SS with ``ecs_slow.lib``, hold and the output min
+delays at FF with ``ecs_fast.lib``. Both sides read the func hand-off SDC of
+the corner without ``set_driving_cell``, as the models were written, so
+neither counts the input driver and neither gives reconvergence credit on a
+port path. The check fails on a port or arc that only one side times, on a
+port that only the model or only the netlist has, on a missing or unreadable
+file, and on a model that reads more than 0.5 ps better or 3 ps worse than
+flat timing. A model that reads better would hide a miss from the chip, so
+it gets only the rounding and table reading seen on the outputs. ``make
+liberty-check-test`` shows the check failing on a slow model whose
+``credit_slot[0]`` setup tables lie 5 ps later (-5.0 ps) and on one without
+the arcs of ``credit_valid[0]`` (timed by flat timing only). Each port's
+figures on both sides are listed in ``logs/liberty/ports.txt`` of each
+hand-off folder.
+
+===== ====== ============== ===== ================== ====================
+Level Corner Check          Ports Model against flat Largest difference
+===== ====== ============== ===== ================== ====================
+Block SS     input setup    81    -0.005 to +0.023   ``axi_awaddr[9]``
+Block SS     output max     70    -0.386 to +0.020   ``status_ready[0]``
+Block FF     input hold     81    -2.678 to +0.005   ``axi_arvalid``
+Block FF     output min     70    -0.152 to -0.021   ``status_ready[1]``
+ECO   SS     input setup    81    -0.005 to +0.020   ``axi_awaddr[3]``
+ECO   SS     output max     70    -0.387 to +0.022   ``status_ready[0]``
+ECO   FF     input hold     81    -2.675 to +0.004   ``axi_arvalid``
+ECO   FF     output min     70    -0.153 to -0.021   ``status_ready[1]``
+===== ====== ============== ===== ================== ====================
+
+The figures are in ps, from liberty-check on d2a0cbd. Its layouts were built
+by the flow of that commit, and their final reports read the block's setup
+at 14.5 ps and FF hold at 11.1 ps, as above, and the ECO's at 1.7 and
+8.8 ps.
+
+- The inputs differ by the rounding of the models' tables to 0.01 ps, and
+  the outputs by the reading of the delay tables between their load points.
+- The hold arc of ``axi_arvalid`` reads 2.7 ps worse than flat timing on both
+  levels. Its paths pass AO32 gates shared with other signals before the
+  AXI address registers. The next input reads 0.1 ps worse, and the cause
+  was not found. The error is on the safe side.
+- ``rst_n`` and ``aresetn`` are listed and not compared. Flat timing holds
+  them to the 851 ps bound (784.0 and 814.1 ps of slack at SS without the
+  driver), which is given with ``-to`` and so left out of the models. The
+  models carry setup arcs for them, which the hand-off SDC does not time,
+  since it gives the resets no input delay (see Resets).
+- 85 ports are timed by neither side: the 65 scan ports in func mode and 20
+  bits of ``axi_araddr``, ``axi_awaddr``, ``axi_wdata`` and ``axi_wstrb``
+  that reach no register.
+- Hold at SS, setup at FF, shift mode and the typical corner are not
+  compared. The models are written from the func constraints only.
+- Both sides see inputs with zero slew. The chip's driver counts through the
+  models' pin capacitance and the slew index of their check tables, which
+  this check does not exercise.
+
 Estimates and open items
 ------------------------
 
@@ -402,7 +459,8 @@ Estimates and open items
 - The timing models leave out the exceptions given with ``-to`` or
   ``-through`` (the reset bound into the synchronizers and func mode's false
   paths to the scan outputs), so they may be tighter than flat timing there.
-  No check compares the models with flat timing of the block.
+  The Liberty check therefore leaves the reset ports out (see Checks of the
+  views).
 - At FF ``aclk`` may trail ``clk`` by at most 14.7 ps at the pins (see
   Clocks), less than the 20 ps planned before layout.
 - The hand-off SPEF reads setup 6.7 ps and FF hold 0.6 ps worse than
