@@ -2,6 +2,8 @@
 SYNTH_THREADS ?= 8
 SYNTH = gatesyn
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
+# The same synthesis with every module kept, for the area of each unit.
+SYNTH_UNITS_RUN = $(SYNTH) tools/synth_units.tcl
 # Prints the summary lines of a synthesis log, and fails if it has none.
 SYNTH_LOG_CHECK = grep -E 'FLOW-040|PROOF-001'
 
