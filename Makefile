@@ -173,6 +173,20 @@ picture: $(PLACED_DEF)
 	PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=$(BUILD)/picture/$(DESIGN_NAME).png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/picture.tcl
 
+# AREA
+# Cell area by unit from a synthesis that keeps the hierarchy, and the routed
+# cells by class and origin.
+.PHONY: synth-units area-breakdown
+$(BUILD)/synth_units/units.rpt: $(call stamps,$(RTL_FILES) $(SDC_FUNC) tools/synth_units.tcl) $(HASH)/synth.settings
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(SYNTH_UNITS_RUN) $(@D) $(SDC_FUNC) $(RTL_FILES) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
+
+synth-units: $(BUILD)/synth_units/units.rpt
+
+area-breakdown: $(FINAL).def
+	python3 scripts/area_breakdown.py $(FINAL).def $(SC_LEF) $(ADDITIONAL_LEFS)
+
 # TESTBENCH
 BENCH_FILES = tb/ecs_tb.f
 BENCH_TOP = ecs_tb
