@@ -327,7 +327,8 @@ them on to E; its order does not use them.
 
 Levels 1 and 2 change only at the end of odd cycles. The root stage therefore
 takes the level-2 node that the operation enters (its four keys, counts and
-order, and the level-1 entry above it) into registers at the end of the even
+order, and the level-1 entry above it, and in F the keys' active bits) into
+registers at the end of the even
 cycle, and the level-1 stage works on those copies, with the one level-2 write
 that can be pending matched ahead. The level-1 stage finds the smallest other
 level-1 entry from all six pairwise comparisons at once.
@@ -338,10 +339,17 @@ applied message to its flow. The others are looked up in the odd cycle from
 the flow state register as it stands, and the message applied at the end of
 that cycle is laid over them in the slot from a register of its own. The
 order of ``h`` and ``r`` is also compared in the odd cycle, since H changes
-only at the end of slot cycles. F's heap follows the
-bit of each level-1 entry in the same way, and looks up the bits of the
-entries that can rise into level 1 (the carried key, the known-first child
-and the fresh child of the level-2 node, with its pending write).
+only at the end of slot cycles. F's heap follows the bit of each level-1 and
+level-2 entry in the same way. A level-2 entry looks its bit up when it is
+written and then follows applied messages. The root stage copies the node's
+four bits with its keys, with the message of the apply cycle before laid over
+them, so the level-1 stage looks up only the carried key and the value of a
+pending level-2 write. Messages are applied only at the end of odd cycles, so
+no message is due on the copy in the level-1 stage. Parks, the close of the
+park window and core resets change bits without a message, but only of flows
+with no entry in F. The bit of an empty entry may be stale and is never used,
+since a child's bit is used only when the child is valid, and an empty child
+becomes valid only through a write that is matched as pending.
 
 Flow table
 ----------

@@ -409,16 +409,21 @@ module ecs_heap
   // LEVEL-1 FLAG
   // Flags are looked up in the flag vector as it stands in the cycle, and the change made at the end
   // of the cycle before is applied from a register, so that no lookup waits for a message. l1_flag
-  // and each level-1 entry's flag follow their flows in this way. Of the level-2 children only the
-  // known-first and the fresh one can rise, and only the fresh one can have a write pending.
+  // and the flag of each level-1 and level-2 entry follow their flows in this way. A level-2 entry
+  // takes its flag when it is written, and the root stage copies the node's four flags with its keys,
+  // so the level-1 stage looks up only the carried key and the value of a pending level-2 write.
+  // Changes come only at the end of odd cycles, so none is due on the copy in the level-1 stage. Of
+  // the level-2 children only the known-first and the fresh one can rise, and only the fresh one can
+  // have a write pending.
   if (LEVEL1_FLAG) begin : g_flag
     logic       change_write;
     logic [9:0] change_flow;
     logic       change_value;
     logic       l1_flag_taken;
     logic [3:0] level1_flag;
-    logic [FLOW_W-1:0] known_flow;
-    logic [FLOW_W-1:0] fresh_flow;
+    logic [15:0] level2_flag;
+    logic [15:0] level2_entry_flag;
+    logic [3:0] node2_flag;
     logic [FLOW_W-1:0] value_flow;
     logic       known_flag;
     logic       fresh_flag;
@@ -437,20 +442,34 @@ module ecs_heap
       change_value <= flag_value;
     end
 
+    assign value_flow = key_flow(level2_value);
+
+    // LEVEL-2 FLAGS
     always_comb begin
-      known_flow = '0;
-      for (int e = 0; e < 4; e++) begin
-        known_flow = known_flow | (key_flow(node2_key[e]) & {FLOW_W{known2[e]}});
+      for (int i = 0; i < 16; i++) begin
+        level2_entry_flag[i] = (change_write && change_flow == key_flow(level2_key[i])) ? change_value : level2_flag[i];
       end
     end
 
-    assign fresh_flow = key_flow(node2_key[last2]);
-    assign value_flow = key_flow(level2_value);
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < 16; i++) begin
+        if (level2_write && op2_position == 4'(i)) begin
+          level2_flag[i] <= value_flag;
+        end else begin
+          level2_flag[i] <= level2_entry_flag[i];
+        end
+      end
+      if (op_valid) begin
+        for (int e = 0; e < 4; e++) begin
+          node2_flag[e] <= level2_entry_flag[{position1, 2'(e)}];
+        end
+      end
+    end
 
-    assign known_flag = flag[known_flow];
+    assign known_flag = |(node2_flag & known2);
     assign value_flag = flag[value_flow];
     assign key_flag   = flag[key_flow(op1_key)];
-    assign fresh_flag = (level2_write && |(fresh2 & node2_pending)) ? value_flag : flag[fresh_flow];
+    assign fresh_flag = (level2_write && |(fresh2 & node2_pending)) ? value_flag : node2_flag[last2];
     assign hold_flag  = (change_write && change_flow == key_flow(l1_key)) ? change_value : l1_flag_taken;
     assign l1_flag    = hold_flag;
 
@@ -477,6 +496,13 @@ module ecs_heap
         end else begin
           level1_flag[i] <= entry_flag[i];
         end
+      end
+    end
+
+    // The level-1 stage reads the copied flags without a change laid over them.
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        assert (!(flag_write && even));
       end
     end
   end else begin : g_no_flag
