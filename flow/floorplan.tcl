@@ -75,11 +75,13 @@ odb::dbBlockage_create $block $notch_x_dbu 0 $die_w_dbu $notch_y_dbu
 # Wires that turn round the notch's inner corner crowd it, and at a routed
 # utilization above 70% the router left 46 faults there (backend-9), so global
 # placement keeps cells out of a soft blockage round the corner. Taps and edge
-# cells stay in it.
+# cells stay in it. The blockages reach 16 um above the notch, since later
+# netlists left faults up to 14 um above it (run record Area recovery).
 set relief_dbu [expr {round(8 * $dbu)}]
+set relief_height_dbu [expr {round(16 * $dbu)}]
 foreach {x1 y1 x2 y2} [list \
-    [expr {$notch_x_dbu - $relief_dbu}] [expr {$notch_y_dbu - $relief_dbu}] $notch_x_dbu [expr {$notch_y_dbu + $relief_dbu}] \
-    $notch_x_dbu $notch_y_dbu [expr {$notch_x_dbu + $relief_dbu}] [expr {$notch_y_dbu + $relief_dbu}]] {
+    [expr {$notch_x_dbu - $relief_dbu}] [expr {$notch_y_dbu - $relief_dbu}] $notch_x_dbu [expr {$notch_y_dbu + $relief_height_dbu}] \
+    $notch_x_dbu $notch_y_dbu [expr {$notch_x_dbu + $relief_dbu}] [expr {$notch_y_dbu + $relief_height_dbu}]] {
   set relief [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
   $relief setSoft
 }

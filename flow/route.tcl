@@ -49,6 +49,32 @@ if {[drt::detailed_route_num_drvs] > 0} {
     -verbose 1
 }
 
+# Faults that a second call leaves are cleared by routing their nets anew
+# from the guides: the wires of each net that the report names are taken out
+# and a third call draws them again.
+if {[drt::detailed_route_num_drvs] > 0} {
+  set report [open $reports/route_drc.rpt]
+  set fault_nets {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} [read $report]] {
+    dict set fault_nets $name 1
+  }
+  close $report
+  set block [ord::get_db_block]
+  foreach name [dict keys $fault_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL" && ![$net isSpecial]} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "detailed route: wires of [dict size $fault_nets] nets taken out for a third call"
+  detailed_route \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M7 \
+    -output_drc $reports/route_drc.rpt \
+    -droute_time_limit $::env(ROUTE_TIME_LIMIT) \
+    -verbose 1
+}
+
 # ANTENNAS
 # The kit's technology LEF states no antenna rules, so this count stays at
 # zero and no diode is needed.
