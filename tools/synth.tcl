@@ -22,7 +22,7 @@ set_clock_gating -cells $::env(CLOCK_GATE_CELL) -min_bits 8
 # DESIGN
 read_rtl -top $::env(DESIGN_NAME) {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 
 # RESULTS
 write_netlist $out_dir/$::env(DESIGN_NAME).v
