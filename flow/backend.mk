@@ -48,7 +48,7 @@ route_SETTINGS = $(ROUTE_SETUP_MARGIN) $(ROUTE_HOLD_MARGIN) $(ROUTE_SHIFT_HOLD_M
 $(PLACED_ODB): $(PLACED_DEF) ;
 
 # CLOCK TREE AND TIMING REPAIR
-$(CTS_ODB): $(call stamps,$(PLACED_ODB) $(BACKEND_SESSION) flow/cts.tcl flow/stage_report.tcl $(SDC_FUNC)) \
+$(CTS_ODB): $(call stamps,$(PLACED_ODB) $(BACKEND_SESSION) flow/cts.tcl flow/scan_reorder.tcl flow/stage_report.tcl $(SDC_FUNC)) \
     $(HASH)/pnr.settings $(HASH)/backend.settings $(HASH)/cts.settings
 	rm -rf $(@D)
 	mkdir -p $(@D)
@@ -56,6 +56,8 @@ $(CTS_ODB): $(call stamps,$(PLACED_ODB) $(BACKEND_SESSION) flow/cts.tcl flow/sta
 	  SDC_FILE=$(SDC_FUNC) REPORTS_DIR=$(@D) \
 	  $(TIME) $(PNR_RUN) -log $(@D)/cts.log $(BACKEND_SESSION) > /dev/null 2>&1 || (tail -20 $(@D)/cts.log; false)
 	cat $(@D)/summary.rpt
+
+$(BUILD)/cts/scan_chains.txt: $(CTS_ODB) ;
 
 # ROUTING
 $(ROUTED_ODB): $(call stamps,$(CTS_ODB) $(BACKEND_SESSION) flow/route.tcl flow/stage_report.tcl $(SDC_FUNC)) \

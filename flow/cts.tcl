@@ -329,6 +329,8 @@ foreach clock [all_clocks] {
 estimate_parasitics -placement
 puts "port registers: $port_moves groups moved"
 
+source flow/scan_reorder.tcl
+
 # SCAN ENABLE
 # Both modes hold scan_en constant, so design rule repair passed its buffer
 # tree by at placement and left slews over the limit on it. The case

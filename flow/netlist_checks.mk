@@ -1,7 +1,8 @@
 # NETLIST
-# A stitched netlist, by default the final one, and the chain list of the stitch.
+# A stitched netlist, by default the final one, and the chain list as the
+# clock-tree stage reordered it.
 NETLIST ?= $(BUILD)/final/$(DESIGN_NAME)_final.v
-SCAN_CHAIN_LIST ?= $(BUILD)/place/scan_chains.txt
+SCAN_CHAIN_LIST ?= $(BUILD)/cts/scan_chains.txt
 NETSIM = $(BUILD)/netsim
 NETSIM_DIR ?= $(NETSIM)/$(subst /,_,$(patsubst $(BUILD)/%,%,$(basename $(NETLIST))))
 NETLIST_BENCH = tools/netlist_bench.sh
