@@ -147,7 +147,7 @@ index b085a9b..7d1be0c 100644
        endcase
      end
 diff --git a/rtl/ecs_heap.sv b/rtl/ecs_heap.sv
-index 8d957da..8f67f77 100644
+index 85f4214..0e9acea 100644
 --- a/rtl/ecs_heap.sv
 +++ b/rtl/ecs_heap.sv
 @@ -25,7 +25,8 @@ module ecs_heap
@@ -160,7 +160,7 @@ index 8d957da..8f67f77 100644
  );
  
    // An operation issued in cycle c is at stage j in cycle c+j-1, where it
-@@ -847,8 +848,9 @@ module ecs_heap
+@@ -873,8 +874,9 @@ module ecs_heap
    end
  
    // LEAF MEMORY
@@ -172,7 +172,7 @@ index 8d957da..8f67f77 100644
    logic [127:0]          leaf_rdata;
    logic [127:0]          leaf_wdata;
    logic [4*ENTRY_W-1:0]  leaf_entries;
-@@ -861,11 +863,18 @@ module ecs_heap
+@@ -887,11 +889,18 @@ module ecs_heap
    logic                  leaf_ce;
    logic                  leaf_we;
    logic [7:0]            leaf_addr;
@@ -192,7 +192,7 @@ index 8d957da..8f67f77 100644
  
    // The held leaf word keeps tag and flow only. Its ranks are read from the
    // held level-4 word at op4_position, which belongs to the same operation in
-@@ -1036,6 +1045,29 @@ module ecs_heap
+@@ -1062,6 +1071,29 @@ module ecs_heap
      level4_take <= take_key5;
    end
  
