@@ -4,7 +4,8 @@ Design review
 The plan was reviewed twice before design work, each time by working concrete
 cases through it against the requirements. Rows R1 to R13 are the faults of
 the first review, S1 to S5 the cases of the second review of the plan, and P1
-to P3 faults we found while writing the specification. The specification's
+to P3 faults we found while writing the specification, and L1 to L3 the
+findings of the review of F's level-2 active bits. The specification's
 answer to S3 and S5 (parked flows and profile ranks) was reviewed in the same
 way, and rows S6 to S14 are the cases we worked through it. Rows P1 to P3 are
 not the specification's rules P1 to P3, which this table calls "rule P1" and
@@ -413,6 +414,41 @@ budget or a placement.
      - None needed. The flow table serves only the record and the profile of
        later moves from E to F.
      - none needed
+   * - L1
+     - Any traffic. Messages are applied only at the end of odd cycles, so
+       the change register of F's heap is set only in even cycles, while the
+       level-1 stage works in odd ones. The first version laid the change
+       over the copied bits of the known-first and fresh children there. That
+       logic never fired, and a mutant that drops it cannot be told apart.
+     - minor
+     - The overlay and the flows it compared are removed. The heap asserts
+       that no change is announced in an even cycle.
+     - every bench run (the assertion), review
+   * - L2
+     - A flow is parked, or the park window closes, or a core reset comes,
+       while the flow's bit changes with no message. The first text said the
+       level-2 bits follow applied messages without saying why these events
+       do no harm.
+     - minor
+     - The specification now states that such events change the bits of
+       flows with no entry in F only, and that the bit of an empty entry may
+       be stale but is never used, since an empty child becomes valid only
+       through a write that is matched as pending.
+     - resets, review (stale bits of empty entries seen, never used)
+   * - L3
+     - The Heaps section listed what the root stage copies without the
+       bits, and the RTL comment left out the lookup of a pending write's
+       value.
+     - minor
+     - Both now name them.
+     - none needed
+
+Rows L1 to L3 are the findings of a review of F's level-2 active bits
+(specification, Heaps), made before the change was merged by a reviewer with
+no part in it, given the requirements, the specification and the change. The
+reviewer also ran the old and the new heap side by side in the top bench
+(nine runs, seeds 1 to 3) and in a heap bench of its own, and found no
+difference in any output or level-1 bit.
 
 S3 and S5 are answered in the specification. The review of that answer found
 five serious faults. S6, S8 and S10 are fixed in the rules, S9 is answered by
