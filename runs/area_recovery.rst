@@ -1,0 +1,162 @@
+Area recovery
+=============
+
+Release 1.0 signed off with its routed cells at 73.3% of the area left by
+the macros and their halos (15,112 of 20,618 um², signoff-7), against the
+63% that sized the outline, and with -167.2 ps of setup slack at the
+placement stage. At 63% the routed cells may take at most 12,989 um². This
+record breaks the released block's area down, and gives each attempt to
+recover it at the released outline and pins.
+
+Every figure of the release comes from a rebuild of v1.0 on this machine
+(run base-1, the same final summary as backend-10 and signoff-7: 106,674
+cells, 15,112.3 um², setup +14.5 ps and hold +11.1 ps by the flow's own
+timing). The tables come from ``make area-breakdown`` (routed cells by kind,
+by the step that added them and by register group) and ``make synth-units``
+(a synthesis that keeps every module, for the area of each unit).
+
+Where the area is
+-----------------
+
+================================== ========== =========== ==========
+Stage (base-1)                     Cells      Area (um²)  Added
+================================== ========== =========== ==========
+Synthesis                          89,444     12,574      -
+Placed, scan flops and repair      98,138     14,322      +1,748
+Clock tree, hold and repair        104,798    14,950      +628
+Routed, repair on global routes    106,674    15,112      +162
+================================== ========== =========== ==========
+
+The routed block by the step that added each cell:
+
+======================================== ======== ========= ======
+Origin                                   Cells    Area      Share
+======================================== ======== ========= ======
+Synthesis (registers as scan flops)      84,840   13,371    88.5%
+Setup repair, buffers and inverters      10,593   660       4.4%
+Hold buffers                             6,175    516       3.4%
+Setup repair, rebuilt logic              3,543    389       2.6%
+Clock tree                               548      82        0.5%
+Scan-enable tree                         731      75        0.5%
+Port buffers and others                  244      19        0.1%
+======================================== ======== ========= ======
+
+Registers. The block has 15,637 registers, and as scan flops they take
+5,722 um², 38% of the routed cells. The scan swap alone costs 1,140 um²
+(0.073 um² a flop). By unit, both pipelines together:
+
+==================================== ======= ========== ==========================
+Unit                                 Flops   Area (um²) Largest groups
+==================================== ======= ========== ==========================
+Heap F                               4,638   1,699      level-2 keys 1,088, level-3 counts 640
+Heap E                               4,604   1,685      level-2 keys 1,088, level-3 counts 640
+Flow state (active and queued bits)  4,096   1,494      2,048 each
+Tag unit                             964     352        profiles 640, ranks 128
+Slot control                         398     147        held keys 204
+Others (table, egress, AXI, global)  937     345        counters 256
+==================================== ======= ========== ==========================
+
+Logic by unit, from the synthesis that keeps the modules (per pipeline,
+registers included): heap F 1,972 um², heap E 1,593 um², flow state
+1,250 um², tag unit 346 um², slot control 294 um², pipeline glue 283 um²,
+flow table 96 um². The flow state's logic beyond its flops (653 um² a
+pipeline) is the write select of every bit and eight 1,024-to-1 lookups of
+about 68 um² each (four in the flow state, four in F's heap for the bits of
+the entries that can rise into level 1). F's heap is larger than E's by
+those four lookups.
+
+Per-register logic. In the released final netlist 6,310 scan flops take
+their data from an AO32. 3,680 of them hold their own value through it, and
+2,426 of these are the active and queued bits, each written by its own
+select, where a clock gate a bit would cost more than the AO32. Another
+2,601 use the AO32 as a two-way select of new data (level-3 and level-4
+words with their bypass, keys in flight), 1,786 of them behind a clock
+gate already. A clock gate could replace the hold select of about 1,000
+flops in groups of eight or more (level-2 counts, level-3 ranks, node
+copies, counters), for some 50 um² at most.
+
+Inverters and buffers. Of the 23,312 inverters, 8,047 drive from a flop's
+QN (ASAP7's scan flop has no Q), 6,027 invert logic outputs, and 7,609 are
+repair's: trees that split the fan-out of the flow-state bits and of keys
+into the lookups and compares. Of the 10,717 buffers, 6,175 are hold buffers:
+1,789 on shift paths into SI pins, about 1,200 at SRAM inputs (their 50 ps
+hold), and about 3,100 on short paths between flops on leaves that differ
+by up to 25 ps. 3,000 are setup repair's, 731 the scan-enable tree and 548
+the clock tree.
+
+Parking and ranks. That change added 2,083 um² routed over signoff-5: 1,738
+flops (ranks in flops at levels 1 and 2, the last rank of each level-3
+word, the slot's held keys) with their logic, and 16% more cells to repair.
+
+Placed worst path. In base-1 placement ends at -167.2 ps, from F's level-2
+node order (``node2_last``) through the 1,024-to-1 select of the fresh
+child's active bit to ``level1_flag``. The second and later paths are the
+same lookup for the known-first child. The clock-tree stage's repair brings
+the design to +1.1 ps.
+
+What the function does not need in its present form, by size:
+
+1. The lookups of active bits, eight per pipeline (1,090 um² of synthesis).
+   F's two lookups of level-2 children can go, since each level-2 entry can
+   keep its bit, and that is also the placed worst path. Taken first.
+2. The repair that synthesis leaves to layout. Synthesis missed its own
+   estimate of the clock by 36 ps (4.2%), and layout then spent 1,049 um² of
+   rebuilt logic and repair buffers. Taken second, by synthesis effort.
+3. The shift-path hold buffers (1,789), from chains ordered before the tree
+   existed. Taken third.
+4. Timing-driven placement keeps the buffers of its own repair (614.5 um²,
+   GPL-0107). Tried first, as it touches no RTL.
+
+The registers themselves stay: every group above holds state that the
+specification needs (1,024 flows of two bits a pipeline, the heap levels in
+flops, the profiles), and the level-3 macros have no spare columns for the
+level-3 counts.
+
+Attempts
+--------
+
+Each attempt is a different idea, judged at placement and then routed.
+
+A1, placement without its kept repair (``-keep_resize_below_overflow 0``
+on the release RTL). Placement then met timing, +5.9 ps, but the repairs
+of the later stages put the area back, and routed setup fell to -5.1 ps by
+the flow's timing. Not kept.
+
+A2, F's level-2 active bits (specification, Heaps; design review L1 to L3).
+Each level-2 entry keeps its bit, taken when the entry is written and then
+following applied messages, and the root stage copies the node's four bits
+with its keys. The bench's eleven runs print every figure unchanged, and a
+reviewer with no part in the change ran the old and the new heap side by
+side without a difference. Synthesis 12,365 um² (-209), placed -6.1 ps. The
+router then left 3 faults at the notch's inner corner after two calls (with
+A1's placement as well, routed setup was -19.2 ps, through the lookup of the
+carried key). The relief blockages at the corner were raised to 16 um above
+the notch and a third detailed-route call was added, with the wires of the
+faulting nets taken out: routed clean with 14,800 um² (71.8%), setup
++21.5 ps and hold +12.2 ps. Kept.
+
+A3, synthesis at high effort, on A2. Synthesis 11,959 um² (-615 against
+release), met by its estimate. Routed 14,501 um² (70.3%), setup +26.8 ps,
+hold +11.8 ps, placed -7.1 ps. Without the corner fix it had left 35 faults
+at the corner and placed at -71.6 ps (the admission key's adder). Kept.
+
+A4, scan chains reordered by clock leaf after the tree, on A2. Shift-path
+hold buffers fell from 1,574 to 794 and all hold buffers from 5,375 to
+4,609, but setup repair rebuilt more logic, and the routed cells came to
+14,830 um² (71.9%), within the noise of A2.
+
+Attempts table
+--------------
+
+The figures are the flow's own timing at SS (setup) and FF (hold); utilization
+is the floorplan check's. A2 and A1 ran at 8 threads, the others at 7.
+
+========= =========== ========== ========= ======== ======== ===========
+Run       Synthesis   Placed     Routed    Utiliz.  Setup    Hold
+========= =========== ========== ========= ======== ======== ===========
+base-1    12,574      -167.2     15,112    73.3%    +14.5    +11.1
+A1        12,574      +5.9       15,090    73.2%    -5.1     +11.3
+A2        12,365      -14.3      14,800    71.8%    +21.5    +12.2
+A3        11,959      -7.1       14,501    70.3%    +26.8    +11.8
+A4        12,365      -14.3      14,830    71.9%    +22.0    +11.5
+========= =========== ========== ========= ======== ======== ===========
