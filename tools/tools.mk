@@ -2,6 +2,9 @@
 SYNTH_THREADS ?= 8
 SYNTH = gatesyn
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
+# The ECO's patched RTL at the default effort: its cones copy into the routed
+# block with fewer cells.
+ECO_SYNTH_RUN = env SYNTH_EFFORT=medium $(SYNTH) tools/synth.tcl
 # The same synthesis with every module kept, for the area of each unit.
 SYNTH_UNITS_RUN = $(SYNTH) tools/synth_units.tcl
 # Prints the summary lines of a synthesis log, and fails if it has none.
