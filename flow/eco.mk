@@ -40,10 +40,10 @@ eco-gds: $(ECO_FINAL).gds
 eco-equivalence: $(ECO)/equivalence/report.json
 
 # SYNTHESIS
-$(ECO_SYNTH): $(ECO_PATCHED) $(SDC_FUNC) tools/synth.tcl
+$(ECO_SYNTH): $(ECO_PATCHED) $(SDC_FUNC) tools/synth.tcl tools/tools.mk
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	$(TIME) $(SYNTH_RUN) $(@D) $(SDC_FUNC) $(eco_rtl) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
+	$(TIME) $(ECO_SYNTH_RUN) $(@D) $(SDC_FUNC) $(eco_rtl) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
 	$(SYNTH_LOG_CHECK) $(@D)/synth.log
 
 # START NETLIST
@@ -135,10 +135,10 @@ eco-equivalence-test: $(ECO_FINAL).v $(ECO_SYNTH)
 	@echo "PASS eco-equivalence-test: the proof failed on the bad netlist"
 
 # Macros must stand where the signed-off floorplan put them. The block's
-# listed utilization miss (73.3% routed against the target of 63%) grows by
-# the patch's cells: the ECO's layout read 74.2% on eco-17, so its ceiling is
-# listed at 75%, and anything above it fails.
-ECO_UTILIZATION_LISTED_MAX = 75
+# listed utilization miss (70.0% routed against the target of 63%) grows by
+# the patch's cells: the ECO's layout read 70.9% on recovery-5, so its
+# ceiling is listed at 72%, and anything above it fails.
+ECO_UTILIZATION_LISTED_MAX = 72
 eco-check-floorplan: $(ECO_FINAL).def
 	python3 scripts/check_floorplan.py $(ECO_FINAL).def --utilization-listed-max $(ECO_UTILIZATION_LISTED_MAX)
 

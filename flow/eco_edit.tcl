@@ -249,6 +249,17 @@ foreach request $clock_requests {
   foreach leaf $leaves {
     if {[distance [net_place $leaf] $at] < [distance [net_place $best] $at]} { set best $leaf }
   }
+  # A new clock gate and the buffer below it add two stages to the leaf's
+  # depth, so the gate hangs one level higher, on the net that drives the
+  # leaf's buffer. Hung on the leaf, its flops were clocked 66 ps after the
+  # block's latest sink (recovery-5).
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set leaf_driver [$best getFirstOutput]
+    if {$leaf_driver ne "NULL" && [is_tree_cell [$leaf_driver getInst]]} {
+      set parent [[[$leaf_driver getInst] findITerm A] getNet]
+      if {$parent ne "NULL"} { set best $parent }
+    }
+  }
   set clock_pin [$inst findITerm CLK]
   if {[$clock_pin getNet] ne "NULL"} { $clock_pin disconnect }
   $clock_pin connect $best

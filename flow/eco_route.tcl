@@ -67,6 +67,32 @@ if {[drt::detailed_route_num_drvs] > 0} {
     -verbose 1
 }
 
+# A fault that a second call leaves sits on a held wire, which the router
+# cannot move (recovery-5: an M2 short at a new full adder's pin). The nets
+# that the report names are freed, their wires taken out, and a third call
+# routes them from their guides.
+if {[drt::detailed_route_num_drvs] > 0} {
+  set report [open $reports/route_drc.rpt]
+  set fault_nets {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} [read $report]] {
+    dict set fault_nets $name 1
+  }
+  close $report
+  foreach name [dict keys $fault_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "eco: wires of [dict size $fault_nets] nets taken out for a third call"
+  detailed_route \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M7 \
+    -output_drc $reports/route_drc.rpt \
+    -droute_time_limit $::env(ROUTE_TIME_LIMIT) \
+    -verbose 1
+}
+
 foreach net $held_wires {
   $net clearSpecial
 }
