@@ -150,15 +150,21 @@ signoff-run: $(FINAL).def $(FINAL).gds
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-function -j 8
 
+# Placement may leave up to 43 ps of setup slack, 5% of the 851 ps period,
+# to the clock tree's repair (README, targets).
+PLACE_SETUP_ALLOWANCE = 43
+
 slack-check: $(PLACED_DEF)
-	python3 scripts/check_slack.py $(BUILD)/place/summary.rpt signoff/pending place
+	python3 scripts/check_slack.py $(BUILD)/place/summary.rpt signoff/pending place $(PLACE_SETUP_ALLOWANCE)
 
 final-slack-check: $(FINAL).def
 	python3 scripts/check_slack.py $(BUILD)/final/summary.rpt signoff/pending final
 
-# The check must fail on negative slack that the pending list does not carry.
+# The check must fail on negative slack that the pending list does not carry,
+# and at placement on setup slack below the allowance.
 slack-check-test:
 	! python3 scripts/check_slack.py tests/cases/summary_negative_slack.rpt tests/cases/pending_without_slack
+	! python3 scripts/check_slack.py tests/cases/summary_placed_setup_miss.rpt tests/cases/pending_without_slack place $(PLACE_SETUP_ALLOWANCE)
 
 # The outline is sized for the routed cells, so the check reads the final DEF.
 check-floorplan: $(FINAL).def

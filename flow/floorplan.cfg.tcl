@@ -48,7 +48,8 @@ set tap_distance 25
 # TARGETS
 # outline_frozen turned 1 at RTL freeze, after which the routed utilization must meet its target.
 # The parking and rank change after freeze raised the routed cells by 16% at the frozen outline
-# (backend-10: 73.3%), a listed miss; the check still fails on anything above the listed figure.
+# (backend-10: 73.3%, recovery-5: 70.0%), a listed miss; the check still fails on anything above
+# the listed figure.
 set utilization_target 63
 set outline_frozen 1
-set utilization_listed_max 74
+set utilization_listed_max 71

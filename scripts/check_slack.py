@@ -4,6 +4,8 @@ import sys
 
 summary_path, pending_path = sys.argv[1], sys.argv[2]
 stage = sys.argv[3] if len(sys.argv) > 3 else "place"
+# Setup slack that a stage may leave for the clock tree's repair, in ps.
+allowance = float(sys.argv[4]) if len(sys.argv) > 4 else 0.0
 
 # Lines such as "worst setup slack 19.8 ps" or "worst hold slack (fast) 9.7 ps"
 slacks = {}
@@ -26,8 +28,9 @@ failed = False
 for kind, value in sorted(slacks.items()):
     key = f"{stage}_{kind}_slack"
     listed = key in pending
-    print(f"{stage} worst {kind} slack {value:.1f} ps, pending row {key}: {'listed' if listed else 'absent'}")
-    if value < 0 and not listed:
+    floor = -allowance if kind == "setup" else 0.0
+    print(f"{stage} worst {kind} slack {value:.1f} ps, floor {floor:.1f} ps, pending row {key}: {'listed' if listed else 'absent'}")
+    if value < floor and not listed:
         failed = True
 if failed:
-    sys.exit("negative slack that the pending list does not carry")
+    sys.exit("slack below its floor that the pending list does not carry")
