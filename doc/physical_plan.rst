@@ -319,13 +319,16 @@ also faces it across less than 14 um and faces no rows).
 Open items
 ----------
 
-- The routed utilization at the frozen outline is 73.3% (backend-10),
+- The routed utilization at the frozen outline is 70.0% (recovery-5),
   against the 63% target that sized the outline. The parking and rank RTL
   added 1,738 flops of rank and park state and their logic after the
-  outline was frozen (run record Parking and ranks). The check lists the
-  miss up to 74%. At the first try the router left 46 faults at the notch's
-  inner corner (backend-9); two 8 um soft blockages beside the corner cleared
-  them in backend-10.
+  outline was frozen (run record Parking and ranks), which took it to 73.3%
+  (backend-10), and the area recovery of release 1.1 brought it back to
+  70.0% (run record Area recovery). The check lists the miss up to 71%. At
+  the first try the router left 46 faults at the notch's inner corner
+  (backend-9); two 8 um soft blockages beside the corner cleared them in
+  backend-10, and since recovery-2 they reach 16 um above the notch, with a
+  third detailed-route call for faults that a second call leaves.
 
 - The pipeline fences do not fit P0 and were not redrawn for the banks above
   the strip, so only the port registers and the AXI slave are fenced.

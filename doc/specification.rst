@@ -576,6 +576,12 @@ the FLOW_RECORD tag field now also shows a parked flow's saved tag, and the
 routed cells grew by 16%, so the routed utilization at the frozen outline is
 above its 63% target (physical plan).
 
+A third change came with the area recovery of release 1.1 (run record Area
+recovery). F's heap keeps the active bits of its level-2 entries (Heaps), so
+its level-1 stage looks up two bits fewer in the flow state register. It
+removed the placed worst path and two 1,024-to-1 selects a pipeline, with no
+change to the ports, the registers visible at them or the outline.
+
 The outline follows from the routed cell area at 63% of the area left by the
 macros and their 1.5 um halos. The routed cells of outline-1 took 12,965 um²,
 which needs 20,579 um² of rows. With 18,185 um² of macros and halos the L

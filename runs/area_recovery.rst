@@ -115,48 +115,93 @@ level-3 counts.
 Attempts
 --------
 
-Each attempt is a different idea, judged at placement and then routed.
+Each attempt is a different idea, judged at placement and then routed to
+GDS. Runs recovery-1 to recovery-4 are the attempts; recovery-5 is the
+layout that was kept, A2 to A4 together.
 
-A1, placement without its kept repair (``-keep_resize_below_overflow 0``
-on the release RTL). Placement then met timing, +5.9 ps, but the repairs
-of the later stages put the area back, and routed setup fell to -5.1 ps by
-the flow's timing. Not kept.
+A1 (recovery-1), placement without its kept repair
+(``-keep_resize_below_overflow 0`` on the release RTL, not committed).
+Placement then met timing, +5.9 ps, but the repairs of the later stages put
+the area back, and routed setup fell to -5.1 ps by the flow's timing. With
+A2's RTL as well it routed at -19.2 ps, through the lookup of the carried
+key, where an OA332x1 drove 26 fF. Not kept.
 
-A2, F's level-2 active bits (specification, Heaps; design review L1 to L3).
-Each level-2 entry keeps its bit, taken when the entry is written and then
-following applied messages, and the root stage copies the node's four bits
-with its keys. The bench's eleven runs print every figure unchanged, and a
-reviewer with no part in the change ran the old and the new heap side by
-side without a difference. Synthesis 12,365 um² (-209), placed -6.1 ps. The
-router then left 3 faults at the notch's inner corner after two calls (with
-A1's placement as well, routed setup was -19.2 ps, through the lookup of the
-carried key). The relief blockages at the corner were raised to 16 um above
-the notch and a third detailed-route call was added, with the wires of the
-faulting nets taken out: routed clean with 14,800 um² (71.8%), setup
-+21.5 ps and hold +12.2 ps. Kept.
+A2 (recovery-2), F's level-2 active bits (670010c; specification, Heaps;
+design review L1 to L3). Each level-2 entry keeps its bit, taken when the
+entry is written and then following applied messages, and the root stage
+copies the node's four bits with its keys. The bench's eleven runs print
+every figure unchanged, and a reviewer with no part in the change ran the
+old and the new heap side by side without a difference. Synthesis 12,365 um²
+(-209) and placement -6.1 ps, but the router left 3 faults at the notch's
+inner corner after two calls:
 
-A3, synthesis at high effort, on A2. Synthesis 11,959 um² (-615 against
-release), met by its estimate. Routed 14,501 um² (70.3%), setup +26.8 ps,
-hold +11.8 ps, placed -7.1 ps. Without the corner fix it had left 35 faults
-at the corner and placed at -71.6 ps (the admission key's adder). Kept.
+.. code-block:: text
 
-A4, scan chains reordered by clock leaf after the tree, on A2. Shift-path
+   violation type: Short
+       srcs: net:net7855 net:net16389
+       bbox = (161.7970, 89.9040) - (161.9870, 89.9280) on Layer M4
+
+The relief blockages at the corner were raised to 16 um above the notch,
+and faults that a second call leaves get their nets' wires taken out and a
+third call (7ff5e4e). recovery-2 is A2 with that fix: routed clean, 14,800
+um² (71.8%), setup +21.5 ps and hold +12.2 ps. Kept.
+
+A3 (recovery-3), synthesis at high effort (37826a0), on recovery-2.
+Synthesis had missed its own estimate of the clock by 36 ps and named high
+effort for such a miss. Synthesis 11,959 um² (-615 against the release),
+met by its estimate. Routed 14,501 um² (70.3%), setup +26.8 ps, hold
++11.8 ps, placed -7.1 ps. Before the corner fix it had left 35 faults at the
+corner and placed at -71.6 ps (the admission key's adder). Kept.
+
+A4 (recovery-4), scan chains reordered by clock leaf after the tree
+(27478ad), on recovery-2. Each chain keeps its flops and ends, and its
+middle is ordered leaf by leaf, gated flops ahead of plain ones. Shift-path
 hold buffers fell from 1,574 to 794 and all hold buffers from 5,375 to
 4,609, but setup repair rebuilt more logic, and the routed cells came to
-14,830 um² (71.9%), within the noise of A2.
+14,830 um² (71.9%), within the noise of recovery-2. Kept, since with A3 it
+saved 76 um² (recovery-5).
 
-Attempts table
---------------
+================ ======== =========== ========== ========= ======== ======== ======
+Run              Commit   Synthesis   Placed     Routed    Utiliz.  Setup    Hold
+================ ======== =========== ========== ========= ======== ======== ======
+base-1           7f3957a  12,574      -167.2     15,112    73.3%    +14.5    +11.1
+recovery-1       (A1)     12,574      +5.9       15,090    73.2%    -5.1     +11.3
+recovery-2       7ff5e4e  12,365      -14.3      14,800    71.8%    +21.5    +12.2
+recovery-3 (7)   37826a0  11,959      -7.1       14,501    70.3%    +26.8    +11.8
+recovery-4 (7)   27478ad  12,365      -14.3      14,830    71.9%    +22.0    +11.5
+recovery-5       df78a4f  11,959      -7.1       14,425    70.0%    +30.9    +12.6
+================ ======== =========== ========== ========= ======== ======== ======
 
-The figures are the flow's own timing at SS (setup) and FF (hold); utilization
-is the floorplan check's. A2 and A1 ran at 8 threads, the others at 7.
+Areas are cell areas in um² and slacks in ps, setup at SS and hold at FF by
+the flow's own timing of the extracted layout. (7) Run at 7 threads; the
+others at 8. recovery-3 came out exactly the same at 8 threads. recovery-4
+sits on A2's commit with the scan reorder applied (11b9bc2 on its own
+branch).
 
-========= =========== ========== ========= ======== ======== ===========
-Run       Synthesis   Placed     Routed    Utiliz.  Setup    Hold
-========= =========== ========== ========= ======== ======== ===========
-base-1    12,574      -167.2     15,112    73.3%    +14.5    +11.1
-A1        12,574      +5.9       15,090    73.2%    -5.1     +11.3
-A2        12,365      -14.3      14,800    71.8%    +21.5    +12.2
-A3        11,959      -7.1       14,501    70.3%    +26.8    +11.8
-A4        12,365      -14.3      14,830    71.9%    +22.0    +11.5
-========= =========== ========== ========= ======== ======== ===========
+recovery-5 by origin, against base-1:
+
+======================================== ========= =========
+Origin (um²)                             base-1    recovery-5
+======================================== ========= =========
+Synthesis (registers as scan flops)      13,371    12,810
+Setup repair, buffers and inverters      660       606
+Setup repair, rebuilt logic              389       438
+Hold buffers                             516       391
+Clock tree                               82        87
+Scan-enable tree                         75        75
+======================================== ========= =========
+
+Result
+------
+
+- Placed setup slack at SS is -7.1 ps against the -43 ps aim, met. The
+  placed slack check now allows placement those 43 ps, and the pending row
+  ``place_setup_slack`` is gone.
+- Routed utilization is 70.0% against 63%, missed after four attempts. It
+  is listed in ``signoff/pending`` as ``routed_utilization``, and the
+  floorplan check lists the miss up to 71% (was 74%). What limits it: the
+  registers that the function needs take 5,749 um² as scan flops, 44% of the
+  12,989 um² that 63% allows, and the per-flow state alone (4,096 flops, its
+  write selects and six lookups a pipeline) about 2,600 um² routed. Reaching
+  63% would need the flow state or the level-2 keys out of flops, which is
+  a change of the architecture.
