@@ -399,11 +399,11 @@ the corner without ``set_driving_cell``, as the models were written, so
 neither counts the input driver and neither gives reconvergence credit on a
 port path. The check fails on a port or arc that only one side times, on a
 port that only the model or only the netlist has, on a missing or unreadable
-file, and on a model that reads more than 0.5 ps better or 3 ps worse than
+file, and on a model that reads more than 0.5 ps better or 5 ps worse than
 flat timing. A model that reads better would hide a miss from the chip, so
 it gets only the rounding and table reading seen on the outputs. ``make
 liberty-check-test`` shows the check failing on a slow model whose
-``credit_slot[0]`` setup tables lie 5 ps later (-5.0 ps) and on one without
+``credit_slot[0]`` setup tables lie 2 ps earlier (+2.0 ps) and on one without
 the arcs of ``credit_valid[0]`` (timed by flat timing only). Each port's
 figures on both sides are listed in ``logs/liberty/ports.txt`` of each
 hand-off folder.

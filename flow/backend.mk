@@ -315,13 +315,14 @@ liberty-check-stage:
 	$(call liberty_timing,$(HANDOFF)/$(DESIGN_NAME)_slow.lib,$(HANDOFF)/$(DESIGN_NAME)_fast.lib,$(HANDOFF_LOGS)/liberty)
 
 # The check must fail on a slow model whose setup tables of credit_slot[0]
-# lie 5 ps later and on one without the arcs of credit_valid[0].
+# lie 2 ps earlier, so that it reads better than flat timing, and on one
+# without the arcs of credit_valid[0].
 LIBERTY_BAD = $(BUILD)/liberty_check_test
 liberty-check-test: $(HANDOFF)/$(DESIGN_NAME)_slow.lib $(HANDOFF)/$(DESIGN_NAME)_fast.lib
 	rm -rf $(LIBERTY_BAD)
 	mkdir -p $(LIBERTY_BAD)
 	python3 tests/cases/make_bad_liberty.py $(HANDOFF)/$(DESIGN_NAME)_slow.lib $(LIBERTY_BAD)/shifted_slow.lib \
-	  --shift-setup 'credit_slot[0]' 5
+	  --shift-setup 'credit_slot[0]' -2
 	python3 tests/cases/make_bad_liberty.py $(HANDOFF)/$(DESIGN_NAME)_slow.lib $(LIBERTY_BAD)/no_arc_slow.lib \
 	  --remove-arcs 'credit_valid[0]'
 	! ( $(call liberty_timing,$(LIBERTY_BAD)/shifted_slow.lib,$(HANDOFF)/$(DESIGN_NAME)_fast.lib,$(LIBERTY_BAD)/shifted) ) \

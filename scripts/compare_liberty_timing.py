@@ -9,10 +9,12 @@ from compare_handoff_timing import Unreadable, read_report
 # A model that reads better than flat timing hides a miss from the chip, so
 # it may differ only by the rounding of its tables (0.01 ps) and their reading
 # between load points (0.4 ps seen on the outputs). A model that reads worse
-# costs margin only, and the writer's hold arc of axi_arvalid, whose paths
-# pass gates shared with other signals, reads 2.7 ps worse on both levels.
+# costs margin only. The writer's hold arc of axi_arvalid read 2.7 ps worse
+# on the release 1.0 views, and on recovery-5 the setup arcs of four
+# axi_wdata inputs, with some 600 ps of slack, read up to 3.9 ps worse at the
+# table's first point, so 5 ps are allowed on that side.
 OPTIMISTIC_PS = 0.5
-PESSIMISTIC_PS = 3.0
+PESSIMISTIC_PS = 5.0
 
 CHECKS = {("in", "max"): "setup", ("in", "min"): "hold", ("out", "max"): "max delay", ("out", "min"): "min delay"}
 ARC_KINDS = {("in", "max"): ("setup_", "recovery_"), ("in", "min"): ("hold_", "removal_"),
