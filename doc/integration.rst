@@ -10,12 +10,50 @@ the Lingcod-ECS interface.
 
 The block was signed off at commit 13ece1c in run signoff-6, and again in
 release 1.0 (commit dfe5d05, run signoff-7), whose sign-off figures and
-record equal signoff-6's. Every figure in these notes is from signoff-6's
-database unless another run is named. Figures marked "hand-off check" come from ``make handoff-check`` on
+record equal signoff-6's. Release 1.1 (commit 4cb3c54, run signoff-9) is the
+same block after an area recovery, and the section Changes in release 1.1
+gives every figure that it moved. Every other figure in these notes is from
+signoff-6's database unless another run is named. Figures marked "hand-off check" come from ``make handoff-check`` on
 the layout of backend-10, which times the hand-off netlist, SPEF and SDC in
 fresh sessions with the flow's parasitics. signoff-6 rebuilt that layout
 exactly, and its netlist, SPEF, LEF and timing models are equal byte for
 byte to the hand-off views of backend-10.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 recovers area and placement timing at the released outline,
+pins and macro placement, and keeps every port, register address and
+function (run record Area recovery). F's heap keeps the active bits of its
+level-2 entries (specification, Heaps), synthesis runs at high effort, the
+scan chains are reordered by clock leaf after the tree, and the relief
+blockages at the notch's inner corner reach 16 um above the notch. The port
+budgets and the external delays are unchanged. Figures from signoff-9 unless
+named:
+
+================================== ================== ==================
+Figure                             Release 1.0        Release 1.1
+================================== ================== ==================
+Synthesized cells                  89,444             81,681
+Routed cells                       106,674            96,948
+Routed cell area                   15,112 um²         14,425 um²
+Routed utilization over the L      73.3 %             70.0 %
+Power, workload at TT              139.7 mW           139.6 mW
+SRAM macros, clock, registers      104.3, 10.1, 14.0  104.3, 10.2, 14.1
+Static IR drop, VSS and VDD        1.86 %, 1.82 %     1.86 %, 1.82 %
+``clk`` mean arrival, SS TT FF     219.6 171.5 146.7  216.7 168.4 143.8
+``aclk`` mean arrival, SS TT FF    226.0 173.8 145.0  239.0 183.4 153.0
+Port-register offset, worst mode   15.1 ps            11.2 ps
+Clock-pin slew at TT               44.2 ps            41.9 ps
+Scan chains, shortest and longest  114 and 501        114 and 502
+================================== ================== ==================
+
+Arrivals are in ps, release 1.0's from signoff-6. The reorder keeps each
+chain's ports, first and last flop and length, and changes only the order
+inside. Chain lengths grew by one flop at most, with the 40 level-2 active
+bits and their copies. The relief blockages are (153.838, 81.91) to (161.838,
+105.91) beside the notch's vertical edge and (161.838, 89.91) to (169.838,
+105.91) above its horizontal edge.
 
 Changes since signoff-5
 -----------------------
@@ -87,11 +125,11 @@ L area               38,802.3 um²
 - Our own database is the box with the notch blocked for placement and, from
   0.1 um inside its edges, for routing on M1 to M7. That blockage is not part
   of the abstract.
-- Two soft placement blockages of 8 um keep global placement's cells away
+- Two soft placement blockages 8 um wide keep global placement's cells away
   from the notch's inner corner, where the router left 46 faults in
-  backend-9. One is (153.838, 81.91) to (161.838, 97.91) beside the notch's
-  vertical edge, the other (161.838, 89.91) to (169.838, 97.91) above its
-  horizontal edge. Taps and edge cells stay in them. They do not block
+  backend-9. One is (153.838, 81.91) to (161.838, 105.91) beside the notch's
+  vertical edge, the other (161.838, 89.91) to (169.838, 105.91) above its
+  horizontal edge (16 um above the notch since release 1.1). Taps and edge cells stay in them. They do not block
   routing and are not part of the abstract.
 - The chip may route M8 and M9 over the whole block.
 
@@ -309,15 +347,17 @@ the chip must also hold in normal operation.
 ======== ======== ======= ========================
 Chains   Clock    Flops   Flops per chain
 ======== ======== ======= ========================
-0 to 30  ``clk``  15,519  500 or 501
+0 to 30  ``clk``  15,559  501 or 502 (release 1.0: 500 or 501)
 31       ``aclk`` 114     114
 ======== ======== ======= ========================
 
-- The order of each chain is written by the stitch (``scan_chains.txt`` of
-  the placement stage), and the shift simulation of the final netlist walks
-  every chain against it (signoff-6).
+- The chains are cut and first ordered by the stitch after a first
+  placement. Since release 1.1 the clock-tree stage orders the middle of
+  each chain again, leaf by leaf, and writes the order that stands
+  (``scan_chains.txt`` of that stage). The shift simulation of the final
+  netlist walks every chain against it (signoff-9).
 - The kit's scan flop has only an inverted output, so a chain may invert
-  (19 of the 32 do).
+  (3 of the 32 do in release 1.1, 19 in release 1.0).
 - The four reset synchronizer flops are not in the chains. The tester must
   hold ``rst_n`` and ``aresetn`` high through scan tests, or the logic stays
   in reset through capture.
@@ -408,30 +448,26 @@ the arcs of ``credit_valid[0]`` (timed by flat timing only). Each port's
 figures on both sides are listed in ``logs/liberty/ports.txt`` of each
 hand-off folder.
 
-===== ====== ============== ===== ================== ====================
-Level Corner Check          Ports Model against flat Largest difference
-===== ====== ============== ===== ================== ====================
-Block SS     input setup    81    -0.005 to +0.023   ``axi_awaddr[9]``
-Block SS     output max     70    -0.386 to +0.020   ``status_ready[0]``
-Block FF     input hold     81    -2.678 to +0.005   ``axi_arvalid``
-Block FF     output min     70    -0.152 to -0.021   ``status_ready[1]``
-ECO   SS     input setup    81    -0.005 to +0.020   ``axi_awaddr[3]``
-ECO   SS     output max     70    -0.387 to +0.022   ``status_ready[0]``
-ECO   FF     input hold     81    -2.675 to +0.004   ``axi_arvalid``
-ECO   FF     output min     70    -0.153 to -0.021   ``status_ready[1]``
-===== ====== ============== ===== ================== ====================
+===== ====== ======================= ===== ==================== =================================
+Level Corner Arcs                    Paths Model against flat   Extremes
+===== ====== ======================= ===== ==================== =================================
+Block SS     setup, output max delay 151   -3.941 to +0.013     ``axi_wdata[4]``, ``axi_rresp[0]``
+Block FF     hold, output min delay  151   -0.182 to +0.005     ``axi_wready``, ``status_data[5]``
+ECO   SS     setup, output max delay 151   -3.944 to +0.016     ``axi_wdata[4]``, ``axi_rdata[15]``
+ECO   FF     hold, output min delay  151   -0.180 to +0.005     ``axi_wready``, ``axi_araddr[2]``
+===== ====== ======================= ===== ==================== =================================
 
-The figures are in ps, from liberty-check on d2a0cbd. Its layouts were built
-by the flow of that commit, and their final reports read the block's setup
-at 14.5 ps and FF hold at 11.1 ps, as above, and the ECO's at 1.7 and
-8.8 ps.
+The figures are in ps, from ``make signoff`` in the clean clone of release
+1.1 (commit 4cb3c54, the layouts of signoff-9 and signoff-10).
 
-- The inputs differ by the rounding of the models' tables to 0.01 ps, and
-  the outputs by the reading of the delay tables between their load points.
-- The hold arc of ``axi_arvalid`` reads 2.7 ps worse than flat timing on both
-  levels. Its paths pass AO32 gates shared with other signals before the
-  AXI address registers. The next input reads 0.1 ps worse, and the cause
-  was not found. The error is on the safe side.
+- The setup arcs of ``axi_wdata[4]``, ``[6]``, ``[7]`` and ``[10]`` read
+  3.7 to 3.9 ps worse than flat timing at the first point of their tables,
+  on ports with some 600 ps of slack. The cause was not traced. The error is
+  on the safe side. On the release 1.0 views (liberty-check on d2a0cbd) the
+  hold arc of ``axi_arvalid`` read 2.7 ps worse on both levels, and every
+  other port was within 0.4 ps. The other inputs differ by the rounding of
+  the tables, and the outputs by the reading of the delay tables between
+  their load points.
 - ``rst_n`` and ``aresetn`` are listed and not compared. Flat timing holds
   them to the 851 ps bound (784.0 and 814.1 ps of slack at SS without the
   driver), which is given with ``-to`` and so left out of the models. The
@@ -467,8 +503,8 @@ Estimates and open items
   sign-off's own extraction (14.5 against 21.2 ps, 11.1 against 11.7 ps).
   In signoff-5 it read FF hold 0.8 ps better, so the difference can go
   either way from one layout to the next.
-- The routed utilization is 73.3% against a 63% target, a listed miss of the
-  floorplan check (see Changes since signoff-5).
+- The routed utilization is 70.0% against a 63% target, a listed miss of the
+  floorplan check (see Changes in release 1.1).
 - The hand-off SDC covers SS and FF. Sign-off also times the typical corner,
   for which no hand-off SDC or model is written.
 
@@ -485,44 +521,45 @@ this section lists what differs.
 - HEAP_PARITY_COUNT (0x018) and IRQ_STATUS bit 3 (HEAP_PARITY) count and
   flag parity errors on the leaf words of both heaps, as the interface
   states. They read 0 in the block.
-- The ECO adds 61 scan flops, appended to chain 9, which grows from 501 to
-  562 flops. The other chains are as in the block.
+- The ECO adds 61 scan flops, appended to chain 9, which grows from 502 to
+  563 flops. The other chains are as in the block.
 - Four new clock gates drive the 32 counter flops through eight SLVT clock
-  buffers, hung on the tree's leaf nets near them.
-- The port budgets are the block's. The ECO was signed off in release
-  1.0 (commit dfe5d05, run signoff-8, SIGNOFF PASS, and release-2). Its
-  figures, against the block's in signoff-7:
+  buffers. Each gate hangs on the net that drives the tree's leaf buffer
+  nearest to it, one stage above the leaves.
+- The port budgets are the block's. The ECO was signed off in release 1.1
+  (commit 4cb3c54, run signoff-10, SIGNOFF PASS, and release-4). Its
+  figures, against the block's in signoff-9:
 
   ====================================== ============ ============
   Figure                                 Block        ECO
   ====================================== ============ ============
-  Setup, func, SS                        +21.2 ps     +15.0 ps
-  Hold, func, FF                         +11.7 ps     +7.7 ps
-  Hold, shift, SS                        +27.3 ps     +28.4 ps
-  Clock-pin slew at TT                   44.2 ps      54.0 ps
-  Port-register skew, worst of modes     15.1 ps      15.1 ps
-  Port offset at SS, core_clk (own)      13.8 ps      13.9 ps
-  Latest core_clk sink at SS (own)       248.4 ps     325.9 ps
+  Setup, func, SS                        +38.6 ps     +22.6 ps
+  Hold, func and shift, FF               +12.0 ps     +12.0 ps
+  Hold, func and shift, SS               +24.8 ps     +24.9 ps
+  Clock-pin slew at TT                   41.9 ps      41.9 ps
+  Port-register skew, worst of modes     11.2 ps      11.6 ps
+  Port offset at SS, core_clk (own)      10.5 ps      10.7 ps
+  Latest core_clk sink at SS (own)       248.5 ps     277.9 ps
   Static IR drop, VSS                    1.86 %       1.86 %
-  Power, workload at TT                  139.7 mW     139.9 mW
-  Routed cell area                       15,112 um²   15,302 um²
-  Utilization over the L                 73.3 %       74.2 %
-  Hand-off check, func SS setup          14.5 ps      1.7 ps
-  Hand-off check, func FF hold           11.1 ps      8.8 ps
+  Power, workload at TT                  139.6 mW     139.7 mW
+  Routed cell area                       14,425 um²   14,611 um²
+  Utilization over the L                 70.0 %       70.9 %
+  Hand-off check, func SS worst port     77.5 ps      54.1 ps
+  Hand-off check, func FF worst port     15.9 ps      15.9 ps
   ====================================== ============ ============
 
   Rows marked "own" are from ``make clock-skew`` and ``make
   eco-clock-skew`` in the release clone; the hand-off rows are from ``make
-  handoff-check`` there, with the flow's extraction, which reads the ECO's
-  setup 13.3 ps below sign-off's. The latest sinks of the ECO are its 32
-  parity counter flops behind the new clock gates, none of them a port
-  register.
+  handoff-check`` there, with the flow's extraction. The latest sinks of the
+  ECO are its 32 parity counter flops behind the new clock gates, none of
+  them a port register (release 1.0: 325.9 ps against the block's
+  248.4 ps).
 - The views lie in ``build/handoff/eco`` and are made and checked as the
   block's are (``make handoff``, ``make handoff-check``).
 - The ECO's netlist is proven equal to the patched RTL in two steps: its own
   synthesis against the RTL, and the final netlist against that synthesis.
 
-The ECO's routed layout from signoff-8:
+The ECO's routed layout from signoff-10:
 
 .. image:: images/ecs_eco_routed.png
    :width: 600

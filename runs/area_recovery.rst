@@ -205,3 +205,33 @@ Result
   write selects and six lookups a pipeline) about 2,600 um² routed. Reaching
   63% would need the flow state or the level-2 keys out of flops, which is
   a change of the architecture.
+
+The ECO on the recovered block
+------------------------------
+
+The RTL patch of ``eco/`` was rebased onto the level-2 flag RTL (its heap
+hunks unchanged, 26 lines lower), and the ECO was built from recovery-5's
+routed database with its configuration, ``[frozen]`` table and goals as
+released.
+
+- At high effort the patched RTL's new cones took 1,358 cells to copy, and
+  the stage added 1,554 cells in all, over the bound of 1,500. The ECO's
+  synthesis now runs at the default effort: 1,174 cells to copy (61 flops, 4
+  clock gates), 1,387 added by the stage's count.
+- Hung on the nearest leaf, the four new clock gates and the buffer below
+  each clocked the 32 parity counter flops up to 314.9 ps at SS, 66 ps after
+  the block's latest sink (248.5 ps). The gates now hang on the net that
+  drives that leaf's buffer, one stage higher: latest sink 277.9 ps, 29 ps
+  after the block's (release 1.0: 325.9 against 248.4 ps).
+- The first route left one short on M2 at a new full adder's pin, hemmed in
+  by a held start wire. Faults that a second call leaves now get their nets
+  freed and a third call, which cleared it (two nets).
+- Sign-off's frozen check on the ECO's layout (``--only frozen,goals``):
+  0 ports, pins, outline or placement changes, 1,397 cells added (at most
+  1,500), none moved, removed or resized, and 3,722 nets rerouted (at most
+  4,000; release 1.0: 3,833). The untouched start nets near new cells are
+  still left to the router, as the stage frees every wired net whose guides
+  pass within 1 um of a new cell. The count fell by 111 nets; how many of
+  them are untouched start nets was not counted.
+- By the stage's own timing: setup +10.6 ps at SS, hold +12.6 ps at FF,
+  utilization 70.9% (listed up to 72%).

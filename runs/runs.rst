@@ -51,6 +51,16 @@ signoff-7    dfe5d05        sign-off (12)    +21.2      0              +11.7  0 
 signoff-8    dfe5d05        sign-off (18)    +15.0      0              +7.7   -        0     15,302          Release 1.0
 release-1    dfe5d05        sign-off (19)    +21.2      0              +11.7  0        0     15,112          Release 1.0
 release-2    dfe5d05        sign-off (19)    +15.0      0              +7.7   -        0     15,302          Release 1.0
+base-1       7f3957a        final, GDS       +14.5      0              +11.1  0        0     15,112          Area recovery
+recovery-1   7f3957a (20)   final, GDS       -5.1       -12.9          +11.3  0        0     15,090          Area recovery
+recovery-2   7ff5e4e        final, GDS       +21.5      0              +12.2  0        0     14,800          Area recovery
+recovery-3   37826a0 (21)   final, GDS       +26.8      0              +11.8  0        0     14,501          Area recovery
+recovery-4   11b9bc2 (21)   final, GDS       +22.0      0              +11.5  0        0     14,830          Area recovery
+recovery-5   df78a4f        final, GDS       +30.9      0              +12.6  0        0     14,425          Area recovery
+signoff-9    4cb3c54        sign-off (12)    +38.6      0              +12.0  0        0     14,425          Release 1.1
+signoff-10   4cb3c54        sign-off (22)    +22.6      0              +12.0  -        0     14,611          Release 1.1
+release-3    4cb3c54        sign-off (22)    +38.6      0              +12.0  0        0     14,425          Release 1.1
+release-4    4cb3c54        sign-off (22)    +22.6      0              +12.0  -        0     14,611          Release 1.1
 ============ ============== ================ ========== ============== ====== ======== ===== =============== =================================
 
 (1) With the pipeline fences, before they were taken out of the floorplan
@@ -91,3 +101,11 @@ ECO stage on that clone's routed block, sign-off with ``--record`` and the
 ECO's own scripts; its figures equal those of eco-23's sign-off subset. (19) ``signoff run --release`` in
 the same clone on the same layouts, compared with the records of signoff-7
 and signoff-8.
+(20) Global placement with ``-keep_resize_below_overflow 0`` on the release
+RTL, not committed; placed setup +5.9 ps. (21) At 7 threads; recovery-3 came
+out the same at 8. recovery-4's commit 11b9bc2 is the scan reorder on
+recovery-2's commit and is not on main, where the same change is 27478ad;
+recovery-5 holds A2 to A4, and signoff-9 rebuilt its layout exactly (the
+same final summary). (22) ``make signoff`` in a clean clone of the release
+commit, and ``signoff run --release`` in the same clone, compared with the
+records of signoff-9 and signoff-10 (run record Release 1.1).
