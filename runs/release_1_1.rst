@@ -30,7 +30,7 @@ Verdicts
    signoff-9   SIGNOFF PASS ecs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    signoff-10  SIGNOFF PASS ecs_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    release-3   SIGNOFF PASS ecs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   release-4   (running when this record was written; see the run table)
+   release-4   SIGNOFF PASS ecs_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 signoff-9's checks, with the seconds at which each ended (excerpt of the
 ``make signoff`` log):
@@ -68,7 +68,9 @@ and of signoff-10's:
 
 Both record runs wrote ``runs/signoff.csv`` in the clone, and that file is
 committed as the clone wrote it. The release runs compared each
-configuration's figures with those rows.
+configuration's figures with those rows (``record``: 26 of 26 items passed
+in each). release-3 took about 70 minutes beside the ECO's record run, and
+release-4 about 57 minutes.
 
 ``make signoff`` took 2 h 0 min and ended with exit status 0: synthesis to
 the block's GDS about 5 minutes, the block's record run 49 minutes, its own
