@@ -8,7 +8,7 @@ placement stage. At 63% the routed cells may take at most 12,989 um². This
 record breaks the released block's area down, and gives each attempt to
 recover it at the released outline and pins.
 
-Every figure of the release comes from a rebuild of v1.0 on this machine
+Every figure of the release comes from a rebuild of release 1.0 (commit dfe5d05) on this machine
 (run base-1, the same final summary as backend-10 and signoff-7: 106,674
 cells, 15,112.3 um², setup +14.5 ps and hold +11.1 ps by the flow's own
 timing). The tables come from ``make area-breakdown`` (routed cells by kind,

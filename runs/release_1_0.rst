@@ -1,7 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit dfe5d05, tagged ``v1.0``. A clean clone of that commit
+Release 1.0 is commit dfe5d05 (the repository holds no tag for it). A
+clean clone of that commit
 (the build folder empty) ran, on one machine and at the flow's fixed thread
 counts:
 

@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit 4cb3c54, tagged ``v1.1``. It is release 1.0's block
+Release 1.1 is commit 4cb3c54 (the repository holds no tag for it). It is release 1.0's block
 after the area recovery of the run record Area recovery, with the heap
 parity ECO rebuilt on the recovered block. A clean clone of that commit
 beside the project checkout (the build folder empty, the lock in reach) ran,
