@@ -6,4 +6,5 @@ top=$2
 module=$3
 seed=$4
 shift 4
-exec poppy sim -f "$files" --top "$top" --seed "$seed" --two-state=random:"$seed" --two-state-module "$module" "$@"
+exec poppy sim -f "$files" --top "$top" --seed "$seed" --threads "${SIM_THREADS:-4}" \
+  --two-state=random:"$seed" --two-state-module "$module" "$@"

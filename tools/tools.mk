@@ -17,6 +17,10 @@ PNR_RUN = $(PNR) -exit -no_splash -threads $(PNR_THREADS)
 
 # SIMULATION
 SIM = poppy
+# The testbench from an unknown start, and from a random two-state start of
+# the block. Both take FILELIST TOP [DUT_MODULE] SEED and then plusargs.
+SIM_BENCH = tools/sim_bench.sh
+FOUR_STATE_BENCH = tools/four_state_bench.sh
 
 # EQUIVALENCE
 LEC = eqcheck
