@@ -364,6 +364,9 @@ module ecs_tb;
     end else begin
       $display("BENCH FAIL");
     end
+    if (errors != 0) begin
+      $fatal(1, "%0d errors", errors);
+    end
     $finish;
   endfunction
 
@@ -390,6 +393,18 @@ module ecs_tb;
       clk = 1'b0;
       falling_edge();
     end
+  end
+
+  // ASSERTION START
+  // Assertions of the block and the bench are off until both resets have
+  // cleared every register, at edge k+3 of the first core reset and aclk edge
+  // k+3 of the first AXI reset. Before that a random or unknown start state
+  // fails them, although the reset has not yet reached their logic.
+  initial begin
+    $assertoff(0);
+    do @(rising); while (core_k == NEVER || axi_k == NEVER || cycle < core_k + 3 || cycle < axi_k + 6);
+    #(real'(high_ps) / 2000.0);
+    $asserton(0);
   end
 
   // Edge n starts cycle n; aclk rises on the odd edges.
