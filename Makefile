@@ -66,7 +66,8 @@ place: $(PLACED_DEF)
 equivalence: $(BUILD)/equivalence/report.json
 equivalence-placed: $(BUILD)/equivalence_placed/report.json
 equivalence-final: $(BUILD)/equivalence_final/report.json
-ci: function place early equivalence equivalence-placed check-floorplan vt-share slack-check slack-check-test \
+ci: function bench-fault-test bench-four-state place early equivalence equivalence-placed check-floorplan vt-share \
+  slack-check slack-check-test \
   final gds equivalence-final final-slack-check clock-skew clock-skew-test abstract-check-test scan-shift four-state \
   eco-design-json-check eco-bench eco-function eco eco-check-floorplan eco-final-slack-check eco-vt-share eco-clock-skew \
   eco-equivalence eco-equivalence-test eco-scan-shift eco-four-state \
@@ -194,11 +195,60 @@ area-breakdown: $(FINAL).def
 	python3 scripts/area_breakdown.py $(FINAL).def $(SC_LEF) $(ADDITIONAL_LEFS)
 
 # TESTBENCH
+# A run passes on exit status 0 with BENCH PASS as its one verdict line and
+# no ERROR line. A run still going after BENCH_TIMEOUT seconds is stopped and
+# fails.
 BENCH_FILES = tb/ecs_tb.f
 BENCH_TOP = ecs_tb
+BENCH_DUT = ecs
 SEED = 1
+BENCH_TIMEOUT = 600
+BENCH_VERDICT = scripts/bench_verdict.sh
+VERILATE_BENCH = verilator --binary --timing -Wno-fatal -j 4 --top-module $(BENCH_TOP)
+
+.PHONY: bench-four-state bench-fault-test
 
 bench:
-	$(SIM) sim -f $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SEED)
+	mkdir -p $(BUILD)/bench
+	timeout $(BENCH_TIMEOUT) $(SIM_BENCH) $(BENCH_FILES) $(BENCH_TOP) $(SEED) > $(BUILD)/bench/bench.log 2>&1; \
+	  $(BENCH_VERDICT) $$? $(BUILD)/bench/bench.log
+
+# Two short runs from a random two-state start of the block.
+BENCH_FOUR_STATE_RUNS = +test=regs +test=workload
+
+bench-four-state:
+	BENCH_BUILD=$(BUILD)/bench_four_state BENCH_TIMEOUT=$(BENCH_TIMEOUT) \
+	  tests/unit/run_bench.sh --four-state $(SEED) $(BENCH_FOUR_STATE_RUNS)
+
+# PLANTED FAULT
+# A copy of one RTL line flips bit 0 of every credit's sequence number. The
+# target passes only when the run exits non-zero and prints BENCH FAIL, in
+# both simulators, and fails on an edit that leaves the file as it was.
+BENCH_FAULT = $(BUILD)/bench_fault
+BENCH_FAULT_FILE = rtl/ecs_credit_port.sv
+BENCH_FAULT_EDIT = s/credit_data <= egress_data;/credit_data <= egress_data ^ (egress_valid << 10);/
+BENCH_FAULT_RUN = +test=regs
+bench_fault_caught = status=$$?; grep -E '^(BENCH|ERROR)' $(1) | head -n 4; \
+  if [ $$status -ne 0 ] && [ $$status -ne 124 ] && grep -qx 'BENCH FAIL' $(1); then \
+    echo "planted fault caught: exit status $$status, BENCH FAIL"; \
+  else \
+    echo "planted fault missed: exit status $$status, see $(1)"; false; \
+  fi
+
+bench-fault-test:
+	rm -rf $(BENCH_FAULT)
+	mkdir -p $(BENCH_FAULT)
+	sed '$(BENCH_FAULT_EDIT)' $(BENCH_FAULT_FILE) > $(BENCH_FAULT)/$(notdir $(BENCH_FAULT_FILE))
+	! cmp -s $(BENCH_FAULT_FILE) $(BENCH_FAULT)/$(notdir $(BENCH_FAULT_FILE))
+	sed 's|^$(BENCH_FAULT_FILE)$$|$(BENCH_FAULT)/$(notdir $(BENCH_FAULT_FILE))|' $(BENCH_FILES) > $(BENCH_FAULT)/ecs_tb.f
+	grep -qx '$(BENCH_FAULT)/$(notdir $(BENCH_FAULT_FILE))' $(BENCH_FAULT)/ecs_tb.f
+	timeout $(BENCH_TIMEOUT) $(FOUR_STATE_BENCH) $(BENCH_FAULT)/ecs_tb.f $(BENCH_TOP) $(BENCH_DUT) $(SEED) $(BENCH_FAULT_RUN) \
+	  > $(BENCH_FAULT)/four_state.log 2>&1; \
+	  $(call bench_fault_caught,$(BENCH_FAULT)/four_state.log)
+	$(VERILATE_BENCH) --Mdir $(BENCH_FAULT)/verilator -f $(BENCH_FAULT)/ecs_tb.f > $(BENCH_FAULT)/build.log 2>&1 \
+	  || (tail -n 40 $(BENCH_FAULT)/build.log; false)
+	timeout $(BENCH_TIMEOUT) $(BENCH_FAULT)/verilator/V$(BENCH_TOP) $(BENCH_FAULT_RUN) +period_ns=0.851 \
+	  > $(BENCH_FAULT)/verilator.log 2>&1; \
+	  $(call bench_fault_caught,$(BENCH_FAULT)/verilator.log)
 
 include eco/eco.mk

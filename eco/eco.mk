@@ -23,20 +23,21 @@ $(ECO_SRC)/ecs_tb.f: $(ECO_SOURCES) $(ECO_PATCHES) eco/eco.mk
 	done
 	sed 's|^|$(ECO_SRC)/|' tb/ecs_tb.f > $@
 
-# A run passes when it ends with BENCH PASS and printed no ERROR line.
+# A run passes on exit status 0 with BENCH PASS as its one verdict line and
+# no ERROR line, and fails when still going after BENCH_TIMEOUT seconds.
 eco-bench: $(ECO_SRC)/ecs_tb.f
 	rm -rf $(ECO_TB)
 	mkdir -p $(ECO_TB)
-	verilator --binary --timing -Wno-fatal -j 4 --top-module ecs_tb --Mdir $(ECO_TB)/verilator \
+	$(VERILATE_BENCH) --Mdir $(ECO_TB)/verilator \
 	  -f $(ECO_SRC)/ecs_tb.f > $(ECO_TB)/build.log 2>&1 || (tail -n 40 $(ECO_TB)/build.log; false)
 	status=0; \
 	for run in $(ECO_RUNS); do \
-	  $(ECO_TB)/verilator/Vecs_tb +$$(echo $$run | sed 's/,/ +/g') +period_ns=0.851 > $(ECO_TB)/$$run.log 2>&1; \
-	  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $(ECO_TB)/$$run.log | tail -n 1); \
-	  grep -q '^ERROR' $(ECO_TB)/$$run.log && verdict="BENCH FAIL"; \
+	  code=0; \
+	  timeout $(BENCH_TIMEOUT) $(ECO_TB)/verilator/Vecs_tb +$$(echo $$run | sed 's/,/ +/g') +period_ns=0.851 \
+	    > $(ECO_TB)/$$run.log 2>&1 || code=$$?; \
+	  verdict=$$($(BENCH_VERDICT) $$code $(ECO_TB)/$$run.log) || status=1; \
 	  printf '%-24s %s\n' $$run "$$verdict"; \
 	  grep -E '^(ERROR|leaf parity)' $(ECO_TB)/$$run.log | sed 's/^/    /'; \
-	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
 	done; \
 	exit $$status
 
