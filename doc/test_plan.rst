@@ -206,6 +206,63 @@ runs these eleven, printing each run's time and figures. With
 ``--four-state SEED`` it runs them in the four-state simulator instead, with
 the block starting from random flop and memory contents.
 
+How a run is judged
+-------------------
+
+A run passes when the simulator exits with status 0, the log holds one
+verdict line and it reads BENCH PASS, and no line starts with ERROR. A run
+with an error prints BENCH FAIL and ends with ``$fatal``, so both
+simulators exit with status 1. A watchdog ends a run in the same way. A
+failed assertion stops Verilator at once with status 1 and no verdict, while
+the four-state simulator runs on, prints the bench's verdict and exits with
+status 1. A run still going after 600 s of wall time (``BENCH_TIMEOUT``) is
+stopped and fails. ``tests/unit/run_bench.sh``, ``make bench``, ``make
+bench-four-state``, ``make bench-fault-test`` and ``make eco-bench`` judge
+each run by both its exit status and its verdict line.
+
+The assertions of the block and the bench are off from time 0 until both
+resets have reached every register, which is after edge k+3 of the first
+core reset and ``aclk`` edge k+3 of the first AXI reset (``clk`` edge 7 at
+power-up). Without this gate, ``regs`` from random start 1 failed the rank
+assertions of both tag units and the park-window assertion of pipeline 0 at
+the first edge, in a run that otherwise passed. The bench's own checks
+need no gate, since they start at the first core reset.
+
+``make ci`` runs the bench twice more:
+
+- ``make bench-four-state`` runs ``regs`` and ``workload`` in the four-state
+  simulator from a random start of the block (seed 1).
+- ``make bench-fault-test`` plants a fault in a copy of the credit port in
+  the build folder, which flips bit 0 of every credit's sequence number, and
+  runs ``regs`` in both simulators. It passes only when each run exits
+  non-zero and prints BENCH FAIL.
+
+With the planted fault both simulators stopped ``regs`` at cycle 8,163 after
+20 errors, the first at cycle 8,147 (credit data 401 where flow 1 with
+sequence 0 was due), and exited with status 1. With an edit that changes
+only a comment of the credit port, the run passed and the target failed
+(``planted fault missed: exit status 0``). A wall-clock limit of 0.2 s
+stopped ``workload`` with no verdict, and ``run_bench.sh`` failed it as a
+time-out. A copy of the bench with a watchdog of 2,000 cycles ended ``regs``
+with BENCH FAIL and status 1. A copy of the tag unit with its rank assertion
+inverted failed that assertion 17,408 times in the four-state simulator,
+from ``clk`` edge 17 on, so the assertions are on again after power-up. That
+run printed BENCH PASS and exited with status 1, and is failed by its exit
+status.
+
+All eleven runs pass in the four-state simulator from random starts 1, 2
+and 3 (``tests/unit/run_bench.sh --four-state N``). At 4 threads the runs
+took 0.15 s (``model_check``) to 1.9 s (``review``) each and 6.6 to 8.0 s
+together. Eight of them print the same figures and totals as in Verilator
+(random start 1). ``resets`` prints the same figures with 1,754 credits
+against 1,750, and ``random`` with seeds 1 and 2 takes other paths (seed 1
+gives 2,876 credits and 39 backlogged empty strobes against 3,085 and 42).
+The bench before the gate took the same path in ``random`` with seed 1, so
+the gate did not cause it. The cause was not traced. The figures of this
+plan are Verilator's.
+``make bench`` runs ``workload`` in the four-state simulator from an unknown
+start, and passes.
+
 Hold register cases
 -------------------
 
@@ -825,9 +882,6 @@ The bench takes the following readings where the documents leave room.
 - An access that ends in cycle k+2 of a core reset is answered OKAY, since
   the core registers clear at edge k+3, although the core is then in reset.
   The bench allows either answer for every access that meets a core reset.
-- The bench ends a failing run with BENCH FAIL but exits with status 0.
-  Sign-off and ``make ci`` read the printed verdict, so a run started by
-  hand must be judged by that line, not by its exit status.
 - The AXI readies are low from the cycle that starts at the first ``aclk``
   edge after edge k+1 of a core reset. A handshake at that edge itself is
   allowed. A flop can not react earlier when k is an ``aclk`` edge.
@@ -860,3 +914,10 @@ Not covered
   active flows sum to 1 or less. With a larger sum, V runs ahead of the tags
   by about DELTA_V (1 − 1/sum) per credit. Our runs stay within 2^18, which
   the model checks at every insertion.
+- Assertions are not evaluated in the first 7 ``clk`` edges of a run. Later
+  resets leave them on, and they rely on their own ``disable iff`` there.
+- A failed assertion in the four-state simulator does not change the
+  bench's verdict line. The run fails by its exit status and ERROR lines
+  alone.
+- The planted-fault test covers one fault in one run. The time-out and the
+  watchdog were seen to fail once each by hand, not in CI.
