@@ -1,5 +1,10 @@
 // Self-checking testbench of the heap against a model of its key set.
-module heap_tb;
+module heap_tb
+  import ecs_pkg::*;
+#(
+  parameter bit RANK_ORDER  = 0,    // E's order
+  parameter bit LEVEL1_FLAG = 1     // F's active bits
+);
 
   localparam int FLOWS = 1024;
 
@@ -12,17 +17,25 @@ module heap_tb;
   logic        op_pop;
   logic        op_pop_l1;
   logic        op_push;
-  logic [29:0] op_key;
+  logic [KEY_W-1:0] op_key;
   logic        root_valid;
-  logic [29:0] root_key;
+  logic [KEY_W-1:0] root_key;
   logic        l1_valid;
-  logic [29:0] l1_key;
+  logic [KEY_W-1:0] l1_key;
+  logic        l1_flag;
   logic        next_root_valid;
-  logic [29:0] next_root_key;
+  logic [KEY_W-1:0] next_root_key;
+  logic [FLOWS-1:0] flag = '0;
+  logic        flag_write;
+  logic [9:0]  flag_flow;
+  logic        flag_value;
 
   always #5 clk = ~clk;
 
-  ecs_heap dut (
+  ecs_heap #(
+    .LEVEL1_FLAG (LEVEL1_FLAG),
+    .RANK_ORDER  (RANK_ORDER)
+  ) dut (
     .clk             (clk),
     .rst             (rst),
     .sweep           (sweep),
@@ -33,22 +46,33 @@ module heap_tb;
     .op_pop_l1       (op_pop_l1),
     .op_push         (op_push),
     .op_key          (op_key),
-    .flag            ('0),
-    .flag_write      (1'b0),
-    .flag_flow       ('0),
-    .flag_value      (1'b0),
+    .flag            (flag),
+    .flag_write      (flag_write),
+    .flag_flow       (flag_flow),
+    .flag_value      (flag_value),
     .root_valid      (root_valid),
     .root_key        (root_key),
     .l1_valid        (l1_valid),
     .l1_key          (l1_key),
-    .l1_flag         (),
+    .l1_flag         (l1_flag),
     .next_root_valid (next_root_valid),
     .next_root_key   (next_root_key)
   );
 
+  // FLAG VECTOR
+  // A change given in an odd cycle takes effect at the edge that ends it.
+  always @(posedge clk) begin
+    if (flag_write) begin
+      flag[flag_flow] <= flag_value;
+    end
+  end
+
   // RANDOM NUMBERS
   // A fixed xorshift generator gives the same sequence in every simulator.
+  // Ranks and flag changes draw from a second one, so that the operations
+  // and tags of a seed stay those of the bench before keys had ranks.
   longint unsigned random_state;
+  longint unsigned extra_state;
 
   function automatic int unsigned random_below(input int unsigned limit);
     random_state ^= random_state << 13;
@@ -57,49 +81,56 @@ module heap_tb;
     return int'(random_state[47:16] % limit);
   endfunction
 
+  function automatic int unsigned extra_below(input int unsigned limit);
+    extra_state ^= extra_state << 13;
+    extra_state ^= extra_state >> 7;
+    extra_state ^= extra_state << 17;
+    return int'(extra_state[47:16] % limit);
+  endfunction
+
   // MODEL
-  // Keys are ranked by their tag distance from base_tag, which is never
-  // above a live tag, and then by flow.
-  logic [29:0] model_key [FLOWS];
+  // Keys are ordered by their tag distance from base_tag, which is never
+  // above a live tag, then in E by rank, then by flow.
+  logic [KEY_W-1:0] model_key [FLOWS];
   bit          flow_used [FLOWS];
   int          model_size;
   int          first_index;
   int          second_index;
   logic [19:0] base_tag;
 
-  function automatic logic [29:0] rank(input logic [29:0] key);
+  function automatic logic [KEY_W-1:0] order(input logic [KEY_W-1:0] key);
     logic [19:0] distance;
-    distance = key[29:10] - base_tag;
-    return {distance, key[9:0]};
+    distance = key_tag(key) - base_tag;
+    return RANK_ORDER ? {distance, key_rank(key), key_flow(key)} : {distance, 4'd0, key_flow(key)};
   endfunction
 
   function automatic void find_top();
     first_index  = -1;
     second_index = -1;
     for (int i = 0; i < model_size; i++) begin
-      if (first_index < 0 || rank(model_key[i]) < rank(model_key[first_index])) begin
+      if (first_index < 0 || order(model_key[i]) < order(model_key[first_index])) begin
         second_index = first_index;
         first_index  = i;
-      end else if (second_index < 0 || rank(model_key[i]) < rank(model_key[second_index])) begin
+      end else if (second_index < 0 || order(model_key[i]) < order(model_key[second_index])) begin
         second_index = i;
       end
     end
   endfunction
 
-  function automatic void model_insert(input logic [29:0] key);
+  function automatic void model_insert(input logic [KEY_W-1:0] key);
     model_key[model_size] = key;
-    flow_used[key[9:0]]   = 1'b1;
-    if (first_index < 0 || rank(key) < rank(model_key[first_index])) begin
+    flow_used[key_flow(key)] = 1'b1;
+    if (first_index < 0 || order(key) < order(model_key[first_index])) begin
       second_index = first_index;
       first_index  = model_size;
-    end else if (second_index < 0 || rank(key) < rank(model_key[second_index])) begin
+    end else if (second_index < 0 || order(key) < order(model_key[second_index])) begin
       second_index = model_size;
     end
     model_size++;
   endfunction
 
   function automatic void model_remove(input int index);
-    flow_used[model_key[index][9:0]] = 1'b0;
+    flow_used[key_flow(model_key[index])] = 1'b0;
     model_size--;
     model_key[index] = model_key[model_size];
     find_top();
@@ -120,19 +151,19 @@ module heap_tb;
   int unsigned span;
   int          wraps;
 
-  function automatic logic [29:0] new_key();
+  function automatic logic [KEY_W-1:0] new_key();
     int unsigned flow;
     int unsigned offset;
     if (model_size > 0) begin
-      wraps += int'(model_key[first_index][29:10] < base_tag);
-      base_tag = model_key[first_index][29:10];
+      wraps += int'(key_tag(model_key[first_index]) < base_tag);
+      base_tag = key_tag(model_key[first_index]);
     end
     flow = random_below(FLOWS);
     while (flow_used[flow]) begin
       flow = (flow + 1) % FLOWS;
     end
     offset = (random_below(8) == 0) ? 0 : random_below(span + 1);
-    return {base_tag + offset[19:0], flow[9:0]};
+    return make_key(base_tag + offset[19:0], 4'(extra_below(16)), flow[9:0]);
   endfunction
 
   // CHECKS
@@ -143,21 +174,49 @@ module heap_tb;
   int replace_below_root;
   int counts [5];
 
-  task automatic fail(input string what, input logic [30:0] seen, input logic [30:0] expected);
+  task automatic fail(input string what, input logic [KEY_W:0] seen, input logic [KEY_W:0] expected);
     errors++;
     if (errors <= 20) begin
       $display("MISMATCH %0t %s seen %0d/%h expected %0d/%h size %0d", $time, what,
-               seen[30], seen[29:0], expected[30], expected[29:0], model_size);
+               seen[KEY_W], seen[KEY_W-1:0], expected[KEY_W], expected[KEY_W-1:0], model_size);
     end
   endtask
 
-  task automatic check_entry(input string what, input logic valid, input logic [29:0] key, input int index);
-    logic [30:0] expected;
-    expected = (index < 0) ? 31'd0 : {1'b1, model_key[index]};
+  task automatic check_entry(input string what, input logic valid, input logic [KEY_W-1:0] key, input int index);
+    logic [KEY_W:0] expected;
+    expected = (index < 0) ? '0 : {1'b1, model_key[index]};
     checks++;
-    if ($isunknown(valid) || valid != expected[30] || (valid && ($isunknown(key) || key != expected[29:0]))) begin
+    if ($isunknown(valid) || valid != expected[KEY_W] || (valid && ($isunknown(key) || key != expected[KEY_W-1:0]))) begin
       fail(what, {valid, key}, expected);
     end
+  endtask
+
+  // l1_flag follows the flag of the level-1 minimum's flow in every even cycle.
+  int flag_changes;
+
+  task automatic check_flag();
+    logic expected;
+    if (!LEVEL1_FLAG || second_index < 0) begin
+      return;
+    end
+    expected = flag[key_flow(model_key[second_index])];
+    checks++;
+    if ($isunknown(l1_flag) || l1_flag != expected) begin
+      fail("l1 flag", {1'b1, KEY_W'(l1_flag)}, {1'b1, KEY_W'(expected)});
+    end
+  endtask
+
+  // Half the changes name a flow in the heap.
+  task automatic change_flag();
+    int unsigned flow;
+    if (!LEVEL1_FLAG || extra_below(2) == 0) begin
+      return;
+    end
+    flow = (model_size > 0 && extra_below(2) == 0) ? key_flow(model_key[extra_below(model_size)]) : extra_below(FLOWS);
+    flag_write = 1'b1;
+    flag_flow  = flow[9:0];
+    flag_value = extra_below(2) == 1;
+    flag_changes++;
   endtask
 
   // STIMULUS
@@ -171,6 +230,9 @@ module heap_tb;
     op_pop_l1 = 1'b0;
     op_push   = 1'b0;
     op_key    = '0;
+    flag_write = 1'b0;
+    flag_flow  = '0;
+    flag_value = 1'b0;
   endtask
 
   // The sweep leaves every macro word zero.
@@ -272,7 +334,7 @@ module heap_tb;
   endfunction
 
   task automatic issue(input int kind);
-    logic [29:0] key;
+    logic [KEY_W-1:0] key;
     op_valid  = 1'b1;
     op_pop    = (kind != 0);
     op_pop_l1 = (kind == 2 || kind == 4);
@@ -281,11 +343,11 @@ module heap_tb;
       key    = new_key();
       op_key = key;
       // a replace at level 1 whose key goes to the root
-      if (kind == 4 && rank(key) < rank(model_key[first_index])) begin
+      if (kind == 4 && order(key) < order(model_key[first_index])) begin
         replace_below_root++;
       end
     end else begin
-      op_key = 30'(random_below(1 << 30));
+      op_key = {4'(extra_below(16)), 30'(random_below(1 << 30))};
     end
     case (kind)
       1, 3: model_remove(first_index);
@@ -310,6 +372,9 @@ module heap_tb;
     check_entry("root", root_valid, root_key, first_index);
     if (even) begin
       check_entry("l1", l1_valid, l1_key, second_index);
+      check_flag();
+    end else if (allow) begin
+      change_flag();
     end
     if (allow && even && cycle >= next_issue) begin
       issue(choose_kind());
@@ -349,6 +414,8 @@ module heap_tb;
   int          phase_end;
   int          resets;
   int          target;
+  string       heap_name;
+  string       flag_note;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) begin
@@ -358,6 +425,8 @@ module heap_tb;
       total_ops = 200000;
     end
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 1);
+    extra_state  = 64'hD1B5_4A32_D192_ED03 ^ (64'(seed) << 1);
+    flag_changes = 0;
     void'(random_below(2));
     errors     = 0;
     checks     = 0;
@@ -452,8 +521,11 @@ module heap_tb;
       step(1'b0);
     end
 
-    $display("heap_tb seed %0d: %0d operations (push %0d, pop %0d, pop_l1 %0d, replace %0d, replace_l1 %0d, of which %0d below the root), peak size %0d, %0d tag wraps, %0d resets, %0d cycles, %0d checks, %0d mismatches",
-             seed, operations, counts[0], counts[1], counts[2], counts[3], counts[4], replace_below_root, peak, wraps, resets, cycle, checks, errors);
+    heap_name = RANK_ORDER ? "E" : "F";
+    flag_note = LEVEL1_FLAG ? ", flags" : "";
+    $display("heap_tb seed %0d (%s order%s): %0d operations (push %0d, pop %0d, pop_l1 %0d, replace %0d, replace_l1 %0d, of which %0d below the root), peak size %0d, %0d tag wraps, %0d flag changes, %0d resets, %0d cycles, %0d checks, %0d mismatches",
+             seed, heap_name, flag_note, operations, counts[0], counts[1], counts[2], counts[3], counts[4],
+             replace_below_root, peak, wraps, flag_changes, resets, cycle, checks, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

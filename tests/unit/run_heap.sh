@@ -29,29 +29,41 @@ simulator_seeds=${SIMULATOR_SEEDS:-"1 2 3 4"}
 simulator_ops=${SIMULATOR_OPS:-300000}
 status=0
 
-# Verilator, with registers and memories starting from random values.
-verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  --x-initial unique --x-assign unique \
-  --top-module heap_tb -Mdir "$out/verilator" -o heap_tb -f "$out/files.f" > "$out/verilator_build.log" 2>&1
-for seed in $verilator_seeds; do
-  log=$out/verilator_seed$seed.log
-  "$out/verilator/heap_tb" +seed=$seed +ops=$verilator_ops +verilator+rand+reset+2 +verilator+seed+$seed > "$log" 2>&1 || true
-  grep "heap_tb seed" "$log" || true
-  if [ "$(grep -c '^BENCH PASS$' "$log")" != 1 ] || grep -q "BENCH FAIL\|%Error" "$log"; then
-    echo "verilator seed $seed: FAIL ($log)"
-    status=1
+# F as the pipeline has it (active bits, no rank order) and E (rank order).
+for variant in f e; do
+  if [ $variant = f ]; then
+    parameters="-GRANK_ORDER=0 -GLEVEL1_FLAG=1"
+  else
+    parameters="-GRANK_ORDER=1 -GLEVEL1_FLAG=0"
   fi
-done
 
-# The simulator, four-state, registers starting unknown.
-for seed in $simulator_seeds; do
-  log=$out/simulator_seed$seed.log
-  "$simulator" sim -f "$out/files.f" --top heap_tb --timescale 1ns/1ps --seed $seed +seed=$seed +ops=$simulator_ops > "$log" 2>&1 || true
-  grep "heap_tb seed" "$log" || true
-  if [ "$(grep -c '^BENCH PASS$' "$log")" != 1 ] || grep -q "BENCH FAIL\|rror" "$log"; then
-    echo "simulator seed $seed: FAIL ($log)"
-    status=1
-  fi
+  # Verilator, with registers and memories starting from random values.
+  verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --x-initial unique --x-assign unique $parameters \
+    --top-module heap_tb -Mdir "$out/verilator_$variant" -o heap_tb -f "$out/files.f" \
+    > "$out/verilator_${variant}_build.log" 2>&1 \
+    || { tail -20 "$out/verilator_${variant}_build.log"; echo "heap unit test: FAIL (Verilator build)"; exit 1; }
+  for seed in $verilator_seeds; do
+    log=$out/verilator_${variant}_seed$seed.log
+    "$out/verilator_$variant/heap_tb" +seed=$seed +ops=$verilator_ops +verilator+rand+reset+2 +verilator+seed+$seed > "$log" 2>&1 || true
+    grep "heap_tb seed" "$log" || true
+    if [ "$(grep -c '^BENCH PASS$' "$log")" != 1 ] || grep -q "BENCH FAIL\|%Error" "$log"; then
+      echo "verilator $variant seed $seed: FAIL ($log)"
+      status=1
+    fi
+  done
+
+  # The simulator, four-state, registers starting unknown.
+  for seed in $simulator_seeds; do
+    log=$out/simulator_${variant}_seed$seed.log
+    "$simulator" sim -f "$out/files.f" --top heap_tb $parameters --timescale 1ns/1ps --seed $seed \
+      +seed=$seed +ops=$simulator_ops > "$log" 2>&1 || true
+    grep "heap_tb seed" "$log" || true
+    if [ "$(grep -c '^BENCH PASS$' "$log")" != 1 ] || grep -q "BENCH FAIL\|rror" "$log"; then
+      echo "simulator $variant seed $seed: FAIL ($log)"
+      status=1
+    fi
+  done
 done
 
 if [ $status = 0 ]; then
