@@ -2,6 +2,7 @@
 `timescale 1ps/1ps
 module pipeline_tb;
   import ecs_pkg::*;
+  import ecs_model_pkg::*;
 
   // CLOCK
   logic clk = 1'b0;
@@ -155,34 +156,11 @@ module pipeline_tb;
     $display("ERROR cycle %0d: %s", cycle, text);
   endtask
 
-  // MODEL STATE
+  // MODEL
+  // The reference model of the slot rules, stepped once a cycle. The bench
+  // mirrors DELTA_V and the PROFILE writes into it.
+  ecs_model    model = new();
   bit          m_live = 1'b0;
-  bit          m_active [1024];
-  bit          m_queued [1024];
-  bit          f_in [1024];
-  logic [19:0] f_tag [1024];
-  bit          e_in [1024];
-  logic [19:0] e_tag [1024];
-  logic [19:0] m_vtime;
-  bit          m_pending;
-  int          m_pending_cycle;
-  bit          m_admission_full;
-  logic [29:0] m_admission_key;
-  bit          m_status_full;
-  logic [15:0] m_message;
-  bit          m_credit_valid;
-  logic [11:0] m_credit_data;
-  logic [1:0]  m_sequence;
-  logic [31:0] m_credits;
-  logic [31:0] m_empty_strobes;
-  logic [31:0] m_parity_drops;
-  logic [31:0] m_overruns;
-  logic [19:0] m_profile [16];
-  logic [25:0] m_table [1024];
-  bit          m_store_pending;
-  logic [9:0]  m_store_flow;
-  logic [25:0] m_store_record;
-  logic [19:0] m_increment_e;
   logic [9:0]  m_flow_select;
   logic [31:0] m_rdata;
   bit          m_rdata_known;
@@ -194,6 +172,7 @@ module pipeline_tb;
   int          moves = 0;
   int          finish_discards = 0;
   int          eligibility_discards = 0;
+  int          parks = 0;
   int          jumps = 0;
   int          both_stale = 0;
   int          admissions = 0;
@@ -202,86 +181,39 @@ module pipeline_tb;
   int          credits_of_flow [1024];
 
   task automatic model_reset();
-    for (int i = 0; i < 1024; i++) begin
-      m_active[i] = 1'b0;
-      m_queued[i] = 1'b0;
-      f_in[i] = 1'b0;
-      e_in[i] = 1'b0;
-      m_table[i] = '0;
-    end
-    for (int k = 0; k < 16; k++) begin
-      m_profile[k] = 20'd64;
-    end
-    m_vtime = '0;
-    m_pending = 1'b0;
-    m_admission_full = 1'b0;
-    m_status_full = 1'b0;
-    m_credit_valid = 1'b0;
-    m_credit_data = '0;
-    m_sequence = '0;
-    m_credits = '0;
-    m_empty_strobes = '0;
-    m_parity_drops = '0;
-    m_overruns = '0;
-    m_store_pending = 1'b0;
+    model.reset();
     m_flow_select = '0;
     m_rdata = '0;
     m_rdata_known = 1'b1;
   endtask
 
-  function automatic logic [29:0] key_of(input int flow, input logic [19:0] tag);
-    return {tag, 10'(flow)};
-  endfunction
-
   // Smallest and second smallest key of F
-  task automatic finish_top(output bit first_ok, output logic [29:0] first, output bit second_ok, output logic [29:0] second);
-    first_ok = 1'b0;
-    second_ok = 1'b0;
-    first = '0;
-    second = '0;
-    for (int i = 0; i < 1024; i++) begin
-      if (f_in[i]) begin
-        logic [29:0] key;
-        key = key_of(i, f_tag[i]);
-        if (!first_ok || key_less(key, first)) begin
-          second_ok = first_ok;
-          second = first;
-          first_ok = 1'b1;
-          first = key;
-        end else if (!second_ok || key_less(key, second)) begin
-          second_ok = 1'b1;
-          second = key;
-        end
-      end
-    end
+  task automatic finish_top(output bit first_ok, output key_t first, output bit second_ok, output key_t second);
+    first_ok = model.finish_heap.size() > 0;
+    second_ok = model.finish_heap.size() > 1;
+    first = first_ok ? model.finish_heap[0] : '0;
+    second = second_ok ? model.finish_heap[1] : '0;
   endtask
 
-  task automatic eligibility_root(output bit ok, output logic [29:0] root);
-    ok = 1'b0;
-    root = '0;
-    for (int i = 0; i < 1024; i++) begin
-      if (e_in[i]) begin
-        logic [29:0] key;
-        key = key_of(i, e_tag[i]);
-        if (!ok || key_less(key, root)) begin
-          ok = 1'b1;
-          root = key;
-        end
-      end
+  function automatic bit in_finish(input logic [9:0] flow);
+    if (model.hold_full && model.hold_key[9:0] == flow) return 1'b1;
+    foreach (model.finish_heap[i]) begin
+      if (model.finish_heap[i][9:0] == flow) return 1'b1;
     end
-  endtask
+    return 1'b0;
+  endfunction
 
   function automatic logic [31:0] model_read(input logic [7:0] address, input bit runnable, output bit known);
     logic [5:0] word;
     word = address[7:2];
     known = 1'b1;
     if (word == 6'h00) return {30'd0, runnable, sweep};
-    if (word == 6'h01) return {12'd0, m_vtime};
-    if (word == 6'h02) return m_credits;
-    if (word == 6'h03) return m_empty_strobes;
-    if (word == 6'h04) return m_parity_drops;
-    if (word == 6'h05) return m_overruns;
-    if (word[5:4] == 2'b01) return {12'd0, m_profile[word[3:0]]};
+    if (word == 6'h01) return {12'd0, model.vtime};
+    if (word == 6'h02) return model.credits;
+    if (word == 6'h03) return model.empty_strobes;
+    if (word == 6'h04) return model.parity_drops;
+    if (word == 6'h05) return model.overruns;
+    if (word[5:4] == 2'b01) return {12'd0, model.profile_inc[word[3:0]]};
     if (word == 6'h20) return {22'd0, m_flow_select};
     if (word == 6'h21) begin
       known = 1'b0;
@@ -294,26 +226,50 @@ module pipeline_tb;
   logic [7:0] strobe_history = '0;
 
   // MODEL CYCLE
-  // Runs at each edge with the inputs and outputs of the cycle that the edge ends.
+  // Runs at each edge with the inputs and outputs of the cycle that the edge
+  // ends. The pipeline's credit comes out one cycle before the block's credit
+  // port, so a credit that the model gives the port in cycle n is due here in
+  // cycle n-1.
   always @(posedge clk) begin
     bit          runnable;
     bit          slot;
     bit          apply;
     bit          accept;
     bit          expect_ready;
-    bit          expect_parity_event;
-    bit          expect_overrun;
-    bit          next_pending;
-    bit          next_credit_valid;
-    logic [11:0] next_credit_data;
     bit          known;
     logic [31:0] read_value;
+    bit          due_now;
+    credit_t     due;
+    logic [19:0] vtime_before;
+    logic [31:0] credits_before;
+    logic [31:0] empty_before;
+    int          finish_before;
+    bit          top_ok [3];
+    logic [9:0]  top_flow [3];
+    bit          root_ok;
+    logic [9:0]  root_flow;
 
     cycle++;
+
+    // CREDIT CHECK
+    if (m_live) begin
+      due_now = model.credits_due.size() > 0 && model.credits_due[0].cycle == longint'(cycle) + 1;
+      if (due_now) begin
+        due = model.credits_due.pop_front();
+      end
+      if (credit_valid !== due_now || (due_now && credit_data !== {due.sequence_number, due.flow})) begin
+        fail($sformatf("credit %b %h, model %b %h", credit_valid, credit_data, due_now,
+                       due_now ? {due.sequence_number, due.flow} : 12'h000));
+      end
+      if (due_now) begin
+        if (due.cycle + 1 - due.strobe_edge > latency_max) latency_max = int'(due.cycle + 1 - due.strobe_edge);
+        if (due.cycle + 1 - due.strobe_edge > 5) fail("credit latency above 5 cycles");
+      end
+    end
+
     if (rst) begin
       if (m_live) begin
         if (status_ready !== 1'b0) fail("status_ready high in reset");
-        if (credit_valid !== m_credit_valid) fail("credit_valid in reset");
       end
       model_reset();
       m_live = 1'b1;
@@ -321,201 +277,80 @@ module pipeline_tb;
     end else if (m_live) begin
       runnable = enable && !sweep && !quiesce;
       slot = runnable && !phase[0];
-      expect_ready = runnable && !m_status_full;
+      apply = runnable && phase == 2'd1 && model.status_full;
+      expect_ready = model.ready(runnable);
       accept = status_valid && expect_ready;
-      apply = runnable && phase == 2'd1 && m_status_full;
-      expect_parity_event = apply && (^m_message) != 1'b0;
-      expect_overrun = runnable && strobe && m_pending && !slot;
 
       // OUTPUT CHECKS
       if (status_ready !== expect_ready) fail($sformatf("status_ready %b, model %b", status_ready, expect_ready));
-      if (credit_valid !== m_credit_valid || credit_data !== m_credit_data) begin
-        fail($sformatf("credit %b %h, model %b %h", credit_valid, credit_data, m_credit_valid, m_credit_data));
-      end
-      if (parity_event !== expect_parity_event) fail($sformatf("parity_event %b, model %b", parity_event, expect_parity_event));
-      if (overrun_event !== expect_overrun) fail($sformatf("overrun_event %b, model %b", overrun_event, expect_overrun));
       if (m_rdata_known && reg_rdata !== m_rdata) fail($sformatf("reg_rdata %h, model %h", reg_rdata, m_rdata));
       if (credit_valid === 1'b1) begin
-        if (verbose) $display("cycle %0d: credit %0d sequence %0d, V %h", cycle, credit_data[9:0], credit_data[11:10], m_vtime);
+        if (verbose) $display("cycle %0d: credit %0d sequence %0d, V %h", cycle, credit_data[9:0], credit_data[11:10], model.vtime);
         if (!strobe_history[1] && !strobe_history[2]) fail("credit without a strobe 2 or 3 cycles before");
         credits_of_flow[credit_data[9:0]]++;
         last_credit_flow = credit_data[9:0];
+        grants++;
       end
       strobe_history = {strobe_history[6:0], strobe};
 
       // REGISTER ACCESS
       read_value = model_read(reg_addr, runnable, known);
 
-      // PROFILE PREFETCH
-      // Odd cycles take the profile of E's root from the table as it stands, ahead of the write
-      // at the next phase 0 edge.
-      if (phase[0]) begin
-        bit          ok;
-        logic [29:0] root;
-        eligibility_root(ok, root);
-        if (ok) begin
-          m_increment_e = m_profile[m_table[root[9:0]][3:0]];
-        end
-      end
-      if (phase == 2'd3 && m_store_pending) begin
-        m_table[m_store_flow] = m_store_record;
-        m_store_pending = 1'b0;
+      // STATE BEFORE THE STEP
+      vtime_before = model.vtime;
+      credits_before = model.credits;
+      empty_before = model.empty_strobes;
+      finish_before = model.finish_heap.size();
+      top_ok[0] = model.finish_heap.size() > 0;
+      top_ok[1] = model.finish_heap.size() > 1;
+      top_ok[2] = model.hold_full;
+      top_flow[0] = top_ok[0] ? model.finish_heap[0][9:0] : '0;
+      top_flow[1] = top_ok[1] ? model.finish_heap[1][9:0] : '0;
+      top_flow[2] = model.hold_key[9:0];
+      root_ok = model.elig_heap.size() > 0;
+      root_flow = root_ok ? model.elig_heap[0][9:0] : '0;
+      if (apply && !(^model.status_message) && model.status_message[10]
+          && !model.queued[model.status_message[9:0]]) begin
+        admissions++;
+        if (verbose) $display("cycle %0d: apply flow %0d on, admitted", cycle, model.status_message[9:0]);
       end
 
-      // SLOT
-      next_credit_valid = 1'b0;
-      next_credit_data = '0;
+      model.delta_v = delta_v;
+      model.step(longint'(cycle), int'(phase), runnable, strobe, accept, status_data);
+
+      if (parity_event !== model.parity_event) fail($sformatf("parity_event %b, model %b", parity_event, model.parity_event));
+      if (overrun_event !== model.overrun_event) fail($sformatf("overrun_event %b, model %b", overrun_event, model.overrun_event));
+
+      // SLOT STATISTICS
       if (slot) begin
-        bit          r_ok;
-        bit          l_ok;
-        bit          e_ok;
-        logic [29:0] r;
-        logic [29:0] l;
-        logic [29:0] e;
-        bit          r_live;
-        bit          l_live;
-        bit          e_live;
-        bit          grantable;
-        bit          eligible;
-        bit          grant;
-        logic [29:0] g;
-        logic [19:0] vtime_slot;
-        bit          moved;
-
-        finish_top(r_ok, r, l_ok, l);
-        eligibility_root(e_ok, e);
-        r_live = r_ok && m_active[r[9:0]];
-        l_live = l_ok && m_active[l[9:0]];
-        e_live = e_ok && m_active[e[9:0]];
-
-        // V1 to V3
-        grantable = r_live || l_live;
-        vtime_slot = (grantable || !e_ok) ? m_vtime : tag_max(m_vtime, e[29:10]);
-        if (vtime_slot != m_vtime) jumps++;
-        eligible = e_ok && tag_at_or_below(e[29:10], vtime_slot);
-
-        // G1
-        grant = 1'b0;
-        g = '0;
-        if (m_pending) begin
-          if (r_live) begin
-            grant = 1'b1;
-            g = r;
-          end else if (l_live) begin
-            grant = 1'b1;
-            g = l;
-          end else begin
-            m_empty_strobes++;
-            if (r_ok && l_ok) both_stale++;
-          end
+        if (model.vtime != vtime_before + ((model.credits != credits_before) ? 20'(delta_v) : 20'd0)) jumps++;
+        if (model.empty_strobes != empty_before && finish_before >= 2) both_stale++;
+        for (int t = 0; t < 3; t++) begin
+          if (top_ok[t] && !model.queued[top_flow[t]]) finish_discards++;
         end
-
-        // F1
-        if (grant) begin
-          f_in[g[9:0]] = 1'b0;
-        end else if (r_ok && !r_live) begin
-          f_in[r[9:0]] = 1'b0;
-          m_queued[r[9:0]] = 1'b0;
-          finish_discards++;
-        end else if (l_ok && !l_live) begin
-          f_in[l[9:0]] = 1'b0;
-          m_queued[l[9:0]] = 1'b0;
-          finish_discards++;
-        end
-
-        // F2
-        moved = 1'b0;
-        if (m_admission_full) begin
-          f_in[m_admission_key[9:0]] = 1'b1;
-          f_tag[m_admission_key[9:0]] = m_admission_key[29:10];
-          m_admission_full = 1'b0;
-        end else if (eligible && e_live) begin
-          f_in[e[9:0]] = 1'b1;
-          f_tag[e[9:0]] = e[29:10] + m_increment_e;
-          moved = 1'b1;
-          moves++;
-        end
-
-        // E1
-        if (eligible && (!e_live || moved)) begin
-          e_in[e[9:0]] = 1'b0;
-          if (!e_live) begin
-            m_queued[e[9:0]] = 1'b0;
+        if (root_ok) begin
+          if (model.parked[root_flow]) begin
+            parks++;
+            if (verbose) $display("cycle %0d: E parks flow %0d", cycle, root_flow);
+          end else if (!model.queued[root_flow]) begin
             eligibility_discards++;
-            if (verbose) $display("cycle %0d: E discards flow %0d", cycle, e[9:0]);
+            if (verbose) $display("cycle %0d: E discards flow %0d", cycle, root_flow);
+          end else if (in_finish(root_flow)) begin
+            moves++;
           end
-        end
-
-        // E2
-        if (grant) begin
-          e_in[g[9:0]] = 1'b1;
-          e_tag[g[9:0]] = g[29:10];
-        end
-
-        // V4, C1
-        m_vtime = grant ? vtime_slot + 20'(delta_v) : vtime_slot;
-        if (grant) begin
-          next_credit_valid = 1'b1;
-          next_credit_data = {m_sequence, g[9:0]};
-          m_sequence++;
-          m_credits++;
-          grants++;
-          if (cycle + 3 - m_pending_cycle > latency_max) latency_max = cycle + 3 - m_pending_cycle;
-          if (cycle + 3 - m_pending_cycle > 5) fail("credit latency above 5 cycles");
         end
       end
 
-      // APPLY
-      if (apply) begin
-        if ((^m_message) != 1'b0) begin
-          m_parity_drops++;
-        end else begin
-          int   flow;
-          bit   on;
-          int   profile_number;
-          bit   queued_before;
-          flow = m_message[9:0];
-          on = m_message[10];
-          profile_number = m_message[14:11];
-          queued_before = m_queued[flow];
-          if (verbose) $display("cycle %0d: apply flow %0d on %b queued %b", cycle, flow, on, queued_before);
-          m_active[flow] = on;
-          if (on && !queued_before) begin
-            m_queued[flow] = 1'b1;
-            m_admission_full = 1'b1;
-            m_admission_key = {m_vtime + m_profile[profile_number], 10'(flow)};
-            admissions++;
-          end
-          m_store_pending = 1'b1;
-          m_store_flow = 10'(flow);
-          m_store_record = {m_vtime, on, on | queued_before, 4'(profile_number)};
-        end
-        m_status_full = 1'b0;
-      end
       if (accept) begin
-        m_status_full = 1'b1;
-        m_message = status_data;
         accepted++;
       end
-
-      // PENDING STROBE
-      next_pending = runnable && (strobe || (m_pending && !slot));
-      if (expect_overrun) begin
-        m_overruns++;
-      end
-      if (runnable && strobe && !(m_pending && !slot)) begin
-        m_pending_cycle = cycle;
-      end
-      m_pending = next_pending;
-      m_credit_valid = next_credit_valid;
-      m_credit_data = next_credit_data;
 
       // REGISTER WRITES
       if (reg_req) begin
         m_rdata = read_value;
         m_rdata_known = known;
         if (reg_write && reg_addr[7:6] == 2'b01) begin
-          m_profile[reg_addr[5:2]] = reg_wdata[19:0];
+          model.profile_inc[reg_addr[5:2]] = reg_wdata[19:0];
         end
         if (reg_write && reg_addr[7:2] == 6'h20) begin
           m_flow_select = reg_wdata[9:0];
@@ -570,7 +405,7 @@ module pipeline_tb;
     logic [31:0] value;
     int          waited;
     logic [25:0] earlier;
-    earlier = m_table[flow];
+    earlier = model.flow_table[flow];
     reg_write_word(8'h80, 32'(flow));
     waited = 0;
     do begin
@@ -579,15 +414,16 @@ module pipeline_tb;
     end while (!value[31] && waited < 200);
     if (!value[31]) fail($sformatf("FLOW_RECORD of flow %0d not done", flow));
     record = value[25:0];
-    if (record !== earlier && record !== m_table[flow] && !(m_store_pending && m_store_flow == flow && record === m_store_record)) begin
-      fail($sformatf("FLOW_RECORD of flow %0d is %h, model %h before and %h after", flow, record, earlier, m_table[flow]));
+    if (record !== earlier && record !== model.flow_table[flow]
+        && !(model.record_pending && model.record_flow == flow && record === model.record_value)) begin
+      fail($sformatf("FLOW_RECORD of flow %0d is %h, model %h before and %h after", flow, record, earlier, model.flow_table[flow]));
     end
   endtask
 
   task automatic expect_record(input int flow);
     logic [25:0] record;
     read_record(flow, record);
-    if (record !== m_table[flow]) fail($sformatf("record of flow %0d is %h, model %h", flow, record, m_table[flow]));
+    if (record !== model.flow_table[flow]) fail($sformatf("record of flow %0d is %h, model %h", flow, record, model.flow_table[flow]));
   endtask
 
   task automatic start();
@@ -669,8 +505,8 @@ module pipeline_tb;
     for (int trial = 0; trial < 60; trial++) begin
       bit          r_ok;
       bit          l_ok;
-      logic [29:0] r;
-      logic [29:0] l;
+      key_t        r;
+      key_t        l;
       strobe_period = 2 + trial % 3;
       cycles(trial % 7);
       finish_top(r_ok, r, l_ok, l);
@@ -719,11 +555,39 @@ module pipeline_tb;
     cycles(400);
     strobe_period = 0;
     cycles(20);
+    // Eight stale keys below three active ones, one of them held. With H a
+    // strobe finds no credit only once the run reaches the top of F and H is
+    // empty or stale, so the three are turned off under the strobes.
+    start();
+    set_profile(3, 64);
+    set_profile(4, 80);
+    set_profile(5, 96);
+    set_profile(6, 128);
+    set_profile(7, 1024);
+    send(200, 1'b1, 3);
+    send(201, 1'b1, 4);
+    send(202, 1'b1, 5);
+    for (int f = 40; f < 48; f++) begin
+      send(f, 1'b1, 6);
+    end
+    send(48, 1'b1, 7);
+    for (int f = 40; f < 48; f++) begin
+      send(f, 1'b0, 6);
+    end
+    drain();
+    strobe_period = 4;
+    send(200, 1'b0, 3);
+    send(201, 1'b0, 4);
+    send(202, 1'b0, 5);
+    cycles(100);
+    strobe_period = 0;
+    cycles(20);
+
     $display("stale: %0d strobes found both top entries stale", both_stale);
     if (finish_discards == 0) fail("no F discard");
     if (eligibility_discards == 0) fail("no E discard");
     if (both_stale == 0) fail("no strobe found both top entries stale");
-    expect_register(8'h0C, m_empty_strobes, "EMPTY_STROBES");
+    expect_register(8'h0C, model.empty_strobes, "EMPTY_STROBES");
   endtask
 
   // Messages dropped for parity change nothing but the counter.
@@ -761,8 +625,8 @@ module pipeline_tb;
     cycles(300);
     strobe_percent = 0;
     cycles(10);
-    expect_register(8'h14, m_overruns, "OVERRUNS");
-    if (m_overruns == 0) fail("no overrun");
+    expect_register(8'h14, model.overruns, "OVERRUNS");
+    if (model.overruns == 0) fail("no overrun");
   endtask
 
   // Every flow in bank 0 with status and strobes at full rate.
@@ -785,8 +649,8 @@ module pipeline_tb;
     // Profile changes and repeated turn-ons stream in while every strobe is served.
     start_cycle = cycle;
     accepted_before = accepted;
-    credits_before = m_credits;
-    empty_before = m_empty_strobes;
+    credits_before = model.credits;
+    empty_before = model.empty_strobes;
     for (int n = 0; n < 400; n++) begin
       int f;
       f = n % 48;
@@ -794,10 +658,10 @@ module pipeline_tb;
     end
     wait (message_queue.size() == 0);
     $display("one bank: %0d messages and %0d credits in %0d cycles, %0d empty strobes",
-             accepted - accepted_before, m_credits - credits_before, cycle - start_cycle,
-             m_empty_strobes - empty_before);
+             accepted - accepted_before, model.credits - credits_before, cycle - start_cycle,
+             model.empty_strobes - empty_before);
     if ((cycle - start_cycle) > 4 * (accepted - accepted_before) + 8) fail("status messages slower than one per 4 cycles");
-    if (m_empty_strobes != empty_before) fail("strobes found no credit with every flow active");
+    if (model.empty_strobes != empty_before) fail("strobes found no credit with every flow active");
     strobe_period = 0;
     cycles(20);
 
@@ -859,9 +723,9 @@ module pipeline_tb;
     enable = 1'b0;
     cycles(1);
     expect_register(8'h00, 32'h0, "PIPE_STATUS");
-    expect_register(8'h04, {12'd0, m_vtime}, "VTIME");
-    expect_register(8'h08, m_credits, "CREDITS");
-    expect_register(8'h0C, m_empty_strobes, "EMPTY_STROBES");
+    expect_register(8'h04, {12'd0, model.vtime}, "VTIME");
+    expect_register(8'h08, model.credits, "CREDITS");
+    expect_register(8'h0C, model.empty_strobes, "EMPTY_STROBES");
     expect_register(8'h10, 32'd0, "PARITY_DROPS");
     expect_register(8'h14, 32'd0, "OVERRUNS");
     expect_record(21);
@@ -1038,8 +902,8 @@ module pipeline_tb;
       "random_wide": test_random(3000, 1'b1);
       default: fail({"unknown test ", test});
     endcase
-    $display("test %s: %0d cycles, %0d credits, %0d moves, %0d F discards, %0d E discards, %0d V jumps, %0d admissions, largest latency %0d",
-             test, cycle, grants, moves, finish_discards, eligibility_discards, jumps, admissions, latency_max);
+    $display("test %s: %0d cycles, %0d credits, %0d moves, %0d F discards, %0d E discards, %0d parks, %0d V jumps, %0d admissions, largest latency %0d",
+             test, cycle, grants, moves, finish_discards, eligibility_discards, parks, jumps, admissions, latency_max);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
     $finish;

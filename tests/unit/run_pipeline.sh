@@ -8,7 +8,7 @@ cd "$root"
 files="rtl/ecs_pkg.sv $(ls rtl/ecs_heap*.sv rtl/ecs_sram_*.sv macros/*.sv)
 rtl/ecs_flow_state.sv rtl/ecs_status_ingress.sv rtl/ecs_tag_unit.sv rtl/ecs_slot_ctrl.sv
 rtl/ecs_flow_table.sv rtl/ecs_credit_egress.sv rtl/ecs_pipe_regs.sv rtl/ecs_pipeline.sv
-tests/unit/pipeline_tb.sv"
+model/ecs_model.sv tests/unit/pipeline_tb.sv"
 printf '%s\n' $files > "$out/files.f"
 
 tests=${TESTS:-"lone weights stale parity overrun one_bank registers enable wrap random random_wide"}
