@@ -77,6 +77,17 @@ module top_smoke_tb;
     end
   end
 
+  // ASSERTIONS AT POWER-UP
+  // The RTL's concurrent assertions are held off from time 0 until both
+  // resets have been asserted at a clk edge. From a random start state they
+  // would otherwise judge registers that no reset has reached yet.
+  initial begin
+    $assertoff(0);
+    do @(negedge clk); while (dut.core_rst !== 1'b1 || dut.axi_rst !== 1'b1);
+    @(negedge clk);
+    $asserton(0);
+  end
+
   task automatic fail(input string what);
     errors++;
     $display("ERROR %0t: %s", $time, what);
