@@ -57,7 +57,7 @@ SYNTH_NETLIST = $(BUILD)/synth/$(DESIGN_NAME).v
 FLOORPLAN_DEF = $(BUILD)/floorplan/$(DESIGN_NAME)_floorplan.def
 PLACED_DEF = $(BUILD)/place/$(DESIGN_NAME)_placed.def
 
-.PHONY: signoff signoff-run synth floorplan place early equivalence equivalence-placed equivalence-final final-slack-check slack-check-test check-floorplan vt-share slack-check function picture bench ci FORCE
+.PHONY: signoff signoff-run synth floorplan place early equivalence equivalence-placed equivalence-final final-slack-check slack-check-test check-floorplan vt-share slack-check function picture bench unit ci FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_NETLIST)
@@ -66,7 +66,7 @@ place: $(PLACED_DEF)
 equivalence: $(BUILD)/equivalence/report.json
 equivalence-placed: $(BUILD)/equivalence_placed/report.json
 equivalence-final: $(BUILD)/equivalence_final/report.json
-ci: function place early equivalence equivalence-placed check-floorplan vt-share slack-check slack-check-test \
+ci: unit function place early equivalence equivalence-placed check-floorplan vt-share slack-check slack-check-test \
   final gds equivalence-final final-slack-check clock-skew clock-skew-test abstract-check-test scan-shift four-state \
   eco-design-json-check eco-bench eco-function eco eco-check-floorplan eco-final-slack-check eco-vt-share eco-clock-skew \
   eco-equivalence eco-equivalence-test eco-scan-shift eco-four-state \
@@ -200,5 +200,21 @@ SEED = 1
 
 bench:
 	$(SIM) sim -f $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SEED)
+
+# UNIT BENCHES
+# Short runs of the heap, pipeline and top smoke benches. Each script judges
+# the verdict of every run it makes, and the target needs both its exit
+# status and its closing verdict line.
+UNIT_HEAP_RUNS = VERILATOR_SEEDS="1 2" VERILATOR_OPS=20000 SIMULATOR_SEEDS=1 SIMULATOR_OPS=5000
+UNIT_LOGS = $(BUILD)/unit
+
+unit:
+	mkdir -p $(UNIT_LOGS)
+	$(UNIT_HEAP_RUNS) tests/unit/run_heap.sh > $(UNIT_LOGS)/heap.log 2>&1 || (tail -n 20 $(UNIT_LOGS)/heap.log; false)
+	grep -x 'heap unit test: PASS' $(UNIT_LOGS)/heap.log
+	tests/unit/run_pipeline.sh > $(UNIT_LOGS)/pipeline.log 2>&1 || (tail -n 20 $(UNIT_LOGS)/pipeline.log; false)
+	grep -x 'pipeline unit test: PASS' $(UNIT_LOGS)/pipeline.log
+	tests/unit/run_top_smoke.sh > $(UNIT_LOGS)/top_smoke.log 2>&1 || (tail -n 20 $(UNIT_LOGS)/top_smoke.log; false)
+	grep -x 'top smoke unit test: PASS' $(UNIT_LOGS)/top_smoke.log
 
 include eco/eco.mk

@@ -59,4 +59,9 @@ for run in $runs; do
   fi
 done
 
+if [ $status = 0 ]; then
+  echo "pipeline unit test: PASS"
+else
+  echo "pipeline unit test: FAIL"
+fi
 exit $status

@@ -50,3 +50,4 @@ for seed in 1 2 3; do
     || { tail -30 "$out/random_start_$seed.log"; echo "FAIL run_top_smoke: random start $seed"; exit 1; }
 done
 echo "Random start states 1 to 3: PASS"
+echo "top smoke unit test: PASS"
