@@ -257,7 +257,7 @@ module pipeline_tb;
       if (due_now) begin
         due = model.credits_due.pop_front();
       end
-      if (credit_valid !== due_now || (due_now && credit_data !== {due.sequence_number, due.flow})) begin
+      if (credit_valid !== due_now || credit_data !== (due_now ? {due.sequence_number, due.flow} : 12'h000)) begin
         fail($sformatf("credit %b %h, model %b %h", credit_valid, credit_data, due_now,
                        due_now ? {due.sequence_number, due.flow} : 12'h000));
       end
