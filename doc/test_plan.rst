@@ -809,6 +809,153 @@ Not covered
   stimulus. The ECO bench therefore keeps the stimulus of the eleven runs, and
   their figures are those of the table above.
 
+Unit benches
+------------
+
+Three benches in ``tests/unit`` drive one unit at its own ports, where the
+top-level bench can not reach it. Each script builds its bench in Verilator
+and in the four-state simulator, judges the verdict line of every run and
+ends with a verdict line of its own (``heap unit test: PASS`` and so on).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Bench (script)
+     - Checks
+     - Runs
+   * - ``heap_tb`` (``run_heap.sh``)
+     - ``ecs_heap`` against a model of its key set: the root in every cycle,
+       the level-1 minimum in every even cycle, the next root of each
+       operation and the zero words left by the clearing sweep. Pushes, pops,
+       pops of the level-1 minimum and both replaces come 2 to 248 cycles
+       apart, in fills to near 1,024 entries, small heaps, churn at a random
+       size and core resets. The heap runs in F's form, where the active bit
+       of the level-1 minimum is also checked against a flag vector that
+       changes at the end of odd cycles, and in E's form, ordered by tag,
+       rank and flow.
+     - Seeds 1 to 8 at 300,000 operations in Verilator from random register
+       and memory contents, and seeds 1 to 4 at 300,000 in the four-state
+       simulator, in each form.
+   * - ``pipeline_tb`` (``run_pipeline.sh``)
+     - ``ecs_pipeline`` with the top's reset, sweep and frame counter rebuilt
+       in the bench, compared in every cycle with the reference model: every
+       credit (flow and sequence number, one cycle before the block's credit
+       port), ``status_ready``, the parity and overrun events, the register
+       reads and the flow records. Tests ``lone``, ``weights``, ``stale``,
+       ``parity``, ``overrun``, ``one_bank``, ``registers``, ``enable``,
+       ``wrap``, ``random`` and ``random_wide``.
+     - Seed 1, and seeds 1 to 3 of the two random tests, in both simulators.
+   * - ``top_smoke_tb`` (``run_top_smoke.sh``)
+     - ``ecs`` at four pipelines: the AXI slave and register bus, the
+       reset values, the reset sequencing against ``rst_n`` (quiesce, reset,
+       sweep, frame counter), SLVERR in a core reset and CORE_RESET.
+     - One run in Verilator, one in the four-state simulator from unknown
+       flops, and three from random start states (seeds 1 to 3).
+
+``make unit`` runs the pipeline and top smoke benches as listed and the heap
+bench at seeds 1 and 2 with 20,000 operations in Verilator and seed 1 with
+5,000 in the four-state simulator, in each form. It fails on a script's exit
+status or a missing verdict line, and is the first prerequisite of
+``make ci``. The RTL's concurrent assertions are held off in the top smoke
+bench from time 0 until both resets have been seen asserted at a ``clk``
+edge. Before that the reset term of a ``disable iff`` is still unknown, or
+random from a random start, so the assertions would judge registers that no
+reset has reached.
+
+Release 1.1 failures
+~~~~~~~~~~~~~~~~~~~~
+
+The three benches failed at release 1.1, as at release 1.0, and no target
+ran them. The failures were traced on the release 1.1 RTL from the heap
+bench's seed 1 at 20,000 operations in both simulators, the 30 pipeline runs
+and the top smoke script. All three lay in the benches, which had fallen
+behind the specification. No fault of a unit was found.
+
+- Heap, every seed. The bench drove 30-bit keys ``{tag, flow}`` into the
+  34-bit key port ``{tag, rank, flow}`` (specification, Terms), so the heap
+  took the bench's tag shifted right by four bits, with its low four bits as
+  the rank. Seed 1 first failed in cycle 436, where the heap's next root
+  differed from the model's.
+- Pipeline, ``stale``, ``wrap``, ``random`` and ``random_wide``. The bench's
+  own model had no H, no parked flows, no E admission register and no rank
+  order, and it ordered its 30-bit keys with the package's 34-bit key order,
+  which drops the low four tag bits. Run on the old bench's exact stimulus,
+  the reference model gave every credit of the block in all four tests,
+  while the old model failed at the credits below (seed 1, pipeline cycles).
+
+  =============== ===== ======== ========= ====================================
+  Test            Cycle Block    Old model Rule the old model missed
+  =============== ===== ======== ========= ====================================
+  ``stale``       410   flow 7   flow 1    H (Slot rules, G1, H1, F1): the
+                                           block granted flow 8 from H, so F
+                                           discarded flow 1's stale key in
+                                           that slot. The old model granted 8
+                                           from F, kept the key, and a turn-on
+                                           made it active again.
+  ``wrap``        304   flow 2   flow 1    Rank order of E (Terms): flows 2
+                                           and 1 had equal start tags, and
+                                           flow 2, with the smaller increment,
+                                           leaves E first.
+  ``random``      854   flow 16  flow 14   Tags 0x026B0 and 0x026BC compared
+                                           without their low four bits.
+  ``random_wide`` 1160  flow 597 flow 170  Tags 0x0D764 and 0x0D766 compared
+                                           without their low four bits.
+  =============== ===== ======== ========= ====================================
+
+  The pipeline bench now steps the reference model instead. The ``stale``
+  test's check that some strobe found both top keys of F stale no longer
+  held, since H keeps an active key in front of them. The specification
+  (Departures from exact WF2Q+, Stale top entries) allows such a strobe only
+  once a run of stale keys at the top of F has emptied H, so the test gained
+  that case: eight stale keys below three active ones, one held, turned off
+  under strobes every 4 cycles. It gives 2 such strobes, as the review run
+  does.
+- Top smoke, four-state run. The tag unit's rank assertion failed at the
+  first two ``clk`` edges (426 and 1,278 ps) in every pipeline, before the
+  core reset was asserted, and the simulator exited 1. From random start
+  states other assertions fail at the first edge in the same way (the
+  pipeline's at seed 1, the slot control's window assertion at seed 2).
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each was run once on a scratch copy, not kept.
+
+=============================================== ==========================================
+Change                                          Result
+=============================================== ==========================================
+F's l1 active bit taken without the change of   ``heap_tb`` F form, seed 1 at 5,000
+the cycle before                                operations: 207 mismatches of the flag,
+                                                the first in cycle 336
+E ordered without ranks (the RTL's own define)  ``heap_tb`` E form, seed 1 at 5,000
+                                                operations: 6,614 mismatches from cycle
+                                                298
+H granted ahead of a smaller active r           ``pipeline_tb``: ``stale``, ``random`` and
+                                                ``random_wide`` fail from cycles 316 and
+                                                314; ``lone`` and ``weights`` pass
+Rank of profile 3 forced to 15 after the first  ``top_smoke_tb`` four-state run from
+reset                                           random start 1: the rank assertion fails
+                                                at 239,838 ps
+The H and r change in a copy of the worktree    ``make unit`` fails at the pipeline bench
+The l1 active bit change in such a copy         ``make unit`` fails at the heap bench
+=============================================== ==========================================
+
+Not covered
+~~~~~~~~~~~
+
+- E's form without ranks in the RTL passes every pipeline test: no test
+  puts two keys with equal start tags and different ranks at the root of E
+  while a strobe waits on the order. The top-level bench's review run
+  checks equal start tags.
+- The pipeline bench shares the reference model with the top-level bench, so
+  a misreading of the specification in the model is not caught by either.
+- The heap bench changes the flag vector only through the change port. A
+  park or a core reset changes a flow's bit without it, which the
+  specification allows only for flows with no entry in F. This is not run.
+- ``make unit`` runs the heap bench at 2 and 1 seeds of the 8 and 4, with
+  fewer operations. The full runs are made by ``run_heap.sh`` alone.
+
 Readings of the specification
 -----------------------------
 
