@@ -857,11 +857,13 @@ ends with a verdict line of its own (``heap unit test: PASS`` and so on).
 bench at seeds 1 and 2 with 20,000 operations in Verilator and seed 1 with
 5,000 in the four-state simulator, in each form. It fails on a script's exit
 status or a missing verdict line, and is the first prerequisite of
-``make ci``. The RTL's concurrent assertions are held off in the top smoke
-bench from time 0 until both resets have been seen asserted at a ``clk``
-edge. Before that the reset term of a ``disable iff`` is still unknown, or
-random from a random start, so the assertions would judge registers that no
-reset has reached.
+``make ci``. On this revision all three scripts pass at their full runs (the
+heap script's 24 runs took 2 min 56 s), and ``make unit`` took 2 min 4 s
+with the benches' build folders empty. The RTL's concurrent assertions are
+held off in the top smoke bench from time 0 until both resets have been
+seen asserted at a ``clk`` edge. Before that the reset term of a
+``disable iff`` is still unknown, or random from a random start, so the
+assertions would judge registers that no reset has reached.
 
 Release 1.1 failures
 ~~~~~~~~~~~~~~~~~~~~
@@ -931,6 +933,8 @@ the cycle before                                operations: 207 mismatches of th
 E ordered without ranks (the RTL's own define)  ``heap_tb`` E form, seed 1 at 5,000
                                                 operations: 6,614 mismatches from cycle
                                                 298
+E ordered without ranks (the same define)       ``pipeline_tb`` ``wrap``: flow 1 instead
+                                                of flow 2 in cycle 304
 H granted ahead of a smaller active r           ``pipeline_tb``: ``stale``, ``random`` and
                                                 ``random_wide`` fail from cycles 316 and
                                                 314; ``lone`` and ``weights`` pass
@@ -944,10 +948,11 @@ The l1 active bit change in such a copy         ``make unit`` fails at the heap 
 Not covered
 ~~~~~~~~~~~
 
-- E's form without ranks in the RTL passes every pipeline test: no test
-  puts two keys with equal start tags and different ranks at the root of E
-  while a strobe waits on the order. The top-level bench's review run
-  checks equal start tags.
+- With E ordered without ranks in the RTL, only ``wrap`` fails among the
+  pipeline tests run (``weights``, ``stale``, ``one_bank``, ``random`` and
+  ``random_wide`` at seed 1 pass). Of these it alone puts two keys with
+  equal start tags and different ranks at the root of E while the order
+  decides a credit. The top-level bench's review run checks equal start tags.
 - The pipeline bench shares the reference model with the top-level bench, so
   a misreading of the specification in the model is not caught by either.
 - The heap bench changes the flag vector only through the change port. A
