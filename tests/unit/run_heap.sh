@@ -1,7 +1,6 @@
 #!/bin/sh
 # Runs the heap testbench in Verilator and in the simulator, several seeds each.
 set -e
-simulator=$(sed -n 's/^SIM *= *//p' tools/tools.mk)
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/heap
 mkdir -p "$out"
@@ -29,13 +28,15 @@ simulator_seeds=${SIMULATOR_SEEDS:-"1 2 3 4"}
 simulator_ops=${SIMULATOR_OPS:-300000}
 status=0
 
-# F as the pipeline has it (active bits, no rank order) and E (rank order).
-for variant in f e; do
-  if [ $variant = f ]; then
-    parameters="-GRANK_ORDER=0 -GLEVEL1_FLAG=1"
-  else
-    parameters="-GRANK_ORDER=1 -GLEVEL1_FLAG=0"
-  fi
+# Plain F order without active bits, F as the pipeline has it (active bits,
+# no rank order) and E (rank order).
+for variant in plain f e; do
+  case $variant in
+    plain) rank_order=0; level1_flag=0 ;;
+    f) rank_order=0; level1_flag=1 ;;
+    e) rank_order=1; level1_flag=0 ;;
+  esac
+  parameters="-GRANK_ORDER=$rank_order -GLEVEL1_FLAG=$level1_flag"
 
   # Verilator, with registers and memories starting from random values.
   verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
@@ -45,9 +46,9 @@ for variant in f e; do
     || { tail -20 "$out/verilator_${variant}_build.log"; echo "heap unit test: FAIL (Verilator build)"; exit 1; }
   for seed in $verilator_seeds; do
     log=$out/verilator_${variant}_seed$seed.log
-    "$out/verilator_$variant/heap_tb" +seed=$seed +ops=$verilator_ops +verilator+rand+reset+2 +verilator+seed+$seed > "$log" 2>&1 || true
+    "$out/verilator_$variant/heap_tb" +seed=$seed +ops=$verilator_ops +verilator+rand+reset+2 +verilator+seed+$seed > "$log" 2>&1 && code=0 || code=$?
     grep "heap_tb seed" "$log" || true
-    if [ "$(grep -c '^BENCH PASS$' "$log")" != 1 ] || grep -q "BENCH FAIL\|%Error" "$log"; then
+    if [ $code != 0 ] || [ "$(grep -c '^BENCH PASS$' "$log")" != 1 ] || grep -q "BENCH FAIL\|%Error" "$log"; then
       echo "verilator $variant seed $seed: FAIL ($log)"
       status=1
     fi
@@ -56,10 +57,10 @@ for variant in f e; do
   # The simulator, four-state, registers starting unknown.
   for seed in $simulator_seeds; do
     log=$out/simulator_${variant}_seed$seed.log
-    "$simulator" sim -f "$out/files.f" --top heap_tb $parameters --timescale 1ns/1ps --seed $seed \
-      +seed=$seed +ops=$simulator_ops > "$log" 2>&1 || true
+    tools/sim_unit.sh "$out/files.f" heap_tb $seed --timescale 1ns/1ps \
+      --param RANK_ORDER=$rank_order --param LEVEL1_FLAG=$level1_flag +seed=$seed +ops=$simulator_ops > "$log" 2>&1 && code=0 || code=$?
     grep "heap_tb seed" "$log" || true
-    if [ "$(grep -c '^BENCH PASS$' "$log")" != 1 ] || grep -q "BENCH FAIL\|rror" "$log"; then
+    if [ $code != 0 ] || [ "$(grep -c '^BENCH PASS$' "$log")" != 1 ] || grep -q "BENCH FAIL\|rror" "$log"; then
       echo "simulator $variant seed $seed: FAIL ($log)"
       status=1
     fi

@@ -13,7 +13,6 @@ printf '%s\n' $files > "$out/files.f"
 
 tests=${TESTS:-"lone weights stale parity overrun one_bank registers enable wrap random random_wide"}
 random_seeds=${RANDOM_SEEDS:-"1 2 3"}
-simulator=$(sed -n 's/^SIM *= *//p' tools/tools.mk)
 
 runs=""
 for test in $tests; do
@@ -50,7 +49,7 @@ for run in $runs; do
   seed=${run#*:}
   log=$out/simulator_${test}_$seed.log
   code=0
-  "$simulator" sim -f "$out/files.f" --top pipeline_tb --seed "$seed" +test=$test +seed=$seed > "$log" 2>&1 || code=$?
+  tools/sim_unit.sh "$out/files.f" pipeline_tb "$seed" +test=$test +seed=$seed > "$log" 2>&1 || code=$?
   if [ $code -eq 0 ] && grep -qx "BENCH PASS" "$log" && ! grep -q "ERROR\|BENCH FAIL\|%Error" "$log"; then
     echo "simulator $test seed $seed: pass"
   else

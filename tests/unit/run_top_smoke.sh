@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
 set -euo pipefail
-simulator=$(sed -n 's/^SIM *= *//p' tools/tools.mk)
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out="$root/build/top"
@@ -35,7 +34,7 @@ echo "Verilator: $(grep -E '^(PASS|core-reset)' "$out/verilator_run.log" | tr '\
 
 # Four-state simulator
 cd "$out"
-"$simulator" sim --threads 4 -f "$out/files.f" --top top_smoke_tb --seed 1 > "$out/four_state_run.log" 2>&1 \
+"$root/tools/sim_unit.sh" "$out/files.f" top_smoke_tb 1 > "$out/four_state_run.log" 2>&1 \
   || { tail -30 "$out/four_state_run.log"; echo "FAIL run_top_smoke: four-state run"; exit 1; }
 grep -q '^PASS top_smoke_tb' "$out/four_state_run.log" \
   || { tail -30 "$out/four_state_run.log"; echo "FAIL run_top_smoke: four-state run"; exit 1; }
@@ -43,8 +42,8 @@ echo "Four-state: $(grep -E '^(PASS|core-reset)' "$out/four_state_run.log" | tr 
 
 # Four-state simulator from random start states
 for seed in 1 2 3; do
-  "$simulator" sim --threads 4 -f "$out/files.f" --top top_smoke_tb --seed "$seed" \
-    --two-state=random:"$seed" --two-state-module ecs > "$out/random_start_$seed.log" 2>&1 \
+  "$root/tools/sim_unit.sh" "$out/files.f" top_smoke_tb "$seed" --random-start ecs \
+    > "$out/random_start_$seed.log" 2>&1 \
     || { tail -30 "$out/random_start_$seed.log"; echo "FAIL run_top_smoke: random start $seed"; exit 1; }
   grep -q '^PASS top_smoke_tb' "$out/random_start_$seed.log" \
     || { tail -30 "$out/random_start_$seed.log"; echo "FAIL run_top_smoke: random start $seed"; exit 1; }
