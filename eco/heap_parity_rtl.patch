@@ -40,7 +40,7 @@ index eac0f12..f72abe0 100644
    end
  
 diff --git a/rtl/ecs_axi_slave.sv b/rtl/ecs_axi_slave.sv
-index c5279a1..192d136 100644
+index d312110..857c552 100644
 --- a/rtl/ecs_axi_slave.sv
 +++ b/rtl/ecs_axi_slave.sv
 @@ -26,7 +26,7 @@ module ecs_axi_slave (
@@ -52,7 +52,7 @@ index c5279a1..192d136 100644
  
    // Register bus to the core
    output logic        bus_valid,
-@@ -234,7 +234,7 @@ module ecs_axi_slave (
+@@ -240,7 +240,7 @@ module ecs_axi_slave (
    end
  
    // INTERRUPT

@@ -69,6 +69,7 @@ module ecs_axi_slave (
   logic [31:0] read_value;
   logic [3:0]  irq_enable;
   logic        core_reset_seen;
+  logic        core_kept;
   logic [3:0]  irq_causes;
 
   // HANDSHAKES
@@ -167,6 +168,11 @@ module ecs_axi_slave (
   // RESPONSE
   // The core answers in fixed time. bus_rdata and bus_done are final two
   // aclk edges after bus_valid rises, when response_wait is high.
+  // A core reset cycle in the response cycle also makes the answer SLVERR.
+  // The core registers clear at the next clk edge, before the response
+  // shows, so an OKAY would stand for a write that no longer holds.
+  assign core_kept = bus_done & ~core_reset;
+
   always_comb begin
     read_value = bus_rdata;
     if (bus_addr == ADDR_IRQ_STATUS) begin
@@ -175,7 +181,7 @@ module ecs_axi_slave (
     if (bus_addr == ADDR_IRQ_ENABLE) begin
       read_value = {28'd0, irq_enable};
     end
-    if (!bus_done) begin
+    if (!core_kept) begin
       read_value = 32'd0;
     end
   end
@@ -205,16 +211,16 @@ module ecs_axi_slave (
       axi_rdata <= 32'd0;
     end else if (response_wait) begin
       if (bus_write) begin
-        axi_bresp <= bus_done ? RESP_OKAY : RESP_SLVERR;
+        axi_bresp <= core_kept ? RESP_OKAY : RESP_SLVERR;
       end else begin
-        axi_rresp <= bus_done ? RESP_OKAY : RESP_SLVERR;
+        axi_rresp <= core_kept ? RESP_OKAY : RESP_SLVERR;
         axi_rdata <= read_value;
       end
     end
   end
 
   // AXI-DOMAIN REGISTERS
-  assign write_done = response_wait & bus_write & bus_done;
+  assign write_done = response_wait & bus_write & core_kept;
 
   always_ff @(posedge aclk) begin
     if (rst) begin
