@@ -4,8 +4,11 @@ Design review
 The plan was reviewed twice before design work, each time by working concrete
 cases through it against the requirements. Rows R1 to R13 are the faults of
 the first review, S1 to S5 the cases of the second review of the plan, and P1
-to P3 faults we found while writing the specification, and L1 to L3 the
-findings of the review of F's level-2 active bits. The specification's
+to P3 faults we found while writing the specification, L1 to L3 the
+findings of the review of F's level-2 active bits, and T1 to T3 the places
+where the RTL of release 1.1 and the documents disagreed on a transfer that
+meets a reset, found by driving these cases against the RTL in the
+simulator. The specification's
 answer to S3 and S5 (parked flows and profile ranks) was reviewed in the same
 way, and rows S6 to S14 are the cases we worked through it. Rows P1 to P3 are
 not the specification's rules P1 to P3, which this table calls "rule P1" and
@@ -442,6 +445,45 @@ budget or a placement.
      - minor
      - Both now name them.
      - none needed
+   * - T1
+     - A core reset in alignment B (edge k+1 on ``aclk``) meets an AXI access
+       with its handshake at edge k-1. Its response is formed in cycle k+2
+       with the core in reset, and the slave answered OKAY in cycle k+3,
+       after the core registers had cleared at edge k+3. A write of DELTA_V,
+       CONTROL, PROFILE or FLOW_SELECT answered OKAY no longer held, and a
+       W1C of CORE_RESET answered OKAY never acted. The interface answered
+       SLVERR for an access during which the core was in reset. The same
+       access with both resets, the core's edge one ``clk`` edge after the
+       AXI reset's, was answered OKAY as well.
+     - serious
+     - The AXI slave answers SLVERR also when the core is in reset in the
+       response cycle (specification, RTL freeze). OKAY now shows only by
+       cycle k+2, while the access still stands.
+     - reset_crossing (handshake at k-1, read and write), meetings (the
+       CORE_RESET W1C whose first reset cycle ends where it acts). The
+       meetings run still expects OKAY there and fails, a listed miss until
+       its check takes SLVERR.
+   * - T2
+     - An AXI reset meets an access with its handshake at edge k. The
+       specification dropped a transaction in flight without a response, but
+       the slave answers it in cycle k+2 and lowers the valid at edge k+3. A
+       write with its handshake at edge k+1 gets no response and still acts
+       in the core.
+     - minor
+     - The specification (Resets) and the interface (Transfers that meet a
+       reset) state both outcomes, and that a response valid is low from
+       cycle k+3 whether or not it was taken.
+     - reset_crossing (AXI reset at k and k+1 after the handshake), resets
+   * - T3
+     - Any register access. The interface gave 4 ``aclk`` cycles from the
+       handshake edge to the rise of ``axi_bvalid`` or ``axi_rvalid``; the
+       slave takes 4 ``clk`` cycles (2 ``aclk`` cycles). The edge at which a
+       write acts was not stated.
+     - minor
+     - The interface (AXI4-Lite slave) gives the edge of the response and
+       of each write: H+2 for core registers, H+4 for IRQ_ENABLE and
+       CORE_RESET.
+     - meetings (the W1C cases on their edges)
 
 Rows L1 to L3 are the findings of a review of F's level-2 active bits
 (specification, Heaps), made before the change was merged by a reviewer with

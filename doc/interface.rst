@@ -70,17 +70,33 @@ write writes the whole word. The low two address bits are ignored.
 - A write is accepted when both its address and its data have been taken.
   The slave may take ``axi_awvalid`` and ``axi_wvalid`` at different edges.
 - When a read and a write wait together, their order is free. Each access is
-  answered exactly once, in the order in which it was served.
-- ``axi_bresp`` and ``axi_rresp`` are OKAY (0). An access during which the
-  core was in reset is answered SLVERR (2); a read then returns 0 and a write
-  has no lasting effect.
-- An access takes 4 ``aclk`` cycles from the edge that completes its address
-  (and, for a write, data) handshake to the edge at which ``axi_rvalid`` or
-  ``axi_bvalid`` rises. A read returns the register value at the second
-  ``clk`` edge after that handshake edge.
+  answered exactly once, in the order in which it was served, unless an AXI
+  reset drops it.
+- ``axi_bresp`` and ``axi_rresp`` are OKAY (0). An access whose handshake
+  edge is edge k-1 of a core reset or later is answered SLVERR (2); a read
+  then returns 0 and a write has no lasting effect (Transfers that meet a
+  reset).
+- An OKAY response means that the access was performed and still stands in
+  the cycle in which the response shows: a written value is in its register,
+  and read data are the register's value.
 - Unmapped addresses read 0 and ignore writes, with OKAY.
 - Every ready output is low while either domain is in reset and during the
   clearing sweep (specification, Resets).
+
+An access is accepted at its *handshake edge* H, the ``aclk`` edge that
+completes its address handshake (a read) or the later of its address and data
+handshakes (a write). Counted in ``clk`` edges:
+
+===== =====================================================================
+Edge  Event
+===== =====================================================================
+H+2   A write of CONTROL, DELTA_V, PROFILE[k] or FLOW_SELECT, or a W1C of
+      IRQ_STATUS bits 1 and 2, acts (the next ``aclk`` edge).
+H+2   A read of a core register samples the value that edge H+1 loaded.
+H+4   A write of IRQ_ENABLE or a W1C of IRQ_STATUS bit 0 (CORE_RESET)
+      acts (the second ``aclk`` edge).
+H+4   ``axi_bvalid`` or ``axi_rvalid`` rises.
+===== =====================================================================
 
 Registers
 ---------
@@ -170,3 +186,133 @@ uses it                                       them while the pipeline is disable
 CONTROL enable write and a strobe             a strobe counts only from the first runnable
                                               cycle
 ============================================= ===============================================
+
+Transfers that meet a reset
+---------------------------
+
+These tables give the one outcome of every transfer that meets a reset. For
+the core reset, k is the first ``clk`` edge that samples ``rst_n`` low and m
+the first that samples it high again, and every edge and cycle is counted in
+``clk``. For the AXI reset, k and m are the same edges of ``aresetn`` and
+counted in ``aclk``. H is the handshake edge of an access (AXI4-Lite slave).
+The tables hold for resets of any length from the minimum of 4 cycles.
+
+A core reset comes in one of two alignments to ``aclk``. In alignment A edge
+k is an ``aclk`` edge, in alignment B edge k+1 is. Since ``rst_n`` is
+asynchronous and passes a two-flop synchronizer, software can not choose the
+alignment, and it can not tell which of the two edges that bracket the
+reset's arrival an access took. An access in flight when a core reset comes
+may therefore get either answer of its alignment pair below (OKAY at k-2 or
+SLVERR at k-1, for example), and both answers are true: OKAY shows before the
+core registers clear at edge k+3, SLVERR stands for a write that did not
+stay. The CORE_RESET bit tells software to restore its core registers in
+either case.
+
+Core reset and an AXI access
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AXI readies are low from cycle k+2 (A) or k+3 (B), so H is at most k+2 or
+k+3. A write whose address or data alone was taken by then keeps that half in
+the AXI slave through the reset and the sweep; the write is accepted at the
+first handshake edge after the sweep, with the outcome of the last row.
+
+========= ===== ======== ========== ======================================================
+H         Align Response Shows from Registers afterwards
+========= ===== ======== ========== ======================================================
+≤ k-3     B, A  OKAY     H+4        Core registers: reset value. IRQ_ENABLE: the written
+                                    value. CORE_RESET: 1, set again by the reset. A read
+                                    returns the value that edge H+1 loaded.
+k-2       A     OKAY     k+2        As above.
+k-1       B     SLVERR   k+3        The write has no effect: core registers reset value,
+                                    IRQ_ENABLE unchanged, CORE_RESET 1. A read returns 0.
+k         A     SLVERR   k+4        As for k-1.
+k+1       B     SLVERR   k+5        As for k-1.
+k+2       A     SLVERR   k+6        As for k-1. Last handshake in alignment A.
+k+3       B     SLVERR   k+7        As for k-1. Last handshake in alignment B.
+≥ m+261   A, B  OKAY     H+4        The first handshake after the sweep. The write
+                                    stands, and a read returns the register's value (core
+                                    registers at their reset values).
+========= ===== ======== ========== ======================================================
+
+The first handshake after a core reset is at edge m+261 when m is not an
+``aclk`` edge and at m+262 when it is, for an access whose valid is high by
+then. In the first rows, H ≤ k-3 falls in alignment B at k-3 and in A at
+k-4 or earlier.
+
+AXI reset and an AXI access
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AXI readies are low from cycle k+1, so H is at most k+1. The AXI logic
+clears at edge k+3: a response valid shows in cycle k+2 at the latest and is
+low from cycle k+3 whether or not it was taken. A write whose address or data
+alone was taken by edge k+1 is dropped with no effect and no response.
+
+========= ======== ========== ==============================================================
+H         Response Shows from Registers afterwards
+========= ======== ========== ==============================================================
+≤ k-1     OKAY     H+2        Core registers: the written value. IRQ_ENABLE and CORE_RESET:
+                              reset values (1 and 0).
+k         OKAY     k+2 only   As above. The response shows for one cycle.
+k+1       none     -          Core registers: the write was performed and stands. A write
+                              of IRQ_ENABLE or CORE_RESET is lost in the reset.
+m+4       OKAY     m+6        The write stands. This is the first handshake for a write
+                              whose valids rise in cycles m to m+3 and for a read whose
+                              valid rises in cycles m to m+2.
+========= ======== ========== ==============================================================
+
+An AXI reset leaves the status and strobe ports, scheduling and the core
+registers as they were.
+
+Both resets
+~~~~~~~~~~~
+
+An access whose handshake edge is ``aclk`` edge k+1 of the AXI reset or later
+gets no response. Any other access gets the response that the core reset
+alone gives it (first table, with the core reset's own k), and that response
+shows by ``aclk`` cycle k+2 of the AXI reset. Both domains hold their reset
+values afterwards. CORE_RESET then reads 1 only if the core is still in reset
+in an ``aclk`` cycle in which the AXI slave is already out of it, and 0 when
+the AXI reset ends last. The first handshake is the later of the two first
+handshakes of the resets alone.
+
+Core reset and a status message
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``status_ready`` is low from cycle k+1, so the last message is accepted at
+edge k+1. A message is applied in the first apply cycle (``φ`` = 1) after its
+acceptance if that cycle is cycle k or earlier, and is otherwise discarded
+unapplied. The reset clears everything that the messages did (flow state,
+PARITY_DROPS and the interrupt bits).
+
+========== =================================== ==========================================
+``φ`` in   Last message applied (accepted at,  Message accepted and discarded
+cycle k    applied in)                         (accepted at)
+========== =================================== ==========================================
+0          k-5, k-3                            k-1
+1          k-2, k                              none
+2          k-3, k-1                            k+1
+3          k-4, k-2                            k
+========== =================================== ==========================================
+
+After the reset CONTROL is 0, and ``status_ready`` stays low until a CONTROL
+write enables the pipeline. With ``status_valid`` held high, the first
+message is then accepted at edge H+3 of that write.
+
+Core reset and a credit-slot strobe
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A strobe sampled at edge n gets its credit (with a live key in the pipeline)
+as follows. No credit shows after cycle k+2, and the strobe counters read 0
+after the reset.
+
+==================== ===========================================================
+n                    Outcome
+==================== ===========================================================
+k-2 or earlier       Credit as usual, in cycle k+2 at the latest.
+k-1                  Credit in cycle k+2 if ``φ`` is 0 or 2 in cycle k (a slot
+                     cycle); none if ``φ`` is 1 or 3.
+k or later           Ignored: no credit, no overrun, no count.
+==================== ===========================================================
+
+After the reset strobes are ignored until a CONTROL write enables the
+pipeline, and they find no credit until messages turn flows on again.

@@ -497,8 +497,19 @@ Core reset. Let edge ``k`` be the first ``clk`` edge that samples ``rst_n``
 low.
 
 - ``status_ready`` is low from cycle ``k+1``. The AXI readies are low from
-  the first ``aclk`` edge after edge ``k+1``. An AXI access that is taken in
-  the meantime reaches the core in reset and is answered SLVERR.
+  the first ``aclk`` edge after edge ``k+1`` (``k+2`` or ``k+3``), so the
+  last AXI handshake is at that edge.
+- An AXI access is answered SLVERR when its handshake edge is ``k-1`` or
+  later: its response is formed in cycle ``k+2`` or later, with the core in
+  reset, and the core registers clear at edge ``k+3`` before it shows. An
+  access with its handshake at ``k-2`` or earlier is answered OKAY by cycle
+  ``k+2``, before they clear. Whether an access in flight gets the one or the
+  other depends on how edge ``k`` falls against ``aclk``, which the
+  asynchronous pin leaves to chance.
+- A status message accepted at an edge up to ``k+1`` is applied only if its
+  apply cycle is cycle ``k`` or earlier, else discarded. A strobe sampled at
+  edge ``k-1`` gets its credit only if cycle ``k`` is a slot cycle, and no
+  strobe sampled at edge ``k`` or later gets one.
 - The core logic is in reset in cycles ``k+2`` onwards, while ``rst_n`` stays
   low, and for two cycles after edge ``m``, the first edge that samples it
   high. Every core state register is then cleared or set to its reset
@@ -522,15 +533,27 @@ AXI reset. Let edge ``k`` be the first ``aclk`` edge that samples
 
 - Every AXI ready output is low from cycle ``k+1`` of ``aclk``. The AXI logic
   is in reset from ``aclk`` cycle ``k+2`` while ``aresetn`` stays low and for
-  two ``aclk`` cycles after it is sampled high. A transaction in flight is
-  dropped without a response. ``irq`` is low while the AXI slave is in reset.
+  two ``aclk`` cycles after it is sampled high, and it clears at edge
+  ``k+3``. ``irq`` is low while the AXI slave is in reset.
+- An access with its handshake at edge ``k`` or earlier is answered, at the
+  latest in cycle ``k+2``, and a response valid is low from cycle ``k+3``
+  whether or not it was taken. An access with its handshake at edge ``k+1``
+  gets no response, and so does a write of which only the address or only
+  the data was taken.
 - An AXI reset alone leaves scheduling, the core registers and the pipelines
-  untouched. A register access already passed to the core completes there.
+  untouched. A register access already passed to the core completes there,
+  with or without a response. The AXI-domain registers (IRQ_ENABLE and
+  CORE_RESET) take their reset values at edge ``k+3``.
+- Let ``m`` be the first ``aclk`` edge that samples ``aresetn`` high again.
+  The first handshake after the reset is at edge ``m+4``.
 - ``aresetn`` must stay low for at least 4 ``aclk`` cycles.
 
 No port accepts a transfer while the logic behind it is in reset. The AXI
 readies are low while either domain is in reset, and during the clearing
-sweep.
+sweep. With both resets, an access gets no response if the AXI reset drops
+it, and otherwise the response that the core reset alone gives it. The
+interface document (Lingcod-ECS interface, Transfers that meet a reset)
+tabulates every case with its cycles in both alignments.
 
 Modes
 -----
@@ -581,6 +604,16 @@ recovery). F's heap keeps the active bits of its level-2 entries (Heaps), so
 its level-1 stage looks up two bits fewer in the flow state register. It
 removed the placed worst path and two 1,024-to-1 selects a pipeline, with no
 change to the ports, the registers visible at them or the outline.
+
+A fourth change came after release 1.1. The AXI slave answered OKAY to an
+access whose handshake was at edge ``k-1`` of a core reset, although its
+response was formed with the core in reset and showed only after the core
+registers had cleared, so the OKAY stood for a write that no longer held (or,
+for a W1C of CORE_RESET, never acted). The slave now also answers SLVERR when
+the core is in reset in the response cycle (Resets, and run record Responses
+at a core reset). The change is one gate on the response and AXI-register
+write enables, with no change to the ports, the registers or the outline. It
+needs a new layout, which has not been run.
 
 The outline follows from the routed cell area at 63% of the area left by the
 macros and their 1.5 um halos. The routed cells of outline-1 took 12,965 um²,
