@@ -321,8 +321,10 @@ Pin         Domain Minimum low       Alone, it
                                      enable bits, returns DELTA_V and the
                                      profiles to 64, then clears the
                                      memories in 256 cycles
-``aresetn`` aclk   4 ``aclk`` cycles drops the AXI transaction in flight and
-                                     leaves scheduling untouched
+``aresetn`` aclk   4 ``aclk`` cycles answers an access taken by edge k in
+                                     cycle k+2, drops what comes later or
+                                     is half taken, and leaves scheduling
+                                     untouched
 =========== ====== ================= ========================================
 
 - The readies fall one edge before the logic behind them enters reset, and
@@ -334,6 +336,12 @@ Pin         Domain Minimum low       Alone, it
   sequence of their own. Strobes that arrive earlier are ignored.
 - A core reset raises the CORE_RESET interrupt, after which software restores
   DELTA_V and the profiles and enables the pipelines.
+- An access is answered OKAY only if it still stands when the response
+  shows. An access whose response is formed while the core is in reset is
+  answered SLVERR, and a write so answered has no effect. The outcome of
+  every access, status message and strobe that meets a reset, in each
+  alignment of the core reset to ``aclk``, is in the interface (Transfers
+  that meet a reset).
 
 Scan
 ----
