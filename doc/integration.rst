@@ -461,13 +461,13 @@ The figures are in ps, from ``make signoff`` in the clean clone of release
 1.1 (commit 4cb3c54, the layouts of signoff-9 and signoff-10).
 
 - The setup arcs of ``axi_wdata[4]``, ``[6]``, ``[7]`` and ``[10]`` read
-  3.7 to 3.9 ps worse than flat timing at the first point of their tables,
-  on ports with some 600 ps of slack. The cause was not traced. The error is
-  on the safe side. On the release 1.0 views (liberty-check on d2a0cbd) the
-  hold arc of ``axi_arvalid`` read 2.7 ps worse on both levels, and every
-  other port was within 0.4 ps. The other inputs differ by the rounding of
-  the tables, and the outputs by the reading of the delay tables between
-  their load points.
+  3.7 to 3.9 ps worse than flat timing, on ports with some 600 ps of slack.
+  The cause lies in the router's model writer and is traced below. On the
+  release 1.0 views (liberty-check on d2a0cbd) the hold arc of
+  ``axi_arvalid`` read 2.7 ps worse on both levels, and every other port
+  was within 0.4 ps. The other inputs differ by the rounding of the tables,
+  and the outputs by the reading of the delay tables between their load
+  points.
 - ``rst_n`` and ``aresetn`` are listed and not compared. Flat timing holds
   them to the 851 ps bound (784.0 and 814.1 ps of slack at SS without the
   driver), which is given with ``-to`` and so left out of the models. The
@@ -481,6 +481,76 @@ The figures are in ps, from ``make signoff`` in the clean clone of release
 - Both sides see inputs with zero slew. The chip's driver counts through the
   models' pin capacitance and the slew index of their check tables, which
   this check does not exercise.
+
+Pessimism of the axi_wdata setup arcs
+-------------------------------------
+
+The four arcs end at registers of the ``u_axi.wdata_held`` bank, and the
+model writer looks up their setup time as if the clock reached them with
+zero slew. The clock tree brings 8.6 to 9.0 ps to their clock pins at SS,
+and the setup time of their scan flop (``SDFHx1_ASAP7_75t_R``) grows as the
+clock slew falls, so each arc carries 3.7 to 3.9 ps more setup time on a
+falling input and 2.6 to 2.7 ps more on a rising one. Data path, clock
+latency and uncertainty are the same on both sides.
+
+We traced it at SS on the block's release 1.1 views (commit 4cb3c54, the
+layout of signoff-9), in sessions built like the check's flat session: the
+hand-off netlist and SPEF, and the func SS hand-off SDC without
+``set_driving_cell``. For ``axi_wdata[4]`` with a falling input, in ps, the
+flat path is set beside the same path with the clock slew at the register
+forced to zero (``set_assigned_transition -rise 0`` on its ``CLK`` pin) and
+beside the model:
+
+=============================================== ======= =============== =======
+Term                                            Flat    Flat, zero slew Model
+=============================================== ======= =============== =======
+Port to ``wdata_held[4]/D`` through the hold    153.139 153.139         -
+buffer, input buffer, ``AO22`` and ``AO21``
+Clock latency from ``aclk`` to ``CLK`` through  217.283 217.283         -
+``clockgate$_6``
+Clock slew at ``CLK``                           8.966   0               -
+Setup time at 14.639 ps data slew               27.064  31.02           -
+Setup constraint, delay + setup - latency       -37.080 -33.12          -33.14
+Slack, 1,106.010 ps input delay and 25 ps       608.071 604.11          604.130
+uncertainty
+=============================================== ======= =============== =======
+
+The model's -33.14 ps is the first entry of its ``fall_constraint`` table,
+where the check reads it.
+
+- The difference is the same over the whole table. Flat timing with
+  ``set_input_transition`` of 0 to 40 ps on the port and 0 to 10 ps on
+  ``aclk`` reads 3.93 to 3.95 ps (fall) and 2.66 to 2.69 ps (rise) better
+  than the model's entries at the same indices. The check reads the first
+  entry only because it gives both pins zero slew. Interpolation and
+  extrapolation of the table are not the cause.
+- With the zero clock slew, flat timing gives the model's entries within
+  0.06 ps on rising and falling inputs, for ``axi_wdata[4]`` (-46.24 and
+  -33.12 ps against -46.30 and -33.14) and ``axi_wdata[10]`` (-32.20 and
+  -13.40 against -32.22 and -13.40).
+- Neither the views' SDC nor the wrapper is involved. ``write_timing_model``
+  run in the flat session itself, with the hand-off SDC, writes every
+  timing table of ``ecs_slow.lib`` unchanged (the file differs only by its
+  power pins), where the hand-off flow uses the flow's SDC against the
+  mean clock arrival. No reconvergence credit is given on either side (0.000 in
+  the path reports), and the endpoint is the same.
+- With the paths to the ``bus_wdata`` registers disabled, so that every
+  ``axi_wdata[0]`` to ``[19]`` arc ends at ``wdata_held``, six registers
+  show the offset (bits 1, 2, 4, 6, 7 and 10) and fourteen do not. Bits 1
+  and 2 stay hidden in the hand-off model, since their ports end at
+  ``bus_wdata`` registers with less slack. The six share their clock gates
+  with unaffected registers. We found no property of the netlist that
+  singles them out. For ``axi_wdata[4]``, cutting the register's own
+  feedback, the side inputs of its data gates or the reconvergent branch
+  through ``AO21`` pin ``A2`` left the offset in place (3.6 to 4.0 ps).
+- ``set_clock_transition`` and ``set_assigned_transition`` with the
+  propagated slew on the registers' clock pins do not change what the writer
+  writes. ``flow/abstract.tcl`` has therefore no handle on it, and the
+  writer is left as it is. The error is on the safe side, and the check's
+  5 ps allowance on that side stays.
+- The ECO's views show the same four arcs with offsets within 0.006 ps of
+  the block's (-3.944, -3.702, -3.757 and -3.811 ps, liberty-check in the
+  clean clone of release 1.1). The trace was not repeated on its views.
 
 Estimates and open items
 ------------------------

@@ -11,8 +11,9 @@ from compare_handoff_timing import Unreadable, read_report
 # between load points (0.4 ps seen on the outputs). A model that reads worse
 # costs margin only. The writer's hold arc of axi_arvalid read 2.7 ps worse
 # on the release 1.0 views, and on recovery-5 the setup arcs of four
-# axi_wdata inputs, with some 600 ps of slack, read up to 3.9 ps worse at the
-# table's first point, so 5 ps are allowed on that side.
+# axi_wdata inputs, with some 600 ps of slack, read up to 3.9 ps worse over
+# the whole table, because the writer takes their registers' clock slew as
+# zero. So 5 ps are allowed on that side.
 OPTIMISTIC_PS = 0.5
 PESSIMISTIC_PS = 5.0
 
