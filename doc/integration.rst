@@ -524,16 +524,17 @@ where the check reads it.
   than the model's entries at the same indices. The check reads the first
   entry only because it gives both pins zero slew. Interpolation and
   extrapolation of the table are not the cause.
-- With the zero clock slew, flat timing gives the model's entries within
-  0.06 ps on rising and falling inputs, for ``axi_wdata[4]`` (-46.24 and
-  -33.12 ps against -46.30 and -33.14) and ``axi_wdata[10]`` (-32.20 and
-  -13.40 against -32.22 and -13.40).
+- The zero clock slew accounts for all four arcs on both levels to within
+  0.26 ps, as the table at the end of this section shows (slack on
+  falling inputs, which set the port's slack, in ps). On rising inputs it
+  leaves 0.14 ps or less. The 0.25 ps left at ``axi_wdata[6]`` is on the
+  model's better side and was not traced further.
 - Neither the views' SDC nor the wrapper is involved. ``write_timing_model``
   run in the flat session itself, with the hand-off SDC, writes every
   timing table of ``ecs_slow.lib`` unchanged (the file differs only by its
   power pins), where the hand-off flow uses the flow's SDC against the
-  mean clock arrival. No reconvergence credit is given on either side (0.000 in
-  the path reports), and the endpoint is the same.
+  mean clock arrival. No reconvergence credit is given on either side
+  (0.000 in the path reports), and the endpoint is the same.
 - With the paths to the ``bus_wdata`` registers disabled, so that every
   ``axi_wdata[0]`` to ``[19]`` arc ends at ``wdata_held``, six registers
   show the offset (bits 1, 2, 4, 6, 7 and 10) and fourteen do not. Bits 1
@@ -548,9 +549,21 @@ where the check reads it.
   writes. ``flow/abstract.tcl`` has therefore no handle on it, and the
   writer is left as it is. The error is on the safe side, and the check's
   5 ps allowance on that side stays.
-- The ECO's views show the same four arcs with offsets within 0.006 ps of
-  the block's (-3.944, -3.702, -3.757 and -3.811 ps, liberty-check in the
-  clean clone of release 1.1). The trace was not repeated on its views.
+- On the ECO's views only the zero-slew comparison in the table was run.
+  The sweep and the other trials were made on the block's views.
+
+===== ================= ======= =============== ======= ============ =================
+Level Port              Flat    Flat, zero slew Model   Model - flat Model - zero slew
+===== ================= ======= =============== ======= ============ =================
+Block ``axi_wdata[4]``  608.071 604.11          604.130 -3.941       +0.02
+Block ``axi_wdata[6]``  605.838 601.88          602.130 -3.708       +0.25
+Block ``axi_wdata[7]``  605.507 601.68          601.750 -3.757       +0.07
+Block ``axi_wdata[10]`` 588.201 584.39          584.390 -3.811       0.00
+ECO   ``axi_wdata[4]``  607.841 603.88          603.897 -3.944       +0.02
+ECO   ``axi_wdata[6]``  605.609 601.65          601.907 -3.702       +0.26
+ECO   ``axi_wdata[7]``  605.274 601.45          601.517 -3.757       +0.07
+ECO   ``axi_wdata[10]`` 587.968 584.15          584.157 -3.811       +0.01
+===== ================= ======= =============== ======= ============ =================
 
 Estimates and open items
 ------------------------
