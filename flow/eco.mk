@@ -145,6 +145,39 @@ eco-check-floorplan: $(ECO_FINAL).def
 eco-scan-shift: $(CELL_MODELS) $(ECO_FINAL).v
 	$(call scan_shift,$(ECO_FINAL).v,$(ECO)/route/scan_chains.txt,$(ECO)/netsim)
 
+# NET COUNT
+# The nets that the ECO rerouted, by cause, with the untouched start nets
+# among them listed. The total must equal the nets_rerouted figure of
+# sign-off's frozen check in ECO_NET_COUNT_SIGNOFF, a run on the same start
+# and final layouts (the record run, or a subset with --out).
+ECO_NET_COUNT_SIGNOFF = $(BUILD)/signoff-eco/report.json
+.PHONY: eco-net-count
+eco-net-count: $(ECO_FINAL).def
+	mkdir -p $(ECO)/net_count
+	python3 scripts/eco_net_count.py --start $(FINAL).def --final $(ECO_FINAL).def \
+	  --new-cells $(ECO)/route/new_cells.txt --new-nets $(ECO)/route/new_nets.txt \
+	  --fault-nets $(ECO)/route/route_fault_nets.txt --signoff $(ECO_NET_COUNT_SIGNOFF) \
+	  --report $(ECO)/net_count/net_count.rpt --untouched $(ECO)/net_count/untouched_nets.txt
+
+# The count must fail on a sign-off report that counted one net more, and on
+# a list of new cells that names a start cell.
+ECO_NET_COUNT_TEST = $(ECO)/net_count_test
+eco_net_count = python3 scripts/eco_net_count.py --start $(FINAL).def --final $(ECO_FINAL).def \
+  --new-nets $(ECO)/route/new_nets.txt --fault-nets $(ECO)/route/route_fault_nets.txt \
+  --report $(ECO_NET_COUNT_TEST)/$(1).rpt --untouched $(ECO_NET_COUNT_TEST)/$(1)_untouched.txt
+.PHONY: eco-net-count-test
+eco-net-count-test: $(ECO_FINAL).def
+	mkdir -p $(ECO_NET_COUNT_TEST)
+	python3 tests/cases/make_bad_net_count_inputs.py --signoff $(ECO_NET_COUNT_SIGNOFF) --start $(FINAL).def \
+	  --new-cells $(ECO)/route/new_cells.txt --out $(ECO_NET_COUNT_TEST)
+	! $(call eco_net_count,one_more) --new-cells $(ECO)/route/new_cells.txt \
+	  --signoff $(ECO_NET_COUNT_TEST)/report_one_more.json 2> $(ECO_NET_COUNT_TEST)/one_more.log
+	grep 'FAIL eco net count: .* rerouted nets counted, sign-off counted' $(ECO_NET_COUNT_TEST)/one_more.log
+	! $(call eco_net_count,start_cell) --new-cells $(ECO_NET_COUNT_TEST)/new_cells_with_start_cell.txt \
+	  --signoff $(ECO_NET_COUNT_SIGNOFF) 2> $(ECO_NET_COUNT_TEST)/start_cell.log
+	grep 'FAIL eco net count: .* are not new cells' $(ECO_NET_COUNT_TEST)/start_cell.log
+	@echo "PASS eco-net-count-test: the count failed on both bad inputs"
+
 # OWN CHECKS ON THE ECO
 # The block's own scripts, run on the ECO's layout and netlist.
 .PHONY: eco-vt-share eco-final-slack-check eco-clock-skew eco-abstract-check eco-four-state eco-function \

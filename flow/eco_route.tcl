@@ -1,4 +1,5 @@
 set reports $::env(REPORTS_DIR)
+close [open $reports/route_fault_nets.txt a]
 
 # WIRED NETS HELD
 # Wired nets are held as special nets while the router runs, so that their
@@ -70,7 +71,8 @@ if {[drt::detailed_route_num_drvs] > 0} {
 # A fault that a second call leaves sits on a held wire, which the router
 # cannot move (recovery-5: an M2 short at a new full adder's pin). The nets
 # that the report names are freed, their wires taken out, and a third call
-# routes them from their guides.
+# routes them from their guides. Both routing sessions add their names to
+# route_fault_nets.txt, for the net count.
 if {[drt::detailed_route_num_drvs] > 0} {
   set report [open $reports/route_drc.rpt]
   set fault_nets {}
@@ -78,12 +80,15 @@ if {[drt::detailed_route_num_drvs] > 0} {
     dict set fault_nets $name 1
   }
   close $report
+  set fault_list [open $reports/route_fault_nets.txt a]
   foreach name [dict keys $fault_nets] {
+    puts $fault_list $name
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     $net clearSpecial
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
+  close $fault_list
   puts "eco: wires of [dict size $fault_nets] nets taken out for a third call"
   detailed_route \
     -bottom_routing_layer M2 \
