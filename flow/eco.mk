@@ -159,8 +159,9 @@ eco-net-count: $(ECO_FINAL).def
 	  --fault-nets $(ECO)/route/route_fault_nets.txt --signoff $(ECO_NET_COUNT_SIGNOFF) \
 	  --report $(ECO)/net_count/net_count.rpt --untouched $(ECO)/net_count/untouched_nets.txt
 
-# The count must fail on a sign-off report that counted one net more, and on
-# a list of new cells that names a start cell.
+# The count must fail on a sign-off report that counted one net more or was
+# made from another final layout, and on a list of new cells that names a
+# start cell.
 ECO_NET_COUNT_TEST = $(ECO)/net_count_test
 eco_net_count = python3 scripts/eco_net_count.py --start $(FINAL).def --final $(ECO_FINAL).def \
   --new-nets $(ECO)/route/new_nets.txt --fault-nets $(ECO)/route/route_fault_nets.txt \
@@ -173,10 +174,13 @@ eco-net-count-test: $(ECO_FINAL).def
 	! $(call eco_net_count,one_more) --new-cells $(ECO)/route/new_cells.txt \
 	  --signoff $(ECO_NET_COUNT_TEST)/report_one_more.json 2> $(ECO_NET_COUNT_TEST)/one_more.log
 	grep 'FAIL eco net count: .* rerouted nets counted, sign-off counted' $(ECO_NET_COUNT_TEST)/one_more.log
+	! $(call eco_net_count,other_layout) --new-cells $(ECO)/route/new_cells.txt \
+	  --signoff $(ECO_NET_COUNT_TEST)/report_other_layout.json 2> $(ECO_NET_COUNT_TEST)/other_layout.log
+	grep 'FAIL eco net count: .* was made from another' $(ECO_NET_COUNT_TEST)/other_layout.log
 	! $(call eco_net_count,start_cell) --new-cells $(ECO_NET_COUNT_TEST)/new_cells_with_start_cell.txt \
 	  --signoff $(ECO_NET_COUNT_SIGNOFF) 2> $(ECO_NET_COUNT_TEST)/start_cell.log
 	grep 'FAIL eco net count: .* are not new cells' $(ECO_NET_COUNT_TEST)/start_cell.log
-	@echo "PASS eco-net-count-test: the count failed on both bad inputs"
+	@echo "PASS eco-net-count-test: the count failed on all three bad inputs"
 
 # OWN CHECKS ON THE ECO
 # The block's own scripts, run on the ECO's layout and netlist.

@@ -2,6 +2,7 @@
 import argparse
 import hashlib
 import json
+import re
 import sys
 
 
@@ -39,6 +40,9 @@ def statements(lines, section):
 def read_def(path):
     with open(path) as handle:
         lines = handle.read().splitlines()
+    units = [line.split()[3] for line in lines[:100] if line.startswith("UNITS DISTANCE MICRONS")]
+    if not units:
+        raise CountError("%s: no UNITS DISTANCE MICRONS line" % path)
     cells = {}
     for text in statements(lines, "COMPONENTS"):
         words = text.split()
@@ -68,7 +72,19 @@ def read_def(path):
                 raise CountError("%s: net %s: statement after its wires" % (path, words[1]))
             wires = sorted(part.strip() for part in routing.split(" NEW "))
         nets[words[1]] = (sorted(pins), wires)
-    return cells, nets
+    return cells, nets, int(units[0])
+
+
+def wire_length(wires):
+    total = 0
+    for part in wires:
+        points = re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", part)
+        if len(points) == 2:
+            (x0, y0), (x1, y1) = points
+            x1 = x0 if x1 == "*" else x1
+            y1 = y0 if y1 == "*" else y1
+            total += abs(int(x1) - int(x0)) + abs(int(y1) - int(y0))
+    return total
 
 
 def read_names(path):
@@ -101,8 +117,10 @@ def signoff_figure(path, layouts):
 # COUNT
 
 def count(arguments):
-    start_cells, start_nets = read_def(arguments.start)
-    final_cells, final_nets = read_def(arguments.final)
+    start_cells, start_nets, start_units = read_def(arguments.start)
+    final_cells, final_nets, units = read_def(arguments.final)
+    if start_units != units:
+        raise CountError("the two layouts have different units")
 
     new_cells = read_names(arguments.new_cells)
     wrong = [name for name in new_cells if name in start_cells or name not in final_cells]
@@ -138,6 +156,8 @@ def count(arguments):
         else:
             groups["untouched"].append(name)
     gone = [name for name, (_, wires) in start_nets.items() if wires and name not in final_nets]
+    growth = sorted(((wire_length(final_nets[name][1]) - wire_length(start_nets[name][1])) / units, name)
+                    for name in groups["untouched"])[::-1]
     rerouted = sum(len(names) for names in groups.values())
     figure = signoff_figure(arguments.signoff, [arguments.start, arguments.final])
 
@@ -151,10 +171,12 @@ def count(arguments):
         "wired start nets gone %d" % len(gone),
         "sign-off nets_rerouted %d" % figure,
     ]
+    if growth:
+        lines.insert(7, "largest wire growth of an untouched start net %.2f um (%s)" % growth[0])
     with open(arguments.report, "w") as report:
         report.write("\n".join(lines) + "\n")
     with open(arguments.untouched, "w") as listing:
-        listing.write("".join(name + "\n" for name in sorted(groups["untouched"])))
+        listing.write("".join("%s %.2f\n" % (name, added) for added, name in growth))
     print("\n".join(lines))
     if rerouted != figure:
         raise CountError("%d rerouted nets counted, sign-off counted %d" % (rerouted, figure))

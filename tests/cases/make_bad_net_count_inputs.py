@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Writes bad inputs for the ECO's net count: a sign-off report that counted
-# one rerouted net more, and a list of new cells that names a start cell.
+# one rerouted net more, one made from another final layout, and a list of
+# new cells that names a start cell.
 
 import argparse
 import json
@@ -33,6 +34,11 @@ def main():
         report = json.load(handle)
     report["checks"]["frozen"]["figures"]["nets_rerouted"]["value"] += 1
     with open(os.path.join(arguments.out, "report_one_more.json"), "w") as handle:
+        json.dump(report, handle)
+    report["checks"]["frozen"]["figures"]["nets_rerouted"]["value"] -= 1
+    report["inputs"] = {path: "0" * 64 if path.endswith("eco/final/ecs_final.def") else digest
+                        for path, digest in report["inputs"].items()}
+    with open(os.path.join(arguments.out, "report_other_layout.json"), "w") as handle:
         json.dump(report, handle)
 
     with open(arguments.new_cells) as handle:
