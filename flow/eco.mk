@@ -65,9 +65,9 @@ $(ECO_PATCH): $(ECO_START) $(ECO_SYNTH) scripts/eco_patch.py
 
 # EDIT, REPAIR AND ROUTE
 # Start cells stay where they are. Both routing sessions keep new guides out
-# of the notch's inner corner, and hold the wires there and away from new
-# cells. New flops are
-# appended to a chain and listed in $(ECO)/route/scan_chains.txt. The first route is extracted in a
+# of the notch's inner corner, and hold every wired net but those that new
+# pins need. New flops are appended to a chain and listed in
+# $(ECO)/route/scan_chains.txt. The first route is extracted in a
 # session of its own, and hold on the new nets is repaired on those wires
 # before a second incremental route.
 ECO_FIRST_ROUTE = $(ECO)/route/$(DESIGN_NAME)_first
