@@ -220,8 +220,8 @@ eco-function: $(ECO_SRC)/ecs_tb.f
 
 # SIGN-OFF OF THE ECO
 # Every part runs, and the target fails if any part failed.
-ECO_SIGNOFF_PARTS = eco-signoff-run eco-check-floorplan eco-vt-share eco-final-slack-check eco-clock-skew \
-  eco-abstract-check eco-scan-shift eco-four-state eco-equivalence
+ECO_SIGNOFF_PARTS = eco-signoff-run eco-net-count eco-net-count-test eco-check-floorplan eco-vt-share \
+  eco-final-slack-check eco-clock-skew eco-abstract-check eco-scan-shift eco-four-state eco-equivalence
 
 eco-signoff:
 	$(MAKE) -k $(ECO_SIGNOFF_PARTS)
