@@ -61,6 +61,8 @@ signoff-9    4cb3c54        sign-off (12)    +38.6      0              +12.0  0 
 signoff-10   4cb3c54        sign-off (22)    +22.6      0              +12.0  -        0     14,611          Release 1.1
 release-3    4cb3c54        sign-off (22)    +38.6      0              +12.0  0        0     14,425          Release 1.1
 release-4    4cb3c54        sign-off (22)    +22.6      0              +12.0  -        0     14,611          Release 1.1
+eco-24       4203884 (23)   final, GDS       +10.6      0              +12.6  -        0     -               ECO rerouted nets
+eco-25       9bee4b5 (24)   sign-off         +17.4      0              +12.1  -        0     -               ECO rerouted nets
 ============ ============== ================ ========== ============== ====== ======== ===== =============== =================================
 
 (1) With the pipeline fences, before they were taken out of the floorplan
@@ -109,3 +111,9 @@ recovery-5 holds A2 to A4, and signoff-9 rebuilt its layout exactly (the
 same final summary). (22) ``make signoff`` in a clean clone of the release
 commit, and ``signoff run --release`` in the same clone, compared with the
 records of signoff-9 and signoff-10 (run record Release 1.1).
+(23) Release 1.1's ECO rebuilt in a copy of its build folder, with the
+router's fault nets listed: the same final DEF as signoff-10, figures from
+the stage's own timing. (24) Sign-off's frozen, goals, routing, drc, slack
+and electrical checks: setup at SS and hold at FF are its figures (the
+stage's own +9.7 and +12.6 ps); goals failed only on the four figures that
+the subset does not make.

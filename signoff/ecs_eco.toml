@@ -90,10 +90,11 @@ figure = "cells_added"
 max = 1500
 
 # Sign-off counts every new net with wires and every start net whose wires
-# differ. On eco-16 that is 3,785: about 1,450 new nets and 1,156 start nets
-# with new pins, which the patch needs, and about 1,180 untouched start nets
-# that lie within 1 um of a new cell and are left to the router, since their
-# wires otherwise block the new pins. The bound keeps 5% over that figure.
+# differ. The bound was set at 5% over eco-16's 3,785. On eco-25 the count is
+# 3,160: 1,415 new nets and 1,173 start nets with new or moved pins, which
+# the patch needs, 16 start nets that a router fault named, and 556 untouched
+# start nets that the router moved once their wires over new pins were freed
+# (make eco-net-count).
 [[goal]]
 figure = "nets_rerouted"
 max = 4000
