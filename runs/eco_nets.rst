@@ -164,12 +164,19 @@ the path with the same wires in both layouts, 3.27 fF against 2.58 fF. So
 the loss is coupling: the new wires now run beside held wires that the
 router can no longer move aside.
 
+The ECO's own scripts passed on eco-25: the floorplan check (70.9%
+routed, listed up to 72%), the final slack check (setup +9.7 ps, hold
++12.6 ps), the clock skew (port offset 10.7 ps at SS, limit 42.6 ps), both
+steps of the equivalence proof (EQUIVALENT), the scan shift (32 chains,
+31,468 bits, no mismatch) and the four-state reset run.
+
 Not checked, and weaknesses
 ---------------------------
 
-- eco-25 had no whole sign-off. Bench, equivalence, LVS, clocks, power,
-  IR drop and the ECO's own scripts were not run on it, and the goals of
-  the bench figures and die area were not measured by the subset. The
+- eco-25 had no whole sign-off. Sign-off's bench, equivalence, LVS,
+  clocks, power and IR drop checks were not run on it, nor the SLVT
+  share and abstract scripts, and the goals of the bench figures and die
+  area were not measured by the subset. The
   ECO's row of ``runs/signoff.csv`` holds release 1.1's figures, and the
   next release run compares against it, so a record run is needed first.
 - 556 untouched start nets are still moved. Each was freed because its M2
