@@ -65,9 +65,9 @@ $(ECO_PATCH): $(ECO_START) $(ECO_SYNTH) scripts/eco_patch.py
 
 # EDIT, REPAIR AND ROUTE
 # Start cells stay where they are. Both routing sessions keep new guides out
-# of the notch's inner corner, and hold the wires there and away from new
-# cells. New flops are
-# appended to a chain and listed in $(ECO)/route/scan_chains.txt. The first route is extracted in a
+# of the notch's inner corner, and hold every wired net but those that new
+# pins need. New flops are appended to a chain and listed in
+# $(ECO)/route/scan_chains.txt. The first route is extracted in a
 # session of its own, and hold on the new nets is repaired on those wires
 # before a second incremental route.
 ECO_FIRST_ROUTE = $(ECO)/route/$(DESIGN_NAME)_first
@@ -145,6 +145,43 @@ eco-check-floorplan: $(ECO_FINAL).def
 eco-scan-shift: $(CELL_MODELS) $(ECO_FINAL).v
 	$(call scan_shift,$(ECO_FINAL).v,$(ECO)/route/scan_chains.txt,$(ECO)/netsim)
 
+# NET COUNT
+# The nets that the ECO rerouted, by cause, with the untouched start nets
+# among them listed. The total must equal the nets_rerouted figure of
+# sign-off's frozen check in ECO_NET_COUNT_SIGNOFF, a run on the same start
+# and final layouts (the record run, or a subset with --out).
+ECO_NET_COUNT_SIGNOFF = $(BUILD)/signoff-eco/report.json
+.PHONY: eco-net-count
+eco-net-count: $(ECO_FINAL).def
+	mkdir -p $(ECO)/net_count
+	python3 scripts/eco_net_count.py --start $(FINAL).def --final $(ECO_FINAL).def \
+	  --new-cells $(ECO)/route/new_cells.txt --new-nets $(ECO)/route/new_nets.txt \
+	  --fault-nets $(ECO)/route/route_fault_nets.txt --signoff $(ECO_NET_COUNT_SIGNOFF) \
+	  --report $(ECO)/net_count/net_count.rpt --untouched $(ECO)/net_count/untouched_nets.txt
+
+# The count must fail on a sign-off report that counted one net more or was
+# made from another final layout, and on a list of new cells that names a
+# start cell.
+ECO_NET_COUNT_TEST = $(ECO)/net_count_test
+eco_net_count = python3 scripts/eco_net_count.py --start $(FINAL).def --final $(ECO_FINAL).def \
+  --new-nets $(ECO)/route/new_nets.txt --fault-nets $(ECO)/route/route_fault_nets.txt \
+  --report $(ECO_NET_COUNT_TEST)/$(1).rpt --untouched $(ECO_NET_COUNT_TEST)/$(1)_untouched.txt
+.PHONY: eco-net-count-test
+eco-net-count-test: $(ECO_FINAL).def
+	mkdir -p $(ECO_NET_COUNT_TEST)
+	python3 tests/cases/make_bad_net_count_inputs.py --signoff $(ECO_NET_COUNT_SIGNOFF) --start $(FINAL).def \
+	  --new-cells $(ECO)/route/new_cells.txt --out $(ECO_NET_COUNT_TEST)
+	! $(call eco_net_count,one_more) --new-cells $(ECO)/route/new_cells.txt \
+	  --signoff $(ECO_NET_COUNT_TEST)/report_one_more.json 2> $(ECO_NET_COUNT_TEST)/one_more.log
+	grep 'FAIL eco net count: .* rerouted nets counted, sign-off counted' $(ECO_NET_COUNT_TEST)/one_more.log
+	! $(call eco_net_count,other_layout) --new-cells $(ECO)/route/new_cells.txt \
+	  --signoff $(ECO_NET_COUNT_TEST)/report_other_layout.json 2> $(ECO_NET_COUNT_TEST)/other_layout.log
+	grep 'FAIL eco net count: .* was made from another' $(ECO_NET_COUNT_TEST)/other_layout.log
+	! $(call eco_net_count,start_cell) --new-cells $(ECO_NET_COUNT_TEST)/new_cells_with_start_cell.txt \
+	  --signoff $(ECO_NET_COUNT_SIGNOFF) 2> $(ECO_NET_COUNT_TEST)/start_cell.log
+	grep 'FAIL eco net count: .* are not new cells' $(ECO_NET_COUNT_TEST)/start_cell.log
+	@echo "PASS eco-net-count-test: the count failed on all three bad inputs"
+
 # OWN CHECKS ON THE ECO
 # The block's own scripts, run on the ECO's layout and netlist.
 .PHONY: eco-vt-share eco-final-slack-check eco-clock-skew eco-abstract-check eco-four-state eco-function \
@@ -183,8 +220,8 @@ eco-function: $(ECO_SRC)/ecs_tb.f
 
 # SIGN-OFF OF THE ECO
 # Every part runs, and the target fails if any part failed.
-ECO_SIGNOFF_PARTS = eco-signoff-run eco-check-floorplan eco-vt-share eco-final-slack-check eco-clock-skew \
-  eco-abstract-check eco-scan-shift eco-four-state eco-equivalence
+ECO_SIGNOFF_PARTS = eco-signoff-run eco-net-count eco-net-count-test eco-check-floorplan eco-vt-share \
+  eco-final-slack-check eco-clock-skew eco-abstract-check eco-scan-shift eco-four-state eco-equivalence
 
 eco-signoff:
 	$(MAKE) -k $(ECO_SIGNOFF_PARTS)
