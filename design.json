@@ -56,6 +56,7 @@
     "top": "ecs_tb",
     "files": [
       "model/ecs_model.sv",
+      "tb/ecs_access_frame.sv",
       "tb/ecs_tb.sv"
     ],
     "inc": [],

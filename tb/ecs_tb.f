@@ -28,4 +28,5 @@ macros/fakeram_256x128.sv
 macros/fakeram_256x64.sv
 macros/fakeram_32x46.sv
 model/ecs_model.sv
+tb/ecs_access_frame.sv
 tb/ecs_tb.sv

@@ -139,6 +139,8 @@ module ecs_tb;
     .scan_out     (scan_out)
   );
 
+  ecs_access_frame access_frame ();
+
   // RUN CONTROL
   string   test_name = "workload";
   int      seed = 1;
