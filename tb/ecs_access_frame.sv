@@ -1,97 +1,33 @@
-package ecs_access_pkg;
-
-  localparam int PROBES = 64;
-
-  typedef enum int {MACRO_TABLE, MACRO_LEVEL3, MACRO_LEVEL4, MACRO_LEAF} macro_kind_t;
-
-  int          probes = 0;
-  string       probe_path[PROBES];
-  macro_kind_t probe_kind[PROBES];
-  int          probe_words[PROBES];
-
-  // ACCESS AT THE LAST EDGE
-  bit          access_ce[PROBES];
-  bit          access_we[PROBES];
-  bit [7:0]    access_address[PROBES];
-  bit          access_zero[PROBES];       // write data all zero
-  bit          access_unknown[PROBES];
-  int          access_posts[PROBES];      // edges seen since the checker last looked
-
-  function automatic int enroll(string path, macro_kind_t kind, int words);
-    int id;
-    id = probes;
-    if (id < PROBES) begin
-      probe_path[id] = path;
-      probe_kind[id] = kind;
-      probe_words[id] = words;
-      access_posts[id] = 0;
-    end
-    probes++;
-    return id;
-  endfunction
-
-  function automatic void post(int id, bit ce, bit we, bit [7:0] address, bit zero, bit unknown);
-    if (id >= PROBES) begin
-      return;
-    end
-    access_ce[id] = ce;
-    access_we[id] = we;
-    access_address[id] = address;
-    access_zero[id] = zero;
-    access_unknown[id] = unknown;
-    access_posts[id]++;
-  endfunction
-
-endpackage
-
-// Bound into each macro model, so that the bench reads its pins without a path into the block
-module ecs_access_probe #(
-  parameter int KIND = 0,
-  parameter int WORDS = 256,
-  parameter int ADDRESS_BITS = 8
-) (
-  input logic                    clk,
-  input logic                    ce,
-  input logic                    we,
-  input logic [ADDRESS_BITS-1:0] address,
-  input logic                    zero
-);
-
-  int id;
-
-  initial begin
-    id = ecs_access_pkg::enroll($sformatf("%m"), ecs_access_pkg::macro_kind_t'(KIND), WORDS);
-  end
-
-  always @(posedge clk) begin
-    ecs_access_pkg::post(id, ce === 1'b1, we === 1'b1, 8'(address), zero === 1'b1, $isunknown({ce, we}));
-  end
-
-endmodule
-
-bind fakeram_256x64 ecs_access_probe #(.KIND(0), .WORDS(256), .ADDRESS_BITS(8)) access_probe (
-  .clk(clk), .ce(ce_in), .we(we_in), .address(addr_in), .zero(wd_in == '0));
-bind fakeram_32x46 ecs_access_probe #(.KIND(1), .WORDS(32), .ADDRESS_BITS(5)) access_probe (
-  .clk(clk), .ce(ce_in), .we(we_in), .address(addr_in), .zero(wd_in == '0));
-bind fakeram7_64x256 ecs_access_probe #(.KIND(2), .WORDS(64), .ADDRESS_BITS(6)) access_probe (
-  .clk(clk), .ce(ce_in), .we(we_in), .address(addr_in), .zero(wd_in == '0));
-bind fakeram_256x128 ecs_access_probe #(.KIND(3), .WORDS(256), .ADDRESS_BITS(8)) access_probe (
-  .clk(clk), .ce(ce_in), .we(we_in), .address(addr_in), .zero(wd_in == '0));
-
 // Access frame of the flow-table and heap macros, judged at every clk edge
 // against the bench's frame counter and the reference model.
 module ecs_access_frame;
 
-  import ecs_access_pkg::*;
   import ecs_model_pkg::*;
+
+  localparam int MACROS = 64;
+
+  typedef enum int {MACRO_TABLE, MACRO_LEVEL3, MACRO_LEVEL4, MACRO_LEAF} macro_kind_t;
+
+  // PINS OF THE LAST EDGE, TAKEN FROM THE MACRO MODELS
+  int          macros = 0;
+  string       macro_path[MACROS];
+  macro_kind_t macro_kind[MACROS];
+  int          macro_slot[MACROS];        // instance within its macro model
+  int          macro_words[MACROS];
+  bit          access_ce[MACROS];
+  bit          access_we[MACROS];
+  bit [7:0]    access_address[MACROS];
+  bit          access_zero[MACROS];
+  bit          access_unknown[MACROS];
+  int          access_posts[MACROS];
 
   localparam int HEAP_MACROS = 5;       // three level-3, level 4, leaf
 
   // MACRO PLACES
   bit         mapped = 1'b0;
   int         pipes = 0;
-  int         table_probe[4][2];        // pipeline, macro
-  int         heap_probe[4][2][HEAP_MACROS];  // pipeline, heap (F, E), macro
+  int         table_macro[4][2];        // pipeline, macro
+  int         heap_macro[4][2][HEAP_MACROS];  // pipeline, heap (F, E), macro
 
   // FRAME STATE
   bit         root_valid[4];            // E's root after the last cycle
@@ -99,9 +35,9 @@ module ecs_access_frame;
   bit         displaced[4];             // that root's profile read was displaced
   bit         elig_before[4][2][256];   // words that held a flow in E after the last cycle
   int         state_before = 0;
-  bit         written[PROBES][256];     // words cleared by the sweep
-  longint     read_edge[PROBES];
-  longint     write_edge[PROBES];
+  bit         written[MACROS][256];     // words cleared by the sweep
+  longint     read_edge[MACROS];
+  longint     write_edge[MACROS];
 
   // FIGURES
   longint     table_accesses = 0;
@@ -156,60 +92,130 @@ module ecs_access_frame;
     end
   endfunction
 
+  function automatic void enroll(macro_kind_t kind, int instances, int limit, int words);
+    if (instances > limit) begin
+      frame_fail($sformatf("%0d instances of macro kind %s, more than its model keeps pins for", instances, kind.name()));
+    end
+    for (int slot = 0; slot < instances && slot < limit; slot++) begin
+      if (macros < MACROS) begin
+        macro_kind[macros] = kind;
+        macro_slot[macros] = slot;
+        macro_words[macros] = words;
+        case (kind)
+          MACRO_TABLE:  macro_path[macros] = fakeram_256x64_pins::path[slot];
+          MACRO_LEVEL3: macro_path[macros] = fakeram_32x46_pins::path[slot];
+          MACRO_LEVEL4: macro_path[macros] = fakeram7_64x256_pins::path[slot];
+          default:      macro_path[macros] = fakeram_256x128_pins::path[slot];
+        endcase
+      end
+      macros++;
+    end
+  endfunction
+
+  // Pins of the last edge, and the count of edges that the model saw since the last look
+  function automatic void take_pins();
+    int slot;
+    for (int id = 0; id < macros && id < MACROS; id++) begin
+      slot = macro_slot[id];
+      case (macro_kind[id])
+        MACRO_TABLE: begin
+          access_ce[id] = fakeram_256x64_pins::ce[slot];
+          access_we[id] = fakeram_256x64_pins::we[slot];
+          access_address[id] = fakeram_256x64_pins::address[slot];
+          access_zero[id] = fakeram_256x64_pins::zero[slot];
+          access_unknown[id] = fakeram_256x64_pins::unknown[slot];
+          access_posts[id] = fakeram_256x64_pins::edges[slot];
+          fakeram_256x64_pins::edges[slot] = 0;
+        end
+        MACRO_LEVEL3: begin
+          access_ce[id] = fakeram_32x46_pins::ce[slot];
+          access_we[id] = fakeram_32x46_pins::we[slot];
+          access_address[id] = fakeram_32x46_pins::address[slot];
+          access_zero[id] = fakeram_32x46_pins::zero[slot];
+          access_unknown[id] = fakeram_32x46_pins::unknown[slot];
+          access_posts[id] = fakeram_32x46_pins::edges[slot];
+          fakeram_32x46_pins::edges[slot] = 0;
+        end
+        MACRO_LEVEL4: begin
+          access_ce[id] = fakeram7_64x256_pins::ce[slot];
+          access_we[id] = fakeram7_64x256_pins::we[slot];
+          access_address[id] = fakeram7_64x256_pins::address[slot];
+          access_zero[id] = fakeram7_64x256_pins::zero[slot];
+          access_unknown[id] = fakeram7_64x256_pins::unknown[slot];
+          access_posts[id] = fakeram7_64x256_pins::edges[slot];
+          fakeram7_64x256_pins::edges[slot] = 0;
+        end
+        default: begin
+          access_ce[id] = fakeram_256x128_pins::ce[slot];
+          access_we[id] = fakeram_256x128_pins::we[slot];
+          access_address[id] = fakeram_256x128_pins::address[slot];
+          access_zero[id] = fakeram_256x128_pins::zero[slot];
+          access_unknown[id] = fakeram_256x128_pins::unknown[slot];
+          access_posts[id] = fakeram_256x128_pins::edges[slot];
+          fakeram_256x128_pins::edges[slot] = 0;
+        end
+      endcase
+    end
+  endfunction
+
   // PROBE MAP
-  function automatic void map_probes();
+  function automatic void map_macros();
     int p;
     int heap;
     int slot;
     pipes = ecs_tb.PIPES;
+    enroll(MACRO_TABLE, fakeram_256x64_pins::instances, fakeram_256x64_pins::INSTANCES, 256);
+    enroll(MACRO_LEVEL3, fakeram_32x46_pins::instances, fakeram_32x46_pins::INSTANCES, 32);
+    enroll(MACRO_LEVEL4, fakeram7_64x256_pins::instances, fakeram7_64x256_pins::INSTANCES, 64);
+    enroll(MACRO_LEAF, fakeram_256x128_pins::instances, fakeram_256x128_pins::INSTANCES, 256);
     for (int q = 0; q < 4; q++) begin
       for (int b = 0; b < 2; b++) begin
-        table_probe[q][b] = -1;
+        table_macro[q][b] = -1;
         for (int k = 0; k < HEAP_MACROS; k++) begin
-          heap_probe[q][b][k] = -1;
+          heap_macro[q][b][k] = -1;
         end
       end
     end
-    if (probes > PROBES) begin
-      frame_fail($sformatf("%0d macros, more than the %0d probes", probes, PROBES));
+    if (macros > MACROS) begin
+      frame_fail($sformatf("%0d macros, more than the %0d macros", macros, MACROS));
     end
-    for (int id = 0; id < probes && id < PROBES; id++) begin
-      p = path_number(probe_path[id], "u_pipe");
-      heap = path_has(probe_path[id], "u_fheap") ? 0 : (path_has(probe_path[id], "u_eheap") ? 1 : -1);
-      case (probe_kind[id])
-        MACRO_TABLE:  slot = path_number(probe_path[id], "u_bank");
-        MACRO_LEVEL3: slot = path_number(probe_path[id], "g_level3");
+    for (int id = 0; id < macros && id < MACROS; id++) begin
+      p = path_number(macro_path[id], "u_pipe");
+      heap = path_has(macro_path[id], "u_fheap") ? 0 : (path_has(macro_path[id], "u_eheap") ? 1 : -1);
+      case (macro_kind[id])
+        MACRO_TABLE:  slot = path_number(macro_path[id], "u_bank");
+        MACRO_LEVEL3: slot = path_number(macro_path[id], "g_level3");
         MACRO_LEVEL4: slot = 3;
         default:      slot = 4;
       endcase
       if (p < 0 || p >= pipes || slot < 0 || slot >= HEAP_MACROS
-          || (probe_kind[id] == MACRO_TABLE ? slot > 1 : heap < 0)) begin
-        frame_fail($sformatf("macro %s has no place in a pipeline", probe_path[id]));
-      end else if (probe_kind[id] == MACRO_TABLE) begin
-        if (table_probe[p][slot] >= 0) begin
-          frame_fail($sformatf("macro %s found twice", probe_path[id]));
+          || (macro_kind[id] == MACRO_TABLE ? slot > 1 : heap < 0)) begin
+        frame_fail($sformatf("macro %s has no place in a pipeline", macro_path[id]));
+      end else if (macro_kind[id] == MACRO_TABLE) begin
+        if (table_macro[p][slot] >= 0) begin
+          frame_fail($sformatf("macro %s found twice", macro_path[id]));
         end
-        table_probe[p][slot] = id;
+        table_macro[p][slot] = id;
       end else begin
-        if (heap_probe[p][heap][slot] >= 0) begin
-          frame_fail($sformatf("macro %s found twice", probe_path[id]));
+        if (heap_macro[p][heap][slot] >= 0) begin
+          frame_fail($sformatf("macro %s found twice", macro_path[id]));
         end
-        heap_probe[p][heap][slot] = id;
+        heap_macro[p][heap][slot] = id;
       end
     end
     for (int q = 0; q < pipes; q++) begin
       for (int b = 0; b < 2; b++) begin
-        if (table_probe[q][b] < 0) begin
+        if (table_macro[q][b] < 0) begin
           frame_fail($sformatf("pipeline %0d: flow-table macro %0d not found", q, b));
         end
         for (int k = 0; k < HEAP_MACROS; k++) begin
-          if (heap_probe[q][b][k] < 0) begin
+          if (heap_macro[q][b][k] < 0) begin
             frame_fail($sformatf("pipeline %0d: macro %0d of heap %s not found", q, k, b == 0 ? "F" : "E"));
           end
         end
       end
     end
-    for (int id = 0; id < PROBES; id++) begin
+    for (int id = 0; id < MACROS; id++) begin
       read_edge[id] = -8;
       write_edge[id] = -8;
     end
@@ -343,7 +349,7 @@ module ecs_access_frame;
     end
 
     for (int b = 0; b < 2; b++) begin
-      id = table_probe[p][b];
+      id = table_macro[p][b];
       ce = access_ce[id];
       we = access_we[id];
       address = access_address[id];
@@ -410,9 +416,9 @@ module ecs_access_frame;
     int id;
     int first;
     string name;
-    first = heap_probe[p][heap][0];
+    first = heap_macro[p][heap][0];
     for (int k = 0; k < HEAP_MACROS; k++) begin
-      id = heap_probe[p][heap][k];
+      id = heap_macro[p][heap][k];
       name = $sformatf("pipeline %0d heap %s %s", p, heap == 0 ? "F" : "E",
                        k < 3 ? $sformatf("level-3 macro %0d", k) : (k == 3 ? "level-4 macro" : "leaf macro"));
       if (k > 0 && k < 3 && (access_ce[id] != access_ce[first] || access_we[id] != access_we[first]
@@ -444,25 +450,25 @@ module ecs_access_frame;
       return;
     end
     if (!access_we[id] || !access_zero[id]) begin
-      frame_fail($sformatf("%s: %s during the clearing sweep, expected a write of zero", probe_path[id],
+      frame_fail($sformatf("%s: %s during the clearing sweep, expected a write of zero", macro_path[id],
                            access_we[id] ? $sformatf("non-zero write of word %0d", access_address[id])
                                          : $sformatf("read of word %0d", access_address[id])));
-    end else if (access_address[id] < probe_words[id]) begin
+    end else if (access_address[id] < macro_words[id]) begin
       written[id][access_address[id]] = 1'b1;
     end
   endfunction
 
   function automatic void sweep_done();
     int missing;
-    for (int id = 0; id < probes && id < PROBES; id++) begin
+    for (int id = 0; id < macros && id < MACROS; id++) begin
       missing = 0;
-      for (int a = 0; a < probe_words[id]; a++) begin
+      for (int a = 0; a < macro_words[id]; a++) begin
         if (!written[id][a]) begin
           missing++;
         end
       end
       if (missing > 0) begin
-        frame_fail($sformatf("%s: %0d of its %0d words not cleared by the sweep", probe_path[id], missing, probe_words[id]));
+        frame_fail($sformatf("%s: %0d of its %0d words not cleared by the sweep", macro_path[id], missing, macro_words[id]));
       end
     end
   endfunction
@@ -477,34 +483,35 @@ module ecs_access_frame;
     c = e - 1;
     state = int'(ecs_tb.core_state);
     if (!mapped) begin
-      map_probes();
+      map_macros();
     end
+    take_pins();
 
     // From cycle k+1 of a core reset the pipelines are not runnable, which the model learns only at k+2
     pending = ecs_tb.core_k != ecs_tb.NEVER && c >= ecs_tb.core_k + 1 && (ecs_tb.core_m == ecs_tb.NEVER || c <= ecs_tb.core_m + 1);
     if (ecs_tb.started && !ecs_tb.finished && !pending && state != int'(ecs_tb.CORE_UNKNOWN) && state != int'(ecs_tb.CORE_RESET)) begin
       edges_checked++;
-      for (int id = 0; id < probes && id < PROBES; id++) begin
+      for (int id = 0; id < macros && id < MACROS; id++) begin
         if (access_posts[id] != 1) begin
-          frame_fail($sformatf("%s: %0d accesses seen for edge %0d, expected 1", probe_path[id], access_posts[id], e));
+          frame_fail($sformatf("%s: %0d accesses seen for edge %0d, expected 1", macro_path[id], access_posts[id], e));
         end
         if (access_unknown[id]) begin
-          frame_fail($sformatf("%s: unknown enable or write enable at edge %0d", probe_path[id], e));
+          frame_fail($sformatf("%s: unknown enable or write enable at edge %0d", macro_path[id], e));
         end
         if (access_we[id] && !access_ce[id]) begin
-          frame_fail($sformatf("%s: write enable without enable at edge %0d", probe_path[id], e));
+          frame_fail($sformatf("%s: write enable without enable at edge %0d", macro_path[id], e));
         end
       end
 
       if (state == int'(ecs_tb.CORE_SWEEP)) begin
         if (state_before != state) begin
-          for (int id = 0; id < PROBES; id++) begin
+          for (int id = 0; id < MACROS; id++) begin
             for (int a = 0; a < 256; a++) begin
               written[id][a] = 1'b0;
             end
           end
         end
-        for (int id = 0; id < probes && id < PROBES; id++) begin
+        for (int id = 0; id < macros && id < MACROS; id++) begin
           check_sweep(id);
         end
       end else begin
@@ -529,9 +536,6 @@ module ecs_access_frame;
       end
     end
 
-    for (int id = 0; id < probes && id < PROBES; id++) begin
-      access_posts[id] = 0;
-    end
     state_before = state;
   endfunction
 
