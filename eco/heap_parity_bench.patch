@@ -1,10 +1,17 @@
 diff --git a/macros/fakeram_256x128.sv b/macros/fakeram_256x128.sv
-index 6c829f9..3c58c34 100644
+index f0cecb0..7843491 100644
 --- a/macros/fakeram_256x128.sv
 +++ b/macros/fakeram_256x128.sv
-@@ -1,4 +1,128 @@
+@@ -1,4 +1,4 @@
 -// Behavioural model of the single-port 256x128 SRAM macro.
 +// Behavioural model of the single-port 256x128 SRAM macro, with fault hooks for the leaf parity bench.
+ package fakeram_256x128_pins;
+ 
+   localparam int INSTANCES = 8;
+@@ -14,6 +14,130 @@
+ 
+ endpackage
+ 
 +package ecs_leaf_fault_pkg;
 +
 +  localparam int MACROS = 16;
@@ -132,7 +139,7 @@ index 6c829f9..3c58c34 100644
  module fakeram_256x128 (
    output logic [127:0] rd_out,
    input  logic [7:0]   addr_in,
-@@ -8,16 +132,126 @@ module fakeram_256x128 (
+@@ -23,18 +147,128 @@
    input  logic         ce_in
  );
  
@@ -261,7 +268,9 @@ index 6c829f9..3c58c34 100644
 +    end
 +  end
 +
- endmodule
+   // PINS FOR THE BENCH
+   // The pins of each edge are kept for the bench's access-frame check, so
+   // that the bench needs no path into the block.
 diff --git a/model/ecs_model.sv b/model/ecs_model.sv
 index 95688fd..e802266 100644
 --- a/model/ecs_model.sv
