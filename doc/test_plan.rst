@@ -2,7 +2,7 @@ Lingcod-ECS test plan
 =====================
 
 The block is verified by one self-checking testbench (``ecs_tb``) that sees the
-block only at its ports, and by a reference model written from the
+block at its ports, and at the pins of its SRAM macros through their models, and by a reference model written from the
 Lingcod-ECS specification and the Lingcod-ECS interface. The bench drives
 every input half a cycle away from the active edge, drives random values on
 every status and AXI payload whose valid is low, samples every output in the
@@ -82,6 +82,22 @@ Checks on every run
   must equal a value that V held between them.
 - Quiet phases end with an exact read of CREDITS, EMPTY_STROBES,
   PARITY_DROPS and OVERRUNS of every pipeline.
+- The flow-table and heap macros keep to their access frame (specification,
+  Flow table and Heaps), checked at every ``clk`` edge by ``ecs_access_frame``.
+  Each macro model keeps the enable, write enable and address of the last
+  edge, so the bench reads them without a path into the block. A flow-table
+  macro writes at φ = 0 only the record of the message applied in the last
+  φ = 1, reads at φ = 2 only the word of the message applied in the φ = 1
+  before, and at the edges that end a slot reads the word of a flow in E or
+  writes the record of the slot's park. A software read of the FLOW_SELECT
+  flow's word may take a φ = 0 or φ = 2 edge that the status access leaves
+  free, or any edge while the pipeline is not runnable. The record write,
+  the message read, the park write and a read for a new root of E must be
+  there. A heap level reads at most once and writes at most once in any two
+  edges, and its three level-3 macros share one access. A write needs its
+  enable everywhere, and the clearing sweep only writes zeros and reaches
+  every word of every macro. The check rests from cycle k+1 of a core reset,
+  where the model still runs the pipelines, to the sweep.
 
 The plusarg ``+model_only`` is a development aid for the time when the RTL
 lags a change of the slot rules. The model's credits then stand in for the
@@ -443,6 +459,8 @@ FLOW_RECORD taken from the other half of the   The record after the messages sto
 word
 FLOW_SELECT of flow 3 instead of 2 (bench)     The done bit stays low: done 12 cycles after FLOW_SELECT
                                                (``meetings``)
+``ce`` of flow-table macro 1 of pipeline 1      The access frame, at the first edge after the sweep (cycle
+stuck at 1                                     274), in all eleven runs
 ============================================== ============================================================
 
 Figures
@@ -555,6 +573,8 @@ covered. Neither survivor can be caught at the ports.
   partner record of a status write and the software read) takes it in the
   cycle right after its own read, which the extra reads do not touch. ``we``
   is only high together with ``ce``, so no write is added.
+  The access-frame check (Checks on every run) now catches it from the
+  macro's pins.
 - Bit 2 of the level-3 word order register of E in pipeline 0 inverted at its
   output. The register holds through a multiplexer, so the inverted bit is
   fed back and the stored value flips in every cycle without an operation.
@@ -642,6 +662,16 @@ this bench then catches 29 of 30 and 20 of 20 (mutant 106 by ``review``). The
 one survivor of the full draw is the ``ce`` of flow-table macro 1 of pipeline
 1 stuck at 1, described above, and one more mutant was set aside as a change
 of a RAM's idle pins.
+
+With the access-frame check the same function checks (output folder
+``signoff-function``, lock, design, bench, coverage and mutants) catch 30 of
+30 and 20 of 20. Mutant 18, the ``ce`` of flow-table macro 1 of pipeline 1
+stuck at 1, is caught, and sign-off names ``model_check`` as the run that
+caught it. A copy of the RTL with that change fails all eleven runs of the
+bench, each at the first edge after the sweep (cycle 274), where the macro
+reads while the frame leaves it idle. Mutant 5 (address bit 1 of F's leaf macro of pipeline 1 inverted
+at every access) is set aside, and sign-off notes 5 mutants set aside and
+redrawn in all. Lines (753 of 753) and branches (494 of 494) stay at 100%.
 
 The mutants check on the patched RTL of the heap parity ECO left a survivor
 in E's heap of pipeline 1: the reset value of ``leaf_read`` inverted, so the
@@ -836,6 +866,27 @@ The bench takes the following readings where the documents leave room.
   cycle overlapped.
 - PROFILE and DELTA_V are written only while no slot uses them, and the bench
   takes a write to act at its response.
+- The specification (Flow table) names the profile read for E's root after
+  each slot. The access-frame check allows it for any flow in E before or
+  after the slot and asks only that a new root gets a read, since the
+  model's order of equal start tags rests on ranks, and a PROFILE write
+  that meets a core reset leaves the bench unsure of one increment. In
+  ``resets`` the block read the word of flow 110 after the slot that left
+  flow 309 at the model's root (pipeline 1, cycle 2,372), with every credit
+  as predicted. This difference has not been traced further.
+- A profile read for a root that did not change, or while the pipeline is
+  not runnable, is allowed but not required, since the specification ties
+  the read to slots. The word read of a message dropped for its parity is
+  allowed but not required.
+- A software read is allowed at every free edge for the FLOW_SELECT flow,
+  the last one written or a write still in flight, and is not limited to
+  one read for each write.
+- The Heaps section gives no edges for the macro levels. The bench takes
+  "every level accepts one operation every 2 cycles" as one read and one
+  write at most in any two edges, and the three level-3 macros side by side
+  as one word with one address.
+- The order of the sweep's addresses is not stated. The bench asks only for
+  writes of zero and for every word to be written by the end of the sweep.
 - A held flow that is turned off can not keep its key. Apply cycles are 4
   cycles apart with slot cycles between them, and the status register holds
   one message, so a slot always sees the stale h before a turn-on can be
@@ -845,6 +896,10 @@ The bench takes the following readings where the documents leave room.
 Not covered
 -----------
 
+- The access-frame check finds each macro by its instance path (``u_pipe``,
+  ``u_bank``, ``u_fheap``, ``u_eheap``, ``g_level3``) and fails when one is
+  missing. It has been run on the RTL in Verilator only, not on the
+  netlists and not in the four-state simulator.
 - FLOW_SELECT under full-rate messages to the other flow-table macro. The
   block issues the read at any odd-cycle edge that its own macro has free;
   a probe with flow 3 under the messages of the ``meetings`` run found the
