@@ -1,5 +1,3 @@
-// Access frame of the flow-table and heap macros, judged at every clk edge
-// against the bench's frame counter and the reference model.
 module ecs_access_frame;
 
   import ecs_model_pkg::*;
