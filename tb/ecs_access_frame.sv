@@ -263,7 +263,7 @@ module ecs_access_frame;
     bit [7:0]  address;
     bit        matched;
     bit        profile_read;     // E has a new root, whose profile is read at this edge
-    bit        in_elig[2][256];  // words that hold a flow in E
+    bit        in_elig[2][256];  // words that hold a queued flow
     bit        reads;
 
     m = ecs_tb.model[p];
@@ -326,15 +326,16 @@ module ecs_access_frame;
           due_address[flow[0]] = flow[9:2];
           due_purpose[flow[0]] = $sformatf("park write of flow %0d", flow);
         end
-        // The model's order of equal start tags rests on ranks that the bench
-        // can not always know (a PROFILE write cut by a reset), so a profile
-        // read is taken for any flow in E before or after the slot, and a new
-        // root asks only for a read.
+        // The order of E in the model can differ from the block's after a
+        // core reset (not traced), so a profile read is taken for any queued
+        // flow or any flow in E before the slot, and a new root asks only
+        // for a read.
         profile_read = m.elig_heap.size() > 0 && runnable
                        && (!root_valid[p] || root_flow[p] != m.elig_heap[0][9:0] || displaced[p]);
-        for (int i = 0; i < m.elig_heap.size(); i++) begin
-          flow = m.elig_heap[i][9:0];
-          in_elig[flow[0]][flow[9:2]] = 1'b1;
+        for (int f = 0; f < 1024; f++) begin
+          if (m.queued[f]) begin
+            in_elig[f[0]][f[9:2]] = 1'b1;
+          end
         end
       end
     endcase
