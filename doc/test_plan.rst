@@ -88,10 +88,11 @@ Checks on every run
   edge, so the bench reads them without a path into the block. A flow-table
   macro writes at φ = 0 only the record of the message applied in the last
   φ = 1, reads at φ = 2 only the word of the message applied in the φ = 1
-  before, and at the edges that end a slot reads the word of a flow in E or
-  writes the record of the slot's park. A software read of the FLOW_SELECT
-  flow's word may take a φ = 0 or φ = 2 edge that the status access leaves
-  free, or any edge while the pipeline is not runnable. The record write,
+  before, and at the edges that end a slot reads the word of a queued flow
+  (Readings of the specification) or writes the record of the slot's park.
+  A software read of the FLOW_SELECT flow's word may take a φ = 0 or φ = 2
+  edge that the status access leaves free, or any edge while the pipeline is
+  not runnable. The record write,
   the message read, the park write and a read for a new root of E must be
   there. A heap level reads at most once and writes at most once in any two
   edges, and its three level-3 macros share one access. A write needs its
@@ -867,13 +868,17 @@ The bench takes the following readings where the documents leave room.
 - PROFILE and DELTA_V are written only while no slot uses them, and the bench
   takes a write to act at its response.
 - The specification (Flow table) names the profile read for E's root after
-  each slot. The access-frame check allows it for any flow in E before or
-  after the slot and asks only that a new root gets a read, since the
-  model's order of equal start tags rests on ranks, and a PROFILE write
-  that meets a core reset leaves the bench unsure of one increment. In
-  ``resets`` the block read the word of flow 110 after the slot that left
-  flow 309 at the model's root (pipeline 1, cycle 2,372), with every credit
-  as predicted. This difference has not been traced further.
+  each slot. The access-frame check allows it for the word of any queued
+  flow or of any flow in E before the slot, and asks only that a new root
+  gets a read, since the model's order of E can differ from the block's
+  after a core reset. In ``resets`` the block read the word of flow 110
+  after the slot that left flow 309 at the model's root (pipeline 1, cycle
+  2,372), and from the four-state simulator's random start 1 it read the
+  word of a flow that the model had moved to F two slots before (cycle
+  2,376), with every credit as predicted in both. Equal start tags are
+  ordered by rank, and the ranks rest on PROFILE values that a write cut by
+  a core reset may leave unknown to the bench, but the cause has not been
+  traced.
 - A profile read for a root that did not change, or while the pipeline is
   not runnable, is allowed but not required, since the specification ties
   the read to slots. The word read of a message dropped for its parity is
@@ -898,8 +903,8 @@ Not covered
 
 - The access-frame check finds each macro by its instance path (``u_pipe``,
   ``u_bank``, ``u_fheap``, ``u_eheap``, ``g_level3``) and fails when one is
-  missing. It has been run on the RTL in Verilator only, not on the
-  netlists and not in the four-state simulator.
+  missing. It has been run on the RTL in Verilator and in the four-state
+  simulator (random start 1, all eleven runs pass), not on the netlists.
 - FLOW_SELECT under full-rate messages to the other flow-table macro. The
   block issues the read at any odd-cycle edge that its own macro has free;
   a probe with flow 3 under the messages of the ``meetings`` run found the
