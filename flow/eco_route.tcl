@@ -100,19 +100,51 @@ if {[drt::detailed_route_num_drvs] > 0} {
     -verbose 1
 }
 
-# A fault that a second call leaves sits on a held wire, which the router
-# cannot move (recovery-5: an M2 short at a new full adder's pin; eco-25: 40
-# end-of-line and spacing faults on M2 at new pins). The nets
-# that the report names are freed, their wires taken out, and a third call
-# routes them from their guides. Both routing sessions add their names to
+# A fault that a second call leaves sits on or beside a held wire, which the
+# router cannot move (recovery-5: an M2 short at a new full adder's pin; eco-25: 40
+# end-of-line and spacing faults on M2 at new pins). The nets that the report
+# names are freed, their wires taken out, and a third call routes them from
+# their guides. A fault that even the third call leaves is boxed in by held
+# neighbours (an M4 minimum-area fault on the block of release 1.2), so the
+# held nets whose guides pass within 1 um of it are freed as well, for up to
+# two more calls. Both routing sessions add every freed name to
 # route_fault_nets.txt, for the net count.
-if {[drt::detailed_route_num_drvs] > 0} {
+set fault_round 0
+while {[drt::detailed_route_num_drvs] > 0 && $fault_round < 3} {
+  incr fault_round
   set report [open $reports/route_drc.rpt]
+  set text [read $report]
+  close $report
   set fault_nets {}
-  foreach {- name} [regexp -all -inline {net:(\S+)} [read $report]] {
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
     dict set fault_nets $name 1
   }
-  close $report
+  if {$fault_round > 1} {
+    set fault_bins {}
+    foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+      for {set x [expr {int(($x0 - 1.0) * $dbu) / $bin}]} {$x <= int(($x1 + 1.0) * $dbu) / $bin} {incr x} {
+        for {set y [expr {int(($y0 - 1.0) * $dbu) / $bin}]} {$y <= int(($y1 + 1.0) * $dbu) / $bin} {incr y} {
+          dict set fault_bins $x,$y 1
+        }
+      }
+    }
+    foreach net $held_wires {
+      if {![$net isSpecial]} continue
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set near 0
+        for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin && !$near} {incr x} {
+          for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+            if {[dict exists $fault_bins $x,$y]} { set near 1; break }
+          }
+        }
+        if {$near} {
+          dict set fault_nets [$net getName] 1
+          break
+        }
+      }
+    }
+  }
   set fault_list [open $reports/route_fault_nets.txt a]
   foreach name [dict keys $fault_nets] {
     puts $fault_list $name
@@ -122,7 +154,7 @@ if {[drt::detailed_route_num_drvs] > 0} {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   close $fault_list
-  puts "eco: wires of [dict size $fault_nets] nets taken out for a third call"
+  puts "eco: wires of [dict size $fault_nets] nets taken out for call [expr {$fault_round + 2}]"
   detailed_route \
     -bottom_routing_layer M2 \
     -top_routing_layer M7 \
