@@ -23,8 +23,8 @@ set_clock_gating -cells $::env(CLOCK_GATE_CELL) -min_bits 8
 read_rtl -top $::env(DESIGN_NAME) {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc
 # High effort met the clock that the default effort missed by 4.2%. The ECO's
-# patched RTL is built at the default effort (ECO_SYNTH_RUN), whose cones
-# come out smaller to copy.
+# patched RTL is built at low effort (ECO_SYNTH_RUN), whose cones come out
+# smallest to copy.
 set effort [expr {[info exists ::env(SYNTH_EFFORT)] ? $::env(SYNTH_EFFORT) : "high"}]
 synthesize -effort $effort -stages $out_dir/stages
 

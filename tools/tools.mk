@@ -2,9 +2,11 @@
 SYNTH_THREADS ?= 8
 SYNTH = gatesyn
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
-# The ECO's patched RTL at the default effort: its cones copy into the routed
-# block with fewer cells.
-ECO_SYNTH_RUN = env SYNTH_EFFORT=medium $(SYNTH) tools/synth.tcl
+# The ECO's patched RTL at low effort, whose cones copy into the routed block
+# with the fewest cells: on the release 1.2 block low copied 1,174 cells,
+# medium 1,292 and high 1,361, against the ECO's bound of 1,500 with the
+# layout's own additions (medium copied 1,174 on release 1.1).
+ECO_SYNTH_RUN = env SYNTH_EFFORT=low $(SYNTH) tools/synth.tcl
 # The same synthesis with every module kept, for the area of each unit.
 SYNTH_UNITS_RUN = $(SYNTH) tools/synth_units.tcl
 # Prints the summary lines of a synthesis log, and fails if it has none.
