@@ -466,10 +466,14 @@ repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
 legalize
 
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves
+# Hold buffers keep ECO_SETUP_MARGIN of setup on the paths they lengthen. On
+# the release 1.2 block a hold buffer at a leaf-entry flop's output, which
+# also feeds a new parity tree, took 33 ps from a start path to F's level-4
+# word count and left the ECO +16.1 ps of setup at sign-off.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
 set_case_analysis 1 [get_ports scan_en]
 unset_path_exceptions -from [get_ports scan_in*]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
 set_case_analysis 0 [get_ports scan_en]
 set_false_path -from [get_ports scan_in*]
 legalize

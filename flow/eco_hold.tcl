@@ -179,11 +179,11 @@ foreach name [dict keys $new_cells] {
   if {$inst ne "NULL"} { $inst setDoNotTouch 1 }
 }
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/eco_setup_routed.rpt
-repair_timing -hold -hold_margin $::env(ECO_ROUTED_HOLD_MARGIN) -skip_cell_moves
+repair_timing -hold -hold_margin $::env(ECO_ROUTED_HOLD_MARGIN) -setup_margin $::env(ECO_ROUTED_SETUP_MARGIN) -skip_cell_moves
 set_case_analysis 1 [get_ports scan_en]
 unset_path_exceptions -from [get_ports scan_in*]
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/eco_hold_shift_before.rpt
-repair_timing -hold -hold_margin $::env(ECO_ROUTED_HOLD_MARGIN) -skip_cell_moves
+repair_timing -hold -hold_margin $::env(ECO_ROUTED_HOLD_MARGIN) -setup_margin $::env(ECO_ROUTED_SETUP_MARGIN) -skip_cell_moves
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/eco_hold_shift_after.rpt
 set_case_analysis 0 [get_ports scan_en]
 set_false_path -from [get_ports scan_in*]
