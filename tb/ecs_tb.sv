@@ -64,7 +64,15 @@ module ecs_tb;
     longint    address_edge;
     longint    data_edge;
     longint    response_edge;
+    longint    shown_edge;      // first aclk cycle of the response valid
+    bit [1:0]  shown_response;
     int        reset_epoch;
+    int        handshake_epoch;
+    bit        expected_known;  // read value that edge H+1 loads
+    bit [31:0] expected_value;
+    bit [31:0] expected_mask;
+    bit        high_known;      // counter value when a core reset cleared it
+    bit [31:0] high_value;
     bit [31:0] low_value;
     bit        low_runnable;
     bit [2:0]  low_irq_must;
@@ -223,6 +231,9 @@ module ecs_tb;
   int           grace_credits = 0;
   int           credits_of[ARRAY_PIPES][1024];
   int           credit_log[ARRAY_PIPES][$];
+  bit           port_log = 1'b0;
+  longint       accept_edges[ARRAY_PIPES][$];     // status handshakes
+  longint       credit_cycles[ARRAY_PIPES][$];
   longint       vtime_advance[ARRAY_PIPES];
   bit [19:0]    vtime_last[ARRAY_PIPES];
   longint       credits_seen = 0;
@@ -255,6 +266,10 @@ module ecs_tb;
   int           axi_read_queue[$];
   int           axi_write_current = -1;
   int           axi_read_current = -1;
+  int           axi_write_watch = -1;          // dropped by a reset master, response still watched
+  int           axi_read_watch = -1;
+  bit           axi_hold = 1'b0;               // master keeps its valids through an AXI reset
+  longint       first_handshake = NEVER;       // first AXI handshake after edge k+3 of the last core reset
   bit           handshake_aw = 1'b0;
   bit           handshake_w = 1'b0;
   bit           handshake_b = 1'b0;
@@ -546,7 +561,18 @@ module ecs_tb;
 
   // CORE RESET SEQUENCE
   function automatic void enter_core_reset();
+    register_t kind;
+    int        pipe;
+    int        index;
     reset_epoch++;
+    first_handshake = NEVER;
+    if (axi_read_current >= 0 && axi_slots[axi_read_current].address_done) begin
+      kind = decode(axi_slots[axi_read_current].address, pipe, index);
+      if (kind inside {REG_CREDITS, REG_EMPTY_STROBES, REG_PARITY_DROPS, REG_OVERRUNS}) begin
+        axi_slots[axi_read_current].high_value = counter_value(kind, pipe);
+        axi_slots[axi_read_current].high_known = 1'b1;
+      end
+    end
     for (int p = 0; p < PIPES; p++) begin
       grace_valid[p] = model[p].credits_due.size() > 0 && model[p].credits_due[0].cycle == core_k + 2;
       if (grace_valid[p]) begin
@@ -768,6 +794,14 @@ module ecs_tb;
     strobe = drive_strobe(p, n);
     strobe_previous[p] = strobe;
     accept = driver_valid[p] && ready === 1'b1;
+    if (port_log) begin
+      if (accept) begin
+        accept_edges[p].push_back(n + 1);
+      end
+      if (valid === 1'b1) begin
+        credit_cycles[p].push_back(n);
+      end
+    end
 
     if (core_state == CORE_RUN || core_state == CORE_SWEEP) begin
       phase = phase_of(n);
@@ -879,9 +913,82 @@ module ecs_tb;
     return 1'b0;
   endfunction
 
-  // An access that meets a core reset may be answered either way
-  function automatic bit relaxed(int id);
-    return axi_slots[id].reset_epoch != reset_epoch || (core_k != NEVER && axi_slots[id].issue_cycle <= core_k + 1 && cycle >= core_k);
+  function automatic longint handshake_edge(int id);
+    if (axi_slots[id].write && axi_slots[id].data_edge > axi_slots[id].address_edge) begin
+      return axi_slots[id].data_edge;
+    end
+    return axi_slots[id].address_edge;
+  endfunction
+
+  // SLVERR for a handshake from edge k-1 of a core reset to the last one before the sweep
+  function automatic bit [1:0] stated_response(int id);
+    longint h;
+    h = handshake_edge(id);
+    return core_k != NEVER && h >= core_k - 1 && h <= core_k + 3 ? 2'b10 : 2'b00;
+  endfunction
+
+  function automatic string response_name(bit [1:0] response);
+    return response == 2'b00 ? "OKAY" : (response == 2'b10 ? "SLVERR" : $sformatf("response %0d", response));
+  endfunction
+
+  function automatic string access_text(int id);
+    longint h;
+    string  kind;
+    h = handshake_edge(id);
+    kind = "read";
+    if (axi_slots[id].write) begin
+      kind = "write";
+    end
+    if (core_k == NEVER) begin
+      return $sformatf("%s of %03h, handshake at edge %0d", kind, axi_slots[id].address, h);
+    end
+    return $sformatf("%s of %03h, handshake at edge %0d = k%s%0d of the core reset first sampled at edge %0d (alignment %s)",
+                     kind, axi_slots[id].address, h, h < core_k ? "-" : "+",
+                     h < core_k ? core_k - h : h - core_k, core_k, core_k[0] ? "A" : "B");
+  endfunction
+
+  // Value of a register that the bench mirrors, and the bits that hold it
+  function automatic bit mirror_value(bit [11:0] address, output bit [31:0] value, output bit [31:0] mask);
+    register_t kind;
+    int        p;
+    int        index;
+    kind = decode(address, p, index);
+    value = '0;
+    mask = '1;
+    case (kind)
+      REG_ID:                value = 32'h4543_5301;
+      REG_CONFIG:            value = 32'(PIPES);
+      REG_CONTROL:           value = mirror_control;
+      REG_DELTA_V:           begin value = 32'(mirror_delta_v); mask = 32'hFFFF; end
+      REG_IRQ_ENABLE:        begin value = 32'(mirror_irq_enable); mask = 32'hF; end
+      REG_HEAP_PARITY_COUNT: value = '0;
+      REG_UNMAPPED:          value = '0;
+      REG_PROFILE:           begin value = 32'(mirror_profile[p][index]); mask = 32'hF_FFFF; end
+      REG_FLOW_SELECT:       begin value = 32'(mirror_flow_select[p]); mask = 32'h3FF; end
+      default:               return 1'b0;
+    endcase
+    return 1'b1;
+  endfunction
+
+  // A read answered OKAY after a core reset cleared the mirror returns what edge H+1 loaded
+  function automatic void check_met_read(int id);
+    register_t kind;
+    int        p;
+    int        index;
+    bit [31:0] value;
+    kind = decode(axi_slots[id].address, p, index);
+    value = axi_slots[id].read_data;
+    if (axi_slots[id].expected_known) begin
+      if ((value & axi_slots[id].expected_mask) != axi_slots[id].expected_value) begin
+        fail($sformatf("%s: read %08h, stated %08h (the value that edge H+1 loaded)", access_text(id), value,
+                       axi_slots[id].expected_value));
+      end
+    end else if (axi_slots[id].high_known) begin
+      if (value - axi_slots[id].low_value > axi_slots[id].high_value - axi_slots[id].low_value) begin
+        fail($sformatf("%s: %s %0d read %0d, expected %0d to %0d", access_text(id), kind.name(), p, value,
+                       axi_slots[id].low_value, axi_slots[id].high_value));
+      end
+    end
   endfunction
 
   function automatic void check_read(int id);
@@ -937,13 +1044,17 @@ module ecs_tb;
     endcase
   endfunction
 
-  function automatic void written(int id);
+  // A write met by a core reset keeps only its AXI-domain effect
+  function automatic void written(int id, bit met);
     register_t kind;
     int        p;
     int        index;
     bit [31:0] value;
     kind = decode(axi_slots[id].address, p, index);
     value = axi_slots[id].data;
+    if (met && kind != REG_IRQ_ENABLE) begin
+      return;
+    end
     case (kind)
       REG_CONTROL: mirror_control = value & ALL_PIPES;
       REG_DELTA_V: begin
@@ -952,9 +1063,9 @@ module ecs_tb;
           model[q].delta_v = value[15:0];
         end
       end
-      REG_IRQ_ENABLE: mirror_irq_enable = value[3:0];
+      REG_IRQ_ENABLE: if (!in_axi_reset(cycle)) mirror_irq_enable = value[3:0];
       REG_IRQ_STATUS: begin
-        if (value[0]) begin
+        if (value[0] && !in_axi_reset(cycle)) begin
           core_reset_irq_must = 1'b0;
           core_reset_irq_may = 1'b0;
         end
@@ -975,27 +1086,38 @@ module ecs_tb;
     endcase
   endfunction
 
+  // Every response shows from edge H+4, and its kind follows from H and the core reset
   function automatic void complete(int id, bit [1:0] response, bit [31:0] data, longint edge_number);
+    bit [1:0] stated;
+    bit       met;
     axi_slots[id].done = 1'b1;
     axi_slots[id].response = response;
     axi_slots[id].read_data = data;
     axi_slots[id].response_edge = edge_number;
+    if (axi_slots[id].shown_edge != handshake_edge(id) + 4) begin
+      fail($sformatf("%s: response shows from edge %0d, stated edge H+4 = %0d", access_text(id), axi_slots[id].shown_edge,
+                     handshake_edge(id) + 4));
+    end
+    stated = stated_response(id);
+    if (response != stated) begin
+      fail($sformatf("%s: answered %s, stated %s", access_text(id), response_name(response), response_name(stated)));
+      return;
+    end
     if (response == 2'b10) begin
-      if (!relaxed(id)) begin
-        fail($sformatf("SLVERR for %s of %03h with the core out of reset", axi_slots[id].write ? "write" : "read", axi_slots[id].address));
-      end else if (!axi_slots[id].write && data != '0) begin
-        fail($sformatf("SLVERR read of %03h returned %08h", axi_slots[id].address, data));
+      if (!axi_slots[id].write && data != '0) begin
+        fail($sformatf("%s: SLVERR read returned %08h, stated 0", access_text(id), data));
       end
       return;
     end
-    if (response != 2'b00) begin
-      fail($sformatf("response %0d for %03h", response, axi_slots[id].address));
-      return;
-    end
+    met = axi_slots[id].handshake_epoch != reset_epoch;
     if (axi_slots[id].write) begin
-      written(id);
-    end else if (!relaxed(id) && !axi_slots[id].unchecked) begin
-      check_read(id);
+      written(id, met);
+    end else if (!axi_slots[id].unchecked) begin
+      if (met) begin
+        check_met_read(id);
+      end else begin
+        check_read(id);
+      end
     end
   endfunction
 
@@ -1028,6 +1150,7 @@ module ecs_tb;
     register_t kind;
     int p;
     int index;
+    bit [31:0] mask;
 
     aw_ready = axi_awready === 1'b1;
     w_ready = axi_wready === 1'b1;
@@ -1072,13 +1195,18 @@ module ecs_tb;
     end
 
     // Handshakes at edge s
+    if ((handshake_aw || handshake_w || handshake_ar) && first_handshake == NEVER && core_k != NEVER && s > core_k + 3) begin
+      first_handshake = s;
+    end
     if (handshake_aw) begin
       axi_slots[axi_write_current].address_done = 1'b1;
       axi_slots[axi_write_current].address_edge = s;
+      axi_slots[axi_write_current].handshake_epoch = reset_epoch;
     end
     if (handshake_w) begin
       axi_slots[axi_write_current].data_done = 1'b1;
       axi_slots[axi_write_current].data_edge = s;
+      axi_slots[axi_write_current].handshake_epoch = reset_epoch;
     end
     if (handshake_b) begin
       complete(axi_write_current, sampled_bresp, '0, s);
@@ -1087,20 +1215,47 @@ module ecs_tb;
     if (handshake_ar) begin
       axi_slots[axi_read_current].address_done = 1'b1;
       axi_slots[axi_read_current].address_edge = s;
+      axi_slots[axi_read_current].handshake_epoch = reset_epoch;
     end
     if (handshake_r) begin
       complete(axi_read_current, sampled_rresp, sampled_rdata, s);
       axi_read_current = -1;
     end
 
+    // First cycle of each response, also of one whose access a reset master dropped
+    if (axi_k != NEVER && s >= axi_k + 6) begin
+      axi_write_watch = -1;
+      axi_read_watch = -1;
+    end
+    if (b_valid) begin
+      index = axi_write_current >= 0 ? axi_write_current : axi_write_watch;
+      if (index >= 0 && axi_slots[index].shown_edge == 0) begin
+        axi_slots[index].shown_edge = s;
+        axi_slots[index].shown_response = axi_bresp;
+      end
+    end
+    if (r_valid) begin
+      index = axi_read_current >= 0 ? axi_read_current : axi_read_watch;
+      if (index >= 0 && axi_slots[index].shown_edge == 0) begin
+        axi_slots[index].shown_edge = s;
+        axi_slots[index].shown_response = axi_rresp;
+      end
+    end
+
     // A reset master drops what is in flight
-    if (aresetn !== 1'b1 || axi_abort) begin
+    if ((aresetn !== 1'b1 && !axi_hold) || axi_abort) begin
       if (axi_write_current >= 0) begin
         axi_slots[axi_write_current].dropped = 1'b1;
+        if (axi_slots[axi_write_current].address_done && axi_slots[axi_write_current].data_done) begin
+          axi_write_watch = axi_write_current;
+        end
         axi_write_current = -1;
       end
       if (axi_read_current >= 0) begin
         axi_slots[axi_read_current].dropped = 1'b1;
+        if (axi_slots[axi_read_current].address_done) begin
+          axi_read_watch = axi_read_current;
+        end
         axi_read_current = -1;
       end
       axi_awvalid = 1'b0;
@@ -1182,6 +1337,9 @@ module ecs_tb;
     sampled_rdata = axi_rdata;
     if (handshake_ar) begin
       kind = decode(axi_slots[axi_read_current].address, p, index);
+      axi_slots[axi_read_current].expected_known = mirror_value(axi_slots[axi_read_current].address,
+                                                                axi_slots[axi_read_current].expected_value, mask);
+      axi_slots[axi_read_current].expected_mask = mask;
       axi_slots[axi_read_current].low_value = counter_value(kind, p);
       axi_slots[axi_read_current].low_runnable = runnable[p];
       axi_slots[axi_read_current].low_irq_must = irq_must();
@@ -1370,11 +1528,11 @@ module ecs_tb;
     #0.001;
   endtask
 
-  task automatic drive_axi_reset(int low_cycles, int offset_ps);
+  task automatic drive_axi_reset(int low_cycles, int offset_ps, bit hold = 1'b0);
     do @(rising); while (!cycle[0]);
     #(off_edge(offset_ps));
     aresetn = 1'b0;
-    axi_abort = 1'b1;
+    axi_abort = !hold;
     repeat (2 * low_cycles) @(rising);
     #(off_edge(offset_ps));
     aresetn = 1'b1;
@@ -2903,6 +3061,7 @@ module ecs_tb;
 
   task automatic accesses_after_core_reset(string what, longint from);
     longint s;
+    longint first;
     int     read_id;
     int     write_id;
     // Status valid is held and strobes run; AXI accesses start in the first cycle after the reset
@@ -2920,6 +3079,15 @@ module ecs_tb;
     if (axi_slots[read_id].response != 2'b00 || axi_slots[write_id].response != 2'b00) begin
       fail($sformatf("%s: an access started in the first cycle after the reset was answered %0d and %0d", what,
                      axi_slots[read_id].response, axi_slots[write_id].response));
+    end
+    // The first handshake is m+261, or m+262 on an aclk edge m, or m+4 of an AXI reset that ends later
+    first = core_m[0] ? core_m + 262 : core_m + 261;
+    if (axi_k != NEVER && axi_k >= from && axi_m + 8 > first) begin
+      first = axi_m + 8;
+    end
+    if (first_handshake != first) begin
+      fail($sformatf("%s: first handshake after the reset at edge %0d, stated %0d (core reset released at edge %0d)",
+                     what, first_handshake, first, core_m));
     end
     wait_run();
   endtask
@@ -2940,6 +3108,10 @@ module ecs_tb;
       fail($sformatf("%s: an access started in the first cycle after the AXI reset was answered %0d and %0d", what,
                      axi_slots[read_id].response, axi_slots[write_id].response));
     end
+    if (handshake_edge(read_id) != axi_m + 8 && handshake_edge(write_id) != axi_m + 8) begin
+      fail($sformatf("%s: first handshakes after the AXI reset at edges %0d and %0d, stated aclk edge m+4 = %0d", what,
+                     handshake_edge(read_id), handshake_edge(write_id), axi_m + 8));
+    end
     expect_read(ADDR_IRQ_ENABLE, 32'hF, 32'h7, $sformatf("%s: IRQ_ENABLE", what));
   endtask
 
@@ -2948,6 +3120,102 @@ module ecs_tb;
       traffic(p, 1'b1, 1, 1024, 200, 0, 3);
       strobes(p, STROBE_PERIODIC, 4, 4, p);
     end
+  endtask
+
+  // STATUS AND STROBES AT A CORE RESET
+  // Status valid is held high on pipeline 0 with a live flow, and one strobe is sampled at edge
+  // k + strobe_offset, where cycle k has frame phase `phase`.
+  task automatic core_reset_ports(int phase, int strobe_offset);
+    longint k;
+    longint n;
+    longint last;
+    longint applied;
+    longint discarded;
+    longint accepted[$];
+    longint credits[$];
+    bit     credit_stated;
+    int     id;
+    string  what;
+    for (int p = 0; p < PIPES; p++) begin
+      traffic_on[p] = 1'b0;
+      strobe_mode[p] = STROBE_OFF;
+      strobe_at[p].delete();
+    end
+    send(0, 10'd5, 1'b1, 4'd0);
+    wait_messages(0);
+    tick(16);
+    for (int i = 0; i < 40; i++) begin
+      send(0, 10'(600 + 2 * i), 1'b1, 4'(i % 4));
+    end
+    k = cycle + 24;
+    while (phase_of(k) != phase) begin
+      k++;
+    end
+    what = $sformatf("core reset with phase %0d in cycle k, strobe sampled at edge k%s%0d", phase, strobe_offset < 0 ? "-" : "+",
+                     strobe_offset < 0 ? -strobe_offset : strobe_offset);
+    strobe_sampled_at(0, k + strobe_offset);
+    accept_edges[0].delete();
+    credit_cycles[0].delete();
+    port_log = 1'b1;
+    core_reset_at(k, 4);
+    wait_run();
+    port_log = 1'b0;
+    accepted = accept_edges[0];
+    credits = credit_cycles[0];
+
+    // Messages: the last one applied and the one accepted and discarded
+    case (phase)
+      0:       begin applied = k - 5; discarded = k - 1; end
+      1:       begin applied = k - 2; discarded = 0; end
+      2:       begin applied = k - 3; discarded = k + 1; end
+      default: begin applied = k - 4; discarded = k; end
+    endcase
+    while (accepted.size() > 0 && accepted[0] < applied) begin
+      void'(accepted.pop_front());
+    end
+    if (accepted.size() != (discarded == 0 ? 1 : 2) || accepted[0] != applied || (discarded != 0 && accepted[1] != discarded)) begin
+      fail($sformatf("%s: messages accepted at edges %p from edge %0d, stated %0d (applied) and %0d (discarded, 0 for none)",
+                     what, accepted, applied, applied, discarded));
+    end
+
+    // Strobe: credit by cycle k+2 from k-2, at k+2 from k-1 in a slot cycle k, none later
+    n = k + strobe_offset;
+    credit_stated = strobe_offset <= -2 || (strobe_offset == -1 && phase % 2 == 0);
+    last = credits.size() > 0 ? credits[$] : 0;
+    if (credits.size() != (credit_stated ? 1 : 0) || (credit_stated && (last < n + 3 || last > n + 4 || last > k + 2))) begin
+      fail($sformatf("%s: credits in cycles %p, stated %s", what, credits,
+                     credit_stated ? $sformatf("one in cycle %0d to %0d", n + 3, k + 2 < n + 4 ? k + 2 : n + 4) : "none"));
+    end
+
+    // Counters read 0, strobes are ignored until CONTROL enables the pipeline
+    strobe_sampled_at(0, cycle + 4);
+    tick(8);
+    expect_read(pipe_address(0, OFFSET_CREDITS), '1, 32'h0, {what, ": CREDITS after the reset"});
+    expect_read(pipe_address(0, OFFSET_EMPTY_STROBES), '1, 32'h0, {what, ": EMPTY_STROBES after the reset"});
+    expect_read(pipe_address(0, OFFSET_OVERRUNS), '1, 32'h0, {what, ": OVERRUNS after the reset"});
+    accept_edges[0].delete();
+    port_log = 1'b1;
+    id = post_write(ADDR_CONTROL, setup_enable);
+    wait_request(id);
+    wait_control();
+    tick(8);
+    port_log = 1'b0;
+    if (accept_edges[0].size() == 0 || accept_edges[0][0] != handshake_edge(id) + 3) begin
+      fail($sformatf("%s: first message after the CONTROL write with handshake at edge %0d accepted at %p, stated edge %0d", what,
+                     handshake_edge(id), accept_edges[0], handshake_edge(id) + 3));
+    end
+    restore();
+    wait_messages(0);
+  endtask
+
+  task automatic core_reset_port_cases();
+    for (int phase = 0; phase < 4; phase++) begin
+      core_reset_ports(phase, -1);
+    end
+    core_reset_ports(0, -2);
+    core_reset_ports(3, -2);
+    core_reset_ports(1, 0);
+    core_reset_ports(2, 0);
   endtask
 
   task automatic test_resets();
@@ -3031,6 +3299,293 @@ module ecs_tb;
     tick(400);
     quiesce();
     check_counters();
+
+    watchdog_cycles = cycle + 20000;
+    core_reset_port_cases();
+    quiesce();
+    check_counters();
+  endtask
+
+  task automatic check_crossing_read(int id, bit [31:0] expected, string what);
+    if (axi_slots[id].read_data != expected) begin
+      fail($sformatf("%s: %s returned %08h, stated %08h", what, access_text(id), axi_slots[id].read_data, expected));
+    end
+  endtask
+
+  // An access taken by aclk edge k of an AXI reset is answered OKAY from edge H+4, one taken at k+1
+  // is not answered, and no handshake comes later while the reset lasts
+  function automatic void check_axi_cut(int id, string what);
+    longint h;
+    bit     whole;
+    whole = axi_slots[id].write ? axi_slots[id].address_done && axi_slots[id].data_done : axi_slots[id].address_done;
+    h = handshake_edge(id);
+    if (!whole) begin
+      if (axi_slots[id].shown_edge != 0) begin
+        fail($sformatf("%s: response from edge %0d to an access never accepted", what, axi_slots[id].shown_edge));
+      end
+      return;
+    end
+    if (h > axi_k + 2 && h < axi_m + 8) begin
+      fail($sformatf("%s: handshake at edge %0d, aclk edge k+%0d of the AXI reset", what, h, (h - axi_k) / 2));
+    end else if (h <= axi_k && (axi_slots[id].shown_edge != h + 4 || axi_slots[id].shown_response != 2'b00)) begin
+      fail($sformatf("%s: handshake at aclk edge k%0d of the AXI reset, response %s from edge %0d, stated OKAY from %0d",
+                     what, (h - axi_k) / 2, axi_slots[id].shown_edge == 0 ? "none" : response_name(axi_slots[id].shown_response),
+                     axi_slots[id].shown_edge, h + 4));
+    end else if (h == axi_k + 2 && axi_slots[id].shown_edge != 0) begin
+      fail($sformatf("%s: handshake at aclk edge k+1 of the AXI reset, response %s from edge %0d, stated none", what,
+                     response_name(axi_slots[id].shown_response), axi_slots[id].shown_edge));
+    end
+  endfunction
+
+
+  // STATED OUTCOMES AT A RESET
+  // Accesses: 0 PROFILE[15] write, 1 PROFILE[0] read, 2 IRQ_ENABLE write, 3 PROFILE[15] write whose
+  // address alone is taken at H, 4 the same with its data alone taken at H.
+  localparam bit [19:0] CASE_PATTERN = 20'h5A5;
+  localparam bit [31:0] CASE_ENABLE = 32'h6;
+
+  function automatic string access_name(int access);
+    case (access)
+      0:       return "PROFILE[15] write";
+      1:       return "PROFILE[0] read";
+      2:       return "IRQ_ENABLE write";
+      3:       return "PROFILE[15] write, address first";
+      default: return "PROFILE[15] write, data first";
+    endcase
+  endfunction
+
+  // The slave raises arready one aclk cycle after arvalid, so a read starts one aclk cycle earlier
+  function automatic int post_case(int access, longint h, int other_delay);
+    longint s;
+    s = access == 1 ? h - 4 : h - 2;
+    case (access)
+      0:       return post_write(pipe_address(0, OFFSET_PROFILE + 12'(4 * 15)), 32'(CASE_PATTERN), s);
+      1:       return post_read(pipe_address(0, OFFSET_PROFILE), s);
+      2:       return post_write(ADDR_IRQ_ENABLE, CASE_ENABLE, s);
+      3:       return post_write(pipe_address(0, OFFSET_PROFILE + 12'(4 * 15)), 32'(CASE_PATTERN), s, 0, other_delay);
+      default: return post_write(pipe_address(0, OFFSET_PROFILE + 12'(4 * 15)), 32'(CASE_PATTERN), s, other_delay, 0);
+    endcase
+  endfunction
+
+  function automatic longint first_taken(int id);
+    if (axi_slots[id].write && axi_slots[id].address_done && axi_slots[id].data_done) begin
+      return axi_slots[id].data_edge < axi_slots[id].address_edge ? axi_slots[id].data_edge : axi_slots[id].address_edge;
+    end
+    return axi_slots[id].address_done ? axi_slots[id].address_edge : axi_slots[id].data_edge;
+  endfunction
+
+  task automatic case_setup();
+    axi_write(pipe_address(0, OFFSET_PROFILE), 32'h777);
+    axi_write(ADDR_IRQ_ENABLE, 32'h1);
+    axi_write(ADDR_IRQ_STATUS, 32'h1);
+  endtask
+
+  // Registers after a case: PROFILE[15], PROFILE[0], IRQ_ENABLE and CORE_RESET
+  task automatic expect_case_registers(string what, bit [19:0] profile_15, bit [19:0] profile_0, bit [3:0] enable,
+                                       bit core_reset);
+    expect_read(pipe_address(0, OFFSET_PROFILE + 12'(4 * 15)), 32'hF_FFFF, 32'(profile_15), {what, ": PROFILE[15] afterwards"});
+    expect_read(pipe_address(0, OFFSET_PROFILE), 32'hF_FFFF, 32'(profile_0), {what, ": PROFILE[0] afterwards"});
+    expect_read(ADDR_IRQ_ENABLE, 32'hF, 32'(enable), {what, ": IRQ_ENABLE afterwards"});
+    expect_read(ADDR_IRQ_STATUS, 32'h1, 32'(core_reset), {what, ": CORE_RESET afterwards"});
+  endtask
+
+  // Handshake, response, its first cycle and its read data, against the stated ones
+  function automatic void expect_case_response(int id, string what, longint h, bit answered, bit [1:0] response,
+                                               bit [31:0] read_data);
+    if (handshake_edge(id) != h || !(axi_slots[id].write ? axi_slots[id].address_done && axi_slots[id].data_done
+                                                         : axi_slots[id].address_done)) begin
+      fail($sformatf("%s: handshake at edge %0d, stated edge %0d", what, handshake_edge(id), h));
+    end else if (!answered) begin
+      if (axi_slots[id].shown_edge != 0) begin
+        fail($sformatf("%s: %s from edge %0d, stated no response", what, response_name(axi_slots[id].shown_response),
+                       axi_slots[id].shown_edge));
+      end
+    end else if (axi_slots[id].shown_edge != h + 4 || axi_slots[id].shown_response != response) begin
+      fail($sformatf("%s: %s from edge %0d, stated %s from edge %0d", what,
+                     axi_slots[id].shown_edge == 0 ? "no response" : response_name(axi_slots[id].shown_response),
+                     axi_slots[id].shown_edge, response_name(response), h + 4));
+    end else if (!axi_slots[id].write && axi_slots[id].done && axi_slots[id].read_data != read_data) begin
+      fail($sformatf("%s: read %08h, stated %08h", what, axi_slots[id].read_data, read_data));
+    end
+  endfunction
+
+  // Core reset of minimum length, first sampled at edge k = H - offset. Alignment A has k on an aclk
+  // edge (odd), B has k+1 there. A handshake after the last one of the alignment waits for the sweep.
+  task automatic core_reset_outcome(int offset, int access);
+    longint   s;
+    longint   h;
+    longint   k;
+    longint   m;
+    longint   last;
+    longint   stated_h;
+    bit [1:0] stated;
+    bit       kept;
+    int       id;
+    string    what;
+    case_setup();
+    s = first_sample_point(cycle + 14);
+    h = s + 2;
+    k = h - offset;
+    m = k + 4;
+    last = k[0] ? k + 2 : k + 3;
+    what = $sformatf("core reset, alignment %s, %s, handshake intended at k%s%0d", k[0] ? "A" : "B", access_name(access),
+                     offset > 0 ? "+" : (offset < 0 ? "-" : "+"), offset < 0 ? -offset : offset);
+    id = post_case(access, h, 8);
+    fork
+      core_reset_at(k, 4);
+      wait_request(id, 3000);
+    join
+    wait_run();
+    if (core_k != k || core_m != m) begin
+      fail($sformatf("%s: core reset sampled low at edge %0d and high at %0d, intended %0d and %0d", what, core_k, core_m, k, m));
+    end
+    stated_h = access >= 3 || h > last ? (m[0] ? m + 262 : m + 261) : h;
+    stated = stated_h >= k - 1 && stated_h <= last ? 2'b10 : 2'b00;
+    kept = stated == 2'b00 && stated_h > last;
+    if (access >= 3 && first_taken(id) != h) begin
+      fail($sformatf("%s: first half taken at edge %0d, intended %0d", what, first_taken(id), h));
+    end
+    expect_case_response(id, what, stated_h, 1'b1, stated, stated != 2'b00 ? 32'h0 : (kept ? 32'h40 : 32'h777));
+    expect_case_registers(what, access != 1 && access != 2 && kept ? CASE_PATTERN : 20'h40, 20'h40,
+                          access == 2 && stated == 2'b00 ? 4'(CASE_ENABLE) : 4'h1, 1'b1);
+    axi_write(ADDR_IRQ_ENABLE, 32'h1);
+    restore();
+  endtask
+
+  // AXI reset of minimum length, first sampled at aclk edge k; H = k + offset in aclk edges. The
+  // master keeps its valids up through edge k+3 and then drops what is left. Accesses whose valids
+  // rise in aclk cycles m to m+3 follow, which the slave takes at m+4.
+  task automatic axi_reset_outcome(int offset, int access);
+    longint e;
+    longint k;
+    longint m;
+    longint h;
+    int     id;
+    int     after_id;
+    bit     whole;
+    string  what;
+    case_setup();
+    e = first_sample_point(cycle + 14);
+    k = e + 2;
+    m = k + 8;
+    h = k + 2 * offset;
+    what = $sformatf("AXI reset, %s, handshake intended at aclk edge k%s%0d", access_name(access), offset < 0 ? "-" : "+",
+                     offset < 0 ? -offset : offset);
+    id = post_case(access, h, 20);
+    if (access == 1) begin
+      after_id = post_read(pipe_address(0, OFFSET_PROFILE + 12'(4 * 14)), m + 4);
+    end else begin
+      after_id = post_write(pipe_address(0, OFFSET_PROFILE + 12'(4 * 14)), 32'h321, access == 0 ? m : m + 6);
+    end
+    axi_hold = 1'b1;
+    wait_cycle(e - 1);
+    fork
+      drive_axi_reset(4, period_ps / 3, 1'b1);
+      begin
+        wait_cycle(k + 5);
+        axi_abort = 1'b1;
+        axi_hold = 1'b0;
+      end
+    join
+    wait_request(after_id);
+    if (axi_k != k || axi_m != m) begin
+      fail($sformatf("%s: AXI reset sampled low at edge %0d and high at %0d, intended %0d and %0d", what, axi_k, axi_m, k, m));
+    end
+    whole = access < 3;
+    if (whole) begin
+      expect_case_response(id, what, h, offset <= 0, 2'b00, 32'h777);
+    end else if (first_taken(id) != h || axi_slots[id].shown_edge != 0
+                 || (axi_slots[id].address_done && axi_slots[id].data_done)) begin
+      fail($sformatf("%s: first half at edge %0d, both halves %0b, response from edge %0d; stated the half at %0d and no response",
+                     what, first_taken(id), axi_slots[id].address_done && axi_slots[id].data_done, axi_slots[id].shown_edge, h));
+    end
+    expect_case_response(after_id, {what, ", first access after the reset"}, m + 8, 1'b1, 2'b00, 32'h40);
+    if (access == 0) begin
+      mirror_profile[0][15] = CASE_PATTERN;
+    end
+    expect_case_registers(what, access == 0 ? CASE_PATTERN : 20'h40, 20'h777, 4'h1, 1'b0);
+    axi_write(pipe_address(0, OFFSET_PROFILE + 12'(4 * 14)), 32'h40);
+    axi_write(pipe_address(0, OFFSET_PROFILE + 12'(4 * 15)), 32'h40);
+  endtask
+
+  // Both resets. The AXI reset is first sampled at aclk edge k, H = k + axi_offset in aclk edges, and
+  // the core reset's k is H - core_offset. An access after both waits for the later first handshake.
+  task automatic both_resets_outcome(int access, int axi_offset, int core_offset, int core_length, int axi_length);
+    longint   e;
+    longint   k;
+    longint   m;
+    longint   h;
+    longint   core_first;
+    longint   core_reset_edge;
+    longint   stated_after;
+    bit [1:0] stated;
+    bit       core_last;
+    int       id;
+    int       after_id;
+    string    what;
+    case_setup();
+    e = first_sample_point(cycle + 16);
+    k = e + 2;
+    m = k + 2 * axi_length;
+    h = k + 2 * axi_offset;
+    core_reset_edge = h - core_offset;
+    core_first = core_reset_edge + core_length;
+    core_first = core_first[0] ? core_first + 262 : core_first + 261;
+    stated_after = core_first > m + 8 ? core_first : m + 8;
+    core_last = core_reset_edge + core_length > m;
+    what = $sformatf("both resets, %s, handshake intended at aclk edge k%s%0d of the AXI reset and k%s%0d of the core reset (alignment %s)",
+                     access_name(access), axi_offset < 0 ? "-" : "+", axi_offset < 0 ? -axi_offset : axi_offset,
+                     core_offset > 0 ? "+" : "-", core_offset < 0 ? -core_offset : core_offset, core_reset_edge[0] ? "A" : "B");
+    id = post_case(access, h, 20);
+    after_id = post_write(pipe_address(0, OFFSET_PROFILE + 12'(4 * 14)), 32'h321, m);
+    axi_hold = 1'b1;
+    fork
+      core_reset_at(core_reset_edge, core_length);
+      begin
+        wait_cycle(e - 1);
+        drive_axi_reset(axi_length, period_ps / 3, 1'b1);
+      end
+      begin
+        wait_cycle(k + 5);
+        axi_abort = 1'b1;
+        axi_hold = 1'b0;
+      end
+    join
+    wait_request(after_id, 3000);
+    wait_run();
+    stated = h >= core_reset_edge - 1 ? 2'b10 : 2'b00;
+    expect_case_response(id, what, h, h <= k, stated, stated == 2'b00 ? 32'h777 : 32'h0);
+    expect_case_response(after_id, {what, ", first access after both"}, stated_after, 1'b1, 2'b00, 32'h0);
+    expect_case_registers(what, 20'h40, 20'h40, 4'h1, core_last);
+    axi_write(pipe_address(0, OFFSET_PROFILE + 12'(4 * 14)), 32'h40);
+    restore();
+  endtask
+
+  task automatic stated_outcomes();
+    watchdog_cycles = cycle + 60000;
+    // Core reset, alignment A (even offsets) and B (odd)
+    for (int access = 0; access < 3; access++) begin
+      for (int offset = -5; offset <= 5; offset++) begin
+        core_reset_outcome(offset, access);
+      end
+    end
+    core_reset_outcome(2, 3);
+    core_reset_outcome(3, 3);
+    core_reset_outcome(2, 4);
+    core_reset_outcome(3, 4);
+    // AXI reset
+    for (int access = 0; access < 3; access++) begin
+      for (int offset = -1; offset <= 1; offset++) begin
+        axi_reset_outcome(offset, access);
+      end
+    end
+    axi_reset_outcome(-1, 3);
+    axi_reset_outcome(0, 4);
+    // Both resets, the core reset ending last and then the AXI reset
+    both_resets_outcome(2, 0, -2, 40, 4);
+    both_resets_outcome(0, 0, -1, 4, 140);
+    both_resets_outcome(1, 1, 2, 40, 4);
+    both_resets_outcome(2, -1, 1, 4, 140);
   endtask
 
   // RESETS ACROSS AN AXI TRANSFER
@@ -3084,23 +3639,26 @@ module ecs_tb;
           end
           wait_run();
           axi_write(ADDR_IRQ_STATUS, 32'h1);
+          // Only a write accepted after the sweep stands
           if (kind == 0) begin
-            check_read_back_profile(0, 15, 20'h40, axi_slots[id].response == 2'b00 ? pattern : 20'h40,
-                                    $sformatf("write cut by a core reset at offset %0d", d));
-          end else if (axi_slots[id].done && axi_slots[id].response == 2'b00 && axi_slots[id].read_data[19:0] != 20'h777
-                       && axi_slots[id].read_data[19:0] != 20'h40) begin
-            fail($sformatf("read cut by a core reset at offset %0d returned %08h", d, axi_slots[id].read_data));
+            expect_read(pipe_address(0, OFFSET_PROFILE + 12'(4 * 15)), 32'hF_FFFF,
+                        handshake_edge(id) > core_k + 3 ? 32'(pattern) : 32'h40,
+                        $sformatf("PROFILE[15] after a write cut by a core reset at offset %0d (%s)", d, access_text(id)));
+          end else if (axi_slots[id].done) begin
+            check_crossing_read(id, stated_response(id) != 2'b00 ? 32'h0 : (handshake_edge(id) <= core_k - 2 ? 32'h777 : 32'h40),
+                                $sformatf("read cut by a core reset at offset %0d", d));
           end
         end else begin
           while (cycle < axi_m + 6) begin
             tick();
           end
+          check_axi_cut(id, $sformatf("%s cut by an AXI reset at offset %0d", kind == 2 ? "write" : "read", d));
           if (kind == 2) begin
-            check_read_back_profile(0, 15, mirror_profile[0][15], axi_slots[id].done ? pattern : 20'(pattern),
-                                    $sformatf("write cut by an AXI reset at offset %0d", d));
-            if (axi_slots[id].done && mirror_profile[0][15] != pattern) begin
-              fail($sformatf("write answered before an AXI reset at offset %0d did not take effect", d));
+            if (axi_slots[id].address_done && axi_slots[id].data_done) begin
+              mirror_profile[0][15] = pattern;
             end
+            expect_read(pipe_address(0, OFFSET_PROFILE + 12'(4 * 15)), 32'hF_FFFF, 32'(mirror_profile[0][15]),
+                        $sformatf("PROFILE[15] after a write cut by an AXI reset at offset %0d", d));
           end else if (axi_slots[id].done && axi_slots[id].read_data[19:0] != 20'h777) begin
             fail($sformatf("read answered before an AXI reset at offset %0d returned %08h", d, axi_slots[id].read_data));
           end
@@ -3108,6 +3666,8 @@ module ecs_tb;
       end
     end
     expect_read(ADDR_ID, '1, 32'h4543_5301, "ID after the crossing resets");
+
+    stated_outcomes();
   endtask
 
   // REGISTERS
@@ -3615,16 +4175,17 @@ module ecs_tb;
   endtask
 
   // A W1C write of CORE_RESET acts at aclk edge w = h+4. The core reset is timed so that the first
-  // aclk cycle with the core in reset ends at w (offset 0) or at w+2 (offset 2). A reset seen
-  // earlier would make the write SLVERR.
+  // aclk cycle with the core in reset ends at w (offset 0) or at w+2 (offset 2). Offset 0 puts the
+  // handshake at edge k-1 of alignment B, so the write is answered SLVERR and has no effect.
   task automatic meet_core_reset(int p, int offset);
-    longint s;
-    longint h;
-    longint w;
-    longint k;
-    longint start;
-    int     id;
-    string  what;
+    longint   s;
+    longint   h;
+    longint   w;
+    longint   k;
+    longint   start;
+    int       id;
+    string    what;
+    bit [1:0] stated;
     what = $sformatf("CORE_RESET W1C, first reset cycle seen %0d clk cycles after the write acts", offset);
     axi_write(ADDR_IRQ_ENABLE, 32'h1);
     expect_read(ADDR_IRQ_STATUS, 32'h1, 32'h1, {what, ": IRQ_STATUS before the write"});
@@ -3639,11 +4200,13 @@ module ecs_tb;
       trace_to(p, 0, w + 14);
     join
     wait_request(id);
-    if (axi_slots[id].address_edge != h || !axi_slots[id].done || axi_slots[id].response != 2'b00) begin
-      fail($sformatf("%s: handshake at edge %0d, response %0d, intended edge %0d and OKAY", what, axi_slots[id].address_edge,
-                     axi_slots[id].response, h));
+    stated = offset == 0 ? 2'b10 : 2'b00;
+    if (axi_slots[id].address_edge != h || !axi_slots[id].done || axi_slots[id].response != stated) begin
+      fail($sformatf("%s: handshake at edge %0d, %s, intended edge %0d (k%0d) and %s", what, axi_slots[id].address_edge,
+                     axi_slots[id].done ? response_name(axi_slots[id].response) : "no response", h, h - k,
+                     response_name(stated)));
     end else begin
-      expect_irq(start + 1, w + 14, 2, 1'b1, w + offset, w, what);
+      expect_irq(start + 1, w + 14, 2, 1'b1, w + offset, stated == 2'b00 ? w : NEVER, what);
     end
     resume_after_reset(k, what);
     expect_read(ADDR_IRQ_STATUS, 32'h1, 32'h1, {what, ": IRQ_STATUS after the reset"});
