@@ -459,10 +459,12 @@ budget or a placement.
      - The AXI slave answers SLVERR also when the core is in reset in the
        response cycle (specification, RTL freeze). OKAY now shows only by
        cycle k+2, while the access still stands.
-     - reset_crossing (handshake at k-1, read and write), meetings (the
-       CORE_RESET W1C whose first reset cycle ends where it acts). The
-       meetings run still expects OKAY there and fails, a listed miss until
-       its check takes SLVERR.
+     - The response check of every access against its handshake edge, in
+       reset_crossing (the transfer loop, and the stated-outcome cases of
+       both alignments and both resets) and meetings (the CORE_RESET W1C
+       with its handshake at k-1, now SLVERR). With the release 1.1 slave
+       both runs fail on the handshake at k-1 (OKAY where SLVERR is stated),
+       reset_crossing also on the read data there. resets passes with it.
    * - T2
      - An AXI reset meets an access with its handshake at edge k. The
        specification dropped a transaction in flight without a response, but
@@ -473,7 +475,10 @@ budget or a placement.
      - The specification (Resets) and the interface (Transfers that meet a
        reset) state both outcomes, and that a response valid is low from
        cycle k+3 whether or not it was taken.
-     - reset_crossing (AXI reset at k and k+1 after the handshake), resets
+     - reset_crossing: the response and its first cycle for handshakes at
+       ``aclk`` edges k-1, k and k+1 with the master holding its valids,
+       the registers read back, and the first handshake at m+4; resets:
+       the first handshake after each AXI reset.
    * - T3
      - Any register access. The interface gave 4 ``aclk`` cycles from the
        handshake edge to the rise of ``axi_bvalid`` or ``axi_rvalid``; the
@@ -483,7 +488,8 @@ budget or a placement.
      - The interface (AXI4-Lite slave) gives the edge of the response and
        of each write: H+2 for core registers, H+4 for IRQ_ENABLE and
        CORE_RESET.
-     - meetings (the W1C cases on their edges)
+     - The check that every response rises at edge H+4, in every run;
+       meetings (the W1C cases on their edges).
 
 Rows L1 to L3 are the findings of a review of F's level-2 active bits
 (specification, Heaps), made before the change was merged by a reviewer with

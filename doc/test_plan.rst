@@ -76,10 +76,19 @@ Checks on every run
   and the AXI readies are low while either domain is in reset and during the
   sweep. Response valids and ``irq`` are low while the AXI slave is in reset.
 - No control output is unknown once the reset has acted.
-- Every AXI access is answered once, OKAY unless it met a core reset, and
-  every read returns the register's value. A counter read must lie between
+- Every AXI access is answered once, with the response that the interface
+  (Transfers that meet a reset) states for its handshake edge H: SLVERR
+  when H is edge k-1 of a core reset or later, up to the last handshake
+  before the sweep, and OKAY otherwise. The response valid must rise at
+  edge H+4, and an SLVERR read returns 0.
+- Every read returns the register's value. A counter read must lie between
   the model's values at the address and the data handshakes, and a VTIME read
-  must equal a value that V held between them.
+  must equal a value that V held between them. A read answered OKAY after
+  a core reset has cleared the core registers must return the value that
+  edge H+1 loaded, taken from the bench's register mirror at the handshake
+  or, for a counter, between the model's values at the handshake and at
+  the reset. A write answered OKAY after that point keeps only its effect on
+  IRQ_ENABLE, and one answered during an AXI reset only its core effect.
 - Quiet phases end with an exact read of CREDITS, EMPTY_STROBES,
   PARITY_DROPS and OVERRUNS of every pipeline.
 
@@ -162,15 +171,39 @@ review.
        first cycle after the reset ends; both resets together; each at its
        minimum length (4 ``clk`` and 4 ``aclk`` cycles), alone and together.
        After each core reset the bench checks CORE_RESET and restores
-       DELTA_V, the profiles and CONTROL.
+       DELTA_V, the profiles and CONTROL. The first handshake after each
+       reset must fall at edge m+261 or m+262 of a core reset (later of the
+       two with both), and at ``aclk`` edge m+4 of an AXI reset. A last
+       phase gives eight core resets of 4 cycles on pipeline 0 with status
+       valid held high and a live flow: cycle k in each frame phase with a
+       strobe sampled at edge k-1, and strobes at k-2 and at k in two
+       phases each. The status handshakes must fall on the edges of the
+       interface's table (last message applied, message discarded), the
+       strobe must give its credit or none as stated, CREDITS,
+       EMPTY_STROBES and OVERRUNS read 0 after the sweep, a strobe before
+       the CONTROL write is ignored, and the first message is taken at edge
+       H+3 of that write.
      - R7, S2
      - ``credit_latency_cycles``
    * - ``+test=reset_crossing``
      - A register write and a register read with a core reset, then an AXI
        reset, first sampled in each ``clk`` cycle of the transfer, falling
-       both mid-cycle and just before the edge. The access is answered once
-       (OKAY or SLVERR) or dropped by the AXI reset, and the register then
-       holds the old or the new value as the response allows.
+       both mid-cycle and just before the edge. The response follows from H
+       as above, and PROFILE[15] then holds the reset value after a core
+       reset unless the write was taken after the sweep. After an AXI reset
+       the write stands when both halves were taken, an access taken by
+       ``aclk`` edge k is answered OKAY from H+4 and one taken at k+1 gets
+       no response. A last phase works the interface's tables case by case
+       with resets of minimum length: a PROFILE write, a PROFILE read and
+       an IRQ_ENABLE write with the handshake at each edge from k-5 to k+5
+       of a core reset (alignment A at even offsets, B at odd), a write with
+       its address or its data alone taken at the last handshake, the three
+       accesses at ``aclk`` edges k-1, k and k+1 of an AXI reset with the
+       master holding its valids, two half-taken writes, and four cases of
+       both resets, one ending last and then the other. Each case checks
+       the handshake edge, the response and the edge it shows from, the
+       read data, PROFILE[15], PROFILE[0], IRQ_ENABLE and CORE_RESET read
+       back, and the first handshake after the resets.
      - R7, S2
      -
    * - ``+test=regs``
@@ -460,8 +493,9 @@ cycle from any write.
      - The bit is set after the write.
    * - CORE_RESET W1C and reset on one edge
      - The bit set, a core reset first sampled at edge h+1, so that the first
-       ``aclk`` cycle in reset ends at h+4.
-     - The write is answered OKAY, the bit stays set and ``irq`` does not
+       ``aclk`` cycle in reset ends at h+4. The handshake is at edge k-1 of
+       alignment B.
+     - The write is answered SLVERR, the bit stays set and ``irq`` does not
        fall.
    * - CORE_RESET W1C one ``aclk`` cycle before the reset
      - The same with the reset first sampled at edge h+3.
@@ -1023,20 +1057,6 @@ Readings of the specification
 
 The bench takes the following readings where the documents leave room.
 
-- A response valid may still show in ``aclk`` cycle k+2 of an AXI reset,
-  since the documents do not say whether the AXI registers clear at edge k+2
-  or k+3.
-- The documents do not say at which edge a write acts. The bench takes a
-  W1C of IRQ_STATUS to clear the core causes at the second ``clk`` edge
-  after its last handshake, where a read is sampled, and CORE_RESET at the
-  ``aclk`` edge at which ``axi_bvalid`` rises. The ``meetings`` run checks
-  both edges from either side.
-- An access that ends in cycle k+2 of a core reset is answered OKAY, since
-  the core registers clear at edge k+3, although the core is then in reset.
-  The bench allows either answer for every access that meets a core reset.
-- The AXI readies are low from the cycle that starts at the first ``aclk``
-  edge after edge k+1 of a core reset. A handshake at that edge itself is
-  allowed. A flop can not react earlier when k is an ``aclk`` edge.
 - The CORE_RESET bit is expected set when an ``aclk`` cycle had the AXI slave
   out of reset and the core in reset over its whole length, and clear when no
   cycle overlapped.
@@ -1051,6 +1071,18 @@ The bench takes the following readings where the documents leave room.
 Not covered
 -----------
 
+- Whether a status message that meets a core reset is applied or discarded
+  leaves no trace at the ports, since the reset clears the flow state,
+  PARITY_DROPS and the interrupt bits and ``irq`` is low in reset. The
+  ``resets`` run checks the handshake edges of the table and not the apply
+  decision itself.
+- A read answered OKAY after a core reset has cleared the core registers
+  is compared for the mirrored registers and the counters only. Such reads
+  of VTIME, PIPE_STATUS, IRQ_STATUS and FLOW_RECORD are not compared.
+- The stated-outcome cases run once each, on pipeline 0, with one random
+  seed, and the reset pins fall at fixed points of the cycle. CORE_RESET
+  with both resets is checked only where one reset ends well after the
+  other.
 - FLOW_SELECT under full-rate messages to the other flow-table macro. The
   block issues the read at any odd-cycle edge that its own macro has free;
   a probe with flow 3 under the messages of the ``meetings`` run found the
