@@ -534,6 +534,14 @@ FLOW_RECORD taken from the other half of the   The record after the messages sto
 word
 FLOW_SELECT of flow 3 instead of 2 (bench)     The done bit stays low: done 12 cycles after FLOW_SELECT
                                                (``meetings``)
+The AXI slave of release 1.1 (no SLVERR when   Every handshake at k-1 of alignment B: 16 errors in
+the core is in reset in the response cycle)    ``reset_crossing`` (response OKAY where SLVERR is stated, read
+                                               data 0x777 where 0 is stated, IRQ_ENABLE 6 where 1 is stated,
+                                               and the case of both resets), 2 in ``meetings`` (the
+                                               CORE_RESET W1C); ``resets`` passed
+IRQ_ENABLE not cleared by the AXI reset        IRQ_ENABLE read back after the AXI reset cases at ``aclk``
+                                               edges k-1 and k and after the both-resets case, 6 errors
+                                               (``reset_crossing``); ``resets`` and ``meetings`` passed
 ============================================== ============================================================
 
 Figures
