@@ -292,7 +292,7 @@ index 95688fd..e802266 100644
        grants = 0;
        deviations = 0;
 diff --git a/tb/ecs_tb.sv b/tb/ecs_tb.sv
-index 76b47fa..530a191 100644
+index fd420c3..fbe6b3f 100644
 --- a/tb/ecs_tb.sv
 +++ b/tb/ecs_tb.sv
 @@ -3,6 +3,7 @@ module ecs_tb;
@@ -303,8 +303,8 @@ index 76b47fa..530a191 100644
  
    localparam int        PIPES = 2;                    // must equal the block's PIPELINES
    localparam bit [31:0] ALL_PIPES = (32'd1 << PIPES) - 32'd1;
-@@ -67,8 +68,8 @@ module ecs_tb;
-     int        reset_epoch;
+@@ -75,8 +76,8 @@ module ecs_tb;
+     bit [31:0] high_value;
      bit [31:0] low_value;
      bit        low_runnable;
 -    bit [2:0]  low_irq_must;
@@ -314,7 +314,7 @@ index 76b47fa..530a191 100644
      bit        unchecked;
    } axi_request_t;
  
-@@ -240,8 +241,17 @@ module ecs_tb;
+@@ -251,8 +252,17 @@ module ecs_tb;
    bit [3:0]     mirror_irq_enable = 4'h1;
    bit [19:0]    mirror_profile[ARRAY_PIPES][16];
    bit [9:0]     mirror_flow_select[ARRAY_PIPES];
@@ -334,7 +334,7 @@ index 76b47fa..530a191 100644
  
    // REGISTERS THAT A CORE RESET RETURNS
    bit [15:0]    setup_delta_v = 16'h40;
-@@ -574,10 +584,11 @@ module ecs_tb;
+@@ -600,10 +610,11 @@ module ecs_tb;
        vtime_change_cycle[p].delete();
        vtime_change_value[p].delete();
        vtime_last[p] = '0;
@@ -347,7 +347,7 @@ index 76b47fa..530a191 100644
    endfunction
  
    function automatic void update_core_state(longint n);
-@@ -720,7 +731,11 @@ module ecs_tb;
+@@ -746,7 +757,11 @@ module ecs_tb;
      end
  
      // Credits
@@ -360,7 +360,7 @@ index 76b47fa..530a191 100644
        check_credit(p, n, valid, data);
      end else if (core_state == CORE_RESET && n == core_k + 2 && grace_valid[p]) begin
        // Registers clear at edge k+3, so the credit of slot cycle k still comes out
-@@ -850,16 +865,26 @@ module ecs_tb;
+@@ -884,16 +899,26 @@ module ecs_tb;
      endcase
    endfunction
  
@@ -391,7 +391,7 @@ index 76b47fa..530a191 100644
        REG_CREDITS:       return model[p].credits;
        REG_EMPTY_STROBES: return model[p].empty_strobes;
        REG_PARITY_DROPS:  return model[p].parity_drops;
-@@ -893,6 +918,9 @@ module ecs_tb;
+@@ -1000,6 +1025,9 @@ module ecs_tb;
      bit [31:0] high;
      kind = decode(axi_slots[id].address, p, index);
      value = axi_slots[id].read_data;
@@ -401,7 +401,7 @@ index 76b47fa..530a191 100644
      case (kind)
        REG_ID: if (value != 32'h4543_5301) fail($sformatf("ID read %08h", value));
        REG_CONFIG: if (value != 32'(PIPES)) fail($sformatf("CONFIG read %08h", value));
-@@ -901,13 +929,12 @@ module ecs_tb;
+@@ -1008,13 +1036,12 @@ module ecs_tb;
        REG_IRQ_ENABLE: if (value[3:0] != mirror_irq_enable) fail($sformatf("IRQ_ENABLE read %08h, expected %0h", value, mirror_irq_enable));
        REG_IRQ_STATUS: begin
          // A bit set over the whole access must read 1, and one clear over it 0
@@ -418,7 +418,7 @@ index 76b47fa..530a191 100644
        REG_PIPE_STATUS: begin
          if (value[0] != 1'b0 || (value[1] != runnable[p] && value[1] != axi_slots[id].low_runnable)) begin
            fail($sformatf("PIPE_STATUS %0d read %08h, runnable %0b", p, value, runnable[p]));
-@@ -919,7 +946,7 @@ module ecs_tb;
+@@ -1026,7 +1053,7 @@ module ecs_tb;
                           p, value[19:0], axi_slots[id].address_edge, cycle, model[p].vtime));
          end
        end
@@ -427,7 +427,7 @@ index 76b47fa..530a191 100644
          low = axi_slots[id].low_value;
          high = counter_value(kind, p);
          if (value - low > high - low && !model_only) begin
-@@ -959,7 +986,7 @@ module ecs_tb;
+@@ -1070,7 +1097,7 @@ module ecs_tb;
            core_reset_irq_may = 1'b0;
          end
          // The core clears at the second edge after the last handshake, and an event at that edge wins
@@ -436,7 +436,7 @@ index 76b47fa..530a191 100644
            if (value[b] && irq_set_edge[b] < (axi_slots[id].address_edge > axi_slots[id].data_edge
                                               ? axi_slots[id].address_edge : axi_slots[id].data_edge) + 2) begin
              irq_expected[b] = 1'b0;
-@@ -1198,10 +1225,44 @@ module ecs_tb;
+@@ -1356,10 +1383,44 @@ module ecs_tb;
      end
    endfunction
  
@@ -481,7 +481,7 @@ index 76b47fa..530a191 100644
        for (int p = 0; p < PIPES; p++) begin
          step_pipe(p, cycle);
        end
-@@ -1411,6 +1472,67 @@ module ecs_tb;
+@@ -1569,6 +1630,67 @@ module ecs_tb;
      end
    endtask
  
@@ -549,7 +549,7 @@ index 76b47fa..530a191 100644
    task automatic power_up();
      bit [31:0] value;
      rst_n = 1'b0;
-@@ -1425,6 +1547,7 @@ module ecs_tb;
+@@ -1583,6 +1705,7 @@ module ecs_tb;
      #(off_edge(random_range(20, period_ps - 20)));
      rst_n = 1'b1;
      wait_run();
@@ -557,7 +557,7 @@ index 76b47fa..530a191 100644
  
      // Pipeline count
      axi_read(ADDR_CONFIG, value);
-@@ -3721,6 +3844,304 @@ module ecs_tb;
+@@ -4284,6 +4407,304 @@ module ecs_tb;
      check_counters();
    endtask
  
@@ -862,7 +862,7 @@ index 76b47fa..530a191 100644
    // MODEL SELF-CHECK
    task automatic model_case(ecs_model m, longint cycles, longint strobe_edges_in[$], longint accept_cycles[$],
                              bit [15:0] accept_data[$]);
-@@ -3896,8 +4317,10 @@ module ecs_tb;
+@@ -4459,8 +4880,10 @@ module ecs_tb;
        "parity_empty":   test_parity_empty();
        "model_check":    test_model_check();
        "meetings":       test_meetings();
@@ -873,7 +873,7 @@ index 76b47fa..530a191 100644
    endtask
  
    initial begin
-@@ -3938,6 +4361,15 @@ module ecs_tb;
+@@ -4501,6 +4924,15 @@ module ecs_tb;
          mirror_profile[p][k] = 20'h40;
        end
      end
