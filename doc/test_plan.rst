@@ -1087,6 +1087,10 @@ Not covered
 - A read answered OKAY after a core reset has cleared the core registers
   is compared for the mirrored registers and the counters only. Such reads
   of VTIME, PIPE_STATUS, IRQ_STATUS and FLOW_RECORD are not compared.
+- After the AXI reset alone in mid-traffic, the ``resets`` run still
+  accepts the old or the new value of the PROFILE write in flight. The
+  stated outcome (the write stands if both halves were taken) is checked
+  only in ``reset_crossing``.
 - The stated-outcome cases run once each, on pipeline 0, with one random
   seed, and the reset pins fall at fixed points of the cycle. CORE_RESET
   with both resets is checked only where one reset ends well after the
