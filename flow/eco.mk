@@ -23,7 +23,10 @@ ECO_ROUTED_HOLD_MARGIN = 10
 # route's wires get their new loads behind a buffer. The stage's own timing
 # read 10 ps worse than sign-off's on the worst such path of eco-16.
 ECO_ISOLATE_MARGIN = 10
-ECO_ROUTED_SETUP_MARGIN = 10
+# Setup repair of the new cells on the routed wires. At 10 the parity trees
+# from the leaf macros to parity_error came out +10.1 ps in the stage and
+# +17.2 ps at sign-off (release 1.2), below the margin of the block's paths.
+ECO_ROUTED_SETUP_MARGIN = 25
 # A new clock gate drives its registers through clock buffers, each with at
 # most this many registers. The registers of one gate lie up to 34 um apart
 # (eco-17), so a buffer's group is kept small.
