@@ -773,6 +773,12 @@ reads while the frame leaves it idle. Mutant 5 (address bit 1 of F's leaf macro 
 at every access) is set aside, and sign-off notes 5 mutants set aside and
 redrawn in all. Lines (753 of 753) and branches (494 of 494) stay at 100%.
 
+With the reset checks of release 1.2 in as well (commit e8fd401), the same
+function checks caught 30 of 30 and 20 of 20 on the block, and 30 of 30 and
+20 of 20 on the ECO's patched sources (``make eco-function``), with 100% of
+lines and branches covered on both (753 and 494 on the block, 786 and 502 on
+the ECO). No mutant survives on either level.
+
 The mutants check on the patched RTL of the heap parity ECO left a survivor
 in E's heap of pipeline 1: the reset value of ``leaf_read`` inverted, so the
 flag is 1 in the first cycle out of a core reset although no leaf read was
@@ -1137,8 +1143,9 @@ Not covered
 
 - The access-frame check finds each macro by its instance path (``u_pipe``,
   ``u_bank``, ``u_fheap``, ``u_eheap``, ``g_level3``) and fails when one is
-  missing. It has been run on the RTL in Verilator and in the four-state
-  simulator (random start 1, all eleven runs pass), not on the netlists.
+  missing. It runs on the RTL in Verilator and in the four-state simulator
+  (random start 1, all eleven runs pass), and in sign-off's gatesim check on
+  the synthesized and final netlists, where it found every macro.
 - Whether a status message that meets a core reset is applied or discarded
   leaves no trace at the ports, since the reset clears the flow state,
   PARITY_DROPS and the interrupt bits and ``irq`` is low in reset. The

@@ -66,8 +66,11 @@ one case that encoded the old answer:
    the write acts: handshake at edge 1643, response 2, intended edge 1643 and OKAY
 
 That write has its handshake at edge k-1 and now gets SLVERR, and the bit
-stays set as before. The check stays as it is, a listed miss until the bench
-takes the new outcome.
+stays set as before. The check stayed as it was, a listed miss, until the
+bench took the stated outcomes (commit a7ffee9, written apart from the RTL
+change): from then on all eleven runs pass, and the release 1.1 slave fails
+``reset_crossing`` with 16 errors and ``meetings`` with 2 (test plan, Checks
+seen to fail).
 
 The ECO's patched RTL (``make eco-src``) lints in Verilator with the same
 warnings as before, and ``make eco-bench`` passes 13 of its 14 runs, the

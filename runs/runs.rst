@@ -63,6 +63,13 @@ release-3    4cb3c54        sign-off (22)    +38.6      0              +12.0  0 
 release-4    4cb3c54        sign-off (22)    +22.6      0              +12.0  -        0     14,611          Release 1.1
 eco-24       4203884 (23)   final, GDS       +10.6      0              +12.6  -        0     -               ECO rerouted nets
 eco-25       9bee4b5 (24)   sign-off         +17.4      0              +12.1  -        0     -               ECO rerouted nets
+reset-1      bccda28 (25)   RTL simulation   -          -              -      -        -     -               Responses at a core reset
+backend-11   701f96f (26)   final, GDS       +27.1      0              +11.7  0        0     14,384          Release 1.2
+eco-27       cac61ee        detailed route   -          -              -      -        1     -               Release 1.2
+eco-28       b4bdab1        final, GDS       -0.4       -0.4           +12.9  -        0     -               Release 1.2
+eco-29       ecd9de7 (27)   sign-off         +16.1      0              +12.8  -        0     -               Release 1.2
+eco-30       367b5b7 (27)   sign-off         +17.2      0              +12.8  -        0     -               Release 1.2
+eco-31       e8fd401 (27)   sign-off         +26.1      0              +12.8  -        0     -               Release 1.2
 ============ ============== ================ ========== ============== ====== ======== ===== =============== =================================
 
 (1) With the pipeline fences, before they were taken out of the floorplan
@@ -117,3 +124,10 @@ the stage's own timing. (24) Sign-off's frozen, goals, routing, drc, slack
 and electrical checks: setup at SS and hold at FF are its figures (the
 stage's own +9.7 and +12.6 ps); goals failed only on the four figures that
 the subset does not make.
+(25) A probe bench of every access, message and strobe against each reset,
+in both alignments, on the release 1.1 slave and on the new one, in
+Verilator; not kept in the repository. (26) Sign-off's timing subset on the
+same layout read +38.0 ps of setup at SS and +12.8 ps of hold at FF.
+(27) Sign-off's slack, electrical, frozen and goals checks on the ECO's
+layout; setup at SS and hold at FF are its figures (the stage's own +4.1,
++10.1 and +14.1 ps).
