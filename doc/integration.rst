@@ -12,12 +12,67 @@ The block was signed off at commit 13ece1c in run signoff-6, and again in
 release 1.0 (commit dfe5d05, run signoff-7), whose sign-off figures and
 record equal signoff-6's. Release 1.1 (commit 4cb3c54, run signoff-9) is the
 same block after an area recovery, and the section Changes in release 1.1
-gives every figure that it moved. Every other figure in these notes is from
+gives every figure that it moved. Release 1.2 (commit e8fd401, runs signoff-11
+and signoff-12) changes the AXI slave's answer at a core reset, and the
+section Changes in release 1.2 gives what moved. Every other figure in these notes is from
 signoff-6's database unless another run is named. Figures marked "hand-off check" come from ``make handoff-check`` on
 the layout of backend-10, which times the hand-off netlist, SPEF and SDC in
 fresh sessions with the flow's parasitics. signoff-6 rebuilt that layout
 exactly, and its netlist, SPEF, LEF and timing models are equal byte for
 byte to the hand-off views of backend-10.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 keeps the outline, the pins, the macro placement, the register
+map and the port budgets of release 1.1. What changed at the ports is the
+answer to an AXI access that meets a reset:
+
+- An access whose response is formed while the core is in reset is answered
+  SLVERR, a read returns 0 and a write has no effect. In release 1.1 an
+  access with its handshake at ``clk`` edge k-1 of a core reset, in the
+  alignment where edge k+1 falls on ``aclk``, was answered OKAY in cycle k+3,
+  after the reset had cleared what it wrote (design review, T1).
+- An AXI reset answers an access whose handshake came by ``aclk`` edge k in
+  cycle k+2, and drops a write that was half taken or a handshake at k+1;
+  a core write taken at k+1 still acts (T2). The response comes 4 ``clk``
+  cycles after the handshake edge, not 4 ``aclk`` cycles (T3).
+- The interface (Transfers that meet a reset) states the outcome of every
+  access, status message and strobe that meets a reset, in each alignment,
+  and the edge at which each write acts. Software that restores its
+  registers after CORE_RESET and repeats any access answered SLVERR loses
+  nothing.
+
+For verification, the bench now checks exactly these outcomes, fails by its
+exit status, and checks the flow-table and heap macros' access frame.
+
+The ECO's synthesis runs at low effort, its hold repair keeps the setup
+margin of the paths it lengthens, its new cells are repaired to 25 ps of
+setup on the routed wires, and its route stage frees only the wired nets
+that new pins or router faults need (run records ECO rerouted nets and
+Release 1.2). Figures from signoff-11 (block) and signoff-12 (ECO):
+
+================================== ================== ==================
+Figure                             Release 1.1        Release 1.2
+================================== ================== ==================
+Synthesized cells                  81,681             81,751
+Routed cells                       96,948             95,735
+Routed cell area                   14,425 um²         14,384 um²
+Routed utilization over the L      70.0 %             69.8 %
+Power, workload at TT              139.6 mW           139.0 mW
+SRAM macros, clock, registers      104.3, 10.2, 14.1  104.3, 9.7, 14.2
+``clk`` mean arrival, SS TT FF     216.7 168.4 143.8  212.2 164.5 139.3
+``aclk`` mean arrival, SS TT FF    239.0 183.4 153.0  218.8 168.1 140.3
+Port-register offset, worst mode   11.2 ps            11.2 ps
+Clock-pin slew at TT               41.9 ps            43.7 ps
+Setup at SS, block and ECO         +38.6, +22.6 ps    +38.0, +26.1 ps
+Hold at FF, block and ECO          +12.0, +12.0 ps    +12.8, +12.8 ps
+ECO cells added, nets rerouted     1,397, 3,722       1,412, 3,203
+================================== ================== ==================
+
+Arrivals are in ps. The Liberty check passed on both levels; its most
+pessimistic arc is now ``axi_wdata[18]`` setup at -3.93 ps, of the kind
+traced under Pessimism of the axi_wdata setup arcs.
 
 Changes in release 1.1
 ----------------------
@@ -612,45 +667,47 @@ this section lists what differs.
 - HEAP_PARITY_COUNT (0x018) and IRQ_STATUS bit 3 (HEAP_PARITY) count and
   flag parity errors on the leaf words of both heaps, as the interface
   states. They read 0 in the block.
-- The ECO adds 61 scan flops, appended to chain 9, which grows from 502 to
-  563 flops. The other chains are as in the block.
+- The ECO adds 61 scan flops, appended to one chain (chain 8 in release
+  1.2). The other chains are as in the block.
 - Four new clock gates drive the 32 counter flops through eight SLVT clock
   buffers. Each gate hangs on the net that drives the tree's leaf buffer
   nearest to it, one stage above the leaves.
-- The port budgets are the block's. The ECO was signed off in release 1.1
-  (commit 4cb3c54, run signoff-10, SIGNOFF PASS, and release-4). Its
-  figures, against the block's in signoff-9:
+- The port budgets are the block's. The ECO was signed off in release 1.2
+  (commit e8fd401, run signoff-12, SIGNOFF PASS, and release-6). Its
+  figures, against the block's in signoff-11:
 
   ====================================== ============ ============
   Figure                                 Block        ECO
   ====================================== ============ ============
-  Setup, func, SS                        +38.6 ps     +22.6 ps
-  Hold, func and shift, FF               +12.0 ps     +12.0 ps
-  Hold, func and shift, SS               +24.8 ps     +24.9 ps
-  Clock-pin slew at TT                   41.9 ps      41.9 ps
-  Port-register skew, worst of modes     11.2 ps      11.6 ps
-  Port offset at SS, core_clk (own)      10.5 ps      10.7 ps
-  Latest core_clk sink at SS (own)       248.5 ps     277.9 ps
+  Setup, func, SS                        +38.0 ps     +26.1 ps
+  Hold, func and shift, FF               +12.8 ps     +12.8 ps
+  Hold, func and shift, SS               +28.3 ps     +28.4 ps
+  Clock-pin slew at TT                   43.7 ps      51.5 ps
+  Port-register skew, worst of modes     11.2 ps      13.1 ps
+  Port offset at SS, core_clk (own)      10.9 ps      10.1 ps
+  Latest core_clk sink at SS (own)       249.4 ps     285.2 ps
   Static IR drop, VSS                    1.86 %       1.86 %
-  Power, workload at TT                  139.6 mW     139.7 mW
-  Routed cell area                       14,425 um²   14,611 um²
-  Utilization over the L                 70.0 %       70.9 %
-  Hand-off check, func SS worst port     77.5 ps      54.1 ps
-  Hand-off check, func FF worst port     15.9 ps      15.9 ps
+  Power, workload at TT                  139.0 mW     139.2 mW
+  Routed cell area                       14,384 um²   14,574 um²
+  Utilization over the L                 69.8 %       70.7 %
+  Hand-off check, func SS worst port     46.1 ps      46.2 ps
+  Hand-off check, func FF worst port     16.2 ps      16.3 ps
   ====================================== ============ ============
 
   Rows marked "own" are from ``make clock-skew`` and ``make
-  eco-clock-skew`` in the release clone; the hand-off rows are from ``make
-  handoff-check`` there, with the flow's extraction. The latest sinks of the
-  ECO are its 32 parity counter flops behind the new clock gates, none of
-  them a port register (release 1.0: 325.9 ps against the block's
-  248.4 ps).
+  eco-clock-skew`` in the release clone; the hand-off rows are the worst
+  port path, setup or hold, of ``make handoff-check`` there, with the
+  flow's extraction. The latest sinks of the ECO are new flops behind the
+  new clock gates, none of them a port register (release 1.1: 277.9 ps
+  against the block's 248.5 ps; release 1.0: 325.9 ps against 248.4 ps). The
+  worst clock-pin slew of the ECO is at the new ``parity_error[0]`` flop of
+  E in pipeline 1.
 - The views lie in ``build/handoff/eco`` and are made and checked as the
   block's are (``make handoff``, ``make handoff-check``).
 - The ECO's netlist is proven equal to the patched RTL in two steps: its own
   synthesis against the RTL, and the final netlist against that synthesis.
 
-The ECO's routed layout from signoff-10:
+The ECO's routed layout from eco-31, which signoff-12 rebuilt (release 1.2):
 
 .. image:: images/ecs_eco_routed.png
    :width: 600

@@ -81,3 +81,80 @@ Hold, shift, SS                  +24.9 ps     +28.4   +28.4   +28.4   0
 The subsets were ``--only slack,electrical,frozen,goals``. Frozen,
 electrical and slack passed on each; goals failed only on the four figures
 that the subset does not make (the bench figures and the die area).
+
+Release runs
+------------
+
+A clean clone of commit e8fd401 beside the project checkout (the build
+folder empty, the lock in reach) ran, on one machine and at the flow's fixed
+thread counts:
+
+1. ``make signoff``: the whole flow to GDS for the block, ``signoff run
+   signoff/ecs.toml --record`` at ``-j 4`` and the block's own scripts, the
+   hand-off views of both levels with the Liberty check, then the ECO stage
+   on the block's routed database to GDS, ``signoff run
+   signoff/ecs_eco.toml --record`` at ``-j 4``, the rerouted-net count and
+   the ECO's own scripts (runs signoff-11 and signoff-12).
+2. ``signoff run signoff/ecs.toml --release`` (release-5), started once the
+   block's record run had its verdict, beside the ECO's record run, and
+   ``signoff run signoff/ecs_eco.toml --release`` at ``-j 8`` (release-6),
+   started once ``make signoff`` had ended.
+3. ``make handoff handoff-check`` beside release-6.
+
+Beside them, a clean clone of the same commit ran the CI script with an
+empty HOME (``.ci/run``, that is ``make ci``): exit status 0 in 39 min 36 s,
+lock check included.
+
+.. code-block:: text
+
+   signoff-11  SIGNOFF PASS ecs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff-12  SIGNOFF PASS ecs_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   release-5   SIGNOFF PASS ecs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   release-6   SIGNOFF PASS ecs_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Items of the record runs' reports:
+
+.. code-block:: text
+
+   signoff-11 setup/func/SS 0.038002 ns (at least 0), u_pipe[1].u_pipeline.u_eheap.leaf_entries[7]$_SDFFE_PP0P_/QN to u_pipe[1].u_pipeline.u_eheap.level4_word_count[8]$_DFFE_PP_/D
+   signoff-11 hold/func/FF 0.01276 ns (at least 0), u_pipe[1].u_pipeline.u_eheap.level2_key[17]$_DFFE_PP_/QN to u_pipe[1].u_pipeline.u_eheap.level2_key[153]$_DFFE_PP_/SI
+   signoff-11 slew/func/TT 43.669 ps (at most 60), u_pipe[1].u_pipeline.u_fheap.op2_key[16]$_DFFE_PP_/CLK; 0 of 15677 pins over
+   signoff-11 all 100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 1 set aside)
+   signoff-11 control 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   signoff-12 setup/func/SS 0.026112 ns (at least 0), u_pipe[1].u_pipeline.u_fheap.leaf_entries[41]$_SDFFE_PP0P_/QN to u_pipe[1].u_pipeline.u_fheap.u_level4.u_macro/wd_in[156]
+   signoff-12 slew/func/TT 51.466 ps (at most 60), u_pipe[1].u_pipeline.u_eheap.parity_error[0]$_SDFF_PP0_/CLK; 0 of 15738 pins over
+   signoff-12 placement 0 changes
+   signoff-12 cells_added 1412 (at most 1500)
+   signoff-12 nets_rerouted 3203 (at most 4000)
+
+and of the own scripts in ``make signoff``:
+
+.. code-block:: text
+
+   utilization 69.8% routed (95735 cells, 14384 um2; taps and fill 6153 um2 more), target 63%
+   build/place/ecs_placed.def: 90662 cells, LVT 19879, RVT 53121, SLVT 17662 (19.5 %, limit 35 %)
+   slow   max: 151 port paths compared, model against flat from -3.933 ps (axi_wdata[18] setup) to +0.034 ps (axi_awaddr[6] setup), allowed -5.0 to +0.5 ps
+   rerouted nets 3203
+   untouched start nets rerouted 524
+   sign-off nets_rerouted 3203
+   utilization 70.7% routed (97147 cells, 14574 um2; taps and fill 5963 um2 more), target 63%
+   build/eco/final/ecs_final.def: 97147 cells, LVT 20279, RVT 55949, SLVT 20919 (21.5 %, limit 35 %)
+
+Every own script of both levels passed: floorplan, SLVT share, final slack,
+clock skew, abstract, scan walk and shift, four-state reset, the Liberty
+check and its bad-model test, the rerouted-net count and its bad-input test,
+and the ECO's two-step equivalence. ``make signoff`` took 1 h 55 min and
+ended with exit status 0; its largest process took 11.0 GB. release-5 took
+about 61 minutes beside the ECO's record run. Both record runs wrote
+``runs/signoff.csv`` in the clone, and that file is committed as the clone
+wrote it; the release runs compared with it (record: 26 of 26 items passed
+in each). release-6 took about 40 minutes at ``-j 8``. The clone's final DEF files of both levels equal those of
+backend-11 and eco-31 byte for byte.
+
+``make handoff-check`` passed on both views (worst func port path 46.1 ps
+at SS and 16.2 ps at FF on the block, 46.2 and 16.3 ps on the ECO).
+
+Against release 1.1, the ECO's untouched start nets rerouted fell from
+1,138 to 524 and its rerouted nets from 3,722 to 3,203. Block setup at SS is
+0.6 ps below release 1.1's (above); every other margin of the issue's list
+is at or above release 1.1's.

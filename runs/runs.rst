@@ -70,6 +70,10 @@ eco-28       b4bdab1        final, GDS       -0.4       -0.4           +12.9  - 
 eco-29       ecd9de7 (27)   sign-off         +16.1      0              +12.8  -        0     -               Release 1.2
 eco-30       367b5b7 (27)   sign-off         +17.2      0              +12.8  -        0     -               Release 1.2
 eco-31       e8fd401 (27)   sign-off         +26.1      0              +12.8  -        0     -               Release 1.2
+signoff-11   e8fd401 (28)   sign-off         +38.0      0              +12.8  0        0     14,384          Release 1.2
+signoff-12   e8fd401 (28)   sign-off         +26.1      0              +12.8  -        0     14,574          Release 1.2
+release-5    e8fd401 (28)   sign-off         +38.0      0              +12.8  0        0     14,384          Release 1.2
+release-6    e8fd401 (28)   sign-off         +26.1      0              +12.8  -        0     14,574          Release 1.2
 ============ ============== ================ ========== ============== ====== ======== ===== =============== =================================
 
 (1) With the pipeline fences, before they were taken out of the floorplan
@@ -130,4 +134,6 @@ Verilator; not kept in the repository. (26) Sign-off's timing subset on the
 same layout read +38.0 ps of setup at SS and +12.8 ps of hold at FF.
 (27) Sign-off's slack, electrical, frozen and goals checks on the ECO's
 layout; setup at SS and hold at FF are its figures (the stage's own +4.1,
-+10.1 and +14.1 ps).
++10.1 and +14.1 ps). (28) ``make signoff`` in a clean clone of the
+release commit, and ``signoff run --release`` in the same clone, compared
+with the records of signoff-11 and signoff-12 (run record Release 1.2).

@@ -10,19 +10,19 @@ ecs,bench_stale_run_empty_strobes,0
 ecs,bench_status_interval_cycles,4
 ecs,bench_wf2q_deviation_credits,296
 ecs,bench_wf2q_deviation_share,0.0247
-ecs,cell_area_um2,14424.7
+ecs,cell_area_um2,14383.8
 ecs,core_area_um2,48502.8
 ecs,die_area_um2,48502.8
 ecs,excepted_endpoints,72
 ecs,exceptions,8
-ecs,hold_slack_ns,0.011965
+ecs,hold_slack_ns,0.01276
 ecs,max_delays_ns,0.851
 ecs,period_ns,0.851
-ecs,power_mw,139.554
-ecs,setup_slack_ns,0.038635
-ecs,synth_cells,81681
-ecs,timed_endpoints,69896
-ecs,wire_length_um,776890
+ecs,power_mw,138.977
+ecs,setup_slack_ns,0.038002
+ecs,synth_cells,81751
+ecs,timed_endpoints,69888
+ecs,wire_length_um,762417
 ecs_eco,bench_backlogged_empty_strobes,4
 ecs_eco,bench_credit_interval_cycles,4
 ecs_eco,bench_credit_latency_cycles,5
@@ -34,16 +34,16 @@ ecs_eco,bench_stale_run_empty_strobes,0
 ecs_eco,bench_status_interval_cycles,4
 ecs_eco,bench_wf2q_deviation_credits,296
 ecs_eco,bench_wf2q_deviation_share,0.0247
-ecs_eco,cell_area_um2,14610.7
+ecs_eco,cell_area_um2,14573.8
 ecs_eco,core_area_um2,48502.8
 ecs_eco,die_area_um2,48502.8
 ecs_eco,excepted_endpoints,72
 ecs_eco,exceptions,8
-ecs_eco,hold_slack_ns,0.012017
+ecs_eco,hold_slack_ns,0.01276
 ecs_eco,max_delays_ns,0.851
 ecs_eco,period_ns,0.851
-ecs_eco,power_mw,139.743
-ecs_eco,setup_slack_ns,0.022639
-ecs_eco,synth_cells,86517
-ecs_eco,timed_endpoints,70200
-ecs_eco,wire_length_um,797414
+ecs_eco,power_mw,139.215
+ecs_eco,setup_slack_ns,0.026112
+ecs_eco,synth_cells,87988
+ecs_eco,timed_endpoints,70192
+ecs_eco,wire_length_um,783245
