@@ -158,3 +158,43 @@ Against release 1.1, the ECO's untouched start nets rerouted fell from
 1,138 to 524 and its rerouted nets from 3,722 to 3,203. Block setup at SS is
 0.6 ps below release 1.1's (above); every other margin of the issue's list
 is at or above release 1.1's.
+
+After the release: CI and the corrected tool guidance
+-----------------------------------------------------
+
+The first submission of release 1.2 did not pass CI. CI runs on the
+machine that the builds ran on, and the run record folders of this and
+earlier releases had left 4.2 GB of free disk. After 2,378 s, in the ECO's
+function sign-off (bench, mutants and coverage on the patched sources), the
+compiler could not write its temporary files (``No space left on device``),
+and the mutant bench read a truncated file. No check of the project had
+failed. The old build folders were removed (88 GB free).
+
+A clean-clone CI trial of 15c6b4c with an empty ``HOME`` (ci-5) then ended
+with exit status 0 in 51 min 5 s. The disk in use rose by at most 7.0 GB
+during the run (sampled every 20 s), and its largest process took 3.0 GB.
+``.ci/run`` now prints the free space of the build's disk and of ``/tmp``
+before the run and when it ends.
+
+The sign-off command's trap list for the flows was corrected after its
+version 1.2: a partition's timing views are to be written one corner a
+session, since with several corners loaded the fast view gets the slow
+delays. Read against release 1.2's hand-off (the clean clone's
+``make handoff``):
+
+- The flow already writes each model in a session with only its corner
+  loaded, from the func constraints without ``set_driving_cell``. The
+  block's ``irq`` clock-to-output (rise, smallest load) reads 196.2 ps in
+  ``ecs_fast.lib`` and 340.1 ps in ``ecs_slow.lib``, so the fast model holds
+  fast delays. The Liberty check compares both models with flat timing at
+  their own corner and passed on both levels (above).
+- The same list says that a final report which reads the SPEF once in a
+  session with both corners left fast-corner hold off. In a router session
+  on the block's final database with both corners loaded (spef-1), reading the SPEF
+  once and reading it once for each corner (``read_spef -corner``) gave the
+  same worst slacks: hold at FF +11.69 ps, setup at SS +27.11 ps, hold at SS
+  +27.43 ps (sign-off: +12.8 and +38.0 ps). The flow's reports keep the
+  single read.
+
+The signed-off design, the lock and ``signoff/pending`` did not change;
+``signoff/pending`` holds no row whose reason starts with ``tool:``.

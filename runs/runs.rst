@@ -74,6 +74,8 @@ signoff-11   e8fd401 (28)   sign-off         +38.0      0              +12.8  0 
 signoff-12   e8fd401 (28)   sign-off         +26.1      0              +12.8  -        0     14,574          Release 1.2
 release-5    e8fd401 (28)   sign-off         +38.0      0              +12.8  0        0     14,384          Release 1.2
 release-6    e8fd401 (28)   sign-off         +26.1      0              +12.8  -        0     14,574          Release 1.2
+ci-5         15c6b4c (29)   make ci          -          -              -      -        -     -               Release 1.2
+spef-1       e8fd401 (30)   timing report    +27.11     -              +11.69 -        -     -               Release 1.2
 ============ ============== ================ ========== ============== ====== ======== ===== =============== =================================
 
 (1) With the pipeline fences, before they were taken out of the floorplan
@@ -137,3 +139,8 @@ layout; setup at SS and hold at FF are its figures (the stage's own +4.1,
 +10.1 and +14.1 ps). (28) ``make signoff`` in a clean clone of the
 release commit, and ``signoff run --release`` in the same clone, compared
 with the records of signoff-11 and signoff-12 (run record Release 1.2).
+(29) A clean-clone trial of ``.ci/run`` with an empty ``HOME``, after the
+first submission's CI had stopped on a full disk: exit status 0 in 51 min.
+(30) The block's final database of signoff-11's clone in a router session
+with both corners, the SPEF read once and read once for each corner, with
+equal results; the flow's own timing, not sign-off's.
