@@ -1,7 +1,14 @@
 include tools/tools.mk
 
+# LEVELS
+# The released block is the default level. The derivative's levels, the
+# slice and the four-pipeline top, set their names, sources and build folder
+# in a file of their own (make LEVEL=ecs_slice ...).
+LEVEL ?= ecs
+BUILD_ROOT = build
+
 DESIGN_NAME = ecs
-BUILD = build
+BUILD = $(BUILD_ROOT)
 HASH = $(BUILD)/hash
 TIME = /usr/bin/time -v -o $(@D)/time.txt
 
@@ -52,6 +59,10 @@ export PLACE_DENSITY PLACE_SETUP_MARGIN
 
 FLOORPLAN_STEPS = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/fences.tcl flow/pdn.tcl flow/taps.tcl
 PLACE_STEPS = flow/scan_swap.tcl flow/scan_stitch.tcl flow/place.tcl
+
+ifneq ($(LEVEL),ecs)
+include derivative/$(LEVEL).mk
+endif
 
 SYNTH_NETLIST = $(BUILD)/synth/$(DESIGN_NAME).v
 FLOORPLAN_DEF = $(BUILD)/floorplan/$(DESIGN_NAME)_floorplan.def
@@ -268,3 +279,4 @@ unit:
 	grep -x 'top smoke unit test: PASS' $(UNIT_LOGS)/top_smoke.log
 
 include eco/eco.mk
+include derivative/derivative.mk
