@@ -505,3 +505,85 @@ the forced close, which is a stated departure, and S14 stays a departure
 "none" are worked by hand only, and their figures come from no run. The
 review run of signoff-6 gives 0 for the short flows of S3, so the tail of S7
 cost no strobe there.
+
+Four-pipeline derivative
+------------------------
+
+The derivative's plan (specification and physical plan, Four-pipeline
+derivative) was reviewed once against the requirements and the released
+block, by working cases through it for all three classes of fault. Rows D1 to
+D5 are its findings. The covering runs are named in runs/. A row whose run has
+not been made yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 8 33 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - The first plan put four slices 2 by 2 in a rectangle, with P2's and
+       P3's status, credit and credit-slot pins on the right edge. The
+       requirements' L has the fabric credit formatter in the notch, status
+       and credit on the notch's inner edges in pipeline order, credit slots
+       on the left and AXI on the top. The formatter had no notch, and P3's
+       strobe crossed about 390 um.
+     - serious
+     - The derivative keeps the L and its pin edges: P1, P2 and P3 mirrored
+       (MX) across the upper band, P0 in the lower band against the notch,
+       the top's logic in the lower-left strip. The strip's share of the L
+       is stated as the cost of identical copies.
+     - trial placement of ``ecs_x4`` (legal, global route without
+       overflow) with its picture, and the pin-order check
+   * - D2
+     - With copies mirrored in x (MY, R180) a slice's VSS strap lands
+       1.344 um from the top's VSS strap, since VSS lies 0.672 um left of
+       VDD, so one supply of every mirrored copy is open. The strap grid and
+       the M5 pin grid cannot both be kept.
+     - serious
+     - Only R0 and MX are used, so the M7 straps keep their x positions and
+       nets. Copies sit at x offsets in whole 10.8 um steps, and at y
+       offsets that keep M4 pins on the top's tracks in both orientations.
+     - LVS and grid of ``ecs_x4``, and the check that every copy's M7
+       supply pins touch top straps of their own net
+   * - D3
+     - A 1.8% share for the slice fails on its inherited grid, since the
+       flat block read 1.86% on VSS and 1.82% on VDD at the level-3 stacks.
+       An MX copy sees the M8 feed points at other heights than the R0 copy.
+       A 0.2% share for the top protected nothing, since the chip's M8 feeds
+       the slices directly.
+     - serious
+     - The drop is shared 1.9% to the slice and 0.1% to the top, the slice's
+       grid gets margin at the level-3 stacks, and the slice's drop is
+       analysed at each copy's alignment to the M8 feed points.
+     - sign-off ir at both levels, and the check of each share and of the
+       sum on each rail at every copy's alignment
+   * - D4
+     - Making ``ecs_pipeline`` the slice's top, with scan ports and parity
+       added in the block's RTL, stops the ECO's RTL patch from applying and
+       leaves ``ecs`` with unconnected ports, so a sign-off of the released
+       levels fails.
+     - serious
+     - The block's RTL stays as released. The derivative is built from a
+       copy patched with the ECO's RTL patch, and the slice is a new wrapper
+       ``ecs_slice`` with its own level name and the scan ports.
+     - a clean-clone sign-off of ``ecs`` and its ECO at the derivative's
+       commit
+   * - D5
+     - ``overrun_event`` is decoded from the top's strobe register through
+       the whole slice to the interrupt logic at the top, and
+       ``status_ready`` runs from the top's reset and enable registers
+       through the slice to the die pin, so both span both channels and the
+       slice with no budget.
+     - minor
+     - Both events are registered in the slice, and the interrupt's later
+       cycle is stated in the interface. ``status_ready`` keeps the
+       ingress's gate on its flops (a flop of its own would miss the quiesce
+       cycle), is gated by the reset next to the die pin, and the path
+       through the slice has a budget of its own (specification, Slice
+       boundary).
+     - bench runs on the interrupt's cycle and on ``status_ready`` at each
+       reset edge, and flat timing of the derivative

@@ -316,3 +316,39 @@ k or later           Ignored: no credit, no overrun, no count.
 
 After the reset strobes are ignored until a CONTROL write enables the
 pipeline, and they find no credit until messages turn flows on again.
+
+Four-pipeline derivative
+------------------------
+
+``ecs_x4`` has the ports of the block at ``P`` = 4, with no parameter, and
+the registers of the ECO version. It differs in these points only:
+
+==================== ==================================================================
+Item                 ``ecs_x4``
+==================== ==================================================================
+Pipelines            4: CONFIG reads 4, pipeline windows at 0x100, 0x200, 0x300, 0x400,
+                     CONTROL bits 3:0
+HEAP_PARITY_COUNT,   as in the ECO version
+IRQ_STATUS bit 3
+scan_in, scan_out    34 bits: chain ``8p + c`` is chain ``c`` of pipeline ``p``'s slice,
+                     chain 32 the top's ``clk`` registers, chain 33 its ``aclk``
+                     registers
+IRQ_STATUS bits 1    set one ``clk`` edge later than in ``ecs`` (below)
+and 2
+==================== ==================================================================
+
+The status-parity and strobe-overrun events are registered at the slice
+boundary. Where ``ecs`` sets STATUS_PARITY or STROBE_OVERRUN at ``clk`` edge
+``e``, ``ecs_x4`` sets it at edge ``e+1``, and a read of IRQ_STATUS shows it
+from that edge on. ``irq`` rises at the first ``aclk`` edge after the bit is
+set, as in ``ecs``. When ``e+1`` is an ``aclk`` edge, ``irq`` therefore rises
+one ``aclk`` cycle later than in ``ecs``, and otherwise at the same ``aclk``
+edge. A clearing write that meets the event is judged at edge ``e+1``: the
+bit stays set when the write acts at that edge. PARITY_DROPS and OVERRUNS
+count at edge ``e`` as in ``ecs``. HEAP_PARITY (bit 3) and
+HEAP_PARITY_COUNT keep the ECO version's cycles, since the pipeline already
+registers the parity count.
+
+Every other port and register behaves cycle for cycle as in ``ecs`` at four
+pipelines with the ECO, the outcomes of Where requests meet and Transfers
+that meet a reset included.

@@ -711,3 +711,98 @@ These are the rules that users of the block already know from its other
 causes. The counter behaves like PARITY_DROPS, so software takes the
 difference of two reads modulo 2^32 and loses no error between them, and the
 bit behaves like STATUS_PARITY, so one interrupt handler serves both.
+
+Four-pipeline derivative
+------------------------
+
+The signed-off block serves two pipelines because one flat level of four
+would not fit a sign-off run on this machine (about 190,000 routed cells,
+twice signoff-11's 95,735). The derivative ``ecs_x4`` serves the planned
+four pipelines, 4.8 Tb/s and 48 SRAM macros, in two levels. One pipeline is
+hardened as the slice ``ecs_slice``, and the top ``ecs_x4`` places four
+copies of it on the requirements' L with the shared logic. The block ``ecs``
+and its ECO stay as released and are still built and signed off.
+
+================ ============== ==============================================
+Level            Top module     Contents
+================ ============== ==============================================
+``ecs_slice``    ``ecs_slice``  one ``ecs_pipeline`` with the ECO's leaf
+                                parity, its 12 macros, two event registers
+                                and eight scan chains
+``ecs_x4``       ``ecs_x4``     ``u_slice[0]`` to ``u_slice[3]``, the AXI
+                                slave, global control and interrupt, both
+                                reset synchronizers, the strobe and credit
+                                port registers, the ``status_ready`` gates
+                                and the top's own scan chains
+================ ============== ==============================================
+
+Function
+~~~~~~~~
+
+``ecs_x4`` is ``ecs`` at four pipelines with the ECO's heap parity. Its
+register map is the ECO version's with CONFIG reading 4 and pipeline windows
+at 0x100 to 0x4FF. Every port behaves cycle for cycle as that of ``ecs`` at
+four pipelines with the ECO, except the interrupt (below). The same testbench
+and model check it.
+
+The derivative is built from a copy of the block's RTL patched with the ECO's
+RTL patch, plus the two modules of its own. The block's sources are not
+changed, so the ECO's patch still applies to them.
+
+Slice boundary
+~~~~~~~~~~~~~~
+
+Every slice output leaves a register, except ``status_ready``:
+
+- ``credit_valid``, ``credit_data`` and ``reg_rdata`` are the pipeline's
+  egress and register-window registers, and ``heap_parity`` is the
+  pipeline's registered parity count.
+- ``parity_event`` and ``overrun_event`` are decoded in the pipeline, so the
+  slice registers them. IRQ_STATUS bits 1 (STATUS_PARITY) and 2 (OVERRUN)
+  and ``irq`` therefore rise one ``clk`` cycle later than in ``ecs``. Bit 3
+  (HEAP_PARITY) keeps its cycle.
+- ``status_ready`` is the ingress's ready, the AND of its full flags and the
+  runnable terms (``enable``, ``rst``, ``sweep``, ``quiesce``). A register
+  of its own would miss the quiesce cycle and the cycle in which the enable
+  bit changes, which the pipeline cannot see one cycle ahead. The top ANDs it
+  with its own ``quiesce`` next to the die pin, so that the reset reaches the
+  port without crossing the channel, and the path from the top's control
+  registers through the slice to the pin is held by the budgets below.
+
+The slice has only ``clk``. Both reset synchronizers and the whole ``aclk``
+domain stay at the top, and ``rst`` and ``quiesce`` enter the slice as
+synchronous inputs from the top's core-reset synchronizer.
+
+Budgets count from the mean clock arrival at the slice's registers, in ps of
+the 851 ps period. Each input is driven by a register of the top, and each
+output ends at one.
+
+======================================== ======== ===========================
+Slice ports                              Budget   Top path
+======================================== ======== ===========================
+``rst``, ``quiesce``, ``sweep``,          300 in   control and register
+``sweep_addr``, ``phase``, ``enable``,             registers in the lower-left
+``delta_v``, ``reg_req``, ``reg_write``,           strip, up to about 400 um
+``reg_addr``, ``reg_wdata``, ``strobe``            of channel
+``status_valid``, ``status_data``         440 in   die pin (340) and channel
+``status_ready``                          400 out  channel, reset gate, die
+                                                   pin (340)
+``credit_valid``, ``credit_data``         400 out  credit port register
+``reg_rdata``, ``parity_event``,          450 out  global control in the strip
+``overrun_event``, ``heap_parity``
+``scan_in``, ``scan_out`` (shift)         4,000    tester, 40% of 10 ns
+======================================== ======== ===========================
+
+The path from the top's ``enable`` register through the slice's ready to the
+die pin has 300 + 400 ps outside and 126 ps inside the slice after the setup
+uncertainty.
+
+Scan across levels
+~~~~~~~~~~~~~~~~~~
+
+Each slice has eight chains, shifted on ``clk`` and stitched in the slice's
+own layout. The top passes them to its pins (``scan_in[8p+c]`` to
+``scan_out[8p+c]`` for chain ``c`` of slice ``p``) and stitches its own
+registers into two chains, ``scan_in[32]`` for the ``clk`` domain and
+``scan_in[33]`` for the ``aclk`` domain. No chain mixes the two domains, and
+none is longer than about 1,000 flops.
