@@ -20,7 +20,13 @@ set_design_rules -same_polarity
 set_clock_gating -cells $::env(CLOCK_GATE_CELL) -min_bits 8
 
 # DESIGN
-read_rtl -top $::env(DESIGN_NAME) {*}$rtl_files
+# A level above hardened blocks names them in SYNTH_BLACKBOXES: their modules
+# stay instances, timed by their Liberty views where these are read.
+set blackboxes {}
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+  foreach module $::env(SYNTH_BLACKBOXES) { lappend blackboxes -blackbox $module }
+}
+read_rtl -top $::env(DESIGN_NAME) {*}$blackboxes {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc
 # High effort met the clock that the default effort missed by 4.2%. The ECO's
 # patched RTL is built at low effort (ECO_SYNTH_RUN), whose cones come out
