@@ -155,12 +155,15 @@ proc build_chains {flops indices} {
   return $chains
 }
 
+# A level whose lower chains pass to hardened blocks numbers its own from
+# SCAN_FIRST_CHAIN.
+set first_chain [expr {[info exists ::env(SCAN_FIRST_CHAIN)] ? $::env(SCAN_FIRST_CHAIN) : 0}]
 set core_indices {}
-for {set index 0} {$index < $core_chain_count} {incr index} {
+for {set index $first_chain} {$index < $first_chain + $core_chain_count} {incr index} {
   lappend core_indices $index
 }
 set axi_indices {}
-for {set index $core_chain_count} {$index < $chain_count} {incr index} {
+for {set index [expr {$first_chain + $core_chain_count}]} {$index < $first_chain + $chain_count} {incr index} {
   lappend axi_indices $index
 }
 set chains [dict merge [build_chains $core_flops $core_indices] [build_chains $axi_flops $axi_indices]]
@@ -190,7 +193,7 @@ dict for {index order} [lsort -stride 2 -integer -index 0 $chains] {
     $port connect $previous
   }
 
-  set domain [expr {$index < $core_chain_count ? "clk" : "aclk"}]
+  set domain [expr {$index < $first_chain + $core_chain_count ? "clk" : "aclk"}]
   puts $chain_file "chain $index $domain [llength $order]"
   foreach inst $order {
     puts $chain_file "  [string map {\\ {}} [$inst getName]]"
