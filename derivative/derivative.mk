@@ -2,10 +2,12 @@
 # The released RTL stays as it is. The derivative's sources are a copy of it
 # patched as the ECO is, with the slice and the four-pipeline top added, and
 # the bench patched for four pipelines on top of the ECO's bench patch.
+# The released files are listed by folder, since a derivative level sets
+# RTL_FILES to the copy that this rule makes.
 DERIVATIVE_SRC = $(BUILD_ROOT)/derivative/src
 DERIVATIVE_RTL = derivative/rtl/ecs_slice.sv derivative/rtl/ecs_x4.sv
 DERIVATIVE_PATCHES = $(wildcard derivative/*.patch)
-DERIVATIVE_SOURCES = $(RTL_FILES) $(wildcard macros/*.sv model/*.sv tb/*.sv) tb/ecs_tb.f \
+DERIVATIVE_SOURCES = $(wildcard rtl/*.sv) $(wildcard macros/*.sv model/*.sv tb/*.sv) tb/ecs_tb.f \
   $(ECO_PATCHES) $(DERIVATIVE_RTL) $(DERIVATIVE_PATCHES)
 
 # The slice is the patched pipeline and the units below it. The top's own

@@ -10,6 +10,14 @@ if {![info exists ::env(ABSTRACT_LEF)] || !$::env(ABSTRACT_LEF)} {
   return
 }
 
+# RECTANGLE
+# A level without a notch hands off the rectangle of its outline.
+if {[info exists ::env(ABSTRACT_OUTLINE)] && $::env(ABSTRACT_OUTLINE) eq "rectangle"} {
+  set ::env(ABSTRACT_OUTPUT) $views/$::env(DESIGN_NAME).lef
+  source [file join [file dirname [info script]] abstract_rectangle.tcl]
+  return
+}
+
 # OUTLINE
 # Our database is the L's bounding box with the notch blocked. The notch is
 # the box of the placement blockage, which meets the L's edges (the routing

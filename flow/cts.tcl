@@ -154,9 +154,13 @@ proc crossing_pins {first second} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 lassign [lmap clock [all_clocks] { get_name $clock }] first second
-set crossing [crossing_pins $first $second]
-set first_pins [lsort -unique [dict get $crossing $first]]
-set second_pins [lsort -unique [dict get $crossing $second]]
+set first_pins {}
+set second_pins {}
+if {$second ne ""} {
+  set crossing [crossing_pins $first $second]
+  set first_pins [lsort -unique [dict get $crossing $first]]
+  set second_pins [lsort -unique [dict get $crossing $second]]
+}
 if {[llength $first_pins] && [llength $second_pins]} {
   set gap [expr {[mean_latency $first_pins $first] - [mean_latency $second_pins $second]}]
   if {$gap > 0} {

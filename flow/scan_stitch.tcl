@@ -106,7 +106,8 @@ proc clock_sinks {port} {
 }
 
 set core_flops [clock_sinks clk]
-set axi_flops [clock_sinks aclk]
+# A level without the AXI clock has core chains only.
+set axi_flops [expr {[$block findBTerm aclk] eq "NULL" ? {} : [clock_sinks aclk]}]
 set all_scan 0
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
@@ -166,7 +167,10 @@ set axi_indices {}
 for {set index [expr {$first_chain + $core_chain_count}]} {$index < $first_chain + $chain_count} {incr index} {
   lappend axi_indices $index
 }
-set chains [dict merge [build_chains $core_flops $core_indices] [build_chains $axi_flops $axi_indices]]
+set chains [build_chains $core_flops $core_indices]
+if {[llength $axi_indices]} {
+  set chains [dict merge $chains [build_chains $axi_flops $axi_indices]]
+}
 
 # STITCHING
 # scan_in feeds the first SI, each QN the next SI, and the last QN the buffer
