@@ -1,0 +1,52 @@
+# SLICE
+# One scheduling pipeline with its leaf parity and its 12 SRAM macros, built
+# from the derivative's patched sources.
+DESIGN_NAME = ecs_slice
+BUILD = $(BUILD_ROOT)/slice
+RTL_FILES = $(SLICE_RTL_FILES)
+SDC_FUNC = constraints/ecs_slice_func.sdc
+SDC_SHIFT = constraints/ecs_slice_shift.sdc
+SIGNOFF_CONFIG = signoff/ecs_slice.toml
+
+.DEFAULT_GOAL := synth
+
+# SOURCES
+# The patched copy is made by derivative-src, and the synthesis reruns when
+# the content of one of the slice's files changes.
+SLICE_SOURCES_STAMP = $(HASH)/slice_sources.sha256
+
+$(BUILD)/synth/$(DESIGN_NAME).v: $(SLICE_SOURCES_STAMP)
+
+$(SLICE_SOURCES_STAMP): $(BUILD_ROOT)/derivative/src/ecs_x4_tb.f FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(SLICE_RTL_FILES) | cmp -s - $@ 2>/dev/null || sha256sum $(SLICE_RTL_FILES) > $@
+
+# SCAN
+# Eight chains, all on clk.
+SCAN_CHAINS = 8
+SCAN_AXI_CHAINS = 0
+
+# FLOORPLAN
+FLOORPLAN_STEPS = flow/slice/floorplan.tcl flow/slice/macros.tcl flow/slice/pins.tcl flow/slice/pdn.tcl flow/taps.tcl
+
+$(BUILD)/floorplan/$(DESIGN_NAME)_floorplan.def: $(HASH)/flow/slice/floorplan.cfg.tcl.sha256
+
+# The abstract of the floorplan lets the top be laid out before the slice is
+# routed.
+FLOORPLAN_ABSTRACT = $(BUILD)/floorplan/$(DESIGN_NAME)_floorplan.lef
+
+.PHONY: floorplan-abstract
+
+floorplan-abstract: $(FLOORPLAN_ABSTRACT)
+
+$(FLOORPLAN_ABSTRACT): $(BUILD)/floorplan/$(DESIGN_NAME)_floorplan.def flow/abstract_rectangle.tcl
+	STAGE_INPUT=$(basename $<).odb STAGE_STEPS=flow/abstract_rectangle.tcl STAGE_CORNERS=slow SDC_FILE=$(SDC_FUNC) \
+	  ABSTRACT_OUTPUT=$@ $(PNR_RUN) -log $(@D)/abstract.log $(BACKEND_SESSION) > /dev/null 2>&1 || (tail -20 $(@D)/abstract.log; false)
+	TECH_LEF=$(TECH_LEF) ABSTRACT_LEF=$@ ABSTRACT_REPORT=$(@D)/abstract.rpt \
+	  $(PNR_RUN) -log $(@D)/abstract_check.log flow/slice/abstract_report.tcl > /dev/null 2>&1 || (tail -20 $(@D)/abstract_check.log; false)
+	cat $(@D)/abstract.rpt
+
+# VIEWS
+# The hand-off abstract is the outline's rectangle.
+ABSTRACT_OUTLINE = rectangle
+export ABSTRACT_OUTLINE
