@@ -6,6 +6,12 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach lef [concat [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] [glob $platform/lef/fakeram*.lef]] {
   read_lef $lef
 }
+# A level above hardened blocks names their abstracts in PICTURE_LEFS.
+if {[info exists ::env(PICTURE_LEFS)]} {
+  foreach lef $::env(PICTURE_LEFS) {
+    read_lef $lef
+  }
+}
 read_def $def_file
 
 # VIEW
