@@ -45,7 +45,7 @@ SCAN_FIRST_CHAIN = 32
 export SCAN_FIRST_CHAIN
 
 # STEPS
-FLOORPLAN_STEPS = flow/x4/floorplan.tcl flow/x4/slices.tcl flow/x4/pins.tcl flow/x4/fences.tcl flow/x4/pdn.tcl \
+FLOORPLAN_STEPS = flow/x4/floorplan.tcl flow/x4/slices.tcl flow/x4/pins.tcl flow/x4/fences.tcl flow/pdn.tcl flow/x4/straps.tcl \
   flow/x4/blockages.tcl flow/x4/taps.tcl
 PLACE_STEPS = flow/scan_swap.tcl flow/scan_stitch.tcl flow/place.tcl flow/x4/route_trial.tcl
 
@@ -60,3 +60,45 @@ override FAST_LIB_FILES = $(foreach vt,$(VT_LIST), \
 
 # The floorplan's settings are read by every floorplan step.
 $(BUILD)/floorplan/$(DESIGN_NAME)_floorplan.def: $(HASH)/flow/x4/floorplan.cfg.tcl.sha256
+
+# FLOORPLAN CHECKS
+# Status and credit pins on the notch's inner edges in pipeline order, the
+# other ports on their edges, and every copy's M7 supply pins on top straps
+# of their own net. Each test must see its check fail on a bad copy of the
+# floorplan: P1's and P2's status_valid pins swapped, and u_slice[1]
+# mirrored in x.
+.PHONY: pin-order-check pin-order-check-test strap-check strap-check-test
+X4_FLOORPLAN_DEF = $(BUILD)/floorplan/$(DESIGN_NAME)_floorplan.def
+X4_BAD = $(BUILD)/floorplan_check_test
+
+pin-order-check: $(X4_FLOORPLAN_DEF)
+	python3 scripts/check_x4_pins.py $<
+
+strap-check: $(X4_FLOORPLAN_DEF)
+	python3 scripts/check_x4_straps.py $< --lef $(SLICE_LEF)
+
+$(X4_BAD)/bad_pins.def $(X4_BAD)/bad_straps.def &: $(X4_FLOORPLAN_DEF) tests/cases/make_bad_x4_floorplan.py
+	mkdir -p $(X4_BAD)
+	python3 tests/cases/make_bad_x4_floorplan.py $< --pins $(X4_BAD)/bad_pins.def --straps $(X4_BAD)/bad_straps.def
+
+pin-order-check-test: $(X4_BAD)/bad_pins.def
+	python3 scripts/check_x4_pins.py $< > $(X4_BAD)/bad_pins.txt; test $$? -eq 1
+	cat $(X4_BAD)/bad_pins.txt
+	grep -q '^MISS pin status_valid\[1\] stands on the notch horizontal edge, not the notch vertical edge' $(X4_BAD)/bad_pins.txt
+	grep -q '^MISS P2.s pins begin at .* before P1.s end' $(X4_BAD)/bad_pins.txt
+
+strap-check-test: $(X4_BAD)/bad_straps.def
+	python3 scripts/check_x4_straps.py $< --lef $(SLICE_LEF) > $(X4_BAD)/bad_straps.txt; test $$? -eq 1
+	cat $(X4_BAD)/bad_straps.txt
+	grep -q '^MISS u_slice\\\[1\\\] VDD pin' $(X4_BAD)/bad_straps.txt
+	! grep -q '^MISS u_slice\\\[[023]' $(X4_BAD)/bad_straps.txt
+
+# PICTURES
+PICTURE_LEFS = $(SLICE_LEF)
+export PICTURE_LEFS
+
+.PHONY: floorplan-picture
+floorplan-picture: $(X4_FLOORPLAN_DEF)
+	mkdir -p $(BUILD)/picture
+	PICTURE_DEF=$< PICTURE_FILE=$(BUILD)/picture/$(DESIGN_NAME)_floorplan.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/picture.tcl > $(BUILD)/picture/floorplan.log 2>&1 || (tail -5 $(BUILD)/picture/floorplan.log; false)
