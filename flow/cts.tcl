@@ -20,10 +20,14 @@ foreach clock [all_clocks] {
     lappend clock_roots [[$block findBTerm [get_full_name $port]] getNet]
   }
 }
+# Hardened blocks named in CTS_BLOCK_SINKS stay sinks of the tree, which
+# balances them by the insertion delay of their timing models.
+set block_sinks [expr {[info exists ::env(CTS_BLOCK_SINKS)] ? $::env(CTS_BLOCK_SINKS) : {}}]
 set sram_clock_pins {}
 foreach net $clock_roots {
   foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] && [$master getName] ni $block_sinks} {
       lappend sram_clock_pins [list $iterm $net]
     }
   }
@@ -118,7 +122,9 @@ foreach entry $sram_clock_pins {
   $buffer setPlacementStatus PLACED
   lappend sram_distances $best_distance
 }
-puts [format "clock tree: SRAM clock buffers beside leaves at most %.1f um away" [ord::dbu_to_microns [tcl::mathfunc::max {*}$sram_distances]]]
+if {[llength $sram_distances]} {
+  puts [format "clock tree: SRAM clock buffers beside leaves at most %.1f um away" [ord::dbu_to_microns [tcl::mathfunc::max {*}$sram_distances]]]
+}
 
 # CLOCK BALANCE
 # aclk drives about a hundred times fewer registers than clk, so its tree

@@ -87,9 +87,12 @@ proc group_start_distance {items here} {
 }
 
 # CHAINS
+# A level whose lower chains pass to hardened blocks numbers its own from
+# SCAN_FIRST_CHAIN.
 set chain_count $::env(SCAN_CHAINS)
+set first_chain [expr {[info exists ::env(SCAN_FIRST_CHAIN)] ? $::env(SCAN_FIRST_CHAIN) : 0}]
 set chains {}
-for {set index 0} {$index < $chain_count} {incr index} {
+for {set index $first_chain} {$index < $first_chain + $chain_count} {incr index} {
   set flop [next_flop [[$block findBTerm "scan_in\[$index\]"] getNet]]
   set order {}
   while {$flop ne ""} {
@@ -185,7 +188,7 @@ dict for {index order} $chains {
     set previous $inst
   }
 
-  set domain [expr {$index < $chain_count - $::env(SCAN_AXI_CHAINS) ? "clk" : "aclk"}]
+  set domain [expr {$index < $first_chain + $chain_count - $::env(SCAN_AXI_CHAINS) ? "clk" : "aclk"}]
   puts $chain_file "chain $index $domain [llength $new_order]"
   foreach inst $new_order {
     puts $chain_file "  [string map {\\ {}} [$inst getName]]"
