@@ -102,3 +102,9 @@ floorplan-picture: $(X4_FLOORPLAN_DEF)
 	mkdir -p $(BUILD)/picture
 	PICTURE_DEF=$< PICTURE_FILE=$(BUILD)/picture/$(DESIGN_NAME)_floorplan.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/picture.tcl > $(BUILD)/picture/floorplan.log 2>&1 || (tail -5 $(BUILD)/picture/floorplan.log; false)
+
+# CLOCK TREE
+# The slices stay sinks of the tree, which balances the top's registers
+# against the insertion delay of the slice's timing model.
+CTS_BLOCK_SINKS = ecs_slice
+export CTS_BLOCK_SINKS

@@ -23,7 +23,9 @@ puts [format "floorplan: slice %.3f x %.3f um" $slice_w $slice_h]
 # The clocks, resets, interrupt and AXI pins stand on the top edge in the
 # channel between P1 and P2, every second M5 track, skipping the tracks under
 # the core grid's M5 straps as pins.tcl does. The channel is as wide as they
-# need, and P2's x offset is the next whole strap step.
+# need, and P2's x offset is the next whole strap step. The tracks do not
+# exist yet, so the layer's own pitch and offset stand in for them here, and
+# pins.tcl places the row on the tracks and fails if it does not fit.
 set m5 [$tech findLayer $pin_layer_horizontal_edge]
 set m5_pitch [expr {double([$m5 getPitchX]) / $dbu}]
 set m5_offset [expr {double([$m5 getOffsetX]) / $dbu}]
@@ -87,25 +89,26 @@ if {$x_p0 < 0} { error "floorplan: P0 ([format %.2f $slice_w] um) does not fit l
 if {$x_p2 > $notch_x || $x_p2 + $slice_w < $notch_x} { error "floorplan: P2 does not stand over the inner corner" }
 if {$x_p3 < $notch_x} { error "floorplan: P3 is not in the arm" }
 
-# HEIGHTS
-# R0 keeps a slice's M4 tracks on the top's at any y offset in whole M4
-# pitches; MX maps local y to y + h - y, so there y + h - 2 * origin must be
-# whole pitches. The upper slices stand as close to the top edge as that
-# allows.
-set m4 [$tech findLayer $pin_layer_vertical_edge]
-set m4_pitch [expr {double([$m4 getPitchY]) / $dbu}]
-set m4_offset [expr {double([$m4 getOffsetY]) / $dbu}]
-set y_lower 0.0
-set y_upper [expr {$die_h - $slice_h}]
-set y_upper [expr {$y_upper - fmod($y_upper + $slice_h - 2 * $m4_offset + 1e-9, $m4_pitch)}]
-set y_upper [expr {round($y_upper * $dbu) / double($dbu)}]
-
 initialize_floorplan -die_area [list 0 0 $die_w $die_h] -core_area [list 0 0 $die_w $die_h] -site $row_site
 if {[info exists ::env(MAKE_TRACKS)]} {
   source $::env(MAKE_TRACKS)
 } else {
   make_tracks
 }
+
+# HEIGHTS
+# R0 keeps a slice's M4 tracks on the top's at any y offset in whole M4
+# pitches; MX maps local y to y + h - y, so there y + h - 2 * origin must be
+# whole pitches, with the origin of the M4 track grid. The upper slices stand
+# as close to the top edge as that allows.
+set m4_grid [$block findTrackGrid [$tech findLayer $pin_layer_vertical_edge]]
+lassign [$m4_grid getGridPatternY 0] origin count step
+set m4_offset [expr {double($origin) / $dbu}]
+set m4_pitch [expr {double($step) / $dbu}]
+set y_lower 0.0
+set y_upper [expr {$die_h - $slice_h}]
+set y_upper [expr {$y_upper - fmod($y_upper + $slice_h - 2 * $m4_offset + 1e-9, $m4_pitch)}]
+set y_upper [expr {round($y_upper * $dbu) / double($dbu)}]
 
 set ::floorplan(die_w) $die_w
 set ::floorplan(die_h) $die_h
