@@ -47,7 +47,11 @@ export SCAN_FIRST_CHAIN
 # STEPS
 FLOORPLAN_STEPS = flow/x4/floorplan.tcl flow/x4/slices.tcl flow/x4/pins.tcl flow/x4/fences.tcl flow/pdn.tcl flow/x4/straps.tcl \
   flow/x4/blockages.tcl flow/x4/taps.tcl
-PLACE_STEPS = flow/scan_swap.tcl flow/scan_stitch.tcl flow/place.tcl flow/x4/route_trial.tcl
+PLACE_STEPS = flow/scan_swap.tcl flow/scan_stitch.tcl flow/x4/place.tcl flow/x4/route_trial.tcl
+PLACE_MAX_WIRE_LENGTH = 150
+export PLACE_MAX_WIRE_LENGTH
+override place_SETTINGS = $(SCAN_CHAINS) $(SCAN_AXI_CHAINS) $(SCAN_FIRST_CHAIN) $(SCAN_MAX_LENGTH) $(PLACE_DENSITY) \
+  $(PLACE_SETUP_MARGIN) $(PLACE_MAX_WIRE_LENGTH)
 
 # CLOCK TREE AND FINAL VIEWS
 override FAST_LIB_FILES = $(foreach vt,$(VT_LIST), \
