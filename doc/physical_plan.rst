@@ -339,3 +339,175 @@ Open items
   and routed without overflow in outline-2.
 - The IR figure of the frozen outline is signoff-5's, 1.85% (Runs, run
   table).
+
+Four-pipeline top
+-----------------
+
+The top ``ecs_x4`` places four copies of the hardened slice ``ecs_slice`` on
+the requirements' L, with its own logic (about 1,330 synthesized cells) in
+the channels and in the strip at the lower left. P1, P2 and P3 stand in the
+upper band, mirrored (MX) so that their heap macros meet the top edge, and
+P0 stands in the lower band (R0) against the notch's vertical edge, its
+macros on the bottom edge. The slice's abstract obstructs M1 to M7 over the
+whole slice, so the top routes in its channels and strip only, and only the
+top's M7 supply straps cross the slices.
+
+The scripts are ``flow/x4/floorplan.tcl``, ``slices.tcl``, ``pins.tcl``,
+``fences.tcl``, ``straps.tcl``, ``blockages.tcl`` and ``taps.tcl``, with
+``flow/pdn.tcl`` for the grid and the settings in
+``flow/x4/floorplan.cfg.tcl``. They take the slice's size and pins from its
+abstract and derive every coordinate below from them. Figures are from run
+x4-placement-3 (run record Four-pipeline top placement).
+
+.. image:: images/ecs_x4_placed.png
+
+Outline
+~~~~~~~
+
+The slice is 162 x 135 um. Its status and credit pins stand on M4 on its
+right edge, 4 to 10 um below its inner edge, and its other 129 pins on M5
+along the inner edge. Copies must stand at x offsets in whole steps of the
+M7 strap pitch (10.8 um), and 162 um is exactly 15 steps, so the gaps between
+copies in the upper band also come in whole steps.
+
+- The 111 clock, reset, interrupt and AXI pins stand on the top edge between
+  P1 and P2, every second M5 track, skipping the tracks under the M5 strap
+  columns. From P1's edge, its 1.5 um halo and 1 um of margin they reach
+  x = 177.9 um, so P2 needs the second step, x = 183.6 um, and the channel
+  is 21.6 um.
+- P2's status and credit pins face P3, and P3's face the right edge. The
+  router needs room beside them, 4 um at least, so P3 stands one step after
+  P2 (x = 356.4 um, a 10.8 um gap) and the right edge 4 um after P3.
+- W = 356.4 + 162 + 4 = 522.4 um, on the outline grid of five sites
+  522.45 um. The box is 3:2, so H = 348.3 um, and each band (0.5H =
+  174.15 um) keeps 39 um beside its slice.
+- P0 stands at the last step that leaves 4 um to the notch's vertical edge,
+  x = 140.4 um (11.07 um from the edge at 313.47 um). The strip left of P0
+  is 140.4 um wide, from the bottom edge to P1 at y = 213.26 um.
+- The upper copies stand 36 nm below the top edge, so that in MX their M4
+  pins fall on the top's M4 tracks (y + 135 - 2 x 0.012 whole M4 pitches).
+  With the layer's LEF offset in place of the track grid's origin they stood
+  6 nm off the tracks, and the router found no access point on the 93 M4
+  pins of the three MX copies.
+
+A first estimate of about 490 x 327 um, for a slice of about 160 x 140 um,
+left only narrow channels between the copies. The pin row on the top edge
+and the access to the M4 pins take two strap steps and one, so the box comes
+out about 7% larger in each direction.
+
+=========================== ======================= ==========================
+Quantity                    Value                   Source
+=========================== ======================= ==========================
+Box                         522.45 x 348.30 um      ``floorplan.tcl``
+Notch                       x from 313.47, y below  0.6W, 0.5H on the grid
+                            174.15
+L area                      145,576 um²             W H - 0.4W 0.5H
+Slices with halos           91,080 um²              4 x 165 x 138
+Area left                   54,496 um²
+Top's own cells, placed     347 um², 0.64%          x4-placement-3
+=========================== ======================= ==========================
+
+The strip and the channels are what identical copies in this L cost. The
+utilization of the whole derivative (all cells over the L less the macros
+and halos) waits for the slice's routed layout.
+
+Slices
+~~~~~~
+
+=============== ============ ============================ ===========================
+Copy            Orientation  Box (um)                     Pins face
+=============== ============ ============================ ===========================
+``u_slice[0]``  R0           140.4, 0 to 302.4, 135       lower band channel, notch
+``u_slice[1]``  MX           0, 213.26 to 162, 348.26     central channel, P1-P2
+                                                          channel
+``u_slice[2]``  MX           183.6, 213.26 to 345.6,      central channel, P2-P3 gap
+                             348.26
+``u_slice[3]``  MX           356.4, 213.26 to 518.4,      arm channel, right edge
+                             348.26
+=============== ============ ============================ ===========================
+
+Every copy is FIRM with a 1.5 um halo, and rows are cut around it. Only R0
+and MX are used, so every copy keeps its M7 straps at the same x and net.
+
+Pins
+~~~~
+
+=============================== ===== ===========================================
+Edge                            Layer Ports
+=============================== ===== ===========================================
+Notch, vertical (x = 0.6W)      M4    P0 status and credit, y 139.7 to 155.6, then
+                                      P1, y 156.1 to 171.9, every 11 tracks
+Notch, horizontal (y = 0.5H)    M5    P2 status and credit, x 315.7 to 337.2, and
+                                      P3, x 492.2 to 513.8, every 12 tracks
+Left (x = 0)                    M4    ``credit_slot[0..3]`` from y 85.2, then
+                                      ``scan_*`` to y 126.6
+Top (y = H)                     M5    clocks, resets, ``irq`` and AXI, x 164.5 to
+                                      177.9, every second track
+=============================== ===== ===========================================
+
+A pipeline's 31 pins (status, then credit, in bit order) follow the notch
+from its lower end in pipeline order. P0 and P1 share the 34 um of the
+vertical edge between P0's inner edge and the inner corner, which keeps
+2.16 um free. P2 starts 2.16 um from the corner, and P3 ends under its own
+slice's corner. M5 pins skip the tracks under the M5 strap columns, as in
+the block.
+
+Regions
+~~~~~~~
+
+=============== ============================== ===================================
+Region          Box (um)                       Cells
+=============== ============================== ===================================
+P0, P1 ports    x 303.3 to 311.3, each beside  ``u_credit_port[p]`` and the
+                its pins                       ``status_ready[p]`` gate
+P2, P3 ports    y 176.3 to 184.3, each over    ``u_credit_port[p]`` and the
+                its pins                       ``status_ready[p]`` gate
+strobe ports    x 2.2 to 10.2, beside the      ``u_strobe_port[p]``
+                credit-slot pins
+control         x 12.3 to 138.9, y 0 to 211.8  AXI slave, global control, both
+                                               reset synchronizers, and the cells
+                                               that join them
+=============== ============================== ===================================
+
+Cells that synthesis leaves unnamed join the control group when one of their
+neighbours on a net of up to 64 pins belongs to it. The 56 cells that reach
+no group, and the buffers that placement adds, stay free in the channels.
+
+Power grid
+~~~~~~~~~~
+
+The top's grid is the block's (M1 and M2 rails, M5 at 2.16 um, M6 at
+4.32 um, M7 at 10.8 um), drawn by the block's grid script. pdngen stops the
+core straps at each slice, so ``straps.tcl`` draws every M7 strap column
+again in one piece from the bottom edge, or from the notch over the arm, to
+the top edge. The straps then run over the slices, each on a slice strap of
+its own net, and are the top's supply pins. A check of both nets' grid
+(every shape joined, the slices included) ends the step.
+
+Routing
+~~~~~~~
+
+``blockages.tcl`` adds a routing obstruction over every slice on each layer
+up to M7 that the abstract neither pins nor covers. The slice's abstract
+obstructs all seven layers over its whole box, so it adds none. The router
+reaches the slice pins from the channels.
+
+Checks
+~~~~~~
+
+============================== ============================================= ===========================
+Target (``LEVEL=ecs_x4``)      What it holds                                 Bad input (test target)
+============================== ============================================= ===========================
+``pin-order-check``            status and credit pins on the notch's inner   P1's and P2's
+                               edges, P0 and P1 on the vertical one, in      ``status_valid`` pins
+                               pipeline order along the notch; the other     swapped
+                               ports on their edges and layers; credit       (``pin-order-check-test``)
+                               slots in pipeline order
+``strap-check``                every M7 supply pin shape of every copy lies  ``u_slice[1]`` mirrored in
+                               on top M7 straps of its own net and on none   x (``strap-check-test``)
+                               of the other
+============================== ============================================= ===========================
+
+Both scripts exit 1 on a miss and 2 when they cannot read their inputs. The
+pin check failed on its bad floorplan with three misses, the strap check on
+its own with 30 (every supply pin shape of the mirrored copy).
