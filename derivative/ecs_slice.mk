@@ -26,6 +26,12 @@ $(SLICE_SOURCES_STAMP): $(BUILD_ROOT)/derivative/src/ecs_x4_tb.f FORCE
 SCAN_CHAINS = 8
 SCAN_AXI_CHAINS = 0
 
+# STEPS
+# The port paths of sweep, enable, reg_addr and delta_v miss their budgets by
+# far, and setup repair would stop at them, so it is set first to go on with
+# the ends within reach.
+PLACE_STEPS = tools/repair_reachable.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/place.tcl
+
 # FLOORPLAN
 FLOORPLAN_STEPS = flow/slice/floorplan.tcl flow/slice/macros.tcl flow/slice/pins.tcl flow/slice/pdn.tcl flow/taps.tcl
 
