@@ -76,6 +76,12 @@ release-5    e8fd401 (28)   sign-off         +38.0      0              +12.8  0 
 release-6    e8fd401 (28)   sign-off         +26.1      0              +12.8  -        0     14,574          Release 1.2
 ci-5         15c6b4c (29)   make ci          -          -              -      -        -     -               Release 1.2
 spef-1       e8fd401 (30)   timing report    +27.11     -              +11.69 -        -     -               Release 1.2
+slice-syn-1  d4535d8        synthesis        -46 est.   -              -      -        -     13,535          Slice first synthesis
+slice-pl-1   d4535d8 (31)   detailed place   -86.3      -24,523        -      -        -     7,055           Slice trial placement
+slice-pl-2   d4535d8        detailed place   -46.9      -5,138         -      -        -     7,027           Slice trial placement
+slice-be-1   d4535d8        final, GDS       -66.6      -10,897        +9.6   0        0     7,188           Slice first full pass
+slice-pl-3   fc8b4d0        detailed place   -43.0      -2,854         -      -        -     7,028           Slice first full pass
+slice-be-2   fc8b4d0        final, GDS       -52.4      -3,395         +13.5  0        0     7,490           Slice first full pass
 ============ ============== ================ ========== ============== ====== ======== ===== =============== =================================
 
 (1) With the pipeline fences, before they were taken out of the floorplan
@@ -144,3 +150,7 @@ first submission's CI had stopped on a full disk: exit status 0 in 51 min.
 (30) The block's final database of signoff-11's clone in a router session
 with both corners, the SPEF read once and read once for each corner, with
 equal results; the flow's own timing, not sign-off's.
+(31) The slice with the inner-edge pins from x = 21 um, before they were
+centred on the logic that they feed; not committed. Slice rows give the
+flow's own timing at SS and hold at FF, the cell area of the standard cells
+alone from placement on, and the synthesis row's area with the 12 macros.

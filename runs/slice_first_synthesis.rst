@@ -3,12 +3,12 @@ Slice first synthesis
 
 The slice ``ecs_slice`` is one pipeline of the four-pipeline derivative with
 its leaf parity, its event registers and its 12 SRAM macros. Run
-slice-synthesis-1 synthesized it from the derivative's patched sources at SS
+slice-syn-1 synthesized it from the derivative's patched sources at SS
 with LVT, RVT and SLVT cells, registers kept and clock gates inferred
 (``make LEVEL=ecs_slice synth``), against the slice's functional constraints.
 
 ========================== ===================== ===========================
-Figure                     slice-synthesis-1     Two-pipeline block, per
+Figure                     slice-syn-1     Two-pipeline block, per
                                                  pipeline (signoff-11)
 ========================== ===================== ===========================
 Cells                      41,117                -
