@@ -26,7 +26,7 @@ within reach once the worst ends cannot be closed:
    [INFO RSZ-9943] Work on ends within reach took +2.28 % of area: 196 endpoints miss (415 before).
 
 =================================== ================ ================
-Figure (SS setup, FF hold)          slice-be-1  slice-be-2
+Figure (SS setup, FF hold)          slice-be-1       slice-be-2
 =================================== ================ ================
 Placed worst setup (ps)             -46.9            -43.0
 Placed total negative setup (ps)    -5,138           -2,854

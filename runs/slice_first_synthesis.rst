@@ -8,7 +8,7 @@ with LVT, RVT and SLVT cells, registers kept and clock gates inferred
 (``make LEVEL=ecs_slice synth``), against the slice's functional constraints.
 
 ========================== ===================== ===========================
-Figure                     slice-syn-1     Two-pipeline block, per
+Figure                     slice-syn-1           Two-pipeline block, per
                                                  pipeline (signoff-11)
 ========================== ===================== ===========================
 Cells                      41,117                -

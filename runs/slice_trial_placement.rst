@@ -39,7 +39,7 @@ scan swap and stitching (8 chains of 964 or 965 flops) and timing-driven
 repair at SS with ideal clocks.
 
 ================================= ================== ==================
-Figure                            slice-pl-1  slice-pl-2
+Figure                            slice-pl-1         slice-pl-2
 ================================= ================== ==================
 Worst setup slack (ps)            -86.3              -46.9
 Total negative setup slack (ps)   -24,523            -5,138
