@@ -39,6 +39,12 @@ puts "clock tree: [llength $sram_clock_pins] SRAM clock pins taken off"
 
 # CLOCK TREE
 set clock_buffers [lmap size {4 6f 8 12f 16f} { format BUFx%s_ASAP7_75t_$::env(CTS_VT) $size }]
+# A level whose clock crosses long channels bounds the distance between tree
+# buffers with CTS_BUFFER_DISTANCE (um).
+set buffer_distance {}
+if {[info exists ::env(CTS_BUFFER_DISTANCE)]} {
+  set buffer_distance [list -distance_between_buffers $::env(CTS_BUFFER_DISTANCE)]
+}
 # Leaf clusters of up to 50 sinks gave clock-pin slews of 112 ps at the
 # typical corner after routing, against 60, so leaves are kept smaller.
 clock_tree_synthesis \
@@ -48,7 +54,8 @@ clock_tree_synthesis \
   -max_slew $::env(CTS_MAX_SLEW) \
   -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  {*}$buffer_distance
 
 # SRAM LEAVES
 # Each SRAM takes the clock from a buffer of its own beside its clock pin,
