@@ -36,6 +36,12 @@ MACROS =
 ADDITIONAL_LEFS = $(SLICE_LEF)
 LIB_FILES += $(SLICE_SLOW_LIB)
 
+# A new slice layout keeps the views' names, so every stage also reruns on
+# their content.
+SLICE_VIEW_STAMPS = $(patsubst %,$(HASH)/%.sha256,$(SLICE_LEF) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB))
+$(addprefix $(BUILD)/,synth/$(DESIGN_NAME).v floorplan/$(DESIGN_NAME)_floorplan.def place/$(DESIGN_NAME)_placed.def \
+  cts/$(DESIGN_NAME)_cts.odb route/$(DESIGN_NAME)_routed.odb final/$(DESIGN_NAME)_final.def): $(SLICE_VIEW_STAMPS)
+
 # SCAN
 # The slices' 32 chains pass through the top as wired in the RTL. The top
 # stitches its own two, chain 32 on clk and chain 33 on aclk.
@@ -112,3 +118,19 @@ floorplan-picture: $(X4_FLOORPLAN_DEF)
 # against the insertion delay of the slice's timing model.
 CTS_BLOCK_SINKS = ecs_slice
 export CTS_BLOCK_SINKS
+# The clock crosses up to 500 um of channel to the far slices and port
+# registers. With tree buffers at most 80 um apart the mean latencies of the
+# top's register groups lay within 25 ps of each other, where the tree
+# builder's own spacing left the port registers 347 ps behind the strobe
+# registers; 60, 100 and 120 um did worse (run record Four-pipeline top
+# placement).
+CTS_BUFFER_DISTANCE = 80
+export CTS_BUFFER_DISTANCE
+override cts_SETTINGS = $(CTS_VT) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_SETUP_MARGIN) $(CTS_HOLD_MARGIN) \
+  $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUFFER_DISTANCE) $(CTS_BLOCK_SINKS)
+
+# GDS
+# The slices' layout comes from the slice's own GDS, which holds its cells
+# and its empty SRAM macros.
+override GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(SLICE_GDS)
+$(BUILD)/final/$(DESIGN_NAME)_final.gds: $(HASH)/$(SLICE_GDS).sha256

@@ -19,6 +19,20 @@ repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -skip_buffer_remov
 estimate_parasitics -placement
 repair_design -max_wire_length $::env(PLACE_MAX_WIRE_LENGTH)
 
+# CLOCK ROOTS
+# The clock pins stand on the top edge, 150 um and more from the middle of
+# their sinks. The tree builder put its root there and drove it from the pin
+# over the whole way (555 ps of slew at the root's input, about 300 ps more clock
+# latency), so a strong buffer beside each clock pin drives that wire.
+set block [ord::get_db_block]
+foreach port {clk aclk} {
+  set box [[$block findBTerm $port] getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [expr {[ord::dbu_to_microns [$box yMin]] - 3.0}]
+  insert_buffer -net [[$block findBTerm $port] getNet] -buffer_cell BUFx16f_ASAP7_75t_$::env(CTS_VT) \
+    -location [list $x $y] -buffer_name ${port}_root
+}
+
 # DETAILED PLACEMENT
 detailed_placement
 check_placement
