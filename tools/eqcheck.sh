@@ -59,6 +59,9 @@ fi
 # LEC_CLOCK_GATES=as_enables lets a library clock gate stand for an enable,
 # as gatesyn's hints ask; the ECO's job sets it.
 liberty=$(printf "'%s', " $LIB_FILES)
+# Clocks and reset values of the level; the block's by default.
+clocks=$(printf "'%s', " ${LEC_CLOCKS:-clk aclk})
+resets=${LEC_RESET:-"rst_n: 0, aresetn: 0"}
 gates=""
 if [ -n "${LEC_CLOCK_GATES:-}" ]; then
   gates="clock_gates: $LEC_CLOCK_GATES"
@@ -73,10 +76,10 @@ liberty_files: [${liberty%, }]
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['clk', 'aclk']
+clock: [${clocks%, }]
 control_rule: off
 constants: {scan_en: 0}
-reset: {rst_n: 0, aresetn: 0}
+reset: {$resets}
 reset_cycles: 8
 $gates
 $hint_line
