@@ -26,6 +26,12 @@ $(SLICE_SOURCES_STAMP): $(BUILD_ROOT)/derivative/src/ecs_x4_tb.f FORCE
 SCAN_CHAINS = 8
 SCAN_AXI_CHAINS = 0
 
+# EQUIVALENCE
+# One clock, and the synchronous reset from the top.
+LEC_CLOCKS = clk
+LEC_RESET = rst: 1
+export LEC_CLOCKS LEC_RESET
+
 # STEPS
 # The port paths of sweep, enable, reg_addr and delta_v miss their budgets by
 # far, and setup repair would stop at them, so it is set first to go on with
