@@ -119,12 +119,12 @@ floorplan-picture: $(X4_FLOORPLAN_DEF)
 CTS_BLOCK_SINKS = ecs_slice
 export CTS_BLOCK_SINKS
 # The clock crosses up to 500 um of channel to the far slices and port
-# registers. With tree buffers at most 80 um apart the mean latencies of the
-# top's register groups lay within 25 ps of each other, where the tree
-# builder's own spacing left the port registers 347 ps behind the strobe
-# registers; 60, 100 and 120 um did worse (run record Four-pipeline top
-# placement).
-CTS_BUFFER_DISTANCE = 80
+# registers. With tree buffers at most 60 um apart the mean latencies of the
+# top's register groups lay within 22 ps of each other and 100 to 140 ps
+# after the slices' clock pins, about the slice's insertion delay; the tree
+# builder's own spacing left 339 ps of skew and 80 to 120 um left 226 to
+# 250 ps (run record Four-pipeline top placement).
+CTS_BUFFER_DISTANCE = 60
 export CTS_BUFFER_DISTANCE
 override cts_SETTINGS = $(CTS_VT) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_SETUP_MARGIN) $(CTS_HOLD_MARGIN) \
   $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUFFER_DISTANCE) $(CTS_BLOCK_SINKS)
