@@ -90,10 +90,12 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 # The SRAM macros of the platform have no layout and stay empty cells.
 GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_ALLOW_EMPTY = fakeram.*
+# A level above hardened blocks names their layouts here (--block-gds).
+GDS_MERGE_OPTIONS =
 
 $(FINAL).gds: $(FINAL).def scripts/gds_merge.py
 	/usr/bin/time -v -o $(@D)/gds_time.txt $(PYTHON_EXE) scripts/gds_merge.py --def $(FINAL).def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(GDS_FILES) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(GDS_FILES) $(GDS_MERGE_OPTIONS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ \
 	  > $(@D)/gds.log 2>&1 || (cat $(@D)/gds.log; false)
 	cat $(@D)/gds.log
 

@@ -13,6 +13,8 @@ def main():
     parser.add_argument("--lyt", required=True, help="KLayout technology file of the platform")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cell and macro LEFs")
     parser.add_argument("--gds", nargs="+", required=True, help="layouts of the cells")
+    parser.add_argument("--block-gds", nargs="*", default=[],
+                        help="layouts of hardened blocks, whose cells replace those of the same name")
     parser.add_argument("--allow-empty", default="", help="cells that may stay without a layout (regular expression)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -37,6 +39,14 @@ def main():
     merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.AddToCell
     for gds in args.gds:
         layout.read(gds, merge)
+
+    # A hardened block's layout holds the standard cells too. Added to the
+    # cells read above, their shapes would be drawn twice, so the block's
+    # cells replace those of the same name, which are the same cells.
+    replace = db.LoadLayoutOptions()
+    replace.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+    for gds in args.block_gds:
+        layout.read(gds, replace)
 
     # CHECK
     allowed = re.compile(args.allow_empty) if args.allow_empty else None
