@@ -132,5 +132,5 @@ override cts_SETTINGS = $(CTS_VT) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_SETUP_MA
 # GDS
 # The slices' layout comes from the slice's own GDS, which holds its cells
 # and its empty SRAM macros.
-override GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(SLICE_GDS)
+override GDS_MERGE_OPTIONS = --block-gds $(SLICE_GDS)
 $(BUILD)/final/$(DESIGN_NAME)_final.gds: $(HASH)/$(SLICE_GDS).sha256
