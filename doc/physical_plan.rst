@@ -357,7 +357,7 @@ The scripts are ``flow/x4/floorplan.tcl``, ``slices.tcl``, ``pins.tcl``,
 ``flow/pdn.tcl`` for the grid and the settings in
 ``flow/x4/floorplan.cfg.tcl``. They take the slice's size and pins from its
 abstract and derive every coordinate below from them. Figures are from run
-x4-placement-3 (run record Four-pipeline top placement).
+x4-pl-3 (run record Four-pipeline top placement).
 
 .. image:: images/ecs_x4_placed.png
 
@@ -404,7 +404,7 @@ Notch                       x from 313.47, y below  0.6W, 0.5H on the grid
 L area                      145,576 um²             W H - 0.4W 0.5H
 Slices with halos           91,080 um²              4 x 165 x 138
 Area left                   54,496 um²
-Top's own cells, placed     347 um², 0.64%          x4-placement-3
+Top's own cells, placed     347 um², 0.64%          x4-pl-3
 =========================== ======================= ==========================
 
 The strip and the channels are what identical copies in this L cost. The
@@ -491,6 +491,22 @@ Routing
 up to M7 that the abstract neither pins nor covers. The slice's abstract
 obstructs all seven layers over its whole box, so it adds none. The router
 reaches the slice pins from the channels.
+
+Clock tree and scan
+~~~~~~~~~~~~~~~~~~~
+
+The slices stay sinks of the tree, which balances the top's registers
+against the insertion delay of the slice's timing model (99 to 159 ps at SS
+in slice-be-2). A BUFx16f beside each clock pin drives the wire from the top
+edge to the tree's root, and tree buffers stand at most 60 um apart. In
+x4-be-5 the top's register groups lie within 22 ps of each other and 100 to
+140 ps after the slices' clock pins (run record Four-pipeline top
+placement).
+
+The top stitches its own two chains after the first global placement:
+chain 32 holds its 240 scan flops on ``clk`` and chain 33 its 138 on
+``aclk``. Chains 0 to 31 pass from the left-edge pins to the slices as wired
+in the RTL.
 
 Checks
 ~~~~~~

@@ -82,6 +82,17 @@ slice-pl-2   d4535d8        detailed place   -46.9      -5,138         -      - 
 slice-be-1   d4535d8        final, GDS       -66.6      -10,897        +9.6   0        0     7,188           Slice first full pass
 slice-pl-3   fc8b4d0        detailed place   -43.0      -2,854         -      -        -     7,028           Slice first full pass
 slice-be-2   fc8b4d0        final, GDS       -52.4      -3,395         +13.5  0        0     7,490           Slice first full pass
+x4-syn-1     df3fd11 (32)   synthesis        +3 est.    -              -      -        -     198             Four-pipeline top synthesis
+x4-syn-2     0d82d12 (33)   synthesis        0 est.     -              -      -        -     198             Four-pipeline top synthesis
+x4-be-1      23cb2b5 (34)   detailed route   -          -              -      -        -     -               Four-pipeline top placement
+x4-pl-1      ecbfdfe (35)   detailed place   +137.6     0              -      0        -     -               Four-pipeline top placement
+x4-be-2      ecbfdfe (35)   detailed route   -          -              -      0        0     -               Four-pipeline top placement
+x4-pl-2      ecbfdfe (36)   detailed place   -274.2     -1,614         -      -        -     -               Four-pipeline top placement
+x4-pl-3      e4721e3 (36)   detailed place   +8.3       0              -      0        -     347             Four-pipeline top placement
+x4-be-3      e4721e3 (37)   final            -114.2     -4,801         +9.8   0        0     -               Four-pipeline top placement
+x4-be-4      addc568 (38)   final            +33.6      0              +2.7   0        0     -               Four-pipeline top placement
+x4-pl-4      0d82d12 (33)   detailed place   +7.2       0              -      0        -     349             Four-pipeline top placement
+x4-be-5      11612c8 (33)   final, GDS       +51.7      0              +14.9  0        0     407             Four-pipeline top placement
 ============ ============== ================ ========== ============== ====== ======== ===== =============== =================================
 
 (1) With the pipeline fences, before they were taken out of the floorplan
@@ -154,3 +165,14 @@ equal results; the flow's own timing, not sign-off's.
 centred on the logic that they feed; not committed. Slice rows give the
 flow's own timing at SS and hold at FF, the cell area of the standard cells
 alone from placement on, and the synthesis row's area with the 12 macros.
+(32) The top's own logic with the slice as a black box, before the slice had
+a timing model; the estimate is the synthesis tool's layout estimate, and
+the area is the top's own cells. (33) On the slice's views of slice-be-2.
+(34) On x4-pl-1's flow before ecbfdfe, whose upper copies stood 6 nm off the
+M4 tracks, with the clock-tree and scan-reorder settings of cbf5114: the
+router found no access point on 93 slice pins. (35) On the slice's
+floorplan abstract, without a timing model, so only the top's own paths
+were timed. (36) On the slice's views of slice-be-1. (37) On x4-pl-3, with
+the block's clock-tree settings. (38) x4-pl-4 without the clock root
+buffers and with tree buffers at most 80 um apart; two slew misses at the
+clock root.
