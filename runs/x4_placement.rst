@@ -155,9 +155,17 @@ Unchecked and open
 - The slice's layout was still changing. Every timing figure of the top
   rests on the slice's timing models of the run named, and x4-pl-1,
   x4-be-1 and x4-be-2 on no model at all.
-- Sign-off was not run on the top. An early sign-off run was tried on
-  x4-pl-1 without the top's design file, which did not exist yet; the
-  constraints and exceptions checks could not run.
+- A whole sign-off run of the top was not made. The early run on x4-pl-4
+  stops on the configuration: the slice's ``[[macro]]`` gives slow and fast
+  Liberty views, and sign-off asks for a typical one too ("a macro's lib
+  has no entry for TT, typical or typical"), which the slice's flow does not
+  write. In a trial configuration outside the repository that named the
+  slow view as the typical one, lock, placement, constrained and exceptions
+  passed. The sdc check failed on the functional input delay of
+  ``scan_in[0..31]``, for which the limits give no budget, and those ports
+  now take no delay in func (commit 7d01945). It also failed on the slices'
+  5% derate "with a typical view only", which follows from that trial's
+  views and was not judged further.
 - DRC and LVS of the merged layout were not run. The merge first added the
   slice's GDS to the cell layouts, which drew the standard cells that both
   hold twice (INVx1 with 102 shapes for 51). The slice's cells now replace
