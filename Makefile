@@ -280,3 +280,5 @@ unit:
 
 include eco/eco.mk
 include derivative/derivative.mk
+include derivative/checks.mk
+include derivative/bench.mk

@@ -775,26 +775,34 @@ synchronous inputs from the top's core-reset synchronizer.
 
 Budgets count from the mean clock arrival at the slice's registers, in ps of
 the 851 ps period. Each input is driven by a register of the top, and each
-output ends at one.
+output ends at one. The top's tree clocks its registers about as late as the
+slices' registers, so an input budget is the top's clock-to-output and
+channel delay. The input budgets follow the first flat timing of the
+derivative (run record Flat timing of the derivative, run flat-1), which
+found every input within them.
 
-======================================== ======== ===========================
-Slice ports                              Budget   Top path
-======================================== ======== ===========================
-``rst``, ``quiesce``, ``sweep``,          300 in   control and register
-``sweep_addr``, ``phase``, ``enable``,             registers in the lower-left
-``delta_v``, ``reg_req``, ``reg_write``,           strip, up to about 400 um
-``reg_addr``, ``reg_wdata``, ``strobe``            of channel
-``status_valid``, ``status_data``         440 in   die pin (340) and channel
-``status_ready``                          400 out  channel, reset gate, die
-                                                   pin (340)
-``credit_valid``, ``credit_data``         400 out  credit port register
-``reg_rdata``, ``parity_event``,          450 out  global control in the strip
+========================================== ======== ===========================
+Slice ports                                Budget   Top path
+========================================== ======== ===========================
+``rst``, ``quiesce``, ``sweep``,            200 in   control registers in the
+``sweep_addr``, ``phase``, ``enable``,               lower-left strip, up to
+``delta_v``, ``reg_addr``                            about 400 um of channel
+                                                     (flat-1: at most 162)
+``reg_req``, ``reg_write``, ``reg_wdata``  250 in   register bus (flat-1: 218)
+``strobe``                                  350 in   strobe port register at the
+                                                     left edge (flat-1: 294)
+``status_valid``, ``status_data``           420 in   die pin (340) and channel
+                                                     (flat-1: 375)
+``status_ready``                            400 out  channel, reset gate, die
+                                                     pin (340)
+``credit_valid``, ``credit_data``           400 out  credit port register
+``reg_rdata``, ``parity_event``,            450 out  global control in the strip
 ``overrun_event``, ``heap_parity``
-``scan_in``, ``scan_out`` (shift)         4,000    tester, 40% of 10 ns
-======================================== ======== ===========================
+``scan_in``, ``scan_out`` (shift)           4,000    tester, 40% of 10 ns
+========================================== ======== ===========================
 
 The path from the top's ``enable`` register through the slice's ready to the
-die pin has 300 + 400 ps outside and 126 ps inside the slice after the setup
+die pin has 200 + 400 ps outside and 226 ps inside the slice after the setup
 uncertainty.
 
 Scan across levels

@@ -4,19 +4,33 @@
 # channel wire for inputs, the channel wire and the top's setup for outputs.
 # Times in ns from the mean clock arrival at the slice's registers.
 
-# Global control, register bus and strobe: up to about 400 um of channel from
-# the lower-left strip to P3.
+# Global control and the register bus come from the top's registers in the
+# lower-left strip, whose clock the top's tree balances against the slice's
+# insertion delay. In the first flat timing of the derivative (x4-be-5 with
+# slice-be-2) they reached the slice pins at most 162 ps (control) and 218 ps
+# (register write data and requests) after the slices' mean register clock,
+# the strobe 294 ps and the status inputs 375 ps.
 [[timing.port]]
-name = ["rst", "quiesce", "sweep", "sweep_addr*", "phase*", "enable", "delta_v*", "reg_req", "reg_write", "reg_addr*", "reg_wdata*", "strobe"]
+name = ["rst", "quiesce", "sweep", "sweep_addr*", "phase*", "enable", "delta_v*", "reg_addr*"]
 modes = ["func"]
-input_ns = [0.0, 0.300]
+input_ns = [0.0, 0.200]
+
+[[timing.port]]
+name = ["reg_req", "reg_write", "reg_wdata*"]
+modes = ["func"]
+input_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = ["strobe"]
+modes = ["func"]
+input_ns = [0.0, 0.350]
 
 # Status from the die pins at the notch: the pin's 340 ps and the channel to
 # the slice's corner.
 [[timing.port]]
 name = ["status_valid", "status_data*"]
 modes = ["func"]
-input_ns = [0.0, 0.440]
+input_ns = [0.0, 0.420]
 
 # status_ready to the reset gate beside its die pin and the pin's 340 ps.
 [[timing.port]]
