@@ -1,6 +1,8 @@
 # The four-pipeline derivative: four hardened slices on the L with the top's
 # own logic in the lower-left strip.
-include = ["signoff/ecs_x4.limits.toml"]
+# The IR feed points are generated from the final layout by
+# scripts/power_sources.py (make levels-sources).
+include = ["signoff/ecs_x4.limits.toml", "signoff/ecs_x4.sources.toml"]
 design = "signoff/ecs_x4.json"
 patience = 3
 

@@ -1,0 +1,70 @@
+# CHECKS OF THE DERIVATIVE'S LEVELS
+# Each reads the final layouts of both levels, so it runs at the default
+# level. The checks run with at most four threads.
+LEVELS_DIR = $(BUILD_ROOT)/x4/levels
+LEVELS_RUN = $(PNR) -exit -no_splash -threads 4
+SLICE_FINAL = $(BUILD_ROOT)/slice/final/ecs_slice_final
+X4_FINAL = $(BUILD_ROOT)/x4/final/ecs_x4_final
+SLICE_COPIES = 0 1 2 3
+
+.PHONY: levels-ir levels-ir-test levels-sources levels-sources-check levels-sources-check-test
+
+# STATIC IR DROP
+# The slice is analysed at each copy's alignment to the chip's M8 straps of
+# the top's frame, the top from its own feed points, both at the typical
+# corner. Arguments: the work folder, the M8 pitch in um.
+IR_LIB_FILES = $(subst _SS_,_TT_,$(LIB_FILES))
+levels_ir = \
+  mkdir -p $(1) && \
+  for copy in $(SLICE_COPIES); do \
+    python3 scripts/power_sources.py $(SLICE_FINAL).def $(1)/slice_$$copy.toml $(2) --copy $(X4_FINAL).def "u_slice[$$copy]" \
+      && IR_DATABASE=$(SLICE_FINAL).odb IR_SDC=constraints/ecs_slice_func.sdc IR_SPEF=$(SLICE_FINAL).spef \
+      IR_SOURCES=$(1)/slice_$$copy.toml IR_OUTPUT=$(1)/slice_$$copy IR_LIB_FILES='$(IR_LIB_FILES)' \
+      $(LEVELS_RUN) -log $(1)/slice_$$copy.log scripts/levels_ir.tcl > /dev/null 2>&1 \
+      || { tail -5 $(1)/slice_$$copy.log; exit 1; }; \
+  done && \
+  python3 scripts/power_sources.py $(X4_FINAL).def $(1)/x4.toml $(2) && \
+  { IR_DATABASE=$(X4_FINAL).odb IR_SDC=constraints/ecs_x4_func.sdc IR_SPEF=$(X4_FINAL).spef IR_SOURCES=$(1)/x4.toml \
+    IR_OUTPUT=$(1)/x4 IR_LIB_FILES='$(IR_LIB_FILES)' \
+    $(LEVELS_RUN) -log $(1)/x4.log scripts/levels_ir.tcl > /dev/null 2>&1 || { tail -5 $(1)/x4.log; exit 1; }; } && \
+  { python3 scripts/levels_ir.py $(foreach copy,$(SLICE_COPIES),--copy 'u_slice[$(copy)]=$(1)/slice_$(copy)') \
+      --top $(1)/x4 --signoff-copy '$(SLICE_SIGNOFF_COPY)' > $(1)/levels_ir.txt; \
+    status=$$?; cat $(1)/levels_ir.txt; exit $$status; }
+
+levels-ir:
+	$(call levels_ir,$(LEVELS_DIR)/ir,20)
+
+# The check must fail on the slice when the chip's M8 straps stand 60 um apart.
+levels-ir-test:
+	! ( $(call levels_ir,$(LEVELS_DIR)/ir_test,60) )
+	grep -q '^MISS VDD: slice as u_slice' $(LEVELS_DIR)/ir_test/levels_ir.txt
+	grep -q '^MISS VSS: slice as u_slice' $(LEVELS_DIR)/ir_test/levels_ir.txt
+	@echo "levels IR check failed on the slice fed every 60 um, as it must"
+
+# FEED POINTS FOR SIGN-OFF
+# The slice's sign-off is fed as an MX copy: the MX copies see one M8 strap
+# fewer on each M7 strap than the R0 copy (6 against 7), with 16.7 um left
+# unfed at the strap ends, and levels-ir fails if another copy drops more.
+SLICE_SIGNOFF_COPY = u_slice[1]
+sources_files = \
+  mkdir -p $(1) && \
+  python3 scripts/power_sources.py $(SLICE_FINAL).def $(1)/ecs_slice.sources.toml --copy $(X4_FINAL).def '$(2)' && \
+  python3 scripts/power_sources.py $(X4_FINAL).def $(1)/ecs_x4.sources.toml
+
+levels-sources:
+	$(call sources_files,signoff,$(SLICE_SIGNOFF_COPY))
+
+# The committed files must be those of today's layouts.
+sources_check = \
+  $(call sources_files,$(1),$(2)) && \
+  for file in ecs_slice.sources.toml ecs_x4.sources.toml; do \
+    cmp -s $(1)/$$file signoff/$$file || { echo "signoff/$$file is not that of the final layouts (make levels-sources)"; exit 1; }; \
+  done && echo "signoff/ecs_slice.sources.toml and signoff/ecs_x4.sources.toml are up to date"
+
+levels-sources-check:
+	$(call sources_check,$(LEVELS_DIR)/sources,$(SLICE_SIGNOFF_COPY))
+
+# The check must fail against the R0 copy's feed points.
+levels-sources-check-test:
+	! ( $(call sources_check,$(LEVELS_DIR)/sources_test,u_slice[0]) )
+	@echo "feed-point check failed against the R0 copy's points, as it must"
