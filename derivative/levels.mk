@@ -7,7 +7,8 @@ SLICE_FINAL = $(BUILD_ROOT)/slice/final/ecs_slice_final
 X4_FINAL = $(BUILD_ROOT)/x4/final/ecs_x4_final
 SLICE_COPIES = 0 1 2 3
 
-.PHONY: levels-ir levels-ir-test levels-sources levels-sources-check levels-sources-check-test
+.PHONY: levels-ir levels-ir-test levels-sources levels-sources-check levels-sources-check-test \
+  levels-slvt levels-slvt-test
 
 # STATIC IR DROP
 # The slice is analysed at each copy's alignment to the chip's M8 straps of
@@ -68,3 +69,17 @@ levels-sources-check:
 levels-sources-check-test:
 	! ( $(call sources_check,$(LEVELS_DIR)/sources_test,u_slice[0]) )
 	@echo "feed-point check failed against the R0 copy's points, as it must"
+
+# SLVT SHARE
+levels-slvt:
+	python3 scripts/levels_slvt.py $(SLICE_FINAL).v $(X4_FINAL).v
+
+# The check must fail with a 40% SLVT netlist as the top, and as the slice.
+levels-slvt-test:
+	mkdir -p $(LEVELS_DIR)
+	python3 scripts/levels_slvt.py $(SLICE_FINAL).v tests/cases/slvt_over_limit.v > $(LEVELS_DIR)/slvt_top_test.txt; \
+	  status=$$?; cat $(LEVELS_DIR)/slvt_top_test.txt; test $$status -eq 1
+	grep -q '^MISS top: SLVT share 40.0%' $(LEVELS_DIR)/slvt_top_test.txt
+	python3 scripts/levels_slvt.py tests/cases/slvt_over_limit.v $(X4_FINAL).v > $(LEVELS_DIR)/slvt_slice_test.txt; \
+	  status=$$?; cat $(LEVELS_DIR)/slvt_slice_test.txt; test $$status -eq 1
+	grep -q '^MISS slice: SLVT share 40.0%' $(LEVELS_DIR)/slvt_slice_test.txt
