@@ -8,7 +8,7 @@ X4_FINAL = $(BUILD_ROOT)/x4/final/ecs_x4_final
 SLICE_COPIES = 0 1 2 3
 
 .PHONY: levels-ir levels-ir-test levels-sources levels-sources-check levels-sources-check-test \
-  levels-slvt levels-slvt-test
+  levels-slvt levels-slvt-test levels-utilization levels-utilization-test
 
 # STATIC IR DROP
 # The slice is analysed at each copy's alignment to the chip's M8 straps of
@@ -83,3 +83,21 @@ levels-slvt-test:
 	python3 scripts/levels_slvt.py tests/cases/slvt_over_limit.v $(X4_FINAL).v > $(LEVELS_DIR)/slvt_slice_test.txt; \
 	  status=$$?; cat $(LEVELS_DIR)/slvt_slice_test.txt; test $$status -eq 1
 	grep -q '^MISS slice: SLVT share 40.0%' $(LEVELS_DIR)/slvt_slice_test.txt
+
+# UTILIZATION
+LEVELS_LEFS = $(foreach lef,$(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef))
+
+levels-utilization:
+	python3 scripts/levels_utilization.py $(SLICE_FINAL).def $(X4_FINAL).def $(LEVELS_LEFS) --pending signoff/pending
+
+# The check must fail when the slice's die is cut to 110 um tall, with no
+# pending row for it.
+levels-utilization-test:
+	mkdir -p $(LEVELS_DIR)
+	sed 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) [0-9]* ) ;/DIEAREA ( 0 0 ) ( \1 110000 ) ;/' $(SLICE_FINAL).def > $(LEVELS_DIR)/short_slice.def
+	! cmp -s $(SLICE_FINAL).def $(LEVELS_DIR)/short_slice.def
+	python3 scripts/levels_utilization.py $(LEVELS_DIR)/short_slice.def $(X4_FINAL).def $(LEVELS_LEFS) \
+	  --pending tests/cases/pending_without_slack > $(LEVELS_DIR)/utilization_test.txt; \
+	  status=$$?; cat $(LEVELS_DIR)/utilization_test.txt; test $$status -eq 1
+	grep -q '^MISS slice utilization' $(LEVELS_DIR)/utilization_test.txt
+	rm $(LEVELS_DIR)/short_slice.def
