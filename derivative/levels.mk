@@ -8,7 +8,7 @@ X4_FINAL = $(BUILD_ROOT)/x4/final/ecs_x4_final
 SLICE_COPIES = 0 1 2 3
 
 .PHONY: levels-ir levels-ir-test levels-sources levels-sources-check levels-sources-check-test \
-  levels-slvt levels-slvt-test levels-utilization levels-utilization-test
+  levels-slvt levels-slvt-test levels-utilization levels-utilization-test levels-clock levels-clock-test
 
 # STATIC IR DROP
 # The slice is analysed at each copy's alignment to the chip's M8 straps of
@@ -101,3 +101,23 @@ levels-utilization-test:
 	  status=$$?; cat $(LEVELS_DIR)/utilization_test.txt; test $$status -eq 1
 	grep -q '^MISS slice utilization' $(LEVELS_DIR)/utilization_test.txt
 	rm $(LEVELS_DIR)/short_slice.def
+
+# CLOCK ACROSS LEVELS
+# Insertion delay of every register and SRAM clock pin of the flat
+# derivative at SS, and its port registers against the mean of all
+# registers. Arguments: the report, the SDC.
+levels_clock = \
+  mkdir -p $(dir $(1)) && rm -f $(1) && \
+  $(FLAT_INPUTS) FLAT_SDC=$(2) CLOCK_REPORT=$(1) $(LEVELS_RUN) -log $(1).log scripts/levels_clock.tcl > /dev/null 2>&1; \
+  status=$$?; test -s $(1) || { tail -5 $(1).log; exit 2; }; cat $(1); exit $$status
+
+levels-clock:
+	$(call levels_clock,$(LEVELS_DIR)/clock.rpt,constraints/ecs_x4_func.sdc)
+
+# The check must fail when 80 ps is added on the clock wire of one of P2's
+# credit port registers.
+levels-clock-test:
+	mkdir -p $(LEVELS_DIR)/clock_test
+	cat constraints/ecs_x4_func.sdc tests/cases/late_port_register.sdc > $(LEVELS_DIR)/clock_test/late.sdc
+	! ( $(call levels_clock,$(LEVELS_DIR)/clock_test/clock.rpt,$(LEVELS_DIR)/clock_test/late.sdc) )
+	grep -q '^MISS core_clk port register u_credit_port\[2\]' $(LEVELS_DIR)/clock_test/clock.rpt
