@@ -16,7 +16,7 @@ SLICE_COPIES = 0 1 2 3
 # corner. Arguments: the work folder, the M8 pitch in um.
 IR_LIB_FILES = $(subst _SS_,_TT_,$(LIB_FILES))
 levels_ir = \
-  mkdir -p $(1) && \
+  rm -rf $(1) && mkdir -p $(1) && \
   for copy in $(SLICE_COPIES); do \
     python3 scripts/power_sources.py $(SLICE_FINAL).def $(1)/slice_$$copy.toml $(2) --copy $(X4_FINAL).def "u_slice[$$copy]" \
       && IR_DATABASE=$(SLICE_FINAL).odb IR_SDC=constraints/ecs_slice_func.sdc IR_SPEF=$(SLICE_FINAL).spef \
@@ -67,8 +67,10 @@ levels-sources-check:
 
 # The check must fail against the R0 copy's feed points.
 levels-sources-check-test:
-	! ( $(call sources_check,$(LEVELS_DIR)/sources_test,u_slice[0]) )
-	@echo "feed-point check failed against the R0 copy's points, as it must"
+	mkdir -p $(LEVELS_DIR)
+	! ( $(call sources_check,$(LEVELS_DIR)/sources_test,u_slice[0]) ) > $(LEVELS_DIR)/sources_test.txt
+	cat $(LEVELS_DIR)/sources_test.txt
+	grep -q '^signoff/ecs_slice.sources.toml is not that of the final layouts' $(LEVELS_DIR)/sources_test.txt
 
 # SLVT SHARE
 levels-slvt:
@@ -85,21 +87,30 @@ levels-slvt-test:
 	grep -q '^MISS slice: SLVT share 40.0%' $(LEVELS_DIR)/slvt_slice_test.txt
 
 # UTILIZATION
+# A slice above 63% passes only while signoff/pending has a slice_utilization
+# row whose first figure is at or above it.
 LEVELS_LEFS = $(foreach lef,$(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef))
 
 levels-utilization:
 	python3 scripts/levels_utilization.py $(SLICE_FINAL).def $(X4_FINAL).def $(LEVELS_LEFS) --pending signoff/pending
 
 # The check must fail when the slice's die is cut to 110 um tall, with no
-# pending row for it.
+# pending row and with a row below the figure, and pass with a row above it.
 levels-utilization-test:
 	mkdir -p $(LEVELS_DIR)
 	sed 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) [0-9]* ) ;/DIEAREA ( 0 0 ) ( \1 110000 ) ;/' $(SLICE_FINAL).def > $(LEVELS_DIR)/short_slice.def
 	! cmp -s $(SLICE_FINAL).def $(LEVELS_DIR)/short_slice.def
+	echo 'slice_utilization  routed cells take 70.0% of the area left' > $(LEVELS_DIR)/pending_70
+	echo 'slice_utilization  routed cells take 90.0% of the area left' > $(LEVELS_DIR)/pending_90
+	for pending in tests/cases/pending_without_slack $(LEVELS_DIR)/pending_70; do \
+	  python3 scripts/levels_utilization.py $(LEVELS_DIR)/short_slice.def $(X4_FINAL).def $(LEVELS_LEFS) \
+	    --pending $$pending > $(LEVELS_DIR)/utilization_test.txt; \
+	  status=$$?; cat $(LEVELS_DIR)/utilization_test.txt; test $$status -eq 1 || exit 1; \
+	  grep -q '^MISS slice utilization' $(LEVELS_DIR)/utilization_test.txt || exit 1; \
+	done
 	python3 scripts/levels_utilization.py $(LEVELS_DIR)/short_slice.def $(X4_FINAL).def $(LEVELS_LEFS) \
-	  --pending tests/cases/pending_without_slack > $(LEVELS_DIR)/utilization_test.txt; \
-	  status=$$?; cat $(LEVELS_DIR)/utilization_test.txt; test $$status -eq 1
-	grep -q '^MISS slice utilization' $(LEVELS_DIR)/utilization_test.txt
+	  --pending $(LEVELS_DIR)/pending_90 | tee $(LEVELS_DIR)/utilization_test.txt
+	grep -q '^LISTED MISS slice utilization' $(LEVELS_DIR)/utilization_test.txt
 	rm $(LEVELS_DIR)/short_slice.def
 
 # CLOCK ACROSS LEVELS

@@ -106,7 +106,10 @@ Test                            Bad input                                       
 ``levels-sources-check-test``   the R0 copy's feed points for the slice            differs, fails
 ``levels-slvt-test``            ``tests/cases/slvt_over_limit.v`` (40% SLVT) as    fails at that level
                                 the top, then as the slice
-``levels-utilization-test``     the slice's die cut to 110 um, no pending row      slice 79.3%, fails
+``levels-utilization-test``     the slice's die cut to 110 um, no pending row,     slice 79.3%, fails
+                                then a row at 70%                                  twice, and passes as a
+                                                                                   listed miss with a row
+                                                                                   at 90%
 ``levels-clock-test``           80 ps on the clock wire of one P2 credit port      53.6 ps from the mean,
                                 register (``tests/cases/late_port_register.sdc``)  fails
 =============================== ================================================== ==========================

@@ -34,7 +34,8 @@ report_power > $::env(IR_OUTPUT).cells
 
 # FEED POINTS
 # Where the chip's M8 straps cross the M7 straps, as the sign-off
-# configuration lists them.
+# configuration lists them. Each source is a 0.5 um square at the typical
+# supply.
 set supply 0.7
 set text [read [open $::env(IR_SOURCES)]]
 foreach {net volts} [list VDD $supply VSS 0.0] {
@@ -47,6 +48,7 @@ foreach {net volts} [list VDD $supply VSS 0.0] {
     puts $vsrc "$x,$y,0.5,$volts"
   }
   close $vsrc
+  if {![file size $file]} { error "levels IR: no feed point of $net in $::env(IR_SOURCES)" }
   set_pdnsim_net_voltage -net $net -voltage $volts
   analyze_power_grid -net $net -vsrc $file -voltage_file $::env(IR_OUTPUT).$net.csv
 }
