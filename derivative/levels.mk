@@ -12,24 +12,35 @@ SLICE_COPIES = 0 1 2 3
 
 # STATIC IR DROP
 # The slice is analysed at each copy's alignment to the chip's M8 straps of
-# the top's frame, the top from its own feed points, both at the typical
-# corner. Arguments: the work folder, the M8 pitch in um.
+# the top's frame, under both power models of scripts/levels_ir.tcl (the
+# workload's from the slice's own sign-off run), and the top from its own
+# feed points under the specification's model, all at the typical corner.
 IR_LIB_FILES = $(subst _SS_,_TT_,$(LIB_FILES))
+SLICE_POWER = $(BUILD_ROOT)/slice/signoff/power/instances.tsv
+
+# Arguments: the final layout's path without extension, the SDC, the feed
+# points, the output prefix and, for the workload's model, the power table.
+ir_analysis = \
+  IR_DATABASE=$(1).odb IR_SDC=$(2) IR_SPEF=$(1).spef IR_SOURCES=$(3) IR_OUTPUT=$(4) \
+    $(if $(5),IR_INSTANCE_POWER=$(5)) IR_LIB_FILES='$(IR_LIB_FILES)' \
+    $(LEVELS_RUN) -log $(4).log scripts/levels_ir.tcl > /dev/null 2>&1 || { tail -5 $(4).log; exit 1; }
+
+# Arguments: the work folder, the M8 pitch in um.
 levels_ir = \
   rm -rf $(1) && mkdir -p $(1) && \
+  { test $(SLICE_POWER) -nt $(SLICE_FINAL).def \
+    || { echo "levels IR: $(SLICE_POWER) is missing or older than the slice's layout"; exit 1; }; } && \
   for copy in $(SLICE_COPIES); do \
     python3 scripts/power_sources.py $(SLICE_FINAL).def $(1)/slice_$$copy.toml $(2) --copy $(X4_FINAL).def "u_slice[$$copy]" \
-      && IR_DATABASE=$(SLICE_FINAL).odb IR_SDC=constraints/ecs_slice_func.sdc IR_SPEF=$(SLICE_FINAL).spef \
-      IR_SOURCES=$(1)/slice_$$copy.toml IR_OUTPUT=$(1)/slice_$$copy IR_LIB_FILES='$(IR_LIB_FILES)' \
-      $(LEVELS_RUN) -log $(1)/slice_$$copy.log scripts/levels_ir.tcl > /dev/null 2>&1 \
-      || { tail -5 $(1)/slice_$$copy.log; exit 1; }; \
+      || exit 1; \
+    $(call ir_analysis,$(SLICE_FINAL),constraints/ecs_slice_func.sdc,$(1)/slice_$$copy.toml,$(1)/slice_$$copy.specification); \
+    $(call ir_analysis,$(SLICE_FINAL),constraints/ecs_slice_func.sdc,$(1)/slice_$$copy.toml,$(1)/slice_$$copy.workload,$(SLICE_POWER)); \
   done && \
   python3 scripts/power_sources.py $(X4_FINAL).def $(1)/x4.toml $(2) && \
-  { IR_DATABASE=$(X4_FINAL).odb IR_SDC=constraints/ecs_x4_func.sdc IR_SPEF=$(X4_FINAL).spef IR_SOURCES=$(1)/x4.toml \
-    IR_OUTPUT=$(1)/x4 IR_LIB_FILES='$(IR_LIB_FILES)' \
-    $(LEVELS_RUN) -log $(1)/x4.log scripts/levels_ir.tcl > /dev/null 2>&1 || { tail -5 $(1)/x4.log; exit 1; }; } && \
-  { python3 scripts/levels_ir.py $(foreach copy,$(SLICE_COPIES),--copy 'u_slice[$(copy)]=$(1)/slice_$(copy)') \
-      --top $(1)/x4 --signoff-copy '$(SLICE_SIGNOFF_COPY)' > $(1)/levels_ir.txt; \
+  { $(call ir_analysis,$(X4_FINAL),constraints/ecs_x4_func.sdc,$(1)/x4.toml,$(1)/x4); } && \
+  { python3 scripts/levels_ir.py \
+      $(foreach copy,$(SLICE_COPIES),$(foreach model,specification workload,--slice $(model) 'u_slice[$(copy)]' $(1)/slice_$(copy).$(model))) \
+      --top $(1)/x4 --signoff workload '$(SLICE_SIGNOFF_COPY)' > $(1)/levels_ir.txt; \
     status=$$?; cat $(1)/levels_ir.txt; exit $$status; }
 
 levels-ir:
@@ -43,10 +54,12 @@ levels-ir-test:
 	@echo "levels IR check failed on the slice fed every 60 um, as it must"
 
 # FEED POINTS FOR SIGN-OFF
-# The slice's sign-off is fed as an MX copy: the MX copies see one M8 strap
-# fewer on each M7 strap than the R0 copy (6 against 7), with 16.7 um left
-# unfed at the strap ends, and levels-ir fails if another copy drops more.
-SLICE_SIGNOFF_COPY = u_slice[1]
+# Sign-off judges the slice at one copy's feed points, and levels-ir fails
+# unless that copy drops the most under sign-off's own power. With it the R0
+# copy drops more than the MX copies, whose M8 straps pass over the level-3
+# SRAMs' supply pins, though the MX copies drop more under the
+# specification's model (run record Checks across the derivative's levels).
+SLICE_SIGNOFF_COPY = u_slice[0]
 sources_files = \
   mkdir -p $(1) && \
   python3 scripts/power_sources.py $(SLICE_FINAL).def $(1)/ecs_slice.sources.toml --copy $(X4_FINAL).def '$(2)' && \
@@ -65,10 +78,10 @@ sources_check = \
 levels-sources-check:
 	$(call sources_check,$(LEVELS_DIR)/sources,$(SLICE_SIGNOFF_COPY))
 
-# The check must fail against the R0 copy's feed points.
+# The check must fail against an MX copy's feed points.
 levels-sources-check-test:
 	mkdir -p $(LEVELS_DIR)
-	! ( $(call sources_check,$(LEVELS_DIR)/sources_test,u_slice[0]) ) > $(LEVELS_DIR)/sources_test.txt
+	! ( $(call sources_check,$(LEVELS_DIR)/sources_test,u_slice[1]) ) > $(LEVELS_DIR)/sources_test.txt
 	cat $(LEVELS_DIR)/sources_test.txt
 	grep -q '^signoff/ecs_slice.sources.toml is not that of the final layouts' $(LEVELS_DIR)/sources_test.txt
 

@@ -14,8 +14,7 @@ def worst_drop(prefix, net, supply):
     path = f"{prefix}.{net}.csv"
     worst = (-1.0, None)
     with open(path) as handle:
-        rows = csv.DictReader(handle)
-        for row in rows:
+        for row in csv.DictReader(handle):
             volts = float(row["Voltage"])
             drop = supply - volts if net == "VDD" else volts
             if drop > worst[0]:
@@ -27,35 +26,40 @@ def worst_drop(prefix, net, supply):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--supply", type=float, default=0.7)
-parser.add_argument("--copy", action="append", default=[], help="INSTANCE=PREFIX of a slice copy's analysis")
+parser.add_argument("--slice", nargs=3, action="append", default=[], metavar=("MODEL", "INSTANCE", "PREFIX"),
+                    help="one analysis of the slice at a copy's feed points under a power model")
 parser.add_argument("--top", required=True, help="PREFIX of the top's analysis")
-parser.add_argument("--signoff-copy", required=True, help="the copy whose feed points the slice's sign-off uses")
+parser.add_argument("--signoff", nargs=2, required=True, metavar=("MODEL", "INSTANCE"),
+                    help="the power model of the slice's sign-off and the copy whose feed points it uses")
 args = parser.parse_args()
-if not args.copy:
-    sys.exit("no slice copy given")
+if not args.slice:
+    sys.exit("no slice analysis given")
 
 misses = []
 rows = []
 for net in ("VDD", "VSS"):
-    copies = {}
-    for item in args.copy:
-        instance, prefix = item.split("=", 1)
-        copies[instance] = worst_drop(prefix, net, args.supply)
+    drops = {(model, instance): worst_drop(prefix, net, args.supply) for model, instance, prefix in args.slice}
+    for (model, instance), (drop, where) in drops.items():
+        rows.append((net, f"slice as {instance}, {model}", drop, SLICE_PCT, where))
     top = worst_drop(args.top, net, args.supply)
-    for instance, (drop, where) in copies.items():
-        rows.append((net, f"slice as {instance}", drop, SLICE_PCT, where))
     rows.append((net, "top", top[0], TOP_PCT, top[1]))
-    worst_copy = max(copies, key=lambda name: copies[name][0])
-    total = copies[worst_copy][0] + top[0]
-    rows.append((net, f"sum ({worst_copy} + top)", total, TOTAL_PCT, "-"))
-    # The slice's sign-off is fed as one copy, which must be the worst one.
-    if copies[args.signoff_copy][0] < copies[worst_copy][0] - 1e-5:
-        misses.append(f"{net}: the sign-off feed points are {args.signoff_copy}'s, but {worst_copy} drops more")
+    worst = max(drops, key=lambda key: drops[key][0])
+    rows.append((net, f"sum ({worst[0]} {worst[1]} + top)", drops[worst][0] + top[0], TOTAL_PCT, "-"))
 
-print(f"{'rail':4} {'level':28} {'drop_mV':>8} {'drop_%':>7} {'limit_%':>7}  worst instance")
+    # Sign-off judges the slice at one copy's feed points, which must be
+    # those of the worst copy under sign-off's own power.
+    model, chosen = args.signoff
+    copies = {instance: drop for (each, instance), (drop, where) in drops.items() if each == model}
+    if chosen not in copies:
+        sys.exit(f"no {model} analysis of {chosen}")
+    if copies[chosen] < max(copies.values()) - 1e-5:
+        misses.append(f"{net}: the slice's sign-off is fed as {chosen}, but another copy drops more "
+                      f"under the {model} power")
+
+print(f"{'rail':4} {'level':34} {'drop_mV':>8} {'drop_%':>7} {'limit_%':>7}  worst instance")
 for net, level, drop, limit, where in rows:
     percent = 100.0 * drop / args.supply
-    print(f"{net:4} {level:28} {1000 * drop:8.2f} {percent:7.3f} {limit:7.1f}  {where}")
+    print(f"{net:4} {level:34} {1000 * drop:8.2f} {percent:7.3f} {limit:7.1f}  {where}")
     if percent > limit:
         misses.append(f"{net}: {level} drops {percent:.3f}% against {limit}%")
 for text in misses:

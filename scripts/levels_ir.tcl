@@ -14,23 +14,43 @@ set_propagated_clock [all_clocks]
 read_spef $::env(IR_SPEF)
 
 # POWER
-# Cells draw their typical-corner power with the activity that the timer
-# propagates from its default at the inputs, since the final netlist has no
-# workload activity of its own. The SRAM macros draw the specification's
-# figures in place of their Liberty power. A slice in the top draws nothing
-# here: the chip's M8 feeds its supply pins directly, and its own run counts
-# its drop from there, so the top's share is its own cells' drop.
-set macro_mw {fakeram_256x128 2.0 fakeram7_64x256 2.0 fakeram_256x64 1.0 fakeram_32x46 0.4 ecs_slice 0.0}
-set out [open $::env(IR_OUTPUT).power w]
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![[$inst getMaster] isBlock]} continue
-  if {![dict exists $macro_mw $master]} { error "levels IR: no power figure for macro $master" }
-  set_pdnsim_inst_power -inst [$inst getName] -power [expr {[dict get $macro_mw $master] * 1e-3}]
-  puts $out "[$inst getName] $master [dict get $macro_mw $master]"
-}
-close $out
+# Two power models. With IR_INSTANCE_POWER, every instance draws what the
+# level's own sign-off run gave it for the workload (power/instances.tsv), as
+# sign-off's IR check uses it. Without it, the cells draw their
+# typical-corner power with the activity that the timer propagates from its
+# default at the inputs, since the final netlist carries no workload
+# activity, and the SRAM macros draw the specification's figures in place of
+# their Liberty power. A slice in the top draws nothing: the chip's M8 feeds
+# its supply pins directly and its own analysis counts its drop from there,
+# so the top's share is its own cells' drop.
 report_power > $::env(IR_OUTPUT).cells
+if {[info exists ::env(IR_INSTANCE_POWER)]} {
+  set table [open $::env(IR_INSTANCE_POWER)]
+  if {[gets $table] ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
+    error "levels IR: $::env(IR_INSTANCE_POWER) has another header"
+  }
+  set total 0.0
+  set count 0
+  while {[gets $table line] >= 0} {
+    lassign [split $line "\t"] name master internal switching leakage power
+    set_pdnsim_inst_power -inst $name -power $power
+    set total [expr {$total + $power}]
+    incr count
+  }
+  close $table
+  if {$count != [llength [[ord::get_db_block] getInsts]]} {
+    error "levels IR: $::env(IR_INSTANCE_POWER) lists $count instances, not the layout's"
+  }
+  puts "levels IR: [format %.2f [expr {$total * 1e3}]] mW from $::env(IR_INSTANCE_POWER)"
+} else {
+  set macro_mw {fakeram_256x128 2.0 fakeram7_64x256 2.0 fakeram_256x64 1.0 fakeram_32x46 0.4 ecs_slice 0.0}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![[$inst getMaster] isBlock]} continue
+    if {![dict exists $macro_mw $master]} { error "levels IR: no power figure for macro $master" }
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {[dict get $macro_mw $master] * 1e-3}]
+  }
+}
 
 # FEED POINTS
 # Where the chip's M8 straps cross the M7 straps, as the sign-off

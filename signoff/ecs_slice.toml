@@ -1,7 +1,8 @@
 # One pipeline of the four-pipeline derivative, hardened. The port budgets
 # follow the top's timing.
-# The IR feed points are an MX copy's, generated from both levels' final
-# layouts by scripts/power_sources.py (make levels-sources).
+# The IR feed points are those of the R0 copy, the worst at sign-off's power,
+# generated from both levels' final layouts by scripts/power_sources.py (make
+# levels-sources).
 include = ["signoff/ecs_slice.limits.toml", "signoff/ecs_slice.budgets.toml", "signoff/ecs_slice.sources.toml"]
 design = "signoff/ecs_slice.json"
 patience = 3
