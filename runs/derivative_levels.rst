@@ -12,8 +12,8 @@ and the top's layout of x4-be-5, as they stood in ``build/slice/final`` and
 =========================== ============================================================ ========
 Target                      Result                                                       Verdict
 =========================== ============================================================ ========
-``levels-ir``               slice 0.96% VDD, 0.98% VSS (MX copies), top 0.43% VDD,       fail
-                            0.46% VSS, sum 1.39% VDD, 1.44% VSS
+``levels-ir``               slice 1.77% VDD, 1.65% VSS (R0 copy, workload power), top    fail
+                            0.43% VDD, 0.46% VSS, sum 2.20% VDD, 2.11% VSS
 ``levels-slvt``             slice 31.4%, top 19.1%, four slices and top 31.2%            pass
 ``levels-utilization``      slice 59.1% (held to 63%), top 0.7%, whole derivative 27.9%  pass
 ``levels-clock``            core_clk skew over all registers 49.6 ps, farthest port      pass
@@ -29,45 +29,63 @@ above the bottom edge (integration notes, Power grid). ``power_sources.py
 --copy`` maps them into the slice's frame for each copy. The R0 copy
 ``u_slice[0]`` at y = 0 is fed at 10, 30 ... 130 um, 7 points on every M7
 strap. The three MX copies at y = 213.264 um are fed at 18.264 ... 118.264
-um, 6 points on every strap with 16.7 um unfed at each end, and they drop
-more:
+um, 6 points on every strap with 16.7 um unfed at each end.
+
+Every copy is analysed at the typical corner (0.7 V) under two power models:
+
+- Workload: each instance draws what the slice's own sign-off run gave it
+  (its power table, 56.3 mW, of which 16.5 mW in the cells and 3.3 mW in
+  each SRAM), as sign-off's IR check draws it.
+- Specification: the SRAMs draw the specification's figures (12.4 mW a
+  slice), and the cells the power that the timer gives with its default
+  input activity (45.6 mW), because the final netlists carry no workload
+  activity.
+
+The top is analysed under the specification's model only (4.3 mW in its
+cells), since it has no sign-off run yet. A slice draws nothing in the
+top's analysis, because the chip's M8 crosses its supply pins directly and
+its own analysis counts its drop from there.
 
 .. code-block:: text
 
-   rail level                         drop_mV  drop_% limit_%  worst instance
-   VDD  slice as u_slice[0]              5.65   0.807     1.9  _48474_
-   VDD  slice as u_slice[1]              6.74   0.963     1.9  rebuffer6381
-   VDD  top                              3.01   0.430     0.1  clkbuf_leaf_4_net1540
-   VDD  sum (u_slice[1] + top)           9.75   1.393     2.0  -
-   VSS  slice as u_slice[0]              5.76   0.823     1.9  rebuffer7190
-   VSS  slice as u_slice[1]              6.85   0.979     1.9  rebuffer7190
-   VSS  top                              3.21   0.458     0.1  clkbuf_leaf_4_net1540
-   VSS  sum (u_slice[1] + top)          10.06   1.437     2.0  -
+   rail level                              drop_mV  drop_% limit_%  worst instance
+   VDD  slice as u_slice[0], specification     5.65   0.807     1.9  _48474_
+   VDD  slice as u_slice[0], workload         12.41   1.773     1.9  u_pipeline.u_eheap.g_level3\[2\].u_sram.u_macro
+   VDD  slice as u_slice[1], specification     6.74   0.963     1.9  rebuffer6381
+   VDD  slice as u_slice[1], workload         10.81   1.544     1.9  u_pipeline.u_eheap.g_level3\[2\].u_sram.u_macro
+   VDD  top                                    3.01   0.430     0.1  clkbuf_leaf_4_net1540
+   VDD  sum (workload u_slice[0] + top)       15.42   2.203     2.0  -
+   VSS  slice as u_slice[0], specification     5.76   0.823     1.9  rebuffer7190
+   VSS  slice as u_slice[0], workload         11.54   1.648     1.9  u_pipeline.u_eheap.g_level3\[0\].u_sram.u_macro
+   VSS  slice as u_slice[1], specification     6.85   0.979     1.9  rebuffer7190
+   VSS  slice as u_slice[1], workload          9.60   1.371     1.9  u_pipeline.u_eheap.g_level3\[0\].u_sram.u_macro
+   VSS  top                                    3.21   0.458     0.1  clkbuf_leaf_4_net1540
+   VSS  sum (workload u_slice[0] + top)       14.74   2.106     2.0  -
 
-The analysis runs at the typical corner (0.7 V). The SRAM macros draw the
-specification's powers (12.4 mW a slice). The cells draw the power that the
-timer gives with its default input activity, because the final netlists
-have no workload activity. That is 45.6 mW in the slice, about 2.6 times the
-cell power per pipeline of the released block's workload (35.4 mW for two
-pipelines, signoff-6), so the slice's figure is a pessimistic estimate. The
-top's cells draw 4.3 mW. A slice draws nothing in the top's analysis, since
-the chip's M8 crosses its supply pins directly and its own analysis counts
-its drop from there.
+``u_slice[2]`` and ``u_slice[3]`` read as ``u_slice[1]``. The slice holds
+its 1.9% share at every copy under both models. Which copy is worst depends
+on the model. At the workload's power the level-3 SRAM stacks dominate
+(their pins at y = 55.2 and 77.8 um), and the MX copies' M8 straps at 58.3
+and 78.3 um pass nearly over them while the R0 copy's stand at 50, 70 and
+90 um, so the R0 copy drops more. Under the specification's model the cells
+dominate, and the MX copies' unfed strap ends make them the worse ones.
 
-The slice's share holds with half its margin left. The top's own cells miss
-their 0.1% share (0.7 mV) by more than four times. About 12,000 of the top's
-instances lie above 0.1%, nearly all in the central channel and the upper
-right of the strip (x 100 to 160 um, y 180 to 220 um), where the AXI slave,
-global control and the clock root sit. The grid there was not diagnosed
-further. Even with the cells' power cut by the same factor of 2.6 the top
-would read about 0.17%. The sum per rail stays within 2%. The miss is listed
-in signoff/pending.
+The top's own cells miss their 0.1% share (0.7 mV) by more than four times,
+and with the slice's worst drop the sum misses 2% on both rails. About
+12,000 of the top's instances lie above 0.1%, nearly all in the central
+channel and the upper right of the strip (x 100 to 160 um, y 180 to 220
+um), where the AXI slave, global control and the clock root sit. The grid
+there has the flat block's M5, M6 and M7 straps. It was not diagnosed
+further. The top's figure rests on the default activity, which gave the
+slice's cells 2.8 times the workload's power, and even cut by that factor
+the top would read about 0.16%. The miss is listed in signoff/pending.
 
-The slice's sign-off configuration is fed as ``u_slice[1]``, an MX copy,
-because sign-off judges one alignment and the MX copies are the worst.
-``levels-ir`` fails if another copy ever drops more. ``levels-sources``
-writes ``signoff/ecs_slice.sources.toml`` and ``signoff/ecs_x4.sources.toml``
-(90 and 653 points a net), and ``levels-sources-check`` fails when the
+The slice's sign-off configuration is fed as ``u_slice[0]``, the R0 copy,
+because sign-off judges one alignment at its own power, and at that power
+the R0 copy is the worst. ``levels-ir`` fails if another copy ever drops
+more under the workload's power. ``levels-sources`` writes
+``signoff/ecs_slice.sources.toml`` and ``signoff/ecs_x4.sources.toml`` (105
+and 653 points a net), and ``levels-sources-check`` fails when the
 committed files differ from those of the current layouts.
 
 Clock across levels
@@ -101,9 +119,9 @@ Every check was seen to fail once:
 =============================== ================================================== ==========================
 Test                            Bad input                                          Outcome
 =============================== ================================================== ==========================
-``levels-ir-test``              chip M8 straps every 60 um                         MX copies 4.45% VDD,
-                                                                                   R0 copy 2.86%, fails
-``levels-sources-check-test``   the R0 copy's feed points for the slice            differs, fails
+``levels-ir-test``              chip M8 straps every 60 um                         slice 2.86 to 4.45% VDD,
+                                                                                   fails at every copy
+``levels-sources-check-test``   an MX copy's feed points for the slice             differs, fails
 ``levels-slvt-test``            ``tests/cases/slvt_over_limit.v`` (40% SLVT) as    fails at that level
                                 the top, then as the slice
 ``levels-utilization-test``     the slice's die cut to 110 um, no pending row,     slice 79.3%, fails
@@ -117,10 +135,13 @@ Test                            Bad input                                       
 What is not checked
 -------------------
 
-- The powers are estimates. The macros' figures are the specification's,
-  and the cells' come from default activity, not from the workload that
-  sign-off runs. The slice's figure is pessimistic, and the top's may be
-  either way.
+- The workload model needs the slice's sign-off power table
+  (``build/slice/signoff/power/instances.tsv``), and ``levels-ir`` fails
+  while it is missing or older than the slice's layout. Sign-off empties it
+  at the start of every run.
+- The top has no workload power yet, and its figure rests on the default
+  activity. The sum adds the slice's workload figure to the top's
+  specification figure.
 - The slice's drop is analysed on its own grid. In the derivative the top's
   M7 straps lie on the slice's strap pins, which shares the current between
   two straps and is not modelled. The slices' current through the top's
