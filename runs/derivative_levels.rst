@@ -33,9 +33,10 @@ um, 6 points on every strap with 16.7 um unfed at each end.
 
 Every copy is analysed at the typical corner (0.7 V) under two power models:
 
-- Workload: each instance draws what the slice's own sign-off run gave it
-  (its power table, 56.3 mW, of which 16.5 mW in the cells and 3.3 mW in
-  each SRAM), as sign-off's IR check draws it.
+- Workload: each instance draws what the slice's own sign-off run on
+  slice-be-2's layout gave it (its power table, 56.3 mW, of which 16.5 mW in
+  the cells and 3.3 mW in each SRAM), as sign-off's IR check draws it. That
+  run had not finished when the table was read.
 - Specification: the SRAMs draw the specification's figures (12.4 mW a
   slice), and the cells the power that the timer gives with its default
   input activity (45.6 mW), because the final netlists carry no workload
