@@ -281,4 +281,5 @@ unit:
 include eco/eco.mk
 include derivative/derivative.mk
 include derivative/checks.mk
+include derivative/levels.mk
 include derivative/bench.mk
