@@ -49,3 +49,14 @@ reason = "scan chains are stitched by location after the first global placement"
 
 [power]
 mode = "func"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register bus carries byte addresses of word registers, so the slice decodes only bits 7:2 (interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable register field of a pipeline reaches above bit 19 (interface, Registers)"
