@@ -93,6 +93,8 @@ x4-be-3      e4721e3 (37)   final            -114.2     -4,801         +9.8   0 
 x4-be-4      addc568 (38)   final            +33.6      0              +2.7   0        0     -               Four-pipeline top placement
 x4-pl-4      0d82d12 (33)   detailed place   +7.2       0              -      0        -     349             Four-pipeline top placement
 x4-be-5      11612c8 (33)   final, GDS       +51.7      0              +14.9  0        0     407             Four-pipeline top placement
+slice-so-1   e29419b (39)   sign-off         -53.5      -3,681         +13.6  -        -     7,490           Slice first full pass
+slice-so-2   e29419b (39)   sign-off         -53.5      -3,681         +13.6  0        0     7,490           Slice first full pass
 ============ ============== ================ ========== ============== ====== ======== ===== =============== =================================
 
 (1) With the pipeline fences, before they were taken out of the floorplan
@@ -176,3 +178,7 @@ were timed. (36) On the slice's views of slice-be-1. (37) On x4-pl-3, with
 the block's clock-tree settings. (38) x4-pl-4 without the clock root
 buffers and with tree buffers at most 80 um apart; two slew misses at the
 clock root.
+(39) Sign-off on slice-be-2's layout: slice-so-1 the subset ``--only
+slack,electrical``, slice-so-2 the whole run. Setup at SS and hold at FF
+are sign-off's figures, and slice-so-2's DRC column counts the deck's
+judged markers.

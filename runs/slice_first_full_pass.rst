@@ -45,7 +45,7 @@ Routed cell area, share of 12,683   7,188 um², 56.7% 7,490 um², 59.1%
 SLVT share after routing            -                31.4%
 =================================== ================ ================
 
-The slack figures are the flow's own, from the stage reports (both corners
+The slack figures in this table are the flow's own, from the stage reports (both corners
 in one session, the final stage with the extracted SPEF). The register to
 register figure comes from a separate session at SS alone on the final
 database and SPEF, with paths grouped by start and end. The router's final
@@ -93,14 +93,64 @@ GDS                      ``gds``                     48 s
 Abstract and Liberty     ``abstract``                21 s
 ======================== =========================== ==========
 
+Sign-off
+--------
+
+Sign-off read slice-be-2's layout twice: the subset ``--only
+slack,electrical`` (slice-so-1, 5 min) and then the whole run (slice-so-2,
+39 min, 7.1 GB at ``-j 4``). Both give the same slack:
+
+.. code-block:: text
+
+   FAIL  slack        34 of 36 items passed
+           fail setup/func/SS: -0.053538 ns (at least 0), sweep to u_pipeline.u_eheap.op4_sift$_SDFF_PP0_/D; 166 of 17281 endpoints miss, by 3.681 ns in all
+           fail output_setup/func/SS: -0.023078 ns (at least 0), sweep to status_ready; 1 of 52 endpoints miss, by 0.02308 ns in all
+   FAIL  structure    5 of 6 items passed
+           fail unread_input: 14 unread inputs not listed under [[allow]] what = "unread_input": reg_addr[0], reg_addr[1], reg_wdata[20], reg_wdata[21], reg_wdata[22] and 9 more
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for ecs_slice: run once with --record, and commit it
+   SIGNOFF FAIL ecs_slice (not signed off): 25 passed; failed: structure, slack, record
+
+Every other check passed, among them equivalence, LVS, DRC, routing, grid,
+placement, macros, clocks, the bench, coverage, mutants and gate-level
+simulation.
+
+============================== =============================================
+Figure                         slice-so-2
+============================== =============================================
+Worst setup, func SS           -53.5 ps (166 ends, -3.68 ns in all)
+Worst output setup, func SS    -23.1 ps (``sweep`` to ``status_ready``)
+Worst hold, FF                 +13.6 ps
+Port-register skew, SS         12.7 ps (at most 42.6)
+Clock latency, skew, slew      159 ps, 24.8 ps, 39.0 ps at TT (at most 60)
+Static IR drop                 1.32% VDD, 1.25% VSS, at the E level-3 stack
+Power                          68.7 mW
+Cell area                      7,490 um²
+============================== =============================================
+
+- The setup misses are the port paths that the flow reports, with the same
+  worst end. Sign-off's output miss is 29 ps smaller than the flow's.
+- The unread inputs are the two low register address bits and the top
+  twelve write-data bits, which the block's configuration lists with their
+  reason and the slice's does not yet.
+- The IR check fed each rail over its 15 M7 pin shapes, since the slice's
+  configuration names no feed points. It is not the analysis at the chip's
+  M8 crossings for each copy, so the 1.9% share is not yet shown.
+
+Port-register tolerance trial
+-----------------------------
+
+The clock tree's step moves a port register's clock to an earlier tap when
+it arrives more than 15 ps after the mean, which moved the banks' clocks
+about 45 ps earlier. A trial with 30 ps (sign-off allows 42.6 ps) left every
+macro on its own leaf and gave a final -49.2 ps and -2.69 ns, against -52.4
+ps and -3.39 ns, with hold +11.7 ps at FF. The port paths still miss, so the
+flow keeps the block's 15 ps.
+
 Not run
 -------
 
-- Sign-off (``signoff run signoff/ecs_slice.toml``, also the subset
-  ``--only slack,electrical``) stopped before any check, because the design
-  file ``signoff/ecs_slice.json`` that the configuration names does not
-  exist yet. All figures above are the flow's own.
-- Static IR drop, so the margin at the level-3 stacks is not measured.
-- Equivalence of the slice's netlists, the scan shift simulation, the
-  floorplan check (written for the block's L) and the hand-off SDC and
-  Liberty checks.
+- IR drop at the M8 feed points of each copy.
+- The scan shift simulation through the eight chains, the floorplan check
+  (written for the block's L) and the hand-off SDC and Liberty checks.
+- A recorded sign-off (``--record``), since the run fails.
