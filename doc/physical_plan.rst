@@ -340,6 +340,97 @@ Open items
 - The IR figure of the frozen outline is signoff-5's, 1.85% (Runs, run
   table).
 
+Four-pipeline slice
+-------------------
+
+The slice ``ecs_slice`` is one pipeline of the four-pipeline derivative with
+its 12 macros, laid out as a rectangle that the top places four times. In
+its own frame (R0, as P0 stands) the heap macros stand flush with the bottom
+edge, which is the outer edge of the L in every copy, and the logic band with
+the pins runs along the top edge, which faces the central channel. The
+status and credit pins sit in the corner where the inner edge meets the
+right edge. The scripts are ``flow/slice/floorplan.tcl``, ``macros.tcl``,
+``pins.tcl`` and ``pdn.tcl`` with their settings in
+``flow/slice/floorplan.cfg.tcl``, which sources the block's settings for the
+grid, taps, halos and pin pitches. Figures are from the slice's run records
+(Slice first synthesis, Slice trial placement, Slice first full pass).
+
+Outline
+~~~~~~~
+
+The outline comes from the released block's routed cells, not from the
+slice's synthesis, since the routed area of the same logic is known.
+signoff-11 routed 14,384 um² of cells for two pipelines and the ECO
+(signoff-12) added 190 um² of parity for two, so one pipeline with its
+parity takes 7,287 um², which needs 11,567 um² of rows at 63%. The slice's
+first synthesis (slice-synthesis-1) gave 41,117 cells and 6,002 um², about
+17% under that figure, which is the block's growth from synthesis to routing.
+
+The 12 macros with their 1.5 um halos take 9,187 um², so the slice needs
+about 20,754 um². The heap columns, two 17 um channels and the zone under the
+status corner set the width, and the flow-table banks, which stand in the
+logic band with rows above them for the port logic, set the height.
+
+=============================== ===================== =========================
+Quantity                        Value                 Source
+=============================== ===================== =========================
+Outline                         162.0 x 135.0 um      ``floorplan.cfg.tcl``
+Macros with halos               9,187 um²             floorplan
+Area left                       12,683 um²            floorplan
+Routed cells (slice-be-2)       7,490 um², 59.1%      ``make levels-utilization``
+=============================== ===================== =========================
+
+The width is 15 M7 strap pitches (10.8 um), so copies at x offsets in whole
+pitches meet the top's straps and M5 tracks. The height is a whole number
+``n`` of row pairs (0.54 um) with ``n`` = 2 mod 4, so that it is 0.024 um
+modulo the M4 pitch of 0.048 um. An M4 pin on a slice track then lands on a
+top track in R0 and in MX for every y offset on the 0.048 um grid.
+
+Macros and pins
+~~~~~~~~~~~~~~~
+
+=============================== ==============================================
+Column or region                x (um)
+=============================== ==============================================
+E leaf (pins right)             0 to 18.2
+channel E                       18.2 to 35.4
+E and F level-4 columns         35.4 to 107.9, level-3 stacks above them
+channel F                       107.9 to 125.1
+F leaf (pins left)              125.1 to 144.8
+zone under the status corner    144.8 to 162.0, full height
+flow-table banks (pins right)   bank 1 at 92.3 and bank 0 at 129.3, y 87 to 129
+=============================== ==============================================
+
+The 129 control, register and scan pins stand on M5 along the inner edge,
+centred at x = 80 um over the logic they feed. The 31 status and credit pins
+stand on M4 on the right edge, 4 to 10 um below the inner edge, next to the
+flow-table banks and the status ingress.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the block's: M1 and M2 rails, M5 straps every 2.16 um, M6 every
+4.32 um and M7 every 10.8 um at the block's offsets, and M5 straps over each
+macro joining its M4 rails. The M7 straps are the slice's supply pins. The
+level-3 stacks, where the flat block read 1.86% of static drop on VSS, get
+their M5 straps at half the pitch, so twice the cuts carry their current.
+
+The requirements' 2% of static drop per rail is shared out, because the
+drops of the two levels add. The slice takes 1.9%, measured from the points
+where the chip's M8 straps (every 20 um) cross its M7 straps, and the top
+takes 0.1%, its own cells' drop, since the chip's M8 feeds the slices
+directly. A copy mirrored in MX sees the M8 straps at other heights of its
+own frame than the R0 copy, so the slice's drop is analysed at each copy's
+alignment (``make levels-ir``). The sign-off configuration feeds the slice
+at the alignment of the R0 copy, which drops the most at sign-off's power
+(run record Checks across the derivative's levels).
+
+Scan
+~~~~
+
+The slice has eight chains on ``clk`` of 964 or 965 flops, swapped and
+stitched by location as in the block. The top passes them to its pins.
+
 Four-pipeline top
 -----------------
 
