@@ -75,3 +75,20 @@ x4-bench-fault-test: $(X4_BENCH_FILES)
 	timeout $(BENCH_TIMEOUT) $(X4_BENCH_FAULT)/verilator/V$(BENCH_TOP) $(X4_BENCH_FAULT_RUN) +period_ns=0.851 \
 	  > $(X4_BENCH_FAULT)/verilator.log 2>&1; \
 	  $(call bench_fault_caught,$(X4_BENCH_FAULT)/verilator.log)
+
+# SIGN-OFF DESCRIPTIONS
+# signoff/ecs_x4.json and signoff/ecs_slice.json are written from the ECO's
+# description by this generator, with each level's RTL as listed above.
+derivative_design_json = python3 scripts/derivative_design_json.py signoff/ecs_eco.json $(1) $(2) \
+  --eco-src build/eco/src --src $(DERIVATIVE_SRC) --top-files '$(X4_ALL_RTL_FILES)' --slice-files '$(SLICE_RTL_FILES)'
+
+.PHONY: derivative-design-json derivative-design-json-check
+
+derivative-design-json:
+	$(call derivative_design_json,signoff/ecs_x4.json,signoff/ecs_slice.json)
+
+derivative-design-json-check:
+	mkdir -p $(BUILD_ROOT)/x4 $(BUILD_ROOT)/slice
+	$(call derivative_design_json,$(BUILD_ROOT)/x4/design.json,$(BUILD_ROOT)/slice/design.json)
+	diff signoff/ecs_x4.json $(BUILD_ROOT)/x4/design.json
+	diff signoff/ecs_slice.json $(BUILD_ROOT)/slice/design.json
