@@ -28,24 +28,41 @@ set_case_analysis 0 [get_ports scan_en]
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 
-# CONTROL, REGISTER BUS AND STROBE
-# Each comes from a register of the top in the lower-left strip, up to about
-# 400 um of channel away.
-set control_inputs [get_ports {rst quiesce sweep sweep_addr* phase* enable delta_v* reg_req reg_write reg_addr* reg_wdata* strobe}]
-set_input_delay {*}$core_outside -max 300 $control_inputs
+# CONTROL
+# The top's control registers in the lower-left strip, up to about 400 um of
+# channel away. The first flat timing of the derivative measured at most
+# 162 ps.
+set control_inputs [get_ports {rst quiesce sweep sweep_addr* phase* enable delta_v* reg_addr*}]
+set_input_delay {*}$core_outside -max 200 $control_inputs
 set_input_delay {*}$core_outside -min 0 $control_inputs
 
+# REGISTER BUS
+# The top's register bus registers in the same strip (flat timing: 218 ps).
+set register_inputs [get_ports {reg_req reg_write reg_wdata*}]
+set_input_delay {*}$core_outside -max 250 $register_inputs
+set_input_delay {*}$core_outside -min 0 $register_inputs
+
+# STROBE
+# The strobe port register at the top's left edge (flat timing: 294 ps).
+set_input_delay {*}$core_outside -max 350 [get_ports strobe]
+set_input_delay {*}$core_outside -min 0 [get_ports strobe]
+
 # STATUS
-set_input_delay {*}$core_outside -max 440 [get_ports {status_valid status_data*}]
+# The die pins at the notch (340 ps) and the channel to the slice's corner
+# (flat timing: 375 ps).
+set_input_delay {*}$core_outside -max 420 [get_ports {status_valid status_data*}]
 set_input_delay {*}$core_outside -min 0 [get_ports {status_valid status_data*}]
+# The reset gate beside the die pin and the pin's 340 ps.
 set_output_delay {*}$core_outside -max 400 [get_ports status_ready]
 set_output_delay {*}$core_outside -min 0 [get_ports status_ready]
 
 # CREDIT
+# The top's credit port register beside the die pins.
 set_output_delay {*}$core_outside -max 400 [get_ports {credit_valid credit_data*}]
 set_output_delay {*}$core_outside -min 0 [get_ports {credit_valid credit_data*}]
 
 # READ DATA AND EVENTS
+# Global control in the lower-left strip.
 set readback_outputs [get_ports {reg_rdata* parity_event overrun_event heap_parity*}]
 set_output_delay {*}$core_outside -max 450 $readback_outputs
 set_output_delay {*}$core_outside -min 0 $readback_outputs

@@ -33,10 +33,9 @@ LEC_RESET = rst: 1
 export LEC_CLOCKS LEC_RESET
 
 # STEPS
-# The port paths of sweep, enable, reg_addr and delta_v miss their budgets by
-# far, and setup repair would stop at them, so it is set first to go on with
-# the ends within reach.
-PLACE_STEPS = tools/repair_reachable.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/place.tcl
+# The input buffers that placement puts at the ports stay through every
+# repair.
+PLACE_STEPS = tools/keep_port_buffers.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/place.tcl
 
 # FLOORPLAN
 FLOORPLAN_STEPS = flow/slice/floorplan.tcl flow/slice/macros.tcl flow/slice/pins.tcl flow/slice/pdn.tcl flow/taps.tcl
