@@ -37,6 +37,12 @@ export LEC_CLOCKS LEC_RESET
 # repair.
 PLACE_STEPS = tools/keep_port_buffers.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/place.tcl
 
+# NETLIST SIMULATION
+# The scan shift drives the slice's ports, with the derivative's macro models.
+SCAN_SHIFT_DEFINES = +define+SCAN_SHIFT_SLICE
+SCAN_BROKEN_SWAP = 0 200 7 50
+MACRO_MODELS = $(foreach macro,$(MACROS),$(DERIVATIVE_SRC)/macros/$(macro).sv)
+
 # FLOORPLAN
 FLOORPLAN_STEPS = flow/slice/floorplan.tcl flow/slice/macros.tcl flow/slice/pins.tcl flow/slice/pdn.tcl flow/taps.tcl
 
@@ -61,3 +67,4 @@ $(FLOORPLAN_ABSTRACT): $(BUILD)/floorplan/$(DESIGN_NAME)_floorplan.def flow/abst
 # The hand-off abstract is the outline's rectangle.
 ABSTRACT_OUTLINE = rectangle
 export ABSTRACT_OUTLINE
+

@@ -6,7 +6,7 @@ SCAN_CHAIN_LIST ?= $(BUILD)/cts/scan_chains.txt
 NETSIM = $(BUILD)/netsim
 NETSIM_DIR ?= $(NETSIM)/$(subst /,_,$(patsubst $(BUILD)/%,%,$(basename $(NETLIST))))
 NETLIST_BENCH = tools/netlist_bench.sh
-MACRO_MODELS = $(foreach macro,$(MACROS),macros/$(macro).sv)
+MACRO_MODELS ?= $(foreach macro,$(MACROS),macros/$(macro).sv)
 
 # CELL MODELS
 # The kit models only the RVT cells, so the LVT and SLVT cells, which behave
@@ -29,13 +29,17 @@ netlist_files = $(abspath $(CELL_MODELS)) $(addprefix $(CURDIR)/,$(MACRO_MODELS)
 pipelines = $$(sed -n 's/^ *input \[\([0-9]*\):0\] status_valid;/\1/p' $(1) | awk '{ print $$1 + 1 }')
 
 # SCAN SHIFT
+# A level of the derivative names its testbench top with SCAN_SHIFT_DEFINES.
+SCAN_SHIFT_DEFINES ?=
+
 # The chain walk checks the netlist against the chain list of the stitch and
 # writes each chain's length and polarity. The shift runs even when the walk
 # fails, so that a broken chain is also seen at scan_out. Arguments: netlist,
 # chain list, work folder.
 scan_shift = mkdir -p $(3) && \
   { python3 scripts/scan_chain_walk.py $(1) $(2) $(3)/scan_chains.svh; walk=$$?; \
-    printf '%s\n' +incdir+$(abspath $(3)) $(call netlist_files,$(1),tests/netlist/scan_shift_tb.sv) > $(3)/scan_shift.f; \
+    printf '%s\n' +incdir+$(abspath $(3)) $(SCAN_SHIFT_DEFINES) $(call netlist_files,$(1),tests/netlist/scan_shift_tb.sv) \
+      > $(3)/scan_shift.f; \
     /usr/bin/time -f 'scan shift: %e s, %M kB' $(NETLIST_BENCH) $(3)/scan_shift.f scan_shift_tb $(3)/scan_shift.log; \
     shift=$$?; \
     test $$walk -eq 0 -a $$shift -eq 0; }
@@ -60,13 +64,14 @@ four-state: $(CELL_MODELS) $(NETLIST)
 # tests/cases/make_bad_netlist.py. These targets pass only when the
 # testbench ran to its end and failed on every copy.
 BROKEN_DIR = $(NETSIM_DIR)/broken
+SCAN_BROKEN_SWAP ?= 0 200 31 50
 
 scan-shift-broken: $(CELL_MODELS)
 	mkdir -p $(BROKEN_DIR)
 	python3 tests/cases/make_bad_netlist.py $(NETLIST) $(BROKEN_DIR)/scan_cut.v --chain-list $(SCAN_CHAIN_LIST) \
 	  --cut-scan 3 100
 	python3 tests/cases/make_bad_netlist.py $(NETLIST) $(BROKEN_DIR)/scan_swap.v --chain-list $(SCAN_CHAIN_LIST) \
-	  --swap-scan 0 200 31 50
+	  --swap-scan $(SCAN_BROKEN_SWAP)
 	! ( $(call scan_shift,$(BROKEN_DIR)/scan_cut.v,$(SCAN_CHAIN_LIST),$(BROKEN_DIR)/scan_cut) )
 	grep -q ': FAIL scan_shift_tb$$' $(BROKEN_DIR)/scan_cut/scan_shift.log
 	! ( $(call scan_shift,$(BROKEN_DIR)/scan_swap.v,$(SCAN_CHAIN_LIST),$(BROKEN_DIR)/scan_swap) )

@@ -166,7 +166,8 @@ def main():
     with open(args.header, "w") as header:
         header.write("// Written by scripts/scan_chain_walk.py from the chain list and the netlist.\n")
         header.write(f"localparam int CHAIN_COUNT = {port_count};\n")
-        header.write(f"localparam int PIPELINES = {ports['status_valid'][1] + 1};\n")
+        # A slice has one pipeline and a scalar status_valid.
+        header.write(f"localparam int PIPELINES = {(ports['status_valid'][1] or 0) + 1};\n")
         header.write("localparam int CHAIN_LENGTH [CHAIN_COUNT] = '{" + ", ".join(map(str, lengths)) + "};\n")
         header.write("localparam bit CHAIN_INVERTS [CHAIN_COUNT] = '{" + ", ".join(map(str, inverts)) + "};\n")
 

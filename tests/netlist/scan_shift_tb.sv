@@ -29,6 +29,45 @@ module scan_shift_tb;
   logic [CHAIN_COUNT-1:0] scan_in = '0;
   wire [CHAIN_COUNT-1:0] scan_out;
 
+`ifdef SCAN_SHIFT_SLICE
+  // A slice of the derivative, with its synchronous reset released and every
+  // other input at 0.
+  wire status_ready;
+  wire credit_valid;
+  wire [11:0] credit_data;
+  wire [31:0] reg_rdata;
+  wire parity_event;
+  wire overrun_event;
+  wire [3:0] heap_parity;
+
+  ecs_slice dut (
+    .clk(clk),
+    .rst(1'b0),
+    .quiesce(1'b0),
+    .sweep(1'b0),
+    .sweep_addr(8'h0),
+    .phase(2'h0),
+    .enable(1'b0),
+    .delta_v(16'h0),
+    .status_valid(1'b0),
+    .status_data(16'h0),
+    .status_ready(status_ready),
+    .strobe(1'b0),
+    .credit_valid(credit_valid),
+    .credit_data(credit_data),
+    .reg_req(1'b0),
+    .reg_write(1'b0),
+    .reg_addr(8'h0),
+    .reg_wdata(32'h0),
+    .reg_rdata(reg_rdata),
+    .parity_event(parity_event),
+    .overrun_event(overrun_event),
+    .heap_parity(heap_parity),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+`else
   wire [PIPELINES-1:0] status_ready;
   wire [PIPELINES-1:0] credit_valid;
   wire [12*PIPELINES-1:0] credit_data;
@@ -75,6 +114,7 @@ module scan_shift_tb;
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
+`endif
 
   // CLOCKS
   // Both clock pins run at the tester's rate with aligned edges.
