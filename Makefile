@@ -179,8 +179,11 @@ slack-check-test:
 	! python3 scripts/check_slack.py tests/cases/summary_placed_setup_miss.rpt tests/cases/pending_without_slack place $(PLACE_SETUP_ALLOWANCE)
 
 # The outline is sized for the routed cells, so the check reads the final DEF.
+# A derivative level names its own check.
+CHECK_FLOORPLAN ?= python3 scripts/check_floorplan.py $(FINAL).def
+
 check-floorplan: $(FINAL).def
-	python3 scripts/check_floorplan.py $(FINAL).def
+	$(CHECK_FLOORPLAN)
 
 vt-share: $(SYNTH_NETLIST) $(PLACED_DEF)
 	python3 scripts/slvt_share.py $(SYNTH_NETLIST)

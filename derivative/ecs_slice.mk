@@ -68,3 +68,31 @@ $(FLOORPLAN_ABSTRACT): $(BUILD)/floorplan/$(DESIGN_NAME)_floorplan.def flow/abst
 ABSTRACT_OUTLINE = rectangle
 export ABSTRACT_OUTLINE
 
+# FLOORPLAN CHECK
+# The slice's plan: outline, macro roles, orientations and halos, pin edges
+# and layers, wiring layers, utilization and the scan chains of the clock
+# tree stage.
+CHECK_FLOORPLAN = python3 scripts/check_slice_floorplan.py $(FINAL).def $(SCAN_CHAIN_LIST) --chains $(SCAN_CHAINS) \
+  --max-length $(SCAN_MAX_LENGTH)
+
+# The check must fail with the E leaf lifted 2 um off the outer edge in R0,
+# and with the first flop of chain 5 left out of the chain list.
+SLICE_FLOORPLAN_BAD = $(BUILD)/check_floorplan_test
+
+.PHONY: check-floorplan-test
+
+check-floorplan-test: $(BUILD)/final/$(DESIGN_NAME)_final.def
+	rm -rf $(SLICE_FLOORPLAN_BAD)
+	mkdir -p $(SLICE_FLOORPLAN_BAD)
+	sed 's/\(u_eheap\.u_leaf\.u_macro fakeram_256x128 + FIXED\) ( 0 0 ) FN/\1 ( 0 2000 ) N/' $(FINAL).def \
+	  > $(SLICE_FLOORPLAN_BAD)/lifted_leaf.def
+	! cmp -s $(FINAL).def $(SLICE_FLOORPLAN_BAD)/lifted_leaf.def
+	sed '/^chain 5 /{n;d}' $(SCAN_CHAIN_LIST) > $(SLICE_FLOORPLAN_BAD)/scan_chains.txt
+	! cmp -s $(SCAN_CHAIN_LIST) $(SLICE_FLOORPLAN_BAD)/scan_chains.txt
+	python3 scripts/check_slice_floorplan.py $(SLICE_FLOORPLAN_BAD)/lifted_leaf.def $(SLICE_FLOORPLAN_BAD)/scan_chains.txt \
+	  --chains $(SCAN_CHAINS) --max-length $(SCAN_MAX_LENGTH) > $(SLICE_FLOORPLAN_BAD)/check.txt; \
+	  status=$$?; cat $(SLICE_FLOORPLAN_BAD)/check.txt; test $$status -eq 1
+	grep -q '^MISS macro .*u_eheap.u_leaf.* (E leaf) stands 2.000 um above the outer edge' $(SLICE_FLOORPLAN_BAD)/check.txt
+	grep -q '^MISS macro .*u_eheap.u_leaf.* (E leaf) has orientation N, not FN' $(SLICE_FLOORPLAN_BAD)/check.txt
+	grep -q '^MISS chain 5: header gives 964 flops, 963 listed' $(SLICE_FLOORPLAN_BAD)/check.txt
+	@echo "PASS check-floorplan-test: the check failed on the lifted macro and the short chain list"
