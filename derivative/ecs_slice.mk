@@ -96,3 +96,28 @@ check-floorplan-test: $(BUILD)/final/$(DESIGN_NAME)_final.def
 	grep -q '^MISS macro .*u_eheap.u_leaf.* (E leaf) has orientation N, not FN' $(SLICE_FLOORPLAN_BAD)/check.txt
 	grep -q '^MISS chain 5: header gives 964 flops, 963 listed' $(SLICE_FLOORPLAN_BAD)/check.txt
 	@echo "PASS check-floorplan-test: the check failed on the lifted macro and the short chain list"
+
+# EQUIVALENCE TESTS
+# Each proof must fail with credit_valid inverted at the cell that drives
+# the port: the final netlist's buffer, the synthesized netlist's inverter.
+SLICE_EQUIVALENCE_BAD = $(BUILD)/equivalence_test
+
+.PHONY: equivalence-test equivalence-final-test
+
+equivalence-test: $(BUILD)/synth/$(DESIGN_NAME).v
+	rm -rf $(SLICE_EQUIVALENCE_BAD)/synth
+	mkdir -p $(SLICE_EQUIVALENCE_BAD)/synth
+	python3 tests/cases/make_bad_netlist.py $< $(SLICE_EQUIVALENCE_BAD)/synth/inverted_credit_valid.v --invert-output credit_valid
+	! $(LEC_RUN) $(SLICE_EQUIVALENCE_BAD)/synth/work $(SLICE_EQUIVALENCE_BAD)/synth/inverted_credit_valid.v $(BUILD)/synth/hints \
+	  $(RTL_FILES) > $(SLICE_EQUIVALENCE_BAD)/synth/check.log 2>&1
+	$(LEC_DIFFERS) $(SLICE_EQUIVALENCE_BAD)/synth/work
+	@echo "PASS equivalence-test: the proof failed on the bad netlist"
+
+equivalence-final-test: $(BUILD)/final/$(DESIGN_NAME)_final.v
+	rm -rf $(SLICE_EQUIVALENCE_BAD)/final
+	mkdir -p $(SLICE_EQUIVALENCE_BAD)/final
+	python3 tests/cases/make_bad_netlist.py $< $(SLICE_EQUIVALENCE_BAD)/final/inverted_credit_valid.v --invert-output credit_valid
+	! LEC_SCAN=1 $(LEC_RUN) $(SLICE_EQUIVALENCE_BAD)/final/work $(SLICE_EQUIVALENCE_BAD)/final/inverted_credit_valid.v \
+	  $(BUILD)/synth/hints $(RTL_FILES) > $(SLICE_EQUIVALENCE_BAD)/final/check.log 2>&1
+	$(LEC_DIFFERS) $(SLICE_EQUIVALENCE_BAD)/final/work
+	@echo "PASS equivalence-final-test: the proof failed on the bad netlist"

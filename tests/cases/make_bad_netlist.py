@@ -75,7 +75,7 @@ def main():
                       help="swap the scan inputs of two flops")
     case.add_argument("--undriven-output", metavar="PORT", help="leave the output port undriven")
     case.add_argument("--open-register", metavar="INSTANCE", help="leave the data input of a register open")
-    case.add_argument("--invert-output", metavar="PORT", help="make the buffer that drives the output port an inverter")
+    case.add_argument("--invert-output", metavar="PORT", help="make the buffer that drives the output port an inverter, or the inverter a buffer")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
@@ -108,10 +108,14 @@ def main():
         driver = port_driver(lines, args.invert_output)
         first, _ = instance_lines(lines, driver)
         changed = re.sub(r"^(\s*)BUF(x\d+)f?_ASAP7_75t_(\w+)", r"\1INV\2_ASAP7_75t_\3", lines[first])
-        if changed == lines[first]:
-            raise SystemExit(f"make_bad_netlist: {driver} is no buffer")
-        lines[first] = changed
         change = f"buffer {driver} that drives {args.invert_output} made an inverter"
+        if changed == lines[first]:
+            # A synthesized netlist drives a register's output port through an inverter from QN.
+            changed = re.sub(r"^(\s*)INVx\d+_ASAP7_75t_(\w+)", r"\1BUFx2_ASAP7_75t_\2", lines[first])
+            change = f"inverter {driver} that drives {args.invert_output} made a buffer"
+        if changed == lines[first]:
+            raise SystemExit(f"make_bad_netlist: {driver} is neither buffer nor inverter")
+        lines[first] = changed
     else:
         set_pin(lines, args.open_register, "D", "")
         change = f"data input of {args.open_register} left open"
