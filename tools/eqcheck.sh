@@ -36,6 +36,10 @@ libs=""
 for lib in $LIB_FILES; do
   libs="$libs --lib $lib"
 done
+# Hardened blocks of the level stay black boxes on both sides, as in synthesis.
+for module in ${SYNTH_BLACKBOXES:-}; do
+  libs="$libs --blackbox $module"
+done
 if [ -n "${LEC_GOLDEN_NETLIST:-}" ]; then
   strip_scan_out "$LEC_GOLDEN_NETLIST" "$work/in/ref.v"
   : > "$work/in/ref.v.boxes"
@@ -58,7 +62,7 @@ fi
 # JOB
 # LEC_CLOCK_GATES=as_enables lets a library clock gate stand for an enable,
 # as gatesyn's hints ask; the ECO's job sets it.
-liberty=$(printf "'%s', " $LIB_FILES)
+liberty=$(for lib in $LIB_FILES; do printf "'%s', " "$(realpath "$lib")"; done)
 # Clocks and reset values of the level; the block's by default.
 clocks=$(printf "'%s', " ${LEC_CLOCKS:-clk aclk})
 resets=${LEC_RESET:-"rst_n: 0, aresetn: 0"}
