@@ -68,7 +68,10 @@ override FAST_LIB_FILES = $(foreach vt,$(VT_LIST), \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib) \
   $(SLICE_FAST_LIB)
 
-# The floorplan's settings are read by every floorplan step.
+# The floorplan's settings are read by every floorplan step, the grid's
+# included.
+GRID_SETTINGS = flow/x4/floorplan.cfg.tcl
+export GRID_SETTINGS
 $(BUILD)/floorplan/$(DESIGN_NAME)_floorplan.def: $(HASH)/flow/x4/floorplan.cfg.tcl.sha256
 
 # FLOORPLAN CHECKS

@@ -1,4 +1,9 @@
-source [file join [file dirname [info script]] floorplan.cfg.tcl]
+# A level with a grid of its own names its settings in GRID_SETTINGS.
+if {[info exists ::env(GRID_SETTINGS)]} {
+  source $::env(GRID_SETTINGS)
+} else {
+  source [file join [file dirname [info script]] floorplan.cfg.tcl]
+}
 
 # GLOBAL CONNECTIONS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

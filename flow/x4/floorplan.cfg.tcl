@@ -3,6 +3,12 @@
 # the block's settings, and the outline settings below replace the block's.
 source [file join [file dirname [info script]] .. floorplan.cfg.tcl]
 
+# The top's own cells gather around the clock root, global control and the
+# AXI slave. With the block's M6 straps every 4.32 um they dropped 0.46% on
+# VSS against the top's 0.1% share, and with straps every 2.16 um, which give
+# the M5 straps twice the paths to M7, 0.33%.
+set m6_strap_pitch 2.16
+
 # OUTLINE
 set notch_width_fraction 0.4
 set notch_height_fraction 0.5
