@@ -50,6 +50,14 @@ SCAN_AXI_CHAINS = 1
 SCAN_FIRST_CHAIN = 32
 export SCAN_FIRST_CHAIN
 
+# EQUIVALENCE
+# Both clocks and both active-low resets, as in the block. The slices stay
+# black boxes on both sides (SYNTH_BLACKBOXES).
+LEC_CLOCKS = clk aclk
+LEC_RESET = rst_n: 0, aresetn: 0
+LEC_THREADS = 4
+export LEC_CLOCKS LEC_RESET LEC_THREADS
+
 # STEPS
 FLOORPLAN_STEPS = flow/x4/floorplan.tcl flow/x4/slices.tcl flow/x4/pins.tcl flow/x4/fences.tcl flow/pdn.tcl flow/x4/straps.tcl \
   flow/x4/blockages.tcl flow/x4/taps.tcl
@@ -137,3 +145,27 @@ override cts_SETTINGS = $(CTS_VT) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_SETUP_MA
 # and its empty SRAM macros.
 override GDS_MERGE_OPTIONS = --block-gds $(SLICE_GDS)
 $(BUILD)/final/$(DESIGN_NAME)_final.gds: $(HASH)/$(SLICE_GDS).sha256
+
+# EQUIVALENCE TESTS
+# Each proof must fail on its netlist with irq inverted.
+X4_EQUIVALENCE_BAD = $(BUILD)/equivalence_test
+
+.PHONY: equivalence-test equivalence-final-test
+
+equivalence-test: $(BUILD)/synth/$(DESIGN_NAME).v
+	rm -rf $(X4_EQUIVALENCE_BAD)/synth
+	mkdir -p $(X4_EQUIVALENCE_BAD)/synth
+	python3 tests/cases/make_bad_netlist.py $< $(X4_EQUIVALENCE_BAD)/synth/inverted_irq.v --invert-output irq
+	! $(LEC_RUN) $(X4_EQUIVALENCE_BAD)/synth/work $(X4_EQUIVALENCE_BAD)/synth/inverted_irq.v $(BUILD)/synth/hints \
+	  $(RTL_FILES) > $(X4_EQUIVALENCE_BAD)/synth/check.log 2>&1
+	$(LEC_DIFFERS) $(X4_EQUIVALENCE_BAD)/synth/work
+	@echo "PASS equivalence-test: the proof failed on the bad netlist"
+
+equivalence-final-test: $(BUILD)/final/$(DESIGN_NAME)_final.v
+	rm -rf $(X4_EQUIVALENCE_BAD)/final
+	mkdir -p $(X4_EQUIVALENCE_BAD)/final
+	python3 tests/cases/make_bad_netlist.py $< $(X4_EQUIVALENCE_BAD)/final/inverted_irq.v --invert-output irq
+	! LEC_SCAN=1 $(LEC_RUN) $(X4_EQUIVALENCE_BAD)/final/work $(X4_EQUIVALENCE_BAD)/final/inverted_irq.v \
+	  $(BUILD)/synth/hints $(RTL_FILES) > $(X4_EQUIVALENCE_BAD)/final/check.log 2>&1
+	$(LEC_DIFFERS) $(X4_EQUIVALENCE_BAD)/final/work
+	@echo "PASS equivalence-final-test: the proof failed on the bad netlist"
