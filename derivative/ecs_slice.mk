@@ -68,6 +68,17 @@ $(FLOORPLAN_ABSTRACT): $(BUILD)/floorplan/$(DESIGN_NAME)_floorplan.def flow/abst
 ABSTRACT_OUTLINE = rectangle
 export ABSTRACT_OUTLINE
 
+# The top's sign-off reads slow, typical and fast views of the slice.
+VIEW_CORNERS = slow typical fast
+
+# HAND-OFF
+# The slice has no ECO, and its SDCs come at each corner of its views. Its
+# reset is synchronous and timed like any other input.
+HANDOFF_WITH_ECO =
+HANDOFF_CORNERS = $(VIEW_CORNERS)
+LIBERTY_EXCEPTIONS =
+CHECK_ABSTRACT_SCRIPT = flow/slice/abstract_report.tcl
+
 # FLOORPLAN CHECK
 # The slice's plan: outline, macro roles, orientations and halos, pin edges
 # and layers, wiring layers, utilization and the scan chains of the clock

@@ -1,10 +1,11 @@
 set block [ord::get_db_block]
 set views $::env(VIEWS_OUTPUT)
 set corner $::env(STAGE_CORNERS)
+set view [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : $corner}]
 
 # TIMING VIEW
 read_spef $::env(FINAL_SPEF)
-write_timing_model -corner $corner -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -corner $corner -library_name $::env(DESIGN_NAME)_$view $views/$::env(DESIGN_NAME)_$view.lib
 
 if {![info exists ::env(ABSTRACT_LEF)] || !$::env(ABSTRACT_LEF)} {
   return

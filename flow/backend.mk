@@ -10,6 +10,11 @@ FAST_LIB_FILES = $(foreach vt,$(VT_LIST), \
 
 export FAST_LIB_FILES
 
+# A hardened level also hands off a typical view. The SRAM macros keep their
+# one view.
+TYPICAL_LIB_FILES = $(subst _SS_,_TT_,$(LIB_FILES))
+VIEW_CORNERS ?= slow fast
+
 # CLOCK TREE
 # SLVT clock buffers gave 265 ps of insertion at four pipelines, where RVT
 # gave 415 ps.
@@ -108,21 +113,28 @@ final-picture: $(FINAL).def
 # HAND-OFF VIEWS
 # Views are written one corner a session, from the func constraints less
 # set_driving_cell, which would count the input driver into every arc.
+# The typical view is timed in the session's slow corner loaded with the TT
+# libraries, since the stage session knows the slow and fast corners only.
 # Arguments: the stage's files without extension, the folder of the views,
 # the folder of the logs.
 write_views = \
   grep -v '^set_driving_cell' $(SDC_FUNC) > $(3)/$(DESIGN_NAME)_views.sdc && \
-  for corner in slow fast; do \
-    STAGE_INPUT=$(1).odb STAGE_CORNERS=$$corner STAGE_STEPS=flow/abstract.tcl CLOCK_TREE_BUILT=1 SDC_FILE=$(3)/$(DESIGN_NAME)_views.sdc \
+  for corner in $(VIEW_CORNERS); do \
+    libs=$$(test $$corner = typical && echo "$(TYPICAL_LIB_FILES)" || echo "$$LIB_FILES"); \
+    session=$$(test $$corner = fast && echo fast || echo slow); \
+    LIB_FILES="$$libs" STAGE_CORNERS=$$session VIEW_NAME=$$corner \
+      STAGE_INPUT=$(1).odb STAGE_STEPS=flow/abstract.tcl CLOCK_TREE_BUILT=1 SDC_FILE=$(3)/$(DESIGN_NAME)_views.sdc \
       FINAL_SPEF=$(1).spef VIEWS_OUTPUT=$(2) ABSTRACT_LEF=$$(test $$corner = slow && echo 1 || echo 0) \
       /usr/bin/time -v -o $(3)/time_$$corner.txt $(PNR_RUN) -log $(3)/views_$$corner.log $(BACKEND_SESSION) > /dev/null 2>&1 || { tail -20 $(3)/views_$$corner.log; exit 1; }; \
   done
 
 # The abstract is read back in a fresh session, which reports its outline,
-# notch, pins and obstructions. Arguments: the abstract, the report folder.
+# notch, pins and obstructions. A level without a notch names its own
+# read-back. Arguments: the abstract, the report folder.
+CHECK_ABSTRACT_SCRIPT ?= scripts/check_abstract.tcl
 check_abstract = \
   TECH_LEF=$(TECH_LEF) ABSTRACT_LEF=$(1) ABSTRACT_REPORT=$(2)/abstract.rpt \
-    $(PNR_RUN) -log $(2)/abstract_check.log scripts/check_abstract.tcl > /dev/null 2>&1 || { cat $(2)/abstract.rpt; false; }
+    $(PNR_RUN) -log $(2)/abstract_check.log $(CHECK_ABSTRACT_SCRIPT) > /dev/null 2>&1 || { cat $(2)/abstract.rpt; false; }
 
 VIEWS = $(BUILD)/views
 
@@ -132,7 +144,7 @@ $(VIEWS)/$(DESIGN_NAME).lef: $(call stamps,$(FINAL).odb $(FINAL).spef $(BACKEND_
 	mkdir -p $(@D)
 	$(call write_views,$(FINAL),$(@D),$(@D))
 
-$(VIEWS)/$(DESIGN_NAME)_slow.lib $(VIEWS)/$(DESIGN_NAME)_fast.lib: $(VIEWS)/$(DESIGN_NAME).lef ;
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_NAME)_$(corner).lib): $(VIEWS)/$(DESIGN_NAME).lef ;
 
 abstract: $(VIEWS)/$(DESIGN_NAME).lef
 
@@ -151,25 +163,28 @@ HANDOFF ?= $(BUILD)/handoff/block
 HANDOFF_RECORD_NAME ?= $(DESIGN_NAME)
 HANDOFF_LOGS = $(HANDOFF)/logs
 HANDOFF_MODES = func:$(SDC_FUNC) shift:$(SDC_SHIFT)
-HANDOFF_CORNERS = slow fast
+HANDOFF_CORNERS ?= slow fast
 HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
   $(HANDOFF)/$(DESIGN_NAME)_$(firstword $(subst :, ,$(mode)))_$(corner).sdc))
-HANDOFF_FILES = $(addprefix $(HANDOFF)/$(DESIGN_NAME),.gds .lef _slow.lib _fast.lib .v .spef) $(HANDOFF_SDCS)
+HANDOFF_FILES = $(addprefix $(HANDOFF)/$(DESIGN_NAME),.gds .lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) .v .spef) \
+  $(HANDOFF_SDCS)
 
 .PHONY: handoff handoff-stage handoff-check handoff-check-stage handoff-check-test pin-table
 
 # The signed-off block's views go to $(BUILD)/handoff/block and the ECO's to
-# $(BUILD)/handoff/eco.
+# $(BUILD)/handoff/eco. A derivative level has no ECO and hands off its
+# final stage alone.
 HANDOFF_ECO = HANDOFF_STAGE=$(ECO_FINAL) HANDOFF=$(BUILD)/handoff/eco HANDOFF_RECORD_NAME=$(DESIGN_NAME)_eco
+HANDOFF_WITH_ECO ?= 1
 
 handoff:
 	$(MAKE) handoff-stage
-	$(MAKE) handoff-stage $(HANDOFF_ECO)
+	$(if $(HANDOFF_WITH_ECO),$(MAKE) handoff-stage $(HANDOFF_ECO))
 
 handoff-check:
 	status=0; \
 	$(MAKE) handoff-check-stage || status=1; \
-	$(MAKE) handoff-check-stage $(HANDOFF_ECO) || status=1; \
+	$(if $(HANDOFF_WITH_ECO),$(MAKE) handoff-check-stage $(HANDOFF_ECO) || status=1;) \
 	exit $$status
 
 handoff-stage: $(HANDOFF_FILES)
@@ -189,7 +204,7 @@ $(HANDOFF)/$(DESIGN_NAME).lef: $(call stamps,$(HANDOFF_STAGE).odb $(HANDOFF_STAG
 	$(call write_views,$(HANDOFF_STAGE),$(@D),$(HANDOFF_LOGS)/views)
 	$(call check_abstract,$@,$(HANDOFF_LOGS))
 
-$(HANDOFF)/$(DESIGN_NAME)_slow.lib $(HANDOFF)/$(DESIGN_NAME)_fast.lib: $(HANDOFF)/$(DESIGN_NAME).lef ;
+$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN_NAME)_$(corner).lib): $(HANDOFF)/$(DESIGN_NAME).lef ;
 
 # One SDC a mode and corner, with each port budget resolved against the built
 # tree of the stage, so that it needs neither the sign-off helper nor a tree
@@ -201,7 +216,10 @@ $(firstword $(HANDOFF_SDCS)): $(call stamps,$(HANDOFF_STAGE).odb $(HANDOFF_STAGE
 	for entry in $(HANDOFF_MODES); do \
 	  mode=$${entry%%:*}; sdc=$${entry#*:}; \
 	  for corner in $(HANDOFF_CORNERS); do \
-	    STAGE_INPUT=$(HANDOFF_STAGE).odb STAGE_CORNERS=$$corner STAGE_STEPS=flow/handoff_sdc.tcl CLOCK_TREE_BUILT=1 SDC_FILE=$$sdc \
+	    libs=$$(test $$corner = typical && echo "$(TYPICAL_LIB_FILES)" || echo "$$LIB_FILES"); \
+	    session=$$(test $$corner = fast && echo fast || echo slow); \
+	    LIB_FILES="$$libs" STAGE_CORNERS=$$session \
+	    STAGE_INPUT=$(HANDOFF_STAGE).odb STAGE_STEPS=flow/handoff_sdc.tcl CLOCK_TREE_BUILT=1 SDC_FILE=$$sdc \
 	      STAGE_SPEF=$(HANDOFF_STAGE).spef HANDOFF_SDC=$(@D)/$(DESIGN_NAME)_$${mode}_$$corner.sdc \
 	      $(PNR_RUN) -log $(HANDOFF_LOGS)/sdc/$${mode}_$$corner.log $(BACKEND_SESSION) > /dev/null 2>&1 \
 	      || { tail -20 $(HANDOFF_LOGS)/sdc/$${mode}_$$corner.log; exit 1; }; \
@@ -222,7 +240,7 @@ handoff_timing = \
   for entry in $(HANDOFF_MODES); do \
     mode=$${entry%%:*}; flow_sdc=$${entry\#*:}; \
     for corner in $(HANDOFF_CORNERS); do \
-      libs=$$(test $$corner = slow && echo "$$LIB_FILES" || echo "$$FAST_LIB_FILES"); \
+      libs=$$(case $$corner in slow) echo "$$LIB_FILES";; typical) echo "$(TYPICAL_LIB_FILES)";; *) echo "$$FAST_LIB_FILES";; esac); \
       for source in handoff flow; do \
         sdc=$$(test $$source = flow && echo $$flow_sdc || echo $(1)/$(DESIGN_NAME)_$${mode}_$$corner.sdc); \
         test -f $$sdc || { echo "missing $$sdc"; continue; }; \
@@ -235,7 +253,8 @@ handoff_timing = \
     done; \
   done; \
   python3 scripts/compare_handoff_timing.py --reports $(2) --sdc $(addprefix $(1)/,$(notdir $(HANDOFF_SDCS))) \
-    --summary $(dir $(HANDOFF_STAGE))summary.rpt --record runs/signoff.csv --record-name $(HANDOFF_RECORD_NAME) > $(2)/compare.txt; \
+    --summary $(dir $(HANDOFF_STAGE))summary.rpt --record runs/signoff.csv --record-name $(HANDOFF_RECORD_NAME) \
+    --corners $(HANDOFF_CORNERS) > $(2)/compare.txt; \
   status=$$?; cat $(2)/compare.txt; test $$status -eq 0
 
 handoff-check-stage:
@@ -277,14 +296,17 @@ handoff-check-test: $(HANDOFF_SDCS)
 # they are listed and not compared. The timing reads the hand-off folder as
 # it stands, and liberty-check makes the hand-off of both levels first.
 # Arguments: the slow model, the fast model, the work folder.
-LIBERTY_EXCEPTIONS = rst_n aresetn
+LIBERTY_EXCEPTIONS ?= rst_n aresetn
+# A level with a typical view also has it compared, setup and hold at TT.
+LIBERTY_CORNERS = $(if $(filter typical,$(VIEW_CORNERS)),slow typical fast,slow fast)
+LIBERTY_CHECKS = slow:max $(if $(filter typical,$(VIEW_CORNERS)),typical:max typical:min) fast:min
 liberty_timing = \
   rm -rf $(3) && mkdir -p $(3) && \
   python3 scripts/liberty_wrapper.py $(HANDOFF)/$(DESIGN_NAME).v $(3)/$(DESIGN_NAME)_model.v --cell $(DESIGN_NAME) \
     --top $(DESIGN_NAME)_model > $(3)/wrapper.log 2>&1 || cat $(3)/wrapper.log; \
-  for corner in slow fast; do \
-    libs=$$(test $$corner = slow && echo "$$LIB_FILES" || echo "$$FAST_LIB_FILES"); \
-    model=$$(test $$corner = slow && echo $(1) || echo $(2)); \
+  for corner in $(LIBERTY_CORNERS); do \
+    libs=$$(case $$corner in slow) echo "$$LIB_FILES";; typical) echo "$(TYPICAL_LIB_FILES)";; *) echo "$$FAST_LIB_FILES";; esac); \
+    model=$$(case $$corner in slow) echo $(1);; typical) echo $(HANDOFF)/$(DESIGN_NAME)_typical.lib;; *) echo $(2);; esac); \
     sdc=$(HANDOFF)/$(DESIGN_NAME)_func_$$corner.sdc; \
     test -f $$sdc || { echo "missing $$sdc"; continue; }; \
     grep -v '^set_driving_cell' $$sdc > $(3)/func_$$corner.sdc; \
@@ -302,6 +324,7 @@ liberty_timing = \
     done; \
   done; \
   python3 scripts/compare_liberty_timing.py --reports $(3) --liberty slow=$(1) fast=$(2) \
+    $(if $(filter typical,$(LIBERTY_CORNERS)),typical=$(HANDOFF)/$(DESIGN_NAME)_typical.lib) --check $(LIBERTY_CHECKS) \
     --exception $(LIBERTY_EXCEPTIONS) --table $(3)/ports.txt > $(3)/compare.txt; \
   status=$$?; cat $(3)/compare.txt; test $$status -eq 0
 
@@ -310,7 +333,7 @@ liberty_timing = \
 liberty-check: handoff
 	status=0; \
 	$(MAKE) liberty-check-stage || status=1; \
-	$(MAKE) liberty-check-stage $(HANDOFF_ECO) || status=1; \
+	$(if $(HANDOFF_WITH_ECO),$(MAKE) liberty-check-stage $(HANDOFF_ECO) || status=1;) \
 	exit $$status
 
 liberty-check-stage:

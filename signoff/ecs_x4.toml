@@ -29,7 +29,7 @@ sdc = ["constraints/ecs_x4_shift.sdc"]
 name = "ecs_slice"
 lef = "build/slice/views/ecs_slice.lef"
 gds = "build/slice/final/ecs_slice_final.gds"
-lib = { slow = "build/slice/views/ecs_slice_slow.lib", fast = "build/slice/views/ecs_slice_fast.lib" }
+lib = { slow = "build/slice/views/ecs_slice_slow.lib", typical = "build/slice/views/ecs_slice_typical.lib", fast = "build/slice/views/ecs_slice_fast.lib" }
 
 [[macro]]
 name = "fakeram_32x46"
