@@ -1,8 +1,15 @@
 // Resets the netlist from an unknown state and checks that its control outputs are known afterwards.
 `timescale 1ps/1ps
 
+// The block's netlist is the default top; a derivative's flat netlist names
+// its own with +define+NETLIST_TOP.
+`ifndef NETLIST_TOP
+`define NETLIST_TOP ecs
+`endif
+
 module four_state_tb #(
-  parameter int PIPELINES = 4
+  parameter int PIPELINES = 4,
+  parameter int SCAN_CHAINS = 32
 );
 
   localparam int CLK_HIGH = 425;
@@ -40,9 +47,9 @@ module four_state_tb #(
   wire [31:0] axi_rdata;
   wire [1:0] axi_rresp;
   wire irq;
-  wire [31:0] scan_out;
+  wire [SCAN_CHAINS-1:0] scan_out;
 
-  ecs dut (
+  `NETLIST_TOP dut (
     .clk(clk),
     .aclk(aclk),
     .rst_n(rst_n),

@@ -1,6 +1,12 @@
 // Shifts one pattern through every scan chain of the netlist and compares scan_out.
 `timescale 1ps/1ps
 
+// The block's netlist is the default top; a derivative's flat netlist names
+// its own with +define+NETLIST_TOP.
+`ifndef NETLIST_TOP
+`define NETLIST_TOP ecs
+`endif
+
 module scan_shift_tb;
 
   `include "scan_chains.svh"
@@ -81,7 +87,7 @@ module scan_shift_tb;
   wire [1:0] axi_rresp;
   wire irq;
 
-  ecs dut (
+  `NETLIST_TOP dut (
     .clk(clk),
     .aclk(aclk),
     .rst_n(rst_n),
