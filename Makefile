@@ -131,8 +131,10 @@ include flow/netlist_checks.mk
 include flow/eco.mk
 
 # CHECKS
+SIGNOFF_EARLY_JOBS ?= 8
+
 early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early -j 8
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early -j $(SIGNOFF_EARLY_JOBS)
 
 $(BUILD)/equivalence/report.json: $(call stamps,$(SYNTH_NETLIST) $(RTL_FILES)) $(HASH)/synth.settings
 	$(LEC_RUN) $(@D) $(SYNTH_NETLIST) $(BUILD)/synth/hints $(RTL_FILES)

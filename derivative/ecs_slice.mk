@@ -79,6 +79,9 @@ HANDOFF_CORNERS = $(VIEW_CORNERS)
 LIBERTY_EXCEPTIONS =
 CHECK_ABSTRACT_SCRIPT = flow/slice/abstract_report.tcl
 
+# EARLY SIGN-OFF
+SIGNOFF_EARLY_JOBS = 4
+
 # FLOORPLAN CHECK
 # The slice's plan: outline, macro roles, orientations and halos, pin edges
 # and layers, wiring layers, utilization and the scan chains of the clock

@@ -377,7 +377,7 @@ Quantity                        Value                 Source
 Outline                         162.0 x 135.0 um      ``floorplan.cfg.tcl``
 Macros with halos               9,187 um²             floorplan
 Area left                       12,683 um²            floorplan
-Routed cells (slice-be-2)       7,490 um², 59.1%      ``make levels-utilization``
+Routed cells (slice-be-4)       7,261 um², 57.3%      ``make levels-utilization``
 =============================== ===================== =========================
 
 The width is 15 M7 strap pitches (10.8 um), so copies at x offsets in whole
