@@ -130,12 +130,13 @@ floorplan-picture: $(X4_FLOORPLAN_DEF)
 CTS_BLOCK_SINKS = ecs_slice
 export CTS_BLOCK_SINKS
 # The clock crosses up to 500 um of channel to the far slices and port
-# registers. With tree buffers at most 60 um apart the mean latencies of the
-# top's register groups lay within 22 ps of each other and 100 to 140 ps
-# after the slices' clock pins, about the slice's insertion delay; the tree
-# builder's own spacing left 339 ps of skew and 80 to 120 um left 226 to
-# 250 ps (run record Four-pipeline top placement).
-CTS_BUFFER_DISTANCE = 60
+# registers, so tree buffers stand at most 40 um apart. On the slice's views
+# of slice-be-4 the final setup slack at SS came to +35.0 ps at 40 um, -39.2
+# at 60 um, +30.0 at 80 um and -39.5 at 100 um, the misses on the crossing
+# from the AXI slave into global control, whose aclk tree the builder had
+# delayed by about 490 ps to meet core_clk's 335 ps of skew (run record
+# Four-pipeline top sign-off).
+CTS_BUFFER_DISTANCE = 40
 export CTS_BUFFER_DISTANCE
 override cts_SETTINGS = $(CTS_VT) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_SETUP_MARGIN) $(CTS_HOLD_MARGIN) \
   $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUFFER_DISTANCE) $(CTS_BLOCK_SINKS)
