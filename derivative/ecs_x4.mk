@@ -170,3 +170,31 @@ equivalence-final-test: $(BUILD)/final/$(DESIGN_NAME)_final.v
 	  $(BUILD)/synth/hints $(RTL_FILES) > $(X4_EQUIVALENCE_BAD)/final/check.log 2>&1
 	$(LEC_DIFFERS) $(X4_EQUIVALENCE_BAD)/final/work
 	@echo "PASS equivalence-final-test: the proof failed on the bad netlist"
+
+# LAYOUT CHECK
+# The final DEF against the requirements' L (522.45 x 348.3 um): notch
+# blockages, copies only in R0 and MX on strap steps, wiring on M1 to M7 and
+# the top's two chains, then the pin order and the strap check on the same
+# DEF. The test must see it fail on a copy with u_slice[2] in MY, the notch's
+# M3 blockage gone and a flop left out of chain 33.
+X4_LAYOUT_CHECK = python3 scripts/check_x4_floorplan.py --width 522.45 --height 348.3 --first-chain $(SCAN_FIRST_CHAIN)
+X4_LAYOUT_BAD = $(BUILD)/layout_check_test
+X4_FINAL_DEF = $(BUILD)/final/$(DESIGN_NAME)_final.def
+
+.PHONY: x4-layout-check x4-layout-check-test
+
+x4-layout-check: $(X4_FINAL_DEF) $(BUILD)/cts/scan_chains.txt
+	$(X4_LAYOUT_CHECK) $(X4_FINAL_DEF) --chain-list $(BUILD)/cts/scan_chains.txt
+	python3 scripts/check_x4_pins.py $(X4_FINAL_DEF)
+	python3 scripts/check_x4_straps.py $(X4_FINAL_DEF) --lef $(SLICE_LEF)
+
+x4-layout-check-test: $(X4_FINAL_DEF) $(BUILD)/cts/scan_chains.txt
+	mkdir -p $(X4_LAYOUT_BAD)
+	python3 tests/cases/make_bad_x4_layout.py $(X4_FINAL_DEF) $(BUILD)/cts/scan_chains.txt $(X4_LAYOUT_BAD)/bad.def \
+	  $(X4_LAYOUT_BAD)/bad_chains.txt
+	$(X4_LAYOUT_CHECK) $(X4_LAYOUT_BAD)/bad.def --chain-list $(X4_LAYOUT_BAD)/bad_chains.txt > $(X4_LAYOUT_BAD)/check.txt; \
+	  status=$$?; cat $(X4_LAYOUT_BAD)/check.txt; test $$status -eq 1
+	grep -q '^MISS u_slice\[2\] stands FN' $(X4_LAYOUT_BAD)/check.txt
+	grep -q '^MISS no routing blockage on M3 covers the notch' $(X4_LAYOUT_BAD)/check.txt
+	grep -q '^MISS 1 scan flops of the DEF are in no chain' $(X4_LAYOUT_BAD)/check.txt
+	@echo "PASS x4-layout-check-test: the check failed on each fault"
