@@ -50,6 +50,15 @@ SCAN_AXI_CHAINS = 1
 SCAN_FIRST_CHAIN = 32
 export SCAN_FIRST_CHAIN
 
+# HAND-OFF
+# The top has no ECO. Its views are the block's: the L's abstract, slow and
+# fast timing models, and SDCs at both corners.
+HANDOFF_WITH_ECO =
+
+# EARLY SIGN-OFF
+# make LEVEL=ecs_x4 early runs sign-off's early checks on the placed DEF.
+SIGNOFF_EARLY_JOBS = 4
+
 # EQUIVALENCE
 # Both clocks and both active-low resets, as in the block. The slices stay
 # black boxes on both sides (SYNTH_BLACKBOXES).
