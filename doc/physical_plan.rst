@@ -567,8 +567,14 @@ no group, and the buffers that placement adds, stay free in the channels.
 Power grid
 ~~~~~~~~~~
 
-The top's grid is the block's (M1 and M2 rails, M5 at 2.16 um, M6 at
-4.32 um, M7 at 10.8 um), drawn by the block's grid script. pdngen stops the
+The top's grid is the block's (M1 and M2 rails, M5 at 2.16 um, M7 at
+10.8 um), drawn by the block's grid script, except that its M6 straps stand
+every 2.16 um. The top's own cells gather around the clock root, global
+control and the AXI slave at the upper end of the central channel, where
+the block's M6 pitch of 4.32 um left 0.46% of static drop against the top's
+0.1% share, and the denser M6 brings it to 0.37% (run record Four-pipeline
+top sign-off). The grid script reads the top's settings through
+``GRID_SETTINGS``. pdngen stops the
 core straps at each slice, so ``straps.tcl`` draws every M7 strap column
 again in one piece from the bottom edge, or from the notch over the arm, to
 the top edge. The straps then run over the slices, each on a slice strap of
@@ -589,10 +595,12 @@ Clock tree and scan
 The slices stay sinks of the tree, which balances the top's registers
 against the insertion delay of the slice's timing model (99 to 159 ps at SS
 in slice-be-2). A BUFx16f beside each clock pin drives the wire from the top
-edge to the tree's root, and tree buffers stand at most 60 um apart. In
-x4-be-5 the top's register groups lie within 22 ps of each other and 100 to
-140 ps after the slices' clock pins (run record Four-pipeline top
-placement).
+edge to the tree's root, and tree buffers stand at most 40 um apart. In
+x4-be-5, on slice-be-2's views and at 60 um, the top's register groups lay
+within 22 ps of each other and 100 to 140 ps after the slices' clock pins
+(run record Four-pipeline top placement). On slice-be-4's views 60 um left
+335 ps of skew on core_clk and 40 um 143 ps (run record Four-pipeline top
+sign-off).
 
 The top stitches its own two chains after the first global placement:
 chain 32 holds its 240 scan flops on ``clk`` and chain 33 its 138 on
@@ -618,3 +626,11 @@ Target (``LEVEL=ecs_x4``)      What it holds                                 Bad
 Both scripts exit 1 on a miss and 2 when they cannot read their inputs. The
 pin check failed on its bad floorplan with three misses, the strap check on
 its own with 30 (every supply pin shape of the mirrored copy).
+
+``x4-layout-check`` holds the final DEF to the requirements' L (522.45 x
+348.3 um), the notch's placement blockage and its routing blockages on M1 to
+M7, no row or cell in the notch, the four copies fixed in R0 or MX on strap
+steps, wiring on M1 to M7 alone and the top's chains 32 and 33 with every
+scan flop, and then runs both scripts above on the same DEF.
+``x4-layout-check-test`` makes it fail on u_slice[2] in MY, the notch's M3
+blockage removed and a flop left out of chain 33.
