@@ -75,8 +75,3 @@ mode = "func"
 what = "unread_input"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_wstrb"]
 reason = "only word accesses are defined: the low address bits and the write strobes are ignored (interface, AXI4-Lite slave)"
-
-[[allow]]
-what = "unread_input"
-names = ["axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
-reason = "no writable register field reaches above bit 19 (interface, register map), so the top twelve write-data bits are not stored"
