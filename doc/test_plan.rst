@@ -945,6 +945,189 @@ Not covered
   stimulus. The ECO bench therefore keeps the stimulus of the eleven runs, and
   their figures are those of the table above.
 
+Four-pipeline derivative
+------------------------
+
+``ecs_x4`` is checked by the ECO version's bench, patched once more for four
+pipelines (``derivative/x4_bench.patch``). ``make derivative-src`` applies
+the patch after the ECO's patches to the derivative's copy of the sources,
+so the model, the leaf macro model and the runs are the ECO's. The patch
+sets four pipelines, instantiates ``ecs_x4`` as the DUT with its 34 scan
+chains held at 0, finds each macro's pipeline by the slice copy in its
+instance path (``u_slice``), and expects IRQ_STATUS bits 1 and 2 one
+``clk`` cycle later than in the flat block. The bench still sees the block
+at its ports and at its macro pins only.
+
+Every run drives all four pipelines and checks each against its own model,
+as it does two on the flat block. The shared random stream is drawn for
+four pipelines, so the stimulus of a seed differs from the flat block's and
+the figures below can not be compared one to one with those at two
+pipelines. The runs change as follows.
+
+- ``parity_empty`` gives its four roles (parity drops, overruns, empty
+  strobes, a disabled pipeline) to the four pipelines in one pass, where the
+  flat block needs two passes with a core reset between them.
+- ``review`` plays each scene on the four pipelines at once.
+- ``regs`` also sweeps the 64 words of the window at 0x500, above the fourth
+  pipeline, as unmapped.
+- ``resets`` counts, for each pipeline, the core resets in which
+  ``status_ready`` was high in cycle k and low in cycle k+1, and those in
+  which it was low at edge m+2. The run fails unless every pipeline saw at
+  least one of each. The bench also compares ``status_ready`` with the
+  model in every cycle, as before. In the seed-1 run every pipeline saw 13
+  releases, and pipeline 0 saw 4 falls and the others 10.
+- ``meetings`` adds two cases in which an event sets its bit one edge before
+  the W1C write's clearing edge, and measures the ``irq`` delay of both
+  causes on every pipeline after the first core reset.
+- ``heap_parity`` puts its faults into the leaf macros of all four
+  pipelines. At seed 1 HEAP_PARITY_COUNT read 12 after the first faults in
+  F, 28 and 36 before the core reset, and 0 and 4 after it, and 7 cycles
+  had counts from two pipelines.
+
+Interrupt timing
+~~~~~~~~~~~~~~~~
+
+A parity drop or overrun in cycle n sets its bit at edge n+2, where the flat
+block sets it at n+1. A W1C write with its handshake at edge h clears at
+edge h+2, and an event that sets its bit on that edge wins. ``meetings``
+places events in cycles h-1, h, h+1 and h+2. The event in cycle h-1 sets
+the bit at h+1, so the write clears it, and the run fails if the bit rises
+at h+2 or later. The event in cycle h sets it on the clearing edge, where it
+stays set, and the run fails if the bit rises at the flat block's edge h+1.
+Each case reads IRQ_STATUS after the write and traces ``irq`` at every
+``aclk`` edge.
+
+``irq`` is sampled on ``aclk``, so the one-cycle lag shows on the pin only
+for an event in an odd cycle. Before the first core reset the events fall
+in even cycles and the pin can not tell the two timings apart. After it they
+fall in odd cycles, where ``meetings`` checks the ``irq`` delay of both
+causes on each pipeline. The leaf parity bit 3 keeps the ECO's timing and,
+as in the ECO's bench, its edge is not checked exactly.
+
+Make targets and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``make x4-bench`` builds the patched bench in Verilator under
+  build/x4/bench and runs the ECO's fourteen runs (``heap_parity`` with
+  seeds 1, 2 and 3), judged as ``eco-bench`` judges them.
+- ``make x4-bench-four-state`` runs ``regs`` and ``workload`` in the
+  four-state simulator from a random two-state start of ``ecs_x4``.
+- ``make x4-bench-fault-test`` builds a copy of ``ecs_slice`` whose event
+  registers are made combinational, so the interrupt rises at the flat
+  block's cycle, and passes only when ``meetings`` fails in both simulators
+  (exit status non-zero and BENCH FAIL).
+- ``signoff/ecs_x4.json`` and ``signoff/ecs_slice.json`` are written from
+  the ECO's description by ``scripts/derivative_design_json.py`` (``make
+  derivative-design-json``), and ``make derivative-design-json-check``
+  fails when the committed files differ from its output. Both levels run
+  the ECO's twelve sign-off runs. The slice is tested where it stands in
+  the top's bench (instance ``dut.u_slice[0]``), with the rest of the top's
+  RTL among the bench files, and sign-off tests all four copies. Its only
+  clock is ``clk`` and its reset is ``rst``, active high and synchronous.
+
+Results
+~~~~~~~
+
+All fourteen runs of ``make x4-bench`` pass, in 23.8 s together (the
+twelve sign-off runs 20.6 s), and both runs of ``make x4-bench-four-state``
+pass. The figures at four pipelines, from ``make x4-bench``:
+
+================================== ======== ====== ==============================
+Figure                             Value    Goal   Run
+================================== ======== ====== ==============================
+credit_interval_cycles             4.001    4.0    test=workload (seed 1)
+status_interval_cycles             4.000    4.0    test=workload (seed 1)
+credit_latency_cycles              5        5      every run with credits
+wf2q_deviation_credits             470             test=workload (seed 1)
+wf2q_deviation_share               0.0196          test=workload (seed 1)
+eligible_pair_deviation_credits    1               test=review (seed 1)
+stale_run_empty_strobes            0               test=review (seed 1)
+deep_stale_run_empty_strobes       2               test=review (seed 1)
+short_flows_empty_strobes          0        0      test=review (seed 1)
+equal_start_deviation_credits      0        0      test=review (seed 1)
+================================== ======== ====== ==============================
+
+The credit interval misses its goal. In the ordinary-flows phase of the
+workload pipeline 0 gave 2,999 credits for 3,000 strobes: one strobe found
+no credit behind stale keys at the top of F, a departure that the
+specification states and that the model predicted for that cycle. The
+other seven pipeline phases gave 4.000. ``backlogged_empty_strobes`` reads
+9 in ``workload``, 8 in ``review``, 4 in ``full_heaps``, 132 and 169 in
+``random`` (seeds 1 and 2), 12 in ``resets``, 5 in ``parity_empty``, 4 in
+``regs`` and 16 in ``heap_parity`` (seed 1), none of them traced further.
+
+Sign-off's function checks (``--only lock,design,bench,mutants,coverage``
+with ``-j 4``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Level
+     - Bench
+     - Lines, branches
+     - Mutants, all
+     - Mutants, control
+   * - ``ecs_x4``
+     - 12 of 12 runs pass, 89 s of runs
+     - 793 of 793, 504 of 504
+     - 30 of 30
+     - 18 of 20
+   * - ``ecs_slice``
+     - 12 of 12 runs pass, 85 s of runs
+     - 605 of 605, 410 of 410
+     - 29 of 30 (1 more proved equivalent)
+     - 19 of 20
+
+The top's run took 15 min 14 s (coverage 205 s, bench 212 s, mutants
+913 s) and the slice's about 12 min (coverage 232 s, bench 241 s, mutants
+624 s). Sign-off's own build runs the twelve runs in 85 to 89 s, well over
+its budget of 40 s, where the flat ECO's took 29 s. ``full_heaps`` alone
+takes 32 s there.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+- Before the lag was put into the bench, the patched bench expected the
+  flat block's timing. On ``ecs_x4`` the ``meetings`` run failed with 10
+  errors (the ``irq`` delay of both causes after the core reset, and
+  IRQ_STATUS after W1C writes with events in cycles h and h+2). Every other
+  run passed, so only ``meetings`` checks the edge.
+- ``make x4-bench-fault-test`` (event registers made combinational): in
+  both simulators ``meetings`` failed on the ``irq`` delay of both causes
+  on all four pipelines and on the W1C cases with the event in cycles h
+  and h+2 (16 errors each), and passed the cases with the event in cycle
+  h-1, as expected.
+- The ``status_ready`` counts of ``resets`` and the slice names in the macro
+  paths were not seen to fail on a bad input.
+
+Not covered
+~~~~~~~~~~~
+
+- Four mutants survive. The two at the top are in pipeline 1's heaps: the
+  level-2 decision of E that ignores its known level-3 child when a key is
+  pushed (``ecs_heap_node``, ``~known_valid`` stuck at 1 in ``u_node3``),
+  and F's leaf valid bits reloaded from the leaf read data in cycles
+  without a level-4 operation (``ecs_heap``, ``op4_active`` stuck at 1 for
+  ``leaf_word_valid``). A trial phase with every flow at an equal weight
+  (F holding 699 keys under a push and a pop in every frame, then E holding
+  1,023 with one flow eligible per credit) ran against both and did not
+  catch them, so it was not kept. At the slice, one mutant inverts the
+  reset value of F's level-2 sift flag. After every core reset the heap
+  counts are zero and the sweep follows, so the stray operation writes a
+  level-2 key that no count makes visible, and no run can catch it. The
+  other compares a start tag of E's level-3 operation with the level-4
+  word in flight with bit 18 stuck at 1, which shows only for two equal
+  tags at that depth with that bit clear.
+- The top gates ``status_ready`` with the core quiesce next to the pin, and
+  the slice's ready already falls with it. No port behaviour tells the two
+  gates apart, so a fault in either alone is not seen.
+- The scan ports are held at 0, and the slice's chains are tied until
+  stitching.
+- ``irq`` shows the lag of bits 1 and 2 in one frame alignment only.
+- The credit interval depends on the stimulus, as on the flat block, and
+  the workload's random stream at four pipelines gives one lost strobe.
+
 Unit benches
 ------------
 
