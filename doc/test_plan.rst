@@ -1104,15 +1104,18 @@ Checks seen to fail
 Not covered
 ~~~~~~~~~~~
 
-- Four mutants survive. The two at the top are in pipeline 1's heaps: the
-  level-2 decision of E that ignores its known level-3 child when a key is
-  pushed (``ecs_heap_node``, ``~known_valid`` stuck at 1 in ``u_node3``),
-  and F's leaf valid bits reloaded from the leaf read data in cycles
-  without a level-4 operation (``ecs_heap``, ``op4_active`` stuck at 1 for
-  ``leaf_word_valid``). A trial phase with every flow at an equal weight
-  (F holding 699 keys under a push and a pop in every frame, then E holding
-  1,023 with one flow eligible per credit) ran against both and did not
-  catch them, so it was not kept. At the slice, one mutant inverts the
+- Four mutants survive. The two at the top are in pipeline 1's heaps. One
+  makes E's level-2 decision compare a pushed key with an empty level-3
+  entry as well (``ecs_heap_node``, ``known_valid`` stuck at 1 in
+  ``~known_valid`` of ``u_node3``), which matters only when the one valid
+  entry of that level-3 word is the one still in flight from the operation
+  before. The other reloads F's leaf valid bits from the leaf read data in
+  cycles without a level-4 operation (``ecs_heap``, ``op4_active`` stuck at
+  1 for ``leaf_word_valid``), which matters only when the leaf write of the
+  operation before changed the read data in between. A trial phase with
+  every flow at an equal weight (F holding 699 keys under a push and a pop
+  in every frame, then E holding 1,023 with one flow eligible per credit)
+  ran against both and did not catch them, so it was not kept. At the slice, one mutant inverts the
   reset value of F's level-2 sift flag. After every core reset the heap
   counts are zero and the sweep follows, so the stray operation writes a
   level-2 key that no count makes visible, and no run can catch it. The
