@@ -68,7 +68,7 @@ SYNTH_NETLIST = $(BUILD)/synth/$(DESIGN_NAME).v
 FLOORPLAN_DEF = $(BUILD)/floorplan/$(DESIGN_NAME)_floorplan.def
 PLACED_DEF = $(BUILD)/place/$(DESIGN_NAME)_placed.def
 
-.PHONY: signoff signoff-run synth floorplan place early equivalence equivalence-placed equivalence-final final-slack-check slack-check-test check-floorplan vt-share slack-check function picture bench unit ci FORCE
+.PHONY: ci-block signoff signoff-run synth floorplan place early equivalence equivalence-placed equivalence-final final-slack-check slack-check-test check-floorplan vt-share slack-check function picture bench unit ci FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_NETLIST)
@@ -77,7 +77,7 @@ place: $(PLACED_DEF)
 equivalence: $(BUILD)/equivalence/report.json
 equivalence-placed: $(BUILD)/equivalence_placed/report.json
 equivalence-final: $(BUILD)/equivalence_final/report.json
-ci: unit function bench-fault-test bench-four-state place early equivalence equivalence-placed check-floorplan vt-share \
+ci-block: unit function bench-fault-test bench-four-state place early equivalence equivalence-placed check-floorplan vt-share \
   slack-check slack-check-test \
   final gds equivalence-final final-slack-check clock-skew clock-skew-test abstract-check-test scan-shift four-state \
   eco-design-json-check eco-bench eco-function eco eco-check-floorplan eco-final-slack-check eco-vt-share eco-clock-skew \
@@ -155,7 +155,7 @@ SIGNOFF_PARTS = signoff-run check-floorplan vt-share final-slack-check clock-ske
   liberty-check
 
 signoff:
-	$(MAKE) -k $(SIGNOFF_PARTS) $(ECO_SIGNOFF_PARTS)
+	$(MAKE) -k $(SIGNOFF_PARTS) $(ECO_SIGNOFF_PARTS) $(DERIVATIVE_SIGNOFF_PARTS)
 
 signoff-run: $(FINAL).def $(FINAL).gds
 	signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff -j 4
@@ -288,3 +288,4 @@ include derivative/derivative.mk
 include derivative/checks.mk
 include derivative/levels.mk
 include derivative/bench.mk
+include derivative/ci.mk
