@@ -7,6 +7,52 @@ import sys
 import klayout.db as db
 
 
+def place_blocks(layout, top, def_file, lef_files, blocks):
+    """Places every copy of the named blocks as its DEF component says."""
+    sizes = {}
+    for lef in lef_files:
+        with open(lef) as handle:
+            text = handle.read()
+        for name, width, height in re.findall(r"^\s*MACRO (\S+)\s.*?^\s*SIZE ([\d.]+) BY ([\d.]+)", text, re.M | re.S):
+            if name in blocks:
+                sizes[name] = (float(width), float(height))
+    units = None
+    components = []
+    with open(def_file) as handle:
+        in_components = False
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("COMPONENTS"):
+                in_components = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif in_components:
+                match = re.match(r"\s*- (\S+) (\S+) .*\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", line)
+                if match and match.group(2) in blocks:
+                    components.append(match.groups())
+    if units is None:
+        return f"{def_file} has no UNITS line"
+    missing = blocks - set(sizes)
+    if missing:
+        return f"no LEF size for {' '.join(sorted(missing))}"
+    for name in blocks:
+        index = layout.cell(name).cell_index()
+        placed = [instance for instance in top.each_inst() if instance.cell_index == index]
+        for instance in placed:
+            instance.delete()
+    for instance, master, x, y, orient in components:
+        width, height = (round(size / layout.dbu) for size in sizes[master])
+        x, y = round(int(x) / units / layout.dbu), round(int(y) / units / layout.dbu)
+        placements = {"N": (db.Trans.R0, x, y), "FS": (db.Trans.M0, x, y + height),
+                      "S": (db.Trans.R180, x + width, y + height), "FN": (db.Trans.M90, x + width, y)}
+        if orient not in placements:
+            return f"{instance} ({master}) stands {orient}, which the merge does not place"
+        rotation, dx, dy = placements[orient]
+        top.insert(db.CellInstArray(layout.cell(master).cell_index(), db.Trans(dx, dy) * db.Trans(rotation)))
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -45,8 +91,22 @@ def main():
     # cells replace those of the same name, which are the same cells.
     replace = db.LoadLayoutOptions()
     replace.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+    blocks = set()
     for gds in args.block_gds:
+        block_layout = db.Layout()
+        block_layout.read(gds)
+        blocks.update(cell.name for cell in block_layout.top_cells())
         layout.read(gds, replace)
+
+    # The DEF reader places a block's copy by the empty cell it made for it,
+    # so a copy in FS stood mirrored about its placement point, below it,
+    # instead of over the box that the DEF gives. Copies of a hardened block
+    # are placed again from the DEF and the block's LEF size.
+    if blocks:
+        error = place_blocks(layout, top, args.def_file, args.lef, blocks)
+        if error:
+            print(f"gds merge: {error}", file=sys.stderr)
+            return 1
 
     # CHECK
     allowed = re.compile(args.allow_empty) if args.allow_empty else None
