@@ -63,14 +63,12 @@ set_false_path -hold -from $reset_ports
 # SCAN
 # The scan ports only shift, with scan_en high, which this mode never has.
 # Chains 0 to 31 are the slices' (eight each, on the core clock), chain 32 is
-# the top's core-clock chain and chain 33 its AXI-clock chain. The top's own
-# scan inputs and every scan output get a zero delay on the clock of their
-# chain, so that every port is known, and their paths are excluded. The
-# slices' scan inputs go straight to the slices' scan pins and have no
-# functional budget, so they take no delay in this mode.
+# the top's core-clock chain and chain 33 its AXI-clock chain. Every scan
+# port gets a zero delay on the clock of its chain, so that every port is
+# known, and their paths are excluded.
 set core_chains {}
 for {set chain 0} {$chain < 33} {incr chain} { lappend core_chains $chain }
-set_input_delay {*}$core_outside 0 [get_ports {scan_in[32]}]
+set_input_delay {*}$core_outside 0 [get_ports [lmap chain $core_chains { format {scan_in[%d]} $chain }]]
 set_output_delay {*}$core_outside 0 [get_ports [lmap chain $core_chains { format {scan_out[%d]} $chain }]]
 set_input_delay {*}$axi_outside 0 [get_ports {scan_in[33]}]
 set_output_delay {*}$axi_outside 0 [get_ports {scan_out[33]}]
