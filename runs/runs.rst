@@ -95,6 +95,9 @@ x4-pl-4      0d82d12 (33)   detailed place   +7.2       0              -      0 
 x4-be-5      11612c8 (33)   final, GDS       +51.7      0              +14.9  0        0     407             Four-pipeline top placement
 slice-so-1   e29419b (39)   sign-off         -53.5      -3,681         +13.6  -        -     7,490           Slice first full pass
 slice-so-2   e29419b (39)   sign-off         -53.5      -3,681         +13.6  0        0     7,490           Slice first full pass
+x4-be-6      e6f7cef (40)   final            -39.2      -793           +12.2  -        0     -               Four-pipeline top sign-off
+x4-be-7      c998732 (41)   final, GDS       +35.0      0              +14.9  0        0     394             Four-pipeline top sign-off
+x4-so-1      f3403dc (42)   sign-off         +33.7      0              +13.1  -        -     394             Four-pipeline top sign-off
 ============ ============== ================ ========== ============== ====== ======== ===== =============== =================================
 
 (1) With the pipeline fences, before they were taken out of the floorplan
@@ -182,3 +185,11 @@ clock root.
 slack,electrical``, slice-so-2 the whole run. Setup at SS and hold at FF
 are sign-off's figures, and slice-so-2's DRC column counts the deck's
 judged markers.
+(40) On the slice's views of slice-be-4, with the top's M6 straps every
+2.16 um and tree buffers at most 60 um apart; its global-route overflow and
+cell area were overwritten before they were read. (41) As x4-be-6 with tree
+buffers at most 40 um apart.
+(42) Sign-off on x4-be-7 with slice-be-4's views, before the GDS merge
+and constraint fixes of the same record; setup at SS and hold at FF are
+from sign-off's func reports, and the run had not ended when it was
+recorded, so its DRC is not given.
