@@ -95,6 +95,14 @@ x4-pl-4      0d82d12 (33)   detailed place   +7.2       0              -      0 
 x4-be-5      11612c8 (33)   final, GDS       +51.7      0              +14.9  0        0     407             Four-pipeline top placement
 slice-so-1   e29419b (39)   sign-off         -53.5      -3,681         +13.6  -        -     7,490           Slice first full pass
 slice-so-2   e29419b (39)   sign-off         -53.5      -3,681         +13.6  0        0     7,490           Slice first full pass
+slice-syn-2  68dcc52        synthesis        +2 est.    -              -      -        -     13,618          Slice port budgets
+slice-pl-4   68dcc52 (43)   detailed place   -3.6       -3.6           -      -        -     -               Slice port budgets
+slice-be-3   68dcc52 (43)   final, GDS       +0.4       0              +13.9  0        0     7,267           Slice port budgets
+slice-so-3   68dcc52 (44)   sign-off         +1.3       -              +13.8  -        -     7,267           Slice port budgets
+slice-pl-5   68dcc52        detailed place   +14.0      0              -      -        -     7,021           Slice port budgets
+slice-be-4   68dcc52        final, GDS       +15.1      0              +13.9  0        0     7,261           Slice port budgets
+slice-so-4   68dcc52 (44)   sign-off         +16.5      0              +13.5  0        0     7,261           Slice port budgets
+slice-so-5   68dcc52 (44)   sign-off         +16.5      0              +13.5  0        0     7,261           Slice port budgets
 x4-be-6      e6f7cef (40)   final            -39.2      -793           +12.2  -        0     -               Four-pipeline top sign-off
 x4-be-7      c998732 (41)   final, GDS       +35.0      0              +14.9  0        0     394             Four-pipeline top sign-off
 x4-so-1      f3403dc (42)   sign-off         +33.7      0              +13.1  -        -     394             Four-pipeline top sign-off
@@ -193,3 +201,9 @@ buffers at most 40 um apart.
 and constraint fixes of the same record; setup at SS and hold at FF are
 from sign-off's func reports, and the run had not ended when it was
 recorded, so its DRC is not given.
+(43) Without the setting that keeps the port buffers, so placement's repair
+took out those of ``delta_v[1]``, ``delta_v[2]`` and ``delta_v[4]``.
+(44) Sign-off on slice-be-3's layout (slice-so-3, the subset ``--only
+slack,electrical``, failed on the port buffers) and on slice-be-4's
+(slice-so-4 the whole run, slice-so-5 the recorded one). Setup at SS and
+hold at FF are sign-off's figures.

@@ -47,3 +47,26 @@ ecs_eco,setup_slack_ns,0.026112
 ecs_eco,synth_cells,87988
 ecs_eco,timed_endpoints,70192
 ecs_eco,wire_length_um,783245
+ecs_slice,bench_backlogged_empty_strobes,9
+ecs_slice,bench_credit_interval_cycles,4.001
+ecs_slice,bench_credit_latency_cycles,5
+ecs_slice,bench_deep_stale_run_empty_strobes,2
+ecs_slice,bench_eligible_pair_deviation_credits,1
+ecs_slice,bench_equal_start_deviation_credits,0
+ecs_slice,bench_short_flows_empty_strobes,0
+ecs_slice,bench_stale_run_empty_strobes,0
+ecs_slice,bench_status_interval_cycles,4
+ecs_slice,bench_wf2q_deviation_credits,470
+ecs_slice,bench_wf2q_deviation_share,0.0196
+ecs_slice,cell_area_um2,7261.42
+ecs_slice,core_area_um2,21870
+ecs_slice,die_area_um2,21870
+ecs_slice,excepted_endpoints,16
+ecs_slice,exceptions,4
+ecs_slice,hold_slack_ns,0.013499
+ecs_slice,period_ns,0.851
+ecs_slice,power_mw,68.2995
+ecs_slice,setup_slack_ns,0.016492
+ecs_slice,synth_cells,41469
+ecs_slice,timed_endpoints,34702
+ecs_slice,wire_length_um,367420
