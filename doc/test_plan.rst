@@ -984,6 +984,11 @@ pipelines. The runs change as follows.
   F, 28 and 36 before the core reset, and 0 and 4 after it, and 7 cycles
   had counts from two pipelines.
 
+The access-frame check also covers the core reset at four pipelines. From
+cycle ``k+3`` to cycle ``m+1`` every core register holds its reset value, so
+no heap operation, message or sweep is in flight, and every macro must show
+no access. The flat block's bench leaves these edges unchecked.
+
 Interrupt timing
 ~~~~~~~~~~~~~~~~
 
@@ -1069,21 +1074,24 @@ with ``-j 4``):
      - Mutants, all
      - Mutants, control
    * - ``ecs_x4``
-     - 12 of 12 runs pass, 89 s of runs
+     - 12 of 12 runs pass, 97 s of runs
      - 793 of 793, 504 of 504
      - 30 of 30
      - 18 of 20
    * - ``ecs_slice``
-     - 12 of 12 runs pass, 85 s of runs
+     - 12 of 12 runs pass, 86 s of runs
      - 605 of 605, 410 of 410
      - 29 of 30 (1 more proved equivalent)
-     - 19 of 20
+     - 20 of 20
 
-The top's run took 15 min 14 s (coverage 205 s, bench 212 s, mutants
-913 s) and the slice's about 12 min (coverage 232 s, bench 241 s, mutants
-624 s). Sign-off's own build runs the twelve runs in 85 to 89 s, well over
-its budget of 40 s, where the flat ECO's took 29 s. ``full_heaps`` alone
-takes 32 s there.
+These are the runs with the reset check in the access frame. The top's run
+took 16 min 40 s (bench 226 s, coverage 230 s, mutants 999 s) and the
+slice's about 9 min (bench 254 s, coverage 260 s, mutants 542 s), with
+other jobs on the machine. Sign-off's own build runs the twelve runs in 86
+to 97 s, well over its budget of 40 s, where the flat ECO's took 29 s.
+``full_heaps`` alone takes about 32 s there. Before the reset check both
+levels gave the same mutant scores, except 19 of 20 in control logic at
+the slice.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -1098,36 +1106,55 @@ Checks seen to fail
   on all four pipelines and on the W1C cases with the event in cycles h
   and h+2 (16 errors each), and passed the cases with the event in cycle
   h-1, as expected.
+- The reset check of the access frame caught sign-off's slice mutant that
+  inverts the reset value of F's level-2 sift flag (``ecs_heap``,
+  ``op2_sift``), which had survived. In every cycle of a core reset the flag
+  is then set, so F's level-4 macro reads word 48 in all four copies, and
+  ``model_check`` failed from cycle 4 of the power-up reset. The proof of
+  sign-off had not decided this mutant.
 - The ``status_ready`` counts of ``resets`` and the slice names in the macro
   paths were not seen to fail on a bad input.
 
 Not covered
 ~~~~~~~~~~~
 
-- Four mutants survive. The two at the top are in pipeline 1's heaps. One
-  makes E's level-2 decision compare a pushed key with an empty level-3
-  entry as well (``ecs_heap_node``, ``known_valid`` stuck at 1 in
-  ``~known_valid`` of ``u_node3``), which matters only when the one valid
-  entry of that level-3 word is the one still in flight from the operation
-  before. The other reloads F's leaf valid bits from the leaf read data in
-  cycles without a level-4 operation (``ecs_heap``, ``op4_active`` stuck at
-  1 for ``leaf_word_valid``), which matters only when the leaf write of the
-  operation before changed the read data in between. A trial phase with
-  every flow at an equal weight (F holding 699 keys under a push and a pop
-  in every frame, then E holding 1,023 with one flow eligible per credit)
-  ran against both and did not catch them, so it was not kept. At the slice, one mutant inverts the
-  reset value of F's level-2 sift flag. After every core reset the heap
-  counts are zero and the sweep follows, so the stray operation writes a
-  level-2 key that no count makes visible, and no run can catch it. The
-  other compares a start tag of E's level-3 operation with the level-4
-  word in flight with bit 18 stuck at 1, which shows only for two equal
-  tags at that depth with that bit clear.
+- Three mutants survive. The bench does not reach the case that each
+  needs, although the inputs to reach it exist. We counted the cycles in
+  which each change would alter a decision with a build of the bench that
+  binds counters to the heap nodes (RTL unchanged, not kept), over the twelve
+  sign-off runs of seed 1.
+
+  * ``ecs_x4``, E's level-2 decision in pipeline 1 (``ecs_heap_node``,
+    ``known_valid`` stuck at 1 in ``~known_valid`` of ``u_node3``). It
+    differs only when a key sifts into a level-2 position whose one valid
+    child is the level-3 entry still in flight from the operation before,
+    and the key is below that entry. That happened once in pipeline 0
+    (``random`` seed 1) and once in pipeline 3 (``workload``), and never in
+    pipeline 1, whose share of the random stream differs at four pipelines.
+  * ``ecs_x4``, F's leaf valid bits in pipeline 1 reloaded from the leaf
+    read data in cycles without a level-4 operation (``ecs_heap``,
+    ``op4_active`` stuck at 1 for ``leaf_word_valid``). The reload changed
+    a held valid bit in the cycle before a leaf write 59 times in
+    ``workload``, 7 in ``heap_parity``, 3 in ``full_heaps`` and once in
+    ``review`` on pipeline 1, and every run still passed with the mutant.
+    Why the written bits reach no output was not traced.
+  * ``ecs_slice``, the start-tag compare of E's level-3 stage with the
+    level-4 entry in flight, with bit 18 of the tag stuck at 1 in the
+    inequality (``u_node4.below_fresh``). It needs two equal tags at that
+    depth with bit 18 clear and the key's rank and flow below those of the
+    entry in flight. No run of any pipeline reached it.
+
+  A trial phase with every flow at an equal weight (F holding 699 keys
+  under a push and a pop in every frame, then E holding 1,023 with one flow
+  eligible per credit) did not catch the first two, so it was not kept.
 - The top gates ``status_ready`` with the core quiesce next to the pin, and
   the slice's ready already falls with it. No port behaviour tells the two
   gates apart, so a fault in either alone is not seen.
 - The scan ports are held at 0, and the slice's chains are tied until
   stitching.
 - ``irq`` shows the lag of bits 1 and 2 in one frame alignment only.
+- ``make x4-bench`` and ``make x4-bench-four-state`` were not run again
+  after the reset check was added; its results above are sign-off's.
 - The credit interval depends on the stimulus, as on the flat block, and
   the workload's random stream at four pipelines gives one lost strobe.
 
