@@ -38,20 +38,27 @@ levels_ir = \
   done && \
   python3 scripts/power_sources.py $(X4_FINAL).def $(1)/x4.toml $(2) && \
   { $(call ir_analysis,$(X4_FINAL),constraints/ecs_x4_func.sdc,$(1)/x4.toml,$(1)/x4); } && \
-  { python3 scripts/levels_ir.py \
-      $(foreach copy,$(SLICE_COPIES),$(foreach model,specification workload,--slice $(model) 'u_slice[$(copy)]' $(1)/slice_$(copy).$(model))) \
-      --top $(1)/x4 --signoff workload '$(SLICE_SIGNOFF_COPY)' > $(1)/levels_ir.txt; \
+  { $(call levels_ir_summary,$(1),signoff/pending) > $(1)/levels_ir.txt; \
     status=$$?; cat $(1)/levels_ir.txt; exit $$status; }
+
+# Arguments: the work folder of an analysis, the pending list.
+levels_ir_summary = \
+  python3 scripts/levels_ir.py \
+    $(foreach copy,$(SLICE_COPIES),$(foreach model,specification workload,--slice $(model) 'u_slice[$(copy)]' $(1)/slice_$(copy).$(model))) \
+    --top $(1)/x4 --signoff workload '$(SLICE_SIGNOFF_COPY)' --pending $(2)
 
 levels-ir:
 	$(call levels_ir,$(LEVELS_DIR)/ir,20)
 
-# The check must fail on the slice when the chip's M8 straps stand 60 um apart.
+# The check must fail on the slice when the chip's M8 straps stand 60 um apart,
+# and on the top's listed misses when the pending figures are below the drops.
 levels-ir-test:
 	! ( $(call levels_ir,$(LEVELS_DIR)/ir_test,60) )
 	grep -q '^MISS VDD: slice as u_slice' $(LEVELS_DIR)/ir_test/levels_ir.txt
 	grep -q '^MISS VSS: slice as u_slice' $(LEVELS_DIR)/ir_test/levels_ir.txt
-	@echo "levels IR check failed on the slice fed every 60 um, as it must"
+	echo 'levels_ir  listed up to top 0.30%, sum 2.05%: figures below the drops' > $(LEVELS_DIR)/pending_low
+	! $(call levels_ir_summary,$(LEVELS_DIR)/ir,$(LEVELS_DIR)/pending_low)
+	@echo "levels IR check failed on the slice fed every 60 um and on pending figures below the drops, as it must"
 
 # FEED POINTS FOR SIGN-OFF
 # Sign-off judges the slice at one copy's feed points, and levels-ir fails

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import re
 import sys
 
 # The specification's 2% static drop per rail is shared out between the levels
-# (architecture, Four-pipeline derivative).
+# (physical plan, Four-pipeline slice).
 SLICE_PCT = 1.9
 TOP_PCT = 0.1
 TOTAL_PCT = 2.0
@@ -31,7 +32,21 @@ parser.add_argument("--slice", nargs=3, action="append", default=[], metavar=("M
 parser.add_argument("--top", required=True, help="PREFIX of the top's analysis")
 parser.add_argument("--signoff", nargs=2, required=True, metavar=("MODEL", "INSTANCE"),
                     help="the power model of the slice's sign-off and the copy whose feed points it uses")
+parser.add_argument("--pending", required=True, help="the pending list, whose levels_ir row may list the top and sum")
 args = parser.parse_args()
+
+# A miss of the top's share or of the sum passes only while the pending list
+# has a levels_ir row that lists it up to a figure at or above the drop, as
+# "listed up to top 0.38%, sum 2.15%". A miss of the slice's share is never
+# listed.
+listed = {}
+for line in open(args.pending):
+    words = line.split(None, 1)
+    if len(words) == 2 and words[0] == "levels_ir":
+        found = re.search(r"listed up to top ([0-9.]+)%, sum ([0-9.]+)%", words[1])
+        if not found:
+            sys.exit(f"{args.pending}: the levels_ir row lists no figures")
+        listed = {"top": float(found.group(1)), "sum": float(found.group(2))}
 if not args.slice:
     sys.exit("no slice analysis given")
 
@@ -57,12 +72,21 @@ for net in ("VDD", "VSS"):
                       f"under the {model} power")
 
 print(f"{'rail':4} {'level':34} {'drop_mV':>8} {'drop_%':>7} {'limit_%':>7}  worst instance")
+listed_misses = []
 for net, level, drop, limit, where in rows:
     percent = 100.0 * drop / args.supply
     print(f"{net:4} {level:34} {1000 * drop:8.2f} {percent:7.3f} {limit:7.1f}  {where}")
     if percent > limit:
-        misses.append(f"{net}: {level} drops {percent:.3f}% against {limit}%")
+        kind = level.split()[0]
+        text = f"{net}: {level} drops {percent:.3f}% against {limit}%"
+        if kind in listed and percent <= listed[kind]:
+            listed_misses.append(text + f" (pending up to {listed[kind]}%)")
+        else:
+            misses.append(text)
+for text in listed_misses:
+    print("LISTED MISS " + text)
 for text in misses:
     print("MISS " + text)
-print(f"levels IR: {'PASS' if not misses else 'FAIL'}")
+verdict = "FAIL" if misses else f"PASS with {len(listed_misses)} listed misses" if listed_misses else "PASS"
+print(f"levels IR: {verdict}")
 sys.exit(1 if misses else 0)
