@@ -106,6 +106,8 @@ slice-so-5   68dcc52 (44)   sign-off         +16.5      0              +13.5  0 
 x4-be-6      e6f7cef (40)   final            -39.2      -793           +12.2  -        0     -               Four-pipeline top sign-off
 x4-be-7      c998732 (41)   final, GDS       +35.0      0              +14.9  0        0     394             Four-pipeline top sign-off
 x4-so-1      f3403dc (42)   sign-off         +33.7      0              +13.1  -        -     394             Four-pipeline top sign-off
+flat-1       6b4882b (45)   flat timing      -19.7      -              +13.5  -        -     -               Flat timing of the derivative
+flat-2       f2dd4da (46)   flat timing      +6.5       -              +13.9  -        -     -               Flat timing of the derivative
 ============ ============== ================ ========== ============== ====== ======== ===== =============== =================================
 
 (1) With the pipeline fences, before they were taken out of the floorplan
@@ -207,3 +209,5 @@ took out those of ``delta_v[1]``, ``delta_v[2]`` and ``delta_v[4]``.
 slack,electrical``, failed on the port buffers) and on slice-be-4's
 (slice-so-4 the whole run, slice-so-5 the recorded one). Setup at SS and
 hold at FF are sign-off's figures.
+(45) The top's x4-be-5 with the slice's slice-be-2, timed flat; hold at FF.
+(46) The top's x4-be-7 with the slice's slice-be-4, timed flat; hold at FF.
