@@ -30,6 +30,8 @@ name = "ecs_slice"
 lef = "build/slice/views/ecs_slice.lef"
 gds = "build/slice/final/ecs_slice_final.gds"
 lib = { slow = "build/slice/views/ecs_slice_slow.lib", typical = "build/slice/views/ecs_slice_typical.lib", fast = "build/slice/views/ecs_slice_fast.lib" }
+# The slice's own sign-off run, which make signoff writes before the top's.
+report = "build/slice/signoff/report.json"
 
 [[macro]]
 name = "fakeram_32x46"
