@@ -536,8 +536,9 @@ not been made yet says so.
        (MX) across the upper band, P0 in the lower band against the notch,
        the top's logic in the lower-left strip. The strip's share of the L
        is stated as the cost of identical copies.
-     - trial placement of ``ecs_x4`` (legal, global route without
-       overflow) with its picture, and the pin-order check
+     - trial placements x4-pl-3 and x4-pl-4 (legal, global route without
+       overflow) with the picture of the placed top, and ``make LEVEL=ecs_x4
+       pin-order-check`` on the floorplan and the final layout
    * - D2
      - With copies mirrored in x (MY, R180) a slice's VSS strap lands
        1.344 um from the top's VSS strap, since VSS lies 0.672 um left of
@@ -547,8 +548,8 @@ not been made yet says so.
      - Only R0 and MX are used, so the M7 straps keep their x positions and
        nets. Copies sit at x offsets in whole 10.8 um steps, and at y
        offsets that keep M4 pins on the top's tracks in both orientations.
-     - LVS and grid of ``ecs_x4``, and the check that every copy's M7
-       supply pins touch top straps of their own net
+     - LVS and grid of ``ecs_x4`` in its sign-off runs (x4-so-1 after the
+       GDS merge fix, x4-so-2), and ``make LEVEL=ecs_x4 strap-check``
    * - D3
      - A 1.8% share for the slice fails on its inherited grid, since the
        flat block read 1.86% on VSS and 1.82% on VDD at the level-3 stacks.
@@ -559,8 +560,10 @@ not been made yet says so.
      - The drop is shared 1.9% to the slice and 0.1% to the top, the slice's
        grid gets margin at the level-3 stacks, and the slice's drop is
        analysed at each copy's alignment to the M8 feed points.
-     - sign-off ir at both levels, and the check of each share and of the
-       sum on each rail at every copy's alignment
+     - sign-off ir of the slice (slice-so-5, 1.898% on VDD at the R0
+       copy's feed points) and ``make levels-ir``, which holds every copy
+       within 1.9% and lists the top's 0.37% and the sum's 2.14% as misses;
+       sign-off ir of the top stops on a fault of the command (pending)
    * - D4
      - Making ``ecs_pipeline`` the slice's top, with scan ports and parity
        added in the block's RTL, stops the ECO's RTL patch from applying and
@@ -571,7 +574,8 @@ not been made yet says so.
        copy patched with the ECO's RTL patch, and the slice is a new wrapper
        ``ecs_slice`` with its own level name and the scan ports.
      - a clean-clone sign-off of ``ecs`` and its ECO at the derivative's
-       commit
+       commit: not run yet; CI rebuilds both levels from the untouched
+       sources and runs their function checks
    * - D5
      - ``overrun_event`` is decoded from the top's strobe register through
        the whole slice to the interrupt logic at the top, and
@@ -585,5 +589,7 @@ not been made yet says so.
        cycle), is gated by the reset next to the die pin, and the path
        through the slice has a budget of its own (specification, Slice
        boundary).
-     - bench runs on the interrupt's cycle and on ``status_ready`` at each
-       reset edge, and flat timing of the derivative
+     - the derivative's bench (meetings: the interrupt's edge for both
+       causes; resets: ``status_ready`` at each reset edge) and flat timing
+       flat-2; ``status_ready`` keeps the ingress's gate, a departure from
+       this fix (specification, Slice boundary)
