@@ -628,6 +628,73 @@ ECO   ``axi_wdata[7]``  605.274 601.45          601.517 -3.757       +0.07
 ECO   ``axi_wdata[10]`` 587.968 584.15          584.157 -3.811       +0.01
 ===== ================= ======= =============== ======= ============ =================
 
+Four-pipeline derivative
+------------------------
+
+``ecs_x4`` serves four pipelines on the same L shape with the ECO's heap
+parity. It is two levels: the slice ``ecs_slice`` (one pipeline, 12 macros,
+162.0 x 135.0 um), hardened, and the top ``ecs_x4``, which places four
+copies of it. The chip takes the top as one hard block. ``make LEVEL=ecs_x4
+handoff`` writes its views into ``build/x4/handoff/block`` (GDS with the
+slices merged, LEF abstract of the L, Liberty at SS and FF, netlist, SPEF and
+an SDC per mode and corner). The slice's own views are in
+``build/slice/handoff/block`` and are needed only to rebuild the top.
+Figures are from x4-be-7 with slice-be-4 unless another run is named.
+
+Outline and pins
+^^^^^^^^^^^^^^^^
+
+The L's box is 522.45 x 348.30 um with the notch from x = 313.47 um and
+below y = 174.15 um. Pins keep the block's edges and layers:
+
+=============================== ===== ===========================================
+Edge                            Layer Ports
+=============================== ===== ===========================================
+Notch, vertical                 M4    P0's status and credit, then P1's, upward
+                                      from y = 139.7 um
+Notch, horizontal               M5    P2's status and credit from x = 315.7 um,
+                                      P3's from x = 492.2 um
+Left                            M4    ``credit_slot[3:0]``, then ``scan_*``
+Top, x 164.5 to 177.9 um        M5    clocks, resets, ``irq`` and AXI4-Lite
+=============================== ===== ===========================================
+
+The port budgets are the block's, and ``scan_in`` and ``scan_out`` are 34
+bits wide.
+
+Power feed and IR shares
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The top's M7 straps run from edge to edge at the block's pitch of 10.8 um
+and over the slices, where each lands on a slice strap of its own net. They
+are the supply pins. The chip's M8 straps, every 20 um, feed both levels
+where they cross these straps. The 2% static drop per rail is shared out:
+the slice takes 1.9% from its feed points and the top 0.1% for its own
+cells. The slice reads 1.898% on VDD at sign-off (slice-so-5, R0 copy's feed
+points) and at most 1.77% VDD at any copy's alignment at sign-off's power
+(``make levels-ir``). The top's own cells read 0.37% on VDD, above their
+share (open items).
+
+Clocks and insertion
+^^^^^^^^^^^^^^^^^^^^
+
+The top's tree drives the four slice clock pins and its own registers. A
+slice's registers are clocked about 170 ps after its clock pin at SS
+(slice-so-5), and the top's tree clocks its own registers 100 to 140 ps
+after the slice pins, so that both levels' registers sit about equally late
+from the die pin. Flat, every register of the derivative is clocked 327 to
+377 ps after ``clk`` at SS, with 46.1 ps of skew, and the port registers lie
+within 28.5 ps of their mean (``make levels-clock``).
+
+Registers and interrupt
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+CONFIG reads 4, the pipeline windows stand at 0x100, 0x200, 0x300 and 0x400,
+and HEAP_PARITY_COUNT and IRQ_STATUS bit 3 behave as in the ECO version.
+STATUS_PARITY and STROBE_OVERRUN (IRQ_STATUS bits 1 and 2) are set one
+``clk`` edge later than in the block, so ``irq`` rises at the same ``aclk``
+edge or one ``aclk`` cycle later (interface, Four-pipeline derivative).
+Software that only reacts to the interrupt sees no difference.
+
 Estimates and open items
 ------------------------
 
