@@ -70,3 +70,26 @@ ecs_slice,setup_slack_ns,0.016492
 ecs_slice,synth_cells,41469
 ecs_slice,timed_endpoints,34702
 ecs_slice,wire_length_um,367420
+ecs_x4,bench_backlogged_empty_strobes,9
+ecs_x4,bench_credit_interval_cycles,4.001
+ecs_x4,bench_credit_latency_cycles,5
+ecs_x4,bench_deep_stale_run_empty_strobes,2
+ecs_x4,bench_eligible_pair_deviation_credits,1
+ecs_x4,bench_equal_start_deviation_credits,0
+ecs_x4,bench_short_flows_empty_strobes,0
+ecs_x4,bench_stale_run_empty_strobes,0
+ecs_x4,bench_status_interval_cycles,4
+ecs_x4,bench_wf2q_deviation_credits,470
+ecs_x4,bench_wf2q_deviation_share,0.0196
+ecs_x4,cell_area_um2,393.82
+ecs_x4,core_area_um2,181969
+ecs_x4,die_area_um2,181969
+ecs_x4,excepted_endpoints,44
+ecs_x4,exceptions,8
+ecs_x4,hold_slack_ns,0.013131
+ecs_x4,max_delays_ns,0.851
+ecs_x4,period_ns,0.851
+ecs_x4,setup_slack_ns,0.033701
+ecs_x4,synth_cells,1365
+ecs_x4,timed_endpoints,2384
+ecs_x4,wire_length_um,119549
