@@ -108,6 +108,7 @@ x4-be-7      c998732 (41)   final, GDS       +35.0      0              +14.9  0 
 x4-so-1      f3403dc (42)   sign-off         +33.7      0              +13.1  -        -     394             Four-pipeline top sign-off
 flat-1       6b4882b (45)   flat timing      -19.7      -              +13.5  -        -     -               Flat timing of the derivative
 flat-2       f2dd4da (46)   flat timing      +6.5       -              +13.9  -        -     -               Flat timing of the derivative
+x4-so-2      a7e6384 (47)   sign-off         +33.7      0              +13.1  0        11675 394             Four-pipeline top sign-off
 ============ ============== ================ ========== ============== ====== ======== ===== =============== =================================
 
 (1) With the pipeline fences, before they were taken out of the floorplan
@@ -211,3 +212,4 @@ slack,electrical``, failed on the port buffers) and on slice-be-4's
 hold at FF are sign-off's figures.
 (45) The top's x4-be-5 with the slice's slice-be-2, timed flat; hold at FF.
 (46) The top's x4-be-7 with the slice's slice-be-4, timed flat; hold at FF.
+(47) Sign-off on x4-be-7 with slice-be-4's views, recorded; the DRC column counts the M4 width markers on the SRAMs' via arrays that the deck judges only at the top (listed).

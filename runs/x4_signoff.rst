@@ -207,6 +207,38 @@ had not reported, and their verdicts are not part of this record. Among the
 mutants, two of the slice's control mutants survived (in ``ecs_heap_node``
 and ``ecs_heap``), and the check passed with them.
 
+Sign-off run x4-so-2
+--------------------
+
+x4-so-2 ran the whole sign-off with ``--record`` on x4-be-7 and slice-be-4
+after the fixes above, with the configuration of commit a7e6384. It ended SIGNOFF FAIL with 23 checks passed,
+ir, power and sdc open on their ``tool:`` rows, and three failures:
+
+.. code-block:: text
+
+   FAIL  drc     fail rule/M4.W.3: 11675 of 'M4 vertical width may not be an even integer multiple of its minimum width' ... stock blocks have none
+   FAIL  levels  fail ecs_slice: no run of its own has judged this GDS
+   FAIL  goals   fail bench_credit_interval_cycles: 4.001 (at most 4)
+
+- drc: every marker lies on the M4 enclosure of an M4-M5 via array
+  (``VIA_via4_5_216_96_2_1_250_58``) that the grid drops on the SRAMs' M4
+  rails inside each slice, in all four copies (P0 3,076, P1 2,345, P2
+  3,232, P3 3,022). The same vias stand in the slice's layout and 19,065 of
+  them in the released block's. The slice's and the block's sign-off DRC pass
+  them, because the deck takes the SRAMs as black boxes with their LEF pins
+  there; at the top the SRAMs stand inside the hardened slice and the deck
+  judges their area. Listed as a fault of the sign-off command, with the
+  slice's own DRC (slice-so-5) standing in.
+- levels: the slice's recorded run (slice-so-5) had been written to another
+  folder than the configuration looked in. The configuration now names the
+  slice's report (``build/slice/signoff/report.json``, where ``make
+  signoff`` writes it), and the levels check alone then passed.
+- goals: the workload's credit interval of 4.001 (one strobe of 3,000 on
+  pipeline 0 found stale keys, test plan), listed in signoff/pending.
+
+Its figures were recorded in runs/signoff.csv, so ``handoff-check`` of the
+top has a record to compare with.
+
 Not checked and open
 --------------------
 
@@ -216,11 +248,8 @@ Not checked and open
 - ir, power and the sdc item of the slices' scan inputs are listed as
   faults of sign-off. Neither the top's sign-off IR figure nor its power
   figure exists.
-- No sign-off run was recorded (``--record``), since the faults above
-  leave the top open and a whole run takes longer than the time that was
-  left. ``handoff-check`` compares against that record and stops without
-  it ("cannot read the flow's report or the sign-off record"), so the
-  hand-off views are written but not checked.
+- x4-so-1 was not recorded. x4-so-2 was (above), and ``handoff-check``
+  compares the hand-off views against its record.
 - x4-so-1 ran on the GDS from before the merge fix and on the constraints
   from before the scan inputs' delay; lvs and constrained were run again
   alone on the fixed files. The layout in the build folder is x4-be-7's,
