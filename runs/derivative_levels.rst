@@ -3,7 +3,7 @@ Checks across the derivative's levels
 
 The derivative is signed off level by level, so the targets that span both
 levels are checked by our own scripts from the final layouts of the slice
-and the top (architecture, Four-pipeline derivative, Closing across levels).
+and the top (specification and physical plan, Four-pipeline derivative, slice and top).
 Each check is a make target in ``derivative/levels.mk`` and runs at the
 default level. All figures below come from the slice's layout of slice-be-2
 and the top's layout of x4-be-5, as they stood in ``build/slice/final`` and

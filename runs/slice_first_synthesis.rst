@@ -26,7 +26,7 @@ Run time, peak memory      1 min 7 s, 1.1 GB     -
 The standard cell area excludes the macros. The block's column is half of
 signoff-11's routed cells, 14,384 um² for two pipelines with the top's own
 logic, so it slightly overstates one pipeline. The cell count matches the
-architecture's estimate of 41,000 and lies far below the slice's ceiling of
+plan's estimate of 41,000 and lies far below the slice's ceiling of
 82,000 cells.
 
 The worst ideal-clock path runs inside the E heap's level-3 stage
