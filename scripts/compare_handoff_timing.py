@@ -166,8 +166,13 @@ def main():
                     f"{'-' if final is None else f'{final:9.1f}':>9}")
                 if abs(value - expected) > SLACK_TOLERANCE_PS:
                     misses.append(f"{mode} {corner}: worst {check} {value:.3f} ps against {expected:.3f} ps expected")
-                if final is not None and abs(value - final) > SLACK_TOLERANCE_PS:
-                    misses.append(f"{mode} {corner}: worst {check} {value:.3f} ps against {final:.1f} ps in the final report")
+                # The final report carries the reconvergence credit of port
+                # paths, which a standalone SDC cannot, so a port path without
+                # its credit may stand below the report's worst.
+                final_expected = None if final is None else min([final] + port_slacks)
+                if final is not None and abs(value - final_expected) > SLACK_TOLERANCE_PS:
+                    misses.append(f"{mode} {corner}: worst {check} {value:.3f} ps against {final_expected:.1f} ps "
+                                  f"from the final report ({final:.1f} ps) and the ports without credit")
                 if lowest[check] is None or value < lowest[check]:
                     lowest[check] = value
             for delay, entry in worst_port.items():
