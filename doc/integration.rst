@@ -659,7 +659,12 @@ Top, x 164.5 to 177.9 um        M5    clocks, resets, ``irq`` and AXI4-Lite
 =============================== ===== ===========================================
 
 The port budgets are the block's, and ``scan_in`` and ``scan_out`` are 34
-bits wide.
+bits wide. The hand-off SDC states port delays as numbers against the
+routed tree, so it cannot carry the reconvergence credit of a port path
+whose launch and reference registers share the tree's trunk. On
+``status_ready[1]`` that credit is 51.9 ps at SS: the hand-off SDC reads
++9.8 ps there against +35.0 ps in the flow's final report (``make
+LEVEL=ecs_x4 handoff-check``), which errs on the safe side.
 
 Power feed and IR shares
 ^^^^^^^^^^^^^^^^^^^^^^^^
