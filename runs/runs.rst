@@ -109,6 +109,8 @@ x4-so-1      f3403dc (42)   sign-off         +33.7      0              +13.1  - 
 flat-1       6b4882b (45)   flat timing      -19.7      -              +13.5  -        -     -               Flat timing of the derivative
 flat-2       f2dd4da (46)   flat timing      +6.5       -              +13.9  -        -     -               Flat timing of the derivative
 x4-so-2      a7e6384 (47)   sign-off         +33.7      0              +13.1  0        11675 394             Four-pipeline top sign-off
+x4-so-3      50401ec (48)   sign-off         +33.7      0              +13.1  0        11675 394             Four-pipeline top sign-off
+ci-6         f2dd4da (49)   make ci          -          -              -      -        -     -               Four-pipeline top sign-off
 ============ ============== ================ ========== ============== ====== ======== ===== =============== =================================
 
 (1) With the pipeline fences, before they were taken out of the floorplan
@@ -213,3 +215,5 @@ hold at FF are sign-off's figures.
 (45) The top's x4-be-5 with the slice's slice-be-2, timed flat; hold at FF.
 (46) The top's x4-be-7 with the slice's slice-be-4, timed flat; hold at FF.
 (47) Sign-off on x4-be-7 with slice-be-4's views, recorded; the DRC column counts the M4 width markers on the SRAMs' via arrays that the deck judges only at the top (listed).
+(48) As x4-so-2, with the levels check reading the slice's recorded run; SIGNOFF OPEN on pending rows.
+(49) Clean-clone trial of .ci/run with an empty HOME: the block and the derivative's function parts passed on f2dd4da in 46 minutes; the layout part stopped on the top's early run and hand-off check, and passed after commits d05fc44 and 6438264 were pulled into the clone.

@@ -239,6 +239,25 @@ ir, power and sdc open on their ``tool:`` rows, and three failures:
 Its figures were recorded in runs/signoff.csv, so ``handoff-check`` of the
 top has a record to compare with.
 
+Sign-off run x4-so-3
+--------------------
+
+x4-so-3 ran the whole sign-off again with ``--record`` at commit 50401ec,
+on the same layouts, with the levels check reading the slice's recorded run
+and the new pending rows:
+
+.. code-block:: text
+
+   OPEN  drc     fail rule/M4.W.3: 11675 of 'M4 vertical width may not be an even integer multiple ...' [open: tool: ...]
+   PASS  levels  1 of 1 items passed
+   OPEN  goals   fail bench_credit_interval_cycles: 4.001 (at most 4) [open: ...]
+   SIGNOFF OPEN ecs_x4 (not signed off): 24 passed; open: power, ir, drc, sdc, goals
+
+Setup at SS is +33.7 ps and hold at FF +13.1 ps in both modes, port-register
+skew 12.8 ps and clock-pin slew 25.4 ps, as in x4-so-2; the recorded
+figures in runs/signoff.csv did not change. Mutants 30 of 30 and 18 of 20,
+coverage 100% of lines and branches.
+
 Not checked and open
 --------------------
 
