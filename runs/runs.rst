@@ -111,6 +111,7 @@ flat-2       f2dd4da (46)   flat timing      +6.5       -              +13.9  - 
 x4-so-2      a7e6384 (47)   sign-off         +33.7      0              +13.1  0        11675 394             Four-pipeline top sign-off
 x4-so-3      50401ec (48)   sign-off         +33.7      0              +13.1  0        11675 394             Four-pipeline top sign-off
 ci-6         f2dd4da (49)   make ci          -          -              -      -        -     -               Four-pipeline top sign-off
+ci-7         50401ec (50)   make ci          -          -              -      -        -     -               Four-pipeline top sign-off
 ============ ============== ================ ========== ============== ====== ======== ===== =============== =================================
 
 (1) With the pipeline fences, before they were taken out of the floorplan
@@ -217,3 +218,4 @@ hold at FF are sign-off's figures.
 (47) Sign-off on x4-be-7 with slice-be-4's views, recorded; the DRC column counts the M4 width markers on the SRAMs' via arrays that the deck judges only at the top (listed).
 (48) As x4-so-2, with the levels check reading the slice's recorded run; SIGNOFF OPEN on pending rows.
 (49) Clean-clone trial of .ci/run with an empty HOME: the block and the derivative's function parts passed on f2dd4da in 46 minutes; the layout part stopped on the top's early run and hand-off check, and passed after commits d05fc44 and 6438264 were pulled into the clone.
+(50) Clean-clone trial of .ci/run with an empty HOME: all three parts passed, 41 min 41 s, about 13 GB more disk.
