@@ -71,7 +71,7 @@ module ecs_pipeline
   logic [TAG_W-1:0]  saved_tag;
   logic              saved_above_v;
   logic              e_admit;
-  logic              e_admission_full;
+  logic              e_admission_both;
   logic              finish_root_active;
   logic              finish_level1_active;
   logic [1023:0]     flow_active;
@@ -112,7 +112,7 @@ module ecs_pipeline
     .rst             (rst),
     .runnable        (runnable),
     .apply_cycle     (apply_cycle),
-    .held_off        (e_admission_full),
+    .held_off        (admission_full | e_admission_both),
     .status_valid    (status_valid),
     .status_data     (status_data),
     .status_ready    (status_ready),
@@ -131,6 +131,8 @@ module ecs_pipeline
   // end of the phase 2 cycle after it, when the flow table has read back its saved tag: into E
   // with the saved tag while that lies above V, else into F like an idle flow. The message
   // register still holds the message in that cycle, since the next one is accepted at its end.
+  // The late admission is made whether or not its cycle is runnable, so a message is applied only
+  // while both admission registers have room for it.
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -200,7 +202,8 @@ module ecs_pipeline
     .admission_full       (admission_full),
     .e_admit              (e_admit),
     .e_admission_key      (make_key(saved_tag, message_rank, message_flow)),
-    .e_admission_full     (e_admission_full),
+    .e_admission_full     (),
+    .e_admission_both     (e_admission_both),
     .finish_op_valid      (finish_op_valid),
     .finish_op_pop        (finish_op_pop),
     .finish_op_pop_l1     (finish_op_pop_l1),
@@ -368,9 +371,6 @@ module ecs_pipeline
   );
 
   // NO ADMISSION OVERWRITTEN
-  // A second admission can meet a full admission register only if the enable bit is high in a
-  // single phase 3 cycle between two slot cycles that are not runnable. Register writes come at
-  // most one per AXI cycle, so they cannot set and clear it that fast.
   assert property (@(posedge clk) disable iff (rst || quiesce) admit |-> !admission_full);
 
   // LATE ADMISSIONS

@@ -40,6 +40,7 @@ module ecs_slot_ctrl
   input  logic              e_admit,             // late admission above V
   input  logic [KEY_W-1:0]  e_admission_key,
   output logic              e_admission_full,
+  output logic              e_admission_both,    // two keys held
 
   // HEAP OPERATIONS
   output logic              finish_op_valid,
@@ -185,13 +186,21 @@ module ecs_slot_ctrl
   assign eligibility_op_key = grant_r ? r_key : grant_h ? hold_key : tail_key;
 
   // PENDING STROBE
-  assign overrun = runnable & strobe & pending & ~slot;
+  // A strobe less than 4 cycles after the last one taken is dropped, so two slots in a row never
+  // both grant and the E admission register is emptied in every frame.
+  logic [2:0] strobe_recent;             // strobes taken in the last three cycles
+  logic       strobe_take;
+
+  assign strobe_take = runnable & strobe & ~|strobe_recent;
+  assign overrun = runnable & strobe & |strobe_recent;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pending <= 1'b0;
+      strobe_recent <= '0;
     end else begin
-      pending <= runnable & (strobe | (pending & ~slot));
+      pending <= runnable & (strobe_take | (pending & ~slot));
+      strobe_recent <= {strobe_recent[1:0], strobe_take};
     end
   end
 
@@ -234,19 +243,35 @@ module ecs_slot_ctrl
   end
 
   // E ADMISSION REGISTER
+  // Two keys, oldest first. A slot with a grant gives E's insertion to the granted key, so a key
+  // can wait through one slot while the next late admission arrives.
+  logic             e_admission_take;
+  logic [KEY_W-1:0] e_admission_key_second;
+
+  assign e_admission_take = slot & ~grant & e_admission_full;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       e_admission_full <= 1'b0;
-    end else if (e_admit) begin
-      e_admission_full <= 1'b1;
-    end else if (slot && !grant) begin
-      e_admission_full <= 1'b0;
+      e_admission_both <= 1'b0;
+    end else begin
+      e_admission_full <= e_admit | e_admission_both | (e_admission_full & ~e_admission_take);
+      e_admission_both <= (e_admission_both & (e_admit | ~e_admission_take))
+                          | (e_admission_full & e_admit & ~e_admission_take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (e_admission_take && e_admission_both) begin
+      e_admission_key_held <= e_admission_key_second;
+    end else if (e_admit && (e_admission_take || !e_admission_full)) begin
+      e_admission_key_held <= e_admission_key;
     end
   end
 
   always_ff @(posedge clk) begin
     if (e_admit) begin
-      e_admission_key_held <= e_admission_key;
+      e_admission_key_second <= e_admission_key;
     end
   end
 
@@ -327,6 +352,7 @@ module ecs_slot_ctrl
     eligibility_park && window_open && !park_close |-> tag_precedes(window_base, e_tag));
   assert property (@(posedge clk) disable iff (rst) eligibility_park |-> grantable && !move);
   assert property (@(posedge clk) disable iff (rst) slot && e_word_waits |-> !move && !eligibility_park);
-  assert property (@(posedge clk) disable iff (rst) e_admit |-> !e_admission_full || (slot && !grant));
+  assert property (@(posedge clk) disable iff (rst) e_admit |-> !e_admission_both);
+  assert property (@(posedge clk) disable iff (rst) strobe_take |-> !pending);
 
 endmodule

@@ -4,7 +4,7 @@ module ecs_status_ingress (
   input  logic        rst,
   input  logic        runnable,
   input  logic        apply_cycle,      // runnable with phase 1
-  input  logic        held_off,         // the E admission register is full
+  input  logic        held_off,         // no room for an admission
 
   // PORT
   input  logic        status_valid,
@@ -32,15 +32,15 @@ module ecs_status_ingress (
   assign message_profile = message[14:11];
   assign parity_good = ~^message;
 
-  assign apply = apply_cycle & full;
+  assign apply = apply_cycle & full & ~held_off;
   assign message_write = apply & parity_good;
   assign parity_event = apply & ~parity_good;
 
   // HANDSHAKE
-  // status_ready is the full flags gated by the runnable terms, all of them flops. A ready flop of
-  // its own would either repeat the full flags or miss the quiesce cycle and the cycle in which the
+  // status_ready is the full flag gated by the runnable terms, all of them flops. A ready flop of
+  // its own would either repeat the full flag or miss the quiesce cycle and the cycle in which the
   // enable bit changes, which the pipeline cannot see one cycle ahead.
-  assign status_ready = runnable & ~full & ~held_off;
+  assign status_ready = runnable & ~full;
   assign accept = status_valid & status_ready;
   assign full_next = accept | (full & ~apply);
 
