@@ -57,8 +57,9 @@ cycles in which ``credit_valid`` is low.
 
 The status message format, the handshake, the strobe rules and the credit
 latency are in the specification (Status path, Strobe path, Credit
-latency). A strobe is a single-cycle pulse; the pacer sends at most one per
-4 cycles to each pipeline, and a faster one is dropped and counted.
+latency). A strobe is a single-cycle pulse, and the pacer sends at most one
+per 4 cycles to each pipeline. A strobe that comes less than 4 cycles after
+the last one the pipeline took is dropped and counted in OVERRUNS.
 
 AXI4-Lite slave
 ---------------
@@ -126,7 +127,8 @@ Bit Name           Domain, reset  Set by
 0   CORE_RESET     AXI, aresetn   each ``aclk`` cycle with the AXI slave out of reset
                                   and the core in reset
 1   STATUS_PARITY  core, rst_n    a status message dropped for parity, any pipeline
-2   STROBE_OVERRUN core, rst_n    a strobe dropped because one was pending
+2   STROBE_OVERRUN core, rst_n    a strobe dropped as less than 4 cycles after the
+                                  last one taken, any pipeline
 3   HEAP_PARITY    none (ECO      signed-off block: reserved, reads 0. ECO version:
                    version: core, a leaf entry that failed its parity check, any heap
                    rst_n)         or pipeline

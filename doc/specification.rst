@@ -122,15 +122,14 @@ Bits   Field     Meaning
 The pipeline holds one message in its *status register*.
 
 - ``status_ready`` is high in a cycle exactly when the pipeline is runnable in
-  that cycle, no core reset is pending (see Resets), its status register is
-  empty and its E admission register is empty. A message accepted at any edge
-  from the end of a ``φ`` = 2 cycle up to the end of the next ``φ`` = 0 cycle is
-  applied in the same apply cycle, so the E admission register delays a
-  message by at most a few cycles and never by a frame.
+  that cycle, no core reset is pending (see Resets) and its status register is
+  empty.
 - A message is accepted at an edge at which ``status_valid`` and
   ``status_ready`` are both high. It fills the status register.
-- In each apply cycle with a full status register the message is applied, and
-  the status register is empty from the next cycle.
+- In each apply cycle with a full status register the message is applied,
+  unless the admission register is full or the E admission register holds
+  two keys. The status register is empty from the cycle after the apply. A
+  message that is not applied waits for the next apply cycle.
 
 With ``status_valid`` held high a message is therefore accepted at the end of
 every ``φ`` = 2 cycle, one every 4 cycles.
@@ -163,28 +162,41 @@ all writes take effect at its end):
    profile is used for the flow's later moves from E to F, from the first
    profile read after that edge (see Flow table).
 
-The admission register is always emptied in the next slot cycle (rule F2): a
-key loaded at the end of an apply cycle leaves it in the ``φ`` = 2 slot, and a
-late admission's key in the next ``φ`` = 0 slot. It is therefore empty in every
-apply cycle and at the end of every ``φ`` = 2 slot. This holds because the
-enable bit changes only through register writes, at least 4 cycles apart.
-Between a parked flow's message and its late admission the flow is queued and
-its key is on its way to an admission register; no other message can reach
-the flow in that time. The E admission register is emptied by rule E2 in the
-first slot without a grant, so at most one slot after it is loaded when the
-pacer keeps its strobes 4 cycles apart.
+A late admission is made at the end of its ``φ`` = 2 cycle also when that
+cycle is not runnable (a disable acting at its edge). Its key then waits in
+its register for the first slot cycle.
+
+The admission register is emptied in the next slot cycle (rule F2). The E
+admission register holds up to two keys and gives its oldest to E in each
+slot cycle without a grant (rule E2). A message is applied only while both
+registers have room for its admission, and only its own late admission can
+load a register between its apply cycle and the end of the next ``φ`` = 2
+cycle, so no admission meets a full register. While the pipeline stays
+runnable the admission register is empty in every apply cycle. With strobes
+at least 4 cycles apart, a frame holds at most one grant, so the E admission
+register gives up a key in every frame and holds at most one key in every
+apply cycle. Messages are then applied in the first apply cycle after they
+are accepted, also when each is a late admission into E. After an enable,
+a message can wait one frame for a slot to empty a register that a late
+admission filled while the pipeline was not runnable.
+
+Between a parked flow's message and its late admission the flow is queued
+and its key is on its way to an admission register. No other message can
+reach the flow in that time.
 
 Strobe path
 -----------
 
 ``credit_slot[p]`` is sampled at edge ``n`` into the strobe input register at
-the block's left edge. If the pipeline is runnable, the strobe sets the
-pipeline's *pending strobe* at the end of cycle ``n`` (edge ``n+1``). A
-strobe that arrives while the pending strobe is set and not being taken in
-cycle ``n`` is dropped, OVERRUNS increments and the STROBE_OVERRUN interrupt
-bit is set. The pending strobe is taken in the next slot cycle and cleared at
-its end. It is also cleared in every cycle in which the pipeline is not
-runnable.
+the block's left edge. A strobe is *taken* when the pipeline is runnable in
+cycle ``n`` and no strobe was taken in cycles ``n-3`` to ``n-1``. A taken
+strobe sets the pipeline's *pending strobe* at the end of cycle ``n`` (edge
+``n+1``). A strobe in a runnable cycle less than 4 cycles after the last
+taken strobe is dropped, OVERRUNS increments and the STROBE_OVERRUN interrupt
+bit is set. Strobes in cycles in which the pipeline is not runnable are
+ignored. The pending strobe is taken in the next slot cycle and cleared at
+its end, so a taken strobe never meets a pending one. It is also cleared in
+every cycle in which the pipeline is not runnable.
 
 Slot rules
 ----------
@@ -243,8 +255,8 @@ Otherwise E removes nothing.
 
 E2. E inserts ``{g.tag, g.rank, g.flow}`` if there is a grant: the served
 flow's finish tag becomes its start tag, and it keeps its rank. Otherwise it
-inserts the E admission register's key if that register is full (the
-register is then emptied).
+inserts the oldest key of the E admission register if that register holds
+one (the key then leaves it).
 
 P1. A park needs the flow-table word of ``e``, which the profile read of
 ``e`` returns. That read is made at the edge that ends the slot in which ``e``
@@ -761,7 +773,7 @@ Every slice output leaves a register, except ``status_ready``:
   slice registers them. IRQ_STATUS bits 1 (STATUS_PARITY) and 2 (OVERRUN)
   and ``irq`` therefore rise one ``clk`` cycle later than in ``ecs``. Bit 3
   (HEAP_PARITY) keeps its cycle.
-- ``status_ready`` is the ingress's ready, the AND of its full flags and the
+- ``status_ready`` is the ingress's ready, the AND of its full flag and the
   runnable terms (``enable``, ``rst``, ``sweep``, ``quiesce``). A register
   of its own would miss the quiesce cycle and the cycle in which the enable
   bit changes, which the pipeline cannot see one cycle ahead. The top ANDs it
