@@ -108,7 +108,8 @@ check-floorplan-test: $(BUILD)/final/$(DESIGN_NAME)_final.def
 	  status=$$?; cat $(SLICE_FLOORPLAN_BAD)/check.txt; test $$status -eq 1
 	grep -q '^MISS macro .*u_eheap.u_leaf.* (E leaf) stands 2.000 um above the outer edge' $(SLICE_FLOORPLAN_BAD)/check.txt
 	grep -q '^MISS macro .*u_eheap.u_leaf.* (E leaf) has orientation N, not FN' $(SLICE_FLOORPLAN_BAD)/check.txt
-	grep -q '^MISS chain 5: header gives 964 flops, 963 listed' $(SLICE_FLOORPLAN_BAD)/check.txt
+	length=$$(awk '/^chain 5 /{print $$NF; exit}' $(SCAN_CHAIN_LIST) | tr -dc 0-9); \
+	  grep -q "^MISS chain 5: header gives $$length flops, $$((length - 1)) listed" $(SLICE_FLOORPLAN_BAD)/check.txt
 	@echo "PASS check-floorplan-test: the check failed on the lifted macro and the short chain list"
 
 # EQUIVALENCE TESTS
