@@ -55,10 +55,11 @@ export SCAN_CHAINS SCAN_AXI_CHAINS SCAN_MAX_LENGTH
 # PLACEMENT
 PLACE_DENSITY = 0.70
 PLACE_SETUP_MARGIN = 10
-export PLACE_DENSITY PLACE_SETUP_MARGIN
+PLACE_LEGAL_REPAIR = 1
+export PLACE_DENSITY PLACE_SETUP_MARGIN PLACE_LEGAL_REPAIR
 
 FLOORPLAN_STEPS = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/fences.tcl flow/pdn.tcl flow/taps.tcl
-PLACE_STEPS = flow/scan_swap.tcl flow/scan_stitch.tcl flow/place.tcl
+PLACE_STEPS = tools/repair_price.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/place.tcl
 
 ifneq ($(LEVEL),ecs)
 include derivative/$(LEVEL).mk
@@ -99,7 +100,7 @@ $(HASH)/%.settings: FORCE
 
 synth_SETTINGS = $(RTL_FILES) $(LIB_FILES) $(SYNTH_DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(shell $(SYNTH) --version)
 pnr_SETTINGS = $(LIB_FILES) $(SC_LEF) $(ADDITIONAL_LEFS) $(DONT_USE_CELLS) $(shell $(PNR) -version)
-place_SETTINGS = $(SCAN_CHAINS) $(SCAN_AXI_CHAINS) $(SCAN_MAX_LENGTH) $(PLACE_DENSITY) $(PLACE_SETUP_MARGIN)
+place_SETTINGS = $(SCAN_CHAINS) $(SCAN_AXI_CHAINS) $(SCAN_MAX_LENGTH) $(PLACE_DENSITY) $(PLACE_SETUP_MARGIN) $(PLACE_LEGAL_REPAIR)
 
 # SYNTHESIS
 $(SYNTH_NETLIST): $(call stamps,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl) $(HASH)/synth.settings

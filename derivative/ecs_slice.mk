@@ -36,6 +36,7 @@ export LEC_CLOCKS LEC_RESET
 # The input buffers that placement puts at the ports stay through every
 # repair.
 PLACE_STEPS = tools/keep_port_buffers.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/place.tcl
+PLACE_LEGAL_REPAIR = 0
 
 # NETLIST SIMULATION
 # The scan shift drives the slice's ports, with the derivative's macro models.

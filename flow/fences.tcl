@@ -12,9 +12,11 @@ set patterns [list \
   ports0 [list "[pipe_pattern 0].*u_status\[./\](full|message)" [port_pattern credit_port 0]] \
   ports1 [list "[pipe_pattern 1].*u_status\[./\](full|message)" [port_pattern credit_port 1]] \
   strobe_ports [list strobe_port] \
-  control [list {^u_axi[./]}] \
-  pipe0 [list [pipe_pattern 0]] \
-  pipe1 [list [pipe_pattern 1]]]
+  control [list {^u_axi[./]}]]
+if {$state_fences} {
+  lappend patterns state0 [list "[pipe_pattern 0].*u_state\[./\]"] state1 [list "[pipe_pattern 1].*u_state\[./\]"]
+}
+lappend patterns pipe0 [list [pipe_pattern 0]] pipe1 [list [pipe_pattern 1]]
 set spreading {pipe0 pipe1 control}
 
 # NAMED CELLS
@@ -40,7 +42,9 @@ foreach inst [$block getInsts] {
 # LOGIC WITHOUT NAMES
 # Synthesis keeps the names of registers only. Every other cell joins the pipeline or control group that
 # most of its neighbours on nets of up to 64 pins belong to, pass by pass, so that the logic follows its
-# registers; the port boxes take their registers alone, and cells that reach no group stay free.
+# registers; the port boxes and the flow-state fences take their registers alone, the flow-state
+# registers vote for their pipeline, and cells that reach no group stay free. A cell that a pipeline
+# shares with the AXI slave follows the pipeline, since the slave's fence stands at the top edge.
 array unset nets_of
 foreach net [$block getNets] {
   set iterms [$net getITerms]
@@ -55,7 +59,9 @@ for {set pass 0} {$pass < 20 && [llength $free] > 0} {incr pass} {
     if {[info exists nets_of($id)]} {
       foreach ids $nets_of($id) {
         foreach other $ids {
-          if {[info exists label($other)] && $label($other) in $spreading} { incr votes($label($other)) }
+          if {![info exists label($other)]} { continue }
+          set voter [regsub {^state} $label($other) pipe]
+          if {$voter in $spreading} { incr votes($voter) }
         }
       }
     }
@@ -63,6 +69,11 @@ for {set pass 0} {$pass < 20 && [llength $free] > 0} {incr pass} {
     set most 0
     foreach {fence count} [array get votes] {
       if {$count > $most} { set best $fence; set most $count }
+    }
+    if {$best eq "control"} {
+      foreach {fence count} [array get votes] {
+        if {$fence ne "control" && ($best eq "control" || $count > $most)} { set best $fence; set most $count }
+      }
     }
     if {$best eq ""} { lappend left $id } else { set label($id) $best }
   }
@@ -173,6 +184,25 @@ set port1_box [list $p1_low [expr {$yn + $lane}] $p1_high [expr {$yn + $lane + $
 make_fence ports0 [list $port0_box]
 make_fence ports1 [list $port1_box]
 make_fence strobe_ports [list [list $lane $strip_bottom [expr {$lane + $port_depth}] $strip_top]]
+
+# FLOW STATE
+# Each pipeline's active and queued registers stand beside its port registers, P0's in the zone below
+# the strip and P1's along the arm above its port box, short of its flow tables. The message register's
+# lookups and writes of these registers are the pipeline's longest paths, and without fences global
+# placement can put each pipeline's flow state beside the other pipeline's ports.
+if {$state_fences} {
+  make_fence state0 [subtract [list [list $xz 0 [expr {$xn - $lane}] $strip_bottom]] [list $port0_box]]
+  set state1_right [expr {$W - $::floorplan(row_height)}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp "[pipe_pattern 1].*u_table\[./\]" [$inst getName]]} {
+      set state1_right [expr {min($state1_right, double([[$inst getBBox] xMin]) / $dbu - $macro_halo)}]
+    }
+  }
+  set state1_left [expr {$xn + $lane}]
+  set state1_bottom [lindex $port1_box 3]
+  set state1_top [expr {$state1_bottom + $area(state1) / $state_density / ($state1_right - $state1_left)}]
+  make_fence state1 [list [list $state1_left $state1_bottom $state1_right $state1_top]]
+}
 
 # CONTROL
 # The AXI slave takes a box under the top-edge pins, as deep as its cells need at a third of full density.

@@ -15,6 +15,16 @@ repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
 detailed_placement
 check_placement
 
+# REPAIR AFTER LEGALIZATION
+# In the block legalization moves some repaired cells by up to 110 um, which
+# undoes part of the repair, so the legal placement is repaired once more.
+if {[info exists ::env(PLACE_LEGAL_REPAIR)] && $::env(PLACE_LEGAL_REPAIR)} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
+  detailed_placement
+  check_placement
+}
+
 # SUPPLY PINS
 # Scan flops, scan enable buffers and repair cells join the grid's nets.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -47,7 +47,7 @@ proc next_flop {net} {
       if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         return $inst
       }
-      if {[regexp {^(BUF|INV|HB)} $master] && ![string match scan_en* [$inst getName]]} {
+      if {[regexp {^(BUF|INV|CKINV|HB)} $master] && ![string match scan_en* [$inst getName]]} {
         set out [[$inst findITerm Y] getNet]
         if {$out ne "NULL"} {
           lappend nets $out
@@ -202,7 +202,7 @@ while {$again} {
   set again 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|INV|HB)} $master] || [$inst isDoNotTouch]} continue
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master] || [$inst isDoNotTouch]} continue
     set out [$inst findITerm Y]
     set net [$out getNet]
     if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
