@@ -13,8 +13,8 @@ set patterns [list \
   ports1 [list "[pipe_pattern 1].*u_status\[./\](full|message)" [port_pattern credit_port 1]] \
   strobe_ports [list strobe_port] \
   control [list {^u_axi[./]}]]
-if {$state_fences} {
-  lappend patterns state0 [list "[pipe_pattern 0].*u_state\[./\]"] state1 [list "[pipe_pattern 1].*u_state\[./\]"]
+foreach p $state_fences {
+  lappend patterns state$p [list "[pipe_pattern $p].*u_state\[./\]"]
 }
 lappend patterns pipe0 [list [pipe_pattern 0]] pipe1 [list [pipe_pattern 1]]
 set spreading {pipe0 pipe1 control}
@@ -186,12 +186,12 @@ make_fence ports1 [list $port1_box]
 make_fence strobe_ports [list [list $lane $strip_bottom [expr {$lane + $port_depth}] $strip_top]]
 
 # FLOW STATE
-# Each pipeline's active and queued registers stand beside its port registers, P0's in the zone below
-# the strip and P1's along the arm above its port box, short of its flow tables. The message register's
-# lookups and writes of these registers are the pipeline's longest paths, and without fences global
-# placement can put each pipeline's flow state beside the other pipeline's ports.
-if {$state_fences} {
-  make_fence state0 [subtract [list [list $xz 0 [expr {$xn - $lane}] $strip_bottom]] [list $port0_box]]
+# P1's active and queued registers stand along the arm above its port box, short of its flow tables.
+# The message register's lookups and writes of these registers are the pipeline's longest paths, and
+# without the fence global placement can put P1's flow state beside P0's ports and P0's in the arm. P0's
+# stay free: a fence in the zone below the strip, between the F leaf and the notch, left the global
+# route thousands of nets short of tracks at the inner corner.
+if {1 in $state_fences} {
   set state1_right [expr {$W - $::floorplan(row_height)}]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [regexp "[pipe_pattern 1].*u_table\[./\]" [$inst getName]]} {

@@ -14,7 +14,7 @@ set pipelines 2
 
 # FENCES
 set pipeline_fences 0
-set state_fences 1
+set state_fences {1}
 set state_density 0.6
 
 # PINS
