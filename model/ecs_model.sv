@@ -71,8 +71,7 @@ package ecs_model_pkg;
     bit [3:0] late_profile;
     bit       ahead[1024];        // a key in F or H whose start tag is above V
     tag_t     ahead_start[1024];
-    bit       elig_admission_full;
-    key_t     elig_admission_key;
+    key_t     elig_admission[$];  // up to two keys, oldest first
     bit       read_displaced;     // E's root had its profile read displaced by a park
     bit       status_full;
     bit [15:0] status_message;
@@ -80,6 +79,8 @@ package ecs_model_pkg;
     key_t     admission_key;
     bit       pending;
     longint   pending_edge;
+    bit       strobe_taken;       // a strobe has set the pending strobe since the reset
+    longint   strobe_taken_edge;
     bit [1:0] sequence_number;
     credit_t  credits_due[$];
 
@@ -98,6 +99,7 @@ package ecs_model_pkg;
     // EVENTS OF THE LAST STEP
     bit       parity_event;
     bit       overrun_event;
+    bit       message_applied;
 
     // DEPARTURES FROM EXACT WF2Q+
     int unsigned grants;
@@ -154,8 +156,7 @@ package ecs_model_pkg;
       late_pending = 1'b0;
       late_flow = '0;
       late_profile = '0;
-      elig_admission_full = 1'b0;
-      elig_admission_key = '0;
+      elig_admission.delete();
       read_displaced = 1'b0;
       status_full = 1'b0;
       status_message = '0;
@@ -163,6 +164,8 @@ package ecs_model_pkg;
       admission_key = '0;
       pending = 1'b0;
       pending_edge = 0;
+      strobe_taken = 1'b0;
+      strobe_taken_edge = 0;
       sequence_number = '0;
       credits_due.delete();
       record_pending = 1'b0;
@@ -174,6 +177,7 @@ package ecs_model_pkg;
       overruns = '0;
       parity_event = 1'b0;
       overrun_event = 1'b0;
+      message_applied = 1'b0;
     endfunction
 
     function void clear_statistics();
@@ -245,7 +249,12 @@ package ecs_model_pkg;
     endfunction
 
     function bit ready(bit runnable);
-      return runnable && !status_full && !elig_admission_full;
+      return runnable && !status_full;
+    endfunction
+
+    // A message waits while an admission could meet a full register
+    function bit apply_held();
+      return admission_full || elig_admission.size() >= 2;
     endfunction
 
     function bit [25:0] record(bit [9:0] flow);
@@ -324,6 +333,7 @@ package ecs_model_pkg;
 
       parity_event = 1'b0;
       overrun_event = 1'b0;
+      message_applied = 1'b0;
 
       // Flow-table write at the phase-0 edge
       if (phase == 0 && record_pending) begin
@@ -357,7 +367,7 @@ package ecs_model_pkg;
         return;
       end
 
-      if (phase == 1 && status_full) begin
+      if (phase == 1 && status_full && !apply_held()) begin
         apply_message();
       end
 
@@ -368,16 +378,23 @@ package ecs_model_pkg;
       end
       load_late(late_key_ready, late_into_elig, late_key);
 
+      // Strobes less than 4 cycles after the last one taken are dropped
+      if (taken) begin
+        pending = 1'b0;
+      end
       if (strobe) begin
-        if (pending && !taken) begin
+        if (strobe_taken && cycle - strobe_taken_edge < 4) begin
           overruns++;
           overrun_event = 1'b1;
         end else begin
+          if (pending) begin
+            rule_faults++;
+          end
           pending = 1'b1;
           pending_edge = cycle;
+          strobe_taken = 1'b1;
+          strobe_taken_edge = cycle;
         end
-      end else if (taken) begin
-        pending = 1'b0;
       end
 
       if (accept) begin
@@ -396,11 +413,10 @@ package ecs_model_pkg;
       end
       late_admissions++;
       if (into_elig) begin
-        if (elig_admission_full) begin
+        if (elig_admission.size() >= 2) begin
           rule_faults++;
         end
-        elig_admission_full = 1'b1;
-        elig_admission_key = key;
+        elig_admission.push_back(key);
         return;
       end
       if (admission_full) begin
@@ -416,6 +432,7 @@ package ecs_model_pkg;
       flow = status_message[9:0];
       profile = status_message[14:11];
       status_full = 1'b0;
+      message_applied = 1'b1;
       if (^status_message) begin
         parity_drops++;
         parity_event = 1'b1;
@@ -584,9 +601,8 @@ package ecs_model_pkg;
       // E2
       if (grant) begin
         insert_elig(g);
-      end else if (elig_admission_full) begin
-        insert_elig(elig_admission_key);
-        elig_admission_full = 1'b0;
+      end else if (elig_admission.size() > 0) begin
+        insert_elig(elig_admission.pop_front());
       end
 
       // V4

@@ -183,6 +183,7 @@ module ecs_tb;
   bit          runnable[ARRAY_PIPES];
   bit          enable_wait[ARRAY_PIPES];
   bit          disable_wait[ARRAY_PIPES];
+  int          control_writes[$];             // CONTROL writes taken, until they act at edge H+2
   bit          strobe_previous[ARRAY_PIPES];
   longint      strobe_edges[ARRAY_PIPES][$];
   bit [1:0]    sequence_expected[ARRAY_PIPES];
@@ -702,10 +703,11 @@ module ecs_tb;
     end
   endfunction
 
-  // Port view of the flow state, kept apart from the model
-  function automatic void shadow_step(int p, longint n, int phase, bit accept, bit [15:0] data);
+  // Port view of the flow state, kept apart from the model but for the apply cycle, which the
+  // admission registers can put off by a frame
+  function automatic void shadow_step(int p, longint n, bit accept, bit [15:0] data);
     bit [9:0] flow;
-    if (runnable[p] && phase == 1 && shadow_full[p]) begin
+    if (shadow_full[p] && model[p].message_applied) begin
       shadow_full[p] = 1'b0;
       if (!(^shadow_message[p])) begin
         flow = shadow_message[p][9:0];
@@ -765,18 +767,8 @@ module ecs_tb;
       end
     end
 
-    // Status ready, with the enable and disable cycles taken from it
+    // Status ready
     if (core_state == CORE_RUN) begin
-      if (!runnable[p] && ready === 1'b1) begin
-        if (enable_wait[p]) begin
-          runnable[p] = 1'b1;
-          enable_wait[p] = 1'b0;
-        end
-      end
-      if (runnable[p] && disable_wait[p] && !model[p].status_full && ready === 1'b0) begin
-        runnable[p] = 1'b0;
-        disable_wait[p] = 1'b0;
-      end
       expected_ready = model[p].ready(runnable[p]);
       if (core_k != NEVER && core_m == NEVER && n >= core_k + 1) begin
         expected_ready = 1'b0;
@@ -811,7 +803,7 @@ module ecs_tb;
         strobe_edges[p].push_back(n);
       end
       model[p].step(n, phase, runnable[p], strobe_register, accept, driver_data[p]);
-      shadow_step(p, n, phase, accept, driver_data[p]);
+      shadow_step(p, n, accept, driver_data[p]);
       if (model[p].parity_event) begin
         irq_expected[1] = 1'b1;
         irq_set_edge[1] = n + 1;
@@ -1210,6 +1202,10 @@ module ecs_tb;
       axi_slots[axi_write_current].data_edge = s;
       axi_slots[axi_write_current].handshake_epoch = reset_epoch;
     end
+    if ((handshake_aw || handshake_w) && axi_slots[axi_write_current].address_done
+        && axi_slots[axi_write_current].data_done && decode(axi_slots[axi_write_current].address, p, index) == REG_CONTROL) begin
+      control_writes.push_back(axi_write_current);
+    end
     if (handshake_b) begin
       complete(axi_write_current, sampled_bresp, '0, s);
       axi_write_current = -1;
@@ -1358,10 +1354,28 @@ module ecs_tb;
     end
   endfunction
 
+  // A CONTROL write acts at edge H+2, unless a core reset answers it SLVERR
+  function automatic void control_step(longint n);
+    int id;
+    while (control_writes.size() > 0 && handshake_edge(control_writes[0]) + 2 <= n) begin
+      id = control_writes.pop_front();
+      if (core_state == CORE_RUN && stated_response(id) == 2'b00) begin
+        for (int p = 0; p < PIPES; p++) begin
+          runnable[p] = axi_slots[id].data[p];
+        end
+      end
+      for (int p = 0; p < PIPES; p++) begin
+        enable_wait[p] = 1'b0;
+        disable_wait[p] = 1'b0;
+      end
+    end
+  endfunction
+
   // MAIN CYCLE
   function automatic void falling_edge();
     if (started && !finished) begin
       update_core_state(cycle);
+      control_step(cycle);
       for (int p = 0; p < PIPES; p++) begin
         step_pipe(p, cycle);
       end
@@ -1497,7 +1511,7 @@ module ecs_tb;
       end
     end while (waiting && cycle < deadline);
     if (waiting) begin
-      fail("a CONTROL write never showed on status_ready");
+      fail("a CONTROL write never acted");
       for (int p = 0; p < PIPES; p++) begin
         enable_wait[p] = 1'b0;
         disable_wait[p] = 1'b0;
@@ -2184,8 +2198,8 @@ module ecs_tb;
     longint    t;
     bit [31:0] empty_before;
     int        empty;
-    // P (5) and Q (6) lead stale X (10) and Y (11); strobes 2 cycles apart.
-    // P is held, so X and Y leave F in the slots after their turn-offs.
+    // P (5) and Q (6) lead stale X (10) and Y (11). P is held, so X and Y
+    // leave F in the slots after their turn-offs.
     send(p, 10'd26, 1'b1, 4'd13);
     send(p, 10'd27, 1'b1, 4'd14);
     for (int i = 0; i < 6; i++) begin
@@ -2201,9 +2215,9 @@ module ecs_tb;
     send(p, 10'd26, 1'b0, 4'd13, t - 2);
     send(p, 10'd27, 1'b0, 4'd14, t + 2);
     for (int i = 0; i < 4; i++) begin
-      strobe_sampled_at(p, t - 1 + 2 * i);
+      strobe_sampled_at(p, t - 1 + 4 * i);
     end
-    wait_cycle(t + 16);
+    wait_cycle(t + 24);
     expect_log(p, '{26, 27, 22, 23}, "two stale keys below a held key", 1'b1);
     expect_empty_strobes(p, empty_before, 0, "two stale keys below a held key", empty);
   endtask
@@ -2344,23 +2358,27 @@ module ecs_tb;
     expect_empty_strobes(p, empty_before, 0, "held key turned off, grant from r", empty);
     turn_off_and_drain(p, '{60, 61, 62});
 
-    // 63 (5) held over 64 (6), 65 (7), 66 (8) and 67 (9); strobes 2 cycles
-    // apart keep F busy, so stale 64 stays at the top while 66 is held and
-    // turned off
-    for (int i = 0; i < 5; i++) begin
-      send(p, 10'(63 + i), 1'b1, 4'(1 + i));
-    end
+    // 63 (8) held over 64 (5), 65 (6), 66 (7) and 67 (9), 66 turned off.
+    // 65 turns off before slot t, which grants 64 from r, and slot t+2
+    // discards 65. 63 turns off before slot t+4, so h and r (66) are stale
+    // and l (67) is granted.
+    send(p, 10'd63, 1'b1, 4'd4);
+    wait_messages(p);
+    send(p, 10'd64, 1'b1, 4'd1);
+    send(p, 10'd65, 1'b1, 4'd2);
+    send(p, 10'd66, 1'b1, 4'd3);
+    send(p, 10'd67, 1'b1, 4'd5);
+    send(p, 10'd66, 1'b0, 4'd3);
     wait_messages(p);
     credit_log[p].delete();
     read_empty_strobes(p, empty_before);
-    t = next_phase(cycle + 24, 0);
-    send(p, 10'd64, 1'b0, 4'd2, t - 2);
-    send(p, 10'd66, 1'b0, 4'd4, t + 2);
-    for (int i = 0; i < 3; i++) begin
-      strobe_sampled_at(p, t + 1 + 2 * i);
-    end
+    t = next_phase(cycle + 24, 2);
+    send(p, 10'd65, 1'b0, 4'd2, t - 4);
+    send(p, 10'd63, 1'b0, 4'd4, t);
+    strobe_sampled_at(p, t - 1);
+    strobe_sampled_at(p, t + 3);
     wait_cycle(t + 20);
-    expect_log(p, '{63, 65, 67}, "held key turned off, grant from l", 1'b1);
+    expect_log(p, '{64, 67}, "held key turned off, grant from l", 1'b1);
     expect_empty_strobes(p, empty_before, 0, "held key turned off, grant from l", empty);
     turn_off_and_drain(p, '{63, 64, 65, 66, 67});
   endtask
@@ -2457,9 +2475,11 @@ module ecs_tb;
         return 1'b1;
       end
     end
-    if (model[p].elig_admission_full && model[p].elig_admission_key[9:0] == 10'(flow)) begin
-      key = model[p].elig_admission_key;
-      return 1'b1;
+    foreach (model[p].elig_admission[i]) begin
+      if (model[p].elig_admission[i][9:0] == 10'(flow)) begin
+        key = model[p].elig_admission[i];
+        return 1'b1;
+      end
     end
     return 1'b0;
   endfunction
@@ -2472,7 +2492,9 @@ module ecs_tb;
     foreach (model[p].elig_heap[i]) begin
       in_elig |= model[p].elig_heap[i][9:0] == 10'(flow);
     end
-    in_elig |= model[p].elig_admission_full && model[p].elig_admission_key[9:0] == 10'(flow);
+    foreach (model[p].elig_admission[i]) begin
+      in_elig |= model[p].elig_admission[i][9:0] == 10'(flow);
+    end
     if (!model_key(p, flow, key) || !in_elig || key[29:10] != saved) begin
       fail($sformatf("%s: the model holds flow %0d at %0d (in E: %0d), expected the saved tag %0d in E", what, flow,
                      key[29:10], in_elig, saved));
@@ -4284,6 +4306,312 @@ module ecs_tb;
     select_under_messages(1);
     quiesce();
     check_counters();
+    admission_cases();
+  endtask
+
+  // ADMISSION REGISTERS
+  // Each case loads the admission register or the E admission register where the slot that
+  // would empty it does not come, on pipeline 0 after a core reset of its own.
+  task automatic admission_setup(int delta_v, int increment_0, int increment_1);
+    default_setup();
+    setup_delta_v = 16'(delta_v);
+    setup_profiles[0][0] = 20'(increment_0);
+    setup_profiles[0][1] = 20'(increment_1);
+  endtask
+
+  // A core reset released at an even edge, so that apply cycles start at aclk edges and a CONTROL
+  // write can act at the first edge of one
+  task automatic reset_to_control_frame();
+    longint k;
+    for (int p = 0; p < PIPES; p++) begin
+      traffic_on[p] = 1'b0;
+      strobe_mode[p] = STROBE_OFF;
+      strobe_at[p].delete();
+      message_queue[p].delete();
+    end
+    k = cycle + 8;
+    core_reset_at(k, k[0] ? 5 : 6);
+    wait_run();
+    restore();
+    if (phase_of(first_sample_point(cycle)) != 1 && phase_of(first_sample_point(cycle)) != 3) begin
+      fail("admission cases: apply cycles do not start at aclk edges after the core reset");
+    end
+  endtask
+
+  // Strobes sampled every 4 cycles from the given edge on
+  function automatic void strobes_from(int p, longint edge_number);
+    strobes(p, STROBE_PERIODIC, 4, 4, int'(edge_number - 1 - cycle));
+  endfunction
+
+  // The given number of strobes, 4 cycles apart, and the cycles that their credits take
+  task automatic serve(int p, int count);
+    longint first;
+    first = cycle + 8;
+    for (int i = 0; i < count; i++) begin
+      strobe_sampled_at(p, first + 4 * i);
+    end
+    wait_cycle(first + 4 * count + 8);
+  endtask
+
+  // The flows are turned on at V + 131,072 with profile 0 behind the busy flows (512, 516 and so
+  // on, profile 1), served once and turned off, so each is parked as it reaches E's root. The
+  // busy flows keep F grantable, so V does not jump.
+  task automatic park_flows(int p, int flows[$], int busy);
+    longint deadline;
+    bit     parked;
+    foreach (flows[i]) begin
+      send(p, 10'(flows[i]), 1'b1, 4'd0);
+    end
+    for (int i = 0; i < busy; i++) begin
+      send(p, 10'(512 + 4 * i), 1'b1, 4'd1);
+    end
+    wait_messages(p);
+    serve(p, flows.size());
+    foreach (flows[i]) begin
+      send(p, 10'(flows[i]), 1'b0, 4'd0);
+    end
+    wait_messages(p);
+    deadline = cycle + 8 * flows.size() + 64;
+    do begin
+      tick();
+      parked = 1'b1;
+      foreach (flows[i]) begin
+        parked &= model[p].parked[flows[i]];
+      end
+    end while (!parked && cycle < deadline);
+    if (!parked) begin
+      fail($sformatf("pipeline %0d: the flows to be parked are not all parked", p));
+    end
+  endtask
+
+  // A CONTROL write with its handshake at edge h
+  function automatic int control_at(longint h, bit [31:0] value);
+    return post_write(ADDR_CONTROL, value, h - 2);
+  endfunction
+
+  function automatic void expect_handshake(int id, longint h, string what);
+    if (!axi_slots[id].done || handshake_edge(id) != h) begin
+      fail($sformatf("%s: CONTROL write with its handshake at edge %0d, intended %0d", what, handshake_edge(id), h));
+    end
+  endfunction
+
+  task automatic expect_served(int p, int flows[$], int limit, string what);
+    foreach (flows[i]) begin
+      wait_credits(p, flows[i], credits_of[p][flows[i]] + 1, limit, what);
+    end
+  endtask
+
+  // A (3) and C (11) are parked at 65,536 and 131,072 and V is taken past A's saved tag. A's turn-on
+  // is applied in cycle a, and its late admission loads the admission register at the end of
+  // a+1. The pipeline is disabled from edge a+2 to edge a+16, so slot a+3 does not come, and B
+  // (600) is applied in cycle a+16 while A's key still waits.
+  task automatic disable_admission();
+    int     p;
+    longint a;
+    int     off_id;
+    int     on_id;
+    string  what;
+    p = 0;
+    what = "admission register across a disable";
+    admission_setup(8192, 65536, 131072);
+    reset_to_control_frame();
+    send(p, 10'd3, 1'b1, 4'd0);
+    send(p, 10'd11, 1'b1, 4'd1);
+    for (int i = 0; i < 12; i++) begin
+      send(p, 10'(512 + 4 * i), 1'b1, 4'd1);
+    end
+    wait_messages(p);
+    serve(p, 2);
+    send(p, 10'd3, 1'b0, 4'd0);
+    send(p, 10'd11, 1'b0, 4'd1);
+    wait_messages(p);
+    tick(32);
+    if (!model[p].parked[3] || !model[p].parked[11]) begin
+      fail($sformatf("%s: flows 3 and 11 not parked", what));
+    end
+    serve(p, 10);
+    if (model[p].vtime != 20'd98304 || !model[p].window_open) begin
+      fail($sformatf("%s: V %0d with the park window %s, expected 98,304 and open", what, model[p].vtime,
+                     model[p].window_open ? "open" : "closed"));
+    end
+
+    a = next_phase(cycle + 16, 1);
+    send(p, 10'd3, 1'b1, 4'd0, a - 3);
+    send(p, 10'd600, 1'b1, 4'd1, a + 1);
+    off_id = control_at(a, mirror_control & ~32'b1);
+    on_id = control_at(a + 14, mirror_control);
+    accept_edges[p].delete();
+    port_log = 1'b1;
+    strobes_from(p, a + 20);
+    wait_cycle(a + 17);
+    if (!model[p].status_full || !model[p].admission_full || model[p].admission_key[9:0] != 10'd3) begin
+      fail($sformatf("%s: in cycle %0d the model did not hold flow 600's message behind flow 3's key", what, a + 16));
+    end
+    expect_served(p, '{3, 600}, 200, what);
+    strobes(p, STROBE_OFF);
+    port_log = 1'b0;
+    expect_handshake(off_id, a, what);
+    expect_handshake(on_id, a + 14, what);
+    if (accept_edges[p].size() != 2 || accept_edges[p][0] != a - 2 || accept_edges[p][1] != a + 2) begin
+      fail($sformatf("%s: messages accepted at edges %p, intended %0d and %0d", what, accept_edges[p], a - 2, a + 2));
+    end
+    quiesce();
+    check_counters();
+  endtask
+
+  // Flows 3, 11, 19 and 27 are parked at 131,072. A (3) is turned on in cycle a and its late
+  // admission loads the E admission register at the end of a+1. The pipeline is disabled from edge
+  // a+2 to edge a+16, and B (11) is applied in cycle a+16 under a strobe, so the slot that ends
+  // with B's late admission grants.
+  task automatic disable_e_admission();
+    int        p;
+    longint    a;
+    int        off_id;
+    int        on_id;
+    bit [31:0] granted;
+    string     what;
+    p = 0;
+    what = "E admission register across a disable";
+    admission_setup(1, 131072, 131072);
+    reset_to_control_frame();
+    park_flows(p, '{3, 11, 19, 27}, 12);
+
+    a = next_phase(cycle + 16, 1);
+    send(p, 10'd3, 1'b1, 4'd0, a - 3);
+    send(p, 10'd11, 1'b1, 4'd0, a + 1);
+    off_id = control_at(a, mirror_control & ~32'b1);
+    on_id = control_at(a + 14, mirror_control);
+    strobe_sampled_at(p, a + 16);
+    accept_edges[p].delete();
+    port_log = 1'b1;
+    strobes_from(p, a + 20);
+    wait_cycle(a + 17);
+    granted = model[p].credits;
+    tick();
+    if (model[p].elig_admission.size() != 2 || model[p].elig_admission[0][9:0] != 10'd3
+        || model[p].elig_admission[1][9:0] != 10'd11 || model[p].credits != granted + 1) begin
+      fail($sformatf("%s: after the granting slot %0d the model did not hold the keys of flows 3 and 11", what, a + 17));
+    end
+    expect_served(p, '{3, 11}, 400, what);
+    strobes(p, STROBE_OFF);
+    port_log = 1'b0;
+    expect_handshake(off_id, a, what);
+    expect_handshake(on_id, a + 14, what);
+    if (accept_edges[p].size() != 2 || accept_edges[p][0] != a - 2 || accept_edges[p][1] != a + 2) begin
+      fail($sformatf("%s: messages accepted at edges %p, intended %0d and %0d", what, accept_edges[p], a - 2, a + 2));
+    end
+    quiesce();
+    check_counters();
+  endtask
+
+  // Six flows parked at 131,072, forty busy flows, strobes 2 or 3 cycles apart, and four parked
+  // flows turned on back to back
+  task automatic fast_strobes();
+    int        p;
+    int        flows[$];
+    bit [31:0] overruns;
+    int        late;
+    string     what;
+    p = 0;
+    admission_setup(1, 131072, 131072);
+    flows = '{3, 11, 19, 27, 35, 43};
+    for (int gap = 2; gap <= 3; gap++) begin
+      what = $sformatf("strobes %0d cycles apart", gap);
+      core_reset_and_restore();
+      park_flows(p, flows, 40);
+      overruns = model[p].overruns;
+      late = model[p].late_admissions;
+      strobes(p, STROBE_PERIODIC, gap, gap, 1);
+      tick(16);
+      for (int i = 0; i < 4; i++) begin
+        send(p, 10'(flows[i]), 1'b1, 4'd0);
+      end
+      wait_messages(p);
+      tick(16);
+      strobes(p, STROBE_OFF);
+      tick(8);
+      if (model[p].overruns == overruns || model[p].late_admissions != late + 4) begin
+        fail($sformatf("%s: %0d strobes dropped and %0d late admissions, expected some and 4", what,
+                       model[p].overruns - overruns, model[p].late_admissions - late));
+      end
+      expect_read(ADDR_IRQ_STATUS, 32'h4, 32'h4, {what, ": STROBE_OVERRUN"});
+      axi_write(ADDR_IRQ_STATUS, 32'h4);
+      strobes(p, STROBE_PERIODIC, 4);
+      expect_served(p, flows[0:3], 600, what);
+      strobes(p, STROBE_OFF);
+      quiesce();
+      check_counters();
+    end
+  endtask
+
+  // Twenty-four flows parked at 131,072 are turned on back to back under strobes every 4 cycles,
+  // taken in the φ=0 slots and then in the φ=2 slots. A message must be accepted every 4 cycles.
+  task automatic parked_stream();
+    int     p;
+    int     flows[$];
+    longint first;
+    real    interval;
+    string  what;
+    p = 0;
+    admission_setup(1, 131072, 131072);
+    for (int i = 0; i < 24; i++) begin
+      flows.push_back(3 + 8 * i);
+    end
+    for (int slot_phase = 0; slot_phase <= 2; slot_phase += 2) begin
+      what = $sformatf("parked turn-ons with strobes taken in the phase %0d slots", slot_phase);
+      core_reset_and_restore();
+      park_flows(p, flows, 40);
+      first = cycle + 8;
+      while (phase_of(first) != (slot_phase + 3) % 4) begin
+        first++;
+      end
+      strobes_from(p, first);
+      tick(16);
+      accept_edges[p].delete();
+      credit_cycles[p].delete();
+      port_log = 1'b1;
+      foreach (flows[i]) begin
+        send(p, 10'(flows[i]), 1'b1, 4'd0);
+      end
+      wait_messages(p);
+      port_log = 1'b0;
+      interval = accept_edges[p].size() > 1 ? real'(accept_edges[p][$] - accept_edges[p][0]) / real'(accept_edges[p].size() - 1) : 0.0;
+      $display("%s: %0d messages, %.3f cycles each", what, accept_edges[p].size(), interval);
+      if (accept_edges[p].size() != flows.size() || interval > 4.0) begin
+        fail($sformatf("%s: %0d messages accepted, %.3f cycles apart, expected %0d every 4 cycles", what,
+                       accept_edges[p].size(), interval, flows.size()));
+      end
+      for (int i = 0; i < credit_cycles[p].size(); i++) begin
+        if (phase_of(credit_cycles[p][i] - 2) != slot_phase) begin
+          fail($sformatf("%s: credit in cycle %0d, from a phase %0d slot", what, credit_cycles[p][i],
+                         phase_of(credit_cycles[p][i] - 2)));
+          break;
+        end
+      end
+      expect_served(p, flows, 600, what);
+      strobes(p, STROBE_OFF);
+      quiesce();
+      check_counters();
+    end
+  endtask
+
+  task automatic admission_cases();
+    disable_admission();
+    disable_e_admission();
+    fast_strobes();
+    parked_stream();
+  endtask
+
+  // One case alone
+  task automatic test_admission(string name);
+    watchdog_cycles = 20000;
+    power_up();
+    case (name)
+      "disable_admission":   disable_admission();
+      "disable_e_admission": disable_e_admission();
+      "fast_strobes":        fast_strobes();
+      default:               parked_stream();
+    endcase
   endtask
 
   // MODEL SELF-CHECK
@@ -4338,7 +4666,7 @@ module ecs_tb;
 
     // Admission, grant, move, sequence and latency
     m = new();
-    model_case(m, 20, '{7, 10}, '{2}, '{message(10'd5, 1'b1, 4'd0)});
+    model_case(m, 20, '{6, 11}, '{2}, '{message(10'd5, 1'b1, 4'd0)});
     model_expect(m, '{5, 5}, "admission");
     if (m.credits_due.size() == 2 && (m.credits_due[0].cycle != 10 || m.credits_due[0].sequence_number != 0
         || m.credits_due[1].cycle != 14 || m.credits_due[1].sequence_number != 1 || m.vtime != 20'd128)) begin
@@ -4358,7 +4686,7 @@ module ecs_tb;
       fail($sformatf("model eligible pair: %0d deviations, expected 1", m.deviations));
     end
 
-    // Two stale keys below a held key under strobes 2 cycles apart
+    // Two stale keys below a held key
     m = new();
     m.profile_inc[13] = 20'd5;
     m.profile_inc[14] = 20'd6;
@@ -4367,7 +4695,7 @@ module ecs_tb;
     m.profile_inc[9] = 20'd12;
     m.profile_inc[10] = 20'd30;
     m.delta_v = 16'd1;
-    model_case(m, 60, '{39, 41, 43, 45}, '{2, 6, 10, 14, 18, 22, 26, 30, 38, 42},
+    model_case(m, 60, '{39, 43, 47, 51}, '{2, 6, 10, 14, 18, 22, 26, 30, 38, 42},
                '{message(10'd26, 1'b1, 4'd13), message(10'd27, 1'b1, 4'd14), message(10'd20, 1'b1, 4'd7),
                  message(10'd21, 1'b1, 4'd8), message(10'd22, 1'b1, 4'd9), message(10'd23, 1'b1, 4'd10),
                  message(10'd20, 1'b0, 4'd7), message(10'd21, 1'b0, 4'd8), message(10'd26, 1'b0, 4'd13),
@@ -4377,19 +4705,21 @@ module ecs_tb;
       fail($sformatf("model stale pair: %0d empty strobes, expected 0", m.empty_strobes));
     end
 
-    // Held key discarded while the root is stale, so l is granted
+    // Held key discarded while the root is stale, so l is granted. 63 (8) is held, 64 (5) is
+    // granted from r at slot 30 and 65 (6) discarded at 32, so 66 (7) is a stale r and 67 (9) l
+    // when 63 turns off before slot 34.
     m = new();
     for (int k = 1; k <= 5; k++) begin
       m.profile_inc[k] = 20'(4 + k);
     end
-    model_case(m, 40, '{25, 27, 29}, '{2, 6, 10, 14, 18, 22, 26},
-               '{message(10'd63, 1'b1, 4'd1), message(10'd64, 1'b1, 4'd2), message(10'd65, 1'b1, 4'd3),
-                 message(10'd66, 1'b1, 4'd4), message(10'd67, 1'b1, 4'd5), message(10'd64, 1'b0, 4'd2),
-                 message(10'd66, 1'b0, 4'd4)});
-    model_expect(m, '{63, 65, 67}, "held key discarded");
-    if (m.empty_strobes != 0 || m.queued[64] || m.queued[66]) begin
-      fail($sformatf("model held key discarded: %0d empty strobes, flows 64 and 66 queued %0b and %0b, expected 0, 0 and 0",
-                     m.empty_strobes, m.queued[64], m.queued[66]));
+    model_case(m, 40, '{29, 33}, '{2, 6, 10, 14, 18, 22, 26, 30},
+               '{message(10'd63, 1'b1, 4'd4), message(10'd64, 1'b1, 4'd1), message(10'd65, 1'b1, 4'd2),
+                 message(10'd66, 1'b1, 4'd3), message(10'd67, 1'b1, 4'd5), message(10'd66, 1'b0, 4'd3),
+                 message(10'd65, 1'b0, 4'd2), message(10'd63, 1'b0, 4'd4)});
+    model_expect(m, '{64, 67}, "held key discarded");
+    if (m.empty_strobes != 0 || m.queued[63] || m.queued[65]) begin
+      fail($sformatf("model held key discarded: %0d empty strobes, flows 63 and 65 queued %0b and %0b, expected 0, 0 and 0",
+                     m.empty_strobes, m.queued[63], m.queued[65]));
     end
 
     // Turn-on applied before and after the discard of a stale entry
@@ -4416,8 +4746,8 @@ module ecs_tb;
     no_cycles.delete();
     no_data.delete();
     model_case(m, 12, '{5, 6, 7}, no_cycles, no_data);
-    if (m.overruns != 1 || m.empty_strobes != 2) begin
-      fail($sformatf("model overrun: %0d overruns and %0d empty strobes, expected 1 and 2", m.overruns, m.empty_strobes));
+    if (m.overruns != 2 || m.empty_strobes != 1) begin
+      fail($sformatf("model overrun: %0d overruns and %0d empty strobes, expected 2 and 1", m.overruns, m.empty_strobes));
     end
 
     // A profile change reaches a move only from the first read after the write edge
@@ -4461,6 +4791,7 @@ module ecs_tb;
       "parity_empty":   test_parity_empty();
       "model_check":    test_model_check();
       "meetings":       test_meetings();
+      "disable_admission", "disable_e_admission", "fast_strobes", "parked_stream": test_admission(test_name);
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

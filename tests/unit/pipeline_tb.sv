@@ -277,7 +277,7 @@ module pipeline_tb;
     end else if (m_live) begin
       runnable = enable && !sweep && !quiesce;
       slot = runnable && !phase[0];
-      apply = runnable && phase == 2'd1 && model.status_full;
+      apply = runnable && phase == 2'd1 && model.status_full && !model.apply_held();
       expect_ready = model.ready(runnable);
       accept = status_valid && expect_ready;
 
@@ -803,6 +803,59 @@ module pipeline_tb;
     end
   endtask
 
+  // Late admissions of A and B fill the E admission register with no slot between them that
+  // could empty it, and C waits in the status register at the next apply cycle y. The enable
+  // input changes in single cycles, which CONTROL writes can not do, so the top-level bench never
+  // reaches this hold.
+  task automatic test_two_keys();
+    int hold_cycle;
+    start();
+    delta_v = 16'd1;
+    set_profile(0, 1 << 17);
+    set_profile(1, 1 << 17);
+    for (int f = 3; f <= 7; f += 2) begin
+      send(f, 1'b1, 0);
+    end
+    for (int i = 0; i < 12; i++) begin
+      send(20 + 2 * i, 1'b1, 1);
+    end
+    drain();
+    strobe_period = 4;
+    wait (credits_of_flow[7] > 0);
+    strobe_period = 0;
+    cycles(8);
+    for (int f = 3; f <= 7; f += 2) begin
+      send(f, 1'b0, 0);
+    end
+    drain();
+    cycles(40);
+    if (!model.parked[3] || !model.parked[5] || !model.parked[7]) fail("flows 3, 5 and 7 not parked");
+
+    // A, B and C are accepted at the ends of cycles c+1, c+5 and c+10, and A and B applied in
+    // c+4 and c+8. The slots c+7 and c+9 and the cycles c+11 to c+15 are not runnable.
+    do @(negedge clk); while (phase != 2'd1);
+    for (int f = 3; f <= 7; f += 2) begin
+      send(f, 1'b1, 0);
+    end
+    hold_cycle = cycle + 16;
+    for (int k = 1; k <= 16; k++) begin
+      @(negedge clk);
+      enable = !(k == 7 || k == 9 || (k >= 11 && k <= 15));
+    end
+    @(negedge clk);
+    if (cycle != hold_cycle + 1 || !model.status_full || model.elig_admission.size() != 2) begin
+      fail($sformatf("cycle %0d: flow 7 not held behind two E admission keys (status register full %0b, %0d keys)",
+                     cycle, model.status_full, model.elig_admission.size()));
+    end
+    strobe_period = 4;
+    cycles(400);
+    strobe_period = 0;
+    drain();
+    for (int f = 3; f <= 7; f += 2) begin
+      if (credits_of_flow[f] < 2) fail($sformatf("flow %0d not served after its late admission", f));
+    end
+  endtask
+
   // V runs round the tag ring; flows admitted after V moved by 2^19 and 2^20.
   task automatic test_wrap();
     start();
@@ -898,6 +951,7 @@ module pipeline_tb;
       "registers": test_registers();
       "enable": test_enable();
       "wrap": test_wrap();
+      "two_keys": test_two_keys();
       "random": test_random(3000, 1'b0);
       "random_wide": test_random(3000, 1'b1);
       default: fail({"unknown test ", test});

@@ -11,7 +11,7 @@ rtl/ecs_flow_table.sv rtl/ecs_credit_egress.sv rtl/ecs_pipe_regs.sv rtl/ecs_pipe
 model/ecs_model.sv tests/unit/pipeline_tb.sv"
 printf '%s\n' $files > "$out/files.f"
 
-tests=${TESTS:-"lone weights stale parity overrun one_bank registers enable wrap random random_wide"}
+tests=${TESTS:-"lone weights stale parity overrun one_bank registers enable two_keys wrap random random_wide"}
 random_seeds=${RANDOM_SEEDS:-"1 2 3"}
 
 runs=""
