@@ -8,7 +8,7 @@ index f0cecb0..7843491 100644
  package fakeram_256x128_pins;
  
    localparam int INSTANCES = 8;
-@@ -14,6 +14,130 @@
+@@ -14,6 +14,130 @@ package fakeram_256x128_pins;
  
  endpackage
  
@@ -139,7 +139,7 @@ index f0cecb0..7843491 100644
  module fakeram_256x128 (
    output logic [127:0] rd_out,
    input  logic [7:0]   addr_in,
-@@ -23,18 +147,128 @@
+@@ -23,18 +147,128 @@ module fakeram_256x128 (
    input  logic         ce_in
  );
  
@@ -272,10 +272,10 @@ index f0cecb0..7843491 100644
    // The pins of each edge are kept for the bench's access-frame check, so
    // that the bench needs no path into the block.
 diff --git a/model/ecs_model.sv b/model/ecs_model.sv
-index 95688fd..e802266 100644
+index 69a979a..88891b5 100644
 --- a/model/ecs_model.sv
 +++ b/model/ecs_model.sv
-@@ -94,6 +94,7 @@ package ecs_model_pkg;
+@@ -95,6 +95,7 @@ package ecs_model_pkg;
      bit [31:0] empty_strobes;
      bit [31:0] parity_drops;
      bit [31:0] overruns;
@@ -283,13 +283,14 @@ index 95688fd..e802266 100644
  
      // EVENTS OF THE LAST STEP
      bit       parity_event;
-@@ -172,10 +173,16 @@ package ecs_model_pkg;
+@@ -175,11 +176,17 @@ package ecs_model_pkg;
        empty_strobes = '0;
        parity_drops = '0;
        overruns = '0;
 +      heap_parity = '0;
        parity_event = 1'b0;
        overrun_event = 1'b0;
+       message_applied = 1'b0;
      endfunction
  
 +    // Failing leaf entries of both heaps, found by the bench at the macros
@@ -301,7 +302,7 @@ index 95688fd..e802266 100644
        grants = 0;
        deviations = 0;
 diff --git a/tb/ecs_tb.sv b/tb/ecs_tb.sv
-index fd420c3..fbe6b3f 100644
+index 3005ad8..1c7cc5d 100644
 --- a/tb/ecs_tb.sv
 +++ b/tb/ecs_tb.sv
 @@ -3,6 +3,7 @@ module ecs_tb;
@@ -323,7 +324,7 @@ index fd420c3..fbe6b3f 100644
      bit        unchecked;
    } axi_request_t;
  
-@@ -251,8 +252,17 @@ module ecs_tb;
+@@ -254,8 +255,17 @@ module ecs_tb;
    bit [3:0]     mirror_irq_enable = 4'h1;
    bit [19:0]    mirror_profile[ARRAY_PIPES][16];
    bit [9:0]     mirror_flow_select[ARRAY_PIPES];
@@ -343,7 +344,7 @@ index fd420c3..fbe6b3f 100644
  
    // REGISTERS THAT A CORE RESET RETURNS
    bit [15:0]    setup_delta_v = 16'h40;
-@@ -600,10 +610,11 @@ module ecs_tb;
+@@ -603,10 +613,11 @@ module ecs_tb;
        vtime_change_cycle[p].delete();
        vtime_change_value[p].delete();
        vtime_last[p] = '0;
@@ -356,7 +357,7 @@ index fd420c3..fbe6b3f 100644
    endfunction
  
    function automatic void update_core_state(longint n);
-@@ -746,7 +757,11 @@ module ecs_tb;
+@@ -750,7 +761,11 @@ module ecs_tb;
      end
  
      // Credits
@@ -369,7 +370,7 @@ index fd420c3..fbe6b3f 100644
        check_credit(p, n, valid, data);
      end else if (core_state == CORE_RESET && n == core_k + 2 && grace_valid[p]) begin
        // Registers clear at edge k+3, so the credit of slot cycle k still comes out
-@@ -884,16 +899,26 @@ module ecs_tb;
+@@ -878,16 +893,26 @@ module ecs_tb;
      endcase
    endfunction
  
@@ -400,7 +401,7 @@ index fd420c3..fbe6b3f 100644
        REG_CREDITS:       return model[p].credits;
        REG_EMPTY_STROBES: return model[p].empty_strobes;
        REG_PARITY_DROPS:  return model[p].parity_drops;
-@@ -1000,6 +1025,9 @@ module ecs_tb;
+@@ -994,6 +1019,9 @@ module ecs_tb;
      bit [31:0] high;
      kind = decode(axi_slots[id].address, p, index);
      value = axi_slots[id].read_data;
@@ -410,7 +411,7 @@ index fd420c3..fbe6b3f 100644
      case (kind)
        REG_ID: if (value != 32'h4543_5301) fail($sformatf("ID read %08h", value));
        REG_CONFIG: if (value != 32'(PIPES)) fail($sformatf("CONFIG read %08h", value));
-@@ -1008,13 +1036,12 @@ module ecs_tb;
+@@ -1002,13 +1030,12 @@ module ecs_tb;
        REG_IRQ_ENABLE: if (value[3:0] != mirror_irq_enable) fail($sformatf("IRQ_ENABLE read %08h, expected %0h", value, mirror_irq_enable));
        REG_IRQ_STATUS: begin
          // A bit set over the whole access must read 1, and one clear over it 0
@@ -427,7 +428,7 @@ index fd420c3..fbe6b3f 100644
        REG_PIPE_STATUS: begin
          if (value[0] != 1'b0 || (value[1] != runnable[p] && value[1] != axi_slots[id].low_runnable)) begin
            fail($sformatf("PIPE_STATUS %0d read %08h, runnable %0b", p, value, runnable[p]));
-@@ -1026,7 +1053,7 @@ module ecs_tb;
+@@ -1020,7 +1047,7 @@ module ecs_tb;
                           p, value[19:0], axi_slots[id].address_edge, cycle, model[p].vtime));
          end
        end
@@ -436,7 +437,7 @@ index fd420c3..fbe6b3f 100644
          low = axi_slots[id].low_value;
          high = counter_value(kind, p);
          if (value - low > high - low && !model_only) begin
-@@ -1070,7 +1097,7 @@ module ecs_tb;
+@@ -1064,7 +1091,7 @@ module ecs_tb;
            core_reset_irq_may = 1'b0;
          end
          // The core clears at the second edge after the last handshake, and an event at that edge wins
@@ -445,7 +446,7 @@ index fd420c3..fbe6b3f 100644
            if (value[b] && irq_set_edge[b] < (axi_slots[id].address_edge > axi_slots[id].data_edge
                                               ? axi_slots[id].address_edge : axi_slots[id].data_edge) + 2) begin
              irq_expected[b] = 1'b0;
-@@ -1356,10 +1383,44 @@ module ecs_tb;
+@@ -1371,11 +1398,45 @@ module ecs_tb;
      end
    endfunction
  
@@ -486,11 +487,12 @@ index fd420c3..fbe6b3f 100644
    function automatic void falling_edge();
      if (started && !finished) begin
        update_core_state(cycle);
+       control_step(cycle);
 +      collect_leaf_counts();
        for (int p = 0; p < PIPES; p++) begin
          step_pipe(p, cycle);
        end
-@@ -1569,6 +1630,67 @@ module ecs_tb;
+@@ -1585,6 +1646,67 @@ module ecs_tb;
      end
    endtask
  
@@ -558,7 +560,7 @@ index fd420c3..fbe6b3f 100644
    task automatic power_up();
      bit [31:0] value;
      rst_n = 1'b0;
-@@ -1583,6 +1705,7 @@ module ecs_tb;
+@@ -1599,6 +1721,7 @@ module ecs_tb;
      #(off_edge(random_range(20, period_ps - 20)));
      rst_n = 1'b1;
      wait_run();
@@ -566,8 +568,8 @@ index fd420c3..fbe6b3f 100644
  
      // Pipeline count
      axi_read(ADDR_CONFIG, value);
-@@ -4284,6 +4407,304 @@ module ecs_tb;
-     check_counters();
+@@ -4614,6 +4737,304 @@ module ecs_tb;
+     endcase
    endtask
  
 +  // LEAF PARITY
@@ -871,10 +873,10 @@ index fd420c3..fbe6b3f 100644
    // MODEL SELF-CHECK
    task automatic model_case(ecs_model m, longint cycles, longint strobe_edges_in[$], longint accept_cycles[$],
                              bit [15:0] accept_data[$]);
-@@ -4459,8 +4880,10 @@ module ecs_tb;
-       "parity_empty":   test_parity_empty();
+@@ -4792,8 +5213,10 @@ module ecs_tb;
        "model_check":    test_model_check();
        "meetings":       test_meetings();
+       "disable_admission", "disable_e_admission", "fast_strobes", "parked_stream": test_admission(test_name);
 +      "heap_parity":    test_heap_parity();
        default:          fail($sformatf("unknown test %s", test_name));
      endcase
@@ -882,7 +884,7 @@ index fd420c3..fbe6b3f 100644
    endtask
  
    initial begin
-@@ -4501,6 +4924,15 @@ module ecs_tb;
+@@ -4834,6 +5257,15 @@ module ecs_tb;
          mirror_profile[p][k] = 20'h40;
        end
      end
