@@ -18,9 +18,12 @@ The model (``ecs_model``) is one pipeline at the level of the slot rules. F
 and E are sorted key sets with no heap shape, since the specification makes
 the heaps' outside behaviour a function of their key sets. The model keeps
 the hold register H, the flow state with the parked flows, V, the park
-window (B and M), the status register, the admission register with the late
-admissions of parked flows, the pending strobe, the flow-table records with
-their write at the next φ = 0 edge, and the profile read after each slot.
+window (B and M), the status register, the admission register and the E
+admission register (two keys, oldest first) with the late admissions of
+parked flows, the pending strobe and the cycle of the last strobe taken, the
+flow-table records with their write at the next φ = 0 edge, and the profile
+read after each slot. A message waits in the status register while the
+admission register is full or the E admission register holds two keys.
 Keys carry the rank of their profile, and E orders equal start tags by it.
 The ranks are recomputed from the profile increments at the end of every
 cycle, so a profile change reaches them from the next cycle. A park writes
@@ -36,7 +39,8 @@ through the E admission register, so it joins this choice once V reaches its
 start tag, like any other key of E. A grant to another flow counts as one deviation, and a grant with no
 eligible flow at all counts as none, since exact WF2Q+ would then raise V
 and serve the same flow. The model flags any state that the slot rules
-exclude (an admission while an admission register is full, a park window
+exclude (an admission into a full admission register, a third key for the
+E admission register, a taken strobe that meets a pending one, a park window
 wider than 2^19) and any heap whose tags spread over 2^18, which would put
 the stimulus outside the specified range. The held key counts as part of F
 in that check.
@@ -50,21 +54,26 @@ The ``model_check`` run tests the model alone against cases worked by hand
 from the specification: the admission and credit timing with latencies 4 and
 5, the eligible pair of finding R2, two stale keys below a held key, a held
 key discarded while F's root is stale so that l is granted, a turn-on
-applied before and after a discard, an overrun, and a profile change reaching
-a move only from the first profile read after its write edge.
+applied before and after a discard, two strobes dropped 1 and 2 cycles after
+a taken one, and a profile change reaching a move only from the first
+profile read after its write edge.
 
 Checks on every run
 -------------------
 
 - Every credit equals the model's prediction, and ``credit_data`` is 0 while
   ``credit_valid`` is low.
-- ``status_ready`` equals the model in every cycle. The first runnable cycle
-  after a CONTROL write is taken from ``status_ready`` rising, and the last
-  from its fall.
+- ``status_ready`` equals the model in every cycle. A CONTROL write changes
+  the pipelines' enable bits at edge H+2 of its handshake H, unless a core
+  reset answers it SLVERR, so the first cycle with the new bits is taken
+  from the AXI handshake and not from ``status_ready``. A message that is
+  still in the status register at an enable keeps ``status_ready`` low, so
+  the port alone would not show the edge.
 - Each credit's sequence number follows the last one, counting from 0 after a
   core reset.
 - Each credit goes to a flow that was active in its slot cycle, by the apply
-  timing of the messages the bench sent.
+  timing of the messages the bench sent. The apply cycle is the model's,
+  since a full admission register puts a message off by a frame.
 - Each credit follows a strobe sampled 4 or 5 edges before the edge at which
   the receiver samples it.
 - A credit that the model predicts for cycle k+2 of a core reset must come
@@ -168,8 +177,8 @@ review.
        1/1024 weight takes every strobe, two flows share 4 to 1, and a flow
        turned on again ahead of V is served. A backlogged flow with two stale
        entries behind it, and a new flow admitted. The key-order case of S4,
-       and two stale keys below a held key under strobes 2 cycles apart. The
-       pair of R2 with two strobe phases. A turn-on applied 7, 5, 3 and 1
+       and two stale keys below a held key. The pair of R2 with two strobe
+       phases. A turn-on applied 7, 5, 3 and 1
        cycles before and after the slot that would discard its stale entry.
        Eight stale entries of one ingress chip under strobes and admissions,
        first with the eight exposed at the top of F as they turn off, then
@@ -234,10 +243,11 @@ review.
    * - ``+test=parity_empty``
      - Every bit of a status message flipped once and bad parity at random
        (PARITY_DROPS, STATUS_PARITY), strobes with no flow and with stale
-       flows only (EMPTY_STROBES), strobes 1 to 3 cycles apart (OVERRUNS,
-       STROBE_OVERRUN), the overrun bit set again while it is cleared, the
-       interrupt enables, and a disabled pipeline that ignores strobes and
-       messages until it is enabled under them.
+       flows only (EMPTY_STROBES), strobes 1 to 3 cycles apart, of which
+       those less than 4 cycles after the last one taken are dropped
+       (OVERRUNS, STROBE_OVERRUN), the overrun bit set again while it is
+       cleared, the interrupt enables, and a disabled pipeline that ignores
+       strobes and messages until it is enabled under them.
      - P1
      - ``credit_latency_cycles``
    * - ``+test=model_check``
@@ -246,13 +256,18 @@ review.
      -
    * - ``+test=meetings``
      - A W1C write of each IRQ_STATUS bit on the edge of a new event and one
-       cycle away from it, the ``irq`` delay of each cause, and a
-       FLOW_SELECT read under status messages at full rate (below).
+       cycle away from it, the ``irq`` delay of each cause, a FLOW_SELECT
+       read under status messages at full rate, and the four admission
+       register cases (below).
      -
      - ``credit_latency_cycles``
 
 ``tests/unit/run_bench.sh`` builds the bench in Verilator under build/tb/ and
-runs these eleven, printing each run's time and figures. With
+runs these eleven, printing each run's time and figures. The admission
+register cases also run one at a time as ``+test=disable_admission``,
+``+test=disable_e_admission``, ``+test=fast_strobes`` and
+``+test=parked_stream``, which are in no list, since sign-off takes at most
+twelve runs and the ECO's list already holds twelve. With
 ``--four-state SEED`` it runs them in the four-state simulator instead, with
 the block starting from random flop and memory contents.
 
@@ -300,13 +315,14 @@ from ``clk`` edge 17 on, so the assertions are on again after power-up. That
 run printed BENCH PASS and exited with status 1, and is failed by its exit
 status.
 
-All eleven runs pass in the four-state simulator from random starts 1, 2
-and 3 (``tests/unit/run_bench.sh --four-state N``). At 4 threads the runs
-took 0.15 s (``model_check``) to 1.9 s (``review``) each and 6.6 to 8.0 s
-together. Eight of them print the same figures and totals as in Verilator
-(random start 1). ``resets`` prints the same figures with 1,754 credits
-against 1,750, and ``random`` with seeds 1 and 2 takes other paths (seed 1
-gives 2,876 credits and 39 backlogged empty strobes against 3,085 and 42).
+All eleven runs, and the four admission register cases run alone, pass in
+the four-state simulator from random starts 1, 2 and 3
+(``tests/unit/run_bench.sh --four-state N``). At 2 threads the runs took
+0.22 s (``model_check``) to 2.4 s (``review``) each and 13.0 to 14.1 s
+together. Twelve of them print the same figures and totals as in Verilator
+(random start 1). ``resets`` prints the same figures with 1,755 credits
+against 1,751, and ``random`` with seeds 1 and 2 takes other paths (seed 1
+gives 3,383 credits and 156 backlogged empty strobes against 2,724 and 33).
 The bench before the gate took the same path in ``random`` with seed 1, so
 the gate did not cause it. The cause was not traced. The figures of this
 plan are Verilator's.
@@ -341,11 +357,12 @@ parentheses, relative to V at the first turn-on.
      - 61, 60, 62
      - 0
    * - Held key turned off, grant from l
-     - 63 (5) held over 64 (6) to 67 (9), strobes 2 cycles apart. 64 is
-       turned off before the first strobe. The holds of each slot keep it at
-       the root while 65 and then 66 are held. 66 is turned off before the
-       third strobe, so h and r are stale and l (67) is granted.
-     - 63, 65, 67
+     - 63 (8) held over 64 (5), 65 (6), 66 (7) and 67 (9). 66 is turned off
+       early, and stays in F behind the active 64 and 65. 65 is turned off
+       in the apply cycle before a strobe, which grants 64 from r, and the
+       next slot discards 65. 63 is turned off in the apply cycle before the
+       second strobe, so h and r (66) are stale and l (67) is granted.
+     - 64, 67
      - 0
    * - Held key turned off and on again
      - 80 (2) held over 82 (10) and 81 (11). After 80's grant 82 is held,
@@ -382,6 +399,15 @@ parentheses, relative to V at the first turn-on.
        l past the last stale root.
      - 200, 201, 202, 48
      - 2
+
+Two cases had strobes 2 cycles apart, so that every slot granted: the grant
+from l and the two stale keys below a held key (``model_check`` and
+``review``). A strobe less than 4 cycles after the last one taken is now
+dropped, so no two slots in a row grant. The grant from l was worked again
+by hand with strobes 4 cycles apart, and the two stale keys give the same
+credits with strobes 4 cycles apart. The first admission case of
+``model_check`` takes its strobes 5 cycles apart (latencies 5 and 4) for the
+same reason.
 
 Parked flow cases
 -----------------
@@ -527,6 +553,107 @@ cycle from any write.
      - The done bit stays low while a message is applied in every frame, and
        the record equals the model's once a frame goes without one.
 
+Admission register cases
+------------------------
+
+A late admission loads the admission register or the E admission register at
+the end of the φ = 2 cycle after its apply cycle, also when that cycle is not
+runnable. Four cases on pipeline 0 load one of them where the slot that would
+empty it does not come, each after a core reset of its own. The first two
+release that reset at an even edge, so that φ = 1 cycles start at ``aclk``
+edges and a CONTROL write, which acts at edge H+2, can enable the pipeline
+at the first edge of an apply cycle. Every case is compared with the model
+credit for credit and checks the counters at its end. It also requires a
+credit for each flow that it turns on again, so a lost key fails the case
+even where the model would lose it too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Case (``+test=``)
+     - Stimulus
+     - Expected
+   * - ``disable_admission``
+     - DELTA_V 8,192, increments 65,536 (profile 0) and 131,072 (profile
+       1). A (3, profile 0) and C (11) are served once, turned off and
+       parked at 65,536 and 131,072, with flows 512 to 556 keeping F
+       grantable. Ten more credits take V to 98,304, past A's saved tag and
+       below C's. A's turn-on is applied in cycle a, and its late admission
+       loads the admission register at the end of a+1. The turn-on of the
+       idle flow B (600) is accepted at edge a+2. CONTROL writes with their
+       handshakes at edges a and a+14 disable the pipeline from edge a+2 and
+       enable it from edge a+16.
+     - B waits in the status register in cycle a+16 behind A's key, which
+       slot a+17 moves into F. A and B are credited.
+   * - ``disable_e_admission``
+     - DELTA_V 1, both increments 131,072. Flows 3, 11, 19 and 27 are
+       parked at 131,072 behind twelve busy flows. A (3) is turned on in
+       cycle a, so its key enters the E admission register at the end of
+       a+1, B (11) is accepted at edge a+2, and the pipeline is disabled from
+       edge a+2 to edge a+16 as above, with a strobe sampled at edge a+16.
+     - B is applied in a+16 and slot a+17 grants, so the E admission
+       register then holds A's and B's keys. Both are credited once V jumps
+       to 131,072.
+   * - ``fast_strobes``
+     - Six flows (3 to 43) parked at 131,072 behind forty busy flows.
+       Strobes every 2 cycles, and after a core reset every 3 cycles, while
+       four of the parked flows are turned on back to back with
+       ``status_valid`` held high.
+     - Strobes less than 4 cycles after the last one taken are dropped and
+       counted in OVERRUNS and STROBE_OVERRUN, four late admissions are
+       made, and each of the four flows is credited.
+   * - ``parked_stream``
+     - Twenty-four flows (3 to 187) parked at 131,072 behind forty busy
+       flows. A strobe every 4 cycles, taken in the φ = 0 slots, and after a
+       core reset in the φ = 2 slots. The 24 flows are turned on back to
+       back with ``status_valid`` held high.
+     - The 24 messages at most 4.0 cycles apart on average, every credit
+       from a slot of the chosen phase, and each of the 24 flows credited.
+
+``meetings`` plays the four cases after its own, and ``+test=NAME`` plays
+one alone. On the mended RTL they pass in both simulators. In Verilator
+(``run_bench.sh``) each took 38 to 198 ms alone, and ``meetings`` 0.39 s
+with them.
+
+With the RTL before the mend (commit b71286a) every case failed in both
+simulators, with exit status 1. In the four-state simulator each printed
+BENCH FAIL after 20 errors, the first of them:
+
+=========================== ====================================================================
+Case                        First error before the mend (four-state simulator, random start 1)
+=========================== ====================================================================
+``disable_admission``       cycle a+17: flow-table read of word 150 (flow 600) at the φ = 2
+                            edge, which the frame does not hold; then the block's assertion
+                            ``admit |-> !admission_full`` and ``status_ready`` 1 where 0 is
+                            expected
+``disable_e_admission``     cycle a+17: ``status_ready`` 0, expected 1; then the block's
+                            assertion on ``e_admit`` in ``ecs_slot_ctrl``
+``fast_strobes``            ``credit valid 1 data e04, expected no credit``, at the first
+                            strobe 2 cycles after a taken one
+``parked_stream``           ``status_ready`` 0, expected 1, in the cycles after each late
+                            admission, while the E admission register was full
+=========================== ====================================================================
+
+In Verilator a failed assertion of the block stops the run with no verdict
+line. ``disable_admission`` stopped at ``admit |-> !admission_full``
+(``ecs_pipeline``) at the edge that ends cycle a+16, ``disable_e_admission``
+at the ``e_admit`` assertion of ``ecs_slot_ctrl`` one cycle after the
+``status_ready`` error above, and ``fast_strobes`` at the same assertion
+after ten errors on credits and ``status_ready``. ``parked_stream`` ended
+with BENCH FAIL after 20 ``status_ready`` errors, and ``meetings`` stopped
+at the first assertion in its first admission case.
+
+With a copy of the bench that does not compare credits or ``status_ready``
+(not kept), the case checks themselves failed on that RTL:
+``disable_admission`` and ``disable_e_admission`` with ``flow 3 has 1
+credits after 200 cycles, expected 2`` (400 cycles in the second),
+``fast_strobes`` with STROBE_OVERRUN read 0 and flow 3 never credited again
+at strobes 2 cycles apart, and flow 19 at strobes 3 cycles apart, and
+``parked_stream`` with ``24 messages accepted, 5.870 cycles apart`` for
+strobes in the φ = 0 slots. In the φ = 2 slots the old RTL also gave 3.957
+cycles, so only the φ = 0 half of that case tells the two apart.
+
 Checks seen to fail
 -------------------
 
@@ -600,14 +727,20 @@ workload                 4     outside the measured phases (their credit interva
 review                   8     2 in the deep stale run, a stated departure; 4
                                added by the every-flow park case; the other 2 not
                                traced
-random seed 1            42    not traced
-random seed 2            111   not traced
+random seed 1            33    not traced
+random seed 2            84    not traced
 full_heaps seed 1        2     not traced
 resets                   9     not traced
-parity_empty             4     not traced
+parity_empty             2     not traced
 model_check, regs,       0
 reset_crossing, meetings
 ======================== ===== =====================================================
+
+With the admission-register mend the random runs and ``parity_empty`` took
+other paths, since ``status_ready`` no longer waits on the E admission
+register and strobes less than 4 cycles after a taken one are dropped. Before
+it they counted 42 and 111 (``random``, seeds 1 and 2) and 4
+(``parity_empty``). The other figures of both tables did not change.
 
 The random runs turn flows off and on, disable and enable pipelines and
 reset the core under traffic. Which departure of the specification each of
@@ -1033,9 +1166,11 @@ Make targets and sign-off
 Results
 ~~~~~~~
 
-All fourteen runs of ``make x4-bench`` pass, in 23.8 s together (the
-twelve sign-off runs 20.6 s), and both runs of ``make x4-bench-four-state``
-pass. The figures at four pipelines, from ``make x4-bench``:
+All fourteen runs of ``make x4-bench`` pass on the RTL with the
+admission-register mend, in 32.2 s together (the twelve sign-off runs
+28.1 s, with other builds on the machine), and both runs of ``make
+x4-bench-four-state`` pass. The figures at four pipelines, from that ``make
+x4-bench``:
 
 ================================== ======== ====== ==============================
 Figure                             Value    Goal   Run
@@ -1043,8 +1178,8 @@ Figure                             Value    Goal   Run
 credit_interval_cycles             4.001    4.0    test=workload (seed 1)
 status_interval_cycles             4.000    4.0    test=workload (seed 1)
 credit_latency_cycles              5        5      every run with credits
-wf2q_deviation_credits             470             test=workload (seed 1)
-wf2q_deviation_share               0.0196          test=workload (seed 1)
+wf2q_deviation_credits             776             test=workload (seed 1)
+wf2q_deviation_share               0.0323          test=workload (seed 1)
 eligible_pair_deviation_credits    1               test=review (seed 1)
 stale_run_empty_strobes            0               test=review (seed 1)
 deep_stale_run_empty_strobes       2               test=review (seed 1)
@@ -1057,9 +1192,15 @@ workload pipeline 0 gave 2,999 credits for 3,000 strobes: one strobe found
 no credit behind stale keys at the top of F, a departure that the
 specification states and that the model predicted for that cycle. The
 other seven pipeline phases gave 4.000. ``backlogged_empty_strobes`` reads
-9 in ``workload``, 8 in ``review``, 4 in ``full_heaps``, 132 and 169 in
-``random`` (seeds 1 and 2), 12 in ``resets``, 5 in ``parity_empty``, 4 in
-``regs`` and 16 in ``heap_parity`` (seed 1), none of them traced further.
+8 in ``workload``, 8 in ``review``, 4 in ``full_heaps``, 127 and 147 in
+``random`` (seeds 1 and 2), 12 in ``resets``, 3 in ``parity_empty``, 4 in
+``regs`` and 10 in ``heap_parity`` (seed 1), none of them traced further.
+Before the mend this section read 470 deviations (share 0.0196) and 9, 132,
+169, 5 and 16 for the counts that moved. The ``workload`` run of ``ecs_x4``
+in the four-state simulator also gives 470 with the sources of commit
+b71286a and 776 with the mend and this bench, so the change comes with the
+mend. Which credits moved was not traced. At two pipelines the workload's
+figures did not move.
 
 Sign-off's function checks (``--only lock,design,bench,mutants,coverage``
 with ``-j 4``):
@@ -1153,8 +1294,6 @@ Not covered
 - The scan ports are held at 0, and the slice's chains are tied until
   stitching.
 - ``irq`` shows the lag of bits 1 and 2 in one frame alignment only.
-- ``make x4-bench`` and ``make x4-bench-four-state`` were not run again
-  after the reset check was added; its results above are sign-off's.
 - The credit interval depends on the stimulus, as on the flat block, and
   the workload's random stream at four pipelines gives one lost strobe.
 
@@ -1193,7 +1332,10 @@ ends with a verdict line of its own (``heap unit test: PASS`` and so on).
        port), ``status_ready``, the parity and overrun events, the register
        reads and the flow records. Tests ``lone``, ``weights``, ``stale``,
        ``parity``, ``overrun``, ``one_bank``, ``registers``, ``enable``,
-       ``wrap``, ``random`` and ``random_wide``.
+       ``two_keys``, ``wrap``, ``random`` and ``random_wide``. ``two_keys``
+       drives the enable input low for single cycles, so that two late
+       admissions fill the E admission register with no slot between them
+       and a message must wait at the next apply cycle.
      - Seed 1, and seeds 1 to 3 of the two random tests, in both simulators.
    * - ``top_smoke_tb`` (``run_top_smoke.sh``)
      - ``ecs`` at four pipelines: the AXI slave and register bus, the
@@ -1354,6 +1496,14 @@ The bench takes the following readings where the documents leave room.
 Not covered
 -----------
 
+- No run of this bench holds a message behind two keys of the E admission
+  register. Two late admissions come at least one frame apart and a slot
+  without a grant lies between them, unless the pipeline is disabled for
+  that slot and enabled again at the next apply cycle, and CONTROL writes
+  can not change the enable bit that fast. Only the pipeline unit bench
+  (``two_keys``) reaches the hold. A hold behind a full admission register
+  is reached only by ``disable_admission``, with one frame alignment and
+  one seed.
 - The access-frame check finds each macro by its instance path (``u_pipe``,
   ``u_bank``, ``u_fheap``, ``u_eheap``, ``g_level3``) and fails when one is
   missing. It runs on the RTL in Verilator and in the four-state simulator
