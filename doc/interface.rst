@@ -102,6 +102,9 @@ H+4   ``axi_bvalid`` or ``axi_rvalid`` rises.
 Registers
 ---------
 
+Bits outside a register's fields read 0 and ignore writes (CONTROL above bit
+P-1, DELTA_V 31:16, IRQ_ENABLE 31:4, PROFILE 31:20, FLOW_SELECT 31:10).
+
 Global registers:
 
 ======= ================= ====== ========== ================================================
@@ -125,7 +128,8 @@ IRQ_STATUS bits, each set by its event and cleared by writing 1:
 Bit Name           Domain, reset  Set by
 === ============== ============== ===================================================
 0   CORE_RESET     AXI, aresetn   each ``aclk`` cycle with the AXI slave out of reset
-                                  and the core in reset
+                                  and the core in reset in either of its two ``clk``
+                                  cycles
 1   STATUS_PARITY  core, rst_n    a status message dropped for parity, any pipeline
 2   STROBE_OVERRUN core, rst_n    a strobe dropped as less than 4 cycles after the
                                   last one taken, any pipeline

@@ -415,7 +415,9 @@ park's write of the ``φ`` = 1 edge before it laid over.
 
 The profile read after slot cycle ``c`` gives ``inc_e`` for slot cycle
 ``c+2``, from ``PROFILE[profile]`` in cycle ``c+1``. So every E root has its
-increment in the first slot in which it is the root.
+increment in the first slot in which it is the root. The profile reads go on
+while the pipeline is not runnable, so the first move after an enable uses
+the PROFILE values of the cycle before its slot.
 
 Software reads a record by writing FLOW_SELECT. The read takes the first
 ``φ`` = 2 or ``φ`` = 0 edge at which the status record access leaves its
@@ -432,10 +434,20 @@ The ranks of a pipeline's 16 profiles are registers of that pipeline,
 computed from its PROFILE registers: a PROFILE value that the core holds in
 cycle ``n`` is reflected in the ranks from cycle ``n+1``.
 
-``V`` and every tag are 20 bits. PROFILE values must lie in 1 to 2^17 and
-DELTA_V in 1 to 2^16 - 1, so that every live tag lies within 2^18 of ``V``
-and the modular order is exact. Values outside these ranges are stored but
-the schedule is then unspecified.
+``V`` and every tag are 20 bits, and their modular order is exact while every
+live tag lies within 2^18 of ``V``. WF2Q+ keeps ``V`` that close to the tags
+only while the active flows do not oversubscribe the pipeline, so the
+registers must meet two conditions:
+
+- PROFILE values lie in 1 to 2^17 and DELTA_V in 1 to 2^16 - 1.
+- DELTA_V times the sum of 1/inc[profile] over the active flows is at most 1.
+
+Values outside the ranges are stored, and the schedule is unspecified while
+either condition fails. With DELTA_V 64 and every PROFILE 64 at their reset
+values the condition holds for one active flow only. With two active flows
+``V`` gains 64 per credit and each flow's tag 64 per two credits, so after
+8,192 credits a live tag lies 2^18 below ``V``. Software therefore sets
+DELTA_V and PROFILE before it turns on a second flow.
 
 An idle flow was never admitted, was discarded with its tag at or below
 ``V``, or was parked with a saved tag that ``V`` has since reached (P3).
@@ -460,10 +472,15 @@ that is not active, and a flow is never served before its start tag except
 through the forced close below. A credit can go to another active flow
 than exact WF2Q+ would pick while E holds flows that became eligible
 together (one slot of delay for each flow ahead of it in E) or while a held
-key is older than a new smaller one. A strobe can find no credit only behind
-a run of stale keys at the top of F, or one slot after ``V`` jumped onto a
-stale root of E. In the workload these cost 2.5% of the credits (296 of
-12,000 went to another flow than exact WF2Q+ would serve) and no strobe.
+key is older than a new smaller one. A strobe finds no credit when H and
+F's two smallest keys offer no active key in its slot (rule G1), which can
+happen while an active, eligible flow waits elsewhere (Empty strobes below).
+In the workload the departures cost 2.5% of the credits (296 of 12,000 went
+to another flow than exact WF2Q+ would serve) and no strobe in its measured
+phases. In the bench's churn loads (``random``, seeds 1 and 2, with flows
+turned on and off at the status port's full rate) 33 of 2,757 and 84 of
+4,155 strobes found no credit while a flow was active and queued (1.2% and
+2.0%), all causes together.
 
 - Transfer lag. Flows move from E to F one per slot, behind admissions. When
   several flows become eligible together, F can miss one with a smaller finish
@@ -472,9 +489,9 @@ stale root of E. In the workload these cost 2.5% of the credits (296 of
   When H is empty or stale and both keys are stale, the strobe finds no
   credit even if a deeper entry is active. H is refilled in a slot that
   frees it while F's top offers an active key, unless that slot grants from
-  F, and each other slot discards one stale top entry. A strobe therefore
-  finds no credit only after a run of stale keys at the top of F has emptied
-  H.
+  F, and each other slot discards one stale top entry. Stale keys therefore
+  leave a strobe without credit only after a run of them at the top of F has
+  emptied H.
 - Held key. ``h`` left F one or more slots before its strobe, and a grant
   compares it with ``r`` only. A key admitted or moved into F below ``h``
   after the hold is granted first when it is ``r``; when ``r`` is stale and
@@ -497,6 +514,14 @@ stale root of E. In the workload these cost 2.5% of the credits (296 of
   E in tag order, and the transfer lag above applies to them.
 - Late admission. A parked flow turned on enters F or E one slot later than
   an idle flow would enter F.
+- Empty strobes. Besides a run of stale keys at the top of F, a strobe finds
+  no credit while an active, eligible flow waits in these cases: a move waits
+  behind an admission (F2) while F offers no active key; in the slot in which
+  ``V`` jumps onto an active root of E, which enters F only at the end of that
+  slot; when that root's profile read was displaced (P1), so that it waits a
+  slot after the jump; behind stale roots of E that are parked or discarded
+  one per slot without a jump; and while the only active flows are still in
+  an admission register.
 
 Resets
 ------
