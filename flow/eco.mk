@@ -23,15 +23,22 @@ ECO_ROUTED_HOLD_MARGIN = 10
 # route's wires get their new loads behind a buffer. The stage's own timing
 # read 10 ps worse than sign-off's on the worst such path of eco-16.
 ECO_ISOLATE_MARGIN = 10
+# Only new loads farther than this from the driver go behind a buffer. On
+# the admission-register mend's layout the buffer for a parity inverter 1.6
+# um from leaf_entries[114] was legalized 7.8 um away, and the added wire
+# cost the flop's paths 29 ps.
+ECO_ISOLATE_REACH = 5
 # Setup repair of the new cells on the routed wires. At 10 the parity trees
 # from the leaf macros to parity_error came out +10.1 ps in the stage and
 # +17.2 ps at sign-off (release 1.2), below the margin of the block's paths.
 ECO_ROUTED_SETUP_MARGIN = 25
+# Start logic on paths under this setup slack may change threshold voltage.
+ECO_START_VT_MARGIN = 15
 # A new clock gate drives its registers through clock buffers, each with at
 # most this many registers. The registers of one gate lie up to 34 um apart
 # (eco-17), so a buffer's group is kept small.
 ECO_GATE_FANOUT = 4
-export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ROUTED_HOLD_MARGIN ECO_ISOLATE_MARGIN ECO_ROUTED_SETUP_MARGIN ECO_GATE_FANOUT
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ROUTED_HOLD_MARGIN ECO_ISOLATE_MARGIN ECO_ISOLATE_REACH ECO_ROUTED_SETUP_MARGIN ECO_START_VT_MARGIN ECO_GATE_FANOUT
 
 eco_rtl = $(ECO_SRC)/rtl/ecs_pkg.sv $$(ls $(ECO_SRC)/rtl/*.sv | grep -v '/ecs_pkg\.sv$$')
 

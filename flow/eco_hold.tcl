@@ -51,6 +51,13 @@ while {[gets $cell_file name] >= 0} {
 }
 close $cell_file
 set isolate_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+proc center_of {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc manhattan {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
 set isolated 0
 set isolate_report [open $reports/eco_isolated.rpt w]
 foreach net [$block getNets] {
@@ -69,6 +76,12 @@ foreach net [$block getNets] {
     get_property [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]] slack_max
   }]]
   if {$new_slack < $slack + $::env(ECO_ISOLATE_MARGIN)} continue
+  # A buffer that legalization cannot seat at the driver adds more wire than new loads close by.
+  set reach 0
+  foreach iterm $new_loads {
+    set reach [expr {max($reach, [manhattan [center_of [$iterm getInst]] [center_of [$driver getInst]]])}]
+  }
+  if {$reach < $::env(ECO_ISOLATE_REACH) * [$block getDbUnitsPerMicron]} continue
   set name eco_isolate_$isolated
   set buffer [odb::dbInst_create $block $isolate_master $name]
   set branch [odb::dbNet_create $block ${name}_net]
@@ -178,6 +191,26 @@ foreach name [dict keys $new_cells] {
   set inst [$block findInst $name]
   if {$inst ne "NULL"} { $inst setDoNotTouch 1 }
 }
+
+
+# START PATHS
+# The parity check's new loads on P1's F leaf-entry flops cost their start
+# paths to the leaf and level-4 macros up to 30 ps on the admission-register
+# mend's layout, more than the start layout had in hand there. Start logic
+# on paths under the margin may change threshold voltage, which keeps each
+# cell's footprint and place. Registers, clock tree cells and hold buffers
+# keep theirs.
+set vt_free {}
+foreach inst [$block getInsts] {
+  if {[dict exists $new_cells [$inst getName]] || ![$inst isDoNotTouch]} continue
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(DFF|SDF|ICG|CKINV|TAP|FILL|DECAP|DHL|DLL)} [$master getName]]} continue
+  if {[regexp {^(clk|hold)} [$inst getName]]} continue
+  $inst setDoNotTouch 0
+  lappend vt_free $inst
+}
+repair_timing -setup -setup_margin $::env(ECO_START_VT_MARGIN) -sequence vt_swap -skip_cell_moves
+foreach inst $vt_free { $inst setDoNotTouch 1 }
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/eco_setup_routed.rpt
 repair_timing -hold -hold_margin $::env(ECO_ROUTED_HOLD_MARGIN) -setup_margin $::env(ECO_ROUTED_SETUP_MARGIN) -skip_cell_moves
 set_case_analysis 1 [get_ports scan_en]
