@@ -90,11 +90,8 @@ figure = "cells_added"
 max = 1500
 
 # Sign-off counts every new net with wires and every start net whose wires
-# differ. The bound was set at 5% over eco-16's 3,785. On eco-25 the count is
-# 3,160: 1,415 new nets and 1,173 start nets with new or moved pins, which
-# the patch needs, 16 start nets that a router fault named, and 556 untouched
-# start nets that the router moved once their wires over new pins were freed
-# (make eco-net-count).
+# differ. The patch alone needs more than this bound, which is listed as a
+# miss in signoff/pending (make eco-net-count gives the count by cause).
 [[goal]]
 figure = "nets_rerouted"
-max = 4000
+max = 2000
