@@ -202,7 +202,7 @@ eco-vt-share: $(ECO_SYNTH) $(ECO_FINAL).def
 	python3 scripts/slvt_share.py $(ECO_FINAL).def
 
 eco-final-slack-check: $(ECO_FINAL).def
-	python3 scripts/check_slack.py $(ECO)/final/summary.rpt signoff/pending final
+	python3 scripts/check_slack.py $(ECO)/final/summary.rpt signoff/pending eco_final
 
 eco-clock-skew: $(ECO_FINAL).def scripts/clock_skew.tcl
 	SKEW_INPUT=$(ECO_FINAL).odb SKEW_REPORT=$(ECO)/final/clock_skew_check.rpt SDC_FILE=$(SDC_FUNC) \

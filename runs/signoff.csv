@@ -10,19 +10,19 @@ ecs,bench_stale_run_empty_strobes,0
 ecs,bench_status_interval_cycles,4
 ecs,bench_wf2q_deviation_credits,296
 ecs,bench_wf2q_deviation_share,0.0247
-ecs,cell_area_um2,14383.8
+ecs,cell_area_um2,14635.7
 ecs,core_area_um2,48502.8
 ecs,die_area_um2,48502.8
 ecs,excepted_endpoints,72
 ecs,exceptions,8
-ecs,hold_slack_ns,0.01276
+ecs,hold_slack_ns,0.012625
 ecs,max_delays_ns,0.851
 ecs,period_ns,0.851
-ecs,power_mw,138.977
-ecs,setup_slack_ns,0.038002
-ecs,synth_cells,81751
-ecs,timed_endpoints,69888
-ecs,wire_length_um,762417
+ecs,power_mw,140.274
+ecs,setup_slack_ns,0.025879
+ecs,synth_cells,82054
+ecs,timed_endpoints,70204
+ecs,wire_length_um,809676
 ecs_eco,bench_backlogged_empty_strobes,4
 ecs_eco,bench_credit_interval_cycles,4
 ecs_eco,bench_credit_latency_cycles,5
