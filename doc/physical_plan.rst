@@ -133,14 +133,26 @@ P0 ports        142.1 to 159.7, y 33.9 to 51.1 P0 status register and
 P1 ports        168.9 to 190.4, y 92.1 to      P1 status register and
                 100.1                          ``u_credit_port[1]``
 strobe ports    2.2 to 10.2, y 85.5 to 94.3    ``u_strobe_port[p]``
-control         161.8 to 182.6, y 161.1 to     ``u_axi``
+P1 flow state   164.0 to 251.5, y 100.1 to     P1's ``u_state`` registers
+                111.4, at 60% density
+control         161.8 to 182.6, y 170.0 to     ``u_axi``
                 177.7, at a third of full
                 density
 =============== ============================== ===============================
 
 Every region stops 2.16 um short of an edge with pins, so that the port
 buffers that the flow adds later find rows there. Global control stays free,
-since its buses run to both pipelines and to the AXI slave.
+since its buses run to both pipelines and to the AXI slave. Logic that a
+pipeline shares with the AXI slave is placed with the pipeline.
+
+P1's flow state (2 x 1,024 active and queued registers) stands along the arm
+above P1's port box, short of its flow tables. The message register's
+lookups and writes of these registers are the pipeline's longest paths, and
+without the fence global placement put each pipeline's flow state beside
+the other pipeline's ports (-273.5 ps placed, run record Admission
+registers). P0's flow state stays free. A fence in the zone below the strip
+held it at 50%, but the zone is closed by the F leaf and the notch, and the
+global route overflowed at the notch's inner corner.
 
 The control region spans the top-edge pins, from the east halo of P0's
 banks to the last AXI pin.

@@ -1,0 +1,145 @@
+Admission registers
+===================
+
+The admission register and the E admission register of a pipeline could be
+loaded again before the slot that empties them. A disable acting between a
+late admission (end of a ``φ`` = 2 cycle) and the ``φ`` = 0 slot, followed by
+an enable at a ``φ`` = 1 edge, let the next message be applied into the full
+admission register. A granted slot after such an enable, or strobes 2 or 3
+cycles apart, kept the E admission register full into the next late
+admission. In each case one flow's key was lost, and the flow stayed queued
+with no entry and was never credited again. With the strobes taken in the
+``φ`` = 0 slots a stream of parked turn-ons also slowed the status port to
+one message every 6 cycles, because ``status_ready`` waited on the E
+admission register. The faults showed the same way in ``ecs`` at 2, 3 and 4
+pipelines, in the heap parity ECO and in ``ecs_x4``.
+
+Mend
+----
+
+Commit 431bcba changes three RTL units (specification, Status path and
+Strobe path):
+
+- The status register applies its message only when the admission register
+  is empty and the E admission register holds at most one key. Otherwise
+  the message waits for the next apply cycle. ``status_ready`` depends on
+  the status register alone.
+- The E admission register holds two keys, oldest first, and gives the
+  oldest to E in each slot without a grant. A late admission is made also
+  when its ``φ`` = 2 cycle is not runnable.
+- A strobe less than 4 cycles after the last one taken is dropped and
+  counted in OVERRUNS, so two slots in a row never both grant.
+
+Two assertions were added (no late admission meets two held keys, a taken
+strobe never meets a pending one). The comment that held the old claim, that
+the enable bit cannot change fast enough, is gone.
+
+Bench
+-----
+
+The reference model follows the new rules, and four cases of the bench
+check the faults (test plan, Admission register cases). They run at the end
+of ``meetings`` and alone as ``+test=disable_admission``,
+``disable_e_admission``, ``fast_strobes`` and ``parked_stream``. On the RTL
+before the mend (b71286a) each exits with status 1 in both simulators:
+
+.. code-block:: text
+
+   disable_admission    assertion admit |-> !admission_full (ecs_pipeline) at the edge ending cycle a+16
+   disable_e_admission  ERROR cycle 768: pipeline 0: status_ready 0, expected 1, then the e_admit assertion (ecs_slot_ctrl)
+   fast_strobes         credit valid 1 data e04, expected no credit, then the e_admit assertion
+   parked_stream        BENCH FAIL after 20 status_ready errors (24 messages 5.870 cycles apart)
+
+With the credit and ready comparisons switched off in a scratch copy, the
+checks of the cases themselves fail there too (``flow 3 has 1 credits after
+200 cycles, expected 2``; STROBE_OVERRUN reads 0; flow 19 lost at strobes 3
+apart; 24 messages 5.870 cycles apart). Three hand-worked cases of
+``review`` and ``model_check`` used strobes 2 or 3 cycles apart, which the
+new rule drops; they were worked again with strobes 4 cycles apart.
+
+On the mended RTL every bench run passes in Verilator and in the four-state
+simulator (random starts 1 to 3), and so do the ECO's and the derivative's
+14 runs, the unit benches (with a new pipeline case, ``two_keys``) and both
+planted faults. The workload's figures are unchanged (credit and status
+intervals 4.000, latency 5, 296 deviations). At four pipelines the
+deviations rose from 470 to 776 (share 0.0196 to 0.0323, not traced). The
+hold of a message while the E admission register holds two keys is reached
+only by the unit case: through the ports it needs enable changes less than 4
+cycles apart, which CONTROL writes cannot make.
+
+Block layout
+------------
+
+The block was laid out again from synthesis at the frozen outline, pins and
+macro places. The first run (backend-12, commit 431bcba, the flow
+unchanged) placed at -273.5 ps against the -43 ps allowed. Global placement
+had put each pipeline's flow state (2 x 1,024 active and queued registers)
+beside the other pipeline's ports and flow tables, so the message
+register's lookups and writes crossed the die twice:
+
+.. code-block:: text
+
+   -273.5 u_pipe[1].u_pipeline.u_status.message[3] to u_pipe[1].u_pipeline.u_state.active[9]
+   -260.0 u_pipe[0].u_pipeline.u_status.message[0] to u_pipe[0].u_pipeline.u_table.u_bank1.u_macro
+
+The changes were judged at placement, one cause at a time:
+
+============ ============================================================= ========== ================================
+Trial        Change                                                        Placed WNS Result
+============ ============================================================= ========== ================================
+backend-12   none                                                          -273.5 ps  flow states swapped
+place-a      fences for both flow states                                   -226.1 ps  a P1 decode inverter in the
+                                                                                      AXI slave's fence, 47 um away
+place-b      the fenced registers vote for their pipeline                  -74.1 ps   same inverter
+place-c      shared logic follows the pipeline, not the AXI slave          -74.5 ps   heap compare chains; repair
+                                                                                      stopped by its price of area
+backend-13   repair price (tools), repair after legalization               -9.8 ps    global route 1,461% at the
+                                                                                      notch's inner corner (GRT-0116)
+backend-14   P1's flow state fenced alone                                  -5.7 ps    final +14.2 ps, hold +13.4 ps
+============ ============================================================= ========== ================================
+
+- P0's fence in the zone below the strip, between the F leaf and the notch,
+  held its 2,048 registers at 50% but left the global route thousands of
+  nets short of tracks at the inner corner. With P1's fence alone, P1's
+  flow state stays in the arm above its port box and P0's is placed between
+  its heaps and the strip.
+- 368 cells that a pipeline shares with the AXI slave had been voted into
+  the slave's fence at the top edge. They now follow the pipeline.
+- The setup repair at placement stopped at -71.5 ps by its own price of
+  area (rows taken back), and legalization then moved repaired cells by up
+  to 112 um. The block's placement now starts with a higher price
+  (``tools/repair_price.tcl``) and is repaired once more after
+  legalization, which moves nothing the second time.
+- The scan reorder after the tree found chain 2 empty, because the repair
+  had put a clock inverter (CKINVDCx20) on ``scan_in[2]``. It now follows
+  clock inverters.
+
+backend-14 (commit 3fd720c): placed -5.7 ps, clock tree +2.4 ps, global
+route without overflow, final +14.2 ps at SS and +13.4 ps hold at FF,
+98,586 cells.
+
+ECO
+---
+
+The ECO on backend-14 ended -27.1 ps at SS in its final report (eco-32),
+every failing path starting at one of P1's F leaf-entry flops, where the
+parity check adds a load and the start layout had 10 to 25 ps in hand.
+
+============ ======================================================== ============= ======================
+Run          Change                                                   Final setup   Note
+============ ======================================================== ============= ======================
+eco-32       none                                                     -27.1 ps      1,537 cells added
+eco-33       new loads within 5 um of the driver stay on the net      -17.6 ps
+eco-34       start logic under 15 ps may change threshold voltage     -2.1 ps       43 cells changed
+eco-35       the same at 30 ps                                        -11.4 ps      30 cells, other branches
+eco-36       threshold repair on the final wires instead              -44.2 ps      22,248 cells changed
+eco-37       eco-34 again (commit 14a2ff0)                            -2.1 ps       sign-off +6.8 ps
+============ ======================================================== ============= ======================
+
+- ``leaf_entries[114]``'s output gained a parity inverter 1.6 um away, and
+  its isolation buffer was legalized 7.8 um from the flop, which cost its
+  paths 29 ps (``ECO_ISOLATE_REACH``).
+- The threshold pass keeps every footprint and place. Registers, clock tree
+  cells and hold buffers keep their cells. eco-35 and eco-36 are not kept.
+- A subset sign-off run on eco-37 (``--only slack,parasitics,corners``) read
+  setup +6.83 ps and hold +9.43 ps.
