@@ -264,19 +264,21 @@ We time the two as synchronous clocks with no synchronizers between them, so
 their alignment at the pins is a budget. The constraints carry 25 ps of setup
 and 8 ps of hold uncertainty on every path, those between the clocks
 included, and no further term for the alignment. With the hand-off SDC the
-worst paths between the clocks leave this room (hand-off check):
+worst paths between the clocks leave this room, as ``make handoff-check``
+reads it on each current layout (block backend-14, ECO eco-37):
 
-===================================== ======== ========
-Misalignment at the pins              SS       FF
-===================================== ======== ========
-``aclk`` late, hold from clk to aclk  42.2 ps  14.7 ps
-``aclk`` early, hold from aclk to clk 107.8 ps 40.0 ps
-Either way, setup                     225.9 ps 545.0 ps
-===================================== ======== ========
+===================================== ================ ================
+Misalignment at the pins              Block, SS / FF   ECO, SS / FF
+===================================== ================ ================
+``aclk`` late, hold from clk to aclk  55.0 / 14.3 ps   56.5 / 15.2 ps
+``aclk`` early, hold from aclk to clk 117.1 / 43.2 ps  116.9 / 42.3 ps
+Either way, setup                     273.8 / 522.8 ps 274.2 / 521.2 ps
+===================================== ================ ================
 
-So at FF ``aclk`` may rise at most 14.7 ps after its ``clk`` edge at the pins,
-beyond the 8 ps of hold uncertainty. The 20 ps in either direction that these
-notes planned before layout is not met on the late side.
+So at FF ``aclk`` may rise at most 14.3 ps after its ``clk`` edge at the pins
+of the block (15.2 ps on the ECO), beyond the 8 ps of hold uncertainty, and
+at most 42.3 ps before it. The 20 ps in either direction that these notes
+planned before layout is not met on the late side.
 
 The tree is built inside the block. The mean clock arrival at the registers
 is the block's insertion delay, and the arcs of the timing models include
@@ -715,7 +717,7 @@ Estimates and open items
   paths to the scan outputs), so they may be tighter than flat timing there.
   The Liberty check therefore leaves the reset ports out (see Checks of the
   views).
-- At FF ``aclk`` may trail ``clk`` by at most 14.7 ps at the pins (see
+- At FF ``aclk`` may trail ``clk`` by at most 14.3 ps at the block's pins (see
   Clocks), less than the 20 ps planned before layout.
 - The hand-off SPEF reads setup 6.7 ps and FF hold 0.6 ps worse than
   sign-off's own extraction (14.5 against 21.2 ps, 11.1 against 11.7 ps).
