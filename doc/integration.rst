@@ -493,6 +493,15 @@ reconvergence credit (see Port budgets) moves none of them. Sign-off
 extracts its own parasitics, so its figures differ from ours with either
 SDC. It reads setup 6.7 ps and FF hold 0.6 ps better than the flow's SPEF.
 
+The final report is timed in a session of its own, which reads the extracted
+SPEF before the func SDC. The register that a clock's budgets count from is
+chosen when the SDC is read, so a session that reads the SDC on the routed
+database without parasitics can choose a register that arrives several ps
+away from the mean once the wires are extracted, and its port slack then
+differs from the hand-off's. That session still loads both corners and chooses the
+register nearest the mean at both, where the hand-off SDC chooses one at
+each corner.
+
 ``make liberty-check`` times each timing model as the one cell of a wrapper
 with the block's ports, in a fresh session, and sets each port's worst slack
 against flat timing of the hand-off netlist and SPEF. Setup and the output

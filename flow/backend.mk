@@ -78,13 +78,20 @@ $(ROUTED_ODB): $(call stamps,$(CTS_ODB) $(BACKEND_SESSION) flow/route.tcl flow/s
 	grep -qx 'unrouted nets 0' $(@D)/summary.rpt
 
 # FILL AND FINAL VIEWS
+# The final report is timed in a session of its own on the extracted
+# parasitics, so that the port budgets count from the register that the
+# hand-off SDC names.
 $(FINAL).def: $(call stamps,$(ROUTED_ODB) $(BACKEND_SESSION) flow/finish.tcl flow/stage_report.tcl $(SDC_FUNC)) \
     $(HASH)/pnr.settings $(HASH)/backend.settings
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	STAGE_INPUT=$(ROUTED_ODB) FINAL_OUTPUT=$(FINAL) STAGE_STEPS="flow/finish.tcl flow/stage_report.tcl" CLOCK_TREE_BUILT=1 \
+	STAGE_INPUT=$(ROUTED_ODB) FINAL_OUTPUT=$(FINAL) STAGE_STEPS=flow/finish.tcl CLOCK_TREE_BUILT=1 \
 	  SDC_FILE=$(SDC_FUNC) REPORTS_DIR=$(@D) \
 	  $(TIME) $(PNR_RUN) -log $(@D)/final.log $(BACKEND_SESSION) > /dev/null 2>&1 || (tail -20 $(@D)/final.log; false)
+	STAGE_INPUT=$(FINAL).odb STAGE_PARASITICS=$(FINAL).spef STAGE_STEPS=flow/stage_report.tcl CLOCK_TREE_BUILT=1 \
+	  SDC_FILE=$(SDC_FUNC) REPORTS_DIR=$(@D) \
+	  /usr/bin/time -v -o $(@D)/report_time.txt $(PNR_RUN) -log $(@D)/report.log $(BACKEND_SESSION) > /dev/null 2>&1 \
+	  || (tail -20 $(@D)/report.log; false)
 	cat $(@D)/summary.rpt
 
 $(FINAL).odb $(FINAL).v $(FINAL).spef: $(FINAL).def ;

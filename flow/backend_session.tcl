@@ -15,7 +15,13 @@ foreach corner $corners {
 }
 
 # DESIGN
+# A stage's own parasitics are read ahead of the constraints when given,
+# because the port budgets pick their reference register as the SDC is read
+# and must pick it on the extracted wires.
 read_db $::env(STAGE_INPUT)
+if {[info exists ::env(STAGE_PARASITICS)]} {
+  read_spef $::env(STAGE_PARASITICS)
+}
 set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
 read_sdc $::env(SDC_FILE)
 if {$::clock_tree_built} {

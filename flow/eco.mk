@@ -106,9 +106,13 @@ $(ECO_ROUTED): $(ROUTED_ODB) $(ECO_PATCH) $(BACKEND_SESSION) flow/eco_corner.tcl
 $(ECO_FINAL).def: $(ECO_ROUTED) $(BACKEND_SESSION) flow/finish.tcl flow/stage_report.tcl $(SDC_FUNC)
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	STAGE_INPUT=$(ECO_ROUTED) FINAL_OUTPUT=$(ECO_FINAL) STAGE_STEPS="flow/finish.tcl flow/stage_report.tcl" CLOCK_TREE_BUILT=1 \
+	STAGE_INPUT=$(ECO_ROUTED) FINAL_OUTPUT=$(ECO_FINAL) STAGE_STEPS=flow/finish.tcl CLOCK_TREE_BUILT=1 \
 	  SDC_FILE=$(SDC_FUNC) REPORTS_DIR=$(@D) \
 	  $(TIME) $(PNR_RUN) -log $(@D)/final.log $(BACKEND_SESSION) > /dev/null 2>&1 || (tail -20 $(@D)/final.log; false)
+	STAGE_INPUT=$(ECO_FINAL).odb STAGE_PARASITICS=$(ECO_FINAL).spef STAGE_STEPS=flow/stage_report.tcl CLOCK_TREE_BUILT=1 \
+	  SDC_FILE=$(SDC_FUNC) REPORTS_DIR=$(@D) \
+	  /usr/bin/time -v -o $(@D)/report_time.txt $(PNR_RUN) -log $(@D)/report.log $(BACKEND_SESSION) > /dev/null 2>&1 \
+	  || (tail -20 $(@D)/report.log; false)
 	cat $(@D)/summary.rpt
 
 $(ECO_FINAL).odb $(ECO_FINAL).v $(ECO_FINAL).spef: $(ECO_FINAL).def ;

@@ -28,7 +28,6 @@ write_verilog -remove_cells $physical $final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $final.spef
-read_spef $final.spef
 
 # ROUTING CHECK
 drt::check_drc -output_file $::env(REPORTS_DIR)/final_drc.rpt
