@@ -265,20 +265,22 @@ their alignment at the pins is a budget. The constraints carry 25 ps of setup
 and 8 ps of hold uncertainty on every path, those between the clocks
 included, and no further term for the alignment. With the hand-off SDC the
 worst paths between the clocks leave this room, as ``make handoff-check``
-reads it on each current layout (block backend-14, ECO eco-37):
+reads it on each current layout (block backend-14, ECO eco-37, and the
+four-pipeline top ``ecs_x4`` x4-be-8 on slice-be-5's views):
 
-===================================== ================ ================
-Misalignment at the pins              Block, SS / FF   ECO, SS / FF
-===================================== ================ ================
-``aclk`` late, hold from clk to aclk  55.0 / 14.3 ps   56.5 / 15.2 ps
-``aclk`` early, hold from aclk to clk 117.1 / 43.2 ps  116.9 / 42.3 ps
-Either way, setup                     273.8 / 522.8 ps 274.2 / 521.2 ps
-===================================== ================ ================
+===================================== ================ ================ ================
+Misalignment at the pins              Block, SS / FF   ECO, SS / FF     ecs_x4, SS / FF
+===================================== ================ ================ ================
+``aclk`` late, hold from clk to aclk  55.0 / 14.3 ps   56.5 / 15.2 ps   132.2 / 42.8 ps
+``aclk`` early, hold from aclk to clk 117.1 / 43.2 ps  116.9 / 42.3 ps  114.3 / 50.0 ps
+Either way, setup                     273.8 / 522.8 ps 274.2 / 521.2 ps 151.5 / 480.7 ps
+===================================== ================ ================ ================
 
 So at FF ``aclk`` may rise at most 14.3 ps after its ``clk`` edge at the pins
 of the block (15.2 ps on the ECO), beyond the 8 ps of hold uncertainty, and
 at most 42.3 ps before it. The 20 ps in either direction that these notes
-planned before layout is not met on the late side.
+planned before layout is not met on the late side. The derivative's top
+leaves 42.8 ps late and 50.0 ps early at FF.
 
 The tree is built inside the block. The mean clock arrival at the registers
 is the block's insertion delay, and the arcs of the timing models include
