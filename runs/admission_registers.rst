@@ -143,3 +143,46 @@ eco-37       eco-34 again (commit 14a2ff0)                            -2.1 ps   
   cells and hold buffers keep their cells. eco-35 and eco-36 are not kept.
 - A subset sign-off run on eco-37 (``--only slack,parasitics,corners``) read
   setup +6.83 ps and hold +9.43 ps.
+
+Sign-off
+--------
+
+Both layouts were signed off in the project folder with ``--record``, one
+run at a time beside other work (signoff-13 took 68 minutes, signoff-14 63):
+
+.. code-block:: text
+
+   signoff-13  SIGNOFF PASS ecs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff-14  SIGNOFF OPEN ecs_eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+   signoff-13 setup/func/SS 0.025879 ns (at least 0), u_pipe[1].u_pipeline.u_fheap.u_level4.u_macro/rd_out[135] to u_pipe[1].u_pipeline.u_fheap.op4_key[6]$_DFFE_PP_/D
+   signoff-13 hold/func/FF 0.012625 ns (at least 0), u_pipe[1].u_pipeline.u_table.store_partner[3]$_DFFE_PP_/QN to u_pipe[1].u_pipeline.u_table.flow_record[4]$_SDFFE_PP0P_/SI
+   signoff-14 setup/func/SS 0.00683 ns (at least 0), u_pipe[1].u_pipeline.u_fheap.u_leaf.u_macro/rd_out[38] to u_pipe[1].u_pipeline.u_fheap.parity_error[1]$_SDFF_PP0_/D
+   signoff-14 hold/func/FF 0.009428 ns (at least 0), u_pipe[0].u_pipeline.u_slot.e_admission_key_held[25]$_DFFE_PP_/QN to u_pipe[0].u_pipeline.u_slot.admission_key[16]
+   signoff-14 goals cells_added 1536 (at most 1500), nets_rerouted 3484 (at most 2000)
+   signoff-13, signoff-14 mutants control 19 of 20 caught; 91 survived: u_pipe[1].u_pipeline.u_status.held_off stuck at 0
+
+==================================== ============ ============ ============ ============
+Figure                               Block 1.2    signoff-13   ECO 1.2      signoff-14
+==================================== ============ ============ ============ ============
+Setup, func, SS                      +38.0 ps     +25.9 ps     +26.1 ps     +6.8 ps
+Hold, func and shift, FF             +12.8 ps     +12.6 ps     +12.8 ps     +9.4 ps
+Hold, shift, SS                      +28.3 ps     +27.4 ps     +28.4 ps     +29.0 ps
+Clock-pin slew, TT                   43.7 ps      43.6 ps      51.5 ps      46.7 ps
+IR drop                              1.86 %       1.87 %       1.86 %       1.87 %
+Cells routed                         95,735       98,586       97,147       100,122
+Routed utilization (own check)       69.8 %       71.0 %       70.7 %       71.9 %
+ECO cells added, nets rerouted       -            -            1,412, 3,203 1,536, 3,484
+Power, workload, TT                  139.0 mW     140.3 mW     139.2 mW     140.5 mW
+==================================== ============ ============ ============ ============
+
+Every own script of both levels passed in the project folder: floorplan
+(utilization listed up to 71% and 72%), SLVT share, final slack (the ECO's
+listed), scan walk and shift, four-state reset, the hand-off check of both
+views and the Liberty check. The ECO's two-step equivalence and the
+rerouted-net count by cause were run by sign-off and by ``make
+eco-net-count``'s script; the block's and the ECO's CI parts run the rest.
+
+Not done: the mutant that survives on both levels (91) needs the admission
+cases on pipeline 1 as well; no clean-clone ``make signoff`` and no
+``--release`` run were made, since the ECO is open on its goals; the
+derivative's levels were laid out again and checked but not signed off.

@@ -112,6 +112,22 @@ x4-so-2      a7e6384 (47)   sign-off         +33.7      0              +13.1  0 
 x4-so-3      50401ec (48)   sign-off         +33.7      0              +13.1  0        11675 394             Four-pipeline top sign-off
 ci-6         f2dd4da (49)   make ci          -          -              -      -        -     -               Four-pipeline top sign-off
 ci-7         50401ec (50)   make ci          -          -              -      -        -     -               Four-pipeline top sign-off
+backend-12   431bcba (51)   final, GDS       +14.3      0              +12.2  0        0     -               Admission registers
+place-a      fdc2531 (52)   detailed place   -226.1     -30,960        -      -        -     -               Admission registers
+place-b      fdc2531 (52)   detailed place   -74.1      -897           -      -        -     -               Admission registers
+place-c      fdc2531 (52)   detailed place   -74.5      -11,742        -      -        -     -               Admission registers
+backend-13   fdc2531        global route     -9.8       -121           -      fail     -     -               Admission registers
+backend-14   3fd720c        final, GDS       +14.2      0              +13.4  0        0     14,636          Admission registers
+signoff-13   3fd720c (53)   sign-off         +25.9      0              +12.6  0        0     14,636          Admission registers
+eco-32       3fd720c (54)   final, GDS       -27.1      -500           +10.3  0        -     -               Admission registers
+eco-33       14a2ff0 (54)   final, GDS       -17.6      -91            +10.3  0        -     -               Admission registers
+eco-34       14a2ff0 (54)   final, GDS       -2.1       -3             +10.3  0        -     -               Admission registers
+eco-35       14a2ff0 (54)   final, GDS       -11.4      -29            +10.3  0        -     -               Admission registers
+eco-36       14a2ff0 (54)   final, GDS       -44.2      -105           +10.1  0        -     -               Admission registers
+eco-37       14a2ff0        final, GDS       -2.1       -3             +10.3  0        0     -               Admission registers
+signoff-14   14a2ff0 (53)   sign-off         +6.8       0              +9.4   0        0     -               Admission registers
+slice-be-5   15e7004 (55)   final, GDS       +20.0      0              +12.6  0        0     -               Admission registers
+x4-be-8      15e7004 (55)   final, GDS       +70.3      0              +14.8  0        0     -               Admission registers
 ============ ============== ================ ========== ============== ====== ======== ===== =============== =================================
 
 (1) With the pipeline fences, before they were taken out of the floorplan
@@ -219,3 +235,8 @@ hold at FF are sign-off's figures.
 (48) As x4-so-2, with the levels check reading the slice's recorded run; SIGNOFF OPEN on pending rows.
 (49) Clean-clone trial of .ci/run with an empty HOME: the block and the derivative's function parts passed on f2dd4da in 46 minutes; the layout part stopped on the top's early run and hand-off check, and passed after commits d05fc44 and 6438264 were pulled into the clone.
 (50) Clean-clone trial of .ci/run with an empty HOME: all three parts passed, 41 min 41 s, about 13 GB more disk.
+(51) The admission-register mend with the flow unchanged; placed -273.5 ps with the two pipelines' flow states swapped.
+(52) Trial placements in a build folder of their own, on the way to fdc2531: both flow states fenced (a), their registers voting for their pipeline (b), shared logic out of the AXI slave's fence (c).
+(53) Recorded sign-off runs; setup at SS and hold at FF are sign-off's figures. signoff-14 is SIGNOFF OPEN on the ECO's two listed goals.
+(54) ECO stage trials on backend-14: the flow before the mend's ECO changes (32), isolation reach (33), threshold pass at 15 ps (34, kept) and 30 ps (35), threshold repair on the final wires (36). Final-report figures of the single-session report.
+(55) The derivative's levels laid out again on the mended RTL, in a build folder of their own; the top on slice-be-5's views. Final-report figures of the two-session report.

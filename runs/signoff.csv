@@ -34,19 +34,19 @@ ecs_eco,bench_stale_run_empty_strobes,0
 ecs_eco,bench_status_interval_cycles,4
 ecs_eco,bench_wf2q_deviation_credits,296
 ecs_eco,bench_wf2q_deviation_share,0.0247
-ecs_eco,cell_area_um2,14573.8
+ecs_eco,cell_area_um2,14832.1
 ecs_eco,core_area_um2,48502.8
 ecs_eco,die_area_um2,48502.8
 ecs_eco,excepted_endpoints,72
 ecs_eco,exceptions,8
-ecs_eco,hold_slack_ns,0.01276
+ecs_eco,hold_slack_ns,0.009428
 ecs_eco,max_delays_ns,0.851
 ecs_eco,period_ns,0.851
-ecs_eco,power_mw,139.215
-ecs_eco,setup_slack_ns,0.026112
-ecs_eco,synth_cells,87988
-ecs_eco,timed_endpoints,70192
-ecs_eco,wire_length_um,783245
+ecs_eco,power_mw,140.543
+ecs_eco,setup_slack_ns,0.00683
+ecs_eco,synth_cells,90358
+ecs_eco,timed_endpoints,70508
+ecs_eco,wire_length_um,833449
 ecs_slice,bench_backlogged_empty_strobes,9
 ecs_slice,bench_credit_interval_cycles,4.001
 ecs_slice,bench_credit_latency_cycles,5
