@@ -558,14 +558,15 @@ Admission register cases
 
 A late admission loads the admission register or the E admission register at
 the end of the φ = 2 cycle after its apply cycle, also when that cycle is not
-runnable. Four cases on pipeline 0 load one of them where the slot that would
-empty it does not come, each after a core reset of its own. The first two
-release that reset at an even edge, so that φ = 1 cycles start at ``aclk``
-edges and a CONTROL write, which acts at edge H+2, can enable the pipeline
-at the first edge of an apply cycle. Every case is compared with the model
-credit for credit and checks the counters at its end. It also requires a
-credit for each flow that it turns on again, so a lost key fails the case
-even where the model would lose it too.
+runnable. Four cases load one of them where the slot that would empty it
+does not come, each after a core reset of its own. Each case runs on every
+pipeline in turn, as many as CONFIG reads, so that a fault in the hold of any
+one pipeline fails it. The first two release that reset at an even edge, so
+that φ = 1 cycles start at ``aclk`` edges and a CONTROL write, which acts at
+edge H+2, can enable the pipeline at the first edge of an apply cycle. Every
+case is compared with the model credit for credit and checks the counters at
+its end. It also requires a credit for each flow that it turns on again, so a
+lost key fails the case even where the model would lose it too.
 
 .. list-table::
    :header-rows: 1
@@ -613,8 +614,10 @@ even where the model would lose it too.
 
 ``meetings`` plays the four cases after its own, and ``+test=NAME`` plays
 one alone. On the mended RTL they pass in both simulators. In Verilator
-(``run_bench.sh``) each took 38 to 198 ms alone, and ``meetings`` 0.39 s
-with them.
+(built as ``run_bench.sh`` builds it) each took 100 to 340 ms alone on the
+block's two pipelines, and ``meetings`` 0.94 s with them, against 0.53 s
+with the cases on pipeline 0 only (medians of five or seven runs of each
+build on one host).
 
 With the RTL before the mend (commit b71286a) every case failed in both
 simulators, with exit status 1. In the four-state simulator each printed

@@ -4310,13 +4310,13 @@ module ecs_tb;
   endtask
 
   // ADMISSION REGISTERS
-  // Each case loads the admission register or the E admission register where the slot that
-  // would empty it does not come, on pipeline 0 after a core reset of its own.
-  task automatic admission_setup(int delta_v, int increment_0, int increment_1);
+  // Each case loads the admission register or the E admission register of pipeline p where the
+  // slot that would empty it does not come, after a core reset of its own.
+  task automatic admission_setup(int p, int delta_v, int increment_0, int increment_1);
     default_setup();
     setup_delta_v = 16'(delta_v);
-    setup_profiles[0][0] = 20'(increment_0);
-    setup_profiles[0][1] = 20'(increment_1);
+    setup_profiles[p][0] = 20'(increment_0);
+    setup_profiles[p][1] = 20'(increment_1);
   endtask
 
   // A core reset released at an even edge, so that apply cycles start at aclk edges and a CONTROL
@@ -4405,15 +4405,13 @@ module ecs_tb;
   // is applied in cycle a, and its late admission loads the admission register at the end of
   // a+1. The pipeline is disabled from edge a+2 to edge a+16, so slot a+3 does not come, and B
   // (600) is applied in cycle a+16 while A's key still waits.
-  task automatic disable_admission();
-    int     p;
+  task automatic disable_admission(int p);
     longint a;
     int     off_id;
     int     on_id;
     string  what;
-    p = 0;
-    what = "admission register across a disable";
-    admission_setup(8192, 65536, 131072);
+    what = $sformatf("pipeline %0d: admission register across a disable", p);
+    admission_setup(p, 8192, 65536, 131072);
     reset_to_control_frame();
     send(p, 10'd3, 1'b1, 4'd0);
     send(p, 10'd11, 1'b1, 4'd1);
@@ -4438,7 +4436,7 @@ module ecs_tb;
     a = next_phase(cycle + 16, 1);
     send(p, 10'd3, 1'b1, 4'd0, a - 3);
     send(p, 10'd600, 1'b1, 4'd1, a + 1);
-    off_id = control_at(a, mirror_control & ~32'b1);
+    off_id = control_at(a, mirror_control & ~(32'b1 << p));
     on_id = control_at(a + 14, mirror_control);
     accept_edges[p].delete();
     port_log = 1'b1;
@@ -4463,23 +4461,21 @@ module ecs_tb;
   // admission loads the E admission register at the end of a+1. The pipeline is disabled from edge
   // a+2 to edge a+16, and B (11) is applied in cycle a+16 under a strobe, so the slot that ends
   // with B's late admission grants.
-  task automatic disable_e_admission();
-    int        p;
+  task automatic disable_e_admission(int p);
     longint    a;
     int        off_id;
     int        on_id;
     bit [31:0] granted;
     string     what;
-    p = 0;
-    what = "E admission register across a disable";
-    admission_setup(1, 131072, 131072);
+    what = $sformatf("pipeline %0d: E admission register across a disable", p);
+    admission_setup(p, 1, 131072, 131072);
     reset_to_control_frame();
     park_flows(p, '{3, 11, 19, 27}, 12);
 
     a = next_phase(cycle + 16, 1);
     send(p, 10'd3, 1'b1, 4'd0, a - 3);
     send(p, 10'd11, 1'b1, 4'd0, a + 1);
-    off_id = control_at(a, mirror_control & ~32'b1);
+    off_id = control_at(a, mirror_control & ~(32'b1 << p));
     on_id = control_at(a + 14, mirror_control);
     strobe_sampled_at(p, a + 16);
     accept_edges[p].delete();
@@ -4506,17 +4502,15 @@ module ecs_tb;
 
   // Six flows parked at 131,072, forty busy flows, strobes 2 or 3 cycles apart, and four parked
   // flows turned on back to back
-  task automatic fast_strobes();
-    int        p;
+  task automatic fast_strobes(int p);
     int        flows[$];
     bit [31:0] overruns;
     int        late;
     string     what;
-    p = 0;
-    admission_setup(1, 131072, 131072);
+    admission_setup(p, 1, 131072, 131072);
     flows = '{3, 11, 19, 27, 35, 43};
     for (int gap = 2; gap <= 3; gap++) begin
-      what = $sformatf("strobes %0d cycles apart", gap);
+      what = $sformatf("pipeline %0d: strobes %0d cycles apart", p, gap);
       core_reset_and_restore();
       park_flows(p, flows, 40);
       overruns = model[p].overruns;
@@ -4546,19 +4540,17 @@ module ecs_tb;
 
   // Twenty-four flows parked at 131,072 are turned on back to back under strobes every 4 cycles,
   // taken in the φ=0 slots and then in the φ=2 slots. A message must be accepted every 4 cycles.
-  task automatic parked_stream();
-    int     p;
+  task automatic parked_stream(int p);
     int     flows[$];
     longint first;
     real    interval;
     string  what;
-    p = 0;
-    admission_setup(1, 131072, 131072);
+    admission_setup(p, 1, 131072, 131072);
     for (int i = 0; i < 24; i++) begin
       flows.push_back(3 + 8 * i);
     end
     for (int slot_phase = 0; slot_phase <= 2; slot_phase += 2) begin
-      what = $sformatf("parked turn-ons with strobes taken in the phase %0d slots", slot_phase);
+      what = $sformatf("pipeline %0d: parked turn-ons with strobes taken in the phase %0d slots", p, slot_phase);
       core_reset_and_restore();
       park_flows(p, flows, 40);
       first = cycle + 8;
@@ -4595,22 +4587,32 @@ module ecs_tb;
     end
   endtask
 
+  // Every pipeline in turn
   task automatic admission_cases();
-    disable_admission();
-    disable_e_admission();
-    fast_strobes();
-    parked_stream();
+    watchdog_cycles = cycle + 8000 * PIPES;
+    for (int p = 0; p < PIPES; p++) begin
+      disable_admission(p);
+      disable_e_admission(p);
+      fast_strobes(p);
+      parked_stream(p);
+    end
   endtask
 
-  // One case alone
+  // One case alone, on every pipeline in turn
   task automatic test_admission(string name);
-    watchdog_cycles = 20000;
+    watchdog_cycles = 2000 + 4000 * PIPES;
     power_up();
+    for (int p = 0; p < PIPES; p++) begin
+      admission_case(name, p);
+    end
+  endtask
+
+  task automatic admission_case(string name, int p);
     case (name)
-      "disable_admission":   disable_admission();
-      "disable_e_admission": disable_e_admission();
-      "fast_strobes":        fast_strobes();
-      default:               parked_stream();
+      "disable_admission":   disable_admission(p);
+      "disable_e_admission": disable_e_admission(p);
+      "fast_strobes":        fast_strobes(p);
+      default:               parked_stream(p);
     endcase
   endtask
 
