@@ -182,7 +182,21 @@ views and the Liberty check. The ECO's two-step equivalence and the
 rerouted-net count by cause were run by sign-off and by ``make
 eco-net-count``'s script; the block's and the ECO's CI parts run the rest.
 
-Not done: the mutant that survives on both levels (91) needs the admission
-cases on pipeline 1 as well; no clean-clone ``make signoff`` and no
+The mutant that survived on both levels (91) removed pipeline 1's hold,
+and the admission cases ran on pipeline 0 only. They now run on every
+pipeline (commit 68f4955): a copy of the RTL without that hold on pipeline 1
+passes ``meetings`` with the old bench and fails it with the new one, and
+sign-off's mutant check on the block with the new bench (mutants-1) reads:
+
+.. code-block:: text
+
+   mutants-1  all 100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 1 set aside)
+   mutants-1  control 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+``meetings`` now takes 0.94 s in Verilator on the block (0.53 s before) and
+2.6 s at four pipelines. signoff-13 and signoff-14 ran the bench before this
+change.
+
+Not done: no clean-clone ``make signoff`` and no
 ``--release`` run were made, since the ECO is open on its goals; the
 derivative's levels were laid out again and checked but not signed off.
