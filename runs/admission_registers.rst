@@ -175,6 +175,19 @@ ECO cells added, nets rerouted       -            -            1,412, 3,203 1,53
 Power, workload, TT                  139.0 mW     140.3 mW     139.2 mW     140.5 mW
 ==================================== ============ ============ ============ ============
 
+The hand-off check's clock crossings give the alignment room that the
+integration notes state (Clocks). The notes had given 14.7 ps from release
+1.0's check, while the trees have changed since (mean ``aclk`` minus ``clk``
+arrival at FF -1.7, +9.2 and +1.0 ps in releases 1.0 to 1.2):
+
+.. code-block:: text
+
+   block  func fast  crossing core_clk to axi_clk hold: worst 14.257 ps
+   block  func fast  crossing axi_clk to core_clk hold: worst 43.212 ps
+   ECO    func fast  crossing core_clk to axi_clk hold: worst 15.186 ps
+   ECO    func fast  crossing axi_clk to core_clk hold: worst 42.271 ps
+   ecs_x4 func fast  crossing core_clk to axi_clk hold: worst 42.844 ps (x4-be-8)
+
 Every own script of both levels passed in the project folder: floorplan
 (utilization listed up to 71% and 72%), SLVT share, final slack (the ECO's
 listed), scan walk and shift, four-state reset, the hand-off check of both
