@@ -129,6 +129,7 @@ signoff-14   14a2ff0 (53)   sign-off         +6.8       0              +9.4   0 
 slice-be-5   15e7004 (55)   final, GDS       +20.0      0              +12.6  0        0     -               Admission registers
 x4-be-8      15e7004 (55)   final, GDS       +70.3      0              +14.8  0        0     -               Admission registers
 mutants-1    68f4955 (56)   sign-off subset  -          -              -      -        -     -               Admission registers
+ci-8         a6df79c (57)   make ci          -          -              -      -        -     -               Admission registers
 ============ ============== ================ ========== ============== ====== ======== ===== =============== =================================
 
 (1) With the pipeline fences, before they were taken out of the floorplan
@@ -242,3 +243,4 @@ hold at FF are sign-off's figures.
 (54) ECO stage trials on backend-14: the flow before the mend's ECO changes (32), isolation reach (33), threshold pass at 15 ps (34, kept) and 30 ps (35), threshold repair on the final wires (36). Final-report figures of the single-session report.
 (55) The derivative's levels laid out again on the mended RTL, in a build folder of their own; the top on slice-be-5's views. Final-report figures of the two-session report.
 (56) ``signoff run signoff/ecs.toml --only mutants`` with the admission cases on every pipeline: 30 of 30 and 20 of 20 caught.
+(57) Clean-clone trial of .ci/run with an empty HOME: all three parts passed, 1 h 5 min beside other runs on the machine; the block's and the ECO's final DEF files equal those of backend-14 and eco-37 byte for byte. Later commits change the bench (every pipeline) and documents.
