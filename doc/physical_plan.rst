@@ -331,26 +331,26 @@ also faces it across less than 14 um and faces no rows).
 Open items
 ----------
 
-- The routed utilization at the frozen outline is 70.0% (recovery-5),
-  against the 63% target that sized the outline. The parking and rank RTL
-  added 1,738 flops of rank and park state and their logic after the
-  outline was frozen (run record Parking and ranks), which took it to 73.3%
-  (backend-10), and the area recovery of release 1.1 brought it back to
-  70.0% (run record Area recovery). The check lists the miss up to 71%. At
-  the first try the router left 46 faults at the notch's inner corner
-  (backend-9); two 8 um soft blockages beside the corner cleared them in
-  backend-10, and since recovery-2 they reach 16 um above the notch, with a
-  third detailed-route call for faults that a second call leaves.
-
-- The pipeline fences do not fit P0 and were not redrawn for the banks above
-  the strip, so only the port registers and the AXI slave are fenced.
+- The routed utilization at the frozen outline is 71.0% (backend-14,
+  signed off in signoff-13), against the 63% target that sized the outline;
+  the check lists the miss up to 71%. The rank and park state (1,738 flops
+  and their logic, run record Parking and ranks) came after the outline was
+  frozen; run records Area recovery and Admission registers give the
+  figures of the layouts since. Soft blockages 8 um wide beside the notch's
+  inner corner, reaching 16 um above the notch, and a third detailed-route
+  call for the faults that a second call leaves keep the router clean at
+  that corner.
+- The pipeline fences do not fit P0 and were not redrawn for the banks
+  above the strip, so they stay off. The port registers, the AXI slave and
+  P1's flow state are fenced (Regions); P0's flow state is not, since a
+  fence for it in the zone below the strip overflowed the global route.
 - P0's banks stand 40 to 60 um above its status pins and P1's 60 to 85 um
   along the arm from its pins. Both flow-table paths met timing in
   outline-2, but they are the longest macro paths of the floorplan.
 - The strip is 8.8 um tall, less than a channel. It holds the left-edge pins
   and routed without overflow in outline-2.
-- The IR figure of the frozen outline is signoff-5's, 1.85% (Runs, run
-  table).
+- The static IR drop of the current layout is signoff-13's, 1.87% (13.1
+  mV), against the 2% limit (Runs, run table).
 
 Four-pipeline slice
 -------------------
