@@ -14,7 +14,11 @@ record equal signoff-6's. Release 1.1 (commit 4cb3c54, run signoff-9) is the
 same block after an area recovery, and the section Changes in release 1.1
 gives every figure that it moved. Release 1.2 (commit e8fd401, runs signoff-11
 and signoff-12) changes the AXI slave's answer at a core reset, and the
-section Changes in release 1.2 gives what moved. Every other figure in these notes is from
+section Changes in release 1.2 gives what moved. The RTL of this commit
+carries the admission-register mend: its block views come from backend-14
+(signoff-13, SIGNOFF PASS) and its ECO views from eco-37 (signoff-14, SIGNOFF
+OPEN, so the ECO is not signed off), and figures named for release 1.2 and
+earlier runs are those releases'. Every other figure in these notes is from
 signoff-6's database unless another run is named. Figures marked "hand-off check" come from ``make handoff-check`` on
 the layout of backend-10, which times the hand-off netlist, SPEF and SDC in
 fresh sessions with the flow's parasitics. signoff-6 rebuilt that layout
@@ -734,8 +738,9 @@ Estimates and open items
   sign-off's own extraction (14.5 against 21.2 ps, 11.1 against 11.7 ps).
   In signoff-5 it read FF hold 0.8 ps better, so the difference can go
   either way from one layout to the next.
-- The routed utilization is 70.0% against a 63% target, a listed miss of the
-  floorplan check (see Changes in release 1.1).
+- The routed utilization is 71.0% on the block (backend-14) and 71.9% on
+  the ECO (eco-37) against a 63% target, a listed miss of the floorplan
+  checks (see Changes in release 1.1).
 - The hand-off SDC covers SS and FF. Sign-off also times the typical corner,
   for which no hand-off SDC or model is written.
 
@@ -758,8 +763,10 @@ this section lists what differs.
   buffers. Each gate hangs on the net that drives the tree's leaf buffer
   nearest to it, one stage above the leaves.
 - The port budgets are the block's. The ECO was signed off in release 1.2
-  (commit e8fd401, run signoff-12, SIGNOFF PASS, and release-6). Its
-  figures, against the block's in signoff-11:
+  (commit e8fd401, run signoff-12, SIGNOFF PASS, and release-6); the ECO of
+  this commit (eco-37) is not signed off, since it misses two listed goals:
+  nets_rerouted 3,484 against 2,000 and cells_added 1,536 against 1,500.
+  Release 1.2's figures, against the block's in signoff-11:
 
   ====================================== ============ ============
   Figure                                 Block        ECO
